@@ -1,0 +1,15 @@
+# Geislingen-MCE build
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+THREADS ?= 8
+export THREADS
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@echo "make ci        checks run on every landing"
+	@echo "make model     Murphi protocol models (outside CI)"
+	@echo "make bench     top-level testbench runs"
+	@echo "make place-mce_slice, place-mce_combiner, place-mce_top"

@@ -104,21 +104,21 @@ module mce_slice_admit
 
   // Ready for the next edge, assuming egress stalls at this one. Behind a
   // take of one member the next first replica is one edge later, so the
-  // horizon must then be one lower.
+  // horizon must then be one lower. The group select comes last, because
+  // the request header arrives late in the cycle, so reset is folded into
+  // the other terms.
   logic ready_after_take;
   logic ready_after_idle;
+  logic ready_single;
+  logic ready_multiple;
 
-  assign ready_after_take = horizon_now <= 4'd4 & alloc_spare & slot_spare;
-  assign ready_after_idle = horizon_now <= 4'd5 & alloc_avail & slot_avail;
+  assign ready_after_take = rst_n & ~hold & horizon_now <= 4'd4 & alloc_spare & slot_spare;
+  assign ready_after_idle = rst_n & ~hold & horizon_now <= 4'd5 & alloc_avail & slot_avail;
+  assign ready_single = take ? ready_after_take : ready_after_idle;
+  assign ready_multiple = ~take & ready_after_idle;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      req_ready <= 1'b0;
-    end else if (take) begin
-      req_ready <= ready_after_take & ~multiple_member & ~hold;
-    end else begin
-      req_ready <= ready_after_idle & ~hold;
-    end
+    req_ready <= multiple_member ? ready_multiple : ready_single;
   end
 
 endmodule

@@ -1,0 +1,570 @@
+// Top level: four slices, the combiner, the APB block and table controller, and the
+// register stages on every link between the partitions.
+module mce_top (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         pclk,
+    input  logic         presetn,
+    input  logic         req0_valid,
+    input  logic [ 73:0] req0_hdr,
+    input  logic [255:0] req0_data,
+    output logic         req0_ready,
+    input  logic         req1_valid,
+    input  logic [ 73:0] req1_hdr,
+    input  logic [255:0] req1_data,
+    output logic         req1_ready,
+    input  logic         req2_valid,
+    input  logic [ 73:0] req2_hdr,
+    input  logic [255:0] req2_data,
+    output logic         req2_ready,
+    input  logic         req3_valid,
+    input  logic [ 73:0] req3_hdr,
+    input  logic [255:0] req3_data,
+    output logic         req3_ready,
+    output logic         rep0_valid,
+    output logic [ 73:0] rep0_hdr,
+    output logic [255:0] rep0_data,
+    input  logic         rep0_ready,
+    output logic         rep1_valid,
+    output logic [ 73:0] rep1_hdr,
+    output logic [255:0] rep1_data,
+    input  logic         rep1_ready,
+    output logic         rep2_valid,
+    output logic [ 73:0] rep2_hdr,
+    output logic [255:0] rep2_data,
+    input  logic         rep2_ready,
+    output logic         rep3_valid,
+    output logic [ 73:0] rep3_hdr,
+    output logic [255:0] rep3_data,
+    input  logic         rep3_ready,
+    input  logic         cpl0_valid,
+    input  logic [ 73:0] cpl0_hdr,
+    input  logic [255:0] cpl0_data,
+    output logic         cpl0_ready,
+    input  logic         cpl1_valid,
+    input  logic [ 73:0] cpl1_hdr,
+    input  logic [255:0] cpl1_data,
+    output logic         cpl1_ready,
+    input  logic         cpl2_valid,
+    input  logic [ 73:0] cpl2_hdr,
+    input  logic [255:0] cpl2_data,
+    output logic         cpl2_ready,
+    input  logic         cpl3_valid,
+    input  logic [ 73:0] cpl3_hdr,
+    input  logic [255:0] cpl3_data,
+    output logic         cpl3_ready,
+    output logic         rsp0_valid,
+    output logic [ 73:0] rsp0_hdr,
+    output logic [255:0] rsp0_data,
+    input  logic         rsp0_ready,
+    output logic         rsp1_valid,
+    output logic [ 73:0] rsp1_hdr,
+    output logic [255:0] rsp1_data,
+    input  logic         rsp1_ready,
+    output logic         rsp2_valid,
+    output logic [ 73:0] rsp2_hdr,
+    output logic [255:0] rsp2_data,
+    input  logic         rsp2_ready,
+    output logic         rsp3_valid,
+    output logic [ 73:0] rsp3_hdr,
+    output logic [255:0] rsp3_data,
+    input  logic         rsp3_ready,
+    input  logic         apb_psel,
+    input  logic         apb_penable,
+    input  logic         apb_pwrite,
+    input  logic [ 11:0] apb_paddr,
+    input  logic [ 31:0] apb_pwdata,
+    output logic [ 31:0] apb_prdata,
+    output logic         apb_pready,
+    output logic         apb_pslverr,
+    input  logic         scan_en,
+    input  logic         test_mode,
+    input  logic [  6:0] scan_in,
+    output logic [  6:0] scan_out
+);
+
+  // Resets
+  logic               core_rst_n;
+  logic               top_rst_n;
+  logic               apb_rst_n;
+  logic               core_rst_n_apb;
+  logic               apb_rst_n_core;
+  logic               handshake_rst_n;
+  logic               test_enable;
+
+  // Slice to combiner links
+  logic [3:0]         cmb_valid;
+  logic [3:0][  4:0]  cmb_entry;
+  logic [3:0]         cmb_first;
+  logic [3:0]         cmb_last;
+  logic [3:0][  1:0]  cmb_status;
+  logic [3:0][255:0]  cmb_data;
+  logic [3:0]         cmb_credit;
+  logic [3:0]         ld_valid;
+  logic [3:0][  4:0]  ld_entry;
+  logic [3:0]         ld_first;
+  logic [3:0]         ld_last;
+  logic [3:0][  1:0]  ld_status;
+  logic [3:0][255:0]  ld_data;
+  logic [3:0]         ld_credit;
+
+  // Results
+  logic               res_valid;
+  logic [  1:0]       res_slice;
+  logic [  4:0]       res_entry;
+  logic [  1:0]       res_status;
+  logic [255:0]       res_data;
+  logic [3:0]         slice_res_valid;
+  logic [  4:0]       slice_res_entry;
+  logic [  1:0]       slice_res_status;
+  logic [255:0]       slice_res_data;
+
+  // Table bus
+  logic [3:0]         tbl_valid;
+  logic [ 15:0]       tbl_beat;
+  logic [3:0]         tbl_done;
+  logic [3:0][ 15:0]  tbl_beat_out;
+
+  // Crossings
+  logic               apb_end_in_reset;
+  logic               cmd_toggle;
+  logic               cmd_write;
+  logic [  1:0]       cmd_slice;
+  logic [  2:0]       cmd_target;
+  logic [  7:0]       cmd_index;
+  logic [ 63:0]       cmd_data;
+  logic               cmd_ack_toggle;
+  logic               core_ready;
+  logic [ 63:0]       answer_data;
+  logic [ 31:0]       stat_word;
+  logic [ 31:0]       stat_hold;
+  logic               stat_toggle;
+  logic               stat_ack;
+  logic               clear_toggle;
+  logic [  3:0]       clear_slices;
+  logic               clear_ack;
+  logic [  3:0]       stat_clear;
+
+  assign test_enable = scan_en | test_mode;
+
+  // Reset synchronizers, each reset also into the other domain
+  mce_reset_sync u_core_reset_sync (
+      .clk        (clk),
+      .rst_n_async(rst_n),
+      .test_mode  (test_mode),
+      .rst_n_sync (core_rst_n)
+  );
+
+  mce_reset_sync u_apb_reset_sync (
+      .clk        (pclk),
+      .rst_n_async(presetn),
+      .test_mode  (test_mode),
+      .rst_n_sync (apb_rst_n)
+  );
+
+  mce_reset_sync u_core_reset_to_apb (
+      .clk        (pclk),
+      .rst_n_async(rst_n),
+      .test_mode  (test_mode),
+      .rst_n_sync (core_rst_n_apb)
+  );
+
+  mce_reset_sync u_apb_reset_to_core (
+      .clk        (clk),
+      .rst_n_async(presetn),
+      .test_mode  (test_mode),
+      .rst_n_sync (apb_rst_n_core)
+  );
+
+  // The top's own clk registers leave reset on the same edge as the partitions.
+  mce_reset_retime u_core_reset_retime (
+      .clk      (clk),
+      .rst_n_in (core_rst_n),
+      .test_mode(test_mode),
+      .rst_n_out(top_rst_n)
+  );
+
+  mce_top_handshake_reset u_handshake_reset (
+      .clk             (clk),
+      .core_rst_n      (top_rst_n),
+      .apb_rst_n       (apb_rst_n_core),
+      .apb_end_in_reset(apb_end_in_reset),
+      .handshake_rst_n (handshake_rst_n)
+  );
+
+  // APB block
+  mce_top_apb u_apb (
+      .pclk          (pclk),
+      .apb_rst_n     (apb_rst_n),
+      .core_rst_n    (core_rst_n_apb),
+      .psel          (apb_psel),
+      .penable       (apb_penable),
+      .pwrite        (apb_pwrite),
+      .paddr         (apb_paddr),
+      .pwdata        (apb_pwdata),
+      .prdata        (apb_prdata),
+      .pready        (apb_pready),
+      .pslverr       (apb_pslverr),
+      .end_in_reset  (apb_end_in_reset),
+      .cmd_toggle    (cmd_toggle),
+      .cmd_write     (cmd_write),
+      .cmd_slice     (cmd_slice),
+      .cmd_target    (cmd_target),
+      .cmd_index     (cmd_index),
+      .cmd_data      (cmd_data),
+      .cmd_ack_toggle(cmd_ack_toggle),
+      .core_ready    (core_ready),
+      .answer_data   (answer_data),
+      .stat_toggle   (stat_toggle),
+      .stat_hold     (stat_hold),
+      .stat_ack      (stat_ack),
+      .clear_toggle  (clear_toggle),
+      .clear_slices  (clear_slices),
+      .clear_ack     (clear_ack)
+  );
+
+  // Table controller
+  mce_top_table u_table (
+      .clk            (clk),
+      .rst_n          (top_rst_n),
+      .handshake_rst_n(handshake_rst_n),
+      .cmd_toggle     (cmd_toggle),
+      .cmd_write      (cmd_write),
+      .cmd_slice      (cmd_slice),
+      .cmd_target     (cmd_target),
+      .cmd_index      (cmd_index),
+      .cmd_data       (cmd_data),
+      .cmd_ack_toggle (cmd_ack_toggle),
+      .core_ready     (core_ready),
+      .answer_data    (answer_data),
+      .tbl_valid      (tbl_valid),
+      .tbl_beat       (tbl_beat),
+      .tbl_done       (tbl_done),
+      .tbl_beat_out   (tbl_beat_out)
+  );
+
+  // Combiner status and clear
+  mce_top_status u_status (
+      .clk            (clk),
+      .handshake_rst_n(handshake_rst_n),
+      .stat_word      (stat_word),
+      .stat_hold      (stat_hold),
+      .stat_toggle    (stat_toggle),
+      .stat_ack       (stat_ack),
+      .clear_toggle   (clear_toggle),
+      .clear_slices   (clear_slices),
+      .clear_ack      (clear_ack),
+      .stat_clear     (stat_clear)
+  );
+
+  // Slices
+  mce_slice u_slice0 (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .test_mode   (test_mode),
+      .scan_in     (scan_in[0]),
+      .scan_out    (scan_out[0]),
+      .slice_id    (2'd0),
+      .req_valid   (req0_valid),
+      .req_hdr     (req0_hdr),
+      .req_data    (req0_data),
+      .req_ready   (req0_ready),
+      .rep_valid   (rep0_valid),
+      .rep_hdr     (rep0_hdr),
+      .rep_data    (rep0_data),
+      .rep_ready   (rep0_ready),
+      .cpl_valid   (cpl0_valid),
+      .cpl_hdr     (cpl0_hdr),
+      .cpl_data    (cpl0_data),
+      .cpl_ready   (cpl0_ready),
+      .rsp_valid   (rsp0_valid),
+      .rsp_hdr     (rsp0_hdr),
+      .rsp_data    (rsp0_data),
+      .rsp_ready   (rsp0_ready),
+      .cmb_valid   (cmb_valid[0]),
+      .cmb_entry   (cmb_entry[0]),
+      .cmb_first   (cmb_first[0]),
+      .cmb_last    (cmb_last[0]),
+      .cmb_status  (cmb_status[0]),
+      .cmb_data    (cmb_data[0]),
+      .cmb_credit  (cmb_credit[0]),
+      .res_valid   (slice_res_valid[0]),
+      .res_entry   (slice_res_entry),
+      .res_status  (slice_res_status),
+      .res_data    (slice_res_data),
+      .tbl_valid   (tbl_valid[0]),
+      .tbl_beat    (tbl_beat),
+      .tbl_done    (tbl_done[0]),
+      .tbl_beat_out(tbl_beat_out[0])
+  );
+
+  mce_slice u_slice1 (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .test_mode   (test_mode),
+      .scan_in     (scan_in[1]),
+      .scan_out    (scan_out[1]),
+      .slice_id    (2'd1),
+      .req_valid   (req1_valid),
+      .req_hdr     (req1_hdr),
+      .req_data    (req1_data),
+      .req_ready   (req1_ready),
+      .rep_valid   (rep1_valid),
+      .rep_hdr     (rep1_hdr),
+      .rep_data    (rep1_data),
+      .rep_ready   (rep1_ready),
+      .cpl_valid   (cpl1_valid),
+      .cpl_hdr     (cpl1_hdr),
+      .cpl_data    (cpl1_data),
+      .cpl_ready   (cpl1_ready),
+      .rsp_valid   (rsp1_valid),
+      .rsp_hdr     (rsp1_hdr),
+      .rsp_data    (rsp1_data),
+      .rsp_ready   (rsp1_ready),
+      .cmb_valid   (cmb_valid[1]),
+      .cmb_entry   (cmb_entry[1]),
+      .cmb_first   (cmb_first[1]),
+      .cmb_last    (cmb_last[1]),
+      .cmb_status  (cmb_status[1]),
+      .cmb_data    (cmb_data[1]),
+      .cmb_credit  (cmb_credit[1]),
+      .res_valid   (slice_res_valid[1]),
+      .res_entry   (slice_res_entry),
+      .res_status  (slice_res_status),
+      .res_data    (slice_res_data),
+      .tbl_valid   (tbl_valid[1]),
+      .tbl_beat    (tbl_beat),
+      .tbl_done    (tbl_done[1]),
+      .tbl_beat_out(tbl_beat_out[1])
+  );
+
+  mce_slice u_slice2 (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .test_mode   (test_mode),
+      .scan_in     (scan_in[2]),
+      .scan_out    (scan_out[2]),
+      .slice_id    (2'd2),
+      .req_valid   (req2_valid),
+      .req_hdr     (req2_hdr),
+      .req_data    (req2_data),
+      .req_ready   (req2_ready),
+      .rep_valid   (rep2_valid),
+      .rep_hdr     (rep2_hdr),
+      .rep_data    (rep2_data),
+      .rep_ready   (rep2_ready),
+      .cpl_valid   (cpl2_valid),
+      .cpl_hdr     (cpl2_hdr),
+      .cpl_data    (cpl2_data),
+      .cpl_ready   (cpl2_ready),
+      .rsp_valid   (rsp2_valid),
+      .rsp_hdr     (rsp2_hdr),
+      .rsp_data    (rsp2_data),
+      .rsp_ready   (rsp2_ready),
+      .cmb_valid   (cmb_valid[2]),
+      .cmb_entry   (cmb_entry[2]),
+      .cmb_first   (cmb_first[2]),
+      .cmb_last    (cmb_last[2]),
+      .cmb_status  (cmb_status[2]),
+      .cmb_data    (cmb_data[2]),
+      .cmb_credit  (cmb_credit[2]),
+      .res_valid   (slice_res_valid[2]),
+      .res_entry   (slice_res_entry),
+      .res_status  (slice_res_status),
+      .res_data    (slice_res_data),
+      .tbl_valid   (tbl_valid[2]),
+      .tbl_beat    (tbl_beat),
+      .tbl_done    (tbl_done[2]),
+      .tbl_beat_out(tbl_beat_out[2])
+  );
+
+  mce_slice u_slice3 (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .test_mode   (test_mode),
+      .scan_in     (scan_in[3]),
+      .scan_out    (scan_out[3]),
+      .slice_id    (2'd3),
+      .req_valid   (req3_valid),
+      .req_hdr     (req3_hdr),
+      .req_data    (req3_data),
+      .req_ready   (req3_ready),
+      .rep_valid   (rep3_valid),
+      .rep_hdr     (rep3_hdr),
+      .rep_data    (rep3_data),
+      .rep_ready   (rep3_ready),
+      .cpl_valid   (cpl3_valid),
+      .cpl_hdr     (cpl3_hdr),
+      .cpl_data    (cpl3_data),
+      .cpl_ready   (cpl3_ready),
+      .rsp_valid   (rsp3_valid),
+      .rsp_hdr     (rsp3_hdr),
+      .rsp_data    (rsp3_data),
+      .rsp_ready   (rsp3_ready),
+      .cmb_valid   (cmb_valid[3]),
+      .cmb_entry   (cmb_entry[3]),
+      .cmb_first   (cmb_first[3]),
+      .cmb_last    (cmb_last[3]),
+      .cmb_status  (cmb_status[3]),
+      .cmb_data    (cmb_data[3]),
+      .cmb_credit  (cmb_credit[3]),
+      .res_valid   (slice_res_valid[3]),
+      .res_entry   (slice_res_entry),
+      .res_status  (slice_res_status),
+      .res_data    (slice_res_data),
+      .tbl_valid   (tbl_valid[3]),
+      .tbl_beat    (tbl_beat),
+      .tbl_done    (tbl_done[3]),
+      .tbl_beat_out(tbl_beat_out[3])
+  );
+
+  // Link stages
+  mce_top_link u_link0 (
+      .clk        (clk),
+      .rst_n      (top_rst_n),
+      .test_enable(test_enable),
+      .cmb_valid  (cmb_valid[0]),
+      .cmb_entry  (cmb_entry[0]),
+      .cmb_first  (cmb_first[0]),
+      .cmb_last   (cmb_last[0]),
+      .cmb_status (cmb_status[0]),
+      .cmb_data   (cmb_data[0]),
+      .cmb_credit (cmb_credit[0]),
+      .ld_valid   (ld_valid[0]),
+      .ld_entry   (ld_entry[0]),
+      .ld_first   (ld_first[0]),
+      .ld_last    (ld_last[0]),
+      .ld_status  (ld_status[0]),
+      .ld_data    (ld_data[0]),
+      .ld_credit  (ld_credit[0])
+  );
+
+  mce_top_link u_link1 (
+      .clk        (clk),
+      .rst_n      (top_rst_n),
+      .test_enable(test_enable),
+      .cmb_valid  (cmb_valid[1]),
+      .cmb_entry  (cmb_entry[1]),
+      .cmb_first  (cmb_first[1]),
+      .cmb_last   (cmb_last[1]),
+      .cmb_status (cmb_status[1]),
+      .cmb_data   (cmb_data[1]),
+      .cmb_credit (cmb_credit[1]),
+      .ld_valid   (ld_valid[1]),
+      .ld_entry   (ld_entry[1]),
+      .ld_first   (ld_first[1]),
+      .ld_last    (ld_last[1]),
+      .ld_status  (ld_status[1]),
+      .ld_data    (ld_data[1]),
+      .ld_credit  (ld_credit[1])
+  );
+
+  mce_top_link u_link2 (
+      .clk        (clk),
+      .rst_n      (top_rst_n),
+      .test_enable(test_enable),
+      .cmb_valid  (cmb_valid[2]),
+      .cmb_entry  (cmb_entry[2]),
+      .cmb_first  (cmb_first[2]),
+      .cmb_last   (cmb_last[2]),
+      .cmb_status (cmb_status[2]),
+      .cmb_data   (cmb_data[2]),
+      .cmb_credit (cmb_credit[2]),
+      .ld_valid   (ld_valid[2]),
+      .ld_entry   (ld_entry[2]),
+      .ld_first   (ld_first[2]),
+      .ld_last    (ld_last[2]),
+      .ld_status  (ld_status[2]),
+      .ld_data    (ld_data[2]),
+      .ld_credit  (ld_credit[2])
+  );
+
+  mce_top_link u_link3 (
+      .clk        (clk),
+      .rst_n      (top_rst_n),
+      .test_enable(test_enable),
+      .cmb_valid  (cmb_valid[3]),
+      .cmb_entry  (cmb_entry[3]),
+      .cmb_first  (cmb_first[3]),
+      .cmb_last   (cmb_last[3]),
+      .cmb_status (cmb_status[3]),
+      .cmb_data   (cmb_data[3]),
+      .cmb_credit (cmb_credit[3]),
+      .ld_valid   (ld_valid[3]),
+      .ld_entry   (ld_entry[3]),
+      .ld_first   (ld_first[3]),
+      .ld_last    (ld_last[3]),
+      .ld_status  (ld_status[3]),
+      .ld_data    (ld_data[3]),
+      .ld_credit  (ld_credit[3])
+  );
+
+  mce_top_result u_result (
+      .clk         (clk),
+      .rst_n       (top_rst_n),
+      .test_enable (test_enable),
+      .res_valid   (res_valid),
+      .res_slice   (res_slice),
+      .res_entry   (res_entry),
+      .res_status  (res_status),
+      .res_data    (res_data),
+      .slice_valid (slice_res_valid),
+      .slice_entry (slice_res_entry),
+      .slice_status(slice_res_status),
+      .slice_data  (slice_res_data)
+  );
+
+  // Combiner
+  mce_combiner u_combiner (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .scan_in   (scan_in[4]),
+      .scan_out  (scan_out[4]),
+      .ld0_valid (ld_valid[0]),
+      .ld0_entry (ld_entry[0]),
+      .ld0_first (ld_first[0]),
+      .ld0_last  (ld_last[0]),
+      .ld0_status(ld_status[0]),
+      .ld0_data  (ld_data[0]),
+      .ld0_credit(ld_credit[0]),
+      .ld1_valid (ld_valid[1]),
+      .ld1_entry (ld_entry[1]),
+      .ld1_first (ld_first[1]),
+      .ld1_last  (ld_last[1]),
+      .ld1_status(ld_status[1]),
+      .ld1_data  (ld_data[1]),
+      .ld1_credit(ld_credit[1]),
+      .ld2_valid (ld_valid[2]),
+      .ld2_entry (ld_entry[2]),
+      .ld2_first (ld_first[2]),
+      .ld2_last  (ld_last[2]),
+      .ld2_status(ld_status[2]),
+      .ld2_data  (ld_data[2]),
+      .ld2_credit(ld_credit[2]),
+      .ld3_valid (ld_valid[3]),
+      .ld3_entry (ld_entry[3]),
+      .ld3_first (ld_first[3]),
+      .ld3_last  (ld_last[3]),
+      .ld3_status(ld_status[3]),
+      .ld3_data  (ld_data[3]),
+      .ld3_credit(ld_credit[3]),
+      .res_valid (res_valid),
+      .res_slice (res_slice),
+      .res_entry (res_entry),
+      .res_status(res_status),
+      .res_data  (res_data),
+      .stat_word (stat_word),
+      .stat_clear(stat_clear)
+  );
+
+  // Chains 5 and 6 are stitched by the flow.
+  assign scan_out[5] = 1'b0;
+  assign scan_out[6] = 1'b0;
+
+endmodule

@@ -1,0 +1,50 @@
+// Top register stage on one slice's combiner link, both directions
+module mce_top_link (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_enable,
+    input  logic         cmb_valid,
+    input  logic [  4:0] cmb_entry,
+    input  logic         cmb_first,
+    input  logic         cmb_last,
+    input  logic [  1:0] cmb_status,
+    input  logic [255:0] cmb_data,
+    output logic         cmb_credit,
+    output logic         ld_valid,
+    output logic [  4:0] ld_entry,
+    output logic         ld_first,
+    output logic         ld_last,
+    output logic [  1:0] ld_status,
+    output logic [255:0] ld_data,
+    input  logic         ld_credit
+);
+
+  logic gated_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld_valid   <= 1'b0;
+      cmb_credit <= 1'b0;
+    end else begin
+      ld_valid   <= cmb_valid;
+      cmb_credit <= ld_credit;
+    end
+  end
+
+  // Payload loads only with a valid completion
+  mce_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (cmb_valid),
+      .test_enable(test_enable),
+      .gated_clk  (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    ld_entry  <= cmb_entry;
+    ld_first  <= cmb_first;
+    ld_last   <= cmb_last;
+    ld_status <= cmb_status;
+    ld_data   <= cmb_data;
+  end
+
+endmodule

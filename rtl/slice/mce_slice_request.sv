@@ -171,10 +171,10 @@ module mce_slice_request
   logic [3:0] offset_write;
   logic [3:0][33:0] offset_word;
 
-  // A table command never meets a request read, and no request is accepted
-  // at the edge of a table access, so the count copy changes between two
-  // requests.
-  assign grant = sram_wait & ~req_ready & ~s0_valid & ~s1_second;
+  // A table access never meets a request read. req_ready is held low from
+  // the edge at which the command is complete until the access, so the count
+  // copy and the group word change between two requests.
+  assign grant = sram_wait & ~s0_valid & ~s1_second;
 
   assign group_enable = s0_valid | (grant && table_target == TARGET_GROUP);
   assign group_write = grant && table_write && table_target == TARGET_GROUP;

@@ -26,6 +26,8 @@ hierarchy -check -top mce_slice_request
 synth -flatten -top mce_slice_request -run :fine
 synth -top mce_slice_request -run fine:check -noabc
 opt -purge
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 set dont_use {}
 foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*} {

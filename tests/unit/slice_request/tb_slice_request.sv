@@ -337,7 +337,7 @@ module tb_slice_request;
   end
 
   // Egress ready pattern
-  typedef enum {READY_ALWAYS, READY_RANDOM, READY_BURSTS} ready_mode_t;
+  typedef enum {READY_ALWAYS, READY_RANDOM, READY_BURSTS, READY_HELD} ready_mode_t;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 70;
   int burst_left = 0;
@@ -346,6 +346,7 @@ module tb_slice_request;
     case (ready_mode)
       READY_ALWAYS: rep_ready <= 1'b1;
       READY_RANDOM: rep_ready <= ($urandom_range(99) < ready_percent);
+      READY_HELD: rep_ready <= 1'b0;
       default: begin
         if (burst_left > 0) begin
           burst_left <= burst_left - 1;
@@ -406,7 +407,11 @@ module tb_slice_request;
     end
   end
 
-  // Table bus driver
+  // Table bus driver. The answer times count edges from the last command
+  // beat's transfer to the edge at which tbl_done rises.
+  int worst_answer = 0;
+  int best_answer = 1000;
+
   task automatic table_command(input bit write, input logic [2:0] target, input logic [7:0] index,
                                input logic [63:0] data, output logic [63:0] answer);
     logic [15:0] beats[$];
@@ -432,11 +437,13 @@ module tb_slice_request;
     while (!tbl_done) begin
       @(posedge clk);
       waited++;
-      if (waited > 64) begin
-        fail("table command not answered within 64 cycles");
+      if (waited > 6) begin
+        fail("table command not answered within 6 cycles");
         return;
       end
     end
+    if (waited > worst_answer) worst_answer = waited;
+    if (waited < best_answer) best_answer = waited;
     // First answer beat: a write has taken effect
     if (write) apply_write(target, index, data);
     while (done_beats < 4) begin
@@ -727,6 +734,25 @@ module tb_slice_request;
     ready_mode = READY_ALWAYS;
     wait_drained();
 
+    // Egress stopped for 400 cycles while group 7 is rewritten under
+    // traffic; each request keeps the words it read at acceptance
+    group_pool = '{7, 6, 8};
+    allow_bad_class = 0;
+    ready_mode = READY_ALWAYS;
+    source_mode = SOURCE_RANDOM;
+    repeat (20) @(posedge clk);
+    ready_mode = READY_HELD;
+    for (int w = 0; w < 8; w++) begin
+      table_write(3'(w % 4 + 1), 8'(14 + w / 4), {$urandom, $urandom});
+    end
+    table_write(TARGET_GROUP, 8'd7, group_word(8, 2'b11));
+    repeat (300) @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    repeat (100) @(posedge clk);
+    source_mode = SOURCE_IDLE;
+    wait_drained();
+    $display("long egress stop with table writes done at cycle %0d", cycle);
+
     // Entries held by the tracking unit
     release_delay = 200;
     source_mode = SOURCE_RANDOM;
@@ -777,6 +803,7 @@ module tb_slice_request;
     errors += stub_errors;
     $display("accepted %0d, refused %0d, replicas %0d", accepted_total, refused_total, replicas_total);
     $display("first replica: at most %0d cycles with rep_ready high, %0d overall", worst_first_ready, worst_first);
+    $display("tbl_done rises %0d to %0d cycles after the last command beat", best_answer, worst_answer);
     if (errors == 0) begin
       $display("PASS");
     end else begin

@@ -1,9 +1,9 @@
 // Replica egress register with a one-replica skid
 //
-// rep_ready only enables the output and skid registers. The emitter sees the
-// skid's state from a register, so it may push one replica after egress has
-// stopped, and the skid takes it. A stall is reported one cycle late, for
-// the admission horizon.
+// rep_ready reaches only these registers and their valid bits. The emitter
+// sees the skid's state from a register, so it may push one replica after
+// egress has stopped, and the skid takes it. A stall is reported one cycle
+// late, for the admission horizon.
 module mce_slice_egress
   import mce_pkg::*;
 (

@@ -66,8 +66,9 @@ at the request's group and the four offset banks at the first half of the
 group's offset rows, and a request with more than four members reads the
 second half in the next cycle. Each replica gets the member's port, the tag
 ``{entry, slot}``, the slice's number and the request's address moved by the
-member's offset. The first replica leaves five cycles after acceptance, and one
-more follows every cycle.
+member's offset. The first replica is on ``rep{k}`` four cycles after
+acceptance on an idle slice and never later than five, and one more follows
+every cycle.
 
 Members answer each replica once, in any order, echoing the tag and the
 slice number. The slice counts them in the tracking entry. Store completions

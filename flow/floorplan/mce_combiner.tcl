@@ -1,0 +1,55 @@
+# mce_combiner floorplan: partial banks in the centre, links from the sides they arrive on
+
+set core_height [expr {$core_ury - $core_lly}]
+set core_width [expr {$core_urx - $core_llx}]
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+# Partial banks by bank number
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend banks $inst
+  }
+}
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+if {[llength $banks] != 4} {
+  error "expected four partial banks"
+}
+
+# Two facing pairs in the centre, lanes 0 to 7 above lanes 8 to 15. Bank
+# pins are on the west edge in R0, so the first of each pair is mirrored
+# (MY) and both face the pair's channel, which holds their hold buffers.
+set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
+set pin_channel 8.1
+set pair_gap 10.8
+set pair_width [expr {2 * $bank_width + $pin_channel}]
+set pair_west [expr {($core_llx + $core_urx - $pair_width) / 2}]
+set centre_y [expr {($core_lly + $core_ury) / 2}]
+set pair_souths [list [expr {$centre_y + $pair_gap / 2}] [expr {$centre_y - $pair_gap / 2 - $bank_height}]]
+foreach {first second} $banks south $pair_souths {
+  place_macro -macro_name [$first getName] -location [list $pair_west $south] -orientation MY
+  place_macro -macro_name [$second getName] -location [list [expr {$pair_west + $bank_width + $pin_channel}] $south] -orientation R0
+}
+
+# M6 bands under the top's crossings, a third of the height in all: the
+# south row's member completions along the south edge, the north row's
+# requester completions just above the middle, and the north row's member
+# completions along the north edge
+set band_height [expr {$die_height / 9.0}]
+set middle_band_south [expr {0.61 * $die_height - $band_height / 2}]
+set m6_bands [list [list 0 $band_height] \
+  [list $middle_band_south [expr {$middle_band_south + $band_height}]] \
+  [list [expr {$die_height - $band_height}] $die_height]]
+
+# Pins by interface: each slice's link on the side it arrives from
+set middle [expr {$die_width / 2}]
+set half [expr {$die_height / 2}]
+place_pin -pin_name clk -layer M5 -location [list $middle $die_height] -pin_size {0.048 0.5} -force_to_die_boundary
+set_io_pin_constraint -pin_names [port_names {ld0_*}] -region left:[expr {$half + 2}]-[expr {$die_height - 2}]
+set_io_pin_constraint -pin_names [port_names {ld2_*}] -region left:2-[expr {$half - 2}]
+set_io_pin_constraint -pin_names [port_names {ld1_*}] -region right:[expr {$half + 2}]-[expr {$die_height - 2}]
+set_io_pin_constraint -pin_names [port_names {ld3_*}] -region right:2-[expr {$half - 2}]
+set_io_pin_constraint -pin_names [port_names {res_* rst_n scan_* test_mode}] -region top:2-[expr {$die_width - 2}]
+set_io_pin_constraint -pin_names [port_names {stat_*}] -region bottom:2-[expr {$die_width - 2}]

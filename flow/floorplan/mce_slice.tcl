@@ -1,0 +1,75 @@
+# mce_slice floorplan: SRAMs in the north-west quarter, pins by interface
+
+set core_height [expr {$core_ury - $core_lly}]
+set core_width [expr {$core_urx - $core_llx}]
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+# Offset banks by bank number, group table by master
+set banks {}
+set group_table ""
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_256x34 { lappend banks $inst }
+    fakeram7_128x64 { set group_table $inst }
+  }
+}
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+if {[llength $banks] != 4 || $group_table eq ""} {
+  error "expected four offset banks and one group table"
+}
+
+# Offset banks flush with the north edge, in two pairs whose pins face a
+# shared channel wide enough for the hold buffers of both banks. Bank pins
+# are on the west edge in R0, so the first of each pair is mirrored (MY).
+set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
+set ingress_column 10.8
+set pin_channel 8.1
+set pair_gap 2.16
+set sram_west [expr {$core_llx + $ingress_column}]
+# place_macro puts pins on tracks and can move a macro up by half a pitch
+set bank_south [expr {$core_ury - $bank_height - 0.048}]
+set x $sram_west
+foreach inst $banks orient {MY R0 MY R0} {
+  place_macro -macro_name [$inst getName] -location [list $x $bank_south] -orientation $orient
+  if {$orient eq "MY"} {
+    set x [expr {$x + $bank_width + $pin_channel}]
+  } else {
+    set x [expr {$x + $bank_width + $pair_gap}]
+  }
+}
+set sram_east [expr {$x - $pair_gap}]
+
+# Group table below the banks, between the two channel mouths, pins east
+set table_width [expr {[[$group_table getMaster] getWidth] / double($dbu)}]
+set table_height [expr {[[$group_table getMaster] getHeight] / double($dbu)}]
+set table_west [expr {($sram_west + $sram_east - $table_width) / 2}]
+set table_south [expr {$bank_south - 5.4 - $table_height}]
+place_macro -macro_name [$group_table getName] -location [list $table_west $table_south] -orientation MY
+
+# M6 bands for the top's crossings, a third of the height in all: one at the
+# south edge for requester completions of the neighbouring column, one at
+# mid-height for its member completions, which enter at the cpl pins here.
+set band_height [expr {$die_height / 6.0}]
+set completion_band_south [expr {($die_height - $band_height) / 2}]
+set m6_bands [list [list 0 $band_height] [list $completion_band_south [expr {$completion_band_south + $band_height}]]]
+
+# Pins by interface
+set middle [expr {$die_width / 2}]
+place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.048 0.5} -force_to_die_boundary
+set_io_pin_constraint -pin_names [port_names {req_*}] \
+  -region left:[expr {$die_height * 0.4}]-[expr {$die_height - 2}]
+set_io_pin_constraint -pin_names [port_names {rep_*}] \
+  -region top:[expr {$sram_east + 2}]-[expr {$die_width - 2}]
+# The member completions need more edge than their band: the top jogs
+# them in its channel
+set completion_middle [expr {$completion_band_south + $band_height / 2}]
+set_io_pin_constraint -pin_names [port_names {cpl_*}] \
+  -region right:[expr {$completion_middle - 0.2 * $die_height}]-[expr {$completion_middle + 0.2 * $die_height}]
+set_io_pin_constraint -pin_names [port_names {rsp_*}] \
+  -region bottom:2-[expr {$middle - 12}]
+set_io_pin_constraint -pin_names [port_names {tbl_* slice_id* rst_n scan_* test_mode}] \
+  -region bottom:[expr {$middle - 10}]-[expr {$middle + 10}]
+set_io_pin_constraint -pin_names [port_names {cmb_* res_*}] \
+  -region bottom:[expr {$middle + 12}]-[expr {$die_width - 2}]

@@ -1,0 +1,219 @@
+# mce_top floorplan: slices in two rows of two, the combiner in a centre
+# column between them, and the die sized by the binding cut
+
+set row_height 0.27
+set site_width 0.054
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+# Partitions by name
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_combiner} {
+  set partition($name) [$block findInst $name]
+  if {$partition($name) eq "NULL"} {
+    error "no partition $name in the netlist"
+  }
+}
+set slice_master [$partition(u_slice0) getMaster]
+set combiner_master [$partition(u_combiner) getMaster]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set combiner_width [expr {[$combiner_master getWidth] / double($dbu)}]
+set combiner_height [expr {[$combiner_master getHeight] / double($dbu)}]
+
+# Spans of M6 that a partition leaves to the top, along its west edge, in
+# microns from its south edge
+proc free_m6 {master} {
+  set blocked {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M6" && [$box xMin] <= 0} {
+      lappend blocked [list [$box yMin] [$box yMax]]
+    }
+  }
+  set free {}
+  set y 0
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span low high
+    if {$low > $y} {
+      lappend free [list [expr {$y / double($::dbu)}] [expr {$low / double($::dbu)}]]
+    }
+    set y [expr {max($y, $high)}]
+  }
+  if {$y < [$master getHeight]} {
+    lappend free [list [expr {$y / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+  }
+  return $free
+}
+set slice_bands [free_m6 $slice_master]
+set slice_band_height 0.0
+foreach band $slice_bands {
+  set slice_band_height [expr {$slice_band_height + [lindex $band 1] - [lindex $band 0]}]
+}
+
+# Die height from the binding cut, the vertical line at the east column's
+# west edge. It is crossed by M6 in the bands of the two east slices and by
+# M2, M4 and M6 in the middle channel and the north and south margins
+# (7 M2 tracks a row, M4 at 48 nm, M6 at 64 nm: 62.4 a micron).
+set m6_pitch 0.064
+set open_tracks_per_um 62.4
+set cut_demand [tcl::mathop::+ {*}[dict values $cut_wires]]
+set band_tracks [expr {2 * $slice_band_height / $m6_pitch}]
+set open_height [expr {($cut_demand / $cut_fill - $band_tracks) / $open_tracks_per_um}]
+set channel_rows [expr {int(floor($channel_width / $row_height + 1e-6))}]
+set channel [expr {$channel_rows * $row_height}]
+set margin_rows [expr {int(ceil(($open_height - $channel) / 2 / $row_height - 1e-6))}]
+set margin [expr {$margin_rows * $row_height}]
+set die_height [expr {2 * $slice_height + $channel + 2 * $margin}]
+set die_width [expr {2 * $die_height}]
+set cut_capacity [expr {$band_tracks + $open_tracks_per_um * ($channel + 2 * $margin)}]
+
+# Columns: the spare width goes to the centre column
+set column_channel [expr {floor($channel_width / $site_width + 1e-6) * $site_width}]
+set west_edge [expr {floor($west_margin / $site_width + 1e-6) * $site_width}]
+set east_edge [expr {$die_width - $east_margin - $slice_width}]
+set centre_west [expr {$west_edge + $slice_width + $column_channel}]
+set centre_east [expr {$east_edge - $column_channel}]
+set south_row $margin
+set north_row [expr {$margin + $slice_height + $channel}]
+set middle [expr {$north_row - $channel / 2}]
+set combiner_x [expr {$centre_west + round(($centre_east - $centre_west - $combiner_width) / 2 / $site_width) * $site_width}]
+set combiner_y [expr {round(($middle - $combiner_height / 2) / $row_height) * $row_height}]
+
+puts [format "Top outline: slice %.3f x %.3f um, combiner %.3f x %.3f um, free M6 %.2f um a slice" \
+  $slice_width $slice_height $combiner_width $combiner_height $slice_band_height]
+puts [format "Top outline: cut %d wires, %.0f band tracks, %.2f um of open height needed at %.0f%%" \
+  $cut_demand $band_tracks $open_height [expr {$cut_fill * 100}]]
+puts [format "Top outline: channel %.2f um, margins %.2f um, die %.3f x %.3f um, cut %.0f tracks, %.1f%% full" \
+  $channel $margin $die_width $die_height $cut_capacity [expr {100.0 * $cut_demand / $cut_capacity}]]
+puts [format "Top outline: columns at %.3f and %.3f um, centre column %.3f um wide, combiner at (%.3f, %.3f)" \
+  $west_edge $east_edge [expr {$centre_east - $centre_west}] $combiner_x $combiner_y]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $track_script
+set_layers
+
+# Partitions, all R0: slices 0 and 1 north, 2 and 3 south, 0 and 2 west
+set slice_origin(u_slice0) [list $west_edge $north_row]
+set slice_origin(u_slice1) [list $east_edge $north_row]
+set slice_origin(u_slice2) [list $west_edge $south_row]
+set slice_origin(u_slice3) [list $east_edge $south_row]
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  place_macro -macro_name $name -location $slice_origin($name) -orientation R0
+}
+place_macro -macro_name u_combiner -location [list $combiner_x $combiner_y] -orientation R0
+foreach name [array names partition] {
+  $partition($name) setPlacementStatus FIRM
+}
+
+# Power grid: followpins for the top's own rows, straps on M7 to M9, and
+# the partitions' M6 supply pins joined to the M7 straps above them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# M8 to M9 vias at the default pitch break the GDS wire rules
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name partitions -macro -cells [list [$slice_master getName] [$combiner_master getName]] \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+# Default M6 to M7 cuts stand 34 nm apart against 45 nm of V6 spacing
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Pins
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Span of a partition's pins along one axis, in die microns
+proc pin_span {inst pattern axis} {
+  set low 1e12
+  set high -1e12
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$axis eq "x"} {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    } else {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    }
+    set low [expr {min($low, $centre)}]
+    set high [expr {max($high, $centre)}]
+  }
+  return [list $low $high]
+}
+
+# Completions of the west column enter on the east edge and cross the east
+# slice of their row on M6, and requester completions of the east column
+# cross the west slice of their row to the west edge. Their pins sit on M6
+# at the heights where that slice leaves M6 free, spread over its tracks.
+set m6 [$tech findLayer M6]
+set m6_tracks [[$block findTrackGrid $m6] getGridY]
+proc band_pins {names side slice} {
+  set bottom [lindex [$slice getOrigin] 1]
+  set slots {}
+  foreach band $::slice_bands {
+    set low [expr {$bottom + round(([lindex $band 0] + 0.1) * $::dbu)}]
+    set high [expr {$bottom + round(([lindex $band 1] - 0.1) * $::dbu)}]
+    foreach y $::m6_tracks {
+      if {$y >= $low && $y <= $high} {
+        lappend slots $y
+      }
+    }
+  }
+  set count [llength $names]
+  if {$count > [llength $slots]} {
+    error "$count pins for [llength $slots] free M6 tracks over [$slice getName]"
+  }
+  set x [expr {$side eq "west" ? 0.0 : $::die_width}]
+  set step [expr {double([llength $slots]) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    set y [lindex $slots [expr {int($index * $step)}]]
+    place_pin -pin_name [lindex $names $index] -layer M6 -location [list $x [expr {$y / double($::dbu)}]] \
+      -pin_size {0.256 0.032} -force_to_die_boundary
+  }
+}
+band_pins [port_names {cpl0_*}] east $partition(u_slice1)
+band_pins [port_names {cpl2_*}] east $partition(u_slice3)
+band_pins [port_names {rsp1_*}] west $partition(u_slice0)
+band_pins [port_names {rsp3_*}] west $partition(u_slice2)
+
+# Other pins by interface, next to the partition pins they serve. Ingress of
+# the west column rises in the west margin, and of the east column in the
+# channel east of the centre column.
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M3 M5 M7}
+set slice0_apb_gap [list [expr {$north_row + [lindex $slice_bands 0 1] + 1}] [expr {$north_row + [lindex $slice_bands 1 0] - 1}]]
+set_io_pin_constraint -pin_names [port_names {rsp0_* clk rst_n}] -region left:[expr {$middle - $channel / 2 + 0.2}]-[expr {$middle + $channel / 2 - 0.2}]
+set_io_pin_constraint -pin_names [port_names {rsp2_*}] -region left:0.5-[expr {$south_row + [lindex $slice_bands 0 1]}]
+set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] -region left:[join $slice0_apb_gap -]
+foreach {ports slice} {cpl1_* u_slice1 cpl3_* u_slice3} {
+  lassign [pin_span $partition($slice) cpl_* y] low high
+  set_io_pin_constraint -pin_names [port_names $ports] -region right:[expr {$low - 1}]-[expr {$high + 1}]
+}
+foreach {ports slice} {{rep0_* rep2_*} u_slice0 {rep1_* rep3_*} u_slice1} {
+  lassign [pin_span $partition($slice) rep_* x] low high
+  set_io_pin_constraint -pin_names [port_names $ports] -region top:[expr {$low - 1}]-[expr {$high + 1}]
+}
+set_io_pin_constraint -pin_names [port_names {req0_* req2_*}] -region bottom:0.5-$west_edge
+set_io_pin_constraint -pin_names [port_names {req1_* req3_*}] -region bottom:[expr {$east_edge - 36}]-[expr {$east_edge + 2}]
+set centre [expr {($centre_west + $centre_east) / 2}]
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]

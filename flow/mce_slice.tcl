@@ -1,0 +1,24 @@
+# mce_slice: expansion slice partition
+
+set design_top mce_slice
+set synth_blackboxes {}
+set synth_period_ps 943
+set planned_cells 19000
+
+# Hardened views read at this level
+set level_lefs {}
+set level_libs {ss {} ff {}}
+
+# Floorplan
+set core_aspect 1.5
+set core_utilization 0.44
+set core_margin 2.16
+set min_route_layer M2
+set max_route_layer M6
+
+# Placement
+set place_density 0.55
+
+# Scan: one chain on clk
+set scan_chains {clk {scan_in scan_out}}
+set place_options {}

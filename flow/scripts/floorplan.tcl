@@ -1,0 +1,195 @@
+# Floorplan: netlist, scan flops, core size, macros, taps, M6 bands, power grid, pins
+source [file join [file dirname [info script]] setup.tcl]
+
+read_lefs
+read_verilog [file join $build_dir 1_synth.v]
+link_design $design_top
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Scan flops: every DFFHQNx1 becomes SDFHx1 on the same nets. Flops of other
+# masters (the reset synchronizers' asynchronous first stages) stay off scan.
+# Each scan input loops to its own output until chains are stitched by
+# location after global placement.
+set scan_master [$db findMaster $scan_flop]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $plain_flop} {
+    continue
+  }
+  set name [$inst getName]
+  $inst rename "${name}_plain"
+  set scan [odb::dbInst_create $block $scan_master $name]
+  foreach term {D CLK QN} {
+    [$scan findITerm $term] connect [[$inst findITerm $term] getNet]
+  }
+  [$scan findITerm SE] connect $scan_enable_net
+  [$scan findITerm SI] connect [[$inst findITerm QN] getNet]
+  odb::dbInst_destroy $inst
+  incr swapped
+}
+puts "Scan swap: $swapped flops to $scan_flop"
+
+read_constraints
+check_constraints
+
+# Core size from the netlist: standard cells, taps and macros at the target utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set row_height 0.27
+set site_width 0.054
+set tap_master [$db findMaster $tap_cell]
+set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
+set tap_distance 25.0
+
+# Taps depend on the core, so size twice
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set core_height [expr {sqrt($core_area / $core_aspect)}]
+  set core_width [expr {$core_height * $core_aspect}]
+  set taps [expr {($core_height / $row_height) * ($core_width / (2 * $tap_distance) + 2)}]
+  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
+}
+set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, taps about %.0f; core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $taps $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $track_script
+set_layers
+
+# Ports by name pattern, for the level's pin constraints
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Macros, keep-outs, pins and M6 bands of this level
+source [file join $flow_dir floorplan $level.tcl]
+
+# Macro legality: placed and fixed, inside the core, on the manufacturing
+# grid, and apart from each other by at least both keep-outs
+set grid [expr {round([$tech getManufacturingGrid])}]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set illegal 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    puts "Illegal macro: $name is not placed"
+    incr illegal
+    continue
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "Illegal macro: $name lies outside the core"
+    incr illegal
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    puts "Illegal macro: $name is off the manufacturing grid"
+    incr illegal
+  }
+  foreach other $macros {
+    if {$other eq $inst || [string compare $name [$other getName]] > 0} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+    set gap_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+    if {$gap_x < 2 * $macro_halo_x * $dbu && $gap_y < 2 * $macro_halo_y * $dbu} {
+      puts "Illegal macro: $name and [$other getName] overlap or share a keep-out"
+      incr illegal
+    }
+  }
+}
+if {$illegal} {
+  error "$illegal macro placement faults"
+}
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+}
+
+# M6 bands: routing blockages across the die where the top's wires cross
+set m6 [$tech findLayer M6]
+foreach band $m6_bands {
+  lassign $band south north
+  odb::dbObstruction_create $block $m6 0 [expr {round($south * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($north * $dbu)}]
+}
+
+# Taps and end caps; rows stop at the macro keep-outs
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Power grid. M6 straps stop at the bands, so the supply pins stay outside them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+define_pdn_grid -name sram -macro -default -halo [list $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+# Pins on M4 (west and east edges) and M5 (north and south edges)
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Supply check: every supply pin on a net, and each net in one piece
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "Unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are on no net"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+write_db [file join $build_dir 2_floorplan.odb]

@@ -1,0 +1,85 @@
+# Synthesis: yosys -c flow/scripts/synth.tcl, with LEVEL, RTL_FILES and OUT_DIR set
+yosys -import
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/platform.tcl
+source $flow_dir/$::env(LEVEL).tcl
+set out $::env(OUT_DIR)
+
+# Kit cells and macros as black boxes
+foreach lib [concat $synth_libs [lmap macro $kit_macros {macro_lib $macro}]] {
+  read_liberty -lib $lib
+}
+
+# RTL; hardened partitions below this level stay black boxes
+set slang_args [list --top $design_top --ignore-assertions]
+foreach module $synth_blackboxes {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $design_top
+
+synth -flatten -top $design_top -run :fine
+synth -top $design_top -run fine:check -noabc
+opt -purge
+
+# Register names: one wire a bit, and each flop named after its output
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# Flops: positive-edge DFFHQNx1, which has the scan twin SDFHx1
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $synth_seq_lib {*}$dont_use_args
+opt
+
+# Logic: ABC maps for delay against the functional period
+set abc_constr [file join $out abc.constr]
+set constr [open $abc_constr w]
+puts $constr "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constr "set_load 3.9"
+close $constr
+set lib_args {}
+foreach lib $synth_libs {
+  lappend lib_args -liberty $lib
+}
+setundef -zero
+abc {*}$lib_args {*}$dont_use_args -constr $abc_constr -D $synth_period_ps \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+check -assert -mapped
+file mkdir [file join $out reports]
+set stat_file [file join $out reports 1_synth.stat]
+tee -q -o $stat_file stat {*}$lib_args {*}[concat {*}[lmap macro $kit_macros {list -liberty [macro_lib $macro]}]]
+write_verilog -noattr -noexpr -nohex -nodec [file join $out 1_synth.v]
+
+# Cell count against the plan's estimate
+set counts {cells 0 flops 0 clock_gates 0 buffers 0 inverters 0 macros 0}
+set stat [open $stat_file]
+while {[gets $stat line] >= 0} {
+  if {[regexp {^\s+(\d+)\s+\S+\s+cells$} $line -> count]} {
+    dict set counts cells $count
+  } elseif {[regexp {^\s+(\d+)\s+\S+\s+(\S+)$} $line -> count cell]} {
+    switch -glob $cell {
+      DFF* - ASYNC* { dict incr counts flops $count }
+      ICG* { dict incr counts clock_gates $count }
+      BUF* { dict incr counts buffers $count }
+      INV* { dict incr counts inverters $count }
+      fake* { dict incr counts macros $count }
+    }
+  }
+}
+close $stat
+set summary [open [file join $out reports 1_synth.summary] w]
+dict for {name count} $counts {
+  puts $summary "$name $count"
+}
+puts $summary "planned_cells $planned_cells"
+puts $summary [format "cells_of_plan_pct %.0f" [expr {100.0 * [dict get $counts cells] / $planned_cells}]]
+close $summary

@@ -1,0 +1,109 @@
+# Implementation flow: Yosys synthesis, then OpenROAD floorplan and placement,
+# one script and one database for each stage, in build/LEVEL/.
+#
+# A stage reruns when the content of its inputs changes. Each stage has a
+# hash file that is rewritten only when the sha256 of its inputs changes,
+# so a fresh checkout with new file dates rebuilds nothing.
+
+FLOW_LEVELS := mce_slice mce_combiner mce_top
+FLOW_THREADS ?= $(or $(THREADS),8)
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+export FLOW_HOME
+
+# Synthesis reads the design's own RTL; the macros' simulation models stay out
+flow_rtl = $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('designs/$(1).json'))['files'] if not f.startswith('rtl/macros/')))" 2>/dev/null)
+
+FLOW_COMMON = flow/platform.tcl flow/$(1).tcl
+SYNTH_INPUTS = flow/scripts/synth.tcl $(call FLOW_COMMON,$(1)) designs/$(1).json $(call flow_rtl,$(1))
+FLOORPLAN_INPUTS = flow/scripts/setup.tcl flow/scripts/floorplan.tcl $(call FLOW_COMMON,$(1)) \
+  flow/floorplan/$(1).tcl constraints/$(1).func.sdc build/$(1)/1_synth.v
+GPLACE_INPUTS = flow/scripts/setup.tcl flow/scripts/global_place.tcl $(call FLOW_COMMON,$(1)) \
+  constraints/$(1).func.sdc build/$(1)/2_floorplan.odb
+PLACE_INPUTS = flow/scripts/setup.tcl flow/scripts/place.tcl $(call FLOW_COMMON,$(1)) \
+  constraints/$(1).func.sdc build/$(1)/3_1_global_place.odb
+
+# Hash file: inputs' sha256 and the tool's version, replaced only on a change
+define flow_hash
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && $(3); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+define flow_openroad
+	@mkdir -p build/$(1)/logs
+	cd $(CURDIR) && LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+	  $(OPENROAD) -no_init -exit flow/scripts/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
+	@grep -h -A30 "^setup_wns_ns" build/$(1)/reports/$(3).summary 2>/dev/null || true
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Every rule of one level
+define flow_stages
+build/$(1)/.1_synth.hash: FORCE
+	$$(call flow_hash,$$@,$$(call SYNTH_INPUTS,$(1)),$(YOSYS) -V)
+
+build/$(1)/.2_floorplan.hash: build/$(1)/1_synth.v FORCE
+	$$(call flow_hash,$$@,$$(call FLOORPLAN_INPUTS,$(1)),$(OPENROAD) -version)
+
+build/$(1)/.3_1_global_place.hash: build/$(1)/2_floorplan.odb FORCE
+	$$(call flow_hash,$$@,$$(call GPLACE_INPUTS,$(1)),$(OPENROAD) -version)
+
+build/$(1)/.3_place.hash: build/$(1)/3_1_global_place.odb FORCE
+	$$(call flow_hash,$$@,$$(call PLACE_INPUTS,$(1)),$(OPENROAD) -version)
+
+build/$(1)/1_synth.v: build/$(1)/.1_synth.hash
+	@mkdir -p build/$(1)/logs
+	LEVEL=$(1) OUT_DIR=build/$(1) RTL_FILES="$$(call flow_rtl,$(1))" \
+	  $(YOSYS) -q -l build/$(1)/logs/1_synth.log -c flow/scripts/synth.tcl \
+	  || { tail -20 build/$(1)/logs/1_synth.log; exit 1; }
+	@cat build/$(1)/reports/1_synth.summary
+
+build/$(1)/2_floorplan.odb: build/$(1)/.2_floorplan.hash
+	$$(call flow_openroad,$(1),floorplan,2_floorplan)
+
+build/$(1)/3_1_global_place.odb: build/$(1)/.3_1_global_place.hash
+	$$(call flow_openroad,$(1),global_place,3_1_global_place)
+
+build/$(1)/3_place.odb: build/$(1)/.3_place.hash
+	$$(call flow_openroad,$(1),place,3_place)
+
+.PRECIOUS: build/$(1)/.1_synth.hash build/$(1)/.2_floorplan.hash build/$(1)/.3_1_global_place.hash build/$(1)/.3_place.hash
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stages,$(level))))
+
+# Short names, early sign-off, floorplan check and picture of each level.
+# Early sign-off reads the placed database, or the netlist of a level that
+# CI does not place. The floorplan check reads the placed database.
+EARLY_INPUT_mce_slice := build/mce_slice/3_1_global_place.odb
+
+define flow_level
+.PHONY: synth-$(1) floorplan-$(1) gplace-$(1) place-$(1) early-$(1) check-floorplan-$(1) image-$(1)
+synth-$(1): build/$(1)/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+gplace-$(1): build/$(1)/3_1_global_place.odb
+place-$(1): build/$(1)/3_place.odb
+
+early-$(1): $(or $(EARLY_INPUT_$(1)),build/$(1)/1_synth.v)
+	$(SIGNOFF) run signoff/$(1).toml --early $$< --out build/$(1)/early
+
+check-floorplan-$(1): $$(or $$(CHECK_ODB),build/$(1)/3_place.odb)
+	$(OPENROAD) -no_init -exit -python scripts/check_floorplan.py $(1) $$<
+
+image-$(1): build/$(1)/3_place.odb
+	$(OPENROAD) -no_init -exit -python flow/scripts/image.py $$< runs/$(1)_place.png
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# CI: the slice through global placement, the floorplan check on that
+# database, and early sign-off on every level
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) gplace-mce_slice
+	$(MAKE) check-floorplan-mce_slice CHECK_ODB=build/mce_slice/3_1_global_place.odb
+	$(MAKE) early-mce_slice early-mce_combiner early-mce_top

@@ -1,0 +1,322 @@
+"""Floorplan and scan targets of a placed level.
+
+Run inside OpenROAD: openroad -no_init -exit -python scripts/check_floorplan.py LEVEL DATABASE
+"""
+
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Targets from the specification, for each level
+TARGETS = {
+    "mce_slice": {
+        "utilization": 44.0,
+        "aspect": 1.5,
+        "top_layer": "M6",
+        "bands": 1 / 3,
+        "sides": [
+            ("req_*", "west"),
+            ("rep_*", "north"),
+            ("cpl_*", "east"),
+            ("*", "south"),
+        ],
+        "clock_middle": "south",
+        "macros": "north_west",
+    },
+    "mce_combiner": {
+        "utilization": 52.0,
+        "aspect": 1.0,
+        "top_layer": "M6",
+        "bands": 1 / 3,
+        "sides": [
+            ("ld0_*", "west"),
+            ("ld2_*", "west"),
+            ("ld1_*", "east"),
+            ("ld3_*", "east"),
+            ("stat_*", "south"),
+            ("*", "north"),
+        ],
+        "clock_middle": "north",
+        "macros": "centre",
+    },
+    "mce_top": {
+        "utilization": None,
+        "aspect": 2.0,
+        "top_layer": "M7",
+        "bands": 0,
+        "sides": [
+            ("req*", "south"),
+            ("rep*", "north"),
+            ("cpl*", "east"),
+            ("scan_*", "south"),
+            ("test_mode", "south"),
+            ("*", "west"),
+        ],
+        "clock_middle": None,
+        "macros": None,
+    },
+}
+
+# Kit SRAMs have every signal pin on the west edge in R0
+PINS_WEST = {"R0", "MX"}
+MIN_PIN_CHANNEL_UM = 5.0
+PLACED_GROWTH_POINTS = 8.0
+SCAN_MASTER = "SDFH"
+UNSCANNED = re.compile(r"first_stage_reg$")
+
+
+def settings(path):
+    """The plain 'set NAME VALUE' lines of a flow settings file."""
+    values = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+([^\s\[{]+)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+
+
+def width(box):
+    return box.xMax() - box.xMin()
+
+
+def height(box):
+    return box.yMax() - box.yMin()
+
+
+def edge_of(box, die):
+    distances = {
+        "west": box.xMin() - die.xMin(),
+        "east": die.xMax() - box.xMax(),
+        "south": box.yMin() - die.yMin(),
+        "north": die.yMax() - box.yMax(),
+    }
+    return min(distances, key=distances.get)
+
+
+def pin_side(inst):
+    orient = inst.getOrient()
+    return "west" if orient in PINS_WEST else "east"
+
+
+def area_um2(master, dbu):
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+def check_layout(check, block, target, level_settings, floorplan_settings):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / dbu / dbu
+
+    # Settings against the targets
+    if target["utilization"] is not None:
+        check.expect(abs(float(level_settings["core_utilization"]) * 100 - target["utilization"]) < 0.01,
+                     f"core_utilization setting {level_settings['core_utilization']} is not {target['utilization']}%")
+    check.expect(abs(float(level_settings.get("core_aspect", target["aspect"])) - target["aspect"]) < 0.01,
+                 f"core_aspect setting is not {target['aspect']}")
+    check.expect(level_settings.get("max_route_layer") == target["top_layer"],
+                 f"max_route_layer setting is not {target['top_layer']}")
+
+    # Outline and utilization
+    aspect = core.dx() / core.dy()
+    check.expect(abs(aspect / target["aspect"] - 1) < 0.01, f"core aspect {aspect:.3f}, target {target['aspect']}")
+    insts = list(block.getInsts())
+    macros = [inst for inst in insts if inst.getMaster().isBlock()]
+    cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+    used = sum(area_um2(inst.getMaster(), dbu) for inst in insts)
+    utilization = 100 * used / core_area
+    print(f"utilization {utilization:.1f}% of a {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um core")
+    if target["utilization"] is not None:
+        low = target["utilization"] - 1
+        high = target["utilization"] + PLACED_GROWTH_POINTS
+        check.expect(low <= utilization <= high, f"utilization {utilization:.1f}% outside {low} to {high}%")
+
+    # Every instance placed; no cell inside a macro keep-out
+    unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
+    check.expect(not unplaced, f"{len(unplaced)} instances unplaced, first {unplaced[:3]}")
+    halo_x = round(float(floorplan_settings.get("macro_halo_x", 0)) * dbu)
+    halo_y = round(float(floorplan_settings.get("macro_halo_y", 0)) * dbu)
+    for macro in macros:
+        box = macro.getBBox()
+        inside = [
+            cell.getName() for cell in cells
+            if cell.isPlaced()
+            and cell.getBBox().xMax() > box.xMin() - halo_x and cell.getBBox().xMin() < box.xMax() + halo_x
+            and cell.getBBox().yMax() > box.yMin() - halo_y and cell.getBBox().yMin() < box.yMax() + halo_y
+        ]
+        check.expect(not inside, f"{len(inside)} cells inside the keep-out of {macro.getName()}, first {inside[:3]}")
+
+    # Macro pins face a channel, and the macros sit where the plan puts them
+    for macro in macros:
+        box = macro.getBBox()
+        side = pin_side(macro)
+        front = (box.xMin() - core.xMin()) if side == "west" else (core.xMax() - box.xMax())
+        for other in macros:
+            other_box = other.getBBox()
+            if other is macro or other_box.yMax() <= box.yMin() or other_box.yMin() >= box.yMax():
+                continue
+            if side == "west" and other_box.xMax() <= box.xMin():
+                front = min(front, box.xMin() - other_box.xMax())
+            if side == "east" and other_box.xMin() >= box.xMax():
+                front = min(front, other_box.xMin() - box.xMax())
+        check.expect(front >= MIN_PIN_CHANNEL_UM * dbu,
+                     f"{macro.getName()} ({macro.getOrient()}) has {front / dbu:.2f} um in front of its pins")
+    if target["macros"] == "north_west" and macros:
+        middle_x = (core.xMin() + core.xMax()) / 2
+        for macro in macros:
+            check.expect(macro.getBBox().xMax() <= middle_x, f"{macro.getName()} reaches the east half")
+        tallest = max(height(macro.getBBox()) for macro in macros)
+        banks = [macro for macro in macros if height(macro.getBBox()) == tallest]
+        for bank in banks:
+            check.expect(core.yMax() - bank.getBBox().yMax() <= 0.1 * dbu,
+                         f"{bank.getName()} is not flush with the north edge")
+        facing = sum(1 for bank in banks if pin_side(bank) == "east")
+        check.expect(facing * 2 == len(banks), f"{facing} of {len(banks)} offset banks mirrored, not half")
+        for macro in macros:
+            if macro not in banks:
+                check.expect(pin_side(macro) == "east", f"{macro.getName()} pins do not face east")
+    if target["macros"] == "centre" and macros:
+        centre_x = sum((m.getBBox().xMin() + m.getBBox().xMax()) / 2 for m in macros) / len(macros)
+        centre_y = sum((m.getBBox().yMin() + m.getBBox().yMax()) / 2 for m in macros) / len(macros)
+        check.expect(abs(centre_x - (core.xMin() + core.xMax()) / 2) < 0.1 * core.dx(), "macros are off the centre in x")
+        check.expect(abs(centre_y - (core.yMin() + core.yMax()) / 2) < 0.1 * core.dy(), "macros are off the centre in y")
+        facing = sum(1 for macro in macros if pin_side(macro) == "east")
+        check.expect(facing * 2 == len(macros), f"{facing} of {len(macros)} partial banks mirrored, not half")
+
+    # Pin sides and layers
+    layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+    top_index = layers.index(target["top_layer"])
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if not boxes:
+            check.expect(False, f"pin {name} is not placed")
+            continue
+        box = boxes[0]
+        layer = box.getTechLayer().getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            check.expect(layer == target["top_layer"], f"supply pin {name} on {layer}")
+            continue
+        check.expect(layers.index(layer) <= top_index, f"pin {name} on {layer}, above {target['top_layer']}")
+        side = next(side for pattern, side in target["sides"] if fnmatch.fnmatchcase(name, pattern))
+        found = edge_of(box, die)
+        check.expect(found == side, f"pin {name} on the {found} edge, not {side}")
+    if target["clock_middle"]:
+        clock = block.findBTerm("clk")
+        box = [box for pin in clock.getBPins() for box in pin.getBoxes()][0]
+        middle = (die.xMin() + die.xMax()) / 2
+        check.expect(abs((box.xMin() + box.xMax()) / 2 - middle) <= dbu, "clk is not at the middle of its edge")
+
+    # M6 bands held for the top's crossings
+    if target["bands"]:
+        blocked = sum(
+            height(obstruction.getBBox())
+            for obstruction in block.getObstructions()
+            if obstruction.getBBox().getTechLayer().getName() == "M6"
+            and width(obstruction.getBBox()) >= die.dx()
+        )
+        share = blocked / die.dy()
+        print(f"M6 bands block {100 * share:.1f}% of the height")
+        check.expect(share >= target["bands"] - 0.01, f"M6 bands block {100 * share:.1f}% of the height, not a third")
+
+
+def trace_chain(block, start_net):
+    """Flops from a scan input, through buffers and inverters, to the port it reaches."""
+    flops = []
+    net = start_net
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        step = None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                return flops, bterm.getName()
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            if master.startswith(SCAN_MASTER) and pin == "SI":
+                flops.append(iterm.getInst().getName())
+                step = iterm.getInst().findITerm("QN").getNet()
+                break
+            if re.match(r"(BUF|INV|HB)", master) and iterm.isInputSignal():
+                outputs = [term for term in iterm.getInst().getITerms() if term.isOutputSignal()]
+                step = outputs[0].getNet()
+                break
+        net = step
+    return flops, None
+
+
+def check_scan(check, block):
+    flops = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not master.isSequential():
+            continue
+        name = master.getName()
+        if name.startswith("ICG"):
+            continue
+        if name.startswith(SCAN_MASTER):
+            flops.append(inst)
+        else:
+            check.expect(bool(UNSCANNED.search(inst.getName())),
+                         f"{inst.getName()} is a {name}, not a scan flop")
+    print(f"{len(flops)} scan flops")
+    enable = block.findBTerm("scan_en")
+    for flop in flops:
+        check.expect(flop.findITerm("SE").getNet() is not None, f"{flop.getName()} SE unconnected")
+    check.expect(enable is not None, "no scan_en port")
+
+    chained = 0
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
+            continue
+        members, end = trace_chain(block, bterm.getNet())
+        print(f"chain {bterm.getName()} to {end}: {len(members)} flops")
+        check.expect(end is not None, f"chain from {bterm.getName()} reaches no scan output")
+        chained += len(members)
+    check.expect(chained == len(flops), f"{chained} of {len(flops)} scan flops on chains")
+
+
+def main():
+    if len(sys.argv) != 3 or sys.argv[1] not in TARGETS:
+        print(f"usage: check_floorplan.py {{{','.join(TARGETS)}}} DATABASE")
+        return 2
+    level, path = sys.argv[1], sys.argv[2]
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, path) is None or db.getChip() is None:
+        print(f"FAIL: cannot read {path}")
+        return 1
+    block = db.getChip().getBlock()
+    level_settings = settings(ROOT / "flow" / f"{level}.tcl")
+    floorplan_settings = settings(ROOT / "flow" / "floorplan" / f"{level}.tcl")
+
+    check = Check()
+    check_layout(check, block, TARGETS[level], level_settings, floorplan_settings)
+    check_scan(check, block)
+    for failure in check.failures:
+        print(f"FAIL: {failure}")
+    print(f"check_floorplan {level}: {'PASS' if not check.failures else 'FAIL'} ({len(check.failures)} failures)")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        status = main()
+    except Exception as error:  # a file or object that can't be read fails the check
+        print(f"FAIL: {type(error).__name__}: {error}")
+        status = 1
+    sys.exit(status)

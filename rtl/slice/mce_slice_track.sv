@@ -1,0 +1,339 @@
+// Completion side of the expansion slice
+//
+// Member completions are taken into an ingress register and counted against
+// the tracking table one edge later. Load completions then go to the combiner
+// and store completions to the requester. Nothing accepted ever waits for
+// another completion: cpl_ready is raised only while a combiner credit, a
+// load-result place and a store place are held for every completion that is
+// not yet classified, and for the one that may arrive next.
+module mce_slice_track
+  import mce_pkg::*;
+#(
+    parameter int LOAD_RESULT_DEPTH = 12,
+    parameter int STORE_DEPTH = 4,
+    parameter int REFUSAL_DEPTH = 8,
+    parameter int WAIT_LIMIT = 6
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic         test_mode,
+    input  logic [1:0]   slice_id,
+
+    // Member completions
+    input  logic         cpl_valid,
+    output logic         cpl_ready,
+    input  logic [73:0]  cpl_hdr,
+    input  logic [255:0] cpl_data,
+
+    // Requester completions
+    output logic         rsp_valid,
+    input  logic         rsp_ready,
+    output logic [73:0]  rsp_hdr,
+    output logic [255:0] rsp_data,
+
+    // Combiner link
+    output logic         cmb_valid,
+    output logic [4:0]   cmb_entry,
+    output logic         cmb_first,
+    output logic         cmb_last,
+    output logic [1:0]   cmb_status,
+    output logic [255:0] cmb_data,
+    input  logic         cmb_credit,
+    input  logic         res_valid,
+    input  logic [4:0]   res_entry,
+    input  logic [1:0]   res_status,
+    input  logic [255:0] res_data,
+
+    // Entries, from and to the request unit
+    output logic         alloc_avail,
+    output logic [4:0]   alloc_entry,
+    output logic         alloc_spare,
+    input  logic         alloc_take,
+    input  logic         open_valid,
+    input  logic [4:0]   open_entry,
+    input  logic [1:0]   open_cls,
+    input  logic [5:0]   open_port,
+    input  logic [7:0]   open_tag,
+    input  logic [3:0]   open_count,
+    input  logic         open_refused,
+
+    // Slice status
+    output logic [2:0]   status_flags,
+    output logic [5:0]   live_count,
+    input  logic [2:0]   status_clear
+);
+
+  localparam int RESULT_BITS = $clog2(LOAD_RESULT_DEPTH + 1);
+  localparam int STORE_BITS = $clog2(STORE_DEPTH + 1);
+
+  logic test_enable;
+
+  assign test_enable = scan_en | test_mode;
+
+  // Completion ingress
+  logic ingress_clk;
+  logic held_valid;
+  logic [1:0] held_cls;
+  logic [7:0] held_tag;
+  logic [1:0] held_status;
+  logic [1:0] held_slice;
+  logic [255:0] held_data;
+
+  mce_clock_gate u_ingress_gate (
+      .clk        (clk),
+      .enable     (cpl_ready),
+      .test_enable(test_enable),
+      .gated_clk  (ingress_clk)
+  );
+
+  always_ff @(posedge ingress_clk) begin
+    held_cls <= cpl_hdr[CLS_LSB+:2];
+    held_tag <= cpl_hdr[TAG_LSB+:8];
+    held_status <= cpl_hdr[STATUS_LSB+:2];
+    held_slice <= cpl_hdr[SLICE_LSB+:2];
+    held_data <= cpl_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= cpl_valid & cpl_ready;
+    end
+  end
+
+  // Tracking table and count loop
+  logic counted_load;
+  logic counted_store_last;
+  logic [4:0] counted_entry;
+  logic counted_first;
+  logic counted_last;
+  logic counted_error;
+  logic stray;
+  logic member_error;
+  logic free_valid;
+  logic [4:0] free_entry;
+  logic [4:0] lookup_entry;
+  logic lookup_store;
+  logic [5:0] lookup_port;
+  logic [7:0] lookup_tag;
+
+  mce_slice_count u_count (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .test_enable       (test_enable),
+      .slice_id          (slice_id),
+      .cpl_valid         (held_valid),
+      .cpl_cls           (held_cls),
+      .cpl_tag           (held_tag),
+      .cpl_status        (held_status),
+      .cpl_slice         (held_slice),
+      .open_valid        (open_valid),
+      .open_entry        (open_entry),
+      .open_cls          (open_cls),
+      .open_port         (open_port),
+      .open_tag          (open_tag),
+      .open_count        (open_count),
+      .open_refused      (open_refused),
+      .free_valid        (free_valid),
+      .free_entry        (free_entry),
+      .counted_load      (counted_load),
+      .counted_store_last(counted_store_last),
+      .counted_entry     (counted_entry),
+      .counted_first     (counted_first),
+      .counted_last      (counted_last),
+      .counted_error     (counted_error),
+      .stray             (stray),
+      .member_error      (member_error),
+      .lookup_entry      (lookup_entry),
+      .lookup_store      (lookup_store),
+      .lookup_port       (lookup_port),
+      .lookup_tag        (lookup_tag)
+  );
+
+  // Combiner link. The count loop's output registers carry the header, so
+  // the data is loaded at the same edge for every load-class completion.
+  logic link_clk;
+
+  mce_clock_gate u_link_gate (
+      .clk        (clk),
+      .enable     (held_valid & (held_cls == CLS_LOAD_CPL)),
+      .test_enable(test_enable),
+      .gated_clk  (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    cmb_data <= held_data;
+  end
+
+  assign cmb_valid = counted_load;
+  assign cmb_entry = counted_entry;
+  assign cmb_first = counted_first;
+  assign cmb_last = counted_last;
+  assign cmb_status = {1'b0, counted_error};
+
+  // Combiner credits. The count lags the link by one edge, since it is
+  // updated from the output registers; the ingress check allows for that.
+  // A returned credit counts at once: it comes from a register one top stage
+  // away, and this keeps the credit loop at seven cycles against eight credits.
+  logic [3:0] credits;
+  logic [3:0] credits_next;
+
+  assign credits_next = credits - 4'(counted_load) + 4'(cmb_credit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 4'(CREDITS);
+    end else begin
+      credits <= credits_next;
+    end
+  end
+
+  // Load results
+  logic result_valid;
+  logic [4:0] result_entry;
+  logic [1:0] result_status;
+  logic [255:0] result_data;
+  logic result_take;
+  logic result_pop;
+  logic [RESULT_BITS-1:0] result_places_kept;
+  logic [RESULT_BITS-1:0] result_places_taken;
+
+  mce_slice_result_queue #(
+      .DEPTH(LOAD_RESULT_DEPTH)
+  ) u_result_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_enable(test_enable),
+      .reserve    (counted_load & counted_last),
+      .res_valid  (res_valid),
+      .res_entry  (res_entry),
+      .res_status (res_status),
+      .res_data   (res_data),
+      .take       (result_take),
+      .pop        (result_pop),
+      .head_valid (result_valid),
+      .head_entry (result_entry),
+      .head_status(result_status),
+      .head_data  (result_data),
+      .places_kept (result_places_kept),
+      .places_taken(result_places_taken)
+  );
+
+  // Requester completions
+  logic [STORE_BITS-1:0] store_places;
+  logic refusal_pop;
+  logic advance;
+  logic starved;
+
+  mce_slice_rsp #(
+      .STORE_DEPTH  (STORE_DEPTH),
+      .REFUSAL_DEPTH(REFUSAL_DEPTH),
+      .WAIT_LIMIT   (WAIT_LIMIT)
+  ) u_rsp (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .test_enable      (test_enable),
+      .store_valid      (counted_store_last),
+      .store_entry      (counted_entry),
+      .store_error      (counted_error),
+      .store_places     (store_places),
+      .refusal_valid    (open_valid & open_refused),
+      .refusal_entry    (open_entry),
+      .refusal_pop      (refusal_pop),
+      .result_valid     (result_valid),
+      .result_entry     (result_entry),
+      .result_status    (result_status),
+      .result_data      (result_data),
+      .result_take      (result_take),
+      .result_pop       (result_pop),
+      .lookup_entry     (lookup_entry),
+      .lookup_store     (lookup_store),
+      .lookup_port      (lookup_port),
+      .lookup_tag       (lookup_tag),
+      .advance          (advance),
+      .starved          (starved),
+      .free_valid       (free_valid),
+      .free_entry       (free_entry),
+      .rsp_valid        (rsp_valid),
+      .rsp_ready        (rsp_ready),
+      .rsp_hdr          (rsp_hdr),
+      .rsp_data         (rsp_data)
+  );
+
+  // Entry allocation
+  mce_slice_alloc #(
+      .REFUSAL_DEPTH(REFUSAL_DEPTH)
+  ) u_alloc (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .alloc_take  (alloc_take),
+      .open_valid  (open_valid),
+      .open_refused(open_refused),
+      .refusal_pop (refusal_pop),
+      .free_valid  (free_valid),
+      .free_entry  (free_entry),
+      .alloc_avail (alloc_avail),
+      .alloc_entry (alloc_entry),
+      .alloc_spare (alloc_spare),
+      .live_count  (live_count)
+  );
+
+  // Ingress ready. Places are counted for the completion in the ingress
+  // register, for one that may be accepted at this edge and for one more,
+  // each taken as a last completion of its class.
+  logic held_load;
+  logic held_store;
+  logic [1:0] load_need;
+  logic [1:0] store_need;
+  logic credit_ok;
+  logic result_ok;
+  logic store_ok;
+  logic [1:0] ready_history;
+  logic skip;
+
+  assign held_load = held_valid & (held_cls == CLS_LOAD_CPL);
+  assign held_store = held_valid & (held_cls == CLS_STORE_CPL);
+  assign load_need = 2'(held_load) + 2'(cpl_ready) + 2'd1;
+  assign store_need = 2'(held_store) + 2'(cpl_ready) + 2'd1;
+  assign credit_ok = credits_next >= 4'(load_need);
+  assign store_ok = store_places >= STORE_BITS'(store_need);
+
+  // rsp_ready arrives late, so it only selects between the two outcomes
+  logic result_ok_kept;
+  logic result_ok_taken;
+
+  assign result_ok_kept = result_places_kept >= RESULT_BITS'(load_need);
+  assign result_ok_taken = result_places_taken >= RESULT_BITS'(load_need);
+  assign result_ok = advance ? result_ok_taken : result_ok_kept;
+
+  // A starved load result gets one skipped cycle at a time. A cycle without
+  // ready in the last three already leaves a turn free on rsp, so no second
+  // one is asked for until that turn has passed.
+  assign skip = starved & cpl_ready & (&ready_history);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_ready <= 1'b0;
+      ready_history <= 2'b00;
+    end else begin
+      cpl_ready <= credit_ok & result_ok & store_ok & ~skip;
+      ready_history <= {ready_history[0], cpl_ready};
+    end
+  end
+
+  // Sticky status flags, set before clear
+  logic [2:0] flag_set;
+
+  assign flag_set = {member_error, open_valid & open_refused, stray};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_flags <= 3'b000;
+    end else begin
+      status_flags <= status_flags & ~status_clear | flag_set;
+    end
+  end
+
+endmodule

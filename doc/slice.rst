@@ -393,3 +393,462 @@ Completion side
 ---------------
 
 This section covers the tracking unit, ``mce_slice_track``.
+
+The unit owns the 32 tracking entries. It takes member completions on ``cpl``, counts them against their
+entries, sends load completions to the combiner on ``cmb``, takes the sums back
+on ``res`` and returns one requester completion per request on ``rsp``. It also
+hands out the tracking entries to the request side and keeps the slice's
+sticky status flags. The request side opens an entry when it has read the
+group, and the completion side frees the entry when the requester completion
+has left.
+
+The unit is built from six modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``mce_slice_track``
+     - completion ingress register, combiner link and credits, ``cpl_ready``,
+       status flags
+   * - ``mce_slice_count``
+     - tracking table and count loop
+   * - ``mce_slice_alloc``
+     - entry allocation, live count, refusal places
+   * - ``mce_slice_result_queue``
+     - load-result queue
+   * - ``mce_slice_rsp``
+     - store and refusal queues, ``rsp`` arbitration and output register
+   * - ``mce_slice_entry_queue``
+     - small queue used for stores and refusals
+
+Completion pipeline
+~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the edge at which ``cpl`` accepts the completion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - ingress register takes ``cls``, ``tag``, ``status``, ``slice`` and the data
+   * - 1
+     - tracking entry updated; the classified completion is registered, and a
+       counted load completion is on ``cmb`` from this edge
+   * - 2
+     - the requester completion of a store whose last member completion this
+       was is loaded into the ``rsp`` output register
+   * - 3
+     - that completion is transferred on ``rsp`` when ``rsp_ready`` is high
+
+A store's completion therefore leaves 3 cycles after its last member
+completion, one cycle inside the bound of 4.
+
+Nothing that has been accepted waits for anything else. Every resource that a
+completion may need after edge 0 is held before ``cpl_ready`` is raised, so a
+store completion never sits behind a load completion that is waiting for a
+combiner credit.
+
+Tracking table
+~~~~~~~~~~~~~~
+
+Each entry is a set of flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Written
+     - Reset
+   * - ``busy``
+     - 1
+     - set when the request side takes the entry, cleared when it is freed
+     - yes
+   * - ``live``
+     - 1
+     - set at open, cleared when the entry is freed
+     - yes
+   * - class
+     - 1
+     - at open: request ``cls[0]``, 0 for a load, 1 for a store
+     - no
+   * - port, tag
+     - 6, 8
+     - at open: the requester's
+     - no
+   * - awaited
+     - 8
+     - at open: slots 0 to count-1, or none for a refused request; each counted
+       completion clears its slot
+     - no
+   * - started
+     - 1
+     - cleared at open, set by the first counted completion
+     - no
+   * - error
+     - 1
+     - cleared at open, set by a counted completion with a non-zero status
+     - no
+
+A completion is counted when its ``slice`` is the slice's own, its ``cls`` is
+2 for a load entry or 3 for a store entry, and its entry is live with its slot
+still awaited. Everything else is dropped and sets the stray flag. A refused
+entry awaits no slot, and an entry whose completions have all been counted
+awaits none either, so completions for them are strays without any further
+check. After a core reset no entry is live.
+
+The counted completion is the last one when it clears the last awaited slot,
+and the first one when ``started`` was clear. Every entry compares the
+ingress register against its own state in parallel and writes only its own
+flops, so the loop from an entry's flops back to them is a decoder, an 8-way
+select of the awaited bit and a few gates. Two completions for one entry on
+consecutive cycles need no forwarding. The 32-way selects come after the loop,
+on the way to the output registers of edge 1.
+
+The first late change removes retired members from the count. Here that means
+leaving their slots out of the awaited mask at open, so the change reaches the
+open path and not the loop. The loop itself also keeps room for added logic:
+in the trial synthesis below, the paths into the table state have at least
+385 ps of slack and those into the classified outputs 367 ps.
+
+Entry allocation
+~~~~~~~~~~~~~~~~
+
+``alloc_entry`` is the lowest free entry, registered one cycle ahead, with
+``alloc_avail`` and ``alloc_spare`` (at least two entries free). When the
+request side takes the entry, the next lowest one is offered at the following
+edge. The take arrives late in the cycle, so both outcomes are computed and the
+take only selects between them. The entry is freed one edge after its
+requester completion has been transferred, and ``live_count`` counts busy
+entries.
+
+Every taken entry also holds a place in the refusal queue until its open shows
+that the request was not refused. ``alloc_avail`` and ``alloc_spare`` are low
+while the refusal queue could not take the refusals of all requests between
+take and open. The queue needs no overflow path and stays small (8 places).
+At one request a cycle at most 5 requests are between take and open, so normal
+traffic never sees this hold.
+
+Combiner link and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A counted load completion is on ``cmb`` for one cycle from edge 1:
+``cmb_entry``, ``cmb_first``, ``cmb_last``, ``cmb_status`` and the data.
+``cmb_status`` is the entry's merged status so far (0 or 1), so on the last
+completion it is the merged status of the request. Bit 1 of ``cmb_status`` is
+always 0.
+
+The slice starts with 8 credits, one per place of its input buffer in the
+combiner, and each ``cmb_valid`` uses one. A returned credit (``cmb_credit``)
+counts in the same cycle, because it comes straight from the top's register
+stage. A credit then serves one completion every 8 cycles.
+
+.. list-table:: Credit loop
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - a-1
+     - ``cpl_ready`` is raised with a credit held for a completion at edge a
+   * - a
+     - completion accepted
+   * - a+1
+     - on ``cmb``
+   * - a+2
+     - top register stage
+   * - a+3
+     - written into the combiner's input buffer
+   * - a+4
+     - picked
+   * - a+5
+     - place released, credit register set
+   * - a+6
+     - top register stage; ``cmb_credit`` is high in the next cycle
+   * - a+7
+     - ``cpl_ready`` is raised again with this credit
+
+With 8 credits one slice can therefore forward one load completion every
+cycle, as long as the combiner picks a completion one edge after it was
+written and releases its place one edge later, as ``mce_combiner`` does.
+
+Ingress ready
+~~~~~~~~~~~~~
+
+``cpl_ready`` is a register. It is raised only when three resources are held
+for every completion that has been accepted but not yet classified: one in the
+ingress register, one that may be accepted at this edge and one that may be
+accepted at the next. Each is taken as the last completion of its class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Needed by
+     - Free count used
+   * - combiner credit
+     - every counted load completion
+     - credits after this edge, including a returned one
+   * - load-result place
+     - a last load completion
+     - places neither reserved nor holding a result after this edge
+   * - store place
+     - a last store completion
+     - store-queue places after this edge, counting a classified store as
+       queued and none as leaving
+
+The ingress register counts only when it holds a completion of that class
+(``cls`` 2 for the first two, 3 for the third). ``rsp_ready`` enters only the
+result count, and only as the select between two precomputed results.
+
+Load-result queue
+~~~~~~~~~~~~~~~~~
+
+A last load completion reserves a place when it is forwarded, so the result on
+``res`` always finds one; ``res`` has no ready. Results are written straight
+from the link into the places, each behind its own clock gate, and leave in the
+order in which they came. The place is free again when its result is loaded
+into the ``rsp`` output register.
+
+The depth is set by the loop from raising ``cpl_ready`` for a last load
+completion to raising it again with the same place. Let P be the number of
+edges from the write into the combiner's input buffer to its result register.
+
+.. list-table:: Result loop
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - a-1
+     - ``cpl_ready`` raised with a place held
+   * - a to a+3
+     - accepted, forwarded, top stage, combiner input buffer
+   * - a+3+P
+     - combiner result register
+   * - a+4+P
+     - top register stage
+   * - a+5+P
+     - written into the queue
+   * - a+6+P
+     - loaded into the ``rsp`` output register; the place counts as free
+       in this cycle
+
+A place is therefore busy for P+7 cycles of each use. ``mce_combiner`` loads
+its result register four edges after the buffer write (pick, partial, sum,
+result), so P is 4 and 11 places would do. We use 12
+(``LOAD_RESULT_DEPTH``), which also covers a combiner one cycle slower. The
+unit testbench measured single-member loads at one a cycle for P of 4 and 5,
+12 in 13 cycles for P of 6 and 12 in 14 for P of 7, as the loop predicts.
+
+Requester completions
+~~~~~~~~~~~~~~~~~~~~~
+
+Store completions go first on ``rsp``. A store whose last completion was
+classified at edge 1 goes straight into the output register at edge 2 when no
+older store completion waits; otherwise it joins the store queue (4 places,
+``STORE_DEPTH``), whose head goes next. The free-place count for
+``cpl_ready`` assumes that the classified store is queued. With a store
+classified every cycle that count needs 3 free places, so 4 is the smallest
+depth that keeps ``cpl_ready`` high for stores at one a cycle.
+
+Load results and refusals share the turns that stores leave free. When both
+wait they alternate. A refusal (``open_refused``) puts its entry number in the
+refusal queue at open and sets the refused flag. Its requester completion has
+status 2 and zero data.
+
+A load result or refusal must not wait for ever behind stores arriving at one a
+cycle. Once the load side has waited ``WAIT_LIMIT`` (6) cycles, ``cpl_ready``
+drops for one cycle. The missing acceptance leaves a free turn on ``rsp`` three
+edges later, after every store already accepted has gone. No second cycle is
+dropped while a dropped one is still on its way. When the store queue is empty
+the load side is served 6 + 5 = 11 cycles after it started waiting. At full
+store rate the store queue holds at most one completion, which costs one more
+dropped cycle, so the wait stays within 15 cycles, against 16 allowed. The
+longest wait measured in the unit testbench was 11 cycles.
+
+The requester completion header is built from the tracking entry when the
+completion is loaded into the output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``cls``
+     - ``{1, class}``: 2 for a load, 3 for a store
+   * - ``port``, ``tag``
+     - from the entry
+   * - ``status``
+     - 2 for a refusal, ``res_status`` for a load, the merged status for a store
+   * - ``group``, ``slice``, ``addr``
+     - 0
+   * - data
+     - the result for a load, else 0
+
+``rsp`` is driven by one output register with no skid register behind it. What
+goes next is chosen from flops alone, and ``rsp_ready`` only decides whether
+the output register loads at this edge and whether the chosen queue moves.
+Its paths are the enable of the output register's clock gate and the queue
+pointers and counts, written as a late select between two precomputed values.
+
+Status flags
+~~~~~~~~~~~~
+
+``status_flags[0]`` is stray, ``[1]`` refused and ``[2]`` member error, the
+order of the slice status word. ``status_clear`` uses the same bits. A flag
+set at the edge of its clear stays set. A stray sets its flag 2 edges after
+the completion was accepted, a member error likewise, and a refusal at its
+open edge.
+
+Reset of the tracking unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears ``busy`` and ``live`` of every entry, the credit count
+(back to 8), the queue pointers and counts, the output valid and the flags.
+``cpl_ready`` and ``alloc_avail`` are low during reset and rise one edge after
+it ends. Completions that arrive after the reset find no live entry and are
+dropped as strays.
+
+Registers and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wide register banks sit behind ``mce_clock_gate``, whose test enable is
+``scan_en | test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Bits
+     - Enable
+   * - completion ingress
+     - 270
+     - ``cpl_ready``
+   * - ``cmb`` data
+     - 256
+     - a load-class completion in the ingress register
+   * - each load-result place
+     - 263
+     - ``res_valid`` and the write pointer at this place
+   * - ``rsp`` output register
+     - 278
+     - output register loads
+   * - each tracking entry's class, port and tag
+     - 15
+     - open of this entry
+
+Data registers have no reset. Control registers (valid bits, pointers,
+counts, ``busy``, ``live``, flags, ``cpl_ready``) have a synchronous reset.
+
+Parameters of the tracking unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Set by
+   * - ``LOAD_RESULT_DEPTH``
+     - 12
+     - result loop, P+7 with P up to 5
+   * - ``STORE_DEPTH``
+     - 4
+     - stores at one a cycle
+   * - ``REFUSAL_DEPTH``
+     - 8
+     - requests between take and open, plus queued refusals
+   * - ``WAIT_LIMIT``
+     - 6
+     - load-side wait within 16 cycles
+
+Verification of the tracking unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit testbench (``tests/unit/slice_track``, ``make -C
+tests/unit/slice_track SEED=n``) drives the unit with a stub request side, a
+member fabric and a stub combiner that has the timing of ``mce_combiner``
+(pick one edge after the buffer write, credit one edge later, result P edges
+after the write) and sums 16-bit lanes. A reference model of the tracking
+table decides at each acceptance whether the completion counts, and checks
+every requester completion (header, data, entry, and that it is not early),
+the flags cycle by cycle, ``live_count``, the allocation and the combiner's
+first marks and buffer occupancy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - What it checks
+   * - mixed traffic
+     - random classes, 1 to 8 members in any order, member errors, refusals,
+       strays of every kind, random ``rsp_ready`` and flag clears
+   * - bursts
+     - all members of a request answering on consecutive cycles
+   * - single-member loads
+     - one slice alone at one load a cycle, at least 98% required
+   * - stores with loads
+     - stores at one a cycle with load results waiting, also after short
+       ``rsp_ready`` drops; store latency and load-side wait
+   * - credit stalls
+     - one credit returned every 4 cycles, as with four slices loading;
+       store latency
+   * - result queue full
+     - ``rsp_ready`` low for 150 cycles at a time with a slow combiner
+   * - core reset
+     - five resets in mid-traffic, old completions arriving after them, a
+       completion offered in the first cycle after each reset
+
+The stray kinds are a wrong slice, an entry that is not live, a slot beyond
+the count, a repeated slot, a wrong class, a refused entry and a completion
+sent before a reset. Twenty seeds passed.
+
+.. list-table:: Results of seed 1
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Bound
+   * - single-member loads per cycle
+     - 100%
+     - at least 98%
+   * - last store completion to requester completion
+     - 3 cycles
+     - 4
+   * - load-side wait behind stores
+     - 11 cycles
+     - 16
+   * - load-result places used at most
+     - 12 of 12
+     -
+
+Twenty faults planted one at a time in the RTL were each caught by the
+testbench, among them a missing credit check, a wrong last detection, a missing
+slice check and clear taking priority over set.
+
+Timing and size of the tracking unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/slice_track/quick_synth.tcl`` maps the unit with Yosys to ASAP7
+LVT cells at SS, and ``quick_sta.tcl`` times it with OpenSTA at 943 ps with
+28 ps of setup uncertainty, 5% derate, ideal clocks and the slice's port
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells
+     - 14,904
+   * - flops
+     - 4,994, of which 3,156 in the load-result queue
+   * - clock gates
+     - 47
+   * - worst slack, register to register
+     - 336 ps
+   * - worst slack, from ports
+     - 66 ps, ``rsp_ready`` (575 ps budget) to ``cpl_ready``

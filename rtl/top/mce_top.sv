@@ -87,6 +87,7 @@ module mce_top (
   logic               core_rst_n;
   logic               top_rst_n;
   logic               apb_rst_n;
+  logic               pready_rst_n;
   logic               core_rst_n_apb;
   logic               apb_rst_n_core;
   logic               handshake_rst_n;
@@ -162,6 +163,15 @@ module mce_top (
       .rst_n_sync (apb_rst_n)
   );
 
+  // pready has its own synchronizer without the test bypass, so that no test-mode path
+  // runs from presetn to apb_pready.
+  mce_reset_sync u_pready_reset_sync (
+      .clk        (pclk),
+      .rst_n_async(presetn),
+      .test_mode  (1'b0),
+      .rst_n_sync (pready_rst_n)
+  );
+
   mce_reset_sync u_core_reset_to_apb (
       .clk        (pclk),
       .rst_n_async(rst_n),
@@ -196,6 +206,7 @@ module mce_top (
   mce_top_apb u_apb (
       .pclk          (pclk),
       .apb_rst_n     (apb_rst_n),
+      .pready_rst_n  (pready_rst_n),
       .core_rst_n    (core_rst_n_apb),
       .psel          (apb_psel),
       .penable       (apb_penable),

@@ -1,12 +1,15 @@
 // APB register block and the pclk ends of the table, status and clear handshakes.
-// Reads and errors are decided in the setup phase and registered, so prdata, pslverr
-// and pready all come from flops, and writes take effect in the access phase.
+// The answer and the error are registered in every cycle without a transfer, so prdata
+// and pslverr come straight from flops, and writes take effect in the access phase.
+// pready is low from the first edge of the APB reset until one cycle after the block
+// leaves it, so no transfer completes on an edge that resets the block.
 // The handshake ends are held in reset while either domain is in reset and for one
 // cycle more, so that their synchronizers hold only samples taken after the core
 // side was reset.
 module mce_top_apb (
     input  logic        pclk,
     input  logic        apb_rst_n,
+    input  logic        pready_rst_n,
     input  logic        core_rst_n,
     input  logic        psel,
     input  logic        penable,
@@ -64,6 +67,8 @@ module mce_top_apb (
   logic [31:0] read_data_lo;
   logic [31:0] read_data_hi;
   logic        abandoned;
+  logic        lost;
+  logic        pready_q;
   logic [31:0] combiner_status;
 
   logic        end_reset;
@@ -126,7 +131,7 @@ module mce_top_apb (
       end
       REG_TBL_STATUS: begin
         read_value[0] = busy;
-        read_value[1] = abandoned;
+        read_value[1] = abandoned | (lost & ~busy);
         read_value[2] = ~core_rst_n;
       end
       REG_RDATA_LO: begin
@@ -152,20 +157,20 @@ module mce_top_apb (
 
   assign access_error = ~listed | (pwrite & read_only) | (pwrite & (word == REG_TBL_CMD) & busy);
 
-  // Setup phase: register the answer
-  assign capture = psel & ~(penable & pready);
+  // pready: low from the first edge of the reset, high one cycle after the block leaves it
+  always_ff @(posedge pclk) begin
+    pready_q <= apb_rst_n;
+  end
+
+  assign pready = pready_q & pready_rst_n;
+
+  // Setup phase, and every cycle without a transfer: register the answer
+  assign capture = ~(psel & penable & pready);
 
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      pready  <= 1'b0;
-      prdata  <= '0;
-      pslverr <= 1'b0;
-    end else begin
-      pready <= 1'b1;
-      if (capture) begin
-        prdata  <= (pwrite | access_error) ? '0 : read_value;
-        pslverr <= access_error;
-      end
+    if (capture) begin
+      prdata  <= (pwrite | access_error) ? '0 : read_value;
+      pslverr <= access_error;
     end
   end
 
@@ -234,10 +239,21 @@ module mce_top_apb (
   end
 
   // A core reset takes any open command with it, also one written in this cycle.
+  // The loss is reported from the cycle in which busy clears.
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      lost <= 1'b0;
+    end else if (!core_rst_n && (outstanding || cmd_fire)) begin
+      lost <= 1'b1;
+    end else if (!busy) begin
+      lost <= 1'b0;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       abandoned <= 1'b0;
-    end else if (!core_rst_n && (outstanding || cmd_fire)) begin
+    end else if (lost && !busy) begin
       abandoned <= 1'b1;
     end else if (fire && (word == REG_TBL_STATUS) && pwdata[1]) begin
       abandoned <= 1'b0;

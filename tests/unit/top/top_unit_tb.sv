@@ -326,6 +326,12 @@ module top_unit_tb;
     end
   end
 
+  // No transfer completes on an edge that resets the APB block
+  always @(posedge pclk) begin
+    if (dut.apb_rst_n === 1'b0 && pready !== 1'b0) fail("apb_pready high in the APB reset");
+    if (presetn === 1'b1 && dut.apb_rst_n === 1'b1 && dut.u_apb.pready_q === 1'b1 && pready !== 1'b1) fail("apb_pready low");
+  end
+
   // APB master
   time last_transfer;
 
@@ -693,7 +699,7 @@ module top_unit_tb;
           // Long reset: busy, core_reset and an empty CMB_STATUS seen over APB
           #(3 * PCLK_PERIOD);
           read_reg(TBL_STATUS, status);
-          if (status[2:0] !== 3'b101 && status[2:0] !== 3'b111) fail($sformatf("TBL_STATUS %h in core reset", status));
+          if (status[2:0] !== 3'b101) fail($sformatf("TBL_STATUS %h in core reset", status));
           expect_reg(CMB_STATUS, 32'h0);
           write_reg(TBL_CMD, 32'h0, 1'b1);
           #(low_ns - 3 * PCLK_PERIOD);

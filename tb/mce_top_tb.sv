@@ -1,0 +1,2798 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of mce_top, written from doc/interface.rst
+module mce_top_tb;
+
+  import mce_bench_pkg::*;
+
+  localparam longint NEVER = 64'sd1 << 60;
+  localparam int WINDOW_NONE = 0;
+  localparam int WINDOW_STORE = 1;
+  localparam int WINDOW_LOAD = 2;
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  int max_failures = 1;
+  real clk_period = 0.943;
+  real pclk_period = 10.0;
+  real time_limit = 60000.0;
+  logic settings_ready = 1'b0;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // Links, indexed by slice
+  logic [3:0] req_valid = '0;
+  logic [3:0][73:0] req_hdr = '0;
+  logic [3:0][255:0] req_data = '0;
+  wire [3:0] req_ready;
+  wire [3:0] rep_valid;
+  wire [3:0][73:0] rep_hdr;
+  wire [3:0][255:0] rep_data;
+  logic [3:0] rep_ready = '0;
+  logic [3:0] cpl_valid = '0;
+  logic [3:0][73:0] cpl_hdr = '0;
+  logic [3:0][255:0] cpl_data = '0;
+  wire [3:0] cpl_ready;
+  wire [3:0] rsp_valid;
+  wire [3:0][73:0] rsp_hdr;
+  wire [3:0][255:0] rsp_data;
+  logic [3:0] rsp_ready = '0;
+
+  // APB
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [6:0] scan_out;
+
+  mce_top dut (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .pclk       (pclk),
+      .presetn    (presetn),
+      .req0_valid (req_valid[0]),
+      .req0_hdr   (req_hdr[0]),
+      .req0_data  (req_data[0]),
+      .req0_ready (req_ready[0]),
+      .req1_valid (req_valid[1]),
+      .req1_hdr   (req_hdr[1]),
+      .req1_data  (req_data[1]),
+      .req1_ready (req_ready[1]),
+      .req2_valid (req_valid[2]),
+      .req2_hdr   (req_hdr[2]),
+      .req2_data  (req_data[2]),
+      .req2_ready (req_ready[2]),
+      .req3_valid (req_valid[3]),
+      .req3_hdr   (req_hdr[3]),
+      .req3_data  (req_data[3]),
+      .req3_ready (req_ready[3]),
+      .rep0_valid (rep_valid[0]),
+      .rep0_hdr   (rep_hdr[0]),
+      .rep0_data  (rep_data[0]),
+      .rep0_ready (rep_ready[0]),
+      .rep1_valid (rep_valid[1]),
+      .rep1_hdr   (rep_hdr[1]),
+      .rep1_data  (rep_data[1]),
+      .rep1_ready (rep_ready[1]),
+      .rep2_valid (rep_valid[2]),
+      .rep2_hdr   (rep_hdr[2]),
+      .rep2_data  (rep_data[2]),
+      .rep2_ready (rep_ready[2]),
+      .rep3_valid (rep_valid[3]),
+      .rep3_hdr   (rep_hdr[3]),
+      .rep3_data  (rep_data[3]),
+      .rep3_ready (rep_ready[3]),
+      .cpl0_valid (cpl_valid[0]),
+      .cpl0_hdr   (cpl_hdr[0]),
+      .cpl0_data  (cpl_data[0]),
+      .cpl0_ready (cpl_ready[0]),
+      .cpl1_valid (cpl_valid[1]),
+      .cpl1_hdr   (cpl_hdr[1]),
+      .cpl1_data  (cpl_data[1]),
+      .cpl1_ready (cpl_ready[1]),
+      .cpl2_valid (cpl_valid[2]),
+      .cpl2_hdr   (cpl_hdr[2]),
+      .cpl2_data  (cpl_data[2]),
+      .cpl2_ready (cpl_ready[2]),
+      .cpl3_valid (cpl_valid[3]),
+      .cpl3_hdr   (cpl_hdr[3]),
+      .cpl3_data  (cpl_data[3]),
+      .cpl3_ready (cpl_ready[3]),
+      .rsp0_valid (rsp_valid[0]),
+      .rsp0_hdr   (rsp_hdr[0]),
+      .rsp0_data  (rsp_data[0]),
+      .rsp0_ready (rsp_ready[0]),
+      .rsp1_valid (rsp_valid[1]),
+      .rsp1_hdr   (rsp_hdr[1]),
+      .rsp1_data  (rsp_data[1]),
+      .rsp1_ready (rsp_ready[1]),
+      .rsp2_valid (rsp_valid[2]),
+      .rsp2_hdr   (rsp_hdr[2]),
+      .rsp2_data  (rsp_data[2]),
+      .rsp2_ready (rsp_ready[2]),
+      .rsp3_valid (rsp_valid[3]),
+      .rsp3_hdr   (rsp_hdr[3]),
+      .rsp3_data  (rsp_data[3]),
+      .rsp3_ready (rsp_ready[3]),
+      .apb_psel   (apb_psel),
+      .apb_penable(apb_penable),
+      .apb_pwrite (apb_pwrite),
+      .apb_paddr  (apb_paddr),
+      .apb_pwdata (apb_pwdata),
+      .apb_prdata (apb_prdata),
+      .apb_pready (apb_pready),
+      .apb_pslverr(apb_pslverr),
+      .scan_en    (1'b0),
+      .test_mode  (1'b0),
+      .scan_in    (7'd0),
+      .scan_out   (scan_out)
+  );
+
+  // Random numbers (xorshift, seeded from +seed)
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic longint unsigned random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random64() % longint'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic logic chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [255:0] random_word();
+    return {random64(), random64(), random64(), random64()};
+  endfunction
+
+  // BF16 lanes for member data; mix 0 is ordinary numbers in nearby binades,
+  // mix 1 adds zeros, subnormals, overflow, infinities and NaNs
+  int data_mix = 0;
+
+  function automatic logic [15:0] random_lane();
+    int pick;
+    logic sign;
+    logic [6:0] fraction;
+    pick = random_below(100);
+    sign = 1'(random64());
+    fraction = 7'(random64());
+    if (data_mix == 0 || pick < 82) begin
+      return {sign, 8'(random_range(118, 136)), fraction};
+    end
+    if (pick < 85) begin
+      return {sign, 15'd0};
+    end
+    if (pick < 88) begin
+      return {sign, 8'd0, 7'(random_range(1, 127))};
+    end
+    if (pick < 92) begin
+      return {sign, 8'd254, fraction};
+    end
+    if (pick < 94) begin
+      return {sign, 8'(random_range(1, 254)), fraction};
+    end
+    if (pick < 97) begin
+      return {sign, 8'd1, fraction};
+    end
+    if (pick < 99) begin
+      return {sign, 15'h7F80};
+    end
+    return {sign, 8'd255, 7'(random_range(1, 127))};
+  endfunction
+
+  function automatic logic [255:0] random_bf16_word();
+    logic [255:0] word;
+    for (int lane = 0; lane < LANES; lane++) begin
+      word[16*lane+:16] = random_lane();
+    end
+    return word;
+  endfunction
+
+  function automatic logic has_nan_lane(logic [255:0] word);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (word[16*lane+:16] == BF16_NAN) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic has_any_nan_lane(logic [255:0] word);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (word[16*lane+14-:8] == 8'hFF && word[16*lane+:7] != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Failures
+  int failures = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
+    failures++;
+    if (failures >= max_failures) begin
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("INFO %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
+  endfunction
+
+  // Scoreboard state
+  int epoch = 0;
+  int next_request_id = 0;
+  Request live_requests[int];
+  Request by_key[SLICES][16384];
+  Request entry_request[SLICES][ENTRIES];
+  Request rep_queue[SLICES][$];
+  Request rep_current[SLICES];
+  Request store_waiting[SLICES][$];
+  int live_model[SLICES];
+  real live_changed[SLICES];
+  logic tag_used[SLICES][16384];
+
+  // Requester models
+  logic req_busy[SLICES];
+  logic req_enable[SLICES];
+  int req_offer_pct[SLICES];
+  int load_pct[SLICES];
+  int bad_class_pct[SLICES];
+  int traffic_groups[SLICES][$];
+  int req_probe[SLICES];
+  logic [73:0] directed_hdr[SLICES][$];
+  logic [255:0] directed_data[SLICES][$];
+  int directed_probe[SLICES][$];
+
+  // Egress and requester sinks
+  int rep_ready_pct[SLICES];
+  logic rep_stall[SLICES];
+  int rsp_ready_pct[SLICES];
+  logic rsp_stall[SLICES];
+  longint last_rep_low[SLICES];
+  longint last_rsp_low[SLICES];
+  logic rep_held[SLICES];
+  logic [73:0] rep_held_hdr[SLICES];
+  logic [255:0] rep_held_data[SLICES];
+  logic rsp_held[SLICES];
+  logic [73:0] rsp_held_hdr[SLICES];
+  logic [255:0] rsp_held_data[SLICES];
+
+  // Member models, by completion link
+  Answer pool[SLICES][$];
+  Answer cpl_current[SLICES];
+  logic cpl_busy[SLICES];
+  logic member_hold[SLICES];
+  logic grouped[SLICES];
+  Request cpl_group_request[SLICES];
+  int cpl_gap_pct[SLICES];
+  int delay_min[SLICES];
+  int delay_max[SLICES];
+  int error_pct[SLICES];
+  int stray_per_mille[SLICES];
+  logic unknown_stray_ok[SLICES];
+  logic [255:0] forced_data[SLICES][$];
+  int stray_count[SLICES];
+
+  // Table model: each word holds one value, or two while it is unresolved
+  logic [63:0] group_value[SLICES][GROUPS][2];
+  int group_known[SLICES][GROUPS];
+  logic count_enabled[SLICES][GROUPS];
+  logic [33:0] offset_value[SLICES][4][256][2];
+  int offset_known[SLICES][4][256];
+  logic pend_active = 1'b0;
+  logic pend_write = 1'b0;
+  int pend_slice = 0;
+  int pend_target = 0;
+  int pend_index = 0;
+  logic [63:0] pend_data = '0;
+
+  // Slice status flags: event times and the last clear window
+  real flag_events[SLICES][3][$];
+  real flag_clear_start[SLICES][3];
+  real flag_clear_end[SLICES][3];
+
+  // Combiner invalid flags: each event may set the flag between low and high
+  real cmb_event_low[SLICES][$];
+  real cmb_event_high[SLICES][$];
+  logic cmb_event_definite[SLICES][$];
+  int cmb_event_request[SLICES][$];
+  real cmb_clear_time[SLICES];
+
+  // APB register shadows
+  logic [31:0] shadow_tbl_addr = '0;
+  logic [31:0] shadow_wdata_lo = '0;
+  logic [31:0] shadow_wdata_hi = '0;
+  logic [63:0] shadow_rdata = '0;
+  logic abandoned_expected = 1'b0;
+  real apb_last_time = 0.0;
+  logic [31:0] apb_read_data = '0;
+  logic apb_error = 1'b0;
+
+  // APB jobs posted by the run sequence
+  int jobs_posted = 0;
+  logic job_now = 1'b0;
+  int jobs_done = 0;
+  int job_kind = 0;
+  logic job_write = 1'b0;
+  logic [11:0] job_address = '0;
+  logic [31:0] job_data = '0;
+  logic job_expect_error = 1'b0;
+  int job_slice = 0;
+  int job_target = 0;
+  int job_index = 0;
+  logic [63:0] job_table_data = '0;
+  real job_start = 0.0;
+  real job_extra = 0.0;
+  logic [31:0] job_result = '0;
+  logic [63:0] job_table_result = '0;
+
+  // Core reset tracking
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  logic core_started = 1'b0;
+  logic core_quiet = 1'b1;
+  real core_fall_time = 0.0;
+  real core_rise_time = 0.0;
+  int apb_low_edges = 0;
+  int apb_high_edges = 0;
+
+  // Figures
+  longint first_replica_max = 0;
+  int first_replica_measured = 0;
+  longint store_completion_max = 0;
+  int store_completion_measured = 0;
+  logic egress_dropped = 1'b0;
+  logic rsp_dropped = 1'b0;
+  int window_kind = WINDOW_NONE;
+  logic [3:0] window_ports = '0;
+  longint window_cycles = 0;
+  longint window_count = 0;
+  longint window_starved = 0;
+  longint last_progress = 0;
+  longint replicas_total = 0;
+  longint completions_total = 0;
+  longint responses_total = 0;
+
+  initial begin : settings
+    real limit;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_failures=%d", max_failures));
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+      if (clk_period <= 0.0) begin
+        clk_period = 0.943;
+      end
+    end
+    if ($value$plusargs("time_limit_ns=%f", limit)) begin
+      time_limit = limit;
+    end
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    for (int k = 0; k < SLICES; k++) begin
+      req_busy[k] = 1'b0;
+      req_enable[k] = 1'b0;
+      req_offer_pct[k] = 100;
+      load_pct[k] = 50;
+      bad_class_pct[k] = 0;
+      req_probe[k] = 0;
+      rep_ready_pct[k] = 100;
+      rep_stall[k] = 1'b0;
+      rsp_ready_pct[k] = 100;
+      rsp_stall[k] = 1'b0;
+      last_rep_low[k] = -1;
+      last_rsp_low[k] = -1;
+      rep_held[k] = 1'b0;
+      rsp_held[k] = 1'b0;
+      rep_held_hdr[k] = '0;
+      rep_held_data[k] = '0;
+      rsp_held_hdr[k] = '0;
+      rsp_held_data[k] = '0;
+      rep_current[k] = null;
+      cpl_current[k] = null;
+      cpl_busy[k] = 1'b0;
+      member_hold[k] = 1'b0;
+      grouped[k] = 1'b0;
+      cpl_group_request[k] = null;
+      cpl_gap_pct[k] = 0;
+      delay_min[k] = 1;
+      delay_max[k] = 4;
+      error_pct[k] = 0;
+      stray_per_mille[k] = 0;
+      unknown_stray_ok[k] = 1'b0;
+      stray_count[k] = 0;
+      live_model[k] = 0;
+      live_changed[k] = 0.0;
+      cmb_clear_time[k] = 0.0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_request[k][entry] = null;
+      end
+      for (int key = 0; key < 16384; key++) begin
+        by_key[k][key] = null;
+        tag_used[k][key] = 1'b0;
+      end
+      for (int group = 0; group < GROUPS; group++) begin
+        group_known[k][group] = 0;
+        count_enabled[k][group] = 1'b0;
+        group_value[k][group][0] = '0;
+        group_value[k][group][1] = '0;
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int index = 0; index < 256; index++) begin
+          offset_known[k][bank][index] = 0;
+          offset_value[k][bank][index][0] = '0;
+          offset_value[k][bank][index][1] = '0;
+        end
+      end
+      for (int flag = 0; flag < 3; flag++) begin
+        flag_clear_start[k][flag] = 0.0;
+        flag_clear_end[k][flag] = 0.0;
+      end
+    end
+    settings_ready = 1'b1;
+  end
+
+  // Core clock from +period_ns, split into whole picoseconds
+  initial begin : core_clock
+    real high;
+    wait (settings_ready);
+    high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(clk_period - high) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  end
+
+  // APB clock, started at a seed-dependent phase so the two clocks drift freely
+  initial begin : apb_clock
+    wait (settings_ready);
+    #(0.001 * real'(random_range(1, 9999)));
+    forever begin
+      #(pclk_period / 2.0) pclk = ~pclk;
+    end
+  end
+
+  initial begin : watchdog
+    wait (settings_ready);
+    #(time_limit);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, time_limit));
+    $finish;
+  end
+
+  // -------------------------------------------------------------------------
+  // Table model
+
+  function automatic logic refuses(logic [1:0] cls, logic [63:0] word, logic enabled);
+    if (cls[1]) begin
+      return 1'b1;
+    end
+    if (!enabled) begin
+      return 1'b1;
+    end
+    if (word[51:48] == 4'd0 || word[51:48] > 4'd8) begin
+      return 1'b1;
+    end
+    if (cls == 2'd0 && !word[53]) begin
+      return 1'b1;
+    end
+    if (cls == 2'd1 && !word[52]) begin
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int word_count(logic [63:0] word);
+    return int'(word[51:48]);
+  endfunction
+
+  // What a request accepted now may read: current words plus a write in flight
+  function automatic void predict(Request r);
+    int k;
+    int group;
+    logic [63:0] words[3];
+    logic enabled[3];
+    int choices;
+    int refusing;
+    int largest;
+    int bank;
+    int index;
+    logic duplicate;
+    k = r.slice;
+    group = int'(r.group);
+    choices = 0;
+    for (int i = 0; i < group_known[k][group]; i++) begin
+      words[choices] = group_value[k][group][i];
+      enabled[choices] = count_enabled[k][group];
+      choices++;
+    end
+    if (choices == 0) begin
+      words[0] = '0;
+      enabled[0] = 1'b0;
+      choices = 1;
+    end
+    if (pend_active && pend_write && pend_slice == k && pend_target == TARGET_GROUP && pend_index[6:0] == group[6:0]) begin
+      words[choices] = pend_data;
+      enabled[choices] = 1'b1;
+      choices++;
+    end
+    refusing = 0;
+    for (int i = 0; i < choices; i++) begin
+      if (refuses(r.cls, words[i], enabled[i])) begin
+        refusing++;
+      end
+    end
+    if (refusing != 0 && refusing != choices) begin
+      fail($sformatf("bench: %s may or may not be refused", r.text()));
+    end
+    r.refused = (refusing != 0);
+    if (r.refused) begin
+      return;
+    end
+
+    r.group_choices = 0;
+    largest = 0;
+    for (int i = 0; i < choices; i++) begin
+      duplicate = 1'b0;
+      for (int j = 0; j < r.group_choices; j++) begin
+        if (r.group_word[j] == words[i]) begin
+          duplicate = 1'b1;
+        end
+      end
+      if (!duplicate) begin
+        if (r.group_choices == 2) begin
+          fail("bench: more than two group words possible");
+        end else begin
+          r.group_word[r.group_choices] = words[i];
+          r.group_choices++;
+        end
+        if (word_count(words[i]) > largest) begin
+          largest = word_count(words[i]);
+        end
+      end
+    end
+
+    for (int slot = 0; slot < largest; slot++) begin
+      bank = slot % 4;
+      index = (group << 1) | (slot / 4);
+      r.offset_choices[slot] = 0;
+      for (int i = 0; i < offset_known[k][bank][index]; i++) begin
+        r.offset[slot][r.offset_choices[slot]] = offset_value[k][bank][index][i][32:0];
+        r.offset_choices[slot]++;
+      end
+      if (pend_active && pend_write && pend_slice == k && pend_target == 1 + bank && pend_index == index) begin
+        if (r.offset_choices[slot] >= 2) begin
+          fail("bench: more than two offset words possible");
+        end else begin
+          r.offset[slot][r.offset_choices[slot]] = pend_data[32:0];
+          r.offset_choices[slot]++;
+        end
+      end
+      if (r.offset_choices[slot] == 0) begin
+        fail($sformatf("bench: offset of slot %0d of group %0d of slice %0d was never written", slot, group, k));
+      end
+    end
+  endfunction
+
+  function automatic int smallest_choice_count(Request r);
+    int smallest;
+    smallest = 99;
+    for (int i = 0; i < r.group_choices; i++) begin
+      if (word_count(r.group_word[i]) < smallest) begin
+        smallest = word_count(r.group_word[i]);
+      end
+    end
+    return smallest;
+  endfunction
+
+  // Keeps the group words whose count equals what the request showed
+  function automatic logic settle_count(Request r, int count);
+    int kept;
+    kept = 0;
+    for (int i = 0; i < r.group_choices; i++) begin
+      if (word_count(r.group_word[i]) == count) begin
+        r.group_word[kept] = r.group_word[i];
+        kept++;
+      end
+    end
+    r.group_choices = kept;
+    if (kept == 0) begin
+      return 1'b0;
+    end
+    r.final_count = count;
+    return 1'b1;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Flags of the slice status word and the combiner status word
+
+  function automatic void flag_event(int k, int flag);
+    flag_events[k][flag].push_back($realtime);
+  endfunction
+
+  function automatic real flag_margin();
+    return 20.0 * clk_period;
+  endfunction
+
+  function automatic void check_flag(int k, int flag, logic value, real read_start, real read_end);
+    logic must_be_set;
+    logic may_be_set;
+    real event_time;
+    must_be_set = 1'b0;
+    may_be_set = 1'b0;
+    for (int i = 0; i < flag_events[k][flag].size(); i++) begin
+      event_time = flag_events[k][flag][i];
+      if (event_time > flag_clear_end[k][flag] && event_time < read_start - flag_margin()) begin
+        must_be_set = 1'b1;
+      end
+      if (event_time >= flag_clear_start[k][flag] - flag_margin() && event_time <= read_end) begin
+        may_be_set = 1'b1;
+      end
+    end
+    if (must_be_set && !value) begin
+      fail($sformatf("slice %0d status flag %0d reads 0 after an event that sets it", k, flag));
+    end
+    if (!may_be_set && value) begin
+      fail($sformatf("slice %0d status flag %0d reads 1 with no event since its clear", k, flag));
+    end
+  endfunction
+
+  function automatic void check_status_word(int k, logic [63:0] word, real read_start, real read_end);
+    if (word[15:3] != 0 || word[63:22] != 0) begin
+      fail($sformatf("slice %0d status word 0x%016h has reserved bits set", k, word));
+    end
+    check_flag(k, FLAG_STRAY, word[0], read_start, read_end);
+    check_flag(k, FLAG_REFUSED, word[1], read_start, read_end);
+    check_flag(k, FLAG_MEMBER_ERROR, word[2], read_start, read_end);
+    if (live_changed[k] < read_start - flag_margin() && word[21:16] != 6'(live_model[k])) begin
+      fail($sformatf("slice %0d status word shows %0d live entries, expected %0d", k, word[21:16], live_model[k]));
+    end
+  endfunction
+
+  function automatic void clear_flags(int k, logic [2:0] mask, real start_time, real end_time);
+    for (int flag = 0; flag < 3; flag++) begin
+      if (mask[flag]) begin
+        flag_clear_start[k][flag] = start_time;
+        flag_clear_end[k][flag] = end_time;
+        while (flag_events[k][flag].size() > 0 && flag_events[k][flag][0] < start_time - flag_margin()) begin
+          void'(flag_events[k][flag].pop_front());
+        end
+      end
+    end
+  endfunction
+
+  function automatic real cmb_margin();
+    return 10.0 * pclk_period + 8.0 * clk_period;
+  endfunction
+
+  function automatic void cmb_event(int k, Request r, logic definite, real low);
+    cmb_event_low[k].push_back(low);
+    cmb_event_high[k].push_back(1.0e12);
+    cmb_event_definite[k].push_back(definite);
+    cmb_event_request[k].push_back(r.id);
+  endfunction
+
+  function automatic void cmb_event_done(int k, Request r);
+    for (int i = 0; i < cmb_event_request[k].size(); i++) begin
+      if (cmb_event_request[k][i] == r.id) begin
+        cmb_event_high[k][i] = $realtime;
+      end
+    end
+  endfunction
+
+  function automatic void check_cmb_status(logic [31:0] word, real read_time);
+    logic must_be_set;
+    logic may_be_set;
+    if (word[31:12] != 0 || word[7:4] != 0) begin
+      fail($sformatf("CMB_STATUS 0x%08h has reserved bits set", word));
+    end
+    if (word[11:8] != 0) begin
+      fail($sformatf("CMB_STATUS 0x%08h shows an overrun, although no slice exceeded its credits", word));
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      must_be_set = 1'b0;
+      may_be_set = 1'b0;
+      for (int i = 0; i < cmb_event_low[k].size(); i++) begin
+        if (cmb_event_definite[k][i] && cmb_event_high[k][i] <= read_time - cmb_margin() &&
+            cmb_event_low[k][i] > cmb_clear_time[k] + cmb_margin()) begin
+          must_be_set = 1'b1;
+        end
+        if (cmb_event_high[k][i] >= cmb_clear_time[k] && cmb_event_low[k][i] <= read_time) begin
+          may_be_set = 1'b1;
+        end
+      end
+      if (must_be_set && !word[k]) begin
+        fail($sformatf("CMB_STATUS invalid flag of slice %0d reads 0 after a result lane became the canonical NaN", k));
+      end
+      if (!may_be_set && word[k]) begin
+        fail($sformatf("CMB_STATUS invalid flag of slice %0d reads 1 with no NaN result since its clear", k));
+      end
+    end
+  endfunction
+
+  function automatic void cmb_clear(int k, real clear_time);
+    cmb_clear_time[k] = clear_time;
+    while (cmb_event_low[k].size() > 0 && cmb_event_high[k][0] < clear_time) begin
+      void'(cmb_event_low[k].pop_front());
+      void'(cmb_event_high[k].pop_front());
+      void'(cmb_event_definite[k].pop_front());
+      void'(cmb_event_request[k].pop_front());
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Core reset: everything in flight is lost, old answers become strays
+
+  function automatic void release_tag(int k, Request r);
+    int key;
+    key = int'({r.port, r.tag});
+    tag_used[k][key] = 1'b0;
+    by_key[k][key] = null;
+  endfunction
+
+  function automatic void flush_core();
+    Request r;
+    int ids[$];
+    epoch++;
+    foreach (live_requests[id]) begin
+      ids.push_back(id);
+    end
+    foreach (ids[i]) begin
+      r = live_requests[ids[i]];
+      release_tag(r.slice, r);
+      r.done = 1'b1;
+      live_requests.delete(ids[i]);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      rep_queue[k].delete();
+      store_waiting[k].delete();
+      rep_current[k] = null;
+      cpl_group_request[k] = null;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_request[k][entry] = null;
+      end
+      live_model[k] = 0;
+      live_changed[k] = $realtime;
+      for (int group = 0; group < GROUPS; group++) begin
+        count_enabled[k][group] = 1'b0;
+      end
+      for (int flag = 0; flag < 3; flag++) begin
+        flag_clear_start[k][flag] = core_fall_time;
+        flag_clear_end[k][flag] = 1.0e12;
+        flag_events[k][flag].delete();
+      end
+      cmb_clear(k, core_fall_time);
+      cmb_clear_time[k] = 1.0e12;
+      cmb_event_low[k].delete();
+      cmb_event_high[k].delete();
+      cmb_event_definite[k].delete();
+      cmb_event_request[k].delete();
+    end
+  endfunction
+
+  function automatic void follow_core_reset();
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == 4) begin
+        flush_core();
+      end
+    end else begin
+      if (core_low_edges > 0) begin
+        core_rise_time = $realtime;
+        for (int k = 0; k < SLICES; k++) begin
+          for (int flag = 0; flag < 3; flag++) begin
+            flag_clear_end[k][flag] = $realtime + 6.0 * clk_period;
+          end
+          cmb_clear_time[k] = $realtime;
+        end
+      end
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    core_quiet = (core_low_edges >= 4) || (core_low_edges == 0 && core_high_edges <= 3);
+    if (!core_started && core_high_edges > 3) begin
+      core_started = 1'b1;
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Requests
+
+  function automatic int reserve_key(int k);
+    int key;
+    key = random_below(16384);
+    for (int tries = 0; tries < 16384; tries++) begin
+      if (!tag_used[k][key]) begin
+        tag_used[k][key] = 1'b1;
+        return key;
+      end
+      key = (key + 1) % 16384;
+    end
+    fail("bench: no free requester tag");
+    return 0;
+  endfunction
+
+  function automatic logic [46:0] random_address();
+    logic [46:0] address;
+    address = 47'(random64());
+    if (chance(15)) begin
+      address[46:30] = '1;
+    end
+    return address;
+  endfunction
+
+  function automatic logic [73:0] request_header(int k, logic [1:0] cls, int group);
+    int key;
+    key = reserve_key(k);
+    return make_header(cls, 6'(key >> 8), 8'(key), 7'(group), 2'(random64()), 2'(random64()), random_address());
+  endfunction
+
+  function automatic logic [1:0] random_class(int k);
+    if (chance(bad_class_pct[k])) begin
+      return chance(50) ? 2'd2 : 2'd3;
+    end
+    return chance(load_pct[k]) ? 2'd0 : 2'd1;
+  endfunction
+
+  function automatic void queue_request(int k, logic [1:0] cls, int group, int probe);
+    directed_hdr[k].push_back(request_header(k, cls, group));
+    directed_data[k].push_back(random_word());
+    directed_probe[k].push_back(probe);
+  endfunction
+
+  function automatic logic next_request(int k, output logic [73:0] header, output logic [255:0] data, output int probe);
+    if (directed_hdr[k].size() > 0) begin
+      header = directed_hdr[k].pop_front();
+      data = directed_data[k].pop_front();
+      probe = directed_probe[k].pop_front();
+      return 1'b1;
+    end
+    if (req_enable[k] && traffic_groups[k].size() > 0 && chance(req_offer_pct[k])) begin
+      header = request_header(k, random_class(k), traffic_groups[k][random_below(traffic_groups[k].size())]);
+      data = random_word();
+      probe = 0;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic drive_request(int k);
+    logic [73:0] header;
+    logic [255:0] data;
+    int probe;
+    if (!req_busy[k]) begin
+      if (next_request(k, header, data, probe)) begin
+        req_busy[k] = 1'b1;
+        req_probe[k] = probe;
+        req_hdr[k] = header;
+        req_data[k] = data;
+      end
+    end
+    req_valid[k] = req_busy[k];
+  endtask
+
+  // Offers a request at once, between clock edges (first cycle after a reset)
+  task automatic offer_now(int k, logic [1:0] cls, int group);
+    if (req_busy[k]) begin
+      return;
+    end
+    req_busy[k] = 1'b1;
+    req_probe[k] = 0;
+    req_hdr[k] = request_header(k, cls, group);
+    req_data[k] = random_word();
+    req_valid[k] = 1'b1;
+  endtask
+
+  task automatic observe_request(int k);
+    Request r;
+    logic [73:0] h;
+    int key;
+    if (!(req_valid[k] && req_ready[k])) begin
+      return;
+    end
+    h = req_hdr[k];
+    r = new();
+    r.id = next_request_id;
+    next_request_id++;
+    r.slice = k;
+    r.epoch = epoch;
+    r.cls = hdr_cls(h);
+    r.port = hdr_port(h);
+    r.tag = hdr_tag(h);
+    r.group = hdr_group(h);
+    r.addr = hdr_addr(h);
+    r.data = req_data[k];
+    r.accept_cycle = cycle;
+    r.accept_time = $realtime;
+    r.probe = req_probe[k];
+    predict(r);
+    req_busy[k] = 1'b0;
+    key = int'({r.port, r.tag});
+    by_key[k][key] = r;
+    live_requests[r.id] = r;
+    live_model[k]++;
+    live_changed[k] = $realtime;
+    last_progress = cycle;
+    if (live_model[k] > ENTRIES) begin
+      fail($sformatf("slice %0d accepted %s with all %0d tracking entries in use", k, r.text(), ENTRIES));
+    end
+    if (r.refused) begin
+      flag_event(k, FLAG_REFUSED);
+    end else begin
+      rep_queue[k].push_back(r);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Replicas and member answers
+
+  task automatic make_answer(Request r, logic [73:0] h);
+    Answer a;
+    int target;
+    logic [1:0] status;
+    logic [1:0] cls;
+    a = new();
+    target = int'(hdr_slice(h));
+    a.target = target;
+    a.request = r;
+    a.slot = int'(h[60:58]);
+    a.epoch = epoch;
+    a.stray = 1'b0;
+    a.kind = "member";
+    status = chance(error_pct[target]) ? 2'(random_range(1, 3)) : 2'd0;
+    cls = (hdr_cls(h) == 2'd0) ? 2'd2 : 2'd3;
+    a.hdr = make_header(cls, hdr_port(h), hdr_tag(h), 7'(random64()), status, hdr_slice(h), 47'(random64()));
+    if (cls == 2'd2) begin
+      a.data = (forced_data[target].size() > 0) ? forced_data[target].pop_front() : random_bf16_word();
+    end else begin
+      a.data = random_word();
+    end
+    a.ready_cycle = grouped[target] ? NEVER : cycle + longint'(random_range(delay_min[target], delay_max[target]));
+    pool[target].push_back(a);
+  endtask
+
+  // Answers of one request, released together once all its replicas are out
+  task automatic release_group(Request r);
+    for (int j = 0; j < SLICES; j++) begin
+      for (int i = 0; i < pool[j].size(); i++) begin
+        if (pool[j][i].request == r && pool[j][i].ready_cycle == NEVER) begin
+          pool[j][i].ready_cycle = cycle + longint'(delay_min[j]);
+        end
+      end
+    end
+  endtask
+
+  function automatic void check_finished(Request r);
+    if (!r.finished && r.final_count >= 0 && r.counted == r.final_count) begin
+      r.finished = 1'b1;
+      if (r.cls == 2'd1) begin
+        store_waiting[r.slice].push_back(r);
+      end
+    end
+  endfunction
+
+  // The emission of the current request ended after r.replicas replicas
+  task automatic close_emission(int k);
+    Request r;
+    r = rep_current[k];
+    rep_current[k] = null;
+    if (r == null) begin
+      return;
+    end
+    if (r.final_count >= 0) begin
+      return;
+    end
+    if (!settle_count(r, r.replicas)) begin
+      fail($sformatf("slice %0d stopped %s after %0d replicas, which matches neither group word", k, r.text(), r.replicas));
+    end
+    check_finished(r);
+    release_group(r);
+  endtask
+
+  task automatic observe_replica(int k);
+    Request r;
+    logic [73:0] h;
+    logic [255:0] data;
+    int slot;
+    int entry;
+    int kept;
+    logic [46:0] expected_address;
+    logic address_ok;
+    longint latency;
+    if (!(rep_valid[k] && rep_ready[k])) begin
+      return;
+    end
+    h = rep_hdr[k];
+    data = rep_data[k];
+    slot = int'(h[60:58]);
+    entry = int'(h[65:61]);
+    last_progress = cycle;
+    replicas_total++;
+
+    if (slot == 0) begin
+      if (rep_current[k] != null) begin
+        close_emission(k);
+      end
+      if (rep_queue[k].size() == 0) begin
+        fail($sformatf("slice %0d sent a replica that no accepted request owes: %s", k, header_text(h)));
+        return;
+      end
+      r = rep_queue[k].pop_front();
+      if (entry_request[k][entry] != null) begin
+        fail($sformatf("slice %0d gave entry %0d to %s while %s still holds it", k, entry, r.text(),
+                       entry_request[k][entry].text()));
+      end
+      r.entry = entry;
+      r.started = 1'b1;
+      r.first_replica_cycle = cycle;
+      entry_request[k][entry] = r;
+      rep_current[k] = r;
+      latency = cycle - r.accept_cycle;
+      first_replica_measured++;
+      if (latency > first_replica_max) begin
+        first_replica_max = latency;
+      end
+    end else begin
+      r = rep_current[k];
+      if (r == null) begin
+        fail($sformatf("slice %0d sent replica slot %0d outside any request: %s", k, slot, header_text(h)));
+        return;
+      end
+      if (entry != r.entry || slot != r.replicas) begin
+        fail($sformatf("slice %0d sent %s as replica %0d of %s", k, header_text(h), r.replicas, r.text()));
+        return;
+      end
+    end
+    if (r.done) begin
+      fail($sformatf("slice %0d sent a replica for %s after its requester completion", k, r.text()));
+    end
+
+    // Header and data against every table word the request may have read
+    if (hdr_cls(h) != r.cls || hdr_group(h) != 0 || hdr_status(h) != 0 || hdr_slice(h) != 2'(k) || data != r.data) begin
+      fail($sformatf("slice %0d replica %s, data %h, for %s", k, header_text(h), data, r.text()));
+    end
+    kept = 0;
+    for (int i = 0; i < r.group_choices; i++) begin
+      if (word_count(r.group_word[i]) > slot && r.group_word[i][6*slot+:6] == hdr_port(h)) begin
+        r.group_word[kept] = r.group_word[i];
+        kept++;
+      end
+    end
+    if (kept == 0) begin
+      fail($sformatf("slice %0d replica slot %0d port %0d matches no group word %016h of %s", k, slot, hdr_port(h),
+                     r.group_word[0], r.text()));
+    end else begin
+      r.group_choices = kept;
+    end
+    address_ok = 1'b0;
+    for (int i = 0; i < r.offset_choices[slot]; i++) begin
+      expected_address = r.addr + 47'({r.offset[slot][i], 3'b000});
+      if (hdr_addr(h) == expected_address) begin
+        address_ok = 1'b1;
+      end
+    end
+    if (!address_ok) begin
+      fail($sformatf("slice %0d replica slot %0d address 0x%012h, expected 0x%012h for %s", k, slot, hdr_addr(h),
+                     47'(r.addr + {r.offset[slot][0], 3'b000}), r.text()));
+    end
+
+    r.replicas++;
+    make_answer(r, h);
+    if (r.group_choices > 0 && smallest_choice_count(r) == word_count(r.group_word[0])) begin
+      // every word left has the same count
+      kept = 1;
+      for (int i = 1; i < r.group_choices; i++) begin
+        if (word_count(r.group_word[i]) != word_count(r.group_word[0])) begin
+          kept = 0;
+        end
+      end
+      if (kept == 1) begin
+        r.final_count = word_count(r.group_word[0]);
+      end
+    end
+    if (r.final_count >= 0 && r.replicas == r.final_count) begin
+      rep_current[k] = null;
+      check_finished(r);
+      release_group(r);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Member completions
+
+  function automatic Answer pick_answer(int j);
+    int ready[$];
+    int choice;
+    Answer a;
+    if (grouped[j] && cpl_group_request[j] != null) begin
+      for (int i = 0; i < pool[j].size(); i++) begin
+        if (pool[j][i].request == cpl_group_request[j] && pool[j][i].ready_cycle <= cycle) begin
+          ready.push_back(i);
+        end
+      end
+    end
+    if (ready.size() == 0) begin
+      for (int i = 0; i < pool[j].size(); i++) begin
+        if (pool[j][i].ready_cycle <= cycle) begin
+          ready.push_back(i);
+        end
+      end
+    end
+    if (ready.size() == 0) begin
+      return null;
+    end
+    choice = ready[random_below(ready.size())];
+    a = pool[j][choice];
+    pool[j].delete(choice);
+    cpl_group_request[j] = a.request;
+    return a;
+  endfunction
+
+  // A completion that the slice must drop, built next to a live one where possible
+  function automatic Answer make_stray(int j);
+    Answer a;
+    Request r;
+    Request base_request;
+    logic [73:0] base_hdr;
+    logic have_base;
+    int kind;
+    int pick;
+    int bases[$];
+    int slots[$];
+    int entries[$];
+    logic [73:0] h;
+    for (int i = 0; i < pool[j].size(); i++) begin
+      r = pool[j][i].request;
+      if (r != null) begin
+        if (!pool[j][i].stray && pool[j][i].epoch == epoch && !r.done && r.started) begin
+          bases.push_back(i);
+        end
+      end
+    end
+    have_base = 1'b0;
+    base_hdr = '0;
+    base_request = null;
+    if (bases.size() > 0) begin
+      pick = bases[random_below(bases.size())];
+      base_hdr = pool[j][pick].hdr;
+      base_request = pool[j][pick].request;
+      have_base = 1'b1;
+    end
+    kind = random_below(5);
+    h = base_hdr;
+    case (kind)
+      0: begin
+        if (!have_base) begin
+          h = make_header(2'(2 + random_below(2)), 6'(random64()), 8'(random64()), 7'd0, 2'd0, 2'(j), 47'd0);
+        end
+        h[48:47] = 2'(j + random_range(1, 3));
+      end
+      1: begin
+        if (!have_base) begin
+          return null;
+        end
+        case (random_below(3))
+          0: h[73:72] = 2'd0;
+          1: h[73:72] = 2'd1;
+          default: h[73:72] = (hdr_cls(base_hdr) == 2'd2) ? 2'd3 : 2'd2;
+        endcase
+      end
+      2: begin
+        if (!have_base) begin
+          return null;
+        end
+        for (int slot = 0; slot < 8; slot++) begin
+          if (base_request.slot_counted[slot]) begin
+            slots.push_back(slot);
+          end
+        end
+        if (slots.size() == 0) begin
+          return null;
+        end
+        h[60:58] = 3'(slots[random_below(slots.size())]);
+      end
+      3: begin
+        if (!have_base) begin
+          return null;
+        end
+        if (base_request.final_count < 1 || base_request.final_count > 7) begin
+          return null;
+        end
+        h[60:58] = 3'(random_range(base_request.final_count, 7));
+      end
+      default: begin
+        if (!unknown_stray_ok[j]) begin
+          return null;
+        end
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          if (entry_request[j][entry] == null) begin
+            entries.push_back(entry);
+          end
+        end
+        if (entries.size() == 0) begin
+          return null;
+        end
+        h = make_header(2'(2 + random_below(2)), 6'(random64()), {5'(entries[random_below(entries.size())]), 3'(random64())},
+                        7'd0, 2'd0, 2'(j), 47'd0);
+      end
+    endcase
+    h[50:49] = 2'(random64());
+    h[57:51] = 7'(random64());
+    h[46:0] = 47'(random64());
+    a = new();
+    a.target = j;
+    a.hdr = h;
+    a.data = random_word();
+    a.ready_cycle = cycle;
+    a.epoch = epoch;
+    a.request = null;
+    a.slot = int'(h[60:58]);
+    a.stray = 1'b1;
+    a.kind = $sformatf("stray kind %0d", kind);
+    return a;
+  endfunction
+
+  task automatic drive_completion(int j);
+    Answer a;
+    if (!cpl_busy[j] && !member_hold[j] && !chance(cpl_gap_pct[j])) begin
+      a = null;
+      if (stray_per_mille[j] > 0 && random_below(1000) < stray_per_mille[j]) begin
+        a = make_stray(j);
+      end
+      if (a == null) begin
+        a = pick_answer(j);
+      end
+      if (a != null) begin
+        cpl_current[j] = a;
+        cpl_busy[j] = 1'b1;
+        cpl_hdr[j] = a.hdr;
+        cpl_data[j] = a.data;
+      end
+    end
+    cpl_valid[j] = cpl_busy[j];
+  endtask
+
+  // Offers a waiting answer at once, between clock edges (first cycle after a reset)
+  task automatic completion_now(int j);
+    Answer a;
+    if (cpl_busy[j] || pool[j].size() == 0) begin
+      return;
+    end
+    a = pool[j].pop_front();
+    cpl_current[j] = a;
+    cpl_busy[j] = 1'b1;
+    cpl_hdr[j] = a.hdr;
+    cpl_data[j] = a.data;
+    cpl_valid[j] = 1'b1;
+  endtask
+
+  task automatic observe_completion(int j);
+    Answer a;
+    Request r;
+    logic [255:0] summed;
+    if (!(cpl_valid[j] && cpl_ready[j])) begin
+      return;
+    end
+    a = cpl_current[j];
+    cpl_busy[j] = 1'b0;
+    last_progress = cycle;
+    completions_total++;
+    if (a == null) begin
+      fail("bench: completion without an answer");
+      return;
+    end
+    if (a.stray || a.epoch != epoch || a.request == null) begin
+      flag_event(j, FLAG_STRAY);
+      stray_count[j]++;
+      return;
+    end
+    r = a.request;
+    if (r.done || r.entry < 0 || r.slot_counted[a.slot]) begin
+      fail($sformatf("bench: answer for slot %0d of %s is not expected", a.slot, r.text()));
+      return;
+    end
+    if (entry_request[j][r.entry] != r) begin
+      fail($sformatf("bench: answer for slot %0d of %s is not expected", a.slot, r.text()));
+      return;
+    end
+    r.slot_counted[a.slot] = 1'b1;
+    if (hdr_status(a.hdr) != 0) begin
+      r.member_error = 1'b1;
+      flag_event(j, FLAG_MEMBER_ERROR);
+    end
+    if (r.cls == 2'd0) begin
+      if (r.counted == 0) begin
+        r.sum = a.data;
+      end else begin
+        summed = bf16_add_lanes(r.sum, a.data);
+        if (has_nan_lane(summed) && !r.sum_has_add_nan) begin
+          r.sum_has_add_nan = 1'b1;
+          cmb_event(j, r, 1'b1, $realtime);
+        end
+        r.sum = summed;
+      end
+    end
+    r.counted++;
+    r.last_completion_cycle = cycle;
+    r.last_completion_time = $realtime;
+    check_finished(r);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Requester completions
+
+  task automatic observe_response(int k);
+    Request r;
+    logic [73:0] h;
+    logic [255:0] data;
+    logic [73:0] expected;
+    logic [255:0] expected_data;
+    logic [1:0] status;
+    int key;
+    longint latency;
+    if (!(rsp_valid[k] && rsp_ready[k])) begin
+      return;
+    end
+    h = rsp_hdr[k];
+    data = rsp_data[k];
+    key = int'({hdr_port(h), hdr_tag(h)});
+    r = by_key[k][key];
+    last_progress = cycle;
+    responses_total++;
+    if (r == null) begin
+      fail($sformatf("slice %0d sent a requester completion that no request owes: %s", k, header_text(h)));
+      return;
+    end
+
+    if (r.refused) begin
+      status = 2'd2;
+      expected_data = '0;
+    end else begin
+      if (!r.started) begin
+        fail($sformatf("slice %0d completed %s before any replica", k, r.text()));
+        return;
+      end
+      if (r.final_count < 0) begin
+        if (rep_current[k] == r) begin
+          rep_current[k] = null;
+        end
+        if (!settle_count(r, r.replicas)) begin
+          fail($sformatf("slice %0d completed %s after %0d replicas, which matches neither group word", k, r.text(),
+                         r.replicas));
+        end
+      end
+      if (r.counted != r.final_count) begin
+        fail($sformatf("slice %0d completed %s with %0d of %0d member completions counted", k, r.text(), r.counted,
+                       r.final_count));
+      end
+      status = r.member_error ? 2'd1 : 2'd0;
+      expected_data = (r.cls == 2'd0) ? r.sum : '0;
+      if (r.cls == 2'd1) begin
+        latency = cycle - r.last_completion_cycle;
+        if (last_rsp_low[k] <= r.last_completion_cycle) begin
+          store_completion_measured++;
+          if (latency > store_completion_max) begin
+            store_completion_max = latency;
+          end
+        end
+      end
+    end
+    expected = make_header((r.cls == 2'd0 || r.cls == 2'd2) ? 2'd2 : 2'd3, r.port, r.tag, 7'd0, status, 2'd0, 47'd0);
+    if (h != expected) begin
+      fail($sformatf("slice %0d requester completion %s, expected %s for %s", k, header_text(h), header_text(expected),
+                     r.text()));
+    end
+    if (data != expected_data) begin
+      fail($sformatf("slice %0d requester completion data\n  got      %h\n  expected %h\n  for %s", k, data,
+                     expected_data, r.text()));
+    end
+
+    // Combiner invalid flag for this result
+    if (r.cls == 2'd0 && !r.refused) begin
+      if (r.sum_has_add_nan) begin
+        cmb_event_done(k, r);
+      end else if (r.final_count == 1 && has_any_nan_lane(r.sum)) begin
+        cmb_event(k, r, 1'b0, r.last_completion_time);
+        cmb_event_done(k, r);
+      end
+    end
+
+    r.done = 1'b1;
+    r.response_cycle = cycle;
+    release_tag(k, r);
+    if (r.started && entry_request[k][r.entry] == r) begin
+      entry_request[k][r.entry] = null;
+    end
+    live_requests.delete(r.id);
+    live_model[k]--;
+    live_changed[k] = $realtime;
+    for (int i = 0; i < store_waiting[k].size(); i++) begin
+      if (store_waiting[k][i] == r) begin
+        store_waiting[k].delete(i);
+        break;
+      end
+    end
+    response_hook(r);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Bounds checked every cycle
+
+  task automatic check_bounds(int k);
+    Request r;
+    if (rep_queue[k].size() > 0) begin
+      r = rep_queue[k][0];
+      if (cycle - r.accept_cycle > 5 && last_rep_low[k] < r.accept_cycle) begin
+        fail($sformatf("slice %0d: no first replica 5 cycles after accepting %s, with rep ready throughout", k,
+                       r.text()));
+        r.accept_cycle = cycle;
+      end
+    end
+    r = rep_current[k];
+    if (r != null) begin
+      if (smallest_choice_count(r) > r.replicas && last_rep_low[k] < cycle - 1 && !rep_valid[k]) begin
+        fail($sformatf("slice %0d paused the replicas of %s with rep ready", k, r.text()));
+      end
+    end
+    for (int i = 0; i < store_waiting[k].size(); i++) begin
+      r = store_waiting[k][i];
+      if (cycle - r.last_completion_cycle > 4 && last_rsp_low[k] <= r.last_completion_cycle) begin
+        fail($sformatf("slice %0d: no requester completion 4 cycles after the last member completion of %s", k,
+                       r.text()));
+        store_waiting[k].delete(i);
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_quiet(int k);
+    if (core_quiet && (req_ready[k] || cpl_ready[k] || rep_valid[k] || rsp_valid[k])) begin
+      fail($sformatf("slice %0d link active during core reset (req_ready %0d cpl_ready %0d rep_valid %0d rsp_valid %0d)",
+                     k, req_ready[k], cpl_ready[k], rep_valid[k], rsp_valid[k]));
+    end
+  endtask
+
+  // The engine holds what it offers until the transfer
+  task automatic check_held(int k);
+    if (rep_held[k] && core_low_edges == 0) begin
+      if (!rep_valid[k] || rep_hdr[k] != rep_held_hdr[k] || rep_data[k] != rep_held_data[k]) begin
+        fail($sformatf("rep%0d changed or withdrew a replica before it was taken: %s", k, header_text(rep_held_hdr[k])));
+      end
+    end
+    if (rsp_held[k] && core_low_edges == 0) begin
+      if (!rsp_valid[k] || rsp_hdr[k] != rsp_held_hdr[k] || rsp_data[k] != rsp_held_data[k]) begin
+        fail($sformatf("rsp%0d changed or withdrew a completion before it was taken: %s", k, header_text(rsp_held_hdr[k])));
+      end
+    end
+    rep_held[k] = rep_valid[k] && !rep_ready[k] && !core_quiet && core_low_edges == 0;
+    rep_held_hdr[k] = rep_hdr[k];
+    rep_held_data[k] = rep_data[k];
+    rsp_held[k] = rsp_valid[k] && !rsp_ready[k] && !core_quiet && core_low_edges == 0;
+    rsp_held_hdr[k] = rsp_hdr[k];
+    rsp_held_data[k] = rsp_data[k];
+  endtask
+
+  task automatic measure();
+    logic starved;
+    if (window_kind == WINDOW_NONE) begin
+      return;
+    end
+    window_cycles++;
+    starved = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (window_kind == WINDOW_STORE && rep_valid[k] && rep_ready[k] && hdr_cls(rep_hdr[k]) == 2'd1) begin
+        window_count++;
+      end
+      if (window_kind == WINDOW_LOAD && cpl_valid[k] && cpl_ready[k] && hdr_cls(cpl_hdr[k]) == 2'd2) begin
+        window_count++;
+      end
+      if (window_ports[k] && window_kind == WINDOW_LOAD && !cpl_valid[k]) begin
+        starved = 1'b1;
+      end
+      if (window_ports[k] && window_kind == WINDOW_STORE && !req_valid[k]) begin
+        starved = 1'b1;
+      end
+    end
+    if (starved) begin
+      window_starved++;
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Cycle process: sample every link, then drive the next cycle
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    follow_core_reset();
+    for (int k = 0; k < SLICES; k++) begin
+      if (!rep_ready[k]) begin
+        last_rep_low[k] = cycle;
+        if (core_started) begin
+          egress_dropped = 1'b1;
+        end
+      end
+      if (!rsp_ready[k]) begin
+        last_rsp_low[k] = cycle;
+        if (core_started) begin
+          rsp_dropped = 1'b1;
+        end
+      end
+    end
+    if (core_started) begin
+      for (int k = 0; k < SLICES; k++) begin
+        check_quiet(k);
+        check_held(k);
+      end
+      if (!core_quiet) begin
+        for (int k = 0; k < SLICES; k++) begin
+          observe_response(k);
+        end
+        for (int k = 0; k < SLICES; k++) begin
+          observe_request(k);
+        end
+        for (int k = 0; k < SLICES; k++) begin
+          observe_replica(k);
+        end
+        for (int k = 0; k < SLICES; k++) begin
+          observe_completion(k);
+        end
+        for (int k = 0; k < SLICES; k++) begin
+          check_bounds(k);
+        end
+      end
+      measure();
+      if (live_requests.num() > 0 && cycle - last_progress > 3000) begin
+        fail("no transfer on any link for 3000 cycles with requests outstanding");
+        last_progress = cycle;
+      end
+    end else begin
+      last_progress = cycle;
+    end
+  end
+
+  // Inputs change on the falling edge, away from the edge that samples them
+  always @(negedge clk) begin
+    for (int k = 0; k < SLICES; k++) begin
+      drive_request(k);
+      drive_completion(k);
+      rep_ready[k] = !rep_stall[k] && chance(rep_ready_pct[k]);
+      rsp_ready[k] = !rsp_stall[k] && chance(rsp_ready_pct[k]);
+    end
+  end
+
+  // APB ready follows the APB reset
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_low_edges++;
+      apb_high_edges = 0;
+      if (apb_low_edges >= 2 && apb_pready) begin
+        fail("apb_pready is high while the APB block is in reset");
+      end
+    end else begin
+      apb_low_edges = 0;
+      apb_high_edges++;
+      if (apb_high_edges >= 5 && !apb_pready) begin
+        fail("apb_pready is low outside the APB reset");
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // APB master
+
+  // An access drives its setup phase at the next falling edge of pclk, or at
+  // once when now is set (first cycle after a reset, between the edges)
+  logic apb_active = 1'b0;
+
+  task automatic apb_access(logic write, logic [11:0] address, logic [31:0] wdata, logic now);
+    int waited;
+    if (!now) begin
+      @(negedge pclk);
+    end
+    apb_active = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : 32'(random64());
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready) begin
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB access to 0x%03h never completes", address));
+        break;
+      end
+    end
+    apb_read_data = apb_prdata;
+    apb_error = apb_pslverr;
+    apb_last_time = $realtime;
+    apb_active = 1'b0;
+  endtask
+
+  always @(negedge pclk) begin
+    if (!apb_active) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+  end
+
+  task automatic do_apb_write(logic [11:0] address, logic [31:0] data, logic expect_error);
+    apb_access(1'b1, address, data, job_now);
+    job_now = 1'b0;
+    if (apb_error != expect_error) begin
+      fail($sformatf("APB write of 0x%08h to 0x%03h gives pslverr %0d, expected %0d", data, address, apb_error,
+                     expect_error));
+    end
+  endtask
+
+  task automatic do_apb_read(logic [11:0] address, logic expect_error, output logic [31:0] data);
+    apb_access(1'b0, address, 32'd0, job_now);
+    job_now = 1'b0;
+    data = apb_read_data;
+    if (apb_error != expect_error) begin
+      fail($sformatf("APB read of 0x%03h gives pslverr %0d, expected %0d", address, apb_error, expect_error));
+    end
+  endtask
+
+  task automatic do_apb_expect(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    do_apb_read(address, 1'b0, data);
+    if (data != expected) begin
+      fail($sformatf("APB register 0x%03h reads 0x%08h, expected 0x%08h", address, data, expected));
+    end
+  endtask
+
+  // Polls TBL_STATUS until busy clears, within the bound of the specification
+  task automatic do_wait_table(real start_time, real extra, output logic [31:0] status);
+    real limit;
+    limit = 64.0 * clk_period + 8.0 * pclk_period + 3.0 * pclk_period + extra;
+    forever begin
+      do_apb_read(REG_TBL_STATUS, 1'b0, status);
+      if (!status[0]) begin
+        break;
+      end
+      if ($realtime - start_time > limit) begin
+        fail($sformatf("table command started at %0.1f ns still busy after %0.1f ns", start_time, $realtime - start_time));
+        break;
+      end
+    end
+    if (status[31:3] != 0) begin
+      fail($sformatf("TBL_STATUS 0x%08h has reserved bits set", status));
+    end
+  endtask
+
+  task automatic do_table_address(int k, int target, int index);
+    logic [31:0] value;
+    value = {16'd0, 8'(index), 1'b0, 3'(target), 2'b00, 2'(k)};
+    if (chance(25)) begin
+      value = value | (32'(random64()) & 32'hFFFF_008C);
+    end
+    do_apb_write(REG_TBL_ADDR, value, 1'b0);
+    shadow_tbl_addr = value & 32'h0000_FF73;
+  endtask
+
+  task automatic do_table_data(logic [63:0] data);
+    if (data[31:0] != shadow_wdata_lo || chance(10)) begin
+      do_apb_write(REG_TBL_WDATA_LO, data[31:0], 1'b0);
+      shadow_wdata_lo = data[31:0];
+    end
+    if (data[63:32] != shadow_wdata_hi || chance(10)) begin
+      do_apb_write(REG_TBL_WDATA_HI, data[63:32], 1'b0);
+      shadow_wdata_hi = data[63:32];
+    end
+  endtask
+
+  // Applies a finished write to the model
+  function automatic void commit_write(int k, int target, int index, logic [63:0] data, real start_time, real end_time);
+    if (target == TARGET_GROUP) begin
+      group_value[k][index%GROUPS][0] = data;
+      group_known[k][index%GROUPS] = 1;
+      count_enabled[k][index%GROUPS] = 1'b1;
+    end else if (target >= 1 && target <= 4) begin
+      offset_value[k][target-1][index][0] = data[33:0];
+      offset_known[k][target-1][index] = 1;
+    end else if (target == TARGET_STATUS) begin
+      clear_flags(k, data[2:0], start_time, end_time);
+    end
+  endfunction
+
+  // Checks a table word read back against the model, resolving an open word
+  function automatic void check_read(int k, int target, int index, logic [63:0] data, real start_time, real end_time);
+    logic matched;
+    if (target == TARGET_GROUP) begin
+      if (group_known[k][index%GROUPS] == 0) begin
+        return;
+      end
+      matched = 1'b0;
+      for (int i = 0; i < group_known[k][index%GROUPS]; i++) begin
+        if (group_value[k][index%GROUPS][i] == data) begin
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("slice %0d group %0d reads 0x%016h, expected 0x%016h", k, index % GROUPS, data,
+                       group_value[k][index%GROUPS][0]));
+      end
+      group_value[k][index%GROUPS][0] = data;
+      group_known[k][index%GROUPS] = 1;
+    end else if (target >= 1 && target <= 4) begin
+      if (data[63:34] != 0) begin
+        fail($sformatf("slice %0d offset bank %0d word %0d reads 0x%016h, bits 63:34 must read 0", k, target - 1, index, data));
+      end
+      if (offset_known[k][target-1][index] == 0) begin
+        return;
+      end
+      matched = 1'b0;
+      for (int i = 0; i < offset_known[k][target-1][index]; i++) begin
+        if (offset_value[k][target-1][index][i] == data[33:0]) begin
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("slice %0d offset bank %0d word %0d reads 0x%016h, expected 0x%016h", k, target - 1, index,
+                       data, 64'(offset_value[k][target-1][index][0])));
+      end
+      offset_value[k][target-1][index][0] = data[33:0];
+      offset_known[k][target-1][index] = 1;
+    end else if (target == TARGET_STATUS) begin
+      check_status_word(k, data, start_time, end_time);
+    end else if (data != 0) begin
+      fail($sformatf("slice %0d target %0d reads 0x%016h, expected 0", k, target, data));
+    end
+  endfunction
+
+  // One table command through the APB registers
+  task automatic do_table_command(logic write, int k, int target, int index, logic [63:0] data, output logic [63:0] read_data);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    real start_time;
+    do_table_address(k, target, index);
+    if (write) begin
+      do_table_data(data);
+      pend_active = 1'b1;
+      pend_write = 1'b1;
+      pend_slice = k;
+      pend_target = target;
+      pend_index = index;
+      pend_data = (target >= 1 && target <= 4) ? {30'd0, data[33:0]} : data;
+    end
+    start_time = $realtime;
+    do_apb_write(REG_TBL_CMD, {31'd0, write}, 1'b0);
+    do_wait_table(start_time, 0.0, status);
+    if (status[1] != abandoned_expected || status[2]) begin
+      fail($sformatf("TBL_STATUS 0x%08h after a table command, expected abandoned %0d and no core reset", status,
+                     abandoned_expected));
+    end
+    if (write) begin
+      commit_write(k, target, index, data, start_time, $realtime);
+      pend_active = 1'b0;
+      read_data = '0;
+    end else begin
+      do_apb_read(REG_TBL_RDATA_LO, 1'b0, low);
+      do_apb_read(REG_TBL_RDATA_HI, 1'b0, high);
+      read_data = {high, low};
+      shadow_rdata = read_data;
+      check_read(k, target, index, read_data, start_time, $realtime);
+    end
+  endtask
+
+
+  function automatic logic [63:0] group_word(int count, logic [1:0] op, logic [47:0] members);
+    return {10'(random64()), op, 4'(count), members};
+  endfunction
+
+  function automatic logic [47:0] random_members();
+    return 48'(random64());
+  endfunction
+
+  // Offsets first, then the group word, so a group is only enabled complete
+  task automatic program_group(int k, int group, int count, logic [1:0] op, logic [47:0] members);
+    logic [63:0] offset;
+    for (int slot = 0; slot < count && slot < 8; slot++) begin
+      offset = {30'(random64()), random_below(8) == 0 ? 1'b1 : 1'b0, 33'(random64())};
+      if (chance(20)) begin
+        offset[32:20] = '1;
+      end
+      table_write(k, 1 + slot % 4, (group << 1) | (slot / 4), offset);
+    end
+    table_write(k, TARGET_GROUP, group, group_word(count, op, members));
+  endtask
+
+  task automatic read_status(int k);
+    table_read(k, TARGET_STATUS, random_below(256));
+  endtask
+
+  task automatic clear_status(int k);
+    table_write(k, TARGET_STATUS, random_below(256), {61'(random64()), 3'b111});
+  endtask
+
+  task automatic do_read_cmb();
+    logic [31:0] word;
+    do_apb_read(REG_CMB_STATUS, 1'b0, word);
+    check_cmb_status(word, apb_last_time);
+  endtask
+
+  task automatic do_clear_cmb(logic [3:0] mask);
+    do_apb_write(REG_CMB_CLEAR, {28'(random64()), mask}, 1'b0);
+    for (int k = 0; k < SLICES; k++) begin
+      if (mask[k]) begin
+        cmb_clear(k, apb_last_time - pclk_period);
+      end
+    end
+  endtask
+
+  // Register accesses run in one APB process. The run sequences post each
+  // access and wait for it, so every access is compiled once rather than
+  // inlined at each of its call sites.
+  localparam int JOB_WRITE = 0;
+  localparam int JOB_READ = 1;
+  localparam int JOB_EXPECT = 2;
+  localparam int JOB_TABLE = 3;
+  localparam int JOB_TABLE_ADDRESS = 4;
+  localparam int JOB_TABLE_DATA = 5;
+  localparam int JOB_WAIT_TABLE = 6;
+  localparam int JOB_CMB_READ = 7;
+  localparam int JOB_CMB_CLEAR = 8;
+
+  initial begin : apb_server
+    logic [31:0] word;
+    logic [63:0] table_word;
+    forever begin
+      wait (jobs_posted > jobs_done);
+      case (job_kind)
+        JOB_WRITE: do_apb_write(job_address, job_data, job_expect_error);
+        JOB_READ: begin
+          do_apb_read(job_address, job_expect_error, word);
+          job_result = word;
+        end
+        JOB_EXPECT: do_apb_expect(job_address, job_data);
+        JOB_TABLE: begin
+          do_table_command(job_write, job_slice, job_target, job_index, job_table_data, table_word);
+          job_table_result = table_word;
+        end
+        JOB_TABLE_ADDRESS: do_table_address(job_slice, job_target, job_index);
+        JOB_TABLE_DATA: do_table_data(job_table_data);
+        JOB_WAIT_TABLE: begin
+          do_wait_table(job_start, job_extra, word);
+          job_result = word;
+        end
+        JOB_CMB_READ: do_read_cmb();
+        JOB_CMB_CLEAR: do_clear_cmb(job_data[3:0]);
+        default: fail("bench: unknown APB job");
+      endcase
+      jobs_done++;
+    end
+  end
+
+  task automatic run_job(int kind);
+    job_kind = kind;
+    jobs_posted++;
+    wait (jobs_done == jobs_posted);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, logic expect_error);
+    job_address = address;
+    job_data = data;
+    job_expect_error = expect_error;
+    run_job(JOB_WRITE);
+  endtask
+
+  task automatic apb_read(logic [11:0] address, logic expect_error, output logic [31:0] data);
+    job_address = address;
+    job_expect_error = expect_error;
+    run_job(JOB_READ);
+    data = job_result;
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected);
+    job_address = address;
+    job_data = expected;
+    run_job(JOB_EXPECT);
+  endtask
+
+  task automatic table_command(logic write, int k, int target, int index, logic [63:0] data, output logic [63:0] read_data);
+    job_write = write;
+    job_slice = k;
+    job_target = target;
+    job_index = index;
+    job_table_data = data;
+    run_job(JOB_TABLE);
+    read_data = job_table_result;
+  endtask
+
+  task automatic table_write(int k, int target, int index, logic [63:0] data);
+    logic [63:0] unused;
+    table_command(1'b1, k, target, index, data, unused);
+  endtask
+
+  task automatic table_read(int k, int target, int index);
+    logic [63:0] unused;
+    table_command(1'b0, k, target, index, 64'd0, unused);
+  endtask
+
+  task automatic write_table_address(int k, int target, int index);
+    job_slice = k;
+    job_target = target;
+    job_index = index;
+    run_job(JOB_TABLE_ADDRESS);
+  endtask
+
+  task automatic write_table_data(logic [63:0] data);
+    job_table_data = data;
+    run_job(JOB_TABLE_DATA);
+  endtask
+
+  task automatic wait_table(real start_time, real extra, output logic [31:0] status);
+    job_start = start_time;
+    job_extra = extra;
+    run_job(JOB_WAIT_TABLE);
+    status = job_result;
+  endtask
+
+  task automatic read_cmb_status();
+    run_job(JOB_CMB_READ);
+  endtask
+
+  task automatic clear_cmb_status(logic [3:0] mask);
+    job_data = {28'd0, mask};
+    run_job(JOB_CMB_CLEAR);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run control
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic start_engine();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(20.0 + 0.001 * real'(random_range(0, 9999)));
+    presetn = 1'b1;
+    #(0.001 * real'(random_range(0, 4999)));
+    rst_n = 1'b1;
+    wait_cycles(8);
+    @(posedge pclk);
+    repeat (5) @(posedge pclk);
+  endtask
+
+  function automatic logic members_idle();
+    for (int j = 0; j < SLICES; j++) begin
+      if (cpl_busy[j]) begin
+        return 1'b0;
+      end
+      for (int i = 0; i < pool[j].size(); i++) begin
+        if (pool[j][i].epoch == epoch && !pool[j][i].stray) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic pause_requests();
+    for (int k = 0; k < SLICES; k++) begin
+      req_enable[k] = 1'b0;
+    end
+    for (int waited = 0; waited < 5000; waited++) begin
+      if (!req_busy[0] && !req_busy[1] && !req_busy[2] && !req_busy[3] && directed_hdr[0].size() == 0 &&
+          directed_hdr[1].size() == 0 && directed_hdr[2].size() == 0 && directed_hdr[3].size() == 0) begin
+        return;
+      end
+      wait_cycles(1);
+    end
+    fail("requests offered for 5000 cycles are still not accepted");
+  endtask
+
+  // Stops new requests and waits until every request has its completion
+  task automatic drain(int limit);
+    pause_requests();
+    for (int k = 0; k < SLICES; k++) begin
+      member_hold[k] = 1'b0;
+      stray_per_mille[k] = 0;
+      unknown_stray_ok[k] = 1'b0;
+      rep_stall[k] = 1'b0;
+      rsp_stall[k] = 1'b0;
+    end
+    for (int waited = 0; waited < limit; waited++) begin
+      if (live_requests.num() == 0 && members_idle()) begin
+        wait_cycles(4);
+        return;
+      end
+      wait_cycles(1);
+    end
+    foreach (live_requests[id]) begin
+      note($sformatf("outstanding: %s", live_requests[id].text()));
+    end
+    fail($sformatf("%0d requests still outstanding %0d cycles into the drain", live_requests.num(), limit));
+  endtask
+
+  task automatic traffic(logic [3:0] slices, int loads);
+    for (int k = 0; k < SLICES; k++) begin
+      req_enable[k] = slices[k];
+      load_pct[k] = loads;
+    end
+  endtask
+
+  task automatic open_window(int kind, logic [3:0] ports);
+    window_kind = WINDOW_NONE;
+    window_cycles = 0;
+    window_count = 0;
+    window_starved = 0;
+    window_ports = ports;
+    window_kind = kind;
+  endtask
+
+  function automatic real close_window(real per_cycle);
+    window_kind = WINDOW_NONE;
+    if (window_cycles == 0) begin
+      return 0.0;
+    end
+    note($sformatf("window: %0d cycles, %0d transfers, %0d cycles not offered", window_cycles, window_count,
+                   window_starved));
+    return 100.0 * real'(window_count) / (per_cycle * real'(window_cycles));
+  endfunction
+
+  // Hook for runs that time individual requests
+  longint probe_latency[$];
+  int probe_kind[$];
+
+  function automatic void response_hook(Request r);
+    if (r.probe != 0) begin
+      probe_kind.push_back(r.probe);
+      probe_latency.push_back(r.refused ? (r.response_cycle - r.accept_cycle) : (r.response_cycle - r.last_completion_cycle));
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Runs
+
+  task automatic set_links(int k, int rep_pct, int rsp_pct, int gap_pct, int shortest, int longest);
+    rep_ready_pct[k] = rep_pct;
+    rsp_ready_pct[k] = rsp_pct;
+    cpl_gap_pct[k] = gap_pct;
+    delay_min[k] = shortest;
+    delay_max[k] = longest;
+  endtask
+
+  task automatic wait_members_empty(int limit);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (pool[0].size() == 0 && pool[1].size() == 0 && pool[2].size() == 0 && pool[3].size() == 0 &&
+          !cpl_busy[0] && !cpl_busy[1] && !cpl_busy[2] && !cpl_busy[3]) begin
+        return;
+      end
+      wait_cycles(1);
+    end
+    fail("member answers still waiting");
+  endtask
+
+  task automatic check_rate(string name, real rate);
+    $display("FIGURE %s %0.2f", name, rate);
+    if (rate < 98.0) begin
+      fail($sformatf("%s is %0.2f, bound 98", name, rate));
+    end
+  endtask
+
+  // Workload: a window of multicast stores, a window of loads on every slice,
+  // then mixed traffic with stores among streaming load completions
+  task automatic run_workload();
+    real replica_rate;
+    real reduce_rate;
+    for (int k = 0; k < SLICES; k++) begin
+      program_group(k, 10, 8, 2'b11, random_members());
+      program_group(k, 11, 3, 2'b11, random_members());
+      traffic_groups[k] = '{10, 11};
+      set_links(k, 100, 100, 0, 1, 3);
+      error_pct[k] = 1;
+    end
+    $display("FIGURE traffic_start_ns %0.1f", $realtime);
+
+    traffic(4'hF, 0);
+    wait_cycles(200);
+    open_window(WINDOW_STORE, 4'hF);
+    wait_cycles(1000);
+    replica_rate = close_window(4.0);
+
+    traffic(4'hF, 100);
+    wait_cycles(400);
+    open_window(WINDOW_LOAD, 4'hF);
+    wait_cycles(1000);
+    reduce_rate = close_window(1.0);
+
+    traffic(4'hF, 80);
+    wait_cycles(1200);
+    drain(5000);
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
+
+    for (int k = 0; k < SLICES; k++) begin
+      read_status(k);
+    end
+    read_cmb_status();
+    check_rate("replica_rate_pct", replica_rate);
+    check_rate("reduce_rate_pct", reduce_rate);
+  endtask
+
+  // One slice alone: single-member loads, then eight-member loads whose
+  // completions for one tag arrive back to back
+  task automatic run_slice_reduce();
+    real single_rate;
+    real grouped_rate;
+    program_group(0, 30, 1, 2'b11, random_members());
+    program_group(0, 31, 8, 2'b11, random_members());
+    set_links(0, 100, 100, 0, 1, 3);
+
+    traffic_groups[0] = '{30};
+    traffic(4'b0001, 100);
+    wait_cycles(200);
+    open_window(WINDOW_LOAD, 4'b0001);
+    wait_cycles(1000);
+    single_rate = close_window(1.0);
+
+    traffic_groups[0] = '{31};
+    grouped[0] = 1'b1;
+    set_links(0, 100, 100, 0, 1, 1);
+    wait_cycles(300);
+    open_window(WINDOW_LOAD, 4'b0001);
+    wait_cycles(1000);
+    grouped_rate = close_window(1.0);
+    drain(3000);
+    read_status(0);
+
+    note($sformatf("single-member loads %0.2f%%, back-to-back completions %0.2f%%", single_rate, grouped_rate));
+    check_rate("slice_reduce_rate_pct", (single_rate < grouped_rate) ? single_rate : grouped_rate);
+  endtask
+
+  // Backpressure on every link; the slices share their member ports
+  task automatic run_backpressure();
+    logic [47:0] members_five;
+    logic [47:0] members_one;
+    int k;
+    members_five = random_members();
+    members_one = random_members();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      program_group(slice, 5, 5, 2'b11, members_five);
+      program_group(slice, 6, 1, 2'b11, members_one);
+    end
+
+    // All slices send to the same members at once
+    for (int round = 0; round < 6; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        queue_request(slice, 2'(round % 2), 5, 0);
+      end
+      wait_cycles(12);
+    end
+    wait_cycles(100);
+
+    data_mix = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      traffic_groups[slice] = '{5, 6};
+      set_links(slice, 60, 60, 30, 1, 40);
+      req_offer_pct[slice] = 60;
+      error_pct[slice] = 5;
+      bad_class_pct[slice] = 5;
+    end
+    traffic(4'hF, 50);
+    repeat (16) begin
+      k = random_below(SLICES);
+      if (chance(50)) begin
+        rep_stall[k] = 1'b1;
+      end else begin
+        rsp_stall[k] = 1'b1;
+      end
+      wait_cycles(random_range(30, 200));
+      rep_stall[k] = 1'b0;
+      rsp_stall[k] = 1'b0;
+      wait_cycles(random_range(10, 80));
+    end
+
+    // Fill the tracking table of slice 0 and read its live count
+    bad_class_pct[0] = 0;
+    req_offer_pct[0] = 100;
+    set_links(0, 100, 100, 0, 1, 4);
+    member_hold[0] = 1'b1;
+    wait_cycles(600);
+    if (live_model[0] != ENTRIES) begin
+      fail($sformatf("slice 0 holds %0d requests with its members silent, expected all %0d entries in use",
+                     live_model[0], ENTRIES));
+    end
+    read_status(0);
+    member_hold[0] = 1'b0;
+    drain(8000);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_status(slice);
+    end
+  endtask
+
+  // Reduction words that hit the rounding, zero, overflow and NaN rules
+  function automatic logic [255:0] special_word(int member);
+    logic [255:0] word;
+    word = random_bf16_word();
+    case (member)
+      0: word[127:0] = {16'h3F81, 16'h0080, 16'h8001, 16'h7F7F, 16'h7F80, 16'h8000, 16'h4000, 16'h3F80};
+      1: word[127:0] = {16'h3B80, 16'h8081, 16'h0001, 16'h7F7F, 16'hFF80, 16'h8000, 16'hC000, 16'h3B80};
+      2: word[127:0] = {16'h3B80, 16'h0081, 16'h8000, 16'hFF7F, 16'h3F80, 16'h8000, 16'h4040, 16'hBF80};
+      default: word[127:0] = {16'hBB80, 16'h8080, 16'h0000, 16'h7F00, 16'h4000, 16'h8000, 16'hC040, 16'h3B80};
+    endcase
+    return word;
+  endfunction
+
+  task automatic apb_register_checks();
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_ID | 12'h3, ID_VALUE);
+    apb_expect(REG_TBL_STATUS, 32'd0);
+    apb_expect(REG_TBL_CMD, 32'd0);
+    apb_expect(REG_CMB_CLEAR, 32'd0);
+    apb_write(REG_TBL_ADDR, 32'hFFFF_FFFF, 1'b0);
+    apb_expect(REG_TBL_ADDR, 32'h0000_FF73);
+    apb_write(REG_TBL_ADDR | 12'h2, 32'h0000_1234, 1'b0);
+    apb_expect(REG_TBL_ADDR, 32'h0000_1230);
+    low = 32'(random64());
+    high = 32'(random64());
+    apb_write(REG_TBL_WDATA_LO, low, 1'b0);
+    apb_write(REG_TBL_WDATA_HI | 12'h1, high, 1'b0);
+    apb_expect(REG_TBL_WDATA_LO, low);
+    apb_expect(REG_TBL_WDATA_HI, high);
+    shadow_wdata_lo = low;
+    shadow_wdata_hi = high;
+
+    // Unlisted addresses and read-only registers refuse writes and change nothing
+    apb_read(12'h028, 1'b1, data);
+    apb_read(12'h3FC, 1'b1, data);
+    apb_read(12'hFFC, 1'b1, data);
+    apb_write(12'h028, 32'(random64()), 1'b1);
+    apb_write(12'h804, 32'(random64()), 1'b1);
+    apb_write(12'hFFC, 32'(random64()), 1'b1);
+    apb_write(REG_ID, 32'(random64()), 1'b1);
+    apb_write(REG_TBL_RDATA_LO, 32'(random64()), 1'b1);
+    apb_write(REG_TBL_RDATA_HI, 32'(random64()), 1'b1);
+    apb_write(REG_CMB_STATUS, 32'(random64()), 1'b1);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_TBL_ADDR, 32'h0000_1230);
+    apb_expect(REG_TBL_WDATA_LO, low);
+    apb_expect(REG_TBL_WDATA_HI, high);
+    apb_expect(REG_TBL_RDATA_LO, 32'd0);
+    apb_expect(REG_TBL_RDATA_HI, 32'd0);
+    apb_write(REG_TBL_STATUS, 32'd0, 1'b0);
+    apb_expect(REG_TBL_STATUS, 32'd0);
+  endtask
+
+  // Refusals, member errors, stray completions and the APB registers
+  task automatic run_errors();
+    logic [63:0] word;
+    real start_time;
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_register_checks();
+
+    table_write(0, TARGET_GROUP, 40, group_word(0, 2'b11, random_members()));
+    table_write(0, TARGET_GROUP, 41, group_word(9, 2'b11, random_members()));
+    table_write(0, TARGET_GROUP, 42 | 128, group_word(15, 2'b11, random_members()));
+    table_write(0, TARGET_GROUP, 43, group_word(3, 2'b00, random_members()));
+    program_group(0, 44, 2, 2'b01, random_members());
+    program_group(0, 45, 2, 2'b10, random_members());
+    program_group(0, 46, 4, 2'b11, random_members());
+    table_read(0, TARGET_GROUP, 46);
+    table_read(0, TARGET_GROUP, 42);
+    table_read(0, 1, 46 << 1);
+    table_read(0, 4, 44 << 1);
+    table_read(0, 6, random_below(256));
+    table_read(0, 7, random_below(256));
+    table_write(0, 6, random_below(256), 64'(random64()));
+    table_write(0, 7, random_below(256), 64'(random64()));
+
+    // A command while busy is refused and changes nothing: had this write
+    // started, it would put the random data into group 46
+    write_table_data({32'(random64()), 32'(random64())});
+    write_table_address(0, TARGET_GROUP, 46);
+    start_time = $realtime;
+    apb_write(REG_TBL_CMD, 32'd0, 1'b0);
+    apb_write(REG_TBL_CMD, 32'd1, 1'b1);
+    wait_table(start_time, 0.0, status);
+    apb_read(REG_TBL_RDATA_LO, 1'b0, low);
+    apb_read(REG_TBL_RDATA_HI, 1'b0, high);
+    check_read(0, TARGET_GROUP, 46, {high, low}, start_time, $realtime);
+    table_read(0, TARGET_GROUP, 46);
+
+    data_mix = 1;
+    traffic_groups[0] = '{40, 41, 42, 43, 44, 45, 46, 46, 46};
+    set_links(0, 80, 80, 10, 1, 12);
+    bad_class_pct[0] = 10;
+    error_pct[0] = 20;
+    stray_per_mille[0] = 120;
+    traffic(4'b0001, 50);
+    wait_cycles(1200);
+
+    // Strays for entries that hold no request
+    pause_requests();
+    for (int waited = 0; waited < 200 && rep_queue[0].size() > 0; waited++) begin
+      wait_cycles(1);
+    end
+    unknown_stray_ok[0] = 1'b1;
+    stray_per_mille[0] = 400;
+    wait_cycles(150);
+    unknown_stray_ok[0] = 1'b0;
+    stray_per_mille[0] = 0;
+
+    // Reductions through the rounding, zero, overflow and NaN rules
+    error_pct[0] = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int member = 0; member < 4; member++) begin
+        forced_data[0].push_back(special_word((member + round) % 4));
+      end
+      queue_request(0, 2'd0, 46, 0);
+      wait_cycles(40);
+    end
+    drain(4000);
+
+    read_status(0);
+    table_write(0, TARGET_STATUS, 0, 64'h2);
+    read_status(0);
+    clear_status(0);
+    read_status(0);
+    for (int k = 1; k < SLICES; k++) begin
+      read_status(k);
+    end
+    read_cmb_status();
+    clear_cmb_status(4'b0001);
+    #(cmb_margin());
+    read_cmb_status();
+  endtask
+
+  // Completions for one tag every cycle, then every 2nd, 3rd and 4th cycle at
+  // the combiner as two, three and four slices stream back-to-back completions
+  task automatic run_same_tag();
+    for (int k = 0; k < SLICES; k++) begin
+      program_group(k, 20, 4, 2'b11, random_members());
+      traffic_groups[k] = '{20};
+      grouped[k] = 1'b1;
+      set_links(k, 100, 100, 0, 1, 1);
+    end
+    traffic(4'b0001, 100);
+    wait_cycles(300);
+    traffic(4'b0011, 100);
+    wait_cycles(300);
+    traffic(4'b0111, 100);
+    wait_cycles(300);
+    traffic(4'b1111, 100);
+    wait_cycles(300);
+    drain(4000);
+    read_status(0);
+    read_cmb_status();
+  endtask
+
+  logic rewriting = 1'b0;
+
+  // New ports, count and offsets for a group, its words in random order
+  task automatic rewrite_group(int k, int group, int count);
+    int order[9];
+    int words;
+    int pick;
+    int swap;
+    logic [63:0] offset;
+    words = 9;
+    for (int i = 0; i < 9; i++) begin
+      order[i] = i;
+    end
+    for (int i = 8; i > 0; i--) begin
+      pick = random_below(i + 1);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+    for (int i = 0; i < words; i++) begin
+      if (order[i] == 8) begin
+        table_write(k, TARGET_GROUP, group, group_word(count, 2'b11, random_members()));
+      end else begin
+        offset = {30'(random64()), 1'(random64()), 33'(random64())};
+        table_write(k, 1 + order[i] % 4, (group << 1) | (order[i] / 4), offset);
+      end
+    end
+  endtask
+
+  // Table rewrites during traffic while egress stalls for long stretches
+  task automatic run_table_rewrite();
+    program_group(0, 60, 8, 2'b11, random_members());
+    program_group(0, 61, 8, 2'b11, random_members());
+    table_write(0, TARGET_GROUP, 61, group_word(3, 2'b11, random_members()));
+    traffic_groups[0] = '{60, 61};
+    set_links(0, 100, 70, 10, 1, 20);
+    traffic(4'b0001, 50);
+    rewriting = 1'b1;
+    fork
+      begin
+        while (rewriting) begin
+          rep_stall[0] = 1'b1;
+          wait_cycles(random_range(50, 300));
+          rep_stall[0] = 1'b0;
+          wait_cycles(random_range(10, 60));
+        end
+      end
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      rewrite_group(0, 60, random_range(5, 8));
+      rewrite_group(0, 61, random_range(2, 8));
+    end
+    rewriting = 1'b0;
+    wait_cycles(400);
+    drain(6000);
+    table_read(0, TARGET_GROUP, 60);
+    read_status(0);
+  endtask
+
+  task automatic wait_probe(int count);
+    for (int waited = 0; waited < 400 && probe_kind.size() < count; waited++) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  // Stores at one a cycle on slice 0 with load results and refusals waiting
+  task automatic run_store_priority();
+    longint load_base;
+    longint refusal_base;
+    longint load_wait;
+    longint refusal_wait;
+    int probes;
+    program_group(0, 50, 1, 2'b11, random_members());
+    table_write(0, TARGET_GROUP, 51, group_word(0, 2'b11, random_members()));
+    set_links(0, 100, 100, 0, 2, 2);
+
+    // Each alone on an idle engine
+    for (int round = 0; round < 3; round++) begin
+      queue_request(0, 2'd0, 50, 1);
+      wait_cycles(60);
+      queue_request(0, 2'(random_below(4)), 51, 2);
+      wait_cycles(60);
+    end
+    load_base = 0;
+    refusal_base = 0;
+    foreach (probe_kind[i]) begin
+      if (probe_kind[i] == 1 && probe_latency[i] > load_base) begin
+        load_base = probe_latency[i];
+      end
+      if (probe_kind[i] == 2 && probe_latency[i] > refusal_base) begin
+        refusal_base = probe_latency[i];
+      end
+    end
+    note($sformatf("idle engine: load result %0d cycles after its member completion, refusal %0d cycles after acceptance",
+                   load_base, refusal_base));
+    probe_kind.delete();
+    probe_latency.delete();
+
+    // The same among stores at one a cycle
+    traffic_groups[0] = '{50};
+    traffic(4'b0001, 0);
+    wait_cycles(100);
+    // One timed request at a time, so that each waits behind stores alone
+    for (int round = 0; round < 16; round++) begin
+      queue_request(0, 2'd0, 50, 3);
+      wait_probe(2 * round + 1);
+      wait_cycles(random_range(2, 12));
+      queue_request(0, 2'(random_below(4)), 51, 4);
+      wait_probe(2 * round + 2);
+      wait_cycles(random_range(2, 12));
+    end
+    drain(3000);
+    probes = 0;
+    load_wait = 0;
+    refusal_wait = 0;
+    foreach (probe_kind[i]) begin
+      if (probe_kind[i] == 3 && probe_latency[i] > load_base + 16) begin
+        fail($sformatf("a load result waited %0d cycles behind stores (idle %0d, bound 16 more)", probe_latency[i],
+                       load_base));
+      end
+      if (probe_kind[i] == 4 && probe_latency[i] > refusal_base + 16) begin
+        fail($sformatf("a refusal waited %0d cycles behind stores (idle %0d, bound 16 more)", probe_latency[i],
+                       refusal_base));
+      end
+      if (probe_kind[i] == 3 && probe_latency[i] - load_base > load_wait) begin
+        load_wait = probe_latency[i] - load_base;
+      end
+      if (probe_kind[i] == 4 && probe_latency[i] - refusal_base > refusal_wait) begin
+        refusal_wait = probe_latency[i] - refusal_base;
+      end
+      probes++;
+    end
+    note($sformatf("among stores: load results waited at most %0d cycles more than on an idle engine, refusals %0d",
+                   load_wait, refusal_wait));
+    if (probes != 32) begin
+      fail($sformatf("bench: %0d timed requests completed, expected 32", probes));
+    end
+    read_status(0);
+  endtask
+
+  // Resets
+  task automatic assert_core_reset();
+    #(0.001 * real'(random_range(50, 850)));
+    core_fall_time = $realtime;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    #(0.001 * real'(random_range(50, 850)));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic idle_requester(int k);
+    req_enable[k] = 1'b0;
+    for (int waited = 0; waited < 3000 && req_busy[k]; waited++) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic idle_member(int j);
+    member_hold[j] = 1'b1;
+    for (int waited = 0; waited < 3000 && cpl_busy[j]; waited++) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic expect_core_reset_status(logic command_pending);
+    logic [31:0] status;
+    apb_read(REG_TBL_STATUS, 1'b0, status);
+    if (!status[2] || (command_pending && !status[0])) begin
+      fail($sformatf("TBL_STATUS 0x%08h in a core reset, expected core_reset%s", status,
+                     command_pending ? " and busy" : ""));
+    end
+    read_cmb_status();
+  endtask
+
+  // Request, completion and APB access offered in the first cycle after rst_n rises
+  task automatic first_cycle_after_core_reset(int k, int group);
+    logic [31:0] status;
+    release_core_reset();
+    offer_now(k, 2'(random_below(2)), group);
+    completion_now(k);
+    job_now = 1'b1;
+    apb_read(REG_TBL_STATUS, 1'b0, status);
+    if (status[31:3] != 0 || status[1] != abandoned_expected) begin
+      fail($sformatf("TBL_STATUS 0x%08h in the first cycle after a core reset", status));
+    end
+    req_enable[k] = 1'b1;
+    member_hold[k] = 1'b0;
+  endtask
+
+  task automatic run_core_reset();
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [31:0] status;
+    real start_time;
+    program_group(0, 5, 3, 2'b11, random_members());
+    program_group(1, 9, 3, 2'b11, random_members());
+    traffic_groups[0] = '{5};
+    traffic_groups[1] = '{9};
+    for (int k = 0; k < 2; k++) begin
+      set_links(k, 80, 80, 10, 20, 120);
+      error_pct[k] = 5;
+    end
+    traffic(4'b0011, 50);
+    wait_cycles(500);
+
+    // Core reset in mid-traffic; requester 0 and member link 0 stay offered across it
+    idle_requester(1);
+    idle_member(1);
+    assert_core_reset();
+    wait_cycles(70);
+    expect_core_reset_status(1'b0);
+    wait_cycles(20);
+    first_cycle_after_core_reset(1, 9);
+    wait_cycles(300);
+    pause_requests();
+    wait_members_empty(2000);
+    read_status(0);
+    read_status(1);
+    clear_status(0);
+    clear_status(1);
+
+    // Groups read as disabled until written again; the offsets were kept
+    table_write(0, TARGET_GROUP, 5, group_word(3, 2'b11, random_members()));
+    table_write(1, TARGET_GROUP, 9, group_word(3, 2'b11, random_members()));
+    traffic(4'b0011, 50);
+    wait_cycles(400);
+
+    // Core reset during a table write to slice 1
+    idle_requester(0);
+    idle_member(0);
+    idle_requester(1);
+    old_word = group_value[1][9][0];
+    new_word = group_word(3, 2'b11, random_members());
+    write_table_address(1, TARGET_GROUP, 9);
+    write_table_data(new_word);
+    start_time = $realtime;
+    apb_write(REG_TBL_CMD, 32'd1, 1'b0);
+    wait_cycles(random_range(0, 8));
+    assert_core_reset();
+    wait_cycles(70);
+    expect_core_reset_status(1'b1);
+    apb_write(REG_TBL_CMD, 32'd0, 1'b1);
+    wait_cycles(10);
+    first_cycle_after_core_reset(0, 5);
+    req_enable[1] = 1'b1;
+    wait_table(core_rise_time, 8.0 * clk_period, status);
+    if (!status[1]) begin
+      fail($sformatf("TBL_STATUS 0x%08h after a core reset ended a table write, expected abandoned", status));
+    end
+    abandoned_expected = 1'b1;
+    apb_write(REG_TBL_STATUS, 32'h2, 1'b0);
+    abandoned_expected = 1'b0;
+    apb_expect(REG_TBL_STATUS, 32'd0);
+    group_value[1][9][0] = old_word;
+    group_value[1][9][1] = new_word;
+    group_known[1][9] = 2;
+    table_read(1, TARGET_GROUP, 9);
+
+    wait_cycles(300);
+    pause_requests();
+    wait_members_empty(2000);
+    read_status(0);
+    read_status(1);
+    table_write(0, TARGET_GROUP, 5, group_word(3, 2'b11, random_members()));
+    table_write(1, TARGET_GROUP, 9, group_word(3, 2'b11, random_members()));
+    traffic(4'b0011, 50);
+    wait_cycles(400);
+    drain(4000);
+    read_status(0);
+    read_status(1);
+    read_cmb_status();
+  endtask
+
+  task automatic pulse_apb_reset(int low_cycles);
+    #(0.01 * real'(random_range(50, 950)));
+    presetn = 1'b0;
+    repeat (low_cycles) @(posedge pclk);
+    #(0.01 * real'(random_range(50, 950)));
+    presetn = 1'b1;
+    shadow_tbl_addr = '0;
+    shadow_wdata_lo = '0;
+    shadow_wdata_hi = '0;
+    shadow_rdata = '0;
+    abandoned_expected = 1'b0;
+  endtask
+
+  task automatic expect_apb_defaults();
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_TBL_ADDR, 32'd0);
+    apb_expect(REG_TBL_WDATA_LO, 32'd0);
+    apb_expect(REG_TBL_WDATA_HI, 32'd0);
+    apb_expect(REG_TBL_RDATA_LO, 32'd0);
+    apb_expect(REG_TBL_RDATA_HI, 32'd0);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [63:0] first_word;
+    logic [63:0] second_word;
+    logic [31:0] status;
+    program_group(0, 3, 4, 2'b11, random_members());
+    program_group(2, 7, 2, 2'b11, random_members());
+    program_group(2, 100, 2, 2'b11, random_members());
+    first_word = group_value[2][100][0];
+    traffic_groups[0] = '{3};
+    traffic_groups[2] = '{7};
+    set_links(0, 90, 90, 10, 1, 30);
+    set_links(2, 90, 90, 10, 1, 30);
+    traffic(4'b0101, 50);
+    wait_cycles(300);
+
+    // APB reset in mid-traffic, with a request and a completion in the first cycle after it
+    idle_requester(0);
+    idle_member(0);
+    pulse_apb_reset(random_range(3, 6));
+    offer_now(0, 2'(random_below(2)), 3);
+    completion_now(0);
+    job_now = 1'b1;
+    apb_expect(REG_ID, ID_VALUE);
+    req_enable[0] = 1'b1;
+    member_hold[0] = 1'b0;
+    expect_apb_defaults();
+    apb_expect(REG_TBL_STATUS, 32'd0);
+    wait_cycles(200);
+
+    // APB reset while a table write to slice 2 is in flight
+    second_word = group_word(2, 2'b11, random_members());
+    write_table_address(2, TARGET_GROUP, 100);
+    write_table_data(second_word);
+    apb_write(REG_TBL_CMD, 32'd1, 1'b0);
+    repeat (random_range(0, 2)) @(posedge pclk);
+    pulse_apb_reset(random_range(3, 5));
+    job_now = 1'b1;
+    wait_table($realtime, 0.0, status);
+    if (status[1] || status[2]) begin
+      fail($sformatf("TBL_STATUS 0x%08h after an APB reset", status));
+    end
+    expect_apb_defaults();
+    group_value[2][100][0] = first_word;
+    group_value[2][100][1] = second_word;
+    group_known[2][100] = 2;
+    table_read(2, TARGET_GROUP, 100);
+    traffic_groups[2] = '{7, 100};
+    wait_cycles(300);
+
+    // APB reset while a status read is in flight: the answer is discarded
+    write_table_address(0, TARGET_STATUS, 0);
+    apb_write(REG_TBL_CMD, 32'd0, 1'b0);
+    @(posedge pclk);
+    pulse_apb_reset(3);
+    wait_table($realtime, 0.0, status);
+    expect_apb_defaults();
+    drain(4000);
+    read_status(0);
+    read_status(2);
+    read_cmb_status();
+  endtask
+
+  initial begin : main
+    wait (settings_ready);
+    note($sformatf("test %s seed %0d, clk %0.3f ns, pclk %0.1f ns", test_name, seed, clk_period, pclk_period));
+    start_engine();
+    case (test_name)
+      "workload": run_workload();
+      "slice_reduce": run_slice_reduce();
+      "backpressure": run_backpressure();
+      "errors": run_errors();
+      "same_tag": run_same_tag();
+      "table_rewrite": run_table_rewrite();
+      "store_priority": run_store_priority();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    note($sformatf("%0d replicas, %0d member completions, %0d requester completions, strays %0d %0d %0d %0d",
+                   replicas_total, completions_total, responses_total, stray_count[0], stray_count[1], stray_count[2],
+                   stray_count[3]));
+    if (!egress_dropped && first_replica_measured > 0) begin
+      $display("FIGURE first_replica_cycles %0d", first_replica_max);
+    end
+    if (!rsp_dropped && store_completion_measured > 0) begin
+      $display("FIGURE store_completion_cycles %0d", store_completion_max);
+    end
+    if (first_replica_max > 5 && !egress_dropped) begin
+      fail($sformatf("first replica %0d cycles after acceptance, bound 5", first_replica_max));
+    end
+    if (store_completion_max > 4 && !rsp_dropped) begin
+      fail($sformatf("store completion %0d cycles after the last member completion, bound 4", store_completion_max));
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+endmodule

@@ -87,8 +87,10 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/engine.py",
   "macros": [
+    "mce_slice",
+    "mce_combiner",
     "fakeram7_128x64",
     "fakeram7_256x34",
     "fakeregfile_128x64"

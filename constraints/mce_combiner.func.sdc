@@ -10,6 +10,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # the scan shift paths and the clock gates' test enables.
 if {![info exists ::flow_test_free]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # Both are static through a whole scan shift at 10 ns, so the flow times
+  # them over ten functional cycles, as in the shift mode
+  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 }
 
 # On-chip variation
@@ -39,14 +44,14 @@ set result_outputs [get_ports {res_valid res_slice[*] res_entry[*] res_status[*]
 set_output_delay {*}$outside -max 150 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
-# Status word and clears, to and from the top's status handshake
-set_output_delay {*}$outside -max 150 [get_ports stat_word[*]]
+# Status word, clears and reset: to and from the top's own logic beside the combiner
+set_output_delay {*}$outside -max 300 [get_ports stat_word[*]]
 set_output_delay {*}$outside -min 0 [get_ports stat_word[*]]
-set_input_delay {*}$outside -max 150 [get_ports {stat_clear[*] rst_n}]
+set_input_delay {*}$outside -max 300 [get_ports {stat_clear[*] rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {stat_clear[*] rst_n}]
 
 # Scan ports, from the top's test pins
-set_input_delay {*}$outside -max 150 [get_ports {scan_en test_mode scan_in}]
+set_input_delay {*}$outside -max 300 [get_ports {scan_en test_mode scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in}]
-set_output_delay {*}$outside -max 150 [get_ports scan_out]
+set_output_delay {*}$outside -max 300 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

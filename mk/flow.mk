@@ -19,9 +19,9 @@ flow_rtl = $(shell python3 -c "import json; print(' '.join(f for f in json.load(
 FLOW_COMMON = flow/platform.tcl flow/$(1).tcl
 SYNTH_INPUTS = flow/scripts/synth.tcl $(call FLOW_COMMON,$(1)) designs/$(1).json $(call flow_rtl,$(1))
 FLOORPLAN_INPUTS = flow/scripts/setup.tcl flow/scripts/floorplan.tcl $(call FLOW_COMMON,$(1)) \
-  flow/floorplan/$(1).tcl constraints/$(1).func.sdc build/$(1)/1_synth.v
+  flow/floorplan/$(1).tcl $(wildcard flow/floorplan/$(1).pins.tcl) constraints/$(1).func.sdc build/$(1)/1_synth.v
 GPLACE_INPUTS = flow/scripts/setup.tcl flow/scripts/global_place.tcl $(call FLOW_COMMON,$(1)) \
-  constraints/$(1).func.sdc build/$(1)/2_floorplan.odb
+  $(wildcard flow/floorplan/$(1).pins.tcl) constraints/$(1).func.sdc build/$(1)/2_floorplan.odb
 PLACE_INPUTS = flow/scripts/setup.tcl flow/scripts/place.tcl $(call FLOW_COMMON,$(1)) \
   constraints/$(1).func.sdc build/$(1)/3_1_global_place.odb
 
@@ -34,10 +34,12 @@ endef
 
 define flow_openroad
 	@mkdir -p build/$(1)/logs
-	cd $(CURDIR) && LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+	@echo "$(1) $(3): started $$(date +%T)"
+	LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_THREADS=$(FLOW_THREADS) \
 	  $(OPENROAD) -no_init -exit flow/scripts/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
-	@grep -h -A30 "^setup_wns_ns" build/$(1)/reports/$(3).summary 2>/dev/null || true
+	@echo "$(1) $(3): finished $$(date +%T)"
+	@cat build/$(1)/reports/$(3).summary 2>/dev/null || true
 endef
 
 .PHONY: FORCE
@@ -101,9 +103,16 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # CI: the slice through global placement, the floorplan check on that
-# database, and early sign-off on every level
-.PHONY: ci-flow
+# database and early sign-off on every level, in two streams of one run each
+.PHONY: ci-flow ci-flow-slice ci-flow-others
 ci-flow:
+	$(MAKE) -j2 ci-flow-slice ci-flow-others
+
+ci-flow-slice:
 	$(MAKE) gplace-mce_slice
 	$(MAKE) check-floorplan-mce_slice CHECK_ODB=build/mce_slice/3_1_global_place.odb
-	$(MAKE) early-mce_slice early-mce_combiner early-mce_top
+	$(MAKE) early-mce_slice
+
+ci-flow-others:
+	$(MAKE) early-mce_combiner
+	$(MAKE) early-mce_top

@@ -296,6 +296,9 @@ def main():
         print(f"usage: check_floorplan.py {{{','.join(TARGETS)}}} DATABASE")
         return 2
     level, path = sys.argv[1], sys.argv[2]
+    if not Path(path).is_file():
+        print(f"FAIL: cannot read {path}")
+        return 1
     db = odb.dbDatabase.create()
     if odb.read_db(db, path) is None or db.getChip() is None:
         print(f"FAIL: cannot read {path}")

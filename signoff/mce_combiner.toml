@@ -6,6 +6,38 @@ synth = "build/mce_combiner/1_synth.v"
 odb = "build/mce_combiner/6_final.odb"
 gds = "build/mce_combiner/6_final.gds"
 
+# Port budgets from the top floorplan (doc/floorplan.rst)
+[[timing.port]]
+name = ["ld*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["res*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["stat*", "rst_n", "scan*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# Half the shift period each way in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Driven and loaded as at the top
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mce_combiner.func.sdc"]

@@ -54,22 +54,3 @@ place_macro -macro_name [$group_table getName] -location [list $table_west $tabl
 set band_height [expr {$die_height / 6.0}]
 set completion_band_south [expr {($die_height - $band_height) / 2}]
 set m6_bands [list [list 0 $band_height] [list $completion_band_south [expr {$completion_band_south + $band_height}]]]
-
-# Pins by interface
-set middle [expr {$die_width / 2}]
-place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.048 0.5} -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names {req_*}] \
-  -region left:[expr {$die_height * 0.4}]-[expr {$die_height - 2}]
-set_io_pin_constraint -pin_names [port_names {rep_*}] \
-  -region top:[expr {$sram_east + 2}]-[expr {$die_width - 2}]
-# The member completions need more edge than their band: the top jogs
-# them in its channel
-set completion_middle [expr {$completion_band_south + $band_height / 2}]
-set_io_pin_constraint -pin_names [port_names {cpl_*}] \
-  -region right:[expr {$completion_middle - 0.2 * $die_height}]-[expr {$completion_middle + 0.2 * $die_height}]
-set_io_pin_constraint -pin_names [port_names {rsp_*}] \
-  -region bottom:2-[expr {$middle - 12}]
-set_io_pin_constraint -pin_names [port_names {tbl_* slice_id* rst_n scan_* test_mode}] \
-  -region bottom:[expr {$middle - 10}]-[expr {$middle + 10}]
-set_io_pin_constraint -pin_names [port_names {cmb_* res_*}] \
-  -region bottom:[expr {$middle + 12}]-[expr {$die_width - 2}]

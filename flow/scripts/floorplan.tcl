@@ -78,20 +78,6 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
 source $track_script
 set_layers
 
-# Ports by name pattern, for the level's pin constraints
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-
 # Macros, keep-outs, pins and M6 bands of this level
 source [file join $flow_dir floorplan $level.tcl]
 
@@ -172,24 +158,14 @@ define_pdn_grid -name sram -macro -default -halo [list $macro_halo_x $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
-# Pins on M4 (west and east edges) and M5 (north and south edges)
+# Pins on M4 (west and east edges) and M5 (north and south edges); placed
+# again after a first global placement, next to the cells that they serve
+set pin_script [file join $flow_dir floorplan $level.pins.tcl]
+if {[file exists $pin_script]} {
+  source $pin_script
+}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-# Supply check: every supply pin on a net, and each net in one piece
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      puts "Unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
-      incr unconnected
-    }
-  }
-}
-if {$unconnected} {
-  error "$unconnected supply pins are on no net"
-}
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-}
+check_supplies -floorplanning
 
 write_db [file join $build_dir 2_floorplan.odb]

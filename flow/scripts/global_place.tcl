@@ -3,6 +3,19 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 2_floorplan
 set block [ord::get_db_block]
 
+# Synthesis buffers out, port buffers in: every port that switches gets a buffer
+remove_buffers
+buffer_ports
+
+# Pins again, now that the cells have places
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_script [file join $flow_dir floorplan $level.pins.tcl]
+if {[file exists $pin_script]} {
+  global_placement -skip_io -density $place_density
+  source $pin_script
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
+
 global_placement -density $place_density -timing_driven {*}$place_options
 
 # Clock root of a register: through clock gates back to a port
@@ -36,7 +49,6 @@ foreach inst [$block getInsts] {
     dict lappend chains [clock_root [[$inst findITerm CLK] getNet]] $inst
   }
 }
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set stripe [expr {10 * $dbu}]
 dict for {root insts} $chains {
   if {![dict exists $scan_chains $root]} {
@@ -87,6 +99,7 @@ dict for {root insts} $chains {
 
 estimate_parasitics -placement
 check_constraints
+check_supplies -floorplanning
 report_worst_slack -max
 report_tns
 

@@ -5,11 +5,13 @@ set block [ord::get_db_block]
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 check_constraints
+check_supplies
 
 # Timing: setup at SS, hold at FF, ideal clocks
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \

@@ -40,6 +40,41 @@ foreach corner $corner_names {
   }
 }
 
+# Supplies: cells added since the last stage join the global connections,
+# then every supply pin must be on a net and each supply net in one piece
+proc check_supplies {args} {
+  global_connect
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "Unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected} {
+    error "$unconnected supply pins are on no net"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+}
+
+# Ports by name pattern, for a level's pin constraints
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
 # Stage reports go beside the databases
 proc stage_report {name} {
   return [file join $::build_dir reports $name]

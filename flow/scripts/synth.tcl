@@ -19,8 +19,9 @@ foreach module $synth_blackboxes {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design_top
 
-synth -flatten -top $design_top -run :fine
-synth -top $design_top -run fine:check -noabc
+# No FSM recoding, so that state registers keep their RTL names
+synth -flatten -top $design_top -nofsm -run :fine
+synth -top $design_top -nofsm -run fine:check -noabc
 opt -purge
 
 # Register names: one wire a bit, and each flop named after its output

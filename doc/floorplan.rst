@@ -1,0 +1,324 @@
+Floorplan
+=========
+
+The engine is built as two hardened partitions, ``mce_slice`` (placed four
+times from one GDS) and ``mce_combiner``, and the top ``mce_top``, which holds
+the partitions as macros with its own logic in the channels and the centre
+column. This chapter derives the partitions' sizes from their first synthesis,
+places their SRAMs and pins from the data flow, and gives the power grid, the
+M6 bands that the top routes over, and the partitions' port budgets. The
+scripts are ``flow/floorplan/LEVEL.tcl`` for the placement of macros and pins,
+``flow/LEVEL.tcl`` for the settings, and ``flow/scripts/floorplan.tcl`` for
+the common steps. ``scripts/check_floorplan.py`` holds every placed database
+to the targets below.
+
+Sizes
+-----
+
+The core of a partition is sized from its synthesized netlist: the area of
+every standard cell, with each flop counted as the scan flop that replaces it
+(``SDFHx1``, 0.3645 um2, against 0.2916 um2 for ``DFFHQNx1``), plus the taps
+and the macros, divided by the target utilization. The core has the target
+aspect ratio and is rounded up to whole rows (0.27 um) and sites (0.054 um).
+The die adds a margin of 2.16 um (eight rows) on every side for the pins.
+
+.. list-table:: First synthesis of each partition (LVT, SS)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Planned
+     - Flops
+     - Clock gates
+     - Cell area with scan flops
+     - Macro area
+   * - ``mce_slice``
+     - 27,809
+     - 19,000
+     - 8,975
+     - 64
+     - 4,921 um2
+     - 1,861 um2
+   * - ``mce_combiner`` (16 lanes)
+     - 46,187
+     - 20,000
+     - 9,632
+     - 36
+     - 6,983 um2
+     - 1,124 um2
+
+Both partitions are larger than planned. Inverters are a fifth of the slice's
+cells, because ``DFFHQNx1`` has only an inverted output and every flop that
+meets a port or a macro pin needs one. The counts stay within the sign-off
+bound of 1.5 times the limits' ``cells`` (38,000 for the slice, 40,000 for the
+combiner).
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Level
+     - Utilization
+     - Aspect
+     - Core
+     - Die
+   * - ``mce_slice``
+     - 44%
+     - 3:2
+     - 152.712 x 101.790 um
+     - 157.032 x 106.110 um
+   * - ``mce_combiner``
+     - 52%
+     - 1:1
+     - 125.604 x 125.550 um
+     - 129.924 x 129.870 um
+
+Utilization counts standard cells, taps and macros over the core. The plan's
+slice of 139.5 x 93.0 um assumed 3,850 um2 of cells; the synthesized slice has
+4,921 um2, which gives 152.7 x 101.8 um at the same 44%.
+
+Slice
+-----
+
+The request path runs from the ingress register at the west edge through the
+five SRAMs to the replica datapath and the egress register at the north edge,
+so the SRAMs sit in the north-west, flush with the north edge of the core,
+10.8 um from its west edge. That column is left for the ingress register and
+the SRAM address logic.
+
+The four offset banks (``fakeram7_256x34``, 8.93 x 42.0 um) have all their
+pins on the west edge in R0. They stand in two pairs, bank 0 and 1, and bank 2
+and 3. The first bank of each pair is mirrored (MY), so the two banks of a
+pair face each other across an 8.1 um channel, and the pairs stand back to
+back 2.16 um apart. The group table (``fakeram7_128x64``, 16.72 x 21.6 um) is
+mirrored too, so its pins face east towards the datapath, and it sits 5.4 um
+below the banks, centred between the two channel mouths so that both stay
+open to the south.
+
+Every SRAM input needs 50 ps of hold, about five buffers at the fast corner.
+Each pair channel serves about 90 inputs (address, write data, enable and
+write of both banks), so about 450 hold buffers of 0.09 um2, 40 um2 in all.
+With a keep-out of 1.08 um around each macro, a channel keeps 5.94 um of
+rows over the 42 um bank height, 250 um2, for those buffers and the routes
+into the pins.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``req_*``
+     - west (M4)
+     - from 40% of the height to the north corner, beside the ingress register
+   * - ``rep_*``
+     - north (M5)
+     - east of the SRAMs
+   * - ``cpl_*``
+     - east (M4)
+     - 0.4 of the height, centred on the completion band
+   * - ``cmb_*``, ``res_*``
+     - south (M5)
+     - 56 um astride the middle
+   * - ``clk``
+     - south (M5)
+     - the middle of the edge
+   * - ``rsp_*``
+     - south (M5)
+     - west of the combiner link
+   * - ``tbl_*``, ``slice_id``, ``rst_n``, ``scan_*``, ``test_mode``
+     - south (M5)
+     - east of the combiner link
+
+The combiner link sits in the middle of the south edge because the four slices
+share one GDS in R0: the west column reaches the combiner from its east half
+and the east column from its west half, so the middle is as near to the centre
+column for both. Pins are at least two tracks apart.
+
+Combiner
+--------
+
+The combiner sums one completion a cycle into the partial of its tag, read
+from the four partial banks (``fakeregfile_128x64``, 8.36 x 33.6 um). The
+banks stand in the centre in two facing pairs, banks 0 and 1 (lanes 0 to 7)
+above banks 2 and 3 (lanes 8 to 15), 10.8 um apart, with the lanes of each
+pair beside it. As in the slice, the first bank of each pair is mirrored and
+the pair shares an 8.1 um pin channel.
+
+Each slice's load link arrives from the side where that slice stands:
+``ld0_*`` (north-west slice) on the upper west edge, ``ld2_*`` on the lower
+west edge, ``ld1_*`` and ``ld3_*`` on the east edge, each with its credit
+output, so each input buffer is placed beside its pins. The result register
+and ``res_*`` are on the north edge with ``clk`` at its middle, ``rst_n`` and
+the scan pins. ``stat_word`` and ``stat_clear`` are on the south edge, towards
+the top's own logic below the combiner.
+
+Top outline used for the budgets
+--------------------------------
+
+The partitions' port budgets and M6 bands follow from where the top places
+them. With the sizes above, the top is laid out as in the plan: slices in two
+rows of two, all R0, the combiner in the centre column, centred on the middle
+channel.
+
+.. list-table:: Top outline from the partition sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 488 x 244 um (2:1)
+   * - north and south margins
+     - 9.89 um each
+   * - middle channel
+     - 12 um, centred at y = 122 um
+   * - west and east margins
+     - 9.5 um
+   * - channels beside the centre column
+     - 12 um
+   * - centre column
+     - 130.94 um wide, for a combiner of 129.92 um
+   * - south row
+     - y from 9.89 to 116.0 um
+   * - north row
+     - y from 128.0 to 234.11 um
+   * - combiner
+     - x from 179.04 to 308.96 um, y from 57.07 to 186.94 um
+
+The width is set by the columns (2 x 157.03 um of slices, 130.94 um of centre
+column, two 12 um channels and two 9.5 um margins), and the height is half
+of it. That leaves margins of 9.89 um at the north and south edges, so the
+horizontal gap at the binding vertical cut is 31.8 um (channel and both
+margins), as the plan's cut needs.
+
+M6 bands
+--------
+
+The top's horizontal crossings run on M6 over the partitions, so each
+partition keeps a third of its M6 tracks free as routing blockages across its
+whole width, and its M6 power straps stop at them. The bands lie where the
+crossings are.
+
+In a slice, one band of a sixth of the die height lies along the south edge:
+the east column's requester completions leave their slices' south edges and
+run west over the west column there. The other band, also a sixth, is centred
+on the slice's mid-height: the west column's member completions cross the east
+column in it and enter the west slice at its ``cpl`` pins, which are centred on
+the same height. With the slice die 106.11 um tall the bands are 17.69 um
+each, from 0 to 17.69 um and from 44.21 to 61.90 um.
+
+In the combiner the bands follow the slice bands that it meets in the top:
+the south row's completion band (top y 54.10 to 71.79 um) along its south
+edge, the north row's south band (top y 128.0 to 145.69 um) at 0.61 of its
+height, and the north row's completion band (top y 172.21 to 189.90 um) along
+its north edge. Each is a ninth of the height, 14.43 um, so the three give a
+third.
+
+Power grid
+----------
+
+Both partitions have the same grid, built by ``pdngen``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal straps, outside the bands; the supply pins
+     - 0.288 um
+     - 5.4 um
+
+Vias join M1 to M2, M2 to M5 and M5 to M6. The SRAMs' supply pins are M4
+strips, which meet the M5 straps over the macro. Signals route on M2 to M6.
+The top feeds each partition from its M7 straps onto the M6 pins. Every
+stage joins the cells that it added to the supplies, then searches for
+supply pins on no net and runs ``check_power_grid`` on both nets, and stops
+on either.
+
+Port budgets
+------------
+
+A port budget is the part of the cycle outside the partition, counted from
+the mean clock arrival at the partition's registers. For a partition port
+that is also a top port it is the top's budget plus the delay of the top's
+wire between the two pins. That wire is estimated at 0.5 ps/um with
+repeaters every 100 um: the platform's wire model (0.0323 kohm/um and 0.173
+fF/um) gives 28 ps across 100 um, and a ``BUFx4`` stage about 25 ps. Links
+between the partitions pass one top register stage each way, so their budget
+is the register's clock-to-output and the wire from it (150 ps), or, for the
+signals that the top's centre column broadcasts to all four slices, the wire
+over the whole die height (300 ps).
+
+.. list-table:: Slice budgets (ps, each way)
+   :header-rows: 1
+
+   * - Ports
+     - Top budget
+     - Longest top wire
+     - Budget
+   * - ``req_*``
+     - 425
+     - 240 um, south pins to the north row's west edge
+     - 545
+   * - ``rep_*``
+     - 470
+     - 130 um, south row to the north pins over the north row
+     - 535
+   * - ``cpl_*``
+     - 380
+     - 330 um, east pins to the west column's east edge
+     - 545
+   * - ``rsp_*``
+     - 425
+     - 400 um, the east column's south edge to the west pins
+     - 625
+   * - ``cmb_*``, ``cmb_credit``
+     - link
+     - half the way to the centre column
+     - 150
+   * - ``res_*``, ``tbl_*``, ``slice_id``, ``rst_n``
+     - link
+     - from the centre column to the south row
+     - 300
+   * - ``scan_*``, ``test_mode``
+     - test pins
+     - south pins to the north row
+     - 300
+
+.. list-table:: Combiner budgets (ps, each way)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``ld{k}_*``, ``ld{k}_credit``
+     - 150
+   * - ``res_*``
+     - 150
+   * - ``stat_word``, ``stat_clear``, ``rst_n``, ``scan_*``, ``test_mode``
+     - 300
+
+Every budget's minimum is 0 ps. Inputs are driven by ``BUFx4_ASAP7_75t_L``
+and outputs load 5 fF, as at the top. In ``shift`` every port has 5 ns each
+way. The budgets are estimates until the top is placed and routed.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQNx1``, which has the scan twin
+``SDFHx1``. The floorplan stage swaps each one for ``SDFHx1`` on the same
+nets, with the scan enable on ``scan_en``, so placement and its timing see
+the scan flops. The reset synchronizers' first stages have an asynchronous
+reset, map to another master and stay off scan. After global placement each
+partition's flops are stitched into one chain from ``scan_in`` to
+``scan_out``, in a serpentine over 10 um rows. A synchronizer's first stage
+is put just before the stage that it feeds.

@@ -1,0 +1,122 @@
+Runs
+====
+
+Each row is one run of the flow in ``flow/`` (``make place-LEVEL``), timed at
+SS for setup and FF for hold with ideal clocks, 5% derates (10% on the
+SRAMs) and 28/8 ps of uncertainty. The SRAM views are typical only, so every
+figure that rests on them is an estimate. Overflow and DRC count need a
+routed database, and no run has one yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Die (um)
+     - Cell area (um2)
+     - Utilization
+   * - ``mce_slice``
+     - scan enable at the functional period
+     - placement
+     - -1.005
+     - -2,349
+     - -0.012
+     - not run
+     - not run
+     - 157.032 x 106.110
+     - 5,066
+     - 44.6%
+   * - ``mce_slice``
+     - scan enable over ten cycles, port buffers
+     - placement
+     - -0.201
+     - -2.728
+     - -0.014
+     - not run
+     - not run
+     - 157.032 x 106.110
+     - 5,099
+     - 44.8%
+   * - ``mce_slice``
+     - with setup repair
+     - placement
+     - -0.051
+     - -0.059
+     - -0.014
+     - not run
+     - not run
+     - 157.032 x 106.110
+     - 5,090
+     - 44.7%
+   * - ``mce_slice``
+     - pins placed again after a first global placement
+     - placement
+     - -0.079
+     - -0.087
+     - -0.014
+     - not run
+     - not run
+     - 157.032 x 106.110
+     - 5,085
+     - 44.7%
+   * - ``mce_combiner``
+     - without setup repair
+     - placement
+     - -0.048
+     - -3.910
+     - -0.008
+     - not run
+     - not run
+     - 129.924 x 129.870
+     - 7,560
+     - 55.1%
+   * - ``mce_combiner``
+     - with setup repair
+     - placement
+     - -0.006
+     - -0.080
+     - -0.008
+     - not run
+     - not run
+     - 129.924 x 129.870
+     - 7,561
+     - 55.1%
+   * - ``mce_combiner``
+     - pins placed again after a first global placement
+     - placement
+     - -0.005
+     - -0.114
+     - -0.004
+     - not run
+     - not run
+     - 129.924 x 129.870
+     - 7,551
+     - 55.0%
+
+Cell area counts standard cells and taps. Utilization counts them and the
+macros over the core, so it is above the floorplan's target by what repair
+added (44% for the slice, 52% for the combiner at the floorplan).
+
+Records
+-------
+
+- ``slice_scan_enable.rst``: the scan enable strung into a buffer chain, and
+  the flow's ten-cycle budget for the test controls.
+- ``placement_first.rst``: the first placements of both partitions, the
+  combiner's shared lane register and the slice's inputs that feed logic.
+- ``check_floorplan_fault.rst``: the floorplan check failing on a database
+  with a bank turned the wrong way, and on a missing file.
+- ``ci_flow_faults.rst``: the flow stopping on each fault that CI looks for.
+
+Pictures
+--------
+
+``mce_slice_place.png`` and ``mce_combiner_place.png`` show the last placed
+database of each partition (``make image-LEVEL``): cell density in blue,
+macros in dark blue, M6 bands hatched in orange, pins in red.

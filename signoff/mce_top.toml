@@ -1,0 +1,42 @@
+include = "signoff/mce_top.limits.toml"
+design = "designs/mce_top.json"
+
+[files]
+synth = "build/mce_top/1_synth.v"
+odb = "build/mce_top/6_final.odb"
+gds = "build/mce_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mce_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mce_top.shift.sdc"]
+
+# Hardened partitions; their views come from their own runs
+[[macro]]
+name = "mce_slice"
+
+[[macro]]
+name = "mce_combiner"
+
+# SRAMs inside the partitions
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Scan flops are swapped in at the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow"

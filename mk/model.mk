@@ -7,15 +7,27 @@ MODEL_SECONDS ?= 300
 # Each run is a model name and the constants it changes; the first word names the run
 MODEL_RUNS := \
 	messages: \
-	messages_two_slices:messages:SLICES=2,ENTRIES=1
+	messages_two_slices:messages:SLICES=2,ENTRIES=1 \
+	pipeline: \
+	pipeline_mixed:pipeline:STORES=1,MEMBERS=1,CREDITS=2,OTHER_PICKS=1 \
+	pipeline_ready:pipeline:STORES=1,MEMBERS=1,CREDITS=8,RESULT_DEPTH=12,RSP_STALLS=0,STORE_BOUND=4 \
+	pipeline_hold:pipeline:STORES=1,MEMBERS=1,ENTRIES=1,OTHER_PICKS=0,HOLD_LIMIT=10,COUNT_LIMIT=10,STARVE_BOUND=12
 
-# Variants with one rule removed must fail, which shows what the rule prevents
+# Variants that must fail: a rule removed, which shows what it prevents, or a bound
+# that the design as built misses
 MODEL_VARIANTS := \
 	messages_no_wait:messages:WAIT_AFTER_RESET=0 \
 	messages_no_disable:messages:DISABLE_AFTER_RESET=0 \
 	messages_table_count:messages:COUNT_FROM_ENTRY=0 \
 	messages_no_slot_mask:messages:SLOT_MASK=0 \
-	messages_no_slice_field:messages:SLICES=2,ENTRIES=1,MEMBERS=1,SLICE_FIELD=0
+	messages_no_slice_field:messages:SLICES=2,ENTRIES=1,MEMBERS=1,SLICE_FIELD=0 \
+	pipeline_no_newest:pipeline:FORWARD_NEWEST=0 \
+	pipeline_no_forward_sum:pipeline:FORWARD_SUM=0 \
+	pipeline_no_forward_result:pipeline:FORWARD_RESULT=0 \
+	pipeline_no_reserve_next:pipeline:RESERVE_NEXT=0 \
+	pipeline_no_skip:pipeline:STORES=1,MEMBERS=1,CREDITS=8,RESULT_DEPTH=12,RSP_STALLS=0,STORE_BOUND=4,SKIP_CYCLE=0 \
+	pipeline_store_after_stall:pipeline:STORES=1,MEMBERS=1,CREDITS=2,OTHER_PICKS=1,STORE_BOUND=4 \
+	pipeline_starved:pipeline:STORES=1,MEMBERS=1,ENTRIES=1,OTHER_PICKS=0,STARVE_BOUND=30
 
 model_name = $(word 1,$(subst :, ,$(1)))
 model_source = $(or $(word 2,$(subst :, ,$(1))),$(word 1,$(subst :, ,$(1))))
@@ -40,7 +52,7 @@ define model_run
 	  echo "model $$name: no error, $$states states, $$seconds s"; \
 	else \
 	  if [ $$rc -eq 0 ] || ! grep -q 'error(s) found' $$log; then echo "model $$name: expected an error, see $$log"; exit 1; fi; \
-	  echo "model $$name: fails as expected ($$(grep -m1 -E 'invariant|assertion|deadlock' $$log | sed 's/^[[:space:]]*//')), $$seconds s"; \
+	  echo "model $$name: fails as expected ($$(grep -m1 -i -E 'invariant .* failed|assertion failed|deadlock' $$log | sed 's/.*: //; s/^[[:space:]]*//')), $$seconds s"; \
 	fi
 
 endef

@@ -5,7 +5,8 @@ CI runs the slice through global placement (``make gplace-mce_slice``), and
 that must fail on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply. Each fault was planted in
 a copy of ``flow/`` and ``constraints/`` outside the repository and the
-floorplan stage run on the slice's netlist.
+floorplan stage run on the slice's netlist, or the placement stage on its
+global placement.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,10 @@ floorplan stage run on the slice's netlist.
        u_request.g_bank\[1\].u_offset.u_ram overlap or share a keep-out``
        (and banks 2 and 3), exit 1
    * - unconnected supply
-     - see below
-     - see below
+     - ``global_connect`` taken out of the supply check, placement stage run
+       on the slice's global placement
+     - ``Unconnected supply: place4781/VDD`` and 5,965 more, then
+       ``5966 supply pins are on no net``, exit 1
 
 Deleting only the ``-max`` output delay of ``rep_*`` and keeping ``-min`` was
 not reported: OpenSTA's ``check_setup`` counts a port with any output delay

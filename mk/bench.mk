@@ -19,7 +19,8 @@ bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_JSON) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/logs
-	$(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_JOBS) --timescale 1ns/1ps \
+	@echo "verilator: building $(BENCH_BINARY)"
+	@$(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_JOBS) --timescale 1ns/1ps \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) > $(BENCH_DIR)/logs/build.log 2>&1 \
 	  || { grep -m 20 "%Error" $(BENCH_DIR)/logs/build.log; exit 1; }
 

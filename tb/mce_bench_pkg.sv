@@ -265,7 +265,7 @@ package mce_bench_pkg;
     Request request;
     int slot;
     logic stray;
-    string kind;
+    int stray_kind;
   endclass
 
 endpackage

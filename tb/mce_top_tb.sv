@@ -372,8 +372,12 @@ module mce_top_tb;
   longint window_cycles = 0;
   longint window_count = 0;
   longint window_starved = 0;
+  longint window_requests = 0;
   longint last_progress = 0;
   longint replicas_total = 0;
+  longint refusals_total = 0;
+  longint open_requests_total = 0;
+  int stray_kind_count[6] = '{0, 0, 0, 0, 0, 0};
   longint completions_total = 0;
   longint responses_total = 0;
 
@@ -938,7 +942,18 @@ module mce_top_tb;
     if (live_model[k] > ENTRIES) begin
       fail($sformatf("slice %0d accepted %s with all %0d tracking entries in use", k, r.text(), ENTRIES));
     end
+    if (r.group_choices > 1) begin
+      open_requests_total++;
+    end else begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (r.offset_choices[slot] > 1) begin
+          open_requests_total++;
+          break;
+        end
+      end
+    end
     if (r.refused) begin
+      refusals_total++;
       flag_event(k, FLAG_REFUSED);
     end else begin
       rep_queue[k].push_back(r);
@@ -960,7 +975,7 @@ module mce_top_tb;
     a.slot = int'(h[60:58]);
     a.epoch = epoch;
     a.stray = 1'b0;
-    a.kind = "member";
+    a.stray_kind = 0;
     status = chance(error_pct[target]) ? 2'(random_range(1, 3)) : 2'd0;
     cls = (hdr_cls(h) == 2'd0) ? 2'd2 : 2'd3;
     a.hdr = make_header(cls, hdr_port(h), hdr_tag(h), 7'(random64()), status, hdr_slice(h), 47'(random64()));
@@ -1250,7 +1265,7 @@ module mce_top_tb;
     a.request = null;
     a.slot = int'(h[60:58]);
     a.stray = 1'b1;
-    a.kind = $sformatf("stray kind %0d", kind);
+    a.stray_kind = kind;
     return a;
   endfunction
 
@@ -1306,6 +1321,7 @@ module mce_top_tb;
     if (a.stray || a.epoch != epoch || a.request == null) begin
       flag_event(j, FLAG_STRAY);
       stray_count[j]++;
+      stray_kind_count[a.stray ? a.stray_kind : 5]++;
       return;
     end
     r = a.request;
@@ -1502,6 +1518,9 @@ module mce_top_tb;
     window_cycles++;
     starved = 1'b0;
     for (int k = 0; k < SLICES; k++) begin
+      if (window_ports[k] && req_valid[k] && req_ready[k]) begin
+        window_requests++;
+      end
       if (window_kind == WINDOW_STORE && rep_valid[k] && rep_ready[k] && hdr_cls(rep_hdr[k]) == 2'd1) begin
         window_count++;
       end
@@ -1802,6 +1821,9 @@ module mce_top_tb;
       do_apb_read(REG_TBL_RDATA_HI, 1'b0, high);
       read_data = {high, low};
       shadow_rdata = read_data;
+      if (target == TARGET_STATUS) begin
+        note($sformatf("slice %0d status word 0x%016h", k, read_data));
+      end
       check_read(k, target, index, read_data, start_time, $realtime);
     end
   endtask
@@ -1839,6 +1861,7 @@ module mce_top_tb;
   task automatic do_read_cmb();
     logic [31:0] word;
     do_apb_read(REG_CMB_STATUS, 1'b0, word);
+    note($sformatf("CMB_STATUS 0x%08h", word));
     check_cmb_status(word, apb_last_time);
   endtask
 
@@ -2017,7 +2040,6 @@ module mce_top_tb;
 
   // Stops new requests and waits until every request has its completion
   task automatic drain(int limit);
-    pause_requests();
     for (int k = 0; k < SLICES; k++) begin
       member_hold[k] = 1'b0;
       stray_per_mille[k] = 0;
@@ -2025,6 +2047,7 @@ module mce_top_tb;
       rep_stall[k] = 1'b0;
       rsp_stall[k] = 1'b0;
     end
+    pause_requests();
     for (int waited = 0; waited < limit; waited++) begin
       if (live_requests.num() == 0 && members_idle()) begin
         wait_cycles(4);
@@ -2050,6 +2073,7 @@ module mce_top_tb;
     window_cycles = 0;
     window_count = 0;
     window_starved = 0;
+    window_requests = 0;
     window_ports = ports;
     window_kind = kind;
   endtask
@@ -2059,18 +2083,20 @@ module mce_top_tb;
     if (window_cycles == 0) begin
       return 0.0;
     end
-    note($sformatf("window: %0d cycles, %0d transfers, %0d cycles not offered", window_cycles, window_count,
-                   window_starved));
+    note($sformatf("window: %0d cycles, %0d transfers, %0d requests accepted, %0d cycles not offered", window_cycles,
+                   window_count, window_requests, window_starved));
     return 100.0 * real'(window_count) / (per_cycle * real'(window_cycles));
   endfunction
 
   // Hook for runs that time individual requests
   longint probe_latency[$];
   int probe_kind[$];
+  int probe_slice[$];
 
   function automatic void response_hook(Request r);
     if (r.probe != 0) begin
       probe_kind.push_back(r.probe);
+      probe_slice.push_back(r.slice);
       probe_latency.push_back(r.refused ? (r.response_cycle - r.accept_cycle) : (r.response_cycle - r.last_completion_cycle));
     end
   endfunction
@@ -2106,13 +2132,32 @@ module mce_top_tb;
 
   // Workload: a window of multicast stores, a window of loads on every slice,
   // then mixed traffic with stores among streaming load completions
+  // Distinct groups for a run, drawn from the seed
+  int run_groups[$];
+
+  function automatic int new_group();
+    int group;
+    group = random_below(GROUPS);
+    while (group inside {run_groups}) begin
+      group = (group + 1) % GROUPS;
+    end
+    run_groups.push_back(group);
+    return group;
+  endfunction
+
   task automatic run_workload();
     real replica_rate;
     real reduce_rate;
+    int wide[SLICES];
+    int narrow[SLICES];
+    int wide_count[SLICES] = '{8, 7, 6, 5};
+    int narrow_count[SLICES] = '{3, 2, 4, 1};
     for (int k = 0; k < SLICES; k++) begin
-      program_group(k, 10, 8, 2'b11, random_members());
-      program_group(k, 11, 3, 2'b11, random_members());
-      traffic_groups[k] = '{10, 11};
+      wide[k] = new_group();
+      narrow[k] = new_group();
+      program_group(k, wide[k], wide_count[k], 2'b11, random_members());
+      program_group(k, narrow[k], narrow_count[k], 2'b11, random_members());
+      traffic_groups[k] = '{wide[k], narrow[k]};
       set_links(k, 100, 100, 0, 1, 3);
       error_pct[k] = 1;
     end
@@ -2143,52 +2188,73 @@ module mce_top_tb;
     check_rate("reduce_rate_pct", reduce_rate);
   endtask
 
-  // One slice alone: single-member loads, then eight-member loads whose
-  // completions for one tag arrive back to back
+  // Each slice alone in turn: single-member loads, then eight-member loads
+  // whose completions for one tag arrive back to back
   task automatic run_slice_reduce();
-    real single_rate;
-    real grouped_rate;
-    program_group(0, 30, 1, 2'b11, random_members());
-    program_group(0, 31, 8, 2'b11, random_members());
-    set_links(0, 100, 100, 0, 1, 3);
+    real rate;
+    real lowest;
+    int single;
+    int eight;
+    single = new_group();
+    eight = new_group();
+    for (int k = 0; k < SLICES; k++) begin
+      program_group(k, single, 1, 2'b11, random_members());
+      program_group(k, eight, 8, 2'b11, random_members());
+    end
+    lowest = 100.0;
+    for (int k = 0; k < SLICES; k++) begin
+      traffic_groups[k] = '{single};
+      grouped[k] = 1'b0;
+      set_links(k, 100, 100, 0, 1, 3);
+      traffic(4'(1 << k), 100);
+      wait_cycles(200);
+      open_window(WINDOW_LOAD, 4'(1 << k));
+      wait_cycles(600);
+      rate = close_window(1.0);
+      note($sformatf("slice %0d single-member loads: %0.2f%%", k, rate));
+      lowest = (rate < lowest) ? rate : lowest;
+      if (window_requests < 588) begin
+        fail($sformatf("slice %0d accepted %0d single-member requests in 600 cycles, expected one a cycle", k,
+                       window_requests));
+      end
 
-    traffic_groups[0] = '{30};
-    traffic(4'b0001, 100);
-    wait_cycles(200);
-    open_window(WINDOW_LOAD, 4'b0001);
-    wait_cycles(1000);
-    single_rate = close_window(1.0);
-
-    traffic_groups[0] = '{31};
-    grouped[0] = 1'b1;
-    set_links(0, 100, 100, 0, 1, 1);
-    wait_cycles(300);
-    open_window(WINDOW_LOAD, 4'b0001);
-    wait_cycles(1000);
-    grouped_rate = close_window(1.0);
-    drain(3000);
-    read_status(0);
-
-    note($sformatf("single-member loads %0.2f%%, back-to-back completions %0.2f%%", single_rate, grouped_rate));
-    check_rate("slice_reduce_rate_pct", (single_rate < grouped_rate) ? single_rate : grouped_rate);
+      traffic_groups[k] = '{eight};
+      grouped[k] = 1'b1;
+      set_links(k, 100, 100, 0, 1, 1);
+      wait_cycles(300);
+      open_window(WINDOW_LOAD, 4'(1 << k));
+      wait_cycles(600);
+      rate = close_window(1.0);
+      note($sformatf("slice %0d back-to-back completions for one tag: %0.2f%%", k, rate));
+      lowest = (rate < lowest) ? rate : lowest;
+      drain(3000);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      read_status(k);
+    end
+    check_rate("slice_reduce_rate_pct", lowest);
   endtask
 
   // Backpressure on every link; the slices share their member ports
   task automatic run_backpressure();
     logic [47:0] members_five;
     logic [47:0] members_one;
+    int five;
+    int one;
     int k;
     members_five = random_members();
     members_one = random_members();
+    five = new_group();
+    one = new_group();
     for (int slice = 0; slice < SLICES; slice++) begin
-      program_group(slice, 5, 5, 2'b11, members_five);
-      program_group(slice, 6, 1, 2'b11, members_one);
+      program_group(slice, five, 5, 2'b11, members_five);
+      program_group(slice, one, 1, 2'b11, members_one);
     end
 
     // All slices send to the same members at once
     for (int round = 0; round < 6; round++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        queue_request(slice, 2'(round % 2), 5, 0);
+        queue_request(slice, 2'(round % 2), five, 0);
       end
       wait_cycles(12);
     end
@@ -2196,7 +2262,7 @@ module mce_top_tb;
 
     data_mix = 1;
     for (int slice = 0; slice < SLICES; slice++) begin
-      traffic_groups[slice] = '{5, 6};
+      traffic_groups[slice] = '{five, one};
       set_links(slice, 60, 60, 30, 1, 40);
       req_offer_pct[slice] = 60;
       error_pct[slice] = 5;
@@ -2216,22 +2282,34 @@ module mce_top_tb;
       wait_cycles(random_range(10, 80));
     end
 
-    // Fill the tracking table of slice 0 and read its live count
-    bad_class_pct[0] = 0;
-    req_offer_pct[0] = 100;
-    set_links(0, 100, 100, 0, 1, 4);
-    member_hold[0] = 1'b1;
-    wait_cycles(600);
-    if (live_model[0] != ENTRIES) begin
-      fail($sformatf("slice 0 holds %0d requests with its members silent, expected all %0d entries in use",
-                     live_model[0], ENTRIES));
+    // Fill every tracking table and read the live counts
+    for (int slice = 0; slice < SLICES; slice++) begin
+      bad_class_pct[slice] = 0;
+      req_offer_pct[slice] = 100;
+      set_links(slice, 100, 100, 0, 1, 4);
+      member_hold[slice] = 1'b1;
     end
-    read_status(0);
-    member_hold[0] = 1'b0;
+    wait_cycles(600);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (live_model[slice] != ENTRIES) begin
+        fail($sformatf("slice %0d holds %0d requests with its members silent, expected all %0d entries in use", slice,
+                       live_model[slice], ENTRIES));
+      end
+      read_status(slice);
+    end
     drain(8000);
     for (int slice = 0; slice < SLICES; slice++) begin
       read_status(slice);
     end
+
+    // Invalid flags cleared one slice pair at a time
+    read_cmb_status();
+    clear_cmb_status(4'b0101);
+    #(cmb_margin());
+    read_cmb_status();
+    clear_cmb_status(4'b1010);
+    #(cmb_margin());
+    read_cmb_status();
   endtask
 
   // Reduction words that hit the rounding, zero, overflow and NaN rules
@@ -2292,83 +2370,117 @@ module mce_top_tb;
 
   // Refusals, member errors, stray completions and the APB registers
   task automatic run_errors();
-    logic [63:0] word;
     real start_time;
     logic [31:0] status;
     logic [31:0] low;
     logic [31:0] high;
+    int disabled;
+    int nine;
+    int fifteen;
+    int no_class;
+    int stores_only;
+    int loads_only;
+    int normal;
+    int busy_slice;
     apb_register_checks();
 
-    table_write(0, TARGET_GROUP, 40, group_word(0, 2'b11, random_members()));
-    table_write(0, TARGET_GROUP, 41, group_word(9, 2'b11, random_members()));
-    table_write(0, TARGET_GROUP, 42 | 128, group_word(15, 2'b11, random_members()));
-    table_write(0, TARGET_GROUP, 43, group_word(3, 2'b00, random_members()));
-    program_group(0, 44, 2, 2'b01, random_members());
-    program_group(0, 45, 2, 2'b10, random_members());
-    program_group(0, 46, 4, 2'b11, random_members());
-    table_read(0, TARGET_GROUP, 46);
-    table_read(0, TARGET_GROUP, 42);
-    table_read(0, 1, 46 << 1);
-    table_read(0, 4, 44 << 1);
-    table_read(0, 6, random_below(256));
-    table_read(0, 7, random_below(256));
-    table_write(0, 6, random_below(256), 64'(random64()));
-    table_write(0, 7, random_below(256), 64'(random64()));
+    disabled = new_group();
+    nine = new_group();
+    fifteen = new_group();
+    no_class = new_group();
+    stores_only = new_group();
+    loads_only = new_group();
+    normal = new_group();
+    for (int k = 0; k < SLICES; k++) begin
+      table_write(k, TARGET_GROUP, disabled, group_word(0, 2'b11, random_members()));
+      table_write(k, TARGET_GROUP, nine, group_word(9, 2'b11, random_members()));
+      table_write(k, TARGET_GROUP, fifteen | 128, group_word(15, 2'b11, random_members()));
+      table_write(k, TARGET_GROUP, no_class, group_word(3, 2'b00, random_members()));
+      program_group(k, stores_only, 2, 2'b01, random_members());
+      program_group(k, loads_only, 2, 2'b10, random_members());
+      program_group(k, normal, 4, 2'b11, random_members());
+      traffic_groups[k] = '{disabled, nine, fifteen, no_class, stores_only, loads_only, normal, normal, normal};
+    end
+    table_read(0, TARGET_GROUP, normal);
+    table_read(1, TARGET_GROUP, fifteen);
+    table_read(2, 1, normal << 1);
+    table_read(3, 2, normal << 1);
+    table_read(0, 3, normal << 1);
+    table_read(1, 4, normal << 1);
+    table_read(2, 6, random_below(256));
+    table_read(3, 7, random_below(256));
+    table_write(1, 6, random_below(256), 64'(random64()));
+    table_write(2, 7, random_below(256), 64'(random64()));
 
     // A command while busy is refused and changes nothing: had this write
-    // started, it would put the random data into group 46
+    // started, it would put the random data into the group
+    busy_slice = random_below(SLICES);
     write_table_data({32'(random64()), 32'(random64())});
-    write_table_address(0, TARGET_GROUP, 46);
+    write_table_address(busy_slice, TARGET_GROUP, normal);
     start_time = $realtime;
     apb_write(REG_TBL_CMD, 32'd0, 1'b0);
     apb_write(REG_TBL_CMD, 32'd1, 1'b1);
     wait_table(start_time, 0.0, status);
     apb_read(REG_TBL_RDATA_LO, 1'b0, low);
     apb_read(REG_TBL_RDATA_HI, 1'b0, high);
-    check_read(0, TARGET_GROUP, 46, {high, low}, start_time, $realtime);
-    table_read(0, TARGET_GROUP, 46);
+    check_read(busy_slice, TARGET_GROUP, normal, {high, low}, start_time, $realtime);
+    table_read(busy_slice, TARGET_GROUP, normal);
 
     data_mix = 1;
-    traffic_groups[0] = '{40, 41, 42, 43, 44, 45, 46, 46, 46};
-    set_links(0, 80, 80, 10, 1, 12);
-    bad_class_pct[0] = 10;
-    error_pct[0] = 20;
-    stray_per_mille[0] = 120;
-    traffic(4'b0001, 50);
+    for (int k = 0; k < SLICES; k++) begin
+      set_links(k, 80, 80, 10, 1, 12);
+      bad_class_pct[k] = 10;
+      error_pct[k] = 20;
+      stray_per_mille[k] = 120;
+      req_offer_pct[k] = 70;
+    end
+    traffic(4'hF, 50);
     wait_cycles(1200);
 
     // Strays for entries that hold no request
     pause_requests();
-    for (int waited = 0; waited < 200 && rep_queue[0].size() > 0; waited++) begin
+    for (int waited = 0; waited < 200; waited++) begin
+      if (rep_queue[0].size() == 0 && rep_queue[1].size() == 0 && rep_queue[2].size() == 0 &&
+          rep_queue[3].size() == 0) begin
+        break;
+      end
       wait_cycles(1);
     end
-    unknown_stray_ok[0] = 1'b1;
-    stray_per_mille[0] = 400;
+    for (int k = 0; k < SLICES; k++) begin
+      unknown_stray_ok[k] = 1'b1;
+      stray_per_mille[k] = 400;
+    end
     wait_cycles(150);
-    unknown_stray_ok[0] = 1'b0;
-    stray_per_mille[0] = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      unknown_stray_ok[k] = 1'b0;
+      stray_per_mille[k] = 0;
+      error_pct[k] = 0;
+    end
 
     // Reductions through the rounding, zero, overflow and NaN rules
-    error_pct[0] = 0;
-    for (int round = 0; round < 4; round++) begin
-      for (int member = 0; member < 4; member++) begin
-        forced_data[0].push_back(special_word((member + round) % 4));
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        for (int member = 0; member < 4; member++) begin
+          forced_data[k].push_back(special_word((member + round + k) % 4));
+        end
+        queue_request(k, 2'd0, normal, 0);
       end
-      queue_request(0, 2'd0, 46, 0);
       wait_cycles(40);
     end
     drain(4000);
 
-    read_status(0);
-    table_write(0, TARGET_STATUS, 0, 64'h2);
-    read_status(0);
-    clear_status(0);
-    read_status(0);
-    for (int k = 1; k < SLICES; k++) begin
+    for (int k = 0; k < SLICES; k++) begin
+      read_status(k);
+      table_write(k, TARGET_STATUS, 0, {61'(random64()), 3'(1 << random_below(3))});
+      read_status(k);
+      clear_status(k);
       read_status(k);
     end
     read_cmb_status();
-    clear_cmb_status(4'b0001);
+    clear_cmb_status(4'(1 << random_below(SLICES)));
+    #(cmb_margin());
+    read_cmb_status();
+    clear_cmb_status(4'hF);
     #(cmb_margin());
     read_cmb_status();
   endtask
@@ -2426,32 +2538,38 @@ module mce_top_tb;
 
   // Table rewrites during traffic while egress stalls for long stretches
   task automatic run_table_rewrite();
-    program_group(0, 60, 8, 2'b11, random_members());
-    program_group(0, 61, 8, 2'b11, random_members());
-    table_write(0, TARGET_GROUP, 61, group_word(3, 2'b11, random_members()));
-    traffic_groups[0] = '{60, 61};
-    set_links(0, 100, 70, 10, 1, 20);
-    traffic(4'b0001, 50);
+    int k;
+    int eight;
+    int three;
+    k = random_below(SLICES);
+    eight = new_group();
+    three = new_group();
+    program_group(k, eight, 8, 2'b11, random_members());
+    program_group(k, three, 8, 2'b11, random_members());
+    table_write(k, TARGET_GROUP, three, group_word(3, 2'b11, random_members()));
+    traffic_groups[k] = '{eight, three};
+    set_links(k, 100, 70, 10, 1, 20);
+    traffic(4'(1 << k), 50);
     rewriting = 1'b1;
     fork
       begin
         while (rewriting) begin
-          rep_stall[0] = 1'b1;
+          rep_stall[k] = 1'b1;
           wait_cycles(random_range(50, 300));
-          rep_stall[0] = 1'b0;
+          rep_stall[k] = 1'b0;
           wait_cycles(random_range(10, 60));
         end
       end
     join_none
     for (int round = 0; round < 3; round++) begin
-      rewrite_group(0, 60, random_range(5, 8));
-      rewrite_group(0, 61, random_range(2, 8));
+      rewrite_group(k, eight, random_range(5, 8));
+      rewrite_group(k, three, random_range(2, 8));
     end
     rewriting = 1'b0;
     wait_cycles(400);
     drain(6000);
-    table_read(0, TARGET_GROUP, 60);
-    read_status(0);
+    table_read(k, TARGET_GROUP, eight);
+    read_status(k);
   endtask
 
   task automatic wait_probe(int count);
@@ -2462,77 +2580,97 @@ module mce_top_tb;
 
   // Stores at one a cycle on slice 0 with load results and refusals waiting
   task automatic run_store_priority();
-    longint load_base;
-    longint refusal_base;
+    longint load_base[SLICES];
+    longint refusal_base[SLICES];
     longint load_wait;
     longint refusal_wait;
-    int probes;
-    program_group(0, 50, 1, 2'b11, random_members());
-    table_write(0, TARGET_GROUP, 51, group_word(0, 2'b11, random_members()));
-    set_links(0, 100, 100, 0, 2, 2);
+    longint extra;
+    int single;
+    int disabled;
+    int count;
+    single = new_group();
+    disabled = new_group();
+    for (int k = 0; k < SLICES; k++) begin
+      program_group(k, single, 1, 2'b11, random_members());
+      table_write(k, TARGET_GROUP, disabled, group_word(0, 2'b11, random_members()));
+      set_links(k, 100, 100, 0, 2, 2);
+      traffic_groups[k] = '{single};
+      load_base[k] = 0;
+      refusal_base[k] = 0;
+    end
 
     // Each alone on an idle engine
-    for (int round = 0; round < 3; round++) begin
-      queue_request(0, 2'd0, 50, 1);
-      wait_cycles(60);
-      queue_request(0, 2'(random_below(4)), 51, 2);
-      wait_cycles(60);
-    end
-    load_base = 0;
-    refusal_base = 0;
-    foreach (probe_kind[i]) begin
-      if (probe_kind[i] == 1 && probe_latency[i] > load_base) begin
-        load_base = probe_latency[i];
+    count = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        queue_request(k, 2'd0, single, 1);
+        count++;
+        wait_probe(count);
+        queue_request(k, 2'(random_below(4)), disabled, 2);
+        count++;
+        wait_probe(count);
       end
-      if (probe_kind[i] == 2 && probe_latency[i] > refusal_base) begin
-        refusal_base = probe_latency[i];
+    end
+    foreach (probe_kind[i]) begin
+      if (probe_kind[i] == 1 && probe_latency[i] > load_base[probe_slice[i]]) begin
+        load_base[probe_slice[i]] = probe_latency[i];
+      end
+      if (probe_kind[i] == 2 && probe_latency[i] > refusal_base[probe_slice[i]]) begin
+        refusal_base[probe_slice[i]] = probe_latency[i];
       end
     end
     note($sformatf("idle engine: load result %0d cycles after its member completion, refusal %0d cycles after acceptance",
-                   load_base, refusal_base));
+                   load_base[0], refusal_base[0]));
     probe_kind.delete();
     probe_latency.delete();
+    probe_slice.delete();
 
-    // The same among stores at one a cycle
-    traffic_groups[0] = '{50};
-    traffic(4'b0001, 0);
+    // The same among stores at one a cycle on every slice, one timed request
+    // at a time, so that each waits behind stores alone
+    traffic(4'hF, 0);
     wait_cycles(100);
-    // One timed request at a time, so that each waits behind stores alone
-    for (int round = 0; round < 16; round++) begin
-      queue_request(0, 2'd0, 50, 3);
-      wait_probe(2 * round + 1);
-      wait_cycles(random_range(2, 12));
-      queue_request(0, 2'(random_below(4)), 51, 4);
-      wait_probe(2 * round + 2);
-      wait_cycles(random_range(2, 12));
+    count = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        queue_request(k, 2'd0, single, 3);
+        count++;
+        wait_probe(count);
+        wait_cycles(random_range(2, 12));
+        queue_request(k, 2'(random_below(4)), disabled, 4);
+        count++;
+        wait_probe(count);
+        wait_cycles(random_range(2, 12));
+      end
     end
     drain(3000);
-    probes = 0;
     load_wait = 0;
     refusal_wait = 0;
     foreach (probe_kind[i]) begin
-      if (probe_kind[i] == 3 && probe_latency[i] > load_base + 16) begin
-        fail($sformatf("a load result waited %0d cycles behind stores (idle %0d, bound 16 more)", probe_latency[i],
-                       load_base));
+      if (probe_kind[i] == 3) begin
+        extra = probe_latency[i] - load_base[probe_slice[i]];
+        load_wait = (extra > load_wait) ? extra : load_wait;
+        if (extra > 16) begin
+          fail($sformatf("a load result on slice %0d waited %0d cycles behind stores (idle %0d, bound 16 more)",
+                         probe_slice[i], probe_latency[i], load_base[probe_slice[i]]));
+        end
       end
-      if (probe_kind[i] == 4 && probe_latency[i] > refusal_base + 16) begin
-        fail($sformatf("a refusal waited %0d cycles behind stores (idle %0d, bound 16 more)", probe_latency[i],
-                       refusal_base));
+      if (probe_kind[i] == 4) begin
+        extra = probe_latency[i] - refusal_base[probe_slice[i]];
+        refusal_wait = (extra > refusal_wait) ? extra : refusal_wait;
+        if (extra > 16) begin
+          fail($sformatf("a refusal on slice %0d waited %0d cycles behind stores (idle %0d, bound 16 more)",
+                         probe_slice[i], probe_latency[i], refusal_base[probe_slice[i]]));
+        end
       end
-      if (probe_kind[i] == 3 && probe_latency[i] - load_base > load_wait) begin
-        load_wait = probe_latency[i] - load_base;
-      end
-      if (probe_kind[i] == 4 && probe_latency[i] - refusal_base > refusal_wait) begin
-        refusal_wait = probe_latency[i] - refusal_base;
-      end
-      probes++;
     end
     note($sformatf("among stores: load results waited at most %0d cycles more than on an idle engine, refusals %0d",
                    load_wait, refusal_wait));
-    if (probes != 32) begin
-      fail($sformatf("bench: %0d timed requests completed, expected 32", probes));
+    if (probe_kind.size() != 24) begin
+      fail($sformatf("bench: %0d timed requests completed, expected 24", probe_kind.size()));
     end
-    read_status(0);
+    for (int k = 0; k < SLICES; k++) begin
+      read_status(k);
+    end
   endtask
 
   // Resets
@@ -2590,16 +2728,22 @@ module mce_top_tb;
     logic [63:0] old_word;
     logic [63:0] new_word;
     logic [31:0] status;
-    real start_time;
-    program_group(0, 5, 3, 2'b11, random_members());
-    program_group(1, 9, 3, 2'b11, random_members());
-    traffic_groups[0] = '{5};
-    traffic_groups[1] = '{9};
-    for (int k = 0; k < 2; k++) begin
-      set_links(k, 80, 80, 10, 20, 120);
+    int group[SLICES];
+    int target_slice;
+    for (int k = 0; k < SLICES; k++) begin
+      group[k] = new_group();
+      program_group(k, group[k], 3, 2'b11, random_members());
+      traffic_groups[k] = '{group[k]};
       error_pct[k] = 5;
     end
-    traffic(4'b0011, 50);
+
+    // Slices 0 and 1 keep answers waiting across the reset, slices 2 and 3
+    // keep loads on their way to the combiner
+    set_links(0, 80, 80, 10, 20, 120);
+    set_links(1, 80, 80, 10, 20, 120);
+    set_links(2, 90, 90, 0, 1, 6);
+    set_links(3, 90, 90, 0, 1, 6);
+    traffic(4'hF, 60);
     wait_cycles(500);
 
     // Core reset in mid-traffic; requester 0 and member link 0 stay offered across it
@@ -2609,30 +2753,31 @@ module mce_top_tb;
     wait_cycles(70);
     expect_core_reset_status(1'b0);
     wait_cycles(20);
-    first_cycle_after_core_reset(1, 9);
+    first_cycle_after_core_reset(1, group[1]);
     wait_cycles(300);
     pause_requests();
     wait_members_empty(2000);
-    read_status(0);
-    read_status(1);
-    clear_status(0);
-    clear_status(1);
+    for (int k = 0; k < SLICES; k++) begin
+      read_status(k);
+      clear_status(k);
+    end
 
     // Groups read as disabled until written again; the offsets were kept
-    table_write(0, TARGET_GROUP, 5, group_word(3, 2'b11, random_members()));
-    table_write(1, TARGET_GROUP, 9, group_word(3, 2'b11, random_members()));
-    traffic(4'b0011, 50);
+    for (int k = 0; k < SLICES; k++) begin
+      table_write(k, TARGET_GROUP, group[k], group_word(3, 2'b11, random_members()));
+    end
+    traffic(4'hF, 60);
     wait_cycles(400);
 
-    // Core reset during a table write to slice 1
+    // Core reset during a table write
+    target_slice = random_below(SLICES);
     idle_requester(0);
     idle_member(0);
-    idle_requester(1);
-    old_word = group_value[1][9][0];
+    idle_requester(target_slice);
+    old_word = group_value[target_slice][group[target_slice]][0];
     new_word = group_word(3, 2'b11, random_members());
-    write_table_address(1, TARGET_GROUP, 9);
+    write_table_address(target_slice, TARGET_GROUP, group[target_slice]);
     write_table_data(new_word);
-    start_time = $realtime;
     apb_write(REG_TBL_CMD, 32'd1, 1'b0);
     wait_cycles(random_range(0, 8));
     assert_core_reset();
@@ -2640,8 +2785,8 @@ module mce_top_tb;
     expect_core_reset_status(1'b1);
     apb_write(REG_TBL_CMD, 32'd0, 1'b1);
     wait_cycles(10);
-    first_cycle_after_core_reset(0, 5);
-    req_enable[1] = 1'b1;
+    first_cycle_after_core_reset(0, group[0]);
+    req_enable[target_slice] = 1'b1;
     wait_table(core_rise_time, 8.0 * clk_period, status);
     if (!status[1]) begin
       fail($sformatf("TBL_STATUS 0x%08h after a core reset ended a table write, expected abandoned", status));
@@ -2650,23 +2795,24 @@ module mce_top_tb;
     apb_write(REG_TBL_STATUS, 32'h2, 1'b0);
     abandoned_expected = 1'b0;
     apb_expect(REG_TBL_STATUS, 32'd0);
-    group_value[1][9][0] = old_word;
-    group_value[1][9][1] = new_word;
-    group_known[1][9] = 2;
-    table_read(1, TARGET_GROUP, 9);
+    group_value[target_slice][group[target_slice]][0] = old_word;
+    group_value[target_slice][group[target_slice]][1] = new_word;
+    group_known[target_slice][group[target_slice]] = 2;
+    table_read(target_slice, TARGET_GROUP, group[target_slice]);
 
     wait_cycles(300);
     pause_requests();
     wait_members_empty(2000);
-    read_status(0);
-    read_status(1);
-    table_write(0, TARGET_GROUP, 5, group_word(3, 2'b11, random_members()));
-    table_write(1, TARGET_GROUP, 9, group_word(3, 2'b11, random_members()));
-    traffic(4'b0011, 50);
+    for (int k = 0; k < SLICES; k++) begin
+      read_status(k);
+      table_write(k, TARGET_GROUP, group[k], group_word(3, 2'b11, random_members()));
+    end
+    traffic(4'hF, 60);
     wait_cycles(400);
     drain(4000);
-    read_status(0);
-    read_status(1);
+    for (int k = 0; k < SLICES; k++) begin
+      read_status(k);
+    end
     read_cmb_status();
   endtask
 
@@ -2774,9 +2920,13 @@ module mce_top_tb;
   end
 
   task automatic finish_run();
-    note($sformatf("%0d replicas, %0d member completions, %0d requester completions, strays %0d %0d %0d %0d",
-                   replicas_total, completions_total, responses_total, stray_count[0], stray_count[1], stray_count[2],
-                   stray_count[3]));
+    note($sformatf("%0d replicas, %0d member completions, %0d requester completions, %0d refusals", replicas_total,
+                   completions_total, responses_total, refusals_total));
+    note($sformatf("strays by link %0d %0d %0d %0d; by kind: wrong slice %0d, wrong class %0d, counted slot %0d, slot beyond count %0d, free entry %0d, sent before a core reset %0d",
+                   stray_count[0], stray_count[1], stray_count[2], stray_count[3], stray_kind_count[0],
+                   stray_kind_count[1], stray_kind_count[2], stray_kind_count[3], stray_kind_count[4],
+                   stray_kind_count[5]));
+    note($sformatf("%0d requests accepted while a write to one of their table words was open", open_requests_total));
     if (!egress_dropped && first_replica_measured > 0) begin
       $display("FIGURE first_replica_cycles %0d", first_replica_max);
     end

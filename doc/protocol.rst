@@ -160,8 +160,14 @@ edge at which it is read. Each partial carries the index of the newest
 completion it contains, so every sum must start from the sum of the
 completion just before it, whichever path it came by. A tag recurs at
 distances 1, 2, 3 and 4 and beyond, with or without other tags in between.
-A latency is checked with a counter that starts at the acceptance and stops
-counting when ``rsp_ready`` is low.
+Assertions catch a credit, result place, store place or buffer place used
+twice, and invariants keep the credits and the result places exactly
+accounted for, so a leak that would hold ``cpl_ready`` low shows at once. A
+store completion carries a counter that starts at its acceptance. It must
+leave within the store bound, and it stops being checked once ``rsp_ready``
+is low. The load side has a counter of the turns it has lost to stores with
+``rsp_ready`` high, in a row for the interface's bound and in all for the
+starvation check below.
 
 The model leaves out the BF16 data, statuses, core reset, the eight-lane
 combiner and the matching in the count loop, which the message model covers.
@@ -177,9 +183,9 @@ The smallest sizes at which requests collide are two entries on one slice
 (for credits, places and entry reuse), two members per group (for first and
 last on different completions) and two slices (for a completion steered to
 the wrong slice). The combiner needs three completions of one tag to chain
-its forward paths. The run times are from ``make model`` on 4 threads; the
-whole target, with generation and compilation of the 18 verifiers, took
-3 minutes 47 seconds.
+its forward paths. The run times are from ``make model`` on 4 threads. The
+whole target, with the 19 verifiers generated and compiled one after another,
+took 4 minutes 57 seconds, and compiling one verifier takes about 9 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +198,7 @@ whole target, with generation and compilation of the 18 verifiers, took
      - 1 slice, 3 entries, groups of up to 2 members, 2 credits, 2 result
        places, one core reset
      - 282,911
-     - 15 s
+     - 16 s
    * - ``messages_two_slices``
      - 2 slices, 1 entry each, otherwise as above
      - 328,482
@@ -206,17 +212,17 @@ whole target, with generation and compilation of the 18 verifiers, took
      - stores, refusals and single-member loads, 2 credits, 2 result places,
        ``rsp_ready`` free, store bound 5, load-side bound 9
      - 191,975
-     - 10 s
+     - 11 s
    * - ``pipeline_ready``
      - as mixed with 8 credits and 12 result places, ``rsp_ready`` always
        high, store bound 4, load-side bound 9
      - 31,820
-     - 1 s
+     - 2 s
    * - ``pipeline_hold``
      - as mixed with 1 entry and the hold below, at most 12 lost cycles in
        all
      - 422,869
-     - 8 s
+     - 10 s
 
 Credits and result places are smaller than built (8 and 12) in the
 configurations that stall ``rsp``, to keep the state space small. The

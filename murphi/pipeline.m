@@ -166,6 +166,22 @@ var
   load_wait: 0..LOAD_WAIT_BOUND;
   load_starve: 0..STARVE_BOUND;
 
+function results_owed(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: entry_t do
+    if entry[e].phase = QUEUED then
+      n := n + 1;
+    elsif entry[e].phase = OPEN then
+      if entry[e].received = entry[e].count then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 procedure clear_store(var g: store_r);
 begin
   g.tracked := false;
@@ -680,8 +696,11 @@ invariant "credits conserved"
   credits + (link.valid ? 1 : 0) + waiting
   + (s0.valid ? 1 : 0) + (credit_out ? 1 : 0) + (credit_link ? 1 : 0) = CREDITS;
 
+-- a place is reserved one edge after the last completion is classified, and freed when
+-- its result is loaded into the rsp register
 invariant "one place per result on its way"
-  result_used >= result_count;
+  result_used + ((counted_load.valid & counted_load.last) ? 1 : 0) = results_owed()
+  & result_count <= result_used;
 
 invariant "store completion within its bound"
   (out.valid & out.kind = OUT_STORE & out.store.tracked) -> out.store.age < STORE_BOUND;

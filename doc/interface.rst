@@ -255,10 +255,14 @@ Each request gets exactly one requester completion on ``rsp{k}``:
      - loads: the BF16 sum of the members' data; stores and refusals: 0
 
 A store's completion is transferred at most 4 cycles after its last member
-completion was accepted, when ``rsp{k}_ready`` is high throughout. Requester
-completions of different requests leave in any order. A load result or a
-refusal waits behind store completions for at most 16 cycles while
-``rsp{k}_ready`` is high. The tracking entry is freed by the transfer on
+completion was accepted while ``rsp{k}_ready`` stays high. A store that
+arrives while completions queued behind a stall of ``rsp{k}_ready`` are still
+draining can take up to 5 cycles. Requester completions of different requests
+leave in any order. A load result or a refusal waits behind store completions
+for at most 16 cycles while ``rsp{k}_ready`` stays high. When
+``rsp{k}_ready`` falls now and then, the slice closes ``cpl{k}`` once a load
+result has waited 10 cycles, until it has left, so it is never held back for
+good. The tracking entry is freed by the transfer on
 ``rsp{k}``, and the slice has 32 entries.
 
 Reduction

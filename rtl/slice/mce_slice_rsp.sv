@@ -10,7 +10,8 @@ module mce_slice_rsp
 #(
     parameter int STORE_DEPTH = 4,
     parameter int REFUSAL_DEPTH = 8,
-    parameter int WAIT_LIMIT = 8
+    parameter int WAIT_LIMIT = 8,
+    parameter int HOLD_LIMIT = 10
 ) (
     input  logic                             clk,
     input  logic                             rst_n,
@@ -43,6 +44,7 @@ module mce_slice_rsp
 
     output logic                             advance,
     output logic                             starved,
+    output logic                             held_back,
     output logic                             free_valid,
     output logic [4:0]                       free_entry,
 
@@ -53,7 +55,7 @@ module mce_slice_rsp
 );
 
   localparam int STORE_BITS = $clog2(STORE_DEPTH + 1);
-  localparam int WAIT_BITS = $clog2(WAIT_LIMIT + 1);
+  localparam int WAIT_BITS = $clog2(HOLD_LIMIT + 1);
 
   logic out_valid;
 
@@ -209,7 +211,9 @@ module mce_slice_rsp
 
   // Load-side wait. Once a load result or refusal has waited WAIT_LIMIT
   // cycles, the ingress skips a cycle now and then, which leaves a turn on
-  // rsp free without holding back any store already accepted.
+  // rsp free without holding back any store already accepted. Skipped cycles
+  // alone can miss the turn when rsp_ready drops now and then, so after
+  // HOLD_LIMIT cycles the ingress stays closed until the load side has sent.
   logic load_waiting;
   logic load_sent;
   logic [WAIT_BITS-1:0] wait_count;
@@ -222,11 +226,12 @@ module mce_slice_rsp
       wait_count <= '0;
     end else if (load_sent | ~load_waiting) begin
       wait_count <= '0;
-    end else if (wait_count != WAIT_BITS'(WAIT_LIMIT)) begin
+    end else if (wait_count != WAIT_BITS'(HOLD_LIMIT)) begin
       wait_count <= wait_count + WAIT_BITS'(1);
     end
   end
 
-  assign starved = wait_count == WAIT_BITS'(WAIT_LIMIT);
+  assign starved = wait_count >= WAIT_BITS'(WAIT_LIMIT);
+  assign held_back = wait_count == WAIT_BITS'(HOLD_LIMIT);
 
 endmodule

@@ -12,7 +12,8 @@ module mce_slice_track
     parameter int LOAD_RESULT_DEPTH = 12,
     parameter int STORE_DEPTH = 4,
     parameter int REFUSAL_DEPTH = 8,
-    parameter int WAIT_LIMIT = 6
+    parameter int WAIT_LIMIT = 6,
+    parameter int HOLD_LIMIT = 10
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -226,11 +227,13 @@ module mce_slice_track
   logic refusal_pop;
   logic advance;
   logic starved;
+  logic held_back;
 
   mce_slice_rsp #(
       .STORE_DEPTH  (STORE_DEPTH),
       .REFUSAL_DEPTH(REFUSAL_DEPTH),
-      .WAIT_LIMIT   (WAIT_LIMIT)
+      .WAIT_LIMIT   (WAIT_LIMIT),
+      .HOLD_LIMIT   (HOLD_LIMIT)
   ) u_rsp (
       .clk              (clk),
       .rst_n            (rst_n),
@@ -254,6 +257,7 @@ module mce_slice_track
       .lookup_tag       (lookup_tag),
       .advance          (advance),
       .starved          (starved),
+      .held_back        (held_back),
       .free_valid       (free_valid),
       .free_entry       (free_entry),
       .rsp_valid        (rsp_valid),
@@ -318,7 +322,7 @@ module mce_slice_track
       cpl_ready <= 1'b0;
       ready_history <= 2'b00;
     end else begin
-      cpl_ready <= credit_ok & result_ok & store_ok & ~skip;
+      cpl_ready <= credit_ok & result_ok & store_ok & ~skip & ~held_back;
       ready_history <= {ready_history[0], cpl_ready};
     end
   end

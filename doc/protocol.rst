@@ -330,8 +330,10 @@ store in the queue, which takes the freed turn. ``rsp`` then sends stores in
 every cycle that it is ready, and the refusal never leaves. The counter
 reached 40 lost turns with the pattern still repeating.
 
-The change we checked keeps the skipped cycle and adds a hold: once the load
-side has waited 10 cycles, ``cpl_ready`` stays low until it has sent. With
+The RTL now keeps the skipped cycle and adds a hold: once the load side has
+waited 10 cycles, ``cpl_ready`` stays low until it has sent, and the model's
+default is this design. ``pipeline_starved`` takes the hold out again to show
+the unbounded wait. With
 ``rsp_ready`` always high the load side never waits 10 cycles, so the hold
 costs nothing there. With any pattern of stalls the load side then loses at
 most 12 turns in all (``pipeline_hold``; 11 fails). In the model the hold

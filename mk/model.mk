@@ -28,7 +28,7 @@ MODEL_VARIANTS := \
 	pipeline_no_reserve_next_stores:pipeline:STORES=1,MEMBERS=1,CREDITS=2,OTHER_PICKS=1,RESERVE_NEXT=0 \
 	pipeline_no_skip:pipeline:STORES=1,MEMBERS=1,CREDITS=8,RESULT_DEPTH=12,RSP_STALLS=0,STORE_BOUND=4,SKIP_CYCLE=0 \
 	pipeline_store_after_stall:pipeline:STORES=1,MEMBERS=1,CREDITS=2,OTHER_PICKS=1,STORE_BOUND=4 \
-	pipeline_starved:pipeline:STORES=1,MEMBERS=1,ENTRIES=1,OTHER_PICKS=0,STARVE_BOUND=30
+	pipeline_starved:pipeline:STORES=1,MEMBERS=1,ENTRIES=1,OTHER_PICKS=0,HOLD_LIMIT=0,COUNT_LIMIT=6,STARVE_BOUND=30
 
 model_name = $(word 1,$(subst :, ,$(1)))
 model_source = $(or $(word 2,$(subst :, ,$(1))),$(word 1,$(subst :, ,$(1))))

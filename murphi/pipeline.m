@@ -9,10 +9,10 @@ const
   REFUSAL_DEPTH: 2;
   WAIT_LIMIT: 6;
 
-  -- wait count at which cpl_ready is held low until the load side has sent; 0 leaves
-  -- only the skipped cycle, as built
-  HOLD_LIMIT: 0;
-  COUNT_LIMIT: 6;
+  -- wait count at which cpl_ready is held low until the load side has sent, as
+  -- built; 0 leaves only the skipped cycle
+  HOLD_LIMIT: 10;
+  COUNT_LIMIT: 10;
 
   -- other slices can take this many combiner picks in a row
   OTHER_PICKS: 3;

@@ -95,11 +95,13 @@ below the banks, centred between the two channel mouths so that both stay
 open to the south.
 
 Every SRAM input needs 50 ps of hold, about five buffers at the fast corner.
-Each pair channel serves about 90 inputs (address, write data, enable and
-write of both banks), so about 450 hold buffers of 0.09 um2, 40 um2 in all.
+Each pair channel serves 88 inputs (address, write data, enable and write of
+both banks), so about 440 hold buffers of 0.073 um2 (``BUFx2``), 32 um2 in
+all.
 With a keep-out of 1.08 um around each macro, a channel keeps 5.94 um of
 rows over the 42 um bank height, 250 um2, for those buffers and the routes
-into the pins.
+into the pins. The rows stop at the keep-outs, so legalization moves every
+cell out of them.
 
 .. list-table:: Slice pins
    :header-rows: 1
@@ -132,7 +134,9 @@ into the pins.
 The combiner link sits in the middle of the south edge because the four slices
 share one GDS in R0: the west column reaches the combiner from its east half
 and the east column from its west half, so the middle is as near to the centre
-column for both. Pins are at least two tracks apart.
+column for both. Pins are at least two tracks apart. The floorplan places
+them in their regions once, and global placement places them again, next to
+the cells that they serve, after a first pass over the cells.
 
 Combiner
 --------

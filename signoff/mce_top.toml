@@ -6,6 +6,13 @@ synth = "build/mce_top/1_synth.v"
 odb = "build/mce_top/6_final.odb"
 gds = "build/mce_top/6_final.gds"
 
+# Scan ports in functional mode, where scan_en holds them off the chains
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mce_top.func.sdc"]

@@ -60,6 +60,22 @@ set stat_file [file join $out reports 1_synth.stat]
 tee -q -o $stat_file stat {*}$lib_args {*}[concat {*}[lmap macro $kit_macros {list -liberty [macro_lib $macro]}]]
 write_verilog -noattr -noexpr -nohex -nodec [file join $out 1_synth.v]
 
+# The hardened partitions below this level keep the parameters that the
+# front end gave them, which OpenSTA's netlist reader refuses; they have
+# their own netlists, so the instances drop them
+if {[llength $synth_blackboxes]} {
+  set netlist_file [file join $out 1_synth.v]
+  set netlist [open $netlist_file]
+  set text [read $netlist]
+  close $netlist
+  foreach module $synth_blackboxes {
+    regsub -all "\n  $module #\\(\n.*?\n  \\) " $text "\n  $module " text
+  }
+  set netlist [open $netlist_file w]
+  puts -nonewline $netlist $text
+  close $netlist
+}
+
 # Cell count against the plan's estimate
 set counts {cells 0 flops 0 clock_gates 0 buffers 0 inverters 0 macros 0}
 set stat [open $stat_file]

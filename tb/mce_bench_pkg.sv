@@ -213,6 +213,7 @@ package mce_bench_pkg;
     longint accept_cycle;
     real accept_time;
     int entry;
+    int stalls;
     logic started;
     longint first_replica_cycle;
     int replicas;
@@ -231,6 +232,7 @@ package mce_bench_pkg;
 
     function new();
       entry = -1;
+      stalls = 0;
       started = 1'b0;
       replicas = 0;
       final_count = -1;

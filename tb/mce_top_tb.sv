@@ -376,6 +376,7 @@ module mce_top_tb;
   longint last_progress = 0;
   longint replicas_total = 0;
   longint refusals_total = 0;
+  logic [31:0] entries_seen[SLICES] = '{32'd0, 32'd0, 32'd0, 32'd0};
   longint open_requests_total = 0;
   int stray_kind_count[6] = '{0, 0, 0, 0, 0, 0};
   longint completions_total = 0;
@@ -1060,6 +1061,7 @@ module mce_top_tb;
                        entry_request[k][entry].text()));
       end
       r.entry = entry;
+      entries_seen[k][entry] = 1'b1;
       r.started = 1'b1;
       r.first_replica_cycle = cycle;
       entry_request[k][entry] = r;
@@ -1458,12 +1460,16 @@ module mce_top_tb;
 
   task automatic check_bounds(int k);
     Request r;
-    if (rep_queue[k].size() > 0) begin
-      r = rep_queue[k][0];
-      if (cycle - r.accept_cycle > 5 && last_rep_low[k] < r.accept_cycle) begin
-        fail($sformatf("slice %0d: no first replica 5 cycles after accepting %s, with rep ready throughout", k,
-                       r.text()));
-        r.accept_cycle = cycle;
+    // Each cycle with rep ready low, from the acceptance on, moves the bound out by one
+    for (int i = 0; i < rep_queue[k].size(); i++) begin
+      r = rep_queue[k][i];
+      if (!rep_ready[k]) begin
+        r.stalls++;
+      end
+      if (cycle - r.accept_cycle - longint'(r.stalls) > 5) begin
+        fail($sformatf("slice %0d: no first replica 5 cycles after accepting %s, not counting %0d cycles with rep ready low",
+                       k, r.text(), r.stalls));
+        r.stalls = r.stalls + 1000;
       end
     end
     r = rep_current[k];
@@ -2239,16 +2245,21 @@ module mce_top_tb;
   task automatic run_backpressure();
     logic [47:0] members_five;
     logic [47:0] members_one;
+    logic [47:0] members_two;
     int five;
     int one;
+    int two;
     int k;
     members_five = random_members();
     members_one = random_members();
+    members_two = random_members();
     five = new_group();
     one = new_group();
+    two = new_group();
     for (int slice = 0; slice < SLICES; slice++) begin
       program_group(slice, five, 5, 2'b11, members_five);
       program_group(slice, one, 1, 2'b11, members_one);
+      program_group(slice, two, 2, 2'b11, members_two);
     end
 
     // All slices send to the same members at once
@@ -2281,6 +2292,15 @@ module mce_top_tb;
       rsp_stall[k] = 1'b0;
       wait_cycles(random_range(10, 80));
     end
+
+    // Short egress stalls under requests always offered: admission must
+    // still keep every first replica within 5 cycles plus the stalls
+    for (int slice = 0; slice < SLICES; slice++) begin
+      traffic_groups[slice] = '{five, one, two};
+      set_links(slice, 88, 100, 0, 1, 6);
+      req_offer_pct[slice] = 100;
+    end
+    wait_cycles(800);
 
     // Fill every tracking table and read the live counts
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -2927,6 +2947,8 @@ module mce_top_tb;
                    stray_kind_count[1], stray_kind_count[2], stray_kind_count[3], stray_kind_count[4],
                    stray_kind_count[5]));
     note($sformatf("%0d requests accepted while a write to one of their table words was open", open_requests_total));
+    note($sformatf("entries used: %08h %08h %08h %08h", entries_seen[0], entries_seen[1], entries_seen[2],
+                   entries_seen[3]));
     if (!egress_dropped && first_replica_measured > 0) begin
       $display("FIGURE first_replica_cycles %0d", first_replica_max);
     end

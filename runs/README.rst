@@ -65,6 +65,17 @@ routed database, and no run has one yet.
      - 157.032 x 106.110
      - 5,085
      - 44.7%
+   * - ``mce_slice``
+     - RTL of a later hour (28,447 cells)
+     - placement
+     - -0.065
+     - -0.065
+     - -0.013
+     - not run
+     - not run
+     - 157.032 x 106.110
+     - 5,084
+     - 44.7%
    * - ``mce_combiner``
      - without setup repair
      - placement
@@ -98,6 +109,17 @@ routed database, and no run has one yet.
      - 129.924 x 129.870
      - 7,551
      - 55.0%
+   * - ``mce_combiner``
+     - RTL of a later hour (43,905 cells)
+     - placement
+     - -0.005
+     - -0.062
+     - -0.006
+     - not run
+     - not run
+     - 127.980 x 127.980
+     - 7,128
+     - 54.0%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair

@@ -110,10 +110,10 @@ With the RTL of a later hour (28,447 cells) the slice's only failing
 endpoint left is ``req_ready_reg``, at -0.065 ns (TNS -0.065 ns). In
 ``mce_slice_admit`` the arriving group selects one bit of the 128-entry
 ``multiple`` vector (``multiple_member = multiple[req_group]``), which then
-selects ``req_ready``'s next value. The port drives 16 fF of wire to its input
-buffer (37 ps), two buffer levels spread the select to the mux tree (80 ps),
-and the select tree and the final mux take 250 ps, against the 340 ps that the
-545 ps budget leaves. A ``repair_timing`` with every move, last gasp
+selects ``req_ready``'s next value. The port drives 20 fF of wire to its input
+buffer (50 ps), three buffer levels spread the select (87 ps), and the select
+tree and the final mux take 269 ps, against the 342 ps that the 545 ps budget
+leaves after setup and uncertainty. A ``repair_timing`` with every move, last gasp
 included, ended at -0.064 ns, so the flow leaves it to the RTL: the group
 would have to reach a register before the select.
 

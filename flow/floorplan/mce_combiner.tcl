@@ -1,7 +1,5 @@
 # mce_combiner floorplan: partial banks in the centre, links from the sides they arrive on
 
-set core_height [expr {$core_ury - $core_lly}]
-set core_width [expr {$core_urx - $core_llx}]
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 

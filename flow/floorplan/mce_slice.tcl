@@ -1,7 +1,5 @@
-# mce_slice floorplan: SRAMs in the north-west quarter, pins by interface
+# mce_slice floorplan: SRAMs in the north-west, M6 bands
 
-set core_height [expr {$core_ury - $core_lly}]
-set core_width [expr {$core_urx - $core_llx}]
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 

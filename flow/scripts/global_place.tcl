@@ -35,7 +35,10 @@ proc clock_root {net} {
     if {$driver eq ""} {
       return ""
     }
-    set input [lindex [lmap term {CLK A} {$driver findITerm $term}] 0]
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
     set net [$input getNet]
   }
 }

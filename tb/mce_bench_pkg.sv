@@ -224,6 +224,7 @@ package mce_bench_pkg;
     logic [255:0] sum;
     logic sum_has_add_nan;
     longint last_completion_cycle;
+    longint rsp_low_before;
     real last_completion_time;
     logic finished;
     logic done;

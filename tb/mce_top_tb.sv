@@ -271,6 +271,7 @@ module mce_top_tb;
   int rep_ready_pct[SLICES];
   logic rep_stall[SLICES];
   int rsp_ready_pct[SLICES];
+  int rsp_period[SLICES];
   logic rsp_stall[SLICES];
   longint last_rep_low[SLICES];
   longint last_rsp_low[SLICES];
@@ -374,6 +375,7 @@ module mce_top_tb;
   longint window_starved = 0;
   longint window_requests = 0;
   longint last_progress = 0;
+  int cpl_waiting[SLICES] = '{0, 0, 0, 0};
   longint replicas_total = 0;
   longint refusals_total = 0;
   logic [31:0] entries_seen[SLICES] = '{32'd0, 32'd0, 32'd0, 32'd0};
@@ -406,6 +408,7 @@ module mce_top_tb;
       rep_ready_pct[k] = 100;
       rep_stall[k] = 1'b0;
       rsp_ready_pct[k] = 100;
+      rsp_period[k] = 0;
       rsp_stall[k] = 1'b0;
       last_rep_low[k] = -1;
       last_rsp_low[k] = -1;
@@ -1354,6 +1357,7 @@ module mce_top_tb;
     end
     r.counted++;
     r.last_completion_cycle = cycle;
+    r.rsp_low_before = last_rsp_low[j];
     r.last_completion_time = $realtime;
     check_finished(r);
   endtask
@@ -1458,6 +1462,12 @@ module mce_top_tb;
   // -------------------------------------------------------------------------
   // Bounds checked every cycle
 
+  // 4 cycles, or 5 for a store that arrives while completions queued behind
+  // a stall of rsp ready still drain, taken as a stall in the 8 cycles before
+  function automatic longint store_bound(Request r);
+    return (r.last_completion_cycle - r.rsp_low_before > 8) ? 4 : 5;
+  endfunction
+
   task automatic check_bounds(int k);
     Request r;
     // Each cycle with rep ready low, from the acceptance on, moves the bound out by one
@@ -1480,12 +1490,25 @@ module mce_top_tb;
     end
     for (int i = 0; i < store_waiting[k].size(); i++) begin
       r = store_waiting[k][i];
-      if (cycle - r.last_completion_cycle > 4 && last_rsp_low[k] <= r.last_completion_cycle) begin
-        fail($sformatf("slice %0d: no requester completion 4 cycles after the last member completion of %s", k,
-                       r.text()));
+      if (cycle - r.last_completion_cycle > store_bound(r) && last_rsp_low[k] <= r.last_completion_cycle) begin
+        fail($sformatf("slice %0d: no requester completion %0d cycles after the last member completion of %s", k,
+                       store_bound(r), r.text()));
         store_waiting[k].delete(i);
         break;
       end
+    end
+  endtask
+
+  // A completion offered on cpl must be taken in the end; 1000 cycles is far
+  // beyond any stall that the runs apply
+  task automatic check_taken(int k);
+    if (cpl_valid[k] && !cpl_ready[k] && !core_quiet) begin
+      cpl_waiting[k]++;
+      if (cpl_waiting[k] == 1000) begin
+        fail($sformatf("a completion offered on cpl%0d for 1000 cycles is not taken: %s", k, header_text(cpl_hdr[k])));
+      end
+    end else begin
+      cpl_waiting[k] = 0;
     end
   endtask
 
@@ -1585,6 +1608,7 @@ module mce_top_tb;
         end
         for (int k = 0; k < SLICES; k++) begin
           check_bounds(k);
+          check_taken(k);
         end
       end
       measure();
@@ -1603,7 +1627,7 @@ module mce_top_tb;
       drive_request(k);
       drive_completion(k);
       rep_ready[k] = !rep_stall[k] && chance(rep_ready_pct[k]);
-      rsp_ready[k] = !rsp_stall[k] && chance(rsp_ready_pct[k]);
+      rsp_ready[k] = !rsp_stall[k] && chance(rsp_ready_pct[k]) && (rsp_period[k] == 0 || cycle % rsp_period[k] != 0);
     end
   end
 
@@ -2604,6 +2628,7 @@ module mce_top_tb;
     longint refusal_base[SLICES];
     longint load_wait;
     longint refusal_wait;
+    longint held_wait;
     longint extra;
     int single;
     int disabled;
@@ -2662,9 +2687,36 @@ module mce_top_tb;
         wait_cycles(random_range(2, 12));
       end
     end
+
+    // With rsp ready falling now and then, and behind a stream of refusals, a
+    // load result must still leave; 300 cycles stands for "never held back
+    // for good"
+    for (int k = 0; k < SLICES; k++) begin
+      rsp_period[k] = 4;
+    end
+    wait_cycles(50);
+    for (int k = 0; k < SLICES; k++) begin
+      queue_request(k, 2'(random_below(4)), disabled, 5);
+      count++;
+      wait_probe(count);
+      queue_request(k, 2'd0, single, 5);
+      count++;
+      wait_probe(count);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      rsp_period[k] = 0;
+      bad_class_pct[k] = 100;
+    end
+    wait_cycles(50);
+    for (int k = 0; k < SLICES; k++) begin
+      queue_request(k, 2'd0, single, 5);
+      count++;
+      wait_probe(count);
+    end
     drain(3000);
     load_wait = 0;
     refusal_wait = 0;
+    held_wait = 0;
     foreach (probe_kind[i]) begin
       if (probe_kind[i] == 3) begin
         extra = probe_latency[i] - load_base[probe_slice[i]];
@@ -2673,6 +2725,13 @@ module mce_top_tb;
           fail($sformatf("a load result on slice %0d waited %0d cycles behind stores (idle %0d, bound 16 more)",
                          probe_slice[i], probe_latency[i], load_base[probe_slice[i]]));
         end
+      end
+      if (probe_kind[i] == 5) begin
+        held_wait = (probe_latency[i] > held_wait) ? probe_latency[i] : held_wait;
+      end
+      if (probe_kind[i] == 5 && probe_latency[i] > 300) begin
+        fail($sformatf("a load result on slice %0d waited %0d cycles behind rsp stalls or refusals", probe_slice[i],
+                       probe_latency[i]));
       end
       if (probe_kind[i] == 4) begin
         extra = probe_latency[i] - refusal_base[probe_slice[i]];
@@ -2685,8 +2744,9 @@ module mce_top_tb;
     end
     note($sformatf("among stores: load results waited at most %0d cycles more than on an idle engine, refusals %0d",
                    load_wait, refusal_wait));
-    if (probe_kind.size() != 24) begin
-      fail($sformatf("bench: %0d timed requests completed, expected 24", probe_kind.size()));
+    note($sformatf("behind rsp stalls or refusals: at most %0d cycles", held_wait));
+    if (probe_kind.size() != 36) begin
+      fail($sformatf("bench: %0d timed requests completed, expected 36", probe_kind.size()));
     end
     for (int k = 0; k < SLICES; k++) begin
       read_status(k);

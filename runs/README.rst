@@ -112,14 +112,14 @@ routed database, and no run has one yet.
    * - ``mce_combiner``
      - RTL of a later hour (43,905 cells)
      - placement
-     - -0.005
-     - -0.062
+     - -0.001
+     - -0.001
      - -0.006
      - not run
      - not run
      - 127.980 x 127.980
-     - 7,128
-     - 54.0%
+     - 7,111
+     - 53.9%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair

@@ -324,10 +324,8 @@ module mce_top_tb;
   real cmb_clear_time[SLICES];
 
   // APB register shadows
-  logic [31:0] shadow_tbl_addr = '0;
   logic [31:0] shadow_wdata_lo = '0;
   logic [31:0] shadow_wdata_hi = '0;
-  logic [63:0] shadow_rdata = '0;
   logic abandoned_expected = 1'b0;
   real apb_last_time = 0.0;
   logic [31:0] apb_read_data = '0;
@@ -1569,7 +1567,7 @@ module mce_top_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // Cycle process: sample every link, then drive the next cycle
+  // Cycle process: sample and check every link
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -1746,7 +1744,6 @@ module mce_top_tb;
       value = value | (32'(random64()) & 32'hFFFF_008C);
     end
     do_apb_write(REG_TBL_ADDR, value, 1'b0);
-    shadow_tbl_addr = value & 32'h0000_FF73;
   endtask
 
   task automatic do_table_data(logic [63:0] data);
@@ -1850,7 +1847,6 @@ module mce_top_tb;
       do_apb_read(REG_TBL_RDATA_LO, 1'b0, low);
       do_apb_read(REG_TBL_RDATA_HI, 1'b0, high);
       read_data = {high, low};
-      shadow_rdata = read_data;
       if (target == TARGET_STATUS) begin
         note($sformatf("slice %0d status word 0x%016h", k, read_data));
       end
@@ -2160,8 +2156,6 @@ module mce_top_tb;
     end
   endtask
 
-  // Workload: a window of multicast stores, a window of loads on every slice,
-  // then mixed traffic with stores among streaming load completions
   // Distinct groups for a run, drawn from the seed
   int run_groups[$];
 
@@ -2175,6 +2169,8 @@ module mce_top_tb;
     return group;
   endfunction
 
+  // Workload: a window of multicast stores, a window of loads on every slice,
+  // then mixed traffic with stores among streaming load completions
   task automatic run_workload();
     real replica_rate;
     real reduce_rate;
@@ -2622,7 +2618,7 @@ module mce_top_tb;
     end
   endtask
 
-  // Stores at one a cycle on slice 0 with load results and refusals waiting
+  // Stores at one a cycle with load results and refusals waiting
   task automatic run_store_priority();
     longint load_base[SLICES];
     longint refusal_base[SLICES];
@@ -2902,10 +2898,8 @@ module mce_top_tb;
     repeat (low_cycles) @(posedge pclk);
     #(0.01 * real'(random_range(50, 950)));
     presetn = 1'b1;
-    shadow_tbl_addr = '0;
     shadow_wdata_lo = '0;
     shadow_wdata_hi = '0;
-    shadow_rdata = '0;
     abandoned_expected = 1'b0;
   endtask
 

@@ -1,0 +1,340 @@
+Verification
+============
+
+The top-level testbench (``tb/mce_top_tb.sv``, with ``tb/mce_bench_pkg.sv``)
+drives ``mce_top`` from its ports alone and checks it against the interface
+chapter. It was written from that chapter and the figures of the plan, not
+from the RTL. Every run is self-checking: it ends with ``BENCH PASS`` or
+prints ``BENCH FAIL`` and the failing case, and a run that finds nothing to
+complete stops on its watchdog.
+
+We build and run it with Verilator 5 (``--binary --timing``). ``make bench``
+builds ``build/h_tb/obj/Vmce_top_tb`` from ``designs/mce_top.json`` and runs
+every entry of the design file's ``plusargs``, four at a time, with
+``+period_ns=0.943`` added last as the sign-off does. ``make bench-run
+ARGS="+test=errors +seed=4"`` repeats a single run. Each run takes
+``+test=NAME`` and ``+seed=N``. The seed sets every random choice, so a run
+repeats exactly.
+
+Models
+------
+
+The bench has a model for each party on the links. All inputs of the engine
+change on the falling edge of their clock and are sampled with the outputs on
+the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - What it does
+   * - Requester, one per slice
+     - Offers requests on ``req{k}`` with random gaps and holds each until it
+       is taken. It picks the group and class from the run's mix, a random
+       requester port and tag (never one that is still outstanding on that
+       slice), a random address (some near the top of the 47-bit range, to
+       wrap the translation) and data, and random ``status`` and ``slice``
+       bits, which the engine must ignore.
+   * - Members
+     - Take replicas on ``rep{k}`` with the run's ready pattern. Each replica
+       is answered once on ``cpl{s}``, where s is the replica's ``slice``
+       field, after a random delay and in random order, or with all answers
+       of one request back to back. Loads are answered with BF16 lanes that
+       the bench chooses, and some answers carry a non-zero status. Random
+       ``group`` and ``addr`` bits go with every answer.
+   * - Stray source
+     - Puts completions among the real ones that the slice must drop: a copy
+       of a waiting answer with another ``slice`` number, a copy with the
+       wrong class, a slot already counted, a slot at or above the count, and
+       an entry that holds no request.
+   * - Requester sinks
+     - Take ``rsp{k}`` with the run's ready pattern.
+   * - APB master
+     - Programs and reads the tables through the table registers, on
+       ``pclk`` at 10 ns with a phase that the seed sets, so that the two
+       clocks drift freely.
+
+Scoreboard
+----------
+
+When a request is accepted, the scoreboard decides from its table model
+whether the slice refuses it. If not, it keeps every table word that the
+request may have read: the current word, and also the new one while a write
+to that word is between its ``TBL_CMD`` write and the end of ``busy``. The
+group word stays whole, while each offset word may be old or new on its own,
+as the interface chapter allows.
+
+Replicas must leave each slice in acceptance order. The first replica of a
+request (slot 0) gives the entry number, which the bench learns and never
+predicts, and the entry must not belong to another live request. Every
+replica is checked field by field: class, member port of its slot, tag
+``{entry, slot}`` with consecutive slots, zero group and status, the slice's
+own number, the address moved by the slot's offset modulo 2^47, and the
+request's data. A port that matches only one of two group words settles the
+request on that word, and a request ends after exactly the count of the word
+it used.
+
+The bench counts a member completion only when it is the first answer to one
+of the replicas of a live request, and treats every other completion as a
+stray. For a load it adds the data lane by lane in the order in which the
+slice accepted the completions, with its own BF16 add
+(``bf16_add`` in ``tb/mce_bench_pkg.sv``). That function follows the rules of
+the interface chapter, and we compared it with an exact rational-arithmetic
+reference on 300,000 operand pairs, zeros, subnormals, infinities, NaNs,
+overflows and ties among them, without a difference.
+
+The requester completion is matched by its port and tag. It must come after
+every member completion of the request has been counted, with the class, the
+status (2 refused, 1 after a counted error, else 0), zero group, slice and
+address, and the expected data: the sum for a load, zero otherwise.
+
+These bounds are checked in every cycle, in every run:
+
+* a request's first replica leaves within 5 cycles of its acceptance, plus
+  one cycle for every cycle with ``rep{k}_ready`` low from the acceptance on,
+  which reads "the slice accepts no request that could not keep it once
+  ready returns" as a bound that stalls move out but never remove
+* the replicas of one request follow each other on consecutive cycles while
+  ``rep{k}_ready`` is high
+* a store whose last member completion was accepted with ``rsp{k}_ready``
+  high from then on completes within 4 cycles, or 5 if ``rsp{k}_ready`` was
+  low in the 8 cycles before, when completions queued behind that stall may
+  still drain
+* a completion offered on ``cpl{k}`` is taken within 1,000 cycles, far
+  beyond any stall that a run applies, so that no link starves
+* a slice never holds more than 32 requests
+* the engine holds a replica or requester completion unchanged until it is
+  taken
+* from the fourth cycle after ``rst_n`` falls to the third after it rises, no
+  ready and no valid of the engine is high
+* ``apb_pready`` is low in the APB reset and high otherwise.
+
+The slice status word (target 5) is checked whenever it is read. A flag must
+read 1 if an event that sets it happened after its last clear and at least
+20 cycles before the read, and 0 if no such event happened since 20 cycles
+before its last clear. The live count must match when no request was
+accepted or completed on that slice in the 20 cycles before the read.
+``CMB_STATUS`` is checked the same way, with the 8 ``pclk`` plus 8 ``clk``
+cycles that the interface chapter allows: an invalid flag must be set after
+a load whose sum went through an add that gave the canonical NaN, and must
+be clear without one, while the overrun and reserved bits must read 0. Every
+table command must finish within 64 ``clk`` plus 8 ``pclk`` cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - What it shows
+   * - ``workload``
+     - Two groups on every slice, of 8 and 3, 7 and 2, 6 and 4, 5 and 1
+       members. A window of multicast stores with egress always ready and
+       requests always offered, a window of loads while every ``cpl`` link
+       offers load completions, then mixed traffic, four fifths loads.
+     - ``replica_rate_pct``, ``reduce_rate_pct``, and the latency figures
+       with stores among streaming load completions on all four slices. Its
+       activity serves for power, and ``traffic_start_ns`` and
+       ``traffic_end_ns`` mark the traffic.
+   * - ``slice_reduce``
+     - Each slice alone in turn: single-member loads offered every cycle,
+       then eight-member loads whose completions come back to back for one
+       tag.
+     - ``slice_reduce_rate_pct``, the lowest of the eight windows, and
+       single-member requests accepted at one a cycle.
+   * - ``backpressure``
+     - All four slices, whose groups (5, 2 and 1 members) list the same
+       member ports. Requests sent at once to the same members, then random
+       ready on ``rep`` and ``rsp``, gaps on ``req`` and ``cpl``, answer
+       delays up to 40 cycles, long stalls of single links, 5% member errors,
+       class 2 and 3 requests and special BF16 lanes. Then short egress
+       stalls with requests always offered, and finally members that stop
+       answering until every slice has all 32 entries in use.
+     - Flow control on every link, admission under egress stalls, two
+       slices sending to one member at once, full tracking tables and their
+       live counts, and ``CMB_CLEAR`` for two slices at a time.
+   * - ``errors``
+     - All four slices with groups of count 0, 9 and 15, groups whose
+       ``op`` allows neither class, only stores or only loads, class 2 and 3
+       requests, 20% member errors and 12% strays of every kind, then strays
+       for free entries, and loads whose lanes hit each reduction rule.
+     - Refusals, member errors, strays, the status flags and their clears,
+       the invalid flags of ``CMB_STATUS`` and ``CMB_CLEAR``. It also checks
+       every APB register, ``pslverr`` for unlisted addresses, read-only
+       registers and a command while busy, targets 6 and 7, and read-back of
+       every target and of the reserved bits.
+   * - ``same_tag``
+     - Four-member loads whose answers come back to back for one tag, first
+       on slice 0 alone, then on two, three and four slices at once.
+     - Completions for one tag at the combiner every cycle, then every
+       second, third and fourth cycle.
+   * - ``table_rewrite``
+     - One slice, drawn from the seed, with an eight-member and a
+       three-member group, stalls of its ``rep`` link of 50 to 300 cycles,
+       and three rounds that rewrite every word of both groups in random
+       order, with new ports, counts and offsets, during traffic.
+     - Every request sees the whole old or the whole new group word, and the
+       old or new value of each offset word.
+   * - ``store_priority``
+     - Single-member stores at one a cycle on every slice, and one load or
+       one refused request at a time among them, slice after slice.
+     - A load result or refusal waits at most 16 cycles more behind stores
+       than the same request on an idle slice, measured in the same run.
+       Then ``rsp`` is not ready in every fourth cycle, and then refusals
+       arrive at one a cycle, and a waiting load result or refusal must
+       still leave (within 300 cycles, where the unbounded wait that the
+       interface chapter rules out would hold it for good).
+   * - ``core_reset``
+     - All four slices, slices 0 and 1 with answer delays of 20 to 120
+       cycles, slices 2 and 3 with loads on their way to the combiner.
+       ``rst_n`` in mid-traffic, then again during a group write, while the
+       members keep answering.
+     - Quiet links in reset, requests refused until their group is written
+       again, old completions dropped and flagged as strays, offsets kept,
+       ``busy`` and ``core_reset`` in reset, a command refused while busy,
+       ``abandoned`` and its clear, a word read back whole, ``CMB_STATUS`` 0
+       in reset. A request, a completion and an APB access are offered in
+       the first cycle after each release.
+   * - ``apb_reset``
+     - Slices 0 and 2 in traffic. ``presetn`` in mid-traffic, during a group
+       write, and during a status read.
+     - Traffic goes on, registers return to their defaults, the interrupted
+       write leaves the whole old or whole new word and the engine uses it,
+       the read's answer is discarded, and an APB access, a request and a
+       completion are offered in the first cycle after the release.
+
+``backpressure`` also runs with a second seed. Directed tests are spread
+over all four slices, because each slice is a separate instance, and groups
+are drawn from the seed.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE
+     - Measured as
+     - Bound
+   * - ``replica_rate_pct``
+     - store replicas on the four ``rep`` links over 1,000 cycles, as a
+       percentage of four a cycle
+     - at least 98
+   * - ``reduce_rate_pct``
+     - load completions taken on the four ``cpl`` links over 1,000 cycles,
+       as a percentage of one a cycle
+     - at least 98
+   * - ``slice_reduce_rate_pct``
+     - the same on slice 0 alone, the lower of its two windows
+     - at least 98
+   * - ``first_replica_cycles``
+     - longest time from acceptance to first replica, over every request of a
+       run whose egress is always ready
+     - at most 5
+   * - ``store_completion_cycles``
+     - longest time from the last member completion of a store to its
+       requester completion, over every store of a run whose ``rsp`` is
+       always ready
+     - at most 4
+
+A run fails when a rate or latency misses its bound. Runs whose egress or
+``rsp`` is not always ready leave out the latency figures, although they
+check the bounds as stated above.
+
+Results
+-------
+
+``make bench`` on the RTL of this revision gave these results. Times are
+wall-clock seconds of each run, four runs at a time. The ten runs took
+6.1 s together, against the 40 s that the sign-off allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Time
+     - Result
+     - Figures
+   * - ``+test=workload +seed=1``
+     - 11,308
+     - 0.81 s
+     - pass
+     - ``replica_rate_pct`` 100.00, ``reduce_rate_pct`` 100.00,
+       ``first_replica_cycles`` 4, ``store_completion_cycles`` 3
+   * - ``+test=slice_reduce +seed=2``
+     - 14,188
+     - 0.75 s
+     - pass
+     - ``slice_reduce_rate_pct`` 100.00, ``first_replica_cycles`` 4
+   * - ``+test=backpressure +seed=3``
+     - 12,681
+     - 0.78 s
+     - pass
+     -
+   * - ``+test=errors +seed=4``
+     - 16,234
+     - 0.87 s
+     - pass
+     -
+   * - ``+test=same_tag +seed=5``
+     - 4,951
+     - 0.31 s
+     - pass
+     - ``first_replica_cycles`` 4
+   * - ``+test=table_rewrite +seed=6``
+     - 11,687
+     - 0.61 s
+     - pass
+     -
+   * - ``+test=store_priority +seed=7``
+     - 4,059
+     - 0.30 s
+     - pass
+     - ``first_replica_cycles`` 4
+   * - ``+test=core_reset +seed=8``
+     - 8,794
+     - 0.56 s
+     - pass
+     -
+   * - ``+test=apb_reset +seed=9``
+     - 3,922
+     - 0.27 s
+     - pass
+     -
+   * - ``+test=backpressure +seed=10``
+     - 12,780
+     - 0.79 s
+     - pass
+     -
+
+Each run also passed with seeds 1 to 10. In ``store_priority`` a load
+result or refusal waited at most 9 cycles more among stores than on an idle
+slice, and at most 26 cycles in all behind ``rsp`` stalls or refusals.
+
+The sign-off's function checks on these runs gave 98.9% of the RTL lines and
+98.6% of its branches covered. What is left is the eight-lane mode of the
+combiner, the ``test_mode`` bypass of the reset synchronizers and one branch
+of the slice's table bus that a complete burst never takes. Of the mutants,
+26 of 30 drawn over all modules and 15 of 20 in control logic were caught.
+The survivors were the test enable of a clock gate, the reset of a link
+register whose input is itself low in reset, one place less in a load-result
+queue (which still has enough), two terms that make a status command wait
+for an SRAM cycle, the command register following ``TBL_ADDR`` between
+commands, the clock enable of one combiner buffer place, the load of one
+tracking entry's expected slots in one slice, and the count copy of one group
+that no run uses on that slice. The first five change nothing that the
+interface chapter constrains at the ports.
+
+Choices where the interface chapter is silent
+---------------------------------------------
+
+* A member completion with a non-zero status still adds its data to the sum,
+  since the chapter gives the data of a load as the sum of the members' data.
+* The invalid flag is required only for an add that gives the canonical NaN.
+  For a single-member load whose data holds a NaN, either value is accepted.
+* The replicas of a request must follow on consecutive cycles when
+  ``rep{k}_ready`` is high in that cycle and the one before.
+* After a core reset, ``busy`` is required only while a command is open.

@@ -197,6 +197,13 @@ of it. That leaves margins of 9.89 um at the north and south edges, so the
 horizontal gap at the binding vertical cut is 31.8 um (channel and both
 margins), as the plan's cut needs.
 
+The top's own floorplan (Top level, below) counts the cut row by row and is
+larger, 503.82 x 251.91 um. The bands keep their places against the rows and
+the middle channel, but the longest top wires grow: the north-west slice's
+completions now cross in the north margin, about 370 um instead of 330, and
+the east column's requester completions run about 430 um instead of 400.
+At 0.5 ps/um that is 20 ps, which the budgets above do not include yet.
+
 M6 bands
 --------
 
@@ -329,3 +336,280 @@ reset, map to another master and stay off scan. After global placement each
 partition's flops are stitched into one chain from ``scan_in`` to
 ``scan_out``, in a serpentine over 10 um rows. A synchronizer's first stage
 is put just before the stage that it feeds.
+
+Top level
+---------
+
+The top is a 2:1 die with the four slices in two rows of two and the
+combiner in a centre column between the two slice columns, all five in R0.
+``u_slice0`` and ``u_slice1`` form the north row and ``u_slice2`` and
+``u_slice3`` the south row, with slices 0 and 2 in the west column. The
+combiner is centred on the middle channel, so the top has room of its own
+above and below it. The top's own logic (the APB block, the table
+controller, the status handshakes, the register stages on the links and on
+the result bus, and the synchronizers, 5,105 cells at synthesis) is placed
+by the global placer in the channels, the margins and the centre column.
+``flow/floorplan/mce_top.tcl`` derives the outline from the partitions'
+abstracts and places partitions, pins and grid. The top has its own
+floorplan stage, ``flow/scripts/floorplan_top.tcl``, because the common one
+sizes the core by utilization and builds a partition's grid. The figures
+below come from the run in ``runs/mce_top_place.rst``, with the partitions'
+placed databases of that time (slice 157.032 x 106.110 um, combiner 129.924
+x 129.870 um). The script reads the sizes from the abstracts, so the outline
+follows the partitions.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 503.820
+     - 0 to 251.910
+   * - west margin
+     - 0 to 16.200
+     -
+   * - west column (``u_slice0``, ``u_slice2``)
+     - 16.224 to 173.256
+     -
+   * - centre column, between two 11.988 um channels
+     - 185.220 to 330.480
+     -
+   * - ``u_combiner``
+     - 192.912 to 322.836
+     - 64.800 to 194.670
+   * - east column (``u_slice1``, ``u_slice3``)
+     - 342.480 to 499.512
+     -
+   * - east margin
+     - 499.512 to 503.820
+     -
+   * - south margin
+     -
+     - 0 to 17.568
+   * - south row
+     -
+     - 17.568 to 123.678
+   * - middle channel
+     -
+     - 123.678 to 135.552
+   * - north row
+     -
+     - 135.552 to 241.662
+   * - north margin
+     -
+     - 241.662 to 251.910
+
+The script places the partitions on the row and site grid, and
+``place_macro`` then moves each by up to 24 nm so that its pins fall on the
+top's tracks.
+
+Outline
+~~~~~~~
+
+The binding cut is the vertical line at the east column's west edge. Every
+wire between the east column and the rest of the engine crosses it, and so
+do the west column's completions on their way from the east pins.
+
+.. list-table:: Wires across the cut
+   :header-rows: 1
+
+   * - Wires
+     - Count
+   * - member completions of the west column
+     - 664
+   * - requester completions of the east column
+     - 664
+   * - combiner links of the east column, with their credits
+     - 534
+   * - result bus, once into each row
+     - 528
+   * - table bus: the shared beat into each row, and each east slice's
+       valid, done and answer
+     - 68
+   * - clock, reset, scan enable, test mode and scan chains of the east
+       slices
+     - 12
+   * - total
+     - 2,470
+
+The plan counted 2,167, with the result bus once and the table bus as 40
+wires. The global route below finds 2,365 crossings, close to the larger
+count.
+
+The horizontal tracks across the line are M6 in the two bands of each east
+slice (35.37 um of its 106.11 um, 553 tracks) and, in the open height of the
+middle channel and both margins, M2, M4 and M6 at 62.4 tracks a micron (M2
+has seven tracks in a 0.27 um row, M4 a pitch of 48 nm, M6 of 64 nm). Each
+row carries half of the wires, 1,235. A row's links, results, table bus and
+requester completions all leave its south edge, so they cross in the open
+height just below the row or in its east slice's bands, by a short jog up on
+M7. The open height is therefore sized row by row, each at 75% of its
+tracks:
+
+* The middle channel is held to 12 um (11.88 um, 44 rows). It cannot carry
+  the whole north row, so the north row's 332 west-column completions cross
+  in the north margin instead, and the rest (903 wires, 1,204 tracks) need
+  553 band tracks and 10.44 um of channel.
+* The north margin carries those 332 completions, which need 7.09 um of
+  tracks. Their pins on the east edge, one track apart on M4 and M6, need
+  9.11 um, and 10.19 um with a core margin's clearance from the corner, so
+  the margin is 10.26 um (38 rows).
+* The south margin carries the south row's 1,235 wires (1,647 tracks) less
+  553 in the bands of ``u_slice3``: 17.53 um, so 17.55 um (65 rows).
+
+That makes the die 2 x 106.11 + 11.88 + 10.26 + 17.55 = 251.91 um tall. The
+columns need 488.48 um of width (the 16.2 um west margin, two slices of
+157.032 um, two channels of 11.988 um, the combiner's 129.924 um and a
+4.32 um east margin), which at 2:1 is a height of 244.24 um, so the cut sets
+the die: 503.82 x 251.91 um. The spare 15.34 um of width goes to the centre
+column, 7.67 um on each side of the combiner. Over the whole cut there are
+3,579 tracks, so the 2,470 wires fill 69%.
+
+The west margin is 16.2 um because the west column's 664 ingress wires rise
+in it from the south pins to the slices' west edges, on M3, M5 and M7. The
+east margin only gives room for access to the pins on the east edge.
+
+Counted over the whole cut as in the plan, the same wires would need a die
+494.64 x 247.32 um with margins of 11.61 um each. That outline was placed
+and globally routed too. It filled 74.2% of the cut, but the south margin
+87%, the east slices' bands 95% and 99%, and the north margin only 9.5%,
+since nothing reaches it without a long detour (``runs/mce_top_place.rst``).
+
+Pins
+~~~~
+
+Pins sit next to the partition pins that they serve, on the sides that the
+specification names. Most are placed by ``place_pins`` within regions taken
+from the partitions' own pin positions, one track apart, on M4 and M6 on the
+west and east edges and on M3, M5 and M7 on the north and south edges. The
+pins of the wires that cross a slice on M6 are placed by the script on the
+M6 tracks of that slice's bands.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``req0_*``, ``req2_*``
+     - south
+     - under the west margin, where the wires rise
+   * - ``req1_*``, ``req3_*``
+     - south
+     - the 40 um west of the east column, under the channel where they rise
+   * - ``scan_*``, ``test_mode``
+     - south
+     - the middle of the centre column
+   * - ``rep{k}_*``
+     - north
+     - over the egress pins of the slice in the north row of that column
+   * - ``cpl1_*``, ``cpl3_*``
+     - east
+     - at the height of their slice's ``cpl`` pins
+   * - ``cpl0_*``
+     - east
+     - the north margin's height, M4 and M6
+   * - ``cpl2_*``
+     - east
+     - on M6, at the bands of ``u_slice3``
+   * - ``rsp0_*``, ``clk``, ``rst_n``
+     - west
+     - the middle channel's height
+   * - ``rsp1_*``
+     - west
+     - on M6, at the bands of ``u_slice0``
+   * - ``rsp2_*``
+     - west
+     - the south margin and the lower band of ``u_slice2``
+   * - ``rsp3_*``
+     - west
+     - on M6, at the bands of ``u_slice2``
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - west
+     - between the bands of ``u_slice0``
+
+Layers and grid
+~~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7. Its grid has rails on M1 and M2 along
+its own rows and straps on M7 (0.544 um, 10.8 um pitch), M8 and M9 (1.6 um,
+10.8 um pitch), with the supply pins on M9. The M7 straps run over the
+partitions and meet their M6 supply pins. The vias between M6 and M7 use a
+cut pitch of 0.34 by 0.08 um, because pdngen's default puts them 34 nm
+apart against 45 nm of V6 spacing, and those between M8 and M9 a pitch of
+0.114 um. The grid check of the floorplan stage passes on both nets.
+
+Partitions
+~~~~~~~~~~
+
+The top reads an abstract of each partition, written from its placed
+database by ``flow/scripts/partition_abstract.tcl``. It runs
+``write_abstract_lef``, which closes every layer that holds a shape, M6
+included, and then rewrites the obstructions: M1 to M5 closed over the whole
+partition, and M6 closed except in the partition's own M6 blockages, which
+are its bands. The pins and the M6 supply pins are as written.
+
+There is no Liberty view of a partition yet, so the timer treats the five
+partitions as black boxes at this step. Paths into and out of them are not
+timed, and 3,989 endpoints at the top (register inputs and ports behind a
+partition pin) have no arrival. The placed timing therefore covers only the
+top's own registers, its APB ports and its crossings.
+
+Placed and routed globally
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/top_cut.py`` measures the cut on the global route: for each region
+along the line it counts the nets whose route guides cross it, against the
+horizontal tracks that the partitions leave open there. Nets that end at the
+east slices' west-edge pins (their 664 ingress wires) reach the line without
+crossing it and are not counted.
+
+.. list-table:: The cut on the global route
+   :header-rows: 1
+
+   * - Region
+     - y (um)
+     - Crossings
+     - Tracks
+     - Full
+   * - south margin
+     - 0 to 17.57
+     - 819
+     - 1,096
+     - 75%
+   * - bands of ``u_slice3``
+     - 17.57 to 123.68
+     - 279
+     - 552
+     - 51%
+   * - middle channel
+     - 123.68 to 135.55
+     - 681
+     - 740
+     - 92%
+   * - bands of ``u_slice1``
+     - 135.55 to 241.66
+     - 306
+     - 553
+     - 55%
+   * - north margin
+     - 241.66 to 251.91
+     - 280
+     - 638
+     - 44%
+   * - whole cut
+     -
+     - 2,365
+     - 3,579
+     - 66%
+
+The middle channel stays at 92%: the north row's wires keep to it rather
+than jog up into the bands of ``u_slice1``, which stay half empty. 93 of the
+crossings over the east slices are on M2 and M4, which the slices close, so
+they are overflow. The partitions are abstracts of placed, unrouted
+databases, so these figures are estimates.
+
+The placement, the global route and the timing of the top's own logic are in
+``runs/mce_top_place.rst``.

@@ -20,6 +20,20 @@ set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 set combiner_width [expr {[$combiner_master getWidth] / double($dbu)}]
 set combiner_height [expr {[$combiner_master getHeight] / double($dbu)}]
 
+# Ports by pattern
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
 # Spans of M6 that a partition leaves to the top, along its west edge, in
 # microns from its south edge
 proc free_m6 {master} {
@@ -52,38 +66,64 @@ foreach band $slice_bands {
 # Die height from the binding cut, the vertical line at the east column's
 # west edge. It is crossed by M6 in the bands of the two east slices and by
 # M2, M4 and M6 in the middle channel and the north and south margins
-# (7 M2 tracks a row, M4 at 48 nm, M6 at 64 nm: 62.4 a micron).
+# (7 M2 tracks a row, M4 at 48 nm, M6 at 64 nm: 62.4 a micron). Each row
+# carries half of the wires. A row's links, results, table bus and
+# requester completions leave its south edge, so they cross in the open
+# height below it, or in its east slice's bands by a jog on M7. The north
+# row's west-column completions cross in the north margin instead, which
+# leaves the middle channel, held to 12 um, to the rest of that row.
 set m6_pitch 0.064
 set open_tracks_per_um 62.4
+set edge_pins_per_um [expr {1 / 0.048 + 1 / 0.064}]
 set cut_demand [tcl::mathop::+ {*}[dict values $cut_wires]]
-set band_tracks [expr {2 * $slice_band_height / $m6_pitch}]
-set open_height [expr {($cut_demand / $cut_fill - $band_tracks) / $open_tracks_per_um}]
+set row_demand [expr {$cut_demand / 2.0}]
+set band_tracks [expr {$slice_band_height / $m6_pitch}]
+set north_completions [llength [port_names {cpl0_*}]]
 set channel_rows [expr {int(floor($channel_width / $row_height + 1e-6))}]
 set channel [expr {$channel_rows * $row_height}]
-set margin_rows [expr {int(ceil(($open_height - $channel) / 2 / $row_height - 1e-6))}]
-set margin [expr {$margin_rows * $row_height}]
-set die_height [expr {2 * $slice_height + $channel + 2 * $margin}]
-set die_width [expr {2 * $die_height}]
-set cut_capacity [expr {$band_tracks + $open_tracks_per_um * ($channel + 2 * $margin)}]
+set channel_need [expr {(($row_demand - $north_completions) / $cut_fill - $band_tracks) / $open_tracks_per_um}]
+if {$channel_need > $channel} {
+  error [format "the north row needs a middle channel of %.2f um" $channel_need]
+}
+set north_need [expr {max($north_completions / $cut_fill / $open_tracks_per_um, $north_completions / $edge_pins_per_um + $core_margin)}]
+set south_need [expr {($row_demand / $cut_fill - $band_tracks) / $open_tracks_per_um}]
+set north_rows [expr {int(ceil($north_need / $row_height - 1e-6))}]
+set south_rows [expr {int(ceil($south_need / $row_height - 1e-6))}]
+set cut_height [expr {2 * $slice_height + $channel + ($north_rows + $south_rows) * $row_height}]
 
-# Columns: the spare width goes to the centre column
+# Die width from the columns: west margin, two slice columns, their channels
+# and the combiner. The die is 2:1 and takes the larger of the two; rows
+# left over go to the south margin.
 set column_channel [expr {floor($channel_width / $site_width + 1e-6) * $site_width}]
 set west_edge [expr {floor($west_margin / $site_width + 1e-6) * $site_width}]
+set column_width [expr {$west_edge + 2 * $slice_width + 2 * $column_channel + $combiner_width + $east_margin}]
+set die_rows [expr {int(ceil(max($cut_height, $column_width / 2) / $row_height - 1e-6))}]
+set die_height [expr {$die_rows * $row_height}]
+set die_width [expr {2 * $die_height}]
+set north_margin [expr {$north_rows * $row_height}]
+set south_margin [expr {$die_height - 2 * $slice_height - $channel - $north_margin}]
+set cut_capacity [expr {2 * $band_tracks + $open_tracks_per_um * ($die_height - 2 * $slice_height)}]
+
+# Columns: the spare width goes to the centre column
 set east_edge [expr {$die_width - $east_margin - $slice_width}]
 set centre_west [expr {$west_edge + $slice_width + $column_channel}]
 set centre_east [expr {$east_edge - $column_channel}]
-set south_row $margin
-set north_row [expr {$margin + $slice_height + $channel}]
+set south_row $south_margin
+set north_row [expr {$south_margin + $slice_height + $channel}]
 set middle [expr {$north_row - $channel / 2}]
 set combiner_x [expr {$centre_west + round(($centre_east - $centre_west - $combiner_width) / 2 / $site_width) * $site_width}]
 set combiner_y [expr {round(($middle - $combiner_height / 2) / $row_height) * $row_height}]
 
 puts [format "Top outline: slice %.3f x %.3f um, combiner %.3f x %.3f um, free M6 %.2f um a slice" \
   $slice_width $slice_height $combiner_width $combiner_height $slice_band_height]
-puts [format "Top outline: cut %d wires, %.0f band tracks, %.2f um of open height needed at %.0f%%" \
-  $cut_demand $band_tracks $open_height [expr {$cut_fill * 100}]]
-puts [format "Top outline: channel %.2f um, margins %.2f um, die %.3f x %.3f um, cut %.0f tracks, %.1f%% full" \
-  $channel $margin $die_width $die_height $cut_capacity [expr {100.0 * $cut_demand / $cut_capacity}]]
+puts [format "Top outline: %d wires, %.0f a row; middle channel needs %.2f um, north margin %.2f um, south margin %.2f um" \
+  $cut_demand $row_demand $channel_need $north_need $south_need]
+puts [format "Top outline: the cut needs a die %.2f um tall; the columns need %.2f um, half of it %.2f" \
+  $cut_height $column_width [expr {$column_width / 2}]]
+puts [format "Top outline: die %.3f x %.3f um, margins %.2f um south and %.2f um north, channel %.2f um" \
+  $die_width $die_height $south_margin $north_margin $channel]
+puts [format "Top outline: cut %.0f tracks (%.0f in bands), %.1f%% full with %d wires" \
+  $cut_capacity [expr {2 * $band_tracks}] [expr {100.0 * $cut_demand / $cut_capacity}] $cut_demand]
 puts [format "Top outline: columns at %.3f and %.3f um, centre column %.3f um wide, combiner at (%.3f, %.3f)" \
   $west_edge $east_edge [expr {$centre_east - $centre_west}] $combiner_x $combiner_y]
 
@@ -120,7 +160,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
-# M8 to M9 vias at the default pitch break the GDS wire rules
+# M8 to M9 vias at the default cut pitch fail the wire check on the GDS
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells [list [$slice_master getName] [$combiner_master getName]] \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
@@ -128,18 +168,6 @@ define_pdn_grid -name partitions -macro -cells [list [$slice_master getName] [$c
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Pins
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
 
 # Span of a partition's pins along one axis, in die microns
 proc pin_span {inst pattern axis} {
@@ -161,10 +189,10 @@ proc pin_span {inst pattern axis} {
   return [list $low $high]
 }
 
-# Completions of the west column enter on the east edge and cross the east
-# slice of their row on M6, and requester completions of the east column
-# cross the west slice of their row to the west edge. Their pins sit on M6
-# at the heights where that slice leaves M6 free, spread over its tracks.
+# The south-west slice's completions enter on the east edge and cross
+# u_slice3 on M6, and the east column's requester completions cross the west
+# slice of their row to the west edge. Their pins sit on M6 at the heights
+# where that slice leaves M6 free, spread over its tracks.
 set m6 [$tech findLayer M6]
 set m6_tracks [[$block findTrackGrid $m6] getGridY]
 proc band_pins {names side slice} {
@@ -191,10 +219,35 @@ proc band_pins {names side slice} {
       -pin_size {0.256 0.032} -force_to_die_boundary
   }
 }
-band_pins [port_names {cpl0_*}] east $partition(u_slice1)
 band_pins [port_names {cpl2_*}] east $partition(u_slice3)
 band_pins [port_names {rsp1_*}] west $partition(u_slice0)
 band_pins [port_names {rsp3_*}] west $partition(u_slice2)
+
+# The north-west slice's completions cross in the north margin, with their
+# pins on the east edge beside it, spread over its M4 and M6 tracks
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set margin_low [expr {round(($north_row + $slice_height) * $dbu)}]
+set margin_high [expr {round($die_height * $dbu)}]
+set slots {}
+foreach {layer tracks} [list M4 $m4_tracks M6 $m6_tracks] {
+  foreach y $tracks {
+    if {$y > $margin_low + 100 && $y < $margin_high - 100} {
+      lappend slots [list $y $layer]
+    }
+  }
+}
+set slots [lsort -integer -index 0 $slots]
+set names [port_names {cpl0_*}]
+set step [expr {double([llength $slots]) / [llength $names]}]
+if {$step < 1} {
+  error "[llength $names] completion pins for [llength $slots] tracks in the north margin"
+}
+for {set index 0} {$index < [llength $names]} {incr index} {
+  lassign [lindex $slots [expr {int($index * $step)}]] y layer
+  set size [expr {$layer eq "M4" ? {0.256 0.024} : {0.256 0.032}}]
+  place_pin -pin_name [lindex $names $index] -layer $layer -location [list $die_width [expr {$y / double($dbu)}]] \
+    -pin_size $size -force_to_die_boundary
+}
 
 # Other pins by interface, next to the partition pins they serve. Ingress of
 # the west column rises in the west margin, and of the east column in the
@@ -214,6 +267,6 @@ foreach {ports slice} {{rep0_* rep2_*} u_slice0 {rep1_* rep3_*} u_slice1} {
   set_io_pin_constraint -pin_names [port_names $ports] -region top:[expr {$low - 1}]-[expr {$high + 1}]
 }
 set_io_pin_constraint -pin_names [port_names {req0_* req2_*}] -region bottom:0.5-$west_edge
-set_io_pin_constraint -pin_names [port_names {req1_* req3_*}] -region bottom:[expr {$east_edge - 36}]-[expr {$east_edge + 2}]
+set_io_pin_constraint -pin_names [port_names {req1_* req3_*}] -region bottom:[expr {$east_edge - 40}]-[expr {$east_edge - 1}]
 set centre [expr {($centre_west + $centre_east) / 2}]
 set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]

@@ -1,7 +1,5 @@
-# Floorplan of the top level: netlist, scan flops, then the die, partitions,
-# pins and grid from flow/floorplan/mce_top.tcl. The generic floorplan.tcl
-# sizes the core by utilization and builds a partition's grid, neither of
-# which fits a level whose die follows from its partitions.
+# Floorplan of the top level: netlist and scan flops, then die, partitions,
+# pins and grid from flow/floorplan/mce_top.tcl
 source [file join [file dirname [info script]] setup.tcl]
 
 read_lefs

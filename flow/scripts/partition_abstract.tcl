@@ -1,0 +1,69 @@
+# Abstract of a placed partition for the top level:
+# PARTITION=mce_slice SOURCE=build/mce_slice/3_place.odb VIEWS=build/mce_top/views
+read_db $::env(SOURCE)
+set partition $::env(PARTITION)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+if {[$block getName] ne $partition} {
+  error "$::env(SOURCE) holds [$block getName], not $partition"
+}
+
+# The partition's M6 blockages are the bands it leaves to the top's
+# crossings. They must run across the whole partition, as the partition
+# floorplans draw them.
+set bands {}
+foreach blockage [$block getObstructions] {
+  set box [$blockage getBBox]
+  if {[[$box getTechLayer] getName] ne "M6"} {
+    continue
+  }
+  if {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} {
+    error "M6 blockage at y [expr {[$box yMin] / double($dbu)}] does not span the partition"
+  }
+  lappend bands [list [$box yMin] [$box yMax]]
+}
+
+# M6 closed between the bands
+set closed {}
+set y [$die yMin]
+foreach band [lsort -integer -index 0 $bands] {
+  lassign $band low high
+  if {$low > $y} {
+    lappend closed [list $y $low]
+  }
+  set y [expr {max($y, $high)}]
+}
+if {$y < [$die yMax]} {
+  lappend closed [list $y [$die yMax]]
+}
+
+set width [format %.3f [expr {[$die dx] / double($dbu)}]]
+set height [format %.3f [expr {[$die dy] / double($dbu)}]]
+set obstructions [list "  OBS"]
+foreach layer {M1 M2 M3 M4 M5} {
+  lappend obstructions "    LAYER $layer ;" "      RECT 0 0 $width $height ;"
+}
+lappend obstructions "    LAYER M6 ;"
+foreach span $closed {
+  lassign $span low high
+  lappend obstructions [format "      RECT 0 %.3f %s %.3f ;" [expr {$low / double($dbu)}] $width [expr {$high / double($dbu)}]]
+}
+lappend obstructions "  END"
+
+# write_abstract_lef closes every layer that holds a shape, M6 included, so
+# its obstructions are replaced: M1 to M5 closed, M6 closed between the bands
+file mkdir $::env(VIEWS)
+set written [file join $::env(VIEWS) $partition.written.lef]
+write_abstract_lef -bloat_occupied_layers $written
+set source [open $written]
+set text [read $source]
+close $source
+if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n[join $obstructions \n]\n" text]} {
+  error "no obstructions in the abstract of $partition"
+}
+set view [open [file join $::env(VIEWS) $partition.lef] w]
+puts -nonewline $view $text
+close $view
+file delete $written
+puts [format "Abstract of %s: %s x %s um, M6 open over %d bands" $partition $width $height [llength $bands]]

@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 // Self-checking top-level testbench of mce_top, written from doc/interface.rst
+
+// Clock periods, phases and reset times come from +period_ns and the seed, so
+// no delay is a constant.
+/* verilator lint_off ZERODLY */
 module mce_top_tb;
 
   import mce_bench_pkg::*;
@@ -1625,7 +1629,7 @@ module mce_top_tb;
       drive_request(k);
       drive_completion(k);
       rep_ready[k] = !rep_stall[k] && chance(rep_ready_pct[k]);
-      rsp_ready[k] = !rsp_stall[k] && chance(rsp_ready_pct[k]) && (rsp_period[k] == 0 || cycle % rsp_period[k] != 0);
+      rsp_ready[k] = !rsp_stall[k] && chance(rsp_ready_pct[k]) && (rsp_period[k] == 0 || cycle % longint'(rsp_period[k]) != 0);
     end
   end
 
@@ -2461,6 +2465,9 @@ module mce_top_tb;
     apb_write(REG_TBL_CMD, 32'd0, 1'b0);
     apb_write(REG_TBL_CMD, 32'd1, 1'b1);
     wait_table(start_time, 0.0, status);
+    if (status[2:1] != 0) begin
+      fail($sformatf("TBL_STATUS 0x%08h after a refused command", status));
+    end
     apb_read(REG_TBL_RDATA_LO, 1'b0, low);
     apb_read(REG_TBL_RDATA_HI, 1'b0, high);
     check_read(busy_slice, TARGET_GROUP, normal, {high, low}, start_time, $realtime);

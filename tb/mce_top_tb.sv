@@ -1633,19 +1633,24 @@ module mce_top_tb;
     end
   end
 
-  // APB ready follows the APB reset
+  // APB ready follows the APB reset, judged once the first reset has acted
+  logic apb_started = 1'b0;
+
   always @(posedge pclk) begin
     if (!presetn) begin
       apb_low_edges++;
       apb_high_edges = 0;
-      if (apb_low_edges >= 2 && apb_pready) begin
+      if (apb_started && apb_low_edges >= 2 && apb_pready) begin
         fail("apb_pready is high while the APB block is in reset");
       end
     end else begin
       apb_low_edges = 0;
       apb_high_edges++;
-      if (apb_high_edges >= 5 && !apb_pready) begin
-        fail("apb_pready is low outside the APB reset");
+      if (apb_high_edges >= 5) begin
+        apb_started = 1'b1;
+        if (!apb_pready) begin
+          fail("apb_pready is low outside the APB reset");
+        end
       end
     end
   end

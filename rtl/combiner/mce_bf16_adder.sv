@@ -77,14 +77,12 @@ module mce_bf16_adder (
   logic exponents_equal;
   logic a_one_above;
   logic b_one_above;
-  logic close_path;
   logic far_beyond;
 
   assign b_larger = difference_ab[8];
   assign exponents_equal = difference_ab == 9'd0;
   assign a_one_above = difference_ab == 9'd1;
   assign b_one_above = difference_ba == 9'd1;
-  assign close_path = subtract & (exponents_equal | a_one_above | b_one_above);
   assign far_beyond = b_larger ? difference_ba[7:4] != 4'd0 : difference_ab[7:4] != 4'd0;
 
   // Far path alignment of each operand against the other; the one that applies is
@@ -97,8 +95,8 @@ module mce_bf16_adder (
   logic [9:0]  inverted_b;
   logic [9:0]  shifted_a;
   logic [9:0]  shifted_b;
-  logic [9:0]  lost_a;
-  logic [9:0]  lost_b;
+  logic [2:0]  trailing_a;
+  logic [2:0]  trailing_b;
   logic [10:0] aligned_a;
   logic [10:0] aligned_b;
 
@@ -119,10 +117,22 @@ module mce_bf16_adder (
       .shifted (shifted_b)
   );
 
-  assign lost_a = {significand_a, 2'b00} & ((10'd1 << difference_ba[3:0]) - 10'd1);
-  assign lost_b = {significand_b, 2'b00} & ((10'd1 << difference_ab[3:0]) - 10'd1);
-  assign aligned_a = {shifted_a, (lost_a != 10'd0) ^ subtract};
-  assign aligned_b = {shifted_b, (lost_b != 10'd0) ^ subtract};
+  // Sticky: a set bit falls off when the distance passes its trailing zeros and the two extra places
+  always_comb begin
+    trailing_a = 3'd7;
+    trailing_b = 3'd7;
+    for (int bit_index = 6; bit_index >= 0; bit_index--) begin
+      if (fraction_a[bit_index]) begin
+        trailing_a = 3'(bit_index);
+      end
+      if (fraction_b[bit_index]) begin
+        trailing_b = 3'(bit_index);
+      end
+    end
+  end
+
+  assign aligned_a = {shifted_a, ({1'b0, difference_ba[3:0]} >= {2'b00, trailing_a} + 5'd3) ^ subtract};
+  assign aligned_b = {shifted_b, ({1'b0, difference_ab[3:0]} >= {2'b00, trailing_b} + 5'd3) ^ subtract};
 
   // Far sums with the rounding half-unit already added where the result can end:
   // bit 2 after a borrow, bit 3 in place, bit 4 after a carry. Which place applies
@@ -143,7 +153,7 @@ module mce_bf16_adder (
   assign far_round_edge = subtract ? {2'b00, far_large, 3'b010} + {2'b11, far_small} + 13'd1
                                    : {1'b0, far_large_up, 3'b000} + {2'b00, far_small};
 
-  // Exponent of each reading, from the operands alone
+  // Exponent of each reading, ready long before the sums
   logic [7:0] far_exponent;
   logic [7:0] far_exponent_up;
   logic [7:0] far_exponent_up2;
@@ -152,11 +162,11 @@ module mce_bf16_adder (
   logic       far_exponent_254;
 
   assign far_exponent = b_larger ? exponent_b : exponent_a;
-  assign far_exponent_up = b_larger ? exponent_b + 8'd1 : exponent_a + 8'd1;
-  assign far_exponent_up2 = b_larger ? exponent_b + 8'd2 : exponent_a + 8'd2;
-  assign far_exponent_down = b_larger ? exponent_b - 8'd1 : exponent_a - 8'd1;
-  assign far_exponent_253 = b_larger ? exponent_b == 8'hFD : exponent_a == 8'hFD;
-  assign far_exponent_254 = b_larger ? exponent_b == 8'hFE : exponent_a == 8'hFE;
+  assign far_exponent_up = far_exponent + 8'd1;
+  assign far_exponent_up2 = far_exponent + 8'd2;
+  assign far_exponent_down = far_exponent - 8'd1;
+  assign far_exponent_253 = far_exponent == 8'hFD;
+  assign far_exponent_254 = far_exponent == 8'hFE;
 
   // Each reading of the far sum as a result. An exact half clears the last bit,
   // which turns the added half-unit into ties to even.
@@ -183,51 +193,47 @@ module mce_bf16_adder (
   assign far_middle = ~far_carry & ~far_borrow;
 
   // Close path: the three exponent cases subtract at once, counted in half units of
-  // the larger operand's last place. One exponent apart, the difference may keep nine
-  // bits and round on its last one, so its round-up twin is formed too; it cannot
-  // carry out (at most 191 after the shift). A shorter difference is exact.
+  // the larger operand's last place. One exponent apart, a difference that keeps its
+  // top two bits has lost at most one place, which the far path handles with rounding,
+  // so the close path only ever sees exact differences of seven bits or fewer.
   logic [8:0] close_equal_ab;
   logic [8:0] close_equal_ba;
   logic [8:0] close_a_above;
-  logic [8:0] close_a_above_up;
   logic [8:0] close_b_above;
-  logic [8:0] close_b_above_up;
 
   assign close_equal_ab = {1'b0, significand_a} - {1'b0, significand_b};
   assign close_equal_ba = {1'b0, significand_b} - {1'b0, significand_a};
   assign close_a_above = {significand_a, 1'b0} - {1'b0, significand_b};
-  assign close_a_above_up = {significand_a, 1'b1} - {1'b0, significand_b};
   assign close_b_above = {significand_b, 1'b0} - {1'b0, significand_a};
-  assign close_b_above_up = {significand_b, 1'b1} - {1'b0, significand_a};
 
-  logic [8:0] close_difference;
-  logic [8:0] close_difference_up;
+  logic [7:0] close_difference;
   logic       close_sign;
   logic [7:0] close_exponent;
+  logic       close_path;
 
   always_comb begin
     if (exponents_equal) begin
-      close_difference_up = '0;
       close_exponent = exponent_a;
       if (close_equal_ab[8]) begin
-        close_difference = {close_equal_ba[7:0], 1'b0};
+        close_difference = {close_equal_ba[6:0], 1'b0};
         close_sign = sign_b;
       end else begin
-        close_difference = {close_equal_ab[7:0], 1'b0};
+        close_difference = {close_equal_ab[6:0], 1'b0};
         close_sign = sign_a;
       end
     end else if (b_larger) begin
-      close_difference = close_b_above;
-      close_difference_up = close_b_above_up;
+      close_difference = close_b_above[7:0];
       close_sign = sign_b;
       close_exponent = exponent_b;
     end else begin
-      close_difference = close_a_above;
-      close_difference_up = close_a_above_up;
+      close_difference = close_a_above[7:0];
       close_sign = sign_a;
       close_exponent = exponent_a;
     end
   end
+
+  assign close_path = subtract & (exponents_equal | (a_one_above & (close_a_above[8:7] == 2'b00)) |
+                                   (b_one_above & (close_b_above[8:7] == 2'b00)));
 
   // Close normalization
   logic [2:0]  close_leading_zeros;
@@ -246,19 +252,13 @@ module mce_bf16_adder (
     end
   end
 
-  assign close_normalized = close_difference[7:0] << close_leading_zeros;
+  assign close_normalized = close_difference << close_leading_zeros;
   assign close_biased = {1'b0, close_exponent} - {6'd0, close_leading_zeros} - 9'd1;
-  assign close_zero = close_difference == 9'd0;
+  assign close_zero = close_difference == 8'd0;
   assign close_underflow = close_biased[8] | (close_biased == 9'd0);
 
   always_comb begin
-    if (close_difference[8]) begin
-      if (close_difference[1] & close_difference[0]) begin
-        close_result = {close_sign, close_exponent, close_difference_up[7:1]};
-      end else begin
-        close_result = {close_sign, close_exponent, close_difference[7:1]};
-      end
-    end else if (close_zero) begin
+    if (close_zero) begin
       close_result = 16'h0000;
     end else if (close_underflow) begin
       close_result = {close_sign, 15'd0};

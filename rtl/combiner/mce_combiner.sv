@@ -129,7 +129,6 @@ module mce_combiner #(
   logic             s1_last;
   logic [1:0]       s1_status;
   logic             s1_half;
-  logic             s1_use_newest;
   logic [WIDTH-1:0] s1_data;
   logic [WIDTH-1:0] s1_partial;
   logic             s2_valid;
@@ -361,7 +360,6 @@ module mce_combiner #(
     s1_last <= s0_last;
     s1_status <= s0_status;
     s1_half <= s0_half;
-    s1_use_newest <= s0_use_newest;
   end
 
   // Sum loop: s2_sum back through one adder per lane into s2_sum
@@ -370,11 +368,19 @@ module mce_combiner #(
   logic [LANES-1:0] lane_overflow;
   logic             sum_clk;
 
+  // Each lane has its own copy of the loop-forward select, so that the select reaches
+  // every lane without a buffer tree in the loop
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic use_newest;
+
+    always_ff @(posedge clk) begin
+      use_newest <= s0_use_newest;
+    end
+
     mce_bf16_adder u_adder (
         .partial_newest(s2_sum[16*lane+:16]),
         .partial_older (s1_partial[16*lane+:16]),
-        .use_newest    (s1_use_newest),
+        .use_newest    (use_newest),
         .data          (s1_data[16*lane+:16]),
         .first         (s1_first),
         .sum           (sum_next[16*lane+:16]),

@@ -28,13 +28,14 @@ sim16 sim8: sim%:
 	  grep -E "^PASS|accepted" $(BUILD)/lanes$*/seed$$seed.log; \
 	done
 
-# Lane adder alone against the reference; SWEEP=1 adds every first operand against gaps -1 to 12
+# Lane adder alone against the reference and the model's vectors; SWEEP=1 adds every
+# first operand against exponent gaps -1 to 12
 SWEEP ?= 0
 adder:
 	mkdir -p $(BUILD)/adder
 	$(VERILATOR) --top-module tb_bf16_adder -Mdir $(BUILD)/adder/obj \
 	  $(HERE)/combiner_reference_pkg.sv $(ADDER_RTL) $(HERE)/tb_bf16_adder.sv > $(BUILD)/adder/build.log
-	$(BUILD)/adder/obj/Vtb_bf16_adder +sweep=$(SWEEP) | tee $(BUILD)/adder/run.log | grep -E "adder:|ERROR"
+	$(BUILD)/adder/obj/Vtb_bf16_adder +sweep=$(SWEEP) +vectors=$(REPO)/tests/cases/bf16_add_vectors.txt | tee $(BUILD)/adder/run.log | grep -E "adder:|ERROR"
 	grep -q "^PASS" $(BUILD)/adder/run.log
 
 # Sum loop of one lane between registers, synthesized and timed at SS
@@ -46,12 +47,14 @@ timing:
 	grep -E "^ +[0-9]+ .* cells$$" $(BUILD)/loop/stat.txt
 	grep -E "data arrival time|worst slack" $(BUILD)/loop/sta.log | head -n 2
 
-# Whole combiner at 16 lanes, for its cell count
+# Whole combiner at 16 lanes, for its cell count and register-to-register slack
 synth:
 	mkdir -p $(BUILD)/synth
 	TOP=mce_combiner OUT_DIR=$(BUILD)/synth RTL_FILES="$(RTL)" \
 	  yosys -q -l $(BUILD)/synth/yosys.log -c $(HERE)/quick_synth.tcl
 	grep -E "cells$$|DFF|ICG|fakeregfile" $(BUILD)/synth/stat.txt
+	TOP=mce_combiner OUT_DIR=$(BUILD)/synth sta -no_init -exit $(HERE)/quick_sta.tcl > $(BUILD)/synth/sta.log
+	grep -E "worst slack" $(BUILD)/synth/sta.log
 
 clean:
 	rm -rf $(BUILD)

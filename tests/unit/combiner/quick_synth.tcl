@@ -17,6 +17,14 @@ foreach lib [concat $libs $macro_lib] {
 }
 read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+
+# Per-lane copies of the loop-forward select stay separate registers; merged, the one
+# register would drive every lane through a buffer tree inside the sum loop
+if {$top eq "mce_combiner"} {
+  yosys proc
+  yosys flatten
+  yosys setattr -set keep 1 {c:$driver$g_lane*use_newest}
+}
 synth -flatten -top $top -run :fine
 synth -top $top -run fine:check -noabc
 opt -purge

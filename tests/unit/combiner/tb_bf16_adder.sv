@@ -55,6 +55,10 @@ module tb_bf16_adder;
   int unsigned seed;
   longint sweep;
   longint random_pairs;
+  string vector_file;
+  int vector_handle;
+  string line;
+  int vector_errors;
 
   initial begin
     checked = 0;
@@ -98,6 +102,31 @@ module tb_bf16_adder;
         b[14:7] = a[14:7] - 8'($urandom_range(0, 12));
       end
       check(a, b);
+    end
+
+    // Vectors from the project's own model, read as a, b and sum in hex
+    if ($value$plusargs("vectors=%s", vector_file)) begin
+      vector_handle = $fopen(vector_file, "r");
+      vector_errors = 0;
+      if (vector_handle == 0) begin
+        $display("ERROR cannot open %s", vector_file);
+        errors++;
+      end else begin
+        while ($fgets(line, vector_handle) > 0) begin
+          logic [15:0] a;
+          logic [15:0] b;
+          logic [15:0] expected_sum;
+          if (line.len() < 14 || line.substr(0, 1) == "//") continue;
+          if ($sscanf(line, "%h %h %h", a, b, expected_sum) != 3) continue;
+          check(a, b);
+          if (sum !== expected_sum) begin
+            vector_errors++;
+            errors++;
+            if (vector_errors <= 10) $display("ERROR vector %04x + %04x: got %04x, file %04x", a, b, sum, expected_sum);
+          end
+        end
+        $fclose(vector_handle);
+      end
     end
 
     // Optional exhaustive sweep over the first operand, gaps -1 to 12

@@ -1,10 +1,8 @@
-// BF16 add for one combiner lane: partial plus data, round to nearest even, subnormals
-// flushed to zero. The partial is either the newest sum (forwarded in the loop) or the
-// older partial, and the choice is made after the exponent subtract, which is done for
-// both, so the select's fanout stays off the exponent path. A close path takes effective
-// subtractions with exponents at most one apart (no alignment, a normalizing shift); a
-// far path takes the rest (alignment, the sum moves by at most one place). Both run in
-// parallel and the exponent compare picks one.
+// BF16 add of one combiner lane, round to nearest even, with subnormals flushed to zero.
+// A first completion passes its data unchanged. The partial is the newest sum or the older
+// partial, chosen after both exponent subtracts so that the select stays off the exponent path.
+// A close path for cancellations and a far path for everything else run in parallel, and the
+// exponent compare picks one.
 module mce_bf16_adder (
     input  logic [15:0] partial_newest,
     input  logic [15:0] partial_older,
@@ -193,9 +191,9 @@ module mce_bf16_adder (
   assign far_middle = ~far_carry & ~far_borrow;
 
   // Close path: the three exponent cases subtract at once, counted in half units of
-  // the larger operand's last place. One exponent apart, a difference that keeps its
-  // top two bits has lost at most one place, which the far path handles with rounding,
-  // so the close path only ever sees exact differences of seven bits or fewer.
+  // the larger operand's last place. One exponent apart, a difference with either of its
+  // top two bits set has lost at most one place, which the far path rounds correctly, so
+  // the close path only sees exact differences of seven significant bits or fewer.
   logic [8:0] close_equal_ab;
   logic [8:0] close_equal_ba;
   logic [8:0] close_a_above;

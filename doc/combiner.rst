@@ -71,9 +71,9 @@ Ports
 
 Every output comes from a register, and ``stat_word`` bits 31:12 and 7:4 are
 tied to 0. The ``ld{k}`` data, entry and marks go straight into the place
-registers of the buffer. ``ld{k}_valid`` goes to the buffer's pointers and to
-the clock-gate enables of its places, through one AND with the write pointer
-decode.
+registers of the buffer. ``ld{k}_valid`` goes to the buffer's pointers, the
+overrun flag and the clock-gate enables of its places, through the write
+pointer decode and the full check.
 
 Buffers and credits
 -------------------
@@ -101,8 +101,8 @@ Each cycle the pick takes the head of one buffer that holds an unpicked
 completion, starting with the slice after the one served last. With 16 lanes
 this is one completion a cycle whenever any buffer holds one.
 
-Edges are counted for one completion whose ``ld`` pulse was written into its
-buffer at edge -1.
+Edges are counted for one completion at 16 lanes whose ``ld`` pulse was
+written into its buffer at edge -1.
 
 .. list-table::
    :header-rows: 1

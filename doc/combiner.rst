@@ -261,6 +261,14 @@ returned, after the second half's data is read. The result leaves with the
 second half, and the invalid flag covers both halves. The combiner then takes
 one completion every two cycles.
 
+The lane count was set after the first synthesis. The quick synthesis of the
+size section gives 44,087 cells at 16 lanes and 34,226 at 8 (9,255 flops,
+37 clock gates), both far above the plan's 20,000. Eight lanes would be
+nearer, but the combiner must take one completion a cycle, also for one tag,
+and at 8 lanes it takes one every two cycles, so ``reduce_rate_pct`` would
+fall to 50 against the goal of 98. ``LANES`` stays 16, and the partition's
+size is carried as it is in the floorplan chapter.
+
 Reset
 -----
 

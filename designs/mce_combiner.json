@@ -31,6 +31,7 @@
       "rtl/common/mce_sync.sv",
       "rtl/slice/mce_slice.sv",
       "rtl/slice/mce_slice_admit.sv",
+      "rtl/slice/mce_slice_group_select.sv",
       "rtl/slice/mce_slice_alloc.sv",
       "rtl/slice/mce_slice_count.sv",
       "rtl/slice/mce_slice_egress.sv",

@@ -2,6 +2,10 @@
 
 set design_top mce_slice
 set synth_blackboxes {}
+# The req_ready cone starts 545 ps into the cycle at the port, so ABC maps it
+# against what is left rather than the whole period
+set synth_keep_modules {mce_slice_group_select}
+set synth_keep_delay_ps 250
 set synth_period_ps 943
 set planned_cells 19000
 

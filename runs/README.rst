@@ -76,6 +76,17 @@ routed database, and no run has one yet.
      - 157.032 x 106.110
      - 5,084
      - 44.7%
+   * - ``mce_slice``
+     - admission select kept whole, mapped against 250 ps
+     - placement
+     - -0.001
+     - -0.001
+     - -0.014
+     - not run
+     - not run
+     - 157.032 x 106.110
+     - 5,107
+     - 44.8%
    * - ``mce_combiner``
      - without setup repair
      - placement
@@ -135,6 +146,9 @@ Records
 - ``check_floorplan_fault.rst``: the floorplan check failing on a database
   with a bank turned the wrong way, and on a missing file.
 - ``ci_flow_faults.rst``: the flow stopping on each fault that CI looks for.
+- ``slice_admission_path.rst``: the request header to ``req_ready`` path of
+  the slice, four attempts in the RTL's form and the synthesis change that
+  closed it.
 
 Pictures
 --------

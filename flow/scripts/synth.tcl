@@ -13,11 +13,22 @@ foreach lib [concat $synth_libs [lmap macro $kit_macros {macro_lib $macro}]] {
 
 # RTL; hardened partitions below this level stay black boxes
 set slang_args [list --top $design_top --ignore-assertions]
+set keep_modules [expr {[info exists synth_keep_modules] ? $synth_keep_modules : {}}]
+if {[llength $keep_modules]} {
+  lappend slang_args --best-effort-hierarchy
+}
 foreach module $synth_blackboxes {
   lappend slang_args --blackboxed-module $module
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design_top
+
+# Modules that sit on a port-to-register path are mapped on their own, for
+# depth, because ABC sees no input arrival times; the front end names each
+# instance's module after its path, and the design is flattened after mapping
+foreach module $keep_modules {
+  setattr -mod -set keep_hierarchy 1 "$module\$*"
+}
 
 # No FSM recoding, so that state registers keep their RTL names
 synth -flatten -top $design_top -nofsm -run :fine
@@ -47,9 +58,19 @@ foreach lib $synth_libs {
   lappend lib_args -liberty $lib
 }
 setundef -zero
+foreach module $keep_modules {
+  abc {*}$lib_args {*}$dont_use_args -constr $abc_constr -D $synth_keep_delay_ps \
+    -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" "$module\$*"
+}
 abc {*}$lib_args {*}$dont_use_args -constr $abc_constr -D $synth_period_ps \
   -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 
+foreach module $keep_modules {
+  setattr -mod -unset keep_hierarchy "$module\$*"
+}
+if {[llength $keep_modules]} {
+  flatten
+}
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -69,10 +69,7 @@ module mce_slice_admit
   end
 
   // Incoming request
-  logic multiple_member;
-
   assign take = req_valid & req_ready;
-  assign multiple_member = multiple[req_group];
 
   // Request accepted at the last edge
   logic [3:0] s0_replicas;
@@ -104,21 +101,27 @@ module mce_slice_admit
 
   // Ready for the next edge, assuming egress stalls at this one. Behind a
   // take of one member the next first replica is one edge later, so the
-  // horizon must then be one lower. The group select comes last, because
-  // the request header arrives late in the cycle, so reset is folded into
-  // the other terms.
+  // horizon must then be one lower, and behind a take of more members the
+  // port closes. The header arrives late in the cycle, so reset is folded
+  // into the other terms.
   logic ready_after_take;
   logic ready_after_idle;
-  logic ready_single;
-  logic ready_multiple;
+  logic ready_next;
 
   assign ready_after_take = rst_n & ~hold & horizon_now <= 4'd4 & alloc_spare & slot_spare;
   assign ready_after_idle = rst_n & ~hold & horizon_now <= 4'd5 & alloc_avail & slot_avail;
-  assign ready_single = take ? ready_after_take : ready_after_idle;
-  assign ready_multiple = ~take & ready_after_idle;
+
+  mce_slice_group_select u_group_select (
+      .multiple        (multiple),
+      .group           (req_group),
+      .take            (take),
+      .ready_after_take(ready_after_take),
+      .ready_after_idle(ready_after_idle),
+      .ready_next      (ready_next)
+  );
 
   always_ff @(posedge clk) begin
-    req_ready <= multiple_member ? ready_multiple : ready_single;
+    req_ready <= ready_next;
   end
 
 endmodule

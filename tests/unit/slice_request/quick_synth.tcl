@@ -17,7 +17,7 @@ foreach lib [concat $libs $macro_libs] {
 }
 set rtl {}
 foreach file {common/mce_pkg.sv common/mce_clock_gate.sv slice/mce_sram_group.sv slice/mce_sram_offset.sv
-              slice/mce_slice_admit.sv slice/mce_slice_emitter.sv slice/mce_slice_egress.sv
+              slice/mce_slice_admit.sv slice/mce_slice_group_select.sv slice/mce_slice_emitter.sv slice/mce_slice_egress.sv
               slice/mce_slice_table.sv slice/mce_slice_request.sv} {
   lappend rtl [file join $root rtl $file]
 }

@@ -13,7 +13,10 @@ balances the five partitions against their own insertion delay, so the chip's
 tree should treat ``clk`` as one sink.
 
 Hold ``rst_n`` low for at least 4 ``clk`` cycles with the clock running, and
-``presetn`` for at least 3 ``pclk`` cycles. Either may be asserted without
+``presetn`` for at least 3 ``pclk`` cycles. ``pclk`` must run whenever the
+core leaves reset, because the core ends of the table and status handshakes
+wait until they have seen the APB ends in reset; the slices and the combiner
+do not depend on it. Either may be asserted without
 the other, at any time, and what each does alone is stated in the interface
 chapter. No port takes a transfer while the logic behind it is in reset.
 

@@ -16,6 +16,12 @@ if {[info exists build_dir]} {
 }
 set level_libs {ss {} ff {}}
 
+# Without Liberty the partitions' outputs carry no arrival, so every top
+# endpoint that only partition pins feed is unconstrained. The constraint
+# check passes those and still stops on any other. Empty this once the
+# partitions have timing views.
+set black_box_masters {mce_slice mce_combiner}
+
 # Floorplan
 set min_route_layer M2
 set max_route_layer M7

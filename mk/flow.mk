@@ -16,10 +16,19 @@ export FLOW_HOME
 # Synthesis reads the design's own RTL; the macros' simulation models stay out
 flow_rtl = $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('designs/$(1).json'))['files'] if not f.startswith('rtl/macros/')))" 2>/dev/null)
 
+# The top has a floorplan script of its own and reads its partitions as
+# abstracts, written from their placed databases into build/mce_top/views/
+FLOORPLAN_SCRIPT_mce_top := floorplan_top
+PARTITIONS_mce_top := mce_slice mce_combiner
+floorplan_script = $(or $(FLOORPLAN_SCRIPT_$(1)),floorplan)
+level_views = $(foreach partition,$(PARTITIONS_$(1)),build/$(1)/views/$(partition).lef)
+
 FLOW_COMMON = flow/platform.tcl flow/$(1).tcl
 SYNTH_INPUTS = flow/scripts/synth.tcl $(call FLOW_COMMON,$(1)) designs/$(1).json $(call flow_rtl,$(1))
-FLOORPLAN_INPUTS = flow/scripts/setup.tcl flow/scripts/floorplan.tcl $(call FLOW_COMMON,$(1)) \
-  flow/floorplan/$(1).tcl $(wildcard flow/floorplan/$(1).pins.tcl) constraints/$(1).func.sdc build/$(1)/1_synth.v
+FLOORPLAN_INPUTS = flow/scripts/setup.tcl flow/scripts/$(call floorplan_script,$(1)).tcl $(call FLOW_COMMON,$(1)) \
+  flow/floorplan/$(1).tcl $(wildcard flow/floorplan/$(1).pins.tcl) constraints/$(1).func.sdc build/$(1)/1_synth.v \
+  $(call level_views,$(1))
+ABSTRACT_INPUTS = flow/scripts/partition_abstract.tcl build/$(1)/3_place.odb
 GPLACE_INPUTS = flow/scripts/setup.tcl flow/scripts/global_place.tcl $(call FLOW_COMMON,$(1)) \
   $(wildcard flow/floorplan/$(1).pins.tcl) constraints/$(1).func.sdc build/$(1)/2_floorplan.odb
 PLACE_INPUTS = flow/scripts/setup.tcl flow/scripts/place.tcl $(call FLOW_COMMON,$(1)) \
@@ -50,7 +59,7 @@ define flow_stages
 build/$(1)/.1_synth.hash: FORCE
 	$$(call flow_hash,$$@,$$(call SYNTH_INPUTS,$(1)),$(YOSYS) -V)
 
-build/$(1)/.2_floorplan.hash: build/$(1)/1_synth.v FORCE
+build/$(1)/.2_floorplan.hash: build/$(1)/1_synth.v $(call level_views,$(1)) FORCE
 	$$(call flow_hash,$$@,$$(call FLOORPLAN_INPUTS,$(1)),$(OPENROAD) -version)
 
 build/$(1)/.3_1_global_place.hash: build/$(1)/2_floorplan.odb FORCE
@@ -67,7 +76,7 @@ build/$(1)/1_synth.v: build/$(1)/.1_synth.hash
 	@cat build/$(1)/reports/1_synth.summary
 
 build/$(1)/2_floorplan.odb: build/$(1)/.2_floorplan.hash
-	$$(call flow_openroad,$(1),floorplan,2_floorplan)
+	$$(call flow_openroad,$(1),$(call floorplan_script,$(1)),2_floorplan)
 
 build/$(1)/3_1_global_place.odb: build/$(1)/.3_1_global_place.hash
 	$$(call flow_openroad,$(1),global_place,3_1_global_place)
@@ -78,6 +87,22 @@ build/$(1)/3_place.odb: build/$(1)/.3_place.hash
 .PRECIOUS: build/$(1)/.1_synth.hash build/$(1)/.2_floorplan.hash build/$(1)/.3_1_global_place.hash build/$(1)/.3_place.hash
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stages,$(level))))
+
+# Abstract of partition $(2) for level $(1), from the partition's placed database
+define flow_abstract
+build/$(1)/views/.$(2).hash: build/$(2)/3_place.odb FORCE
+	$$(call flow_hash,$$@,$$(call ABSTRACT_INPUTS,$(2)),$(OPENROAD) -version)
+
+build/$(1)/views/$(2).lef: build/$(1)/views/.$(2).hash
+	@mkdir -p build/$(1)/logs
+	PARTITION=$(2) SOURCE=build/$(2)/3_place.odb VIEWS=build/$(1)/views \
+	  $(OPENROAD) -no_init -exit flow/scripts/partition_abstract.tcl > build/$(1)/logs/2_abstract_$(2).log 2>&1 \
+	  || { tail -20 build/$(1)/logs/2_abstract_$(2).log; exit 1; }
+	@grep '^Abstract of' build/$(1)/logs/2_abstract_$(2).log
+
+.PRECIOUS: build/$(1)/views/.$(2).hash
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach partition,$(PARTITIONS_$(level)),$(eval $(call flow_abstract,$(level),$(partition)))))
 
 # Short names, early sign-off, floorplan check and picture of each level.
 # Early sign-off reads the placed database, or the netlist of a level that

@@ -97,15 +97,76 @@ proc read_constraints {} {
 }
 
 # Unconstrained endpoints, unclocked registers, ports without delays and
-# loops stop the stage
+# loops stop the stage. A level may name black-box masters in
+# black_box_masters: an unconstrained endpoint whose every startpoint is a
+# pin of one of them is counted and passed.
 proc check_constraints {} {
   sta::redirect_string_begin
   check_setup -verbose
   set problems [sta::redirect_string_end]
+  if {[info exists ::black_box_masters] && [llength $::black_box_masters]} {
+    set problems [pass_black_box_endpoints $problems $::black_box_masters]
+  }
   puts -nonewline $problems
   if {[string trim $problems] ne ""} {
     error "check_setup found unconstrained or unclocked logic"
   }
+}
+
+# Whether every startpoint of an endpoint is a pin of one of the masters
+proc behind_black_box {name masters} {
+  set endpoint [get_ports -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_pins -quiet $name]
+  }
+  if {$endpoint eq ""} {
+    return 0
+  }
+  set starts [get_fanin -to $endpoint -startpoints_only -flat]
+  if {$starts eq ""} {
+    return 0
+  }
+  foreach start $starts {
+    if {[sta::object_type $start] ne "Pin"} {
+      return 0
+    }
+    if {[get_property [get_cells -of_objects $start] ref_name] ni $masters} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# check_setup's report less the endpoints that only black boxes reach
+proc pass_black_box_endpoints {problems masters} {
+  set kept {}
+  set left {}
+  set passed 0
+  set endpoints 0
+  foreach line [split $problems "\n"] {
+    if {[string match "Warning:*" $line]} {
+      set endpoints [string match "*unconstrained endpoint*" $line]
+      if {!$endpoints} {
+        lappend kept $line
+      }
+    } elseif {$endpoints && [regexp {^\s+(\S+)$} $line -> name]} {
+      if {[behind_black_box $name $masters]} {
+        incr passed
+      } else {
+        lappend left "  $name"
+      }
+    } elseif {[string trim $line] ne ""} {
+      lappend kept $line
+    }
+  }
+  puts "check_setup: $passed unconstrained endpoints behind pins of [join $masters {, }]"
+  if {[llength $left]} {
+    lappend kept "Warning: [llength $left] unconstrained endpoints are not behind a black box." {*}$left
+  }
+  if {![llength $kept]} {
+    return ""
+  }
+  return "[join $kept \n]\n"
 }
 
 proc set_layers {} {

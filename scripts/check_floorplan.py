@@ -18,6 +18,7 @@ TARGETS = {
         "utilization": 44.0,
         "aspect": 1.5,
         "top_layer": "M6",
+        "supply_layer": "M6",
         "bands": 1 / 3,
         "sides": [
             ("req_*", "west"),
@@ -32,6 +33,7 @@ TARGETS = {
         "utilization": 52.0,
         "aspect": 1.0,
         "top_layer": "M6",
+        "supply_layer": "M6",
         "bands": 1 / 3,
         "sides": [
             ("ld0_*", "west"),
@@ -48,6 +50,7 @@ TARGETS = {
         "utilization": None,
         "aspect": 2.0,
         "top_layer": "M7",
+        "supply_layer": "M9",
         "bands": 0,
         "sides": [
             ("req*", "south"),
@@ -59,6 +62,17 @@ TARGETS = {
         ],
         "clock_middle": None,
         "macros": None,
+        # Slices in two rows, with a plain channel between the rows
+        "row_channel_um": 12.0,
+        "row_master": "mce_slice",
+        # Chains 0 to 4 run through one partition each and hold no top flop
+        "partition_chains": {
+            "scan_in[0]": "u_slice0",
+            "scan_in[1]": "u_slice1",
+            "scan_in[2]": "u_slice2",
+            "scan_in[3]": "u_slice3",
+            "scan_in[4]": "u_combiner",
+        },
     },
 }
 
@@ -218,7 +232,7 @@ def check_layout(check, block, target, level_settings, floorplan_settings):
         box = boxes[0]
         layer = box.getTechLayer().getName()
         if bterm.getSigType() in ("POWER", "GROUND"):
-            check.expect(layer == target["top_layer"], f"supply pin {name} on {layer}")
+            check.expect(layer == target["supply_layer"], f"supply pin {name} on {layer}, not {target['supply_layer']}")
             continue
         check.expect(layers.index(layer) <= top_index, f"pin {name} on {layer}, above {target['top_layer']}")
         side = next(side for pattern, side in target["sides"] if fnmatch.fnmatchcase(name, pattern))
@@ -229,6 +243,20 @@ def check_layout(check, block, target, level_settings, floorplan_settings):
         box = [box for pin in clock.getBPins() for box in pin.getBoxes()][0]
         middle = (die.xMin() + die.xMax()) / 2
         check.expect(abs((box.xMin() + box.xMax()) / 2 - middle) <= dbu, "clk is not at the middle of its edge")
+
+    # Channel between the rows of partitions
+    if target.get("row_channel_um"):
+        rows = [macro for macro in macros if macro.getMaster().getName() == target["row_master"]]
+        for lower in rows:
+            for upper in rows:
+                low_box, high_box = lower.getBBox(), upper.getBBox()
+                overlap = min(low_box.xMax(), high_box.xMax()) - max(low_box.xMin(), high_box.xMin())
+                if overlap <= 0 or high_box.yMin() < low_box.yMax():
+                    continue
+                gap = (high_box.yMin() - low_box.yMax()) / dbu
+                print(f"channel {lower.getName()} to {upper.getName()}: {gap:.3f} um")
+                check.expect(gap <= target["row_channel_um"] + 1e-3,
+                             f"channel {lower.getName()} to {upper.getName()} {gap:.3f} um, above {target['row_channel_um']} um")
 
     # M6 bands held for the top's crossings
     if target["bands"]:
@@ -244,8 +272,9 @@ def check_layout(check, block, target, level_settings, floorplan_settings):
 
 
 def trace_chain(block, start_net):
-    """Flops from a scan input, through buffers and inverters, to the port it reaches."""
+    """Flops and partitions from a scan input, through buffers and inverters, to the port it reaches."""
     flops = []
+    partitions = []
     net = start_net
     seen = set()
     while net is not None and net.getName() not in seen:
@@ -253,10 +282,14 @@ def trace_chain(block, start_net):
         step = None
         for bterm in net.getBTerms():
             if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
-                return flops, bterm.getName()
+                return flops, partitions, bterm.getName()
         for iterm in net.getITerms():
             master = iterm.getInst().getMaster().getName()
             pin = iterm.getMTerm().getName()
+            if iterm.getInst().getMaster().isBlock() and pin == "scan_in":
+                partitions.append(iterm.getInst().getName())
+                step = iterm.getInst().findITerm("scan_out").getNet()
+                break
             if master.startswith(SCAN_MASTER) and pin == "SI":
                 flops.append(iterm.getInst().getName())
                 step = iterm.getInst().findITerm("QN").getNet()
@@ -266,10 +299,10 @@ def trace_chain(block, start_net):
                 step = outputs[0].getNet()
                 break
         net = step
-    return flops, None
+    return flops, partitions, None
 
 
-def check_scan(check, block):
+def check_scan(check, block, target):
     flops = []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -293,9 +326,15 @@ def check_scan(check, block):
     for bterm in block.getBTerms():
         if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
             continue
-        members, end = trace_chain(block, bterm.getNet())
-        print(f"chain {bterm.getName()} to {end}: {len(members)} flops")
-        check.expect(end is not None, f"chain from {bterm.getName()} reaches no scan output")
+        name = bterm.getName()
+        members, partitions, end = trace_chain(block, bterm.getNet())
+        through = f" through {', '.join(partitions)}" if partitions else ""
+        print(f"chain {name} to {end}: {len(members)} flops{through}")
+        check.expect(end == name.replace("scan_in", "scan_out"), f"chain from {name} reaches {end}")
+        expected = target.get("partition_chains", {}).get(name)
+        check.expect(partitions == ([expected] if expected else []),
+                     f"chain from {name} runs through {partitions or 'no partition'}, not {expected or 'none'}")
+        check.expect(not (expected and members), f"chain from {name} holds {len(members)} top flops")
         chained += len(members)
     check.expect(chained == len(flops), f"{chained} of {len(flops)} scan flops on chains")
 
@@ -318,7 +357,7 @@ def main():
 
     check = Check()
     check_layout(check, block, TARGETS[level], level_settings, floorplan_settings)
-    check_scan(check, block)
+    check_scan(check, block, TARGETS[level])
     for failure in check.failures:
         print(f"FAIL: {failure}")
     print(f"check_floorplan {level}: {'PASS' if not check.failures else 'FAIL'} ({len(check.failures)} failures)")

@@ -12,6 +12,7 @@ run: $(BUILD)/Vtb_slice_track
 	$(BUILD)/Vtb_slice_track +seed=$(SEED) +verilator+seed+$(SEED)
 
 $(BUILD)/Vtb_slice_track: $(RTL) tb_slice_track.sv
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module tb_slice_track \
 	  -Mdir $(BUILD) $(RTL) tb_slice_track.sv
 

@@ -1,0 +1,139 @@
+# Common start of the stages after placement: the clock is built from
+# here on, so the constraints time it propagated and the port budgets count
+# from the registers' mean clock arrival
+source [file join [file dirname [info script]] setup.tcl]
+
+proc load_built_stage {name} {
+  read_db [file join $::build_dir $name.odb]
+  set ::clock_tree_built 1
+  read_constraints
+  set_layers
+}
+
+# Registers on port paths: their clock arrival against the mean of all
+# registers, worst at each corner, in ps. Ports reach their registers
+# through at most a few buffers. The test controls are left out, since
+# sign-off's modes hold them by case analysis.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}]
+}
+
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en test_mode}} {
+      continue
+    }
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set input [expr {[$iterm getIoType] eq "INPUT"}]
+          if {$input != ([$bterm getIoType] eq "INPUT")} {
+            continue
+          }
+          if {[is_register $inst]} {
+            dict set registers [$inst getName] 1
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getIoType] ne [$iterm getIoType]} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $registers
+}
+
+proc port_register_spread {} {
+  set registers [port_registers]
+  set spread {}
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {pin corners} $pins {
+    if {![dict exists $registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    dict for {corner time} $corners {
+      set off [expr {abs($time - [dict get $means $corner]) * 1e12}]
+      if {![dict exists $spread $corner] || $off > [dict get $spread $corner]} {
+        dict set spread $corner $off
+      }
+    }
+  }
+  set result {}
+  dict for {corner mean} $means {
+    if {![dict exists $spread $corner]} {
+      error "no register on a port path"
+    }
+    lappend result $corner [format "mean %.1f ps, %d port registers within %.1f ps" \
+      [expr {$mean * 1e12}] [dict size $registers] [dict get $spread $corner]]
+  }
+  return $result
+}
+
+# Stage summary for the run table: slack at both corners, areas, cells by
+# threshold flavour and whatever the stage adds
+proc write_summary {stage {extra {}}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set counts {L 0 R 0 SL 0 other 0}
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+    } else {
+      dict incr counts other
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set summary [open [stage_report $stage.summary] w]
+  # Setup binds at SS and hold at FF, so the worst of both corners is each one's
+  puts $summary [format "setup_wns_ns %.3f" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  puts $summary [format "hold_wns_ns %.3f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  puts $summary [format "setup_tns_ns %.3f" [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+  puts $summary [format "hold_tns_ns %.3f" [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+  puts $summary [format "cell_area_um2 %.1f" $cell_area]
+  puts $summary [format "macro_area_um2 %.1f" $macro_area]
+  puts $summary [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  puts $summary "cells $cells"
+  dict for {flavour count} $counts {
+    puts $summary [format "cells_%s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $cells}]]
+  }
+  dict for {key value} $extra {
+    puts $summary "$key $value"
+  }
+  close $summary
+  puts [exec cat [stage_report $stage.summary]]
+}
+
+proc write_timing_reports {stage} {
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > [stage_report ${stage}_setup.rpt]
+  report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+    > [stage_report ${stage}_hold.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [stage_report ${stage}_electrical.rpt]
+}

@@ -1,0 +1,162 @@
+# Clock tree: register tree with the SRAM clocks on its leaves, then timing
+# repair against the built clock and detailed placement
+source [file join [file dirname [info script]] after_place.tcl]
+load_stage 3_place
+set block [ord::get_db_block]
+
+# Clock wires are estimated on M5, where the tree's upper levels run
+set_wire_rc -clock -layer M5
+
+# The tree builder puts SRAM clock pins on a macro tree of their own, which
+# clocks them well before the registers and costs many hold buffers at
+# their inputs. They are taken off the clock for the build and joined to
+# the register tree afterwards.
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net in $clock_nets} {
+      lappend macro_clock_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins off the tree: [llength $macro_clock_pins]"
+
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Leaves of the ungated tree: nets whose drivers lead back to a clock
+# source through buffers alone
+proc ungated_root {net} {
+  while {1} {
+    if {$net in $::clock_nets} {
+      return $net
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {[dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set root [ungated_root $net]
+  if {$root eq "" || $root eq $net} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      lassign [$driver getLocation] x y
+      dict set leaves [$net getName] [list $net $root $x $y $driver]
+    }
+  }
+}
+
+# Each SRAM gets a leaf buffer of its own, fed from the parent of the
+# nearest register leaf. Its two clock pins (25 fF each) on a shared leaf
+# made that leaf 46 ps later than the mean at FF, and the SRAM's write data
+# then failed hold.
+set sram_pins {}
+foreach pin $macro_clock_pins {
+  lassign $pin iterm root
+  dict lappend sram_pins [[$iterm getInst] getName] $pin
+}
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+dict for {sram pins} $sram_pins {
+  lassign [lindex $pins 0] iterm root
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  dict for {name leaf} $leaves {
+    lassign $leaf net leaf_root x y driver
+    if {$leaf_root ne $root} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf near $sram"
+  }
+  set parent [[$best findITerm A] getNet]
+  set suffix [regsub -all {[^A-Za-z0-9]+} $sram _]
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$suffix]
+  set leaf_net [odb::dbNet_create $block clknet_sram_$suffix]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  foreach pin $pins {
+    [lindex $pin 0] connect $leaf_net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock of %s: own leaf buffer on %s, beside leaf %s %.1f um away" $sram \
+    [$parent getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+global_connect
+
+write_db [file join $build_dir 4_1_cts_tree.odb]
+
+# Port budgets against the built tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+dict for {corner text} [port_register_spread] {
+  puts "Clock arrival at $corner before repair: $text"
+}
+
+# Setup at SS, then hold at FF with a margin for the flat timing of the top.
+# Every move here updates the required times of the whole design, so setup
+# repair is held to the worst paths and a bounded number of moves.
+repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations 300
+# Inputs have no minimum delay at the mean arrival, and scan links run
+# flop to flop, so most endpoints take a hold buffer: the buffer limit is
+# raised above the default fifth of the instances.
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+check_constraints
+check_supplies
+
+write_db [file join $build_dir 4_cts.odb]
+write_timing_reports 4_cts
+report_clock_skew > [stage_report 4_cts_skew.rpt]
+set spread {}
+dict for {corner text} [port_register_spread] {
+  dict set spread clock_$corner "\"$text\""
+}
+write_summary 4_cts $spread

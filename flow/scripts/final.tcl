@@ -1,0 +1,57 @@
+# Fill, final database, DEF, netlist and GDS, then timing on extracted parasitics
+source [file join [file dirname [info script]] after_place.tcl]
+load_built_stage 5_route
+set block [ord::get_db_block]
+
+# Filler in every gap of every row. No decap here: placed after routing it
+# can break spacing to the wires over it.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+check_supplies
+
+# Database and DEF before extraction, which drops the router's patches
+write_db [file join $build_dir 6_final.db.tmp]
+write_def [file join $build_dir 6_final.def]
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only [file join $build_dir 6_final.v]
+
+# GDS: the DEF with the kit's cell layouts; the SRAMs stay black boxes
+set lefs [list $tech_lef {*}$cell_lefs]
+foreach macro $kit_macros {
+  lappend lefs [macro_lef $macro]
+}
+set gds_files {}
+foreach flavour $vt_flavours {
+  lappend gds_files [file join $platform_dir gds asap7sc7p5t_28_${flavour}_220121a.gds]
+}
+exec klayout -zz -r [file join $flow_dir scripts stream.py] \
+  -rd tech_file=[file join $platform_dir KLayout asap7.lyt] \
+  -rd lef_files=[join $lefs ,] -rd gds_files=[join $gds_files ,] \
+  -rd black_boxes=[join $kit_macros ,] -rd top=$design_top \
+  -rd def=[file join $build_dir 6_final.def] -rd out=[file join $build_dir 6_final.gds] \
+  >@ stdout 2>@ stderr
+
+# Timing on extracted parasitics at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $build_dir 6_final.spef]
+foreach corner $corner_names {
+  read_spef -corner $corner [file join $build_dir 6_final.spef]
+}
+write_timing_reports 6_final
+report_clock_skew > [stage_report 6_final_skew.rpt]
+set extra {}
+dict for {corner text} [port_register_spread] {
+  dict set extra clock_$corner "\"$text\""
+}
+write_summary 6_final $extra
+
+# The final database last, so that make sees a complete stage
+file rename -force [file join $build_dir 6_final.db.tmp] [file join $build_dir 6_final.odb]

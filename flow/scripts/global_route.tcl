@@ -1,0 +1,51 @@
+# Global route on M2 to M6, repair on its parasitics, antennas
+source [file join [file dirname [info script]] after_place.tcl]
+load_built_stage 4_cts
+set block [ord::get_db_block]
+
+# A quarter of each layer held back for the detailed router's pin access
+# and the M6 straps' vias, as the platform does
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+
+# Overflow left after the congestion iterations stops the stage here, ahead
+# of a detailed route that would not converge. The database is kept for a
+# look at the congestion report.
+set congestion_report [stage_report 5_1_congestion.rpt]
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
+  write_db [file join $build_dir 5_1_global_route_failed.odb]
+  error "global route left overflow ($message); see $congestion_report"
+}
+
+estimate_parasitics -global_routing
+write_timing_reports 5_1_global_route_before_repair
+
+# Repair on the routed parasitics, then legalize and reroute the changed nets
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations 300
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# ASAP7's technology LEF has no antenna rules, so this normally finds
+# nothing; any violation is repaired by layer jumpers, since the kit has no
+# diode cell
+set antenna_nets [check_antennas -report_file [stage_report 5_1_antennas.rpt]]
+if {$antenna_nets > 0} {
+  repair_antennas -jumper_only -iterations 5
+  set antenna_nets [check_antennas -report_file [stage_report 5_1_antennas.rpt]]
+}
+
+check_placement -verbose
+estimate_parasitics -global_routing
+check_constraints
+check_supplies
+
+write_db [file join $build_dir 5_1_global_route.odb]
+write_timing_reports 5_1_global_route
+report_clock_skew > [stage_report 5_1_global_route_skew.rpt]
+set extra [list antenna_nets $antenna_nets]
+dict for {corner text} [port_register_spread] {
+  dict set extra clock_$corner "\"$text\""
+}
+write_summary 5_1_global_route $extra

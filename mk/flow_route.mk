@@ -1,0 +1,53 @@
+# Partitions from placement to GDS: clock tree, global route, detailed
+# route, then fill and the final database, DEF and GDS, in build/LEVEL/.
+# Stages rerun on a change of their inputs' content, as in flow.mk.
+
+ROUTE_LEVELS := mce_slice mce_combiner
+KLAYOUT ?= klayout
+
+AFTER_PLACE = flow/scripts/setup.tcl flow/scripts/after_place.tcl $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc
+CTS_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/cts.tcl build/$(1)/3_place.odb
+GROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/global_route.tcl build/$(1)/4_cts.odb
+DROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/detail_route.tcl build/$(1)/5_1_global_route.odb
+FINAL_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/final.tcl flow/scripts/stream.py build/$(1)/5_route.odb
+
+define route_stages
+build/$(1)/.4_cts.hash: build/$(1)/3_place.odb FORCE
+	$$(call flow_hash,$$@,$$(call CTS_INPUTS,$(1)),$(OPENROAD) -version)
+
+build/$(1)/.5_1_global_route.hash: build/$(1)/4_cts.odb FORCE
+	$$(call flow_hash,$$@,$$(call GROUTE_INPUTS,$(1)),$(OPENROAD) -version)
+
+build/$(1)/.5_route.hash: build/$(1)/5_1_global_route.odb FORCE
+	$$(call flow_hash,$$@,$$(call DROUTE_INPUTS,$(1)),$(OPENROAD) -version)
+
+build/$(1)/.6_final.hash: build/$(1)/5_route.odb FORCE
+	$$(call flow_hash,$$@,$$(call FINAL_INPUTS,$(1)),$(OPENROAD) -version && $(KLAYOUT) -v)
+
+build/$(1)/4_cts.odb: build/$(1)/.4_cts.hash
+	$$(call flow_openroad,$(1),cts,4_cts)
+
+build/$(1)/5_1_global_route.odb: build/$(1)/.5_1_global_route.hash
+	$$(call flow_openroad,$(1),global_route,5_1_global_route)
+
+build/$(1)/5_route.odb: build/$(1)/.5_route.hash
+	$$(call flow_openroad,$(1),detail_route,5_route)
+
+build/$(1)/6_final.odb: build/$(1)/.6_final.hash
+	$$(call flow_openroad,$(1),final,6_final)
+
+build/$(1)/6_final.def build/$(1)/6_final.gds: build/$(1)/6_final.odb
+
+.PRECIOUS: build/$(1)/.4_cts.hash build/$(1)/.5_1_global_route.hash build/$(1)/.5_route.hash build/$(1)/.6_final.hash
+
+.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) image-route-$(1)
+cts-$(1): build/$(1)/4_cts.odb
+groute-$(1): build/$(1)/5_1_global_route.odb
+route-$(1): build/$(1)/5_route.odb
+final-$(1): build/$(1)/6_final.odb
+
+# Picture of the final layout from its GDS
+image-route-$(1): build/$(1)/6_final.odb
+	$(KLAYOUT) -zz -r flow/scripts/layout_image.py -rd gds=build/$(1)/6_final.gds -rd png=runs/$(1)_route.png
+endef
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call route_stages,$(level))))

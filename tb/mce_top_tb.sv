@@ -396,6 +396,9 @@ module mce_top_tb;
         clk_period = 0.943;
       end
     end
+    if (test_name == "table_rewrite") begin
+      time_limit = 200000.0;
+    end
     if ($value$plusargs("time_limit_ns=%f", limit)) begin
       time_limit = limit;
     end
@@ -464,14 +467,17 @@ module mce_top_tb;
     settings_ready = 1'b1;
   end
 
-  // Core clock from +period_ns, split into whole picoseconds
+  // Core clock from +period_ns, split into whole picoseconds. A run may
+  // stretch it for a while to try clock ratios the core side cannot hide.
+  real clk_stretch = 1.0;
+
   initial begin : core_clock
     real high;
     wait (settings_ready);
     high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(clk_period - high) clk = 1'b1;
-      #(high) clk = 1'b0;
+      #((clk_period - high) * clk_stretch) clk = 1'b1;
+      #(high * clk_stretch) clk = 1'b0;
     end
   end
 
@@ -2253,6 +2259,30 @@ module mce_top_tb;
                        window_requests));
       end
 
+      // Status and unused targets need no SRAM cycle, so they never hold admission
+      open_window(WINDOW_LOAD, 4'(1 << k));
+      for (int target = TARGET_STATUS; target < 8; target++) begin
+        table_read(k, target, random_below(256));
+        table_write(k, target, random_below(256), (target == TARGET_STATUS) ? {61'(random64()), 3'd0} : 64'(random64()));
+      end
+      rate = close_window(1.0);
+      if (window_requests != window_cycles) begin
+        fail($sformatf("slice %0d accepted %0d single-member requests in %0d cycles of commands to targets 5 to 7", k,
+                       window_requests, window_cycles));
+      end
+
+      // Single-member stores and loads mixed: results wait behind stores
+      traffic(4'(1 << k), 50);
+      wait_cycles(200);
+      open_window(WINDOW_LOAD, 4'(1 << k));
+      wait_cycles(600);
+      rate = close_window(1.0);
+      if (window_requests < 588) begin
+        fail($sformatf("slice %0d accepted %0d mixed single-member requests in 600 cycles, expected one a cycle", k,
+                       window_requests));
+      end
+      traffic(4'(1 << k), 100);
+
       traffic_groups[k] = '{eight};
       grouped[k] = 1'b1;
       set_links(k, 100, 100, 0, 1, 1);
@@ -2478,6 +2508,23 @@ module mce_top_tb;
     check_read(busy_slice, TARGET_GROUP, normal, {high, low}, start_time, $realtime);
     table_read(busy_slice, TARGET_GROUP, normal);
 
+    // TBL_ADDR rewritten while busy: the command keeps the address of its
+    // TBL_CMD write. The core clock runs 40 times slower here, so that the
+    // rewrite lands before the core side takes the command.
+    write_table_address(busy_slice, TARGET_GROUP, normal);
+    clk_stretch = 40.0;
+    wait_cycles(2);
+    start_time = $realtime;
+    apb_write(REG_TBL_CMD, 32'd0, 1'b0);
+    write_table_address((busy_slice + 1) % SLICES, 6 + random_below(2), random_below(256));
+    wait_table(start_time, 64.0 * 40.0 * clk_period, status);
+    wait_cycles(1);
+    clk_stretch = 1.0;
+    wait_cycles(2);
+    apb_read(REG_TBL_RDATA_LO, 1'b0, low);
+    apb_read(REG_TBL_RDATA_HI, 1'b0, high);
+    check_read(busy_slice, TARGET_GROUP, normal, {high, low}, start_time, $realtime);
+
     data_mix = 1;
     for (int k = 0; k < SLICES; k++) begin
       set_links(k, 80, 80, 10, 1, 12);
@@ -2622,6 +2669,32 @@ module mce_top_tb;
     drain(6000);
     table_read(k, TARGET_GROUP, eight);
     read_status(k);
+    sweep_groups();
+  endtask
+
+  // Every group of every slice written and used once: one member, one
+  // offset word and one group word shared by all groups of a slice, so
+  // each table write is two APB accesses and the status polls
+  task automatic sweep_groups();
+    logic [63:0] offset;
+    logic [63:0] word;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_links(slice, 100, 100, 0, 1, 4);
+      req_enable[slice] = 1'b0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      offset = {30'd0, 1'b0, 33'(random64())};
+      word = group_word(1, 2'b11, random_members());
+      for (int group = 0; group < GROUPS; group++) begin
+        table_write(slice, 1, group << 1, offset);
+        table_write(slice, TARGET_GROUP, group, word);
+        queue_request(slice, 2'(random_below(2)), group, 0);
+      end
+    end
+    drain(4000);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_status(slice);
+    end
   endtask
 
   task automatic wait_probe(int count);

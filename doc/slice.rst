@@ -365,8 +365,12 @@ estimates, because the SRAM views are typical only.
 The select path has the least margin. Its slack moved between -9 ps and
 48 ps over quick syntheses of versions of the unit that differed only
 elsewhere, because ABC maps this cone for area and does not see the input
-delay. The placed flow's timing repair has to work on it, and the count
-copies belong next to the west edge. ``alloc_take`` is the only combinational
+delay. At placement, with the partition's budget of 545 ps, it missed by
+65 ps. The select and the last gates into ``req_ready`` are therefore a module
+of their own, ``mce_slice_group_select``, with the group predecoded. The
+flow keeps that module whole and maps it against the 250 ps left after the
+port before it maps the rest against the period, which brought the placed
+slack to -1 ps (runs/slice_admission_path.rst). ``alloc_take`` is the only combinational
 signal between the units, so track should take it through as few gates as it
 can.
 

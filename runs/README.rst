@@ -131,10 +131,24 @@ routed database, and no run has one yet.
      - 127.980 x 127.980
      - 7,111
      - 53.9%
+   * - ``mce_top``
+     - ``make place-mce_top``, partitions as abstracts of their placed
+       databases
+     - placement
+     - 0.199
+     - 0.000
+     - 0.015
+     - not run
+     - not run
+     - 503.820 x 251.910
+     - 2,759
+     - 68.5%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
-added (44% for the slice, 52% for the combiner at the floorplan).
+added (44% for the slice, 52% for the combiner at the floorplan). At the
+top the partitions count as macros. They have no timing views yet, so the
+top's figures leave out every path into and out of them.
 
 Records
 -------
@@ -149,10 +163,13 @@ Records
 - ``slice_admission_path.rst``: the request header to ``req_ready`` path of
   the slice, four attempts in the RTL's form and the synthesis change that
   closed it.
+- ``mce_top_place.rst``: the top's outline sized by the binding cut over
+  four hand runs, then the same placement rebuilt by ``make place-mce_top``.
 
 Pictures
 --------
 
-``mce_slice_place.png`` and ``mce_combiner_place.png`` show the last placed
-database of each partition (``make image-LEVEL``): cell density in blue,
-macros in dark blue, M6 bands hatched in orange, pins in red.
+``mce_slice_place.png``, ``mce_combiner_place.png`` and
+``mce_top_place.png`` show the last placed database of each level
+(``make image-LEVEL``): cell density in blue, macros in dark blue, M6 bands
+hatched in orange, pins in red.

@@ -23,3 +23,50 @@ while the RTL was written; the same script passes on both placed partitions.
 On a database that does not exist it prints ``FAIL: cannot read`` and exits
 with 1. Before that test was added, ``odb.read_db`` aborted the process on a
 missing file (exit 134), which also failed, but without a message.
+
+Top level
+---------
+
+The top's first placement failed the check on two counts that were faults
+of the check, not of the layout. It held the top's supply pins to M7, its
+highest routing layer, while the top's grid ends on M9 and its pins are
+there. It also traced chains 0 to 4 only as far as the partitions, since a
+black box has no scan flops to follow, and reported that they reached no
+scan output. The check now expects M9 for the top's supply pins, follows a
+chain that enters a partition's ``scan_in`` from that partition's
+``scan_out``, and holds each chain to its own scan output and, for chains 0
+to 4, to exactly the partition of the interface specification, with no top
+flop on it. It also measures the channel between the two rows of slices.
+
+On ``build/mce_top/3_place.odb`` from ``make place-mce_top`` it passes:
+
+.. code-block:: text
+
+   utilization 68.5% of a 501.660 x 249.750 um core
+   channel u_slice2 to u_slice0: 11.874 um
+   channel u_slice3 to u_slice1: 11.874 um
+   1817 scan flops
+   chain scan_in[0] to scan_out[0]: 0 flops through u_slice0
+   ...
+   chain scan_in[4] to scan_out[4]: 0 flops through u_combiner
+   chain scan_in[5] to scan_out[5]: 1507 flops
+   chain scan_in[6] to scan_out[6]: 310 flops
+   check_floorplan mce_top: PASS (0 failures)
+
+On a copy of that database in which the nets on the ``scan_in`` pins of
+``u_slice0`` and ``u_slice1`` had been swapped, it fails and exits with 1:
+
+.. code-block:: text
+
+   chain scan_in[0] to scan_out[1]: 0 flops through u_slice1
+   chain scan_in[1] to scan_out[0]: 0 flops through u_slice0
+   FAIL: chain from scan_in[0] reaches scan_out[1]
+   FAIL: chain from scan_in[0] runs through ['u_slice1'], not u_slice0
+   FAIL: chain from scan_in[1] reaches scan_out[0]
+   FAIL: chain from scan_in[1] runs through ['u_slice0'], not u_slice1
+   check_floorplan mce_top: FAIL (4 failures)
+
+The channels beside the centre column are not judged. The floorplan gives
+the centre column the spare width of the 2:1 die, so each side of the
+combiner is about 20 um from the slice column next to it, with top logic in
+between.

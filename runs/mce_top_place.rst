@@ -126,27 +126,108 @@ tracks. With a third of the die open, that leaves it about half of M7 over
 the partitions, less the M7 straps, against the full M7 that detailed
 routing will have there.
 
+Placement by make
+-----------------
+
+``make place-mce_top`` now rebuilds the placed top from the repository and
+the partitions' placed databases. It writes both abstracts into
+``build/mce_top/views/`` with ``partition_abstract.tcl``, runs the top's own
+floorplan stage (``floorplan_top.tcl``) and then the common global placement
+and placement stages, each rerun only when the content of its inputs
+changes. The constraint check in those stages now passes an unconstrained
+endpoint only when every startpoint of its fan-in is a pin of a master named
+in ``black_box_masters`` (the two partitions, set in ``flow/mce_top.tcl``),
+and stops on any other:
+
+.. code-block:: text
+
+   check_setup: 3989 unconstrained endpoints behind pins of mce_slice, mce_combiner
+
+To see that it still stops, an output port was added to a copy of the placed
+top on the output of one of the top's registers, with no output delay:
+
+.. code-block:: text
+
+   check_setup: 3989 unconstrained endpoints behind pins of mce_slice, mce_combiner
+   Warning: There is 1 output port missing set_output_delay.
+     probe_out
+   Warning: 1 unconstrained endpoints are not behind a black box.
+     probe_out
+   check stopped: check_setup found unconstrained or unclocked logic
+
+The run used the slice's placed database of the admission change and the
+combiner's of the later RTL (127.980 um square, 1.944 um smaller than in the
+hand run). The outline is set by the cut, so the die did not change, and
+the combiner moved to (193.860, 65.610) um to stay centred. On 8 threads,
+synthesis and both abstracts took about 15 s together, the floorplan 4.0
+minutes, global placement 2.9 and placement 4.9, 12 minutes in all. After a
+message in ``setup.tcl`` changed, the three OpenROAD stages ran again and
+gave the same figures to the last digit, and ``make place-mce_top`` with
+nothing changed does no work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Hand run
+     - ``make place-mce_top``
+   * - setup WNS at SS (ns)
+     - +0.160
+     - +0.199
+   * - setup TNS (ns)
+     - 0.000
+     - 0.000
+   * - hold WNS at FF (ns)
+     - +0.016
+     - +0.015
+   * - die (um)
+     - 503.820 x 251.910
+     - 503.820 x 251.910
+   * - cells
+     - 20,880
+     - 20,909
+   * - cell area (um2)
+     - 2,753.4
+     - 2,759.0
+   * - utilization
+     - 68.9%
+     - 68.5%
+
+The worst setup path now runs from ``rst_n`` to
+``u_table.seq_slice[1]_reg`` through 36- and 22-load nets (199 ps). At
+global placement, before repair, the worst slack was -94 ps on one endpoint.
+``scripts/check_floorplan.py mce_top`` passes on the placed database, and
+``make early-mce_top`` passes lock, exceptions, constrained and sdc on the
+synthesized netlist. ``signoff run --early`` on the placed database passes
+the same four and the tap rule (12,643 cells on a row), and notes that
+``scan_out[0]`` to ``scan_out[4]`` have no driver yet, since only the black
+boxes drive them. CI keeps the early run on the netlist, because the placed
+top needs both partitions placed first. The flow has no global route of the top, so the cut
+was only counted from pin positions on the placed database: 2,195 nets
+cross it, 61.3% of its 3,579 tracks. ``mce_top_place.png`` shows this run.
+
 Not checked or open
 -------------------
 
 - The partitions have no Liberty view, so they are black boxes to the
   timer. 3,989 endpoints at the top have no arrival, all of them behind a
-  partition pin. The flow's constraint check stops on them, so these runs
-  used the global placement and placement stages with that check replaced,
-  in a local copy, by one that counts the endpoints behind partition pins
-  and stops on any other (there were none).
-- Global routing is not a stage of the flow yet. It ran on the placed
-  database with ``global_route -allow_congestion -congestion_iterations 3``;
-  the default 50 iterations had not finished after 12 minutes on the first
-  outline.
+  partition pin. The hand runs replaced the flow's constraint check in a
+  local copy; ``make place-mce_top`` now passes these endpoints by the level
+  setting above, and the paths into and out of the partitions stay untimed.
+- Global routing is not a stage of the top's flow yet. The hand runs ran it
+  on the placed database with ``global_route -allow_congestion
+  -congestion_iterations 3``; the default 50 iterations had not finished
+  after 12 minutes on the first outline. So the cut of the last run has no
+  figure from a route.
 - ``buffer_ports`` put no buffer on the inputs that reach only partition
   pins (``req*`` and ``cpl*``), so sign-off's port buffer rule is open there.
 - 173 pins exceed the slew limit after placement, among them the first
   stages of the four reset synchronizers (540 ps at D and SETN), which one
   tie cell feeds across the die.
-- ``scripts/check_floorplan.py mce_top`` fails on the supply pins on M9,
-  which the top's limits allow, and on the chains through the partitions,
-  which it cannot trace into black boxes. Its other top checks pass.
+- The hand runs failed ``scripts/check_floorplan.py mce_top`` on the supply
+  pins on M9 and on the chains through the partitions. Both were faults of
+  the check, which now expects M9 and follows a chain through its partition
+  (``check_floorplan_fault.rst``).
 - The scan ports' functional delays in the committed SDC are 100 ps; these
   runs had 0 ps, which ``signoff run --early`` rejects. The early run on the
   synthesized netlist with the committed SDC passes lock, sdc, constrained

@@ -555,7 +555,12 @@ There is no Liberty view of a partition yet, so the timer treats the five
 partitions as black boxes at this step. Paths into and out of them are not
 timed, and 3,989 endpoints at the top (register inputs and ports behind a
 partition pin) have no arrival. The placed timing therefore covers only the
-top's own registers, its APB ports and its crossings.
+top's own registers, its APB ports and its crossings. The flow's constraint
+check passes an unconstrained endpoint only when every startpoint in its
+fan-in is a pin of a partition (``black_box_masters`` in
+``flow/mce_top.tcl``), and stops on any other. ``make place-mce_top``
+writes the abstracts into ``build/mce_top/views/`` again whenever a
+partition's placed database changes, and the top's stages follow.
 
 Placed and routed globally
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,11 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow in ``flow/`` (``make place-LEVEL``), timed at
-SS for setup and FF for hold with ideal clocks, 5% derates (10% on the
-SRAMs) and 28/8 ps of uncertainty. The SRAM views are typical only, so every
-figure that rests on them is an estimate. Overflow and DRC count need a
-routed database, and no run has one yet.
+Each row is one run of the flow in ``flow/`` (``make place-LEVEL``, then
+``make cts-LEVEL``, ``route-LEVEL`` and ``final-LEVEL``), timed at SS for
+setup and FF for hold, 5% derates (10% on the SRAMs) and 28/8 ps of
+uncertainty. Clocks are ideal up to placement and propagated from the clock
+tree on, with the port budgets counted from the registers' mean clock
+arrival. The SRAM views are typical only, so every figure that rests on them
+is an estimate. Overflow is that of the global route, and the DRC count is
+the detailed router's.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +146,28 @@ routed database, and no run has one yet.
      - 503.820 x 251.910
      - 2,759
      - 68.5%
+   * - ``mce_combiner``
+     - clock tree, SRAM clocks on a shared register leaf
+     - clock tree
+     - -0.010
+     - -0.098
+     - -0.028
+     - not run
+     - not run
+     - 127.980 x 127.980
+     - 8,405
+     - 62.3%
+   * - ``mce_combiner``
+     - the same database routed globally
+     - global route
+     - -0.080
+     - -8.380
+     - -0.018
+     - 0
+     - not run
+     - 127.980 x 127.980
+     - 8,508
+     - 63.0%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
@@ -160,6 +185,8 @@ Records
 - ``check_floorplan_fault.rst``: the floorplan check failing on a database
   with a bank turned the wrong way, and on a missing file.
 - ``ci_flow_faults.rst``: the flow stopping on each fault that CI looks for.
+- ``route_combiner.rst``: the combiner's clock tree and route, setup repair
+  bounded after the tree, the hold buffer limit and the SRAM clocks' leaf.
 - ``slice_admission_path.rst``: the request header to ``req_ready`` path of
   the slice, four attempts in the RTL's form and the synthesis change that
   closed it.

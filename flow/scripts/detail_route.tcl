@@ -1,4 +1,5 @@
 # Detailed route on the global route's guides, M2 to M6
+# The routing layers come from set_routing_layers (M2 to M6)
 source [file join [file dirname [info script]] after_place.tcl]
 load_built_stage 5_1_global_route
 set block [ord::get_db_block]
@@ -7,14 +8,14 @@ if {![grt::have_routes]} {
   error "the database holds no global route"
 }
 
-detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+detailed_route \
   -output_drc [stage_report 5_route_drc.rpt] -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 set antenna_nets [check_antennas -report_file [stage_report 5_route_antennas.rpt]]
 if {$antenna_nets > 0} {
   repair_antennas -jumper_only -iterations 5
-  detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+  detailed_route \
     -output_drc [stage_report 5_route_drc.rpt] -verbose 1
   set violations [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file [stage_report 5_route_antennas.rpt]]

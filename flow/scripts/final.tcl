@@ -35,7 +35,7 @@ exec klayout -zz -r [file join $flow_dir scripts stream.py] \
   -rd tech_file=[file join $platform_dir KLayout asap7.lyt] \
   -rd lef_files=[join $lefs ,] -rd gds_files=[join $gds_files ,] \
   -rd black_boxes=[join $kit_macros ,] -rd top=$design_top \
-  -rd def=[file join $build_dir 6_final.def] -rd out=[file join $build_dir 6_final.gds] \
+  -rd in_def=[file join $build_dir 6_final.def] -rd out=[file join $build_dir 6_final.gds] \
   >@ stdout 2>@ stderr
 
 # Timing on extracted parasitics at both corners
@@ -43,7 +43,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir 6_final.spef]
 foreach corner $corner_names {
-  read_spef -corner $corner [file join $build_dir 6_final.spef]
+  read_spef -name $corner -corner $corner [file join $build_dir 6_final.spef]
 }
 write_timing_reports 6_final
 report_clock_skew > [stage_report 6_final_skew.rpt]

@@ -1,6 +1,6 @@
 # GDS of a routed level: the DEF's wiring with the kit's cell layouts.
 # klayout -zz -r stream.py -rd tech_file=LYT -rd lef_files=A,B -rd gds_files=C,D
-#   -rd black_boxes=MACRO,... -rd top=NAME -rd def=DEF -rd out=GDS
+#   -rd black_boxes=MACRO,... -rd top=NAME -rd in_def=DEF -rd out=GDS
 import sys
 
 import pya
@@ -10,11 +10,13 @@ import pya
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split(",")
-options.lefdef_config.read_lef_with_def = False
+config = options.lefdef_config
+config.lef_files = lef_files.split(",")
+config.read_lef_with_def = False
+options.lefdef_config = config
 
 layout = pya.Layout()
-layout.read(def, options)
+layout.read(in_def, options)
 top_cell = layout.cell(top)
 
 # Cells keep only what the kit's GDS draws; vias made from the LEF stay

@@ -2271,12 +2271,18 @@ module mce_top_tb;
                        window_requests, window_cycles));
       end
 
-      // Single-member stores and loads mixed: results wait behind stores
-      traffic(4'(1 << k), 50);
+      // Single-member loads and stores in blocks of 24, offered every cycle:
+      // load results queue behind the stores that overtake them
+      traffic(4'(1 << k), 0);
+      req_enable[k] = 1'b0;
+      for (int request = 0; request < 840; request++) begin
+        queue_request(k, 2'((request / 24) % 2), single, 0);
+      end
       wait_cycles(200);
       open_window(WINDOW_LOAD, 4'(1 << k));
       wait_cycles(600);
       rate = close_window(1.0);
+      pause_requests();
       if (window_requests < 588) begin
         fail($sformatf("slice %0d accepted %0d mixed single-member requests in 600 cycles, expected one a cycle", k,
                        window_requests));

@@ -140,10 +140,14 @@ Runs
        ``traffic_end_ns`` mark the traffic.
    * - ``slice_reduce``
      - Each slice alone in turn: single-member loads offered every cycle,
-       then eight-member loads whose completions come back to back for one
-       tag.
+       then the same while the APB master reads and writes targets 5, 6
+       and 7 of that slice, then single-member loads and stores in
+       alternating blocks of 24, then eight-member loads whose completions
+       come back to back for one tag.
      - ``slice_reduce_rate_pct``, the lowest of the eight windows, and
-       single-member requests accepted at one a cycle.
+       single-member requests accepted at one a cycle (588 of 600). Under
+       the commands to targets 5 to 7 every offered request must be taken
+       in the cycle it is offered, since these targets need no SRAM cycle.
    * - ``backpressure``
      - All four slices, whose groups (5, 2 and 1 members) list the same
        member ports. Requests sent at once to the same members, then random
@@ -164,7 +168,11 @@ Runs
        the invalid flags of ``CMB_STATUS`` and ``CMB_CLEAR``. It also checks
        every APB register, ``pslverr`` for unlisted addresses, read-only
        registers and a command while busy, targets 6 and 7, and read-back of
-       every target and of the reserved bits.
+       every target and of the reserved bits. A group read is started and
+       ``TBL_ADDR`` is rewritten to another slice and target while it is
+       busy, with ``clk`` slowed 40 times for that command so that the
+       rewrite lands before the core side takes it. The read must return
+       the group word named at the ``TBL_CMD`` write.
    * - ``same_tag``
      - Four-member loads whose answers come back to back for one tag, first
        on slice 0 alone, then on two, three and four slices at once.
@@ -176,7 +184,10 @@ Runs
        and three rounds that rewrite every word of both groups in random
        order, with new ports, counts and offsets, during traffic.
      - Every request sees the whole old or the whole new group word, and the
-       old or new value of each offset word.
+       old or new value of each offset word. At the end all 128 groups of
+       every slice are written as one-member groups and get one request
+       each, which must be accepted, so every count copy is written and
+       used.
    * - ``store_priority``
      - Single-member stores at one a cycle on every slice, and one load or
        one refused request at a time among them, slice after slice.
@@ -246,9 +257,11 @@ check the bounds as stated above.
 Results
 -------
 
-``make bench`` on the RTL of this revision gave these results. Times are
-wall-clock seconds of each run, four runs at a time. The ten runs took
-6.1 s together, against the 40 s that the sign-off allows.
+``make bench`` and the sign-off's bench check on the RTL of this revision
+gave these results. Times are the simulator's wall-clock seconds for each
+run in the sign-off's bench check. The ten runs took 10.6 s together,
+against the 40 s that the sign-off allows. ``table_rewrite`` takes most of
+it, because it sends 1,024 table writes through the APB registers.
 
 .. list-table::
    :header-rows: 1
@@ -260,53 +273,54 @@ wall-clock seconds of each run, four runs at a time. The ten runs took
      - Figures
    * - ``+test=workload +seed=1``
      - 11,308
-     - 0.81 s
+     - 0.51 s
      - pass
      - ``replica_rate_pct`` 100.00, ``reduce_rate_pct`` 100.00,
        ``first_replica_cycles`` 4, ``store_completion_cycles`` 3
    * - ``+test=slice_reduce +seed=2``
-     - 14,188
-     - 0.75 s
+     - 21,166
+     - 0.98 s
      - pass
-     - ``slice_reduce_rate_pct`` 100.00, ``first_replica_cycles`` 4
+     - ``slice_reduce_rate_pct`` 100.00, ``first_replica_cycles`` 4,
+       ``store_completion_cycles`` 3
    * - ``+test=backpressure +seed=3``
      - 12,681
-     - 0.78 s
+     - 0.58 s
      - pass
      -
    * - ``+test=errors +seed=4``
-     - 16,234
-     - 0.87 s
+     - 16,314
+     - 0.66 s
      - pass
      -
    * - ``+test=same_tag +seed=5``
      - 4,951
-     - 0.31 s
+     - 0.26 s
      - pass
      - ``first_replica_cycles`` 4
    * - ``+test=table_rewrite +seed=6``
-     - 11,687
-     - 0.61 s
+     - 164,327
+     - 6.05 s
      - pass
      -
    * - ``+test=store_priority +seed=7``
      - 4,059
-     - 0.30 s
+     - 0.25 s
      - pass
      - ``first_replica_cycles`` 4
    * - ``+test=core_reset +seed=8``
      - 8,794
-     - 0.56 s
+     - 0.37 s
      - pass
      -
    * - ``+test=apb_reset +seed=9``
      - 3,922
-     - 0.27 s
+     - 0.25 s
      - pass
      -
    * - ``+test=backpressure +seed=10``
      - 12,780
-     - 0.79 s
+     - 0.73 s
      - pass
      -
 
@@ -315,18 +329,32 @@ result or refusal waited at most 9 cycles more among stores than on an idle
 slice, and at most 26 cycles in all behind ``rsp`` stalls or refusals.
 
 The sign-off's function checks on these runs gave 98.9% of the RTL lines and
-98.6% of its branches covered. What is left is the eight-lane mode of the
+98.5% of its branches covered. What is left is the eight-lane mode of the
 combiner, the ``test_mode`` bypass of the reset synchronizers and one branch
 of the slice's table bus that a complete burst never takes. Of the mutants,
-26 of 30 drawn over all modules and 15 of 20 in control logic were caught.
-The survivors were the test enable of a clock gate, the reset of a link
-register whose input is itself low in reset, one place less in a load-result
-queue (which still has enough), two terms that make a status command wait
-for an SRAM cycle, the command register following ``TBL_ADDR`` between
-commands, the clock enable of one combiner buffer place, the load of one
-tracking entry's expected slots in one slice, and the count copy of one group
-that no run uses on that slice. The first five change nothing that the
-interface chapter constrains at the ports.
+27 of 30 drawn over all modules and 17 of 20 in control logic were caught.
+The five survivors are these.
+
+* The test enable of one link's clock gate held low. It shows only with
+  ``scan_en`` high, which the functional runs never drive.
+* The reset of the ``ld_valid`` register of slice 2's link. Its input,
+  ``cmb_valid``, is itself low while the slice is in reset, and a
+  completion that it passes in the cycle in which the link enters reset
+  before the partitions is cleared by the reset that follows.
+* One place less in slice 3's load-result queue. With ``rsp{k}_ready``
+  high the queue stays below the lowered limit in every pattern that the
+  runs drive, including blocks of stores that overtake load results. It
+  holds one result less during an ``rsp`` stall, and the interface chapter
+  gives no depth for that.
+* The clock enable of place 7 of the combiner's buffer for slice 0, on
+  whenever the write pointer is at place 7. That place is reloaded with
+  wrong data only when the buffer is full with its oldest completion in
+  place 7. The round-robin pick serves a waiting slice at least every
+  fourth cycle, while a credit passes several register stages on its way
+  back to the slice, and no run fills the buffer.
+* The open of tracking entry 7 of slice 3 giving way to a count in the same
+  cycle. A count needs the entry live with slots still awaited, and an
+  entry is opened only when it is free, so the two never meet.
 
 Choices where the interface chapter is silent
 ---------------------------------------------
@@ -338,3 +366,9 @@ Choices where the interface chapter is silent
 * The replicas of a request must follow on consecutive cycles when
   ``rep{k}_ready`` is high in that cycle and the one before.
 * After a core reset, ``busy`` is required only while a command is open.
+* Single-member requests are accepted at one a cycle also while a command
+  to targets 5, 6 or 7 runs, because those commands use no SRAM cycle. A
+  command to the group table or an offset bank may hold admission.
+* ``clk`` and ``pclk`` are asynchronous, so their ratio is free. The
+  ``errors`` run slows ``clk`` for one command to check that the command
+  keeps the ``TBL_ADDR`` of its ``TBL_CMD`` write.

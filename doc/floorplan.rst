@@ -353,10 +353,10 @@ by the global placer in the channels, the margins and the centre column.
 abstracts and places partitions, pins and grid. The top has its own
 floorplan stage, ``flow/scripts/floorplan_top.tcl``, because the common one
 sizes the core by utilization and builds a partition's grid. The figures
-below come from the run in ``runs/mce_top_place.rst``, with the partitions'
-placed databases of that time (slice 157.032 x 106.110 um, combiner 129.924
-x 129.870 um). The script reads the sizes from the abstracts, so the outline
-follows the partitions.
+below come from the last run in ``runs/mce_top_place.rst``, with the
+partitions' placed databases of that time (slice 157.032 x 106.110 um,
+combiner 127.980 x 127.980 um). The script reads the sizes from the
+abstracts, so the outline follows the partitions.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -368,17 +368,17 @@ follows the partitions.
      - 0 to 503.820
      - 0 to 251.910
    * - west margin
-     - 0 to 16.200
+     - 0 to 33.480
      -
    * - west column (``u_slice0``, ``u_slice2``)
-     - 16.224 to 173.256
+     - 33.480 to 190.512
      -
-   * - centre column, between two 11.988 um channels
-     - 185.220 to 330.480
+   * - centre column, between channels of 11.976 and 11.988 um
+     - 202.488 to 330.480
      -
    * - ``u_combiner``
-     - 192.912 to 322.836
-     - 64.800 to 194.670
+     - 202.500 to 330.480
+     - 65.610 to 193.590
    * - east column (``u_slice1``, ``u_slice3``)
      - 342.480 to 499.512
      -
@@ -463,8 +463,10 @@ That makes the die 2 x 106.11 + 11.88 + 10.26 + 17.55 = 251.91 um tall. The
 columns need 488.48 um of width (the 16.2 um west margin, two slices of
 157.032 um, two channels of 11.988 um, the combiner's 129.924 um and a
 4.32 um east margin), which at 2:1 is a height of 244.24 um, so the cut sets
-the die: 503.82 x 251.91 um. The spare 15.34 um of width goes to the centre
-column, 7.67 um on each side of the combiner. Over the whole cut there are
+the die: 503.82 x 251.91 um. Channels between partitions are held to 12 um,
+so the spare width goes to the west margin, which grows from 16.2 um to
+33.48 um and carries the west column's ingress, the requester completions
+and the APB pins. The centre column is exactly as wide as the combiner. Over the whole cut there are
 3,579 tracks, so the 2,470 wires fill 69%.
 
 The west margin is 16.2 um because the west column's 664 ingress wires rise

@@ -146,6 +146,17 @@ the detailed router's.
      - 503.820 x 251.910
      - 2,759
      - 68.5%
+   * - ``mce_top``
+     - spare width in the west margin, channels 12 um
+     - placement
+     - +0.212
+     - 0.000
+     - +0.016
+     - not run
+     - not run
+     - 503.820 x 251.910
+     - 2,741
+     - 68.5%
    * - ``mce_combiner``
      - clock tree, SRAM clocks on a shared register leaf
      - clock tree

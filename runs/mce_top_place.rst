@@ -232,3 +232,46 @@ Not checked or open
   runs had 0 ps, which ``signoff run --early`` rejects. The early run on the
   synthesized netlist with the committed SDC passes lock, sdc, constrained
   and exceptions.
+
+Channels beside the centre column
+---------------------------------
+
+The runs above gave the 2:1 die's spare width to the centre column, which
+left 20.6 um between each slice column and the combiner, against the 12 um
+that the requirements allow between partitions. ``scripts/check_floorplan.py``
+now measures every channel between neighbouring partitions, and it failed on
+that database::
+
+   FAIL: channel u_combiner to u_slice1 20.628 um, above 12.0 um
+   FAIL: channel u_slice0 to u_combiner 20.616 um, above 12.0 um
+   FAIL: channel u_slice2 to u_combiner 20.616 um, above 12.0 um
+
+The spare width now goes to the west margin (33.48 um), where the west
+column's ingress rises, and the centre column is as wide as the combiner.
+``make place-mce_top`` with that floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - West margin (um)
+     - Channels beside the combiner (um)
+     - WNS (ns)
+     - Hold (ns)
+     - Utilization
+   * - spare width in the centre column
+     - 16.20
+     - 20.62
+     - +0.199
+     - +0.015
+     - 68.5%
+   * - spare width in the west margin
+     - 33.48
+     - 11.98
+     - +0.212
+     - +0.016
+     - 68.5%
+
+The cut by count is 69.0% (3,582 tracks); it was not measured on a global
+route for this outline, because the flow has no global-route stage for the
+top yet.

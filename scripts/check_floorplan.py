@@ -258,6 +258,23 @@ def check_layout(check, block, target, level_settings, floorplan_settings):
                 check.expect(gap <= target["row_channel_um"] + 1e-3,
                              f"channel {lower.getName()} to {upper.getName()} {gap:.3f} um, above {target['row_channel_um']} um")
 
+    # Channels between neighbouring partitions side by side
+    if target.get("row_channel_um"):
+        for left in macros:
+            left_box = left.getBBox()
+            gaps = []
+            for right in macros:
+                right_box = right.getBBox()
+                overlap = min(left_box.yMax(), right_box.yMax()) - max(left_box.yMin(), right_box.yMin())
+                if right is left or overlap <= 0 or right_box.xMin() < left_box.xMax():
+                    continue
+                gaps.append(((right_box.xMin() - left_box.xMax()) / dbu, right.getName()))
+            if gaps:
+                gap, name = min(gaps)
+                print(f"channel {left.getName()} to {name}: {gap:.3f} um")
+                check.expect(gap <= target["row_channel_um"] + 1e-3,
+                             f"channel {left.getName()} to {name} {gap:.3f} um, above {target['row_channel_um']} um")
+
     # M6 bands held for the top's crossings
     if target["bands"]:
         blocked = sum(

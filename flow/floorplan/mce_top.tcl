@@ -104,7 +104,11 @@ set north_margin [expr {$north_rows * $row_height}]
 set south_margin [expr {$die_height - 2 * $slice_height - $channel - $north_margin}]
 set cut_capacity [expr {2 * $band_tracks + $open_tracks_per_um * ($die_height - 2 * $slice_height)}]
 
-# Columns: the spare width goes to the centre column
+# Columns: channels between partitions are held to 12 um, so the spare width
+# of the 2:1 die goes to the west margin, where the west column's ingress
+# rises and the requester completions and APB pins sit
+set spare_width [expr {$die_width - $column_width}]
+set west_edge [expr {$west_edge + floor($spare_width / $site_width + 1e-6) * $site_width}]
 set east_edge [expr {$die_width - $east_margin - $slice_width}]
 set centre_west [expr {$west_edge + $slice_width + $column_channel}]
 set centre_east [expr {$east_edge - $column_channel}]

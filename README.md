@@ -17,7 +17,7 @@ The placed top: four slices in two rows, the combiner in the centre column
 
 Each figure names its run: `signoff` runs by their output folder, flow runs
 by their row in runs/README.rst. The function figures come from commit
-bb458fc. Every timing figure rests on the SRAM views, which are
+bb458fc and, for the mutants, 461cf68. Every timing figure rests on the SRAM views, which are
 typical-only, so it is an estimate. The flow ends at placement for every
 level today: no level has a clock tree, routing, GDS or a whole sign-off run
 yet.
@@ -29,16 +29,16 @@ yet.
 | load completions, one slice alone | at least 98% | 100% | same, slice_reduce |
 | request to first replica | at most 5 cycles | 4 | every run with egress always ready |
 | last store completion to requester completion | at most 4 cycles | 3 | every run with rsp always ready |
-| testbench | ten runs pass | pass, 94 s with the build | `signoff --only bench` |
+| testbench | ten runs pass, under 40 s together | pass, 10.6 s of runs | `signoff --only bench` |
 | coverage | 90% lines and branches | 98.9% and 98.5% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` at 461cf68 |
 | slice, placed setup at SS | WNS no worse than -0.047 ns | -0.001 ns | slice, admission select kept whole |
 | combiner, placed setup at SS | WNS no worse than -0.047 ns | -0.001 ns | combiner, RTL of a later hour |
-| top's own logic, placed setup at SS | WNS no worse than -0.047 ns | +0.160 ns | runs/mce_top_place.rst |
+| top's own logic, placed setup at SS | WNS no worse than -0.047 ns | +0.212 ns | top, spare width in the west margin (6291b6a) |
 | slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44% at the floorplan, 44.8% placed | slice, admission select kept whole |
 | combiner outline | square at 52% | 125.6 x 125.6 um core, 52% at the floorplan, 53.9% placed | combiner, RTL of a later hour |
-| top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.99 um | runs/mce_top_place.rst |
-| binding cut of the top | at most 75% full | 66% on the global route | runs/mce_top_place.rst |
+| top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.87 to 11.99 um | top, spare width in the west margin |
+| binding cut of the top | at most 75% full | 66% on the global route of the previous outline, 69% by count now | runs/mce_top_place.rst |
 | SLVT share | at most 32% of cells | under 1% at every level | placement summaries |
 | cells | about 106,000 with 24 SRAMs | 4 x 27,888 + 43,905 + 5,105 = 160,562 synthesized, 24 SRAMs | first synthesis of each level |
 | 1.06 GHz at SS with OCV, hold at FF, after routing | slack 0 | not run | |
@@ -66,16 +66,17 @@ judges it:
   cells are flops or the inverters that the ASAP7 scan flop's inverted
   output needs. `LANES` stays 16, because 8 lanes (34,226 cells) would halve
   the reduction rate (doc/combiner.rst).
-- The top's global route overflows (211,943) over the partitions, where the
-  router counts only about half of M7; the cut itself is 66% full.
+- The top's global route overflowed (211,943) over the partitions, where the
+  router counts only about half of M7; the cut itself was 66% full. The flow
+  has no global-route stage for the top yet.
 - The partitions' port budgets use an estimated top wire delay of 0.5 ps/um,
   not a measured one.
 - The combiner's placed utilization is 53.9% against 52%, from the repair
   buffers that placement adds; the floorplan sizes it at 52%.
 - Some slice inputs (`rsp_ready`) reach registers through a few gates rather
   than directly; timing holds, within 2 ps at placement.
-- Surviving mutants that meet the bars but still want better tests are listed
-  in doc/verification.rst.
+- Three surviving mutants of the draw, and two more of the control draw,
+  are listed in doc/verification.rst with the reason that no port shows them.
 
 The two late changes are not started.
 

@@ -103,6 +103,29 @@ has 142 ps on one routed net, and the register's clock is 34 ps after the
 capturing lanes' gated clock. One register for each lane, kept apart in
 synthesis, would remove the long net from the loop.
 
+Detailed route
+--------------
+
+The detailed route of the global route's database took 8 minutes for pin
+access and track assignment. Its first pass then reached 70% of the die
+after 18 minutes with 6,795 violations, at 15 GB. It had not finished when
+this record was written, so the routed figures, the fill and final stage,
+the GDS and the layout picture are still open. At this rate the detailed
+route takes well over half an hour, more than the 20 minutes that a block
+of this size took elsewhere in ASAP7, which fits the 65,000 cells (a
+third of them hold buffers) against about 40,000 there.
+
+Still open
+----------
+
+- The forward-select register that synthesis shares between the lanes sets
+  the worst setup path at global route (-80 ps).
+- One scan link between a lane's operand register and the gated
+  ``partial_newest`` register misses hold by 18 ps after the incremental
+  reroute, with 52 ps of skew between the two clocks.
+- The SRAMs' own leaf buffers (in ``flow/scripts/cts.tcl``) have not been
+  run yet on either partition.
+
 Results
 -------
 

@@ -111,9 +111,8 @@ access and track assignment. Its first pass then reached 70% of the die
 after 18 minutes with 6,795 violations, at 15 GB. It had not finished when
 this record was written, so the routed figures, the fill and final stage,
 the GDS and the layout picture are still open. At this rate the detailed
-route takes well over half an hour, more than the 20 minutes that a block
-of this size took elsewhere in ASAP7, which fits the 65,000 cells (a
-third of them hold buffers) against about 40,000 there.
+route takes well over half an hour for 65,055 cells, about 12,000 of which
+are hold buffers.
 
 Still open
 ----------

@@ -108,7 +108,8 @@ Detailed route
 
 The detailed route of the global route's database took 8 minutes for pin
 access and track assignment. Its first pass then reached 70% of the die
-after 18 minutes with 6,795 violations, at 15 GB. It had not finished when
+after 18 minutes with 6,795 violations, and ended after 25 minutes with
+15,735 violations, at 19 GB. The second pass had not finished when
 this record was written, so the routed figures, the fill and final stage,
 the GDS and the layout picture are still open. At this rate the detailed
 route takes well over half an hour for 65,055 cells, about 12,000 of which

@@ -18,9 +18,9 @@ The placed top: four slices in two rows, the combiner in the centre column
 Each figure names its run: `signoff` runs by their output folder, flow runs
 by their row in runs/README.rst. The function figures come from commit
 bb458fc and, for the mutants, 461cf68. Every timing figure rests on the SRAM views, which are
-typical-only, so it is an estimate. The flow ends at placement for every
-level today: no level has a clock tree, routing, GDS or a whole sign-off run
-yet.
+typical-only, so it is an estimate. Every level is placed; the combiner has
+also been through its clock tree and global route. No level is routed, has a
+GDS or has had a whole sign-off run yet.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -57,9 +57,14 @@ with placed setup slack within the goal at each level.
 Open, each with its figure in signoff/pending where the sign-off command
 judges it:
 
-- No level has a clock tree, routing, GDS, extracted parasitics or a whole
+- No level is routed, and none has a GDS, extracted parasitics or a whole
   `signoff run`. The pending list names every check that has nothing to
-  read until then.
+  read until then. The stages after placement exist for the partitions
+  (`make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`): the
+  combiner's clock tree left -10 ps of setup and -28 ps of hold, its global
+  route had no overflow and -80 ps of setup at SS, and its detailed route was
+  stopped unfinished after a first pass with 15,735 violations
+  (runs/route_combiner.rst). The fill, GDS and slice stages have not run.
 - Cell counts are well above the plan's estimates: the slice synthesizes to
   27,888 cells against 19,000 and the combiner to 43,905 against 20,000. The
   sixteen BF16 adders take about 20,000 cells, and half of every slice's

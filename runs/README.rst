@@ -134,6 +134,17 @@ the detailed router's.
      - 127.980 x 127.980
      - 7,111
      - 53.9%
+   * - ``mce_combiner``
+     - final RTL and synthesis script (commit 2c22872), 43,905 cells
+     - placement
+     - -0.001
+     - -0.001
+     - -0.006
+     - not run
+     - not run
+     - 127.980 x 127.980
+     - 7,111
+     - 53.9%
    * - ``mce_top``
      - ``make place-mce_top``, partitions as abstracts of their placed
        databases

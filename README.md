@@ -33,10 +33,10 @@ GDS or has had a whole sign-off run yet.
 | coverage | 90% lines and branches | 98.9% and 98.5% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` at 461cf68 |
 | slice, placed setup at SS | WNS no worse than -0.047 ns | -0.001 ns | slice, admission select kept whole |
-| combiner, placed setup at SS | WNS no worse than -0.047 ns | -0.001 ns | combiner, RTL of a later hour |
+| combiner, placed setup at SS | WNS no worse than -0.047 ns | -0.001 ns | combiner, final RTL and synthesis script (2c22872) |
 | top's own logic, placed setup at SS | WNS no worse than -0.047 ns | +0.212 ns | top, spare width in the west margin (6291b6a) |
 | slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44% at the floorplan, 44.8% placed | slice, admission select kept whole |
-| combiner outline | square at 52% | 125.6 x 125.6 um core, 52% at the floorplan, 53.9% placed | combiner, RTL of a later hour |
+| combiner outline | square at 52% | 123.7 x 123.7 um core, 52% at the floorplan, 53.9% placed | same |
 | top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.87 to 11.99 um | top, spare width in the west margin |
 | binding cut of the top | at most 75% full | 66% on the global route of the previous outline, 69% by count now | runs/mce_top_place.rst |
 | SLVT share | at most 32% of cells | under 1% at every level | placement summaries |

@@ -62,8 +62,15 @@ module mce_slice_emitter
   logic [3:0][33:0] slot_row0[SLOTS];
   logic [3:0][33:0] slot_row1[SLOTS];
 
+  // The ingress registers of a slot are clocked by nine gates with one
+  // enable, each for at most 49 registers: one gate for all 305 sat about
+  // 147 ps ahead of the registers in the built clock tree, and its enable,
+  // which comes from req_valid in the same cycle, missed setup
+  localparam int DATA_GATES = 8;
+  localparam int DATA_CHUNK = 256 / DATA_GATES;
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic ingress_clk;
+    logic [DATA_GATES:0] ingress_clk;
     logic row0_clk;
     logic row1_clk;
     logic [255:0] data;
@@ -75,12 +82,14 @@ module mce_slice_emitter
     logic [3:0][33:0] first_row;
     logic [3:0][33:0] second_row;
 
-    mce_clock_gate u_ingress_gate (
-        .clk        (clk),
-        .enable     (take && alloc_slot == 2'(s)),
-        .test_enable(test_enable),
-        .gated_clk  (ingress_clk)
-    );
+    for (genvar g = 0; g <= DATA_GATES; g++) begin : g_ingress
+      mce_clock_gate u_ingress_gate (
+          .clk        (clk),
+          .enable     (take && alloc_slot == 2'(s)),
+          .test_enable(test_enable),
+          .gated_clk  (ingress_clk[g])
+      );
+    end
 
     mce_clock_gate u_row0_gate (
         .clk        (clk),
@@ -96,8 +105,13 @@ module mce_slice_emitter
         .gated_clk  (row1_clk)
     );
 
-    always_ff @(posedge ingress_clk) begin
-      data <= req_data;
+    for (genvar g = 0; g < DATA_GATES; g++) begin : g_data
+      always_ff @(posedge ingress_clk[g]) begin
+        data[DATA_CHUNK*g+:DATA_CHUNK] <= req_data[DATA_CHUNK*g+:DATA_CHUNK];
+      end
+    end
+
+    always_ff @(posedge ingress_clk[DATA_GATES]) begin
       addr <= req_addr;
       cls <= req_cls;
     end

@@ -155,7 +155,6 @@ module mce_slice_rsp
 
   // Output register. The result data reads as zero unless the result is
   // taken, which gives the zero data of stores and refusals.
-  logic out_clk;
   logic out_store;
   logic [5:0] out_port;
   logic [7:0] out_tag;
@@ -163,20 +162,35 @@ module mce_slice_rsp
   logic [4:0] out_entry;
   logic [255:0] out_data;
 
-  mce_clock_gate u_out_gate (
-      .clk        (clk),
-      .enable     (send & advance),
-      .test_enable(test_enable),
-      .gated_clk  (out_clk)
-  );
+  // The output register is clocked by nine gates with one enable, each for
+  // at most 32 registers: one gate for all 278 sat about 147 ps ahead of the
+  // registers in the built clock tree, and its enable, which comes from
+  // rsp_ready in the same cycle, missed setup
+  localparam int OUT_GATES = 8;
+  localparam int OUT_CHUNK = 256 / OUT_GATES;
+  logic [OUT_GATES:0] out_clk;
 
-  always_ff @(posedge out_clk) begin
+  for (genvar g = 0; g <= OUT_GATES; g++) begin : g_out
+    mce_clock_gate u_out_gate (
+        .clk        (clk),
+        .enable     (send & advance),
+        .test_enable(test_enable),
+        .gated_clk  (out_clk[g])
+    );
+  end
+
+  for (genvar g = 0; g < OUT_GATES; g++) begin : g_out_data
+    always_ff @(posedge out_clk[g]) begin
+      out_data[OUT_CHUNK*g+:OUT_CHUNK] <= result_data[OUT_CHUNK*g+:OUT_CHUNK];
+    end
+  end
+
+  always_ff @(posedge out_clk[OUT_GATES]) begin
     out_store <= lookup_store;
     out_port <= lookup_port;
     out_tag <= lookup_tag;
     out_status <= send_status;
     out_entry <= send_entry;
-    out_data <= result_data;
   end
 
   always_ff @(posedge clk) begin

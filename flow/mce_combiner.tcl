@@ -5,6 +5,11 @@ set synth_blackboxes {}
 set synth_period_ps 943
 set planned_cells 20000
 
+# Each lane's copy of the loop-forward select stays a register of its own;
+# merged, one register drove all sixteen lanes' sum loops through a 142 ps
+# buffer tree after global route (runs/route_combiner.rst)
+set synth_keep_registers {c:$driver$g_lane*use_newest}
+
 # Hardened views read at this level
 set level_lefs {}
 set level_libs {ss {} ff {}}

@@ -30,6 +30,23 @@ foreach module $keep_modules {
   setattr -mod -set keep_hierarchy 1 "$module\$*"
 }
 
+# Registers that the level keeps apart although they hold equal values
+# (synth_keep_registers, cell patterns after flattening): merged, one
+# register would drive every copy's logic through a buffer tree
+if {[info exists synth_keep_registers] && [llength $synth_keep_registers]} {
+  if {[llength $keep_modules]} {
+    error "synth_keep_registers flattens early and cannot be combined with synth_keep_modules"
+  }
+  yosys proc
+  yosys flatten
+  foreach pattern $synth_keep_registers {
+    select -assert-min 1 $pattern
+    setattr -set keep 1 $pattern
+    log "Registers kept apart: $pattern"
+    select -list $pattern
+  }
+}
+
 # No FSM recoding, so that state registers keep their RTL names
 synth -flatten -top $design_top -nofsm -run :fine
 synth -top $design_top -nofsm -run fine:check -noabc
@@ -69,7 +86,7 @@ foreach module $keep_modules {
   setattr -mod -unset keep_hierarchy "$module\$*"
 }
 if {[llength $keep_modules]} {
-  flatten
+  yosys flatten
 }
 splitnets
 opt_clean -purge

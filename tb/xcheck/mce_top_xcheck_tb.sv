@@ -148,6 +148,7 @@ module mce_top_xcheck_tb;
   int failures = 0;
   int core_samples = 0;
   int apb_samples = 0;
+  int internal_samples = 0;
   int internal_unknown = 0;
   int first_cycle_known = -1;
   int core_cycle = 0;
@@ -230,6 +231,7 @@ module mce_top_xcheck_tb;
       end
     end
     if (checking_internal) begin
+      internal_samples++;
       check_internal();
     end
   end
@@ -407,8 +409,8 @@ module mce_top_xcheck_tb;
     phase = "tail";
     repeat (TAIL_CYCLES) @(negedge clk);
 
-    $display("XCHECK NOTE %0d core samples, %0d APB samples, %0d core cycles, %0d internal unknown samples",
-             core_samples, apb_samples, core_cycle, internal_unknown);
+    $display("XCHECK NOTE %0d core samples, %0d APB samples, %0d core cycles, %0d internal samples, %0d unknown",
+             core_samples, apb_samples, core_cycle, internal_samples, internal_unknown);
     foreach (reported[i]) begin
       $display("XCHECK SUMMARY %s unknown in %0d samples (%s)", reported[i], reported_samples[i], reported_phases[i]);
     end

@@ -284,7 +284,7 @@ class Tracer:
             cell, pins = module.instances[source[1]]
             if cell.startswith("ICG"):
                 net = pins["CLK"][0]
-            elif re.match(r"(BUF|HB|INV)", cell):
+            elif re.match(r"(BUF|HB|INV|CKINV)", cell):
                 net = pins["A"][0]
             else:
                 break
@@ -333,7 +333,7 @@ class Tracer:
                 net = pins["SI"][0]
             elif re.match(r"(BUF|HB)", cell) and pin == "Y":
                 net = pins["A"][0]
-            elif cell.startswith("INV") and pin == "Y":
+            elif re.match(r"(INV|CKINV)", cell) and pin == "Y":
                 inversions += 1
                 net = pins["A"][0]
             else:

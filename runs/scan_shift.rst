@@ -1,0 +1,256 @@
+Scan shift simulation
+=====================
+
+``make scan-shift-LEVEL`` traces every scan chain of a level's netlist and
+then shifts patterns through it in Verilator with ``scan_en`` and
+``test_mode`` high and both resets released, as in
+``constraints/LEVEL.shift.sdc``. No level has a final netlist yet, so the
+runs recorded here used netlists written from the placed databases, not
+``build/LEVEL/6_final.v``. The runs used ``scripts/scan_shift.py`` and
+``mk/scan.mk`` as of commit d438131.
+
+Netlists
+--------
+
+Each netlist was written by ``write_verilog`` from a copy of the placed
+database, with the tap cells left out as ``flow/scripts/final.tcl`` does.
+The top's own netlist holds ``u_slice0`` to ``u_slice3`` and ``u_combiner``
+as instances, and the slice and combiner netlists fill them in, so chains 0
+to 4 run through the partitions' own chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - Database time
+     - Netlist sha256 (first 16)
+     - Scan flops
+   * - ``mce_slice``
+     - ``build/mce_slice/3_place.odb``
+     - 04:36
+     - ab55166fb409c04e
+     - 8,974
+   * - ``mce_combiner``
+     - ``build/mce_combiner/3_place.odb``
+     - 04:19
+     - 1236e2131ae1f205
+     - 9,647
+   * - ``mce_top``
+     - ``build/mce_top/3_place.odb``
+     - 03:10
+     - ddc9af6616e90d2d
+     - 1,817 of its own
+
+The top was placed before the partitions were last rebuilt. Their ports
+still match, and the top compiles with the new partition netlists.
+
+How it checks
+-------------
+
+The script reads the netlists and follows each chain backwards from
+``scan_out`` to its ``scan_in``. A step may pass a buffer, an inverter, an
+``SDFHx1`` from QN back to SI, or a partition from its ``scan_out`` pin to
+its ``scan_in`` pin. Anything else on the path stops the run, and so do a
+loop, an undriven net, a chain that starts at the wrong port, a scan flop on
+no chain or on two, an empty chain, and a chain whose flops do not all
+trace back to one clock port. The trace gives the length and the number of
+inversions of each chain. Every stage inverts, because the scan flop has
+only QN.
+
+The standard cells are simulated with models that Yosys writes from the
+functions in the kit's TT Liberty files (``read_liberty`` without ``-lib``).
+The clock gate uses ``tb/cells/ICGx1_ASAP7_75t_L.sv`` and the SRAMs use
+``rtl/macros``. The testbench is written into the build folder for each
+level, and every other input is held at 0.
+
+Each chain gets an alternating sequence of its length plus 16 bits,
+followed by a random sequence of the same length. All chains of a level
+shift together. ``clk`` and ``pclk`` rise together every 10 ns, ``scan_in``
+changes 5 ns before the rising edge, and ``scan_out`` is sampled 2.5 ns
+before it. The check expects bit ``n`` of the sequence at ``scan_out`` in
+cycle ``n + length``, inverted when the chain has an odd number of
+inversions. The bits before that are the flops' start values and are not
+compared. Any wrong bit fails the chain.
+
+Results
+-------
+
+Every chain passes at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Through
+     - Clock
+     - Flops
+     - ``scan_out``
+     - Result
+   * - ``mce_slice``
+     - ``scan_in`` to ``scan_out``
+     -
+     - ``clk``
+     - 8,974
+     - true
+     - pass
+   * - ``mce_combiner``
+     - ``scan_in`` to ``scan_out``
+     -
+     - ``clk``
+     - 9,647
+     - inverted
+     - pass
+   * - ``mce_top``
+     - 0 to 3
+     - ``u_slice0`` to ``u_slice3``
+     - ``clk``
+     - 8,974 each
+     - true
+     - pass
+   * - ``mce_top``
+     - 4
+     - ``u_combiner``
+     - ``clk``
+     - 9,647
+     - inverted
+     - pass
+   * - ``mce_top``
+     - 5
+     - top
+     - ``clk``
+     - 1,507
+     - inverted
+     - pass
+   * - ``mce_top``
+     - 6
+     - top
+     - ``pclk``
+     - 310
+     - true
+     - pass
+
+No chain has an inverter outside its flops, so the number of inversions
+equals the length everywhere. All 47,360 scan flops of the top's hierarchy
+are on a chain. Its four reset synchronizer first stages (``DFFASRHQNx1``) are not
+scan flops and are on none, as intended.
+
+.. code-block:: text
+
+   traced 47360 of 47360 scan flops on 7 chains in 10.0 s
+   verilator build 310 s, 28973 shift cycles in 26.6 s
+
+   chain                       clock     flops  inversions  parity    result
+   scan_in[0] to scan_out[0]   clk        8974        8974  true      PASS via u_slice0
+   scan_in[1] to scan_out[1]   clk        8974        8974  true      PASS via u_slice1
+   scan_in[2] to scan_out[2]   clk        8974        8974  true      PASS via u_slice2
+   scan_in[3] to scan_out[3]   clk        8974        8974  true      PASS via u_slice3
+   scan_in[4] to scan_out[4]   clk        9647        9647  inverted  PASS via u_combiner
+   scan_in[5] to scan_out[5]   clk        1507        1507  inverted  PASS
+   scan_in[6] to scan_out[6]   pclk        310         310  true      PASS
+
+   scan shift mce_top: PASS, 7 chains (347 s)
+
+Fault runs
+----------
+
+``make scan-shift-faults`` plants each case of
+``tests/cases/scan_shift_*.json`` in a copy of the slice netlist and passes
+only when the run fails for the reason that the case names. Both cases hit
+the flop in the middle of the chain.
+
+With its scan enable tied to 0, the flop loads its functional input in
+every shift cycle. The trace is unchanged, and the simulation catches it:
+
+.. code-block:: text
+
+   fault enable_open: u_request.u_admit.count_copy[28][0]_reg/SE (net5371) now 1'b0, flop 4487 of 8974 on the chain to scan_out
+   traced 8974 of 8974 scan flops on 1 chains in 8.4 s
+   verilator build 70 s, 26954 shift cycles in 1.7 s
+
+   chain                       clock     flops  inversions  parity    result
+   scan_in to scan_out         clk        8974        8974  true      FAIL (9008 bits wrong, first at bit 0)
+
+   scan shift mce_slice: FAIL on scan_out (80 s)
+   fault enable_open: failed as expected (mismatch)
+
+With its scan input moved to the previous flop's scan input, the flop before
+it drops off the chain. The chain still shifts, one flop shorter, so this
+one is caught by the trace before anything is compiled:
+
+.. code-block:: text
+
+   fault skipped_flop: u_request.u_admit.count_copy[28][0]_reg/SI (_00314_) now _00864_, flop 4487 of 8974 on the chain to scan_out
+   traced 8973 of 8974 scan flops on 1 chains in 7.9 s
+   FAIL: 1 scan flops on no chain, first u_request.u_admit.count_copy[105][3]_reg
+   fault skipped_flop: failed as expected (on no chain)
+
+Without a final netlist the default run stops at once:
+
+.. code-block:: text
+
+   FAIL: no netlist for mce_slice at build/mce_slice/6_final.v
+
+Run time
+--------
+
+All runs used two compile jobs (``SCAN_JOBS=2``) while other flow runs
+shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trace
+     - Verilator build
+     - Simulation
+     - Total
+   * - ``make scan-shift-mce_slice``
+     - 5.7 s
+     - 67 s
+     - 1.2 s
+     - 76 s
+   * - ``make scan-shift-mce_combiner``
+     - 4.7 s
+     - 88 s
+     - 3.5 s
+     - 98 s
+   * - ``make scan-shift-mce_top``
+     - 10.0 s
+     - 310 s
+     - 26.6 s
+     - 349 s
+   * - ``make scan-shift-faults``
+     -
+     -
+     -
+     - 92 s
+
+The top's build is the slow part. Verilator converts the flattened design
+(four slices, the combiner and the top, 47,360 scan flops) in 185 s and
+compiles it in 100 s, at a peak of 3.8 GB. Two settings keep this down.
+Verilator's data-flow optimization spent 403 s in a single pass on the top,
+so it is off (``-fno-dfg``), which took the top's build from 558 s to about
+300 s. The C++ is compiled at ``-O0``, which took the slice's compile from
+70 s to 26 s. The simulation still runs in seconds. Turning off Verilator's
+gate optimization as well made the slice build slower (162 s), and
+hierarchical Verilation of the partitions built in 238 s but simulated in
+135 s, so neither is used.
+
+Not covered
+-----------
+
+* The final netlists, because none exists yet. ``make scan-shift`` reads
+  ``build/LEVEL/6_final.v`` and fails while any is missing. Those netlists
+  will add the clock tree and any hold buffers on the chains, which the
+  trace passes as buffers.
+* Delays. The simulation is zero-delay, so hold on the shift paths is left
+  to the shift-mode timing at sign-off.
+* ``clk`` and ``pclk`` rise at the same instant here, while the tester runs
+  them apart. No chain mixes the two clocks.
+* Capture. ``scan_en`` stays high, so no capture cycle is simulated.
+* The first ``length`` bits out of each chain, which show the flops' start
+  values. Verilator has no unknown state, so these are not checked.
+* Faults inside a partition from the top. The fault cases edit the level's
+  own netlist only, and both are planted in the slice.

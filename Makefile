@@ -13,3 +13,5 @@ help:
 	@echo "make model     Murphi protocol models (outside CI)"
 	@echo "make bench     top-level testbench runs"
 	@echo "make place-mce_slice, place-mce_combiner, place-mce_top"
+	@echo "make final-mce_slice, final-mce_combiner, final-mce_top   each level to GDS"
+	@echo "make xcheck    four-state check of the netlists after reset (Icarus)"

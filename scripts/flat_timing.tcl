@@ -62,7 +62,8 @@ proc finish {} {
   if {[info exists ::summary]} {
     set text "flat_timing $mode $corner: $::summary: $verdict"
   } else {
-    set text "flat_timing $mode $corner: [llength $problems] errors, first: [lindex $problems 0]: $verdict"
+    set count [llength $problems]
+    set text "flat_timing $mode $corner: $count error[expr {$count == 1 ? {} : {s}}], first: [lindex $problems 0]: $verdict"
   }
   file mkdir [file dirname $report_path]
   set file [open $report_path w]

@@ -127,11 +127,14 @@ def top_channels(block):
     return [(first, second, float(gap)) for first, second, gap in channels]
 
 
+def shown(path):
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
+
 def unreadable(path, error):
-    shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
     if isinstance(error, FileNotFoundError):
-        return f"no file {shown}"
-    return f"cannot read {shown}: {error}"
+        return f"no file {shown(path)}"
+    return f"cannot read {shown(path)}: {error}"
 
 
 def signoff_figure(report, name):
@@ -276,7 +279,7 @@ def measure_flat(results, flat_dir):
             results.error(f"clock across levels, func {corner}", unreadable(path, error))
             continue
         if verdict.startswith("ERROR"):
-            results.error(f"clock across levels, func {corner}", f"{path} ends in ERROR")
+            results.error(f"clock across levels, func {corner}", f"{shown(path)} ends in ERROR")
             continue
         where = " (development run)" if verdict.startswith("NOT A CHECK") else ""
         means = {name[len("clk_mean_ps_"):]: value for name, value in figures.items() if name.startswith("clk_mean_ps_")}

@@ -5,22 +5,28 @@ set synth_blackboxes {mce_slice mce_combiner}
 set synth_period_ps 943
 set planned_cells 10000
 
-# Partition abstracts, written into the build folder's views/ from each
-# partition's placed database. No Liberty yet, so the partitions are black
-# boxes to the timer at this level.
+# Partition views, written into the build folder's views/ from each
+# partition's global-route database (VIEW_STAGE in mk/flow.mk): abstract
+# LEF, and a timing view at each corner with wires estimated from placement.
+# Sign-off reads views of the final layouts instead.
+set level_partitions {mce_slice mce_combiner}
+set partition_view_stage 5_1_global_route
 set level_lefs {}
+set level_libs {ss {} ff {}}
 if {[info exists build_dir]} {
-  foreach master {mce_slice mce_combiner} {
+  foreach master $level_partitions {
     lappend level_lefs [file join $build_dir views $master.lef]
+    foreach corner {ss ff} {
+      dict lappend level_libs $corner [file join $build_dir views ${master}_$corner.lib]
+    }
   }
 }
-set level_libs {ss {} ff {}}
 
-# Without Liberty the partitions' outputs carry no arrival, so every top
-# endpoint that only partition pins feed is unconstrained. The constraint
-# check passes those and still stops on any other. Empty this once the
-# partitions have timing views.
-set black_box_masters {mce_slice mce_combiner}
+# A partition output that its own logic holds constant (reserved header
+# bits, for one) has no arc in its timing view, so the top endpoints that it
+# alone feeds are unconstrained. The constraint check passes those and
+# still stops on any other.
+set black_box_masters $level_partitions
 
 # Floorplan
 set min_route_layer M2
@@ -40,6 +46,10 @@ set cut_wires [dict create \
   result_trunk 528 \
   table_bus 68 \
   clock_reset_and_test 12]
+
+# Over the partitions only M7 and the M6 bands are open, and no cell pin
+# needs access there, so those two layers hold back less than the rest
+set route_adjustments {M6 0.10 M7 0.10}
 
 # Placement
 set place_density 0.3

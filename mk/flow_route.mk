@@ -1,15 +1,23 @@
-# Partitions from placement to GDS: clock tree, global route, detailed
-# route, then fill and the final database, DEF and GDS, in build/LEVEL/.
+# Every level from placement to GDS: clock tree, global route, detailed
+# route, an ECO on the routed database, then fill and the final database, DEF and GDS, in build/LEVEL/.
 # Stages rerun on a change of their inputs' content, as in flow.mk.
 
-ROUTE_LEVELS := mce_slice mce_combiner
+ROUTE_LEVELS := mce_slice mce_combiner mce_top
 KLAYOUT ?= klayout
 
-AFTER_PLACE = flow/scripts/setup.tcl flow/scripts/after_place.tcl $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc
-CTS_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/cts.tcl build/$(1)/3_place.odb
+AFTER_PLACE = flow/scripts/setup.tcl flow/scripts/after_place.tcl $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc \
+  $(call level_views,$(1))
+CTS_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/cts.tcl $(if $(PARTITIONS_$(1)),flow/scripts/balance_partitions.tcl) build/$(1)/3_place.odb
 GROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/global_route.tcl build/$(1)/4_cts.odb
 DROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/detail_route.tcl build/$(1)/5_1_global_route.odb
-FINAL_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/final.tcl flow/scripts/stream.py build/$(1)/5_route.odb
+ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/skew_clock_gates.tcl flow/scripts/mend_hold.tcl \
+  build/$(1)/5_route.odb
+# Levels whose routed database goes through the ECO stage before the final
+# one; the others go from the detailed route straight to the final stage
+ECO_LEVELS := mce_top
+final_source = $(if $(filter $(1),$(ECO_LEVELS)),5_2_eco,5_route)
+FINAL_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/final.tcl flow/scripts/stream.py build/$(1)/$(call final_source,$(1)).odb \
+  $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.gds)
 
 define route_stages
 build/$(1)/.4_cts.hash: build/$(1)/3_place.odb FORCE
@@ -21,7 +29,10 @@ build/$(1)/.5_1_global_route.hash: build/$(1)/4_cts.odb FORCE
 build/$(1)/.5_route.hash: build/$(1)/5_1_global_route.odb FORCE
 	$$(call flow_hash,$$@,$$(call DROUTE_INPUTS,$(1)),$(OPENROAD) -version)
 
-build/$(1)/.6_final.hash: build/$(1)/5_route.odb FORCE
+build/$(1)/.5_2_eco.hash: build/$(1)/5_route.odb FORCE
+	$$(call flow_hash,$$@,$$(call ECO_INPUTS,$(1)),$(OPENROAD) -version)
+
+build/$(1)/.6_final.hash: build/$(1)/$(call final_source,$(1)).odb FORCE
 	$$(call flow_hash,$$@,$$(call FINAL_INPUTS,$(1)),$(OPENROAD) -version && $(KLAYOUT) -v)
 
 build/$(1)/4_cts.odb: build/$(1)/.4_cts.hash
@@ -33,17 +44,21 @@ build/$(1)/5_1_global_route.odb: build/$(1)/.5_1_global_route.hash
 build/$(1)/5_route.odb: build/$(1)/.5_route.hash
 	$$(call flow_openroad,$(1),detail_route,5_route)
 
+build/$(1)/5_2_eco.odb: build/$(1)/.5_2_eco.hash
+	$$(call flow_openroad,$(1),eco,5_2_eco)
+
 build/$(1)/6_final.odb: build/$(1)/.6_final.hash
-	$$(call flow_openroad,$(1),final,6_final)
+	$$(call flow_openroad,$(1),final,6_final,FINAL_SOURCE=$(call final_source,$(1)))
 
 build/$(1)/6_final.def build/$(1)/6_final.gds: build/$(1)/6_final.odb
 
-.PRECIOUS: build/$(1)/.4_cts.hash build/$(1)/.5_1_global_route.hash build/$(1)/.5_route.hash build/$(1)/.6_final.hash
+.PRECIOUS: build/$(1)/.4_cts.hash build/$(1)/.5_1_global_route.hash build/$(1)/.5_route.hash build/$(1)/.5_2_eco.hash build/$(1)/.6_final.hash
 
-.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) image-route-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) image-route-$(1)
 cts-$(1): build/$(1)/4_cts.odb
 groute-$(1): build/$(1)/5_1_global_route.odb
 route-$(1): build/$(1)/5_route.odb
+eco-$(1): build/$(1)/5_2_eco.odb
 final-$(1): build/$(1)/6_final.odb
 
 # Picture of the final layout from its GDS

@@ -21,12 +21,20 @@ sdc = ["constraints/mce_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/mce_top.shift.sdc"]
 
-# Hardened partitions; their views come from their own runs
+# Hardened partitions: their GDS from their own final stage, the abstract
+# that the top is built on, and timing views written from their final
+# databases and parasitics, one corner a session (make signoff-views-mce_top)
 [[macro]]
 name = "mce_slice"
+lef = "build/mce_top/views/mce_slice.lef"
+gds = "build/mce_slice/6_final.gds"
+lib = { slow = "build/mce_top/signoff_views/mce_slice_ss.lib", fast = "build/mce_top/signoff_views/mce_slice_ff.lib" }
 
 [[macro]]
 name = "mce_combiner"
+lef = "build/mce_top/views/mce_combiner.lef"
+gds = "build/mce_combiner/6_final.gds"
+lib = { slow = "build/mce_top/signoff_views/mce_combiner_ss.lib", fast = "build/mce_top/signoff_views/mce_combiner_ff.lib" }
 
 # SRAMs inside the partitions
 [[macro]]

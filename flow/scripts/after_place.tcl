@@ -56,6 +56,10 @@ proc port_registers {} {
 
 proc port_register_spread {} {
   set registers [port_registers]
+  # At the top, the ports reach the partitions' pins, not registers of its own
+  if {![dict size $registers] && [info exists ::level_partitions]} {
+    return [list all "no register of this level on a port path"]
+  }
   set spread {}
   lassign [::clock_arrival::measure clk] name pins means
   dict for {pin corners} $pins {
@@ -136,4 +140,27 @@ proc write_timing_reports {stage} {
     > [stage_report ${stage}_hold.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [stage_report ${stage}_electrical.rpt]
+}
+
+# Hold repair at FF with a margin for the top's flat timing. The kit's delay
+# cells (HB*xp67) are barred everywhere else by the *xp* pattern; here they
+# are freed, so that one cell does the work of two or three buffers. Inputs
+# have no minimum delay at the mean arrival and scan links run flop to flop,
+# so most endpoints take a cell: the limit is raised above the default fifth
+# of the instances.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
+  if {[llength $delay_cells] == 0} {
+    error "no delay cells in the libraries"
+  }
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+  set_dont_use $delay_cells
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      dict incr counts [[$inst getMaster] getName]
+    }
+  }
+  puts "Hold cells in the design by master: $counts"
 }

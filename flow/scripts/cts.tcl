@@ -10,7 +10,8 @@ set_wire_rc -clock -layer M5
 # The tree builder puts SRAM clock pins on a macro tree of their own, which
 # clocks them well before the registers and costs many hold buffers at
 # their inputs. They are taken off the clock for the build and joined to
-# the register tree afterwards.
+# the register tree afterwards. Hardened partitions stay on the tree as
+# macro sinks.
 set clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -19,7 +20,7 @@ foreach clock [all_clocks] {
 }
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $kit_macros} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -78,8 +79,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each SRAM gets a leaf buffer of its own, fed from the parent of the
-# nearest register leaf. Its two clock pins (25 fF each) on a shared leaf
+# Each SRAM gets a leaf buffer of its own, fed from the grandparent of the
+# nearest register leaf (its parent where the tree has no buffer above it). Its two clock pins (25 fF each) on a shared leaf
 # made that leaf 46 ps later than the mean at FF, and the SRAM's write data
 # then failed hold.
 set sram_pins {}
@@ -109,7 +110,16 @@ dict for {sram pins} $sram_pins {
   if {$best eq ""} {
     error "no register leaf near $sram"
   }
+  # Two levels above the register leaf: from the leaf's own parent the
+  # bank's clock still came 30 ps after the mean at FF, and the write data
+  # from the sum loop's registers could not take the 50 ps of the SRAM's
+  # hold without slowing the loop
   set parent [[$best findITerm A] getNet]
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
   set suffix [regsub -all {[^A-Za-z0-9]+} $sram _]
   set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$suffix]
   set leaf_net [odb::dbNet_create $block clknet_sram_$suffix]
@@ -125,6 +135,16 @@ dict for {sram pins} $sram_pins {
     [$parent getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 global_connect
+
+# A level with hardened partitions: their registers must clock at the mean
+# of this level's registers, against which the budgets count. A partition's
+# clock pin plus its own tree (its final mean latency) is balanced against
+# the mean of this level's registers by delay buffers, first at the root of
+# this level's register branches, then in front of each partition's pin.
+if {[info exists level_partitions]} {
+  source [file join $flow_dir scripts balance_partitions.tcl]
+  balance_partition_clocks
+}
 
 write_db [file join $build_dir 4_1_cts_tree.odb]
 
@@ -144,7 +164,7 @@ repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations 300
 # Inputs have no minimum delay at the mean arrival, and scan links run
 # flop to flop, so most endpoints take a hold buffer: the buffer limit is
 # raised above the default fifth of the instances.
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

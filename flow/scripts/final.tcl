@@ -1,6 +1,7 @@
 # Fill, final database, DEF, netlist and GDS, then timing on extracted parasitics
 source [file join [file dirname [info script]] after_place.tcl]
-load_built_stage 5_route
+# The routed database, or the ECO stage's where the level has one
+load_built_stage $::env(FINAL_SOURCE)
 set block [ord::get_db_block]
 
 # Filler in every gap of every row. No decap here: placed after routing it
@@ -23,17 +24,27 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only [file join $build_dir 6_final.v]
 
 # GDS: the DEF with the kit's cell layouts; the SRAMs stay black boxes
+# Hardened partitions come from their own final GDS, which holds the SRAMs
+# as black boxes too
 set lefs [list $tech_lef {*}$cell_lefs]
 foreach macro $kit_macros {
   lappend lefs [macro_lef $macro]
 }
+lappend lefs {*}$level_lefs
 set gds_files {}
 foreach flavour $vt_flavours {
   lappend gds_files [file join $platform_dir gds asap7sc7p5t_28_${flavour}_220121a.gds]
 }
+set block_gds_files {}
+if {[info exists level_partitions]} {
+  foreach partition $level_partitions {
+    lappend block_gds_files [file normalize [file join $build_dir .. $partition 6_final.gds]]
+  }
+}
 exec klayout -zz -r [file join $flow_dir scripts stream.py] \
   -rd tech_file=[file join $platform_dir KLayout asap7.lyt] \
   -rd lef_files=[join $lefs ,] -rd gds_files=[join $gds_files ,] \
+  -rd block_gds_files=[join $block_gds_files ,] \
   -rd black_boxes=[join $kit_macros ,] -rd top=$design_top \
   -rd in_def=[file join $build_dir 6_final.def] -rd out=[file join $build_dir 6_final.gds] \
   >@ stdout 2>@ stderr

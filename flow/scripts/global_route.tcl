@@ -6,6 +6,13 @@ set block [ord::get_db_block]
 # A quarter of each layer held back for the detailed router's pin access
 # and the M6 straps' vias, as the platform does
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+# A level may hold back less on its upper layers (route_adjustments, layer
+# and share), where no cell pins need access
+if {[info exists route_adjustments]} {
+  foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 
 # Overflow left after the congestion iterations stops the stage here, ahead
 # of a detailed route that would not converge. The database is kept for a
@@ -19,10 +26,51 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 estimate_parasitics -global_routing
 write_timing_reports 5_1_global_route_before_repair
 
+# Hold endpoints that repair leaves (RSZ-0064, at the SRAMs' 50 ps of hold
+# behind the sum loop's registers) get a delay cell right at the pin, where
+# it slows no other path, as long as the pin has setup slack to spare
+proc mend_hold {rounds} {
+  set block [ord::get_db_block]
+  set cell HB1xp67_ASAP7_75t_L
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      break
+    }
+    set mended 0
+    set skipped 0
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      if {[sta::object_type $pin] ne "Pin" || [get_property $pin is_port]} {
+        incr skipped
+        continue
+      }
+      if {[get_property $pin slack_max] < 60} {
+        incr skipped
+        continue
+      }
+      set name [get_full_name $pin]
+      set net [get_nets -of_objects $pin]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $name] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name holdmend_${round}_
+      incr mended
+    }
+    estimate_parasitics -global_routing
+    puts [format "Hold mend round %d: %d delay cells, %d endpoints left alone, hold WNS %.1f ps" \
+      $round $mended $skipped [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    if {!$mended} {
+      break
+    }
+  }
+}
+
 # Repair on the routed parasitics, then legalize and reroute the changed nets
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations 300
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_hold
+mend_hold 3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -1,6 +1,8 @@
 # GDS of a routed level: the DEF's wiring with the kit's cell layouts.
 # klayout -zz -r stream.py -rd tech_file=LYT -rd lef_files=A,B -rd gds_files=C,D
-#   -rd black_boxes=MACRO,... -rd top=NAME -rd in_def=DEF -rd out=GDS
+#   -rd block_gds_files=E,F -rd black_boxes=MACRO,... -rd top=NAME -rd in_def=DEF -rd out=GDS
+# block_gds_files are hardened partitions' own GDS, which replace their
+# abstracts and bring the kit cells that they place again.
 import sys
 
 import pya
@@ -25,6 +27,10 @@ for cell in layout.each_cell():
         cell.clear()
 for path in gds_files.split(","):
     layout.read(path)
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in filter(None, block_gds_files.split(",")):
+    layout.read(path, block_options)
 
 # The top and what it places, nothing else of the kit's libraries
 final = pya.Layout()

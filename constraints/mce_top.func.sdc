@@ -82,9 +82,11 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[6]}]
 # each domain. Each is given the clock of its own domain, so that it counts
 # as constrained. The bound keeps the assertion within one core cycle of
 # every synchronizer and bypass, and no hold check applies to an
-# asynchronous input.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# asynchronous input. The delay is the clock's own, not the mean arrival
+# of the registers: the bound ignores clock latency, and a reference pin
+# would add the tree's insertion delay to the input (707 ps at the top).
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

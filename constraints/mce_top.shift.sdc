@@ -39,8 +39,8 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # Resets are held inactive through shift. They still reach every register
 # through the test bypass, so they are bounded as asynchronous inputs, as in
 # the functional mode, within half the shift period.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -1,0 +1,151 @@
+Partitions from placement to GDS
+================================
+
+Both partitions were taken from synthesis to their final stage with
+``make final-mce_slice`` and ``make final-mce_combiner``, 8 threads each,
+run side by side. Timing is at SS for setup and FF for hold, both corners in
+one session, clocks propagated from the tree on, port budgets counted from
+the registers' mean clock arrival. The SRAM views are typical only, so the
+figures are estimates. Three changes came out of the first reports, each
+with the lines that called for it.
+
+Combiner: one forward-select register a lane
+--------------------------------------------
+
+The previous global route of the combiner left -80 ps in the sum loop,
+because synthesis merged the sixteen lanes' equal ``use_newest`` registers
+into one that drove every lane through a 142 ps buffer tree
+(``route_combiner.rst``). ``flow/mce_combiner.tcl`` now names them in
+``synth_keep_registers``, and ``synth.tcl`` sets the keep attribute on them
+after flattening, so ``opt_merge`` leaves them apart:
+
+.. code-block:: text
+
+   Registers kept apart: c:$driver$g_lane*use_newest
+   mce_combiner/$driver$g_lane[15].use_newest
+   ...
+   DFFHQNx1_ASAP7_75t_L \g_lane[0].u_adder.use_newest_reg  (
+   ...                               (16 registers, and s0_use_newest_reg)
+
+The combiner synthesizes to 43,602 cells (43,905 before). Its clock tree
+stage then ended at -0.007 ns setup, and its global route at +0.005 ns.
+
+Slice: nine clock gates for the wide registers
+----------------------------------------------
+
+The slice's first clock tree stage this session ended at -0.067 ns. Every
+failing endpoint was a clock gate's enable fed from an input port in the
+same cycle, its clock about 147 ps ahead of the mean because the gate sits
+above a tree of 305 (slot ingress) or 278 (response output) registers:
+
+.. code-block:: text
+
+   Endpoint: u_track.u_rsp.u_out_gate.u_icg (rising clock gating-check end-point clocked by clk)
+                         299.8  299.8   clock network delay (propagated)
+                         625.0  924.8 ^ input external delay
+        1    6.3   28.0   13.0  937.8 ^ rsp_ready (in)
+   ...
+                         142.7 1085.7   clock network delay (propagated)
+   ...
+                                -66.8   slack (VIOLATED)
+   Endpoint: u_request.u_emitter.g_slot[3].u_ingress_gate.u_icg    -37.1
+
+The RTL now gives each of these registers nine gates with the same enable,
+each for at most 49 registers (commit a9e44e2; the bench passes all ten runs
+with the same figures). The gates' clocks came 83 ps ahead of the mean
+instead of 147, and the stage ended at -0.030 ns, the worst endpoints now the
+response output gates behind ``rsp_ready`` (-29.6 ps). After global route
+and its repair the slice stands at -0.020 ns; the rest is the enable path
+from ``rsp_ready`` (four buffers to nine gates) and the store queue's
+places behind the same input.
+
+A useful-skew step that moves a failing gate later in the tree, as far as
+its registers' outgoing slack and a 35 ps window around the mean allow
+(``flow/scripts/skew_clock_gates.tcl``), was tried on the slice's clock tree
+database in a scratch session (placement parasitics). Of the 20 gates whose
+enable failed, 10 took one buffer and ended between -1.1 and +22.4 ps; the
+other 10, among them the response output gates at -21.4 ps, had no room
+(their registers already sit late in the window), and the worst slack stayed
+at -21.4 ps. The step is part of the ECO stage, which this pass runs at the
+top only.
+
+SRAM clocks and hold at the combiner's banks
+--------------------------------------------
+
+With each SRAM on a leaf buffer of its own fed from the parent of the
+nearest register leaf, the combiner's banks were clocked 30 ps after the
+mean at FF, and their write data, which comes straight from the sum loop's
+registers, could not take the SRAM's 50 ps of hold without slowing the loop:
+
+.. code-block:: text
+
+                         170.3  170.3   clock network delay (propagated)
+                                178.3 ^ u_partial.g_bank[1].u_bank/wclk (fakeregfile_128x64)
+                          50.0  228.3   library hold time
+                                -16.4   slack (VIOLATED)
+
+The SRAM's leaf buffer is now fed one level higher in the tree. After global
+route the combiner's worst hold endpoint is -0.4 ps, at a buffer register.
+
+Hold repair
+-----------
+
+The partitions' inputs have no minimum delay at the mean arrival, and scan
+links run flop to flop, so hold repair adds many buffers: 9,705 in the slice
+and 10,542 in the combiner at the clock tree stage, and 2,768 and 643 more at
+global route. Freeing the kit's delay cells for this repair (``repair_hold``
+in ``after_place.tcl``) did not change its choice: every cell it added is
+``BUFx2_ASAP7_75t_R``. Most of these buffers sit on scan links between flops
+on different clock leaves, since the chains are stitched by location before
+the tree exists; stitching again by leaf after the tree would remove most of
+them. That is not done yet.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Cells
+     - Utilization
+     - Clock mean at SS / FF, port registers within
+   * - ``mce_slice``
+     - clock tree
+     - -0.030
+     - -1.120
+     - -0.008
+     - 43,596
+     - 51.8%
+     - 303.5 / 177.3 ps, 9.4 ps
+   * - ``mce_slice``
+     - global route (no overflow)
+     - -0.020
+     - -0.339
+     - -0.006
+     - 46,363
+     - 53.1%
+     - 324.6 / 196.0 ps, 10.5 ps
+   * - ``mce_combiner``
+     - clock tree
+     - -0.007
+     - -0.049
+     - -0.016
+     - 60,558
+     - 60.9%
+     - 268.7 / 156.7 ps, 13.2 ps
+   * - ``mce_combiner``
+     - global route (no overflow)
+     - +0.005
+     - 0.000
+     - -0.000
+     - 61,210
+     - 61.2%
+     - 301.9 / 183.9 ps, 11.1 ps
+
+Global route used at most 35% of any layer in the slice (M3) and had no
+overflow at either partition.

@@ -6,7 +6,12 @@ set block [ord::get_db_block]
 
 # Filler in every gap of every row. No decap here: placed after routing it
 # can break spacing to the wires over it.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour has its own implant, so each takes its own filler
+set fillers {}
+foreach flavour $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 check_supplies
 

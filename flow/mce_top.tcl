@@ -50,6 +50,11 @@ set cut_wires [dict create \
 # Over the partitions only M7 and the M6 bands are open, and no cell pin
 # needs access there, so those two layers hold back less than the rest
 set route_adjustments {M6 0.10 M7 0.10}
+# The global router's overflow iterations did not converge at the top
+# (nine iterations, 2.5 minutes each): ten at most, then the detailed router
+# takes what overflow is left
+set route_congestion_iterations 10
+set route_allow_congestion 1
 
 # Placement
 set place_density 0.3

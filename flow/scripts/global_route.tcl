@@ -18,7 +18,13 @@ if {[info exists route_adjustments]} {
 # of a detailed route that would not converge. The database is kept for a
 # look at the congestion report.
 set congestion_report [stage_report 5_1_congestion.rpt]
-if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
+# A level may bound the congestion iterations and go on with the overflow
+# that is left (route_congestion_iterations, route_allow_congestion): the
+# top's overflow sits over the partitions, where the detailed router has
+# more of M7 than the global router counts (runs/mce_top_place.rst)
+set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
+set allow [expr {[info exists route_allow_congestion] && $route_allow_congestion ? "-allow_congestion" : ""}]
+if {[catch {global_route -congestion_iterations $iterations {*}$allow -congestion_report_file $congestion_report -verbose} message]} {
   write_db [file join $build_dir 5_1_global_route_failed.odb]
   error "global route left overflow ($message); see $congestion_report"
 }

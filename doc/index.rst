@@ -16,6 +16,16 @@ ports, one shared BF16 combiner and a top level with the APB registers, table
 programming and the links between the partitions. It is built in ASAP7 for a
 core clock of 1.06 GHz at the slow corner (SS, 0.63 V, 100 C).
 
+RTL freeze
+----------
+
+The RTL is frozen from commit a9e44e2, whose last change gave the slice's
+slot ingress and response output registers nine clock gates each (the clock
+tree's setup report called for it). Coverage of all runs is then 98.9% of
+lines and 98.5% of branches, with no exclusion, and CI checks it on every
+landing. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
 .. toctree::
    :maxdepth: 1
 

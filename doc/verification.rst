@@ -356,6 +356,38 @@ The five survivors are these.
   cycle. A count needs the entry live with slots still awaited, and an
   entry is opened only when it is free, so the two never meet.
 
+Checks of the netlists and layouts
+----------------------------------
+
+The sign-off command does not trace scan chains, simulate four states after
+reset, time the hierarchy flat, or measure every target. Four scripts of
+the project's own do that, each seen to fail on a bad input (the records
+under ``runs/`` hold those runs):
+
+* ``make scan-shift-LEVEL`` traces every chain of a level's final netlist
+  and shifts an alternating and a random sequence through it in Verilator,
+  checking length and inversion parity (``runs/scan_shift.rst``).
+* ``make xcheck`` simulates the three final netlists in Icarus with every
+  input known, and fails on any control output that reads X or Z after
+  reset (``runs/xcheck.rst``). Each ``scan_out`` port is gated by
+  ``test_mode`` in the top's ECO stage, since a chain may end on a flop
+  without reset, which left the ports unknown in the first runs.
+* ``make flat-timing`` times ``mce_top`` flat from each level's final
+  netlist and parasitics as sign-off writes them, at SS and FF in both modes
+  (``runs/flat_timing.rst``).
+* ``make measure`` measures the targets that the command does not take:
+  utilization, the top's outline and channels, the SLVT share, the SRAMs and
+  cells as placed, and, from the sign-off reports, IR drop and clock figures
+  (``runs/measure.rst``).
+
+Coverage and RTL freeze
+-----------------------
+
+Coverage is part of CI (``signoff run signoff/mce_top.toml --only
+lock,design,bench,coverage,mutants``) from the RTL freeze on, at commit
+a9e44e2: 98.9% of lines and 98.5% of branches over the ten runs, against 90%,
+with no exclusion.
+
 Choices where the interface chapter is silent
 ---------------------------------------------
 

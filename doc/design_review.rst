@@ -80,7 +80,7 @@ row says otherwise.
        registers and scan links get no hold repair.
      - moderate
      - The flow's SDC leaves both free; only the sign-off modes hold them.
-     - the flow's SDC leaves both controls free and the placement runs report hold at FF; hold in ``shift`` at FF is judged by the sign-off run, which needs the routed layout
+     - the flow's SDC leaves both controls free and the placement runs report hold at FF; the slice's full sign-off run judges hold in ``shift`` at FF: -4.5 ps on 24 scan links, listed in the pending list (runs/route_partitions.rst)
    * - R10
      - The vertical cut at the east column's west edge needs 107% of its
        tracks with a parallel table bus.
@@ -105,7 +105,7 @@ row says otherwise.
        column.
      - moderate
      - Each slice's clock pin is at the middle of its south edge.
-     - ``scripts/check_floorplan.py`` holds the clock pin to the middle of the south edge; the top's clock tree report needs the clock tree stage
+     - ``scripts/check_floorplan.py`` holds the clock pin to the middle of the south edge; the top's first clock tree stage balances every slice's registers to within 1.1 to 16.2 ps of the mean of the top's own registers at SS (runs/top_route.rst), though the top's own registers spread over 261 ps there
    * - S1
      - Three slices stream load completions, each for one tag, so one tag
        recurs every third cycle. Its read at edge 3 misses the write of the sum

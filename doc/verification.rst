@@ -369,9 +369,10 @@ under ``runs/`` hold those runs):
   checking length and inversion parity (``runs/scan_shift.rst``).
 * ``make xcheck`` simulates the three final netlists in Icarus with every
   input known, and fails on any control output that reads X or Z after
-  reset (``runs/xcheck.rst``). Each ``scan_out`` port is gated by
-  ``test_mode`` in the top's ECO stage, since a chain may end on a flop
-  without reset, which left the ports unknown in the first runs.
+  reset (``runs/xcheck.rst``). The first runs, on placed netlists, read
+  ``scan_out[0]`` to ``scan_out[5]`` unknown, since a chain may end on a flop
+  without reset. The top's ECO stage gates every ``scan_out`` port with
+  ``test_mode`` for that; it has not run yet.
 * ``make flat-timing`` times ``mce_top`` flat from each level's final
   netlist and parasitics as sign-off writes them, at SS and FF in both modes
   (``runs/flat_timing.rst``).

@@ -191,6 +191,117 @@ the detailed router's.
      - 8,508
      - 63.0%
 
+   * - ``mce_slice``
+     - clock tree, nine gates for the wide registers (a9e44e2), flow of 7260a1f
+     - clock tree
+     - -0.030
+     - -1.120
+     - -0.008
+     - not run
+     - not run
+     - 157.032 x 106.110
+     - 6,197
+     - 51.8%
+   * - ``mce_slice``
+     - the same, global route
+     - global route
+     - -0.020
+     - -0.339
+     - -0.006
+     - 0
+     - not run
+     - 157.032 x 106.110
+     - 6,399
+     - 53.1%
+   * - ``mce_slice``
+     - the same, detailed route (19 iterations, 2 h 56 min)
+     - detailed route
+     - -0.020 (global-route estimate)
+     - -0.339
+     - -0.006
+     - 0
+     - 0
+     - 157.032 x 106.110
+     - 6,399
+     - 53.1%
+   * - ``mce_slice``
+     - the same, final stage (f7c4eca), sign-off run build/signoff/mce_slice
+     - GDS, full sign-off
+     - -0.037 (sign-off)
+     - see pending list
+     - -0.0045 (sign-off)
+     - 0
+     - 2 DRC, 1 routing marker
+     - 157.032 x 106.110
+     - 6,319 (sign-off)
+     - 53.1%
+   * - ``mce_combiner``
+     - clock tree, one forward-select register a lane, SRAM leaves a level higher
+     - clock tree
+     - -0.007
+     - -0.049
+     - -0.016
+     - not run
+     - not run
+     - 127.980 x 127.980
+     - 8,153
+     - 60.9%
+   * - ``mce_combiner``
+     - the same, global route
+     - global route
+     - +0.005
+     - 0.000
+     - -0.000
+     - 0
+     - not run
+     - 127.980 x 127.980
+     - 8,201
+     - 61.2%
+   * - ``mce_combiner``
+     - the same, detailed route
+     - detailed route, not ended
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 10 to 14 from the 8th to the 24th iteration
+     - 127.980 x 127.980
+     - not reached
+     - not reached
+   * - ``mce_top``
+     - views of the partitions' global-route databases, placed
+     - placement
+     - -0.126
+     - -1.260
+     - -0.021
+     - not run
+     - not run
+     - 503.820 x 251.910
+     - 2,451
+     - 68.2%
+   * - ``mce_top``
+     - the same, clock tree with the partitions balanced
+     - clock tree
+     - -0.239
+     - -91.870
+     - -0.064
+     - not run
+     - not run
+     - 503.820 x 251.910
+     - 2,585
+     - 68.3%
+   * - ``mce_top``
+     - the same, global route with ten overflow iterations
+     - global route, not ended
+     - not reached
+     - not reached
+     - not reached
+     - not converged
+     - not run
+     - 503.820 x 251.910
+     - not reached
+     - not reached
+
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
 added (44% for the slice, 52% for the combiner at the floorplan). At the
@@ -214,6 +325,14 @@ Records
   closed it.
 - ``mce_top_place.rst``: the top's outline sized by the binding cut over
   four hand runs, then the same placement rebuilt by ``make place-mce_top``.
+- ``route_partitions.rst``: both partitions from synthesis through detailed
+  route, the three changes that their reports called for, the slice's final
+  stage and its full sign-off run.
+- ``top_route.rst``: the top's first pass on partition views, its clock
+  balance against the partitions, and a global route that did not converge.
+- ``scan_shift.rst``, ``xcheck.rst``, ``flat_timing.rst`` and
+  ``measure.rst``: the project's own checks, their development runs and the
+  runs that show them failing on a bad input.
 
 Pictures
 --------
@@ -221,4 +340,5 @@ Pictures
 ``mce_slice_place.png``, ``mce_combiner_place.png`` and
 ``mce_top_place.png`` show the last placed database of each level
 (``make image-LEVEL``): cell density in blue, macros in dark blue, M6 bands
-hatched in orange, pins in red.
+hatched in orange, pins in red. ``mce_slice_route.png`` is the slice's final
+GDS in the platform's layer colours (``make image-route-mce_slice``).

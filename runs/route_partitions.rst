@@ -1,9 +1,11 @@
 Partitions from placement to GDS
 ================================
 
-Both partitions were taken from synthesis to their final stage with
+Both partitions were taken from synthesis through their detailed route with
 ``make final-mce_slice`` and ``make final-mce_combiner``, 8 threads each,
-run side by side. Timing is at SS for setup and FF for hold, both corners in
+run side by side (the flow of commit 7260a1f). The slice then went through
+its final stage and a full sign-off run; the combiner's detailed route had
+not ended when this record was written. Timing is at SS for setup and FF for hold, both corners in
 one session, clocks propagated from the tree on, port budgets counted from
 the registers' mean clock arrival. The SRAM views are typical only, so the
 figures are estimates. Three changes came out of the first reports, each
@@ -149,3 +151,78 @@ Figures
 
 Global route used at most 35% of any layer in the slice (M3) and had no
 overflow at either partition.
+
+Detailed route
+--------------
+
+The detailed router needed far longer than planned: 19 iterations and
+2 h 56 min for the slice (18 h of CPU at 8 threads, with the combiner's
+route and other runs on the same 15 cores), 15.1 GB at the end.
+Violations after each iteration:
+
+.. code-block:: text
+
+   15423 2721 2364 150 29 10 10 2 2 2 2 1 1 1 1 1 1 1 0
+
+The combiner went the same way to 59 violations after its third iteration,
+then stayed between 10 and 14 from its eighth to its 24th, in the router's
+"stubborn tiles" passes, at 21 GB; it was still running when this record
+was written, so the combiner has no routed database, GDS or sign-off run.
+
+Final stage of the slice
+------------------------
+
+The first final stage stopped at the filler step:
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+RVT and SLVT cells stand on implants of their own, so each flavour needs its
+own fillers; with all three (commit f7c4eca) the stage wrote the database,
+DEF, netlist, parasitics and GDS. On its own extraction the slice reads
++0.044 ns setup at SS and -0.058 ns hold at FF, with the mean clock arrival
+at 203.5 ps (SS) and 119.5 ps (FF), port registers within 38.8 ps. The
+final stage was run by its script with the environment that make gives it,
+since the shared scripts had changed for the top after the slice's clock
+tree stage (make would start the slice again from there). The layout
+picture is ``mce_slice_route.png``.
+
+Sign-off of the slice
+---------------------
+
+``signoff run signoff/mce_slice.toml -j 6 --record`` (both modes, about 35
+minutes) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mce_slice (not signed off): 5 passed; failed: mutants, gatesim, equiv, crossings, placement, macros, grid, antenna, power, lvs, corners, parasitics, electrical, sdc, constrained, exceptions, record; open: rtl, structure, routing, ir, drc, slack, clocks
+   figures: ... setup_slack_ns=-0.037264 hold_slack_ns=-0.004489 timed_endpoints=38364 ...
+
+Most of the failed checks failed only on the pending list, whose general
+rows named checks that now pass ("nothing fails under the pending row
+mce_*:gatesim: remove the row"): gate-level simulation of every run on the
+synthesized and the final netlist, equivalence of the final netlist to the
+synthesized one (8,974 registers), LVS (0 shorts, 0 opens of 43,909 nets),
+electrical, crossings, constraints, placement, grid and power (31.8 mW on the
+workload at TT). The pending list now holds one row for each item that
+fails, with its figure:
+
+.. code-block:: text
+
+   setup/func/SS   -0.037264 ns, rsp_ready to u_track.u_rsp.g_out[2].u_out_gate.u_icg/ENA; 72 of 18301 endpoints miss
+   hold/func/FF    -0.004489 ns, u_track.u_result_queue.g_place[10].place[55]_reg/QN to ...g_place[8].place[55]_reg/SI; 24 endpoints
+   port_skew/func/SS/clk  0.053807 ns (at most 0.04715); 440 of 6035 port registers over (TT 41.8 ps and FF 38.7 ps pass)
+   drop/VDD        1.0254 % (at most 0.8), 7.18 mV at u_request.u_group.u_ram
+   rule/M5.S.1     2 of 'Min. horizontal spacing between M5 : 24nm' at (78.52, 0.04) in mce_slice
+   rules/Metal_Spacing/M4  1: VDD and clknet_0_u_request.u_emitter.g_slot[2].g_ingress[2].u_ingress_gate.gated_clk
+   constant_output 67 constant outputs not listed under [[allow]]
+   unread_input    64 unread inputs not listed under [[allow]]
+   rtl/registers   759 of 8930 registers' next states differ from the RTL
+   mutants/all     80 % (at least 85), 24 of 30 caught
+
+The remaining setup miss is the path that the clock gate split shortened
+but did not close; the ECO stage's gate skew and setup repair, and the hold
+mending, have not run on the slice. The register mismatch against the RTL
+is not analysed yet: the final netlist equals the synthesized one and
+passes gate-level simulation of every run.

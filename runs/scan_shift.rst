@@ -254,3 +254,22 @@ Not covered
   values. Verilator has no unknown state, so these are not checked.
 * Faults inside a partition from the top. The fault cases edit the level's
   own netlist only, and both are planted in the slice.
+
+Final netlist of the slice
+--------------------------
+
+``make scan-shift-mce_slice`` on ``build/mce_slice/6_final.v`` (the final
+stage of the flow at f7c4eca, with the clock tree and hold buffers):
+
+.. code-block:: text
+
+   traced 8974 of 8974 scan flops on 1 chains in 5.3 s
+   verilator build 65 s, 26954 shift cycles in 2.1 s
+
+   chain                       clock     flops  inversions  parity    result
+   scan_in to scan_out         clk        8974        8974  true      PASS
+
+   scan shift mce_slice: PASS, 1 chains (73 s)
+
+The combiner and the top have no final netlist yet, so their chains have
+been shifted on placed netlists only.

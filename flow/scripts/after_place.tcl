@@ -143,11 +143,11 @@ proc write_timing_reports {stage} {
 }
 
 # Hold repair at FF with a margin for the top's flat timing. The kit's delay
-# cells (HB*xp67) are barred everywhere else by the *xp* pattern; here they
-# are freed, so that one cell does the work of two or three buffers. Inputs
-# have no minimum delay at the mean arrival and scan links run flop to flop,
-# so most endpoints take a cell: the limit is raised above the default fifth
-# of the instances.
+# cells (HB*xp67), barred everywhere else by the *xp* pattern, are freed
+# here; in the runs so far repair still chose BUFx2_ASAP7_75t_R for every
+# endpoint (runs/route_partitions.rst). Inputs have no minimum delay at the
+# mean arrival and scan links run flop to flop, so most endpoints take a
+# cell: the limit is raised above the default fifth of the instances.
 proc repair_hold {} {
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
   if {[llength $delay_cells] == 0} {

@@ -8,19 +8,21 @@ completion. Load data is summed in sixteen BF16 lanes by one shared combiner.
 The top level holds the APB registers, table programming and the links between
 the partitions. The target is ASAP7 at 1.06 GHz (0.943 ns) at the slow corner.
 
-![Placed top level](runs/mce_top_place.png)
+![Routed slice](runs/mce_slice_route.png)
 
-The placed top: four slices in two rows, the combiner in the centre column
-(run `mce_top_place`, partitions as abstracts).
+The slice's final GDS (run `mce_slice`, final stage, in runs/README.rst).
 
 ## Targets and measured results
 
 Each figure names its run: `signoff` runs by their output folder, flow runs
 by their row in runs/README.rst. The function figures come from commit
-bb458fc and, for the mutants, 461cf68. Every timing figure rests on the SRAM views, which are
-typical-only, so it is an estimate. Every level is placed; the combiner has
-also been through its clock tree and global route. No level is routed, has a
-GDS or has had a whole sign-off run yet.
+bb458fc and, for the mutants, 461cf68; coverage from a9e44e2 (the frozen
+RTL). The slice's layout figures come from its full sign-off run
+(`build/signoff/mce_slice`) on the layout that the flow of commit f7c4eca
+built. Every timing figure rests on the SRAM views, which are typical-only,
+so it is an estimate. Only the slice is routed and signed off in full; the
+combiner's detailed route and the top's global route had not ended when this
+was written.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -30,58 +32,79 @@ GDS or has had a whole sign-off run yet.
 | request to first replica | at most 5 cycles | 4 | every run with egress always ready |
 | last store completion to requester completion | at most 4 cycles | 3 | every run with rsp always ready |
 | testbench | ten runs pass, under 40 s together | pass, 10.6 s of runs | `signoff --only bench` |
-| coverage | 90% lines and branches | 98.9% and 98.5% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` at 461cf68 |
-| slice, placed setup at SS | WNS no worse than -0.047 ns | -0.001 ns | slice, admission select kept whole |
-| combiner, placed setup at SS | WNS no worse than -0.047 ns | -0.001 ns | combiner, final RTL and synthesis script (2c22872) |
-| top's own logic, placed setup at SS | WNS no worse than -0.047 ns | +0.212 ns | top, spare width in the west margin (6291b6a) |
-| slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44% at the floorplan, 44.8% placed | slice, admission select kept whole |
-| combiner outline | square at 52% | 123.7 x 123.7 um core, 52% at the floorplan, 53.9% placed | same |
+| coverage | 90% lines and branches | 98.9% and 98.5% | `signoff --only coverage`, build/so_cov_freeze |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` at 461cf68 |
+| mutants, slice draw | 85%, 70% in control | 24 of 30 (80%), 16 of 20 | build/signoff/mce_slice: **missed** |
+| slice setup at SS after routing | slack 0 | -0.037 ns, 72 endpoints (`rsp_ready` to the response output gates) | build/signoff/mce_slice: **missed** |
+| slice hold at FF after routing | slack 0 | -0.0045 ns, 24 scan links | build/signoff/mce_slice: **missed** |
+| slice port register skew | within 5% of the period | 53.8 ps at SS (47.15 allowed), 41.8 at TT, 38.7 at FF | build/signoff/mce_slice: **missed at SS** |
+| slice static IR drop | 0.8% | 1.03% (VDD), 1.01% (VSS) | build/signoff/mce_slice: **missed** |
+| slice DRC and LVS | no error beyond a stock block's | 2 M5 spacing markers, 1 M4 routing marker; LVS clean (0 shorts, 0 opens) | build/signoff/mce_slice: **DRC missed** |
+| slice gate-level simulation and equivalence | pass | every run passes on the final netlist; final equals synthesized | build/signoff/mce_slice |
+| slice power | | 31.8 mW on the workload at TT | build/signoff/mce_slice |
+| combiner setup and hold | slack 0 | +0.005 ns and -0.000 ns at global route | combiner, global route; not routed |
+| top | slack 0 | -0.239 ns setup, -0.064 ns hold after its clock tree | top, clock tree (runs/top_route.rst); not routed |
+| slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44% at the floorplan, 53.1% routed | slice, final stage: **missed** (hold buffers) |
+| combiner outline | square at 52% | 123.7 x 123.7 um core, 52% at the floorplan, 61.2% at global route | combiner, global route: **missed** (hold buffers) |
 | top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.87 to 11.99 um | top, spare width in the west margin |
-| binding cut of the top | at most 75% full | 66% on the global route of the previous outline, 69% by count now | runs/mce_top_place.rst |
-| SLVT share | at most 32% of cells | under 1% at every level | placement summaries |
-| cells | about 106,000 with 24 SRAMs | 4 x 27,888 + 43,905 + 5,105 = 160,562 synthesized, 24 SRAMs | first synthesis of each level |
-| 1.06 GHz at SS with OCV, hold at FF, after routing | slack 0 | not run | |
-| static IR drop | 0.8% a partition, 2.2% at the top | not run | |
-| DRC and LVS | no error beyond a stock block's | not run | |
+| binding cut of the top | at most 75% full | 66% on the global route of the previous outline, 69% by count | runs/mce_top_place.rst |
+| SLVT share | at most 32% of cells | 1.6% (slice), 4.7% (combiner), 2.0% (top) | stage summaries |
+| cells | about 106,000 with 24 SRAMs | 160,562 synthesized; 4 x 46,363 + 61,210 + 26,162 = 272,824 after repair, 24 SRAMs | stage summaries: **missed** |
 
 ## Status
+
+RTL freeze: the RTL is frozen from commit a9e44e2 (doc/index.rst). A later
+RTL change needs a reason from a report, a review or a failing test.
 
 Closed: the specification (doc/), the Murphi models of the protocol
 (`make model`: six runs pass and thirteen variants that remove a rule fail as
 they should), the Python reference model, the RTL of every unit at full size,
 the self-checking testbench with all its figures met, coverage and mutants in
-CI, and the flow through placement of every level on its designed floorplan,
-with placed setup slack within the goal at each level.
+CI (coverage from the freeze on), the flow of every level from synthesis to
+GDS in make (`make final-LEVEL`, one script and database a stage, with
+partition views and an ECO stage for the top), and the project's own checks:
+scan shift (`make scan-shift-LEVEL`), four-state check (`make xcheck`), flat
+timing (`make flat-timing`) and target measurements (`make measure`), each
+seen to fail on a bad input.
 
-Open, each with its figure in signoff/pending where the sign-off command
-judges it:
+Done in this pass for the slice: routed, GDS, full `signoff run` in both
+modes (build/signoff/mce_slice, `SIGNOFF FAIL`, every failing item listed in
+signoff/pending with its figure), scan shift on its final netlist (8,974
+flops, pass). Gate-level simulation, equivalence, LVS, electrical,
+crossings, constraints, placement and power pass there.
 
-- No level is routed, and none has a GDS, extracted parasitics or a whole
-  `signoff run`. The pending list names every check that has nothing to
-  read until then. The stages after placement exist for the partitions
-  (`make cts-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `final-LEVEL`): the
-  combiner's clock tree left -10 ps of setup and -28 ps of hold, its global
-  route had no overflow and -80 ps of setup at SS, and its detailed route was
-  stopped unfinished after a first pass with 15,735 violations
-  (runs/route_combiner.rst). The fill, GDS and slice stages have not run.
-- Cell counts are well above the plan's estimates: the slice synthesizes to
-  27,888 cells against 19,000 and the combiner to 43,905 against 20,000. The
-  sixteen BF16 adders take about 20,000 cells, and half of every slice's
-  cells are flops or the inverters that the ASAP7 scan flop's inverted
-  output needs. `LANES` stays 16, because 8 lanes (34,226 cells) would halve
-  the reduction rate (doc/combiner.rst).
-- The top's global route overflowed (211,943) over the partitions, where the
-  router counts only about half of M7; the cut itself was 66% full. The flow
-  has no global-route stage for the top yet.
-- The partitions' port budgets use an estimated top wire delay of 0.5 ps/um,
-  not a measured one.
-- The combiner's placed utilization is 53.9% against 52%, from the repair
-  buffers that placement adds; the floorplan sizes it at 52%.
-- Some slice inputs (`rsp_ready`) reach registers through a few gates rather
-  than directly; timing holds, within 2 ps at placement.
-- Three surviving mutants of the draw, and two more of the control draw,
-  are listed in doc/verification.rst with the reason that no port shows them.
+Open, each with its figure in signoff/pending:
+
+- The combiner has no final database: its detailed route had 10 violations
+  left at its 24th iteration (runs/route_partitions.rst). Its clock tree and
+  global route met timing within 7 ps, with no overflow.
+- The top has no detailed route: it was built on views of the partitions'
+  global-route databases, its clock tree spread the top's own registers over
+  261 ps (-0.239 ns setup), and its global route's overflow iterations did
+  not converge (runs/top_route.rst). No flat timing or four-state check on
+  final netlists has run, since those need every level's final netlist.
+- The slice misses setup by 37 ps (`rsp_ready` into the response output
+  clock gates), hold by 4.5 ps, port register skew at SS by 6.7 ps, IR drop
+  (1.03% against 0.8%) and has 3 DRC or routing markers; its ECO stage has
+  not run. Its draw of mutants catches 24 of 30 against 85%, and 759
+  registers' next states differ from the RTL in the `rtl` check (not
+  analysed yet); 67 constant outputs and 64 unread inputs lack `[[allow]]`
+  entries.
+- Cells: 272,824 after repair against about 106,000, and utilization above
+  the floorplan targets: about 12,500 of each slice's cells and 11,000 of the
+  combiner's are hold buffers, mostly on scan links that are stitched by
+  location before the clock tree. Stitching by clock leaf after the tree is
+  the planned remedy; it has not been tried. Freeing the kit's delay cells
+  for hold repair changed nothing: repair chose `BUFx2` every time.
+- The four-state check read `scan_out[0..5]` unknown after reset on placed
+  netlists; the top's ECO stage gates every `scan_out` with `test_mode`, but
+  has not run.
+- The partitions' port budgets use an estimated top wire delay of 0.5 ps/um;
+  the top's placement showed 483 ps on the east column's `rsp` wires against
+  the 200 ps that the slice's budget leaves.
+- Three surviving mutants of the top's draw, and two more of the control
+  draw, are listed in doc/verification.rst with the reason that no port
+  shows them.
 
 The two late changes are not started.
 

@@ -271,5 +271,16 @@ stage of the flow at f7c4eca, with the clock tree and hold buffers):
 
    scan shift mce_slice: PASS, 1 chains (73 s)
 
-The combiner and the top have no final netlist yet, so their chains have
-been shifted on placed netlists only.
+``make scan-shift-mce_combiner`` on ``build/mce_combiner/6_final.v``:
+
+.. code-block:: text
+
+   verilator build 104 s, 28973 shift cycles in 4.5 s
+
+   chain                       clock     flops  inversions  parity    result
+   scan_in to scan_out         clk        9647        9647  inverted  PASS
+
+   scan shift mce_combiner: PASS, 1 chains (117 s)
+
+The top has no final netlist yet, so its seven chains have been shifted on
+placed netlists only.

@@ -10,19 +10,20 @@ the partitions. The target is ASAP7 at 1.06 GHz (0.943 ns) at the slow corner.
 
 ![Routed slice](runs/mce_slice_route.png)
 
-The slice's final GDS (run `mce_slice`, final stage, in runs/README.rst).
+The slice's final GDS (run `mce_slice`, final stage, in runs/README.rst);
+the combiner's is `runs/mce_combiner_route.png`.
 
 ## Targets and measured results
 
 Each figure names its run: `signoff` runs by their output folder, flow runs
 by their row in runs/README.rst. The function figures come from commit
 bb458fc and, for the mutants, 461cf68; coverage from a9e44e2 (the frozen
-RTL). The slice's layout figures come from its full sign-off run
-(`build/signoff/mce_slice`) on the layout that the flow of commit f7c4eca
-built. Every timing figure rests on the SRAM views, which are typical-only,
-so it is an estimate. Only the slice is routed and signed off in full; the
-combiner's detailed route and the top's global route had not ended when this
-was written.
+RTL). The partitions' layout figures come from their full sign-off runs
+(`build/signoff/mce_slice`, `build/signoff/mce_combiner`) on the layouts
+that the flow of commit f7c4eca built. Every timing figure rests on the SRAM
+views, which are typical-only, so it is an estimate. Both partitions are
+routed and signed off in full (with misses); the top's global route had not
+ended when this was written.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -42,10 +43,13 @@ was written.
 | slice DRC and LVS | no error beyond a stock block's | 2 M5 spacing markers, 1 M4 routing marker; LVS clean (0 shorts, 0 opens) | build/signoff/mce_slice: **DRC missed** |
 | slice gate-level simulation and equivalence | pass | every run passes on the final netlist; final equals synthesized | build/signoff/mce_slice |
 | slice power | | 31.8 mW on the workload at TT | build/signoff/mce_slice |
-| combiner setup and hold | slack 0 | +0.005 ns and -0.000 ns at global route | combiner, global route; not routed |
+| combiner setup at SS after routing | slack 0 | +0.011 ns | build/signoff/mce_combiner |
+| combiner hold at FF after routing | slack 0 | -0.0024 ns, 7 endpoints | build/signoff/mce_combiner: **missed** |
+| combiner static IR drop | 0.8% | 1.90% (VDD), 1.82% (VSS) | build/signoff/mce_combiner: **missed** |
+| combiner DRC, LVS, mutants | | DRC and LVS clean; 2 M5 routing markers at the clock pin; mutants pass; power 41.7 mW | build/signoff/mce_combiner: **routing missed** |
 | top | slack 0 | -0.239 ns setup, -0.064 ns hold after its clock tree | top, clock tree (runs/top_route.rst); not routed |
 | slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44% at the floorplan, 53.1% routed | slice, final stage: **missed** (hold buffers) |
-| combiner outline | square at 52% | 123.7 x 123.7 um core, 52% at the floorplan, 61.2% at global route | combiner, global route: **missed** (hold buffers) |
+| combiner outline | square at 52% | 123.7 x 123.7 um core, 52% at the floorplan, 61.2% routed | combiner, final stage: **missed** (hold buffers) |
 | top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.87 to 11.99 um | top, spare width in the west margin |
 | binding cut of the top | at most 75% full | 66% on the global route of the previous outline, 69% by count | runs/mce_top_place.rst |
 | SLVT share | at most 32% of cells | 1.6% (slice), 4.7% (combiner), 2.0% (top) | stage summaries |
@@ -67,17 +71,19 @@ scan shift (`make scan-shift-LEVEL`), four-state check (`make xcheck`), flat
 timing (`make flat-timing`) and target measurements (`make measure`), each
 seen to fail on a bad input.
 
-Done in this pass for the slice: routed, GDS, full `signoff run` in both
-modes (build/signoff/mce_slice, `SIGNOFF FAIL`, every failing item listed in
-signoff/pending with its figure), scan shift on its final netlist (8,974
-flops, pass). Gate-level simulation, equivalence, LVS, electrical,
-crossings, constraints, placement and power pass there.
+Done in this pass for both partitions: routed, GDS, full `signoff run` in
+both modes (build/signoff/mce_slice and build/signoff/mce_combiner, each
+`SIGNOFF FAIL` on the general pending rows of the earlier list; every
+failing item is now listed in signoff/pending with its figure), scan shift
+on their final netlists (8,974 and 9,647 flops, pass). Gate-level
+simulation, equivalence, LVS, electrical, crossings, constraints,
+placement and power pass at both; the combiner also meets setup (+0.011 ns)
+and passes DRC and its mutants. `make final-mce_combiner` stops at the
+detailed route, which ended with 2 markers; its final stage was run by its
+script on that database (runs/route_partitions.rst).
 
 Open, each with its figure in signoff/pending:
 
-- The combiner has no final database: its detailed route had 10 violations
-  left at its 24th iteration (runs/route_partitions.rst). Its clock tree and
-  global route met timing within 7 ps, with no overflow.
 - The top has no detailed route: it was built on views of the partitions'
   global-route databases, its clock tree spread the top's own registers over
   261 ps (-0.239 ns setup), and its global route's overflow iterations did
@@ -90,6 +96,9 @@ Open, each with its figure in signoff/pending:
   registers' next states differ from the RTL in the `rtl` check (not
   analysed yet); 67 constant outputs and 64 unread inputs lack `[[allow]]`
   entries.
+- The combiner misses hold by 2.4 ps (7 endpoints) and IR drop (1.90%
+  against 0.8%), has 2 M5 routing markers at its clock pin, 24 constant
+  outputs without `[[allow]]`, and a `scan_out` port without a buffer.
 - Cells: 272,824 after repair against about 106,000, and utilization above
   the floorplan targets: about 12,500 of each slice's cells and 11,000 of the
   combiner's are hold buffers, mostly on scan links that are stitched by
@@ -115,7 +124,7 @@ The test command, run by CI, is
     make ci
 
 It runs the reference model's tests, the unit benches, `signoff run` on the
-top's function checks (lock, design, bench, mutants) and the partitions'
+top's function checks (lock, design, bench, coverage, mutants) and the partitions'
 design checks, and the flow of `mce_slice` through global placement with the
 floorplan check and `signoff run --early` on every level. It ends with the
 line `ci: N passed, N failed`. Other targets:

@@ -270,3 +270,12 @@ The items that fail, each now a pending row:
 
 Both partitions miss the 0.8% IR-drop budget (slice 1.03%, combiner 1.90%),
 worst at an SRAM, on a grid of M5 and M6 straps at a 5.4 um pitch.
+
+The slice's run again with the new pending list (same layout, about 35
+minutes) ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mce_slice (not signed off): 20 passed; open: mutants, rtl, structure, routing, ir, drc, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The combiner's run has not been repeated with the new list.

@@ -97,5 +97,7 @@ detailed router (commit 54aa6db), run by its script directly from the
 clock tree database (the constraint change of de1a4df would make make start
 the top again from its floorplan), the router ran ten iterations, disabled
 the non-default rule of two clock nets to relieve congestion, and began
-further rounds after its repair; it was still running when this record was
-written. The top has no detailed route, GDS or sign-off run in this pass.
+further rounds of ten (at the fourth round it disabled the rule on ``clk``
+itself). It was stopped after 2 h 36 min, still in its overflow iterations,
+since the session closed. The top has no detailed route, GDS or sign-off run
+in this pass.

@@ -73,8 +73,10 @@ seen to fail on a bad input.
 
 Done in this pass for both partitions: routed, GDS, full `signoff run` in
 both modes (build/signoff/mce_slice and build/signoff/mce_combiner, each
-`SIGNOFF FAIL` on the general pending rows of the earlier list; every
-failing item is now listed in signoff/pending with its figure), scan shift
+first `SIGNOFF FAIL` on the general pending rows of the earlier list; every
+failing item is now listed in signoff/pending with its figure, and the
+slice's run again with that list ends `SIGNOFF OPEN mce_slice: 20 passed;
+open: mutants, rtl, structure, routing, ir, drc, slack, clocks`), scan shift
 on their final netlists (8,974 and 9,647 flops, pass). Gate-level
 simulation, equivalence, LVS, electrical, crossings, constraints,
 placement and power pass at both; the combiner also meets setup (+0.011 ns)

@@ -98,6 +98,6 @@ clock tree database (the constraint change of de1a4df would make make start
 the top again from its floorplan), the router ran ten iterations, disabled
 the non-default rule of two clock nets to relieve congestion, and began
 further rounds of ten (at the fourth round it disabled the rule on ``clk``
-itself). It was stopped after 2 h 36 min, still in its overflow iterations,
+itself). It was stopped after about 2 h 12 min, still in its overflow iterations,
 since the session closed. The top has no detailed route, GDS or sign-off run
 in this pass.

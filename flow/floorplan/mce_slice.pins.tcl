@@ -14,7 +14,12 @@ set completion_band_south [expr {($die_height - $band_height) / 2}]
 
 # Clock at the middle of the south edge
 set middle [expr {$die_width / 2}]
-place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.048 0.5} -force_to_die_boundary
+# The clock pin sits on an M5 track at the layer's width, and no other pin
+# comes within 1 um of it: a 48 nm pin between tracks left M5 spacing
+# markers against the router's wires and the neighbouring pins (M5.S.1)
+set clk_x [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.5} -force_to_die_boundary
+set pin_exclude [list -exclude bottom:[expr {$clk_x - 1}]-[expr {$clk_x + 1}]]
 
 # Ingress west beside the ingress register, egress north east of the SRAMs
 set_io_pin_constraint -pin_names [port_names {req_*}] \

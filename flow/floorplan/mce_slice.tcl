@@ -45,6 +45,10 @@ set table_height [expr {[[$group_table getMaster] getHeight] / double($dbu)}]
 set table_west [expr {($sram_west + $sram_east - $table_width) / 2}]
 set table_south [expr {$bank_south - 5.4 - $table_height}]
 place_macro -macro_name [$group_table getName] -location [list $table_west $table_south] -orientation MY
+# The 5.4 um between the table and the banks held pieces of the core's M5
+# straps that reached no M6 strap once the SRAMs had straps of their own
+# (PDN-0178): the SRAMs' grids reach across half of it
+set sram_grid_halo [list $macro_halo_x 2.8]
 
 # M6 bands for the top's crossings, a third of the height in all: one at the
 # south edge for requester completions of the neighbouring column, one at

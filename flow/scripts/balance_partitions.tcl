@@ -116,12 +116,18 @@ proc balance_partition_clocks_body {} {
     if {$net eq "NULL"} {
       continue
     }
+    # Registers of another clock (pclk) share no net with a partition
     set child ""
+    set joined 0
     foreach ancestor [clock_ancestors $net] {
       if {[dict exists $partition_nets [$ancestor getName]]} {
+        set joined 1
         break
       }
       set child $ancestor
+    }
+    if {!$joined} {
+      continue
     }
     if {$child ne ""} {
       dict set branches [$child getName] $child

@@ -10,8 +10,7 @@ set_wire_rc -clock -layer M5
 # The tree builder puts SRAM clock pins on a macro tree of their own, which
 # clocks them well before the registers and costs many hold buffers at
 # their inputs. They are taken off the clock for the build and joined to
-# the register tree afterwards. Hardened partitions stay on the tree as
-# macro sinks.
+# the register tree afterwards.
 set clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -32,6 +31,27 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM clock pins off the tree: [llength $macro_clock_pins]"
+
+# Hardened partitions leave the tree too: as macro sinks the tree builder
+# balanced the top's registers against their insertion delay with 63 delay
+# buffers, and the top's port registers spread over 261 ps. The tree is
+# built for this level's registers alone, and each partition is fed after.
+set partition_clock_pins {}
+if {[info exists level_partitions]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $level_partitions} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net ni $clock_nets} {
+      error "partition [$inst getName]: its clock pin is not on a clock source net"
+    }
+    lappend partition_clock_pins [list $iterm $net]
+    $iterm disconnect
+  }
+  puts "Partition clock pins off the tree: [llength $partition_clock_pins]"
+}
 
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
@@ -135,6 +155,66 @@ dict for {sram pins} $sram_pins {
     [$parent getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 global_connect
+
+# Scan chains again, leaf by leaf, before hold repair sees their links
+source [file join $flow_dir scripts restitch_scan.tcl]
+restitch_scan_by_leaf
+
+# Each partition's clock pin is fed from its clock source by a chain of
+# buffers about 100 um apart, on the straight line from the source port to
+# the pin; a buffer that would fall on a partition goes to the nearest
+# point beside it. The balance below then sets the delays.
+proc outside_partitions {x y} {
+  set halo 1000
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] \
+        [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+      set best [lindex [lsort -real -index 0 [lmap move $moves {
+        list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
+      return [list [expr {$x + [lindex $best 1]}] [expr {$y + [lindex $best 2]}]]
+    }
+  }
+  return [list $x $y]
+}
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach pin $partition_clock_pins {
+  lassign $pin iterm source
+  set port_box [[lindex [$source getBTerms] 0] getBBox]
+  set pin_box [$iterm getBBox]
+  set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set y0 [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set x1 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y1 [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set stages [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 100000.0)))}]
+  set suffix [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+  set net $source
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $feed_master clkfeed_${suffix}_$stage]
+    set out [odb::dbNet_create $block clknet_feed_${suffix}_$stage]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    lassign [outside_partitions [expr {round($x0 + ($x1 - $x0) * $stage / double($stages))}] \
+      [expr {round($y0 + ($y1 - $y0) * $stage / double($stages))}]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $out
+  }
+  $iterm connect $net
+  puts "Partition clock of [[$iterm getInst] getName]: $stages feed buffers from [$source getName]"
+}
+if {[llength $partition_clock_pins]} {
+  global_connect
+}
 
 # A level with hardened partitions: their registers must clock at the mean
 # of this level's registers, against which the budgets count. A partition's

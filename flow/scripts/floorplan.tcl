@@ -154,17 +154,30 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name sram -macro -default -halo [list $macro_halo_x $macro_halo_y]
+# The SRAMs' M4 supply rails meet the core's M5 straps only once or twice
+# across a macro 8 to 17 um wide, and their drop was the partitions' worst
+# (1.03% at the slice's group table, 1.90% at the combiner's partial bank):
+# M5 straps over each SRAM at a third of the core's pitch, tied to M6
+# A level whose SRAMs stand closer than the straps' reach sets a wider
+# halo for their grids (sram_grid_halo), so that no short piece of the core
+# grid is left between two of them
+if {![info exists sram_grid_halo]} {
+  set sram_grid_halo [list $macro_halo_x $macro_halo_y]
+}
+define_pdn_grid -name sram -macro -default -halo $sram_grid_halo
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # Pins on M4 (west and east edges) and M5 (north and south edges); placed
 # again after a first global placement, next to the cells that they serve
+set pin_exclude {}
 set pin_script [file join $flow_dir floorplan $level.pins.tcl]
 if {[file exists $pin_script]} {
   source $pin_script
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$pin_exclude
 
 check_supplies -floorplanning
 

@@ -12,36 +12,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pin_script [file join $flow_dir floorplan $level.pins.tcl]
 if {[file exists $pin_script]} {
   global_placement -skip_io -density $place_density
+  set pin_exclude {}
   source $pin_script
-  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$pin_exclude
 }
 
 global_placement -density $place_density -timing_driven {*}$place_options
-
-# Clock root of a register: through clock gates back to a port
-proc clock_root {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    set net [$input getNet]
-  }
-}
 
 # Scan chains: one for each clock, never mixing clocks, stitched in a
 # serpentine over rows of 10 um. A synchronizer's first stage goes right

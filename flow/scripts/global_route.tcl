@@ -32,45 +32,7 @@ if {[catch {global_route -congestion_iterations $iterations {*}$allow -congestio
 estimate_parasitics -global_routing
 write_timing_reports 5_1_global_route_before_repair
 
-# Hold endpoints that repair leaves (RSZ-0064, at the SRAMs' 50 ps of hold
-# behind the sum loop's registers) get a delay cell right at the pin, where
-# it slows no other path, as long as the pin has setup slack to spare
-proc mend_hold {rounds} {
-  set block [ord::get_db_block]
-  set cell HB1xp67_ASAP7_75t_L
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
-    if {![llength $ends]} {
-      break
-    }
-    set mended 0
-    set skipped 0
-    foreach end $ends {
-      set pin [get_property $end endpoint]
-      if {[sta::object_type $pin] ne "Pin" || [get_property $pin is_port]} {
-        incr skipped
-        continue
-      }
-      if {[get_property $pin slack_max] < 60} {
-        incr skipped
-        continue
-      }
-      set name [get_full_name $pin]
-      set net [get_nets -of_objects $pin]
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $name] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name holdmend_${round}_
-      incr mended
-    }
-    estimate_parasitics -global_routing
-    puts [format "Hold mend round %d: %d delay cells, %d endpoints left alone, hold WNS %.1f ps" \
-      $round $mended $skipped [expr {[sta::worst_slack_cmd min] * 1e12}]]
-    if {!$mended} {
-      break
-    }
-  }
-}
+source [file join $flow_dir scripts mend_hold.tcl]
 
 # Repair on the routed parasitics, then legalize and reroute the changed nets
 repair_design

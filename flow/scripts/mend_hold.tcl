@@ -1,6 +1,6 @@
-# Hold mending for the ECO stage (the global route stage holds an earlier
-# copy that estimates parasitics from the global route after each round;
-# here estimate = 0 keeps the extracted parasitics that the ECO reads)
+# Hold mending after repair. The global route stage estimates parasitics
+# from its route after each round; the ECO stage passes estimate = 0 to
+# keep the extracted parasitics that it reads.
 # Hold endpoints that repair leaves (RSZ-0064, at the SRAMs' 50 ps of hold
 # behind the sum loop's registers) get a delay cell right at the pin, where
 # it slows no other path, as long as the pin has setup slack to spare

@@ -274,6 +274,7 @@ module mce_top_tb;
   // Egress and requester sinks
   int rep_ready_pct[SLICES];
   logic rep_stall[SLICES];
+  logic rep_follow[SLICES];
   int rsp_ready_pct[SLICES];
   int rsp_period[SLICES];
   logic rsp_stall[SLICES];
@@ -363,6 +364,19 @@ module mce_top_tb;
   int apb_low_edges = 0;
   int apb_high_edges = 0;
 
+  // Admission spacing: the cycle before which no request may follow the last
+  // one accepted, and the acceptance cycles of a directed burst, by slice
+  longint follow_until[SLICES] = '{0, 0, 0, 0};
+  int follow_epoch[SLICES] = '{0, 0, 0, 0};
+  int follow_members[SLICES] = '{0, 0, 0, 0};
+  logic accept_logging[SLICES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  longint accept_log[SLICES][$];
+
+  // Refusals not yet completed, and the last requester completion, by slice
+  Request refusals_open[SLICES][$];
+  logic last_rsp_load[SLICES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  longint last_rsp_cycle[SLICES] = '{0, 0, 0, 0};
+
   // Figures
   longint first_replica_max = 0;
   int first_replica_measured = 0;
@@ -397,7 +411,7 @@ module mce_top_tb;
       end
     end
     if (test_name == "table_rewrite") begin
-      time_limit = 200000.0;
+      time_limit = 400000.0;
     end
     if ($value$plusargs("time_limit_ns=%f", limit)) begin
       time_limit = limit;
@@ -412,6 +426,7 @@ module mce_top_tb;
       req_probe[k] = 0;
       rep_ready_pct[k] = 100;
       rep_stall[k] = 1'b0;
+      rep_follow[k] = 1'b0;
       rsp_ready_pct[k] = 100;
       rsp_period[k] = 0;
       rsp_stall[k] = 1'b0;
@@ -783,6 +798,8 @@ module mce_top_tb;
     for (int k = 0; k < SLICES; k++) begin
       rep_queue[k].delete();
       store_waiting[k].delete();
+      refusals_open[k].delete();
+      last_rsp_load[k] = 1'b0;
       rep_current[k] = null;
       cpl_group_request[k] = null;
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -945,6 +962,18 @@ module mce_top_tb;
     r.probe = req_probe[k];
     predict(r);
     req_busy[k] = 1'b0;
+    if (accept_logging[k]) begin
+      accept_log[k].push_back(cycle);
+    end
+
+    // A request of N members holds the next one off for N cycles
+    if (follow_epoch[k] == epoch && cycle < follow_until[k]) begin
+      fail($sformatf("slice %0d accepted %s %0d cycles after a request of %0d members", k, r.text(),
+                     cycle - (follow_until[k] - longint'(follow_members[k])), follow_members[k]));
+    end
+    follow_epoch[k] = epoch;
+    follow_members[k] = r.refused ? 0 : smallest_choice_count(r);
+    follow_until[k] = cycle + longint'(follow_members[k]);
     key = int'({r.port, r.tag});
     by_key[k][key] = r;
     live_requests[r.id] = r;
@@ -967,6 +996,7 @@ module mce_top_tb;
     if (r.refused) begin
       refusals_total++;
       flag_event(k, FLAG_REFUSED);
+      refusals_open[k].push_back(r);
     end else begin
       rep_queue[k].push_back(r);
     end
@@ -1449,6 +1479,27 @@ module mce_top_tb;
       end
     end
 
+    // Load results and refusals take turns when both wait. A refusal is queued
+    // four edges after its acceptance; two more give the margin.
+    if (r.cls == 2'd0 && !r.refused && last_rsp_load[k]) begin
+      foreach (refusals_open[k][i]) begin
+        if (refusals_open[k][i].accept_cycle + 6 <= last_rsp_cycle[k]) begin
+          fail($sformatf("slice %0d sent two load results in a row while %s waited", k, refusals_open[k][i].text()));
+          break;
+        end
+      end
+    end
+    last_rsp_load[k] = (r.cls == 2'd0 && !r.refused);
+    last_rsp_cycle[k] = cycle;
+    if (r.refused) begin
+      foreach (refusals_open[k][i]) begin
+        if (refusals_open[k][i] == r) begin
+          refusals_open[k].delete(i);
+          break;
+        end
+      end
+    end
+
     r.done = 1'b1;
     r.response_cycle = cycle;
     release_tag(k, r);
@@ -1634,7 +1685,7 @@ module mce_top_tb;
     for (int k = 0; k < SLICES; k++) begin
       drive_request(k);
       drive_completion(k);
-      rep_ready[k] = !rep_stall[k] && chance(rep_ready_pct[k]);
+      rep_ready[k] = rep_follow[k] ? rep_valid[k] : !rep_stall[k] && chance(rep_ready_pct[k]);
       rsp_ready[k] = !rsp_stall[k] && chance(rsp_ready_pct[k]) && (rsp_period[k] == 0 || cycle % longint'(rsp_period[k]) != 0);
     end
   end
@@ -2234,6 +2285,7 @@ module mce_top_tb;
   task automatic run_slice_reduce();
     real rate;
     real lowest;
+    longint span;
     int single;
     int eight;
     single = new_group();
@@ -2247,6 +2299,18 @@ module mce_top_tb;
       traffic_groups[k] = '{single};
       grouped[k] = 1'b0;
       set_links(k, 100, 100, 0, 1, 3);
+
+      // rep_ready raised only while a replica is offered, from an idle slice.
+      // A ready without a replica transfers nothing and is no stall, so the
+      // requests are still taken at one a cycle.
+      rep_follow[k] = 1'b1;
+      offer_burst(k, single, 64, 0, span);
+      rep_follow[k] = 1'b0;
+      if (span != 64) begin
+        fail($sformatf("slice %0d took 64 single-member requests in %0d cycles with rep_ready high only under a replica",
+                       k, span));
+      end
+
       traffic(4'(1 << k), 100);
       wait_cycles(200);
       open_window(WINDOW_LOAD, 4'(1 << k));
@@ -2304,6 +2368,47 @@ module mce_top_tb;
       read_status(k);
     end
     check_rate("slice_reduce_rate_pct", lowest);
+  endtask
+
+  // Single-member loads, 13 a round, while rsp is held low, so that the
+  // load-result queue of 12 places fills and the last completion waits on
+  // cpl. Each round moves the queue's head by one place, and after 12 rounds
+  // the queue has been full with its head at every place.
+  task automatic fill_result_queue(int k, int group);
+    for (int round = 0; round < 12; round++) begin
+      rsp_stall[k] = 1'b1;
+      for (int request = 0; request < 13; request++) begin
+        queue_request(k, 2'd0, group, 0);
+      end
+      wait_cycles(120);
+      rsp_stall[k] = 1'b0;
+      for (int waited = 0; waited < 400 && live_model[k] > 0; waited++) begin
+        wait_cycles(1);
+      end
+      if (live_model[k] > 0) begin
+        fail($sformatf("slice %0d still holds %0d loads 400 cycles after rsp_ready returned", k, live_model[k]));
+      end
+    end
+
+    // Load results and refusals queued together behind the stall leave in turns
+    rsp_stall[k] = 1'b1;
+    for (int request = 0; request < 9; request++) begin
+      queue_request(k, (request % 3 == 2) ? 2'd2 : 2'd0, group, 0);
+    end
+    wait_cycles(100);
+    rsp_stall[k] = 1'b0;
+
+    // Loads at one a cycle with rsp_ready high in a quarter of the cycles at
+    // random, so that the queue runs full while results still leave
+    rsp_ready_pct[k] = 25;
+    for (int request = 0; request < 200; request++) begin
+      queue_request(k, 2'd0, group, 0);
+    end
+    pause_requests();
+    rsp_ready_pct[k] = 100;
+    for (int waited = 0; waited < 600 && live_model[k] > 0; waited++) begin
+      wait_cycles(1);
+    end
   endtask
 
   // Backpressure on every link; the slices share their member ports
@@ -2387,6 +2492,13 @@ module mce_top_tb;
       read_status(slice);
     end
 
+    // Full load-result queues, one slice at a time
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_links(slice, 100, 100, 0, 1, 2);
+      fill_result_queue(slice, one);
+    end
+    drain(2000);
+
     // Invalid flags cleared one slice pair at a time
     read_cmb_status();
     clear_cmb_status(4'b0101);
@@ -2453,6 +2565,24 @@ module mce_top_tb;
     apb_expect(REG_TBL_STATUS, 32'd0);
   endtask
 
+  // Address lines of the group table and the offset banks: a word at index 0,
+  // then one at each index with a single bit set, then index 0 read back. A
+  // stuck address bit puts a later word over the first. The words differ in
+  // their low half alone, which saves an APB write each.
+  task automatic table_address_lines(int k);
+    logic [31:0] high;
+    int bits;
+    high = 32'(random64());
+    for (int target = TARGET_GROUP; target <= 4; target++) begin
+      bits = (target == TARGET_GROUP) ? 7 : 8;
+      table_write(k, target, 0, {high, 32'(random64())});
+      for (int bit_index = 0; bit_index < bits; bit_index++) begin
+        table_write(k, target, 1 << bit_index, {high, 32'(random64())});
+      end
+      table_read(k, target, 0);
+    end
+  endtask
+
   // Refusals, member errors, stray completions and the APB registers
   task automatic run_errors();
     real start_time;
@@ -2468,6 +2598,9 @@ module mce_top_tb;
     int normal;
     int busy_slice;
     apb_register_checks();
+    for (int k = 0; k < SLICES; k++) begin
+      table_address_lines(k);
+    end
 
     disabled = new_group();
     nine = new_group();
@@ -2678,23 +2811,71 @@ module mce_top_tb;
     sweep_groups();
   endtask
 
-  // Every group of every slice written and used once: one member, one
-  // offset word and one group word shared by all groups of a slice, so
-  // each table write is two APB accesses and the status polls
+  // A burst of requests to one group, offered back to back; gives the cycles
+  // from the first acceptance to the last, both counted
+  task automatic offer_burst(int k, int group, int count, int cls, output longint span);
+    accept_log[k].delete();
+    accept_logging[k] = 1'b1;
+    for (int request = 0; request < count; request++) begin
+      queue_request(k, (cls < 0) ? 2'(random_below(2)) : 2'(cls), group, 0);
+    end
+    for (int waited = 0; waited < 20 * count + 200 && accept_log[k].size() < count; waited++) begin
+      wait_cycles(1);
+    end
+    accept_logging[k] = 1'b0;
+    if (accept_log[k].size() < count) begin
+      fail($sformatf("slice %0d took %0d of %0d requests to group %0d offered back to back", k, accept_log[k].size(),
+                     count, group));
+      span = 0;
+    end else begin
+      span = accept_log[k][count-1] - accept_log[k][0] + 1;
+    end
+  endtask
+
+  // Two requests to one group. Behind a group of one member, or one that its
+  // count refuses, the second is taken in the next cycle; behind more members
+  // the acceptance check holds it off.
+  task automatic request_pair(int k, int group, logic next_cycle);
+    longint span;
+    offer_burst(k, group, 2, -1, span);
+    if (next_cycle && span > 2) begin
+      fail($sformatf("slice %0d took the second of two requests to group %0d %0d cycles after the first, expected one a cycle",
+                     k, group, span - 1));
+    end
+  endtask
+
+  // Every group of every slice written and used in three passes: with one
+  // and two members in turn, neighbours always differing, then with two and
+  // one, then with a count that refuses it. Each group word gets a pair of
+  // requests. A count copy that another group's write reaches shows as a
+  // wrong number of replicas. One offset word and three group words are
+  // shared by all groups of a slice, so most table writes are two APB
+  // accesses and the status polls.
   task automatic sweep_groups();
     logic [63:0] offset;
-    logic [63:0] word;
+    logic [63:0] words[3];
+    logic [47:0] members;
+    int pick;
     for (int slice = 0; slice < SLICES; slice++) begin
       set_links(slice, 100, 100, 0, 1, 4);
       req_enable[slice] = 1'b0;
     end
     for (int slice = 0; slice < SLICES; slice++) begin
       offset = {30'd0, 1'b0, 33'(random64())};
-      word = group_word(1, 2'b11, random_members());
-      for (int group = 0; group < GROUPS; group++) begin
-        table_write(slice, 1, group << 1, offset);
-        table_write(slice, TARGET_GROUP, group, word);
-        queue_request(slice, 2'(random_below(2)), group, 0);
+      members = random_members();
+      words[0] = group_word(1, 2'b11, members);
+      words[1] = group_word(2, 2'b11, members);
+      words[2] = group_word(random_range(9, 15), 2'b11, members);
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          if (pass == 0) begin
+            table_write(slice, 1, group << 1, offset);
+            table_write(slice, 2, group << 1, offset);
+          end
+          pick = (pass == 2) ? 2 : (group + pass) % 2;
+          table_write(slice, TARGET_GROUP, group, words[pick]);
+          request_pair(slice, group, pick != 1);
+        end
       end
     end
     drain(4000);

@@ -34,26 +34,24 @@ proc port_names {patterns} {
   return $names
 }
 
-# Spans of M6 that a partition leaves to the top, along its west edge, in
-# microns from its south edge
+# Spans of M6 that a partition leaves to the top, in microns from its south
+# edge: the complement of the closed spans that its abstract lists
+foreach master [list $slice_master $combiner_master] {
+  source [file join $build_dir views [$master getName].m6_closed.tcl]
+}
 proc free_m6 {master} {
-  set blocked {}
-  foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getName] eq "M6" && [$box xMin] <= 0} {
-      lappend blocked [list [$box yMin] [$box yMax]]
-    }
-  }
   set free {}
-  set y 0
-  foreach span [lsort -integer -index 0 $blocked] {
+  set y 0.0
+  foreach span [lsort -real -index 0 $::m6_closed([$master getName])] {
     lassign $span low high
     if {$low > $y} {
-      lappend free [list [expr {$y / double($::dbu)}] [expr {$low / double($::dbu)}]]
+      lappend free [list $y $low]
     }
     set y [expr {max($y, $high)}]
   }
-  if {$y < [$master getHeight]} {
-    lappend free [list [expr {$y / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+  set height [expr {[$master getHeight] / double($::dbu)}]
+  if {$y < $height} {
+    lappend free [list $y $height]
   }
   return $free
 }
@@ -149,6 +147,18 @@ foreach name [array names partition] {
   $partition($name) setPlacementStatus FIRM
 }
 
+# M6 closed over each partition outside its bands, as routing blockages of
+# this level (the abstracts leave M6 open, see partition_abstract.tcl)
+set m6 [$tech findLayer M6]
+foreach name [array names partition] {
+  set box [$partition($name) getBBox]
+  foreach span $m6_closed([[$partition($name) getMaster] getName]) {
+    lassign $span low high
+    odb::dbObstruction_create $block $m6 [$box xMin] [expr {[$box yMin] + round($low * $dbu)}] \
+      [$box xMax] [expr {[$box yMin] + round($high * $dbu)}]
+  }
+}
+
 # Power grid: followpins for the top's own rows, straps on M7 to M9, and
 # the partitions' M6 supply pins joined to the M7 straps above them
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -197,7 +207,6 @@ proc pin_span {inst pattern axis} {
 # u_slice3 on M6, and the east column's requester completions cross the west
 # slice of their row to the west edge. Their pins sit on M6 at the heights
 # where that slice leaves M6 free, spread over its tracks.
-set m6 [$tech findLayer M6]
 set m6_tracks [[$block findTrackGrid $m6] getGridY]
 proc band_pins {names side slice} {
   set bottom [lindex [$slice getOrigin] 1]

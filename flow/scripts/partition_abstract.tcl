@@ -44,16 +44,23 @@ set obstructions [list "  OBS"]
 foreach layer {M1 M2 M3 M4 M5} {
   lappend obstructions "    LAYER $layer ;" "      RECT 0 0 $width $height ;"
 }
-lappend obstructions "    LAYER M6 ;"
-foreach span $closed {
-  lassign $span low high
-  lappend obstructions [format "      RECT 0 %.3f %s %.3f ;" [expr {$low / double($dbu)}] $width [expr {$high / double($dbu)}]]
-}
 lappend obstructions "  END"
 
-# write_abstract_lef closes every layer that holds a shape, M6 included, so
-# its obstructions are replaced: M1 to M5 closed, M6 closed between the bands
+# M6 between the bands is closed by routing blockages that the top's
+# floorplan draws over each partition, not by the abstract: the global
+# router closes the layer above a macro's obstructed layers too, and with
+# M6 obstructions in the abstract it counted M7 over the partitions' closed
+# spans as blocked (M7 at 56% of its tracks, against 88% with the
+# partitions left out)
 file mkdir $::env(VIEWS)
+set spans [open [file join $::env(VIEWS) $partition.m6_closed.tcl] w]
+puts $spans "# M6 spans closed over $partition, in um from its south edge (partition_abstract.tcl)"
+puts $spans "set m6_closed($partition) {[lmap span $closed {
+  format {%.3f %.3f} [expr {[lindex $span 0] / double($dbu)}] [expr {[lindex $span 1] / double($dbu)}]}]}"
+close $spans
+
+# write_abstract_lef closes every layer that holds a shape, M6 included, so
+# its obstructions are replaced: M1 to M5 closed
 set written [file join $::env(VIEWS) $partition.written.lef]
 write_abstract_lef -bloat_occupied_layers $written
 set source [open $written]

@@ -56,3 +56,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
+
+# Reserved bits of the status word
+[[allow]]
+what = "constant_output"
+names = [
+    "stat_word[31]", "stat_word[30]", "stat_word[29]", "stat_word[28]", "stat_word[27]", "stat_word[26]",
+    "stat_word[25]", "stat_word[24]", "stat_word[23]", "stat_word[22]", "stat_word[21]", "stat_word[20]",
+    "stat_word[19]", "stat_word[18]", "stat_word[17]", "stat_word[16]", "stat_word[15]", "stat_word[14]",
+    "stat_word[13]", "stat_word[12]",
+]
+reason = "Reserved and read as 0 (Geislingen-MCE interface, Combiner status and the late changes)."
+
+[[allow]]
+what = "constant_output"
+names = ["stat_word[7]", "stat_word[6]", "stat_word[5]", "stat_word[4]"]
+reason = "Reserved for the overflow flags of the next stepping and read as 0 until then (Geislingen-MCE interface, Combiner status and the late changes, and Combiner, Status word)."

@@ -299,8 +299,8 @@ it, because it sends 1,024 table writes through the APB registers.
      - pass
      - ``first_replica_cycles`` 4
    * - ``+test=table_rewrite +seed=6``
-     - 164,327
-     - 6.05 s
+     - about 342,500 (323 us)
+     - 11.2 s
      - pass
      -
    * - ``+test=store_priority +seed=7``
@@ -355,6 +355,31 @@ The five survivors are these.
 * The open of tracking entry 7 of slice 3 giving way to a count in the same
   cycle. A count needs the entry live with slots still awaited, and an
   entry is opened only when it is free, so the two never meet.
+
+The slice's own draw (``signoff run signoff/mce_slice.toml``) first
+caught 24 of 30 mutants and 16 of 20 in control logic. The bench then got
+these checks, and catches 30 of 30 and 19 of 20 of that draw; the top's
+draw went to 28 of 30 and 18 of 20.
+
+* In every run, a request that follows one of N members must be taken N or
+  more cycles after it, and no two load results leave in a row while a
+  refusal waits (the slice chapter has them alternate).
+* ``table_rewrite`` gives every group of every slice a count of one, two
+  and a refused count in turn, each with two requests back to back. Behind
+  one member or a refused count the second request must be taken on the
+  next cycle. The run now takes 343,000 cycles.
+* ``errors`` writes index 0 of the group table and of each offset bank,
+  then every index with one address bit set, and reads index 0 back.
+* ``backpressure`` fills the load-result queue behind an ``rsp`` stall with
+  its head at every place in turn, and sends loads at one a cycle with
+  ``rsp_ready`` high a quarter of the time.
+* ``slice_reduce`` holds ``rep_ready`` high only while a replica is
+  offered, and 64 single-member requests must still be taken at one a cycle.
+
+The control survivor holds a table request back one edge less while the
+SRAM is busy. The request then sees the same group word and count a cycle
+earlier, and the interface chapter fixes no ``req_ready`` timing, so no
+port can show it.
 
 Checks of the netlists and layouts
 ----------------------------------

@@ -14,7 +14,7 @@ ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/skew_clo
   build/$(1)/5_route.odb
 # Levels whose routed database goes through the ECO stage before the final
 # one; the others go from the detailed route straight to the final stage
-ECO_LEVELS := mce_slice mce_combiner mce_top
+ECO_LEVELS := mce_top
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),5_2_eco,5_route)
 FINAL_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/final.tcl flow/scripts/stream.py build/$(1)/$(call final_source,$(1)).odb \
   $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.gds)

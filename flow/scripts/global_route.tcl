@@ -22,6 +22,20 @@ set congestion_report [stage_report 5_1_congestion.rpt]
 # that is left (route_congestion_iterations, route_allow_congestion): the
 # top's overflow sits over the partitions, where the detailed router has
 # more of M7 than the global router counts (runs/mce_top_place.rst)
+# A level with partitions takes the tree's non-default rules off its nets:
+# at the top, each congested clock net with one made the router drop its
+# rule (GRT-0273) and start its overflow iterations over, round after round
+if {[info exists level_partitions]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Non-default rules taken off $cleared nets"
+}
+
 set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
 set allow [expr {[info exists route_allow_congestion] && $route_allow_congestion ? "-allow_congestion" : ""}]
 if {[catch {global_route -congestion_iterations $iterations {*}$allow -congestion_report_file $congestion_report -verbose} message]} {

@@ -13,8 +13,10 @@ DROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/detail_route.tcl build/$(1
 ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/skew_clock_gates.tcl flow/scripts/mend_hold.tcl \
   build/$(1)/5_route.odb
 # Levels whose routed database goes through the ECO stage before the final
-# one; the others go from the detailed route straight to the final stage
-ECO_LEVELS := mce_top
+# one; the others go from the detailed route straight to the final stage.
+# None does for now: on the slice, the stage's detailed route routed every
+# net again from its guides over the existing wires (runs/route_second_pass.rst)
+ECO_LEVELS :=
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),5_2_eco,5_route)
 FINAL_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/final.tcl flow/scripts/stream.py build/$(1)/$(call final_source,$(1)).odb \
   $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.gds)

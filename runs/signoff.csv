@@ -25,15 +25,15 @@ mce_slice,bench_slice_reduce_rate_pct,100
 mce_slice,bench_store_completion_cycles,3
 mce_slice,bench_traffic_end_ns,10087.7
 mce_slice,bench_traffic_start_ns,6253.1
-mce_slice,cell_area_um2,6319.03
+mce_slice,cell_area_um2,5678.49
 mce_slice,core_area_um2,15544.6
 mce_slice,die_area_um2,16662.7
 mce_slice,excepted_endpoints,0
 mce_slice,exceptions,2
-mce_slice,hold_slack_ns,-0.004489
+mce_slice,hold_slack_ns,-0.00411
 mce_slice,period_ns,0.943
-mce_slice,power_mw,31.8066
-mce_slice,setup_slack_ns,-0.037264
+mce_slice,power_mw,31.7279
+mce_slice,setup_slack_ns,-0.059525
 mce_slice,synth_cells,27940
 mce_slice,timed_endpoints,38364
-mce_slice,wire_length_um,287154
+mce_slice,wire_length_um,278813

@@ -1,0 +1,160 @@
+Second pass: every level from synthesis to GDS
+=============================================
+
+This pass rebuilt all three levels from synthesis with the flow of commit
+f5403bb and the top's abstract change that follows it. The partitions ran
+side by side at 8 threads each, the top at 4. Four findings of the first
+pass were acted on before the run, and one more came out of it.
+
+Scan chains stitched by clock leaf
+----------------------------------
+
+The chains were stitched by location after global placement, before the
+tree existed, so neighbouring flops of a chain sat on different leaves and
+hold repair buffered most scan links. ``flow/scripts/restitch_scan.tcl``
+now stitches each chain again once the tree is built: leaf after leaf,
+nearest leaf next, and the flops of a leaf in nearest-neighbour order. A
+synchronizer's first stage still goes right before the stage it feeds.
+
+.. code-block:: text
+
+   Scan chain scan_in to scan_out stitched again: 8974 flops on 1113 leaves of clock clk, 0 link buffers removed
+   [INFO RSZ-0032] Inserted 3269 hold buffers.            (slice; 9,705 in the first pass)
+   Scan chain scan_in to scan_out stitched again: 9647 flops on 1648 leaves of clock clk, 0 link buffers removed
+   [INFO RSZ-0032] Inserted 4228 hold buffers.            (combiner; 10,542 in the first pass)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock tree stage
+     - Cells before
+     - Cells after
+     - Utilization before
+     - Utilization after
+   * - ``mce_slice``
+     - 43,596
+     - 37,080
+     - 51.8%
+     - 48.7%
+   * - ``mce_combiner``
+     - 60,558
+     - 54,166
+     - 60.9%
+     - 57.8%
+
+SRAM supply straps
+------------------
+
+Both partitions missed the 0.8% drop at an SRAM (slice 1.03% at the group
+table, combiner 1.90% at a partial bank). An SRAM's M4 supply rails span its
+width, 8.4 to 16.7 um, and the core's M5 straps at a 5.4 um pitch met them
+once or twice. Each SRAM now has its own M5 straps at a 1.8 um pitch, tied
+to M4 below and the core's M6 straps above. In the slice, the core's M5
+pieces left in the 5.4 um between the group table and the banks reached no
+M6 strap (``PDN-0178 Remaining channel (29.4000, 57.6960) - (51.3120,
+60.7680) on M5``), so the slice's SRAM grids reach 2.8 um beyond the
+macros vertically and close that gap.
+
+Clock pins
+----------
+
+The partitions' clock pins were 48 nm wide and sat between M5 tracks, and
+sign-off's deck found M5 spacing markers at each: against the router's
+wires in the slice, against the neighbouring result pins in the combiner.
+The pin now sits on an M5 track at the layer's width, and no other pin is
+placed within 1 um of it.
+
+The top's view of its partitions
+--------------------------------
+
+The first pass's global route of the top never converged, with most of its
+overflow over the partitions. Its resource table gave M7 only 1.72 million
+of the 3.48 million track segments that the die holds. Read with the
+partitions taken out of the placed top, the same table gave M7 3.07 million
+(the rest is the power straps), and with the partitions' abstracts written
+without their M6 obstructions, 3.07 million again:
+
+.. code-block:: text
+
+   Layer     Direction    Original resources
+   M7        Vertical     1715743     abstracts with M1 to M6 closed
+   M7        Vertical     3069576     no partitions
+   M7        Vertical     3069576     abstracts with M1 to M5 closed only
+
+The global router closes a macro's layers next to its obstructed ones, so
+M6 obstructions in an abstract closed M7 over the same spans, two thirds of
+each slice. The abstracts now close M1 to M5 only. The spans of M6 that a
+partition keeps (outside its bands) go into a file beside the abstract
+(``views/PARTITION.m6_closed.tcl``), and the top's floorplan draws them as
+routing blockages of the top over each partition. The detailed router
+honours those as it honoured the obstructions.
+
+Partition clocks at the top
+---------------------------
+
+As macro sinks, the partitions' clock pins made the tree builder balance
+the top's registers against their insertion delay with 63 delay buffers,
+and the top's port registers spread over 261 ps. The top's clock tree is
+now built for its own registers alone. Each partition's clock pin is then
+fed from the clock port by a chain of buffers about 100 um apart, and the
+balance step sets the delays as before.
+
+The slice
+---------
+
+The slice's detailed route ended clean after about 2 h 45 min at 8 threads
+(0 violations, 0 antenna nets, 0 unrouted nets), and its final stage went
+straight from that database. Its full sign-off run
+(``signoff run signoff/mce_slice.toml --record``, build/signoff/mce_slice,
+flow of 59e0b85) ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mce_slice (not signed off): 24 passed; open: rtl, slack, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass (f7c4eca)
+     - This pass
+   * - IR drop
+     - 1.03%
+     - 0.65% (4.5 mV)
+   * - DRC and routing markers
+     - 2 M5.S.1 at the clock pin, 1 M4
+     - none
+   * - Setup at SS
+     - -0.037 ns
+     - -0.060 ns (``req_valid`` to the slot ingress gates)
+   * - Hold at FF
+     - -0.0045 ns
+     - -0.0041 ns (17 scan links)
+   * - Port register skew at SS
+     - 53.8 ps
+     - 52.1 ps (14 registers over 47.15)
+   * - Mutants, slice draw
+     - 24 of 30
+     - 30 of 30, control 19 of 20
+   * - Cells placed, cell area
+     - 46,363, 6,319 um2
+     - 34,978, 5,678 um2
+   * - Power at TT
+     - 31.8 mW
+     - 31.7 mW
+
+The scan shift of its final netlist passes with the chain stitched again
+(``make scan-shift-mce_slice``: 8,974 flops, 117 s).
+
+The ECO stage
+-------------
+
+The ECO stage was run on the slice's routed database to recover the setup
+and hold misses. Two faults stopped it. Its repair read the SPEF that it had
+just extracted but still warned ``EST-0027 no estimated parasitics. Using
+wire load models.`` and then found no setup violation where sign-off finds
+94. Its detailed route then went through track assignment for every net
+(``Done with 162303 vertical wires``) over the existing wires, and stood at
+``Completing 50% with 501724 violations`` when it was stopped. No level runs
+the stage now (``ECO_LEVELS`` in ``mk/flow_route.mk``); the partitions'
+misses stay listed.

@@ -301,6 +301,127 @@ the detailed router's.
      - 503.820 x 251.910
      - not reached
      - not reached
+   * - ``mce_slice``
+     - second pass (flow of 59e0b85): SRAM straps, clock pin on a track
+     - placement
+     - -0.003
+     - -0.008
+     - -0.013
+     - not run
+     - not run
+     - 157.032 x 106.110
+     - 5,093
+     - 44.7%
+   * - ``mce_slice``
+     - the same, chains stitched again by clock leaf
+     - clock tree
+     - -0.062
+     - -1.689
+     - +0.001
+     - not run
+     - not run
+     - 157.032 x 106.110
+     - 5,711
+     - 48.7%
+   * - ``mce_slice``
+     - the same
+     - global route
+     - -0.068
+     - -1.867
+     - -0.005
+     - 0
+     - not run
+     - 157.032 x 106.110
+     - 5,759
+     - 49.0%
+   * - ``mce_slice``
+     - the same, detailed route and final stage; sign-off build/signoff/mce_slice
+     - final (GDS)
+     - -0.060
+     - sign-off
+     - -0.0041
+     - 0
+     - 0
+     - 157.032 x 106.110
+     - 5,678
+     - 49.0%
+   * - ``mce_combiner``
+     - second pass (flow of 59e0b85): SRAM straps, clock pin on a track
+     - placement
+     - -0.005
+     - -0.027
+     - -0.003
+     - not run
+     - not run
+     - 127.764 x 127.710
+     - 6,862
+     - 52.4%
+   * - ``mce_combiner``
+     - the same, chains stitched again by clock leaf
+     - clock tree
+     - -0.009
+     - -0.096
+     - -0.015
+     - not run
+     - not run
+     - 127.764 x 127.710
+     - 7,683
+     - 57.8%
+   * - ``mce_combiner``
+     - the same
+     - global route
+     - -0.001
+     - -0.001
+     - -0.003
+     - 0
+     - not run
+     - 127.764 x 127.710
+     - 7,747
+     - 58.2%
+   * - ``mce_combiner``
+     - the same, detailed route (64 iterations) and final stage; sign-off build/signoff/mce_combiner
+     - final (GDS)
+     - +0.022
+     - 0.000
+     - -0.0014
+     - 0
+     - 1
+     - 127.764 x 127.710
+     - 7,670
+     - 58.2%
+   * - ``mce_top``
+     - views of the second-pass partitions' global route, M6 closed by the top's blockages
+     - placement
+     - -0.109
+     - -1.307
+     - -0.022
+     - not run
+     - not run
+     - 503.820 x 251.910
+     - 2,393
+     - 68.1%
+   * - ``mce_top``
+     - the same, partitions fed after the top's register tree
+     - clock tree
+     - -0.173
+     - -41.396
+     - -0.082
+     - not run
+     - not run
+     - 503.820 x 251.910
+     - 2,616
+     - 68.3%
+   * - ``mce_top``
+     - the same, non-default rules off, ten overflow iterations
+     - global route (repair stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 17,286
+     - not run
+     - 503.820 x 251.910
+     - 2,616
+     - 68.3%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
@@ -330,6 +451,11 @@ Records
   stage and its full sign-off run.
 - ``top_route.rst``: the top's first pass on partition views, its clock
   balance against the partitions, and a global route that did not converge.
+- ``route_second_pass.rst``: every level again from synthesis, with the
+  chains stitched by clock leaf, SRAM straps, clock pins on a track, the
+  partitions' M6 closed by the top's own blockages and their clocks fed
+  after the top's tree; both partitions' full sign-off runs, the ECO stage
+  that failed, and the top's global route.
 - ``scan_shift.rst``, ``xcheck.rst``, ``flat_timing.rst`` and
   ``measure.rst``: the project's own checks, their development runs and the
   runs that show them failing on a bad input.
@@ -341,4 +467,5 @@ Pictures
 ``mce_top_place.png`` show the last placed database of each level
 (``make image-LEVEL``): cell density in blue, macros in dark blue, M6 bands
 hatched in orange, pins in red. ``mce_slice_route.png`` is the slice's final
-GDS in the platform's layer colours (``make image-route-mce_slice``).
+GDS in the platform's layer colours (``make image-route-mce_slice``), and
+``mce_combiner_route.png`` the combiner's, both from the second pass.

@@ -334,8 +334,10 @@ nets, with the scan enable on ``scan_en``, so placement and its timing see
 the scan flops. The reset synchronizers' first stages have an asynchronous
 reset, map to another master and stay off scan. After global placement each
 partition's flops are stitched into one chain from ``scan_in`` to
-``scan_out``, in a serpentine over 10 um rows. A synchronizer's first stage
-is put just before the stage that it feeds.
+``scan_out``, in a serpentine over 10 um rows. Once the clock tree is built,
+each chain is stitched again leaf by leaf, so that most links join two flops
+of one clock leaf and need no hold buffer. A synchronizer's first stage is
+put just before the stage that it feeds.
 
 Top level
 ---------
@@ -550,8 +552,12 @@ The top reads an abstract of each partition, written from its placed
 database by ``flow/scripts/partition_abstract.tcl``. It runs
 ``write_abstract_lef``, which closes every layer that holds a shape, M6
 included, and then rewrites the obstructions: M1 to M5 closed over the whole
-partition, and M6 closed except in the partition's own M6 blockages, which
-are its bands. The pins and the M6 supply pins are as written.
+partition. M6 stays open in the abstract. Its closed spans (everything but
+the partition's bands) are written beside it, and the top's floorplan draws
+them as routing blockages of the top over each partition. We do it this way
+because the global router also closes the layer next to a macro's
+obstructed layers, so M6 obstructions in the abstract took M7 away over two
+thirds of each slice. The pins and the M6 supply pins are as written.
 
 There is no Liberty view of a partition yet, so the timer treats the five
 partitions as black boxes at this step. Paths into and out of them are not

@@ -10,20 +10,20 @@ the partitions. The target is ASAP7 at 1.06 GHz (0.943 ns) at the slow corner.
 
 ![Routed slice](runs/mce_slice_route.png)
 
-The slice's final GDS (run `mce_slice`, final stage, in runs/README.rst);
-the combiner's is `runs/mce_combiner_route.png`.
+The slice's final GDS from the second pass (runs/route_second_pass.rst); the
+combiner's is `runs/mce_combiner_route.png`.
 
 ## Targets and measured results
 
 Each figure names its run: `signoff` runs by their output folder, flow runs
 by their row in runs/README.rst. The function figures come from commit
-bb458fc and, for the mutants, 461cf68; coverage from a9e44e2 (the frozen
+bb458fc and, for the mutants, bab2fe6; coverage from a9e44e2 (the frozen
 RTL). The partitions' layout figures come from their full sign-off runs
-(`build/signoff/mce_slice`, `build/signoff/mce_combiner`) on the layouts
-that the flow of commit f7c4eca built. Every timing figure rests on the SRAM
-views, which are typical-only, so it is an estimate. Both partitions are
-routed and signed off in full (with misses); the top's global route had not
-ended when this was written.
+(`build/signoff/mce_slice`, `build/signoff/mce_combiner`, recorded in
+runs/signoff.csv) on the layouts that the flow of commit 59e0b85 built.
+Every timing figure rests on the SRAM views, which are typical-only, so it
+is an estimate. Both partitions are routed and signed off in full (with
+misses); the top has reached its global route.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -32,28 +32,29 @@ ended when this was written.
 | load completions, one slice alone | at least 98% | 100% | same, slice_reduce |
 | request to first replica | at most 5 cycles | 4 | every run with egress always ready |
 | last store completion to requester completion | at most 4 cycles | 3 | every run with rsp always ready |
-| testbench | ten runs pass, under 40 s together | pass, 10.6 s of runs | `signoff --only bench` |
+| testbench | ten runs pass, under 40 s together | pass, 16.7 s of runs | `signoff --only bench`, bab2fe6 |
 | coverage | 90% lines and branches | 98.9% and 98.5% | `signoff --only coverage`, build/so_cov_freeze |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` at 461cf68 |
-| mutants, slice draw | 85%, 70% in control | 24 of 30 (80%), 16 of 20 | build/signoff/mce_slice: **missed** |
-| slice setup at SS after routing | slack 0 | -0.037 ns, 72 endpoints (`rsp_ready` to the response output gates) | build/signoff/mce_slice: **missed** |
-| slice hold at FF after routing | slack 0 | -0.0045 ns, 24 scan links | build/signoff/mce_slice: **missed** |
-| slice port register skew | within 5% of the period | 53.8 ps at SS (47.15 allowed), 41.8 at TT, 38.7 at FF | build/signoff/mce_slice: **missed at SS** |
-| slice static IR drop | 0.8% | 1.03% (VDD), 1.01% (VSS) | build/signoff/mce_slice: **missed** |
-| slice DRC and LVS | no error beyond a stock block's | 2 M5 spacing markers, 1 M4 routing marker; LVS clean (0 shorts, 0 opens) | build/signoff/mce_slice: **DRC missed** |
-| slice gate-level simulation and equivalence | pass | every run passes on the final netlist; final equals synthesized | build/signoff/mce_slice |
-| slice power | | 31.8 mW on the workload at TT | build/signoff/mce_slice |
-| combiner setup at SS after routing | slack 0 | +0.011 ns | build/signoff/mce_combiner |
-| combiner hold at FF after routing | slack 0 | -0.0024 ns, 7 endpoints | build/signoff/mce_combiner: **missed** |
-| combiner static IR drop | 0.8% | 1.90% (VDD), 1.82% (VSS) | build/signoff/mce_combiner: **missed** |
-| combiner DRC, LVS, mutants | | DRC and LVS clean; 2 M5 routing markers at the clock pin; mutants pass; power 41.7 mW | build/signoff/mce_combiner: **routing missed** |
-| top | slack 0 | -0.239 ns setup, -0.064 ns hold after its clock tree | top, clock tree (runs/top_route.rst); not routed |
-| slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44% at the floorplan, 53.1% routed | slice, final stage: **missed** (hold buffers) |
-| combiner outline | square at 52% | 123.7 x 123.7 um core, 52% at the floorplan, 61.2% routed | combiner, final stage: **missed** (hold buffers) |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` at bab2fe6 |
+| mutants, slice draw | 85%, 70% in control | 30 of 30, 19 of 20 | build/signoff/mce_slice |
+| mutants, combiner draw | 85%, 70% in control | 27 of 30 (90%), 19 of 20 | build/signoff/mce_combiner |
+| slice setup at SS after routing | slack 0 | -0.060 ns, 94 endpoints (`req_valid` to the slot ingress clock gates); output `rsp_data[103]` -0.026 ns | build/signoff/mce_slice: **missed** |
+| slice hold at FF after routing | slack 0 | -0.0041 ns, 17 scan links | build/signoff/mce_slice: **missed** |
+| slice port register skew | within 5% of the period | 52.1 ps at SS (47.15 allowed), 14 registers over | build/signoff/mce_slice: **missed at SS** |
+| slice static IR drop | 0.8% | 0.65% | build/signoff/mce_slice |
+| slice DRC, routing and LVS | no error beyond a stock block's | clean | build/signoff/mce_slice |
+| slice gate-level simulation and equivalence | pass | pass; final equals synthesized | build/signoff/mce_slice |
+| slice power | | 31.7 mW on the workload at TT | build/signoff/mce_slice |
+| combiner setup at SS after routing | slack 0 | +0.022 ns | build/signoff/mce_combiner |
+| combiner hold at FF after routing | slack 0 | -0.0014 ns, 1 scan link | build/signoff/mce_combiner: **missed** |
+| combiner static IR drop | 0.8% | 1.07% (VSS), 0.97% (VDD), at a clock buffer beside the banks | build/signoff/mce_combiner: **missed** |
+| combiner DRC, routing and LVS | | DRC and LVS clean; 1 M4 routing marker at a bank pin; power 41.7 mW | build/signoff/mce_combiner: **routing missed** |
+| top | slack 0 | -0.173 ns setup (`rsp` outputs of the east slices), -0.082 ns hold after its clock tree | top, clock tree (runs/README.rst); not routed |
+| slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44.7% placed, 49.0% routed | slice, final stage: **missed** (hold buffers) |
+| combiner outline | square at 52% | 123.4 x 123.4 um core, 52.4% placed, 58.2% routed | combiner, final stage: **missed** (hold buffers) |
 | top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.87 to 11.99 um | top, spare width in the west margin |
-| binding cut of the top | at most 75% full | 66% on the global route of the previous outline, 69% by count | runs/mce_top_place.rst |
-| SLVT share | at most 32% of cells | 1.6% (slice), 4.7% (combiner), 2.0% (top) | stage summaries |
-| cells | about 106,000 with 24 SRAMs | 160,562 synthesized; 4 x 46,363 + 61,210 + 26,162 = 272,824 after repair, 24 SRAMs | stage summaries: **missed** |
+| binding cut of the top | at most 75% full | 69% by count; global route overflow 17,286, mostly M6 | runs/route_second_pass.rst |
+| SLVT share | at most 32% of cells | 3.3% (slice), 5.5% (combiner), 2.3% (top) | stage summaries |
+| cells | about 106,000 with 24 SRAMs | 160,487 synthesized; 4 x 37,729 + 55,026 + 27,290 = 233,232 after repair, 24 SRAMs | stage summaries: **missed** |
 
 ## Status
 
@@ -66,56 +67,52 @@ they should), the Python reference model, the RTL of every unit at full size,
 the self-checking testbench with all its figures met, coverage and mutants in
 CI (coverage from the freeze on), the flow of every level from synthesis to
 GDS in make (`make final-LEVEL`, one script and database a stage, with
-partition views and an ECO stage for the top), and the project's own checks:
-scan shift (`make scan-shift-LEVEL`), four-state check (`make xcheck`), flat
-timing (`make flat-timing`) and target measurements (`make measure`), each
-seen to fail on a bad input.
+partition views for the top), and the project's own checks: scan shift
+(`make scan-shift-LEVEL`), four-state check (`make xcheck`), flat timing
+(`make flat-timing`) and target measurements (`make measure`), each seen to
+fail on a bad input.
 
-Done in this pass for both partitions: routed, GDS, full `signoff run` in
-both modes (build/signoff/mce_slice and build/signoff/mce_combiner, each
-first `SIGNOFF FAIL` on the general pending rows of the earlier list; every
-failing item is now listed in signoff/pending with its figure, and the
-slice's run again with that list ends `SIGNOFF OPEN mce_slice: 20 passed;
-open: mutants, rtl, structure, routing, ir, drc, slack, clocks`), scan shift
-on their final netlists (8,974 and 9,647 flops, pass). Gate-level
-simulation, equivalence, LVS, electrical, crossings, constraints,
-placement and power pass at both; the combiner also meets setup (+0.011 ns)
-and passes DRC and its mutants. `make final-mce_combiner` stops at the
-detailed route, which ended with 2 markers; its final stage was run by its
-script on that database (runs/route_partitions.rst).
+Done in the second pass (runs/route_second_pass.rst), for both partitions:
+synthesis to GDS with the flow of 59e0b85, a full `signoff run` in both modes
+with the result recorded (`SIGNOFF OPEN mce_slice: 24 passed; open: rtl,
+slack, clocks`; the combiner's run is listed in the same record), and the
+scan shift of their final netlists (slice 8,974 flops, pass). The slice now
+passes IR drop, DRC and routing, and its own mutant draw (30 of 30). Scan
+chains are stitched again by clock leaf after the tree, which took the
+slice's hold buffers from 9,705 to 3,269. The top's global route now counts
+M7 over the partitions (the abstracts left M6 to the top's own blockages),
+and its overflow fell from 341,637 to 17,286.
 
 Open, each with its figure in signoff/pending:
 
-- The top has no detailed route: it was built on views of the partitions'
-  global-route databases, its clock tree spread the top's own registers over
-  261 ps (-0.239 ns setup), and its global route's overflow iterations did
-  not converge (runs/top_route.rst). No flat timing or four-state check on
-  final netlists has run, since those need every level's final netlist.
-- The slice misses setup by 37 ps (`rsp_ready` into the response output
-  clock gates), hold by 4.5 ps, port register skew at SS by 6.7 ps, IR drop
-  (1.03% against 0.8%) and has 3 DRC or routing markers; its ECO stage has
-  not run. Its draw of mutants catches 24 of 30 against 85%, and 759
-  registers' next states differ from the RTL in the `rtl` check (not
-  analysed yet); 67 constant outputs and 64 unread inputs lack `[[allow]]`
-  entries.
-- The combiner misses hold by 2.4 ps (7 endpoints) and IR drop (1.90%
-  against 0.8%), has 2 M5 routing markers at its clock pin, 24 constant
-  outputs without `[[allow]]`, and a `scan_out` port without a buffer.
-- Cells: 272,824 after repair against about 106,000, and utilization above
-  the floorplan targets: about 12,500 of each slice's cells and 11,000 of the
-  combiner's are hold buffers, mostly on scan links that are stitched by
-  location before the clock tree. Stitching by clock leaf after the tree is
-  the planned remedy; it has not been tried. Freeing the kit's delay cells
-  for hold repair changed nothing: repair chose `BUFx2` every time.
-- The four-state check read `scan_out[0..5]` unknown after reset on placed
-  netlists; the top's ECO stage gates every `scan_out` with `test_mode`, but
-  has not run.
-- The partitions' port budgets use an estimated top wire delay of 0.5 ps/um;
-  the top's placement showed 483 ps on the east column's `rsp` wires against
-  the 200 ps that the slice's budget leaves.
-- Three surviving mutants of the top's draw, and two more of the control
-  draw, are listed in doc/verification.rst with the reason that no port
-  shows them.
+- The top has no detailed route, GDS or sign-off run yet. Its repair after
+  global route did not finish its first pass in 70 minutes (1,273 slew
+  misses on routes that detour round the partitions), so a global route
+  without that repair went on towards detailed route. The top's own
+  registers spread over 89 ps at SS after the tree, against 47 ps. No flat
+  timing or four-state check on final netlists has run, since those need
+  every level's final netlist.
+- The `rsp` interface misses its budget at both ends: 60 ps in the slice
+  (`req_valid` and `rsp_ready` into clock gates that are clocked early) and
+  173 ps at the top, where the east slices' responses cross the die to the
+  west edge. A register stage at the top's `rsp` ports would cost one cycle,
+  within the four-cycle bar; it has not been made.
+- The slice's `rtl` check pairs registers by name, and synthesis widens the
+  memory `u_track.u_count.awaited`, which renames its 256 flops (755
+  registers read them). With the true pairing they were proved equal.
+  `memory -nomap -nowiden` in the synthesis script would keep the names; it
+  needs a new layout of the slice.
+- The ECO stage failed on the slice (its repair ignored the extracted
+  parasitics, and its detailed route routed every net again over the old
+  wires), so no level runs it. The partitions' small hold misses and the
+  scan outputs' gating with `test_mode` wait on it.
+- Cells: 233,232 after repair against about 106,000, and utilization above
+  the floorplan targets (49.0% and 58.2% routed against 44% and 52%).
+- Mutants left alive: 2 of 30 and 2 of 20 in control in the top's draw, 1
+  of 20 in the slice's control draw. doc/verification.rst gives the slice's
+  survivor and the top's survivors of the earlier bench with the reason
+  that no port shows them; which of those the current bench leaves is not
+  yet written down.
 
 The two late changes are not started.
 

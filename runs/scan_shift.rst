@@ -284,3 +284,20 @@ stage of the flow at f7c4eca, with the clock tree and hold buffers):
 
 The top has no final netlist yet, so its seven chains have been shifted on
 placed netlists only.
+
+Chains stitched by clock leaf
+-----------------------------
+
+The second pass stitches each chain again after the clock tree
+(``flow/scripts/restitch_scan.tcl``), so the final netlists hold new chain
+orders. Both shift through, on the finals of the flow of 59e0b85:
+
+.. code-block:: text
+
+   traced 8974 of 8974 scan flops on 1 chains in 7.3 s
+   scan_in to scan_out         clk        8974        8974  true      PASS
+   scan shift mce_slice: PASS, 1 chains (117 s)
+
+   traced 9647 of 9647 scan flops on 1 chains in 7.9 s
+   scan_in to scan_out         clk        9647        9647  inverted  PASS
+   scan shift mce_combiner: PASS, 1 chains (149 s)

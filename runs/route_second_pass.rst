@@ -158,3 +158,72 @@ wire load models.`` and then found no setup violation where sign-off finds
 ``Completing 50% with 501724 violations`` when it was stopped. No level runs
 the stage now (``ECO_LEVELS`` in ``mk/flow_route.mk``); the partitions'
 misses stay listed.
+
+The combiner
+------------
+
+The combiner's detailed route ran all 64 iterations and ended with one M4
+spacing marker between ``bank_data[49]`` and the pin of the partial bank
+``u_partial.g_bank[0].u_bank``. ``detail_route.tcl`` stops on it after
+writing the database, and the final stage went on from that database. Its
+full sign-off run (``signoff run signoff/mce_combiner.toml --record``,
+build/signoff/mce_combiner) ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mce_combiner (not signed off): 24 passed; open: routing, ir, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass (f7c4eca)
+     - This pass
+   * - IR drop
+     - 1.90% at a partial bank
+     - 1.07% (VSS) at a clock buffer beside the banks
+   * - Routing markers
+     - 2 M5 at the clock pin
+     - 1 M4 at a bank pin
+   * - Setup at SS, hold at FF
+     - +0.011 ns, -0.0024 ns
+     - +0.022 ns, -0.0014 ns (one scan link)
+   * - ``scan_out`` port buffer
+     - missing
+     - passes
+   * - Cell area
+     - 8,124 um2
+     - 7,670 um2
+
+Its scan shift passes on the final netlist (9,647 flops).
+
+The top
+-------
+
+With the abstracts and the clock feed changed, the top's clock tree put
+every partition within 3.2 ps of its registers' mean at SS (27 delay
+buffers), but its own port registers spread over 89 ps, and the stage ended
+at -0.173 ns setup and -0.082 ns hold. The worst setup paths are the east
+slices' ``rsp`` outputs crossing the die to the west edge
+(``u_slice3/rsp_valid`` to ``rsp3_valid``, 350 ps of wire and repeaters).
+
+The global route's first round of ten overflow iterations ended with two
+clock nets' non-default rules dropped (``GRT-0273``) and a second round
+started, as in the first pass. With the rules taken off every net at a
+level with partitions, one round ran and ended at 17,286 overflow, 14,135
+of it on M6:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             1282786        483759           37.71%             8 /  1 / 14135
+   M7             2695524        629682           23.36%             1 /  4 / 288
+   Total          8814437       2770049           31.43%            21 / 18 / 17286
+
+The repair that follows (``repair_design`` first) found 1,273 slew misses,
+among them clock pins at 1.39 ns, on routes that detour round the
+partitions, and had not finished its first pass after 70 minutes, so it was
+stopped. A global route of the same database without that repair was run
+by a copy of the stage's script outside the build folder to reach detailed
+route; its incremental route after detailed placement ran for over half an
+hour as well. The top had no detailed route when this record was written.

@@ -332,8 +332,12 @@ The sign-off's function checks on these runs gave 98.9% of the RTL lines and
 98.5% of its branches covered. What is left is the eight-lane mode of the
 combiner, the ``test_mode`` bypass of the reset synchronizers and one branch
 of the slice's table bus that a complete burst never takes. Of the mutants,
-27 of 30 drawn over all modules and 17 of 20 in control logic were caught.
-The five survivors are these.
+27 of 30 drawn over all modules and 17 of 20 in control logic were caught
+by the first bench, and 28 of 30 and 18 of 20 by the bench with the slice
+checks below (one of each draw proved equivalent). The third survivor
+below, the shorter load-result queue, is now caught by the ``backpressure``
+runs; the other four still survive. The five survivors of the first bench
+are these.
 
 * The test enable of one link's clock gate held low. It shows only with
   ``scan_en`` high, which the functional runs never drive.

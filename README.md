@@ -110,10 +110,8 @@ Open, each with its figure in signoff/pending:
 - Cells: 233,232 after repair against about 106,000, and utilization above
   the floorplan targets (49.0% and 58.2% routed against 44% and 52%).
 - Mutants left alive: 2 of 30 and 2 of 20 in control in the top's draw, 1
-  of 20 in the slice's control draw. doc/verification.rst gives the slice's
-  survivor and the top's survivors of the earlier bench with the reason
-  that no port shows them; which of those the current bench leaves is not
-  yet written down.
+  of 20 in the slice's control draw, each listed in doc/verification.rst
+  with the reason that no port shows it.
 
 The two late changes are not started.
 

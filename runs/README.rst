@@ -422,6 +422,17 @@ the detailed router's.
      - 503.820 x 251.910
      - 2,616
      - 68.3%
+   * - ``mce_top``
+     - global route as above, first detailed-route iteration only (scratch session), final stage
+     - first GDS (57,045 router violations)
+     - not timed
+     - not timed
+     - not timed
+     - 17,286
+     - 57,045
+     - 503.820 x 251.910
+     - 2,616
+     - 68.3%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
@@ -468,4 +479,5 @@ Pictures
 (``make image-LEVEL``): cell density in blue, macros in dark blue, M6 bands
 hatched in orange, pins in red. ``mce_slice_route.png`` is the slice's final
 GDS in the platform's layer colours (``make image-route-mce_slice``), and
-``mce_combiner_route.png`` the combiner's, both from the second pass.
+``mce_combiner_route.png`` the combiner's, both from the second pass, and
+``mce_top_route.png`` the top's first GDS from one detailed-route iteration.

@@ -226,4 +226,24 @@ partitions, and had not finished its first pass after 70 minutes, so it was
 stopped. A global route of the same database without that repair was run
 by a copy of the stage's script outside the build folder to reach detailed
 route; its incremental route after detailed placement ran for over half an
-hour as well. The top had no detailed route when this record was written.
+hour as well, and was stopped. ``global_route.tcl`` now leaves the repair
+and the incremental route out at a level with partitions.
+
+A scratch session then ran that global route (the same 17,286 overflow) and
+the detailed router's first iteration alone (``-droute_end_iter 0``, 14
+threads, 42 minutes), since the full route would not have ended within the
+session. It ended with 57,045 violations, most of them on M6 and at the
+partition edges:
+
+.. code-block:: text
+
+   router_violations 57045
+   ('Short', 'M6') 2859    ('Lef58EolKeepOut', 'M6') 2759    ('Metal Spacing', 'M6') 2473
+   ('Lef58EolKeepOut', 'M4') 2449    ('Lef58CutSpacingTable', 'V6') 2063    (first 36,995 markers of the report)
+
+The final stage ran on that database with the partitions' final GDS merged
+(``stream: wrote .../6_final.gds, 191 cells``, 1,260,306 filler cells), so
+the top has a first, unclean GDS (``runs/mce_top_route.png``). It is not in
+the build folder's make state and has no sign-off run: the router's later
+iterations, the top's sign-off in both modes, flat timing, the four-state
+check and the measurements remain.

@@ -23,7 +23,8 @@ RTL). The partitions' layout figures come from their full sign-off runs
 runs/signoff.csv) on the layouts that the flow of commit 59e0b85 built.
 Every timing figure rests on the SRAM views, which are typical-only, so it
 is an estimate. Both partitions are routed and signed off in full (with
-misses); the top has reached its global route.
+misses); the top has a first, unclean GDS from one detailed-route
+iteration and no sign-off run.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -48,7 +49,7 @@ misses); the top has reached its global route.
 | combiner hold at FF after routing | slack 0 | -0.0014 ns, 1 scan link | build/signoff/mce_combiner: **missed** |
 | combiner static IR drop | 0.8% | 1.07% (VSS), 0.97% (VDD), at a clock buffer beside the banks | build/signoff/mce_combiner: **missed** |
 | combiner DRC, routing and LVS | | DRC and LVS clean; 1 M4 routing marker at a bank pin; power 41.7 mW | build/signoff/mce_combiner: **routing missed** |
-| top | slack 0 | -0.173 ns setup (`rsp` outputs of the east slices), -0.082 ns hold after its clock tree | top, clock tree (runs/README.rst); not routed |
+| top | slack 0 | -0.173 ns setup (`rsp` outputs of the east slices), -0.082 ns hold after its clock tree | top, clock tree (runs/README.rst); detailed route not finished |
 | slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44.7% placed, 49.0% routed | slice, final stage: **missed** (hold buffers) |
 | combiner outline | square at 52% | 123.4 x 123.4 um core, 52.4% placed, 58.2% routed | combiner, final stage: **missed** (hold buffers) |
 | top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.87 to 11.99 um | top, spare width in the west margin |
@@ -86,13 +87,16 @@ and its overflow fell from 341,637 to 17,286.
 
 Open, each with its figure in signoff/pending:
 
-- The top has no detailed route, GDS or sign-off run yet. Its repair after
-  global route did not finish its first pass in 70 minutes (1,273 slew
-  misses on routes that detour round the partitions), so a global route
-  without that repair went on towards detailed route. The top's own
-  registers spread over 89 ps at SS after the tree, against 47 ps. No flat
-  timing or four-state check on final netlists has run, since those need
-  every level's final netlist.
+- The top has no clean detailed route and no sign-off run. Its repair
+  after global route did not finish its first pass in 70 minutes (1,273
+  slew misses on routes that detour round the partitions), so the flow now
+  goes to detailed route without it. Only the router's first iteration
+  could run in the session: 57,045 violations, mostly on M6. The final
+  stage on that database gave a first GDS with the partitions merged
+  (runs/mce_top_route.png, runs/route_second_pass.rst), outside make's
+  build state. The top's own registers spread over 89 ps at SS after the
+  tree, against 47 ps. No flat timing, four-state check or measurement on
+  final netlists has run.
 - The `rsp` interface misses its budget at both ends: 60 ps in the slice
   (`req_valid` and `rsp_ready` into clock gates that are clocked early) and
   173 ps at the top, where the east slices' responses cross the die to the

@@ -243,7 +243,11 @@ partition edges:
 
 The final stage ran on that database with the partitions' final GDS merged
 (``stream: wrote .../6_final.gds, 191 cells``, 1,260,306 filler cells), so
-the top has a first, unclean GDS (``runs/mce_top_route.png``). It is not in
+the top has a first, unclean GDS (``runs/mce_top_route.png``). The final
+stage's own timing on its extracted parasitics, with the partitions'
+global-route views, gave +0.040 ns setup at SS (``u_slice0`` to
+``req0_ready``) and -0.122 ns hold; with shorts and open spacing left in the
+route, neither figure means much yet. It is not in
 the build folder's make state and has no sign-off run: the router's later
 iterations, the top's sign-off in both modes, flat timing, the four-state
 check and the measurements remain.

@@ -78,7 +78,7 @@ synthesis to GDS with the flow of 59e0b85, a full `signoff run` in both modes
 with the result recorded (`SIGNOFF OPEN mce_slice: 24 passed; open: rtl,
 slack, clocks` and `SIGNOFF OPEN mce_combiner: 24 passed; open: routing,
 ir, slack`), and the scan shift of their final netlists (8,974 and 9,647
-flops, pass). CI (`make ci`) passed on a clean checkout of 9f159e3. The slice now
+flops, pass). CI (`make ci`) passed on clean checkouts of 9f159e3 and a92180c. The slice now
 passes IR drop, DRC and routing, and its own mutant draw (30 of 30). Scan
 chains are stitched again by clock leaf after the tree, which took the
 slice's hold buffers from 9,705 to 3,269. The top's global route now counts

@@ -7,10 +7,12 @@ KLAYOUT ?= klayout
 
 AFTER_PLACE = flow/scripts/setup.tcl flow/scripts/after_place.tcl $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc \
   $(call level_views,$(1))
-CTS_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/cts.tcl flow/scripts/restitch_scan.tcl $(if $(PARTITIONS_$(1)),flow/scripts/balance_partitions.tcl) build/$(1)/3_place.odb
+CTS_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/cts.tcl flow/scripts/restitch_scan.tcl flow/scripts/skew_clock_gates.tcl \
+  flow/scripts/gate_scan_outputs.tcl $(if $(PARTITIONS_$(1)),flow/scripts/balance_partitions.tcl) build/$(1)/3_place.odb
 GROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/global_route.tcl flow/scripts/mend_hold.tcl build/$(1)/4_cts.odb
 DROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/detail_route.tcl build/$(1)/5_1_global_route.odb
 ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/skew_clock_gates.tcl flow/scripts/mend_hold.tcl \
+  flow/scripts/gate_scan_outputs.tcl \
   build/$(1)/5_route.odb
 # Levels whose routed database goes through the ECO stage before the final
 # one; the others go from the detailed route straight to the final stage.

@@ -262,14 +262,62 @@ for {set index 0} {$index < [llength $names]} {incr index} {
     -pin_size $size -force_to_die_boundary
 }
 
-# Other pins by interface, next to the partition pins they serve. Ingress of
-# the west column rises in the west margin, and of the east column in the
-# channel east of the centre column.
+# Ingress and requester completion pins, spread evenly over the tracks of
+# their span. Left to place_pins, each 332-pin link was packed into 11 um,
+# and the detailed router's first pass left 2,000 to 4,000 markers at each
+# such cluster. Ingress of the west column rises in the west margin, the
+# north-west slice's on its outer side. Ingress of the south-east slice
+# rises below the combiner and turns into the channel east of it, and that
+# of the north-east slice rises over the south-east slice on M7, since the
+# channel alone has about 580 vertical tracks for both links.
+proc spread_pins {names edge low high layers} {
+  set slots {}
+  foreach layer $layers {
+    set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+    set tracks [expr {$edge in {bottom top} ? [$grid getGridX] : [$grid getGridY]}]
+    foreach position $tracks {
+      if {$position >= round($low * $::dbu) && $position <= round($high * $::dbu)} {
+        lappend slots [list $position $layer]
+      }
+    }
+  }
+  set slots [lsort -integer -index 0 $slots]
+  set count [llength $names]
+  if {$count > [llength $slots]} {
+    error "$count pins for [llength $slots] tracks on the $edge edge from $low to $high um"
+  }
+  set step [expr {double([llength $slots]) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $slots [expr {int(($index + 0.5) * $step)}]] position layer
+    set width [expr {[[$::tech findLayer $layer] getWidth] / double($::dbu)}]
+    set along [expr {$position / double($::dbu)}]
+    switch $edge {
+      bottom {set location [list $along 0]; set size [list $width 0.256]}
+      top {set location [list $along $::die_height]; set size [list $width 0.256]}
+      left {set location [list 0 $along]; set size [list 0.256 $width]}
+      right {set location [list $::die_width $along]; set size [list 0.256 $width]}
+    }
+    place_pin -pin_name [lindex $names $index] -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  }
+}
+set west_half [expr {$west_edge / 2}]
+set slice0_apb_gap [list [expr {$north_row + [lindex $slice_bands 0 1] + 1}] [expr {$north_row + [lindex $slice_bands 1 0] - 1}]]
+spread_pins [port_names {req0_*}] bottom 0.5 [expr {$west_half - 0.25}] {M3 M5}
+spread_pins [port_names {req2_*}] bottom [expr {$west_half + 0.25}] [expr {$west_edge - 0.5}] {M3 M5}
+spread_pins [port_names {req3_*}] bottom [expr {$east_edge - 40}] [expr {$east_edge - 0.5}] {M3 M5}
+spread_pins [port_names {req1_*}] bottom [expr {$east_edge + 0.5}] [expr {$east_edge + 40}] {M3 M5}
+
+# Requester completions of the west column: the south-west slice's below
+# its band, the north-west slice's from the middle channel up to the APB
+# pins, so that only a short run of each link shares the channel with the
+# combiner links
+spread_pins [port_names {rsp2_*}] left 0.5 [expr {$south_row + [lindex $slice_bands 0 1] - 0.5}] {M4}
+spread_pins [port_names {rsp0_*}] left [expr {$middle - $channel / 2 + 0.2}] [expr {[lindex $slice0_apb_gap 0] - 0.5}] {M4}
+
+# Other pins by interface, next to the partition pins they serve
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M3 M5 M7}
-set slice0_apb_gap [list [expr {$north_row + [lindex $slice_bands 0 1] + 1}] [expr {$north_row + [lindex $slice_bands 1 0] - 1}]]
-set_io_pin_constraint -pin_names [port_names {rsp0_* clk rst_n}] -region left:[expr {$middle - $channel / 2 + 0.2}]-[expr {$middle + $channel / 2 - 0.2}]
-set_io_pin_constraint -pin_names [port_names {rsp2_*}] -region left:0.5-[expr {$south_row + [lindex $slice_bands 0 1]}]
+set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region left:[expr {$middle - $channel / 2 + 0.2}]-[expr {$middle + $channel / 2 - 0.2}]
 set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] -region left:[join $slice0_apb_gap -]
 foreach {ports slice} {cpl1_* u_slice1 cpl3_* u_slice3} {
   lassign [pin_span $partition($slice) cpl_* y] low high
@@ -279,7 +327,5 @@ foreach {ports slice} {{rep0_* rep2_*} u_slice0 {rep1_* rep3_*} u_slice1} {
   lassign [pin_span $partition($slice) rep_* x] low high
   set_io_pin_constraint -pin_names [port_names $ports] -region top:[expr {$low - 1}]-[expr {$high + 1}]
 }
-set_io_pin_constraint -pin_names [port_names {req0_* req2_*}] -region bottom:0.5-$west_edge
-set_io_pin_constraint -pin_names [port_names {req1_* req3_*}] -region bottom:[expr {$east_edge - 40}]-[expr {$east_edge - 1}]
 set centre [expr {($centre_west + $centre_east) / 2}]
 set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]

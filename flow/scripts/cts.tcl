@@ -160,6 +160,14 @@ global_connect
 source [file join $flow_dir scripts restitch_scan.tcl]
 restitch_scan_by_leaf
 
+# The top's scan outputs leave the block, so they are gated by test_mode
+# here; a partition's scan output only feeds the top's chain port
+if {[info exists level_partitions]} {
+  source [file join $flow_dir scripts gate_scan_outputs.tcl]
+  gate_scan_outputs
+  global_connect
+}
+
 # Each partition's clock pin is fed from its clock source by a chain of
 # buffers about 100 um apart, on the straight line from the source port to
 # the pin; a buffer that would fall on a partition goes to the nearest
@@ -235,6 +243,16 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 dict for {corner text} [port_register_spread] {
   puts "Clock arrival at $corner before repair: $text"
+}
+
+# Clock gates whose enable comes from an input port in the same cycle sit
+# above their registers in the tree and miss setup by up to 60 ps (the
+# slice's slot ingress and response output gates). A level that sets
+# clock_gate_skew_ps delays such a gate's clock within that window of the
+# mean, as far as its registers' own outgoing slack allows.
+if {[info exists clock_gate_skew_ps]} {
+  source [file join $flow_dir scripts skew_clock_gates.tcl]
+  skew_clock_gates $clock_gate_skew_ps
 }
 
 # Setup at SS, then hold at FF with a margin for the flat timing of the top.

@@ -48,42 +48,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Every scan output port, whether a flop of this level or a partition's
-# pin drives it
-set scan_gates 0
-set test_net [[$block findBTerm test_mode] getNet]
-foreach port [$block getBTerms] {
-  if {![string match scan_out* [$port getName]]} {
-    continue
-  }
-  set net [$port getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq ""} {
-    error "no driver on [$port getName]"
-  }
-  set suffix [regsub -all {[^A-Za-z0-9]+} [$port getName] _]
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$suffix]
-  set gated [odb::dbNet_create $block scan_out_gated_$suffix]
-  $port disconnect
-  $port connect $gated
-  [$gate findITerm A] connect $net
-  [$gate findITerm B] connect $test_net
-  [$gate findITerm Y] connect $gated
-  # beside the port: the gate then drives only the short wire to it
-  set box [$port getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  incr scan_gates
-}
-puts "Scan outputs gated by test_mode: $scan_gates"
+source [file join $flow_dir scripts gate_scan_outputs.tcl]
+gate_scan_outputs
 global_connect
 
 # Clock gates, then setup and hold

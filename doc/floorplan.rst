@@ -485,11 +485,16 @@ Pins
 ~~~~
 
 Pins sit next to the partition pins that they serve, on the sides that the
-specification names. Most are placed by ``place_pins`` within regions taken
-from the partitions' own pin positions, one track apart, on M4 and M6 on the
-west and east edges and on M3, M5 and M7 on the north and south edges. The
-pins of the wires that cross a slice on M6 are placed by the script on the
-M6 tracks of that slice's bands.
+specification names. The links whose wires rise or run in the margins
+(``req{k}_*``, ``rsp0_*`` and ``rsp2_*``) are spread by the script evenly over
+the tracks of their span: left to ``place_pins``, each 332-pin link was
+packed into about 11 um of edge next to the cells that it serves, and the
+detailed router's first iteration left 2,000 to 4,000 markers at each such
+cluster (``runs/route_second_pass.rst``). The pins of the wires that cross a
+slice on M6 are placed by the script on the M6 tracks of that slice's bands.
+The rest are placed by ``place_pins`` within regions taken from the
+partitions' own pin positions, one track apart, on M4 and M6 on the west and
+east edges and on M3, M5 and M7 on the north and south edges.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -497,12 +502,21 @@ M6 tracks of that slice's bands.
    * - Ports
      - Edge
      - Place
-   * - ``req0_*``, ``req2_*``
+   * - ``req0_*``
      - south
-     - under the west margin, where the wires rise
-   * - ``req1_*``, ``req3_*``
+     - the outer half of the west margin, on M3 and M5
+   * - ``req2_*``
      - south
-     - the 40 um west of the east column, under the channel where they rise
+     - the inner half of the west margin, on M3 and M5
+   * - ``req3_*``
+     - south
+     - the 40 um west of the east column, on M3 and M5, under the top's
+       area below the combiner and the channel
+   * - ``req1_*``
+     - south
+     - the first 40 um under ``u_slice3``, on M3 and M5; the wires rise over
+       that slice on M7, since the channel east of the combiner has about
+       580 vertical tracks for both east links
    * - ``scan_*``, ``test_mode``
      - south
      - the middle of the centre column
@@ -518,15 +532,18 @@ M6 tracks of that slice's bands.
    * - ``cpl2_*``
      - east
      - on M6, at the bands of ``u_slice3``
-   * - ``rsp0_*``, ``clk``, ``rst_n``
+   * - ``clk``, ``rst_n``
      - west
      - the middle channel's height
+   * - ``rsp0_*``
+     - west
+     - on M4, from the middle channel up to the APB pins
    * - ``rsp1_*``
      - west
      - on M6, at the bands of ``u_slice0``
    * - ``rsp2_*``
      - west
-     - the south margin and the lower band of ``u_slice2``
+     - on M4, from the south edge to the top of the lower band of ``u_slice2``
    * - ``rsp3_*``
      - west
      - on M6, at the bands of ``u_slice2``

@@ -15,3 +15,4 @@ help:
 	@echo "make place-mce_slice, place-mce_combiner, place-mce_top"
 	@echo "make final-mce_slice, final-mce_combiner, final-mce_top   each level to GDS"
 	@echo "make xcheck    four-state check of the netlists after reset (Icarus)"
+	@echo "make signoff   every level to GDS, signoff run at each level, then scan-shift, xcheck, flat-timing, measure"

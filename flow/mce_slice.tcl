@@ -23,13 +23,6 @@ set max_route_layer M6
 # Placement
 set place_density 0.55
 
-# Clock tree and repair. The port-enabled clock gates may come up to 35 ps
-# after the mean, inside the 47 ps window of the port registers. Hold is
-# repaired with 15 ps of margin, since the final sign-off found scan links
-# 4 ps short with 8.
-set clock_gate_skew_ps 35
-set hold_margin_ps 15
-
 # Scan: one chain on clk
 set scan_chains {clk {scan_in scan_out}}
 set place_options {}

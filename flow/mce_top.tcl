@@ -55,6 +55,10 @@ set route_adjustments {M6 0.10 M7 0.10}
 # takes what overflow is left
 set route_congestion_iterations 10
 set route_allow_congestion 1
+# With that overflow the detailed router's first iterations take about an
+# hour each at 8 threads, so it stops after the second, and the markers
+# that are left stand as the route's result
+set route_end_iteration 1
 
 # Placement
 set place_density 0.3

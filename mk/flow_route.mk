@@ -7,7 +7,7 @@ KLAYOUT ?= klayout
 
 AFTER_PLACE = flow/scripts/setup.tcl flow/scripts/after_place.tcl $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc \
   $(call level_views,$(1))
-CTS_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/cts.tcl flow/scripts/restitch_scan.tcl flow/scripts/skew_clock_gates.tcl \
+CTS_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/cts.tcl flow/scripts/restitch_scan.tcl \
   flow/scripts/gate_scan_outputs.tcl $(if $(PARTITIONS_$(1)),flow/scripts/balance_partitions.tcl) build/$(1)/3_place.odb
 GROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/global_route.tcl flow/scripts/mend_hold.tcl build/$(1)/4_cts.odb
 DROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/detail_route.tcl build/$(1)/5_1_global_route.odb

@@ -154,7 +154,7 @@ proc repair_hold {} {
     error "no delay cells in the libraries"
   }
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin [expr {[info exists ::hold_margin_ps] ? $::hold_margin_ps : 8}] -max_buffer_percent 40
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 40
   set_dont_use $delay_cells
   set counts {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -245,16 +245,6 @@ dict for {corner text} [port_register_spread] {
   puts "Clock arrival at $corner before repair: $text"
 }
 
-# Clock gates whose enable comes from an input port in the same cycle sit
-# above their registers in the tree and miss setup by up to 60 ps (the
-# slice's slot ingress and response output gates). A level that sets
-# clock_gate_skew_ps delays such a gate's clock within that window of the
-# mean, as far as its registers' own outgoing slack allows.
-if {[info exists clock_gate_skew_ps]} {
-  source [file join $flow_dir scripts skew_clock_gates.tcl]
-  skew_clock_gates $clock_gate_skew_ps
-}
-
 # Setup at SS, then hold at FF with a margin for the flat timing of the top.
 # Every move here updates the required times of the whole design, so setup
 # repair is held to the worst paths and a bounded number of moves.

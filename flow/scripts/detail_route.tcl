@@ -8,15 +8,20 @@ if {![grt::have_routes]} {
   error "the database holds no global route"
 }
 
+# A level may stop the router after a given iteration (route_end_iteration)
+set route_args {}
+if {[info exists route_end_iteration]} {
+  lappend route_args -droute_end_iter $route_end_iteration
+}
 detailed_route \
-  -output_drc [stage_report 5_route_drc.rpt] -drc_report_iter_step 10 -verbose 1
+  -output_drc [stage_report 5_route_drc.rpt] -drc_report_iter_step 10 -verbose 1 {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 
 set antenna_nets [check_antennas -report_file [stage_report 5_route_antennas.rpt]]
 if {$antenna_nets > 0} {
   repair_antennas -jumper_only -iterations 5
   detailed_route \
-    -output_drc [stage_report 5_route_drc.rpt] -verbose 1
+    -output_drc [stage_report 5_route_drc.rpt] -verbose 1 {*}$route_args
   set violations [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file [stage_report 5_route_antennas.rpt]]
 }

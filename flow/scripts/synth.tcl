@@ -47,27 +47,8 @@ if {[info exists synth_keep_registers] && [llength $synth_keep_registers]} {
   }
 }
 
-# No FSM recoding, so that state registers keep their RTL names. The coarse
-# steps are synth's own, but memories are never widened: widening merged the
-# slice's completion count words four to one and renamed their flops after
-# the merged words, so registers no longer matched the RTL by name.
-synth -flatten -top $design_top -nofsm -run :coarse
-yosys proc
-check
-flatten
-opt_expr
-opt_clean
-check
-opt -nodffe -nosdff
-opt
-wreduce
-peepopt
-opt_clean
-alumacc
-share
-opt
-memory -nomap -nowiden
-opt_clean
+# No FSM recoding, so that state registers keep their RTL names
+synth -flatten -top $design_top -nofsm -run :fine
 synth -top $design_top -nofsm -run fine:check -noabc
 opt -purge
 

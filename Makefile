@@ -15,4 +15,5 @@ help:
 	@echo "make place-mce_slice, place-mce_combiner, place-mce_top"
 	@echo "make final-mce_slice, final-mce_combiner, final-mce_top   each level to GDS"
 	@echo "make xcheck    four-state check of the netlists after reset (Icarus)"
+	@echo "make handoff   the top's hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC"
 	@echo "make signoff   every level to GDS, signoff run at each level, then scan-shift, xcheck, flat-timing, measure"

@@ -433,12 +433,57 @@ the detailed router's.
      - 503.820 x 251.910
      - 2,616
      - 68.3%
+   * - ``mce_slice``
+     - synthesis without memory widening, port-enabled gates skewed, 15 ps hold margin (flow of bd9ae12, stopped in detailed route and reverted)
+     - clock tree
+     - -0.047
+     - -1.426
+     - 0.000
+     - not run
+     - not run
+     - 157.032 x 106.110
+     - 5,785
+     - 49.2%
+   * - ``mce_top``
+     - third pass: ingress and requester completion pins spread over their spans
+     - placement
+     - -0.103
+     - -1.170
+     - -0.023
+     - not run
+     - not run
+     - 503.820 x 251.910
+     - 2,401
+     - 68.1%
+   * - ``mce_top``
+     - the same, scan outputs gated by ``test_mode``
+     - clock tree
+     - -0.221
+     - -12.371
+     - +0.001
+     - not run
+     - not run
+     - 503.820 x 251.910
+     - 2,618
+     - 68.3%
+   * - ``mce_top``
+     - the same, ten overflow iterations
+     - global route (no repair), timed on global-route parasitics
+     - -0.549
+     - -293.571
+     - -0.263
+     - 23,869
+     - not run
+     - 503.820 x 251.910
+     - 2,618
+     - 68.3%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
 added (44% for the slice, 52% for the combiner at the floorplan). At the
-top the partitions count as macros. They have no timing views yet, so the
-top's figures leave out every path into and out of them.
+top the partitions count as macros, timed by their views (written from
+their global-route databases up to the top's route, and from their final
+databases for sign-off).
 
 Records
 -------

@@ -1,5 +1,5 @@
-# Timing view of a partition for the top, at one corner:
-# PARTITION=mce_slice CORNER=ss SOURCE=build/mce_slice/6_final.odb
+# Timing view of a partition for the top, or of a level for hand-off, at
+# one corner: PARTITION=mce_slice CORNER=ss SOURCE=build/mce_slice/6_final.odb
 # SPEF=build/mce_slice/6_final.spef VIEWS=build/mce_top/signoff_views
 # (SPEF empty: wires estimated from placement)
 #
@@ -25,6 +25,13 @@ foreach lib [kit_libs $tag $vt_flavours] {
 }
 foreach macro $kit_macros {
   read_liberty [macro_lib $macro]
+}
+
+# A level with hardened partitions reads their views from PARTITION_VIEWS
+if {[info exists level_partitions]} {
+  foreach master $level_partitions {
+    read_liberty [file join $::env(PARTITION_VIEWS) ${master}_$corner.lib]
+  }
 }
 read_db $::env(SOURCE)
 set block [ord::get_db_block]
@@ -80,3 +87,9 @@ report_parasitic_annotation
 set view [file join $::env(VIEWS) ${partition}_$corner.lib]
 write_timing_model -library_name ${partition}_$corner -cell_name $partition $view
 puts "Timing view of $partition at $corner: $view"
+
+# Abstract for integration (LEF set), from the final database
+if {[info exists ::env(LEF)] && $::env(LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF)
+  puts "Abstract of $partition: $::env(LEF)"
+}

@@ -4,6 +4,17 @@ source [file join [file dirname [info script]] after_place.tcl]
 load_built_stage $::env(FINAL_SOURCE)
 set block [ord::get_db_block]
 
+# A net that carries a port's name but is no longer the port's net (the
+# top's scan outputs, gated after the tree) is renamed, or the netlist
+# would drive the port from both nets
+foreach bterm [$block getBTerms] {
+  set stale [$block findNet [$bterm getName]]
+  if {$stale ne "NULL" && $stale ne [$bterm getNet]} {
+    $stale rename "[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]inner"
+    puts "Net [$bterm getName] renamed to [$stale getName]"
+  }
+}
+
 # Filler in every gap of every row. No decap here: placed after routing it
 # can break spacing to the wires over it.
 # Each threshold flavour has its own implant, so each takes its own filler

@@ -301,3 +301,40 @@ orders. Both shift through, on the finals of the flow of 59e0b85:
    traced 9647 of 9647 scan flops on 1 chains in 7.9 s
    scan_in to scan_out         clk        9647        9647  inverted  PASS
    scan shift mce_combiner: PASS, 1 chains (149 s)
+
+The top's final netlist
+-----------------------
+
+The top's first final netlist of the third pass stopped the tracer, which
+does its job here: the scan outputs, gated by ``test_mode`` after the tree,
+were each driven from two nets (``FAIL: mce_top: net scan_out[0] has two
+drivers``). With the final stage's rename (commit 6372eab), the tracer then
+stopped at the gate itself, since it followed buffers and inverters only.
+It now passes an ``AND2`` whose B input is a port held high in shift,
+through buffers, and a new fault case ties that input low
+(``tests/cases/scan_shift_output_gate_open.json``):
+
+.. code-block:: text
+
+   fault output_gate_open: scan_out_gate_scan_out_5_/B (test_mode) now 1'b0 on the chain to scan_out[5]
+   FAIL: mce_top: chain to scan_out[5] reaches AND2x2_ASAP7_75t_L scan_out_gate_scan_out_5_/Y
+   fault output_gate_open: failed as expected (reaches AND2x2_ASAP7_75t_L scan_out_gate_scan_out_5_/Y)
+
+``make scan-shift-mce_top`` on the top's final netlist with the partitions'
+second-pass finals shifts all 47,360 flops:
+
+.. code-block:: text
+
+   traced 47360 of 47360 scan flops on 7 chains in 8.6 s
+   verilator build 246 s, 28973 shift cycles in 22.4 s
+
+   chain                       clock     flops  inversions  parity    result
+   scan_in[0] to scan_out[0]   clk        8974        8974  true      PASS via u_slice0
+   scan_in[1] to scan_out[1]   clk        8974        8974  true      PASS via u_slice1
+   scan_in[2] to scan_out[2]   clk        8974        8974  true      PASS via u_slice2
+   scan_in[3] to scan_out[3]   clk        8974        8974  true      PASS via u_slice3
+   scan_in[4] to scan_out[4]   clk        9647        9647  inverted  PASS via u_combiner
+   scan_in[5] to scan_out[5]   clk        1507        1507  inverted  PASS
+   scan_in[6] to scan_out[6]   pclk        310         310  true      PASS
+
+   scan shift mce_top: PASS, 7 chains (278 s)

@@ -163,6 +163,28 @@ Nothing has been changed for this yet. Either the stitching ends each chain
 on a flop with a functional reset, or the top gates its ``scan_out`` pins
 with ``test_mode``. Until then ``make xcheck`` fails on these six outputs.
 
+Final netlists
+--------------
+
+The top's scan outputs are now gated by ``test_mode`` at the clock tree
+stage (``flow/scripts/gate_scan_outputs.tcl``). The first final netlist of
+the top still failed, on all seven scan outputs: the gated net was new, and
+the old net kept the port's name, so ``write_verilog`` drove each
+``scan_out[k]`` from both nets. The final stage now renames such a net
+(commit 6372eab). ``make xcheck`` on the three final netlists (commit
+6372eab, top of the third pass, partitions of the second) then passes:
+
+.. code-block:: text
+
+   netlist build/mce_top/6_final.v 2026-12-20T20:50:32 6f13036114b857fd
+   netlist build/mce_slice/6_final.v 2026-12-20T20:43:28 ff8283c479897853
+   netlist build/mce_combiner/6_final.v 2026-12-20T20:43:32 d23b03e7f9452d75
+   XCHECK NOTE core control outputs first all known at core cycle 2 (2.832 ns)
+   XCHECK NOTE 455 core samples, 41 APB samples, 458 core cycles, 323 internal samples, 0 unknown
+   compile 38 s
+   simulation 36 s
+   xcheck: PASS (6_final)
+
 Fault run
 ---------
 

@@ -291,6 +291,24 @@ class Tracer:
         self.clock_roots[key] = root
         return root
 
+    def held_high(self, module, net):
+        """Whether a net is a port held high in shift, through buffers only."""
+        drivers = self.drivers(module)
+        for _ in range(1000):
+            source = drivers.get(net)
+            if source is None:
+                return False
+            if source[0] == "port":
+                return net in HELD_HIGH
+            if source[0] == "assign":
+                net = source[1]
+                continue
+            cell, pins = module.instances[source[1]]
+            if not re.match(r"(BUF|HB)", cell):
+                return False
+            net = pins["A"][0]
+        return False
+
     def trace(self, module, scan_out, scan_in, path=""):
         """Flops from scan_in to scan_out, and the inversions between them, traced backwards."""
         drivers = self.drivers(module)
@@ -336,6 +354,8 @@ class Tracer:
             elif re.match(r"(INV|CKINV)", cell) and pin == "Y":
                 inversions += 1
                 net = pins["A"][0]
+            elif re.match(r"AND2", cell) and pin == "Y" and self.held_high(module, pins["B"][0]):
+                net = pins["A"][0]
             else:
                 raise NetlistError(f"{module.name}: chain to {scan_out} reaches {cell} {instance}/{pin}")
             if net.startswith("1'b"):
@@ -380,7 +400,7 @@ def apply_fault(fault, netlist, chains, out_path):
     chain = chains[fault["chain"]]
     flops = chain["flops"]
     position = int(fault["position"] * (len(flops) - 1))
-    target = flops[position]
+    target = fault.get("instance", flops[position])
     if "/" in target:
         raise NetlistError("faults inside a partition are not supported")
     text = Path(netlist).read_text()
@@ -404,8 +424,9 @@ def apply_fault(fault, netlist, chains, out_path):
     else:
         raise NetlistError(f"fault: unknown edit {fault['edit']}")
     _, start, end = connection(target, fault["pin"])
-    print(f"fault {fault['name']}: {target}/{fault['pin']} ({text[start:end].strip()}) now {value.strip()}, "
-          f"flop {position + 1} of {len(flops)} on the chain to {fault['chain']}")
+    where = "" if "instance" in fault else f", flop {position + 1} of {len(flops)}"
+    print(f"fault {fault['name']}: {target}/{fault['pin']} ({text[start:end].strip()}) now {value.strip()}"
+          f"{where} on the chain to {fault['chain']}")
     Path(out_path).write_text(text[:start] + value + text[end:])
 
 

@@ -282,8 +282,8 @@ stage of the flow at f7c4eca, with the clock tree and hold buffers):
 
    scan shift mce_combiner: PASS, 1 chains (117 s)
 
-The top has no final netlist yet, so its seven chains have been shifted on
-placed netlists only.
+The top's seven chains were shifted on placed netlists first; its final
+netlist is shifted below.
 
 Chains stitched by clock leaf
 -----------------------------

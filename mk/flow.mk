@@ -34,8 +34,10 @@ level_views = $(foreach partition,$(PARTITIONS_$(1)),build/$(1)/views/$(partitio
 # they stand, without asking make to bring those up to date first (for a
 # top run while the partitions' own later stages are running)
 view_source = $(if $(VIEWS_PREBUILT),,build/$(1)/$(VIEW_STAGE).odb)
+# Sign-off also reads a typical view, for power
+SIGNOFF_VIEW_CORNERS := ss tt ff
 signoff_views = $(foreach partition,$(PARTITIONS_$(1)),\
-  $(foreach corner,$(VIEW_CORNERS),build/$(1)/signoff_views/$(partition)_$(corner).lib))
+  $(foreach corner,$(SIGNOFF_VIEW_CORNERS),build/$(1)/signoff_views/$(partition)_$(corner).lib))
 
 FLOW_COMMON = flow/platform.tcl flow/$(1).tcl
 SYNTH_INPUTS = flow/scripts/synth.tcl $(call FLOW_COMMON,$(1)) designs/$(1).json $(call flow_rtl,$(1))
@@ -136,6 +138,10 @@ build/$(1)/views/$(2)_$(3).lib: build/$(1)/views/.$(2)_$(3).hash
 	  || { tail -20 build/$(1)/logs/2_view_$(2)_$(3).log; exit 1; }
 	@grep '^Timing view of' build/$(1)/logs/2_view_$(2)_$(3).log
 
+.PRECIOUS: build/$(1)/views/.$(2)_$(3).hash
+endef
+
+define flow_signoff_view
 build/$(1)/signoff_views/.$(2)_$(3).hash: build/$(2)/6_final.odb FORCE
 	$$(call flow_hash,$$@,$$(call SIGNOFF_VIEW_INPUTS,$(2)),$(OPENROAD) -version)
 
@@ -146,9 +152,10 @@ build/$(1)/signoff_views/$(2)_$(3).lib: build/$(1)/signoff_views/.$(2)_$(3).hash
 	  || { tail -20 build/$(1)/logs/7_view_$(2)_$(3).log; exit 1; }
 	@grep '^Timing view of' build/$(1)/logs/7_view_$(2)_$(3).log
 
-.PRECIOUS: build/$(1)/views/.$(2)_$(3).hash build/$(1)/signoff_views/.$(2)_$(3).hash
+.PRECIOUS: build/$(1)/signoff_views/.$(2)_$(3).hash
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach partition,$(PARTITIONS_$(level)),$(foreach corner,$(VIEW_CORNERS),$(eval $(call flow_view,$(level),$(partition),$(corner))))))
+$(foreach level,$(FLOW_LEVELS),$(foreach partition,$(PARTITIONS_$(level)),$(foreach corner,$(SIGNOFF_VIEW_CORNERS),$(eval $(call flow_signoff_view,$(level),$(partition),$(corner))))))
 
 .PHONY: signoff-views-mce_top
 signoff-views-mce_top: $(call signoff_views,mce_top)

@@ -12,8 +12,8 @@ handoff: final-$(HANDOFF_LEVEL) signoff-views-$(HANDOFF_LEVEL)
 	cp build/$(HANDOFF_LEVEL)/6_final.v $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v
 	cp build/$(HANDOFF_LEVEL)/6_final.spef $(HANDOFF_DIR)/$(HANDOFF_LEVEL).spef
 	cp constraints/$(HANDOFF_LEVEL).func.sdc constraints/$(HANDOFF_LEVEL).shift.sdc $(HANDOFF_DIR)/
-	@for corner in $(VIEW_CORNERS); do \
-	  lef=$$([ $$corner = $(firstword $(VIEW_CORNERS)) ] && echo $(HANDOFF_DIR)/$(HANDOFF_LEVEL).lef); \
+	@for corner in $(SIGNOFF_VIEW_CORNERS); do \
+	  lef=$$([ $$corner = $(firstword $(SIGNOFF_VIEW_CORNERS)) ] && echo $(HANDOFF_DIR)/$(HANDOFF_LEVEL).lef); \
 	  PARTITION=$(HANDOFF_LEVEL) CORNER=$$corner SOURCE=build/$(HANDOFF_LEVEL)/6_final.odb \
 	    SPEF=build/$(HANDOFF_LEVEL)/6_final.spef VIEWS=$(HANDOFF_DIR) LEF=$$lef \
 	    PARTITION_VIEWS=build/$(HANDOFF_LEVEL)/signoff_views \

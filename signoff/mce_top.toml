@@ -28,13 +28,13 @@ sdc = ["constraints/mce_top.shift.sdc"]
 name = "mce_slice"
 lef = "build/mce_top/views/mce_slice.lef"
 gds = "build/mce_slice/6_final.gds"
-lib = { slow = "build/mce_top/signoff_views/mce_slice_ss.lib", fast = "build/mce_top/signoff_views/mce_slice_ff.lib" }
+lib = { slow = "build/mce_top/signoff_views/mce_slice_ss.lib", typical = "build/mce_top/signoff_views/mce_slice_tt.lib", fast = "build/mce_top/signoff_views/mce_slice_ff.lib" }
 
 [[macro]]
 name = "mce_combiner"
 lef = "build/mce_top/views/mce_combiner.lef"
 gds = "build/mce_combiner/6_final.gds"
-lib = { slow = "build/mce_top/signoff_views/mce_combiner_ss.lib", fast = "build/mce_top/signoff_views/mce_combiner_ff.lib" }
+lib = { slow = "build/mce_top/signoff_views/mce_combiner_ss.lib", typical = "build/mce_top/signoff_views/mce_combiner_tt.lib", fast = "build/mce_top/signoff_views/mce_combiner_ff.lib" }
 
 # SRAMs inside the partitions
 [[macro]]

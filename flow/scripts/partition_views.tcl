@@ -16,8 +16,8 @@ source $flow_dir/platform.tcl
 source $flow_dir/$partition.tcl
 source [file join $platform_dir liberty_suppressions.tcl]
 
-if {$corner ni $corner_names} {
-  error "unknown corner $corner (known: $corner_names)"
+if {![dict exists $corner_lib_tag $corner]} {
+  error "unknown corner $corner (known: [dict keys $corner_lib_tag])"
 }
 set tag [dict get $corner_lib_tag $corner]
 foreach lib [kit_libs $tag $vt_flavours] {

@@ -45,6 +45,17 @@ proc restitch_source_flop {net} {
   }
 }
 
+# Input pins and ports that a net drives
+proc restitch_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Buffers left driving nothing are removed, back along their inputs
 proc restitch_sweep {net} {
   set removed 0
@@ -140,21 +151,17 @@ proc restitch_scan_by_leaf {} {
     if {$last eq ""} {
       error "chain $scan_in: the scan output is not driven by a scan flop"
     }
-    # The pin on the last flop's own output net that leads to the port
+    # The pin where the path to the port leaves the last flop's fanout:
+    # back from the port along buffers that drive nothing else. Where the
+    # buffer tree of the flop's output also feeds its functional loads, the
+    # chain is cut off at that point, or the new last flop would take over
+    # the old one's functional loads.
     set last_net [[$last findITerm QN] getNet]
-    if {$tail_net eq $last_net} {
-      set tail_pin $port
-    } else {
-      set net $tail_net
-      while {1} {
-        set driver [restitch_driver $net]
-        set input [$driver findITerm A]
-        if {[$input getNet] eq $last_net} {
-          set tail_pin $input
-          break
-        }
-        set net [$input getNet]
-      }
+    set tail_pin $port
+    set net $tail_net
+    while {$net ne $last_net && [restitch_loads $net] == 1} {
+      set tail_pin [[restitch_driver $net] findITerm A]
+      set net [$tail_pin getNet]
     }
 
     # Leaves and their flops; first stages wait for the flop they feed

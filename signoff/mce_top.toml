@@ -55,3 +55,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
+
+# Registers are 32-bit words at byte addresses, so the two low address bits
+# select nothing
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[1]", "apb_paddr[0]"]
+reason = "Byte address of 32-bit registers; bits 1:0 are ignored (Geislingen-MCE interface, Top-level ports)."

@@ -62,3 +62,55 @@ reason = "scan flops and chains are added by the layout flow"
 what = "unread_input"
 names = ["apb_paddr[1]", "apb_paddr[0]"]
 reason = "Byte address of 32-bit registers; bits 1:0 are ignored (Geislingen-MCE interface, Top-level ports)."
+
+# Crossings between pclk and clk: toggle handshakes through two-flop
+# synchronizers, with the data that each toggle qualifies held in its
+# source domain until the other side has acknowledged it
+[[crossing]]
+scheme = "synchroniser"
+from = ["clear_ack_reg", "clear_toggle_reg", "cmd_ack_toggle_reg", "cmd_toggle_reg", "core_ready_reg", "stat_ack_reg", "stat_toggle_reg"]
+reason = "Toggles, acknowledges and the core_ready level, each into an mce_sync of the other domain (Top level, Clock crossings)."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage_reg", "u_core_reset_to_apb.first_stage_reg"]
+reason = "Core reset, asserted asynchronously and released through two-flop synchronizers in each domain (Top level, Resets)."
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage_reg", "u_apb_reset_to_core.first_stage_reg"]
+reason = "APB reset, asserted asynchronously and released through two-flop synchronizers in each domain (Top level, Resets)."
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_end_in_reset_reg"]
+reason = "The pclk ends' reset level, synchronized into clk, holds the clk ends of the handshakes in reset (Top level, Handshake resets)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["cmd_write_reg", "cmd_target[*]_reg", "cmd_slice[*]_reg", "cmd_index[*]_reg", "cmd_data[*]_reg"]
+reason = "Command register, held from the change of cmd_toggle until cmd_ack_toggle returns (Top level, Table command)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["answer_data[*]_reg"]
+reason = "Answer beats, held from the change of cmd_ack_toggle until the next command (Top level, Table command)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["stat_hold[*]_reg"]
+reason = "Status sample, held from the change of stat_toggle until stat_ack returns (Top level, Combiner status)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["clear_slices[*]_reg"]
+reason = "Slices to clear, held from the change of clear_toggle until clear_ack returns (Top level, Clear)."
+
+# Partition outputs that their own logic holds constant have no arc in the
+# partitions' timing views, so they look asynchronous here
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.rsp_hdr", "u_slice*.rep_hdr", "u_slice*.cmb_status", "u_combiner.stat_word"]
+reason = "Header and status bits that the slice and the combiner hold constant, each listed under constant_output in its own configuration (Geislingen-MCE interface, Links and Combiner status and the late changes)."

@@ -110,7 +110,100 @@ present places, before the slice is synthesized again.
 The top's detailed route
 ------------------------
 
-With about 24,000 overflow the router's iterations take about an hour each,
-so the top stops after its second (``route_end_iteration`` in
-``flow/mce_top.tcl``), and the markers that are left stand as the route's
-result.
+With about 24,000 overflow the router's iterations take 35 to 40 minutes
+each at 14 threads, so the top stops after its second
+(``route_end_iteration`` in ``flow/mce_top.tcl``), and the markers that are
+left stand as the route's result. Spreading the pins did not lower the
+first iteration's count (58,527 against 57,045); the second iteration took
+it to 28,760:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 58527.      (iteration 0, 34 min 48 s)
+   [INFO DRT-0199]   Number of violations = 28760.      (iteration 1)
+   router_violations 28760
+   antenna_nets 0
+   unrouted_nets 0
+
+Half of the markers of the last report lie in one 5 um square at the
+north-west corner of the combiner, x = 185 to 190 um and y = 200 to 205 um
+(6,894), on two-pin repeater nets of the east column's requester
+completions that run from x = 339 um over the combiner's upper M6 band to
+x = 120 to 160 um in the middle channel. The rest follow the columns of the
+global route's map. Shorts on M6 (3,882) and end-of-line keep-outs on M4 to
+M7 lead.
+
+The final stage
+---------------
+
+The final stage merged the partitions' GDS (1,260,265 fillers at the top).
+Its first netlist drove each scan output from two nets: the gate that the
+tree stage puts in front of a scan output port got a new net, and the old
+net kept the port's name. The four-state check and the scan shift both
+stopped on it. The final stage now renames such a net (commit 6372eab), and
+both checks pass on the three final netlists (``runs/xcheck.rst``,
+``runs/scan_shift.rst``).
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/mce_top.toml --record`` (build/signoff/mce_top, commit
+6372eab with the views of 33d5790) ran in 60 minutes at 14 cores. A first
+attempt stopped every check that reads the partitions' Liberty (``a macro's
+lib has no entry for TT``), so the partitions now get a typical view as
+well. The run ends:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mce_top (not signed off): 6 passed; failed: placement, macros, grid, antenna,
+   corners, parasitics, sdc, exceptions, goals, record; open: gatesim, equiv, rtl, structure,
+   crossings, routing, power, ir, drc, lvs, slack, clocks, electrical, constrained, levels
+
+Every failed check failed only on a row of the pending list that nothing
+matched any more, since the rows were written before the top had a
+database; the list now holds the top's real misses. Lock, size, design,
+bench, coverage and mutants pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Cause, and what was done
+   * - equiv, rtl, gatesim
+     - ``u_slice0`` to ``u_slice3`` ``res_data[64]`` differ; 10 of 20
+       gate-level runs fail on requester completion data
+     - the restitch after the tree moved the old last flop's functional
+       load to the new last flop of chain 5; fixed (dd6fb72), the top
+       needs its tree again
+   * - power, ir
+     - not computed
+     - the workload fails on the final netlist, as above
+   * - structure
+     - ``apb_paddr[1:0]`` unread
+     - registers are words at byte addresses; listed under ``[[allow]]``
+   * - crossings
+     - 482 crossings without an entry
+     - the handshakes, resets and held registers listed
+       (a8e67b2); ``--only crossings`` then passes (build/so_cross)
+   * - routing, drc, lvs
+     - 37 of 41 routing rules, 26 of 29 DRC rules, 384 shorts
+     - the router's 28,760 violations after two iterations
+   * - slack
+     - setup -0.550 ns, output -0.596 ns, hold -0.214 ns, pulse width
+       -0.412 ns
+     - wires across a slice get no repeater; no repair after global route
+       at this level
+   * - clocks, electrical
+     - clock slew 784 ps, port register skew 148 ps, 1,555 slew misses
+     - clock and data nets detour round the overflow, with no repair
+   * - constrained
+     - 268 endpoints
+     - fed only by partition outputs held constant, which have no arc in
+       the views
+   * - levels
+     - both partitions' runs are OPEN
+     - their own rows
+
+The top's tree and route were started again with the restitch fixed
+(``make route-mce_top``), and its result is not part of this record.

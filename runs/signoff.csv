@@ -37,3 +37,22 @@ mce_slice,setup_slack_ns,-0.059525
 mce_slice,synth_cells,27940
 mce_slice,timed_endpoints,38364
 mce_slice,wire_length_um,278813
+mce_top,bench_first_replica_cycles,4
+mce_top,bench_reduce_rate_pct,100
+mce_top,bench_replica_rate_pct,100
+mce_top,bench_slice_reduce_rate_pct,100
+mce_top,bench_store_completion_cycles,3
+mce_top,bench_traffic_end_ns,10087.7
+mce_top,bench_traffic_start_ns,6253.1
+mce_top,cell_area_um2,2370.68
+mce_top,core_area_um2,125290
+mce_top,die_area_um2,126917
+mce_top,excepted_endpoints,1552
+mce_top,exceptions,14
+mce_top,hold_slack_ns,-0.262737
+mce_top,max_delays_ns,5.943
+mce_top,period_ns,0.943
+mce_top,setup_slack_ns,-0.59568
+mce_top,synth_cells,5100
+mce_top,timed_endpoints,21351
+mce_top,wire_length_um,1.57972e+06

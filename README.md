@@ -11,7 +11,8 @@ the partitions. The target is ASAP7 at 1.06 GHz (0.943 ns) at the slow corner.
 ![Routed slice](runs/mce_slice_route.png)
 
 The slice's final GDS from the second pass (runs/route_second_pass.rst); the
-combiner's is `runs/mce_combiner_route.png`.
+combiner's is `runs/mce_combiner_route.png` and the top's, with both
+partitions merged, `runs/mce_top_route.png` (runs/route_third_pass.rst).
 
 ## Targets and measured results
 
@@ -21,10 +22,14 @@ bb458fc and, for the mutants, bab2fe6; coverage from a9e44e2 (the frozen
 RTL). The partitions' layout figures come from their full sign-off runs
 (`build/signoff/mce_slice`, `build/signoff/mce_combiner`, recorded in
 runs/signoff.csv) on the layouts that the flow of commit 59e0b85 built.
-Every timing figure rests on the SRAM views, which are typical-only, so it
-is an estimate. Both partitions are routed and signed off in full (with
-misses); the top has a first, unclean GDS from one detailed-route
-iteration and no sign-off run.
+The top's figures come from its first full sign-off run
+(`build/signoff/mce_top`, recorded) on the layout of the third pass, built
+by the flow of commit 6372eab on the second-pass partitions. Every timing
+figure rests on the SRAM views, which are typical-only, so it is an
+estimate. Every level is routed to GDS and signed off in full; none passes.
+The top's route is not clean (two router iterations, 28,760 violations),
+and its final netlist carries a scan restitch fault that has since been
+fixed in the flow.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -49,11 +54,16 @@ iteration and no sign-off run.
 | combiner hold at FF after routing | slack 0 | -0.0014 ns, 1 scan link | build/signoff/mce_combiner: **missed** |
 | combiner static IR drop | 0.8% | 1.07% (VSS), 0.97% (VDD), at a clock buffer beside the banks | build/signoff/mce_combiner: **missed** |
 | combiner DRC, routing and LVS | | DRC and LVS clean; 1 M4 routing marker at a bank pin; power 41.7 mW | build/signoff/mce_combiner: **routing missed** |
-| top | slack 0 | -0.173 ns setup (`rsp` outputs of the east slices), -0.082 ns hold after its clock tree | top, clock tree (runs/README.rst); detailed route not finished |
+| top setup at SS after routing | slack 0 | -0.550 ns (`slice_res_data[240]_reg` to `u_slice0/res_data[240]`), output -0.596 ns (`rsp1_data[252]`), 1,779 of 8,243 endpoints | build/signoff/mce_top: **missed** |
+| top hold after routing | slack 0 | passes at FF; -0.214 ns at SS and -0.239 ns at TT (`u_slice2/cmb_status[0]` to `ld_status[4]_reg`), output hold -0.077 ns at SS | build/signoff/mce_top: **missed** |
+| top function on the final netlist | pass | 10 of 20 gate-level runs fail; equivalence fails on `res_data[64]` of every slice (scan restitch fault, fixed in dd6fb72, not rebuilt) | build/signoff/mce_top: **missed** |
+| top routing, DRC and LVS | clean | 28,760 router violations after two iterations; 37 of 41 routing rules, 26 of 29 DRC rules and 384 LVS shorts open | build/signoff/mce_top: **missed** |
+| top port register skew | within 5% of the period | 148.3 ps at SS (one port register counted) | build/signoff/mce_top: **missed** |
+| top static IR drop, power | 2.2% | not computed: the workload fails on the final netlist | build/signoff/mce_top: **open** |
 | slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44.7% placed, 49.0% routed | slice, final stage: **missed** (hold buffers) |
 | combiner outline | square at 52% | 123.4 x 123.4 um core, 52.4% placed, 58.2% routed | combiner, final stage: **missed** (hold buffers) |
 | top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.87 to 11.99 um | top, spare width in the west margin |
-| binding cut of the top | at most 75% full | 69% by count; global route overflow 17,286, mostly M6 | runs/route_second_pass.rst |
+| binding cut of the top | at most 75% full | 69% by count; global route overflow 23,869, 19,606 of it on M6 | runs/route_third_pass.rst: **missed** |
 | SLVT share | at most 32% of cells | 3.3% (slice), 5.5% (combiner), 2.3% (top) | stage summaries |
 | cells | about 106,000 with 24 SRAMs | 160,487 synthesized; 4 x 37,729 + 55,026 + 27,290 = 233,232 after repair, 24 SRAMs | stage summaries: **missed** |
 
@@ -78,39 +88,55 @@ synthesis to GDS with the flow of 59e0b85, a full `signoff run` in both modes
 with the result recorded (`SIGNOFF OPEN mce_slice: 24 passed; open: rtl,
 slack, clocks` and `SIGNOFF OPEN mce_combiner: 24 passed; open: routing,
 ir, slack`), and the scan shift of their final netlists (8,974 and 9,647
-flops, pass). CI (`make ci`) passed on clean checkouts of 9f159e3 and a92180c. The slice now
-passes IR drop, DRC and routing, and its own mutant draw (30 of 30). Scan
-chains are stitched again by clock leaf after the tree, which took the
-slice's hold buffers from 9,705 to 3,269. The top's global route now counts
-M7 over the partitions (the abstracts left M6 to the top's own blockages),
-and its overflow fell from 341,637 to 17,286.
+flops, pass). The slice passes IR drop, DRC and routing, and its own mutant
+draw (30 of 30).
+
+Done in the third pass (runs/route_third_pass.rst), for the top: placement
+to GDS in make's build state on the second-pass partitions, with its
+ingress and requester completion pins spread over their spans, its scan
+outputs gated by `test_mode`, and the detailed router stopped after two
+iterations (28,760 violations). Its first full `signoff run` in both modes
+is recorded: `SIGNOFF FAIL mce_top`, with lock, size, design, bench,
+coverage and mutants passing and every miss in signoff/pending. On the
+three final netlists the four-state check passes (`make xcheck`) and the
+scan shift passes through all seven chains of the top, 47,360 flops
+(`make scan-shift-mce_top`). `make signoff` now runs every level and the
+project's own checks, and `make handoff` writes the top's views for
+integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC); it
+has not been run yet. CI (`make ci`) passed on clean checkouts of bd9ae12
+and f515507.
 
 Open, each with its figure in signoff/pending:
 
-- The top has no clean detailed route and no sign-off run. Its repair
-  after global route did not finish its first pass in 70 minutes (1,273
-  slew misses on routes that detour round the partitions), so the flow now
-  goes to detailed route without it. Only the router's first iteration
-  could run in the session: 57,045 violations, mostly on M6. The final
-  stage on that database gave a first GDS with the partitions merged
-  (runs/mce_top_route.png, runs/route_second_pass.rst), outside make's
-  build state. The top's own registers spread over 89 ps at SS after the
-  tree, against 47 ps. No flat timing, four-state check or measurement on
-  final netlists has run.
-- The `rsp` interface misses its budget at both ends: 60 ps in the slice
-  (`req_valid` and `rsp_ready` into clock gates that are clocked early) and
-  173 ps at the top, where the east slices' responses cross the die to the
-  west edge. A register stage at the top's `rsp` ports would cost one cycle,
-  within the four-cycle bar; it has not been made.
+- The top's final netlist is wrong at one bit: the scan restitch after the
+  tree moved the inverter that drives `res_data[64]` of every slice to the
+  new last flop of its chain, so equivalence and half the gate-level runs
+  fail, and power and IR drop could not be computed. The restitch is fixed
+  (dd6fb72); the top needs its tree and route again, which were started
+  and have not finished.
+- The top's route: global route leaves 23,869 overflow, 19,606 of it on M6,
+  where each east slice's combiner link, result bus and requester
+  completions (about 900 wires) funnel into the 12 um channel east of the
+  combiner and the middle channel. The router leaves shorts, DRC markers
+  and 384 LVS shorts. Spreading the pins did not lower the overflow.
+- Top timing: setup -0.550 ns and output -0.596 ns at SS. Ingress of the
+  north row and requester completions of the east column cross a whole
+  slice or rise 200 um with no room for repeaters, and the `rsp` interface
+  misses its budget at both ends (60 ps in the slice). A register stage at
+  the top's `req` and `rsp` links would cost one cycle each, within the
+  five- and four-cycle bars; it has not been made. Clock slew (784 ps),
+  port register skew (148 ps) and 1,555 slew misses come from nets that
+  detour round the overflow with no repair after global route.
+- The top's 268 endpoints that only constant partition outputs feed are
+  unconstrained, since those outputs have no arc in the partitions' views.
 - The slice's `rtl` check pairs registers by name, and synthesis widens the
-  memory `u_track.u_count.awaited`, which renames its 256 flops (755
-  registers read them). With the true pairing they were proved equal.
-  `memory -nomap -nowiden` in the synthesis script would keep the names; it
-  needs a new layout of the slice.
+  memory `u_track.u_count.awaited`, which renames its 256 flops. A rebuild
+  with `memory -nomap -nowiden` kept the RTL's names but moved the slice's
+  pins with its new placement, which the top's layout could not follow, so
+  it was reverted. The slice's pins must be frozen first.
 - The ECO stage failed on the slice (its repair ignored the extracted
   parasitics, and its detailed route routed every net again over the old
-  wires), so no level runs it. The partitions' small hold misses and the
-  scan outputs' gating with `test_mode` wait on it.
+  wires), so no level runs it. The partitions' small hold misses wait on it.
 - Cells: 233,232 after repair against about 106,000, and utilization above
   the floorplan targets (49.0% and 58.2% routed against 44% and 52%).
 - Mutants left alive: 2 of 30 and 2 of 20 in control in the top's draw, 1
@@ -137,6 +163,10 @@ line `ci: N passed, N failed`. Other targets:
 | `make model` | the Murphi protocol models (outside CI, about 5 minutes) |
 | `make place-LEVEL` | synthesis, floorplan and placement of `mce_slice`, `mce_combiner` or `mce_top` |
 | `make early-LEVEL` | `signoff run --early` on that level |
+| `make final-LEVEL` | the level to GDS (`build/LEVEL/6_final.*`) |
+| `make signoff` | every level to GDS, `signoff run` at each level (partitions first), then scan shift, four-state check, flat timing and measurements; hours, outside CI |
+| `make handoff` | the top's views for integration in `build/handoff/` |
+| `make xcheck`, `make scan-shift-LEVEL`, `make flat-timing`, `make measure` | the project's own checks on the final netlists and sign-off runs |
 
 ## Tools
 

@@ -478,6 +478,17 @@ the detailed router's.
      - 2,618
      - 68.3%
 
+   * - ``mce_top``
+     - the same, two detailed-route iterations at 14 threads, final stage; sign-off build/signoff/mce_top
+     - final (GDS)
+     - -0.550
+     - -274.7
+     - -0.214 (SS), FF passes
+     - 23,869
+     - 28,760
+     - 503.820 x 251.910
+     - 2,618
+     - 68.3%
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
 added (44% for the slice, 52% for the combiner at the floorplan). At the
@@ -512,6 +523,9 @@ Records
   partitions' M6 closed by the top's own blockages and their clocks fed
   after the top's tree; both partitions' full sign-off runs, the ECO stage
   that failed, and the top's global route.
+- ``route_third_pass.rst``: the top's pins spread, its route stopped after
+  two iterations, its first full sign-off, the scan restitch fault that it
+  found, and the slice rebuild that was reverted.
 - ``scan_shift.rst``, ``xcheck.rst``, ``flat_timing.rst`` and
   ``measure.rst``: the project's own checks, their development runs and the
   runs that show them failing on a bad input.

@@ -6,7 +6,7 @@ netlist linked with the partitions' own netlists, each level's extracted
 parasitics, and the top's constraints, one session for each mode (func,
 shift) and corner (SS for setup, FF for hold). It reads the sign-off runs'
 ``layout/final.v`` and ``parasitics/CORNER.spef`` under ``build/signoff/LEVEL``.
-None of those exist yet, so the check itself has not run.
+It first ran on final netlists in the third pass (below, Final netlists).
 
 What ran is the development target ``make flat-timing-placed``. It writes a
 netlist of each level's placed database (``build/LEVEL/3_place.odb``, copied
@@ -75,6 +75,42 @@ clock edge reaches stops the run.
    clk   u_slice0     8979  13686.5  17179.4  18523.4      (after)
    registers that no clock edge reaches: 0
 
+Final netlists
+--------------
+
+``make flat-timing FLAT_THREADS=4`` on the sign-off runs of all three levels
+(build/signoff/LEVEL: the partitions of the second pass, the top of the
+third, commit 0a33283) took 19 minutes:
+
+.. code-block:: text
+
+   flat_timing func SS: setup WNS -0.7725 ns, TNS -1945.8924 ns, 11194 failing endpoints; clk level means 291.6 ps apart; 97.683% of drivers annotated: FAIL
+   flat_timing func FF: hold WNS -0.2749 ns, TNS -270.9675 ns, 4112 failing endpoints; clk level means 261.4 ps apart; 97.683% of drivers annotated: FAIL
+   flat_timing shift SS: setup WNS 3.6464 ns, TNS 0.0000 ns, 0 failing endpoints; clk level means 291.6 ps apart; 97.683% of drivers annotated: PASS
+   flat_timing shift FF: hold WNS -0.2749 ns, TNS -259.5271 ns, 4070 failing endpoints; clk level means 261.4 ps apart; 97.683% of drivers annotated: FAIL
+
+The unannotated drivers (4,973) are all without loads or tied. The clock
+is what fails. At SS the levels' register means lie between 707.8 ps
+(``u_slice2``) and 999.4 ps (``u_slice1``), and within each slice the
+registers spread over 213 ps, against 94 ps in the slice's own run:
+
+.. code-block:: text
+
+   clk   mce_top      1509    698.0    940.1   1041.7
+   clk   u_combiner   9651    807.1    843.2    871.2
+   clk   u_slice0     8979    574.2    735.3    787.6
+   clk   u_slice1     8979    838.4    999.4   1051.6
+   clk   u_slice2     8979    546.7    707.8    760.1
+   clk   u_slice3     8979    712.3    873.2    924.3
+
+The top's tree had put every partition within 3.8 ps of its registers'
+mean on wires estimated from placement. Its clock nets were routed on a
+global route with 23,869 overflow and left with the router's violations,
+so their delays in the extracted parasitics are far from that estimate
+(sign-off also finds a clock slew of 784 ps at the top). Most failing setup
+endpoints are paths from the top into ``u_slice0`` and ``u_slice2``, the
+two slices whose clocks now come earliest.
+
 Bad inputs
 ----------
 
@@ -96,8 +132,8 @@ with ``report_worst_slack gave no figure`` rather than passing.
 Not checked
 -----------
 
-- No run has read extracted parasitics or a built clock tree, so no figure
-  above is a result.
+- The placed runs above read no extracted parasitics or built clock tree,
+  so their figures are not results; only the final-netlist run is.
 - The top's constraints place the port budgets at the mean clock arrival.
   In the flat session that mean is over the registers of every level, while
   the top's own run counts only the top's registers.

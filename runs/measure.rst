@@ -77,6 +77,35 @@ skew across levels is that of placed netlists without a clock tree and says
 nothing about the design. The IR drop and the levels' clock figures wait
 for whole sign-off runs.
 
+Final databases
+---------------
+
+``make measure`` on the final databases and the three sign-off runs of the
+third pass (the partitions of the second pass, the top of the third, commit
+0a33283), after ``make flat-timing``:
+
+.. code-block:: text
+
+   PASS   utilization mce_slice                        49.0%                  44% (43 to 52% as placed)
+   PASS   utilization mce_combiner                     58.2%                  52% (51 to 60% as placed)
+   PASS   outline mce_top                              503.82 x 251.91 um, 2.000:1 2:1 within 1%
+   MISS   widest channel mce_top                       12.02 um (u_slice0 to u_combiner) at most 12 um over 5 channels
+   PASS   SLVT share, whole design                     4.1% of 211047         at most 32%
+   PASS   SRAMs, whole design                          24                     24
+   MISS   cells, whole design                          211047 (4 x 34978 + 1 x 52386 + 1 x 18749) about 106000 (95400 to 116600)
+   PASS   IR drop mce_slice                            0.65%                  at most 0.8% of the supply
+   MISS   IR drop mce_combiner                         1.07%                  at most 0.8% of the supply
+   ERROR  IR drop mce_top                              -                      /work/main/build/signoff/mce_top/report.json has no ir_drop_pct
+   MISS   clk skew across levels, func SS              291.6 ps               at most 47.2 ps (5% of the period)
+   MISS   clk skew across levels, func FF              261.4 ps               at most 47.2 ps (5% of the period)
+   measure: 13 PASS, 5 MISS, 1 ERROR
+
+The channel between ``u_slice0`` and the combiner is 24 nm over: the
+floorplan makes it 11.988 um, and ``place_macro`` moves the combiner by up
+to 24 nm so that its pins fall on the tracks. The top has no IR drop,
+because its sign-off run found no passing workload on its final netlist.
+The cell count excludes fill, decap and taps.
+
 Bad input
 ---------
 

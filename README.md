@@ -65,7 +65,7 @@ fixed in the flow.
 | top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.87 to 11.99 um | top, spare width in the west margin |
 | binding cut of the top | at most 75% full | 69% by count; global route overflow 23,869, 19,606 of it on M6 | runs/route_third_pass.rst: **missed** |
 | SLVT share | at most 32% of cells | 3.3% (slice), 5.5% (combiner), 2.3% (top) | stage summaries |
-| cells | about 106,000 with 24 SRAMs | 160,487 synthesized; 4 x 37,729 + 55,026 + 27,290 = 233,232 after repair, 24 SRAMs | stage summaries: **missed** |
+| cells | about 106,000 with 24 SRAMs | 160,487 synthesized; 211,047 as placed in the final databases without fill and taps (4 x 34,978 + 52,386 + 18,749), 24 SRAMs | `make measure` (runs/measure.rst): **missed** |
 
 ## Status
 
@@ -100,7 +100,10 @@ is recorded: `SIGNOFF FAIL mce_top`, with lock, size, design, bench,
 coverage and mutants passing and every miss in signoff/pending. On the
 three final netlists the four-state check passes (`make xcheck`) and the
 scan shift passes through all seven chains of the top, 47,360 flops
-(`make scan-shift-mce_top`). `make signoff` now runs every level and the
+(`make scan-shift-mce_top`). Flat timing on the final netlists fails
+(func SS setup -0.7725 ns, FF hold -0.2749 ns; the levels' clock means lie
+291.6 ps apart, runs/flat_timing.rst), and `make measure` gives 13 PASS,
+5 MISS and 1 ERROR (runs/measure.rst). `make signoff` now runs every level and the
 project's own checks, and `make handoff` writes the top's views for
 integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC); it
 has not been run yet. CI (`make ci`) passed on clean checkouts of bd9ae12

@@ -105,8 +105,9 @@ scan shift passes through all seven chains of the top, 47,360 flops
 291.6 ps apart, runs/flat_timing.rst), and `make measure` gives 13 PASS,
 5 MISS and 1 ERROR (runs/measure.rst). `make signoff` now runs every level and the
 project's own checks, and `make handoff` writes the top's views for
-integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC); it
-has not been run yet. CI (`make ci`) passed on clean checkouts of bd9ae12
+integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC); its
+view script wrote the top's LEF and SS view by hand, and the target as a
+whole has not run. CI (`make ci`) passed on clean checkouts of bd9ae12
 and f515507.
 
 Open, each with its figure in signoff/pending:

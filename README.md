@@ -107,8 +107,8 @@ scan shift passes through all seven chains of the top, 47,360 flops
 project's own checks, and `make handoff` writes the top's views for
 integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC); its
 view script wrote the top's LEF and SS view by hand, and the target as a
-whole has not run. CI (`make ci`) passed on clean checkouts of bd9ae12
-and f515507.
+whole has not run. CI (`make ci`) passed on clean checkouts of bd9ae12,
+f515507 and 235e96d.
 
 Open, each with its figure in signoff/pending:
 

@@ -56,7 +56,7 @@ fixed in the flow.
 | combiner DRC, routing and LVS | | DRC and LVS clean; 1 M4 routing marker at a bank pin; power 41.7 mW | build/signoff/mce_combiner: **routing missed** |
 | top setup at SS after routing | slack 0 | -0.550 ns (`slice_res_data[240]_reg` to `u_slice0/res_data[240]`), output -0.596 ns (`rsp1_data[252]`), 1,779 of 8,243 endpoints | build/signoff/mce_top: **missed** |
 | top hold after routing | slack 0 | passes at FF; -0.214 ns at SS and -0.239 ns at TT (`u_slice2/cmb_status[0]` to `ld_status[4]_reg`), output hold -0.077 ns at SS | build/signoff/mce_top: **missed** |
-| top function on the final netlist | pass | 10 of 20 gate-level runs fail; equivalence fails on `res_data[64]` of every slice (scan restitch fault, fixed in dd6fb72, not rebuilt) | build/signoff/mce_top: **missed** |
+| top function on the final netlist | pass | first build: 10 of 20 gate-level runs failed (scan restitch fault); rebuilt with the fix: equivalence, RTL comparison and 20 of 20 gate-level runs pass | build/signoff/mce_top, then build/so_fix on the rebuilt top |
 | top routing, DRC and LVS | clean | 28,760 router violations after two iterations; 37 of 41 routing rules, 26 of 29 DRC rules and 384 LVS shorts open | build/signoff/mce_top: **missed** |
 | top port register skew | within 5% of the period | 148.3 ps at SS (one port register counted) | build/signoff/mce_top: **missed** |
 | top static IR drop, power | 2.2% | not computed: the workload fails on the final netlist | build/signoff/mce_top: **open** |
@@ -112,12 +112,14 @@ f515507 and 235e96d.
 
 Open, each with its figure in signoff/pending:
 
-- The top's final netlist is wrong at one bit: the scan restitch after the
-  tree moved the inverter that drives `res_data[64]` of every slice to the
-  new last flop of its chain, so equivalence and half the gate-level runs
-  fail, and power and IR drop could not be computed. The restitch is fixed
-  (dd6fb72); the top needs its tree and route again, which were started
-  and have not finished.
+- The first full run of the top found its final netlist wrong at one bit:
+  the scan restitch after the tree had moved the inverter that drives
+  `res_data[64]` of every slice to the new last flop of its chain. With the
+  restitch fixed (dd6fb72) the top was rebuilt from its tree, and
+  equivalence, the RTL comparison and all 20 gate-level runs pass on it
+  (`signoff run --only equiv,rtl,gatesim`, build/so_fix), as do the
+  four-state check and the scan shift. The full run has not been repeated
+  on the rebuilt top, so its power and IR drop are still to be computed.
 - The top's route: global route leaves 23,869 overflow, 19,606 of it on M6,
   where each east slice's combiner link, result bus and requester
   completions (about 900 wires) funnel into the 12 um channel east of the

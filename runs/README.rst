@@ -489,6 +489,17 @@ the detailed router's.
      - 503.820 x 251.910
      - 2,618
      - 68.3%
+   * - ``mce_top``
+     - the same with the scan restitch fixed (dd6fb72), from the tree again; equiv, rtl and gatesim in build/so_fix
+     - final (GDS)
+     - not timed by sign-off
+     - not timed by sign-off
+     - not timed by sign-off
+     - 23,522
+     - 27,193
+     - 503.820 x 251.910
+     - 2,618
+     - 68.3%
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
 added (44% for the slice, 52% for the combiner at the floorplan). At the

@@ -211,8 +211,8 @@ The top rebuilt with the restitch fixed
 The top's tree, global route, two router iterations and final stage ran
 again with the fixed restitch (``make route-mce_top`` at 12 threads, then
 ``make final-mce_top`` at 14; commit e70bb1d). The tree stage gave the same
-figures as before (setup -0.221 ns, hold +0.001 ns), global route 19,339
-overflow on M6, and the router 59,119 then 27,193 violations. On this
+figures as before (setup -0.221 ns, hold +0.001 ns), global route 23,522
+overflow (19,339 on M6), and the router 59,119 then 27,193 violations. On this
 database the checks that the fault had failed pass:
 
 .. code-block:: text

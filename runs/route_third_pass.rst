@@ -225,6 +225,19 @@ database the checks that the fault had failed pass:
    xcheck: PASS (6_final)                                 netlist c7c7cb0cfe5dee78
    scan shift mce_top: PASS, 7 chains (286 s)
 
-The full sign-off run above was not repeated on this database, so its
-other figures stand for the first one; the route is of the same kind
-(27,193 violations against 28,760).
+Power and IR drop, which the first build could not compute, ran on it too
+(``signoff run --only power,ir``, build/so_power):
+
+.. code-block:: text
+
+   FAIL  power        4 of 5 items passed, 333 s     (the pending row only)
+   OPEN  ir           0 of 2 items passed, 1262 s
+           fail drop/VDD: 3.1431 % (at most 2.2), 22 mV at clkfeed_u_slice3_6 (421.146, 16.47)
+           fail drop/VSS: 14.365 % (at most 2.2), 101 mV at wire26399 (107.892, 134.46)
+   figures: power_mw=174.26
+
+The VSS drop sits at a buffer in the middle channel, where the route still
+holds the router's violations, among them shorts to the supplies; it has
+not been diagnosed. The full sign-off run above was not repeated on this
+database, so its other figures stand for the first one; the route is of the
+same kind (27,193 violations against 28,760).

@@ -59,7 +59,7 @@ fixed in the flow.
 | top function on the final netlist | pass | first build: 10 of 20 gate-level runs failed (scan restitch fault); rebuilt with the fix: equivalence, RTL comparison and 20 of 20 gate-level runs pass | build/signoff/mce_top, then build/so_fix on the rebuilt top |
 | top routing, DRC and LVS | clean | 28,760 router violations after two iterations; 37 of 41 routing rules, 26 of 29 DRC rules and 384 LVS shorts open | build/signoff/mce_top: **missed** |
 | top port register skew | within 5% of the period | 148.3 ps at SS (one port register counted) | build/signoff/mce_top: **missed** |
-| top static IR drop, power | 2.2% | not computed: the workload fails on the final netlist | build/signoff/mce_top: **open** |
+| top static IR drop, power | 2.2% | 3.14% on VDD, 14.37% on VSS (at a buffer in the middle channel, where the route still holds violations); power 174.26 mW on the workload at TT with the partitions' own figures | build/so_power on the rebuilt top: **missed** |
 | slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44.7% placed, 49.0% routed | slice, final stage: **missed** (hold buffers) |
 | combiner outline | square at 52% | 123.4 x 123.4 um core, 52.4% placed, 58.2% routed | combiner, final stage: **missed** (hold buffers) |
 | top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.87 to 11.99 um | top, spare width in the west margin |
@@ -118,8 +118,9 @@ Open, each with its figure in signoff/pending:
   restitch fixed (dd6fb72) the top was rebuilt from its tree, and
   equivalence, the RTL comparison and all 20 gate-level runs pass on it
   (`signoff run --only equiv,rtl,gatesim`, build/so_fix), as do the
-  four-state check and the scan shift. The full run has not been repeated
-  on the rebuilt top, so its power and IR drop are still to be computed.
+  four-state check and the scan shift. Its power is 174.26 mW, and its IR
+  drop misses at 3.14% on VDD and 14.37% on VSS (build/so_power, cause not
+  diagnosed). The full run has not been repeated on the rebuilt top.
 - The top's route: global route leaves 23,869 overflow, 19,606 of it on M6,
   where each east slice's combiner link, result bus and requester
   completions (about 900 wires) funnel into the 12 um channel east of the

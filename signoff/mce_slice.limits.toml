@@ -24,3 +24,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_128x64 = 2.5, fakeram7_256x34 = 2.5 }
+
+# Outline at RTL freeze: 3:2 at 44% utilization of the frozen netlist,
+# 157.032 x 106.110 um with its pin margin
+[[goal]]
+figure = "die_area_um2"
+max = 16670

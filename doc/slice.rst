@@ -94,7 +94,8 @@ Every request reads its table words at edges 1 and 2, whatever happens on
      - Request unit
    * - 0
      - Header fields and ``alloc_entry`` are registered. Data, address and
-       class are written to a free request slot. ``alloc_take`` is high in the
+       class are in the lowest free request slot, which loads them at every
+       edge at which ``req_ready`` is high. ``alloc_take`` is high in the
        cycle before this edge.
    * - 1
      - The group table is read at ``group`` and the four offset banks at
@@ -153,7 +154,19 @@ the egress register. A refused request frees its slot at edge 2.
      - second offset row
      - 136
 
-Each group of fields has its own clock gate, enabled only when it is written.
+Each group of fields has its own clock gates. The gates of the fields of
+edges 2 and 3 open only when the slot is written. The fields of edge 0 are
+loaded into the lowest free slot at every edge at which ``req_ready`` is high,
+whether a request arrives or not, and only a transfer marks the slot taken. A
+free slot holds nothing that is read, so the extra loads do no harm, and the
+enable of these gates comes from ``req_ready`` and the free slots, which are
+both registers. When the enable followed ``req_valid``, the routed slice missed
+setup at SS by 60 ps at these enables (29 of them), because the tree clocks a
+gate about 120 ps ahead of its registers and the port's budget of 545 ps
+leaves too little for that. Each slot's edge 0 fields sit behind nine gates
+with this one enable, at most 49 registers each, which keeps a gate's clock
+close to that of its registers.
+
 Because a slot holds both offset rows, a request never reads a table word
 after edge 2, however long ``rep_ready`` stays low.
 
@@ -168,13 +181,21 @@ Egress
 ------
 
 ``rep_valid``, ``rep_hdr`` and ``rep_data`` come straight from the egress
-register. ``rep_ready`` is used only by the egress register, the skid register
-and their valid bits, and by one register that records it for admission. The
+register. ``rep_ready`` is used only by the egress register's clock gate, the
+two valid bits and one register that records it for admission. The
 emitter pushes a replica whenever the skid register is empty. If the egress
 register holds and the emitter pushed in the same cycle, the replica goes into
 the skid register, and the emitter stops until the skid has drained into the
 egress register. The pair therefore never drops or reorders a replica, and
-with ``rep_ready`` high it passes one replica a cycle.
+with ``rep_ready`` high it passes one replica a cycle. The skid register
+takes every replica that is pushed, and its valid bit says whether it holds
+one, so its clock gate opens on a push alone.
+
+The egress register's clock gate still follows ``rep_ready`` in the same
+cycle (535 ps budget). It passed with 74 ps at SS after routing in the second
+pass. Taking ``rep_ready`` off this gate would put a hold select in front of
+all 330 flops of the register, behind the translation adder, whose path to
+the register already missed by 23 ps there.
 
 An edge at which the egress register holds a replica and ``rep_ready`` is
 low is a stall. A stall delays every replica still owed by at most one cycle.
@@ -693,10 +714,13 @@ completion is loaded into the output register.
      - the result for a load, else 0
 
 ``rsp`` is driven by one output register with no skid register behind it. What
-goes next is chosen from flops alone, and ``rsp_ready`` only decides whether
-the output register loads at this edge and whether the chosen queue moves.
-Its paths are the enable of the output register's clock gate and the queue
-pointers and counts, written as a late select between two precomputed values.
+goes next is chosen from flops alone. The output register's nine clock gates
+open whenever a completion waits, and at each of the 278 flops ``rsp_ready``
+selects between that completion and the one held. It also decides whether the
+chosen queue moves. Its paths are that select and the queue pointers and
+counts, written as a late select between two precomputed values. When the
+gates' enable followed ``rsp_ready``, the routed slice missed setup at SS by
+59 ps at these enables, for the same reason as at the request slots.
 
 Status flags
 ~~~~~~~~~~~~
@@ -739,10 +763,16 @@ The wide register banks sit behind ``mce_clock_gate``, whose test enable is
      - ``res_valid`` and the write pointer at this place
    * - ``rsp`` output register
      - 278
-     - output register loads
+     - a completion waits to be sent (``rsp_ready`` then selects load or
+       hold at each flop)
    * - each tracking entry's class, port and tag
      - 15
      - open of this entry
+
+The load-result places are the only banks of the tracking unit whose enable
+follows a port in the same cycle. ``res_valid`` comes from a register in the
+top with a budget of 300 ps, and these enables passed with 85 ps or more at
+SS after routing in the second pass.
 
 Data registers have no reset. Control registers (valid bits, pointers,
 counts, ``busy``, ``live``, flags, ``cpl_ready``) have a synchronous reset.

@@ -47,8 +47,27 @@ if {[info exists synth_keep_registers] && [llength $synth_keep_registers]} {
   }
 }
 
-# No FSM recoding, so that state registers keep their RTL names
-synth -flatten -top $design_top -nofsm -run :fine
+# No FSM recoding, so that state registers keep their RTL names. These are
+# synth's own coarse steps, except that memories are never widened: widening
+# merged the slice's count words four to one and named their flops after the
+# merged words, and sign-off pairs registers with the RTL by name.
+synth -flatten -top $design_top -nofsm -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 synth -top $design_top -nofsm -run fine:check -noabc
 opt -purge
 

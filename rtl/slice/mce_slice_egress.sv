@@ -40,9 +40,12 @@ module mce_slice_egress
       .gated_clk  (out_clk)
   );
 
+  // The skid takes every push, and skid_valid alone says whether it holds a
+  // replica, so rep_ready stays off this gate's enable. A push never comes
+  // while the skid is full.
   mce_clock_gate u_skid_gate (
       .clk        (clk),
-      .enable     (push & rep_valid & ~rep_ready),
+      .enable     (push),
       .test_enable(test_enable),
       .gated_clk  (skid_clk)
   );

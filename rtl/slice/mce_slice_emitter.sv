@@ -16,6 +16,7 @@ module mce_slice_emitter
     input  logic [1:0]   slice_id,
 
     // Acceptance
+    input  logic         ready,
     input  logic         take,
     input  logic [255:0] req_data,
     input  logic [46:0]  req_addr,
@@ -62,10 +63,15 @@ module mce_slice_emitter
   logic [3:0][33:0] slot_row0[SLOTS];
   logic [3:0][33:0] slot_row1[SLOTS];
 
-  // The ingress registers of a slot are clocked by nine gates with one
-  // enable, each for at most 49 registers: one gate for all 305 sat about
-  // 147 ps ahead of the registers in the built clock tree, and its enable,
-  // which comes from req_valid in the same cycle, missed setup
+  // The lowest free slot loads the ingress fields at every edge at which
+  // req_ready is high, whether a request comes or not, so its gates' enable
+  // comes from registers alone. Gated by req_valid, the enable missed setup
+  // at SS by 60 ps (req_valid to the slot ingress gates' enables, -0.060 ns),
+  // because a gate is clocked well ahead of its registers. A free slot holds
+  // nothing, and the slot is marked taken only by a transfer.
+  //
+  // Nine gates of at most 49 registers each keep a gate's clock close to
+  // that of its registers.
   localparam int DATA_GATES = 8;
   localparam int DATA_CHUNK = 256 / DATA_GATES;
 
@@ -85,7 +91,7 @@ module mce_slice_emitter
     for (genvar g = 0; g <= DATA_GATES; g++) begin : g_ingress
       mce_clock_gate u_ingress_gate (
           .clk        (clk),
-          .enable     (take && alloc_slot == 2'(s)),
+          .enable     (ready && alloc_slot == 2'(s)),
           .test_enable(test_enable),
           .gated_clk  (ingress_clk[g])
       );

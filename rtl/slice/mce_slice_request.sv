@@ -279,6 +279,7 @@ module mce_slice_request
       .rst_n       (rst_n),
       .test_enable (test_enable),
       .slice_id    (slice_id),
+      .ready       (req_ready),
       .take        (take),
       .req_data    (req_data),
       .req_addr    (request.addr),

@@ -162,10 +162,13 @@ module mce_slice_rsp
   logic [4:0] out_entry;
   logic [255:0] out_data;
 
-  // The output register is clocked by nine gates with one enable, each for
-  // at most 32 registers: one gate for all 278 sat about 147 ps ahead of the
-  // registers in the built clock tree, and its enable, which comes from
-  // rsp_ready in the same cycle, missed setup
+  // The output register's gates open whenever a completion waits to be sent,
+  // and rsp_ready only selects between the new completion and the one held.
+  // Gated by send & advance, the enable came from rsp_ready in the same cycle
+  // and missed setup at SS by 59 ps (rsp_ready to the response output gates'
+  // enables, -0.059 ns), because a gate is clocked well ahead of its
+  // registers. Nine gates of at most 32 registers each keep a gate's clock
+  // close to that of its registers.
   localparam int OUT_GATES = 8;
   localparam int OUT_CHUNK = 256 / OUT_GATES;
   logic [OUT_GATES:0] out_clk;
@@ -173,7 +176,7 @@ module mce_slice_rsp
   for (genvar g = 0; g <= OUT_GATES; g++) begin : g_out
     mce_clock_gate u_out_gate (
         .clk        (clk),
-        .enable     (send & advance),
+        .enable     (send),
         .test_enable(test_enable),
         .gated_clk  (out_clk[g])
     );
@@ -181,16 +184,20 @@ module mce_slice_rsp
 
   for (genvar g = 0; g < OUT_GATES; g++) begin : g_out_data
     always_ff @(posedge out_clk[g]) begin
-      out_data[OUT_CHUNK*g+:OUT_CHUNK] <= result_data[OUT_CHUNK*g+:OUT_CHUNK];
+      if (advance) begin
+        out_data[OUT_CHUNK*g+:OUT_CHUNK] <= result_data[OUT_CHUNK*g+:OUT_CHUNK];
+      end
     end
   end
 
   always_ff @(posedge out_clk[OUT_GATES]) begin
-    out_store <= lookup_store;
-    out_port <= lookup_port;
-    out_tag <= lookup_tag;
-    out_status <= send_status;
-    out_entry <= send_entry;
+    if (advance) begin
+      out_store <= lookup_store;
+      out_port <= lookup_port;
+      out_tag <= lookup_tag;
+      out_status <= send_status;
+      out_entry <= send_entry;
+    end
   end
 
   always_ff @(posedge clk) begin

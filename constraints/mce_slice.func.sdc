@@ -44,16 +44,18 @@ set_output_delay {*}$outside -min 0 [get_ports {rep_valid rep_hdr[*] rep_data[*]
 set_input_delay {*}$outside -max 535 [get_ports rep_ready]
 set_input_delay {*}$outside -min 0 [get_ports rep_ready]
 
-# Member completions, east: top budget 380 plus 165 of top wiring
-set_input_delay {*}$outside -max 545 [get_ports {cpl_valid cpl_hdr[*] cpl_data[*]}]
+# Member completions, east: top budget 380 plus 195 of top wiring (390 um
+# from the east pins to the north-west slice, along the north margin)
+set_input_delay {*}$outside -max 575 [get_ports {cpl_valid cpl_hdr[*] cpl_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {cpl_valid cpl_hdr[*] cpl_data[*]}]
-set_output_delay {*}$outside -max 545 [get_ports cpl_ready]
+set_output_delay {*}$outside -max 575 [get_ports cpl_ready]
 set_output_delay {*}$outside -min 0 [get_ports cpl_ready]
 
-# Requester completions, south: top budget 425 plus 200 of top wiring
-set_output_delay {*}$outside -max 625 [get_ports {rsp_valid rsp_hdr[*] rsp_data[*]}]
+# Requester completions, south: top budget 425 plus 50 of top wiring to the
+# west pins; the east column's end in a top register stage, which needs less
+set_output_delay {*}$outside -max 475 [get_ports {rsp_valid rsp_hdr[*] rsp_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_hdr[*] rsp_data[*]}]
-set_input_delay {*}$outside -max 625 [get_ports rsp_ready]
+set_input_delay {*}$outside -max 475 [get_ports rsp_ready]
 set_input_delay {*}$outside -min 0 [get_ports rsp_ready]
 
 # Combiner link, south: one top register stage in the channel

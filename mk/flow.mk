@@ -42,7 +42,7 @@ signoff_views = $(foreach partition,$(PARTITIONS_$(1)),\
 FLOW_COMMON = flow/platform.tcl flow/$(1).tcl
 SYNTH_INPUTS = flow/scripts/synth.tcl $(call FLOW_COMMON,$(1)) designs/$(1).json $(call flow_rtl,$(1))
 FLOORPLAN_INPUTS = flow/scripts/setup.tcl flow/scripts/$(call floorplan_script,$(1)).tcl $(call FLOW_COMMON,$(1)) \
-  flow/floorplan/$(1).tcl $(wildcard flow/floorplan/$(1).pins.tcl) constraints/$(1).func.sdc build/$(1)/1_synth.v \
+  flow/floorplan/$(1).tcl $(wildcard flow/floorplan/$(1).pins.tcl flow/floorplan/$(1).pins_frozen.tcl) constraints/$(1).func.sdc build/$(1)/1_synth.v \
   $(call level_views,$(1))
 ABSTRACT_INPUTS = flow/scripts/partition_abstract.tcl build/$(1)/$(VIEW_STAGE).odb
 VIEW_INPUTS = flow/scripts/partition_views.tcl $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc \
@@ -50,7 +50,7 @@ VIEW_INPUTS = flow/scripts/partition_views.tcl $(call FLOW_COMMON,$(1)) constrai
 SIGNOFF_VIEW_INPUTS = flow/scripts/partition_views.tcl $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc \
   build/$(1)/6_final.odb build/$(1)/6_final.spef
 GPLACE_INPUTS = flow/scripts/setup.tcl flow/scripts/global_place.tcl $(call FLOW_COMMON,$(1)) \
-  $(wildcard flow/floorplan/$(1).pins.tcl) constraints/$(1).func.sdc build/$(1)/2_floorplan.odb $(call level_views,$(1))
+  $(wildcard flow/floorplan/$(1).pins.tcl flow/floorplan/$(1).pins_frozen.tcl) constraints/$(1).func.sdc build/$(1)/2_floorplan.odb $(call level_views,$(1))
 PLACE_INPUTS = flow/scripts/setup.tcl flow/scripts/place.tcl $(call FLOW_COMMON,$(1)) \
   constraints/$(1).func.sdc build/$(1)/3_1_global_place.odb $(call level_views,$(1))
 

@@ -36,14 +36,9 @@ TARGETS = {
         "supply_layer": "M6",
         "bands": 1 / 3,
         "sides": [
-            ("ld0_*", "west"),
-            ("ld2_*", "west"),
-            ("ld1_*", "east"),
-            ("ld3_*", "east"),
-            ("stat_*", "south"),
-            ("*", "north"),
+            ("*", "south"),
         ],
-        "clock_middle": "north",
+        "clock_middle": "south",
         "macros": "centre",
     },
     "mce_top": {
@@ -58,6 +53,8 @@ TARGETS = {
             ("cpl*", "east"),
             ("scan_*", "south"),
             ("test_mode", "south"),
+            ("clk", "south"),
+            ("rst_n", "south"),
             ("*", "west"),
         ],
         "clock_middle": None,
@@ -238,6 +235,8 @@ def check_layout(check, block, target, level_settings, floorplan_settings):
         side = next(side for pattern, side in target["sides"] if fnmatch.fnmatchcase(name, pattern))
         found = edge_of(box, die)
         check.expect(found == side, f"pin {name} on the {found} edge, not {side}")
+    check_frozen_pins(check, block, level_settings["design_top"])
+    check_pin_spacing(check, block, die)
     if target["clock_middle"]:
         clock = block.findBTerm("clk")
         box = [box for pin in clock.getBPins() for box in pin.getBoxes()][0]
@@ -317,6 +316,75 @@ def trace_chain(block, start_net):
                 break
         net = step
     return flops, partitions, None
+
+
+FROZEN_PIN = re.compile(
+    r"place_pin -pin_name \{(?P<name>[^}]+)\} -layer (?P<layer>\S+) -location \{(?P<x>\S+) (?P<y>\S+)\} "
+    r"-pin_size \{(?P<width>\S+) (?P<height>\S+)\}$")
+
+
+def check_frozen_pins(check, block, level):
+    """Every pin where the level's frozen pin file puts it, to the nanometre."""
+    path = ROOT / "flow" / "floorplan" / f"{level}.pins_frozen.tcl"
+    if not path.is_file():
+        return
+    dbu = block.getDbUnitsPerMicron()
+    frozen = {}
+    for line in path.read_text().splitlines():
+        if not line or line.startswith("#"):
+            continue
+        match = FROZEN_PIN.match(line)
+        if not match:
+            check.expect(False, f"unparsed line in {path.name}: {line}")
+            continue
+        frozen[match["name"]] = match
+    signal_pins = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+    check.expect(len(frozen) == len(signal_pins), f"{len(signal_pins)} signal pins, {len(frozen)} frozen")
+    moved = 0
+    for bterm in signal_pins:
+        name = bterm.getName()
+        if name not in frozen:
+            check.expect(False, f"pin {name} is not in {path.name}")
+            continue
+        match = frozen[name]
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if len(boxes) != 1:
+            check.expect(False, f"pin {name} has {len(boxes)} shapes")
+            continue
+        box = boxes[0]
+        want = [round(float(match[key]) * dbu) for key in ("x", "y", "width", "height")]
+        have = [(box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2, box.xMax() - box.xMin(), box.yMax() - box.yMin()]
+        if box.getTechLayer().getName() != match["layer"] or any(abs(a - b) > 1 for a, b in zip(want, have)):
+            moved += 1
+            if moved <= 5:
+                check.expect(False, f"pin {name} is not where {path.name} puts it")
+    check.expect(moved == 0, f"{moved} pins moved from {path.name}")
+    print(f"frozen pins: {len(signal_pins) - moved} of {len(signal_pins)} where {path.name} puts them")
+
+
+def check_pin_spacing(check, block, die):
+    """Signal pins on one edge and layer stand at least two tracks apart."""
+    tech = block.getTech()
+    along = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                layer = box.getTechLayer()
+                side = edge_of(box, die)
+                centre = (box.yMin() + box.yMax()) // 2 if side in ("west", "east") else (box.xMin() + box.xMax()) // 2
+                along.setdefault((side, layer.getName()), []).append((centre, bterm.getName()))
+    close = 0
+    for (side, layer_name), pins in along.items():
+        pitch = tech.findLayer(layer_name).getPitch()
+        pins.sort()
+        for (first, first_name), (second, second_name) in zip(pins, pins[1:]):
+            if second - first < 2 * pitch - 1:
+                close += 1
+                if close <= 5:
+                    check.expect(False, f"pins {first_name} and {second_name} on {layer_name} are {second - first} dbu apart, under two tracks")
+    check.expect(close == 0, f"{close} pin pairs under two tracks apart")
 
 
 def check_scan(check, block, target):

@@ -22,14 +22,14 @@ output_ns = [0.0, 0.535]
 [[timing.port]]
 name = ["cpl*"]
 modes = ["func"]
-input_ns = [0.0, 0.545]
-output_ns = [0.0, 0.545]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = ["rsp*"]
 modes = ["func"]
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
 
 [[timing.port]]
 name = ["cmb*"]

@@ -31,12 +31,6 @@ foreach {first second} $banks south $pair_souths {
   place_macro -macro_name [$second getName] -location [list [expr {$pair_west + $bank_width + $pin_channel}] $south] -orientation R0
 }
 
-# M6 bands under the top's crossings, a third of the height in all: the
-# south row's member completions along the south edge, the north row's
-# requester completions just above the middle, and the north row's member
-# completions along the north edge
-set band_height [expr {$die_height / 9.0}]
-set middle_band_south [expr {0.61 * $die_height - $band_height / 2}]
-set m6_bands [list [list 0 $band_height] \
-  [list $middle_band_south [expr {$middle_band_south + $band_height}]] \
-  [list [expr {$die_height - $band_height}] $die_height]]
+# The north row's band lane runs on over the combiner's band, which carries
+# the requester completions of u_slice1
+set m6_bands [south_band $die_height $core_lly]

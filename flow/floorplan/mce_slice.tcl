@@ -50,9 +50,6 @@ place_macro -macro_name [$group_table getName] -location [list $table_west $tabl
 # (PDN-0178): the SRAMs' grids reach across half of it
 set sram_grid_halo [list $macro_halo_x 2.8]
 
-# M6 bands for the top's crossings, a third of the height in all: one at the
-# south edge for requester completions of the neighbouring column, one at
-# mid-height for its member completions, which enter at the cpl pins here.
-set band_height [expr {$die_height / 6.0}]
-set completion_band_south [expr {($die_height - $band_height) / 2}]
-set m6_bands [list [list 0 $band_height] [list $completion_band_south [expr {$completion_band_south + $band_height}]]]
+# The requester completions of the east column and the table bus cross in
+# the band, and the slice's south-edge pins are reached from it
+set m6_bands [south_band $die_height $core_lly]

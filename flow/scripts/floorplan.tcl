@@ -64,6 +64,20 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+# A partition with frozen pins keeps the outline that its pins were frozen on
+set frozen_pins [file join $flow_dir floorplan $level.pins_frozen.tcl]
+if {[file exists $frozen_pins]} {
+  set file [open $frozen_pins]
+  set text [read $file]
+  close $file
+  if {![regexp {# die ([0-9.]+) x ([0-9.]+) um} $text -> frozen_width frozen_height]} {
+    error "$frozen_pins gives no die size"
+  }
+  puts [format "Floorplan: the sized core would be %.3f x %.3f um; the frozen die is %s x %s um" \
+    $core_width $core_height $frozen_width $frozen_height]
+  set core_width [expr {$frozen_width - 2 * $core_margin}]
+  set core_height [expr {$frozen_height - 2 * $core_margin}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_llx $core_margin
@@ -77,6 +91,47 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $track_script
 set_layers
+
+# M6 supply straps of the grid below, which a level's bands keep clear of
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
+# M6 band along the south edge for the top's crossings: blockages from the
+# edge up, with every second M6 strap pair of the grid left standing between
+# them, so that the band's cells are fed from M6 every 10.8 um rather than
+# over the band's whole height by M5 alone. The band ends where its
+# blockages add up to a third of the height (a third of the M6 tracks).
+proc south_band {die_height core_lly} {
+  set pair [expr {$::m6_strap_width * 2 + $::m6_strap_spacing}]
+  set clearance 0.1
+  set need [expr {$die_height / 3.0}]
+  set first [expr {$core_lly + $::m6_strap_offset - $::m6_strap_width / 2}]
+  while {$first - $::m6_strap_pitch >= 5.0} {
+    set first [expr {$first - $::m6_strap_pitch}]
+  }
+  while {$first < 5.0} {
+    set first [expr {$first + $::m6_strap_pitch}]
+  }
+  set slabs {}
+  set low 0.0
+  set total 0.0
+  set kept $first
+  while {1} {
+    set high [expr {$kept - $clearance}]
+    if {$total + $high - $low >= $need} {
+      set high [expr {$low + $need - $total}]
+      lappend slabs [list $low $high]
+      break
+    }
+    lappend slabs [list $low $high]
+    set total [expr {$total + $high - $low}]
+    set low [expr {$kept + $pair + $clearance}]
+    set kept [expr {$kept + 2 * $::m6_strap_pitch}]
+  }
+  return $slabs
+}
 
 # Macros, keep-outs, pins and M6 bands of this level
 source [file join $flow_dir floorplan $level.tcl]
@@ -141,7 +196,8 @@ foreach band $m6_bands {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Power grid. M6 straps stop at the bands, so the supply pins stay outside them.
+# Power grid. M6 straps stop at the bands' blockages, so inside a band only
+# the pairs that a level leaves between its blockages remain.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -150,7 +206,7 @@ define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -170,14 +226,30 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
-# Pins on M4 (west and east edges) and M5 (north and south edges); placed
-# again after a first global placement, next to the cells that they serve
-set pin_exclude {}
-set pin_script [file join $flow_dir floorplan $level.pins.tcl]
-if {[file exists $pin_script]} {
-  source $pin_script
+# Pins. A partition whose pins are frozen takes every pin from its frozen
+# file, so that the top's abstract of it stays valid. Otherwise pins go on
+# M4 (west and east edges) and M5 (north and south edges), and are placed
+# again after a first global placement, next to the cells that they serve.
+if {[file exists $frozen_pins]} {
+  source $frozen_pins
+} else {
+  set pin_exclude {}
+  set pin_ver_layers M5
+  set pin_script [file join $flow_dir floorplan $level.pins.tcl]
+  if {[file exists $pin_script]} {
+    source $pin_script
+  }
+  place_pins -hor_layers M4 -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks {*}$pin_exclude
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$pin_exclude
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "[llength $unplaced] pins are not placed: [lrange $unplaced 0 9]"
+}
 
 check_supplies -floorplanning
 

@@ -10,11 +10,13 @@ buffer_ports
 # Pins again, now that the cells have places
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pin_script [file join $flow_dir floorplan $level.pins.tcl]
-if {[file exists $pin_script]} {
+set frozen_pins [file join $flow_dir floorplan $level.pins_frozen.tcl]
+if {[file exists $pin_script] && ![file exists $frozen_pins]} {
   global_placement -skip_io -density $place_density
   set pin_exclude {}
+  set pin_ver_layers M5
   source $pin_script
-  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$pin_exclude
+  place_pins -hor_layers M4 -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks {*}$pin_exclude
 }
 
 global_placement -density $place_density -timing_driven {*}$place_options

@@ -137,3 +137,138 @@ row says otherwise.
      - serious
      - A load result or refusal that has waited 6 cycles makes the ingress skip a cycle, which frees a turn on ``rsp``; after 10 cycles ``cpl_ready`` stays low until it has left, because skipped cycles alone are lost when ``rsp_ready`` stalls.
      - bench ``store_priority`` (stores at one a cycle with a waiting load or refusal, then ``rsp`` stalls every fourth cycle); ``pipeline_no_skip`` and ``pipeline_starved`` in ``make model``
+
+Replanned top
+-------------
+
+The top's third layout did not route, so the top was planned again: the
+combiner in the north row, an open area in the south row, one M6 band along
+each partition's south edge, a region plan for every wire group, skid stages
+on the east column's requester completions, constant header bits driven at
+the top, frozen partition pins and one clock plan. The changed plan and the
+requirements went to a reviewer with no part in it. T1 and T2 come from the
+plan's own check of the stages that were first proposed; T3 to T15 are the
+reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A skid stage on ``req{k}``: a 3-member request is taken at the port at
+       edge p and by the slice at p + 1, which closes ``req_ready`` for two
+       cycles. The stage takes the next request at p + 1 and holds it, and
+       its first replica leaves at p + 8, 7 cycles after the port took it.
+     - serious
+     - No stage on ingress. Its wires run in the west margin and the open
+       area, where repeaters can stand, and its top pins are ordered so that
+       the longest wire is 240 um, the length that the slice's 545 ps budget
+       counts.
+     - bench first-replica latency figures (at most 5 per slice); flat timing
+       and the top's sign-off on the ``req`` ports
+   * - T2
+     - A skid stage on ``cpl{k}``: at 8 lanes the combiner's credits run out
+       under load traffic with ``rsp{k}_ready`` high, the slice closes
+       ``cpl_ready``, and a store's last completion waits in the stage about
+       8 cycles.
+     - serious
+     - No stage on member completions. The west column's wires run in the
+       north and south margins and the open area, and the slice's ``cpl``
+       budget is 575 ps for the longest, 390 um.
+     - bench store latency figures (at most 4 per slice, under load
+       traffic); flat timing on the ``cpl`` ports
+   * - T3
+     - 278 ``cpl0`` wires meet pins one track apart in a 10.26 um north
+       margin (36.5 pins a micron); ``rsp0`` and ``rsp2`` likewise.
+     - serious
+     - Every top pin is spread at least two tracks apart over a span that
+       holds it: ``cpl0`` above the pins of ``cpl1``, rising in a 6.48 um east
+       margin, ``rsp0`` over 41 um, ``rsp2`` over the south margin.
+     - the floorplan stage stops when a span holds fewer than two tracks a
+       pin (``spread_pins``); ``check_floorplan.py`` pin spacing
+   * - T4
+     - A combiner taller than a slice stands into the north margin and
+       leaves ``cpl0`` 4.4 um above it (101%).
+     - serious
+     - The north margin is the combiner's overhang, its keep-out and the
+       height that ``cpl0`` needs at 75% (20.52 um for the 8-lane combiner),
+       computed by the floorplan from the abstract.
+     - ``scripts/top_cut.py`` on the global route; zero overflow before the
+       detailed route
+   * - T5
+     - ``req1`` under the west half of the open area gives 310 to 380 um of
+       wire to ``u_slice1``, 580 to 614 ps against its 545 ps budget.
+     - serious
+     - ``req1`` takes the 28 um of the south edge next to the east column,
+       in the order of the slice's pins.
+     - the top's sign-off and flat timing on ``req1`` ports
+   * - T6
+     - The middle channel and the south margin count M2, which rails and cell
+       pins share: on M4 and M6 alone they would be 122% and 126% full.
+     - medium
+     - Neither has rows, so M2 is free there; the plan counts tracks by layer
+       and by whether a region has rows or cells.
+     - ``scripts/top_cut.py`` by region on the global route
+   * - T7
+     - The south row's link stages under the combiner's pins leave 186 to
+       264 um to the slices, 140 to 180 ps against 150.
+     - medium
+     - ``u_link2`` and ``u_link3`` stand at the bottom of the open area,
+       halfway between slice and combiner.
+     - the sign-off port budgets of ``mce_slice`` and ``mce_combiner``; flat
+       timing
+   * - T8
+     - A band a third of the height with no M6 straps is fed by M5 alone
+       over 35 um, about 6 mV per mW, and the IR share is not stated.
+     - medium
+     - Every second M6 strap pair stays inside the band, which grows to
+       37.99 um; the share is 2.2% at the top and 0.8% in a partition.
+     - sign-off ``ir`` at every level
+   * - T9
+     - 1,376 combiner pins on one edge do not fit M5 two tracks apart.
+     - medium
+     - M3 and M5, two tracks apart, 49% of the places.
+     - ``check_floorplan.py`` pin spacing on the combiner
+   * - T10
+     - The size bound reads as 1.5 times 19,000 and 20,000.
+     - low
+     - The chapter states 1.5 times the specification's setting, 38,000 and
+       40,000.
+     - sign-off ``size``
+   * - T11
+     - Frozen slice pins are compared with their file only, never with the
+       planned spans or spacing.
+     - medium
+     - ``check_floorplan.py`` also checks that pins on one edge and layer
+       stand two tracks apart; the spans of the frozen slice pins are listed
+       in the region plan.
+     - ``check_floorplan.py``; a moved pin was seen to fail it
+   * - T12
+     - The skid stages are missing from the module, size and scan tables.
+     - low
+     - The tables list them.
+     - scan shift of the top (chain 5)
+   * - T13
+     - ``rsp1`` and ``rsp3`` cross the west slice, 157 um, with no repeater
+       (about 94 ps).
+     - low
+     - Stated; it fits the cycle from the slice to the stage.
+     - the top's sign-off slew and setup on those nets
+   * - T14
+     - The top's own insertion, about 267 ps from a west-edge clock pin to
+       ``u_slice3``, adds OCV to every path between levels.
+     - low
+     - The clock enters at the middle of the south edge (285 um to the
+       farthest partition pin); the chapter states the OCV cost.
+     - flat timing at SS and FF in both modes
+   * - T15
+     - "Exactly one cycle later" is wrong for a completion that waits in the
+       skid register.
+     - low
+     - "One cycle later than without the stage".
+     - bench store latency figures

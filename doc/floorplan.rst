@@ -47,14 +47,31 @@ The die adds a margin of 2.16 um (eight rows) on every side for the pins.
      - 6,983 um2
      - 1,124 um2
 
-The RTL has moved on since: the last runs synthesized 28,447 cells for the
-slice and 43,905 for the combiner. Both partitions are larger than planned. Inverters are a fifth of the slice's
-cells, because ``DFFHQNx1`` has only an inverted output and every flop that
-meets a port or a macro pin needs one. The counts stay within the sign-off
-bound of 1.5 times the limits' ``cells`` (38,000 for the slice, 40,000 for the
-combiner).
+The combiner was planned at 16 lanes and is built at 8, the smallest count
+that the requirements accept, because at 16 it synthesized to more than
+twice its planned size. At 8 lanes it takes a completion in two halves on
+consecutive cycles. Both partitions are still larger than planned.
+Inverters are a fifth of the slice's cells, because ``DFFHQNx1`` has only an
+inverted output and every flop that meets a port or a macro pin needs one.
+Synthesized cells stay within 1.5 times the specification's ``cells``
+setting (38,000 for the slice and 40,000 for the combiner, so 57,000 and
+60,000).
 
-.. list-table:: Outlines from the first synthesis
+.. list-table:: The combiner at 8 lanes (synthesis and floorplan stage, trial run of this pass)
+   :header-rows: 1
+
+   * - Cells
+     - Flops
+     - Clock gates
+     - Cell area with scan flops
+     - Macro area
+   * - 34,413
+     - 9,255
+     - 37
+     - 5,670 um2
+     - 1,124 um2
+
+.. list-table:: Outlines
    :header-rows: 1
 
    * - Level
@@ -62,19 +79,30 @@ combiner).
      - Aspect
      - Core
      - Die
+     - Die area
    * - ``mce_slice``
      - 44%
      - 3:2
      - 152.712 x 101.790 um
      - 157.032 x 106.110 um
-   * - ``mce_combiner``
+     - 16,663 um2
+   * - ``mce_combiner`` (8 lanes)
      - 52%
      - 1:1
-     - 125.604 x 125.550 um
-     - 129.924 x 129.870 um
+     - 114.804 x 114.750 um
+     - 119.124 x 119.070 um
+     - 14,184 um2
+   * - ``mce_top``
+     - (partitions and channels)
+     - 2:1
+     -
+     - 524.34 x 262.17 um
+     - 137,466 um2
 
-The floorplan stage sizes the core again from every synthesis. The last runs
-gave the same slice outline and a combiner of 127.980 x 127.980 um.
+The floorplan stage sizes a partition's core again from every synthesis;
+the slice's outline is frozen at 157.032 x 106.110 um with its pins. The
+combiner's square follows from 5,670 um2 of cells, about 1,825 taps and its
+four banks at 52%. The top's outline is derived below (Top level, Outline).
 Utilization counts standard cells, taps and macros over the core. The plan's
 slice of 139.5 x 93.0 um assumed 3,850 um2 of cells; the synthesized slice has
 4,921 um2, which gives 152.7 x 101.8 um at the same 44%.
@@ -137,95 +165,66 @@ cell out of them.
 The combiner link sits in the middle of the south edge because the four slices
 share one GDS in R0: the west column reaches the combiner from its east half
 and the east column from its west half, so the middle is as near to the centre
-column for both. Pins are at least two tracks apart. The floorplan places
-them in their regions once, and global placement places them again, next to
-the cells that they serve, after a first pass over the cells.
+column for both. Pins are at least two tracks apart. The first builds
+placed them in these regions, and global placement placed them again next to
+the cells that they serve. Those places are now frozen: the floorplan stage
+places every pin from ``flow/floorplan/mce_slice.pins_frozen.tcl`` (Partition
+pins, below), and global placement no longer moves them.
 
 Combiner
 --------
 
-The combiner sums one completion a cycle into the partial of its tag, read
-from the four partial banks (``fakeregfile_128x64``, 8.36 x 33.6 um). The
-banks stand in the centre in two facing pairs, banks 0 and 1 (lanes 0 to 7)
-above banks 2 and 3 (lanes 8 to 15), 10.8 um apart, with the lanes of each
-pair beside it. As in the slice, the first bank of each pair is mirrored and
-the pair shares an 8.1 um pin channel.
+The combiner sums completions into the partial of their tag, read from the
+four partial banks (``fakeregfile_128x64``, 8.36 x 33.6 um), with 8 BF16
+lanes that take each 256-bit completion in two halves. The banks stand in the
+centre in two facing pairs, 10.8 um apart, with the lanes beside them. As in
+the slice, the first bank of each pair is mirrored and the pair shares an
+8.1 um pin channel.
 
-Each slice's load link arrives from the side where that slice stands:
-``ld0_*`` (north-west slice) on the upper west edge, ``ld2_*`` on the lower
-west edge, ``ld1_*`` and ``ld3_*`` on the east edge, each with its credit
-output, so each input buffer is placed beside its pins. The result register
-and ``res_*`` are on the north edge with ``clk`` at its middle, ``rst_n`` and
-the scan pins. ``stat_word`` and ``stat_clear`` are on the south edge, towards
-the top's own logic below the combiner.
-
-Top outline used for the budgets
---------------------------------
-
-The partitions' port budgets and M6 bands follow from where the top places
-them. With the sizes above, the top is laid out as in the plan: slices in two
-rows of two, all R0, the combiner in the centre column, centred on the middle
-channel.
-
-.. list-table:: Top outline from the partition sizes
-   :header-rows: 1
-
-   * - Item
-     - Size
-   * - die
-     - 488 x 244 um (2:1)
-   * - north and south margins
-     - 9.89 um each
-   * - middle channel
-     - 12 um, centred at y = 122 um
-   * - west and east margins
-     - 9.5 um
-   * - channels beside the centre column
-     - 12 um
-   * - centre column
-     - 130.94 um wide, for a combiner of 129.92 um
-   * - south row
-     - y from 9.89 to 116.0 um
-   * - north row
-     - y from 128.0 to 234.11 um
-   * - combiner
-     - x from 179.04 to 308.96 um, y from 57.07 to 186.94 um
-
-The width is set by the columns (2 x 157.03 um of slices, 130.94 um of centre
-column, two 12 um channels and two 9.5 um margins), and the height is half
-of it. That leaves margins of 9.89 um at the north and south edges, so the
-horizontal gap at the binding vertical cut is 31.8 um (channel and both
-margins), as the plan's cut needs.
-
-The top's own floorplan (Top level, below) counts the cut row by row and is
-larger, 503.82 x 251.91 um. The bands keep their places against the rows and
-the middle channel, but the longest top wires grow: the north-west slice's
-completions now cross in the north margin, about 370 um instead of 330, and
-the east column's requester completions run about 430 um instead of 400.
-At 0.5 ps/um that is 20 ps, which the budgets above do not include yet.
+The combiner sits in the north row of the top, with its south edge on the
+middle channel, and every link reaches it through the top's register stages
+in the open area below the middle channel (Top level, below). All its signal
+pins are therefore on the south edge, from west to east: ``ld0_*``,
+``ld2_*``, ``res_*``, ``stat_word``, ``stat_clear``, ``clk``, ``rst_n``, the
+scan pins, ``ld3_*`` and ``ld1_*``. Each link keeps its credit output beside
+its data, so the stage that serves it and the combiner's input buffer both
+sit next to its pins.
 
 M6 bands
 --------
 
-The top's horizontal crossings run on M6 over the partitions, so each
-partition keeps a third of its M6 tracks free as routing blockages across its
-whole width, and its M6 power straps stop at them. The bands lie where the
-crossings are.
+The top's horizontal wires cross the partitions on M6, so each partition
+keeps a third of its M6 tracks free over its whole width, as routing
+blockages. Each partition has one band, along its south edge. Inside it
+every second pair of M6 supply straps stays, between the blockages, so the
+band's cells are fed from M6 every 10.8 um, and the band is made taller by
+what those straps take:
 
-In a slice, one band of a sixth of the die height lies along the south edge:
-the east column's requester completions leave their slices' south edges and
-run west over the west column there. The other band, also a sixth, is centred
-on the slice's mid-height: the west column's member completions cross the east
-column in it and enter the west slice at its ``cpl`` pins, which are centred on
-the same height. With the slice die 106.11 um tall the bands are 17.69 um
-each, from 0 to 17.69 um and from 44.21 to 61.90 um.
+.. list-table::
+   :header-rows: 1
 
-In the combiner the bands follow the slice bands that it meets in the top:
-the south row's completion band (top y 54.10 to 71.79 um) along its south
-edge, the north row's south band (top y 128.0 to 145.69 um) at 0.61 of its
-height, and the north row's completion band (top y 172.21 to 189.90 um) along
-its north edge. Each is a ninth of the height, 14.43 um, so the three give a
-third.
+   * - Partition
+     - Band, from the south edge
+     - Straps left in it
+     - Free M6
+     - Used by the top for
+   * - ``mce_slice``
+     - 0 to 37.99 um
+     - pairs at 7.93, 18.73 and 29.53 um
+     - 35.37 um, 552 tracks
+     - the requester completions of the east column, the table bus and the
+       slice's own south-edge pins
+   * - ``mce_combiner``
+     - 0 to 43.18 um
+     - pairs at 7.93, 18.73, 29.53 and 40.33 um
+     - 39.69 um, 620 tracks
+     - the requester completions of ``u_slice1``
+
+The bands of the north row line up in one M6 lane from the west margin to
+the east margin just above the middle channel, and the bands of the south
+row do the same above the south margin. ``south_band`` in
+``flow/scripts/floorplan.tcl`` draws the blockages from the grid's strap
+pitch and offset.
 
 Power grid
 ----------
@@ -267,11 +266,13 @@ the mean clock arrival at the partition's registers. For a partition port
 that is also a top port it is the top's budget plus the delay of the top's
 wire between the two pins. That wire is estimated at 0.5 ps/um with
 repeaters every 100 um: the platform's wire model (0.0323 kohm/um and 0.173
-fF/um) gives 28 ps across 100 um, and a ``BUFx4`` stage about 25 ps. Links
-between the partitions pass one top register stage each way, so their budget
-is the register's clock-to-output and the wire from it (150 ps), or, for the
-signals that the top's centre column broadcasts to all four slices, the wire
-over the whole die height (300 ps).
+fF/um) gives 28 ps across 100 um, and a ``BUFx4`` stage about 25 ps. The
+top places repeaters only in its margins, channels and open area, so every
+wire in the plan below crosses at most one partition between two repeaters
+or registers. Links between the partitions pass one top register stage each
+way, so their budget is the register's clock-to-output and the wire from it
+(150 ps), or, for the signals that the top's open area sends to all four
+slices, the wire to the far row (300 ps).
 
 .. list-table:: Slice budgets (ps, each way)
    :header-rows: 1
@@ -282,27 +283,29 @@ over the whole die height (300 ps).
      - Budget
    * - ``req_*``
      - 425
-     - 240 um, south pins to the north row's west edge
+     - 240 um, south pins up the west margin to ``u_slice0``
      - 545
    * - ``rep_*``
      - 470
-     - 130 um, south row to the north pins over the north row
+     - 130 um, south row over the north row to the north pins
      - 535
    * - ``cpl_*``
      - 380
-     - 330 um, east pins to the west column's east edge
-     - 545
+     - 390 um, east pins along the north margin and down the channel west
+       of the combiner to ``u_slice0``
+     - 575
    * - ``rsp_*``
      - 425
-     - 400 um, the east column's south edge to the west pins
-     - 625
+     - 100 um, west column to the west pins (the east column's requester
+       completions end in a top register, 200 ps with its wire)
+     - 475
    * - ``cmb_*``, ``cmb_credit``
      - link
-     - half the way to the centre column
+     - from the south-edge middle to the open area
      - 150
    * - ``res_*``, ``tbl_*``, ``slice_id``, ``rst_n``
      - link
-     - from the centre column to the south row
+     - from the open area to the far row
      - 300
    * - ``scan_*``, ``test_mode``
      - test pins
@@ -342,23 +345,340 @@ put just before the stage that it feeds.
 Top level
 ---------
 
-The top is a 2:1 die with the four slices in two rows of two and the
-combiner in a centre column between the two slice columns, all five in R0.
-``u_slice0`` and ``u_slice1`` form the north row and ``u_slice2`` and
-``u_slice3`` the south row, with slices 0 and 2 in the west column. The
-combiner is centred on the middle channel, so the top has room of its own
-above and below it. The top's own logic (the APB block, the table
-controller, the status handshakes, the register stages on the links and on
-the result bus, and the synchronizers, 5,105 cells at synthesis) is placed
-by the global placer in the channels, the margins and the centre column.
-``flow/floorplan/mce_top.tcl`` derives the outline from the partitions'
-abstracts and places partitions, pins and grid. The top has its own
-floorplan stage, ``flow/scripts/floorplan_top.tcl``, because the common one
-sizes the core by utilization and builds a partition's grid. The figures
-below come from the last run in ``runs/mce_top_place.rst``, with the
-partitions' placed databases of that time (slice 157.032 x 106.110 um,
-combiner 127.980 x 127.980 um). The script reads the sizes from the
-abstracts, so the outline follows the partitions.
+The top is a 2:1 die with the four slices in two rows of two, all in R0:
+``u_slice0`` and ``u_slice1`` form the north row, ``u_slice2`` and
+``u_slice3`` the south row, and slices 0 and 2 the west column. The combiner
+stands in the centre column of the north row, with its south edge on the
+middle channel. The centre column of the south row is left open: it holds
+the top's own logic (link, result and table stages, the table controller and
+status handshake) and its repeaters, and the south row's links rise through
+it to the combiner. The middle channel then runs clear from the west margin
+to the east margin. ``flow/floorplan/mce_top.tcl`` derives the outline from
+the partitions' abstracts and places partitions, pins, stage regions and
+grid. The figures below use the 8-lane combiner of its first floorplan,
+119.124 x 119.070 um.
+
+Wires
+~~~~~
+
+Every wire of the top belongs to one of these groups. A group carries only
+the bits that the interface leaves free: bits that the interface fixes are
+driven by tie cells at the top's pins or at the partition pins that read
+them, and inputs that the engine ignores are not wired on (Constant bits,
+below). Every port still has its pin.
+
+.. list-table:: Wire groups
+   :header-rows: 1
+
+   * - Group
+     - Wires
+     - From
+     - To
+   * - ``req{k}``, ingress
+     - 328
+     - south pins
+     - slice k, west edge, 42.5 to 104.0 um above its south edge
+   * - ``rep{k}``, egress
+     - 321
+     - slice k, north edge
+     - north pins over column k mod 2
+   * - ``cpl{k}``, member completions
+     - 278
+     - east pins
+     - slice k, east edge, 31.8 to 63.6 um above its south edge
+   * - ``rsp{k}``, requester completions
+     - 275
+     - slice k, south edge, 16.7 to 48.4 um from its west edge
+     - west pins (slices 1 and 3 through a register stage in the west
+       margin)
+   * - link k, with its credit
+     - 266
+     - slice k, middle of the south edge
+     - combiner south edge, through ``u_link{k}`` in the open area
+   * - result to slice k
+     - 264
+     - ``u_result`` in the open area
+     - slice k, middle of the south edge
+   * - table bus and test of slice k
+     - 40
+     - open area
+     - slice k, south edge, east of the link
+
+Region plan
+~~~~~~~~~~~
+
+The plan gives every group a region and a layer where it crosses the two
+vertical cuts at the inner edges of the slice columns, and where it runs up
+or down. Tracks per micron:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Horizontal
+     - Vertical
+   * - without rows (south margin, middle channel)
+     - 62.4 (M2 25.9, M4 20.8, M6 15.6)
+     -
+   * - rows without cells (above the combiner)
+     - 58.6 (M2 less one track a row for its rail)
+     -
+   * - rows with cells (other margins, channels, open area)
+     - 49.4 (M2 at half)
+     - 64.2 (M3 27.8, M5 20.8, M7 15.6)
+   * - a partition's band
+     - 15.6 (M6)
+     -
+   * - over a partition
+     -
+     - 15.6 (M7), less the M7 straps
+
+The long horizontal runs therefore go where there are no cells: the south
+margin and the middle channel have no rows, and a placement blockage keeps
+cells from the strip above the combiner and from the east margin. No region
+is planned above 75%.
+
+.. list-table:: Cut at the east column's west edge
+   :header-rows: 1
+
+   * - Region
+     - Height (um)
+     - Tracks
+     - Groups
+     - Wires
+     - Full
+   * - north margin, above ``u_slice1``
+     - 20.52
+     - 1,013
+     - ``cpl0``
+     - 278
+     - 27%
+   * - band of ``u_slice1``
+     - 35.37 free
+     - 552
+     - ``rsp1``, table bus and test of slice 1
+     - 315
+     - 57%
+   * - middle channel
+     - 11.88
+     - 741
+     - link 1, result to slice 1
+     - 530
+     - 72%
+   * - band of ``u_slice3``
+     - 35.37 free
+     - 552
+     - ``rsp3``, table bus and test of slice 3
+     - 315
+     - 57%
+   * - south margin
+     - 17.55
+     - 1,095
+     - link 3, result to slice 3, ``cpl2``
+     - 808
+     - 74%
+
+.. list-table:: Cut at the west column's east edge
+   :header-rows: 1
+
+   * - Region
+     - Tracks
+     - Groups
+     - Wires
+     - Full
+   * - band of ``u_slice0``
+     - 552
+     - ``rsp1``, table bus and test of slice 0
+     - 315
+     - 57%
+   * - middle channel
+     - 741
+     - link 0, result to slice 0
+     - 530
+     - 72%
+   * - band of ``u_slice2``
+     - 552
+     - ``rsp3``, table bus and test of slice 2
+     - 315
+     - 57%
+   * - south margin
+     - 1,095
+     - link 2, result to slice 2
+     - 530
+     - 48%
+
+.. list-table:: Other regions
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Tracks
+     - Groups
+     - Wires
+     - Full
+   * - north margin above the combiner
+     - 7.56 high, 6.48 of it clear
+     - 380
+     - ``cpl0``
+     - 278
+     - 73%
+   * - band of the combiner
+     - 43.18 high, 39.69 free
+     - 620
+     - ``rsp1``
+     - 275
+     - 44%
+   * - east margin (vertical)
+     - 6.48 wide
+     - 416
+     - ``cpl0`` rising, ``cpl2`` falling (in different heights)
+     - 278
+     - 67%
+   * - west margin (vertical)
+     - 60.80 wide
+     - 3,900
+     - ``req0``, ``req2``
+     - 656
+     - 17%
+   * - channel west of the combiner (vertical)
+     - 11.93 wide
+     - 766
+     - ``cpl0``, from the north margin down to the pins
+     - 278
+     - 36%
+   * - channel east of the combiner (vertical)
+     - 11.93 wide
+     - 766
+     - ``req1``, from the middle channel up to the pins
+     - 328
+     - 43%
+   * - over ``u_slice0`` and ``u_slice1`` (M7, vertical)
+     - 157.03 wide each
+     - about 2,200 each
+     - ``rep2``, ``rep3``
+     - 321 each
+     - 15%
+   * - open area (vertical, at the middle channel)
+     - 143.0 wide
+     - 9,180
+     - ``req1``, links and results of both rows, ``cpl2``
+     - about 2,300
+     - 25%
+
+The routes that this gives, group by group:
+
+* ``cpl0`` enters on the east edge above the pins of ``cpl1``, rises in the
+  east margin, runs west in the north margin above ``u_slice1`` and the
+  combiner, and turns down the channel west of the combiner to the east edge
+  of ``u_slice0``. Its only run without a place for repeaters is the 119 um
+  above the combiner.
+* ``cpl2`` enters on the east edge below the pins of ``cpl3``, runs west in
+  the south margin and rises in the open area to the east edge of
+  ``u_slice2``.
+* ``cpl1`` and ``cpl3`` enter beside their slice's pins.
+* ``rsp1`` leaves the south edge of ``u_slice1`` into its band, crosses the
+  channel east of the combiner, the combiner's band, the channel west of it
+  and the band of ``u_slice0`` to its register stage in the west margin.
+  ``rsp3`` runs the same way in the bands of the south row, over the open
+  area. Each crosses the west slice of its row, 157 um, with no repeater.
+* ``rsp0`` and ``rsp2`` run west in the middle channel and the south margin.
+* Links and results of the north row run in the middle channel to and from
+  the top of the open area; those of the south row run in the south margin
+  to the bottom of the open area. All reach the combiner's south edge from
+  the open area.
+* ``req0`` and ``req2`` rise in the west margin, ``req3`` in the open area,
+  and ``req1`` along the east side of the open area and on through the
+  middle channel into the channel east of the combiner.
+* ``rep0`` and ``rep1`` leave straight north; ``rep2`` and ``rep3`` cross
+  the middle channel and rise over the north row's slice on M7.
+
+``scripts/top_cut.py`` measures the regions on the global route: the nets
+whose guides cross each region at the two vertical cuts and at a horizontal
+cut through each row, against the tracks that no partition or blockage
+closes there. The detailed route starts only when every region is at 75% or
+less and the global route has no overflow.
+
+Register stages
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Site
+     - Cuts
+   * - ``u_rsp_stage1``, ``u_rsp_stage3``
+     - west margin, at the height of the band of ``u_slice0`` and
+       ``u_slice2``, beside their pins
+     - the 330 um wire of the east column's requester completions
+   * - ``u_link0``, ``u_link1``, ``u_result``
+     - top of the open area, under the combiner's pins of that link
+     - slice to combiner, both ways, and the result bus
+   * - ``u_link2``, ``u_link3``
+     - bottom of the open area, under the same pins, halfway between the
+       slice and the combiner
+     - slice to combiner, both ways
+   * - ``u_table``, ``u_status``
+     - open area
+     - table bus and status clear
+
+The requester completion stages are skid stages on valid and ready (Top
+level, Requester completion stages). The west column's member completions
+and every ingress link have no stage, because a stage there breaks a latency
+bar (the design review lists the cases). Their wires run in the margins,
+channels and open area, where the placer can put repeaters, and their
+budgets above include that wire. Each stage is kept to its site by a
+placement region that holds its flops. Nothing of the top is placed over a
+partition.
+
+Constant bits
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Value
+     - At the top
+   * - ``rsp{k}_hdr[48:0]`` (``slice`` and ``addr``), ``[57:51]``
+       (``group``), ``[73]``
+     - 0, 0, 0 and 1
+     - tie cells at the port; the slice's pins are left open
+   * - ``rep{k}_hdr[57:51]`` (``group``), ``[50:49]`` (``status``),
+       ``[48:47]`` (``slice``)
+     - 0, 0 and k
+     - tie cells at the port
+   * - ``cmb_status[1]`` of every link
+     - 0, since a refused request sends nothing to the combiner
+     - no link register; ``ld{k}_status[1]`` tied at the combiner's pin
+   * - ``cpl{k}_hdr[57:51]`` and ``[46:0]``, ``req{k}_hdr[50:47]``
+     - ignored by the engine
+     - not wired on; the slice's pins are tied at the slice
+
+Before this, the top carried these bits through registers and across the
+die, and sign-off counted the 268 top endpoints behind them as unconstrained,
+since the partitions' timing views have no arc from a constant.
+
+Outline
+~~~~~~~
+
+The die height is the sum of the regions at the east cut: a south margin of
+17.55 um (65 rows, 808 wires at 74%), the south row, a middle channel of
+11.88 um (44 rows), the north row and a north margin of 20.52 um (76 rows).
+The north margin holds the combiner's 12.96 um above the north row, its
+1.08 um keep-out and the 278 ``cpl0`` wires at 75% of 58.6 tracks a micron
+(6.33 um). That is 2 x 106.11 + 17.55 + 11.88 + 20.52 = 262.17 um, and the
+die is 524.34 x 262.17 um at 2:1, 8% more area than the third pass's
+503.82 x 251.91 um. The growth is the combiner's overhang: at 8 lanes it is
+still 13 um taller than a slice, and the wires that cross above it need
+their own height.
+
+The columns need 2 x 157.032 um of slices, two 11.934 um channels, which
+stay under 12 um after ``place_macro`` moves a partition by up to 24 nm onto
+the top's tracks, and the combiner. The east margin is 6.48 um, for the
+rise of ``cpl0``. The rest of the width, 60.80 um, is the west margin, which
+carries ``req0`` and ``req2``, the requester completion stages, the APB block
+and the west pins.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -366,280 +686,164 @@ abstracts, so the outline follows the partitions.
    * - Item
      - x (um)
      - y (um)
-   * - die
-     - 0 to 503.820
-     - 0 to 251.910
-   * - west margin
-     - 0 to 33.480
-     -
    * - west column (``u_slice0``, ``u_slice2``)
-     - 33.480 to 190.512
+     - 60.804 to 217.836
      -
-   * - centre column, between channels of 11.976 and 11.988 um
-     - 202.488 to 330.480
+   * - centre column (``u_combiner`` in the north row, open area in the
+       south row)
+     - 229.770 to 348.894
      -
-   * - ``u_combiner``
-     - 202.500 to 330.480
-     - 65.610 to 193.590
    * - east column (``u_slice1``, ``u_slice3``)
-     - 342.480 to 499.512
+     - 360.828 to 517.860
      -
-   * - east margin
-     - 499.512 to 503.820
-     -
-   * - south margin
-     -
-     - 0 to 17.568
    * - south row
      -
-     - 17.568 to 123.678
+     - 17.55 to 123.66
    * - middle channel
      -
-     - 123.678 to 135.552
+     - 123.66 to 135.54
    * - north row
      -
-     - 135.552 to 241.662
+     - 135.54 to 241.65
+   * - combiner
+     -
+     - 135.54 to 254.61
    * - north margin
      -
-     - 241.662 to 251.910
-
-The script places the partitions on the row and site grid, and
-``place_macro`` then moves each by up to 24 nm so that its pins fall on the
-top's tracks.
-
-Outline
-~~~~~~~
-
-The binding cut is the vertical line at the east column's west edge. Every
-wire between the east column and the rest of the engine crosses it, and so
-do the west column's completions on their way from the east pins.
-
-.. list-table:: Wires across the cut
-   :header-rows: 1
-
-   * - Wires
-     - Count
-   * - member completions of the west column
-     - 664
-   * - requester completions of the east column
-     - 664
-   * - combiner links of the east column, with their credits
-     - 534
-   * - result bus, once into each row
-     - 528
-   * - table bus: the shared beat into each row, and each east slice's
-       valid, done and answer
-     - 68
-   * - clock, reset, scan enable, test mode and scan chains of the east
-       slices
-     - 12
-   * - total
-     - 2,470
-
-The plan counted 2,167, with the result bus once and the table bus as 40
-wires. The global route below finds 2,365 crossings, close to the larger
-count.
-
-The horizontal tracks across the line are M6 in the two bands of each east
-slice (35.37 um of its 106.11 um, 553 tracks) and, in the open height of the
-middle channel and both margins, M2, M4 and M6 at 62.4 tracks a micron (M2
-has seven tracks in a 0.27 um row, M4 a pitch of 48 nm, M6 of 64 nm). Each
-row carries half of the wires, 1,235. A row's links, results, table bus and
-requester completions all leave its south edge, so they cross in the open
-height just below the row or in its east slice's bands, by a short jog up on
-M7. The open height is therefore sized row by row, each at 75% of its
-tracks:
-
-* The middle channel is held to 12 um (11.88 um, 44 rows). It cannot carry
-  the whole north row, so the north row's 332 west-column completions cross
-  in the north margin instead, and the rest (903 wires, 1,204 tracks) need
-  553 band tracks and 10.44 um of channel.
-* The north margin carries those 332 completions, which need 7.09 um of
-  tracks. Their pins on the east edge, one track apart on M4 and M6, need
-  9.11 um, and 10.19 um with a core margin's clearance from the corner, so
-  the margin is 10.26 um (38 rows).
-* The south margin carries the south row's 1,235 wires (1,647 tracks) less
-  553 in the bands of ``u_slice3``: 17.53 um, so 17.55 um (65 rows).
-
-That makes the die 2 x 106.11 + 11.88 + 10.26 + 17.55 = 251.91 um tall. The
-columns need 488.48 um of width (the 16.2 um west margin, two slices of
-157.032 um, two channels of 11.988 um, the combiner's 129.924 um and a
-4.32 um east margin), which at 2:1 is a height of 244.24 um, so the cut sets
-the die: 503.82 x 251.91 um. Channels between partitions are held to 12 um,
-so the spare width goes to the west margin, which grows from 16.2 um to
-33.48 um and carries the west column's ingress, the requester completions
-and the APB pins. The centre column is exactly as wide as the combiner. Over the whole cut there are
-3,579 tracks, so the 2,470 wires fill 69%.
-
-The west margin is 16.2 um because the west column's 664 ingress wires rise
-in it from the south pins to the slices' west edges, on M3, M5 and M7. The
-east margin only gives room for access to the pins on the east edge.
-
-Counted over the whole cut as in the plan, the same wires would need a die
-494.64 x 247.32 um with margins of 11.61 um each. That outline was placed
-and globally routed too. It filled 74.2% of the cut, but the south margin
-87%, the east slices' bands 95% and 99%, and the north margin only 9.5%,
-since nothing reaches it without a long detour (``runs/mce_top_place.rst``).
+     - 241.65 to 262.17
 
 Pins
 ~~~~
 
-Pins sit next to the partition pins that they serve, on the sides that the
-specification names. The links whose wires rise or run in the margins
-(``req{k}_*``, ``rsp0_*`` and ``rsp2_*``) are spread by the script evenly over
-the tracks of their span: left to ``place_pins``, each 332-pin link was
-packed into about 11 um of edge next to the cells that it serves, and the
-detailed router's first iteration left 2,000 to 4,000 markers at each such
-cluster (``runs/route_second_pass.rst``). The pins of the wires that cross a
-slice on M6 are placed by the script on the M6 tracks of that slice's bands.
-The rest are placed by ``place_pins`` within regions taken from the
-partitions' own pin positions, one track apart, on M4 and M6 on the west and
-east edges and on M3, M5 and M7 on the north and south edges.
+Top pins are spread evenly over the tracks of their span, at least two
+tracks apart. ``place_pins`` alone packed a 332-pin link into about 11 um
+next to the cells that it serves, and the detailed router left thousands of
+markers at each such cluster. Pins that meet a partition pin on the same
+net are put in the order of those pins along the partition's edge, so that
+the wires of a link do not cross and the longest stays short.
 
 .. list-table:: Top pins
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Place
-   * - ``req0_*``
+     - Span
+     - Layers
+   * - ``req2_*``, ``req0_*``
      - south
-     - the outer half of the west margin, on M3 and M5
-   * - ``req2_*``
+     - the outer and the inner half of the west margin
+     - M3, M5
+   * - ``req3_*``, ``req1_*``
      - south
-     - the inner half of the west margin, on M3 and M5
-   * - ``req3_*``
+     - 56 to 28.5 um and 28 to 0.5 um west of the east column
+     - M3, M5
+   * - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
      - south
-     - the 40 um west of the east column, on M3 and M5, under the top's
-       area below the combiner and the channel
-   * - ``req1_*``
-     - south
-     - the first 40 um under ``u_slice3``, on M3 and M5; the wires rise over
-       that slice on M7, since the channel east of the combiner has about
-       580 vertical tracks for both east links
-   * - ``scan_*``, ``test_mode``
-     - south
-     - the middle of the centre column
+     - 24 um at the middle of the open area
+     - M3, M5, M7
    * - ``rep{k}_*``
      - north
-     - over the egress pins of the slice in the north row of that column
-   * - ``cpl1_*``, ``cpl3_*``
-     - east
-     - at the height of their slice's ``cpl`` pins
-   * - ``cpl0_*``
-     - east
-     - the north margin's height, M4 and M6
+     - over the egress pins of the north-row slice of that column
+     - M3, M5, M7
    * - ``cpl2_*``
      - east
-     - on M6, at the bands of ``u_slice3``
-   * - ``clk``, ``rst_n``
-     - west
-     - the middle channel's height
-   * - ``rsp0_*``
-     - west
-     - on M4, from the middle channel up to the APB pins
-   * - ``rsp1_*``
-     - west
-     - on M6, at the bands of ``u_slice0``
+     - from the corner to 2 um below the pins of ``cpl3``
+     - M4, M6
+   * - ``cpl3_*``, ``cpl1_*``
+     - east
+     - the span of their slice's ``cpl`` pins
+     - M4, M6
+   * - ``cpl0_*``
+     - east
+     - from 2 um above the pins of ``cpl1`` to the corner
+     - M4, M6
    * - ``rsp2_*``
      - west
-     - on M4, from the south edge to the top of the lower band of ``u_slice2``
-   * - ``rsp3_*``
+     - the south margin
+     - M4, M6
+   * - ``rsp3_*``, ``rsp1_*``
      - west
-     - on M6, at the bands of ``u_slice2``
+     - the free M6 of the band of ``u_slice2`` and ``u_slice0``
+     - M4, M6
+   * - ``rsp0_*``
+     - west
+     - the 30 um below the middle channel and the channel itself
+     - M4, M6
    * - ``apb_*``, ``pclk``, ``presetn``
      - west
-     - between the bands of ``u_slice0``
+     - above the band of ``u_slice0``
+     - M4, M6
 
-Layers and grid
-~~~~~~~~~~~~~~~
+The ingress pins of the north-row slice of each column are the ones nearest
+that column, since its wires are the longest: ``u_slice0``'s highest ingress
+pin is 239.6 um above the south edge, so with its top pin right below the
+slice's west edge the wire is 240 um, the length that the slice's budget
+allows.
 
-The top routes signals on M2 to M7. Its grid has rails on M1 and M2 along
-its own rows and straps on M7 (0.544 um, 10.8 um pitch), M8 and M9 (1.6 um,
-10.8 um pitch), with the supply pins on M9. The M7 straps run over the
-partitions and meet their M6 supply pins. The vias between M6 and M7 use a
-cut pitch of 0.34 by 0.08 um, because pdngen's default puts them 34 nm
-apart against 45 nm of V6 spacing, and those between M8 and M9 a pitch of
-0.114 um. The grid check of the floorplan stage passes on both nets.
+Partition pins
+~~~~~~~~~~~~~~
 
-Partitions
-~~~~~~~~~~
+The top is built on the partitions' abstracts, so a partition's pins must
+not move when the partition is built again. Each partition's pins are held
+in a generated file, ``flow/floorplan/LEVEL.pins_frozen.tcl``, written by
+``scripts/freeze_pins.tcl`` from a database and committed. When the file
+exists, the floorplan stage places every pin from it and no later stage
+moves a pin, and ``scripts/check_floorplan.py`` compares every pin of a
+placed database with it, to the nanometre. The slice's file is written from
+its second-pass database, on which this plan is drawn: every pin on M4 or
+M5, two tracks apart (the check of pin spacing, below, covers it). The
+combiner's is written from its first 8-lane placement, with every signal
+pin on the south edge, on M3 and M5, two tracks apart (1,376 pins on
+114.8 um of edge, 49% of the places).
 
-The top reads an abstract of each partition, written from its placed
-database by ``flow/scripts/partition_abstract.tcl``. It runs
-``write_abstract_lef``, which closes every layer that holds a shape, M6
-included, and then rewrites the obstructions: M1 to M5 closed over the whole
-partition. M6 stays open in the abstract. Its closed spans (everything but
-the partition's bands) are written beside it, and the top's floorplan draws
-them as routing blockages of the top over each partition. We do it this way
-because the global router also closes the layer next to a macro's
-obstructed layers, so M6 obstructions in the abstract took M7 away over two
-thirds of each slice. The pins and the M6 supply pins are as written.
+Clock
+~~~~~
 
-There is no Liberty view of a partition yet, so the timer treats the five
-partitions as black boxes at this step. Paths into and out of them are not
-timed, and 3,989 endpoints at the top (register inputs and ports behind a
-partition pin) have no arrival. The placed timing therefore covers only the
-top's own registers, its APB ports and its crossings. The flow's constraint
-check passes an unconstrained endpoint only when every startpoint in its
-fan-in is a pin of a partition (``black_box_masters`` in
-``flow/mce_top.tcl``), and stops on any other. ``make place-mce_top``
-writes the abstracts into ``build/mce_top/views/`` again whenever a
-partition's placed database changes, and the top's stages follow.
+The clock enters at the middle of the south edge below the open area. The
+farthest partition clock pins, those of the north row, are about 285 um
+away, and the requester completion stages about 400 um, against 533 um from
+the west edge where the third pass had it. The top builds one tree for its
+own registers and the five partition clock pins, and then delays each
+partition pin so that the partition's registers are clocked at the mean
+arrival of the top's own registers. A partition's insertion delay is the
+mean clock arrival of its registers in its final database with extracted
+parasitics:
 
-Placed and routed globally
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``scripts/top_cut.py`` measures the cut on the global route: for each region
-along the line it counts the nets whose route guides cross it, against the
-horizontal tracks that the partitions leave open there. Nets that end at the
-east slices' west-edge pins (their 664 ingress wires) reach the line without
-crossing it and are not counted.
-
-.. list-table:: The cut on the global route
+.. list-table:: Insertion delay of the partitions (second pass, final databases)
    :header-rows: 1
 
-   * - Region
-     - y (um)
-     - Crossings
-     - Tracks
-     - Full
-   * - south margin
-     - 0 to 17.57
-     - 819
-     - 1,096
-     - 75%
-   * - bands of ``u_slice3``
-     - 17.57 to 123.68
-     - 279
-     - 552
-     - 51%
-   * - middle channel
-     - 123.68 to 135.55
-     - 681
-     - 740
-     - 92%
-   * - bands of ``u_slice1``
-     - 135.55 to 241.66
-     - 306
-     - 553
-     - 55%
-   * - north margin
-     - 241.66 to 251.91
-     - 280
-     - 638
-     - 44%
-   * - whole cut
-     -
-     - 2,365
-     - 3,579
-     - 66%
+   * - Partition
+     - SS
+     - FF
+   * - ``mce_slice``
+     - 189.1 ps
+     - 113.0 ps
+   * - ``mce_combiner`` (16 lanes)
+     - 180.4 ps
+     - 105.4 ps
 
-The middle channel stays at 92%: the north row's wires keep to it rather
-than jog up into the bands of ``u_slice1``, which stay half empty. 93 of the
-crossings over the east slices are on M2 and M4, which the slices close, so
-they are overflow. The partitions are abstracts of placed, unrouted
-databases, so these figures are estimates.
+The third pass balanced the top against the partitions' global-route views,
+whose registers were clocked at 295.9 and 299.8 ps at SS with estimated
+wires, so its partitions ran about 110 ps early against the top's own
+registers, and the detours of its overflowing routes added the rest of the
+291.6 ps spread. The top now reads the figure from the final databases, so
+it is built once the partitions are routed.
 
-The placement, the global route and the timing of the top's own logic are in
-``runs/mce_top_place.rst``.
+The top's tree adds its own insertion, about 200 ps at SS to the farthest
+pins, to every path between a partition and the top. With 5% OCV on the
+clock paths that are not shared, a path from a partition register to a top
+register loses up to about 20 ps of setup at SS and 10 ps of hold at FF
+beyond what the partition saw alone. The budgets above have no margin for
+it on ``req`` and ``cpl``, so those two are the first to check in flat
+timing, which runs at SS and FF in both modes.
+
+Power
+~~~~~
+
+The requirements allow 3% of static IR drop per rail, shared between the
+levels because their drops add: 2.2% at the top and 0.8% in each partition,
+as the specification's limits set. Inside a partition's band the M6 straps
+stand every 10.8 um instead of 5.4 (every second pair stays, between the
+band's blockages), so the band's cells are fed from M6 as elsewhere, at
+twice the distance. The band is made that much taller (37.99 um in the
+slice) so that its free M6 tracks still number a third.

@@ -67,12 +67,12 @@ For k = 0 to 3. Directions are as seen from the engine.
    * - ``clk``
      - in
      - 1
-     - west
+     - south
      - core clock, 0.943 ns
    * - ``rst_n``
      - in
      - 1
-     - west
+     - south
      - core reset, active low, asynchronous assertion
    * - ``pclk``
      - in

@@ -11,6 +11,9 @@ set planned_cells 10000
 # Sign-off reads views of the final layouts instead.
 set level_partitions {mce_slice mce_combiner}
 set partition_view_stage 5_1_global_route
+# The tree balances against the partitions' insertion delay in their final
+# databases
+set partition_clock_stage 6_final
 set level_lefs {}
 set level_libs {ss {} ff {}}
 if {[info exists build_dir]} {
@@ -28,37 +31,24 @@ if {[info exists build_dir]} {
 # still stops on any other.
 set black_box_masters $level_partitions
 
-# Floorplan
+# Floorplan. Channels stay below 12 um after place_macro has moved each
+# partition by up to 24 nm onto the top's tracks; the west margin is a
+# minimum, and the 2:1 die gives it the spare width.
 set min_route_layer M2
 set max_route_layer M7
 set core_margin 1.08
-set channel_width 12.0
+set channel_width 11.95
 set west_margin 16.2
-set east_margin 4.32
+set east_margin 6.48
 set cut_fill 0.75
-
-# Wires across the binding cut, at the east column's west edge. The result
-# trunk and the table bus's shared beat reach both rows, so they cross twice.
-set cut_wires [dict create \
-  west_column_completions 664 \
-  east_column_requester_completions 664 \
-  east_column_combiner_links 534 \
-  result_trunk 528 \
-  table_bus 68 \
-  clock_reset_and_test 12]
 
 # Over the partitions only M7 and the M6 bands are open, and no cell pin
 # needs access there, so those two layers hold back less than the rest
 set route_adjustments {M6 0.10 M7 0.10}
-# The global router's overflow iterations did not converge at the top
-# (nine iterations, 2.5 minutes each): ten at most, then the detailed router
-# takes what overflow is left
-set route_congestion_iterations 10
-set route_allow_congestion 1
-# With that overflow the detailed router's first iterations take about an
-# hour each at 8 threads, so it stops after the second, and the markers
-# that are left stand as the route's result
-set route_end_iteration 1
+# The region plan leaves every region at 75% or less, so the global route
+# must end without overflow, and the detailed route starts only then
+set route_congestion_iterations 50
+set route_allow_congestion 0
 
 # Placement
 set place_density 0.3

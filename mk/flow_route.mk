@@ -8,23 +8,21 @@ KLAYOUT ?= klayout
 AFTER_PLACE = flow/scripts/setup.tcl flow/scripts/after_place.tcl $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc \
   $(call level_views,$(1))
 CTS_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/cts.tcl flow/scripts/restitch_scan.tcl \
-  flow/scripts/gate_scan_outputs.tcl $(if $(PARTITIONS_$(1)),flow/scripts/balance_partitions.tcl) build/$(1)/3_place.odb
+  flow/scripts/gate_scan_outputs.tcl $(if $(PARTITIONS_$(1)),flow/scripts/balance_partitions.tcl) build/$(1)/3_place.odb \
+  $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.odb)
 GROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/global_route.tcl flow/scripts/mend_hold.tcl build/$(1)/4_cts.odb
 DROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/detail_route.tcl build/$(1)/5_1_global_route.odb
-ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/skew_clock_gates.tcl flow/scripts/mend_hold.tcl \
-  flow/scripts/gate_scan_outputs.tcl \
-  build/$(1)/5_route.odb
+ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/mend_hold.tcl build/$(1)/5_route.odb
 # Levels whose routed database goes through the ECO stage before the final
 # one; the others go from the detailed route straight to the final stage.
-# None does for now: on the slice, the stage's detailed route routed every
-# net again from its guides over the existing wires (runs/route_second_pass.rst)
+# None does yet: the stage has run on the partitions by hand only.
 ECO_LEVELS :=
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),5_2_eco,5_route)
 FINAL_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/final.tcl flow/scripts/stream.py build/$(1)/$(call final_source,$(1)).odb \
   $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.gds)
 
 define route_stages
-build/$(1)/.4_cts.hash: build/$(1)/3_place.odb FORCE
+build/$(1)/.4_cts.hash: build/$(1)/3_place.odb $(if $(VIEWS_PREBUILT),,$(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.odb)) FORCE
 	$$(call flow_hash,$$@,$$(call CTS_INPUTS,$(1)),$(OPENROAD) -version)
 
 build/$(1)/.5_1_global_route.hash: build/$(1)/4_cts.odb FORCE

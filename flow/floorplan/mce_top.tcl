@@ -61,73 +61,125 @@ foreach band $slice_bands {
   set slice_band_height [expr {$slice_band_height + [lindex $band 1] - [lindex $band 0]}]
 }
 
-# Die height from the binding cut, the vertical line at the east column's
-# west edge. It is crossed by M6 in the bands of the two east slices and by
-# M2, M4 and M6 in the middle channel and the north and south margins
-# (7 M2 tracks a row, M4 at 48 nm, M6 at 64 nm: 62.4 a micron). Each row
-# carries half of the wires. A row's links, results, table bus and
-# requester completions leave its south edge, so they cross in the open
-# height below it, or in its east slice's bands by a jog on M7. The north
-# row's west-column completions cross in the north margin instead, which
-# leaves the middle channel, held to 12 um, to the rest of that row.
+# Wires of a partition's pins: pins in a pattern whose net reaches another
+# cell or a port. Nets from tie cells stay beside the pin and are not counted.
+proc pin_wires {inst patterns} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+        break
+      }
+    }
+    set net [$iterm getNet]
+    if {!$match || $net eq "NULL"} {
+      continue
+    }
+    set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$others > 0 && !$tied} {
+      incr count
+    }
+  }
+  return $count
+}
+proc port_wires {patterns} {
+  set count 0
+  foreach name [port_names $patterns] {
+    set net [[$::block findBTerm $name] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Die height from the region plan at the east column's west edge: M6 in the
+# band of each east slice, and M2, M4 and M6 in the middle channel and the
+# margins (7 M2 tracks a row, M4 at 48 nm, M6 at 64 nm: 62.4 a micron).
+# The north row's link and results take the middle channel, its requester
+# completions and table bus the band; the south row's requester completions
+# and table bus take the band of u_slice3, and its link, results and the
+# west slice's member completions the south margin. The north-west slice's
+# member completions cross in the north margin.
 set m6_pitch 0.064
 set open_tracks_per_um 62.4
 set edge_pins_per_um [expr {1 / 0.048 + 1 / 0.064}]
-set cut_demand [tcl::mathop::+ {*}[dict values $cut_wires]]
-set row_demand [expr {$cut_demand / 2.0}]
 set band_tracks [expr {$slice_band_height / $m6_pitch}]
-set north_completions [llength [port_names {cpl0_*}]]
+set link_pins {cmb_* res_*}
+set band_pins_of_slice {rsp_* tbl_* rst_n scan_* test_mode slice_id*}
+set middle_wires [pin_wires $partition(u_slice1) $link_pins]
+set north_band_wires [pin_wires $partition(u_slice1) $band_pins_of_slice]
+set south_band_wires [pin_wires $partition(u_slice3) $band_pins_of_slice]
+set south_wires [expr {[pin_wires $partition(u_slice3) $link_pins] + [port_wires {cpl2_*}]}]
+set north_wires [port_wires {cpl0_*}]
+puts [format "Top plan: middle channel %d, bands %d and %d, south margin %d, north margin %d wires" \
+  $middle_wires $north_band_wires $south_band_wires $south_wires $north_wires]
+foreach {region wires} [list "band of u_slice1" $north_band_wires "band of u_slice3" $south_band_wires] {
+  if {$wires > $cut_fill * $band_tracks} {
+    error [format "%s: %d wires on %.0f tracks, above %.0f%%" $region $wires $band_tracks [expr {100 * $cut_fill}]]
+  }
+}
 set channel_rows [expr {int(floor($channel_width / $row_height + 1e-6))}]
 set channel [expr {$channel_rows * $row_height}]
-set channel_need [expr {(($row_demand - $north_completions) / $cut_fill - $band_tracks) / $open_tracks_per_um}]
+set channel_need [expr {$middle_wires / $cut_fill / $open_tracks_per_um}]
 if {$channel_need > $channel} {
-  error [format "the north row needs a middle channel of %.2f um" $channel_need]
+  error [format "the middle channel needs %.2f um" $channel_need]
 }
-set north_need [expr {max($north_completions / $cut_fill / $open_tracks_per_um, $north_completions / $edge_pins_per_um + $core_margin)}]
-set south_need [expr {($row_demand / $cut_fill - $band_tracks) / $open_tracks_per_um}]
+
+# Margins. The south margin and the middle channel have no rows, so that M2
+# is free for wires there. The combiner stands into the north margin when it
+# is taller than a slice, and the north-west slice's member completions pass
+# above it, where a placement blockage keeps cells out (M2 less its rails,
+# 58.6 tracks a micron).
+set overhang [expr {max(0.0, $combiner_height - $slice_height)}]
+set north_need [expr {$overhang + $macro_halo_y + $north_wires / $cut_fill / 58.6}]
+set south_need [expr {$south_wires / $cut_fill / $open_tracks_per_um}]
 set north_rows [expr {int(ceil($north_need / $row_height - 1e-6))}]
 set south_rows [expr {int(ceil($south_need / $row_height - 1e-6))}]
 set cut_height [expr {2 * $slice_height + $channel + ($north_rows + $south_rows) * $row_height}]
 
-# Die width from the columns: west margin, two slice columns, their channels
-# and the combiner. The die is 2:1 and takes the larger of the two; rows
-# left over go to the south margin.
+# Die width from the columns: two slice columns, the centre column as wide as
+# the combiner, their channels and a narrow east margin. The die is 2:1 and
+# takes the larger of the two; the spare width goes to the west margin, for
+# the west column's ingress, the requester completion stages and the APB
+# block, and spare rows to the south margin.
 set column_channel [expr {floor($channel_width / $site_width + 1e-6) * $site_width}]
-set west_edge [expr {floor($west_margin / $site_width + 1e-6) * $site_width}]
-set column_width [expr {$west_edge + 2 * $slice_width + 2 * $column_channel + $combiner_width + $east_margin}]
+set column_width [expr {2 * $slice_width + 2 * $column_channel + $combiner_width + $east_margin + $west_margin}]
 set die_rows [expr {int(ceil(max($cut_height, $column_width / 2) / $row_height - 1e-6))}]
 set die_height [expr {$die_rows * $row_height}]
 set die_width [expr {2 * $die_height}]
 set north_margin [expr {$north_rows * $row_height}]
 set south_margin [expr {$die_height - 2 * $slice_height - $channel - $north_margin}]
-set cut_capacity [expr {2 * $band_tracks + $open_tracks_per_um * ($die_height - 2 * $slice_height)}]
 
-# Columns: channels between partitions are held to 12 um, so the spare width
-# of the 2:1 die goes to the west margin, where the west column's ingress
-# rises and the requester completions and APB pins sit
-set spare_width [expr {$die_width - $column_width}]
-set west_edge [expr {$west_edge + floor($spare_width / $site_width + 1e-6) * $site_width}]
 set east_edge [expr {$die_width - $east_margin - $slice_width}]
-set centre_west [expr {$west_edge + $slice_width + $column_channel}]
 set centre_east [expr {$east_edge - $column_channel}]
+set centre_west [expr {$centre_east - $combiner_width}]
+set west_column_east [expr {$centre_west - $column_channel}]
+set west_edge [expr {floor(($west_column_east - $slice_width) / $site_width + 1e-6) * $site_width}]
 set south_row $south_margin
 set north_row [expr {$south_margin + $slice_height + $channel}]
 set middle [expr {$north_row - $channel / 2}]
-set combiner_x [expr {$centre_west + round(($centre_east - $centre_west - $combiner_width) / 2 / $site_width) * $site_width}]
-set combiner_y [expr {round(($middle - $combiner_height / 2) / $row_height) * $row_height}]
+set combiner_x [expr {round($centre_west / $site_width) * $site_width}]
+set combiner_y $north_row
+set band_top [expr {[lindex $slice_bands end 1]}]
 
 puts [format "Top outline: slice %.3f x %.3f um, combiner %.3f x %.3f um, free M6 %.2f um a slice" \
   $slice_width $slice_height $combiner_width $combiner_height $slice_band_height]
-puts [format "Top outline: %d wires, %.0f a row; middle channel needs %.2f um, north margin %.2f um, south margin %.2f um" \
-  $cut_demand $row_demand $channel_need $north_need $south_need]
-puts [format "Top outline: the cut needs a die %.2f um tall; the columns need %.2f um, half of it %.2f" \
-  $cut_height $column_width [expr {$column_width / 2}]]
-puts [format "Top outline: die %.3f x %.3f um, margins %.2f um south and %.2f um north, channel %.2f um" \
-  $die_width $die_height $south_margin $north_margin $channel]
-puts [format "Top outline: cut %.0f tracks (%.0f in bands), %.1f%% full with %d wires" \
-  $cut_capacity [expr {2 * $band_tracks}] [expr {100.0 * $cut_demand / $cut_capacity}] $cut_demand]
-puts [format "Top outline: columns at %.3f and %.3f um, centre column %.3f um wide, combiner at (%.3f, %.3f)" \
-  $west_edge $east_edge [expr {$centre_east - $centre_west}] $combiner_x $combiner_y]
+puts [format "Top outline: middle channel needs %.2f um of %.2f, north margin %.2f um, south margin %.2f um" \
+  $channel_need $channel $north_need $south_need]
+puts [format "Top outline: die %.3f x %.3f um, margins %.2f um south and %.2f um north, west margin %.3f um" \
+  $die_width $die_height $south_margin $north_margin $west_edge]
+puts [format "Top outline: columns at %.3f and %.3f um, combiner at (%.3f, %.3f)" \
+  $west_edge $east_edge $combiner_x $combiner_y]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -145,6 +197,26 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
 place_macro -macro_name u_combiner -location [list $combiner_x $combiner_y] -orientation R0
 foreach name [array names partition] {
   $partition($name) setPlacementStatus FIRM
+}
+
+# Routing only: no rows in the south margin and the middle channel, and
+# no cells above the combiner or in the east margin, where the member
+# completions rise to the north margin
+set removed 0
+foreach row [$block getRows] {
+  set y [expr {[[$row getBBox] yMin] / double($dbu)}]
+  if {$y < $south_row - $macro_halo_y + 1e-3 || ($y > $south_row + $slice_height - 1e-3 && $y < $north_row)} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "Rows removed from the south margin and the middle channel: $removed"
+foreach box [list \
+  [list $combiner_x [expr {$combiner_y + $combiner_height}] [expr {$combiner_x + $combiner_width}] $die_height] \
+  [list [expr {$east_edge + $slice_width}] 0 $die_width $die_height]] {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
 # M6 closed over each partition outside its bands, as routing blockages of
@@ -203,73 +275,24 @@ proc pin_span {inst pattern axis} {
   return [list $low $high]
 }
 
-# The south-west slice's completions enter on the east edge and cross
-# u_slice3 on M6, and the east column's requester completions cross the west
-# slice of their row to the west edge. Their pins sit on M6 at the heights
-# where that slice leaves M6 free, spread over its tracks.
-set m6_tracks [[$block findTrackGrid $m6] getGridY]
-proc band_pins {names side slice} {
-  set bottom [lindex [$slice getOrigin] 1]
-  set slots {}
-  foreach band $::slice_bands {
-    set low [expr {$bottom + round(([lindex $band 0] + 0.1) * $::dbu)}]
-    set high [expr {$bottom + round(([lindex $band 1] - 0.1) * $::dbu)}]
-    foreach y $::m6_tracks {
-      if {$y >= $low && $y <= $high} {
-        lappend slots $y
+# Pins spread evenly over the tracks of their span, at least two tracks
+# apart. Left to place_pins, a 332-pin link was packed into about 11 um next
+# to the cells that it serves, and the detailed router's first pass left
+# 2,000 to 4,000 markers at each such cluster. Pins that meet a partition pin
+# on the same net are put in the order of those pins along their edge, so
+# that the link's wires do not cross and the longest stays short.
+proc partition_position {name} {
+  set net [[$::block findBTerm $name] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [expr {[$box xMin] + [$box yMin]}]
       }
     }
   }
-  set count [llength $names]
-  if {$count > [llength $slots]} {
-    error "$count pins for [llength $slots] free M6 tracks over [$slice getName]"
-  }
-  set x [expr {$side eq "west" ? 0.0 : $::die_width}]
-  set step [expr {double([llength $slots]) / $count}]
-  for {set index 0} {$index < $count} {incr index} {
-    set y [lindex $slots [expr {int($index * $step)}]]
-    place_pin -pin_name [lindex $names $index] -layer M6 -location [list $x [expr {$y / double($::dbu)}]] \
-      -pin_size {0.256 0.032} -force_to_die_boundary
-  }
+  return -1
 }
-band_pins [port_names {cpl2_*}] east $partition(u_slice3)
-band_pins [port_names {rsp1_*}] west $partition(u_slice0)
-band_pins [port_names {rsp3_*}] west $partition(u_slice2)
-
-# The north-west slice's completions cross in the north margin, with their
-# pins on the east edge beside it, spread over its M4 and M6 tracks
-set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
-set margin_low [expr {round(($north_row + $slice_height) * $dbu)}]
-set margin_high [expr {round($die_height * $dbu)}]
-set slots {}
-foreach {layer tracks} [list M4 $m4_tracks M6 $m6_tracks] {
-  foreach y $tracks {
-    if {$y > $margin_low + 100 && $y < $margin_high - 100} {
-      lappend slots [list $y $layer]
-    }
-  }
-}
-set slots [lsort -integer -index 0 $slots]
-set names [port_names {cpl0_*}]
-set step [expr {double([llength $slots]) / [llength $names]}]
-if {$step < 1} {
-  error "[llength $names] completion pins for [llength $slots] tracks in the north margin"
-}
-for {set index 0} {$index < [llength $names]} {incr index} {
-  lassign [lindex $slots [expr {int($index * $step)}]] y layer
-  set size [expr {$layer eq "M4" ? {0.256 0.024} : {0.256 0.032}}]
-  place_pin -pin_name [lindex $names $index] -layer $layer -location [list $die_width [expr {$y / double($dbu)}]] \
-    -pin_size $size -force_to_die_boundary
-}
-
-# Ingress and requester completion pins, spread evenly over the tracks of
-# their span. Left to place_pins, each 332-pin link was packed into 11 um,
-# and the detailed router's first pass left 2,000 to 4,000 markers at each
-# such cluster. Ingress of the west column rises in the west margin, the
-# north-west slice's on its outer side. Ingress of the south-east slice
-# rises below the combiner and turns into the channel east of it, and that
-# of the north-east slice rises over the south-east slice on M7, since the
-# channel alone has about 580 vertical tracks for both links.
 proc spread_pins {names edge low high layers} {
   set slots {}
   foreach layer $layers {
@@ -283,8 +306,16 @@ proc spread_pins {names edge low high layers} {
   }
   set slots [lsort -integer -index 0 $slots]
   set count [llength $names]
-  if {$count > [llength $slots]} {
-    error "$count pins for [llength $slots] tracks on the $edge edge from $low to $high um"
+  if {2 * $count > [llength $slots]} {
+    error "$count pins for [llength $slots] tracks on the $edge edge from $low to $high um, not two tracks apart"
+  }
+  set keyed {}
+  foreach name $names {
+    lappend keyed [list [partition_position $name] $name]
+  }
+  set names {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend names [lindex $pair 1]
   }
   set step [expr {double([llength $slots]) / $count}]
   for {set index 0} {$index < $count} {incr index} {
@@ -300,32 +331,139 @@ proc spread_pins {names edge low high layers} {
     place_pin -pin_name [lindex $names $index] -layer $layer -location $location -pin_size $size -force_to_die_boundary
   }
 }
+
+# Ingress rises in the west margin (west column) and in the east side of
+# the open area (east column). The north-row slice of each column takes the
+# pins nearest its slice, since its wires are the longest.
 set west_half [expr {$west_edge / 2}]
-set slice0_apb_gap [list [expr {$north_row + [lindex $slice_bands 0 1] + 1}] [expr {$north_row + [lindex $slice_bands 1 0] - 1}]]
-spread_pins [port_names {req0_*}] bottom 0.5 [expr {$west_half - 0.25}] {M3 M5}
-spread_pins [port_names {req2_*}] bottom [expr {$west_half + 0.25}] [expr {$west_edge - 0.5}] {M3 M5}
-spread_pins [port_names {req3_*}] bottom [expr {$east_edge - 40}] [expr {$east_edge - 0.5}] {M3 M5}
-spread_pins [port_names {req1_*}] bottom [expr {$east_edge + 0.5}] [expr {$east_edge + 40}] {M3 M5}
+spread_pins [port_names {req2_*}] bottom 0.5 [expr {$west_half - 0.25}] {M3 M5}
+spread_pins [port_names {req0_*}] bottom [expr {$west_half + 0.25}] [expr {$west_edge - 0.5}] {M3 M5}
+spread_pins [port_names {req1_*}] bottom [expr {$east_edge - 28}] [expr {$east_edge - 0.5}] {M3 M5}
+spread_pins [port_names {req3_*}] bottom [expr {$east_edge - 56}] [expr {$east_edge - 28.5}] {M3 M5}
 
-# Requester completions of the west column: the south-west slice's below
-# its band, the north-west slice's from the middle channel up to the APB
-# pins, so that only a short run of each link shares the channel with the
-# combiner links
-spread_pins [port_names {rsp2_*}] left 0.5 [expr {$south_row + [lindex $slice_bands 0 1] - 0.5}] {M4}
-spread_pins [port_names {rsp0_*}] left [expr {$middle - $channel / 2 + 0.2}] [expr {[lindex $slice0_apb_gap 0] - 0.5}] {M4}
+# Member completions of the west column: the south-west slice's in the
+# south margin and beside it, the north-west slice's above the north-east
+# slice's own pins, rising in the east margin to the north margin
+lassign [pin_span $partition(u_slice1) cpl_* y] cpl1_low cpl1_high
+lassign [pin_span $partition(u_slice3) cpl_* y] cpl3_low cpl3_high
+spread_pins [port_names {cpl2_*}] right $core_margin [expr {$cpl3_low - 2}] {M4 M6}
+spread_pins [port_names {cpl0_*}] right [expr {$cpl1_high + 2}] [expr {$die_height - $core_margin}] {M4 M6}
 
-# Other pins by interface, next to the partition pins they serve
+# Requester completions on the west edge: the south-west slice's in the
+# south margin, the east column's at the heights of the west slices' bands,
+# whose M6 they cross, and the north-west slice's just below the middle
+# channel, through which it leaves
+set channel_low [expr {$north_row - $channel}]
+spread_pins [port_names {rsp2_*}] left $core_margin [expr {$south_row - 0.2}] {M4 M6}
+spread_pins [port_names {rsp3_*}] left [expr {$south_row + 0.2}] [expr {$south_row + $band_top - 0.2}] {M4 M6}
+spread_pins [port_names {rsp0_*}] left [expr {$channel_low - 30}] [expr {$north_row - 0.2}] {M4 M6}
+spread_pins [port_names {rsp1_*}] left [expr {$north_row + 0.2}] [expr {$north_row + $band_top - 0.2}] {M4 M6}
+
+# Other pins by interface, next to the partition pins they serve. The
+# clock and reset enter at the south edge below the open area, about equally
+# far from the five partitions' clock pins and the top's own registers.
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M3 M5 M7}
-set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region left:[expr {$middle - $channel / 2 + 0.2}]-[expr {$middle + $channel / 2 - 0.2}]
-set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] -region left:[join $slice0_apb_gap -]
-foreach {ports slice} {cpl1_* u_slice1 cpl3_* u_slice3} {
-  lassign [pin_span $partition($slice) cpl_* y] low high
-  set_io_pin_constraint -pin_names [port_names $ports] -region right:[expr {$low - 1}]-[expr {$high + 1}]
-}
+set open_middle [expr {($west_column_east + $east_edge) / 2}]
+set_io_pin_constraint -pin_names [port_names {clk rst_n scan_* test_mode}] \
+  -region bottom:[expr {$open_middle - 12}]-[expr {$open_middle + 12}]
+set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] \
+  -region left:[expr {$north_row + $band_top + 1}]-[expr {$die_height - $core_margin - 1}]
+set_io_pin_constraint -pin_names [port_names cpl1_*] -region right:[expr {$cpl1_low - 1}]-[expr {$cpl1_high + 1}]
+set_io_pin_constraint -pin_names [port_names cpl3_*] -region right:[expr {$cpl3_low - 1}]-[expr {$cpl3_high + 1}]
 foreach {ports slice} {{rep0_* rep2_*} u_slice0 {rep1_* rep3_*} u_slice1} {
   lassign [pin_span $partition($slice) rep_* x] low high
   set_io_pin_constraint -pin_names [port_names $ports] -region top:[expr {$low - 1}]-[expr {$high + 1}]
 }
-set centre [expr {($centre_west + $centre_east) / 2}]
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
+
+# Register stages at their sites, as placement regions that their flops
+# must keep to; the logic between them and any repeater is placed freely
+# Flops on a net, directly or behind one inverter or buffer (a DFFHQNx1
+# output and every flop input that meets a port goes through an inverter)
+proc flops_near {net} {
+  set flops {}
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match INV* [$master getName]] || [string match BUF* [$master getName]]} {
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  foreach near [lsort -unique $nets] {
+    foreach iterm [$near getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::scan_flop} {
+        lappend flops [$iterm getInst]
+      }
+    }
+  }
+  return $flops
+}
+proc stage_flops {inst patterns} {
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [$iterm getNet] ne "NULL"} {
+        lappend flops {*}[flops_near [$iterm getNet]]
+        break
+      }
+    }
+  }
+  return $flops
+}
+proc port_flops {patterns} {
+  set flops {}
+  foreach name [port_names $patterns] {
+    set net [[$::block findBTerm $name] getNet]
+    if {$net ne "NULL"} {
+      lappend flops {*}[flops_near $net]
+    }
+  }
+  return $flops
+}
+proc stage_region {name flops box} {
+  if {![llength $flops]} {
+    error "stage $name has no flops"
+  }
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach flop [lsort -unique $flops] {
+    $group addInst $flop
+  }
+  puts [format "Stage %s: %d flops in (%.2f %.2f) to (%.2f %.2f)" $name [llength [lsort -unique $flops]] $x0 $y0 $x1 $y1]
+}
+
+# Requester completion stages of the east column in the west margin, at
+# the height of the band that their wires cross
+foreach {stage slice port row} [list u_rsp_stage1 u_slice1 rsp1_* $north_row u_rsp_stage3 u_slice3 rsp3_* $south_row] {
+  set flops [concat [stage_flops $partition($slice) {rsp_*}] [port_flops $port]]
+  stage_region $stage $flops [list [expr {$core_margin + 2}] [expr {$row + 0.5}] [expr {$west_edge - 2}] [expr {$row + $band_top}]]
+}
+
+# Link and result stages in the open area: the north row's links and the
+# result bus at its top, under the combiner's pins, and the south row's
+# links at its bottom, halfway between their slice and the combiner
+set top_low [expr {$south_row + $slice_height - 40}]
+set top_high [expr {$south_row + $slice_height - 0.5}]
+set bottom_low [expr {$south_row + 0.5}]
+set bottom_high [expr {$south_row + 40}]
+foreach k {0 1 2 3} {
+  set flops [concat [stage_flops $partition(u_slice$k) {cmb_*}] [stage_flops $partition(u_combiner) "ld${k}_*"]]
+  lassign [pin_span $partition(u_combiner) "ld${k}_*" x] low high
+  if {$k < 2} {
+    stage_region u_link$k $flops [list [expr {$low - 4}] $top_low [expr {$high + 4}] $top_high]
+  } else {
+    stage_region u_link$k $flops [list [expr {$low - 4}] $bottom_low [expr {$high + 4}] $bottom_high]
+  }
+}
+set flops [concat [stage_flops $partition(u_combiner) {res_*}] [stage_flops $partition(u_slice0) {res_*}]]
+lassign [pin_span $partition(u_combiner) "res_*" x] low high
+stage_region u_result $flops [list [expr {$low - 4}] $top_low [expr {$high + 4}] $top_high]

@@ -2,9 +2,11 @@
 # sourced by cts.tcl after the tree is built. Times are at the slow corner.
 
 # A partition's own insertion delay: the mean clock arrival of its
-# registers in the summary of the stage that its views come from
+# registers in the summary of its final stage, with extracted parasitics.
+# The global-route views' estimate was about 110 ps later, and a top
+# balanced to it clocked its partitions that much early.
 proc partition_latency {partition corner} {
-  set summary [file join $::build_dir .. $partition reports $::partition_view_stage.summary]
+  set summary [file join $::build_dir .. $partition reports $::partition_clock_stage.summary]
   set file [open $summary]
   set text [read $file]
   close $file

@@ -91,7 +91,7 @@ global_connect
 pdngen
 
 # Pins not placed by the level script
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks
 
 # Supply check: every supply pin on a net, and each net in one piece
 set unconnected 0

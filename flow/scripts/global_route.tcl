@@ -49,18 +49,16 @@ write_timing_reports 5_1_global_route_before_repair
 source [file join $flow_dir scripts mend_hold.tcl]
 
 # Repair on the routed parasitics, then legalize and reroute the changed
-# nets. A level with partitions goes to detailed route without it: at the
-# top, repair_design met 1,273 slew misses on routes that detour round the
-# partitions and had not ended its first pass after 70 minutes.
-if {![info exists level_partitions]} {
-  repair_design
-  repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations 300
-  repair_hold
-  mend_hold 3
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
-}
+# nets. The top's third layout skipped this, because repair_design had not
+# ended its first pass after 70 minutes on routes that detoured round the
+# overflow; its region plan leaves no such detours.
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations 300
+repair_hold
+mend_hold 3
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
 
 # ASAP7's technology LEF has no antenna rules, so this normally finds
 # nothing; any violation is repaired by layer jumpers, since the kit has no

@@ -32,6 +32,7 @@
     "rtl/top/mce_top_handshake_reset.sv",
     "rtl/top/mce_top_link.sv",
     "rtl/top/mce_top_result.sv",
+    "rtl/top/mce_top_skid.sv",
     "rtl/top/mce_top_status.sv",
     "rtl/top/mce_top_table.sv"
   ],

@@ -262,8 +262,14 @@ leave in any order. A load result or a refusal waits behind store completions
 for at most 16 cycles while ``rsp{k}_ready`` stays high. When
 ``rsp{k}_ready`` falls now and then, the slice closes ``cpl{k}`` once a load
 result has waited 10 cycles, until it has left, so it is never held back for
-good. The tracking entry is freed by the transfer on
-``rsp{k}``, and the slice has 32 entries.
+good. The slice has 32 tracking entries. An entry is freed when its
+requester completion leaves the slice: for slices 0 and 2 that is the
+transfer on ``rsp{k}``, and for slices 1 and 3 it is the transfer into the
+top's register stage, which holds up to two completions. So up to 34
+requests of slices 1 and 3 can be open at their ports, and an entry number
+can appear in a new replica's tag while the completion of its last request
+still waits in the stage. Members see no difference, because every member
+completion of that request has been counted.
 
 Reduction
 ---------

@@ -4,9 +4,11 @@ Top level
 ``mce_top`` holds the four slices and the combiner, and its own logic in
 between: the reset synchronizers, the APB register block in ``pclk``, the
 table controller in ``clk``, the handshakes that carry table commands and the
-combiner status word between the two clocks, and one register stage on every
-link between two partitions. The top's own logic is small (about 3,300 cells,
-1,820 of them flops, in a quick synthesis), and most of it is the link stages.
+combiner status word between the two clocks, one register stage on every
+link between two partitions, and a skid stage on the requester completions of
+the east column, whose wires cross the die. The top's own logic is small
+(about 8,000 cells, 2,900 of them flops, in the flow's synthesis), and most of
+it is the link and skid stages.
 
 .. list-table:: Modules of the top
    :header-rows: 1
@@ -37,13 +39,18 @@ link between two partitions. The top's own logic is small (about 3,300 cells,
    * - ``mce_top_result``
      - ``clk``
      - register stage of the result bus, with one valid for each slice
+   * - ``mce_top_skid``
+     - ``clk``
+     - skid stage of the requester completions of slices 1 and 3
 
 Every flop is clocked by ``clk`` or ``pclk``, and all resets are synchronous
 except in the first stage of each reset synchronizer. No top input reaches a
-top output without passing a flop. The request, replica, completion and
-requester completion ports connect straight to the slices, which register
-them, ``apb_prdata`` and ``apb_pslverr`` are flops, and ``apb_pready`` is the
-AND of two flops.
+top output without passing a flop. The request, replica and completion
+ports connect straight to the slices, which register them, and so do the
+requester completion ports of slices 0 and 2. Those of slices 1 and 3 pass
+``u_rsp_stage1`` and ``u_rsp_stage3``. ``apb_prdata`` and ``apb_pslverr`` are
+flops, and ``apb_pready`` is the AND of two flops. Header bits that the
+interface fixes are driven by constants at the ports (Constant bits, below).
 
 Resets
 ------
@@ -389,7 +396,8 @@ Link register stages
 --------------------
 
 Every link between a slice and the combiner has one register stage at the top
-in each direction, placed in the channels. Valids and credits have a
+in each direction, placed in the open area below the middle channel, under
+the combiner's pins of that link. Valids and credits have a
 synchronous reset. Payload registers have none and load only with a valid,
 through ``mce_clock_gate`` with ``test_enable = scan_en | test_mode``.
 
@@ -404,7 +412,7 @@ through ``mce_clock_gate`` with ``test_enable = scan_en | test_mode``.
    * - ``cmb_*`` of slice k
      - ``ld{k}_*`` of the combiner
      - ``u_link{k}``
-     - 1 valid, 265 payload
+     - 1 valid, 264 payload (``cmb_status[1]`` is constant)
      - on ``cmb_valid``
    * - ``ld{k}_credit``
      - ``cmb_credit`` of slice k
@@ -438,6 +446,89 @@ one cycle after the combiner returns it, and a load completion reaches the
 combiner one cycle after the slice sends it. ``slice_id`` of ``u_slice{k}``
 is tied to k.
 
+Requester completion stages
+---------------------------
+
+``rsp1`` and ``rsp3`` run from the south edge of their east-column slice to
+the west pins, about 330 um, across the combiner and the west slice of their
+row. Each passes a skid stage (``mce_top_skid``, instances ``u_rsp_stage1``
+and ``u_rsp_stage3``) placed in the west margin beside its pins.
+
+The stage holds up to two completions, in an output register and a skid
+register. ``ready`` towards the slice is a register: it is high when the skid
+register is empty. A completion offered by the slice is taken into the output
+register when that register is empty or is being emptied at the same edge, and
+into the skid register otherwise. When the output register empties, the skid
+register moves into it at the same edge. So the stage passes one completion a
+cycle while ``rsp{k}_ready`` is high, and every completion leaves the port
+one cycle later than it would without the stage. The slice's store path
+takes 3 cycles from the last member completion to its requester completion, so
+the east column's ports see 4, the interface's bound.
+
+The stage carries ``rsp{k}_data`` and the 17 header bits that the interface
+leaves free: ``cls[0]``, ``port``, ``tag`` and ``status``.
+
+.. list-table:: Registers of each stage
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Loads
+   * - output register
+     - 1 valid, 273 payload
+     - through ``u_out_gate``, from the skid register or the slice, when the
+       register is empty or being emptied and a completion is there to load
+   * - skid register
+     - 1 valid, 273 payload
+     - through ``u_skid_gate``, when a completion is taken while the output
+       register holds one that is not being taken
+   * - ``ready`` towards the slice
+     - 1
+     -
+
+The valid bits and ``ready`` are reset synchronously with the top's other
+``clk`` registers. ``ready`` is low during the reset and rises at the first
+edge after it. The payload registers have no reset and load through
+``mce_clock_gate`` with ``test_enable = scan_en | test_mode``. A core reset
+drops the completions in the stage together with the state of the slices.
+
+The member completions of the west column and the ingress links have no
+stage, although their wires are long too:
+
+* A stage on ``req{k}`` breaks the first-replica bound. The slice accepts a
+  request only if its first replica can leave within 5 cycles, and it closes
+  ``req_ready`` for N - 1 cycles after a request to a group of N members. A
+  skid stage with a registered ``ready`` takes the next request during those
+  cycles and holds it, so that request's first replica leaves N + 4 cycles
+  after the port accepted it (7 for a 3-member group). A plain register with
+  the slice's next ``ready`` sent to the port would keep the bound, but puts
+  the slice's 128-way group select and a 240 um wire on a port's 425 ps
+  output budget.
+* A stage on ``cpl{k}`` breaks the store bound. The slice closes
+  ``cpl_ready`` while the combiner's credits are used up, which happens under
+  load traffic with ``rsp{k}_ready`` high, and a skid stage holds a store's
+  last completion through that time.
+
+Their wires run in the margins, channels and open area instead, where the
+placer can put repeaters, and the slice's port budgets count that wire
+(Floorplan, Port budgets).
+
+Constant bits
+-------------
+
+The interface fixes some header bits, and the top drives them from
+constants at its ports, so no wire crosses the die for them:
+
+* ``rsp{k}_hdr``: ``cls[1]`` is 1, ``group``, ``slice`` and ``addr`` are 0;
+* ``rep{k}_hdr``: ``group`` and ``status`` are 0 and ``slice`` is k.
+
+The slices' pins for these bits are left open. ``cmb_status[1]`` is 0 on
+every link, because a refused request sends nothing to the combiner, so the
+link stage has no register for it and the combiner's ``ld{k}_status[1]`` is
+tied to 0. The engine ignores ``group`` and ``addr`` of a member completion
+and ``status`` and ``slice`` of a request: those port bits are not wired to
+the slices, whose pins for them are tied to 0.
+
 Scan chains
 -----------
 
@@ -458,11 +549,11 @@ Scan chains
      - ``clk``
      - stitched in the partition
    * - 5
-     - the top's ``clk`` registers: link and result stages, table
+     - the top's ``clk`` registers: link, result and skid stages, table
        controller, status handshake, handshake reset, second stages of the
        ``clk`` reset synchronizers and the retime register
      - ``clk``
-     - 1,509
+     - 2,601
    * - 6
      - the top's ``pclk`` registers: APB block and the second stages of the
        ``pclk`` reset synchronizers
@@ -470,8 +561,9 @@ Scan chains
      - 310
 
 The first stages of the reset synchronizers are on no chain. In the RTL ``scan_out[5]`` and ``scan_out[6]`` are tied to 0, and
-the flow stitches the two chains. The flop counts come from the quick
-synthesis below, with the two ``presetn`` synchronizers in ``pclk`` merged.
+the flow stitches the two chains. The flop counts come from the flow's
+synthesis of the top (Size, below), which merges the two ``presetn``
+synchronizers in ``pclk``.
 
 Verification
 ------------
@@ -485,6 +577,13 @@ the link ports and sends random combiner traffic. The combiner stub holds a
 status word with per-slice clears and sends random credits and results. The
 bench checks every link stage and the straight port connections in every
 cycle, and the scan ports.
+
+The bench has not yet followed the combiner's ``LANES`` parameter, the skid
+stages and the constant bits. Its combiner stub has no ``LANES`` parameter,
+so it does not build with the present top. With that added in a copy, it
+fails its port checks, which still expect the slices' headers, ``rsp1``,
+``rsp3``, ``cpl1_ready``, ``cpl3_ready`` and ``ld{k}_status[1]`` to follow
+the stubs unchanged. The results below are from the RTL before those changes.
 
 ``pclk`` runs at 10.002 ns, so its phase drifts against ``clk`` (0.943 ns).
 
@@ -562,11 +661,21 @@ simulation has no metastability; the crossing check covers it.
 Size
 ----
 
-A quick synthesis (Yosys ``read_slang``, ``synth``, ASAP7 LVT at the slow
-corner through ``dfflibmap`` and ``abc``, the partitions as black boxes, no
-scan) gives 3,291 cells and 767 um2 for the top's own logic, of which 1,823
-are flops and 5 are clock gates. Without scan flops and buffers this is below
-the planned 10,000 cells, which also count the buffering of the long links.
+The flow's synthesis of the top (``flow/scripts/synth.tcl`` with Yosys
+``read_slang``, ASAP7 LVT at the slow corner through ``dfflibmap`` and
+``abc``, the partitions as black boxes and no scan) gives 8,042 cells and
+1,220 um2 for the top's own logic, of which 2,915 are flops and 9 are clock
+gates. The top's last flow build, on the RTL before the requester
+completion stages and the constant bits, synthesized 5,105 cells, 766 um2 and
+1,821 flops. The two skid stages add 1,098 flops,
+and the link stages lose the 4 registers of ``cmb_status[1]``. Without scan
+flops and the buffering of the long links this is below the planned 10,000
+cells.
+
+The figures by module come from a synthesis with the same libraries and
+mapping that keeps the module hierarchy. Nothing is optimized across module
+boundaries there, so it gives 8,288 cells in all. Each module's figures
+include its clock gates and synchronizers.
 
 .. list-table:: Cells by module
    :header-rows: 1
@@ -575,20 +684,23 @@ the planned 10,000 cells, which also count the buffering of the long links.
      - Cells
      - Flops
    * - ``mce_top_link`` (each of four)
-     - 270
-     - 267
+     - 535
+     - 266
    * - ``mce_top_result``
-     - 276
+     - 546
      - 267
+   * - ``mce_top_skid`` (each of two)
+     - 1,444
+     - 549
    * - ``mce_top_apb``
-     - 1,230
+     - 1,763
      - 308
    * - ``mce_top_table``
-     - 563
-     - 126
+     - 687
+     - 124
    * - ``mce_top_status``
-     - 153
+     - 210
      - 42
    * - ``mce_top_handshake_reset``
-     - 7
+     - 11
      - 3

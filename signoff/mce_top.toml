@@ -63,6 +63,57 @@ what = "unread_input"
 names = ["apb_paddr[1]", "apb_paddr[0]"]
 reason = "Byte address of 32-bit registers; bits 1:0 are ignored (Geislingen-MCE interface, Top-level ports)."
 
+[[allow]]
+what = "unread_input"
+names = [
+  "cpl0_hdr[57]", "cpl0_hdr[56]", "cpl0_hdr[55]", "cpl0_hdr[54]", "cpl0_hdr[53]", "cpl0_hdr[52]",
+  "cpl0_hdr[51]", "cpl0_hdr[46]", "cpl0_hdr[45]", "cpl0_hdr[44]", "cpl0_hdr[43]", "cpl0_hdr[42]",
+  "cpl0_hdr[41]", "cpl0_hdr[40]", "cpl0_hdr[39]", "cpl0_hdr[38]", "cpl0_hdr[37]", "cpl0_hdr[36]",
+  "cpl0_hdr[35]", "cpl0_hdr[34]", "cpl0_hdr[33]", "cpl0_hdr[32]", "cpl0_hdr[31]", "cpl0_hdr[30]",
+  "cpl0_hdr[29]", "cpl0_hdr[28]", "cpl0_hdr[27]", "cpl0_hdr[26]", "cpl0_hdr[25]", "cpl0_hdr[24]",
+  "cpl0_hdr[23]", "cpl0_hdr[22]", "cpl0_hdr[21]", "cpl0_hdr[20]", "cpl0_hdr[19]", "cpl0_hdr[18]",
+  "cpl0_hdr[17]", "cpl0_hdr[16]", "cpl0_hdr[15]", "cpl0_hdr[14]", "cpl0_hdr[13]", "cpl0_hdr[12]",
+  "cpl0_hdr[11]", "cpl0_hdr[10]", "cpl0_hdr[9]", "cpl0_hdr[8]", "cpl0_hdr[7]", "cpl0_hdr[6]",
+  "cpl0_hdr[5]", "cpl0_hdr[4]", "cpl0_hdr[3]", "cpl0_hdr[2]", "cpl0_hdr[1]", "cpl0_hdr[0]",
+  "cpl1_hdr[57]", "cpl1_hdr[56]", "cpl1_hdr[55]", "cpl1_hdr[54]", "cpl1_hdr[53]", "cpl1_hdr[52]",
+  "cpl1_hdr[51]", "cpl1_hdr[46]", "cpl1_hdr[45]", "cpl1_hdr[44]", "cpl1_hdr[43]", "cpl1_hdr[42]",
+  "cpl1_hdr[41]", "cpl1_hdr[40]", "cpl1_hdr[39]", "cpl1_hdr[38]", "cpl1_hdr[37]", "cpl1_hdr[36]",
+  "cpl1_hdr[35]", "cpl1_hdr[34]", "cpl1_hdr[33]", "cpl1_hdr[32]", "cpl1_hdr[31]", "cpl1_hdr[30]",
+  "cpl1_hdr[29]", "cpl1_hdr[28]", "cpl1_hdr[27]", "cpl1_hdr[26]", "cpl1_hdr[25]", "cpl1_hdr[24]",
+  "cpl1_hdr[23]", "cpl1_hdr[22]", "cpl1_hdr[21]", "cpl1_hdr[20]", "cpl1_hdr[19]", "cpl1_hdr[18]",
+  "cpl1_hdr[17]", "cpl1_hdr[16]", "cpl1_hdr[15]", "cpl1_hdr[14]", "cpl1_hdr[13]", "cpl1_hdr[12]",
+  "cpl1_hdr[11]", "cpl1_hdr[10]", "cpl1_hdr[9]", "cpl1_hdr[8]", "cpl1_hdr[7]", "cpl1_hdr[6]",
+  "cpl1_hdr[5]", "cpl1_hdr[4]", "cpl1_hdr[3]", "cpl1_hdr[2]", "cpl1_hdr[1]", "cpl1_hdr[0]",
+  "cpl2_hdr[57]", "cpl2_hdr[56]", "cpl2_hdr[55]", "cpl2_hdr[54]", "cpl2_hdr[53]", "cpl2_hdr[52]",
+  "cpl2_hdr[51]", "cpl2_hdr[46]", "cpl2_hdr[45]", "cpl2_hdr[44]", "cpl2_hdr[43]", "cpl2_hdr[42]",
+  "cpl2_hdr[41]", "cpl2_hdr[40]", "cpl2_hdr[39]", "cpl2_hdr[38]", "cpl2_hdr[37]", "cpl2_hdr[36]",
+  "cpl2_hdr[35]", "cpl2_hdr[34]", "cpl2_hdr[33]", "cpl2_hdr[32]", "cpl2_hdr[31]", "cpl2_hdr[30]",
+  "cpl2_hdr[29]", "cpl2_hdr[28]", "cpl2_hdr[27]", "cpl2_hdr[26]", "cpl2_hdr[25]", "cpl2_hdr[24]",
+  "cpl2_hdr[23]", "cpl2_hdr[22]", "cpl2_hdr[21]", "cpl2_hdr[20]", "cpl2_hdr[19]", "cpl2_hdr[18]",
+  "cpl2_hdr[17]", "cpl2_hdr[16]", "cpl2_hdr[15]", "cpl2_hdr[14]", "cpl2_hdr[13]", "cpl2_hdr[12]",
+  "cpl2_hdr[11]", "cpl2_hdr[10]", "cpl2_hdr[9]", "cpl2_hdr[8]", "cpl2_hdr[7]", "cpl2_hdr[6]",
+  "cpl2_hdr[5]", "cpl2_hdr[4]", "cpl2_hdr[3]", "cpl2_hdr[2]", "cpl2_hdr[1]", "cpl2_hdr[0]",
+  "cpl3_hdr[57]", "cpl3_hdr[56]", "cpl3_hdr[55]", "cpl3_hdr[54]", "cpl3_hdr[53]", "cpl3_hdr[52]",
+  "cpl3_hdr[51]", "cpl3_hdr[46]", "cpl3_hdr[45]", "cpl3_hdr[44]", "cpl3_hdr[43]", "cpl3_hdr[42]",
+  "cpl3_hdr[41]", "cpl3_hdr[40]", "cpl3_hdr[39]", "cpl3_hdr[38]", "cpl3_hdr[37]", "cpl3_hdr[36]",
+  "cpl3_hdr[35]", "cpl3_hdr[34]", "cpl3_hdr[33]", "cpl3_hdr[32]", "cpl3_hdr[31]", "cpl3_hdr[30]",
+  "cpl3_hdr[29]", "cpl3_hdr[28]", "cpl3_hdr[27]", "cpl3_hdr[26]", "cpl3_hdr[25]", "cpl3_hdr[24]",
+  "cpl3_hdr[23]", "cpl3_hdr[22]", "cpl3_hdr[21]", "cpl3_hdr[20]", "cpl3_hdr[19]", "cpl3_hdr[18]",
+  "cpl3_hdr[17]", "cpl3_hdr[16]", "cpl3_hdr[15]", "cpl3_hdr[14]", "cpl3_hdr[13]", "cpl3_hdr[12]",
+  "cpl3_hdr[11]", "cpl3_hdr[10]", "cpl3_hdr[9]", "cpl3_hdr[8]", "cpl3_hdr[7]", "cpl3_hdr[6]",
+  "cpl3_hdr[5]", "cpl3_hdr[4]", "cpl3_hdr[3]", "cpl3_hdr[2]", "cpl3_hdr[1]", "cpl3_hdr[0]",
+]
+reason = "The engine ignores group and addr of a member completion, so these bits are not wired to the slices (Geislingen-MCE interface, Requests and replicas; floorplan, Constant bits)."
+
+[[allow]]
+what = "unread_input"
+names = [
+  "req0_hdr[50]", "req0_hdr[49]", "req0_hdr[48]", "req0_hdr[47]", "req1_hdr[50]", "req1_hdr[49]",
+  "req1_hdr[48]", "req1_hdr[47]", "req2_hdr[50]", "req2_hdr[49]", "req2_hdr[48]", "req2_hdr[47]",
+  "req3_hdr[50]", "req3_hdr[49]", "req3_hdr[48]", "req3_hdr[47]",
+]
+reason = "The engine ignores status and slice of a request, so these bits are not wired to the slices (Geislingen-MCE interface, Requests and replicas; floorplan, Constant bits)."
+
 # Crossings between pclk and clk: toggle handshakes through two-flop
 # synchronizers, with the data that each toggle qualifies held in its
 # source domain until the other side has acknowledged it

@@ -294,21 +294,44 @@ proc partition_position {name} {
   return -1
 }
 proc spread_pins {names edge low high layers} {
-  set slots {}
+  # Tracks of each layer in the span; each layer takes its share of the
+  # pins and spreads them evenly over its own tracks, two or more apart
+  set total 0
   foreach layer $layers {
     set grid [$::block findTrackGrid [$::tech findLayer $layer]]
     set tracks [expr {$edge in {bottom top} ? [$grid getGridX] : [$grid getGridY]}]
+    set in_span {}
     foreach position $tracks {
       if {$position >= round($low * $::dbu) && $position <= round($high * $::dbu)} {
-        lappend slots [list $position $layer]
+        lappend in_span $position
       }
     }
+    set layer_tracks($layer) $in_span
+    incr total [llength $in_span]
+  }
+  set count [llength $names]
+  if {2 * $count > $total} {
+    error "$count pins for $total tracks on the $edge edge from $low to $high um, not two tracks apart"
+  }
+  set slots {}
+  set left $count
+  foreach layer $layers {
+    set tracks $layer_tracks($layer)
+    set share [expr {$layer eq [lindex $layers end] ? $left : min($left, int(round(double($count) * [llength $tracks] / $total)))}]
+    set share [expr {min($share, [llength $tracks] / 2)}]
+    set left [expr {$left - $share}]
+    if {$share == 0} {
+      continue
+    }
+    set step [expr {double([llength $tracks]) / $share}]
+    for {set index 0} {$index < $share} {incr index} {
+      lappend slots [list [lindex $tracks [expr {int(($index + 0.5) * $step)}]] $layer]
+    }
+  }
+  if {$left > 0} {
+    error "$left pins left over on the $edge edge from $low to $high um"
   }
   set slots [lsort -integer -index 0 $slots]
-  set count [llength $names]
-  if {2 * $count > [llength $slots]} {
-    error "$count pins for [llength $slots] tracks on the $edge edge from $low to $high um, not two tracks apart"
-  }
   set keyed {}
   foreach name $names {
     lappend keyed [list [partition_position $name] $name]
@@ -317,9 +340,8 @@ proc spread_pins {names edge low high layers} {
   foreach pair [lsort -integer -index 0 $keyed] {
     lappend names [lindex $pair 1]
   }
-  set step [expr {double([llength $slots]) / $count}]
   for {set index 0} {$index < $count} {incr index} {
-    lassign [lindex $slots [expr {int(($index + 0.5) * $step)}]] position layer
+    lassign [lindex $slots $index] position layer
     set width [expr {[[$::tech findLayer $layer] getWidth] / double($::dbu)}]
     set along [expr {$position / double($::dbu)}]
     switch $edge {
@@ -354,8 +376,8 @@ spread_pins [port_names {cpl0_*}] right [expr {$cpl1_high + 2}] [expr {$die_heig
 # whose M6 they cross, and the north-west slice's just below the middle
 # channel, through which it leaves
 set channel_low [expr {$north_row - $channel}]
-spread_pins [port_names {rsp2_*}] left $core_margin [expr {$south_row - 0.2}] {M4 M6}
-spread_pins [port_names {rsp3_*}] left [expr {$south_row + 0.2}] [expr {$south_row + $band_top - 0.2}] {M4 M6}
+spread_pins [port_names {rsp2_*}] left $core_margin [expr {$south_row + 2.4}] {M4 M6}
+spread_pins [port_names {rsp3_*}] left [expr {$south_row + 2.6}] [expr {$south_row + $band_top - 0.2}] {M4 M6}
 spread_pins [port_names {rsp0_*}] left [expr {$channel_low - 30}] [expr {$north_row - 0.2}] {M4 M6}
 spread_pins [port_names {rsp1_*}] left [expr {$north_row + 0.2}] [expr {$north_row + $band_top - 0.2}] {M4 M6}
 

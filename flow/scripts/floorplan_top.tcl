@@ -93,6 +93,14 @@ pdngen
 # Pins not placed by the level script
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks
 
+# One tie cell for each constant pin, beside it. Synthesis gives one tie
+# cell to each value, which at the top would drive the fixed header bits of
+# every port and partition pin across the die.
+foreach tie [list $tie_low $tie_high] {
+  repair_tie_fanout -separation 0.5 [join $tie /]
+}
+global_connect
+
 # Supply check: every supply pin on a net, and each net in one piece
 set unconnected 0
 foreach inst [$block getInsts] {

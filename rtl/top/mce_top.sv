@@ -1,5 +1,6 @@
-// Top level: four slices, the combiner, the APB block and table controller, and the
-// register stages on every link between the partitions.
+// Top level: four slices, the combiner, the APB block and table controller, the
+// register stages on every link between the partitions, and the skid stages on the
+// requester completions of slices 1 and 3.
 module mce_top (
     input  logic         clk,
     input  logic         rst_n,
@@ -105,9 +106,19 @@ module mce_top (
   logic [3:0][  4:0]  ld_entry;
   logic [3:0]         ld_first;
   logic [3:0]         ld_last;
-  logic [3:0][  1:0]  ld_status;
+  logic [3:0]         ld_error;
   logic [3:0][255:0]  ld_data;
   logic [3:0]         ld_credit;
+
+  // Requester completions at the slices, and the free header bits at the ports
+  logic [3:0]         slice_rsp_valid;
+  logic [3:0][ 73:0]  slice_rsp_hdr;
+  logic [3:0][255:0]  slice_rsp_data;
+  logic [3:0]         slice_rsp_ready;
+  logic [3:0][ 16:0]  rsp_free;
+
+  // Replica headers at the slices
+  logic [3:0][ 73:0]  slice_rep_hdr;
 
   // Results
   logic               res_valid;
@@ -268,7 +279,9 @@ module mce_top (
       .stat_clear     (stat_clear)
   );
 
-  // Slices
+  // Slices. Status and slice of a request, and group and addr of a member completion,
+  // are ignored by the engine, so they are tied to 0 at the slices' pins instead of
+  // wired from the ports.
   mce_slice u_slice0 (
       .clk         (clk),
       .rst_n       (core_rst_n),
@@ -278,21 +291,21 @@ module mce_top (
       .scan_out    (scan_out[0]),
       .slice_id    (2'd0),
       .req_valid   (req0_valid),
-      .req_hdr     (req0_hdr),
+      .req_hdr     ({req0_hdr[73:51], 4'd0, req0_hdr[46:0]}),
       .req_data    (req0_data),
       .req_ready   (req0_ready),
       .rep_valid   (rep0_valid),
-      .rep_hdr     (rep0_hdr),
+      .rep_hdr     (slice_rep_hdr[0]),
       .rep_data    (rep0_data),
       .rep_ready   (rep0_ready),
       .cpl_valid   (cpl0_valid),
-      .cpl_hdr     (cpl0_hdr),
+      .cpl_hdr     ({cpl0_hdr[73:58], 7'd0, cpl0_hdr[50:47], 47'd0}),
       .cpl_data    (cpl0_data),
       .cpl_ready   (cpl0_ready),
-      .rsp_valid   (rsp0_valid),
-      .rsp_hdr     (rsp0_hdr),
-      .rsp_data    (rsp0_data),
-      .rsp_ready   (rsp0_ready),
+      .rsp_valid   (slice_rsp_valid[0]),
+      .rsp_hdr     (slice_rsp_hdr[0]),
+      .rsp_data    (slice_rsp_data[0]),
+      .rsp_ready   (slice_rsp_ready[0]),
       .cmb_valid   (cmb_valid[0]),
       .cmb_entry   (cmb_entry[0]),
       .cmb_first   (cmb_first[0]),
@@ -319,21 +332,21 @@ module mce_top (
       .scan_out    (scan_out[1]),
       .slice_id    (2'd1),
       .req_valid   (req1_valid),
-      .req_hdr     (req1_hdr),
+      .req_hdr     ({req1_hdr[73:51], 4'd0, req1_hdr[46:0]}),
       .req_data    (req1_data),
       .req_ready   (req1_ready),
       .rep_valid   (rep1_valid),
-      .rep_hdr     (rep1_hdr),
+      .rep_hdr     (slice_rep_hdr[1]),
       .rep_data    (rep1_data),
       .rep_ready   (rep1_ready),
       .cpl_valid   (cpl1_valid),
-      .cpl_hdr     (cpl1_hdr),
+      .cpl_hdr     ({cpl1_hdr[73:58], 7'd0, cpl1_hdr[50:47], 47'd0}),
       .cpl_data    (cpl1_data),
       .cpl_ready   (cpl1_ready),
-      .rsp_valid   (rsp1_valid),
-      .rsp_hdr     (rsp1_hdr),
-      .rsp_data    (rsp1_data),
-      .rsp_ready   (rsp1_ready),
+      .rsp_valid   (slice_rsp_valid[1]),
+      .rsp_hdr     (slice_rsp_hdr[1]),
+      .rsp_data    (slice_rsp_data[1]),
+      .rsp_ready   (slice_rsp_ready[1]),
       .cmb_valid   (cmb_valid[1]),
       .cmb_entry   (cmb_entry[1]),
       .cmb_first   (cmb_first[1]),
@@ -360,21 +373,21 @@ module mce_top (
       .scan_out    (scan_out[2]),
       .slice_id    (2'd2),
       .req_valid   (req2_valid),
-      .req_hdr     (req2_hdr),
+      .req_hdr     ({req2_hdr[73:51], 4'd0, req2_hdr[46:0]}),
       .req_data    (req2_data),
       .req_ready   (req2_ready),
       .rep_valid   (rep2_valid),
-      .rep_hdr     (rep2_hdr),
+      .rep_hdr     (slice_rep_hdr[2]),
       .rep_data    (rep2_data),
       .rep_ready   (rep2_ready),
       .cpl_valid   (cpl2_valid),
-      .cpl_hdr     (cpl2_hdr),
+      .cpl_hdr     ({cpl2_hdr[73:58], 7'd0, cpl2_hdr[50:47], 47'd0}),
       .cpl_data    (cpl2_data),
       .cpl_ready   (cpl2_ready),
-      .rsp_valid   (rsp2_valid),
-      .rsp_hdr     (rsp2_hdr),
-      .rsp_data    (rsp2_data),
-      .rsp_ready   (rsp2_ready),
+      .rsp_valid   (slice_rsp_valid[2]),
+      .rsp_hdr     (slice_rsp_hdr[2]),
+      .rsp_data    (slice_rsp_data[2]),
+      .rsp_ready   (slice_rsp_ready[2]),
       .cmb_valid   (cmb_valid[2]),
       .cmb_entry   (cmb_entry[2]),
       .cmb_first   (cmb_first[2]),
@@ -401,21 +414,21 @@ module mce_top (
       .scan_out    (scan_out[3]),
       .slice_id    (2'd3),
       .req_valid   (req3_valid),
-      .req_hdr     (req3_hdr),
+      .req_hdr     ({req3_hdr[73:51], 4'd0, req3_hdr[46:0]}),
       .req_data    (req3_data),
       .req_ready   (req3_ready),
       .rep_valid   (rep3_valid),
-      .rep_hdr     (rep3_hdr),
+      .rep_hdr     (slice_rep_hdr[3]),
       .rep_data    (rep3_data),
       .rep_ready   (rep3_ready),
       .cpl_valid   (cpl3_valid),
-      .cpl_hdr     (cpl3_hdr),
+      .cpl_hdr     ({cpl3_hdr[73:58], 7'd0, cpl3_hdr[50:47], 47'd0}),
       .cpl_data    (cpl3_data),
       .cpl_ready   (cpl3_ready),
-      .rsp_valid   (rsp3_valid),
-      .rsp_hdr     (rsp3_hdr),
-      .rsp_data    (rsp3_data),
-      .rsp_ready   (rsp3_ready),
+      .rsp_valid   (slice_rsp_valid[3]),
+      .rsp_hdr     (slice_rsp_hdr[3]),
+      .rsp_data    (slice_rsp_data[3]),
+      .rsp_ready   (slice_rsp_ready[3]),
       .cmb_valid   (cmb_valid[3]),
       .cmb_entry   (cmb_entry[3]),
       .cmb_first   (cmb_first[3]),
@@ -433,7 +446,8 @@ module mce_top (
       .tbl_beat_out(tbl_beat_out[3])
   );
 
-  // Link stages
+  // Link stages. A refused request sends nothing to the combiner, so cmb_status[1] is
+  // always 0. It has no register, and the combiner's ld_status[1] pins are tied to 0.
   mce_top_link u_link0 (
       .clk        (clk),
       .rst_n      (top_rst_n),
@@ -442,14 +456,14 @@ module mce_top (
       .cmb_entry  (cmb_entry[0]),
       .cmb_first  (cmb_first[0]),
       .cmb_last   (cmb_last[0]),
-      .cmb_status (cmb_status[0]),
+      .cmb_error  (cmb_status[0][0]),
       .cmb_data   (cmb_data[0]),
       .cmb_credit (cmb_credit[0]),
       .ld_valid   (ld_valid[0]),
       .ld_entry   (ld_entry[0]),
       .ld_first   (ld_first[0]),
       .ld_last    (ld_last[0]),
-      .ld_status  (ld_status[0]),
+      .ld_error   (ld_error[0]),
       .ld_data    (ld_data[0]),
       .ld_credit  (ld_credit[0])
   );
@@ -462,14 +476,14 @@ module mce_top (
       .cmb_entry  (cmb_entry[1]),
       .cmb_first  (cmb_first[1]),
       .cmb_last   (cmb_last[1]),
-      .cmb_status (cmb_status[1]),
+      .cmb_error  (cmb_status[1][0]),
       .cmb_data   (cmb_data[1]),
       .cmb_credit (cmb_credit[1]),
       .ld_valid   (ld_valid[1]),
       .ld_entry   (ld_entry[1]),
       .ld_first   (ld_first[1]),
       .ld_last    (ld_last[1]),
-      .ld_status  (ld_status[1]),
+      .ld_error   (ld_error[1]),
       .ld_data    (ld_data[1]),
       .ld_credit  (ld_credit[1])
   );
@@ -482,14 +496,14 @@ module mce_top (
       .cmb_entry  (cmb_entry[2]),
       .cmb_first  (cmb_first[2]),
       .cmb_last   (cmb_last[2]),
-      .cmb_status (cmb_status[2]),
+      .cmb_error  (cmb_status[2][0]),
       .cmb_data   (cmb_data[2]),
       .cmb_credit (cmb_credit[2]),
       .ld_valid   (ld_valid[2]),
       .ld_entry   (ld_entry[2]),
       .ld_first   (ld_first[2]),
       .ld_last    (ld_last[2]),
-      .ld_status  (ld_status[2]),
+      .ld_error   (ld_error[2]),
       .ld_data    (ld_data[2]),
       .ld_credit  (ld_credit[2])
   );
@@ -502,14 +516,14 @@ module mce_top (
       .cmb_entry  (cmb_entry[3]),
       .cmb_first  (cmb_first[3]),
       .cmb_last   (cmb_last[3]),
-      .cmb_status (cmb_status[3]),
+      .cmb_error  (cmb_status[3][0]),
       .cmb_data   (cmb_data[3]),
       .cmb_credit (cmb_credit[3]),
       .ld_valid   (ld_valid[3]),
       .ld_entry   (ld_entry[3]),
       .ld_first   (ld_first[3]),
       .ld_last    (ld_last[3]),
-      .ld_status  (ld_status[3]),
+      .ld_error   (ld_error[3]),
       .ld_data    (ld_data[3]),
       .ld_credit  (ld_credit[3])
   );
@@ -529,7 +543,62 @@ module mce_top (
       .slice_data  (slice_res_data)
   );
 
-  // Combiner
+  // Requester completions. Slices 0 and 2 drive their ports straight, and those of
+  // slices 1 and 3 cross the die to a skid stage beside the west pins. The stages carry
+  // only cls[0], port, tag and status of the header.
+  assign rsp0_valid         = slice_rsp_valid[0];
+  assign rsp_free[0]        = {slice_rsp_hdr[0][72:58], slice_rsp_hdr[0][50:49]};
+  assign rsp0_data          = slice_rsp_data[0];
+  assign slice_rsp_ready[0] = rsp0_ready;
+
+  mce_top_skid #(
+      .WIDTH(273)
+  ) u_rsp_stage1 (
+      .clk        (clk),
+      .rst_n      (top_rst_n),
+      .test_enable(test_enable),
+      .in_valid   (slice_rsp_valid[1]),
+      .in_ready   (slice_rsp_ready[1]),
+      .in_payload ({slice_rsp_hdr[1][72:58], slice_rsp_hdr[1][50:49], slice_rsp_data[1]}),
+      .out_valid  (rsp1_valid),
+      .out_ready  (rsp1_ready),
+      .out_payload({rsp_free[1], rsp1_data})
+  );
+
+  assign rsp2_valid         = slice_rsp_valid[2];
+  assign rsp_free[2]        = {slice_rsp_hdr[2][72:58], slice_rsp_hdr[2][50:49]};
+  assign rsp2_data          = slice_rsp_data[2];
+  assign slice_rsp_ready[2] = rsp2_ready;
+
+  mce_top_skid #(
+      .WIDTH(273)
+  ) u_rsp_stage3 (
+      .clk        (clk),
+      .rst_n      (top_rst_n),
+      .test_enable(test_enable),
+      .in_valid   (slice_rsp_valid[3]),
+      .in_ready   (slice_rsp_ready[3]),
+      .in_payload ({slice_rsp_hdr[3][72:58], slice_rsp_hdr[3][50:49], slice_rsp_data[3]}),
+      .out_valid  (rsp3_valid),
+      .out_ready  (rsp3_ready),
+      .out_payload({rsp_free[3], rsp3_data})
+  );
+
+  // Header bits that the interface fixes come from constants: cls[1] is 1, group,
+  // slice and addr are 0 on requester completions, and group and status are 0 and
+  // slice is k on replicas. The slices' pins for them stay open.
+  assign rsp0_hdr = {1'b1, rsp_free[0][16:2], 7'd0, rsp_free[0][1:0], 2'd0, 47'd0};
+  assign rsp1_hdr = {1'b1, rsp_free[1][16:2], 7'd0, rsp_free[1][1:0], 2'd0, 47'd0};
+  assign rsp2_hdr = {1'b1, rsp_free[2][16:2], 7'd0, rsp_free[2][1:0], 2'd0, 47'd0};
+  assign rsp3_hdr = {1'b1, rsp_free[3][16:2], 7'd0, rsp_free[3][1:0], 2'd0, 47'd0};
+
+  assign rep0_hdr = {slice_rep_hdr[0][73:58], 7'd0, 2'd0, 2'd0, slice_rep_hdr[0][46:0]};
+  assign rep1_hdr = {slice_rep_hdr[1][73:58], 7'd0, 2'd0, 2'd1, slice_rep_hdr[1][46:0]};
+  assign rep2_hdr = {slice_rep_hdr[2][73:58], 7'd0, 2'd0, 2'd2, slice_rep_hdr[2][46:0]};
+  assign rep3_hdr = {slice_rep_hdr[3][73:58], 7'd0, 2'd0, 2'd3, slice_rep_hdr[3][46:0]};
+
+  // Combiner, 8 lanes by its default. A hardened partition's instance takes
+  // no parameter override, so the 16-lane build changes the default.
   mce_combiner u_combiner (
       .clk       (clk),
       .rst_n     (core_rst_n),
@@ -541,28 +610,28 @@ module mce_top (
       .ld0_entry (ld_entry[0]),
       .ld0_first (ld_first[0]),
       .ld0_last  (ld_last[0]),
-      .ld0_status(ld_status[0]),
+      .ld0_status({1'b0, ld_error[0]}),
       .ld0_data  (ld_data[0]),
       .ld0_credit(ld_credit[0]),
       .ld1_valid (ld_valid[1]),
       .ld1_entry (ld_entry[1]),
       .ld1_first (ld_first[1]),
       .ld1_last  (ld_last[1]),
-      .ld1_status(ld_status[1]),
+      .ld1_status({1'b0, ld_error[1]}),
       .ld1_data  (ld_data[1]),
       .ld1_credit(ld_credit[1]),
       .ld2_valid (ld_valid[2]),
       .ld2_entry (ld_entry[2]),
       .ld2_first (ld_first[2]),
       .ld2_last  (ld_last[2]),
-      .ld2_status(ld_status[2]),
+      .ld2_status({1'b0, ld_error[2]}),
       .ld2_data  (ld_data[2]),
       .ld2_credit(ld_credit[2]),
       .ld3_valid (ld_valid[3]),
       .ld3_entry (ld_entry[3]),
       .ld3_first (ld_first[3]),
       .ld3_last  (ld_last[3]),
-      .ld3_status(ld_status[3]),
+      .ld3_status({1'b0, ld_error[3]}),
       .ld3_data  (ld_data[3]),
       .ld3_credit(ld_credit[3]),
       .res_valid (res_valid),

@@ -1,4 +1,5 @@
-// Top register stage on one slice's combiner link, both directions
+// Top register stage on one slice's combiner link, both directions. Of the merged
+// status only bit 0 is carried, since bit 1 is always 0 on this link.
 module mce_top_link (
     input  logic         clk,
     input  logic         rst_n,
@@ -7,14 +8,14 @@ module mce_top_link (
     input  logic [  4:0] cmb_entry,
     input  logic         cmb_first,
     input  logic         cmb_last,
-    input  logic [  1:0] cmb_status,
+    input  logic         cmb_error,
     input  logic [255:0] cmb_data,
     output logic         cmb_credit,
     output logic         ld_valid,
     output logic [  4:0] ld_entry,
     output logic         ld_first,
     output logic         ld_last,
-    output logic [  1:0] ld_status,
+    output logic         ld_error,
     output logic [255:0] ld_data,
     input  logic         ld_credit
 );
@@ -43,7 +44,7 @@ module mce_top_link (
     ld_entry  <= cmb_entry;
     ld_first  <= cmb_first;
     ld_last   <= cmb_last;
-    ld_status <= cmb_status;
+    ld_error  <= cmb_error;
     ld_data   <= cmb_data;
   end
 

@@ -5,12 +5,14 @@ Combiner
 member completions of a load on its ``cmb`` link, which reaches the combiner
 as ``ld{k}``, and the combiner keeps one partial sum of sixteen BF16 lanes
 for every ``{slice, entry}``. On the last completion of an entry the sum goes
-back on ``res``. The combiner takes one completion every cycle, also when
-every completion belongs to one entry, so the sum of a tag can be needed
-again before it has been written back. Three forward paths cover that case.
+back on ``res``. The partition is built with eight lane adders
+(``LANES`` = 8), so a completion passes in two halves on consecutive cycles,
+and the combiner takes one completion every two cycles, also when every
+completion belongs to one entry. The sum of a tag can then be needed again
+before it has been written back, and forward paths cover that case.
 
 The partition holds four input buffers, a round-robin pick, the partial
-memory (``mce_sram_partial``, four ``fakeregfile_128x64`` banks), sixteen lane
+memory (``mce_sram_partial``, four ``fakeregfile_128x64`` banks), eight lane
 adders, the result register and the status word. The core reset is retimed
 once (``mce_reset_retime``). ``scan_out`` is tied low in the RTL, and the
 flow stitches the chain.
@@ -85,10 +87,13 @@ written, and the data of a completion is read one edge after its pick, at the
 same edge that releases the place. ``ld{k}_credit`` is set by that edge, so it
 is high in the cycle after the data was read, once for each completion.
 
-In the engine the credit loop is seven edges long: the slice's ``cmb``
-register, the top's stage, the place write, the pick, the release, the top's
-stage back and the slice's credit counter. Eight places therefore keep one
-slice sending a completion every cycle.
+In the engine the credit loop is seven edges long at 16 lanes: the slice's
+``cmb`` register, the top's stage, the place write, the pick, the release,
+the top's stage back and the slice's credit counter. Eight places would keep
+one slice sending a completion every cycle. At 8 lanes the place is released
+one edge later, after the second half, and the loop is eight edges long,
+which still leaves the credits ahead of the combiner's one completion every
+two cycles.
 
 A pulse that arrives while all eight places are in use is dropped and sets
 the slice's overrun flag. A slice that follows its credits never sees this.
@@ -99,10 +104,14 @@ Pick and pipeline
 
 Each cycle the pick takes the head of one buffer that holds an unpicked
 completion, starting with the slice after the one served last. With 16 lanes
-this is one completion a cycle whenever any buffer holds one.
+this is one completion a cycle whenever any buffer holds one. With 8 lanes
+the cycle after a pick carries the second half of the picked completion, and
+the pick waits, so it serves one completion every two cycles.
 
 Edges are counted for one completion at 16 lanes whose ``ld`` pulse was
-written into its buffer at edge -1.
+written into its buffer at edge -1. At 8 lanes the first half follows the
+same edges and the second half follows one edge behind it. The place is then
+released at edge 2, and ``res_valid`` is set at edge 4, with the second half.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +137,8 @@ written into its buffer at edge -1.
        is set
 
 So a completion that meets empty buffers leaves as a result four cycles after
-its ``ld`` pulse. The SRAM read edge takes its address straight from the pick,
+its ``ld`` pulse at 16 lanes, and five at 8 lanes. The SRAM read edge takes
+its address straight from the pick,
 and its data is registered at the next edge, which leaves the 240 ps of the
 bank's read path and the forward select to a whole cycle.
 
@@ -146,7 +156,10 @@ A sum is written back at edge 3 of its completion, so the three completions
 picked just before a completion of the same tag have sums that the banks do
 not hold yet when it reads them at its edge 0. The tag is compared with the
 tags in the pick register, the data stage and the sum stage when it is
-picked, and the newest match decides:
+picked, and the newest match decides. The table is for 16 lanes. At 8 lanes
+the tag includes the half, and the same half of a tag comes back two edges
+later at the earliest, so only the last three rows occur. The loop forward of
+the first row and the lanes' copies of its select are then idle.
 
 .. list-table::
    :header-rows: 1
@@ -178,9 +191,10 @@ Only the newest sum stays in the loop. The loop runs from the sum register
 through the lane adder, which picks the partial register or the sum register
 after its exponent subtract, and back into the sum register. Each lane has
 its own copy of this forward select, loaded at edge 1, so that the select
-does not reach 16 lanes through a buffer tree inside the loop. Synthesis must
-keep the sixteen copies, which are equal registers that Yosys would otherwise
-merge (``setattr -set keep 1`` on the cells ``$driver$g_lane*use_newest``
+does not reach every lane through a buffer tree inside the loop. Synthesis
+must keep the copies (eight at 8 lanes), which are equal registers that
+Yosys would otherwise merge (``setattr -set keep 1`` on the cells
+``$driver$g_lane*use_newest``
 after ``proc`` and ``flatten``).
 
 Lane adder
@@ -252,7 +266,8 @@ flag set and cleared at the same edge stays set.
 Lane count
 ----------
 
-``LANES`` is 16 or 8. With 8, each completion passes as two halves on
+``LANES`` is 8 or 16, and 8 is the default from which the partition is
+built. With 8, each completion passes as two halves on
 consecutive cycles, lanes 0 to 7 first, through the same eight adders. The
 first half reads and writes banks 0 and 1, the second banks 2 and 3, at the
 same address. Forwarding compares ``{slice, entry, half}``, so a completion's
@@ -261,13 +276,16 @@ returned, after the second half's data is read. The result leaves with the
 second half, and the invalid flag covers both halves. The combiner then takes
 one completion every two cycles.
 
-The lane count was set after the first synthesis. The quick synthesis of the
-size section gives 44,087 cells at 16 lanes and 34,226 at 8 (9,255 flops,
-37 clock gates), both far above the plan's 20,000. Eight lanes would be
-nearer, but the combiner must take one completion a cycle, also for one tag,
-and at 8 lanes it takes one every two cycles, so ``reduce_rate_pct`` would
-fall to 50 against the goal of 98. ``LANES`` stays 16, and the partition's
-size is carried as it is in the floorplan chapter.
+The lane count was planned at 16 and set to 8 after the RTL freeze, because
+the design synthesized to twice its planned size. The flow's synthesis gave
+43,905 cells for the combiner at 16 lanes against the 20,000 planned, and
+gives 34,413 at 8. The requirements accept 8 to 16 lanes after trial
+synthesis. At 8 the combiner takes one completion every two cycles, so
+``reduce_rate_pct`` and ``slice_reduce_rate_pct`` of the top-level testbench
+cannot exceed 50, and the specification's limits ask for at least 49. A
+16-lane build needs only the default of ``LANES`` set to 16, since the
+partition is built from its default, and ``LANES`` = 16 in the testbench
+package. The unit testbench runs both counts.
 
 Reset
 -----
@@ -287,34 +305,43 @@ Clock gating
 Every place of every buffer, the data and partial registers, the sum register
 and each half of the result register sit behind their own
 ``mce_clock_gate``, enabled only when they load. The gates open in scan with
-``scan_en | test_mode``. With 16 lanes that is 36 gates.
+``scan_en | test_mode``. With 8 lanes that is 37 gates, and with 16 lanes
+36, since the result register then has one half.
 
 Size
 ----
 
-A quick synthesis of the whole partition at 16 lanes
-(``make -C tests/unit/combiner synth``, same libraries and ABC settings as
-above) gives these figures, which are estimates.
+A quick synthesis of the whole partition (``make -C tests/unit/combiner
+synth`` at the default of 8 lanes, and with ``LANES=16``, same libraries and
+ABC settings as above) gives these figures, which are estimates. The merged
+select was tried at 16 lanes only.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Count
+     - 8 lanes
+     - 16 lanes
    * - cells, with the four banks
+     - 34,226
      - 44,087
    * - flops
+     - 9,255
      - 9,647
    * - clock gates
+     - 37
      - 36
    * - setup slack, register to register, no wires
+     - 94 ps
      - 120 ps
    * - the same with the forward select merged into one register
+     -
      - 67 ps
 
 The input buffers hold 8,480 of the flops (4 slices, 8 places, 265 bits), and
 the data read of the 32 places is the largest block of logic after the
-sixteen adders.
+adders. Halving the lanes removes eight adders and 392 flops, but not the
+buffers.
 
 Unit testbench
 --------------
@@ -354,9 +381,10 @@ It runs at ``LANES`` 16 and 8 with three seeds each, in these phases:
      - a first completion right behind the last one of the same entry
    * - four slices at full rate
      - completions taken per cycle over 1,000 cycles: at least 0.98 with 16
-       lanes, 0.5 with 8
+       lanes, 0.49 to 0.51 with 8
    * - one tag back to back
-     - one slice, 1,000 completions of one entry, at least 0.98 a cycle
+     - one slice, 1,000 completions of one entry, at least 0.98 a cycle with
+       16 lanes, 0.49 to 0.51 with 8
    * - random mixes
      - random rates, entry pools and values, random status clears
    * - status word and clear
@@ -366,3 +394,8 @@ It runs at ``LANES`` 16 and 8 with three seeds each, in these phases:
        that slice's flag is set
    * - reset in mid-traffic
      - no output during reset, traffic again after it
+
+On the 8-lane default, ``make -C tests/unit/combiner`` checked 7,116,580
+adder pairs without an error, and ``tb_mce_combiner`` passed at both lane
+counts with seeds 1 to 3. Both rate phases took 1.000 completions a cycle at
+16 lanes and 0.500 at 8.

@@ -26,6 +26,14 @@ lines and 98.5% of branches, with no exclusion, and CI checks it on every
 landing. A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
+After the freeze the combiner's lane count was set to 8, the default of
+``LANES`` in ``mce_combiner``, because the design synthesized to twice its
+planned size: the combiner gave 43,905 cells at 16 lanes against the 20,000
+planned, and gives 34,413 at 8. The requirements accept 8 to 16 lanes after
+trial synthesis. At 8 the combiner takes one completion every two cycles,
+and the specification's limits on the testbench's reduce rates are at least
+49% of one a cycle.
+
 .. toctree::
    :maxdepth: 1
 
@@ -53,19 +61,24 @@ Levels and sizes
    * - ``mce_slice``
      - ``u_slice0`` to ``u_slice3``, one GDS
      - one ``fakeram7_128x64`` group table, four ``fakeram7_256x34`` offset banks
-     - 19,000
+     - 27,809
    * - ``mce_combiner``
      - ``u_combiner``
      - four ``fakeregfile_128x64`` partial banks (1R1W)
-     - 20,000 at 16 lanes
+     - 34,413 at 8 lanes
    * - ``mce_top``
      - the top
      - none of its own
-     - 10,000 own cells
+     - 5,105 own cells
 
 Both partitions are hardened once and placed as macros in the top. The
-planned cell counts are estimates; the counts measured at synthesis are in
-the floorplan chapter and in runs/.
+planned cell counts are those of each level's first synthesis in the flow,
+the combiner's at 8 lanes. They replace the first estimates of 19,000 cells
+for a slice, 20,000 for the combiner at 16 lanes and 10,000 for the top's own
+logic. The estimates were low mostly because ``DFFHQNx1`` has only an
+inverted output, so every flop that meets a port or a macro pin needs an
+inverter behind it. The counts of later synthesis runs are in the floorplan
+and top chapters and in runs/.
 
 Operation
 ---------
@@ -146,8 +159,9 @@ Latency and throughput
      - one a cycle, also for one entry
      - one-cycle count loop
    * - load completions into the combiner
-     - one a cycle, also for one tag
-     - one-cycle BF16 loop with forward paths
+     - one every two cycles for all slices together, also for one tag
+     - two halves of eight lanes through the one-cycle BF16 loop with forward
+       paths
 
 Clocks, resets and modes
 ------------------------

@@ -22,6 +22,9 @@ BF16 addition
 aligns the smaller operand with guard, round and sticky bits, adds or
 subtracts, normalizes and rounds to nearest even, as an adder in hardware
 would. Words are Python integers of 256 bits with lane i in bits 16i+15:16i.
+A word has sixteen lanes whatever the combiner's lane count. The combiner's
+eight adders take lanes 0 to 7 and then 8 to 15 with the same rules, so its
+sums are the model's at 8 lanes as at 16.
 
 .. list-table::
    :header-rows: 1

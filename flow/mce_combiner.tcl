@@ -5,10 +5,11 @@ set synth_blackboxes {}
 set synth_period_ps 943
 set planned_cells 20000
 
-# Each lane's copy of the loop-forward select stays a register of its own;
-# merged, one register drove all sixteen lanes' sum loops through a 142 ps
-# buffer tree after global route (runs/route_combiner.rst)
-set synth_keep_registers {c:$driver$g_lane*use_newest}
+# A 16-lane build keeps each lane's copy of the loop-forward select apart
+# (synth_keep_registers {c:$driver$g_lane*use_newest}): merged, one register
+# drove all sixteen lanes' sum loops through a 142 ps buffer tree after
+# global route (runs/route_combiner.rst). At 8 lanes the forward does not
+# exist.
 
 # Hardened views read at this level
 set level_lefs {}

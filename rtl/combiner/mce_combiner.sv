@@ -6,7 +6,7 @@
 // newest inside the loop, the two older ones into the partial register. With LANES = 8
 // a completion passes as two halves of eight lanes on consecutive cycles.
 module mce_combiner #(
-    parameter int LANES = 16
+    parameter int LANES = 8
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -255,7 +255,9 @@ module mce_combiner #(
   logic match_s1;
   logic match_s2;
 
-  assign match_s0 = s0_valid & (s0_slice == issue_slice) & (s0_entry == issue_entry) & (s0_half == issue_half);
+  // With two halves the same half of an entry never follows itself, so the in-loop
+  // forward exists only at 16 lanes
+  assign match_s0 = (HALVES == 1) & s0_valid & (s0_slice == issue_slice) & (s0_entry == issue_entry) & (s0_half == issue_half);
   assign match_s1 = s1_valid & (s1_slice == issue_slice) & (s1_entry == issue_entry) & (s1_half == issue_half);
   assign match_s2 = s2_valid & (s2_slice == issue_slice) & (s2_entry == issue_entry) & (s2_half == issue_half);
 
@@ -373,8 +375,12 @@ module mce_combiner #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic use_newest;
 
-    always_ff @(posedge clk) begin
-      use_newest <= s0_use_newest;
+    if (HALVES == 1) begin : g_forward
+      always_ff @(posedge clk) begin
+        use_newest <= s0_use_newest;
+      end
+    end else begin : g_no_forward
+      assign use_newest = 1'b0;
     end
 
     mce_bf16_adder u_adder (

@@ -47,10 +47,11 @@ timing:
 	grep -E "^ +[0-9]+ .* cells$$" $(BUILD)/loop/stat.txt
 	grep -E "data arrival time|worst slack" $(BUILD)/loop/sta.log | head -n 2
 
-# Whole combiner at 16 lanes, for its cell count and register-to-register slack
+# Whole combiner at its default of 8 lanes, or LANES=16, for its cell count and
+# register-to-register slack
 synth:
 	mkdir -p $(BUILD)/synth
-	TOP=mce_combiner OUT_DIR=$(BUILD)/synth RTL_FILES="$(RTL)" \
+	TOP=mce_combiner OUT_DIR=$(BUILD)/synth RTL_FILES="$(RTL)" $(if $(LANES),LANES=$(LANES)) \
 	  yosys -q -l $(BUILD)/synth/yosys.log -c $(HERE)/quick_synth.tcl
 	grep -E "cells$$|DFF|ICG|fakeregfile" $(BUILD)/synth/stat.txt
 	TOP=mce_combiner OUT_DIR=$(BUILD)/synth sta -no_init -exit $(HERE)/quick_sta.tcl > $(BUILD)/synth/sta.log

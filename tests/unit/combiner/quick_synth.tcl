@@ -1,4 +1,4 @@
-# Quick synthesis at the slow corner: yosys -c quick_synth.tcl, with TOP, RTL_FILES and OUT_DIR set
+# Quick synthesis at the slow corner: yosys -c quick_synth.tcl, with TOP, RTL_FILES and OUT_DIR set, LANES optional
 yosys -import
 
 set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
@@ -15,7 +15,11 @@ set out $::env(OUT_DIR)
 foreach lib [concat $libs $macro_lib] {
   read_liberty -lib $lib
 }
-read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+set parameters {}
+if {$top eq "mce_combiner" && [info exists ::env(LANES)]} {
+  lappend parameters -G LANES=$::env(LANES)
+}
+read_slang --top $top --ignore-assertions {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # Per-lane copies of the loop-forward select stay separate registers; merged, the one

@@ -3,7 +3,7 @@
 module tb_mce_combiner;
   import combiner_reference_pkg::*;
 
-  parameter int LANES = 16;
+  parameter int LANES = 8;
 
   // The bench drives ld as the top's link register would. Credits come back through the
   // top's stage and the slice's counter, and the slice's own send register adds one more
@@ -610,7 +610,8 @@ module tb_mce_combiner;
     drain("entry restarted");
     report("entry restarted at once", phase_errors);
 
-    // Four slices at full rate; the combiner takes one completion a cycle with 16 lanes
+    // Four slices at full rate; the combiner takes one completion a cycle with 16 lanes,
+    // one every two cycles with 8
     phase_errors = errors;
     clear_coverage();
     for (int slice = 0; slice < 4; slice++) begin
@@ -640,6 +641,7 @@ module tb_mce_combiner;
     report("one tag back to back", phase_errors);
     $display("    accepted %0.3f completions a cycle", rate);
     if (LANES == 16 && rate < 0.98) fail("one slice: below one completion a cycle");
+    if (LANES == 8 && (rate < 0.49 || rate > 0.51)) fail("one slice: not one completion every two cycles");
 
     // Random mixes: random rates, entry pools and values, with random status clears
     phase_errors = errors;

@@ -208,8 +208,12 @@ offered on ``rep{k}`` at most 5 cycles after the request was accepted on
 edge 5 or earlier when ``rep{k}_ready`` stays high from edge 0. The slice
 holds ``req{k}_ready`` low for as long as needed to keep this bound, so a
 request that follows a group of N members is accepted N or more cycles after
-it. Requests to single-member groups are accepted at one a cycle. With
-``rep{k}_ready`` low the bound does not apply, and the slice accepts no
+it. Stores to single-member groups are accepted at one a cycle. A load
+holds its tracking entry until its result has left the slice, and the
+combiner takes one load completion every two cycles for all four slices
+together, so a steady stream of single-member loads is accepted at one every
+two cycles on a slice alone, and more slowly when other slices load too.
+With ``rep{k}_ready`` low the bound does not apply, and the slice accepts no
 request that could not keep it once ready returns.
 
 Member completions
@@ -257,7 +261,9 @@ Each request gets exactly one requester completion on ``rsp{k}``:
 A store's completion is transferred at most 4 cycles after its last member
 completion was accepted while ``rsp{k}_ready`` stays high. A store that
 arrives while completions queued behind a stall of ``rsp{k}_ready`` are still
-draining can take up to 5 cycles. Requester completions of different requests
+draining can take up to 5 cycles on slices 0 and 2, and up to 7 on slices 1
+and 3, whose top register stage can hold two more completions ahead of it.
+Requester completions of different requests
 leave in any order. A load result or a refusal waits behind store completions
 for at most 16 cycles while ``rsp{k}_ready`` stays high. When
 ``rsp{k}_ready`` falls now and then, the slice closes ``cpl{k}`` once a load
@@ -556,7 +562,9 @@ has taken effect in the slice by its first answer beat.
 ``ld{k}_status``, ``ld{k}_data`` in and ``ld{k}_credit`` out; ``res_valid``,
 ``res_slice[1:0]``, ``res_entry``, ``res_status``, ``res_data`` out;
 ``stat_word[31:0]`` out and ``stat_clear[3:0]`` in; and ``clk``, ``rst_n``,
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``.
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``. It adds eight BF16
+lanes a cycle, so it takes one load completion every two cycles, picked from
+the four links in turn, and sums it in two halves.
 
 The top puts one register stage on each link between a slice and the
 combiner, in each direction: ``cmb_*`` to ``ld{k}_*``, ``ld{k}_credit`` to

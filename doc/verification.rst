@@ -88,6 +88,15 @@ every member completion of the request has been counted, with the class, the
 status (2 refused, 1 after a counted error, else 0), zero group, slice and
 address, and the expected data: the sum for a load, zero otherwise.
 
+The top drives the header bits that the interface fixes from constants (top
+chapter, Constant bits), so these are checked on their own on every transfer,
+whether or not the scoreboard can match it to a request. Every ``rsp{k}``
+transfer must carry ``cls[1]`` = 1 and zero ``group``, ``slice`` and
+``addr``, and every ``rep{k}`` transfer zero ``group`` and ``status`` and
+``slice`` = k. The scoreboard compares the whole requester completion header
+as well, and the replica's ``group``, ``status`` and ``slice`` field by field,
+but only for transfers that it matches.
+
 These bounds are checked in every cycle, in every run:
 
 * a request's first replica leaves within 5 cycles of its acceptance, plus
@@ -102,7 +111,11 @@ These bounds are checked in every cycle, in every run:
   still drain
 * a completion offered on ``cpl{k}`` is taken within 1,000 cycles, far
   beyond any stall that a run applies, so that no link starves
-* a slice never holds more than 32 requests
+* a slice never holds more than 32 requests. Slices 1 and 3 free an entry
+  when its requester completion enters the top's skid stage, which holds
+  two, so they may hold up to two more whose completions are due (every
+  member completion counted, or refused), and may give the entry of such a
+  request to a new one
 * the engine holds a replica or requester completion unchanged until it is
   taken
 * from the fourth cycle after ``rst_n`` falls to the third after it rises, no
@@ -139,15 +152,19 @@ Runs
        activity serves for power, and ``traffic_start_ns`` and
        ``traffic_end_ns`` mark the traffic.
    * - ``slice_reduce``
-     - Each slice alone in turn: single-member loads offered every cycle,
-       then the same while the APB master reads and writes targets 5, 6
-       and 7 of that slice, then single-member loads and stores in
-       alternating blocks of 24, then eight-member loads whose completions
-       come back to back for one tag.
-     - ``slice_reduce_rate_pct``, the lowest of the eight windows, and
-       single-member requests accepted at one a cycle (588 of 600). Under
-       the commands to targets 5 to 7 every offered request must be taken
-       in the cycle it is offered, since these targets need no SRAM cycle.
+     - Each slice alone in turn: 64 single-member stores with ``rep_ready``
+       high only under a replica, single-member loads offered every cycle,
+       then stores while the APB master reads and writes targets 5, 6 and 7
+       of that slice, then single-member requests in blocks of 24 stores and
+       blocks of 24 loads spread among stores to the combiner's rate (one
+       load in two requests at 8 lanes, none spread at 16), then
+       eight-member loads whose completions come back to back for one tag.
+     - ``slice_reduce_rate_pct``, the lowest of the eight windows. The 64
+       stores must be taken in 64 cycles, and the loads at 98% of the
+       combiner's rate (294 of 600 at 8 lanes). Under the commands to
+       targets 5 to 7 every offered store must be taken in the cycle it is
+       offered, since these targets need no SRAM cycle. The mixed requests
+       must be taken at 570 of 600 at least (below).
    * - ``backpressure``
      - All four slices, whose groups (5, 2 and 1 members) list the same
        member ports. Requests sent at once to the same members, then random
@@ -215,8 +232,51 @@ Runs
        write leaves the whole old or whole new word and the engine uses it,
        the read's answer is discarded, and an APB access, a request and a
        completion are offered in the first cycle after the release.
+   * - ``rsp_stage``
+     - All four slices with groups of 1 and 3 members, and requester tags
+       that are never used twice. Stores with ``rep`` and ``rsp`` ready
+       held high for 1,000 cycles, then stores among loads. Single-member
+       stores offered every cycle and answered two cycles after their
+       replica. Then ``rsp`` ready at random half the time, low in every
+       second cycle, ready 85% of the time, and in bursts of 1 to 16 cycles
+       low and high, under stores, loads and refusals. Last the same mixed
+       traffic twice, each time after a core reset and the same group
+       writes and from the same random state, once with every ignored
+       input bit at 0 and once with those bits all zero, all one, random or
+       a walking one in turn.
+     - Store latency of each slice without stalls: exactly 3 cycles on
+       slices 0 and 2 and exactly 4 on slices 1 and 3, whose completions
+       pass the top's skid stage (top chapter, Requester completion stages),
+       checked at the end of the run. First-replica latency of each slice.
+       Every ``rsp{k}`` carries a completion in each of 500 cycles while its
+       slice is offered one request and one member completion a cycle.
+       Under the ready patterns every request gets exactly one requester
+       completion, and a repeated one cannot match a newer request, since
+       tags are fresh. Order is not checked, because completions of
+       different requests leave in any order, and the run only counts the
+       stores that overtook one that finished earlier. The ports of every
+       slice must be the same in each of the 1,400 cycles of the two passes,
+       and every ignored bit must have taken both values on every ``req``
+       and ``cpl`` link.
+   * - ``stage_reset``
+     - All four slices with loads and stores offered every cycle and fresh
+       tags. ``rst_n`` after 40 cycles of ``rsp`` stall on every slice, and
+       again with ``rsp`` ready half the time, which goes on toggling in the
+       reset. ``presetn`` with ``rsp`` stalled from before the reset until
+       its middle, and again with ``rsp`` ready half the time.
+     - At the stalled core reset at least three requester completions were
+       due on every slice, and they are lost with no completion, nor does
+       any other completion of a request from before the reset leave
+       afterwards. Requests are refused until the groups are written again,
+       and each slice then completes at least 50 in 300 cycles. During each
+       APB reset every link of the slices in traffic carries transfers, and
+       held requester completions are neither dropped nor changed. A
+       request, a completion and an APB access are offered in the first
+       cycle after every reset.
 
-``backpressure`` also runs with a second seed. Directed tests are spread
+``backpressure`` also runs with a second seed. With ``rsp_stage`` (seed 11)
+and ``stage_reset`` (seed 12) the design file lists twelve runs, the most
+that the sign-off allows. Directed tests are spread
 over all four slices, because each slice is a separate instance, and groups
 are drawn from the seed.
 
@@ -236,10 +296,11 @@ Figures
    * - ``reduce_rate_pct``
      - load completions taken on the four ``cpl`` links over 1,000 cycles,
        as a percentage of one a cycle
-     - at least 98
+     - 49 to 51
    * - ``slice_reduce_rate_pct``
-     - the same on slice 0 alone, the lower of its two windows
-     - at least 98
+     - the same on each slice alone, the lowest of the eight windows (two a
+       slice)
+     - 49 to 51
    * - ``first_replica_cycles``
      - longest time from acceptance to first replica, over every request of a
        run whose egress is always ready
@@ -249,19 +310,41 @@ Figures
        requester completion, over every store of a run whose ``rsp`` is
        always ready
      - at most 4
+   * - ``rsp_rate_pct``
+     - requester completions on the ``rsp`` port with the fewest, over 500
+       cycles of single-member stores at one a cycle with ``rsp`` ready
+       high, as a percentage of one a cycle (``rsp_stage``)
+     - 100
+   * - ``store_completion_max_slice{k}``, ``store_completion_min_slice{k}``
+     - longest and shortest store latency on slice k in the 1,000 cycles of
+       ``rsp_stage`` without stalls
+     - exactly 3 for slices 0 and 2, exactly 4 for slices 1 and 3
+   * - ``first_replica_max_slice{k}``, ``first_replica_min_slice{k}``
+     - longest and shortest first-replica latency on slice k in the same
+       window
+     - at most 5
 
-A run fails when a rate or latency misses its bound. Runs whose egress or
+The reduce bounds follow the combiner's lanes (``LANES`` in
+``tb/mce_bench_pkg.sv``, 8 of the word's 16): 98% of the combiner's peak of
+one completion every two cycles, and no more than that peak plus one point,
+since a higher rate would mean that a half was skipped. At 16 lanes the
+bounds are 98 to 101. A run fails when a rate or latency misses its bound.
+Runs whose egress or
 ``rsp`` is not always ready leave out the latency figures, although they
 check the bounds as stated above.
 
 Results
 -------
 
-``make bench`` and the sign-off's bench check on the RTL of this revision
-gave these results. Times are the simulator's wall-clock seconds for each
-run in the sign-off's bench check. The ten runs took 10.6 s together,
-against the 40 s that the sign-off allows. ``table_rewrite`` takes most of
-it, because it sends 1,024 table writes through the APB registers.
+With the combiner at 8 lanes, the bench was run on the RTL of commit 7da48b8
+(before the top's requester completion stages) with the lane change, by
+``make bench`` and by the sign-off's bench and coverage checks
+(``signoff run signoff/mce_top.toml --only design,bench,coverage -j 4``).
+Every run passed. Times are the simulator's wall-clock seconds for each run
+in the sign-off's bench check, four runs at a time, and the sign-off
+recorded 17.7 s of simulation against the 40 s it allows. ``table_rewrite``
+takes most of it, because it sends 1,024 table writes through the APB
+registers. Cycles are those of the last line that a run printed.
 
 .. list-table::
    :header-rows: 1
@@ -272,66 +355,82 @@ it, because it sends 1,024 table writes through the APB registers.
      - Result
      - Figures
    * - ``+test=workload +seed=1``
-     - 11,308
-     - 0.51 s
+     - 11,615
+     - 1.15 s
      - pass
-     - ``replica_rate_pct`` 100.00, ``reduce_rate_pct`` 100.00,
+     - ``replica_rate_pct`` 100.00, ``reduce_rate_pct`` 50.00,
        ``first_replica_cycles`` 4, ``store_completion_cycles`` 3
    * - ``+test=slice_reduce +seed=2``
-     - 21,166
-     - 0.98 s
+     - 23,976
+     - 2.12 s
      - pass
-     - ``slice_reduce_rate_pct`` 100.00, ``first_replica_cycles`` 4,
-       ``store_completion_cycles`` 3
+     - ``slice_reduce_rate_pct`` 50.00, ``store_completion_cycles`` 3
    * - ``+test=backpressure +seed=3``
-     - 12,681
-     - 0.58 s
+     - 22,405
+     - 1.66 s
      - pass
      -
    * - ``+test=errors +seed=4``
-     - 16,314
-     - 0.66 s
+     - 42,240
+     - 2.06 s
      - pass
      -
    * - ``+test=same_tag +seed=5``
-     - 4,951
-     - 0.26 s
+     - 5,481
+     - 0.45 s
      - pass
      - ``first_replica_cycles`` 4
    * - ``+test=table_rewrite +seed=6``
-     - about 342,500 (323 us)
-     - 11.2 s
+     - 343,033
+     - 14.8 s
      - pass
      -
    * - ``+test=store_priority +seed=7``
-     - 4,059
-     - 0.25 s
+     - 4,069
+     - 0.54 s
      - pass
      - ``first_replica_cycles`` 4
    * - ``+test=core_reset +seed=8``
-     - 8,794
-     - 0.37 s
+     - 8,889
+     - 0.80 s
      - pass
      -
    * - ``+test=apb_reset +seed=9``
-     - 3,922
-     - 0.25 s
+     - 3,996
+     - 0.34 s
      - pass
      -
    * - ``+test=backpressure +seed=10``
-     - 12,780
-     - 0.73 s
+     - 22,727
+     - 2.48 s
      - pass
      -
 
-Each run also passed with seeds 1 to 10. In ``store_priority`` a load
+Each run also passed with seeds 1 to 10, with ``reduce_rate_pct`` and
+``slice_reduce_rate_pct`` at 50.00 in every one. In ``slice_reduce`` the
+mixed requests were taken at 573 to 587 of 600. In ``store_priority`` a load
 result or refusal waited at most 9 cycles more among stores than on an idle
-slice, and at most 26 cycles in all behind ``rsp`` stalls or refusals.
+slice, and at most 27 cycles in all behind ``rsp`` stalls or refusals.
 
-The sign-off's function checks on these runs gave 98.9% of the RTL lines and
-98.5% of its branches covered. What is left is the eight-lane mode of the
-combiner, the ``test_mode`` bypass of the reset synchronizers and one branch
-of the slice's table bus that a complete burst never takes. Of the mutants,
+The same bench with ``LANES`` = 16 in the package and in the combiner passed
+all ten runs, with both reduce rates at 100.00. With ``LANES`` = 8 in the
+package and 16 in the combiner, ``workload`` and ``slice_reduce`` fail, both
+rates being above the 8-lane peak.
+
+At 8 lanes the sign-off's coverage check on these runs gave 100% of the RTL
+lines (844) and 98.3% of its branches (342 of 348). What is left is the
+loop forward of the lane adder (``use_newest``, three branches), which no
+operation takes at 8 lanes because the halves of one completion never match,
+the ``test_mode`` bypass of the reset retime and synchronizer, and one
+branch of the slice's table bus that a complete burst never takes. The
+16-lane build gave 98.9% of lines and 98.5% of branches, leaving the
+eight-lane mode instead of the loop forward. At 8 lanes the mutant check
+(``--only design,bench,mutants -j 4``) caught 27 of 30 mutants drawn over
+all modules and 19 of 20 in control logic, one of each proved equivalent.
+Its survivors are bit 1 of ``s0_replicas`` in slice 1's admission held at 0
+(not diagnosed), the link reset, the link clock gate's test enable and the
+open of a tracking entry, all three of the kinds described below. The
+figures that follow are from the 16-lane build. Of the mutants,
 27 of 30 drawn over all modules and 17 of 20 in control logic were caught
 by the first bench, and 28 of 30 and 18 of 20 by the bench with the slice
 checks below (one of each draw proved equivalent). The third survivor
@@ -378,12 +477,109 @@ draw went to 28 of 30 and 18 of 20.
   its head at every place in turn, and sends loads at one a cycle with
   ``rsp_ready`` high a quarter of the time.
 * ``slice_reduce`` holds ``rep_ready`` high only while a replica is
-  offered, and 64 single-member requests must still be taken at one a cycle.
+  offered, and 64 single-member requests must still be taken at one a cycle
+  (stores since the combiner has 8 lanes, loads before).
 
 The control survivor holds a table request back one edge less while the
 SRAM is busy. The request then sees the same group word and count a cycle
 earlier, and the interface chapter fixes no ``req_ready`` timing, so no
 port can show it.
+
+Requester completion stages
+---------------------------
+
+``rsp_stage`` and ``stage_reset`` were written from the interface chapter
+and the top chapter for the skid stages of slices 1 and 3, without reading
+the stages' RTL, and were run on two versions of the RTL: that of commit
+0037e94, without the stages and with a 16-lane combiner, and that of commit
+1e619ff, with the stages, together with the change of the combiner to 8
+lanes. The same builds also ran the ten older runs. We ran each binary
+directly, four runs at a time, once with the default of one failure and once
+with ``+max_failures=100000`` to see every failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 0037e94, without the stages
+     - 1e619ff, with the stages
+   * - ``+test=rsp_stage +seed=11`` (14,500 cycles, 0.6 to 1.2 s)
+     - fails at its last check only: slices 1 and 3 take 3 cycles, where 4
+       are expected
+     - fails on the bound of 5 cycles after a stall, 15 times on slices 1
+       and 3 (up to 7 cycles on slice 1 and 6 on slice 3). Store latency 3,
+       4, 3 and 4 cycles on slices 0 to 3 without stalls, exactly as
+       required
+   * - ``+test=stage_reset +seed=12`` (9,000 cycles, 0.3 to 0.9 s)
+     - pass
+     - fails on the bound of 5 cycles after a stall, once on slice 1
+   * - the ten older runs
+     - pass, except the reduce rates of ``workload`` and ``slice_reduce``,
+       because that commit's combiner has 16 lanes
+     - pass
+
+Both versions gave ``rsp_rate_pct`` 100.00 and a first replica 4 cycles after
+acceptance on every slice, equal transcripts and every ignored bit in both
+values. Seeds 1 to 10 of ``rsp_stage`` gave the same outcome as seed 11 on
+each version, and so did those of ``stage_reset`` on 0037e94. On 1e619ff,
+``stage_reset`` failed on the bound after a stall with 6 of the 10 seeds. A
+store right after a stall took at most 5 cycles on any slice of 0037e94, and
+up to 7 on slices 1 and 3 of 1e619ff. The core reset of ``stage_reset``
+found 34 open requests on slice 3 and 33 on slice 1 there, as the interface
+chapter now allows.
+
+The bound of 5 cycles is a miss of the RTL with the stages. A store whose
+last member completion arrives at the end of an ``rsp`` stall waits behind
+the completions queued in the slice and, on slices 1 and 3, behind up to two
+more in the stage, and the interface chapter still allows 5 cycles for it.
+The bench keeps that figure until the chapter or the RTL changes.
+
+Two checks were corrected on the way. The bounds on the first replica and on
+the store completion were checked in every cycle only after that cycle's
+transfers had been taken off, so each allowed one cycle more than stated
+(the figures at the end of a run without stalls still held the stated
+bound). They now fail in the cycle in which the request is late. No older
+run fails on them on either version, nor do ``backpressure``, ``core_reset``
+and ``errors`` with seeds 21 to 26 on 0037e94.
+
+Each new check was seen to fail on a bad input. ``tests/cases/bench_faults.sh``
+builds the bench around ``tests/cases/bench_faults_top.sv``, which wraps the
+top under test and puts one fault at its ports, and runs each case. On
+0037e94 all twelve were caught by the check named below. On 1e619ff nine
+were, and the three cases that act late in their run stop first on the
+store bound miss above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - ``rsp1`` ``slice`` bit set, ``rep2`` ``status`` bit set
+     - the fixed header bits
+   * - a ``cpl0`` load completion held one cycle when its ``group`` bit 0 is
+       set, a ``req3`` request held one cycle when its ``status`` bit 0 is
+       set, both in every second cycle
+     - the transcripts of ``rsp_stage``
+   * - ``rsp2`` closed in every eighth cycle
+     - ``rsp_rate_pct`` (437 of 500)
+   * - one load result on ``rsp0`` taken from the top and never shown
+     - the entry that slice 0 gave again while the bench still waited
+   * - the 200th ``rsp1`` completion shown twice
+     - the completion that no request owes
+   * - the last ``rsp1`` completion before a core reset shown again after it
+     - the completion that no request owes
+   * - ``req0`` and ``cpl0`` closed while ``presetn`` is low
+     - the link count in the APB reset
+   * - ``rep0`` closed for two cycles in every 32
+     - the first-replica bound, in ``store_priority``
+   * - ``rsp0`` closed for two cycles in every 32
+     - the store bound of 4 cycles
+   * - a third place, without reset, in front of ``rsp3``
+     - 35 open requests on slice 3 (1e619ff), or ``rsp3_valid`` in the core
+       reset (0037e94)
+
+The fault at the ``cpl0`` ``group`` bit is also caught by ``rsp_rate_pct``
+when it acts on stores, so the case acts on loads alone.
 
 Checks of the netlists and layouts
 ----------------------------------
@@ -415,8 +611,8 @@ Coverage and RTL freeze
 
 Coverage is part of CI (``signoff run signoff/mce_top.toml --only
 lock,design,bench,coverage,mutants``) from the RTL freeze on, at commit
-a9e44e2: 98.9% of lines and 98.5% of branches over the ten runs, against 90%,
-with no exclusion.
+a9e44e2 with 16 lanes: 98.9% of lines and 98.5% of branches over the ten
+runs, against 90%, with no exclusion.
 
 Choices where the interface chapter is silent
 ---------------------------------------------
@@ -428,9 +624,26 @@ Choices where the interface chapter is silent
 * The replicas of a request must follow on consecutive cycles when
   ``rep{k}_ready`` is high in that cycle and the one before.
 * After a core reset, ``busy`` is required only while a command is open.
-* Single-member requests are accepted at one a cycle also while a command
-  to targets 5, 6 or 7 runs, because those commands use no SRAM cycle. A
+* Single-member stores are accepted at one a cycle also while a command to
+  targets 5, 6 or 7 runs, because those commands use no SRAM cycle. A
   command to the group table or an offset bank may hold admission.
+* The interface chapter gives no rate for a mix of single-member loads and
+  stores. Every request then needs one ``rsp`` transfer, so ``rsp`` is busy
+  in every cycle at one request a cycle, and a cycle in which no completion
+  is ready is lost for good. At 16 lanes the mix of blocks of 24 was taken
+  at 587 to 588 of 600 over seeds 2 to 7. At 8 lanes, with the loads spread,
+  it was taken at 573 to 587, because load results that wait on the
+  combiner leave more such cycles (24 idle ``rsp`` cycles against 13 for
+  seed 2). The bench requires 570 of 600 at either lane count. Left as in
+  blocks of 24, the loads come at the 8-lane combiner's full rate, and the
+  mix was taken at 514 to 525 of 600 with seed 2, which this check fails.
+* Behind the skid stage of slices 1 and 3, which holds two completions, a
+  load result counts as sent in a row while a refusal waited only when the
+  refusal was queued before the transfer three places ahead of it, since
+  the slice may have passed the two results to the stage before.
+* The bound of 5 cycles for a store that arrives while completions queued
+  behind a stall still drain is applied when ``rsp{k}_ready`` was low in the
+  8 cycles before its last member completion, and high from then on.
 * ``clk`` and ``pclk`` are asynchronous, so their ratio is free. The
   ``errors`` run slows ``clk`` for one command to check that the command
   keeps the ``TBL_ADDR`` of its ``TBL_CMD`` write.

@@ -4,7 +4,14 @@ package mce_bench_pkg;
   localparam int SLICES = 4;
   localparam int ENTRIES = 32;
   localparam int GROUPS = 128;
-  localparam int LANES = 16;
+  // BF16 lanes of a completion word, and lanes the combiner adds in one cycle.
+  // With 8 of 16 the combiner takes one completion every two cycles.
+  localparam int WORD_LANES = 16;
+  localparam int LANES = 8;
+
+  // Load completions into the combiner, percent of one a cycle
+  localparam real REDUCE_PEAK_PCT = 100.0 * LANES / WORD_LANES;
+  localparam real REDUCE_RATE_MIN_PCT = 0.98 * REDUCE_PEAK_PCT;
 
   // APB register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -184,7 +191,7 @@ package mce_bench_pkg;
 
   function automatic logic [255:0] bf16_add_lanes(logic [255:0] a, logic [255:0] b);
     logic [255:0] sum;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < WORD_LANES; lane++) begin
       sum[16*lane+:16] = bf16_add(a[16*lane+:16], b[16*lane+:16]);
     end
     return sum;
@@ -227,6 +234,7 @@ package mce_bench_pkg;
     longint rsp_low_before;
     real last_completion_time;
     logic finished;
+    logic displaced;
     logic done;
     int probe;
     longint response_cycle;
@@ -243,6 +251,7 @@ package mce_bench_pkg;
       sum = '0;
       sum_has_add_nan = 1'b0;
       finished = 1'b0;
+      displaced = 1'b0;
       done = 1'b0;
       probe = 0;
       response_cycle = -1;

@@ -206,14 +206,14 @@ module mce_top_tb;
 
   function automatic logic [255:0] random_bf16_word();
     logic [255:0] word;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < WORD_LANES; lane++) begin
       word[16*lane+:16] = random_lane();
     end
     return word;
   endfunction
 
   function automatic logic has_nan_lane(logic [255:0] word);
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < WORD_LANES; lane++) begin
       if (word[16*lane+:16] == BF16_NAN) begin
         return 1'b1;
       end
@@ -222,7 +222,7 @@ module mce_top_tb;
   endfunction
 
   function automatic logic has_any_nan_lane(logic [255:0] word);
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < WORD_LANES; lane++) begin
       if (word[16*lane+14-:8] == 8'hFF && word[16*lane+:7] != 0) begin
         return 1'b1;
       end
@@ -376,6 +376,7 @@ module mce_top_tb;
   Request refusals_open[SLICES][$];
   logic last_rsp_load[SLICES] = '{1'b0, 1'b0, 1'b0, 1'b0};
   longint last_rsp_cycle[SLICES] = '{0, 0, 0, 0};
+  longint earlier_rsp_cycle[SLICES][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
 
   // Figures
   longint first_replica_max = 0;
@@ -399,6 +400,65 @@ module mce_top_tb;
   int stray_kind_count[6] = '{0, 0, 0, 0, 0, 0};
   longint completions_total = 0;
   longint responses_total = 0;
+
+  // Requester completion path: latency of each slice in a window without
+  // stalls, the rate window, and transfers counted by slice
+  logic path_window = 1'b0;
+  longint path_window_start = 0;
+  longint store_path_max[SLICES] = '{0, 0, 0, 0};
+  longint store_path_min[SLICES] = '{NEVER, NEVER, NEVER, NEVER};
+  int store_path_count[SLICES] = '{0, 0, 0, 0};
+  longint first_path_max[SLICES] = '{0, 0, 0, 0};
+  longint first_path_min[SLICES] = '{NEVER, NEVER, NEVER, NEVER};
+  int first_path_count[SLICES] = '{0, 0, 0, 0};
+  longint store_drain_max[SLICES] = '{0, 0, 0, 0};
+  logic rate_window = 1'b0;
+  longint rate_cycles = 0;
+  longint rate_req[SLICES] = '{0, 0, 0, 0};
+  longint rate_cpl[SLICES] = '{0, 0, 0, 0};
+  longint rate_rsp[SLICES] = '{0, 0, 0, 0};
+  longint accepted_count[SLICES] = '{0, 0, 0, 0};
+  longint responded_count[SLICES] = '{0, 0, 0, 0};
+  longint rsp_ready_cycles[SLICES] = '{0, 0, 0, 0};
+  longint rsp_busy_cycles[SLICES] = '{0, 0, 0, 0};
+  int overtaken[SLICES] = '{0, 0, 0, 0};
+
+  // Requester tags never used twice in a run, so that a repeated or stale
+  // requester completion can never match a newer request
+  logic fresh_keys = 1'b0;
+  logic key_spent[SLICES][16384];
+
+  // Input bits that the engine ignores: 0 as drawn, 1 all zero, 2 all zero,
+  // all one, random and a walking one in turn, from a generator of their own
+  int ignored_mode = 0;
+  longint unsigned ignored_state = 64'h9E37_79B9_7F4A_7C15;
+  int ignored_pick = 0;
+  int ignored_walk = 0;
+  logic ignored_tracking = 1'b0;
+  logic [3:0] req_ignored_ones[SLICES] = '{4'd0, 4'd0, 4'd0, 4'd0};
+  logic [3:0] req_ignored_zeros[SLICES] = '{4'd0, 4'd0, 4'd0, 4'd0};
+  logic [53:0] cpl_ignored_ones[SLICES] = '{54'd0, 54'd0, 54'd0, 54'd0};
+  logic [53:0] cpl_ignored_zeros[SLICES] = '{54'd0, 54'd0, 54'd0, 54'd0};
+
+  // Fixed header bits checked on every transfer
+  longint constant_rsp_checked = 0;
+  longint constant_rep_checked = 0;
+
+  // Output transcript of one pass, compared with the next: 0 off, 1 record, 2 compare
+  int transcript_mode = 0;
+  real transcript_start = 0.0;
+  int transcript_length = 0;
+  int transcript_index = 0;
+  logic transcript_failed = 1'b0;
+  logic [663:0] transcript[SLICES][$];
+
+  // Requests lost by the last core reset, and those whose requester
+  // completion was already due
+  int lost_live[SLICES] = '{0, 0, 0, 0};
+  int lost_due[SLICES] = '{0, 0, 0, 0};
+
+  // Link transfers while presetn is low: req, rep, cpl, rsp
+  longint apb_reset_transfers[SLICES][4];
 
   initial begin : settings
     real limit;
@@ -454,12 +514,16 @@ module mce_top_tb;
       live_model[k] = 0;
       live_changed[k] = 0.0;
       cmb_clear_time[k] = 0.0;
+      for (int link = 0; link < 4; link++) begin
+        apb_reset_transfers[k][link] = 0;
+      end
       for (int entry = 0; entry < ENTRIES; entry++) begin
         entry_request[k][entry] = null;
       end
       for (int key = 0; key < 16384; key++) begin
         by_key[k][key] = null;
         tag_used[k][key] = 1'b0;
+        key_spent[k][key] = 1'b0;
       end
       for (int group = 0; group < GROUPS; group++) begin
         group_known[k][group] = 0;
@@ -789,8 +853,16 @@ module mce_top_tb;
     foreach (live_requests[id]) begin
       ids.push_back(id);
     end
+    for (int k = 0; k < SLICES; k++) begin
+      lost_live[k] = 0;
+      lost_due[k] = 0;
+    end
     foreach (ids[i]) begin
       r = live_requests[ids[i]];
+      lost_live[r.slice]++;
+      if (r.refused || r.finished) begin
+        lost_due[r.slice]++;
+      end
       release_tag(r.slice, r);
       r.done = 1'b1;
       live_requests.delete(ids[i]);
@@ -853,12 +925,47 @@ module mce_top_tb;
   // -------------------------------------------------------------------------
   // Requests
 
+  // Slices 1 and 3 free an entry when its requester completion enters the
+  // top's skid stage, which holds two. Up to two of their requests whose
+  // completion is due may therefore be open beyond the 32 entries, and have
+  // their entry given to a new request.
+  function automatic logic stage_slice(int k);
+    return k == 1 || k == 3;
+  endfunction
+
+  function automatic int stage_allowance(int k, Request newest);
+    int due;
+    if (!stage_slice(k)) begin
+      return 0;
+    end
+    due = 0;
+    foreach (live_requests[id]) begin
+      if (live_requests[id].slice == k && live_requests[id] != newest &&
+          (live_requests[id].refused || live_requests[id].finished)) begin
+        due++;
+      end
+    end
+    return (due < 2) ? due : 2;
+  endfunction
+
+  function automatic int displaced_count(int k);
+    int count;
+    count = 0;
+    foreach (live_requests[id]) begin
+      if (live_requests[id].slice == k && live_requests[id].displaced) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic int reserve_key(int k);
     int key;
     key = random_below(16384);
     for (int tries = 0; tries < 16384; tries++) begin
-      if (!tag_used[k][key]) begin
+      if (!tag_used[k][key] && !(fresh_keys && key_spent[k][key])) begin
         tag_used[k][key] = 1'b1;
+        key_spent[k][key] = 1'b1;
         return key;
       end
       key = (key + 1) % 16384;
@@ -876,10 +983,52 @@ module mce_top_tb;
     return address;
   endfunction
 
+  // Ignored bits. They come from their own generator, so that the main
+  // sequence of random numbers is the same whatever they are.
+  function automatic logic [63:0] ignored_value(int width);
+    logic [63:0] value;
+    ignored_state = ignored_state ^ (ignored_state << 13);
+    ignored_state = ignored_state ^ (ignored_state >> 7);
+    ignored_state = ignored_state ^ (ignored_state << 17);
+    case (ignored_pick % 4)
+      0: value = '0;
+      1: value = '1;
+      2: value = ignored_state;
+      default: begin
+        value = 64'd1 << (ignored_walk % width);
+        ignored_walk++;
+      end
+    endcase
+    ignored_pick++;
+    return value;
+  endfunction
+
+  function automatic logic [73:0] set_request_ignored(logic [73:0] h);
+    logic [63:0] value;
+    if (ignored_mode == 0) begin
+      return h;
+    end
+    value = (ignored_mode == 1) ? 64'd0 : ignored_value(4);
+    h[50:47] = value[3:0];
+    return h;
+  endfunction
+
+  function automatic logic [73:0] set_completion_ignored(logic [73:0] h);
+    logic [63:0] value;
+    if (ignored_mode == 0) begin
+      return h;
+    end
+    value = (ignored_mode == 1) ? 64'd0 : ignored_value(54);
+    h[57:51] = value[53:47];
+    h[46:0] = value[46:0];
+    return h;
+  endfunction
+
   function automatic logic [73:0] request_header(int k, logic [1:0] cls, int group);
     int key;
     key = reserve_key(k);
-    return make_header(cls, 6'(key >> 8), 8'(key), 7'(group), 2'(random64()), 2'(random64()), random_address());
+    return set_request_ignored(make_header(cls, 6'(key >> 8), 8'(key), 7'(group), 2'(random64()), 2'(random64()),
+                                           random_address()));
   endfunction
 
   function automatic logic [1:0] random_class(int k);
@@ -962,6 +1111,11 @@ module mce_top_tb;
     r.probe = req_probe[k];
     predict(r);
     req_busy[k] = 1'b0;
+    accepted_count[k]++;
+    if (ignored_tracking) begin
+      req_ignored_ones[k] |= h[50:47];
+      req_ignored_zeros[k] |= ~h[50:47];
+    end
     if (accept_logging[k]) begin
       accept_log[k].push_back(cycle);
     end
@@ -980,7 +1134,7 @@ module mce_top_tb;
     live_model[k]++;
     live_changed[k] = $realtime;
     last_progress = cycle;
-    if (live_model[k] > ENTRIES) begin
+    if (live_model[k] > ENTRIES && live_model[k] > ENTRIES + stage_allowance(k, r)) begin
       fail($sformatf("slice %0d accepted %s with all %0d tracking entries in use", k, r.text(), ENTRIES));
     end
     if (r.group_choices > 1) begin
@@ -1020,7 +1174,8 @@ module mce_top_tb;
     a.stray_kind = 0;
     status = chance(error_pct[target]) ? 2'(random_range(1, 3)) : 2'd0;
     cls = (hdr_cls(h) == 2'd0) ? 2'd2 : 2'd3;
-    a.hdr = make_header(cls, hdr_port(h), hdr_tag(h), 7'(random64()), status, hdr_slice(h), 47'(random64()));
+    a.hdr = set_completion_ignored(make_header(cls, hdr_port(h), hdr_tag(h), 7'(random64()), status, hdr_slice(h),
+                                               47'(random64())));
     if (cls == 2'd2) begin
       a.data = (forced_data[target].size() > 0) ? forced_data[target].pop_front() : random_bf16_word();
     end else begin
@@ -1098,8 +1253,12 @@ module mce_top_tb;
       end
       r = rep_queue[k].pop_front();
       if (entry_request[k][entry] != null) begin
-        fail($sformatf("slice %0d gave entry %0d to %s while %s still holds it", k, entry, r.text(),
-                       entry_request[k][entry].text()));
+        if (stage_slice(k) && entry_request[k][entry].finished && displaced_count(k) < 2) begin
+          entry_request[k][entry].displaced = 1'b1;
+        end else begin
+          fail($sformatf("slice %0d gave entry %0d to %s while %s still holds it", k, entry, r.text(),
+                         entry_request[k][entry].text()));
+        end
       end
       r.entry = entry;
       entries_seen[k][entry] = 1'b1;
@@ -1111,6 +1270,11 @@ module mce_top_tb;
       first_replica_measured++;
       if (latency > first_replica_max) begin
         first_replica_max = latency;
+      end
+      if (path_window && r.accept_cycle > path_window_start) begin
+        first_path_count[k]++;
+        first_path_max[k] = (latency > first_path_max[k]) ? latency : first_path_max[k];
+        first_path_min[k] = (latency < first_path_min[k]) ? latency : first_path_min[k];
       end
     end else begin
       r = rep_current[k];
@@ -1299,6 +1463,7 @@ module mce_top_tb;
     h[50:49] = 2'(random64());
     h[57:51] = 7'(random64());
     h[46:0] = 47'(random64());
+    h = set_completion_ignored(h);
     a = new();
     a.target = j;
     a.hdr = h;
@@ -1357,6 +1522,10 @@ module mce_top_tb;
     cpl_busy[j] = 1'b0;
     last_progress = cycle;
     completions_total++;
+    if (ignored_tracking) begin
+      cpl_ignored_ones[j] |= {cpl_hdr[j][57:51], cpl_hdr[j][46:0]};
+      cpl_ignored_zeros[j] |= ~{cpl_hdr[j][57:51], cpl_hdr[j][46:0]};
+    end
     if (a == null) begin
       fail("bench: completion without an answer");
       return;
@@ -1456,6 +1625,17 @@ module mce_top_tb;
           if (latency > store_completion_max) begin
             store_completion_max = latency;
           end
+          if (store_bound(r) == 5 && latency > store_drain_max[k]) begin
+            store_drain_max[k] = latency;
+          end
+        end
+        if (path_window && r.last_completion_cycle > path_window_start && last_rsp_low[k] < path_window_start) begin
+          store_path_count[k]++;
+          store_path_max[k] = (latency > store_path_max[k]) ? latency : store_path_max[k];
+          store_path_min[k] = (latency < store_path_min[k]) ? latency : store_path_min[k];
+        end
+        if (store_waiting[k].size() > 0 && store_waiting[k][0] != r) begin
+          overtaken[k]++;
         end
       end
     end
@@ -1480,16 +1660,21 @@ module mce_top_tb;
     end
 
     // Load results and refusals take turns when both wait. A refusal is queued
-    // four edges after its acceptance; two more give the margin.
+    // four edges after its acceptance; two more give the margin. The slice
+    // picks a result when the previous one leaves its port. Slices 1 and 3
+    // send into a skid stage of two places, which takes the previous one only
+    // after the transfer two before it, so their margin counts from there.
     if (r.cls == 2'd0 && !r.refused && last_rsp_load[k]) begin
       foreach (refusals_open[k][i]) begin
-        if (refusals_open[k][i].accept_cycle + 6 <= last_rsp_cycle[k]) begin
+        if (refusals_open[k][i].accept_cycle + 6 <= ((k == 1 || k == 3) ? earlier_rsp_cycle[k][1] + 1 : last_rsp_cycle[k])) begin
           fail($sformatf("slice %0d sent two load results in a row while %s waited", k, refusals_open[k][i].text()));
           break;
         end
       end
     end
     last_rsp_load[k] = (r.cls == 2'd0 && !r.refused);
+    earlier_rsp_cycle[k][1] = earlier_rsp_cycle[k][0];
+    earlier_rsp_cycle[k][0] = last_rsp_cycle[k];
     last_rsp_cycle[k] = cycle;
     if (r.refused) begin
       foreach (refusals_open[k][i]) begin
@@ -1502,6 +1687,7 @@ module mce_top_tb;
 
     r.done = 1'b1;
     r.response_cycle = cycle;
+    responded_count[k]++;
     release_tag(k, r);
     if (r.started && entry_request[k][r.entry] == r) begin
       entry_request[k][r.entry] = null;
@@ -1527,6 +1713,8 @@ module mce_top_tb;
     return (r.last_completion_cycle - r.rsp_low_before > 8) ? 4 : 5;
   endfunction
 
+  // Checked after this edge's transfers, so a request still waiting at the
+  // bound has missed it
   task automatic check_bounds(int k);
     Request r;
     // Each cycle with rep ready low, from the acceptance on, moves the bound out by one
@@ -1535,7 +1723,7 @@ module mce_top_tb;
       if (!rep_ready[k]) begin
         r.stalls++;
       end
-      if (cycle - r.accept_cycle - longint'(r.stalls) > 5) begin
+      if (cycle - r.accept_cycle - longint'(r.stalls) >= 5) begin
         fail($sformatf("slice %0d: no first replica 5 cycles after accepting %s, not counting %0d cycles with rep ready low",
                        k, r.text(), r.stalls));
         r.stalls = r.stalls + 1000;
@@ -1549,7 +1737,7 @@ module mce_top_tb;
     end
     for (int i = 0; i < store_waiting[k].size(); i++) begin
       r = store_waiting[k][i];
-      if (cycle - r.last_completion_cycle > store_bound(r) && last_rsp_low[k] <= r.last_completion_cycle) begin
+      if (cycle - r.last_completion_cycle >= store_bound(r) && last_rsp_low[k] <= r.last_completion_cycle) begin
         fail($sformatf("slice %0d: no requester completion %0d cycles after the last member completion of %s", k,
                        store_bound(r), r.text()));
         store_waiting[k].delete(i);
@@ -1627,12 +1815,87 @@ module mce_top_tb;
     end
   endtask
 
+  // Header bits that the interface fixes, on every transfer, whether or not
+  // the scoreboard can match it to a request
+  task automatic check_constants(int k);
+    logic [73:0] h;
+    if (rsp_valid[k] && rsp_ready[k]) begin
+      h = rsp_hdr[k];
+      constant_rsp_checked++;
+      if (!h[73] || hdr_group(h) != 0 || hdr_slice(h) != 0 || hdr_addr(h) != 0) begin
+        fail($sformatf("rsp%0d header %s, fixed bits must be cls[1] 1, group, slice and addr 0", k, header_text(h)));
+      end
+    end
+    if (rep_valid[k] && rep_ready[k]) begin
+      h = rep_hdr[k];
+      constant_rep_checked++;
+      if (hdr_group(h) != 0 || hdr_status(h) != 0 || hdr_slice(h) != 2'(k)) begin
+        fail($sformatf("rep%0d header %s, fixed bits must be group 0, status 0 and slice %0d", k, header_text(h), k));
+      end
+    end
+  endtask
+
+  // Transfers by slice for the rate window and the ready patterns
+  task automatic count_path(int k);
+    if (rate_window) begin
+      rate_req[k] += longint'(req_valid[k] && req_ready[k]);
+      rate_cpl[k] += longint'(cpl_valid[k] && cpl_ready[k]);
+      rate_rsp[k] += longint'(rsp_valid[k] && rsp_ready[k]);
+    end
+    if (rsp_ready[k] && !core_quiet) begin
+      rsp_ready_cycles[k]++;
+      rsp_busy_cycles[k] += longint'(rsp_valid[k]);
+    end
+    if (!presetn) begin
+      apb_reset_transfers[k][0] += longint'(req_valid[k] && req_ready[k]);
+      apb_reset_transfers[k][1] += longint'(rep_valid[k] && rep_ready[k]);
+      apb_reset_transfers[k][2] += longint'(cpl_valid[k] && cpl_ready[k]);
+      apb_reset_transfers[k][3] += longint'(rsp_valid[k] && rsp_ready[k]);
+    end
+  endtask
+
+  // What a slice shows at its ports in one cycle: both readies and valids,
+  // and the header and data of what it offers
+  function automatic logic [663:0] port_view(int k);
+    return {req_ready[k], cpl_ready[k], rep_valid[k], rsp_valid[k],
+            rep_valid[k] ? {rep_hdr[k], rep_data[k]} : 330'd0,
+            rsp_valid[k] ? {rsp_hdr[k], rsp_data[k]} : 330'd0};
+  endfunction
+
+  function automatic string view_text(logic [663:0] view);
+    return $sformatf("req_ready %0d cpl_ready %0d rep_valid %0d rsp_valid %0d rep %s rsp %s", view[663], view[662],
+                     view[661], view[660], header_text(view[659:586]), header_text(view[329:256]));
+  endfunction
+
+  // Records the ports for transcript_length edges after transcript_start, or
+  // compares them with the recorded pass
+  task automatic follow_transcript();
+    logic [663:0] view;
+    if (transcript_mode == 0 || $realtime <= transcript_start || transcript_index >= transcript_length) begin
+      return;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      view = port_view(k);
+      if (transcript_mode == 1) begin
+        transcript[k].push_back(view);
+      end else if (!transcript_failed && view != transcript[k][transcript_index]) begin
+        transcript_failed = 1'b1;
+        fail($sformatf("slice %0d ports differ from the pass with ignored bits at 0, %0d cycles into the pass\n  now    %s\n  before %s",
+                       k, transcript_index + 1, view_text(view), view_text(transcript[k][transcript_index])));
+      end
+    end
+    transcript_index++;
+  endtask
+
   // -------------------------------------------------------------------------
   // Cycle process: sample and check every link
 
   always @(posedge clk) begin
     cycle = cycle + 1;
     follow_core_reset();
+    if (rate_window) begin
+      rate_cycles++;
+    end
     for (int k = 0; k < SLICES; k++) begin
       if (!rep_ready[k]) begin
         last_rep_low[k] = cycle;
@@ -1651,7 +1914,10 @@ module mce_top_tb;
       for (int k = 0; k < SLICES; k++) begin
         check_quiet(k);
         check_held(k);
+        check_constants(k);
+        count_path(k);
       end
+      follow_transcript();
       if (!core_quiet) begin
         for (int k = 0; k < SLICES; k++) begin
           observe_response(k);
@@ -2215,10 +2481,18 @@ module mce_top_tb;
     fail("member answers still waiting");
   endtask
 
-  task automatic check_rate(string name, real rate);
+  task automatic check_rate(string name, real rate, real low);
     $display("FIGURE %s %0.2f", name, rate);
-    if (rate < 98.0) begin
-      fail($sformatf("%s is %0.2f, bound 98", name, rate));
+    if (rate < low) begin
+      fail($sformatf("%s is %0.2f, bound %0.0f", name, rate, low));
+    end
+  endtask
+
+  // A load rate above the combiner's peak means that it skipped a half
+  task automatic check_reduce_rate(string name, real rate);
+    check_rate(name, rate, REDUCE_RATE_MIN_PCT);
+    if (rate > REDUCE_PEAK_PCT + 1.0) begin
+      fail($sformatf("%s is %0.2f, above the %0.0f that %0d combiner lanes allow", name, rate, REDUCE_PEAK_PCT, LANES));
     end
   endtask
 
@@ -2276,8 +2550,8 @@ module mce_top_tb;
       read_status(k);
     end
     read_cmb_status();
-    check_rate("replica_rate_pct", replica_rate);
-    check_rate("reduce_rate_pct", reduce_rate);
+    check_rate("replica_rate_pct", replica_rate, 98.0);
+    check_reduce_rate("reduce_rate_pct", reduce_rate);
   endtask
 
   // Each slice alone in turn: single-member loads, then eight-member loads
@@ -2288,6 +2562,8 @@ module mce_top_tb;
     longint span;
     int single;
     int eight;
+    int spread;
+    int position;
     single = new_group();
     eight = new_group();
     for (int k = 0; k < SLICES; k++) begin
@@ -2302,9 +2578,10 @@ module mce_top_tb;
 
       // rep_ready raised only while a replica is offered, from an idle slice.
       // A ready without a replica transfers nothing and is no stall, so the
-      // requests are still taken at one a cycle.
+      // requests are still taken at one a cycle. They are stores, because
+      // loads would wait on the combiner.
       rep_follow[k] = 1'b1;
-      offer_burst(k, single, 64, 0, span);
+      offer_burst(k, single, 64, 1, span);
       rep_follow[k] = 1'b0;
       if (span != 64) begin
         fail($sformatf("slice %0d took 64 single-member requests in %0d cycles with rep_ready high only under a replica",
@@ -2318,12 +2595,15 @@ module mce_top_tb;
       rate = close_window(1.0);
       note($sformatf("slice %0d single-member loads: %0.2f%%", k, rate));
       lowest = (rate < lowest) ? rate : lowest;
-      if (window_requests < 588) begin
-        fail($sformatf("slice %0d accepted %0d single-member requests in 600 cycles, expected one a cycle", k,
-                       window_requests));
+      if (window_requests < int'(6.0 * REDUCE_RATE_MIN_PCT)) begin
+        fail($sformatf("slice %0d accepted %0d single-member loads in 600 cycles, expected %0.0f%% of one a cycle", k,
+                       window_requests, REDUCE_PEAK_PCT));
       end
 
-      // Status and unused targets need no SRAM cycle, so they never hold admission
+      // Status and unused targets need no SRAM cycle, so they never hold admission.
+      // Stores again, after the loads have left.
+      traffic(4'(1 << k), 0);
+      wait_cycles(200);
       open_window(WINDOW_LOAD, 4'(1 << k));
       for (int target = TARGET_STATUS; target < 8; target++) begin
         table_read(k, target, random_below(256));
@@ -2335,20 +2615,28 @@ module mce_top_tb;
                        window_requests, window_cycles));
       end
 
-      // Single-member loads and stores in blocks of 24, offered every cycle:
-      // load results queue behind the stores that overtake them
+      // Single-member loads and stores offered every cycle, in blocks of 24
+      // stores and blocks of 24 loads, which are spread among stores to the
+      // combiner's rate (one load in two requests at 8 lanes): load results
+      // queue behind the stores that overtake them
       traffic(4'(1 << k), 0);
       req_enable[k] = 1'b0;
+      spread = WORD_LANES / LANES;
       for (int request = 0; request < 840; request++) begin
-        queue_request(k, 2'((request / 24) % 2), single, 0);
+        position = request % (24 * spread + 24);
+        queue_request(k, (position < 24 * spread && position % spread == 0) ? 2'd0 : 2'd1, single, 0);
       end
       wait_cycles(200);
       open_window(WINDOW_LOAD, 4'(1 << k));
       wait_cycles(600);
       rate = close_window(1.0);
       pause_requests();
-      if (window_requests < 588) begin
-        fail($sformatf("slice %0d accepted %0d mixed single-member requests in 600 cycles, expected one a cycle", k,
+
+      // Every request needs one rsp transfer, so rsp is busy in every cycle here,
+      // and a cycle with no completion ready is lost for good. Load results that
+      // wait on the combiner leave such cycles, hence 95% and not 98%.
+      if (window_requests < 570) begin
+        fail($sformatf("slice %0d accepted %0d mixed single-member requests in 600 cycles, expected 570", k,
                        window_requests));
       end
       traffic(4'(1 << k), 100);
@@ -2367,7 +2655,7 @@ module mce_top_tb;
     for (int k = 0; k < SLICES; k++) begin
       read_status(k);
     end
-    check_rate("slice_reduce_rate_pct", lowest);
+    check_reduce_rate("slice_reduce_rate_pct", lowest);
   endtask
 
   // Single-member loads, 13 a round, while rsp is held low, so that the
@@ -3246,6 +3534,398 @@ module mce_top_tb;
     read_cmb_status();
   endtask
 
+  // -------------------------------------------------------------------------
+  // Requester completion paths
+
+  // rsp ready low for 1 to 16 cycles, then high for 1 to 16, while bursting is set
+  logic bursting = 1'b0;
+
+  task automatic burst_ready(int k);
+    while (bursting) begin
+      rsp_stall[k] = 1'b1;
+      wait_cycles(random_range(1, 16));
+      rsp_stall[k] = 1'b0;
+      wait_cycles(random_range(1, 16));
+    end
+  endtask
+
+  function automatic void clear_counts();
+    for (int k = 0; k < SLICES; k++) begin
+      accepted_count[k] = 0;
+      responded_count[k] = 0;
+      rsp_ready_cycles[k] = 0;
+      rsp_busy_cycles[k] = 0;
+      overtaken[k] = 0;
+    end
+  endfunction
+
+  // Every request accepted since clear_counts has had its one requester completion
+  task automatic check_counts(string phase);
+    for (int k = 0; k < SLICES; k++) begin
+      note($sformatf("%s, slice %0d: %0d requests, %0d requester completions, port busy in %0d of %0d cycles with rsp ready, %0d stores overtook one that finished earlier",
+                     phase, k, accepted_count[k], responded_count[k], rsp_busy_cycles[k], rsp_ready_cycles[k],
+                     overtaken[k]));
+      if (accepted_count[k] != responded_count[k]) begin
+        fail($sformatf("%s: slice %0d accepted %0d requests and sent %0d requester completions", phase, k,
+                       accepted_count[k], responded_count[k]));
+      end
+      if (responded_count[k] < 100) begin
+        fail($sformatf("bench: %s sent only %0d requests to slice %0d", phase, responded_count[k], k));
+      end
+    end
+  endtask
+
+  // One pass of mixed traffic from a fixed state: a core reset, the same
+  // group words written again, and the same random sequence from the same
+  // edge on. The first pass records the ports with every ignored input bit
+  // at 0, and the second, with those bits set otherwise, must match it.
+  task automatic transcript_pass(int pass, longint unsigned start_state, int groups[2]);
+    logic [31:0] status;
+    assert_core_reset();
+    wait_cycles(24);
+    release_core_reset();
+    wait_cycles(12);
+    wait_table(core_rise_time, 8.0 * clk_period, status);
+    for (int k = 0; k < SLICES; k++) begin
+      for (int i = 0; i < 2; i++) begin
+        table_write(k, TARGET_GROUP, groups[i], group_value[k][groups[i]][0]);
+      end
+      traffic_groups[k] = '{groups[0], groups[1]};
+      set_links(k, 85, 70, 10, 1, 8);
+      req_offer_pct[k] = 90;
+      rsp_period[k] = 0;
+      error_pct[k] = 5;
+      bad_class_pct[k] = 5;
+      stray_per_mille[k] = 30;
+    end
+    wait_cycles(40);
+
+    // Nothing else draws a random number at this edge, with the engine idle.
+    // Tags may repeat here, since both passes must draw the same ones.
+    random_state = start_state;
+    fresh_keys = 1'b0;
+    ignored_mode = (pass == 0) ? 1 : 2;
+    transcript_start = $realtime;
+    transcript_length = 1400;
+    transcript_index = 0;
+    transcript_mode = (pass == 0) ? 1 : 2;
+    traffic(4'hF, 50);
+    wait_cycles(800);
+    traffic(4'h0, 50);
+    wait_cycles(620);
+    transcript_mode = 0;
+    if (transcript_index != transcript_length) begin
+      fail($sformatf("bench: transcript of %0d cycles, expected %0d", transcript_index, transcript_length));
+    end
+    drain(4000);
+    ignored_mode = 2;
+  endtask
+
+  // Full rate and exact store latency through each requester completion
+  // path, ready patterns, and the ignored input bits
+  task automatic run_rsp_stage();
+    int single;
+    int three;
+    int groups[2];
+    longint unsigned start_state;
+    fresh_keys = 1'b1;
+    ignored_mode = 2;
+    ignored_tracking = 1'b1;
+    single = new_group();
+    three = new_group();
+    for (int k = 0; k < SLICES; k++) begin
+      program_group(k, single, 1, 2'b11, random_members());
+      program_group(k, three, 3, 2'b11, random_members());
+      traffic_groups[k] = '{single, three};
+      set_links(k, 100, 100, 0, 1, 6);
+    end
+
+    // Stores with both readies held high: each slice's store path alone
+    traffic(4'hF, 0);
+    wait_cycles(100);
+    path_window_start = cycle;
+    path_window = 1'b1;
+    wait_cycles(1000);
+    path_window = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (last_rep_low[k] >= path_window_start || last_rsp_low[k] >= path_window_start) begin
+        fail($sformatf("bench: rep%0d or rsp%0d ready fell in the window without stalls", k, k));
+      end
+    end
+
+    // Stores among loads, still without stalls: the bound of 4 cycles holds
+    traffic(4'hF, 50);
+    wait_cycles(600);
+    drain(3000);
+
+    // Single-member stores offered every cycle, answered 2 cycles after
+    // their replica: each slice offers one completion a cycle, and rsp
+    // ready stays high, so each port must carry one in every cycle
+    for (int k = 0; k < SLICES; k++) begin
+      traffic_groups[k] = '{single};
+      set_links(k, 100, 100, 0, 2, 2);
+    end
+    traffic(4'hF, 0);
+    wait_cycles(150);
+    rate_cycles = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      rate_req[k] = 0;
+      rate_cpl[k] = 0;
+      rate_rsp[k] = 0;
+    end
+    rate_window = 1'b1;
+    wait_cycles(500);
+    rate_window = 1'b0;
+    begin
+      longint lowest;
+      lowest = rate_cycles;
+      for (int k = 0; k < SLICES; k++) begin
+        note($sformatf("slice %0d in %0d cycles: %0d requests, %0d member completions, %0d requester completions", k,
+                       rate_cycles, rate_req[k], rate_cpl[k], rate_rsp[k]));
+        lowest = (rate_rsp[k] < lowest) ? rate_rsp[k] : lowest;
+      end
+      $display("FIGURE rsp_rate_pct %0.2f", 100.0 * real'(lowest) / real'(rate_cycles));
+      for (int k = 0; k < SLICES; k++) begin
+        if (rate_rsp[k] != rate_cycles) begin
+          fail($sformatf("rsp%0d took %0d requester completions in %0d cycles with ready high, while slice %0d took %0d requests and %0d member completions",
+                         k, rate_rsp[k], rate_cycles, k, rate_req[k], rate_cpl[k]));
+        end
+      end
+    end
+    drain(2000);
+
+    // rsp ready in patterns, under stores at full rate and then among loads
+    // and refusals: no requester completion lost or repeated
+    clear_counts();
+    for (int k = 0; k < SLICES; k++) begin
+      traffic_groups[k] = '{single, three, single};
+      set_links(k, 100, 50, 0, 1, 6);
+      error_pct[k] = 5;
+    end
+    traffic(4'hF, 0);
+    wait_cycles(500);
+    for (int k = 0; k < SLICES; k++) begin
+      rsp_ready_pct[k] = 100;
+      rsp_period[k] = 2;
+    end
+    wait_cycles(400);
+    for (int k = 0; k < SLICES; k++) begin
+      rsp_period[k] = 0;
+      rsp_ready_pct[k] = 85;
+    end
+    traffic(4'hF, 20);
+    wait_cycles(500);
+    for (int k = 0; k < SLICES; k++) begin
+      rsp_ready_pct[k] = 100;
+      bad_class_pct[k] = 5;
+    end
+    bursting = 1'b1;
+    fork
+      burst_ready(0);
+      burst_ready(1);
+      burst_ready(2);
+      burst_ready(3);
+    join_none
+    wait_cycles(600);
+    bursting = 1'b0;
+    wait_cycles(40);
+    drain(4000);
+    check_counts("rsp ready in patterns");
+
+    // The same traffic twice from the same state, ignored bits at 0 and then
+    // in patterns, must show the same at the ports in every cycle
+    groups = '{single, three};
+    start_state = random64();
+    transcript_pass(0, start_state, groups);
+    transcript_pass(1, start_state, groups);
+    note($sformatf("transcripts compared over %0d cycles on every slice", transcript_length));
+
+    for (int k = 0; k < SLICES; k++) begin
+      if (req_ignored_ones[k] != '1 || req_ignored_zeros[k] != '1 || cpl_ignored_ones[k] != '1 ||
+          cpl_ignored_zeros[k] != '1) begin
+        fail($sformatf("bench: ignored bits of req%0d or cpl%0d did not take both values (%h %h %h %h)", k, k,
+                       req_ignored_ones[k], req_ignored_zeros[k], cpl_ignored_ones[k], cpl_ignored_zeros[k]));
+      end
+      read_status(k);
+    end
+    read_cmb_status();
+  endtask
+
+  // The store path of slices 1 and 3 passes the top's skid stage, so their
+  // ports see exactly 4 cycles, while slices 0 and 2 keep the slice's 3.
+  // Checked last, so that the rest of the run has already been checked.
+  function automatic void check_path_figures();
+    string wrong;
+    longint expected;
+    wrong = "";
+    for (int k = 0; k < SLICES; k++) begin
+      $display("FIGURE store_completion_max_slice%0d %0d", k, store_path_max[k]);
+      $display("FIGURE store_completion_min_slice%0d %0d", k, store_path_min[k]);
+      $display("FIGURE first_replica_max_slice%0d %0d", k, first_path_max[k]);
+      $display("FIGURE first_replica_min_slice%0d %0d", k, first_path_min[k]);
+      note($sformatf("slice %0d: %0d stores and %0d first replicas measured without stalls; %0d cycles at most for a store right after a stall",
+                     k, store_path_count[k], first_path_count[k], store_drain_max[k]));
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      expected = (k == 1 || k == 3) ? 4 : 3;
+      if (store_path_count[k] < 100 || first_path_count[k] < 100) begin
+        fail($sformatf("bench: only %0d stores and %0d first replicas measured on slice %0d", store_path_count[k],
+                       first_path_count[k], k));
+      end
+      if (first_path_max[k] > 5) begin
+        fail($sformatf("slice %0d first replica %0d cycles after acceptance, bound 5", k, first_path_max[k]));
+      end
+      if (store_path_max[k] != expected || store_path_min[k] != expected) begin
+        wrong = {wrong, $sformatf(" slice %0d %0d to %0d cycles, expected %0d;", k, store_path_min[k],
+                                  store_path_max[k], expected)};
+      end
+    end
+    if (wrong != "") begin
+      fail($sformatf("store completion latency without stalls:%s", wrong));
+    end
+  endfunction
+
+  // A core reset with requester completions waiting in the rsp paths: rsp
+  // stalled on every slice, or ready at random. Slice k's requester then
+  // offers in the first cycle after the reset, with an APB access. Its
+  // member stops just before the reset, and what it still offers waits
+  // through the reset, or a new answer is offered in that first cycle.
+  // Neither waits for the links, which a stall of rsp may close.
+  task automatic stage_core_reset(int k, int groups[2], logic stalled);
+    longint responded[SLICES];
+    idle_requester(k);
+    for (int j = 0; j < SLICES; j++) begin
+      rsp_stall[j] = stalled;
+      rsp_ready_pct[j] = 50;
+    end
+    wait_cycles(40);
+    member_hold[k] = 1'b1;
+    for (int j = 0; j < SLICES; j++) begin
+      if (stalled && !rsp_valid[j]) begin
+        fail($sformatf("bench: slice %0d offers no requester completion after 40 cycles of rsp stall", j));
+      end
+    end
+    assert_core_reset();
+    wait_cycles(6);
+    for (int j = 0; j < SLICES; j++) begin
+      rsp_stall[j] = 1'b0;
+    end
+    wait_cycles(24);
+    for (int j = 0; j < SLICES; j++) begin
+      note($sformatf("core reset lost %0d requests on slice %0d, %0d of them with their requester completion due",
+                     lost_live[j], j, lost_due[j]));
+      if (stalled && lost_due[j] < 3) begin
+        fail($sformatf("bench: only %0d requester completions were waiting on slice %0d at the core reset", lost_due[j], j));
+      end
+    end
+    expect_core_reset_status(1'b0);
+    wait_cycles(10);
+    first_cycle_after_core_reset(k, groups[0]);
+    for (int j = 0; j < SLICES; j++) begin
+      rsp_ready_pct[j] = 100;
+      responded[j] = responded_count[j];
+    end
+
+    // Groups read as disabled, so requests are refused until written again,
+    // after the last old member answer
+    wait_cycles(200);
+    pause_requests();
+    wait_members_empty(2000);
+    for (int j = 0; j < SLICES; j++) begin
+      if (responded_count[j] == responded[j]) begin
+        fail($sformatf("slice %0d sent no requester completion after the core reset", j));
+      end
+      for (int i = 0; i < 2; i++) begin
+        table_write(j, TARGET_GROUP, groups[i], group_value[j][groups[i]][0]);
+      end
+      responded[j] = responded_count[j];
+    end
+    traffic(4'hF, 20);
+    wait_cycles(300);
+    for (int j = 0; j < SLICES; j++) begin
+      if (responded_count[j] - responded[j] < 50) begin
+        fail($sformatf("slice %0d sent %0d requester completions in 300 cycles after its groups were written again", j,
+                       responded_count[j] - responded[j]));
+      end
+    end
+  endtask
+
+  // An APB reset with requester completions waiting: rsp stalled from
+  // before the reset until its middle, or ready at random. Every link must
+  // carry traffic while presetn is low. Slice k's requester and member, and
+  // an APB access, go in the first cycle after the reset.
+  task automatic stage_apb_reset(int k, logic stalled);
+    idle_requester(k);
+    for (int j = 0; j < SLICES; j++) begin
+      rsp_stall[j] = stalled;
+      rsp_ready_pct[j] = 50;
+    end
+    wait_cycles(30);
+    member_hold[k] = 1'b1;
+    for (int j = 0; j < SLICES; j++) begin
+      for (int link = 0; link < 4; link++) begin
+        apb_reset_transfers[j][link] = 0;
+      end
+    end
+    fork
+      pulse_apb_reset(5);
+      begin
+        wait_cycles(15);
+        for (int j = 0; j < SLICES; j++) begin
+          rsp_stall[j] = 1'b0;
+        end
+      end
+    join
+    offer_now(k, 2'(random_below(2)), traffic_groups[k][0]);
+    completion_now(k);
+    job_now = 1'b1;
+    apb_expect(REG_ID, ID_VALUE);
+    req_enable[k] = 1'b1;
+    member_hold[k] = 1'b0;
+    expect_apb_defaults();
+    apb_expect(REG_TBL_STATUS, 32'd0);
+    for (int j = 0; j < SLICES; j++) begin
+      rsp_ready_pct[j] = 100;
+      note($sformatf("in the APB reset, slice %0d: %0d requests, %0d replicas, %0d member completions, %0d requester completions",
+                     j, apb_reset_transfers[j][0], apb_reset_transfers[j][1], apb_reset_transfers[j][2],
+                     apb_reset_transfers[j][3]));
+      // Slice k's requester and member wait for the first cycle after the reset
+      if ((j != k || stalled) && apb_reset_transfers[j][3] == 0) begin
+        fail($sformatf("rsp%0d carried no requester completion during the APB reset", j));
+      end
+      if (j != k && (apb_reset_transfers[j][0] == 0 || apb_reset_transfers[j][1] == 0 || apb_reset_transfers[j][2] == 0)) begin
+        fail($sformatf("slice %0d links stopped during the APB reset", j));
+      end
+    end
+    wait_cycles(100);
+  endtask
+
+  // Each reset alone in mid-traffic with completions in the rsp paths
+  task automatic run_stage_reset();
+    int groups[2];
+    fresh_keys = 1'b1;
+    groups[0] = new_group();
+    groups[1] = new_group();
+    for (int k = 0; k < SLICES; k++) begin
+      program_group(k, groups[0], 1, 2'b11, random_members());
+      program_group(k, groups[1], 3, 2'b11, random_members());
+      traffic_groups[k] = '{groups[0], groups[1], groups[0]};
+      set_links(k, 100, 100, 0, 1, 4);
+      error_pct[k] = 2;
+    end
+    traffic(4'hF, 20);
+    wait_cycles(300);
+    stage_core_reset(1, groups, 1'b1);
+    stage_core_reset(3, groups, 1'b0);
+    stage_apb_reset(1, 1'b1);
+    stage_apb_reset(3, 1'b0);
+    drain(4000);
+    for (int k = 0; k < SLICES; k++) begin
+      read_status(k);
+    end
+    read_cmb_status();
+  endtask
+
   initial begin : main
     wait (settings_ready);
     note($sformatf("test %s seed %0d, clk %0.3f ns, pclk %0.1f ns", test_name, seed, clk_period, pclk_period));
@@ -3260,6 +3940,8 @@ module mce_top_tb;
       "store_priority": run_store_priority();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "rsp_stage": run_rsp_stage();
+      "stage_reset": run_stage_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3286,6 +3968,11 @@ module mce_top_tb;
     end
     if (store_completion_max > 4 && !rsp_dropped) begin
       fail($sformatf("store completion %0d cycles after the last member completion, bound 4", store_completion_max));
+    end
+    note($sformatf("fixed header bits checked on %0d rsp and %0d rep transfers", constant_rsp_checked,
+                   constant_rep_checked));
+    if (test_name == "rsp_stage") begin
+      check_path_figures();
     end
     if (failures == 0) begin
       $display("BENCH PASS");

@@ -197,7 +197,8 @@ reviewer's.
      - serious
      - The north margin is the combiner's overhang, its keep-out and the
        height that ``cpl0`` needs at 75% (20.52 um for the 8-lane combiner),
-       computed by the floorplan from the abstract.
+       computed by the floorplan from the abstract. The die grows to
+       521.64 x 260.82 um.
      - ``scripts/top_cut.py`` on the global route; zero overflow before the
        detailed route
    * - T5
@@ -211,8 +212,10 @@ reviewer's.
      - The middle channel and the south margin count M2, which rails and cell
        pins share: on M4 and M6 alone they would be 122% and 126% full.
      - medium
-     - Neither has rows, so M2 is free there; the plan counts tracks by layer
-       and by whether a region has rows or cells.
+     - Soft blockages keep cells out of both, so M2 is free there but for
+       its rails; the plan counts tracks by layer and by whether a region
+       holds cells, and counts an east slice's band with the channel or
+       margin below it, since its south-edge pins reach both.
      - ``scripts/top_cut.py`` by region on the global route
    * - T7
      - The south row's link stages under the combiner's pins leave 186 to

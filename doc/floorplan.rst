@@ -96,8 +96,8 @@ setting (38,000 for the slice and 40,000 for the combiner, so 57,000 and
      - (partitions and channels)
      - 2:1
      -
-     - 524.34 x 262.17 um
-     - 137,466 um2
+     - 521.64 x 260.82 um
+     - 136,054 um2
 
 The floorplan stage sizes a partition's core again from every synthesis;
 the slice's outline is frozen at 157.032 x 106.110 um with its pins. The
@@ -417,15 +417,13 @@ or down. Tracks per micron:
    * - Region
      - Horizontal
      - Vertical
-   * - without rows (south margin, middle channel)
-     - 62.4 (M2 25.9, M4 20.8, M6 15.6)
-     -
-   * - rows without cells (above the combiner)
-     - 58.6 (M2 less one track a row for its rail)
-     -
+   * - rows under a soft blockage (south margin, middle channel, above the
+       combiner, east margin)
+     - 58.6 (M2 25.9 less one track a row for its rail, M4 20.8, M6 15.6)
+     - 64.2 (M3 27.8, M5 20.8, M7 15.6)
    * - rows with cells (other margins, channels, open area)
      - 49.4 (M2 at half)
-     - 64.2 (M3 27.8, M5 20.8, M7 15.6)
+     - 64.2
    * - a partition's band
      - 15.6 (M6)
      -
@@ -433,10 +431,12 @@ or down. Tracks per micron:
      -
      - 15.6 (M7), less the M7 straps
 
-The long horizontal runs therefore go where there are no cells: the south
-margin and the middle channel have no rows, and a placement blockage keeps
-cells from the strip above the combiner and from the east margin. No region
-is planned above 75%.
+Soft blockages keep the global placer's cells out of the regions that carry
+the long horizontal runs, so M2 is free there but for its rails, while
+repeaters and port buffers can still be legalized into them. An east
+slice's south-edge pins reach both the band above them and the channel or
+margin below, so the plan counts the two together for the wires that leave
+there. No region is planned above 75%.
 
 .. list-table:: Cut at the east column's west edge
    :header-rows: 1
@@ -453,30 +453,19 @@ is planned above 75%.
      - ``cpl0``
      - 278
      - 27%
-   * - band of ``u_slice1``
-     - 35.37 free
-     - 552
-     - ``rsp1``, table bus and test of slice 1
-     - 315
-     - 57%
-   * - middle channel
-     - 11.88
-     - 741
-     - link 1, result to slice 1
-     - 530
-     - 72%
-   * - band of ``u_slice3``
-     - 35.37 free
-     - 552
-     - ``rsp3``, table bus and test of slice 3
-     - 315
-     - 57%
-   * - south margin
-     - 17.55
-     - 1,095
-     - link 3, result to slice 3, ``cpl2``
-     - 808
-     - 74%
+   * - band of ``u_slice1`` and middle channel
+     - 35.37 free and 11.88
+     - 552 and 696
+     - ``rsp1``, link 1, result to slice 1, table bus and test of slice 1
+     - 845
+     - 68%
+   * - band of ``u_slice3`` and south margin
+     - 35.37 free and 16.20
+     - 552 and 949
+     - ``rsp3``, link 3, result to slice 3, table bus and test of slice 3,
+       ``cpl2``
+     - 1,123
+     - 75%
 
 .. list-table:: Cut at the west column's east edge
    :header-rows: 1
@@ -486,26 +475,16 @@ is planned above 75%.
      - Groups
      - Wires
      - Full
-   * - band of ``u_slice0``
-     - 552
-     - ``rsp1``, table bus and test of slice 0
-     - 315
-     - 57%
-   * - middle channel
-     - 741
-     - link 0, result to slice 0
-     - 530
-     - 72%
-   * - band of ``u_slice2``
-     - 552
-     - ``rsp3``, table bus and test of slice 2
-     - 315
-     - 57%
-   * - south margin
-     - 1,095
-     - link 2, result to slice 2
-     - 530
-     - 48%
+   * - band of ``u_slice0`` and middle channel
+     - 1,248
+     - ``rsp1``, link 0, result to slice 0, table bus and test of slice 0
+     - 845
+     - 68%
+   * - band of ``u_slice2`` and south margin
+     - 1,501
+     - ``rsp3``, link 2, result to slice 2, table bus and test of slice 2
+     - 845
+     - 56%
 
 .. list-table:: Other regions
    :header-rows: 1
@@ -535,11 +514,11 @@ is planned above 75%.
      - 278
      - 67%
    * - west margin (vertical)
-     - 60.80 wide
-     - 3,900
+     - 58.10 wide
+     - 3,730
      - ``req0``, ``req2``
      - 656
-     - 17%
+     - 18%
    * - channel west of the combiner (vertical)
      - 11.93 wide
      - 766
@@ -582,9 +561,9 @@ The routes that this gives, group by group:
   ``rsp3`` runs the same way in the bands of the south row, over the open
   area. Each crosses the west slice of its row, 157 um, with no repeater.
 * ``rsp0`` and ``rsp2`` run west in the middle channel and the south margin.
-* Links and results of the north row run in the middle channel to and from
-  the top of the open area; those of the south row run in the south margin
-  to the bottom of the open area. All reach the combiner's south edge from
+* Links and results of the north row run in the middle channel or the band
+  of their slice to and from the top of the open area; those of the south
+  row run in the south margin or their band to the bottom of the open area. All reach the combiner's south edge from
   the open area.
 * ``req0`` and ``req2`` rise in the west margin, ``req3`` in the open area,
   and ``req1`` along the east side of the open area and on through the
@@ -662,13 +641,15 @@ since the partitions' timing views have no arc from a constant.
 Outline
 ~~~~~~~
 
-The die height is the sum of the regions at the east cut: a south margin of
-17.55 um (65 rows, 808 wires at 74%), the south row, a middle channel of
-11.88 um (44 rows), the north row and a north margin of 20.52 um (76 rows).
-The north margin holds the combiner's 12.96 um above the north row, its
-1.08 um keep-out and the 278 ``cpl0`` wires at 75% of 58.6 tracks a micron
-(6.33 um). That is 2 x 106.11 + 17.55 + 11.88 + 20.52 = 262.17 um, and the
-die is 524.34 x 262.17 um at 2:1, 8% more area than the third pass's
+The die height is the sum of the regions at the east cut: the south
+margin, the south row, a middle channel of 11.88 um (44 rows), the north
+row and the north margin. The south margin is what the south row's wires
+need beyond the band of ``u_slice3`` at 75%: 1,123 wires on 1,497 tracks,
+less 552 in the band, at 58.6 tracks a micron, 16.20 um (60 rows). The north
+margin holds the combiner's 12.96 um above the north row, its 1.08 um
+keep-out and the 278 ``cpl0`` wires at 75% (6.33 um), 20.52 um (76 rows).
+That is 2 x 106.11 + 16.20 + 11.88 + 20.52 = 260.82 um, and the die is
+521.64 x 260.82 um at 2:1, 7% more area than the third pass's
 503.82 x 251.91 um. The growth is the combiner's overhang: at 8 lanes it is
 still 13 um taller than a slice, and the wires that cross above it need
 their own height.
@@ -676,41 +657,41 @@ their own height.
 The columns need 2 x 157.032 um of slices, two 11.934 um channels, which
 stay under 12 um after ``place_macro`` moves a partition by up to 24 nm onto
 the top's tracks, and the combiner. The east margin is 6.48 um, for the
-rise of ``cpl0``. The rest of the width, 60.80 um, is the west margin, which
+rise of ``cpl0``. The rest of the width, 58.10 um, is the west margin, which
 carries ``req0`` and ``req2``, the requester completion stages, the APB block
 and the west pins.
 
-.. list-table:: Top outline
+.. list-table:: Top outline (``flow/floorplan/mce_top.tcl`` on the 8-lane combiner's abstract)
    :header-rows: 1
 
    * - Item
      - x (um)
      - y (um)
    * - west column (``u_slice0``, ``u_slice2``)
-     - 60.804 to 217.836
+     - 58.104 to 215.136
      -
    * - centre column (``u_combiner`` in the north row, open area in the
        south row)
-     - 229.770 to 348.894
+     - 227.070 to 346.194
      -
    * - east column (``u_slice1``, ``u_slice3``)
-     - 360.828 to 517.860
+     - 358.128 to 515.160
      -
    * - south row
      -
-     - 17.55 to 123.66
+     - 16.20 to 122.31
    * - middle channel
      -
-     - 123.66 to 135.54
+     - 122.31 to 134.19
    * - north row
      -
-     - 135.54 to 241.65
+     - 134.19 to 240.30
    * - combiner
      -
-     - 135.54 to 254.61
+     - 134.19 to 253.26
    * - north margin
      -
-     - 241.65 to 262.17
+     - 240.30 to 260.82
 
 Pins
 ~~~~

@@ -104,15 +104,14 @@ proc port_wires {patterns} {
 
 # Die height from the region plan at the east column's west edge: M6 in the
 # band of each east slice, and M2, M4 and M6 in the middle channel and the
-# margins (7 M2 tracks a row, M4 at 48 nm, M6 at 64 nm: 62.4 a micron).
-# The north row's link and results take the middle channel, its requester
-# completions and table bus the band; the south row's requester completions
-# and table bus take the band of u_slice3, and its link, results and the
-# west slice's member completions the south margin. The north-west slice's
-# member completions cross in the north margin.
+# margins. A row's links, results, requester completions and table bus leave
+# its east slice's south edge into the band above or the channel or margin
+# below; the south row's share the band and the south margin with the
+# west slice's member completions. The north-west slice's member completions
+# cross in the north margin.
 set m6_pitch 0.064
-set open_tracks_per_um 62.4
-set edge_pins_per_um [expr {1 / 0.048 + 1 / 0.064}]
+# Tracks of M2 (less its rails), M4 and M6 where no cells stand
+set wire_tracks_per_um 58.6
 set band_tracks [expr {$slice_band_height / $m6_pitch}]
 set link_pins {cmb_* res_*}
 set band_pins_of_slice {rsp_* tbl_* rst_n scan_* test_mode slice_id*}
@@ -130,19 +129,23 @@ foreach {region wires} [list "band of u_slice1" $north_band_wires "band of u_sli
 }
 set channel_rows [expr {int(floor($channel_width / $row_height + 1e-6))}]
 set channel [expr {$channel_rows * $row_height}]
-set channel_need [expr {$middle_wires / $cut_fill / $open_tracks_per_um}]
+# The north row's south-edge pins reach both the middle channel and the band
+# above them, so the two together carry its links, results, requester
+# completions and table bus
+set channel_need [expr {($middle_wires + $north_band_wires) / $cut_fill - $band_tracks}]
+set channel_need [expr {$channel_need / $wire_tracks_per_um}]
 if {$channel_need > $channel} {
   error [format "the middle channel needs %.2f um" $channel_need]
 }
 
-# Margins. The south margin and the middle channel have no rows, so that M2
-# is free for wires there. The combiner stands into the north margin when it
-# is taller than a slice, and the north-west slice's member completions pass
-# above it, where a placement blockage keeps cells out (M2 less its rails,
-# 58.6 tracks a micron).
+# Margins. Soft blockages keep cells out of the south margin, the middle
+# channel and the strip above the combiner, so M2 counts there but for its
+# rails (58.6 tracks a micron). The combiner stands into the north margin
+# when it is taller than a slice, and the north-west slice's member
+# completions pass above it.
 set overhang [expr {max(0.0, $combiner_height - $slice_height)}]
-set north_need [expr {$overhang + $macro_halo_y + $north_wires / $cut_fill / 58.6}]
-set south_need [expr {$south_wires / $cut_fill / $open_tracks_per_um}]
+set north_need [expr {$overhang + $macro_halo_y + $north_wires / $cut_fill / $wire_tracks_per_um}]
+set south_need [expr {(($south_wires + $south_band_wires) / $cut_fill - $band_tracks) / $wire_tracks_per_um}]
 set north_rows [expr {int(ceil($north_need / $row_height - 1e-6))}]
 set south_rows [expr {int(ceil($south_need / $row_height - 1e-6))}]
 set cut_height [expr {2 * $slice_height + $channel + ($north_rows + $south_rows) * $row_height}]
@@ -199,24 +202,20 @@ foreach name [array names partition] {
   $partition($name) setPlacementStatus FIRM
 }
 
-# Routing only: no rows in the south margin and the middle channel, and
-# no cells above the combiner or in the east margin, where the member
-# completions rise to the north margin
-set removed 0
-foreach row [$block getRows] {
-  set y [expr {[[$row getBBox] yMin] / double($dbu)}]
-  if {$y < $south_row - $macro_halo_y + 1e-3 || ($y > $south_row + $slice_height - 1e-3 && $y < $north_row)} {
-    odb::dbRow_destroy $row
-    incr removed
-  }
-}
-puts "Rows removed from the south margin and the middle channel: $removed"
-foreach box [list \
+# Mostly wires: soft blockages keep the global placer's cells out of the
+# south margin, the middle channel, the strip above the combiner and the east
+# margin, where the plan counts M2 as free but for its rails. Repeaters and
+# port buffers may still be legalized there.
+set soft_boxes [list \
+  [list 0 0 $die_width [expr {$south_row - $macro_halo_y}]] \
+  [list 0 [expr {$south_row + $slice_height + $macro_halo_y}] $die_width [expr {$north_row - $macro_halo_y}]] \
   [list $combiner_x [expr {$combiner_y + $combiner_height}] [expr {$combiner_x + $combiner_width}] $die_height] \
-  [list [expr {$east_edge + $slice_width}] 0 $die_width $die_height]] {
+  [list [expr {$east_edge + $slice_width}] 0 $die_width $die_height]]
+foreach box $soft_boxes {
   lassign $box x0 y0 x1 y1
-  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
 }
 
 # M6 closed over each partition outside its bands, as routing blockages of
@@ -376,8 +375,8 @@ spread_pins [port_names {cpl0_*}] right [expr {$cpl1_high + 2}] [expr {$die_heig
 # whose M6 they cross, and the north-west slice's just below the middle
 # channel, through which it leaves
 set channel_low [expr {$north_row - $channel}]
-spread_pins [port_names {rsp2_*}] left $core_margin [expr {$south_row + 2.4}] {M4 M6}
-spread_pins [port_names {rsp3_*}] left [expr {$south_row + 2.6}] [expr {$south_row + $band_top - 0.2}] {M4 M6}
+spread_pins [port_names {rsp2_*}] left $core_margin [expr {$south_row + 4.0}] {M4 M6}
+spread_pins [port_names {rsp3_*}] left [expr {$south_row + 4.2}] [expr {$south_row + $band_top - 0.2}] {M4 M6}
 spread_pins [port_names {rsp0_*}] left [expr {$channel_low - 30}] [expr {$north_row - 0.2}] {M4 M6}
 spread_pins [port_names {rsp1_*}] left [expr {$north_row + 0.2}] [expr {$north_row + $band_top - 0.2}] {M4 M6}
 
@@ -447,20 +446,68 @@ proc port_flops {patterns} {
   }
   return $flops
 }
+# The global placer's regions failed here (GPL-0305, with a negative
+# utilization for every region), so a stage's flops are placed at its site
+# by this script once the taps are in, on free sites of every second column
+# of flop widths, and fixed there; the placer then puts the stage's other
+# cells and the repeaters around them
+set stage_sites {}
 proc stage_region {name flops box} {
   if {![llength $flops]} {
     error "stage $name has no flops"
   }
-  set region [odb::dbRegion_create $::block $name]
-  $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
-    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach flop [lsort -unique $flops] {
-    $group addInst $flop
+  lappend ::stage_sites [list $name [lsort -unique $flops] $box]
+}
+proc place_stage_sites {} {
+  set site [expr {round($::site_width * $::dbu)}]
+  foreach stage $::stage_sites {
+    lassign $stage name flops box
+    lassign $box x0 y0 x1 y1
+    set low_x [expr {round($x0 * $::dbu)}]
+    set high_x [expr {round($x1 * $::dbu)}]
+    set left $flops
+    foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$::block getRows]] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] < round($y0 * $::dbu) || [$row_box yMax] > round($y1 * $::dbu)} {
+        continue
+      }
+      # Cells already in the row: taps, end caps, ties
+      set taken {}
+      foreach inst [$::block getInsts] {
+        set inst_box [$inst getBBox]
+        if {[$inst getPlacementStatus] ne "NONE" && ![[$inst getMaster] isBlock] \
+            && [$inst_box yMin] == [$row_box yMin]} {
+          lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+        }
+      }
+      set x [expr {max($low_x, [$row_box xMin])}]
+      set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site - 1) / $site) * $site}]
+      while {[llength $left] && $x < min($high_x, [$row_box xMax])} {
+        set flop [lindex $left 0]
+        set width [[$flop getMaster] getWidth]
+        set end [expr {$x + $width}]
+        set clear [expr {$end <= min($high_x, [$row_box xMax])}]
+        foreach span $taken {
+          if {[lindex $span 0] < $end && [lindex $span 1] > $x} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          $flop setOrient [$row getOrient]
+          $flop setLocation $x [$row_box yMin]
+          $flop setPlacementStatus FIRM
+          set left [lrange $left 1 end]
+          set x [expr {$x + 2 * $width}]
+        } else {
+          set x [expr {$x + $site}]
+        }
+      }
+    }
+    if {[llength $left]} {
+      error "stage $name: [llength $left] of [llength $flops] flops find no room at its site"
+    }
+    puts [format "Stage %s: %d flops fixed in (%.2f %.2f) to (%.2f %.2f)" $name [llength $flops] $x0 $y0 $x1 $y1]
   }
-  puts [format "Stage %s: %d flops in (%.2f %.2f) to (%.2f %.2f)" $name [llength [lsort -unique $flops]] $x0 $y0 $x1 $y1]
 }
 
 # Requester completion stages of the east column in the west margin, at

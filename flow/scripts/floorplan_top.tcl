@@ -101,6 +101,11 @@ foreach tie [list $tie_low $tie_high] {
 }
 global_connect
 
+# Register stages at their sites (place_stage_sites in the level script)
+if {[llength [info procs place_stage_sites]]} {
+  place_stage_sites
+}
+
 # Supply check: every supply pin on a net, and each net in one piece
 set unconnected 0
 foreach inst [$block getInsts] {

@@ -71,6 +71,7 @@
       "+test=errors +seed=4",
       "+test=same_tag +seed=5",
       "+test=table_rewrite +seed=6",
+      "+test=rsp_stage +seed=11",
       "+test=store_priority +seed=7",
       "+test=core_reset +seed=8",
       "+test=apb_reset +seed=9",

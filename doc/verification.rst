@@ -106,9 +106,10 @@ These bounds are checked in every cycle, in every run:
 * the replicas of one request follow each other on consecutive cycles while
   ``rep{k}_ready`` is high
 * a store whose last member completion was accepted with ``rsp{k}_ready``
-  high from then on completes within 4 cycles, or 5 if ``rsp{k}_ready`` was
-  low in the 8 cycles before, when completions queued behind that stall may
-  still drain
+  high from then on completes within 4 cycles. If ``rsp{k}_ready`` was low
+  in the 8 cycles before, when completions queued behind that stall may
+  still drain, the bound is 5 cycles on slices 0 and 2 and 7 on slices 1
+  and 3, whose skid stage can hold two more completions ahead of the store
 * a completion offered on ``cpl{k}`` is taken within 1,000 cycles, far
   beyond any stall that a run applies, so that no link starves
 * a slice never holds more than 32 requests. Slices 1 and 3 free an entry
@@ -155,27 +156,32 @@ Runs
      - Each slice alone in turn: 64 single-member stores with ``rep_ready``
        high only under a replica, single-member loads offered every cycle,
        then stores while the APB master reads and writes targets 5, 6 and 7
-       of that slice, then single-member requests in blocks of 24 stores and
-       blocks of 24 loads spread among stores to the combiner's rate (one
-       load in two requests at 8 lanes, none spread at 16), then
-       eight-member loads whose completions come back to back for one tag.
+       of that slice, then single-member loads and stores offered every
+       cycle in blocks of 24 loads and 24 stores, then eight-member loads
+       whose completions come back to back for one tag.
      - ``slice_reduce_rate_pct``, the lowest of the eight windows. The 64
        stores must be taken in 64 cycles, and the loads at 98% of the
        combiner's rate (294 of 600 at 8 lanes). Under the commands to
        targets 5 to 7 every offered store must be taken in the cycle it is
-       offered, since these targets need no SRAM cycle. The mixed requests
-       must be taken at 570 of 600 at least (below).
+       offered, since these targets need no SRAM cycle. The blocks of loads
+       and stores must be taken at 392 of 600 at least (below), and
+       ``mixed_requests_min`` is the lowest count of the four slices.
    * - ``backpressure``
      - All four slices, whose groups (5, 2 and 1 members) list the same
        member ports. Requests sent at once to the same members, then random
        ready on ``rep`` and ``rsp``, gaps on ``req`` and ``cpl``, answer
        delays up to 40 cycles, long stalls of single links, 5% member errors,
        class 2 and 3 requests and special BF16 lanes. Then short egress
-       stalls with requests always offered, and finally members that stop
-       answering until every slice has all 32 entries in use.
+       stalls with requests always offered, and members that stop answering
+       until every slice has all 32 entries in use. Last, stores alone to the
+       groups of two and one members, always offered, with ``rep_ready``
+       high 80% of the time.
      - Flow control on every link, admission under egress stalls, two
        slices sending to one member at once, full tracking tables and their
-       live counts, and ``CMB_CLEAR`` for two slices at a time.
+       live counts, and ``CMB_CLEAR`` for two slices at a time. In the last
+       phase no load holds an entry, so admission alone limits the requests,
+       and a stall while a request of two members raises the replica
+       horizon must still hold the next request back.
    * - ``errors``
      - All four slices with groups of count 0, 9 and 15, groups whose
        ``op`` allows neither class, only stores or only loads, class 2 and 3
@@ -243,7 +249,12 @@ Runs
        traffic twice, each time after a core reset and the same group
        writes and from the same random state, once with every ignored
        input bit at 0 and once with those bits all zero, all one, random or
-       a walking one in turn.
+       a walking one in turn. Then loads and stores offered every cycle with
+       fresh tags again: ``rst_n`` after 40 cycles of ``rsp`` stall on every
+       slice, and again with ``rsp`` ready half the time, which goes on
+       toggling in the reset. ``presetn`` with ``rsp`` stalled from before
+       the reset until its middle, and again with ``rsp`` ready half the
+       time.
      - Store latency of each slice without stalls: exactly 3 cycles on
        slices 0 and 2 and exactly 4 on slices 1 and 3, whose completions
        pass the top's skid stage (top chapter, Requester completion stages),
@@ -257,26 +268,22 @@ Runs
        stores that overtook one that finished earlier. The ports of every
        slice must be the same in each of the 1,400 cycles of the two passes,
        and every ignored bit must have taken both values on every ``req``
-       and ``cpl`` link.
-   * - ``stage_reset``
-     - All four slices with loads and stores offered every cycle and fresh
-       tags. ``rst_n`` after 40 cycles of ``rsp`` stall on every slice, and
-       again with ``rsp`` ready half the time, which goes on toggling in the
-       reset. ``presetn`` with ``rsp`` stalled from before the reset until
-       its middle, and again with ``rsp`` ready half the time.
-     - At the stalled core reset at least three requester completions were
-       due on every slice, and they are lost with no completion, nor does
-       any other completion of a request from before the reset leave
-       afterwards. Requests are refused until the groups are written again,
-       and each slice then completes at least 50 in 300 cycles. During each
-       APB reset every link of the slices in traffic carries transfers, and
-       held requester completions are neither dropped nor changed. A
-       request, a completion and an APB access are offered in the first
-       cycle after every reset.
+       and ``cpl`` link. At the stalled core reset at least three requester
+       completions were due on every slice, and they are lost with no
+       completion, nor does any other completion of a request from before
+       the reset leave afterwards. Requests are refused until the groups are
+       written again, and each slice then completes at least 50 in 300
+       cycles. During each APB reset every link of the slices in traffic
+       carries transfers, and held requester completions are neither
+       dropped nor changed. A request, a completion and an APB access are
+       offered in the first cycle after every reset.
 
 ``backpressure`` also runs with a second seed. With ``rsp_stage`` (seed 11)
-and ``stage_reset`` (seed 12) the design file lists twelve runs, the most
-that the sign-off allows. Directed tests are spread
+the design files of the top and of both partitions list eleven runs, so the
+first late change can add its own and stay within the twelve that the
+sign-off allows. The resets of ``rsp_stage`` can also be run alone as
+``+test=stage_reset``, which the fault cases below use, but that run is not
+in the design files. Directed tests are spread
 over all four slices, because each slice is a separate instance, and groups
 are drawn from the seed.
 
@@ -323,6 +330,15 @@ Figures
      - longest and shortest first-replica latency on slice k in the same
        window
      - at most 5
+   * - ``store_drain_max_slice{k}``
+     - longest store latency on slice k with ``rsp{k}_ready`` low in the 8
+       cycles before the last member completion and high from then on,
+       printed by every run that has such a store
+     - 5 for slices 0 and 2, 7 for slices 1 and 3
+   * - ``mixed_requests_min``
+     - single-member requests taken in 600 cycles of blocks of 24 loads and
+       24 stores, the lowest of the four slices (``slice_reduce``)
+     - at least 392 at 8 lanes
 
 The reduce bounds follow the combiner's lanes (``LANES`` in
 ``tb/mce_bench_pkg.sv``, 8 of the word's 16): 98% of the combiner's peak of
@@ -336,15 +352,14 @@ check the bounds as stated above.
 Results
 -------
 
-With the combiner at 8 lanes, the bench was run on the RTL of commit 7da48b8
-(before the top's requester completion stages) with the lane change, by
-``make bench`` and by the sign-off's bench and coverage checks
-(``signoff run signoff/mce_top.toml --only design,bench,coverage -j 4``).
-Every run passed. Times are the simulator's wall-clock seconds for each run
-in the sign-off's bench check, four runs at a time, and the sign-off
-recorded 17.7 s of simulation against the 40 s it allows. ``table_rewrite``
-takes most of it, because it sends 1,024 table writes through the APB
-registers. Cycles are those of the last line that a run printed.
+The bench was run on the RTL of commit 2871f93, which holds the skid stages
+and constant header bits of commit 1e619ff and the combiner at 8 lanes, with
+``make bench BENCH_DIR=build/h_tb2 BENCH_JOBS=4``. All eleven runs passed.
+Times are the simulator's wall-clock seconds for each run, four runs at a
+time, 24.5 s together against the 40 s that the sign-off allows.
+``table_rewrite`` takes most of it, because it sends 1,024 table writes
+through the APB registers. Cycles are those of the last line that a run
+printed. The sign-off's own bench check has not been run on this bench.
 
 .. list-table::
    :header-rows: 1
@@ -356,66 +371,84 @@ registers. Cycles are those of the last line that a run printed.
      - Figures
    * - ``+test=workload +seed=1``
      - 11,615
-     - 1.15 s
+     - 0.78 s
      - pass
      - ``replica_rate_pct`` 100.00, ``reduce_rate_pct`` 50.00,
-       ``first_replica_cycles`` 4, ``store_completion_cycles`` 3
+       ``first_replica_cycles`` 4, ``store_completion_cycles`` 4
    * - ``+test=slice_reduce +seed=2``
-     - 23,976
-     - 2.12 s
+     - 24,305
+     - 1.77 s
      - pass
-     - ``slice_reduce_rate_pct`` 50.00, ``store_completion_cycles`` 3
+     - ``slice_reduce_rate_pct`` 50.00, ``mixed_requests_min`` 512,
+       ``store_completion_cycles`` 4
    * - ``+test=backpressure +seed=3``
-     - 22,405
-     - 1.66 s
+     - 22,479
+     - 1.32 s
      - pass
-     -
+     - ``store_drain_max_slice{k}`` 3, 4, 3, 4
    * - ``+test=errors +seed=4``
-     - 42,240
-     - 2.06 s
+     - 42,219
+     - 2.42 s
      - pass
-     -
+     - ``store_drain_max_slice{k}`` 3, 4, 3, 4
    * - ``+test=same_tag +seed=5``
      - 5,481
-     - 0.45 s
+     - 0.37 s
      - pass
      - ``first_replica_cycles`` 4
    * - ``+test=table_rewrite +seed=6``
      - 343,033
-     - 14.8 s
+     - 13.30 s
      - pass
-     -
+     - ``store_drain_max_slice2`` 3
+   * - ``+test=rsp_stage +seed=11``
+     - 19,300
+     - 1.88 s
+     - pass
+     - ``rsp_rate_pct`` 100.00, ``store_completion_max_slice{k}`` and
+       ``store_completion_min_slice{k}`` 3, 4, 3, 4,
+       ``first_replica_max_slice{k}`` and ``first_replica_min_slice{k}`` 4
+       on every slice, ``store_drain_max_slice{k}`` 5, 7, 5, 6
    * - ``+test=store_priority +seed=7``
-     - 4,069
-     - 0.54 s
+     - 4,165
+     - 0.46 s
      - pass
-     - ``first_replica_cycles`` 4
+     - ``first_replica_cycles`` 4, ``store_drain_max_slice{k}`` 4, 5, 4, 4
    * - ``+test=core_reset +seed=8``
-     - 8,889
-     - 0.80 s
+     - 8,942
+     - 0.59 s
      - pass
-     -
+     - ``store_drain_max_slice{k}`` 3, 4, 3, 4
    * - ``+test=apb_reset +seed=9``
      - 3,996
-     - 0.34 s
+     - 0.42 s
      - pass
-     -
+     - ``store_drain_max_slice0`` 3, ``store_drain_max_slice2`` 4
    * - ``+test=backpressure +seed=10``
-     - 22,727
-     - 2.48 s
+     - 22,814
+     - 1.14 s
      - pass
-     -
+     - ``store_drain_max_slice{k}`` 3, 4, 3, 4
 
-Each run also passed with seeds 1 to 10, with ``reduce_rate_pct`` and
-``slice_reduce_rate_pct`` at 50.00 in every one. In ``slice_reduce`` the
-mixed requests were taken at 573 to 587 of 600. In ``store_priority`` a load
-result or refusal waited at most 9 cycles more among stores than on an idle
-slice, and at most 27 cycles in all behind ``rsp`` stalls or refusals.
+``rsp_stage``, ``slice_reduce`` and ``backpressure`` also passed with seeds
+1 to 10, 12, 21 and 22, and ``stage_reset`` alone with seed 12. Over those
+seeds a store after an ``rsp`` stall took at most 5 cycles on slices 0 and 2
+and at most 7 on slices 1 and 3, so the bound of 7 is reached. Without
+stalls every store took exactly 3 cycles on slices 0 and 2 and exactly 4 on
+slices 1 and 3. The blocks of loads and stores of ``slice_reduce`` were
+taken at 511 to 535 of 600 on the four slices, against the bound of 392. In
+``store_priority`` a load result or refusal waited at most 9 cycles more
+among stores than on an idle slice, and at most 29 cycles in all behind
+``rsp`` stalls or refusals.
 
-The same bench with ``LANES`` = 16 in the package and in the combiner passed
-all ten runs, with both reduce rates at 100.00. With ``LANES`` = 8 in the
-package and 16 in the combiner, ``workload`` and ``slice_reduce`` fail, both
-rates being above the 8-lane peak.
+The following figures are from the bench and RTL of commit 7da48b8, before
+the stages, and were not run again. The bench with ``LANES`` = 16 in the
+package and in the combiner passed all ten runs of that time, with both
+reduce rates at 100.00. With ``LANES`` = 8 in the package and 16 in the
+combiner, ``workload`` and ``slice_reduce`` fail, both rates being above the
+8-lane peak. At 16 lanes the bound on the blocks of loads and stores is 588,
+and the 16-lane RTL took them at 587 to 588 of 600 over seeds 2 to 7, so a
+16-lane build may miss it.
 
 At 8 lanes the sign-off's coverage check on these runs gave 100% of the RTL
 lines (844) and 98.3% of its branches (342 of 348). What is left is the
@@ -427,9 +460,9 @@ branch of the slice's table bus that a complete burst never takes. The
 eight-lane mode instead of the loop forward. At 8 lanes the mutant check
 (``--only design,bench,mutants -j 4``) caught 27 of 30 mutants drawn over
 all modules and 19 of 20 in control logic, one of each proved equivalent.
-Its survivors are bit 1 of ``s0_replicas`` in slice 1's admission held at 0
-(not diagnosed), the link reset, the link clock gate's test enable and the
-open of a tracking entry, all three of the kinds described below. The
+Its survivors were bit 1 of ``s0_replicas`` in slice 1's admission held at
+0 (below), the link reset, the link clock gate's test enable and the open
+of a tracking entry, the last three of the kinds described below. The
 figures that follow are from the 16-lane build. Of the mutants,
 27 of 30 drawn over all modules and 17 of 20 in control logic were caught
 by the first bench, and 28 of 30 and 18 of 20 by the bench with the slice
@@ -485,54 +518,43 @@ SRAM is busy. The request then sees the same group word and count a cycle
 earlier, and the interface chapter fixes no ``req_ready`` timing, so no
 port can show it.
 
+The ``s0_replicas`` mutant holds bit 1 at 0 only in the test that decides
+whether a request raises the replica horizon, so a request of two members
+leaves the horizon as it was. With ``rep_ready`` always high this changes
+nothing, because the next request waits behind the group select and 3 + 2
+is the admission limit itself. After a stall the true horizon is above 5
+and the mutant takes the next request up to two cycles early. The earlier
+phases of ``backpressure`` mix loads in, and they reached that case with 16
+lanes but not with 8 (which limit holds those requests back at 8 lanes was
+not traced). The last phase of ``backpressure``
+(stores alone to groups of two and one members under short egress stalls)
+reaches it. ``tests/cases/admit_mutant.sh`` builds the bench on a copy of
+the RTL with the change in ``u_slice1`` alone and runs ``backpressure``
+with seeds 3 and 10: both fail on the first-replica bound of slice 1 (116
+failures with seed 3 when every failure is counted), and both pass on the
+RTL as it is. The sign-off's mutant check has not been run again.
+
 Requester completion stages
 ---------------------------
 
-``rsp_stage`` and ``stage_reset`` were written from the interface chapter
-and the top chapter for the skid stages of slices 1 and 3, without reading
-the stages' RTL, and were run on two versions of the RTL: that of commit
-0037e94, without the stages and with a 16-lane combiner, and that of commit
-1e619ff, with the stages, together with the change of the combiner to 8
-lanes. The same builds also ran the ten older runs. We ran each binary
-directly, four runs at a time, once with the default of one failure and once
-with ``+max_failures=100000`` to see every failure.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - 0037e94, without the stages
-     - 1e619ff, with the stages
-   * - ``+test=rsp_stage +seed=11`` (14,500 cycles, 0.6 to 1.2 s)
-     - fails at its last check only: slices 1 and 3 take 3 cycles, where 4
-       are expected
-     - fails on the bound of 5 cycles after a stall, 15 times on slices 1
-       and 3 (up to 7 cycles on slice 1 and 6 on slice 3). Store latency 3,
-       4, 3 and 4 cycles on slices 0 to 3 without stalls, exactly as
-       required
-   * - ``+test=stage_reset +seed=12`` (9,000 cycles, 0.3 to 0.9 s)
-     - pass
-     - fails on the bound of 5 cycles after a stall, once on slice 1
-   * - the ten older runs
-     - pass, except the reduce rates of ``workload`` and ``slice_reduce``,
-       because that commit's combiner has 16 lanes
-     - pass
-
-Both versions gave ``rsp_rate_pct`` 100.00 and a first replica 4 cycles after
-acceptance on every slice, equal transcripts and every ignored bit in both
-values. Seeds 1 to 10 of ``rsp_stage`` gave the same outcome as seed 11 on
-each version, and so did those of ``stage_reset`` on 0037e94. On 1e619ff,
-``stage_reset`` failed on the bound after a stall with 6 of the 10 seeds. A
-store right after a stall took at most 5 cycles on any slice of 0037e94, and
-up to 7 on slices 1 and 3 of 1e619ff. The core reset of ``stage_reset``
-found 34 open requests on slice 3 and 33 on slice 1 there, as the interface
-chapter now allows.
-
-The bound of 5 cycles is a miss of the RTL with the stages. A store whose
-last member completion arrives at the end of an ``rsp`` stall waits behind
-the completions queued in the slice and, on slices 1 and 3, behind up to two
-more in the stage, and the interface chapter still allows 5 cycles for it.
-The bench keeps that figure until the chapter or the RTL changes.
+The checks of the skid stages of slices 1 and 3 were written from the
+interface chapter and the top chapter, without reading the stages' RTL, as
+two runs, ``rsp_stage`` and ``stage_reset``. They were first run on two
+versions of the RTL: that of commit 0037e94, without the stages and with a
+16-lane combiner, and that of commit 1e619ff, with the stages and the
+combiner at 8 lanes. On 0037e94 ``rsp_stage`` failed at its last check only,
+where slices 1 and 3 took 3 cycles instead of 4, and ``stage_reset`` passed.
+On 1e619ff both gave the exact store latencies of 3, 4, 3 and 4 cycles on
+slices 0 to 3 without stalls, ``rsp_rate_pct`` 100.00, equal transcripts and
+every ignored bit in both values. They failed on the bound of 5 cycles that
+the interface chapter then gave every slice for a store after an ``rsp``
+stall: slices 1 and 3 took up to 7, since the stage can hold two more
+completions ahead of the store, and at most 5 on slices 0 and 2. The
+chapter now gives 7 cycles on slices 1 and 3 and keeps 5 on slices 0 and 2,
+and the bench follows it exactly. The two runs were then merged into
+``rsp_stage``, whose results on 2871f93 are above. With seed 11 its
+stalled core reset found 34 open requests on slice 3, two more than its
+entries, as the interface chapter allows.
 
 Two checks were corrected on the way. The bounds on the first replica and on
 the store completion were checked in every cycle only after that cycle's
@@ -546,8 +568,11 @@ Each new check was seen to fail on a bad input. ``tests/cases/bench_faults.sh``
 builds the bench around ``tests/cases/bench_faults_top.sv``, which wraps the
 top under test and puts one fault at its ports, and runs each case. On
 0037e94 all twelve were caught by the check named below. On 1e619ff nine
-were, and the three cases that act late in their run stop first on the
-store bound miss above.
+were, and the three cases that act late in their run stopped first on the
+old bound of 5 cycles. On 2871f93, with the bench as it is now, all twelve
+were caught by the check named below (the script was run with its output
+folder moved to a free one). Cases 8, 9 and 12 run the resets of
+``rsp_stage`` alone (``+test=stage_reset +seed=12``).
 
 .. list-table::
    :header-rows: 1
@@ -628,22 +653,29 @@ Choices where the interface chapter is silent
   targets 5, 6 or 7 runs, because those commands use no SRAM cycle. A
   command to the group table or an offset bank may hold admission.
 * The interface chapter gives no rate for a mix of single-member loads and
-  stores. Every request then needs one ``rsp`` transfer, so ``rsp`` is busy
-  in every cycle at one request a cycle, and a cycle in which no completion
-  is ready is lost for good. At 16 lanes the mix of blocks of 24 was taken
-  at 587 to 588 of 600 over seeds 2 to 7. At 8 lanes, with the loads spread,
-  it was taken at 573 to 587, because load results that wait on the
-  combiner leave more such cycles (24 idle ``rsp`` cycles against 13 for
-  seed 2). The bench requires 570 of 600 at either lane count. Left as in
-  blocks of 24, the loads come at the 8-lane combiner's full rate, and the
-  mix was taken at 514 to 525 of 600 with seed 2, which this check fails.
+  stores, so the bound on the blocks of 24 loads and 24 stores in
+  ``slice_reduce`` is derived from the rates that it does give. A slice
+  alone gets every turn of the combiner's round-robin pick, and the combiner
+  takes one load completion every two cycles at 8 lanes, so a steady stream
+  of single-member loads is taken at one every two cycles (interface
+  chapter, Requests and replicas). Admission takes single-member stores at
+  one a cycle (slice chapter, Admission). A block of 24 loads then takes 48
+  cycles and a block of 24 stores 24, which is 48 requests in 72 cycles, or
+  400 in 600. The bench requires 98% of that, as for its other rates: 392
+  of 600. A window that starts at the start of a block of loads and ends at
+  the end of one sees 8 requests fewer than the average, which the 2%
+  covers. At 16 lanes the same reckoning gives 588. At one request a cycle
+  the loads of this mix would need the 8-lane combiner's full rate, so every
+  cycle in which it waits is lost, and the mix is taken well below one a
+  cycle.
 * Behind the skid stage of slices 1 and 3, which holds two completions, a
   load result counts as sent in a row while a refusal waited only when the
   refusal was queued before the transfer three places ahead of it, since
   the slice may have passed the two results to the stage before.
-* The bound of 5 cycles for a store that arrives while completions queued
-  behind a stall still drain is applied when ``rsp{k}_ready`` was low in the
-  8 cycles before its last member completion, and high from then on.
+* The bound for a store that arrives while completions queued behind a
+  stall still drain (5 cycles on slices 0 and 2, 7 on slices 1 and 3) is
+  applied when ``rsp{k}_ready`` was low in the 8 cycles before its last
+  member completion, and high from then on.
 * ``clk`` and ``pclk`` are asynchronous, so their ratio is free. The
   ``errors`` run slows ``clk`` for one command to check that the command
   keeps the ``TBL_ADDR`` of its ``TBL_CMD`` write.

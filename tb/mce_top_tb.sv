@@ -412,6 +412,7 @@ module mce_top_tb;
   longint first_path_min[SLICES] = '{NEVER, NEVER, NEVER, NEVER};
   int first_path_count[SLICES] = '{0, 0, 0, 0};
   longint store_drain_max[SLICES] = '{0, 0, 0, 0};
+  int store_drain_count[SLICES] = '{0, 0, 0, 0};
   logic rate_window = 1'b0;
   longint rate_cycles = 0;
   longint rate_req[SLICES] = '{0, 0, 0, 0};
@@ -1625,8 +1626,9 @@ module mce_top_tb;
           if (latency > store_completion_max) begin
             store_completion_max = latency;
           end
-          if (store_bound(r) == 5 && latency > store_drain_max[k]) begin
-            store_drain_max[k] = latency;
+          if (store_bound(r) > 4) begin
+            store_drain_count[k]++;
+            store_drain_max[k] = (latency > store_drain_max[k]) ? latency : store_drain_max[k];
           end
         end
         if (path_window && r.last_completion_cycle > path_window_start && last_rsp_low[k] < path_window_start) begin
@@ -1707,10 +1709,14 @@ module mce_top_tb;
   // -------------------------------------------------------------------------
   // Bounds checked every cycle
 
-  // 4 cycles, or 5 for a store that arrives while completions queued behind
-  // a stall of rsp ready still drain, taken as a stall in the 8 cycles before
+  // 4 cycles. A store that arrives while completions queued behind a stall of
+  // rsp ready still drain, taken as a stall in the 8 cycles before, gets 5 on
+  // slices 0 and 2 and 7 on slices 1 and 3, whose skid stage holds two more.
   function automatic longint store_bound(Request r);
-    return (r.last_completion_cycle - r.rsp_low_before > 8) ? 4 : 5;
+    if (r.last_completion_cycle - r.rsp_low_before > 8) begin
+      return 4;
+    end
+    return stage_slice(r.slice) ? 7 : 5;
   endfunction
 
   // Checked after this edge's transfers, so a request still waiting at the
@@ -2562,8 +2568,8 @@ module mce_top_tb;
     longint span;
     int single;
     int eight;
-    int spread;
-    int position;
+    int mixed_bound;
+    longint mixed_lowest;
     single = new_group();
     eight = new_group();
     for (int k = 0; k < SLICES; k++) begin
@@ -2571,6 +2577,7 @@ module mce_top_tb;
       program_group(k, eight, 8, 2'b11, random_members());
     end
     lowest = 100.0;
+    mixed_lowest = 600;
     for (int k = 0; k < SLICES; k++) begin
       traffic_groups[k] = '{single};
       grouped[k] = 1'b0;
@@ -2615,16 +2622,12 @@ module mce_top_tb;
                        window_requests, window_cycles));
       end
 
-      // Single-member loads and stores offered every cycle, in blocks of 24
-      // stores and blocks of 24 loads, which are spread among stores to the
-      // combiner's rate (one load in two requests at 8 lanes): load results
-      // queue behind the stores that overtake them
+      // Single-member loads and stores in blocks of 24, offered every cycle:
+      // load results queue behind the stores that overtake them
       traffic(4'(1 << k), 0);
       req_enable[k] = 1'b0;
-      spread = WORD_LANES / LANES;
       for (int request = 0; request < 840; request++) begin
-        position = request % (24 * spread + 24);
-        queue_request(k, (position < 24 * spread && position % spread == 0) ? 2'd0 : 2'd1, single, 0);
+        queue_request(k, 2'((request / 24) % 2), single, 0);
       end
       wait_cycles(200);
       open_window(WINDOW_LOAD, 4'(1 << k));
@@ -2632,12 +2635,17 @@ module mce_top_tb;
       rate = close_window(1.0);
       pause_requests();
 
-      // Every request needs one rsp transfer, so rsp is busy in every cycle here,
-      // and a cycle with no completion ready is lost for good. Load results that
-      // wait on the combiner leave such cycles, hence 95% and not 98%.
-      if (window_requests < 570) begin
-        fail($sformatf("slice %0d accepted %0d mixed single-member requests in 600 cycles, expected 570", k,
-                       window_requests));
+      // A slice alone gets every turn of the combiner, so a block of 24 loads
+      // is taken in 24 * WORD_LANES / LANES cycles and a block of 24 stores in
+      // 24. The bound is 98% of that rate, as for the load rates: 392 of 600
+      // at 8 lanes, 588 at 16.
+      mixed_bound = (98 * 600 * 48) / (100 * (24 * WORD_LANES / LANES + 24));
+      note($sformatf("slice %0d mixed single-member requests: %0d of 600 cycles, bound %0d", k, window_requests,
+                     mixed_bound));
+      mixed_lowest = (window_requests < mixed_lowest) ? window_requests : mixed_lowest;
+      if (window_requests < longint'(mixed_bound)) begin
+        fail($sformatf("slice %0d accepted %0d mixed single-member requests in 600 cycles, expected %0d", k,
+                       window_requests, mixed_bound));
       end
       traffic(4'(1 << k), 100);
 
@@ -2655,6 +2663,7 @@ module mce_top_tb;
     for (int k = 0; k < SLICES; k++) begin
       read_status(k);
     end
+    $display("FIGURE mixed_requests_min %0d", mixed_lowest);
     check_reduce_rate("slice_reduce_rate_pct", lowest);
   endtask
 
@@ -2795,6 +2804,19 @@ module mce_top_tb;
     clear_cmb_status(4'b1010);
     #(cmb_margin());
     read_cmb_status();
+
+    // Stores alone to groups of two and one members, always offered, under
+    // short egress stalls. With no load holding an entry, admission alone
+    // limits the requests, and a stall while a request of two members raises
+    // the horizon leaves it above the limit for the next request.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      traffic_groups[slice] = '{two, one};
+      set_links(slice, 80, 100, 0, 1, 6);
+      req_offer_pct[slice] = 100;
+    end
+    traffic(4'hF, 0);
+    wait_cycles(500);
+    drain(2000);
   endtask
 
   // Reduction words that hit the rounding, zero, overflow and NaN rules
@@ -3622,7 +3644,8 @@ module mce_top_tb;
   endtask
 
   // Full rate and exact store latency through each requester completion
-  // path, ready patterns, and the ignored input bits
+  // path, ready patterns, the ignored input bits, and each reset alone with
+  // completions held in the paths
   task automatic run_rsp_stage();
     int single;
     int three;
@@ -3739,6 +3762,8 @@ module mce_top_tb;
     transcript_pass(0, start_state, groups);
     transcript_pass(1, start_state, groups);
     note($sformatf("transcripts compared over %0d cycles on every slice", transcript_length));
+
+    stage_resets(groups);
 
     for (int k = 0; k < SLICES; k++) begin
       if (req_ignored_ones[k] != '1 || req_ignored_zeros[k] != '1 || cpl_ignored_ones[k] != '1 ||
@@ -3900,18 +3925,18 @@ module mce_top_tb;
     wait_cycles(100);
   endtask
 
-  // Each reset alone in mid-traffic with completions in the rsp paths
-  task automatic run_stage_reset();
-    int groups[2];
+  // Each reset alone in mid-traffic with completions in the rsp paths, on
+  // groups of one and three members already written
+  task automatic stage_resets(int groups[2]);
     fresh_keys = 1'b1;
-    groups[0] = new_group();
-    groups[1] = new_group();
     for (int k = 0; k < SLICES; k++) begin
-      program_group(k, groups[0], 1, 2'b11, random_members());
-      program_group(k, groups[1], 3, 2'b11, random_members());
       traffic_groups[k] = '{groups[0], groups[1], groups[0]};
       set_links(k, 100, 100, 0, 1, 4);
+      req_offer_pct[k] = 100;
+      rsp_period[k] = 0;
       error_pct[k] = 2;
+      bad_class_pct[k] = 0;
+      stray_per_mille[k] = 0;
     end
     traffic(4'hF, 20);
     wait_cycles(300);
@@ -3920,6 +3945,18 @@ module mce_top_tb;
     stage_apb_reset(1, 1'b1);
     stage_apb_reset(3, 1'b0);
     drain(4000);
+  endtask
+
+  // The resets of rsp_stage alone, for the fault cases
+  task automatic run_stage_reset();
+    int groups[2];
+    groups[0] = new_group();
+    groups[1] = new_group();
+    for (int k = 0; k < SLICES; k++) begin
+      program_group(k, groups[0], 1, 2'b11, random_members());
+      program_group(k, groups[1], 3, 2'b11, random_members());
+    end
+    stage_resets(groups);
     for (int k = 0; k < SLICES; k++) begin
       read_status(k);
     end
@@ -3962,6 +3999,11 @@ module mce_top_tb;
     end
     if (!rsp_dropped && store_completion_measured > 0) begin
       $display("FIGURE store_completion_cycles %0d", store_completion_max);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      if (store_drain_count[k] > 0) begin
+        $display("FIGURE store_drain_max_slice%0d %0d", k, store_drain_max[k]);
+      end
     end
     if (first_replica_max > 5 && !egress_dropped) begin
       fail($sformatf("first replica %0d cycles after acceptance, bound 5", first_replica_max));

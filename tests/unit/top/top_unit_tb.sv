@@ -156,7 +156,10 @@ module top_unit_tb;
     forever #(PCLK_HALF) pclk = ~pclk;
   end
 
-  // Link ports through the slice stubs
+  // Link ports through the slice stubs, which echo them one cycle later. The
+  // top ties the ignored request and completion bits at the slices' pins,
+  // drives the header bits that the interface fixes from constants, and
+  // passes rsp1 and rsp3 through a skid stage.
   logic [  3:0] req_valid_q;
   logic [ 73:0] req_hdr_q   [4];
   logic [255:0] req_data_q  [4];
@@ -168,20 +171,120 @@ module top_unit_tb;
   logic         core_up_q = 1'b0;
   int           port_checks = 0;
 
+  // What the stubs see at their pins and offer on rsp
+  logic [  3:0] pin_req_valid;
+  logic [ 73:0] pin_req_hdr   [4];
+  logic [255:0] pin_req_data  [4];
+  logic [  3:0] pin_rep_ready;
+  logic [  3:0] pin_cpl_valid;
+  logic [ 73:0] pin_cpl_hdr   [4];
+  logic [255:0] pin_cpl_data  [4];
+  logic [  3:0] pin_rsp_ready;
+  logic [  3:0] slice_rsp_valid;
+  logic [ 73:0] slice_rsp_hdr [4];
+  logic [255:0] slice_rsp_data[4];
+
+`define SLICE_PINS(K) \
+    pin_req_valid[K] = dut.u_slice``K``.req_valid; \
+    pin_req_hdr[K] = dut.u_slice``K``.req_hdr; \
+    pin_req_data[K] = dut.u_slice``K``.req_data; \
+    pin_rep_ready[K] = dut.u_slice``K``.rep_ready; \
+    pin_cpl_valid[K] = dut.u_slice``K``.cpl_valid; \
+    pin_cpl_hdr[K] = dut.u_slice``K``.cpl_hdr; \
+    pin_cpl_data[K] = dut.u_slice``K``.cpl_data; \
+    pin_rsp_ready[K] = dut.u_slice``K``.rsp_ready; \
+    slice_rsp_valid[K] = dut.u_slice``K``.rsp_valid; \
+    slice_rsp_hdr[K] = dut.u_slice``K``.rsp_hdr; \
+    slice_rsp_data[K] = dut.u_slice``K``.rsp_data;
+
+  // Skid stages of rsp1 and rsp3, as the top chapter gives them: up to two
+  // completions, one a cycle while rsp ready is high, the port one cycle
+  // behind the slice, and a registered ready towards the slice that is high
+  // while the second place is empty. Each completion is cls[0], port, tag,
+  // status and data.
+  logic [272:0] stage_held    [4][$];
+  logic         stage_ready   [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic         stage_ready_q [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int           stage_checks  [4] = '{0, 0, 0, 0};
+  int           stage_full    [4] = '{0, 0, 0, 0};
+
+  function automatic logic stage_slice(input int k);
+    return k == 1 || k == 3;
+  endfunction
+
+  // Requester completion header at the port from the free bits
+  function automatic logic [73:0] rsp_header(input logic [16:0] free);
+    return {1'b1, free[16:2], 7'd0, free[1:0], 2'd0, 47'd0};
+  endfunction
+
+  function automatic logic [16:0] free_bits(input logic [73:0] h);
+    return {h[72:58], h[50:49]};
+  endfunction
+
+  // One edge of a stage: the port's transfer, then the slice's
+  function automatic void stage_edge(input int k, input logic up, input logic in_valid, input logic [272:0] in_payload,
+                                     input logic out_ready);
+    if (up !== 1'b1) begin
+      stage_held[k].delete();
+      stage_ready[k] = 1'b0;
+      return;
+    end
+    if (stage_held[k].size() > 0 && out_ready) void'(stage_held[k].pop_front());
+    if (in_valid && stage_ready[k]) begin
+      if (stage_held[k].size() >= 2) fail($sformatf("rsp%0d stage took a completion with two held", k));
+      stage_held[k].push_back(in_payload);
+    end
+    if (stage_held[k].size() == 2) stage_full[k]++;
+    stage_ready[k] = stage_held[k].size() < 2;
+  endfunction
+
   always @(negedge clk) begin
+    `SLICE_PINS(0)
+    `SLICE_PINS(1)
+    `SLICE_PINS(2)
+    `SLICE_PINS(3)
     for (int k = 0; k < 4; k++) begin
+      // Straight to the slice, with the ignored bits tied to 0
+      if (pin_req_valid[k] !== req_valid_q[k] || pin_req_hdr[k] !== {req_hdr_q[k][73:51], 4'd0, req_hdr_q[k][46:0]} ||
+          pin_req_data[k] !== req_data_q[k])
+        fail($sformatf("req%0d at the slice", k));
+      if (pin_cpl_valid[k] !== cpl_valid_q[k] || pin_cpl_hdr[k] !== {cpl_hdr_q[k][73:58], 7'd0, cpl_hdr_q[k][50:47], 47'd0} ||
+          pin_cpl_data[k] !== cpl_data_q[k])
+        fail($sformatf("cpl%0d at the slice", k));
+      if (pin_rep_ready[k] !== rep_ready_q[k]) fail($sformatf("rep%0d_ready at the slice", k));
+
+      // Fixed header bits in every cycle
+      if (rep_hdr[k][57:47] !== {7'd0, 2'd0, 2'(k)}) fail($sformatf("rep%0d_hdr fixed bits", k));
+      if (rsp_hdr[k][73] !== 1'b1 || rsp_hdr[k][57:51] !== 7'd0 || rsp_hdr[k][48:0] !== 49'd0)
+        fail($sformatf("rsp%0d_hdr fixed bits", k));
+
+      // Replicas and request ready through the stub
       if (rep_valid[k] !== (core_up_q & req_valid_q[k])) fail($sformatf("rep%0d_valid", k));
       if (req_ready[k] !== (core_up_q & rep_ready_q[k])) fail($sformatf("req%0d_ready", k));
-      if (rsp_valid[k] !== (core_up_q & cpl_valid_q[k])) fail($sformatf("rsp%0d_valid", k));
-      if (cpl_ready[k] !== (core_up_q & rsp_ready_q[k])) fail($sformatf("cpl%0d_ready", k));
       if (core_up_q && req_valid_q[k]) begin
         port_checks++;
-        if (rep_hdr[k] !== {req_hdr_q[k][73:49], 2'(k), req_hdr_q[k][46:0]}) fail($sformatf("rep%0d_hdr", k));
+        if (rep_hdr[k] !== {req_hdr_q[k][73:58], 7'd0, 2'd0, 2'(k), req_hdr_q[k][46:0]}) fail($sformatf("rep%0d_hdr", k));
         if (rep_data[k] !== req_data_q[k]) fail($sformatf("rep%0d_data", k));
       end
-      if (core_up_q && cpl_valid_q[k]) begin
-        if (rsp_hdr[k] !== cpl_hdr_q[k]) fail($sformatf("rsp%0d_hdr", k));
-        if (rsp_data[k] !== cpl_data_q[k]) fail($sformatf("rsp%0d_data", k));
+
+      // Requester completions: straight on slices 0 and 2, through the stage on 1 and 3
+      if (!stage_slice(k)) begin
+        if (pin_rsp_ready[k] !== rsp_ready_q[k]) fail($sformatf("rsp%0d_ready at the slice", k));
+        if (rsp_valid[k] !== (core_up_q & cpl_valid_q[k])) fail($sformatf("rsp%0d_valid", k));
+        if (cpl_ready[k] !== (core_up_q & rsp_ready_q[k])) fail($sformatf("cpl%0d_ready", k));
+        if (core_up_q && cpl_valid_q[k]) begin
+          if (rsp_hdr[k] !== rsp_header(free_bits(cpl_hdr_q[k]))) fail($sformatf("rsp%0d_hdr", k));
+          if (rsp_data[k] !== cpl_data_q[k]) fail($sformatf("rsp%0d_data", k));
+        end
+      end else begin
+        if (pin_rsp_ready[k] !== stage_ready[k]) fail($sformatf("rsp%0d stage ready towards the slice", k));
+        if (cpl_ready[k] !== (core_up_q & stage_ready_q[k])) fail($sformatf("cpl%0d_ready", k));
+        if (rsp_valid[k] !== (stage_held[k].size() > 0)) fail($sformatf("rsp%0d_valid", k));
+        if (stage_held[k].size() > 0) begin
+          stage_checks[k]++;
+          if (rsp_hdr[k] !== rsp_header(stage_held[k][0][272:256])) fail($sformatf("rsp%0d_hdr", k));
+          if (rsp_data[k] !== stage_held[k][0][255:0]) fail($sformatf("rsp%0d_data", k));
+        end
       end
     end
     core_up_q = dut.top_rst_n;
@@ -204,6 +307,10 @@ module top_unit_tb;
       cpl_hdr_q[k] = cpl_hdr[k];
       cpl_data_q[k] = cpl_data[k];
       rsp_ready_q[k] = rsp_ready[k];
+      if (stage_slice(k)) begin
+        stage_ready_q[k] = stage_ready[k];
+        stage_edge(k, dut.top_rst_n, slice_rsp_valid[k], {free_bits(slice_rsp_hdr[k]), slice_rsp_data[k]}, rsp_ready[k]);
+      end
     end
   end
 
@@ -232,12 +339,17 @@ module top_unit_tb;
   int      load_checks[4] = '{0, 0, 0, 0};
   int      result_checks[4] = '{0, 0, 0, 0};
 
+  // The link carries status bit 0 alone, and the combiner's bit 1 is tied to 0
   function automatic void check_load(input int k, input load_t sent, input load_t seen, input logic credit_in,
                                      input logic credit_out, input logic up);
+    load_t expected;
     if (seen.valid !== (up & sent.valid)) fail($sformatf("ld%0d_valid", k));
+    if (seen.status[1] !== 1'b0) fail($sformatf("ld%0d_status[1]", k));
     if (up && sent.valid) begin
       load_checks[k]++;
-      if (seen[263:0] !== sent[263:0]) fail($sformatf("ld%0d payload", k));
+      expected = sent;
+      expected.status[1] = 1'b0;
+      if (seen[264:0] !== expected[264:0]) fail($sformatf("ld%0d payload", k));
     end
     if (credit_out !== (up & credit_in)) fail($sformatf("cmb_credit of slice %0d", k));
   endfunction
@@ -938,6 +1050,9 @@ module top_unit_tb;
     $display("links checked: ports %0d, loads %0d %0d %0d %0d, results %0d %0d %0d %0d", port_checks,
              load_checks[0], load_checks[1], load_checks[2], load_checks[3],
              result_checks[0], result_checks[1], result_checks[2], result_checks[3]);
+    $display("rsp stages: %0d and %0d completions shown, both places full in %0d and %0d cycles", stage_checks[1],
+             stage_checks[3], stage_full[1], stage_full[3]);
+    if (traffic && (stage_full[1] == 0 || stage_full[3] == 0)) fail("an rsp stage never held two completions");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish(0);

@@ -397,7 +397,7 @@ below). Every port still has its pin.
      - combiner south edge, through ``u_link{k}`` in the open area
    * - result to slice k
      - 264
-     - ``u_result`` in the open area
+     - ``u_result_north`` or ``u_result_south`` in the open area
      - slice k, middle of the south edge
    * - table bus and test of slice k
      - 40
@@ -590,13 +590,13 @@ Register stages
      - west margin, at the height of the band of ``u_slice0`` and
        ``u_slice2``, beside their pins
      - the 330 um wire of the east column's requester completions
-   * - ``u_link0``, ``u_link1``, ``u_result``
+   * - ``u_link0``, ``u_link1``, ``u_result_north``
      - top of the open area, under the combiner's pins of that link
-     - slice to combiner, both ways, and the result bus
-   * - ``u_link2``, ``u_link3``
+     - slice to combiner, both ways, and the results of the north row
+   * - ``u_link2``, ``u_link3``, ``u_result_south``
      - bottom of the open area, under the same pins, halfway between the
-       slice and the combiner
-     - slice to combiner, both ways
+       slices and the combiner
+     - slice to combiner, both ways, and the results of the south row
    * - ``u_table``, ``u_status``
      - open area
      - table bus and status clear

@@ -420,9 +420,9 @@ through ``mce_clock_gate`` with ``test_enable = scan_en | test_mode``.
      - 1
      -
    * - ``res_*`` of the combiner
-     - ``res_*`` of every slice
-     - ``u_result``
-     - 4 valids, 263 payload shared by the four slices
+     - ``res_*`` of slices 0 and 1, and of slices 2 and 3
+     - ``u_result_north``, ``u_result_south``
+     - each 2 valids, 263 payload shared by the two slices of its row
      - on ``res_valid``
    * - table controller
      - ``tbl_valid``, ``tbl_beat`` of slice k
@@ -441,6 +441,10 @@ through ``mce_clock_gate`` with ``test_enable = scan_en | test_mode``.
      -
 
 The valid of slice k on the result bus is set only when ``res_slice`` is k.
+The result stage has one copy for each row of slices, each placed next to
+its row's wires: with one register for all four slices, every result net had
+pins in both rows and both columns, and the global router ran its branches
+across the slices, where they leave no horizontal track.
 Each stage adds one cycle to its link, so a combiner credit reaches its slice
 one cycle after the combiner returns it, and a load completion reaches the
 combiner one cycle after the slice sends it. ``slice_id`` of ``u_slice{k}``

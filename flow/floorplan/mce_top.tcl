@@ -517,9 +517,9 @@ foreach {stage slice port row} [list u_rsp_stage1 u_slice1 rsp1_* $north_row u_r
   stage_region $stage $flops [list [expr {$core_margin + 2}] [expr {$row + 0.5}] [expr {$west_edge - 2}] [expr {$row + $band_top}]]
 }
 
-# Link and result stages in the open area: the north row's links and the
-# result bus at its top, under the combiner's pins, and the south row's
-# links at its bottom, halfway between their slice and the combiner
+# Link and result stages in the open area: the north row's links and
+# results at its top, under the combiner's pins, and the south row's at its
+# bottom, halfway between their slices and the combiner
 set top_low [expr {$south_row + $slice_height - 40}]
 set top_high [expr {$south_row + $slice_height - 0.5}]
 set bottom_low [expr {$south_row + 0.5}]
@@ -533,6 +533,8 @@ foreach k {0 1 2 3} {
     stage_region u_link$k $flops [list [expr {$low - 4}] $bottom_low [expr {$high + 4}] $bottom_high]
   }
 }
-set flops [concat [stage_flops $partition(u_combiner) {res_*}] [stage_flops $partition(u_slice0) {res_*}]]
 lassign [pin_span $partition(u_combiner) "res_*" x] low high
-stage_region u_result $flops [list [expr {$low - 4}] $top_low [expr {$high + 4}] $top_high]
+set flops [concat [stage_flops $partition(u_slice0) {res_*}] [stage_flops $partition(u_slice1) {res_*}]]
+stage_region u_result_north $flops [list [expr {$low - 4}] $top_low [expr {$high + 4}] $top_high]
+set flops [concat [stage_flops $partition(u_slice2) {res_*}] [stage_flops $partition(u_slice3) {res_*}]]
+stage_region u_result_south $flops [list [expr {$low - 4}] $bottom_low [expr {$high + 4}] $bottom_high]

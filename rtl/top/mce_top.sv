@@ -126,10 +126,14 @@ module mce_top (
   logic [  4:0]       res_entry;
   logic [  1:0]       res_status;
   logic [255:0]       res_data;
-  logic [3:0]         slice_res_valid;
-  logic [  4:0]       slice_res_entry;
-  logic [  1:0]       slice_res_status;
-  logic [255:0]       slice_res_data;
+  logic [3:0]         north_res_valid;
+  logic [  4:0]       north_res_entry;
+  logic [  1:0]       north_res_status;
+  logic [255:0]       north_res_data;
+  logic [3:0]         south_res_valid;
+  logic [  4:0]       south_res_entry;
+  logic [  1:0]       south_res_status;
+  logic [255:0]       south_res_data;
 
   // Table bus
   logic [3:0]         tbl_valid;
@@ -313,10 +317,10 @@ module mce_top (
       .cmb_status  (cmb_status[0]),
       .cmb_data    (cmb_data[0]),
       .cmb_credit  (cmb_credit[0]),
-      .res_valid   (slice_res_valid[0]),
-      .res_entry   (slice_res_entry),
-      .res_status  (slice_res_status),
-      .res_data    (slice_res_data),
+      .res_valid   (north_res_valid[0]),
+      .res_entry   (north_res_entry),
+      .res_status  (north_res_status),
+      .res_data    (north_res_data),
       .tbl_valid   (tbl_valid[0]),
       .tbl_beat    (tbl_beat),
       .tbl_done    (tbl_done[0]),
@@ -354,10 +358,10 @@ module mce_top (
       .cmb_status  (cmb_status[1]),
       .cmb_data    (cmb_data[1]),
       .cmb_credit  (cmb_credit[1]),
-      .res_valid   (slice_res_valid[1]),
-      .res_entry   (slice_res_entry),
-      .res_status  (slice_res_status),
-      .res_data    (slice_res_data),
+      .res_valid   (north_res_valid[1]),
+      .res_entry   (north_res_entry),
+      .res_status  (north_res_status),
+      .res_data    (north_res_data),
       .tbl_valid   (tbl_valid[1]),
       .tbl_beat    (tbl_beat),
       .tbl_done    (tbl_done[1]),
@@ -395,10 +399,10 @@ module mce_top (
       .cmb_status  (cmb_status[2]),
       .cmb_data    (cmb_data[2]),
       .cmb_credit  (cmb_credit[2]),
-      .res_valid   (slice_res_valid[2]),
-      .res_entry   (slice_res_entry),
-      .res_status  (slice_res_status),
-      .res_data    (slice_res_data),
+      .res_valid   (south_res_valid[2]),
+      .res_entry   (south_res_entry),
+      .res_status  (south_res_status),
+      .res_data    (south_res_data),
       .tbl_valid   (tbl_valid[2]),
       .tbl_beat    (tbl_beat),
       .tbl_done    (tbl_done[2]),
@@ -436,10 +440,10 @@ module mce_top (
       .cmb_status  (cmb_status[3]),
       .cmb_data    (cmb_data[3]),
       .cmb_credit  (cmb_credit[3]),
-      .res_valid   (slice_res_valid[3]),
-      .res_entry   (slice_res_entry),
-      .res_status  (slice_res_status),
-      .res_data    (slice_res_data),
+      .res_valid   (south_res_valid[3]),
+      .res_entry   (south_res_entry),
+      .res_status  (south_res_status),
+      .res_data    (south_res_data),
       .tbl_valid   (tbl_valid[3]),
       .tbl_beat    (tbl_beat),
       .tbl_done    (tbl_done[3]),
@@ -528,7 +532,11 @@ module mce_top (
       .ld_credit  (ld_credit[3])
   );
 
-  mce_top_result u_result (
+  // Result stage, one copy for each row of slices: a single register drove
+  // every slice's result pins across the die, and the global router could not
+  // route its four-pin nets without crossing a slice where the slice leaves it
+  // no horizontal track
+  mce_top_result u_result_north (
       .clk         (clk),
       .rst_n       (top_rst_n),
       .test_enable (test_enable),
@@ -537,10 +545,25 @@ module mce_top (
       .res_entry   (res_entry),
       .res_status  (res_status),
       .res_data    (res_data),
-      .slice_valid (slice_res_valid),
-      .slice_entry (slice_res_entry),
-      .slice_status(slice_res_status),
-      .slice_data  (slice_res_data)
+      .slice_valid (north_res_valid),
+      .slice_entry (north_res_entry),
+      .slice_status(north_res_status),
+      .slice_data  (north_res_data)
+  );
+
+  mce_top_result u_result_south (
+      .clk         (clk),
+      .rst_n       (top_rst_n),
+      .test_enable (test_enable),
+      .res_valid   (res_valid),
+      .res_slice   (res_slice),
+      .res_entry   (res_entry),
+      .res_status  (res_status),
+      .res_data    (res_data),
+      .slice_valid (south_res_valid),
+      .slice_entry (south_res_entry),
+      .slice_status(south_res_status),
+      .slice_data  (south_res_data)
   );
 
   // Requester completions. Slices 0 and 2 drive their ports straight, and those of

@@ -21,6 +21,8 @@ set core_utilization 0.52
 set core_margin 2.16
 set min_route_layer M2
 set max_route_layer M6
+# Clock nets route without the tree's non-default rules (global_route.tcl)
+set route_clear_ndr 1
 
 # Placement
 set place_density 0.6

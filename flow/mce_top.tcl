@@ -49,6 +49,8 @@ set route_adjustments {M6 0.10 M7 0.10}
 # must end without overflow, and the detailed route starts only then
 set route_congestion_iterations 50
 set route_allow_congestion 0
+# Clock nets route without the tree's non-default rules (global_route.tcl)
+set route_clear_ndr 1
 
 # Placement
 set place_density 0.3

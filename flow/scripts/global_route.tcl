@@ -22,10 +22,11 @@ set congestion_report [stage_report 5_1_congestion.rpt]
 # that is left (route_congestion_iterations, route_allow_congestion): the
 # top's overflow sits over the partitions, where the detailed router has
 # more of M7 than the global router counts (runs/mce_top_place.rst)
-# A level with partitions takes the tree's non-default rules off its nets:
-# at the top, each congested clock net with one made the router drop its
-# rule (GRT-0273) and start its overflow iterations over, round after round
-if {[info exists level_partitions]} {
+# A level may take the tree's non-default rules off its nets
+# (route_clear_ndr): at the top, and in the 8-lane combiner, each congested
+# clock net with one made the router drop its rule (GRT-0273) and start its
+# overflow iterations over, round after round
+if {[info exists route_clear_ndr] && $route_clear_ndr} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {

@@ -7,6 +7,7 @@
 proc mend_hold {rounds {estimate 1}} {
   set block [ord::get_db_block]
   set cell HB1xp67_ASAP7_75t_L
+  set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
     if {![llength $ends]} {
@@ -24,22 +25,23 @@ proc mend_hold {rounds {estimate 1}} {
         incr skipped
         continue
       }
-      set name [get_full_name $pin]
-      set net [get_nets -of_objects $pin]
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
       lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $name] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name holdmend_${round}_
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $pin]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name holdmend_${round}_ -net_name holdmend_${round}_net
       incr mended
     }
     if {$estimate} {
       estimate_parasitics -global_routing
     }
+    incr total $mended
     puts [format "Hold mend round %d: %d delay cells, %d endpoints left alone, hold WNS %.1f ps" \
       $round $mended $skipped [expr {[sta::worst_slack_cmd min] * 1e12}]]
     if {!$mended} {
       break
     }
   }
+  return $total
 }
-

@@ -11,6 +11,7 @@ BIN = 6
 CELL = (70, 110, 170)
 MACRO = (40, 60, 90)
 BAND = (230, 160, 0)
+OPEN_BAND = (150, 165, 190)
 PIN = (200, 30, 30)
 CORE = (150, 150, 150)
 
@@ -78,10 +79,18 @@ def main():
     for x in span(core.xMin(), core.xMax(), WIDTH):
         for y in (int(core.yMin() * scale), min(height - 1, int(core.yMax() * scale))):
             pixels[y * WIDTH + x] = CORE
+    # A partition's own M6 blockages are its bands, hatched. At a level with
+    # partitions the blockages close their M6 outside the bands, so there the
+    # bands are the partitions' lighter part.
+    partitions = any(inst.getMaster().isBlock() and inst.getMaster().getName().startswith("mce_")
+                     for inst in block.getInsts())
     for box in macros:
-        fill(box, MACRO)
+        fill(box, OPEN_BAND if partitions else MACRO)
     for obstruction in block.getObstructions():
-        fill(obstruction.getBBox(), BAND, 0.8, hatch=True)
+        if partitions:
+            fill(obstruction.getBBox(), MACRO)
+        else:
+            fill(obstruction.getBBox(), BAND, 0.8, hatch=True)
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue

@@ -10,35 +10,30 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-![Routed slice](runs/mce_slice_route.png)
+**Not signed off.** No level passes `signoff run`. The design is in its
+fourth pass: the top has been replanned so that it can route, and both
+partitions are being rebuilt on frozen pins; none of the new layouts has
+reached GDS or sign-off yet (Status, below).
 
-The slice's final GDS from the second pass (runs/route_second_pass.rst); the
-combiner's is `runs/mce_combiner_route.png` and the top's, with both
-partitions merged, `runs/mce_top_route.png` (runs/route_third_pass.rst).
+![The replanned top, trial placement](runs/mce_top_place.png)
+
+The replanned top on a trial placement (runs/top_replan.rst): the four
+slices in grey-blue with their M6 band along the south edge, the combiner in
+the north row's centre column, the open area below it with the link and
+result stages, and the requester completion stages in the west margin.
+`runs/mce_top_congestion.png` is the overflow of its first global-route
+iterations. The slice's and combiner's last routed layouts are
+`runs/mce_slice_route.png` and `runs/mce_combiner_route.png` (second pass).
 
 ## Targets and measured results
 
 Each figure names its run: `signoff` runs by their output folder, flow runs
-by their row in runs/README.rst. The function figures come from commit
-bb458fc and, for the mutants, bab2fe6; coverage from a9e44e2 (the frozen
-RTL). The partitions' layout figures come from their full sign-off runs
-(`build/signoff/mce_slice`, `build/signoff/mce_combiner`, recorded in
-runs/signoff.csv) on the layouts that the flow of commit 59e0b85 built.
-The top's figures come from its first full sign-off run
-(`build/signoff/mce_top`, recorded) on the layout of the third pass, built
-by the flow of commit 6372eab on the second-pass partitions. Every timing
-figure rests on the SRAM views, which are typical-only, so it is an
-estimate. The combiner was built with 16 lanes for all of these runs, and
-its lane count has since been set to 8 (RTL freeze, below). The testbench,
-coverage, top mutant and load-completion figures are from the 8-lane RTL
-(`make bench` and `signoff run signoff/mce_top.toml --only
-design,bench,coverage` and `--only design,bench,mutants` on commit 7da48b8
-with the change); every other figure of the combiner, the
-top and the whole design is from the 16-lane build. Every level is routed
-to GDS and signed off in full; none passes.
-The top's route is not clean (two router iterations, 28,760 violations),
-and its final netlist carries a scan restitch fault that has since been
-fixed in the flow.
+by their row in runs/README.rst, bench figures by `make bench` on commit
+c2a9642. The layout and sign-off figures are from the last full runs, which
+are of earlier layouts: the partitions from the flow of 59e0b85 with a
+16-lane combiner (`build/signoff/mce_slice`, `build/signoff/mce_combiner`),
+the top from its third pass (`build/signoff/mce_top`). Every timing figure
+rests on the SRAM views, which are typical-only, so it is an estimate.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -46,8 +41,8 @@ fixed in the flow.
 | load completions into the combiner, all slices | at least 49% (8 lanes) | 50% | `make bench` and `signoff --only bench` at 8 lanes, workload |
 | load completions, one slice alone | at least 49% (8 lanes) | 50% | same, slice_reduce |
 | request to first replica | at most 5 cycles | 4 | every run with egress always ready |
-| last store completion to requester completion | at most 4 cycles | 3 | every run with rsp always ready |
-| testbench | ten runs pass, under 40 s together | pass, 17.7 s of simulation | `signoff --only bench` at 8 lanes |
+| last store completion to requester completion | at most 4 cycles | 3 on slices 0 and 2, 4 on slices 1 and 3 (their top stage) | `make bench`, rsp_stage, on c2a9642 |
+| testbench | runs pass, under 40 s together | 11 of 11 pass, 24.5 s | `make bench` on c2a9642 |
 | coverage | 90% lines and branches | 100% and 98.3% | `signoff --only coverage` at 8 lanes; 98.9% and 98.5% with 16 at the freeze (build/so_cov_freeze) |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 at 8 lanes; 28 of 30, 18 of 20 with 16 at bab2fe6 | `signoff --only mutants` |
 | mutants, slice draw | 85%, 70% in control | 30 of 30, 19 of 20 | build/signoff/mce_slice |
@@ -71,8 +66,8 @@ fixed in the flow.
 | top static IR drop, power | 2.2% | 3.14% on VDD, 14.37% on VSS (at a buffer in the middle channel, where the route still holds violations); power 174.26 mW on the workload at TT with the partitions' own figures | build/so_power on the rebuilt top: **missed** |
 | slice outline | 3:2 at 44% | 152.7 x 101.8 um core, 44.7% placed, 49.0% routed | slice, final stage: **missed** (hold buffers) |
 | combiner outline | square at 52% | 123.4 x 123.4 um core, 52.4% placed, 58.2% routed (16 lanes) | combiner, final stage: **missed** (hold buffers) |
-| top outline | 2:1, channels at most 12 um | 503.82 x 251.91 um, channels 11.87 to 11.99 um | top, spare width in the west margin |
-| binding cut of the top | at most 75% full | 69% by count; global route overflow 23,869, 19,606 of it on M6 | runs/route_third_pass.rst: **missed** |
+| top outline | 2:1, channels at most 12 um | replanned: 521.64 x 260.82 um, channels 11.92 to 11.93 um; third pass 503.82 x 251.91 um | trial floorplan, runs/top_replan.rst |
+| top regions | none above 75%, no global route overflow | third pass: overflow 23,869 (19,606 on M6); replanned, trial: regions within 75% but one band at 77%, first-iteration overflow 65,000 to 86,000 over the slices | runs/top_replan.rst: **missed** |
 | SLVT share | at most 32% of cells | 3.3% (slice), 5.5% (combiner), 2.3% (top) | stage summaries |
 | cells | about 106,000 with 24 SRAMs | 160,487 synthesized with 16 lanes (the combiner 34,413 at 8); 211,047 as placed in the final databases without fill and taps (4 x 34,978 + 52,386 + 18,749), 24 SRAMs | `make measure` (runs/measure.rst): **missed** |
 

@@ -52,9 +52,16 @@ set route_allow_congestion 0
 # Clock nets route without the tree's non-default rules (global_route.tcl)
 set route_clear_ndr 1
 
-# Placement
+# Placement. Buffers that placement adds stand on the straight line between
+# their pins and are then legalized into the nearest channel, so their wires
+# cross the partitions: with port buffers and repair, a trial global route
+# left 86,107 overflow after two iterations, 65,174 without them
+# (runs/top_replan.rst). The top repairs after global route instead, on the
+# routed parasitics.
 set place_density 0.3
 set place_options {}
+set place_buffer_ports 0
+set place_repair 0
 
 # Scan: the top's clk registers on chain 5, its pclk registers on chain 6
 set scan_chains {clk {scan_in[5] scan_out[5]} pclk {scan_in[6] scan_out[6]}}

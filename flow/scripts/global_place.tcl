@@ -3,9 +3,12 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 2_floorplan
 set block [ord::get_db_block]
 
-# Synthesis buffers out, port buffers in: every port that switches gets a buffer
+# Synthesis buffers out, port buffers in: every port that switches gets a
+# buffer, unless the level leaves its ports alone (place_buffer_ports 0)
 remove_buffers
-buffer_ports
+if {![info exists place_buffer_ports] || $place_buffer_ports} {
+  buffer_ports
+}
 
 # Pins again, now that the cells have places
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -4,8 +4,11 @@ load_stage 3_1_global_place
 set block [ord::get_db_block]
 
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -skip_last_gasp
+# A level may leave repair to its global route (place_repair 0)
+if {![info exists place_repair] || $place_repair} {
+  repair_design
+  repair_timing -setup -skip_last_gasp
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -16,4 +16,5 @@ help:
 	@echo "make final-mce_slice, final-mce_combiner, final-mce_top   each level to GDS"
 	@echo "make xcheck    four-state check of the netlists after reset (Icarus)"
 	@echo "make handoff   the top's hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC"
+	@echo "make eco-src-NAME, eco-bench-NAME   a late change's patches applied to a copy, and its benches"
 	@echo "make signoff   every level to GDS, signoff run at each level, then scan-shift, xcheck, flat-timing, measure"

@@ -275,3 +275,43 @@ reviewer's.
      - low
      - "One cycle later than without the stage".
      - bench store latency figures
+
+Late change ECO 1
+-----------------
+
+The retired-member change (the specification's section on it) was worked
+through the frozen RTL before its patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The change reads bit 33 of each member's offset entry, but the frozen
+       netlist has none of the 32 slot flops that held it: nothing read
+       them, so synthesis removed them, and the change needs 35 flops, not 2.
+     - medium
+     - The bits are put back on the slots' existing row clock gates; the
+       ECO's sign-off counts the flops as its own target.
+     - synthesis of the patched slice (28,172 cells, 9,009 flops); registers
+       goal in ``signoff/mce_slice_eco1.toml``
+   * - E2
+     - An 8-member request with slots 0 to 3 retired becomes head at edge 2
+       and takes stale slot bits for members 4 to 7.
+     - serious
+     - The emitter waits one cycle and takes row 1 from the SRAM outputs;
+       the first replica then leaves 5 cycles after acceptance, the bound.
+     - bench ``retired``; ``slice_request`` unit bench; planted fault
+       "second row not awaited"
+   * - E3
+     - A search for the next live member in front of the translation adder
+       costs about 210 ps on the replica path.
+     - serious
+     - The search goes into the member register instead (214 ps of slack
+       against 220 in the base, request unit alone).
+     - timing of the request unit at synthesis

@@ -46,6 +46,7 @@ and the specification's limits on the testbench's reduce rates are at least
    model
    verification
    integration
+   eco1_retired_members
    design_review
 
 Levels and sizes

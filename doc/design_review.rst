@@ -315,3 +315,43 @@ through the frozen RTL before its patch was written.
      - The search goes into the member register instead (214 ps of slack
        against 220 in the base, request unit alone).
      - timing of the request unit at synthesis
+
+Late change ECO 2
+-----------------
+
+The overflow-flag change (the specification's section on it) was worked
+through the frozen RTL before its patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - 0x7F7F + 0x7F7F, then an operand of -inf: the partial overflows but
+       the result is NaN, so a flag set from the result alone misses it.
+     - medium
+     - The flag is set at every add, at the edge that loads the sum
+       register.
+     - combiner unit bench, overflow of partials; bench ``errors``; planted
+       fault "result only"
+   * - F2
+     - A ``stat_clear`` pulse at the edge of an overflow erases an overflow
+       that software never read.
+     - medium
+     - Set wins over clear, as for the other status flags.
+     - combiner unit bench, set and clear at one edge; planted fault "clear
+       wins" (the top-level bench cannot place a clear at that edge)
+   * - F3
+     - The new path runs from every lane's far-path carry through the lanes'
+       OR to four flops; the routed combiner of the 16-lane build had 22 ps
+       of setup slack.
+     - open
+     - None yet (227 ps of slack at synthesis, without wires); if the ECO's
+       timing misses, the flag gets one more register and is set one edge
+       later.
+     - setup check of the ECO's sign-off, not yet run

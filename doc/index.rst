@@ -47,6 +47,7 @@ and the specification's limits on the testbench's reduce rates are at least
    verification
    integration
    eco1_retired_members
+   eco2_overflow_flags
    design_review
 
 Levels and sizes

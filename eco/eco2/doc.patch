@@ -1,0 +1,250 @@
+diff -ruN a/doc/combiner.rst b/doc/combiner.rst
+--- a/doc/combiner.rst
++++ b/doc/combiner.rst
+@@ -71,8 +71,8 @@
+      - 1
+      - ``rst_n`` is the synchronized core reset
+ 
+-Every output comes from a register, and ``stat_word`` bits 31:12 and 7:4 are
+-tied to 0. The ``ld{k}`` data, entry and marks go straight into the place
++Every output comes from a register, and ``stat_word`` bits 31:12 are tied
++to 0. The ``ld{k}`` data, entry and marks go straight into the place
+ registers of the buffer. ``ld{k}_valid`` goes to the buffer's pointers, the
+ overrun flag and the clock-gate enables of its places, through the write
+ pointer decode and the full check.
+@@ -216,8 +216,8 @@
+ 
+ A smaller operand 16 or more exponent steps below the larger one is below a
+ quarter of its last place, and the result is the larger operand. The adder
+-also has an ``overflow`` output (finite operands gave infinity), which the
+-base design leaves unconnected for the overflow flags of the next stepping.
++also has an ``overflow`` output (finite operands gave infinity), which sets
++the overflow flags of the status word.
+ 
+ Timing of the loop was checked on one lane between registers
+ (``make -C tests/unit/combiner timing``): Yosys with the LVT SS libraries,
+@@ -250,8 +250,9 @@
+      - a result of slice k leaves whose last addition returned the canonical
+        NaN in some lane
+    * - 7:4
+-     - reserved, 0
+-     -
++     - overflow
++     - an add of slice k's load gave an infinity from finite operands, in a
++       partial or in the result
+    * - 11:8
+      - overrun
+      - a pulse on ``ld{k}_valid`` found buffer k full
+@@ -263,6 +264,13 @@
+ sets ``res_valid``, and the overrun flag by the edge that drops the pulse. A
+ flag set and cleared at the same edge stays set.
+ 
++The overflow flag is set by the edge that loads the sum register, for every
++add, whether the sum goes back to the banks or to the result register. The
++lanes' ``overflow`` outputs are ORed, gated by ``s1_valid`` and decoded by
++``s1_slice``. An overflow in a partial is therefore kept even when a later
++add turns the lane into a NaN. At 8 lanes each half sets it on its own edge.
++The chapter Overflow flags gives every case and its timing.
++
+ Lane count
+ ----------
+ 
+@@ -360,6 +368,9 @@
+ credits with the engine's seven-edge loop, sums every entry with the same
+ reference in the order sent, and checks each result, its order within the
+ slice, every credit, the buffer occupancy and the status word at every edge.
++Each completion taken into a buffer queues which of its halves overflow, and
++the overflow flag is due at the edge at which the bench sees that half's sum
++registered (``s2_valid``, ``s2_slice`` and ``s2_half`` of the design).
+ It runs at ``LANES`` 16 and 8 with three seeds each, in these phases:
+ 
+ .. list-table::
+@@ -389,11 +400,24 @@
+      - random rates, entry pools and values, random status clears
+    * - status word and clear
+      - invalid flags per slice, clears, a clear at the edge that sets
++   * - overflow in each lane
++     - each lane of each slice overflowing alone, positive and negative, and
++       its clear
++   * - infinity and NaN, no overflow
++     - infinities from an operand, sums that round to 0x7F7F, NaN inputs,
++       opposite infinities and single-member loads set no overflow flag
++   * - overflow boundary, partials
++     - the tie above 0x7F7F, an overflow in a partial that the last add turns
++       into a NaN, and one that stays infinite
++   * - overflow set and clear
++     - a clear held across the edge that sets an overflow flag
+    * - overrun
+      - pulses sent without credit into a full buffer are dropped, and only
+        that slice's flag is set
+    * - reset in mid-traffic
+-     - no output during reset, traffic again after it
++     - every overflow flag set before the reset and 0 after it, no output
++       during reset, traffic again after it, led by an overflow at the first
++       edge
+ 
+ On the 8-lane default, ``make -C tests/unit/combiner`` checked 7,116,580
+ adder pairs without an error, and ``tb_mce_combiner`` passed at both lane
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -308,13 +308,16 @@
+    * - 3:0
+      - invalid: a result lane became the canonical NaN
+    * - 7:4
+-     - reserved, read 0
++     - overflow: an add of the slice's load gave an infinity from finite
++       operands, in a partial sum or in the result
+    * - 11:8
+      - overrun: a completion arrived for a full input buffer
+    * - 31:12
+      - reserved, read 0
+ 
+-A flag that is set and cleared in the same cycle stays set.
++A flag that is set and cleared in the same cycle stays set. The overflow
++flags belong to the second late change, and the chapter Overflow flags gives
++each case that sets them.
+ 
+ Group table and offset banks
+ ----------------------------
+@@ -385,7 +388,8 @@
+    * - 0x020
+      - ``CMB_STATUS``
+      - RO
+-     - the combiner status word
++     - the combiner status word: invalid flags in bits 3:0, overflow flags in
++       bits 7:4, overrun flags in bits 11:8, bit 4c+k for slice k
+    * - 0x024
+      - ``CMB_CLEAR``
+      - WO
+diff -ruN a/doc/model.rst b/doc/model.rst
+--- a/doc/model.rst
++++ b/doc/model.rst
+@@ -12,8 +12,8 @@
+ The model has no clock. Ready, admission, the five-cycle and four-cycle
+ bounds, the table bus timing, the APB block, the combiner's credits and its
+ status word are left to the testbenches. The first late change (retired
+-members) is not modelled. The second late change is covered only as far as
+-each result reports which lanes overflowed.
++members) is not modelled. The second late change is: each slice keeps its
++own invalid and overflow flags of the combiner status word.
+ 
+ BF16 addition
+ -------------
+@@ -79,12 +79,19 @@
+      - a member completion accepted on ``cpl``; returns whether it was counted
+        (or why it was dropped), the ``cmb`` beat of a load, and on the last
+        member the requester completion and the lanes that overflowed or
+-       became NaN
++       became NaN in any add of the entry; ``add_overflow`` gives the lanes
++       that this completion's own add made overflow
+    * - ``pending_responses()``, ``release(entry)``, ``release_matching(transfer)``
+      - requester completions that may leave on ``rsp``, and freeing an entry
+        when its completion has left
+    * - ``status_word()``, ``live``
+      - the slice status word of target 5
++   * - ``combiner_flags``, ``combiner_clear()``
++     - the slice's flags in the combiner status word (``COMBINER_INVALID``,
++       ``COMBINER_OVERFLOW``), and a ``CMB_CLEAR`` of its bit
++   * - ``combiner_status_word(slices)``
++     - the combiner status word of the engine's slices, with the overrun
++       bits at 0
+    * - ``reset()``
+      - a core reset: the tables keep their contents, while entries, flags and
+        count copies clear
+@@ -125,7 +132,12 @@
+   the flag. With two or more members both readings of the rule agree.
+ * The member port, ``group`` and ``addr`` of a member completion are not
+   checked. Only ``slice``, entry, class and slot decide whether it counts.
+-* A core reset clears the sticky flags of the slice status word.
++* A core reset clears the sticky flags of the slice status word, and the
++  slice's flags of the combiner status word.
++* The combiner's ``overflow`` flag of a slice is set by every add of its
++  loads whose finite operands give an infinity, partial sums included, at
++  the completion that makes the add. An infinity from an operand and a NaN
++  result never set it. Its ``invalid`` flag is set with the result.
+ * When two pending requester completions are identical, ``release_matching``
+   frees the one of the older request.
+ 
+diff -ruN a/doc/verification.rst b/doc/verification.rst
+--- a/doc/verification.rst
++++ b/doc/verification.rst
+@@ -131,7 +131,10 @@
+ ``CMB_STATUS`` is checked the same way, with the 8 ``pclk`` plus 8 ``clk``
+ cycles that the interface chapter allows: an invalid flag must be set after
+ a load whose sum went through an add that gave the canonical NaN, and must
+-be clear without one, while the overrun and reserved bits must read 0. Every
++be clear without one. An overflow flag must be set after a load whose sum
++went through an add of finite operands that gave an infinity, and must be
++clear without one. After an APB reset a flag may read 0 for the same time,
++until a new sample has crossed. The overrun and reserved bits must read 0. Every
+ table command must finish within 64 ``clk`` plus 8 ``pclk`` cycles.
+ 
+ Runs
+@@ -195,7 +198,12 @@
+        ``TBL_ADDR`` is rewritten to another slice and target while it is
+        busy, with ``clk`` slowed 40 times for that command so that the
+        rewrite lands before the core side takes it. The read must return
+-       the group word named at the ``TBL_CMD`` write.
++       the group word named at the ``TBL_CMD`` write. The run ends with the
++       overflow steps of the chapter Overflow flags (``+test=overflow``
++       runs them alone): every lane of every slice, infinities and NaNs
++       that are no overflow, partial sums, clears around the set, and a
++       core reset and an APB reset with every flag set, each with an access
++       in the first cycle after it.
+    * - ``same_tag``
+      - Four-member loads whose answers come back to back for one tag, first
+        on slice 0 alone, then on two, three and four slices at once.
+@@ -639,6 +647,52 @@
+ a9e44e2 with 16 lanes: 98.9% of lines and 98.5% of branches over the ten
+ runs, against 90%, with no exclusion.
+ 
++Results of the overflow flags
++-----------------------------
++
++In the ECO revision of the combiner (chapter Overflow flags), with
++``eco/eco2/`` applied by ``make eco-src-eco2``, ``make eco-bench-eco2`` on the
++sources of commit bbe1175 passed all eleven runs of the design file and the
++combiner's unit benches: the adder's 7,116,580 pairs, ``tb_mce_combiner`` at 8
++and 16 lanes with seeds 1 to 3, and the loop timing. The model's tests passed
++(123). On commit 76091d9, which changes only the top's RTL, the eleven runs
++passed again (22.5 s of simulation, four at a time), and so did the base
++bench (22.2 s). ``errors`` took 60,320 cycles with the overflow steps at its
++end, against 42,219 without them. Of its 12 overflows raced by a clear, 7
++were kept, and its access in the first cycle after the APB reset read 0.
++
++Six faults were put into the patched RTL by hand, each a patch
++``tests/cases/eco2_mutant_*.patch`` on top of ``eco/eco2/``, and run in the
++unit bench at 8 lanes with seed 1 and in ``errors`` and ``+test=overflow``.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Fault
++     - Unit bench
++     - ``errors``, ``overflow``
++   * - an infinity taken from an operand sets the flag
++     - fails at cycle 33
++     - both fail
++   * - the flag holds for one cycle only
++     - fails at cycle 64
++     - both fail
++   * - a clear at the edge of an overflow clears the flag
++     - fails at cycle 21,884
++     - both pass
++   * - only the last add of an entry sets the flag
++     - fails at cycle 157
++     - both fail
++   * - lane 0 left out of the overflow OR
++     - fails at cycle 21,739
++     - both fail
++   * - the flag goes to the slice of the operation one stage on
++     - fails at cycle 63
++     - both fail
++
++A clear cannot be placed from APB at the very edge of a set, so only the unit
++bench finds the third fault.
++
+ Choices where the interface chapter is silent
+ ---------------------------------------------
+ 

@@ -215,14 +215,19 @@ what those straps take:
      - the requester completions of the east column, the table bus and the
        slice's own south-edge pins
    * - ``mce_combiner``
-     - 0 to 43.18 um
-     - pairs at 7.93, 18.73, 29.53 and 40.33 um
-     - 39.69 um, 620 tracks
-     - the requester completions of ``u_slice1``
+     - 0 to 25.74 um, and 102.51 um to the north edge
+     - pairs at 7.93, 18.73 and 110.53 um
+     - 24.00 and 15.69 um, 375 and 245 tracks
+     - the requester completions of ``u_slice1`` in the south part; the
+       north part is free for the top
 
 The bands of the north row line up in one M6 lane from the west margin to
 the east margin just above the middle channel, and the bands of the south
-row do the same above the south margin. ``south_band`` in
+row do the same above the south margin. The combiner's band along its
+south edge is only as tall as the requester completions that cross it need
+(275 wires at 75%), and the rest of its third lies along its north edge: a
+whole third along the south edge covered the lower pair of partial banks,
+whose pin channel then left 137 global-route overflow on M3. ``m6_band`` in
 ``flow/scripts/floorplan.tcl`` draws the blockages from the grid's strap
 pitch and offset.
 
@@ -501,12 +506,12 @@ there. No region is planned above 75%.
      - ``cpl0``
      - 278
      - 73%
-   * - band of the combiner
-     - 43.18 high, 39.69 free
-     - 620
+   * - south band of the combiner
+     - 25.74 high, 24.00 free
+     - 375
      - ``rsp1``
      - 275
-     - 44%
+     - 73%
    * - east margin (vertical)
      - 6.48 wide
      - 416

@@ -31,6 +31,10 @@ foreach {first second} $banks south $pair_souths {
   place_macro -macro_name [$second getName] -location [list [expr {$pair_west + $bank_width + $pin_channel}] $south] -orientation R0
 }
 
-# The north row's band lane runs on over the combiner's band, which carries
-# the requester completions of u_slice1
-set m6_bands [south_band $die_height $core_lly]
+# The north row's band lane runs on over the combiner's south band, which
+# carries the requester completions of u_slice1 (275 wires at 75%, 24 um of
+# M6); the rest of the third lies along the north edge, so that the lower
+# bank pair's pin channel keeps M6 (a band of the whole third along the
+# south edge left 137 global-route overflow there, runs/top_replan.rst)
+set m6_bands [concat [m6_band south $die_height $core_lly 24.0] \
+  [m6_band north $die_height $core_lly [expr {$die_height / 3.0 - 24.0}]]]

@@ -52,4 +52,4 @@ set sram_grid_halo [list $macro_halo_x 2.8]
 
 # The requester completions of the east column and the table bus cross in
 # the band, and the slice's south-edge pins are reached from it
-set m6_bands [south_band $die_height $core_lly]
+set m6_bands [m6_band south $die_height $core_lly]

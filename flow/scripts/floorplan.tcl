@@ -98,38 +98,45 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
 
-# M6 band along the south edge for the top's crossings: blockages from the
-# edge up, with every second M6 strap pair of the grid left standing between
+# M6 band along one edge for the top's crossings: blockages from the edge
+# inwards, with every second M6 strap pair of the grid left standing between
 # them, so that the band's cells are fed from M6 every 10.8 um rather than
 # over the band's whole height by M5 alone. The band ends where its
-# blockages add up to a third of the height (a third of the M6 tracks).
-proc south_band {die_height core_lly} {
+# blockages add up to the height asked for (need, in um; a third of the
+# height by default, a third of the M6 tracks).
+proc m6_band {edge die_height core_lly {need {}}} {
+  if {$need eq {}} {
+    set need [expr {$die_height / 3.0}]
+  }
   set pair [expr {$::m6_strap_width * 2 + $::m6_strap_spacing}]
   set clearance 0.1
-  set need [expr {$die_height / 3.0}]
-  set first [expr {$core_lly + $::m6_strap_offset - $::m6_strap_width / 2}]
-  while {$first - $::m6_strap_pitch >= 5.0} {
-    set first [expr {$first - $::m6_strap_pitch}]
+  # Lower edges of the grid's strap pairs, at least 5 um from the band's edge
+  set pairs {}
+  for {set low [expr {$core_lly + $::m6_strap_offset - $::m6_strap_width / 2}]} \
+      {$low + $pair <= $die_height} {set low [expr {$low + $::m6_strap_pitch}]} {
+    if {$low >= 5.0 && $low + $pair <= $die_height - 5.0} {
+      lappend pairs $low
+    }
   }
-  while {$first < 5.0} {
-    set first [expr {$first + $::m6_strap_pitch}]
+  if {$edge eq "north"} {
+    set pairs [lreverse $pairs]
   }
   set slabs {}
-  set low 0.0
   set total 0.0
-  set kept $first
-  while {1} {
-    set high [expr {$kept - $clearance}]
-    if {$total + $high - $low >= $need} {
-      set high [expr {$low + $need - $total}]
-      lappend slabs [list $low $high]
+  set outer [expr {$edge eq "south" ? 0.0 : $die_height}]
+  foreach kept [lmap {first second} $pairs {set first}] {
+    set inner [expr {$edge eq "south" ? $kept - $clearance : $kept + $pair + $clearance}]
+    set size [expr {abs($inner - $outer)}]
+    if {$total + $size >= $need} {
       break
     }
-    lappend slabs [list $low $high]
-    set total [expr {$total + $high - $low}]
-    set low [expr {$kept + $pair + $clearance}]
-    set kept [expr {$kept + 2 * $::m6_strap_pitch}]
+    lappend slabs [lsort -real [list $outer $inner]]
+    set total [expr {$total + $size}]
+    set outer [expr {$edge eq "south" ? $kept + $pair + $clearance : $kept - $clearance}]
   }
+  set rest [expr {$need - $total}]
+  set inner [expr {$edge eq "south" ? $outer + $rest : $outer - $rest}]
+  lappend slabs [lsort -real [list $outer $inner]]
   return $slabs
 }
 

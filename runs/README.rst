@@ -500,6 +500,84 @@ the detailed router's.
      - 503.820 x 251.910
      - 2,618
      - 68.3%
+   * - ``mce_slice``
+     - fourth pass: frozen pins and outline, one band with straps, gate enables from registers, memories unwidened (26,675 cells)
+     - global route
+     - -0.036
+     - -0.179
+     - -0.005
+     - 0
+     - running
+     - 157.032 x 106.110
+     - 5,836
+     - 49.5%
+   * - ``mce_combiner``
+     - fourth pass: 8 lanes (34,413 cells), pins on the south edge, frozen; a third of the height banded along the south edge; non-default rules kept
+     - global route (stopped after three rounds of 50 iterations)
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - not run
+     - 119.124 x 119.070
+     - not reported
+     - not reported
+   * - ``mce_combiner``
+     - the same without the in-loop forward, non-default rules taken off
+     - global route (failed)
+     - +0.009 at the tree
+     - 0.000
+     - +0.001
+     - 137
+     - not run
+     - 119.124 x 119.070
+     - 6,509
+     - 57.9%
+   * - ``mce_top``
+     - fourth pass, trial ``top_try``: replanned floorplan on the partitions' floorplan abstracts, the flow's placement
+     - global route by hand, two iterations, no clock tree
+     - not timed
+     - not timed
+     - not timed
+     - 86,107
+     - not run
+     - 521.640 x 260.820
+     - not reported
+     - not reported
+   * - ``mce_top``
+     - trial ``top_exp2``: no port buffers, no repair at placement
+     - the same
+     - not timed
+     - not timed
+     - not timed
+     - 65,174
+     - not run
+     - 521.640 x 260.820
+     - not reported
+     - not reported
+   * - ``mce_top``
+     - trial ``top_exp3``: as ``top_exp2``, placement not timing-driven
+     - the same
+     - not timed
+     - not timed
+     - not timed
+     - 83,599
+     - not run
+     - 521.640 x 260.820
+     - not reported
+     - not reported
+   * - ``mce_top``
+     - trial ``top_exp5``: as ``top_exp3``, one result stage for each row
+     - the same
+     - not timed
+     - not timed
+     - not timed
+     - 77,378
+     - not run
+     - 521.640 x 260.820
+     - not reported
+     - not reported
+
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
 added (44% for the slice, 52% for the combiner at the floorplan). At the
@@ -540,6 +618,9 @@ Records
 - ``scan_shift.rst``, ``xcheck.rst``, ``flat_timing.rst`` and
   ``measure.rst``: the project's own checks, their development runs and the
   runs that show them failing on a bad input.
+- ``top_replan.rst``: the top planned again region by region, the trial
+  global routes of the replanned top, the partitions rebuilt on frozen pins,
+  and the hold buffers by class.
 
 Pictures
 --------

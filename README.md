@@ -73,94 +73,88 @@ rests on the SRAM views, which are typical-only, so it is an estimate.
 
 ## Status
 
-RTL freeze: the RTL is frozen from commit a9e44e2 (doc/index.rst). A later
-RTL change needs a reason from a report, a review or a failing test. After
-the freeze the combiner's lane count was set to 8, because the design
-synthesized to twice its planned size: the combiner gave 43,905 cells at 16
-lanes against 20,000 planned, and gives 34,413 at 8. At 8 it takes one
-completion every two cycles, which the specification's limits allow (at
-least 49% of one a cycle). The layout and sign-off figures below are those
-of the 16-lane build.
+The figures in the table come from the last full runs, which are of the
+previous layouts. This pass (runs/top_replan.rst) changed the design and
+its plan, and its new layouts have not reached sign-off yet.
 
-Closed: the specification (doc/), the Murphi models of the protocol
-(`make model`: six runs pass and thirteen variants that remove a rule fail as
-they should), the Python reference model, the RTL of every unit at full size,
-the self-checking testbench with all its figures met, coverage and mutants in
-CI (coverage from the freeze on), the flow of every level from synthesis to
-GDS in make (`make final-LEVEL`, one script and database a stage, with
-partition views for the top), and the project's own checks: scan shift
-(`make scan-shift-LEVEL`), four-state check (`make xcheck`), flat timing
-(`make flat-timing`) and target measurements (`make measure`), each seen to
-fail on a bad input.
+Landed in this pass, on main up to the commit of this README:
 
-Done in the second pass (runs/route_second_pass.rst), for both partitions:
-synthesis to GDS with the flow of 59e0b85, a full `signoff run` in both modes
-with the result recorded (`SIGNOFF OPEN mce_slice: 24 passed; open: rtl,
-slack, clocks` and `SIGNOFF OPEN mce_combiner: 24 passed; open: routing,
-ir, slack`), and the scan shift of their final netlists (8,974 and 9,647
-flops, pass). The slice passes IR drop, DRC and routing, and its own mutant
-draw (30 of 30).
+- The combiner at 8 lanes (`LANES` default 8; the 16-lane build stays
+  possible through the parameter), 34,413 cells against 43,905 at 16, with
+  its unusable in-loop forward removed. The specification, reference model,
+  testbench and unit benches follow it, and the planned sizes in the
+  specification are the first-synthesis figures. The top's instance keeps
+  the default: sign-off's design check refuses a parameter override on a
+  hardened partition.
+- The top replanned (floorplan chapter, Top level): combiner in the north
+  row, open area for the top's logic below it, one M6 band along each
+  partition's south edge with supply straps inside, a region plan for every
+  wire group, clock at the middle of the south edge, and a die of
+  521.64 x 260.82 um. A reviewer with no part in it broke the first version
+  (design review, Replanned top, T1 to T15), and the plan was fixed.
+- Top RTL: skid stages on the east column's requester completions (store
+  path exactly 4 cycles there, 3 on the west column), header bits that the
+  interface fixes driven by constants at the ports and ignored inputs tied
+  at the slices (the cause of the 268 unconstrained endpoints), one result
+  stage for each row. Stages on ingress and on member completions were
+  ruled out by failing cases (T1, T2). The interface chapter states what
+  the stage changes: up to 34 open requests at the ports of slices 1 and 3,
+  and 7 cycles for a store behind an `rsp` stall there.
+- Slice RTL: no clock gate enable comes from a port in the same cycle
+  (the -0.060 ns `req_valid` and -0.059 ns `rsp_ready` misses), and
+  synthesis keeps memories unwidened, so the count flops keep their RTL
+  names.
+- Frozen partition pins and outlines (`flow/floorplan/LEVEL.pins_frozen.tcl`,
+  `scripts/freeze_pins.tcl`), checked to the nanometre and for two-track
+  spacing by `scripts/check_floorplan.py`.
+- Bench: checks for the stages (full rate with `rsp_ready` patterns, exact
+  store latency per slice, each reset alone with completions in the
+  stages, constant header bits, ignored inputs), a test that kills the
+  surviving admission mutant, the mixed-traffic bound derived for 8 lanes
+  (392 of 600, 512 measured); `make bench` 11 of 11 pass. The top's unit
+  bench models the stages and passes.
+- Both late changes as patches with their tests, specification sections and
+  sign-off drafts (eco/eco1, eco/eco2, `make eco-src-NAME` and
+  `make eco-bench-NAME`). ECO 1 needs 35 flops, not 2, because synthesis had
+  removed the slots' unread bit 33; ECO 2 adds 4 flops. Neither has been
+  put into a routed database.
+- `scripts/top_cut.py` measures every region of the top on its global route
+  (it fails the third layout), `scripts/hold_buffers.py` counts hold buffers
+  by endpoint class, `scripts/congestion_map.py` draws the global router's
+  overflow.
+- CI (`make ci`) passed on a clean checkout of b078e9b (`ci: 8 passed,
+  0 failed`).
 
-Done in the third pass (runs/route_third_pass.rst), for the top: placement
-to GDS in make's build state on the second-pass partitions, with its
-ingress and requester completion pins spread over their spans, its scan
-outputs gated by `test_mode`, and the detailed router stopped after two
-iterations (28,760 violations). Its first full `signoff run` in both modes
-is recorded: `SIGNOFF FAIL mce_top`, with lock, size, design, bench,
-coverage and mutants passing and every miss in signoff/pending. On the
-three final netlists the four-state check passes (`make xcheck`) and the
-scan shift passes through all seven chains of the top, 47,360 flops
-(`make scan-shift-mce_top`). Flat timing on the final netlists fails
-(func SS setup -0.7725 ns, FF hold -0.2749 ns; the levels' clock means lie
-291.6 ps apart, runs/flat_timing.rst), and `make measure` gives 13 PASS,
-5 MISS and 1 ERROR (runs/measure.rst). `make signoff` now runs every level and the
-project's own checks, and `make handoff` writes the top's views for
-integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC); its
-view script wrote the top's LEF and SS view by hand, and the target as a
-whole has not run. CI (`make ci`) passed on clean checkouts of bd9ae12,
-f515507 and 235e96d.
+Running when this README was written, not landed: the slice's detailed
+route on frozen pins (global route without overflow, setup -0.036 ns),
+the combiner's rebuild with its band split after a global route that left
+137 overflow, and a 40-iteration global route of the replanned top.
 
-Open, each with its figure in signoff/pending:
+Open, each with its figure in signoff/pending or the record:
 
-- The first full run of the top found its final netlist wrong at one bit:
-  the scan restitch after the tree had moved the inverter that drives
-  `res_data[64]` of every slice to the new last flop of its chain. With the
-  restitch fixed (dd6fb72) the top was rebuilt from its tree, and
-  equivalence, the RTL comparison and all 20 gate-level runs pass on it
-  (`signoff run --only equiv,rtl,gatesim`, build/so_fix), as do the
-  four-state check and the scan shift. Its power is 174.26 mW, and its IR
-  drop misses at 3.14% on VDD and 14.37% on VSS (build/so_power, cause not
-  diagnosed). The full run has not been repeated on the rebuilt top.
-- The top's route: global route leaves 23,869 overflow, 19,606 of it on M6,
-  where each east slice's combiner link, result bus and requester
-  completions (about 900 wires) funnel into the 12 um channel east of the
-  combiner and the middle channel. The router leaves shorts, DRC markers
-  and 384 LVS shorts. Spreading the pins did not lower the overflow.
-- Top timing: setup -0.550 ns and output -0.596 ns at SS. Ingress of the
-  north row and requester completions of the east column cross a whole
-  slice or rise 200 um with no room for repeaters, and the `rsp` interface
-  misses its budget at both ends (60 ps in the slice). A register stage at
-  the top's `req` and `rsp` links would cost one cycle each, within the
-  five- and four-cycle bars; it has not been made. Clock slew (784 ps),
-  port register skew (148 ps) and 1,555 slew misses come from nets that
-  detour round the overflow with no repair after global route.
-- The top's 268 endpoints that only constant partition outputs feed are
-  unconstrained, since those outputs have no arc in the partitions' views.
-- The slice's `rtl` check pairs registers by name, and synthesis widens the
-  memory `u_track.u_count.awaited`, which renames its 256 flops. A rebuild
-  with `memory -nomap -nowiden` kept the RTL's names but moved the slice's
-  pins with its new placement, which the top's layout could not follow, so
-  it was reverted. The slice's pins must be frozen first.
-- The ECO stage failed on the slice (its repair ignored the extracted
-  parasitics, and its detailed route routed every net again over the old
-  wires), so no level runs it. The partitions' small hold misses wait on it.
-- Cells: 233,232 after repair against about 106,000, and utilization above
-  the floorplan targets (49.0% and 58.2% routed against 44% and 52%).
-- Mutants left alive: 2 of 30 and 2 of 20 in control in the top's draw, 1
-  of 20 in the slice's control draw, each listed in doc/verification.rst
-  with the reason that no port shows it.
-
-The two late changes are not started.
+- The top does not route yet. Trial placements on the replanned floorplan
+  keep every measured region within the plan but one band (77%), yet their
+  first two global-route iterations leave 65,000 to 86,000 overflow over
+  the slices: buffers placed on the straight line between pins, and routes
+  that take the L across a slice. The top now places without port buffers
+  or repair; whether the later iterations clear the rest is being measured.
+- No new layout has GDS or a sign-off run; the partitions' small hold and
+  output misses, the combiner's IR drop and routing marker, and the top's
+  timing, clocks and IR drop stand as measured on the previous layouts.
+- Hold buffers are 10% of the cells; ports are the largest class. Three
+  fixes were tried on copies of the slice's clock tree stage (SRAM leaf
+  buffers beside their taps, a 25 ps minimum input delay, chains in clock
+  tree order: 3,579 to 644 buffers, port register skew 52.5 to 39.9 ps) and
+  are not yet in the flow. The flow's own port register figure was found
+  to compare only about 11 registers.
+- The ECO stage on a routed database is being reworked and is not used by
+  make; the late changes, the hand-off target as a whole and release 1.0
+  wait on it and on closed partitions.
+- Cells: 149,669 synthesized (4 x 26,675 + 34,413 + 8,556), 1.4 times the
+  plan of about 106,000.
+- The bench's table answer builder loses the last forced word of each batch
+  under Verilator 5.046 (found while writing ECO 2, fixed in its patch, not
+  yet in the base bench).
 
 ## Building and testing
 

@@ -27,10 +27,19 @@ proc port_registers {} {
     if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en test_mode}} {
       continue
     }
+    # Buffers and inverters, hold buffers among them, are passed without
+    # counting towards the depth, or repair would hide the registers
     set nets [list $net]
+    set seen {}
     for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
       set next {}
-      foreach net $nets {
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
           set input [expr {[$iterm getIoType] eq "INPUT"}]
@@ -41,9 +50,14 @@ proc port_registers {} {
             dict set registers [$inst getName] 1
             continue
           }
+          set through [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
           foreach other [$inst getITerms] {
             if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getIoType] ne [$iterm getIoType]} {
-              lappend next [$other getNet]
+              if {$through} {
+                lappend nets [$other getNet]
+              } else {
+                lappend next [$other getNet]
+              }
             }
           }
         }
@@ -62,8 +76,10 @@ proc port_register_spread {} {
   }
   set spread {}
   lassign [::clock_arrival::measure clk] name pins means
+  # The registers are named as the database names them, with escaped
+  # brackets, which the timer's full names lack
   dict for {pin corners} $pins {
-    if {![dict exists $registers [get_full_name [$pin instance]]]} {
+    if {![dict exists $registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
       continue
     }
     dict for {corner time} $corners {

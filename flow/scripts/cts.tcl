@@ -149,7 +149,18 @@ dict for {sram pins} $sram_pins {
   foreach pin $pins {
     [lindex $pin 0] connect $leaf_net
   }
-  $buffer setLocation $pin_x $pin_y
+  # The buffer stands beside the driver of the net it hangs on and drives
+  # the long wire to the SRAM itself. Placed at the SRAM, its wire loaded
+  # that net, and the slice's slot ingress registers below it came 25 ps
+  # later at SS.
+  set tap_x $pin_x
+  set tap_y $pin_y
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] tap_x tap_y
+    }
+  }
+  $buffer setLocation $tap_x $tap_y
   $buffer setPlacementStatus PLACED
   puts [format "SRAM clock of %s: own leaf buffer on %s, beside leaf %s %.1f um away" $sram \
     [$parent getName] [$best getName] [expr {$best_distance / 1000.0}]]

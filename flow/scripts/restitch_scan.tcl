@@ -4,9 +4,13 @@
 # tree existed, so neighbouring flops of a chain often sat on different
 # leaves, and hold repair put a buffer on most scan links (about 9,700 in
 # the slice and 10,500 in the combiner at the clock tree stage). Here each
-# chain visits its leaves one after another, nearest leaf next, and the
-# flops of a leaf in nearest-neighbour order, so that most links join two
-# flops of one leaf, whose clocks arrive together.
+# chain visits its leaves one after another, and the flops of a leaf in
+# nearest-neighbour order, so that most links join two flops of one leaf,
+# whose clocks arrive together. The leaves follow the clock tree, each
+# subtree whole and the nearest one next, so that a link between two leaves
+# mostly joins siblings. Taken nearest leaf next, 997 of the slice's 1,134
+# links between leaves joined different parents, with no common clock path
+# to take the variation off, and 734 of them took hold buffers.
 #
 # Each chain keeps its ports, its clock and the buffers between its ports
 # and its first and last flop. A synchronizer's first stage still goes right
@@ -110,6 +114,64 @@ proc restitch_order {items from} {
   return $order
 }
 
+# Clock nets from the root down to a leaf: each net's driver leads up
+# through its clock or data input
+proc restitch_clock_path {net} {
+  set path [list $net]
+  while {1} {
+    set driver [restitch_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    set path [linsert $path 0 $net]
+  }
+  return $path
+}
+
+# Leaves in the order of the clock tree: the subtrees below each net are
+# visited whole, nearest subtree next, so that consecutive leaves share as
+# much of their clock path as the tree allows. Items are {leaf x y path}.
+proc restitch_tree_order {items depth from} {
+  if {[llength $items] == 1} {
+    return [list [lindex $items 0 0] [lrange [lindex $items 0] 1 2]]
+  }
+  set groups {}
+  foreach item $items {
+    set path [lindex $item 3]
+    set key [expr {$depth < [llength $path] ? [lindex $path $depth] : [lindex $item 0]}]
+    dict lappend groups $key $item
+  }
+  if {[dict size $groups] == 1} {
+    return [restitch_tree_order $items [expr {$depth + 1}] $from]
+  }
+  set group_items {}
+  dict for {key members} $groups {
+    set sx 0
+    set sy 0
+    foreach member $members {
+      incr sx [lindex $member 1]
+      incr sy [lindex $member 2]
+    }
+    set n [llength $members]
+    lappend group_items [list $key [expr {$sx / $n}] [expr {$sy / $n}]]
+  }
+  set ordered {}
+  set here $from
+  foreach key [restitch_order $group_items $here] {
+    lassign [restitch_tree_order [dict get $groups $key] [expr {$depth + 1}] $here] leaves here
+    lappend ordered {*}$leaves
+  }
+  return [list $ordered $here]
+}
+
 proc restitch_scan_by_leaf {} {
   set block [ord::get_db_block]
   set chains {}
@@ -194,7 +256,8 @@ proc restitch_scan_by_leaf {} {
       set here [list [$box xMin] [$box yMin]]
     }
     set ordered {}
-    foreach leaf [restitch_order $leaf_items $here] {
+    set tree_items [lmap item $leaf_items {list {*}$item [restitch_clock_path [lindex $item 0]]}]
+    foreach leaf [lindex [restitch_tree_order $tree_items 0 $here] 0] {
       set flops [restitch_order [dict get $leaves $leaf] $here]
       lappend ordered {*}$flops
       set here [[lindex $flops end] getLocation]

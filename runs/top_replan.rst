@@ -153,13 +153,15 @@ Port paths are the largest class, for two reasons found in the reports: a
 minimum input delay of 0 puts every port path against the early clock of
 its register, and the clock tree hung the SRAM leaf buffers on the chain
 that feeds the slot ingress gates, which made those registers up to 52 ps
-late. Three changes were tried on copies of the clock tree stage and not
-yet put into the flow: the SRAM leaf buffer beside its tap (3,162 buffers,
-port register skew 52.5 to 39.9 ps at SS), a 25 ps minimum input delay
-(1,815), and the chains in clock tree order (35 scan-link buffers); all
-three together gave 644, with setup and hold no worse. The flow's own port
-register figure in the stage summaries was found to compare about 11
-registers only, because of escaped names.
+late. Three changes were tried on copies of the clock tree stage: the SRAM
+leaf buffer beside its tap (3,162 buffers, port register skew 52.5 to
+39.9 ps at SS), a 25 ps minimum input delay (1,815), and the chains in
+clock tree order (35 scan-link buffers); all three together gave 644, with
+setup and hold no worse. The first and the last went into the flow in
+dd49265, after the slice's tree of this pass; the minimum input delay
+changes the partitions' budgets and waits. The flow's own port register
+figure in the stage summaries compared about 11 registers only, because of
+escaped names; it now reads every port register.
 
 Not run in this pass
 --------------------

@@ -144,9 +144,12 @@ Open, each with its figure in signoff/pending or the record:
 - Hold buffers are 10% of the cells; ports are the largest class. Three
   fixes were tried on copies of the slice's clock tree stage (SRAM leaf
   buffers beside their taps, a 25 ps minimum input delay, chains in clock
-  tree order: 3,579 to 644 buffers, port register skew 52.5 to 39.9 ps) and
-  are not yet in the flow. The flow's own port register figure was found
-  to compare only about 11 registers.
+  tree order: 3,579 to 644 buffers, port register skew 52.5 to 39.9 ps).
+  The first and the last are in the flow since dd49265, after the slice now
+  in detailed route had passed its tree; the minimum input delay is a
+  budget change that the top must then hold, and waits for the next pass.
+  The flow's own port register figure compared only about 11 registers;
+  it now reads them all.
 - The ECO stage on a routed database is being reworked and is not used by
   make; the late changes, the hand-off target as a whole and release 1.0
   wait on it and on closed partitions.

@@ -557,7 +557,7 @@ Scan chains
        controller, status handshake, handshake reset, second stages of the
        ``clk`` reset synchronizers and the retime register
      - ``clk``
-     - 2,601
+     - 2,864
    * - 6
      - the top's ``pclk`` registers: APB block and the second stages of the
        ``pclk`` reset synchronizers
@@ -667,12 +667,12 @@ Size
 
 The flow's synthesis of the top (``flow/scripts/synth.tcl`` with Yosys
 ``read_slang``, ASAP7 LVT at the slow corner through ``dfflibmap`` and
-``abc``, the partitions as black boxes and no scan) gives 8,042 cells and
-1,220 um2 for the top's own logic, of which 2,915 are flops and 9 are clock
-gates. The top's last flow build, on the RTL before the requester
-completion stages and the constant bits, synthesized 5,105 cells, 766 um2 and
-1,821 flops. The two skid stages add 1,098 flops,
-and the link stages lose the 4 registers of ``cmb_status[1]``. Without scan
+``abc``, the partitions as black boxes and no scan) gives 8,556 cells for
+the top's own logic, of which 3,178 are flops and 10 are clock gates. The
+top's last flow build, on the RTL before the requester completion stages
+and the constant bits, synthesized 5,105 cells, 766 um2 and 1,821 flops.
+The two skid stages add 1,098 flops, the second result stage 263, and the
+link stages lose the 4 registers of ``cmb_status[1]``. Without scan
 flops and the buffering of the long links this is below the planned 10,000
 cells.
 
@@ -690,7 +690,7 @@ include its clock gates and synchronizers.
    * - ``mce_top_link`` (each of four)
      - 535
      - 266
-   * - ``mce_top_result``
+   * - ``mce_top_result`` (each of two)
      - 546
      - 267
    * - ``mce_top_skid`` (each of two)

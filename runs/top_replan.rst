@@ -104,8 +104,15 @@ The partitions
 The slice was synthesized from the changed RTL (clock gate enables from
 registers, memories unwidened: 26,675 cells) and built on its frozen pins
 and outline. Its global route ended without overflow, at setup -0.036 ns
-(``s0_group[0]`` to ``req_ready``) and hold -0.005 ns, 49.5% utilization, and
-its detailed route started at 02:32 at 8 threads.
+(``s0_group[0]`` to ``req_ready``) and hold -0.005 ns, 49.5% utilization. Its
+detailed route (8 threads) left 16,267 violations after the first
+iteration and 2,604 after the second, and was killed by the kernel for
+memory halfway through the third, with 2,346 left
+(``Out of memory: Killed process 17087 (openroad.bin) ... anon-rss:16862548kB``):
+an ECO trial of 15 GB ran beside it on the 47 GB machine. The slice was
+started again from its clock tree with the flow of dd49265 (SRAM leaf
+buffers beside their taps, chains in tree order) at 6 threads, with no
+second detailed route beside it.
 
 The combiner was synthesized at 8 lanes (34,413 cells), placed once with its
 pins in their groups on the south edge, frozen from that placement, and built

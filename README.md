@@ -125,10 +125,12 @@ Landed in this pass, on main up to the commit of this README:
 - CI (`make ci`) passed on a clean checkout of b078e9b (`ci: 8 passed,
   0 failed`).
 
-Running when this README was written, not landed: the slice's detailed
-route on frozen pins (global route without overflow, setup -0.036 ns),
-the combiner's rebuild with its band split after a global route that left
-137 overflow, and a 40-iteration global route of the replanned top.
+Running when this README was written, not landed: the slice from its clock
+tree with the flow of dd49265 (its first detailed route on frozen pins was
+killed for memory in its third iteration, with 2,346 violations left; its
+global route had no overflow and setup -0.036 ns), the combiner's global
+route with its band split (the whole-third band left 137 overflow), and a
+40-iteration global route of the replanned top.
 
 Open, each with its figure in signoff/pending or the record:
 

@@ -34,6 +34,26 @@ trial synthesis. At 8 the combiner takes one completion every two cycles,
 and the specification's limits on the testbench's reduce rates are at least
 49% of one a cycle.
 
+Later changes after the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The combiner's in-loop forward only at 16 lanes
+     - at 8 lanes it can never be used, so its cells had no function
+   * - Slice clock gates enabled from registers only
+     - sign-off at SS: ``req_valid`` to the slot ingress gates -0.060 ns,
+       ``rsp_ready`` to the output gates -0.059 ns
+   * - Top: skid stages on ``rsp1`` and ``rsp3``, constant header bits at the
+       ports, ignored inputs tied at the slices
+     - the top's replan and its design review (Replanned top); the 268
+       unconstrained endpoints of the top's sign-off
+   * - Top: one result stage for each row of slices
+     - a trial global route of the replanned top, 76,231 of its gcell
+       overflow on the shared result register's nets
+
 .. toctree::
    :maxdepth: 1
 

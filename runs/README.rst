@@ -533,6 +533,17 @@ the detailed router's.
      - 119.124 x 119.070
      - 6,509
      - 57.9%
+   * - ``mce_combiner``
+     - the same, band split (24 um south, the rest north), clock tree of dd49265
+     - global route
+     - -0.059
+     - -0.206
+     - -0.122
+     - 0
+     - not run
+     - 119.124 x 119.070
+     - 6,468
+     - 57.6%
    * - ``mce_top``
      - fourth pass, trial ``top_try``: replanned floorplan on the partitions' floorplan abstracts, the flow's placement
      - global route by hand, two iterations, no clock tree

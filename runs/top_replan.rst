@@ -121,7 +121,27 @@ another (``GRT-0273``) and started its 50 overflow iterations over each time,
 three rounds in 110 minutes, so it was stopped; the stage now takes the
 rules off first (``route_clear_ndr``), and the combiner was started again.
 Its in-loop forward, which cannot be used at 8 lanes, was removed from the
-RTL before that start.
+RTL before that start. That global route ended its 50 iterations with 137
+overflow, all in the pin channel of the lower partial-bank pair, which the
+band of a third along the south edge covered (``GRT-0116``; the map from
+``scripts/congestion_map.py`` shows it). With the band split (24 um of free
+M6 along the south edge for ``rsp1``, the rest along the north edge) and the
+clock tree of dd49265, the global route ended without overflow:
+
+.. code-block:: text
+
+   Total          1585129        571299           36.04%             0 /  0 /  0
+   setup_wns_ns -0.059      (g_buffer[0].u_buffer.read_place[1]_reg to g_lane[1].u_adder.data[13]_reg)
+   hold_wns_ns -0.122       (ld2_data[247] to g_buffer[2].u_buffer.g_place[2].data[247]_reg)
+   clock_ss "mean 347.3 ps, 8792 port registers within 142.4 ps"
+
+The hold misses are port paths into the input buffers: after the tree the
+port registers were within 37.7 ps at SS around a mean of 274.5 ps, and on
+the global route's parasitics within 142.4 ps around 347.3 ps. The clock
+nets route without their non-default rules now, and their detours set the
+spread; 802 hold buffers went in and 1,125 endpoints had missed. This is
+not yet diagnosed further, and the combiner's detailed route has not
+started.
 
 Hold buffers by class
 ---------------------

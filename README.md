@@ -128,9 +128,12 @@ Landed in this pass, on main up to the commit of this README:
 Running when this README was written, not landed: the slice from its clock
 tree with the flow of dd49265 (its first detailed route on frozen pins was
 killed for memory in its third iteration, with 2,346 violations left; its
-global route had no overflow and setup -0.036 ns), the combiner's global
-route with its band split (the whole-third band left 137 overflow), and a
-40-iteration global route of the replanned top.
+global route had no overflow and setup -0.036 ns), and a 40-iteration
+global route of the replanned top. The combiner's global route with its
+band split ended without overflow, at setup -0.059 ns and hold -0.122 ns:
+its port registers' clock arrivals spread from 37.7 ps after the tree to
+142.4 ps on the routed clock nets, which now have no non-default rules
+(runs/top_replan.rst); its detailed route has not started.
 
 Open, each with its figure in signoff/pending or the record:
 

@@ -511,6 +511,17 @@ the detailed router's.
      - 157.032 x 106.110
      - 5,836
      - 49.5%
+   * - ``mce_slice``
+     - the same from the clock tree with the flow of dd49265 (SRAM leaf buffers beside their taps, chains in tree order), after the first detailed route was killed for memory
+     - global route
+     - -0.021
+     - -0.030
+     - -0.005
+     - 0
+     - running
+     - 157.032 x 106.110
+     - 5,734
+     - 48.9%
    * - ``mce_combiner``
      - fourth pass: 8 lanes (34,413 cells), pins on the south edge, frozen; a third of the height banded along the south edge; non-default rules kept
      - global route (stopped after three rounds of 50 iterations)

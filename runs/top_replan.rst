@@ -112,7 +112,15 @@ memory halfway through the third, with 2,346 left
 an ECO trial of 15 GB ran beside it on the 47 GB machine. The slice was
 started again from its clock tree with the flow of dd49265 (SRAM leaf
 buffers beside their taps, chains in tree order) at 6 threads, with no
-second detailed route beside it.
+second detailed route beside it. Its global route then ended without
+overflow at setup -0.021 ns and hold -0.005 ns, 48.9% utilization, with
+3,087 hold buffers (4,484 before) and the port registers within 45.1 ps at
+SS (47.15 allowed; the previous layout's sign-off measured 52.1):
+
+.. code-block:: text
+
+   clock_ss "mean 323.8 ps, 5753 port registers within 45.1 ps"
+   hold_buffers: 3087 buffers, largest class port
 
 The combiner was synthesized at 8 lanes (34,413 cells), placed once with its
 pins in their groups on the south edge, frozen from that placement, and built

@@ -125,11 +125,13 @@ Landed in this pass, on main up to the commit of this README:
 - CI (`make ci`) passed on a clean checkout of b078e9b (`ci: 8 passed,
   0 failed`).
 
-Running when this README was written, not landed: the slice from its clock
-tree with the flow of dd49265 (its first detailed route on frozen pins was
-killed for memory in its third iteration, with 2,346 violations left; its
-global route had no overflow and setup -0.036 ns), and a 40-iteration
-global route of the replanned top. The combiner's global route with its
+Running when this README was written, not landed: the slice's detailed
+route with the flow of dd49265 (its first detailed route on frozen pins was
+killed for memory in its third iteration, with 2,346 violations left; the
+new tree's global route has no overflow, setup -0.021 ns, hold -0.005 ns,
+3,087 hold buffers against 4,484, and port registers within 45.1 ps at SS
+against 47.15 allowed), and a 40-iteration global route of the replanned
+top. The combiner's global route with its
 band split ended without overflow, at setup -0.059 ns and hold -0.122 ns:
 its port registers' clock arrivals spread from 37.7 ps after the tree to
 142.4 ps on the routed clock nets, which now have no non-default rules

@@ -146,10 +146,13 @@ clock tree of dd49265, the global route ended without overflow:
 The hold misses are port paths into the input buffers: after the tree the
 port registers were within 37.7 ps at SS around a mean of 274.5 ps, and on
 the global route's parasitics within 142.4 ps around 347.3 ps. The clock
-nets route without their non-default rules now, and their detours set the
-spread; 802 hold buffers went in and 1,125 endpoints had missed. This is
-not yet diagnosed further, and the combiner's detailed route has not
-started.
+nets route without their non-default rules now, but a global route of a
+copy of the same tree with the rules kept ended no better (build/comb_exp:
+setup -0.089 ns, hold -0.136 ns, port registers within 161.0 ps at SS), so
+the rules are not the cause. 802 hold buffers went in and 1,125 endpoints
+had missed. The cause is not found yet (the tree's estimate of its wires
+against the global route's is the next thing to compare), and the
+combiner's detailed route has not started.
 
 Hold buffers by class
 ---------------------

@@ -134,8 +134,9 @@ against 47.15 allowed), and a 40-iteration global route of the replanned
 top. The combiner's global route with its
 band split ended without overflow, at setup -0.059 ns and hold -0.122 ns:
 its port registers' clock arrivals spread from 37.7 ps after the tree to
-142.4 ps on the routed clock nets, which now have no non-default rules
-(runs/top_replan.rst); its detailed route has not started.
+142.4 ps on the global route's parasitics, with or without the clock nets'
+non-default rules (runs/top_replan.rst); the cause is not found, and its
+detailed route has not started.
 
 Open, each with its figure in signoff/pending or the record:
 

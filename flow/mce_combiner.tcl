@@ -23,6 +23,11 @@ set min_route_layer M2
 set max_route_layer M6
 # Clock nets route without the tree's non-default rules (global_route.tcl)
 set route_clear_ndr 1
+# Clock nets route on M4 to M6, the layers of the tree's wire estimate
+# (after_place.tcl)
+set clock_min_route_layer M4
+# Two repair rounds at global route (global_route.tcl)
+set route_repair_rounds 2
 
 # Placement
 set place_density 0.6

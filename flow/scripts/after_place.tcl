@@ -8,6 +8,15 @@ proc load_built_stage {name} {
   set ::clock_tree_built 1
   read_constraints
   set_layers
+  # A level may keep its clock nets off the lower layers
+  # (clock_min_route_layer): the tree is built on an M5 wire estimate, and
+  # the 8-lane combiner's gated leaf nets, routed mostly on M2 and M3, came
+  # out of global route with slews up to 338 ps and its port registers
+  # 142 ps apart, against 38 ps after the tree
+  if {[info exists ::clock_min_route_layer]} {
+    set_routing_layers -signal $::min_route_layer-$::max_route_layer \
+      -clock $::clock_min_route_layer-$::max_route_layer
+  }
 }
 
 # Registers on port paths: their clock arrival against the mean of all

@@ -53,13 +53,23 @@ source [file join $flow_dir scripts mend_hold.tcl]
 # nets. The top's third layout skipped this, because repair_design had not
 # ended its first pass after 70 minutes on routes that detoured round the
 # overflow; its region plan leaves no such detours.
-repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations 300
-repair_hold
-mend_hold 3
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+# A level may repair more than once (route_repair_rounds): the nets that a
+# round changes are routed again, and in the 8-lane combiner those new routes
+# detoured round the port registers, which brought back 63 slew misses and
+# setup -0.169 ns after the first round, and none after the second
+set rounds [expr {[info exists route_repair_rounds] ? $route_repair_rounds : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  repair_design
+  repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations 300
+  repair_hold
+  mend_hold 3
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  puts [format "Repair round %d: setup WNS %.1f ps, hold WNS %.1f ps" $round \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 
 # ASAP7's technology LEF has no antenna rules, so this normally finds
 # nothing; any violation is repaired by layer jumpers, since the kit has no

@@ -1178,7 +1178,13 @@ module mce_top_tb;
     a.hdr = set_completion_ignored(make_header(cls, hdr_port(h), hdr_tag(h), 7'(random64()), status, hdr_slice(h),
                                                47'(random64())));
     if (cls == 2'd2) begin
-      a.data = (forced_data[target].size() > 0) ? forced_data[target].pop_front() : random_bf16_word();
+      // The queue is refilled first and then popped. With the test and the pop in one
+      // ?: or if-else, Verilator 5.046 popped before it tested the size, and the last
+      // forced word of each batch was replaced by a random one.
+      if (forced_data[target].size() == 0) begin
+        forced_data[target].push_back(random_bf16_word());
+      end
+      a.data = forced_data[target].pop_front();
     end else begin
       a.data = random_word();
     end

@@ -156,22 +156,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
      end
    endfunction
  
-@@ -1178,7 +1203,13 @@
-     a.hdr = set_completion_ignored(make_header(cls, hdr_port(h), hdr_tag(h), 7'(random64()), status, hdr_slice(h),
-                                                47'(random64())));
-     if (cls == 2'd2) begin
--      a.data = (forced_data[target].size() > 0) ? forced_data[target].pop_front() : random_bf16_word();
-+      // The queue is refilled first and then popped. With the test and the pop in one
-+      // ?: or if-else, Verilator 5.046 popped before it tested the size, and the last
-+      // forced word of each batch was replaced by a random one.
-+      if (forced_data[target].size() == 0) begin
-+        forced_data[target].push_back(random_bf16_word());
-+      end
-+      a.data = forced_data[target].pop_front();
-     end else begin
-       a.data = random_word();
-     end
-@@ -1560,6 +1591,10 @@
+@@ -1566,6 +1591,10 @@
            r.sum_has_add_nan = 1'b1;
            cmb_event(j, r, 1'b1, $realtime);
          end
@@ -182,7 +167,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
          r.sum = summed;
        end
      end
-@@ -1651,9 +1686,9 @@
+@@ -1657,9 +1686,9 @@
                       expected_data, r.text()));
      end
  
@@ -194,7 +179,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
          cmb_event_done(k, r);
        end else if (r.final_count == 1 && has_any_nan_lane(r.sum)) begin
          cmb_event(k, r, 1'b0, r.last_completion_time);
-@@ -2222,8 +2257,7 @@
+@@ -2228,8 +2257,7 @@
      table_write(k, TARGET_STATUS, random_below(256), {61'(random64()), 3'b111});
    endtask
  
@@ -204,7 +189,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
      do_apb_read(REG_CMB_STATUS, 1'b0, word);
      note($sformatf("CMB_STATUS 0x%08h", word));
      check_cmb_status(word, apb_last_time);
-@@ -2273,7 +2307,10 @@
+@@ -2279,7 +2307,10 @@
            do_wait_table(job_start, job_extra, word);
            job_result = word;
          end
@@ -216,7 +201,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
          JOB_CMB_CLEAR: do_clear_cmb(job_data[3:0]);
          default: fail("bench: unknown APB job");
        endcase
-@@ -2350,6 +2387,11 @@
+@@ -2356,6 +2387,11 @@
      run_job(JOB_CMB_READ);
    endtask
  
@@ -228,7 +213,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
    task automatic clear_cmb_status(logic [3:0] mask);
      job_data = {28'd0, mask};
      run_job(JOB_CMB_CLEAR);
-@@ -3483,6 +3525,7 @@
+@@ -3489,6 +3525,7 @@
      shadow_wdata_lo = '0;
      shadow_wdata_hi = '0;
      abandoned_expected = 1'b0;
@@ -236,7 +221,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
    endtask
  
    task automatic expect_apb_defaults();
-@@ -3963,6 +4006,232 @@
+@@ -3969,6 +4006,232 @@
      read_cmb_status();
    endtask
  
@@ -469,7 +454,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
    initial begin : main
      wait (settings_ready);
      note($sformatf("test %s seed %0d, clk %0.3f ns, pclk %0.1f ns", test_name, seed, clk_period, pclk_period));
-@@ -3971,12 +4240,16 @@
+@@ -3977,12 +4240,16 @@
        "workload": run_workload();
        "slice_reduce": run_slice_reduce();
        "backpressure": run_backpressure();

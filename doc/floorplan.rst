@@ -596,7 +596,8 @@ Register stages
        ``u_slice2``, beside their pins
      - the 330 um wire of the east column's requester completions
    * - ``u_link0``, ``u_link1``, ``u_result_north``
-     - top of the open area, under the combiner's pins of that link
+     - the middle channel under the combiner's pins of that link, filled
+       from the channel's top
      - slice to combiner, both ways, and the results of the north row
    * - ``u_link2``, ``u_link3``, ``u_result_south``
      - bottom of the open area, under the same pins, halfway between the

@@ -452,21 +452,27 @@ proc port_flops {patterns} {
 # of flop widths, and fixed there; the placer then puts the stage's other
 # cells and the repeaters around them
 set stage_sites {}
-proc stage_region {name flops box} {
+# A stage's rows are filled from the edge of its site that faces its wires
+# (from = bottom or top)
+proc stage_region {name flops box {from bottom}} {
   if {![llength $flops]} {
     error "stage $name has no flops"
   }
-  lappend ::stage_sites [list $name [lsort -unique $flops] $box]
+  lappend ::stage_sites [list $name [lsort -unique $flops] $box $from]
 }
 proc place_stage_sites {} {
   set site [expr {round($::site_width * $::dbu)}]
   foreach stage $::stage_sites {
-    lassign $stage name flops box
+    lassign $stage name flops box from
     lassign $box x0 y0 x1 y1
     set low_x [expr {round($x0 * $::dbu)}]
     set high_x [expr {round($x1 * $::dbu)}]
     set left $flops
-    foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$::block getRows]] {
+    set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$::block getRows]]
+    if {$from eq "top"} {
+      set rows [lreverse $rows]
+    }
+    foreach row $rows {
       set row_box [$row getBBox]
       if {[$row_box yMin] < round($y0 * $::dbu) || [$row_box yMax] > round($y1 * $::dbu)} {
         continue
@@ -517,24 +523,27 @@ foreach {stage slice port row} [list u_rsp_stage1 u_slice1 rsp1_* $north_row u_r
   stage_region $stage $flops [list [expr {$core_margin + 2}] [expr {$row + 0.5}] [expr {$west_edge - 2}] [expr {$row + $band_top}]]
 }
 
-# Link and result stages in the open area: the north row's links and
-# results at its top, under the combiner's pins, and the south row's at its
-# bottom, halfway between their slices and the combiner
-set top_low [expr {$south_row + $slice_height - 40}]
-set top_high [expr {$south_row + $slice_height - 0.5}]
+# Link and result stages: the north row's in the middle channel under the
+# combiner's pins, filled from the channel's top, so that their wires to the
+# north slices run west and east in the channel; the south row's at the
+# bottom of the open area, halfway between their slices and the combiner.
+# In the open area below the channel, the north stages' wires to the slices
+# took the L across the south slices (runs/top_replan.rst).
+set top_low [expr {$north_row - $channel + 0.5}]
+set top_high [expr {$north_row - 0.5}]
 set bottom_low [expr {$south_row + 0.5}]
 set bottom_high [expr {$south_row + 40}]
 foreach k {0 1 2 3} {
   set flops [concat [stage_flops $partition(u_slice$k) {cmb_*}] [stage_flops $partition(u_combiner) "ld${k}_*"]]
   lassign [pin_span $partition(u_combiner) "ld${k}_*" x] low high
   if {$k < 2} {
-    stage_region u_link$k $flops [list [expr {$low - 4}] $top_low [expr {$high + 4}] $top_high]
+    stage_region u_link$k $flops [list [expr {$low - 4}] $top_low [expr {$high + 4}] $top_high] top
   } else {
     stage_region u_link$k $flops [list [expr {$low - 4}] $bottom_low [expr {$high + 4}] $bottom_high]
   }
 }
 lassign [pin_span $partition(u_combiner) "res_*" x] low high
 set flops [concat [stage_flops $partition(u_slice0) {res_*}] [stage_flops $partition(u_slice1) {res_*}]]
-stage_region u_result_north $flops [list [expr {$low - 4}] $top_low [expr {$high + 4}] $top_high]
+stage_region u_result_north $flops [list [expr {$low - 4}] $top_low [expr {$high + 4}] $top_high] top
 set flops [concat [stage_flops $partition(u_slice2) {res_*}] [stage_flops $partition(u_slice3) {res_*}]]
 stage_region u_result_south $flops [list [expr {$low - 4}] $bottom_low [expr {$high + 4}] $bottom_high]

@@ -1,0 +1,137 @@
+The top's wiring capacity: trial global routes
+==============================================
+
+The replanned top (runs/top_replan.rst) left 65,000 to 86,000 global-route
+overflow after two congestion iterations. This record holds the trials that
+looked for the cause. Each trial reads a placed top database and runs
+``global_route -congestion_iterations N -allow_congestion`` by hand (2
+threads, no clock tree), so the figures compare trials and are not a stage
+result. The overflow is the router's total over M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placement
+     - Layer adjustment
+     - Iterations
+     - Overflow (M6, M4)
+   * - ``top_exp5`` (earlier record)
+     - north stages 33 to 40 um below the middle channel
+     - 0.25 on M2 to M5, 0.10 on M6 and M7 (the flow's)
+     - 2
+     - 77,378 (61,311, not listed)
+   * - ``top_t1/a``
+     - the same
+     - 0.10 on every layer
+     - 2
+     - 64,656 (48,846, 11,745)
+   * - ``top_t1/b``
+     - the same
+     - 0.10
+     - 12
+     - 46,004 (29,490, 12,408)
+   * - ``top_t1/c``
+     - the same, with M6 opened over the lower two thirds of every slice
+       (strap pairs kept at their pitch), as a what-if
+     - 0.10
+     - 2
+     - 46,719 (33,961, 9,385)
+   * - ``top_t1/d``
+     - the same, with M6 open over every slice but for its straps, as a
+       what-if
+     - 0.10
+     - 2
+     - 30,171 (16,945, 10,424)
+   * - ``top_t1/e``
+     - as ``top_t1/d``
+     - 0.10
+     - 12
+     - 34,670 (17,024, 11,719)
+   * - ``top_t2/a``
+     - b52d3f6: north stages in the middle channel, on the partitions'
+       current abstracts (combiner band split)
+     - the flow's
+     - 2
+     - 72,178 (53,796, 4,907)
+   * - ``top_t2/b``
+     - the same
+     - 0.10
+     - 2
+     - 54,329 (37,777, 5,158)
+
+What the routes show
+--------------------
+
+The guides of single nets on ``top_t1/b`` (read from the database):
+
+* ``u_link0.cmb_data[112]``, from its stage in the open area to the pin of
+  ``u_slice0`` on its south edge, drops on M7 over ``u_slice2`` from 135 um
+  to 34 um and runs east in the band of ``u_slice2`` on M6, because the
+  middle channel is full.
+* ``north_res_data[0]`` reaches ``u_slice0``'s pin the same way, through the
+  band of ``u_slice2``, and ``u_slice1``'s pin on M2 along the slice's edge.
+* ``cpl2_data[17]`` crosses the open area on M4 and runs through the band of
+  ``u_slice3`` and above it, not in the south margin.
+
+The router finds ways round the partitions; the overflow is wires for which
+the free regions have no track left. The congestion report of ``top_t2/a``
+lists 15,192 of its overflow in 10,150 gcells: 87% over the partitions (67%
+where they leave no horizontal track), most of the rest in the channels
+beside the open area. The nets named most often in those gcells are the
+north row's links (7,967 times), the east column's requester completions
+(3,443) and ``cpl2`` (2,517).
+
+The cause
+---------
+
+The region plan (floorplan chapter, Top level) counts raw tracks at 75% at
+most. The global router holds back 25% of M2 to M5 and 10% of M6 and M7 for
+pin access and vias, so the plan's regions are full in the router's terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Wires
+     - Raw tracks (planned)
+     - Router's tracks
+     - Full, router's tracks
+   * - east column's west edge, band of ``u_slice3`` and south margin
+     - 1,123
+     - 1,501 (75%)
+     - about 1,190
+     - 94%
+   * - west column's east edge, band of ``u_slice0`` and middle channel
+     - 845
+     - 1,248 (68%)
+     - about 1,080
+     - 78%, with 275 of the wires able to use only the band's M6
+
+More congestion iterations do not remove it (``top_t1/b``: 46,004 after 12),
+a lower adjustment only moves the limit (``top_t1/a``), placing the north
+stages at the channel gains 7% (``top_t2/a``), and even with M6 open over
+every slice, which the requirements rule out (a third of each slice's M6 is
+the top's), 30,000 remain (``top_t1/d``). The top cannot route on this
+floorplan.
+
+What a routable top needs
+-------------------------
+
+Two changes, each of which cuts the wires at the centre column's cuts at
+their cause; both change the partitions' pins, so both partitions are
+rebuilt after them:
+
+* Links and results matched to the combiner's rate. At 8 lanes the combiner
+  adds 128 bits of load data a cycle, so a link of 128 data bits that
+  carries a completion in two beats loses no rate (the reduce rates stay
+  bounded by 50%), and load completions have no latency bar. That takes
+  about 128 wires off each link and each row's result, 845 to about 589 at
+  the west cut (55% of the router's tracks) and 1,123 to about 867 at the
+  east cut (73%), and halves the combiner's 8,792 port registers.
+* The links' and results' pins on the slice edge that faces the centre
+  column, with the east column mirrored, so that no link runs along a
+  slice's south edge.
+
+Not run: any of these changes; the top's clock tree, detailed route and
+sign-off.

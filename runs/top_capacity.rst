@@ -118,20 +118,63 @@ floorplan.
 What a routable top needs
 -------------------------
 
-Two changes, each of which cuts the wires at the centre column's cuts at
-their cause; both change the partitions' pins, so both partitions are
-rebuilt after them:
+The wires at the centre column's cuts must be cut at their cause. At 8
+lanes the combiner adds 128 bits of load data a cycle and takes one
+completion every two cycles, so links and results of 128 data bits that
+carry a completion in two beats lose no rate (the reduce rates stay bounded
+by 50%), and load completions have no latency bar. That takes about 128
+wires off each link and each row's result: 845 to about 589 at the west cut
+(55% of the router's tracks) and 1,123 to about 867 at the east cut (73%).
+It changes the partitions' pins, so both partitions are rebuilt after it.
+Moving the links' pins to the slice edge that faces the centre column would
+shorten them further, but the requirements put the combiner links on the
+slice's south edge.
 
-* Links and results matched to the combiner's rate. At 8 lanes the combiner
-  adds 128 bits of load data a cycle, so a link of 128 data bits that
-  carries a completion in two beats loses no rate (the reduce rates stay
-  bounded by 50%), and load completions have no latency bar. That takes
-  about 128 wires off each link and each row's result, 845 to about 589 at
-  the west cut (55% of the router's tracks) and 1,123 to about 867 at the
-  east cut (73%), and halves the combiner's 8,792 port registers.
-* The links' and results' pins on the slice edge that faces the centre
-  column, with the east column mirrored, so that no link runs along a
-  slice's south edge.
+What-if of the first change
+---------------------------
 
-Not run: any of these changes; the top's clock tree, detailed route and
-sign-off.
+The first change was tried on the placed database of ``top_t2`` by taking
+off every net that meets a partition pin of link or result data at bit 128
+or above (1,408 nets), which is what 128-bit links and results leave of the
+wiring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placement
+     - Layer adjustment
+     - Iterations
+     - Overflow (M6, M4)
+   * - ``top_t2/f``
+     - as ``top_t2/a``, 1,408 nets taken off
+     - the flow's
+     - 2
+     - 22,423 (9,592, 3,053)
+   * - ``top_t3/i``
+     - the same floorplan placed without timing-driven placement, 1,408 nets
+       taken off
+     - the flow's
+     - 2
+     - 25,151 (15,933, 7,613)
+
+The overflow falls to a third, and what is left shows three faults of the
+plan's own routes, each of which the trials' congestion reports name:
+
+* ``cpl0`` is planned up the east margin, west along the north margin and
+  down the channel west of the combiner. A two-pin net's pattern route is an
+  L, which crosses the combiner; with timing-driven placement its buffers
+  stand on that straight line and are legalized beside the combiner, which
+  gives the same crossing (``net19293`` from ``place19293`` at 350.8 um to
+  ``u_slice0/cpl_data[216]`` at 215.1 um). The route needs repeaters at its
+  corners, in the east margin and in the north margin above the west
+  channel.
+* ``u_rsp_stage1`` is sited over the full height of the slice's band, 38 um,
+  but the combiner, which its wires cross, leaves only 24 um of M6 free
+  along its south edge, so the stage's upper rows take their wires across
+  the combiner.
+* The result nets of the north row still overflow the middle channel and
+  detour through the band of ``u_slice2``.
+
+Not run: the change itself, the repeaters and the stage site; the top's
+clock tree, detailed route and sign-off.

@@ -69,8 +69,10 @@ exec klayout -zz -r [file join $flow_dir scripts stream.py] \
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir 6_final.spef]
+# read_spef -name left the corners without parasitics in this OpenSTA: the
+# combiner's report gave a clock mean of 185 ps where sign-off reads 329 ps
 foreach corner $corner_names {
-  read_spef -name $corner -corner $corner [file join $build_dir 6_final.spef]
+  read_spef -corner $corner [file join $build_dir 6_final.spef]
 }
 write_timing_reports 6_final
 report_clock_skew > [stage_report 6_final_skew.rpt]

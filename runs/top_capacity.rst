@@ -151,6 +151,11 @@ wiring:
      - the flow's
      - 2
      - 22,423 (9,592, 3,053)
+   * - ``top_t2/g``
+     - as ``top_t2/f``
+     - the flow's
+     - 20
+     - 3,752 (3,028, 304)
    * - ``top_t3/i``
      - the same floorplan placed without timing-driven placement, 1,408 nets
        taken off
@@ -158,8 +163,10 @@ wiring:
      - 2
      - 25,151 (15,933, 7,613)
 
-The overflow falls to a third, and what is left shows three faults of the
-plan's own routes, each of which the trials' congestion reports name:
+The overflow falls to a third after two iterations and to 3,752 after
+twenty, where the full wiring stayed at 46,004 after twelve (``top_t1/b``):
+with 128-bit links the router converges. What is left shows three faults of
+the plan's own routes, each of which the trials' congestion reports name:
 
 * ``cpl0`` is planned up the east margin, west along the north margin and
   down the channel west of the combiner. A two-pin net's pattern route is an

@@ -17,4 +17,6 @@ help:
 	@echo "make xcheck    four-state check of the netlists after reset (Icarus)"
 	@echo "make handoff   the top's hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC"
 	@echo "make eco-src-NAME, eco-bench-NAME   a late change's patches applied to a copy, and its benches"
+	@echo "make eco-mce_slice, eco-mce_combiner   ECO round (repair, incremental route) on the routed database"
+	@echo "make eco-db-NAME, eco-final-NAME   a late change on a copy of its level's routed database, then GDS"
 	@echo "make signoff   every level to GDS, signoff run at each level, then scan-shift, xcheck, flat-timing, measure"

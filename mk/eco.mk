@@ -56,3 +56,57 @@ eco-bench-%: eco-src-%
 	  else echo "unit $$unit: FAIL (exit $$code), see $$log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Each late change's level, and the build folder of its revision
+# (build/LEVEL_NAME), which its sign-off configuration reads
+ECO_LEVEL_eco1 := mce_slice
+ECO_LEVEL_eco2 := mce_combiner
+ECO_DB_SOURCE ?= 5_2_eco
+eco_level = $(or $(ECO_LEVEL_$(1)),$(error no level for the late change $(1)))
+eco_build = build/$(call eco_level,$(1))_$(1)
+
+# The patched sources synthesized with the flow's own script into
+# build/LEVEL_NAME/synth, and the level's design file with its sources in
+# the patched copy, for sign-off
+eco-synth-%: eco-src-%
+	@mkdir -p $(call eco_build,$*)/synth/logs
+	cd $(call eco_src,$*) && LEVEL=$(call eco_level,$*) OUT_DIR=$(CURDIR)/$(call eco_build,$*)/synth \
+	  RTL_FILES="$$(python3 -c "import json; print(' '.join(f for f in json.load(open('designs/$(call eco_level,$*).json'))['files'] if not f.startswith('rtl/macros/')))")" \
+	  $(YOSYS) -q -l $(CURDIR)/$(call eco_build,$*)/synth/logs/1_synth.log -c $(CURDIR)/flow/scripts/synth.tcl \
+	  || { tail -20 $(CURDIR)/$(call eco_build,$*)/synth/logs/1_synth.log; exit 1; }
+	@cat $(call eco_build,$*)/synth/reports/1_synth.summary
+	sed -E 's#"((rtl|tb|tests|model|constraints|doc)/)#"$(call eco_src,$*)/\1#g' designs/$(call eco_level,$*).json \
+	  > $(call eco_build,$*)/$(call eco_level,$*).json
+
+# The late change on a copy of the level's routed database
+# (ECO_DB_SOURCE: 5_2_eco by default, the base after its own ECO round,
+# which its 6_final.odb is made from; a database without detailed routes
+# needs ECO_DB_OPTIONS=ECO_SPEF=placement) by the ECO stage with the patch:
+# the new synthesis is compared with the database register by register, the
+# changed cones are copied in, new registers join existing clock leaves and
+# scan chains, then repair and the incremental route as in eco-LEVEL. It
+# writes build/LEVEL_NAME/5_2_eco.odb, and 1_synth.v for sign-off's
+# equivalence check. ECO_DB_OPTIONS passes settings to the stage, such as
+# ECO_STOP_BEFORE_DROUTE=1 or ECO_SPEF=placement.
+eco-db-%: eco-synth-%
+	@mkdir -p $(call eco_build,$*)/logs
+	cp build/$(call eco_level,$*)/$(ECO_DB_SOURCE).odb $(call eco_build,$*)/$(ECO_DB_SOURCE).odb
+	@echo "eco-db-$*: started $$(date +%T)"
+	LEVEL=$(call eco_level,$*) BUILD_DIR=$(call eco_build,$*) FLOW_THREADS=$(FLOW_THREADS) \
+	  ECO_NAME=$* ECO_NETLIST=$(call eco_build,$*)/synth/1_synth.v ECO_SOURCE_STAGE=$(ECO_DB_SOURCE) $(ECO_DB_OPTIONS) \
+	  $(OPENROAD) -no_init -exit flow/scripts/eco.tcl > $(call eco_build,$*)/logs/5_2_eco.log 2>&1 \
+	  || { tail -20 $(call eco_build,$*)/logs/5_2_eco.log; exit 1; }
+	@echo "eco-db-$*: finished $$(date +%T)"
+	@cat $(call eco_build,$*)/reports/5_2_eco*.summary
+
+# The copy and the synthesis stay after a run
+.PRECIOUS: eco-src-% eco-synth-%
+
+# The revision's final database, DEF and GDS from the ECO stage's database
+eco-final-%:
+	@test -f $(call eco_build,$*)/5_2_eco.odb || { echo "eco-final-$*: run make eco-db-$* first"; exit 1; }
+	@mkdir -p $(call eco_build,$*)/logs
+	LEVEL=$(call eco_level,$*) BUILD_DIR=$(call eco_build,$*) FLOW_THREADS=$(FLOW_THREADS) FINAL_SOURCE=5_2_eco \
+	  $(OPENROAD) -no_init -exit flow/scripts/final.tcl > $(call eco_build,$*)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(call eco_build,$*)/logs/6_final.log; exit 1; }
+	@cat $(call eco_build,$*)/reports/6_final.summary

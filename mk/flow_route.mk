@@ -12,11 +12,11 @@ CTS_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/cts.tcl flow/scripts/restitch
   $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.odb)
 GROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/global_route.tcl flow/scripts/mend_hold.tcl build/$(1)/4_cts.odb
 DROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/detail_route.tcl build/$(1)/5_1_global_route.odb
-ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/mend_hold.tcl build/$(1)/5_route.odb
+ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/mend_hold.tcl flow/scripts/eco_patch.tcl scripts/eco_compare.py \
+  build/$(1)/5_route.odb
 # Levels whose routed database goes through the ECO stage before the final
-# one; the others go from the detailed route straight to the final stage.
-# None does yet: the stage has run on the partitions by hand only.
-ECO_LEVELS :=
+# one; the others go from the detailed route straight to the final stage
+ECO_LEVELS := mce_slice mce_combiner
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),5_2_eco,5_route)
 FINAL_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/final.tcl flow/scripts/stream.py build/$(1)/$(call final_source,$(1)).odb \
   $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.gds)

@@ -1,35 +1,80 @@
-# ECO on the routed database: the fixes that the routed timing calls for,
-# then an incremental global and detailed route of the nets they touch
-#  - each scan_out port passes an AND with test_mode, so that it reads 0 in
-#    functional mode (a chain's last flop may have no reset, and the
-#    four-state check read the ports unknown after reset)
-#  - clock gates whose enable misses setup move later in the tree
-#  - setup repair on the worst paths, hold repair, and a delay cell at each
-#    hold endpoint that repair leaves
+# ECO round on the routed database: a late change where one is given, timing
+# repair against extracted parasitics, then legalization and routing of
+# what changed
 source [file join [file dirname [info script]] after_place.tcl]
-source [file join $flow_dir scripts skew_clock_gates.tcl]
 source [file join $flow_dir scripts mend_hold.tcl]
-load_built_stage 5_route
-set block [ord::get_db_block]
+source [file join $flow_dir scripts eco_patch.tcl]
+set started [clock seconds]
+set source_stage [expr {[info exists ::env(ECO_SOURCE_STAGE)] ? $::env(ECO_SOURCE_STAGE) : "5_route"}]
+set parasitics [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+set stop_before_route [expr {[info exists ::env(ECO_STOP_BEFORE_DROUTE)] && $::env(ECO_STOP_BEFORE_DROUTE)}]
 
-# Extracted parasitics at both corners, as the final stage reads them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set eco_spef [file join $build_dir 5_2_eco_before.spef]
-write_spef $eco_spef
-foreach corner $corner_names {
-  read_spef -name $corner -corner $corner $eco_spef
+# Extracted parasitics, read for each corner as sign-off reads them. They
+# are extracted in a session of their own before this one loads the
+# database, because extract_parasitics drops the router's patches from the
+# database that it runs on, and the detailed router then found markers all
+# over the block. ECO_SPEF names a SPEF that is already there instead, or
+# is placement for a database that has no detailed route yet.
+if {$parasitics eq ""} {
+  set parasitics [file join $build_dir 5_2_eco_before.spef]
+  set extraction [file join $build_dir 5_2_eco_extract.tcl]
+  set script [open $extraction w]
+  puts $script [list read_db [file join $build_dir $source_stage.odb]]
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]]
+  puts $script [list write_spef $parasitics]
+  close $script
+  exec [info nameofexecutable] -no_init -exit $extraction >@ stdout 2>@ stderr
 }
-write_timing_reports 5_2_eco_before
 
-# Each net's pins and their cells' places, to find what the ECO changes
+load_built_stage $source_stage
+set block [ord::get_db_block]
+set db [ord::get_db]
+remove_fillers
+
+# A net that carries a port's name but is no longer the port's net (a scan
+# output gated or buffered after the tree) is renamed, as the final stage
+# does, or the netlist that the patch compares would join the two
+foreach bterm [$block getBTerms] {
+  set stale [$block findNet [$bterm getName]]
+  if {$stale ne "NULL" && $stale ne [$bterm getNet]} {
+    $stale rename "[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]inner"
+    puts "Net [$bterm getName] renamed to [$stale getName]"
+  }
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Total overflow in the global router's last congestion report, or -1
+# where it printed none
+proc route_overflow {log} {
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log]
+  if {![llength $totals]} {
+    return -1
+  }
+  return [lindex $totals end]
+}
+
+# Each net's pins with their cells' masters and places, to find the nets
+# that the ECO changes
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]@[[$inst getMaster] getName]"
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [$inst getOrient] [[$inst getMaster] getName]]
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -38,42 +83,250 @@ proc net_signatures {} {
   }
   return $signatures
 }
-set before [net_signatures]
-set fixed_insts {}
+set nets_before [net_signatures]
+set insts_before {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed_insts $inst
+  dict set insts_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    dict lappend pins_before [$bterm getName] [[$bpin getBBox] ll] [[$bpin getBBox] ur]
   }
 }
 
+# Global routing as the global route stage sets it up
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+if {[info exists route_adjustments]} {
+  foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
+set allow [expr {[info exists route_allow_congestion] && $route_allow_congestion ? "-allow_congestion" : ""}]
 global_route -start_incremental
 
-source [file join $flow_dir scripts gate_scan_outputs.tcl]
-gate_scan_outputs
-global_connect
+# The late change (ECO_NAME, with the flow's synthesis of its patched
+# sources in ECO_NETLIST). It goes in ahead of any parasitics, since repair
+# stops (EST-0104) on nets that were changed after an estimate and outside
+# its own incremental update.
+set eco_counts {}
+if {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne ""} {
+  set eco_counts [eco_patch $::env(ECO_NAME) $::env(ECO_NETLIST)]
+  file copy -force $::env(ECO_NETLIST) [file join $build_dir 1_synth.v]
+}
 
-# Clock gates, then setup and hold
-skew_clock_gates 35 0
-repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations 200
+# Extracted parasitics for every net of the database; the nets that the
+# patch made get estimates from placement. read_spef -name would leave the
+# corners without any parasitics in this OpenSTA, and repair then saw no
+# wires at all.
+estimate_parasitics -placement
+if {$parasitics ne "placement"} {
+  foreach corner $corner_names {
+    read_spef -corner $corner $parasitics
+  }
+}
+write_timing_reports 5_2_eco_before
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "ECO before repair: setup WNS %.3f ns, hold WNS %.3f ns" $setup_before $hold_before]
+
+# SRAMs and the clock tree are frozen: repair leaves them alone
+set frozen {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set output [output_net $inst]
+  if {[$master isBlock] || ($output ne "" && [$output getSigType] eq "CLOCK")} {
+    lappend frozen $inst
+  }
+}
+foreach inst $frozen {
+  $inst setDoNotTouch 1
+}
+puts "ECO: [llength $frozen] SRAMs and clock tree cells kept as they are"
+
+# Nets that repair changes are estimated from their global route, the
+# others keep their extracted parasitics
+if {$parasitics ne "placement"} {
+  est::set_parasitics_src detailed_routing
+}
+
+# Setup on the worst paths, then hold. Buffers in place stay, since a
+# later ECO's frozen placement counts a removed cell as moved. Setup repair
+# inserts no buffers: on the slice its buffering stopped at a net whose
+# global route, rebuilt from the routed database, reached only one of its
+# two pins (RSZ-0074).
+# An output port driven straight from logic gets a buffer, as sign-off asks
+# (the scan output's test-mode gate drives its port)
+if {![info exists ::env(ECO_NAME)] || $::env(ECO_NAME) eq ""} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        # By hand: insert_buffer stopped in the detailed placer (signal 8
+        # in pointOffMacro) on the routed combiner
+        set driver [$iterm getInst]
+        set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_port_$name]
+        set inner [odb::dbNet_create $block eco_port_${name}_in]
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "ECO: buffer on output [$bterm getName], driven by [$driver getName]"
+      }
+    }
+  }
+  # Slew and capacitance on the extracted wires
+  repair_design
+}
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -repair_tns 0 -max_iterations 200
 repair_hold
 mend_hold 2 0
+set setup_repaired [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_repaired [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "ECO after repair: setup WNS %.3f ns, hold WNS %.3f ns" $setup_repaired $hold_repaired]
+
+# New cells by where they came from, and resized ones
+set classes {}
+set resized {}
+set new_places {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name]} {
+    if {[string match holdmend_* $name]} {
+      dict lappend classes "hold mend" $inst
+    } elseif {[string match hold* $name]} {
+      dict lappend classes "hold repair" $inst
+    } elseif {[info exists ::env(ECO_NAME)] && [string match $::env(ECO_NAME)_* $name] || [string match *_reg $name]} {
+      dict lappend classes "late change" $inst
+    } else {
+      dict lappend classes "setup repair" $inst
+    }
+    dict set new_places $name [list [$inst getLocation] [$inst getOrient]]
+  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $insts_before $name] 0]} {
+    dict set resized $name 1
+  }
+}
+set removed 0
+foreach name [dict keys $insts_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
 
 # Only new and resized cells move
-foreach inst $fixed_insts {
-  $inst setPlacementStatus LOCKED
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name] && ![dict exists $resized $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
-foreach inst $fixed_insts {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach inst $frozen {
+  $inst setDoNotTouch 0
+}
+
+# Added and moved instances by class. A cell that was there before has
+# moved when its place or orientation differs from the stage's start; a
+# new one when legalization took it from where repair or the patch put it.
+set moved_before 0
+set moved_resized 0
+set moved_frozen 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name]} {
+    continue
+  }
+  lassign [dict get $insts_before $name] master location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved_before
+    if {[dict exists $resized $name]} {
+      incr moved_resized
+    }
+  }
+}
+foreach inst $frozen {
+  if {![dict exists $insts_before [$inst getName]]} {
+    continue
+  }
+  lassign [dict get $insts_before [$inst getName]] master location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient || [[$inst getMaster] getName] ne $master} {
+    incr moved_frozen
+  }
+}
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    lappend shapes [[$bpin getBBox] ll] [[$bpin getBBox] ur]
+  }
+  if {![dict exists $pins_before [$bterm getName]] || [dict get $pins_before [$bterm getName]] ne $shapes} {
+    incr moved_pins
+  }
+}
+set added_total 0
+foreach class {"late change" "setup repair" "hold repair" "hold mend"} {
+  set added 0
+  set legalized 0
+  if {[dict exists $classes $class]} {
+    foreach inst [dict get $classes $class] {
+      incr added
+      if {[list [$inst getLocation] [$inst getOrient]] ne [dict get $new_places [$inst getName]]} {
+        incr legalized
+      }
+    }
+  }
+  puts [format "ECO %s: %d instances added, %d moved by legalization" $class $added $legalized]
+  dict set eco_counts "added_[string map {{ } _} $class]" $added
+  incr added_total $added
+}
+# Placed cells as sign-off counts them, without SRAMs, taps and fill
+set placed 0
+dict for {name item} $insts_before {
+  set master [$db findMaster [lindex $item 0]]
+  if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+    incr placed
+  }
+}
+puts [format "ECO resized: %d instances, %d of them moved" [dict size $resized] $moved_resized]
+puts [format "ECO unchanged: %d instances moved" [expr {$moved_before - $moved_resized}]]
+puts [format "ECO removed: %d instances" $removed]
+puts [format "ECO moved: %d of %d placed instances (%.2f%%)" $moved_before $placed [expr {100.0 * $moved_before / $placed}]]
+puts "ECO frozen: $moved_frozen SRAMs and clock tree cells changed or moved, $moved_pins pins moved"
+dict set eco_counts cells_added $added_total
+dict set eco_counts resized [dict size $resized]
+dict set eco_counts removed $removed
+dict set eco_counts moved $moved_before
+dict set eco_counts moved_pct [format %.2f [expr {100.0 * $moved_before / $placed}]]
+dict set eco_counts frozen_changed $moved_frozen
+dict set eco_counts pins_moved $moved_pins
+dict set eco_counts setup_before_ns [format %.3f $setup_before]
+dict set eco_counts hold_before_ns [format %.3f $hold_before]
+dict set eco_counts setup_repaired_ns [format %.3f $setup_repaired]
+dict set eco_counts hold_repaired_ns [format %.3f $hold_repaired]
+if {$moved_frozen || $moved_pins} {
+  error "the ECO changed $moved_frozen frozen cells and moved $moved_pins pins"
+}
 
 # Nets whose pins changed or moved lose their wires
-set after [net_signatures]
+set nets_after [net_signatures]
 set rerouted 0
+set rerouted_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+  if {[$net isSpecial] || ([dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name])} {
     continue
   }
   set wire [$net getWire]
@@ -81,18 +334,145 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
   incr rerouted
+  lappend rerouted_nets $net
 }
 puts "ECO: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file [stage_report 5_2_eco_congestion.rpt]
 
-detailed_route -output_drc [stage_report 5_2_eco_drc.rpt] -verbose 1
+# Verbose, so that the router prints its congestion report
+utl::teeStringBegin
+global_route -end_incremental -verbose {*}$allow -congestion_report_file [stage_report 5_2_eco_congestion.rpt]
+set route_log [utl::teeStringEnd]
+set overflow [route_overflow $route_log]
+puts "ECO: incremental global route overflow $overflow"
+dict set eco_counts rerouted_nets $rerouted
+dict set eco_counts groute_overflow $overflow
+
+# Rerouted nets by their highest layer, since a frozen M5 or M6 takes only
+# nets kept below it
+set top_layers {}
+foreach net $rerouted_nets {
+  set top ""
+  set top_number 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if {[$layer getRoutingLevel] > $top_number} {
+      set top_number [$layer getRoutingLevel]
+      set top [$layer getName]
+    }
+  }
+  if {$top ne ""} {
+    dict incr top_layers $top
+  }
+}
+puts "ECO: rerouted nets by their highest layer: $top_layers"
+dict set eco_counts rerouted_top_layers "\"$top_layers\""
+
+# Stop ahead of the detailed route (ECO_STOP_BEFORE_DROUTE=1): the database
+# as the detailed router would get it. Its timing is the one that repair
+# left, so nets of cells that legalization moved keep their earlier
+# estimates.
+if {$stop_before_route} {
+  write_db [file join $build_dir 5_2_eco_groute.odb]
+  write_timing_reports 5_2_eco_groute
+  dict set eco_counts minutes [expr {([clock seconds] - $started) / 60}]
+  write_summary 5_2_eco_groute $eco_counts
+  if {$overflow != 0} {
+    error "the incremental global route left $overflow overflow"
+  }
+  exit
+}
+if {$overflow != 0} {
+  error "the incremental global route left $overflow overflow"
+}
+
+# The detailed router takes every net that has guides through track
+# assignment again, over its wires. Only the nets without wires keep their
+# guides. A pin of an untouched net that the router then finds without
+# access (DRT-1231) has its net's wires taken away too, and the route is
+# run again.
+set extra 0
+for {set attempt 1} {1} {incr attempt} {
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[llength [$net getGuides]]} {
+      incr guided
+    }
+  }
+  puts "ECO detailed route, attempt $attempt: $guided nets with guides"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc [stage_report 5_2_eco_drc.rpt] -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt >= 5 || ![llength $pins]} {
+    error "the ECO's detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 on $pin, which is on no net"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr extra
+      puts "ECO: [[$iterm getNet] getName] routed again for its pin $pin"
+    }
+  }
+  # Guides for the nets that lost their wires. The incremental route
+  # writes guides only for nets whose pins changed, and a full global route
+  # of a routed database routes only the nets without wires.
+  global_route -congestion_iterations $iterations {*}$allow -congestion_report_file [stage_report 5_2_eco_congestion.rpt]
+}
 set violations [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file [stage_report 5_2_eco_antennas.rpt]]
 
-check_supplies
-write_db [file join $build_dir 5_2_eco.odb]
-write_summary 5_2_eco [list router_violations $violations antenna_nets $antenna_nets \
-  scan_gates $scan_gates rerouted_nets $rerouted]
-if {$violations > 0} {
-  error "the ECO's detailed route left $violations violations"
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    puts "Unrouted net: [$net getName]"
+    incr open_nets
+  }
 }
+if {$violations > 0 || $antenna_nets > 0 || $open_nets > 0} {
+  write_db [file join $build_dir 5_2_eco_failed.odb]
+  error "the ECO's route left $violations violations, $antenna_nets antenna nets and $open_nets unrouted nets"
+}
+
+# Filler back in every gap, each threshold flavour with its own
+set fillers {}
+foreach flavour $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+
+# Database before extraction, which drops the router's patches
+write_db [file join $build_dir 5_2_eco.db.tmp]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef [file join $build_dir 5_2_eco.spef]
+write_spef $spef
+foreach corner $corner_names {
+  read_spef -corner $corner $spef
+}
+write_timing_reports 5_2_eco
+write_summary 5_2_eco [dict merge $eco_counts [list extra_rerouted_nets $extra \
+  router_violations $violations antenna_nets $antenna_nets unrouted_nets $open_nets \
+  minutes [expr {([clock seconds] - $started) / 60}]]]
+
+# The database last, so that make sees a complete stage
+file rename -force [file join $build_dir 5_2_eco.db.tmp] [file join $build_dir 5_2_eco.odb]

@@ -116,6 +116,37 @@ if {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne ""} {
   file copy -force $::env(ECO_NETLIST) [file join $build_dir 1_synth.v]
 }
 
+# An output port driven straight from logic gets a buffer, as sign-off asks
+# (the scan output's test-mode gate drives its port). This comes ahead of
+# the parasitics too, for the same reason as the patch. Tie cells of the
+# constant outputs stay as they are.
+if {![info exists ::env(ECO_NAME)] || $::env(ECO_NAME) eq ""} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set driver_master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && ![string match BUF* $driver_master] && ![string match TIE* $driver_master]} {
+        # By hand: insert_buffer stopped in the detailed placer (signal 8
+        # in pointOffMacro) on the routed combiner
+        set driver [$iterm getInst]
+        set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_port_$name]
+        set inner [odb::dbNet_create $block eco_port_${name}_in]
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "ECO: buffer on output [$bterm getName], driven by [$driver getName]"
+      }
+    }
+  }
+}
+
 # Extracted parasitics for every net of the database; the nets that the
 # patch made get estimates from placement. read_spef -name would leave the
 # corners without any parasitics in this OpenSTA, and repair then saw no
@@ -156,32 +187,7 @@ if {$parasitics ne "placement"} {
 # inserts no buffers: on the slice its buffering stopped at a net whose
 # global route, rebuilt from the routed database, reached only one of its
 # two pins (RSZ-0074).
-# An output port driven straight from logic gets a buffer, as sign-off asks
-# (the scan output's test-mode gate drives its port)
 if {![info exists ::env(ECO_NAME)] || $::env(ECO_NAME) eq ""} {
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        # By hand: insert_buffer stopped in the detailed placer (signal 8
-        # in pointOffMacro) on the routed combiner
-        set driver [$iterm getInst]
-        set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_port_$name]
-        set inner [odb::dbNet_create $block eco_port_${name}_in]
-        $iterm disconnect
-        $iterm connect $inner
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}[$driver getLocation]
-        $buffer setPlacementStatus PLACED
-        puts "ECO: buffer on output [$bterm getName], driven by [$driver getName]"
-      }
-    }
-  }
   # Slew and capacitance on the extracted wires
   repair_design
 }

@@ -176,6 +176,14 @@ foreach inst $frozen {
 }
 puts "ECO: [llength $frozen] SRAMs and clock tree cells kept as they are"
 
+# Slew and capacitance on the extracted wires. Its new nets take estimates
+# from placement: from their global routes, rebuilt from the routed
+# database, it stopped on the combiner at a net whose route reached only one
+# of its pins (RSZ-0074).
+if {![info exists ::env(ECO_NAME)] || $::env(ECO_NAME) eq ""} {
+  repair_design
+}
+
 # Nets that repair changes are estimated from their global route, the
 # others keep their extracted parasitics
 if {$parasitics ne "placement"} {
@@ -187,10 +195,6 @@ if {$parasitics ne "placement"} {
 # inserts no buffers: on the slice its buffering stopped at a net whose
 # global route, rebuilt from the routed database, reached only one of its
 # two pins (RSZ-0074).
-if {![info exists ::env(ECO_NAME)] || $::env(ECO_NAME) eq ""} {
-  # Slew and capacitance on the extracted wires
-  repair_design
-}
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -repair_tns 0 -max_iterations 200
 repair_hold
 mend_hold 2 0

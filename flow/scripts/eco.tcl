@@ -171,8 +171,13 @@ foreach inst [$block getInsts] {
     lappend frozen $inst
   }
 }
+# Only the tree's cells are marked: a marked SRAM refuses a buffer ahead of
+# its inputs (RSZ-3006 on the combiner's bank write data), and the SRAMs'
+# places are checked below with the rest of the frozen cells
 foreach inst $frozen {
-  $inst setDoNotTouch 1
+  if {![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+  }
 }
 puts "ECO: [llength $frozen] SRAMs and clock tree cells kept as they are"
 

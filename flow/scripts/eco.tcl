@@ -244,6 +244,17 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A site of padding each side of the new cells, so that they do not take
+# the access points of the pins beside them (DRT-1231 on the slice)
+set new_names {}
+foreach inst [$block getInsts] {
+  if {![dict exists $insts_before [$inst getName]]} {
+    lappend new_names [$inst getName]
+  }
+}
+if {[llength $new_names]} {
+  set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -429,6 +440,9 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 5 || ![llength $pins]} {
     error "the ECO's detailed route failed: $message"
   }
+  # New cells beside the pin's cell move away with more padding, and
+  # their nets are routed again too
+  set neighbours {}
   foreach {line pin} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -440,6 +454,40 @@ for {set attempt 1} {1} {incr attempt} {
       incr extra
       puts "ECO: [[$iterm getNet] getName] routed again for its pin $pin"
     }
+    set box [[$iterm getInst] getBBox]
+    set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    foreach name $new_names {
+      set other [$block findInst $name]
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] &&
+          [$other_box xMin] < [$box xMax] + $reach && [$other_box xMax] > [$box xMin] - $reach} {
+        dict set neighbours $name 1
+      }
+    }
+  }
+  if {[dict size $neighbours]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $neighbours [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set_placement_padding -instances [get_cells [dict keys $neighbours]] -left 3 -right 3
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach name [dict keys $neighbours] {
+      foreach pin_of_cell [[$block findInst $name] getITerms] {
+        set net [$pin_of_cell getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr extra
+        }
+      }
+    }
+    puts "ECO: [dict size $neighbours] new cells moved from beside the pins: [dict keys $neighbours]"
   }
   # Guides for the nets that lost their wires. The incremental route
   # writes guides only for nets whose pins changed, and a full global route

@@ -438,6 +438,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
   if {$attempt >= 5 || ![llength $pins]} {
+    write_db [file join $build_dir 5_2_eco_failed.odb]
     error "the ECO's detailed route failed: $message"
   }
   # New cells beside the pin's cell move away with more padding, and
@@ -456,6 +457,24 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set box [[$iterm getInst] getBBox]
     set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    # The wires of the nets of every cell around the pin go too: on the
+    # slice the pin stayed without access after its own net lost its wires,
+    # with no new cell beside it
+    set window [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < [$box yMax] + $window && [$other_box yMax] > [$box yMin] - $window &&
+          [$other_box xMin] < [$box xMax] + $window && [$other_box xMax] > [$box xMin] - $window} {
+        foreach other_pin [$other getITerms] {
+          set net [$other_pin getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr extra
+            puts "ECO: [$net getName] routed again, beside the pin $pin"
+          }
+        }
+      }
+    }
     foreach name $new_names {
       set other [$block findInst $name]
       set other_box [$other getBBox]

@@ -430,8 +430,11 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   puts "ECO detailed route, attempt $attempt: $guided nets with guides"
+  # Twenty iterations at most: on the combiner the route stood at 16
+  # violations from its fifth iteration to its eleventh, and the database
+  # with its markers is worth more than the remaining 53
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc [stage_report 5_2_eco_drc.rpt] -verbose 1} message]
+  set failed [catch {detailed_route -output_drc [stage_report 5_2_eco_drc.rpt] -droute_end_iter 20 -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     break

@@ -33,14 +33,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Load completions from the four slices and their credits: one top register stage away
-set load_inputs [get_ports {ld*_valid ld*_entry[*] ld*_first ld*_last ld*_status[*] ld*_data[*]}]
+set load_inputs [get_ports {ld*_valid ld*_upper ld*_entry[*] ld*_first ld*_last ld*_status[*] ld*_data[*]}]
 set_input_delay {*}$outside -max 150 $load_inputs
 set_input_delay {*}$outside -min 0 $load_inputs
 set_output_delay {*}$outside -max 150 [get_ports ld*_credit]
 set_output_delay {*}$outside -min 0 [get_ports ld*_credit]
 
 # Results, north: to the top's result register
-set result_outputs [get_ports {res_valid res_slice[*] res_entry[*] res_status[*] res_data[*]}]
+set result_outputs [get_ports {res_valid res_upper res_slice[*] res_entry[*] res_status[*] res_data[*]}]
 set_output_delay {*}$outside -max 150 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 

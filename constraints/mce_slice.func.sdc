@@ -60,7 +60,7 @@ set_input_delay {*}$outside -min 0 [get_ports rsp_ready]
 
 # Combiner link, south: one top register stage in the channel
 set link_inputs [get_ports cmb_credit]
-set link_outputs [get_ports {cmb_valid cmb_entry[*] cmb_first cmb_last cmb_status[*] cmb_data[*]}]
+set link_outputs [get_ports {cmb_valid cmb_upper cmb_entry[*] cmb_first cmb_last cmb_status[*] cmb_data[*]}]
 set_input_delay {*}$outside -max 150 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 150 $link_outputs
@@ -68,7 +68,7 @@ set_output_delay {*}$outside -min 0 $link_outputs
 
 # Results, table bus, slice number and reset, south: from registers in the
 # top's centre column, which reach the south row over the whole die height
-set centre_inputs [get_ports {res_valid res_entry[*] res_status[*] res_data[*] tbl_valid tbl_beat[*] slice_id[*] rst_n}]
+set centre_inputs [get_ports {res_valid res_upper res_entry[*] res_status[*] res_data[*] tbl_valid tbl_beat[*] slice_id[*] rst_n}]
 set_input_delay {*}$outside -max 300 $centre_inputs
 set_input_delay {*}$outside -min 0 $centre_inputs
 set_output_delay {*}$outside -max 300 [get_ports {tbl_done tbl_beat_out[*]}]

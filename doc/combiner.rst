@@ -8,7 +8,9 @@ for every ``{slice, entry}``. On the last completion of an entry the sum goes
 back on ``res``. The partition is built with eight lane adders
 (``LANES`` = 8), so a completion passes in two halves on consecutive cycles,
 and the combiner takes one completion every two cycles, also when every
-completion belongs to one entry. The sum of a tag can then be needed again
+completion belongs to one entry. The links carry eight lanes a cycle to
+match, so a completion arrives on ``ld{k}`` and its result leaves on ``res``
+as two beats, lanes 0 to 7 first. The sum of a tag can then be needed again
 before it has been written back, and forward paths cover that case.
 
 The partition holds four input buffers, a round-robin pick, the partial
@@ -25,7 +27,8 @@ flow stitches the chain.
    * - ``mce_combiner``
      - pick, pipeline registers, forward selection, result register
    * - ``mce_combiner_buffer``
-     - one slice's input buffer: eight places, pointers, credit register
+     - one slice's input buffer: eight places of two halves, beat register,
+       pointers, credit register
    * - ``mce_bf16_adder``, ``mce_bf16_align``
      - one lane adder and its alignment shifter
    * - ``mce_combiner_status``
@@ -43,20 +46,20 @@ Ports
      - Dir
      - Width
      - Description
-   * - ``ld{k}_valid``, ``ld{k}_entry``, ``ld{k}_first``, ``ld{k}_last``,
-       ``ld{k}_status``, ``ld{k}_data``
+   * - ``ld{k}_valid``, ``ld{k}_upper``, ``ld{k}_entry``, ``ld{k}_first``,
+       ``ld{k}_last``, ``ld{k}_status``, ``ld{k}_data``
      - in
-     - 1, 5, 1, 1, 2, 256
-     - completions of slice k, a one-cycle pulse each, k = 0 to 3
+     - 1, 1, 5, 1, 1, 2, 128
+     - completions of slice k, k = 0 to 3, a lower and an upper beat each
    * - ``ld{k}_credit``
      - out
      - 1
      - one pulse for every completion taken out of buffer k
-   * - ``res_valid``, ``res_slice``, ``res_entry``, ``res_status``,
-       ``res_data``
+   * - ``res_valid``, ``res_upper``, ``res_slice``, ``res_entry``,
+       ``res_status``, ``res_data``
      - out
-     - 1, 2, 5, 2, 256
-     - one result, a one-cycle pulse
+     - 1, 1, 2, 5, 2, 128
+     - results, a lower and an upper beat each
    * - ``stat_word``
      - out
      - 32
@@ -71,33 +74,66 @@ Ports
      - 1
      - ``rst_n`` is the synchronized core reset
 
+The interface chapter (Partition ports) defines the beats. The widths in the
+table are those of the 8-lane build. With 16 lanes ``ld{k}_data`` and
+``res_data`` are 256 bits, every completion and result is one beat,
+``ld{k}_upper`` is ignored and ``res_upper`` is tied low.
+
 Every output comes from a register, and ``stat_word`` bits 31:12 and 7:4 are
-tied to 0. The ``ld{k}`` data, entry and marks go straight into the place
-registers of the buffer. ``ld{k}_valid`` goes to the buffer's pointers, the
-overrun flag and the clock-gate enables of its places, through the write
-pointer decode and the full check.
+tied to 0. The ``ld{k}`` inputs go straight into registers. Data, entry and
+marks go into the place registers of the buffer, and ``ld{k}_valid`` and
+``ld{k}_upper`` into its beat register.
 
 Buffers and credits
 -------------------
 
 Each slice has a buffer of eight places (``mce_pkg::CREDITS``), one for each
-credit that the slice holds after reset. A pulse on ``ld{k}_valid`` writes the
-place at the write pointer. The pick takes places in the order they were
-written, and the data of a completion is read one edge after its pick, at the
-same edge that releases the place. ``ld{k}_credit`` is set by that edge, so it
-is high in the cycle after the data was read, once for each completion.
+credit that the slice holds after reset. A place holds a whole completion in
+two registers, each behind its own clock gate: the entry, the marks and the
+lower half of the data in one, the upper half in the other.
 
-In the engine the credit loop is seven edges long at 16 lanes: the slice's
-``cmb`` register, the top's stage, the place write, the pick, the release,
-the top's stage back and the slice's credit counter. Eight places would keep
-one slice sending a completion every cycle. At 8 lanes the place is released
-one edge later, after the second half, and the loop is eight edges long,
-which still leaves the credits ahead of the combiner's one completion every
-two cycles.
+The free place at the write pointer loads the link at every edge, whether
+``ld{k}_valid`` is high or not. The beat register keeps ``ld{k}_valid`` and
+``ld{k}_upper`` of the same edge, and two more registers keep whether that
+place was open or the buffer full. A lower beat that was written into an open
+place starts a completion. In the next cycle the gate of that place's
+upper half is open instead, the upper beat is written there, and the write
+pointer moves on at the same edge. The gate enables therefore come from the
+beat register, the pointers and the counts, never from an input port in the
+same cycle. The price is that the free place at the write pointer (137 flops
+at 8 lanes) is clocked in every idle cycle of its link.
 
-A pulse that arrives while all eight places are in use is dropped and sets
-the slice's overrun flag. A slice that follows its credits never sees this.
-A place released at an edge takes a new pulse from the next edge on.
+The buffer relies on the framing of the interface chapter. A beat with
+``ld{k}_upper`` high never starts a completion, and the beat that follows a
+lower beat is written into the upper half whatever its ``ld{k}_upper``.
+
+A completion can be picked at the edge after its lower beat, which is the
+edge that writes its upper beat, because the upper half is read two edges
+later. The pick takes places in the order they were written. The lower half
+is read one edge after the pick, and the upper half one edge later, at the
+edge that releases the place. ``ld{k}_credit`` is set by that edge, so it is
+high in the cycle after the upper half was read, once for each completion.
+
+With 16 lanes every beat is a whole completion, and the places have no upper
+half. The place after the write pointer is
+opened in the cycle after a beat, so a completion can arrive every cycle, and
+the place is released one edge after the pick.
+
+In the engine the credit loop is eight edges long at 8 lanes: the slice's
+``cmb`` register, the top's stage, the lower beat into the place, the pick
+(with the upper beat), the second half, the release, the top's stage back and
+the slice's credit counter. A credit spent on a completion is back in the
+slice eight cycles later, in which time a slice alone sends four completions
+at one every two cycles. So eight credits keep one slice at the combiner's
+rate, and would still do so with a loop of up to 16 edges. At 16 lanes the
+loop is seven edges, and eight credits keep one slice sending a completion
+every cycle. The unit testbench checks both, with a slice that never waits
+for a credit.
+
+A lower beat that arrives while all eight places are in use is dropped, its
+upper beat is not written, and the slice's overrun flag is set one edge
+later. A slice that follows its credits never sees this. A place released at
+an edge takes a new lower beat from the next edge on.
 
 Pick and pipeline
 -----------------
@@ -108,43 +144,73 @@ this is one completion a cycle whenever any buffer holds one. With 8 lanes
 the cycle after a pick carries the second half of the picked completion, and
 the pick waits, so it serves one completion every two cycles.
 
-Edges are counted for one completion at 16 lanes whose ``ld`` pulse was
-written into its buffer at edge -1. At 8 lanes the first half follows the
-same edges and the second half follows one edge behind it. The place is then
-released at edge 2, and ``res_valid`` is set at edge 4, with the second half.
+Edges are counted for one completion that meets an idle combiner, whose lower
+beat (with 16 lanes its only beat) was written into its buffer at edge -1.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - What happens
+     - 8 lanes
+     - 16 lanes
    * - -1
-     - the pulse is written into a place of the buffer
+     - the lower beat is written into a place, with the entry and marks
+     - the beat is written into a place
    * - 0
-     - pick; the tag ``{slice, entry}`` is compared with the three operations
-       ahead; the partial banks are read at ``{slice, entry}`` (not for a
-       first completion); the pick register (s0) is loaded
+     - the upper beat is written into the place's upper half; pick; the
+       tag ``{slice, entry, half}`` is compared with the three operations
+       ahead; banks 0 and 1 are read at ``{slice, entry}`` (not for a first
+       completion); the pick register (s0) is loaded with the first half
+     - pick; the tag ``{slice, entry}`` is compared with the three
+       operations ahead; the four banks are read (not for a first
+       completion); s0 is loaded
    * - 1
+     - the lower half is read into the data register; the partial register
+       is loaded from the bank output or from a forward path; s0 takes the
+       second half, and banks 2 and 3 are read
      - the place's data is read into the data register and the place is
-       released (credit); the partial register is loaded from the bank
-       output or from a forward path
+       released (credit); the partial register is loaded
    * - 2
+     - the sum register is loaded with the first half's sum; the upper half
+       is read and the place is released (credit)
      - the sum register is loaded with partial plus data (the data itself
        for a first completion)
    * - 3
-     - the banks are written with the sum (not for a last completion); the
-       result register is loaded for a last completion, and ``res_valid``
-       is set
+     - the first half's sum is written to banks 0 and 1 (not for a last
+       completion); for a last completion it goes into the result register
+       and the lower result beat is set; the sum register takes the second
+       half
+     - the banks are written with the sum (not for a last completion); for a
+       last completion the result register is loaded and ``res_valid`` is
+       set
+   * - 4
+     - the second half's sum is written to banks 2 and 3 (not for a last
+       completion), or leaves as the upper result beat
+     -
 
-So a completion that meets empty buffers leaves as a result four cycles after
-its ``ld`` pulse at 16 lanes, and five at 8 lanes. The SRAM read edge takes
-its address straight from the pick,
-and its data is registered at the next edge, which leaves the 240 ps of the
-bank's read path and the forward select to a whole cycle.
+So a completion that meets an idle combiner puts its lower result beat on
+``res`` four cycles after its lower beat arrived, and its upper result beat
+five cycles after it. At 16 lanes the result leaves four cycles after the
+beat. The SRAM read edge takes its address straight from the pick, and its
+data is registered at the next edge, which leaves the 240 ps of the bank's
+read path and the forward select to a whole cycle.
 
 The banks are not read for a first completion and not written for a last
 one. A last completion ends the entry, and the next use of the entry starts
 with a first completion, which needs no partial.
+
+Results
+-------
+
+A result leaves from the result register, which is as wide as the sum
+register (128 bits at 8 lanes). The first half's sum of a last completion enters it at edge 3,
+with ``res_valid`` set and ``res_upper`` low, and the second half's sum at
+edge 4, with ``res_upper`` high. ``res_slice``, ``res_entry`` and
+``res_status`` come from the pipeline registers of each half, which hold the
+same values, so they are equal on both beats. The second half always follows
+the first one edge behind, so the upper beat always comes in the cycle after
+its lower beat. At 16 lanes the register holds all sixteen lanes, every
+result is one beat, and ``res_upper`` is low.
 
 Results leave in the order in which their last completions were picked. For
 one slice that is the order in which the slice sent them.
@@ -152,7 +218,7 @@ one slice that is the order in which the slice sent them.
 Forward paths
 -------------
 
-A sum is written back at edge 3 of its completion, so the three completions
+A sum is written back at edge 3 of its operation, so the three operations
 picked just before a completion of the same tag have sums that the banks do
 not hold yet when it reads them at its edge 0. The tag is compared with the
 tags in the pick register, the data stage and the sum stage when it is
@@ -183,7 +249,8 @@ the first row and the lanes' copies of its select are then idle.
 For the third row the result register takes the sum at edge 0 although the
 completion is not a last one. It is loaded whenever a last completion or a
 completion picked at that edge needs it, so ``res_data`` is meaningful only
-with ``res_valid``. A bank read and write of one word at the same edge
+with ``res_valid``. The forwarded sum is always the one loaded at the edge
+before, so at 8 lanes one register of a half serves both halves. A bank read and write of one word at the same edge
 (third row) is never used, so the macro's behaviour in that case does not
 matter.
 
@@ -254,14 +321,14 @@ Status word
      -
    * - 11:8
      - overrun
-     - a pulse on ``ld{k}_valid`` found buffer k full
+     - a lower beat on ``ld{k}`` found buffer k full
 
 A NaN stays a NaN through every later addition, so the invalid flag is set
 exactly when some addition of the result's reduction returned the canonical
 NaN. A result made of one completion passes its data unchanged and never sets
-the flag, even if a lane is a NaN. The invalid flag is set by the edge that
-sets ``res_valid``, and the overrun flag by the edge that drops the pulse. A
-flag set and cleared at the same edge stays set.
+the flag, even if a lane is a NaN. The invalid flag is set by the edge of the
+upper result beat, and the overrun flag one edge after the dropped lower
+beat. A flag set and cleared at the same edge stays set.
 
 Lane count
 ----------
@@ -272,9 +339,10 @@ consecutive cycles, lanes 0 to 7 first, through the same eight adders. The
 first half reads and writes banks 0 and 1, the second banks 2 and 3, at the
 same address. Forwarding compares ``{slice, entry, half}``, so a completion's
 halves never forward to each other. The place is released, and the credit
-returned, after the second half's data is read. The result leaves with the
-second half, and the invalid flag covers both halves. The combiner then takes
-one completion every two cycles.
+returned, after the second half's data is read. The result leaves as two
+beats, one for each half, and the invalid flag covers both halves. The
+combiner then takes one completion every two cycles, which is also what the
+128-bit links carry.
 
 The lane count was planned at 16 and set to 8 after the RTL freeze, because
 the design synthesized to twice its planned size. The flow's synthesis gave
@@ -283,30 +351,37 @@ gives 34,413 at 8. The requirements accept 8 to 16 lanes after trial
 synthesis. At 8 the combiner takes one completion every two cycles, so
 ``reduce_rate_pct`` and ``slice_reduce_rate_pct`` of the top-level testbench
 cannot exceed 50, and the specification's limits ask for at least 49. A
-16-lane build needs only the default of ``LANES`` set to 16, since the
-partition is built from its default, and ``LANES`` = 16 in the testbench
-package. The unit testbench runs both counts.
+16-lane build needs the default of ``LANES`` set to 16, since the partition
+is built from its default, ``LANES`` = 16 in the testbench package, and the
+slices' ``LINK_BEATS`` at 1 (interface chapter, Partition ports). Its links
+are 256 bits wide again, so the frozen pin file, which has the 128-bit ports
+of the 8-lane build, does not fit it. The unit testbench runs both counts.
 
 Reset
 -----
 
-The retimed core reset clears the buffer pointers and counts, the pipeline's
-valid bits, the round-robin pointer, ``res_valid``, the credit registers and
-the status flags. Data registers have no reset, and the banks keep their
-contents, which no first completion reads. The retime adds one edge, so the
-first edge at which the combiner takes a pulse is the second one at which
-``rst_n`` is seen high. Results and credits of the edge that first sees
-``rst_n`` low are still given; from the next edge on, outputs stay low until
-the reset ends.
+The retimed core reset clears the buffer pointers and counts, the registers
+that keep whether a place was open, the pipeline's valid bits, the
+round-robin pointer, ``res_valid``, the credit registers and the status
+flags. Data registers and the beat registers have no reset, because a beat
+counts only with an open place, and the banks keep their contents, which no
+first completion reads. The retime
+adds one edge, so the first edge at which the combiner takes a lower beat is
+the second one at which ``rst_n`` is seen high. Results and credits of the
+edge that first sees ``rst_n`` low are still given; from the next edge on,
+outputs stay low until the reset ends. A result whose lower beat leaves at
+that edge therefore has no upper beat, and a completion whose lower beat
+arrived at it is dropped.
 
 Clock gating
 ------------
 
-Every place of every buffer, the data and partial registers, the sum register
-and each half of the result register sit behind their own
-``mce_clock_gate``, enabled only when they load. The gates open in scan with
-``scan_en | test_mode``. With 8 lanes that is 37 gates, and with 16 lanes
-36, since the result register then has one half.
+Each half of every place, the data and partial registers, the sum register
+and the result register sit behind their own ``mce_clock_gate``, enabled only
+when they load. The free place at the write pointer of each buffer loads in
+every cycle (Buffers and credits). The gates open in scan with ``scan_en |
+test_mode``. With 8 lanes that is 68 gates, and with 16 lanes 36, since the
+places then have one half.
 
 Size
 ----
@@ -323,25 +398,31 @@ select was tried at 16 lanes only.
      - 8 lanes
      - 16 lanes
    * - cells, with the four banks
-     - 34,226
-     - 44,087
+     - 33,616
+     - 43,408
    * - flops
-     - 9,255
-     - 9,647
+     - 9,135
+     - 9,659
    * - clock gates
-     - 37
+     - 68
      - 36
    * - setup slack, register to register, no wires
-     - 94 ps
-     - 120 ps
+     - 153 ps
+     - 114 ps
    * - the same with the forward select merged into one register
      -
      - 67 ps
 
-The input buffers hold 8,480 of the flops (4 slices, 8 places, 265 bits), and
-the data read of the 32 places is the largest block of logic after the
-adders. Halving the lanes removes eight adders and 392 flops, but not the
-buffers.
+The places of the input buffers hold 8,480 of the flops (4 slices, 8 places,
+265 bits), and the data read of the 32 places is the largest block of logic
+after the adders. Halving the lanes removes eight adders and 524 flops, but
+not the buffers. With the 128-bit links the 8-lane build has 111 flops fewer
+than with 256-bit links (the result register lost a half, and the beat
+registers came in) and 446 cells fewer, and 31 more clock gates (32 for the
+upper halves of the places, one fewer for the result register). Its worst
+path now runs from a beat register through the pick into the forward
+selection, while at 16 lanes it runs through a lane adder into the sum
+register.
 
 Unit testbench
 --------------
@@ -357,10 +438,15 @@ first operand against every second operand whose exponent lies 1 above to 12
 below it (235 million pairs).
 
 ``tb_mce_combiner`` drives all four ``ld`` links from slice models that keep
-credits with the engine's seven-edge loop, sums every entry with the same
-reference in the order sent, and checks each result, its order within the
-slice, every credit, the buffer occupancy and the status word at every edge.
-It runs at ``LANES`` 16 and 8 with three seeds each, in these phases:
+credits with the engine's loop (Buffers and credits). At 8 lanes every
+completion is sent as a lower and an upper beat. Idle cycles carry random
+data, marks and ``ld{k}_upper``, and at 16 lanes ``ld{k}_upper`` is random on
+every beat. The bench sums every entry with the same reference in the order
+sent, and checks at every edge each result beat bit for bit, the framing of
+``res`` (an upper beat in exactly the cycle after each lower beat, with equal
+slice, entry and status), the order of results within the slice, every
+credit, the buffer occupancy and the status word. It runs at ``LANES`` 16 and
+8 with three seeds each, in these phases:
 
 .. list-table::
    :header-rows: 1
@@ -368,15 +454,18 @@ It runs at ``LANES`` 16 and 8 with three seeds each, in these phases:
    * - Phase
      - Checks
    * - first edge after reset
-     - a pulse at the first edge after the retimed reset is taken
+     - a lower beat at the first edge after the retimed reset is taken, and
+       its result beats leave 4 and 5 edges after it (one beat after 4 at 16
+       lanes)
    * - special values
      - lanes drawn from zeros, subnormals, infinities, NaNs, the largest
        values and ties, on every slice
    * - tag distance 1 to 4
-     - one slice, one completion a cycle over d entries in turn; the run
+     - one slice, completions back to back over d entries in turn; the run
        fails unless the expected forward path is used
    * - idle gap 1 to 3
-     - one tag with idle cycles between its completions
+     - one tag with idle cycles after each completion's last beat; the run
+       fails unless the expected forward path, or none, is used
    * - entry restarted at once
      - a first completion right behind the last one of the same entry
    * - four slices at full rate
@@ -384,18 +473,23 @@ It runs at ``LANES`` 16 and 8 with three seeds each, in these phases:
        lanes, 0.49 to 0.51 with 8
    * - one tag back to back
      - one slice, 1,000 completions of one entry, at least 0.98 a cycle with
-       16 lanes, 0.49 to 0.51 with 8
+       16 lanes, 0.49 to 0.51 with 8, and no cycle waiting for a credit
+   * - each slice alone
+     - each slice in turn, 400 completions over 32 entries, the same rates
+       and no cycle waiting for a credit
    * - random mixes
      - random rates, entry pools and values, random status clears
    * - status word and clear
      - invalid flags per slice, clears, a clear at the edge that sets
    * - overrun
-     - pulses sent without credit into a full buffer are dropped, and only
-       that slice's flag is set
+     - completions sent without credit into a full buffer are dropped, and
+       only that slice's flag is set, one edge after the lower beat
    * - reset in mid-traffic
-     - no output during reset, traffic again after it
+     - no output during reset, traffic again after it; a result cut after
+       its lower beat by the reset is no error
 
 On the 8-lane default, ``make -C tests/unit/combiner`` checked 7,116,580
-adder pairs without an error, and ``tb_mce_combiner`` passed at both lane
-counts with seeds 1 to 3. Both rate phases took 1.000 completions a cycle at
-16 lanes and 0.500 at 8.
+adder pairs without an error. With the 128-bit links, ``make -C
+tests/unit/combiner sim`` passed ``tb_mce_combiner`` at both lane counts with
+seeds 1 to 3. Every rate phase took 1.000 completions a cycle at 16 lanes and
+0.500 at 8, without a cycle waiting for a credit where one slice sent alone.

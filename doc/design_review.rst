@@ -276,6 +276,89 @@ reviewer's.
      - "One cycle later than without the stage".
      - bench store latency figures
 
+Links in two beats
+------------------
+
+The replanned top still did not route, because the combiner's 256-bit links
+and results need more tracks at the centre column's cuts than the channels
+and the M6 bands give (runs/top_capacity.rst). The links between the slices
+and the combiner were therefore planned at 128 data bits, one completion in
+two beats, which the eight-lane combiner takes at the same rate. The changed
+plan and the requirements went to a reviewer with no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Member completions of loads arrive one a cycle while credits last, but
+       each takes two cycles on ``cmb``. The second of two loads in a row has
+       no slot on the link, and with ``cpl_ready`` registered the slice cannot
+       stop it.
+     - serious
+     - A link queue of two places in the slice, counted in the registered
+       ``cpl_ready`` decision as a fourth resource; stores never use it.
+     - slice unit bench (loads in a row, link queue bound, loads and stores,
+       store latency 3 cycles) and bench ``slice_reduce`` and ``workload``
+       (reduce rates)
+   * - L2
+     - The plan also turned the slices' link pins to the edge facing the
+       centre column, which puts the combiner links off the slice's south
+       edge that the requirements give them.
+     - serious
+     - Dropped from the plan: the pins stay on the south edge.
+     - frozen pin files; floorplan check in CI (pin sides)
+   * - L3
+     - The plan's track count is its own estimate; the router holds back
+       part of every layer.
+     - medium
+     - A trial global route of the top with the upper 128 bits of every
+       link and result taken off converged before the change was made, and
+       the region plan now counts the router's tracks.
+     - runs/top_capacity.rst (trials ``top_t2/f`` and ``top_t2/g``)
+   * - L4
+     - With the second beat the credit loop grows by one edge; fewer than
+       eight places would hold one slice below one completion every two
+       cycles.
+     - medium
+     - The combiner keeps eight places a slice.
+     - combiner unit bench (one slice alone); bench ``slice_reduce``
+   * - L5
+     - A beat that carries no mark of its half is taken for the wrong half
+       after a reset between the beats, and a result beat without
+       ``res_slice`` reaches every slice's queue.
+     - serious
+     - Each link has an upper bit, and entry, marks, status and
+       ``res_slice`` stand on both beats.
+     - slice, combiner and top unit benches (framing checks, resets between
+       the beats); bench link monitor
+   * - L6
+     - A result that is gathered into a register before it enters the queue
+       costs the load's requester completion one cycle.
+     - low
+     - Each result beat is written straight into its half of the result
+       place.
+     - slice unit bench (last result beat to ``rsp`` in 2 edges)
+   * - L7
+     - The sixteen-lane build, which takes one completion a cycle, would lose
+       half its rate on 128-bit links.
+     - medium
+     - The link width follows ``LANES`` and ``LINK_BEATS``; with sixteen
+       lanes the links stay 256 bits wide and carry one beat.
+     - slice unit bench with ``LINK_BEATS`` 1; top unit bench with sixteen
+       lanes
+   * - L8
+     - The late change ECO 1 is a patch on the slice's RTL, which this
+       change edits, so it may no longer apply or may patch the old logic.
+     - medium
+     - The patches were made again on the changed RTL with the same lines.
+     - ``make eco-src-eco1``, ``make eco-bench-eco1``, ``make eco-bench-eco2``
+
 Late change ECO 1
 -----------------
 

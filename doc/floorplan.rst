@@ -372,6 +372,13 @@ driven by tie cells at the top's pins or at the partition pins that read
 them, and inputs that the engine ignores are not wired on (Constant bits,
 below). Every port still has its pin.
 
+The links between the slices and the combiner carry a completion or result in
+two beats of 128 bits (interface chapter, Partition ports). A link with its
+credit is the valid, the upper bit, entry, first, last, bit 0 of the status,
+128 data bits and the credit, 139 wires. A result to one slice is the valid,
+the upper bit, entry, status and 128 data bits, 137 wires. With 256-bit data
+they were 266 and 264, so each is 127 wires narrower.
+
 .. list-table:: Wire groups
    :header-rows: 1
 
@@ -397,11 +404,11 @@ below). Every port still has its pin.
      - west pins (slices 1 and 3 through a register stage in the west
        margin)
    * - link k, with its credit
-     - 266
+     - 139
      - slice k, middle of the south edge
      - combiner south edge, through ``u_link{k}`` in the open area
    * - result to slice k
-     - 264
+     - 137
      - ``u_result_north`` or ``u_result_south`` in the open area
      - slice k, middle of the south edge
    * - table bus and test of slice k
@@ -462,15 +469,15 @@ there. No region is planned above 75%.
      - 35.37 free and 11.88
      - 552 and 696
      - ``rsp1``, link 1, result to slice 1, table bus and test of slice 1
-     - 845
-     - 68%
+     - 591
+     - 47%
    * - band of ``u_slice3`` and south margin
      - 35.37 free and 16.20
      - 552 and 949
      - ``rsp3``, link 3, result to slice 3, table bus and test of slice 3,
        ``cpl2``
-     - 1,123
-     - 75%
+     - 869
+     - 58%
 
 .. list-table:: Cut at the west column's east edge
    :header-rows: 1
@@ -483,13 +490,13 @@ there. No region is planned above 75%.
    * - band of ``u_slice0`` and middle channel
      - 1,248
      - ``rsp1``, link 0, result to slice 0, table bus and test of slice 0
-     - 845
-     - 68%
+     - 591
+     - 47%
    * - band of ``u_slice2`` and south margin
      - 1,501
      - ``rsp3``, link 2, result to slice 2, table bus and test of slice 2
-     - 845
-     - 56%
+     - 591
+     - 39%
 
 .. list-table:: Other regions
    :header-rows: 1
@@ -546,8 +553,26 @@ there. No region is planned above 75%.
      - 143.0 wide
      - 9,180
      - ``req1``, links and results of both rows, ``cpl2``
-     - about 2,300
-     - 25%
+     - about 1,400
+     - 15%
+
+Every region at the two cuts holds one link and one result, so each count
+there is 254 wires lower than with 256-bit data: at the east cut 845 - 254 =
+591 and 1,123 - 254 = 869, and at the west cut 591 in both regions. The open
+area is crossed by the four links, the result bus from the combiner and the
+results of the north row, seven buses of 127 wires less, so about 2,300 -
+889 = 1,400.
+
+The global router holds back 25% of the tracks on M2 to M5 and 10% on M6 and
+M7 (the flow's layer adjustments), which leaves about 1,080 of the 1,248 raw
+tracks in the band of ``u_slice0`` and the middle channel and about 1,190 of
+the 1,501 in the band of ``u_slice3`` and the south margin. In the router's
+terms the fullest regions are therefore at 55% (591 wires) and 73% (869),
+against 78% and 94% with 256-bit data. These are plan figures. No global
+route of the top has run with the narrower links, and the trials that took
+the upper 128 data bits of every link and result off a placed top are in the
+record of the top's wiring capacity (The top's wiring capacity: trial global
+routes, What-if of the first change).
 
 The routes that this gives, group by group:
 
@@ -650,8 +675,9 @@ Outline
 The die height is the sum of the regions at the east cut: the south
 margin, the south row, a middle channel of 11.88 um (44 rows), the north
 row and the north margin. The south margin is what the south row's wires
-need beyond the band of ``u_slice3`` at 75%: 1,123 wires on 1,497 tracks,
-less 552 in the band, at 58.6 tracks a micron, 16.20 um (60 rows). The north
+need beyond the band of ``u_slice3`` at 75%. With 256-bit links that was
+1,123 wires on 1,497 tracks, less 552 in the band, at 58.6 tracks a micron,
+16.20 um (60 rows), and the figures below are from that outline. The north
 margin holds the combiner's 12.96 um above the north row, its 1.08 um
 keep-out and the 278 ``cpl0`` wires at 75% (6.33 um), 20.52 um (76 rows).
 That is 2 x 106.11 + 16.20 + 11.88 + 20.52 = 260.82 um, and the die is
@@ -659,6 +685,15 @@ That is 2 x 106.11 + 16.20 + 11.88 + 20.52 = 260.82 um, and the die is
 503.82 x 251.91 um. The growth is the combiner's overhang: at 8 lanes it is
 still 13 um taller than a slice, and the wires that cross above it need
 their own height.
+
+The floorplan script counts these wires from the partitions' pins, so on
+abstracts with 128-bit links it derives a lower south margin: 869 wires at
+75% need 1,159 tracks, less 552 in the band, 10.35 um, so 39 rows
+(10.53 um). The die then becomes 510.30 x 255.15 um, and the band of
+``u_slice3`` with the south margin is again at 75% of its raw tracks. That
+is about 90% of the router's tracks, close to the 94% at which the top with
+256-bit links did not route. The 73% above holds only with the south margin
+at 16.20 um.
 
 The columns need 2 x 157.032 um of slices, two 11.934 um channels, which
 stay under 12 um after ``place_macro`` moves a partition by up to 24 nm onto

@@ -512,20 +512,21 @@ one.
      - Dir
      - Width
      - Description
-   * - ``cmb_valid``, ``cmb_entry``, ``cmb_first``, ``cmb_last``,
-       ``cmb_status``, ``cmb_data``
+   * - ``cmb_valid``, ``cmb_upper``, ``cmb_entry``, ``cmb_first``,
+       ``cmb_last``, ``cmb_status``, ``cmb_data``
      - out
-     - 1, 5, 1, 1, 2, 256
-     - load completions for the combiner; ``cmb_status`` of a last completion
-       is the entry's merged status
+     - 1, 1, 5, 1, 1, 2, 128
+     - load completions for the combiner, two beats each; ``cmb_status`` of a
+       last completion is the entry's merged status
    * - ``cmb_credit``
      - in
      - 1
      - one pulse returns one place of the slice's combiner input buffer
-   * - ``res_valid``, ``res_entry``, ``res_status``, ``res_data``
+   * - ``res_valid``, ``res_upper``, ``res_entry``, ``res_status``,
+       ``res_data``
      - in
-     - 1, 5, 2, 256
-     - load results from the combiner
+     - 1, 1, 5, 2, 128
+     - load results from the combiner, two beats each
    * - ``tbl_valid``, ``tbl_beat``
      - in
      - 1, 16
@@ -544,10 +545,30 @@ one.
      - 1
      - ``rst_n`` is the synchronized core reset
 
-``cmb_valid`` is a one-cycle pulse for each load completion, sent only while
-the slice holds a credit. The slice holds 8 credits after reset, one for each
-place of its input buffer in the combiner. ``res_valid`` is a one-cycle pulse,
-and the slice always has a place for it. Neither link has a ready.
+The combiner adds eight lanes a cycle, so the links between the slices and
+the combiner carry eight lanes (128 bits) a cycle, and a load completion or
+result crosses in two beats on consecutive cycles. The lower beat
+(``cmb_upper`` or ``res_upper`` low) carries lanes 0 to 7, bits 127:0 of the
+completion's data, and the upper beat lanes 8 to 15, bits 255:128. Entry,
+marks, status and (on ``res``) slice are the same on both beats. A beat never
+comes alone: an upper beat always follows its lower beat in the next cycle,
+and a lower beat is never followed by another lower beat. The same links
+carry at one completion every two cycles what the combiner can take, so the
+reduce rates stay as they are.
+
+``cmb_valid`` is high for the two beats of each load completion, which is sent
+only while the slice holds a credit. A completion uses one credit. The slice
+holds 8 credits after reset, one for each place of its input buffer in the
+combiner. ``res_valid`` is high for the two beats of each result, and the
+slice always has a place for it: the lower beat is written into the lower half
+of that place and the upper beat into its upper half. Neither link has a
+ready.
+
+The partitions keep a build with sixteen lanes (``LANES`` of the combiner and
+``LINK_BEATS`` of the slice, 1 for that build). It has 256-bit ``cmb_data``
+and ``res_data``, one beat per completion with ``cmb_upper`` and
+``res_upper`` low, and takes one completion a cycle. The engine is built with
+eight lanes and two beats.
 
 A table command is a burst on consecutive cycles with ``tbl_valid`` high:
 beat 0 is the command, ``{write, target[2:0], 4'b0, index[7:0]}``, and a
@@ -558,9 +579,10 @@ controller sends the next command only after the fourth answer beat. A write
 has taken effect in the slice by its first answer beat.
 
 ``mce_combiner`` (instance ``u_combiner``) has, for k = 0 to 3,
-``ld{k}_valid``, ``ld{k}_entry``, ``ld{k}_first``, ``ld{k}_last``,
-``ld{k}_status``, ``ld{k}_data`` in and ``ld{k}_credit`` out; ``res_valid``,
-``res_slice[1:0]``, ``res_entry``, ``res_status``, ``res_data`` out;
+``ld{k}_valid``, ``ld{k}_upper``, ``ld{k}_entry``, ``ld{k}_first``,
+``ld{k}_last``, ``ld{k}_status``, ``ld{k}_data[127:0]`` in and
+``ld{k}_credit`` out; ``res_valid``, ``res_upper``, ``res_slice[1:0]``,
+``res_entry``, ``res_status``, ``res_data[127:0]`` out;
 ``stat_word[31:0]`` out and ``stat_clear[3:0]`` in; and ``clk``, ``rst_n``,
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``. It adds eight BF16
 lanes a cycle, so it takes one load completion every two cycles, picked from
@@ -569,5 +591,7 @@ the four links in turn, and sums it in two halves.
 The top puts one register stage on each link between a slice and the
 combiner, in each direction: ``cmb_*`` to ``ld{k}_*``, ``ld{k}_credit`` to
 ``cmb_credit``, and ``res_*`` to every slice, with ``res_valid`` of slice k
-set when ``res_slice`` is k. The table bus also has one register stage in each
+set when ``res_slice`` is k. The stages pass both beats one cycle later each, so
+the beats stay on consecutive cycles. They carry every field unchanged but for
+bit 1 of ``cmb_status``, which is always 0 and reaches the combiner as 0. The table bus also has one register stage in each
 direction. ``stat_clear`` bits are one-cycle pulses.

@@ -435,8 +435,8 @@ The unit is built from six modules.
    * - Module
      - Contents
    * - ``mce_slice_track``
-     - completion ingress register, combiner link and credits, ``cpl_ready``,
-       status flags
+     - completion ingress register, combiner link with its queue, credits,
+       ``cpl_ready``, status flags
    * - ``mce_slice_count``
      - tracking table and count loop
    * - ``mce_slice_alloc``
@@ -462,10 +462,12 @@ Edges are counted from the edge at which ``cpl`` accepts the completion.
      - ingress register takes ``cls``, ``tag``, ``status``, ``slice`` and the data
    * - 1
      - tracking entry updated; the classified completion is registered, and a
-       counted load completion is on ``cmb`` from this edge
+       counted load completion starts on ``cmb`` with its lower beat, or
+       joins the link queue when the link is busy
    * - 2
      - the requester completion of a store whose last member completion this
-       was is loaded into the ``rsp`` output register
+       was is loaded into the ``rsp`` output register; the upper beat of a
+       load completion started at edge 1 is on ``cmb``
    * - 3
      - that completion is transferred on ``rsp`` when ``rsp_ready`` is high
 
@@ -475,7 +477,7 @@ completion, one cycle inside the bound of 4.
 Nothing that has been accepted waits for anything else. Every resource that a
 completion may need after edge 0 is held before ``cpl_ready`` is raised, so a
 store completion never sits behind a load completion that is waiting for a
-combiner credit.
+combiner credit or for the link. Stores do not use the link or its queue.
 
 Tracking table
 ~~~~~~~~~~~~~~
@@ -561,18 +563,77 @@ traffic never sees this hold.
 Combiner link and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A counted load completion is on ``cmb`` for one cycle from edge 1:
-``cmb_entry``, ``cmb_first``, ``cmb_last``, ``cmb_status`` and the data.
+The combiner adds eight lanes a cycle, so a counted load completion goes to
+it on ``cmb`` in two beats on consecutive cycles (``LINK_BEATS`` of 2). The
+lower beat has ``cmb_upper`` low and carries data bits 127:0 (lanes 0 to 7),
+and the upper beat has ``cmb_upper`` high and carries bits 255:128 (lanes 8
+to 15). ``cmb_valid`` is high for both beats, and ``cmb_entry``,
+``cmb_first``, ``cmb_last`` and ``cmb_status`` are the same on both.
 ``cmb_status`` is the entry's merged status so far (0 or 1), so on the last
 completion it is the merged status of the request. Bit 1 of ``cmb_status`` is
 always 0.
 
-The slice starts with 8 credits, one per place of its input buffer in the
-combiner, and each ``cmb_valid`` uses one. A returned credit (``cmb_credit``)
-counts in the same cycle, because it comes straight from the top's register
-stage. A credit then serves one completion every 8 cycles.
+``cpl`` accepts up to one completion a cycle, and the link carries one every
+two cycles, so a load completion that is classified while the link is busy
+waits in the link queue. The queue has ``LINK_DEPTH`` (2) places of 264 bits
+each (entry, both marks, status and all 256 data bits). At every edge the
+output registers take the queue's head, or, when the queue is empty, the
+completion that is being classified, which then starts on ``cmb`` at edge 1
+as before. After a lower beat the output data registers take the upper half
+from a 128-bit register loaded with the lower beat, and the header registers
+hold. Completions leave in the order in which they were counted, so the first
+and last marks of an entry reach the combiner in order. Every ``cmb`` output
+comes from a register, and the clock gates of the queue and the output
+registers follow registers only.
 
-.. list-table:: Credit loop
+With load completions offered at one a cycle on an idle slice, the link is
+busy in every cycle from the first completion on, and ``cpl_ready`` lets one
+load completion in every second cycle.
+
+.. list-table:: Single-member loads offered at one a cycle
+   :header-rows: 1
+
+   * - Edge
+     - Accepted
+     - ``cmb`` after the edge
+     - Link queue after the edge
+   * - 0
+     - A
+     -
+     -
+   * - 1
+     - B
+     - A lower
+     -
+   * - 2
+     - C
+     - A upper
+     - B
+   * - 3
+     - D
+     - B lower
+     - C
+   * - 4
+     - E
+     - B upper
+     - C, D
+   * - 5
+     -
+     - C lower
+     - D, E
+   * - 6
+     - F
+     - C upper
+     - D, E
+
+The slice starts with 8 credits, one per place of its input buffer in the
+combiner. A completion uses one credit, for both beats. The credit is counted
+one edge after the completion was classified, from the count loop's output
+register, whether the completion is then on ``cmb`` or in the link queue, so
+the buffer can never be overrun. A returned credit (``cmb_credit``) counts in
+the same cycle, because it comes straight from the top's register stage.
+
+.. list-table:: Credit loop, link idle
    :header-rows: 1
 
    * - Edge
@@ -582,28 +643,40 @@ stage. A credit then serves one completion every 8 cycles.
    * - a
      - completion accepted
    * - a+1
-     - on ``cmb``
+     - lower beat on ``cmb``
    * - a+2
-     - top register stage
+     - upper beat on ``cmb``; lower beat in the top register stage
    * - a+3
-     - written into the combiner's input buffer
+     - lower beat written into the combiner's input buffer
    * - a+4
-     - picked
+     - picked, lower half read; upper beat written
    * - a+5
-     - place released, credit register set
+     - upper half read
    * - a+6
-     - top register stage; ``cmb_credit`` is high in the next cycle
+     - place released, credit register set
    * - a+7
+     - top register stage; ``cmb_credit`` is high in the next cycle
+   * - a+8
      - ``cpl_ready`` is raised again with this credit
 
-With 8 credits one slice can therefore forward one load completion every
-cycle, as long as the combiner picks a completion one edge after it was
-written and releases its place one edge later, as ``mce_combiner`` does.
+A credit therefore serves one completion every 9 cycles, or every 13 when the
+completion waited 4 cycles in the link queue, as it does at the full rate of
+the example above. With 8 credits one slice alone can keep its link busy, as
+long as the combiner picks a completion one edge after its lower beat was
+written and releases the place one edge after reading the upper half, as
+``mce_combiner`` does.
+
+The partition keeps a build with sixteen lanes (``LINK_BEATS`` of 1). Its
+``cmb_data`` has 256 bits, each completion is one beat with ``cmb_upper`` low,
+and the link takes one completion a cycle. The link queue and the upper-half
+register are then left out, and the count loop's output registers drive
+``cmb`` directly, so a credit serves one completion every 8 cycles (a-1 to
+a+7, with the combiner picking at a+4 and releasing at a+5).
 
 Ingress ready
 ~~~~~~~~~~~~~
 
-``cpl_ready`` is a register. It is raised only when three resources are held
+``cpl_ready`` is a register. It is raised only when four resources are held
 for every completion that has been accepted but not yet classified: one in the
 ingress register, one that may be accepted at this edge and one that may be
 accepted at the next. Each is taken as the last completion of its class.
@@ -617,6 +690,10 @@ accepted at the next. Each is taken as the last completion of its class.
    * - combiner credit
      - every counted load completion
      - credits after this edge, including a returned one
+   * - link place
+     - every counted load completion
+     - ``LINK_DEPTH`` + 1 less the completions in the link queue, plus one
+       when the link starts a completion at this edge
    * - load-result place
      - a last load completion
      - places neither reserved nor holding a result after this edge
@@ -626,17 +703,58 @@ accepted at the next. Each is taken as the last completion of its class.
        queued and none as leaving
 
 The ingress register counts only when it holds a completion of that class
-(``cls`` 2 for the first two, 3 for the third). ``rsp_ready`` enters only the
+(``cls`` 2 for the first three, 3 for the fourth). ``rsp_ready`` enters only the
 result count, and only as the select between two precomputed results.
+
+The link count looks three edges ahead, to the classification of the
+completion that may be accepted at the next edge. A completion holds a link
+place, in the queue or in the output registers, until its upper beat has been
+sent. The one on ``cmb`` now has gone within two edges, and one that the link
+starts at this edge has gone by the third, so only the queue is counted, less
+that one. In the example above, in the cycle after edge 3, B's lower beat is
+on ``cmb``, the queue holds C, D is in the ingress register and ``cpl_ready``
+is high. That needs 1 + 3 places against 3, so ``cpl_ready`` falls at edge 4
+and nothing is accepted at edge 5. In the cycle after edge 4 the queue holds C
+and D, E is in the ingress register and C starts at edge 5, which needs 2 + 2
+places against 3 + 1, so ``cpl_ready`` rises again for F at edge 6. A
+load-class stray in the ingress register counts as both a need and a start,
+which cancel.
+
+With ``LINK_DEPTH`` of 2, up to three load completions in a row do not lower
+``cpl_ready`` while the loads stay within the link's rate on average, so the
+stores around them keep their rate. Four in a row, or loads faster than the
+link can carry, close the ingress for a cycle now and then, to stores as well.
+One place would give the same full load rate but would close the ingress for a
+cycle behind every two load completions in a row. In the unit testbench
+(seed 1), stores at one a cycle mixed with 10% loads never found the ingress
+closed by the link, and with half loads and half stores the link was busy in
+88% of the cycles.
 
 Load-result queue
 ~~~~~~~~~~~~~~~~~
 
-A last load completion reserves a place when it is forwarded, so the result on
-``res`` always finds one; ``res`` has no ready. Results are written straight
-from the link into the places, each behind its own clock gate, and leave in the
+A last load completion reserves a place when it is classified, so the result
+on ``res`` always finds one; ``res`` has no ready. A result comes in two beats
+on consecutive cycles, with ``res_valid`` high for both, ``res_upper`` low
+and then high, and the same ``res_entry`` and ``res_status``. Each beat is
+written straight from the ports into its half of the place at the write
+pointer: the lower beat with entry and status into the lower half, and the
+upper beat, data bits 255:128, into the upper half. Results leave in the
 order in which they came. The place is free again when its result is loaded
 into the ``rsp`` output register.
+
+No clock gate of the queue follows a port. Two registers record the beat taken
+at the last edge, a lower beat or a last beat (the upper beat, or with one
+beat every beat). The lower half of the place at the write pointer is open
+while a result is awaited (more places reserved than results complete) and
+the last beat was not a lower one. Its upper half is open in the cycle after a
+lower beat, which always carries the upper beat. The write pointer moves, and
+the result counts as complete, one edge after its last beat, from the
+registered flag. The place that a beat lands in and the head's valid bit
+already include that flag, so a result can be loaded into the ``rsp`` output
+register at the edge after its upper beat, as a one-beat result was. A place
+that holds a result is never opened, because while a result is awaited the
+write pointer stands on a free place.
 
 The depth is set by the loop from raising ``cpl_ready`` for a last load
 completion to raising it again with the same place. Let P be the number of
@@ -650,23 +768,28 @@ edges from the write into the combiner's input buffer to its result register.
    * - a-1
      - ``cpl_ready`` raised with a place held
    * - a to a+3
-     - accepted, forwarded, top stage, combiner input buffer
+     - accepted, lower beat on ``cmb``, top stage, combiner input buffer
    * - a+3+P
-     - combiner result register
+     - lower half in the combiner's result register
    * - a+4+P
-     - top register stage
+     - lower beat in the top register stage
    * - a+5+P
-     - written into the queue
+     - lower beat written into the queue
    * - a+6+P
+     - upper beat written into the queue
+   * - a+7+P
      - loaded into the ``rsp`` output register; the place counts as free
        in this cycle
 
-A place is therefore busy for P+7 cycles of each use. ``mce_combiner`` loads
-its result register four edges after the buffer write (pick, partial, sum,
-result), so P is 4 and 11 places would do. We use 12
-(``LOAD_RESULT_DEPTH``), which also covers a combiner one cycle slower. The
-unit testbench measured single-member loads at one a cycle for P of 4 and 5,
-12 in 13 cycles for P of 6 and 12 in 14 for P of 7, as the loop predicts.
+A place is therefore busy for P+8 cycles of each use, and last load
+completions come at most every second cycle, so (P+8)/2 places would do.
+``mce_combiner`` loads its result register four edges after the buffer write
+(pick, partial, sum, result), so P is 4 and 6 places would do. The queue
+keeps 8 places (``LOAD_RESULT_DEPTH``), which covers a combiner up to four
+cycles slower. The one-beat build keeps 12: there a place is busy for P+7
+cycles at up to one completion a cycle. The unit testbench measured
+single-member loads at one every two cycles for P of 4 to 8 with two beats,
+and 941 and 889 in 2,000 cycles for P of 9 and 10, as the loop predicts.
 
 Requester completions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -735,10 +858,13 @@ Reset of the tracking unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset clears ``busy`` and ``live`` of every entry, the credit count
-(back to 8), the queue pointers and counts, the output valid and the flags.
-``cpl_ready`` and ``alloc_avail`` are low during reset and rise one edge after
-it ends. Completions that arrive after the reset find no live entry and are
-dropped as strays.
+(back to 8), the queue pointers and counts, the output valid, the link's
+valid and upper bits, the result queue's beat flags and the status flags. A
+reset that comes between the two beats of a completion leaves its lower beat
+alone on ``cmb``. The combiner and the top's link stages take the same core
+reset and drop it. ``cpl_ready`` and ``alloc_avail`` are low during reset and
+rise one edge after it ends. Completions that arrive after the reset find no
+live entry and are dropped as strays.
 
 Registers and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -755,12 +881,26 @@ The wide register banks sit behind ``mce_clock_gate``, whose test enable is
    * - completion ingress
      - 270
      - ``cpl_ready``
-   * - ``cmb`` data
-     - 256
-     - a load-class completion in the ingress register
-   * - each load-result place
-     - 263
-     - ``res_valid`` and the write pointer at this place
+   * - ``cmb`` output registers (data and header)
+     - 136
+     - a lower beat on ``cmb``, a completion in the link queue or a
+       load-class completion in the ingress register
+   * - upper-half register
+     - 128
+     - no lower beat on ``cmb``, and a completion in the link queue or a
+       load-class completion in the ingress register
+   * - each link queue place
+     - 264
+     - a load-class completion in the ingress register while a lower beat is
+       on ``cmb`` or the queue is not empty, and the write pointer at this
+       place
+   * - lower half of each load-result place
+     - 135
+     - a result awaited, no lower beat taken at the last edge, and the beat
+       landing in this place
+   * - upper half of each load-result place
+     - 128
+     - a lower beat taken at the last edge, and the beat landing in this place
    * - ``rsp`` output register
      - 278
      - a completion waits to be sent (``rsp_ready`` then selects load or
@@ -769,10 +909,10 @@ The wide register banks sit behind ``mce_clock_gate``, whose test enable is
      - 15
      - open of this entry
 
-The load-result places are the only banks of the tracking unit whose enable
-follows a port in the same cycle. ``res_valid`` comes from a register in the
-top with a budget of 300 ps, and these enables passed with 85 ps or more at
-SS after routing in the second pass.
+Every enable comes from registers of the unit, so no clock gate follows a
+port in the same cycle. A link queue place is also written when the
+completion in the ingress register turns out to be a stray, which does no
+harm because only a counted completion moves the write pointer.
 
 Data registers have no reset. Control registers (valid bits, pointers,
 counts, ``busy``, ``live``, flags, ``cpl_ready``) have a synchronous reset.
@@ -786,9 +926,16 @@ Parameters of the tracking unit
    * - Parameter
      - Value
      - Set by
+   * - ``LINK_BEATS``
+     - 2
+     - beats per completion on ``cmb`` and ``res``; 1 for a combiner with
+       sixteen lanes
+   * - ``LINK_DEPTH``
+     - 2
+     - up to three load completions in a row without closing the ingress
    * - ``LOAD_RESULT_DEPTH``
-     - 12
-     - result loop, P+7 with P up to 5
+     - 8, 12 with one beat
+     - result loop, (P+8)/2 with P up to 8; with one beat P+7 with P up to 5
    * - ``STORE_DEPTH``
      - 4
      - stores at one a cycle
@@ -803,14 +950,19 @@ Verification of the tracking unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The unit testbench (``tests/unit/slice_track``, ``make -C
-tests/unit/slice_track SEED=n``) drives the unit with a stub request side, a
-member fabric and a stub combiner that has the timing of ``mce_combiner``
-(pick one edge after the buffer write, credit one edge later, result P edges
-after the write) and sums 16-bit lanes. A reference model of the tracking
-table decides at each acceptance whether the completion counts, and checks
-every requester completion (header, data, entry, and that it is not early),
-the flags cycle by cycle, ``live_count``, the allocation and the combiner's
-first marks and buffer occupancy.
+tests/unit/slice_track SEED=n``, with ``LINK_BEATS=1`` for the one-beat
+build) drives the unit with a stub request side, a member fabric and a stub
+combiner that has the timing of ``mce_combiner`` and sums 16-bit lanes. The
+stub picks a completion one edge after its lower beat was written into its
+buffer, reads the upper half one edge after the pick, returns the credit one
+edge after the last half was read, and sends the result P edges after the
+write, lower beat first. A reference model of the tracking table decides at
+each acceptance whether the completion counts, and checks every requester
+completion (header, data, entry, and that it is not early), the flags cycle
+by cycle, ``live_count``, the allocation and the combiner's first marks and
+buffer occupancy. Every beat on ``cmb`` is checked: an upper beat follows its
+lower beat in the next cycle with the same entry, marks and status, and no
+upper beat comes alone. The link queue is checked against its depth.
 
 .. list-table::
    :header-rows: 1
@@ -823,22 +975,32 @@ first marks and buffer occupancy.
    * - bursts
      - all members of a request answering on consecutive cycles
    * - single-member loads
-     - one slice alone at one load a cycle, at least 98% required
+     - one slice alone with loads offered at one a cycle: loads accepted in
+       at least 49% of the cycles (98% with one beat), beats on ``cmb`` in at
+       least 98%, and every result on ``rsp`` two edges after its last beat
+   * - loads and stores
+     - half loads and half stores at one a cycle, which fills the link; store
+       latency and the cycles in which the link closed the ingress
    * - stores with loads
      - stores at one a cycle with load results waiting, also after short
-       ``rsp_ready`` drops; store latency and load-side wait
+       ``rsp_ready`` drops; store latency, load-side wait and the cycles in
+       which the link closed the ingress
    * - credit stalls
-     - one credit returned every 4 cycles, as with four slices loading;
-       store latency
+     - the combiner picks this slice's completions in one turn of four, as
+       with four slices loading; store latency
    * - result queue full
      - ``rsp_ready`` low for 150 cycles at a time with a slow combiner
    * - core reset
-     - five resets in mid-traffic, old completions arriving after them, a
+     - eight resets in mid-traffic, three of them at the edge at which the
+       link starts a completion from its queue, so that the reset cuts it
+       after the lower beat; old completions arriving after the resets, a
        completion offered in the first cycle after each reset
 
-The stray kinds are a wrong slice, an entry that is not live, a slot beyond
-the count, a repeated slot, a wrong class, a refused entry and a completion
-sent before a reset. Twenty seeds passed.
+The slice has one reset, the core reset, so every reset of the testbench is a
+reset of that domain alone. The stray kinds are a wrong slice, an entry that
+is not live, a slot beyond the count, a repeated slot, a wrong class, a
+refused entry and a completion sent before a reset. Seeds 1 to 30 passed with
+two beats and with one.
 
 .. list-table:: Results of seed 1
    :header-rows: 1
@@ -847,21 +1009,43 @@ sent before a reset. Twenty seeds passed.
      - Measured
      - Bound
    * - single-member loads per cycle
+     - 50.0%
+     - at least 49%
+   * - cycles with a beat on ``cmb``, single-member loads
      - 100%
      - at least 98%
+   * - last result beat to requester completion
+     - 2 edges
+     - 2
    * - last store completion to requester completion
      - 3 cycles
      - 4
    * - load-side wait behind stores
      - 11 cycles
      - 16
+   * - cycles in which the link closed the ingress, stores with 10% loads
+     - 0
+     -
+   * - beats on ``cmb``, half loads and half stores
+     - 88%
+     -
+   * - completions cut after the lower beat by a reset
+     - 6
+     - at least 1
    * - load-result places used at most
      - 12 of 12
      -
 
-Twenty faults planted one at a time in the RTL were each caught by the
-testbench, among them a missing credit check, a wrong last detection, a missing
-slice check and clear taking priority over set.
+Twenty faults planted one at a time in the one-beat RTL were each caught by
+the testbench, among them a missing credit check, a wrong last detection, a
+missing slice check and clear taking priority over set. Twelve more, in the
+link and the result queue, were caught as well: the link place left out of
+``cpl_ready`` or counted one too many, the release at the third edge always
+counted, a first mark changed on the upper beat, the upper half taken from the
+lower, no upper beat, the queue passed over by a new completion, a completion
+sent without being queued, the write pointer moved on the lower beat, the
+upper half opened on any beat, a result place opened while no result is
+awaited, and the head valid one edge late.
 
 Timing and size of the tracking unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -869,20 +1053,42 @@ Timing and size of the tracking unit
 ``tests/unit/slice_track/quick_synth.tcl`` maps the unit with Yosys to ASAP7
 LVT cells at SS, and ``quick_sta.tcl`` times it with OpenSTA at 943 ps with
 28 ps of setup uncertainty, 5% derate, ideal clocks and the slice's port
-budgets.
+budgets. The table compares the unit with one 256-bit beat per completion, no link
+queue and 12 result places, as it was before the links were cut to 128 bits,
+with the two-beat unit and its 8 result places.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - One beat
+     - Two beats
    * - cells
-     - 14,904
+     - 14,111
+     - 13,430
    * - flops
-     - 4,994, of which 3,156 in the load-result queue
+     - 4,995
+     - 4,480
+   * - flops in the load-result queue
+     - 3,188
+     - 2,130
+   * - flops of the ``cmb`` link (queue, upper half, output registers)
+     - 256
+     - 800
    * - clock gates
-     - 47
+     - 55
+     - 62
    * - worst slack, register to register
-     - 336 ps
+     - 291 ps
+     - 268 ps
    * - worst slack, from ports
-     - 66 ps, ``rsp_ready`` (575 ps budget) to ``cpl_ready``
+     - -11 ps, ``rsp_ready`` (575 ps budget) to the store queue
+     - 62 ps, the same path
+
+The link queue's two places take 528 flops and the upper-half register 128,
+while ``cmb_data`` loses 128, and the result queue gives up four places
+(1,058 flops). Each load-result place gets a second clock gate for its upper
+half. The port path moves between quick syntheses of versions that differ only
+elsewhere, as ABC maps it for area. The link's own paths have at least 340 ps
+of slack (count loop to ``cmb_valid`` and to the queue places), and the
+result places' gate enables, which now come from registers, 540 ps.

@@ -7,7 +7,7 @@ table controller in ``clk``, the handshakes that carry table commands and the
 combiner status word between the two clocks, one register stage on every
 link between two partitions, and a skid stage on the requester completions of
 the east column, whose wires cross the die. The top's own logic is small
-(about 8,000 cells, 2,900 of them flops, in the flow's synthesis), and most of
+(about 7,000 cells, 2,400 of them flops, in the flow's synthesis), and most of
 it is the link and skid stages.
 
 .. list-table:: Modules of the top
@@ -401,6 +401,29 @@ the combiner's pins of that link. Valids and credits have a
 synchronous reset. Payload registers have none and load only with a valid,
 through ``mce_clock_gate`` with ``test_enable = scan_en | test_mode``.
 
+The combiner adds eight lanes a cycle, so a load completion crosses from a
+slice to the combiner, and a result back, in two beats of 128 bits on
+consecutive cycles (interface chapter, Partition ports). The lower beat has
+``cmb_upper`` or ``res_upper`` low and the upper beat has it high. The stages
+do not look at the beats. Each beat is passed one cycle later, unchanged and
+with its upper bit, so the two beats of a completion stay on consecutive
+cycles and the upper beat still follows its lower beat. The upper bit is part
+of the payload. It has no reset, because the result stage's copies in the two
+rows would then be equal registers on the same clock, and synthesis merged
+them into one register that drove the result pins of both rows. Like the rest
+of the payload, ``ld{k}_upper`` and ``res_upper`` at the partitions are
+unknown after a reset until the first beat, and they mean something only
+with their valid.
+
+The link width comes from ``LANES`` in ``mce_top``: ``LINK_BEATS`` is
+16 / ``LANES`` and the data is 256 / ``LINK_BEATS`` bits wide. The engine is
+built with 8 lanes, two beats and 128 bits. A 16-lane engine sets ``LANES``
+to 16, which gives 256-bit links with one beat and the upper bits low. The
+slices and the combiner are hardened with their own parameter defaults, and
+the top's netlist drops the parameters of their instances, so ``LANES`` of
+the combiner and ``LINK_BEATS`` of the slice must default to the values that
+the top passes.
+
 .. list-table::
    :header-rows: 1
 
@@ -412,7 +435,7 @@ through ``mce_clock_gate`` with ``test_enable = scan_en | test_mode``.
    * - ``cmb_*`` of slice k
      - ``ld{k}_*`` of the combiner
      - ``u_link{k}``
-     - 1 valid, 264 payload (``cmb_status[1]`` is constant)
+     - 1 valid, 137 payload (``cmb_status[1]`` is constant)
      - on ``cmb_valid``
    * - ``ld{k}_credit``
      - ``cmb_credit`` of slice k
@@ -422,7 +445,7 @@ through ``mce_clock_gate`` with ``test_enable = scan_en | test_mode``.
    * - ``res_*`` of the combiner
      - ``res_*`` of slices 0 and 1, and of slices 2 and 3
      - ``u_result_north``, ``u_result_south``
-     - each 2 valids, 263 payload shared by the two slices of its row
+     - each 2 valids, 136 payload shared by the two slices of its row
      - on ``res_valid``
    * - table controller
      - ``tbl_valid``, ``tbl_beat`` of slice k
@@ -441,14 +464,24 @@ through ``mce_clock_gate`` with ``test_enable = scan_en | test_mode``.
      -
 
 The valid of slice k on the result bus is set only when ``res_slice`` is k.
+``res_slice`` is the same on both beats of a result, so both beats reach the
+same slice.
 The result stage has one copy for each row of slices, each placed next to
 its row's wires: with one register for all four slices, every result net had
 pins in both rows and both columns, and the global router ran its branches
 across the slices, where they leave no horizontal track.
 Each stage adds one cycle to its link, so a combiner credit reaches its slice
-one cycle after the combiner returns it, and a load completion reaches the
-combiner one cycle after the slice sends it. ``slice_id`` of ``u_slice{k}``
-is tied to k.
+one cycle after the combiner returns it, and each beat of a load completion
+reaches the combiner one cycle after the slice sends it. ``slice_id`` of
+``u_slice{k}`` is tied to k.
+
+The stages' valids are reset with the top's other ``clk`` registers, on the
+same edges as the partitions' own registers. A lower beat that a stage passes
+in the last cycle before a core reset therefore reaches its receiver at the
+edge that resets it, and no upper beat is owed after the reset. After the
+reset the stages are empty, and a beat that a slice or the combiner sends in
+its first cycle passes like any other. An APB reset does not touch the
+stages.
 
 Requester completion stages
 ---------------------------
@@ -557,7 +590,7 @@ Scan chains
        controller, status handshake, handshake reset, second stages of the
        ``clk`` reset synchronizers and the retime register
      - ``clk``
-     - 2,864
+     - 2,102
    * - 6
      - the top's ``pclk`` registers: APB block and the second stages of the
        ``pclk`` reset synchronizers
@@ -580,14 +613,22 @@ beat while it is busy, no gap in a write, zero reserved bits. It also echoes
 the link ports and sends random combiner traffic. The combiner stub holds a
 status word with per-slice clears and sends random credits and results. The
 bench checks every link stage and the straight port connections in every
-cycle, and the scan ports.
+cycle, the skid stages against a model of their two places, the constant
+header bits, and the scan ports.
 
-The bench has not yet followed the combiner's ``LANES`` parameter, the skid
-stages and the constant bits. Its combiner stub has no ``LANES`` parameter,
-so it does not build with the present top. With that added in a copy, it
-fails its port checks, which still expect the slices' headers, ``rsp1``,
-``rsp3``, ``cpl1_ready``, ``cpl3_ready`` and ``ld{k}_status[1]`` to follow
-the stubs unchanged. The results below are from the RTL before those changes.
+The stubs take ``LINK_BEATS`` and ``LANES`` from the top and send load
+completions and results in two beats (one in a 16-lane build), the upper
+beat in the next cycle with the same entry, marks, status and slice and new
+data. In every test the
+bench checks that each beat, with its upper bit, leaves its stage one cycle
+after it entered, and it checks the beats as the receiving stub takes them.
+An upper beat must follow its lower beat in the next cycle with the same
+entry, marks, status and slice, and never comes alone. A lower beat may lack
+its upper beat only when the receiver is reset at that edge. The bench
+counts the lower beats cut off by a core reset, the beats sent in the
+sender's first cycle after a core reset, and the completions and results
+taken during an APB reset, and ``core_reset`` and ``apb_reset`` fail if their
+count is 0.
 
 ``pclk`` runs at 10.002 ns, so its phase drifts against ``clk`` (0.943 ns).
 
@@ -625,15 +666,23 @@ the stubs unchanged. The results below are from the RTL before those changes.
      - ``CMB_STATUS`` latency, ``CMB_CLEAR`` of every slice, merged clears,
        one-cycle ``stat_clear`` pulses
 
-All eight tests pass with seeds 1 to 30 (240 runs, 30 s in all). Some
-faults were put into a copy of the RTL to see that the bench finds them: an
-acknowledge of an abandoned answer, no wait for the ``pclk`` ends, no extra
-reset cycle on the ``pclk`` ends, ``busy`` without ``core_ready``, no
-abandon on a ``TBL_CMD`` in the reset's first cycle, a sequencer reset by the
-handshake reset, a valid stage without reset, a wrong result decode, no
-merging of clears, ``apb_pready`` without its own synchronizer, and
-``abandoned`` shown before or after ``busy`` clears. Each failed at least one
-test. Sampling ``stat_word`` in
+All eight tests pass with seeds 1 to 30 (240 runs, 38 s in all). In each
+``core_reset`` run at least 139 beats were sent in the first cycle after a
+core reset, and in each ``apb_reset`` run at least 1,165 completions and
+results crossed during an APB reset. With ``LANES`` set to 16 in a copy of
+the top, all eight tests pass with seeds 1 to 3 on 256-bit links of one beat.
+
+Some faults were put into a copy of the RTL to see that the bench finds
+them: an acknowledge of an abandoned answer, no wait for the ``pclk`` ends,
+no extra reset cycle on the ``pclk`` ends, ``busy`` without ``core_ready``,
+no abandon on a ``TBL_CMD`` in the reset's first cycle, a sequencer reset by
+the handshake reset, a valid stage without reset, a wrong result decode, no
+merging of clears, ``apb_pready`` without its own synchronizer,
+``abandoned`` shown before or after ``busy`` clears, the upper bit dropped
+in a link stage or a result stage, a link payload loaded on lower beats
+only, results sent to the slices on lower beats only, and a link stage reset
+by the partitions' reset instead of the top's retimed one. Each failed at
+least one test. Sampling ``stat_word`` in
 every cycle, without waiting for the acknowledge, is not found, because a
 simulation has no metastability; the crossing check covers it.
 
@@ -647,7 +696,7 @@ simulation has no metastability; the crossing check covers it.
      - 41.1 ns
      - 64 ``clk`` + 8 ``pclk`` (140.4 ns)
    * - the same, write
-     - 44.0 ns
+     - 44.6 ns
      - 140.4 ns
    * - flag set to ``CMB_STATUS``
      - 58.0 ns
@@ -667,18 +716,16 @@ Size
 
 The flow's synthesis of the top (``flow/scripts/synth.tcl`` with Yosys
 ``read_slang``, ASAP7 LVT at the slow corner through ``dfflibmap`` and
-``abc``, the partitions as black boxes and no scan) gives 8,556 cells for
-the top's own logic, of which 3,178 are flops and 10 are clock gates. The
-top's last flow build, on the RTL before the requester completion stages
-and the constant bits, synthesized 5,105 cells, 766 um2 and 1,821 flops.
-The two skid stages add 1,098 flops, the second result stage 263, and the
-link stages lose the 4 registers of ``cmb_status[1]``. Without scan
-flops and the buffering of the long links this is below the planned 10,000
-cells.
+``abc``, the partitions as black boxes and no scan) gives 7,027 cells and
+1,052 um2 for the top's own logic, of which 2,416 are flops and 10 are clock
+gates. With 256-bit links it gave 8,556 cells, 1,302 um2 and 3,178 flops.
+Each of the four link stages and two result stages has 127 flops fewer:
+128 data bits less and the upper bit more. Without scan flops and the
+buffering of the long links this is below the planned 10,000 cells.
 
 The figures by module come from a synthesis with the same libraries and
 mapping that keeps the module hierarchy. Nothing is optimized across module
-boundaries there, so it gives 8,288 cells in all. Each module's figures
+boundaries there, so it gives 6,764 cells in all. Each module's figures
 include its clock gates and synchronizers.
 
 .. list-table:: Cells by module
@@ -688,11 +735,11 @@ include its clock gates and synchronizers.
      - Cells
      - Flops
    * - ``mce_top_link`` (each of four)
-     - 535
-     - 266
+     - 281
+     - 139
    * - ``mce_top_result`` (each of two)
-     - 546
-     - 267
+     - 292
+     - 140
    * - ``mce_top_skid`` (each of two)
      - 1,444
      - 549

@@ -287,6 +287,59 @@ in the design files. Directed tests are spread
 over all four slices, because each slice is a separate instance, and groups
 are drawn from the seed.
 
+Partition links
+---------------
+
+``make bench`` builds the bench with ``MCE_LINK_MONITOR`` defined, which adds
+a monitor of the links between the slices and the combiner, written from the
+partition ports of the interface chapter. It reads the ports of ``u_slice0``
+to ``u_slice3`` and ``u_combiner`` by hierarchical name. The sign-off's bench
+check holds a bench to the ports of the top and also runs it on netlists, so
+it builds the bench without the monitor.
+
+The monitor watches ``cmb`` and ``res`` of every slice and ``ld{k}`` and
+``res`` of the combiner in every cycle outside a core reset. On each of them
+a lower beat must be followed in the next cycle by its upper beat, with the
+same entry, marks, status and (on ``res``) slice, and an upper beat must
+never come without its lower beat. In a 16-lane build every beat is a whole
+completion with the upper bit low. Each completion on ``cmb`` uses a credit,
+so a slice may have at most 8 completions for which no credit has come back
+on ``cmb_credit``, and the combiner may hold at most 8 completions of a slice,
+counted on ``ld{k}`` against the pulses of ``ld{k}_credit``. The top's
+register stages must show on ``ld{k}``, ``cmb_credit`` and the ``res`` of
+each slice exactly what the other side showed one cycle before, with the
+``res_valid`` of slice k following ``res_slice``.
+
+The two beats of a completion on ``cmb`` together must carry the data of the
+member completion that the slice counted for that entry, in the order in
+which the slice took them, with ``first`` on the first, ``last`` on the last
+and the merged status on the last. A result at a slice must carry the
+bench's own sum for its entry. The value of ``res_status`` is not checked,
+because the interface chapter does not give it. The reduce rates are still
+counted at the ``cpl`` ports, one per completion, so the monitor changes no
+figure. At the end of a run it prints how many completions it saw on each
+link and how many it checked against data.
+
+``tests/cases/link_monitor_faults.sh`` changes one port connection in a copy
+of the top, builds the bench on it and runs ``workload`` with seed 1. Each
+case must fail first on the check named below. On the RTL with two-beat links
+all four were caught, and the eleven runs of ``make bench`` passed with the
+monitor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - ``ld2_upper`` of the combiner tied low
+     - two lower beats in a row on ``ld2``
+   * - ``res_upper`` of slice 1 tied high
+     - an upper beat without its lower beat at slice 1
+   * - bit 0 of ``cmb_data`` flipped at the input of slice 0's link stage
+     - ``ld0`` not showing what ``cmb`` of slice 0 showed a cycle before
+   * - ``cmb_credit`` of slice 3 tied high
+     - a credit with no completion outstanding on slice 3
+
 Figures
 -------
 

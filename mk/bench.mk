@@ -8,6 +8,11 @@ BENCH_JOBS ?= 4
 BENCH_PERIOD_NS := 0.943
 VERILATOR ?= verilator
 
+# The partition links inside the engine are checked by name, which the
+# sign-off's own build of the bench leaves out
+BENCH_DEFINES ?= +define+MCE_LINK_MONITOR
+BENCH_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+
 bench_json = $(shell python3 -c "import json; d = json.load(open('$(BENCH_JSON)')); print($(1))")
 BENCH_TOP = $(call bench_json,d['bench']['top'])
 BENCH_FILES = $(call bench_json,' '.join(d['files'] + d['bench']['files']))
@@ -17,10 +22,10 @@ BENCH_BINARY = $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_JSON) $(BENCH_FILES)
+$(BENCH_BINARY): $(BENCH_JSON) $(BENCH_FILES) $(BENCH_MAKEFILE)
 	@mkdir -p $(BENCH_DIR)/logs
 	@echo "verilator: building $(BENCH_BINARY)"
-	@$(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_JOBS) --timescale 1ns/1ps \
+	@$(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_JOBS) --timescale 1ns/1ps $(BENCH_DEFINES) \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(BENCH_FILES) > $(BENCH_DIR)/logs/build.log 2>&1 \
 	  || { grep -m 20 "%Error" $(BENCH_DIR)/logs/build.log; exit 1; }
 

@@ -68,3 +68,18 @@ image-route-$(1): build/$(1)/6_final.odb
 	$(KLAYOUT) -zz -r flow/scripts/layout_image.py -rd gds=build/$(1)/6_final.gds -rd png=runs/$(1)_route.png
 endef
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_stages,$(level))))
+
+# Global route of the placed top before its clock tree, with the global
+# route stage's settings, into build/mce_top/trial/: its overflow, the fill
+# of every region of the floorplan's region plan and the overflow picture
+.PHONY: trial-route-mce_top
+trial-route-mce_top: build/mce_top/3_place.odb
+	@mkdir -p build/mce_top/trial
+	LEVEL=mce_top BUILD_DIR=build/mce_top FLOW_THREADS=$(FLOW_THREADS) \
+	  $(OPENROAD) -no_init -exit flow/scripts/trial_route.tcl > build/mce_top/trial/route.log 2>&1 \
+	  || { tail -20 build/mce_top/trial/route.log; exit 1; }
+	@grep -E '^Trial route|^Total ' build/mce_top/trial/route.log | tail -3
+	$(OPENROAD) -no_init -exit -python scripts/congestion_map.py build/mce_top/trial/3_place_routed.odb \
+	  build/mce_top/trial/congestion.rpt build/mce_top/trial/congestion.png
+	@status=0; $(OPENROAD) -no_init -exit -python scripts/top_cut.py build/mce_top/trial/3_place_routed.odb \
+	  > build/mce_top/trial/regions.txt 2>&1 || status=$$?; cat build/mce_top/trial/regions.txt; exit $$status

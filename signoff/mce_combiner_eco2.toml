@@ -74,20 +74,19 @@ names = [
 ]
 reason = "Reserved and read as 0 (Geislingen-MCE interface, Combiner status and the late changes)."
 
-# Outline, pins, every placed cell (the four partial banks among them), the
-# clock tree and the supply straps on M5 and M6 as in the frozen routed
-# combiner. The four flag registers are the only new sinks of the tree, each
-# on an existing clock leaf. New cells take free sites, so the ECO must keep
-# the placed cells locked while it legalizes, route its nets on M2 to M4 and
-# hold the other nets' wires. A cell that it must still move or remove is
-# listed under except by name, within the 1% below. The M1 and M2 rails share
-# their layers with the new cells' pins and wires, and the grid check holds
-# them.
+# Outline, pins, every placed cell (the four partial banks among them) and
+# the clock tree as in the frozen routed combiner. The four flag registers are the only new sinks of the tree, each
+# on an existing clock leaf. New cells take free sites, so the ECO keeps the
+# placed cells locked while it legalizes. A cell that it must still move or
+# remove is listed under except by name, within the 1% below. The supply
+# straps share every layer up to M6 with the signal wires that the ECO
+# reroutes, so no layer is held here; the ECO stage touches no special net,
+# and the grid and IR checks judge the grid. The brackets of a bit index are
+# written [[]n] in the patterns.
 [frozen]
 start = "build/mce_combiner/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-layers = ["M5", "M6"]
-except = ["stat_word[4]_reg", "stat_word[5]_reg", "stat_word[6]_reg", "stat_word[7]_reg"]
+except = ["stat_word[[]4]_reg", "stat_word[[]5]_reg", "stat_word[[]6]_reg", "stat_word[[]7]_reg"]
 reason = "The second late change adds four flops, the overflow flags of bits 7:4 of the status word (Overflow flags, Hardware), on existing clock leaves of the frozen combiner."
 
 # The change's own targets: at most 1% of the placed instances moved, and the

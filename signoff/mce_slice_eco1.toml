@@ -10,23 +10,23 @@ synth = "build/mce_slice_eco1/1_synth.v"
 odb = "build/mce_slice_eco1/6_final.odb"
 gds = "build/mce_slice_eco1/6_final.gds"
 
-# Outline, pins, clock tree and the power grid's M6 straps as in the frozen
-# routed slice. The new flops join existing clock leaves (the slot row gates
-# and the plain clock), so they are the only new sinks of the tree. The M1
-# and M2 rails and the M5 straps share their layers with signal wires that
-# the ECO may reroute, and the grid check holds them. The SRAMs are held by
-# the moved-cell target below and the floorplan check, since the change may
-# move placed cells within 1%.
+# Outline, pins and clock tree as in the frozen routed slice. The new flops
+# join existing clock leaves (the slot row gates and the plain clock), so
+# they are the only new sinks of the tree. The supply straps share every
+# layer up to M6 with signal wires that the ECO reroutes, so no layer is held
+# here: the ECO stage touches no special net, and the grid and IR checks
+# judge the grid. The SRAMs are held by the moved-cell target below and the
+# floorplan check, since the change may move placed cells within 1%. The
+# brackets of a bit index are written [[]n] in the patterns below.
 [frozen]
 start = "build/mce_slice/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-layers = ["M6"]
 except = [
     "u_request.open_slot*", "u_request.u_emitter.member_valid*",
-    "u_request.u_emitter.g_slot*.first_row[33]*", "u_request.u_emitter.g_slot*.first_row[67]*",
-    "u_request.u_emitter.g_slot*.first_row[101]*", "u_request.u_emitter.g_slot*.first_row[135]*",
-    "u_request.u_emitter.g_slot*.second_row[33]*", "u_request.u_emitter.g_slot*.second_row[67]*",
-    "u_request.u_emitter.g_slot*.second_row[101]*", "u_request.u_emitter.g_slot*.second_row[135]*",
+    "u_request.u_emitter.g_slot*.first_row[[]33]*", "u_request.u_emitter.g_slot*.first_row[[]67]*",
+    "u_request.u_emitter.g_slot*.first_row[[]101]*", "u_request.u_emitter.g_slot*.first_row[[]135]*",
+    "u_request.u_emitter.g_slot*.second_row[[]33]*", "u_request.u_emitter.g_slot*.second_row[[]67]*",
+    "u_request.u_emitter.g_slot*.second_row[[]101]*", "u_request.u_emitter.g_slot*.second_row[[]135]*",
 ]
 reason = "The first late change adds 35 flops (Retired members, Resets): bit 33 of each offset in the four request slots, which the frozen netlist dropped because nothing read it, on the slot's existing row clock gates; open_slot[1:0] and member_valid on the plain clock."
 
@@ -63,14 +63,14 @@ output_ns = [0.0, 0.535]
 [[timing.port]]
 name = ["cpl*"]
 modes = ["func"]
-input_ns = [0.0, 0.545]
-output_ns = [0.0, 0.545]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = ["rsp*"]
 modes = ["func"]
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
 
 [[timing.port]]
 name = ["cmb*"]

@@ -1899,12 +1899,409 @@ module mce_top_tb;
     transcript_index++;
   endtask
 
+`ifdef MCE_LINK_MONITOR
+  // -------------------------------------------------------------------------
+  // Partition links inside the engine: cmb and res of each slice, ld{k} and
+  // res of the combiner. They are read by hierarchical name, so this part is
+  // built only with MCE_LINK_MONITOR (make bench). The sign-off's bench check
+  // holds a bench to the top's ports, and runs without it.
+
+  localparam int LINK_BEATS = WORD_LANES / LANES;
+  localparam int BEAT_BITS = 256 / LINK_BEATS;
+  localparam int LINK_CREDITS = 8;
+
+  // Links by number: cmb of slice k, ld{k} of the combiner, res of the
+  // combiner, res of slice k
+  localparam int LINK_CMB = 0;
+  localparam int LINK_LD = 4;
+  localparam int LINK_RES = 8;
+  localparam int LINK_SLICE_RES = 9;
+  localparam int LINKS = 13;
+
+  // Fields of a beat: {slice, entry, first, last, status}. A res beat has no
+  // marks, and at a slice its slice field is the slice's own number.
+  wire [3:0] link_cmb_valid;
+  wire [3:0] link_cmb_upper;
+  wire [3:0][10:0] link_cmb_fields;
+  wire [3:0][255:0] link_cmb_data;
+  wire [3:0] link_cmb_credit;
+  wire [3:0] link_ld_valid;
+  wire [3:0] link_ld_upper;
+  wire [3:0][10:0] link_ld_fields;
+  wire [3:0][255:0] link_ld_data;
+  wire [3:0] link_ld_credit;
+  wire [3:0] link_slice_res_valid;
+  wire [3:0] link_slice_res_upper;
+  wire [3:0][10:0] link_slice_res_fields;
+  wire [3:0][255:0] link_slice_res_data;
+  wire link_res_valid = dut.u_combiner.res_valid;
+  wire link_res_upper = dut.u_combiner.res_upper;
+  wire [10:0] link_res_fields = {dut.u_combiner.res_slice, dut.u_combiner.res_entry, 2'b00, dut.u_combiner.res_status};
+  wire [255:0] link_res_data = 256'(dut.u_combiner.res_data);
+
+`define MCE_LINK_PORTS(k) \
+  assign link_cmb_valid[k] = dut.u_slice``k.cmb_valid; \
+  assign link_cmb_upper[k] = dut.u_slice``k.cmb_upper; \
+  assign link_cmb_fields[k] = {2'd0, dut.u_slice``k.cmb_entry, dut.u_slice``k.cmb_first, dut.u_slice``k.cmb_last, \
+                               dut.u_slice``k.cmb_status}; \
+  assign link_cmb_data[k] = 256'(dut.u_slice``k.cmb_data); \
+  assign link_cmb_credit[k] = dut.u_slice``k.cmb_credit; \
+  assign link_ld_valid[k] = dut.u_combiner.ld``k``_valid; \
+  assign link_ld_upper[k] = dut.u_combiner.ld``k``_upper; \
+  assign link_ld_fields[k] = {2'd0, dut.u_combiner.ld``k``_entry, dut.u_combiner.ld``k``_first, \
+                              dut.u_combiner.ld``k``_last, dut.u_combiner.ld``k``_status}; \
+  assign link_ld_data[k] = 256'(dut.u_combiner.ld``k``_data); \
+  assign link_ld_credit[k] = dut.u_combiner.ld``k``_credit; \
+  assign link_slice_res_valid[k] = dut.u_slice``k.res_valid; \
+  assign link_slice_res_upper[k] = dut.u_slice``k.res_upper; \
+  assign link_slice_res_fields[k] = {2'(k), dut.u_slice``k.res_entry, 2'b00, dut.u_slice``k.res_status}; \
+  assign link_slice_res_data[k] = 256'(dut.u_slice``k.res_data);
+
+  `MCE_LINK_PORTS(0)
+  `MCE_LINK_PORTS(1)
+  `MCE_LINK_PORTS(2)
+  `MCE_LINK_PORTS(3)
+`undef MCE_LINK_PORTS
+
+  // Framing state of each link and the counts
+  logic link_pending[LINKS];
+  logic [10:0] link_pending_fields[LINKS];
+  logic [255:0] link_pending_data[LINKS];
+  longint link_completions[LINKS];
+  longint link_data_checked[LINKS];
+  int cmb_outstanding[SLICES];
+  int ld_outstanding[SLICES];
+  int cmb_outstanding_max = 0;
+  int ld_outstanding_max = 0;
+
+  // The last cycle's beats, for the top's register stages
+  logic link_previous_known = 1'b0;
+  logic [3:0] previous_cmb_valid;
+  logic [3:0] previous_cmb_upper;
+  logic [3:0][10:0] previous_cmb_fields;
+  logic [3:0][255:0] previous_cmb_data;
+  logic [3:0] previous_ld_credit;
+  logic previous_res_valid;
+  logic previous_res_upper;
+  logic [10:0] previous_res_fields;
+  logic [255:0] previous_res_data;
+
+  // Load completions counted on each slice, by entry, in acceptance order:
+  // the request, how many of its completions came before, and the data
+  Request link_expect_request[SLICES][ENTRIES][$];
+  int link_expect_index[SLICES][ENTRIES][$];
+  logic [255:0] link_expect_data[SLICES][ENTRIES][$];
+  Answer link_offered[SLICES];
+  int link_counted_before[SLICES];
+
+  initial begin
+    for (int n = 0; n < LINKS; n++) begin
+      link_completions[n] = 0;
+      link_data_checked[n] = 0;
+    end
+    link_reset();
+  end
+
+  function automatic string link_name(int n);
+    if (n < LINK_LD) begin
+      return $sformatf("cmb of slice %0d", n - LINK_CMB);
+    end
+    if (n < LINK_RES) begin
+      return $sformatf("ld%0d of the combiner", n - LINK_LD);
+    end
+    if (n == LINK_RES) begin
+      return "res of the combiner";
+    end
+    return $sformatf("res of slice %0d", n - LINK_SLICE_RES);
+  endfunction
+
+  function automatic string beat_text(int n, logic upper, logic [10:0] fields);
+    if (n >= LINK_RES) begin
+      return $sformatf("%s beat of slice %0d entry %0d status %0d", upper ? "upper" : "lower", fields[10:9],
+                       fields[8:4], fields[1:0]);
+    end
+    return $sformatf("%s beat of entry %0d first %0d last %0d status %0d", upper ? "upper" : "lower", fields[8:4],
+                     fields[3], fields[2], fields[1:0]);
+  endfunction
+
+  // Every core reset starts the links afresh, with all credits at the slices
+  function automatic void link_reset();
+    for (int n = 0; n < LINKS; n++) begin
+      link_pending[n] = 1'b0;
+      link_pending_fields[n] = '0;
+      link_pending_data[n] = '0;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      cmb_outstanding[k] = 0;
+      ld_outstanding[k] = 0;
+      link_offered[k] = null;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        link_expect_request[k][entry].delete();
+        link_expect_index[k][entry].delete();
+        link_expect_data[k][entry].delete();
+      end
+    end
+    link_previous_known = 1'b0;
+  endfunction
+
+  // One cycle of link n. Sets started on the first beat of a completion and
+  // returns 1 on its last beat, with the whole completion's data.
+  function automatic logic link_beat(int n, logic valid, logic upper, logic [10:0] fields, logic [255:0] beat,
+                                     output logic started, output logic [255:0] data);
+    started = 1'b0;
+    data = '0;
+    if (link_pending[n]) begin
+      link_pending[n] = 1'b0;
+      if (!valid) begin
+        fail($sformatf("%s: %s came alone, with no upper beat in the next cycle", link_name(n),
+                       beat_text(n, 1'b0, link_pending_fields[n])));
+        return 1'b0;
+      end
+      if (!upper) begin
+        fail($sformatf("%s: %s followed the %s, two lower beats in a row", link_name(n), beat_text(n, upper, fields),
+                       beat_text(n, 1'b0, link_pending_fields[n])));
+        return 1'b0;
+      end
+      if (fields != link_pending_fields[n]) begin
+        fail($sformatf("%s: %s differs from its %s", link_name(n), beat_text(n, upper, fields),
+                       beat_text(n, 1'b0, link_pending_fields[n])));
+        return 1'b0;
+      end
+      data = (256'(beat) << BEAT_BITS) | link_pending_data[n];
+      link_completions[n]++;
+      return 1'b1;
+    end
+    if (!valid) begin
+      return 1'b0;
+    end
+    if (upper) begin
+      if (LINK_BEATS == 1) begin
+        fail($sformatf("%s: %s with one beat to a completion", link_name(n), beat_text(n, upper, fields)));
+      end else begin
+        fail($sformatf("%s: %s with no lower beat in the cycle before", link_name(n), beat_text(n, upper, fields)));
+      end
+      return 1'b0;
+    end
+    started = 1'b1;
+    if (LINK_BEATS == 1) begin
+      data = beat;
+      link_completions[n]++;
+      return 1'b1;
+    end
+    link_pending[n] = 1'b1;
+    link_pending_fields[n] = fields;
+    link_pending_data[n] = 256'(beat[BEAT_BITS-1:0]);
+    return 1'b0;
+  endfunction
+
+  // A load completion on cmb against the member completions that the slice
+  // counted for that entry, in the order in which it took them
+  function automatic void link_expect_cmb(int k, logic [10:0] fields, logic [255:0] data);
+    int entry;
+    Request r;
+    int index;
+    logic [255:0] expected;
+    entry = int'(fields[8:4]);
+    if (link_expect_request[k][entry].size() == 0) begin
+      fail($sformatf("cmb of slice %0d: a load completion for entry %0d, for which no member completion was counted",
+                     k, entry));
+      return;
+    end
+    r = link_expect_request[k][entry].pop_front();
+    index = link_expect_index[k][entry].pop_front();
+    expected = link_expect_data[k][entry].pop_front();
+    link_data_checked[LINK_CMB+k]++;
+    if (data != expected) begin
+      fail($sformatf("cmb of slice %0d: data of completion %0d of %s\n  got      %h\n  expected %h", k, index + 1,
+                     r.text(), data, expected));
+    end
+    if (fields[3] != (index == 0)) begin
+      fail($sformatf("cmb of slice %0d: first mark %0d on completion %0d of %s", k, fields[3], index + 1, r.text()));
+    end
+    if (r.final_count >= 0 && fields[2] != (index + 1 == r.final_count)) begin
+      fail($sformatf("cmb of slice %0d: last mark %0d on completion %0d of %0d of %s", k, fields[2], index + 1,
+                     r.final_count, r.text()));
+    end
+    if (fields[2] && fields[1:0] != {1'b0, r.member_error}) begin
+      fail($sformatf("cmb of slice %0d: status %0d on the last completion of %s, merged status %0d", k, fields[1:0],
+                     r.text(), r.member_error));
+    end
+  endfunction
+
+  // A load result at a slice against the bench's own sum for that entry
+  function automatic void link_expect_result(int k, logic [10:0] fields, logic [255:0] data);
+    int entry;
+    Request r;
+    entry = int'(fields[8:4]);
+    r = entry_request[k][entry];
+    if (r == null || r.cls != 2'd0 || r.refused || r.counted == 0 || r.counted != r.replicas ||
+        (r.final_count >= 0 && r.counted != r.final_count)) begin
+      fail($sformatf("res of slice %0d: a load result for entry %0d, which holds no load with every member completion counted%s",
+                     k, entry, (r == null) ? "" : $sformatf(" (%s)", r.text())));
+      return;
+    end
+    link_data_checked[LINK_SLICE_RES+k]++;
+    if (data != r.sum) begin
+      fail($sformatf("res of slice %0d: result data of %s\n  got      %h\n  expected %h", k, r.text(), data, r.sum));
+    end
+  endfunction
+
+  // The member completion on each cpl link before the scoreboard takes it,
+  // then the load completions that it counted
+  function automatic void link_note_offers();
+    for (int j = 0; j < SLICES; j++) begin
+      link_offered[j] = null;
+      if (cpl_valid[j] && cpl_ready[j] && cpl_current[j] != null && cpl_current[j].request != null) begin
+        link_offered[j] = cpl_current[j];
+        link_counted_before[j] = cpl_current[j].request.counted;
+      end
+    end
+  endfunction
+
+  function automatic void link_note_counted();
+    Request r;
+    for (int j = 0; j < SLICES; j++) begin
+      if (link_offered[j] != null) begin
+        r = link_offered[j].request;
+        if (r.cls == 2'd0 && r.counted == link_counted_before[j] + 1) begin
+          link_expect_request[j][r.entry].push_back(r);
+          link_expect_index[j][r.entry].push_back(link_counted_before[j]);
+          link_expect_data[j][r.entry].push_back(link_offered[j].data);
+        end
+      end
+      link_offered[j] = null;
+    end
+  endfunction
+
+  function automatic string stage_text(int n, logic valid, logic upper, logic [10:0] fields, logic [255:0] data);
+    if (!valid) begin
+      return "no beat";
+    end
+    return $sformatf("%s, data %h", beat_text(n, upper, fields), data[BEAT_BITS-1:0]);
+  endfunction
+
+  // Beats sampled at this edge, before the scoreboard takes this edge's
+  // transfers. A beat never straddles a core reset, so links are not judged
+  // from the fall of rst_n until the core has left reset.
+  function automatic void monitor_links();
+    logic started;
+    logic [255:0] data;
+    logic expected_valid;
+    if (!rst_n || core_quiet || !core_started) begin
+      link_reset();
+      return;
+    end
+
+    for (int k = 0; k < SLICES; k++) begin
+      // Slice side: one credit for each completion
+      if (link_beat(LINK_CMB + k, link_cmb_valid[k], link_cmb_upper[k], link_cmb_fields[k], link_cmb_data[k], started,
+                    data)) begin
+        link_expect_cmb(k, link_cmb_fields[k], data);
+      end
+      if (started) begin
+        cmb_outstanding[k]++;
+        cmb_outstanding_max = (cmb_outstanding[k] > cmb_outstanding_max) ? cmb_outstanding[k] : cmb_outstanding_max;
+        if (cmb_outstanding[k] > LINK_CREDITS) begin
+          fail($sformatf("cmb of slice %0d: a load completion with %0d already sent and no credit returned for them",
+                         k, cmb_outstanding[k] - 1));
+        end
+      end
+      if (link_cmb_credit[k]) begin
+        cmb_outstanding[k]--;
+        if (cmb_outstanding[k] < 0) begin
+          fail($sformatf("cmb_credit of slice %0d: a credit with no load completion outstanding", k));
+          cmb_outstanding[k] = 0;
+        end
+      end
+
+      // Combiner side: at most one completion for each place of its buffer.
+      // A credit seen now left a place at the edge before.
+      if (link_ld_credit[k]) begin
+        ld_outstanding[k]--;
+        if (ld_outstanding[k] < 0) begin
+          fail($sformatf("ld%0d_credit of the combiner: a credit with no load completion held", k));
+          ld_outstanding[k] = 0;
+        end
+      end
+      void'(link_beat(LINK_LD + k, link_ld_valid[k], link_ld_upper[k], link_ld_fields[k], link_ld_data[k], started,
+                      data));
+      if (started) begin
+        ld_outstanding[k]++;
+        ld_outstanding_max = (ld_outstanding[k] > ld_outstanding_max) ? ld_outstanding[k] : ld_outstanding_max;
+        if (ld_outstanding[k] > LINK_CREDITS) begin
+          fail($sformatf("ld%0d of the combiner: %0d load completions held, more than its %0d places", k,
+                         ld_outstanding[k], LINK_CREDITS));
+        end
+      end
+
+      // Results at the slice
+      if (link_beat(LINK_SLICE_RES + k, link_slice_res_valid[k], link_slice_res_upper[k], link_slice_res_fields[k],
+                    link_slice_res_data[k], started, data)) begin
+        link_expect_result(k, link_slice_res_fields[k], data);
+      end
+    end
+    void'(link_beat(LINK_RES, link_res_valid, link_res_upper, link_res_fields, link_res_data, started, data));
+
+    // The top's register stages pass every beat one cycle later, unchanged
+    if (link_previous_known) begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (link_ld_valid[k] != previous_cmb_valid[k] ||
+            (link_ld_valid[k] && {link_ld_upper[k], link_ld_fields[k], link_ld_data[k]} !=
+             {previous_cmb_upper[k], previous_cmb_fields[k], previous_cmb_data[k]})) begin
+          fail($sformatf("ld%0d of the combiner shows %s, where cmb of slice %0d showed %s one cycle before", k,
+                         stage_text(LINK_LD + k, link_ld_valid[k], link_ld_upper[k], link_ld_fields[k], link_ld_data[k]),
+                         k, stage_text(LINK_CMB + k, previous_cmb_valid[k], previous_cmb_upper[k],
+                                       previous_cmb_fields[k], previous_cmb_data[k])));
+        end
+        if (link_cmb_credit[k] != previous_ld_credit[k]) begin
+          fail($sformatf("cmb_credit of slice %0d is %0d, where ld%0d_credit of the combiner was %0d one cycle before",
+                         k, link_cmb_credit[k], k, previous_ld_credit[k]));
+        end
+        expected_valid = previous_res_valid && previous_res_fields[10:9] == 2'(k);
+        if (link_slice_res_valid[k] != expected_valid ||
+            (expected_valid && {link_slice_res_upper[k], link_slice_res_fields[k], link_slice_res_data[k]} !=
+             {previous_res_upper, previous_res_fields, previous_res_data})) begin
+          fail($sformatf("res of slice %0d shows %s, where res of the combiner showed %s one cycle before", k,
+                         stage_text(LINK_SLICE_RES + k, link_slice_res_valid[k], link_slice_res_upper[k],
+                                    link_slice_res_fields[k], link_slice_res_data[k]),
+                         stage_text(LINK_RES, previous_res_valid, previous_res_upper, previous_res_fields, previous_res_data)));
+        end
+      end
+    end
+    link_previous_known = 1'b1;
+    previous_cmb_valid = link_cmb_valid;
+    previous_cmb_upper = link_cmb_upper;
+    previous_cmb_fields = link_cmb_fields;
+    previous_cmb_data = link_cmb_data;
+    previous_ld_credit = link_ld_credit;
+    previous_res_valid = link_res_valid;
+    previous_res_upper = link_res_upper;
+    previous_res_fields = link_res_fields;
+    previous_res_data = link_res_data;
+  endfunction
+
+  function automatic void link_summary();
+    note($sformatf("link monitor: load completions on cmb %0d %0d %0d %0d and ld %0d %0d %0d %0d, results on res %0d and at the slices %0d %0d %0d %0d",
+                   link_completions[0], link_completions[1], link_completions[2], link_completions[3],
+                   link_completions[4], link_completions[5], link_completions[6], link_completions[7],
+                   link_completions[8], link_completions[9], link_completions[10], link_completions[11],
+                   link_completions[12]));
+    note($sformatf("link monitor: data checked on %0d cmb completions and %0d results; at most %0d completions without credit at a slice, %0d held in the combiner",
+                   link_data_checked[0] + link_data_checked[1] + link_data_checked[2] + link_data_checked[3],
+                   link_data_checked[9] + link_data_checked[10] + link_data_checked[11] + link_data_checked[12],
+                   cmb_outstanding_max, ld_outstanding_max));
+  endfunction
+`endif
+
   // -------------------------------------------------------------------------
   // Cycle process: sample and check every link
 
   always @(posedge clk) begin
     cycle = cycle + 1;
     follow_core_reset();
+`ifdef MCE_LINK_MONITOR
+    monitor_links();
+`endif
     if (rate_window) begin
       rate_cycles++;
     end
@@ -1940,9 +2337,15 @@ module mce_top_tb;
         for (int k = 0; k < SLICES; k++) begin
           observe_replica(k);
         end
+`ifdef MCE_LINK_MONITOR
+        link_note_offers();
+`endif
         for (int k = 0; k < SLICES; k++) begin
           observe_completion(k);
         end
+`ifdef MCE_LINK_MONITOR
+        link_note_counted();
+`endif
         for (int k = 0; k < SLICES; k++) begin
           check_bounds(k);
           check_taken(k);
@@ -4019,6 +4422,9 @@ module mce_top_tb;
     end
     note($sformatf("fixed header bits checked on %0d rsp and %0d rep transfers", constant_rsp_checked,
                    constant_rep_checked));
+`ifdef MCE_LINK_MONITOR
+    link_summary();
+`endif
     if (test_name == "rsp_stage") begin
       check_path_figures();
     end

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/slice/mce_slice.sv b/rtl/slice/mce_slice.sv
 --- a/rtl/slice/mce_slice.sv
 +++ b/rtl/slice/mce_slice.sv
-@@ -79,6 +79,7 @@
+@@ -83,6 +83,7 @@
    logic [7:0] open_tag;
    logic [3:0] open_count;
    logic open_refused;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/slice/mce_slice.sv b/rtl/slice/mce_slice.sv
    logic [2:0] status_flags;
    logic [5:0] live_count;
    logic [2:0] status_clear;
-@@ -112,6 +113,7 @@
+@@ -116,6 +117,7 @@
        .open_tag    (open_tag),
        .open_count  (open_count),
        .open_refused(open_refused),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/slice/mce_slice.sv b/rtl/slice/mce_slice.sv
        .status_flags(status_flags),
        .live_count  (live_count),
        .status_clear(status_clear)
-@@ -154,6 +156,7 @@
+@@ -162,6 +164,7 @@
        .open_tag    (open_tag),
        .open_count  (open_count),
        .open_refused(open_refused),
@@ -33,12 +33,12 @@ diff -ruN a/rtl/slice/mce_slice_count.sv b/rtl/slice/mce_slice_count.sv
  // every entry in parallel, and each entry updates its own flops from its own
  // state, so two completions for one entry can arrive on consecutive cycles.
 -// The completion that clears the last awaited slot is the last one. The
--// classified completion leaves one edge later in registers that also drive
--// the combiner link.
+-// classified completion leaves one edge later in registers, and its
+-// classification also goes straight to the combiner link.
 +// Retired members are left out of the mask at open, which is all it takes to
 +// lower the count. The completion that clears the last awaited slot is the
-+// last one. The classified completion leaves one edge later in registers that
-+// also drive the combiner link.
++// last one. The classified completion leaves one edge later in registers, and
++// its classification also goes straight to the combiner link.
  module mce_slice_count
    import mce_pkg::*;
  (
@@ -51,7 +51,7 @@ diff -ruN a/rtl/slice/mce_slice_count.sv b/rtl/slice/mce_slice_count.sv
      input  logic       free_valid,
      input  logic [4:0] free_entry,
  
-@@ -78,15 +81,17 @@
+@@ -85,15 +88,17 @@
    assign header_ok = cpl_valid & cpl_cls[1] & (cpl_slice == slice_id);
    assign cpl_error = |cpl_status;
  
@@ -277,7 +277,7 @@ diff -ruN a/rtl/slice/mce_slice_request.sv b/rtl/slice/mce_slice_request.sv
 diff -ruN a/rtl/slice/mce_slice_track.sv b/rtl/slice/mce_slice_track.sv
 --- a/rtl/slice/mce_slice_track.sv
 +++ b/rtl/slice/mce_slice_track.sv
-@@ -58,6 +58,7 @@
+@@ -63,6 +63,7 @@
      input  logic [7:0]   open_tag,
      input  logic [3:0]   open_count,
      input  logic         open_refused,
@@ -285,15 +285,15 @@ diff -ruN a/rtl/slice/mce_slice_track.sv b/rtl/slice/mce_slice_track.sv
  
      // Slice status
      output logic [2:0]   status_flags,
-@@ -119,6 +120,7 @@
+@@ -124,6 +125,7 @@
    logic lookup_store;
    logic [5:0] lookup_port;
    logic [7:0] lookup_tag;
 +  logic open_empty;
- 
-   mce_slice_count u_count (
-       .clk               (clk),
-@@ -137,6 +139,8 @@
+   logic classify_load;
+   logic [4:0] classify_entry;
+   logic classify_first;
+@@ -147,6 +149,8 @@
        .open_tag          (open_tag),
        .open_count        (open_count),
        .open_refused      (open_refused),
@@ -302,7 +302,7 @@ diff -ruN a/rtl/slice/mce_slice_track.sv b/rtl/slice/mce_slice_track.sv
        .free_valid        (free_valid),
        .free_entry        (free_entry),
        .counted_load      (counted_load),
-@@ -153,6 +157,11 @@
+@@ -168,6 +172,11 @@
        .lookup_tag        (lookup_tag)
    );
  
@@ -311,10 +311,10 @@ diff -ruN a/rtl/slice/mce_slice_track.sv b/rtl/slice/mce_slice_track.sv
 +
 +  assign open_declined = open_refused | open_empty;
 +
-   // Combiner link. The count loop's output registers carry the header, so
-   // the data is loaded at the same edge for every load-class completion.
-   logic link_clk;
-@@ -242,7 +251,7 @@
+   // Combiner link. load_need counts the completion in the ingress register,
+   // one that may be accepted at this edge and one more, as for every resource
+   // that cpl_ready holds.
+@@ -407,7 +416,7 @@
        .store_entry      (counted_entry),
        .store_error      (counted_error),
        .store_places     (store_places),
@@ -323,7 +323,7 @@ diff -ruN a/rtl/slice/mce_slice_track.sv b/rtl/slice/mce_slice_track.sv
        .refusal_entry    (open_entry),
        .refusal_pop      (refusal_pop),
        .result_valid     (result_valid),
-@@ -274,7 +283,7 @@
+@@ -439,7 +448,7 @@
        .rst_n       (rst_n),
        .alloc_take  (alloc_take),
        .open_valid  (open_valid),
@@ -332,7 +332,7 @@ diff -ruN a/rtl/slice/mce_slice_track.sv b/rtl/slice/mce_slice_track.sv
        .refusal_pop (refusal_pop),
        .free_valid  (free_valid),
        .free_entry  (free_entry),
-@@ -330,7 +339,7 @@
+@@ -491,7 +500,7 @@
    // Sticky status flags, set before clear
    logic [2:0] flag_set;
  

@@ -202,7 +202,7 @@ diff -ruN a/tests/unit/slice_request/tb_slice_request.sv b/tests/unit/slice_requ
 diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb_slice_track.sv
 --- a/tests/unit/slice_track/tb_slice_track.sv
 +++ b/tests/unit/slice_track/tb_slice_track.sv
-@@ -57,6 +57,7 @@
+@@ -63,6 +63,7 @@
    logic [7:0] open_tag = '0;
    logic [3:0] open_count = '0;
    logic open_refused = 1'b0;
@@ -210,7 +210,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
    logic [2:0] status_flags;
    logic [5:0] live_count;
    logic [2:0] status_clear = '0;
-@@ -104,6 +105,7 @@
+@@ -114,6 +115,7 @@
        .open_tag    (open_tag),
        .open_count  (open_count),
        .open_refused(open_refused),
@@ -218,7 +218,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
        .status_flags(status_flags),
        .live_count  (live_count),
        .status_clear(status_clear)
-@@ -125,6 +127,8 @@
+@@ -135,6 +137,8 @@
    int clear_pct = 2;
    int gap_period = 0;
    int gap_length = 0;
@@ -227,7 +227,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
    bit issue_enable = 1'b0;
  
    // Results
-@@ -135,8 +139,11 @@
+@@ -145,8 +149,11 @@
    int load_wait_checked = 0;
    int requests_done = 0;
    int strays_seen = 0;
@@ -239,9 +239,9 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
 +  int retired_requests = 0;
 +  int void_requests = 0;
    int result_held_max = 0;
- 
-   task automatic fail(input string message);
-@@ -169,6 +176,7 @@
+   int result_seen_cycle[ENTRIES];
+   bit result_latency_check = 1'b0;
+@@ -183,6 +190,7 @@
      bit load;
      bit refused;
      int count;
@@ -249,7 +249,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
      bit [7:0] awaited;
      bit started;
      bit error;
-@@ -192,6 +200,7 @@
+@@ -206,6 +214,7 @@
      bit [7:0] tag;
      int count;
      bit refused;
@@ -257,7 +257,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
    } open_t;
  
    open_t opens[$];
-@@ -212,9 +221,16 @@
+@@ -226,9 +235,16 @@
    completion_t offered;
  
    // Stray kinds: 0 genuine, 1 wrong slice, 2 entry not live, 3 slot beyond count,
@@ -273,9 +273,9 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
 +    return 8'((1 << count) - 1);
 +  endfunction
  
-   // Combiner stub: top stage, input buffer, pick, partials, result pipeline
-   typedef struct {
-@@ -277,14 +293,18 @@
+   // Combiner stub: top stage, input buffer, pick, partials, result pipeline.
+   // A buffer place holds a whole completion; its upper half is complete once
+@@ -299,14 +315,18 @@
        4: return model[entry].live && !model[entry].refused && model[entry].started;
        5: return model[entry].live && !model[entry].refused;
        6: return model[entry].live && model[entry].refused;
@@ -295,7 +295,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
      while (!suits(kind, entry)) begin
        entry = (entry + 1) % ENTRIES;
        if (entry == start) begin
-@@ -322,7 +342,16 @@
+@@ -344,7 +364,16 @@
            return 1'b0;
          end
          for (int slot = 0; slot < model[entry].count; slot++) begin
@@ -313,7 +313,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
              stray.tag = {5'(entry), 3'(slot)};
              return 1'b1;
            end
-@@ -374,6 +403,8 @@
+@@ -396,6 +425,8 @@
      bit found;
      int chosen;
      int seen;
@@ -322,7 +322,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
  
      if (!rst_n) begin
        // Core reset: all state goes, completions still in the fabric become strays
-@@ -415,7 +446,8 @@
+@@ -441,7 +472,8 @@
        if (status_flags !== model_flags) begin
          fail($sformatf("status flags %b, expected %b", status_flags, model_flags));
        end
@@ -332,7 +332,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
        stray_pipe[1] = stray_pipe[0];
        error_pipe[1] = error_pipe[0];
        stray_pipe[0] = 1'b0;
-@@ -438,21 +470,29 @@
+@@ -464,21 +496,29 @@
        spare_seen = alloc_spare;
  
        // Open takes effect at this edge
@@ -366,7 +366,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
            burst = $urandom_range(0, 99) < burst_pct;
            due = cycle + $urandom_range(latency_min, latency_max);
            for (int index = 0; index < open_count; index++) begin
-@@ -465,6 +505,9 @@
+@@ -491,6 +531,9 @@
              order[other] = swap;
            end
            for (int index = 0; index < open_count; index++) begin
@@ -376,7 +376,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
              member.due = burst ? due : cycle + $urandom_range(latency_min, latency_max);
              member.cls = open_cls[0] ? CLS_STORE_CPL : CLS_LOAD_CPL;
              member.tag = {5'(entry), 3'(order[index])};
-@@ -493,9 +536,19 @@
+@@ -519,9 +562,19 @@
              fail($sformatf("genuine completion for entry %0d slot %0d would be dropped", entry, slot));
            end
          end else begin
@@ -397,7 +397,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
            model[entry].awaited[slot] = 1'b0;
            if (offered.status != 0) begin
              model[entry].error = 1'b1;
-@@ -568,6 +621,10 @@
+@@ -603,6 +656,10 @@
          request.port = 6'($urandom);
          request.tag = {3'(sequence_number), 5'(entry)};
          request.count = $urandom_range(1, max_members);
@@ -408,8 +408,8 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
          request.due = (cycle + 3 > last_open_due) ? cycle + 3 + $urandom_range(0, 1) : last_open_due + 1;
          last_open_due = request.due;
          opens.push_back(request);
-@@ -670,7 +727,10 @@
-         res_valid <= 1'b0;
+@@ -741,7 +798,10 @@
+         res_upper <= 1'b0;
        end
  
 -      // Request stub: one open a cycle, in take order
@@ -420,7 +420,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
        if (opens.size() > 0 && opens[0].due <= cycle + 1) begin
          request = opens.pop_front();
          open_valid <= 1'b1;
-@@ -680,6 +740,15 @@
+@@ -751,6 +811,15 @@
          open_tag <= request.tag;
          open_count <= 4'(request.count);
          open_refused <= request.refused;
@@ -436,7 +436,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
        end else begin
          open_valid <= 1'b0;
        end
-@@ -688,7 +757,12 @@
+@@ -759,7 +828,12 @@
        // Member fabric: hold the offer until it is taken, else pick a due one
        if (!cpl_valid || accepted) begin
          found = 1'b0;
@@ -450,7 +450,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
            found = make_stray(next);
            if (found) begin
              stray_kinds[next.kind]++;
-@@ -812,10 +886,11 @@
+@@ -944,10 +1018,11 @@
      run_cycles(6);
      reset_request = 1'b0;
  
@@ -463,7 +463,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
      run_cycles(6000);
  
      // Many refusals held by rsp backpressure, and strays aimed at them
-@@ -825,6 +900,7 @@
+@@ -957,6 +1032,7 @@
      run_cycles(1000);
      refuse_pct = 5;
      drain(2000);
@@ -471,7 +471,7 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
      $display("mixed: %0d requests, %0d strays dropped, errors %0d", requests_done, strays_seen, errors);
  
      // Back-to-back completions for one entry, all members answering together
-@@ -840,6 +916,40 @@
+@@ -972,6 +1048,40 @@
      drain(2000);
      $display("bursts: %0d requests, errors %0d", requests_done, errors);
  
@@ -509,20 +509,20 @@ diff -ruN a/tests/unit/slice_track/tb_slice_track.sv b/tests/unit/slice_track/tb
 +      fail("retired members, a request with all retired, or an early answer of each outcome never seen");
 +    end
 +
-     // One slice alone: single-member loads at one a cycle
-     load_pct = 100;
-     refuse_pct = 0;
-@@ -930,6 +1040,8 @@
+     // One slice alone: single-member loads offered at one a cycle, which
+     // the link carries at one every LINK_BEATS cycles. A result leaves on rsp
+     // two edges after its last beat.
+@@ -1098,6 +1208,8 @@
      latency_max = 30;
      stray_pct = 5;
      ready_pct = 80;
 +    retire_pct = 20;
 +    early_pct = 20;
      issue_enable = 1'b1;
-     for (int round = 0; round < 5; round++) begin
+     for (int round = 0; round < 8; round++) begin
        start_done = strays_seen;
-@@ -951,7 +1063,7 @@
-     $display("resets: %0d old completions dropped, errors %0d", stray_kinds_dropped[KIND_OLD], errors);
+@@ -1128,7 +1240,7 @@
+     end
  
      // Summary
 -    for (int kind = 1; kind < 8; kind++) begin

@@ -1,18 +1,18 @@
 diff -ruN a/doc/combiner.rst b/doc/combiner.rst
 --- a/doc/combiner.rst
 +++ b/doc/combiner.rst
-@@ -71,8 +71,8 @@
-      - 1
-      - ``rst_n`` is the synchronized core reset
+@@ -79,8 +79,8 @@
+ ``res_data`` are 256 bits, every completion and result is one beat,
+ ``ld{k}_upper`` is ignored and ``res_upper`` is tied low.
  
 -Every output comes from a register, and ``stat_word`` bits 31:12 and 7:4 are
--tied to 0. The ``ld{k}`` data, entry and marks go straight into the place
+-tied to 0. The ``ld{k}`` inputs go straight into registers. Data, entry and
 +Every output comes from a register, and ``stat_word`` bits 31:12 are tied
-+to 0. The ``ld{k}`` data, entry and marks go straight into the place
- registers of the buffer. ``ld{k}_valid`` goes to the buffer's pointers, the
- overrun flag and the clock-gate enables of its places, through the write
- pointer decode and the full check.
-@@ -216,8 +216,8 @@
++to 0. The ``ld{k}`` inputs go straight into registers. Data, entry and
+ marks go into the place registers of the buffer, and ``ld{k}_valid`` and
+ ``ld{k}_upper`` into its beat register.
+ 
+@@ -283,8 +283,8 @@
  
  A smaller operand 16 or more exponent steps below the larger one is below a
  quarter of its last place, and the result is the larger operand. The adder
@@ -23,7 +23,7 @@ diff -ruN a/doc/combiner.rst b/doc/combiner.rst
  
  Timing of the loop was checked on one lane between registers
  (``make -C tests/unit/combiner timing``): Yosys with the LVT SS libraries,
-@@ -250,8 +250,9 @@
+@@ -317,8 +317,9 @@
       - a result of slice k leaves whose last addition returned the canonical
         NaN in some lane
     * - 7:4
@@ -34,10 +34,10 @@ diff -ruN a/doc/combiner.rst b/doc/combiner.rst
 +       partial or in the result
     * - 11:8
       - overrun
-      - a pulse on ``ld{k}_valid`` found buffer k full
-@@ -263,6 +264,13 @@
- sets ``res_valid``, and the overrun flag by the edge that drops the pulse. A
- flag set and cleared at the same edge stays set.
+      - a lower beat on ``ld{k}`` found buffer k full
+@@ -330,6 +331,13 @@
+ upper result beat, and the overrun flag one edge after the dropped lower
+ beat. A flag set and cleared at the same edge stays set.
  
 +The overflow flag is set by the edge that loads the sum register, for every
 +add, whether the sum goes back to the banks or to the result register. The
@@ -49,17 +49,21 @@ diff -ruN a/doc/combiner.rst b/doc/combiner.rst
  Lane count
  ----------
  
-@@ -360,6 +368,9 @@
- credits with the engine's seven-edge loop, sums every entry with the same
- reference in the order sent, and checks each result, its order within the
- slice, every credit, the buffer occupancy and the status word at every edge.
-+Each completion taken into a buffer queues which of its halves overflow, and
-+the overflow flag is due at the edge at which the bench sees that half's sum
-+registered (``s2_valid``, ``s2_slice`` and ``s2_half`` of the design).
- It runs at ``LANES`` 16 and 8 with three seeds each, in these phases:
+@@ -445,8 +453,11 @@
+ sent, and checks at every edge each result beat bit for bit, the framing of
+ ``res`` (an upper beat in exactly the cycle after each lower beat, with equal
+ slice, entry and status), the order of results within the slice, every
+-credit, the buffer occupancy and the status word. It runs at ``LANES`` 16 and
+-8 with three seeds each, in these phases:
++credit, the buffer occupancy and the status word. Each completion taken into
++a buffer queues which of its halves overflow, and the overflow flag is due at
++the edge at which the bench sees that half's sum registered (``s2_valid``,
++``s2_slice`` and ``s2_half`` of the design). It runs at ``LANES`` 16 and 8
++with three seeds each, in these phases:
  
  .. list-table::
-@@ -389,11 +400,24 @@
+    :header-rows: 1
+@@ -481,12 +492,24 @@
       - random rates, entry pools and values, random status clears
     * - status word and clear
       - invalid flags per slice, clears, a clear at the edge that sets
@@ -75,16 +79,17 @@ diff -ruN a/doc/combiner.rst b/doc/combiner.rst
 +   * - overflow set and clear
 +     - a clear held across the edge that sets an overflow flag
     * - overrun
-      - pulses sent without credit into a full buffer are dropped, and only
-        that slice's flag is set
+      - completions sent without credit into a full buffer are dropped, and
+        only that slice's flag is set, one edge after the lower beat
     * - reset in mid-traffic
--     - no output during reset, traffic again after it
+-     - no output during reset, traffic again after it; a result cut after
+-       its lower beat by the reset is no error
 +     - every overflow flag set before the reset and 0 after it, no output
 +       during reset, traffic again after it, led by an overflow at the first
-+       edge
++       edge; a result cut after its lower beat by the reset is no error
  
  On the 8-lane default, ``make -C tests/unit/combiner`` checked 7,116,580
- adder pairs without an error, and ``tb_mce_combiner`` passed at both lane
+ adder pairs without an error. With the 128-bit links, ``make -C
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
@@ -195,7 +200,7 @@ diff -ruN a/doc/verification.rst b/doc/verification.rst
     * - ``same_tag``
       - Four-member loads whose answers come back to back for one tag, first
         on slice 0 alone, then on two, three and four slices at once.
-@@ -639,6 +647,52 @@
+@@ -690,6 +698,52 @@
  a9e44e2 with 16 lanes: 98.9% of lines and 98.5% of branches over the ten
  runs, against 90%, with no exclusion.
  

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/combiner/mce_combiner.sv b/rtl/combiner/mce_combiner.sv
 --- a/rtl/combiner/mce_combiner.sv
 +++ b/rtl/combiner/mce_combiner.sv
-@@ -480,13 +480,26 @@
+@@ -489,13 +489,26 @@
      assign invalid_set[slice] = result_invalid & (s2_slice == 2'(slice));
    end
  

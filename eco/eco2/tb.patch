@@ -179,7 +179,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
          cmb_event_done(k, r);
        end else if (r.final_count == 1 && has_any_nan_lane(r.sum)) begin
          cmb_event(k, r, 1'b0, r.last_completion_time);
-@@ -2228,8 +2257,7 @@
+@@ -2631,8 +2660,7 @@
      table_write(k, TARGET_STATUS, random_below(256), {61'(random64()), 3'b111});
    endtask
  
@@ -189,7 +189,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
      do_apb_read(REG_CMB_STATUS, 1'b0, word);
      note($sformatf("CMB_STATUS 0x%08h", word));
      check_cmb_status(word, apb_last_time);
-@@ -2279,7 +2307,10 @@
+@@ -2682,7 +2710,10 @@
            do_wait_table(job_start, job_extra, word);
            job_result = word;
          end
@@ -201,7 +201,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
          JOB_CMB_CLEAR: do_clear_cmb(job_data[3:0]);
          default: fail("bench: unknown APB job");
        endcase
-@@ -2356,6 +2387,11 @@
+@@ -2759,6 +2790,11 @@
      run_job(JOB_CMB_READ);
    endtask
  
@@ -213,7 +213,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
    task automatic clear_cmb_status(logic [3:0] mask);
      job_data = {28'd0, mask};
      run_job(JOB_CMB_CLEAR);
-@@ -3489,6 +3525,7 @@
+@@ -3892,6 +3928,7 @@
      shadow_wdata_lo = '0;
      shadow_wdata_hi = '0;
      abandoned_expected = 1'b0;
@@ -221,7 +221,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
    endtask
  
    task automatic expect_apb_defaults();
-@@ -3969,6 +4006,232 @@
+@@ -4372,6 +4409,232 @@
      read_cmb_status();
    endtask
  
@@ -454,7 +454,7 @@ diff -ruN a/tb/mce_top_tb.sv b/tb/mce_top_tb.sv
    initial begin : main
      wait (settings_ready);
      note($sformatf("test %s seed %0d, clk %0.3f ns, pclk %0.1f ns", test_name, seed, clk_period, pclk_period));
-@@ -3977,12 +4240,16 @@
+@@ -4380,12 +4643,16 @@
        "workload": run_workload();
        "slice_reduce": run_slice_reduce();
        "backpressure": run_backpressure();

@@ -1,32 +1,26 @@
 diff -ruN a/tests/unit/combiner/tb_mce_combiner.sv b/tests/unit/combiner/tb_mce_combiner.sv
 --- a/tests/unit/combiner/tb_mce_combiner.sv
 +++ b/tests/unit/combiner/tb_mce_combiner.sv
-@@ -11,6 +11,7 @@
-   localparam int CREDIT_DELAY = 5;
-   localparam int PLACES = 8;
-   localparam int JUNK_ENTRY = 31;
-+  localparam int HALVES = 16 / LANES;
- 
-   logic         clk;
-   logic         rst_n;
-@@ -121,10 +122,15 @@
+@@ -140,12 +140,17 @@
    logic applied_valid[4];
    logic applied_junk[4];
    logic [3:0] applied_clear;
 +  logic [1:0] applied_overflow[4];
  
--  // Expected status flags
-+  // Expected status flags. Each completion taken into a buffer queues which of its
-+  // halves overflow, and the flag is due at the edge that registers that half's sum.
+   // Expected status flags. A dropped completion sets its overrun flag one edge after its
+-  // lower beat.
++  // lower beat. Each completion taken into a buffer queues which of its halves overflow,
++  // and the flag is due at the edge that registers that half's sum.
    logic [3:0] expected_invalid;
 +  logic [3:0] expected_overflow;
    logic [3:0] expected_overrun;
+   logic [3:0] overrun_late;
 +  logic [1:0] overflow_due[4][$];
 +  logic [15:0] send_overflow;
  
    // Counters
    longint cycle;
-@@ -145,6 +151,7 @@
+@@ -170,6 +175,7 @@
    function automatic void model_send(int slice, completion_t c);
      logic invalid;
      invalid = 1'b0;
@@ -34,7 +28,7 @@ diff -ruN a/tests/unit/combiner/tb_mce_combiner.sv b/tests/unit/combiner/tb_mce_
      if (c.first) begin
        partial[slice][c.entry] = c.data;
      end else begin
-@@ -153,6 +160,7 @@
+@@ -178,6 +184,7 @@
          flagged = add_flags(lane(partial[slice][c.entry], index), lane(c.data, index));
          partial[slice][c.entry][16*index+:16] = flagged[15:0];
          invalid |= flagged[16];
@@ -42,7 +36,7 @@ diff -ruN a/tests/unit/combiner/tb_mce_combiner.sv b/tests/unit/combiner/tb_mce_
        end
      end
      if (c.last) begin
-@@ -241,6 +249,18 @@
+@@ -266,6 +273,18 @@
      end
    endtask
  
@@ -61,7 +55,7 @@ diff -ruN a/tests/unit/combiner/tb_mce_combiner.sv b/tests/unit/combiner/tb_mce_
    // Random reductions over a pool of entries, interleaved at random
    task automatic queue_random(int slice, int completions, int entry_pool, int kind);
      int remaining[32];
-@@ -326,9 +346,24 @@
+@@ -387,9 +406,24 @@
        end
      end
  
@@ -88,52 +82,53 @@ diff -ruN a/tests/unit/combiner/tb_mce_combiner.sv b/tests/unit/combiner/tb_mce_
      end
  
      // Forward paths taken by the operation that entered s0 at this edge
-@@ -346,6 +381,7 @@
-     for (int slice = 0; slice < 4; slice++) begin
+@@ -411,6 +445,7 @@
+       idle_word = random_word(2);
        applied_valid[slice] = 1'b0;
        applied_junk[slice] = 1'b0;
 +      applied_overflow[slice] = '0;
        ld_valid[slice] = 1'b0;
+       ld_upper[slice] = 1'($urandom);
        ld_entry[slice] = 5'($urandom);
-       ld_first[slice] = 1'($urandom);
-@@ -377,6 +413,11 @@
-         ld_data[slice] = c.data;
-         applied_valid[slice] = 1'b1;
+@@ -444,6 +479,11 @@
+         c = send_queue[slice].pop_front();
+         send_lower_beat(slice, c);
          model_send(slice, c);
 +        if (LANES == 16) begin
 +          applied_overflow[slice] = {1'b0, send_overflow != '0};
 +        end else begin
 +          applied_overflow[slice] = {send_overflow[15:8] != '0, send_overflow[7:0] != '0};
 +        end
+       end else if (credits[slice] == 0 && send_queue[slice].size() > 0) begin
+         credit_stalls++;
        end
-     end
- 
-@@ -407,10 +448,12 @@
-           used[slice]++;
+@@ -493,10 +533,12 @@
            credits[slice]--;
            accepted++;
+           accept_cycle = cycle + 1;
 +          overflow_due[slice].push_back(applied_overflow[slice]);
          end
        end
      end
      expected_invalid = expected_invalid & ~applied_clear;
 +    expected_overflow = expected_overflow & ~applied_clear;
-     expected_overrun = overrun_set | (expected_overrun & ~applied_clear);
+     expected_overrun = overrun_late | (expected_overrun & ~applied_clear);
+     overrun_late = overrun_set;
    endtask
- 
-@@ -432,7 +475,7 @@
+@@ -519,7 +561,8 @@
    function automatic bit idle();
      for (int slice = 0; slice < 4; slice++) begin
        if (send_queue[slice].size() != 0 || expected[slice].size() != 0 || used[slice] != 0 ||
--          credits[slice] != PLACES || junk_pending[slice] != 0) begin
-+          credits[slice] != PLACES || junk_pending[slice] != 0 || overflow_due[slice].size() != 0) begin
+-          credits[slice] != PLACES || junk_pending[slice] != 0 || upper_next[slice]) begin
++          credits[slice] != PLACES || junk_pending[slice] != 0 || upper_next[slice] ||
++          overflow_due[slice].size() != 0) begin
          return 1'b0;
        end
      end
-@@ -481,11 +524,13 @@
-       credits[slice] = PLACES;
+@@ -569,11 +612,13 @@
        used[slice] = 0;
        junk_pending[slice] = 0;
+       upper_next[slice] = 1'b0;
 +      overflow_due[slice].delete();
        for (int stage = 0; stage < CREDIT_DELAY; stage++) begin
          credit_line[slice][stage] = 0;
@@ -142,9 +137,9 @@ diff -ruN a/tests/unit/combiner/tb_mce_combiner.sv b/tests/unit/combiner/tb_mce_
      expected_invalid = '0;
 +    expected_overflow = '0;
      expected_overrun = '0;
-   endtask
- 
-@@ -505,6 +550,7 @@
+     overrun_late = '0;
+     result_open = 1'b0;
+@@ -595,6 +640,7 @@
    // Phases
    longint phase_errors;
    int flag_under_clear;
@@ -152,7 +147,7 @@ diff -ruN a/tests/unit/combiner/tb_mce_combiner.sv b/tests/unit/combiner/tb_mce_
    int unsigned seed;
    longint window_start_cycle;
    longint window_start_accepted;
-@@ -701,6 +747,80 @@
+@@ -827,6 +873,80 @@
      drain("status word");
      report("status word and clear", phase_errors);
  
@@ -230,12 +225,12 @@ diff -ruN a/tests/unit/combiner/tb_mce_combiner.sv b/tests/unit/combiner/tb_mce_
 +    drain("overflow under clear");
 +    report("overflow set and clear", phase_errors);
 +
-     // Overrun: slice 0 fills its buffer behind the other slices and then sends pulses
+     // Overrun: slice 0 fills its buffer behind the other slices and then sends completions
      // without credits; the dropped ones set its flag and nothing else changes
      phase_errors = errors;
-@@ -719,14 +839,19 @@
+@@ -845,14 +965,19 @@
      report("overrun", phase_errors);
-     $display("    %0d pulses dropped", dropped);
+     $display("    %0d completions dropped", dropped);
  
 -    // Core reset in mid-traffic, then traffic again from the first edge after it
 +    // Core reset in mid-traffic with every overflow flag set, then traffic again from

@@ -110,9 +110,14 @@ proc port_wires {patterns} {
 # west slice's member completions. The north-west slice's member completions
 # cross in the north margin.
 set m6_pitch 0.064
-# Tracks of M2 (less its rails), M4 and M6 where no cells stand
-set wire_tracks_per_um 58.6
-set band_tracks [expr {$slice_band_height / $m6_pitch}]
+# Tracks that the global router offers, not raw ones: it holds back the
+# flow's adjustment on each layer (25% on M2 and M4, route_adjustments on
+# M6), and a plan of raw tracks at 75% was full in its terms
+# (runs/top_capacity.rst). Raw tracks a micron where no cells stand: M2
+# less its rails 22.2, M4 20.8, M6 15.6.
+set m6_share [expr {1.0 - [dict get $route_adjustments M6]}]
+set wire_tracks_per_um [expr {0.75 * (22.2 + 20.8) + $m6_share * 15.6}]
+set band_tracks [expr {$m6_share * $slice_band_height / $m6_pitch}]
 set link_pins {cmb_* res_*}
 set band_pins_of_slice {rsp_* tbl_* rst_n scan_* test_mode slice_id*}
 set middle_wires [pin_wires $partition(u_slice1) $link_pins]

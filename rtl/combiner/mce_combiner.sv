@@ -4,51 +4,57 @@
 // the data in the one-cycle sum loop and written back two edges later. A tag can come
 // back before its last sum has landed, so the three newest sums are forwarded: the
 // newest inside the loop, the two older ones into the partial register. With LANES = 8
-// a completion passes as two halves of eight lanes on consecutive cycles.
+// a completion arrives, passes the pipeline and leaves on res as two halves of eight
+// lanes on consecutive cycles.
 module mce_combiner #(
     parameter int LANES = 8
 ) (
-    input  logic         clk,
-    input  logic         rst_n,
-    input  logic         scan_en,
-    input  logic         test_mode,
-    input  logic         scan_in,
-    output logic         scan_out,
-    input  logic         ld0_valid,
-    input  logic [4:0]   ld0_entry,
-    input  logic         ld0_first,
-    input  logic         ld0_last,
-    input  logic [1:0]   ld0_status,
-    input  logic [255:0] ld0_data,
-    output logic         ld0_credit,
-    input  logic         ld1_valid,
-    input  logic [4:0]   ld1_entry,
-    input  logic         ld1_first,
-    input  logic         ld1_last,
-    input  logic [1:0]   ld1_status,
-    input  logic [255:0] ld1_data,
-    output logic         ld1_credit,
-    input  logic         ld2_valid,
-    input  logic [4:0]   ld2_entry,
-    input  logic         ld2_first,
-    input  logic         ld2_last,
-    input  logic [1:0]   ld2_status,
-    input  logic [255:0] ld2_data,
-    output logic         ld2_credit,
-    input  logic         ld3_valid,
-    input  logic [4:0]   ld3_entry,
-    input  logic         ld3_first,
-    input  logic         ld3_last,
-    input  logic [1:0]   ld3_status,
-    input  logic [255:0] ld3_data,
-    output logic         ld3_credit,
-    output logic         res_valid,
-    output logic [1:0]   res_slice,
-    output logic [4:0]   res_entry,
-    output logic [1:0]   res_status,
-    output logic [255:0] res_data,
-    output logic [31:0]  stat_word,
-    input  logic [3:0]   stat_clear
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                scan_en,
+    input  logic                test_mode,
+    input  logic                scan_in,
+    output logic                scan_out,
+    input  logic                ld0_valid,
+    input  logic                ld0_upper,
+    input  logic [4:0]          ld0_entry,
+    input  logic                ld0_first,
+    input  logic                ld0_last,
+    input  logic [1:0]          ld0_status,
+    input  logic [16*LANES-1:0] ld0_data,
+    output logic                ld0_credit,
+    input  logic                ld1_valid,
+    input  logic                ld1_upper,
+    input  logic [4:0]          ld1_entry,
+    input  logic                ld1_first,
+    input  logic                ld1_last,
+    input  logic [1:0]          ld1_status,
+    input  logic [16*LANES-1:0] ld1_data,
+    output logic                ld1_credit,
+    input  logic                ld2_valid,
+    input  logic                ld2_upper,
+    input  logic [4:0]          ld2_entry,
+    input  logic                ld2_first,
+    input  logic                ld2_last,
+    input  logic [1:0]          ld2_status,
+    input  logic [16*LANES-1:0] ld2_data,
+    output logic                ld2_credit,
+    input  logic                ld3_valid,
+    input  logic                ld3_upper,
+    input  logic [4:0]          ld3_entry,
+    input  logic                ld3_first,
+    input  logic                ld3_last,
+    input  logic [1:0]          ld3_status,
+    input  logic [16*LANES-1:0] ld3_data,
+    output logic                ld3_credit,
+    output logic                res_valid,
+    output logic                res_upper,
+    output logic [1:0]          res_slice,
+    output logic [4:0]          res_entry,
+    output logic [1:0]          res_status,
+    output logic [16*LANES-1:0] res_data,
+    output logic [31:0]         stat_word,
+    input  logic [3:0]          stat_clear
 );
 
   localparam int HALVES = 16 / LANES;
@@ -71,33 +77,38 @@ module mce_combiner #(
   assign scan_out = 1'b0;
 
   // Links of the four slices
-  logic         load_valid [4];
-  logic [4:0]   load_entry [4];
-  logic         load_first [4];
-  logic         load_last  [4];
-  logic [1:0]   load_status[4];
-  logic [255:0] load_data  [4];
-  logic [3:0]   credit;
+  logic             load_valid [4];
+  logic             load_upper [4];
+  logic [4:0]       load_entry [4];
+  logic             load_first [4];
+  logic             load_last  [4];
+  logic [1:0]       load_status[4];
+  logic [WIDTH-1:0] load_data  [4];
+  logic [3:0]       credit;
 
   assign load_valid[0] = ld0_valid;
+  assign load_upper[0] = ld0_upper;
   assign load_entry[0] = ld0_entry;
   assign load_first[0] = ld0_first;
   assign load_last[0] = ld0_last;
   assign load_status[0] = ld0_status;
   assign load_data[0] = ld0_data;
   assign load_valid[1] = ld1_valid;
+  assign load_upper[1] = ld1_upper;
   assign load_entry[1] = ld1_entry;
   assign load_first[1] = ld1_first;
   assign load_last[1] = ld1_last;
   assign load_status[1] = ld1_status;
   assign load_data[1] = ld1_data;
   assign load_valid[2] = ld2_valid;
+  assign load_upper[2] = ld2_upper;
   assign load_entry[2] = ld2_entry;
   assign load_first[2] = ld2_first;
   assign load_last[2] = ld2_last;
   assign load_status[2] = ld2_status;
   assign load_data[2] = ld2_data;
   assign load_valid[3] = ld3_valid;
+  assign load_upper[3] = ld3_upper;
   assign load_entry[3] = ld3_entry;
   assign load_first[3] = ld3_first;
   assign load_last[3] = ld3_last;
@@ -139,26 +150,29 @@ module mce_combiner #(
   logic             s2_half;
   logic             s2_invalid;
   logic [WIDTH-1:0] s2_sum;
-  logic [255:0]     result_data;
+  logic [WIDTH-1:0] result_data;
 
   // Input buffers
-  logic [3:0]   pending;
-  logic [3:0]   pick;
-  logic [3:0]   release_place;
-  logic [3:0]   overrun;
-  logic [2:0]   head_place [4];
-  logic [4:0]   head_entry [4];
-  logic         head_first [4];
-  logic         head_last  [4];
-  logic [1:0]   head_status[4];
-  logic [255:0] buffer_data[4];
+  logic [3:0]       pending;
+  logic [3:0]       pick;
+  logic [3:0]       release_place;
+  logic [3:0]       overrun;
+  logic [2:0]       head_place [4];
+  logic [4:0]       head_entry [4];
+  logic             head_first [4];
+  logic             head_last  [4];
+  logic [1:0]       head_status[4];
+  logic [WIDTH-1:0] buffer_data[4];
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_buffer
-    mce_combiner_buffer u_buffer (
+    mce_combiner_buffer #(
+        .LANES(LANES)
+    ) u_buffer (
         .clk          (clk),
         .reset_n      (reset_n),
         .test_enable  (test_enable),
         .load_valid   (load_valid[slice]),
+        .load_upper   (load_upper[slice]),
         .load_entry   (load_entry[slice]),
         .load_first   (load_first[slice]),
         .load_last    (load_last[slice]),
@@ -174,6 +188,7 @@ module mce_combiner #(
         .head_status  (head_status[slice]),
         .pick         (pick[slice]),
         .read_place   (s0_place),
+        .read_half    (s0_half),
         .read_data    (buffer_data[slice]),
         .release_place(release_place[slice])
     );
@@ -306,20 +321,18 @@ module mce_combiner #(
 
   // Data and partial edge. The partial is the SRAM word, or a sum that has not landed
   // yet: the one in the sum register (two ahead) or in the result register (three ahead).
-  logic [255:0]     picked_data;
   logic [WIDTH-1:0] data_next;
   logic [WIDTH-1:0] partial_next;
   logic             data_clk;
   logic             partial_clk;
 
-  assign picked_data = buffer_data[s0_slice];
-  assign data_next = picked_data[WIDTH*s0_half+:WIDTH];
+  assign data_next = buffer_data[s0_slice];
 
   always_comb begin
     if (s0_forward_sum) begin
       partial_next = s2_sum;
     end else if (s0_forward_result) begin
-      partial_next = result_data[WIDTH*s0_half+:WIDTH];
+      partial_next = result_data;
     end else begin
       partial_next = bank_data[WIDTH*s0_half+:WIDTH];
     end
@@ -423,40 +436,36 @@ module mce_combiner #(
     s2_invalid <= lane_invalid != '0;
   end
 
-  // Write-back edge: the result register takes a last sum, and any sum that the
-  // operation being picked will need three edges on
+  // Write-back edge: the result register takes each half of a last sum, which leaves
+  // as one beat on res, and any sum that the operation being picked will need three
+  // edges on. That sum is always the one loaded at the edge before its use, so one
+  // register of a half serves both halves.
   logic result_hold;
+  logic result_clk;
 
   assign result_hold = s2_valid & (s2_last | (issue_valid & match_s2));
 
-  for (genvar half = 0; half < HALVES; half++) begin : g_result
-    logic result_clk;
+  mce_clock_gate u_result_gate (
+      .clk        (clk),
+      .enable     (result_hold),
+      .test_enable(test_enable),
+      .gated_clk  (result_clk)
+  );
 
-    mce_clock_gate u_result_gate (
-        .clk        (clk),
-        .enable     (result_hold & (s2_half == 1'(half))),
-        .test_enable(test_enable),
-        .gated_clk  (result_clk)
-    );
-
-    logic [WIDTH-1:0] held;
-
-    always_ff @(posedge result_clk) begin
-      held <= s2_sum;
-    end
-
-    assign result_data[WIDTH*half+:WIDTH] = held;
+  always_ff @(posedge result_clk) begin
+    result_data <= s2_sum;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= s2_valid & s2_last & (s2_half == LAST_HALF);
+      res_valid <= s2_valid & s2_last;
     end
   end
 
   always_ff @(posedge clk) begin
+    res_upper <= (HALVES == 2) & s2_half;
     res_slice <= s2_slice;
     res_entry <= s2_entry;
     res_status <= s2_status;

@@ -1,7 +1,9 @@
 // Expansion slice partition
 module mce_slice
   import mce_pkg::*;
-(
+#(
+    parameter int LINK_BEATS = 2
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -36,16 +38,18 @@ module mce_slice
 
     // Combiner link, south
     output logic         cmb_valid,
+    output logic         cmb_upper,
     output logic [4:0]   cmb_entry,
     output logic         cmb_first,
     output logic         cmb_last,
     output logic [1:0]   cmb_status,
-    output logic [255:0] cmb_data,
+    output logic [256/LINK_BEATS-1:0] cmb_data,
     input  logic         cmb_credit,
     input  logic         res_valid,
+    input  logic         res_upper,
     input  logic [4:0]   res_entry,
     input  logic [1:0]   res_status,
-    input  logic [255:0] res_data,
+    input  logic [256/LINK_BEATS-1:0] res_data,
 
     // Table bus, south
     input  logic         tbl_valid,
@@ -118,7 +122,9 @@ module mce_slice
   );
 
   // Tracking and completion unit
-  mce_slice_track u_track (
+  mce_slice_track #(
+      .LINK_BEATS(LINK_BEATS)
+  ) u_track (
       .clk         (clk),
       .rst_n       (core_rst_n),
       .scan_en     (scan_en),
@@ -133,6 +139,7 @@ module mce_slice
       .rsp_hdr     (rsp_hdr),
       .rsp_data    (rsp_data),
       .cmb_valid   (cmb_valid),
+      .cmb_upper   (cmb_upper),
       .cmb_entry   (cmb_entry),
       .cmb_first   (cmb_first),
       .cmb_last    (cmb_last),
@@ -140,6 +147,7 @@ module mce_slice
       .cmb_data    (cmb_data),
       .cmb_credit  (cmb_credit),
       .res_valid   (res_valid),
+      .res_upper   (res_upper),
       .res_entry   (res_entry),
       .res_status  (res_status),
       .res_data    (res_data),

@@ -6,8 +6,8 @@
 // every entry in parallel, and each entry updates its own flops from its own
 // state, so two completions for one entry can arrive on consecutive cycles.
 // The completion that clears the last awaited slot is the last one. The
-// classified completion leaves one edge later in registers that also drive
-// the combiner link.
+// classified completion leaves one edge later in registers, and its
+// classification also goes straight to the combiner link.
 module mce_slice_count
   import mce_pkg::*;
 (
@@ -43,6 +43,13 @@ module mce_slice_count
     output logic       counted_error,
     output logic       stray,
     output logic       member_error,
+
+    // Classification ahead of its registers, for the combiner link
+    output logic       classify_load,
+    output logic [4:0] classify_entry,
+    output logic       classify_first,
+    output logic       classify_last,
+    output logic       classify_error,
 
     // Header lookup for requester completions
     input  logic [4:0] lookup_entry,
@@ -156,6 +163,12 @@ module mce_slice_count
   assign hit_last = |(hit & last);
   assign hit_error = |(hit & error);
 
+  assign classify_load = any_hit & ~cpl_cls[0];
+  assign classify_entry = cpl_entry;
+  assign classify_first = hit_first;
+  assign classify_last = hit_last;
+  assign classify_error = hit_error | cpl_error;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counted_load <= 1'b0;
@@ -163,7 +176,7 @@ module mce_slice_count
       stray <= 1'b0;
       member_error <= 1'b0;
     end else begin
-      counted_load <= any_hit & ~cpl_cls[0];
+      counted_load <= classify_load;
       counted_store_last <= any_hit & cpl_cls[0] & hit_last;
       stray <= cpl_valid & ~any_hit;
       member_error <= any_hit & cpl_error;
@@ -171,10 +184,10 @@ module mce_slice_count
   end
 
   always_ff @(posedge clk) begin
-    counted_entry <= cpl_entry;
-    counted_first <= hit_first;
-    counted_last <= hit_last;
-    counted_error <= hit_error | cpl_error;
+    counted_entry <= classify_entry;
+    counted_first <= classify_first;
+    counted_last <= classify_last;
+    counted_error <= classify_error;
   end
 
   // Header lookup

@@ -1,15 +1,18 @@
 // Completion side of the expansion slice
 //
 // Member completions are taken into an ingress register and counted against
-// the tracking table one edge later. Load completions then go to the combiner
-// and store completions to the requester. Nothing accepted ever waits for
-// another completion: cpl_ready is raised only while a combiner credit, a
-// load-result place and a store place are held for every completion that is
-// not yet classified, and for the one that may arrive next.
+// the tracking table one edge later. Load completions then go to the combiner,
+// in LINK_BEATS beats each, and store completions to the requester. Nothing
+// accepted ever waits for another completion: cpl_ready is raised only while a
+// combiner credit, a link place, a load-result place and a store place are
+// held for every completion that is not yet classified, and for the one that
+// may arrive next.
 module mce_slice_track
   import mce_pkg::*;
 #(
-    parameter int LOAD_RESULT_DEPTH = 12,
+    parameter int LINK_BEATS = 2,
+    parameter int LINK_DEPTH = 2,
+    parameter int LOAD_RESULT_DEPTH = LINK_BEATS == 1 ? 12 : 8,
     parameter int STORE_DEPTH = 4,
     parameter int REFUSAL_DEPTH = 8,
     parameter int WAIT_LIMIT = 6,
@@ -35,16 +38,18 @@ module mce_slice_track
 
     // Combiner link
     output logic         cmb_valid,
+    output logic         cmb_upper,
     output logic [4:0]   cmb_entry,
     output logic         cmb_first,
     output logic         cmb_last,
     output logic [1:0]   cmb_status,
-    output logic [255:0] cmb_data,
+    output logic [256/LINK_BEATS-1:0] cmb_data,
     input  logic         cmb_credit,
     input  logic         res_valid,
+    input  logic         res_upper,
     input  logic [4:0]   res_entry,
     input  logic [1:0]   res_status,
-    input  logic [255:0] res_data,
+    input  logic [256/LINK_BEATS-1:0] res_data,
 
     // Entries, from and to the request unit
     output logic         alloc_avail,
@@ -119,6 +124,11 @@ module mce_slice_track
   logic lookup_store;
   logic [5:0] lookup_port;
   logic [7:0] lookup_tag;
+  logic classify_load;
+  logic [4:0] classify_entry;
+  logic classify_first;
+  logic classify_last;
+  logic classify_error;
 
   mce_slice_count u_count (
       .clk               (clk),
@@ -147,37 +157,190 @@ module mce_slice_track
       .counted_error     (counted_error),
       .stray             (stray),
       .member_error      (member_error),
+      .classify_load     (classify_load),
+      .classify_entry    (classify_entry),
+      .classify_first    (classify_first),
+      .classify_last     (classify_last),
+      .classify_error    (classify_error),
       .lookup_entry      (lookup_entry),
       .lookup_store      (lookup_store),
       .lookup_port       (lookup_port),
       .lookup_tag        (lookup_tag)
   );
 
-  // Combiner link. The count loop's output registers carry the header, so
-  // the data is loaded at the same edge for every load-class completion.
-  logic link_clk;
+  // Combiner link. load_need counts the completion in the ingress register,
+  // one that may be accepted at this edge and one more, as for every resource
+  // that cpl_ready holds.
+  logic held_load;
+  logic [1:0] load_need;
+  logic link_room;
 
-  mce_clock_gate u_link_gate (
-      .clk        (clk),
-      .enable     (held_valid & (held_cls == CLS_LOAD_CPL)),
-      .test_enable(test_enable),
-      .gated_clk  (link_clk)
-  );
+  assign held_load = held_valid & (held_cls == CLS_LOAD_CPL);
+  assign load_need = 2'(held_load) + 2'(cpl_ready) + 2'd1;
 
-  always_ff @(posedge link_clk) begin
-    cmb_data <= held_data;
+  if (LINK_BEATS == 1) begin : g_link_whole
+    // The count loop's output registers carry the header, so the data is
+    // loaded at the same edge for every load-class completion
+    logic link_clk;
+
+    mce_clock_gate u_link_gate (
+        .clk        (clk),
+        .enable     (held_load),
+        .test_enable(test_enable),
+        .gated_clk  (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      cmb_data <= held_data;
+    end
+
+    assign cmb_valid = counted_load;
+    assign cmb_upper = 1'b0;
+    assign cmb_entry = counted_entry;
+    assign cmb_first = counted_first;
+    assign cmb_last = counted_last;
+    assign cmb_status = {1'b0, counted_error};
+    assign link_room = 1'b1;
+  end else begin : g_link_beats
+    // A load completion leaves as a lower beat (data bits 127:0) and, in the
+    // next cycle, an upper beat (bits 255:128) with the same header. One that
+    // is classified while the link is busy waits in the link queue, whose
+    // places hold whole completions. The output registers take the queue head
+    // first, else the completion being classified, which then skips the queue.
+    localparam int LINK_BITS = $clog2(LINK_DEPTH + 1);
+    localparam int PLACE_WIDTH = 5 + 3 + 256;
+
+    logic link_lower;
+    logic link_waiting;
+    logic link_push;
+    logic link_pop;
+    logic [LINK_BITS-1:0] link_count;
+    logic [LINK_DEPTH-1:0] write_select;
+    logic [LINK_DEPTH-1:0] read_select;
+    logic [PLACE_WIDTH-1:0] places[LINK_DEPTH];
+    logic [PLACE_WIDTH-1:0] head;
+
+    assign link_lower = cmb_valid & ~cmb_upper;
+    assign link_waiting = link_count != '0;
+    assign link_pop = ~link_lower & link_waiting;
+    assign link_push = classify_load & (link_lower | link_waiting);
+
+    // Queue places. The gates follow registers only, so a load-class
+    // completion is written whenever the link cannot take it, and only a
+    // counted one moves the pointer.
+    for (genvar i = 0; i < LINK_DEPTH; i++) begin : g_place
+      logic place_clk;
+      logic [PLACE_WIDTH-1:0] place;
+
+      mce_clock_gate u_gate (
+          .clk        (clk),
+          .enable     (held_load & (link_lower | link_waiting) & write_select[i]),
+          .test_enable(test_enable),
+          .gated_clk  (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        place <= {classify_entry, classify_first, classify_last, classify_error, held_data};
+      end
+
+      assign places[i] = place;
+    end
+
+    always_comb begin
+      head = '0;
+      for (int i = 0; i < LINK_DEPTH; i++) begin
+        head = head | places[i] & {PLACE_WIDTH{read_select[i]}};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_select <= LINK_DEPTH'(1);
+        read_select <= LINK_DEPTH'(1);
+        link_count <= '0;
+      end else begin
+        if (link_push) begin
+          write_select <= {write_select[LINK_DEPTH-2:0], write_select[LINK_DEPTH-1]};
+        end
+        if (link_pop) begin
+          read_select <= {read_select[LINK_DEPTH-2:0], read_select[LINK_DEPTH-1]};
+        end
+        link_count <= link_count + LINK_BITS'(link_push) - LINK_BITS'(link_pop);
+      end
+    end
+
+    // Output registers. After a lower beat the upper half follows from its
+    // own register, and the header stays.
+    logic out_clk;
+    logic upper_clk;
+    logic [127:0] upper_data;
+    logic link_error;
+
+    mce_clock_gate u_out_gate (
+        .clk        (clk),
+        .enable     (link_lower | link_waiting | held_load),
+        .test_enable(test_enable),
+        .gated_clk  (out_clk)
+    );
+
+    mce_clock_gate u_upper_gate (
+        .clk        (clk),
+        .enable     (~link_lower & (link_waiting | held_load)),
+        .test_enable(test_enable),
+        .gated_clk  (upper_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      if (link_lower) begin
+        cmb_data <= upper_data;
+      end else if (link_waiting) begin
+        cmb_data <= head[127:0];
+        {cmb_entry, cmb_first, cmb_last, link_error} <= head[PLACE_WIDTH-1:256];
+      end else begin
+        cmb_data <= held_data[127:0];
+        {cmb_entry, cmb_first, cmb_last, link_error} <= {classify_entry, classify_first, classify_last, classify_error};
+      end
+    end
+
+    always_ff @(posedge upper_clk) begin
+      if (link_waiting) begin
+        upper_data <= head[255:128];
+      end else begin
+        upper_data <= held_data[255:128];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cmb_valid <= 1'b0;
+        cmb_upper <= 1'b0;
+      end else begin
+        cmb_valid <= link_lower | link_waiting | classify_load;
+        cmb_upper <= link_lower;
+      end
+    end
+
+    assign cmb_status = {1'b0, link_error};
+
+    // Room over the next three edges. A completion holds a place, in the
+    // queue or in the output registers, until its upper beat has been sent.
+    // The one on the output now has left within two edges, and one that the
+    // output starts at this edge within three, so only the queue counts, less
+    // that one. A load-class stray in the ingress register is counted as
+    // both need and start, which cancel.
+    logic third_release;
+
+    assign third_release = ~link_lower & (link_waiting | held_load);
+    assign link_room = (LINK_BITS + 1)'(link_count) + (LINK_BITS + 1)'(load_need)
+                       <= (LINK_BITS + 1)'(LINK_DEPTH + 1) + (LINK_BITS + 1)'(third_release);
   end
 
-  assign cmb_valid = counted_load;
-  assign cmb_entry = counted_entry;
-  assign cmb_first = counted_first;
-  assign cmb_last = counted_last;
-  assign cmb_status = {1'b0, counted_error};
-
-  // Combiner credits. The count lags the link by one edge, since it is
-  // updated from the output registers; the ingress check allows for that.
-  // A returned credit counts at once: it comes from a register one top stage
-  // away, and this keeps the credit loop at seven cycles against eight credits.
+  // Combiner credits. A credit is used one edge after its completion was
+  // classified, from the count loop's output register, whether the completion
+  // is then sent or waits in the link queue; the ingress check allows for the
+  // lag. A returned credit counts at once: it comes from a register one top
+  // stage away, and this keeps the one-beat credit loop at seven cycles
+  // against eight credits.
   logic [3:0] credits;
   logic [3:0] credits_next;
 
@@ -202,13 +365,15 @@ module mce_slice_track
   logic [RESULT_BITS-1:0] result_places_taken;
 
   mce_slice_result_queue #(
-      .DEPTH(LOAD_RESULT_DEPTH)
+      .DEPTH(LOAD_RESULT_DEPTH),
+      .BEATS(LINK_BEATS)
   ) u_result_queue (
       .clk        (clk),
       .rst_n      (rst_n),
       .test_enable(test_enable),
       .reserve    (counted_load & counted_last),
       .res_valid  (res_valid),
+      .res_upper  (res_upper),
       .res_entry  (res_entry),
       .res_status (res_status),
       .res_data   (res_data),
@@ -287,9 +452,7 @@ module mce_slice_track
   // Ingress ready. Places are counted for the completion in the ingress
   // register, for one that may be accepted at this edge and for one more,
   // each taken as a last completion of its class.
-  logic held_load;
   logic held_store;
-  logic [1:0] load_need;
   logic [1:0] store_need;
   logic credit_ok;
   logic result_ok;
@@ -297,9 +460,7 @@ module mce_slice_track
   logic [1:0] ready_history;
   logic skip;
 
-  assign held_load = held_valid & (held_cls == CLS_LOAD_CPL);
   assign held_store = held_valid & (held_cls == CLS_STORE_CPL);
-  assign load_need = 2'(held_load) + 2'(cpl_ready) + 2'd1;
   assign store_need = 2'(held_store) + 2'(cpl_ready) + 2'd1;
   assign credit_ok = credits_next >= 4'(load_need);
   assign store_ok = store_places >= STORE_BITS'(store_need);
@@ -322,7 +483,7 @@ module mce_slice_track
       cpl_ready <= 1'b0;
       ready_history <= 2'b00;
     end else begin
-      cpl_ready <= credit_ok & result_ok & store_ok & ~skip & ~held_back;
+      cpl_ready <= credit_ok & link_room & result_ok & store_ok & ~skip & ~held_back;
       ready_history <= {ready_history[0], cpl_ready};
     end
   end

@@ -84,6 +84,15 @@ module mce_top (
     output logic [  6:0] scan_out
 );
 
+  // Lanes of the combiner, and the beats of a completion on every link between
+  // the slices and the combiner. The partitions are hardened with their own
+  // parameter defaults (LANES of mce_combiner, LINK_BEATS of mce_slice), and
+  // the instances below take no overrides, so a 16-lane engine changes LANES
+  // here and both defaults.
+  localparam int LANES = 8;
+  localparam int LINK_BEATS = 16 / LANES;
+  localparam int LINK_WIDTH = 256 / LINK_BEATS;
+
   // Resets
   logic               core_rst_n;
   logic               top_rst_n;
@@ -95,20 +104,22 @@ module mce_top (
   logic               test_enable;
 
   // Slice to combiner links
-  logic [3:0]         cmb_valid;
-  logic [3:0][  4:0]  cmb_entry;
-  logic [3:0]         cmb_first;
-  logic [3:0]         cmb_last;
-  logic [3:0][  1:0]  cmb_status;
-  logic [3:0][255:0]  cmb_data;
-  logic [3:0]         cmb_credit;
-  logic [3:0]         ld_valid;
-  logic [3:0][  4:0]  ld_entry;
-  logic [3:0]         ld_first;
-  logic [3:0]         ld_last;
-  logic [3:0]         ld_error;
-  logic [3:0][255:0]  ld_data;
-  logic [3:0]         ld_credit;
+  logic [3:0]                 cmb_valid;
+  logic [3:0]                 cmb_upper;
+  logic [3:0][           4:0] cmb_entry;
+  logic [3:0]                 cmb_first;
+  logic [3:0]                 cmb_last;
+  logic [3:0][           1:0] cmb_status;
+  logic [3:0][LINK_WIDTH-1:0] cmb_data;
+  logic [3:0]                 cmb_credit;
+  logic [3:0]                 ld_valid;
+  logic [3:0]                 ld_upper;
+  logic [3:0][           4:0] ld_entry;
+  logic [3:0]                 ld_first;
+  logic [3:0]                 ld_last;
+  logic [3:0]                 ld_error;
+  logic [3:0][LINK_WIDTH-1:0] ld_data;
+  logic [3:0]                 ld_credit;
 
   // Requester completions at the slices, and the free header bits at the ports
   logic [3:0]         slice_rsp_valid;
@@ -121,19 +132,22 @@ module mce_top (
   logic [3:0][ 73:0]  slice_rep_hdr;
 
   // Results
-  logic               res_valid;
-  logic [  1:0]       res_slice;
-  logic [  4:0]       res_entry;
-  logic [  1:0]       res_status;
-  logic [255:0]       res_data;
-  logic [3:0]         north_res_valid;
-  logic [  4:0]       north_res_entry;
-  logic [  1:0]       north_res_status;
-  logic [255:0]       north_res_data;
-  logic [3:0]         south_res_valid;
-  logic [  4:0]       south_res_entry;
-  logic [  1:0]       south_res_status;
-  logic [255:0]       south_res_data;
+  logic                  res_valid;
+  logic                  res_upper;
+  logic [           1:0] res_slice;
+  logic [           4:0] res_entry;
+  logic [           1:0] res_status;
+  logic [LINK_WIDTH-1:0] res_data;
+  logic [           3:0] north_res_valid;
+  logic                  north_res_upper;
+  logic [           4:0] north_res_entry;
+  logic [           1:0] north_res_status;
+  logic [LINK_WIDTH-1:0] north_res_data;
+  logic [           3:0] south_res_valid;
+  logic                  south_res_upper;
+  logic [           4:0] south_res_entry;
+  logic [           1:0] south_res_status;
+  logic [LINK_WIDTH-1:0] south_res_data;
 
   // Table bus
   logic [3:0]         tbl_valid;
@@ -311,6 +325,7 @@ module mce_top (
       .rsp_data    (slice_rsp_data[0]),
       .rsp_ready   (slice_rsp_ready[0]),
       .cmb_valid   (cmb_valid[0]),
+      .cmb_upper   (cmb_upper[0]),
       .cmb_entry   (cmb_entry[0]),
       .cmb_first   (cmb_first[0]),
       .cmb_last    (cmb_last[0]),
@@ -318,6 +333,7 @@ module mce_top (
       .cmb_data    (cmb_data[0]),
       .cmb_credit  (cmb_credit[0]),
       .res_valid   (north_res_valid[0]),
+      .res_upper   (north_res_upper),
       .res_entry   (north_res_entry),
       .res_status  (north_res_status),
       .res_data    (north_res_data),
@@ -352,6 +368,7 @@ module mce_top (
       .rsp_data    (slice_rsp_data[1]),
       .rsp_ready   (slice_rsp_ready[1]),
       .cmb_valid   (cmb_valid[1]),
+      .cmb_upper   (cmb_upper[1]),
       .cmb_entry   (cmb_entry[1]),
       .cmb_first   (cmb_first[1]),
       .cmb_last    (cmb_last[1]),
@@ -359,6 +376,7 @@ module mce_top (
       .cmb_data    (cmb_data[1]),
       .cmb_credit  (cmb_credit[1]),
       .res_valid   (north_res_valid[1]),
+      .res_upper   (north_res_upper),
       .res_entry   (north_res_entry),
       .res_status  (north_res_status),
       .res_data    (north_res_data),
@@ -393,6 +411,7 @@ module mce_top (
       .rsp_data    (slice_rsp_data[2]),
       .rsp_ready   (slice_rsp_ready[2]),
       .cmb_valid   (cmb_valid[2]),
+      .cmb_upper   (cmb_upper[2]),
       .cmb_entry   (cmb_entry[2]),
       .cmb_first   (cmb_first[2]),
       .cmb_last    (cmb_last[2]),
@@ -400,6 +419,7 @@ module mce_top (
       .cmb_data    (cmb_data[2]),
       .cmb_credit  (cmb_credit[2]),
       .res_valid   (south_res_valid[2]),
+      .res_upper   (south_res_upper),
       .res_entry   (south_res_entry),
       .res_status  (south_res_status),
       .res_data    (south_res_data),
@@ -434,6 +454,7 @@ module mce_top (
       .rsp_data    (slice_rsp_data[3]),
       .rsp_ready   (slice_rsp_ready[3]),
       .cmb_valid   (cmb_valid[3]),
+      .cmb_upper   (cmb_upper[3]),
       .cmb_entry   (cmb_entry[3]),
       .cmb_first   (cmb_first[3]),
       .cmb_last    (cmb_last[3]),
@@ -441,6 +462,7 @@ module mce_top (
       .cmb_data    (cmb_data[3]),
       .cmb_credit  (cmb_credit[3]),
       .res_valid   (south_res_valid[3]),
+      .res_upper   (south_res_upper),
       .res_entry   (south_res_entry),
       .res_status  (south_res_status),
       .res_data    (south_res_data),
@@ -452,11 +474,14 @@ module mce_top (
 
   // Link stages. A refused request sends nothing to the combiner, so cmb_status[1] is
   // always 0. It has no register, and the combiner's ld_status[1] pins are tied to 0.
-  mce_top_link u_link0 (
+  mce_top_link #(
+      .WIDTH(LINK_WIDTH)
+  ) u_link0 (
       .clk        (clk),
       .rst_n      (top_rst_n),
       .test_enable(test_enable),
       .cmb_valid  (cmb_valid[0]),
+      .cmb_upper  (cmb_upper[0]),
       .cmb_entry  (cmb_entry[0]),
       .cmb_first  (cmb_first[0]),
       .cmb_last   (cmb_last[0]),
@@ -464,6 +489,7 @@ module mce_top (
       .cmb_data   (cmb_data[0]),
       .cmb_credit (cmb_credit[0]),
       .ld_valid   (ld_valid[0]),
+      .ld_upper   (ld_upper[0]),
       .ld_entry   (ld_entry[0]),
       .ld_first   (ld_first[0]),
       .ld_last    (ld_last[0]),
@@ -472,11 +498,14 @@ module mce_top (
       .ld_credit  (ld_credit[0])
   );
 
-  mce_top_link u_link1 (
+  mce_top_link #(
+      .WIDTH(LINK_WIDTH)
+  ) u_link1 (
       .clk        (clk),
       .rst_n      (top_rst_n),
       .test_enable(test_enable),
       .cmb_valid  (cmb_valid[1]),
+      .cmb_upper  (cmb_upper[1]),
       .cmb_entry  (cmb_entry[1]),
       .cmb_first  (cmb_first[1]),
       .cmb_last   (cmb_last[1]),
@@ -484,6 +513,7 @@ module mce_top (
       .cmb_data   (cmb_data[1]),
       .cmb_credit (cmb_credit[1]),
       .ld_valid   (ld_valid[1]),
+      .ld_upper   (ld_upper[1]),
       .ld_entry   (ld_entry[1]),
       .ld_first   (ld_first[1]),
       .ld_last    (ld_last[1]),
@@ -492,11 +522,14 @@ module mce_top (
       .ld_credit  (ld_credit[1])
   );
 
-  mce_top_link u_link2 (
+  mce_top_link #(
+      .WIDTH(LINK_WIDTH)
+  ) u_link2 (
       .clk        (clk),
       .rst_n      (top_rst_n),
       .test_enable(test_enable),
       .cmb_valid  (cmb_valid[2]),
+      .cmb_upper  (cmb_upper[2]),
       .cmb_entry  (cmb_entry[2]),
       .cmb_first  (cmb_first[2]),
       .cmb_last   (cmb_last[2]),
@@ -504,6 +537,7 @@ module mce_top (
       .cmb_data   (cmb_data[2]),
       .cmb_credit (cmb_credit[2]),
       .ld_valid   (ld_valid[2]),
+      .ld_upper   (ld_upper[2]),
       .ld_entry   (ld_entry[2]),
       .ld_first   (ld_first[2]),
       .ld_last    (ld_last[2]),
@@ -512,11 +546,14 @@ module mce_top (
       .ld_credit  (ld_credit[2])
   );
 
-  mce_top_link u_link3 (
+  mce_top_link #(
+      .WIDTH(LINK_WIDTH)
+  ) u_link3 (
       .clk        (clk),
       .rst_n      (top_rst_n),
       .test_enable(test_enable),
       .cmb_valid  (cmb_valid[3]),
+      .cmb_upper  (cmb_upper[3]),
       .cmb_entry  (cmb_entry[3]),
       .cmb_first  (cmb_first[3]),
       .cmb_last   (cmb_last[3]),
@@ -524,6 +561,7 @@ module mce_top (
       .cmb_data   (cmb_data[3]),
       .cmb_credit (cmb_credit[3]),
       .ld_valid   (ld_valid[3]),
+      .ld_upper   (ld_upper[3]),
       .ld_entry   (ld_entry[3]),
       .ld_first   (ld_first[3]),
       .ld_last    (ld_last[3]),
@@ -536,31 +574,39 @@ module mce_top (
   // every slice's result pins across the die, and the global router could not
   // route its four-pin nets without crossing a slice where the slice leaves it
   // no horizontal track
-  mce_top_result u_result_north (
+  mce_top_result #(
+      .WIDTH(LINK_WIDTH)
+  ) u_result_north (
       .clk         (clk),
       .rst_n       (top_rst_n),
       .test_enable (test_enable),
       .res_valid   (res_valid),
+      .res_upper   (res_upper),
       .res_slice   (res_slice),
       .res_entry   (res_entry),
       .res_status  (res_status),
       .res_data    (res_data),
       .slice_valid (north_res_valid),
+      .slice_upper (north_res_upper),
       .slice_entry (north_res_entry),
       .slice_status(north_res_status),
       .slice_data  (north_res_data)
   );
 
-  mce_top_result u_result_south (
+  mce_top_result #(
+      .WIDTH(LINK_WIDTH)
+  ) u_result_south (
       .clk         (clk),
       .rst_n       (top_rst_n),
       .test_enable (test_enable),
       .res_valid   (res_valid),
+      .res_upper   (res_upper),
       .res_slice   (res_slice),
       .res_entry   (res_entry),
       .res_status  (res_status),
       .res_data    (res_data),
       .slice_valid (south_res_valid),
+      .slice_upper (south_res_upper),
       .slice_entry (south_res_entry),
       .slice_status(south_res_status),
       .slice_data  (south_res_data)
@@ -620,8 +666,7 @@ module mce_top (
   assign rep2_hdr = {slice_rep_hdr[2][73:58], 7'd0, 2'd0, 2'd2, slice_rep_hdr[2][46:0]};
   assign rep3_hdr = {slice_rep_hdr[3][73:58], 7'd0, 2'd0, 2'd3, slice_rep_hdr[3][46:0]};
 
-  // Combiner, 8 lanes by its default. A hardened partition's instance takes
-  // no parameter override, so the 16-lane build changes the default.
+  // Combiner
   mce_combiner u_combiner (
       .clk       (clk),
       .rst_n     (core_rst_n),
@@ -630,6 +675,7 @@ module mce_top (
       .scan_in   (scan_in[4]),
       .scan_out  (scan_out[4]),
       .ld0_valid (ld_valid[0]),
+      .ld0_upper (ld_upper[0]),
       .ld0_entry (ld_entry[0]),
       .ld0_first (ld_first[0]),
       .ld0_last  (ld_last[0]),
@@ -637,6 +683,7 @@ module mce_top (
       .ld0_data  (ld_data[0]),
       .ld0_credit(ld_credit[0]),
       .ld1_valid (ld_valid[1]),
+      .ld1_upper (ld_upper[1]),
       .ld1_entry (ld_entry[1]),
       .ld1_first (ld_first[1]),
       .ld1_last  (ld_last[1]),
@@ -644,6 +691,7 @@ module mce_top (
       .ld1_data  (ld_data[1]),
       .ld1_credit(ld_credit[1]),
       .ld2_valid (ld_valid[2]),
+      .ld2_upper (ld_upper[2]),
       .ld2_entry (ld_entry[2]),
       .ld2_first (ld_first[2]),
       .ld2_last  (ld_last[2]),
@@ -651,6 +699,7 @@ module mce_top (
       .ld2_data  (ld_data[2]),
       .ld2_credit(ld_credit[2]),
       .ld3_valid (ld_valid[3]),
+      .ld3_upper (ld_upper[3]),
       .ld3_entry (ld_entry[3]),
       .ld3_first (ld_first[3]),
       .ld3_last  (ld_last[3]),
@@ -658,6 +707,7 @@ module mce_top (
       .ld3_data  (ld_data[3]),
       .ld3_credit(ld_credit[3]),
       .res_valid (res_valid),
+      .res_upper (res_upper),
       .res_slice (res_slice),
       .res_entry (res_entry),
       .res_status(res_status),

@@ -7,28 +7,33 @@ module tb_mce_combiner;
 
   // The bench drives ld as the top's link register would. Credits come back through the
   // top's stage and the slice's counter, and the slice's own send register adds one more
-  // edge, so that the loop from a send to the reuse of its credit is 7 edges, as in the engine.
+  // edge, so that the loop from a lower beat to the reuse of its credit is 7 edges plus
+  // the second half, as in the engine.
   localparam int CREDIT_DELAY = 5;
   localparam int PLACES = 8;
   localparam int JUNK_ENTRY = 31;
+  localparam int HALVES = 16 / LANES;
+  localparam int WIDTH = 16 * LANES;
 
   logic         clk;
   logic         rst_n;
   logic         scan_en;
   logic         test_mode;
   logic         scan_out;
-  logic         ld_valid [4];
-  logic [4:0]   ld_entry [4];
-  logic         ld_first [4];
-  logic         ld_last  [4];
-  logic [1:0]   ld_status[4];
-  logic [255:0] ld_data  [4];
-  logic [3:0]   ld_credit;
-  logic         res_valid;
-  logic [1:0]   res_slice;
-  logic [4:0]   res_entry;
-  logic [1:0]   res_status;
-  logic [255:0] res_data;
+  logic             ld_valid [4];
+  logic             ld_upper [4];
+  logic [4:0]       ld_entry [4];
+  logic             ld_first [4];
+  logic             ld_last  [4];
+  logic [1:0]       ld_status[4];
+  logic [WIDTH-1:0] ld_data  [4];
+  logic [3:0]       ld_credit;
+  logic             res_valid;
+  logic             res_upper;
+  logic [1:0]       res_slice;
+  logic [4:0]       res_entry;
+  logic [1:0]       res_status;
+  logic [WIDTH-1:0] res_data;
   logic [31:0]  stat_word;
   logic [3:0]   stat_clear;
 
@@ -42,6 +47,7 @@ module tb_mce_combiner;
       .scan_in   (1'b0),
       .scan_out  (scan_out),
       .ld0_valid (ld_valid[0]),
+      .ld0_upper (ld_upper[0]),
       .ld0_entry (ld_entry[0]),
       .ld0_first (ld_first[0]),
       .ld0_last  (ld_last[0]),
@@ -49,6 +55,7 @@ module tb_mce_combiner;
       .ld0_data  (ld_data[0]),
       .ld0_credit(ld_credit[0]),
       .ld1_valid (ld_valid[1]),
+      .ld1_upper (ld_upper[1]),
       .ld1_entry (ld_entry[1]),
       .ld1_first (ld_first[1]),
       .ld1_last  (ld_last[1]),
@@ -56,6 +63,7 @@ module tb_mce_combiner;
       .ld1_data  (ld_data[1]),
       .ld1_credit(ld_credit[1]),
       .ld2_valid (ld_valid[2]),
+      .ld2_upper (ld_upper[2]),
       .ld2_entry (ld_entry[2]),
       .ld2_first (ld_first[2]),
       .ld2_last  (ld_last[2]),
@@ -63,6 +71,7 @@ module tb_mce_combiner;
       .ld2_data  (ld_data[2]),
       .ld2_credit(ld_credit[2]),
       .ld3_valid (ld_valid[3]),
+      .ld3_upper (ld_upper[3]),
       .ld3_entry (ld_entry[3]),
       .ld3_first (ld_first[3]),
       .ld3_last  (ld_last[3]),
@@ -70,6 +79,7 @@ module tb_mce_combiner;
       .ld3_data  (ld_data[3]),
       .ld3_credit(ld_credit[3]),
       .res_valid (res_valid),
+      .res_upper (res_upper),
       .res_slice (res_slice),
       .res_entry (res_entry),
       .res_status(res_status),
@@ -105,6 +115,15 @@ module tb_mce_combiner;
   result_t     expected[4][$];
   logic [255:0] partial[4][32];
 
+  // Beats in flight: the upper beat each slice sends at the next edge, and a lower result
+  // beat that waits for its upper beat
+  logic        upper_next[4];
+  completion_t upper_beat[4];
+  logic        result_open;
+  logic [1:0]  open_slice;
+  logic [4:0]  open_entry;
+  logic [1:0]  open_status;
+
   // Slice models
   int  credits[4];
   int  credit_line[4][CREDIT_DELAY];
@@ -122,20 +141,26 @@ module tb_mce_combiner;
   logic applied_junk[4];
   logic [3:0] applied_clear;
 
-  // Expected status flags
+  // Expected status flags. A dropped completion sets its overrun flag one edge after its
+  // lower beat.
   logic [3:0] expected_invalid;
   logic [3:0] expected_overrun;
+  logic [3:0] overrun_late;
 
   // Counters
   longint cycle;
   longint errors;
-  longint results_seen;
   longint accepted;
   longint dropped;
   longint forward_newest;
   longint forward_sum;
   longint forward_result;
   longint sram_reads;
+  longint result_beats;
+  longint credit_stalls;
+  longint accept_cycle;
+  longint result_lower_cycle;
+  longint result_last_cycle;
 
   function automatic logic [15:0] lane(logic [255:0] word, int index);
     return word[16*index+:16];
@@ -277,30 +302,66 @@ module tb_mce_combiner;
     end
   endtask
 
+  // One result beat against the reference; the last half ends the result
+  task automatic check_result_beat(int slice, int half);
+    result_t r;
+    if (expected[slice].size() == 0) begin
+      return;
+    end
+    r = expected[slice][0];
+    if (res_entry != r.entry || res_status != r.status || res_data != r.data[WIDTH*half+:WIDTH]) begin
+      fail($sformatf("result slice %0d entry %0d status %0d half %0d: expected entry %0d status %0d", res_slice,
+                     res_entry, res_status, half, r.entry, r.status));
+      for (int index = 0; index < LANES && errors <= 30; index++) begin
+        if (lane(res_data, index) != lane(r.data, LANES * half + index)) begin
+          $display("      lane %0d: got %04x expected %04x", LANES * half + index, lane(res_data, index),
+                   lane(r.data, LANES * half + index));
+        end
+      end
+    end
+    if (half == HALVES - 1) begin
+      void'(expected[slice].pop_front());
+      result_last_cycle = cycle;
+      if (r.invalid) begin
+        expected_invalid[slice] = 1'b1;
+      end
+    end
+  endtask
+
   // Checks after an edge: results, credits, status word, forward coverage
   task automatic check_edge();
-    // Results
+    // Results: with 8 lanes a lower beat and an upper beat on the next edge, with equal
+    // slice, entry and status
+    if (result_open && !(res_valid && res_upper)) begin
+      if (!in_reset) begin
+        fail($sformatf("lower result beat of slice %0d entry %0d without its upper beat", open_slice, open_entry));
+      end
+      result_open = 1'b0;
+    end
     if (res_valid) begin
-      results_seen++;
+      result_beats++;
       if (in_reset) begin
         fail("result during reset");
+      end else if (res_upper && !result_open) begin
+        fail($sformatf("upper result beat of slice %0d entry %0d without a lower beat", res_slice, res_entry));
+      end else if (res_upper) begin
+        result_open = 1'b0;
+        if (res_slice != open_slice || res_entry != open_entry || res_status != open_status) begin
+          fail($sformatf("upper result beat slice %0d entry %0d status %0d after lower beat slice %0d entry %0d status %0d",
+                         res_slice, res_entry, res_status, open_slice, open_entry, open_status));
+        end
+        check_result_beat(open_slice, 1);
       end else if (expected[res_slice].size() == 0) begin
         fail($sformatf("unexpected result slice %0d entry %0d", res_slice, res_entry));
       end else begin
-        result_t r;
-        r = expected[res_slice].pop_front();
-        if (res_entry != r.entry || res_status != r.status || res_data != r.data) begin
-          fail($sformatf("result slice %0d entry %0d status %0d: expected entry %0d status %0d", res_slice,
-                         res_entry, res_status, r.entry, r.status));
-          for (int index = 0; index < 16; index++) begin
-            if (lane(res_data, index) != lane(r.data, index)) begin
-              $display("      lane %0d: got %04x expected %04x", index, lane(res_data, index), lane(r.data, index));
-            end
-          end
+        result_lower_cycle = cycle;
+        if (HALVES == 2) begin
+          result_open = 1'b1;
+          open_slice = res_slice;
+          open_entry = res_entry;
+          open_status = res_status;
         end
-        if (r.invalid) begin
-          expected_invalid[res_slice] = 1'b1;
-        end
+        check_result_beat(res_slice, 0);
       end
     end
 
@@ -341,27 +402,39 @@ module tb_mce_combiner;
   endtask
 
   // Inputs for the coming edge: one completion per slice when a credit allows, junk
-  // pulses that ignore credits, and status clears
+  // completions that ignore credits, and status clears. With 8 lanes every completion is
+  // a lower beat and an upper beat on consecutive edges; with 16 lanes ld_upper is random,
+  // since the design ignores it.
   task automatic drive_edge();
     for (int slice = 0; slice < 4; slice++) begin
+      logic [255:0] idle_word;
+      idle_word = random_word(2);
       applied_valid[slice] = 1'b0;
       applied_junk[slice] = 1'b0;
       ld_valid[slice] = 1'b0;
+      ld_upper[slice] = 1'($urandom);
       ld_entry[slice] = 5'($urandom);
       ld_first[slice] = 1'($urandom);
       ld_last[slice] = 1'($urandom);
       ld_status[slice] = 2'($urandom);
-      ld_data[slice] = random_word(2);
+      ld_data[slice] = idle_word[WIDTH-1:0];
       if (in_reset) begin
         continue;
       end
-      if (junk_pending[slice] > 0) begin
-        junk_pending[slice]--;
+      if (upper_next[slice]) begin
+        upper_next[slice] = 1'b0;
         ld_valid[slice] = 1'b1;
-        ld_entry[slice] = 5'(JUNK_ENTRY);
-        ld_first[slice] = 1'b1;
-        ld_last[slice] = 1'b0;
-        applied_valid[slice] = 1'b1;
+        ld_upper[slice] = 1'b1;
+        ld_entry[slice] = upper_beat[slice].entry;
+        ld_first[slice] = upper_beat[slice].first;
+        ld_last[slice] = upper_beat[slice].last;
+        ld_status[slice] = upper_beat[slice].status;
+        ld_data[slice] = upper_beat[slice].data[255-:WIDTH];
+      end else if (junk_pending[slice] > 0) begin
+        completion_t c;
+        junk_pending[slice]--;
+        c = make_completion(JUNK_ENTRY, 0, 2, 2);
+        send_lower_beat(slice, c);
         applied_junk[slice] = 1'b1;
       end else if (send_queue[slice].size() > 0 && send_queue[slice][0].gap > 0) begin
         send_queue[slice][0].gap--;
@@ -369,14 +442,10 @@ module tb_mce_combiner;
                    $urandom_range(1, 100) <= send_percent[slice]) begin
         completion_t c;
         c = send_queue[slice].pop_front();
-        ld_valid[slice] = 1'b1;
-        ld_entry[slice] = c.entry;
-        ld_first[slice] = c.first;
-        ld_last[slice] = c.last;
-        ld_status[slice] = c.status;
-        ld_data[slice] = c.data;
-        applied_valid[slice] = 1'b1;
+        send_lower_beat(slice, c);
         model_send(slice, c);
+      end else if (credits[slice] == 0 && send_queue[slice].size() > 0) begin
+        credit_stalls++;
       end
     end
 
@@ -391,7 +460,23 @@ module tb_mce_combiner;
     rst_n = reset_request;
   endtask
 
-  // Buffer occupancy decides what the edge takes; a pulse into a full buffer is an overrun
+  // The lower beat of a completion, or its only beat with 16 lanes
+  task automatic send_lower_beat(int slice, completion_t c);
+    ld_valid[slice] = 1'b1;
+    if (HALVES == 2) begin
+      ld_upper[slice] = 1'b0;
+      upper_next[slice] = 1'b1;
+      upper_beat[slice] = c;
+    end
+    ld_entry[slice] = c.entry;
+    ld_first[slice] = c.first;
+    ld_last[slice] = c.last;
+    ld_status[slice] = c.status;
+    ld_data[slice] = c.data[WIDTH-1:0];
+    applied_valid[slice] = 1'b1;
+  endtask
+
+  // Buffer occupancy decides what the edge takes; a lower beat into a full buffer is an overrun
   task automatic account_edge();
     logic [3:0] overrun_set;
     overrun_set = '0;
@@ -407,11 +492,13 @@ module tb_mce_combiner;
           used[slice]++;
           credits[slice]--;
           accepted++;
+          accept_cycle = cycle + 1;
         end
       end
     end
     expected_invalid = expected_invalid & ~applied_clear;
-    expected_overrun = overrun_set | (expected_overrun & ~applied_clear);
+    expected_overrun = overrun_late | (expected_overrun & ~applied_clear);
+    overrun_late = overrun_set;
   endtask
 
   // One clock: inputs change after the falling edge, outputs are read before the next one
@@ -432,7 +519,7 @@ module tb_mce_combiner;
   function automatic bit idle();
     for (int slice = 0; slice < 4; slice++) begin
       if (send_queue[slice].size() != 0 || expected[slice].size() != 0 || used[slice] != 0 ||
-          credits[slice] != PLACES || junk_pending[slice] != 0) begin
+          credits[slice] != PLACES || junk_pending[slice] != 0 || upper_next[slice]) begin
         return 1'b0;
       end
     end
@@ -481,12 +568,15 @@ module tb_mce_combiner;
       credits[slice] = PLACES;
       used[slice] = 0;
       junk_pending[slice] = 0;
+      upper_next[slice] = 1'b0;
       for (int stage = 0; stage < CREDIT_DELAY; stage++) begin
         credit_line[slice][stage] = 0;
       end
     end
     expected_invalid = '0;
     expected_overrun = '0;
+    overrun_late = '0;
+    result_open = 1'b0;
   endtask
 
   // Core reset as the partition sees it: rst_n low for `cycles` edges. The retimed reset
@@ -515,7 +605,8 @@ module tb_mce_combiner;
     void'($urandom(seed));
     cycle = 0;
     errors = 0;
-    results_seen = 0;
+    result_beats = 0;
+    credit_stalls = 0;
     accepted = 0;
     dropped = 0;
     clear_percent = 0;
@@ -529,6 +620,7 @@ module tb_mce_combiner;
     clear_hold = '0;
     for (int slice = 0; slice < 4; slice++) begin
       ld_valid[slice] = 1'b0;
+      ld_upper[slice] = 1'b0;
       ld_entry[slice] = '0;
       ld_first[slice] = 1'b0;
       ld_last[slice] = 1'b0;
@@ -540,7 +632,9 @@ module tb_mce_combiner;
     clear_coverage();
     $display("mce_combiner unit bench, LANES %0d, seed %0d", LANES, seed);
 
-    // Reset, and a completion taken at the first edge after the retimed reset ends
+    // Reset, and a completion taken at the first edge after the retimed reset ends. It
+    // meets an idle combiner, so its result beats leave 4 edges after its lower beat, and
+    // with 8 lanes the upper one 5 edges after it.
     run(4);
     reset_request = 1'b1;
     step();
@@ -548,10 +642,14 @@ module tb_mce_combiner;
     phase_errors = errors;
     queue_reduction(2, 7, 1, 0);
     step();
-    if (dut.g_buffer[2].u_buffer.used != 4'd1) begin
+    if (!dut.g_buffer[2].u_buffer.taken) begin
       fail("completion at the first edge after reset was not taken");
     end
     drain("first edge after reset");
+    if (result_lower_cycle - accept_cycle != 4 || result_last_cycle - accept_cycle != 3 + HALVES) begin
+      fail($sformatf("result beats %0d and %0d edges after the lower beat, expected 4 and %0d",
+                     result_lower_cycle - accept_cycle, result_last_cycle - accept_cycle, 3 + HALVES));
+    end
     report("first edge after reset", phase_errors);
 
     // Special values: lanes drawn from zeros, subnormals, infinities, NaNs, the largest
@@ -586,8 +684,8 @@ module tb_mce_combiner;
       end
     end
 
-    // One tag with idle cycles between its sends: with 8 lanes this is the only way an
-    // operation meets its own tag three operations on
+    // One tag with idle cycles between its sends. With 8 lanes the gap follows the upper
+    // beat, and this is the only way an operation meets its own tag three operations on.
     for (int gap = 1; gap <= 3; gap++) begin
       phase_errors = errors;
       clear_coverage();
@@ -596,7 +694,10 @@ module tb_mce_combiner;
       report($sformatf("idle gap %0d", gap), phase_errors);
       if (LANES == 16 && gap == 1 && forward_sum == 0) fail("gap 1 did not forward the sum register");
       if (LANES == 16 && gap == 2 && forward_result == 0) fail("gap 2 did not forward the result register");
-      if (LANES == 8 && gap == 2 && forward_result == 0) fail("gap 2 did not forward the result register");
+      if (LANES == 8 && gap == 1 && forward_result == 0) fail("gap 1 did not forward the result register");
+      if (gap >= 4 - HALVES && (forward_newest + forward_sum + forward_result) != 0) begin
+        fail($sformatf("gap %0d used a forward path", gap));
+      end
     end
 
     // An entry that starts again right behind its last completion
@@ -628,20 +729,45 @@ module tb_mce_combiner;
     if (LANES == 16 && rate < 0.98) fail("four slices: below one completion a cycle");
     if (LANES == 8 && (rate < 0.49 || rate > 0.51)) fail("four slices: not one completion every two cycles");
 
-    // One slice alone, one tag back to back
+    // One slice alone, one tag back to back. The slice must never wait for a credit, so
+    // the credit loop does not limit the rate.
     phase_errors = errors;
     clear_coverage();
     queue_reduction(0, 5, 1000, 3);
     run(100);
     window_start_cycle = cycle;
     window_start_accepted = accepted;
+    credit_stalls = 0;
     run(500);
     rate = real'(accepted - window_start_accepted) / real'(cycle - window_start_cycle);
     drain("one tag back to back");
     report("one tag back to back", phase_errors);
-    $display("    accepted %0.3f completions a cycle", rate);
+    $display("    accepted %0.3f completions a cycle, %0d cycles waiting for a credit", rate, credit_stalls);
     if (LANES == 16 && rate < 0.98) fail("one slice: below one completion a cycle");
     if (LANES == 8 && (rate < 0.49 || rate > 0.51)) fail("one slice: not one completion every two cycles");
+    if (credit_stalls != 0) fail("one slice: waited for a credit");
+
+    // Each slice alone over random entries, at full rate and without waiting for a credit
+    phase_errors = errors;
+    clear_coverage();
+    for (int slice = 0; slice < 4; slice++) begin
+      queue_random(slice, 400, 32, 3);
+      run(40);
+      window_start_cycle = cycle;
+      window_start_accepted = accepted;
+      credit_stalls = 0;
+      run(300);
+      rate = real'(accepted - window_start_accepted) / real'(cycle - window_start_cycle);
+      drain("one slice alone");
+      $display("    slice %0d: accepted %0.3f completions a cycle, %0d cycles waiting for a credit", slice, rate,
+               credit_stalls);
+      if (LANES == 16 && rate < 0.98) fail($sformatf("slice %0d alone: below one completion a cycle", slice));
+      if (LANES == 8 && (rate < 0.49 || rate > 0.51)) begin
+        fail($sformatf("slice %0d alone: not one completion every two cycles", slice));
+      end
+      if (credit_stalls != 0) fail($sformatf("slice %0d alone: waited for a credit", slice));
+    end
+    report("each slice alone", phase_errors);
 
     // Random mixes: random rates, entry pools and values, with random status clears
     phase_errors = errors;
@@ -701,7 +827,7 @@ module tb_mce_combiner;
     drain("status word");
     report("status word and clear", phase_errors);
 
-    // Overrun: slice 0 fills its buffer behind the other slices and then sends pulses
+    // Overrun: slice 0 fills its buffer behind the other slices and then sends completions
     // without credits; the dropped ones set its flag and nothing else changes
     phase_errors = errors;
     clear_coverage();
@@ -712,12 +838,12 @@ module tb_mce_combiner;
     junk_pending[0] = 12;
     run(40);
     drain("overrun");
-    if (dropped == 0) fail("no pulse was dropped");
+    if (dropped == 0) fail("no completion was dropped");
     if (stat_word[11:8] != 4'b0001) fail("overrun flag not set for slice 0 alone");
     clear_next = 4'b0001;
     run(2);
     report("overrun", phase_errors);
-    $display("    %0d pulses dropped", dropped);
+    $display("    %0d completions dropped", dropped);
 
     // Core reset in mid-traffic, then traffic again from the first edge after it
     phase_errors = errors;
@@ -733,7 +859,7 @@ module tb_mce_combiner;
     drain("reset in mid-traffic");
     report("reset in mid-traffic", phase_errors);
 
-    $display("%0d results checked, %0d completions taken, %0d errors", results_seen, accepted, errors);
+    $display("%0d result beats checked, %0d completions taken, %0d errors", result_beats, accepted, errors);
     if (errors == 0) $display("PASS tb_mce_combiner LANES=%0d", LANES);
     else $display("FAIL tb_mce_combiner LANES=%0d", LANES);
     $finish;

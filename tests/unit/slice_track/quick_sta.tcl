@@ -20,8 +20,8 @@ set_input_delay 530 -clock clk [get_ports {cpl_valid cpl_hdr[*] cpl_data[*]}]
 set_output_delay 530 -clock clk [get_ports cpl_ready]
 set_input_delay 575 -clock clk [get_ports rsp_ready]
 set_output_delay 575 -clock clk [get_ports {rsp_valid rsp_hdr[*] rsp_data[*]}]
-set_input_delay 150 -clock clk [get_ports {cmb_credit res_valid res_entry[*] res_status[*] res_data[*] slice_id[*] rst_n}]
-set_output_delay 150 -clock clk [get_ports {cmb_valid cmb_entry[*] cmb_first cmb_last cmb_status[*] cmb_data[*]}]
+set_input_delay 150 -clock clk [get_ports {cmb_credit res_valid res_upper res_entry[*] res_status[*] res_data[*] slice_id[*] rst_n}]
+set_output_delay 150 -clock clk [get_ports {cmb_valid cmb_upper cmb_entry[*] cmb_first cmb_last cmb_status[*] cmb_data[*]}]
 
 # Request unit: alloc_take comes from the request ingress (525 ps) through one gate
 set_input_delay 600 -clock clk [get_ports alloc_take]

@@ -1,9 +1,13 @@
 // Unit testbench of mce_slice_track, with a stub request unit, member fabric and combiner
-module tb_slice_track;
+module tb_slice_track #(
+    parameter int LINK_BEATS = 2
+);
   import mce_pkg::*;
 
+  localparam int LINK_WIDTH = 256 / LINK_BEATS;
+  localparam int LINK_DEPTH = 2;
   localparam int SLICE = 2;
-  localparam int RESULT_DEPTH = 12;
+  localparam int RESULT_DEPTH = LINK_BEATS == 1 ? 12 : 8;
   localparam int STORE_DEPTH = 4;
   localparam int REFUSAL_DEPTH = 8;
   localparam int WAIT_LIMIT = 6;
@@ -35,16 +39,18 @@ module tb_slice_track;
   logic [73:0] rsp_hdr;
   logic [255:0] rsp_data;
   logic cmb_valid;
+  logic cmb_upper;
   logic [4:0] cmb_entry;
   logic cmb_first;
   logic cmb_last;
   logic [1:0] cmb_status;
-  logic [255:0] cmb_data;
+  logic [LINK_WIDTH-1:0] cmb_data;
   logic cmb_credit = 1'b0;
   logic res_valid = 1'b0;
+  logic res_upper = 1'b0;
   logic [4:0] res_entry = '0;
   logic [1:0] res_status = '0;
-  logic [255:0] res_data = '0;
+  logic [LINK_WIDTH-1:0] res_data = '0;
   logic alloc_avail;
   logic [4:0] alloc_entry;
   logic alloc_spare;
@@ -64,6 +70,8 @@ module tb_slice_track;
   assign alloc_take = want_take & alloc_avail;
 
   mce_slice_track #(
+      .LINK_BEATS       (LINK_BEATS),
+      .LINK_DEPTH       (LINK_DEPTH),
       .LOAD_RESULT_DEPTH(RESULT_DEPTH),
       .STORE_DEPTH      (STORE_DEPTH),
       .REFUSAL_DEPTH    (REFUSAL_DEPTH),
@@ -83,6 +91,7 @@ module tb_slice_track;
       .rsp_hdr     (rsp_hdr),
       .rsp_data    (rsp_data),
       .cmb_valid   (cmb_valid),
+      .cmb_upper   (cmb_upper),
       .cmb_entry   (cmb_entry),
       .cmb_first   (cmb_first),
       .cmb_last    (cmb_last),
@@ -90,6 +99,7 @@ module tb_slice_track;
       .cmb_data    (cmb_data),
       .cmb_credit  (cmb_credit),
       .res_valid   (res_valid),
+      .res_upper   (res_upper),
       .res_entry   (res_entry),
       .res_status  (res_status),
       .res_data    (res_data),
@@ -138,6 +148,10 @@ module tb_slice_track;
   int stray_kinds[8];
   int stray_kinds_dropped[8];
   int result_held_max = 0;
+  int result_seen_cycle[ENTRIES];
+  bit result_latency_check = 1'b0;
+  int result_latency_min = 0;
+  int result_latency_max = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -216,8 +230,11 @@ module tb_slice_track;
   localparam int KIND_GENUINE = 0;
   localparam int KIND_OLD = 7;
 
-  // Combiner stub: top stage, input buffer, pick, partials, result pipeline
+  // Combiner stub: top stage, input buffer, pick, partials, result pipeline.
+  // A buffer place holds a whole completion; its upper half is complete once
+  // the upper beat has been written.
   typedef struct {
+    bit upper;
     int entry;
     bit first;
     bit last;
@@ -235,8 +252,13 @@ module tb_slice_track;
   logic stage_valid = 1'b0;
   beat_t stage_beat;
   beat_t buffer[$];
+  bit buffer_whole[$];
+  bit second_half = 1'b0;
+  int picked_cycle;
   logic credit_release = 1'b0;
   logic credit_out = 1'b0;
+  bit result_upper_due = 1'b0;
+  bit [255:0] result_upper_data;
   logic [255:0] partials[ENTRIES];
   bit partial_open[ENTRIES];
   result_t results[$];
@@ -383,7 +405,10 @@ module tb_slice_track;
       end
       opens.delete();
       buffer.delete();
+      buffer_whole.delete();
       results.delete();
+      second_half = 1'b0;
+      result_upper_due = 1'b0;
       foreach (fabric[index]) begin
         fabric[index].kind = KIND_OLD;
       end
@@ -403,6 +428,7 @@ module tb_slice_track;
       credit_out <= 1'b0;
       cmb_credit <= 1'b0;
       res_valid <= 1'b0;
+      res_upper <= 1'b0;
       open_valid <= 1'b0;
       want_take <= 1'b0;
       stray_pipe = '{0, 0};
@@ -535,6 +561,15 @@ module tb_slice_track;
           if (rsp_data != data) begin
             fail($sformatf("entry %0d data differs", entry));
           end
+          if (result_latency_check && model[entry].load && !model[entry].refused) begin
+            latency = cycle - result_seen_cycle[entry];
+            if (result_latency_min == 0 || latency < result_latency_min) begin
+              result_latency_min = latency;
+            end
+            if (latency > result_latency_max) begin
+              result_latency_max = latency;
+            end
+          end
           if (!model[entry].load && !model[entry].refused && ready_low_cycle < model[entry].ready_cycle) begin
             latency = cycle - model[entry].ready_cycle;
             store_checked++;
@@ -621,11 +656,30 @@ module tb_slice_track;
         fail("more than eight credits");
       end
 
-      // Combiner stub: pick before the top stage writes the buffer
-      // The place is released, and its credit sent, one edge after the pick
+      // Combiner stub: pick before the top stage writes the buffer. A
+      // completion is picked one edge after its lower beat was written. With
+      // two beats its upper half is read one edge after the pick. The place
+      // is released, and its credit sent, one edge after the last half read.
       credit_out <= credit_release;
-      if (buffer.size() > 0 && cycle % pick_period == 0) begin
+      credit_release <= 1'b0;
+      found = 1'b0;
+      if (second_half) begin
+        second_half = 1'b0;
+        if (!buffer_whole[0]) begin
+          fail($sformatf("upper beat of entry %0d not written when its half is read", buffer[0].entry));
+        end
+        found = 1'b1;
+      end else if (buffer.size() > 0 && cycle % pick_period == 0) begin
+        picked_cycle = cycle;
+        if (LINK_BEATS == 2) begin
+          second_half = 1'b1;
+        end else begin
+          found = 1'b1;
+        end
+      end
+      if (found) begin
         beat = buffer.pop_front();
+        void'(buffer_whole.pop_front());
         credit_release <= 1'b1;
         if (beat.first == partial_open[beat.entry]) begin
           fail($sformatf("first mark wrong for entry %0d", beat.entry));
@@ -633,41 +687,58 @@ module tb_slice_track;
         partials[beat.entry] = beat.first ? beat.data : lane_add(partials[beat.entry], beat.data);
         partial_open[beat.entry] = !beat.last;
         if (beat.last) begin
-          result.due = cycle + combine_latency;
+          result.due = picked_cycle + combine_latency;
           result.entry = beat.entry;
           result.status = beat.status;
           result.data = partials[beat.entry];
           results.push_back(result);
         end
-      end else begin
-        credit_release <= 1'b0;
       end
       cmb_credit <= credit_out;
-      if (stage_valid) begin
+      if (stage_valid && !stage_beat.upper) begin
         if (buffer.size() == CREDITS) begin
           fail("combiner input buffer overrun");
         end
         buffer.push_back(stage_beat);
+        buffer_whole.push_back(LINK_BEATS == 1);
+      end
+      if (stage_valid && stage_beat.upper && buffer.size() > 0) begin
+        buffer[buffer.size()-1].data[255:128] = stage_beat.data[127:0];
+        buffer_whole[buffer.size()-1] = 1'b1;
       end
       stage_valid <= cmb_valid;
-      stage_beat <= '{int'(cmb_entry), cmb_first, cmb_last, cmb_status, cmb_data};
+      stage_beat <= '{cmb_upper, int'(cmb_entry), cmb_first, cmb_last, cmb_status, 256'(cmb_data)};
       if (cmb_valid && !model[cmb_entry].live) begin
         fail("load completion for an entry that is not live");
       end
-      if (res_valid) begin
+      if (res_valid && (res_upper || LINK_BEATS == 1)) begin
         model[res_entry].returned = 1'b1;
-        if (!model[res_entry].done) begin
-          fail("result before the last completion");
-        end
+        result_seen_cycle[res_entry] = cycle;
       end
-      if (results.size() > 0 && results[0].due == cycle) begin
+      if (res_valid && !model[res_entry].done) begin
+        fail("result before the last completion");
+      end
+
+      // Results, lower beat then upper beat on the next cycle
+      if (result_upper_due) begin
+        result_upper_due = 1'b0;
+        res_valid <= 1'b1;
+        res_upper <= 1'b1;
+        res_data <= LINK_WIDTH'(result_upper_data);
+      end else if (results.size() > 0 && results[0].due <= cycle) begin
         result = results.pop_front();
         res_valid <= 1'b1;
+        res_upper <= 1'b0;
         res_entry <= 5'(result.entry);
         res_status <= result.status;
-        res_data <= result.data;
+        res_data <= LINK_WIDTH'(result.data);
+        if (LINK_BEATS == 2) begin
+          result_upper_due = 1'b1;
+          result_upper_data = result.data >> 128;
+        end
       end else begin
         res_valid <= 1'b0;
+        res_upper <= 1'b0;
       end
 
       // Request stub: one open a cycle, in take order
@@ -761,6 +832,63 @@ module tb_slice_track;
     end
   end
 
+  // Link framing. With two beats a lower beat is followed in the next cycle
+  // by its upper beat with the same header, and an upper beat never comes
+  // alone. A reset may cut a completion after its lower beat.
+  bit upper_expected = 1'b0;
+  logic [8:0] lower_header;
+  int link_beats_sent = 0;
+  int link_cut = 0;
+  int link_closed = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (upper_expected || (LINK_BEATS == 2 && cmb_valid && !cmb_upper)) begin
+        link_cut++;
+      end
+      upper_expected = 1'b0;
+    end else begin
+      if (cmb_valid) begin
+        link_beats_sent++;
+      end
+      if (LINK_BEATS == 1 && cmb_upper) begin
+        fail("upper beat on a one-beat link");
+      end
+      if (upper_expected) begin
+        if (!cmb_valid || !cmb_upper) begin
+          fail("lower beat not followed by its upper beat");
+        end else if ({cmb_entry, cmb_first, cmb_last, cmb_status} != lower_header) begin
+          fail($sformatf("upper beat header %h differs from its lower beat's %h",
+                         {cmb_entry, cmb_first, cmb_last, cmb_status}, lower_header));
+        end
+        upper_expected = 1'b0;
+      end else if (cmb_valid && cmb_upper) begin
+        fail("upper beat without its lower beat");
+      end else if (LINK_BEATS == 2 && cmb_valid) begin
+        upper_expected = 1'b1;
+        lower_header = {cmb_entry, cmb_first, cmb_last, cmb_status};
+      end
+      if (!dut.link_room) begin
+        link_closed++;
+      end
+    end
+  end
+
+  // Link queue bound, and the link about to start a lower beat from its queue
+  logic link_start_due;
+
+  if (LINK_BEATS == 2) begin : g_link_check
+    assign link_start_due = ~dut.g_link_beats.link_lower & dut.g_link_beats.link_waiting;
+
+    always @(posedge clk) begin
+      if (rst_n && dut.g_link_beats.link_count > LINK_DEPTH) begin
+        fail("link queue beyond its depth");
+      end
+    end
+  end else begin : g_link_whole
+    assign link_start_due = 1'b0;
+  end
+
   task automatic run_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -802,12 +930,16 @@ module tb_slice_track;
     int start_accepted;
     int start_offered;
     int start_done;
+    int start_beats;
+    int start_closed;
+    int start_stores;
+    int guard;
     if ($value$plusargs("seed=%d", seed)) begin
     end
     if ($value$plusargs("combine=%d", combine_latency)) begin
     end
     void'($urandom(seed));
-    $display("seed %0d", seed);
+    $display("seed %0d, %0d beats per completion", seed, LINK_BEATS);
 
     run_cycles(6);
     reset_request = 1'b0;
@@ -840,7 +972,9 @@ module tb_slice_track;
     drain(2000);
     $display("bursts: %0d requests, errors %0d", requests_done, errors);
 
-    // One slice alone: single-member loads at one a cycle
+    // One slice alone: single-member loads offered at one a cycle, which
+    // the link carries at one every LINK_BEATS cycles. A result leaves on rsp
+    // two edges after its last beat.
     load_pct = 100;
     refuse_pct = 0;
     max_members = 1;
@@ -853,13 +987,42 @@ module tb_slice_track;
     run_cycles(200);
     start_accepted = accepted_count;
     start_offered = cycle;
+    start_beats = link_beats_sent;
+    result_latency_check = 1'b1;
+    result_latency_min = 0;
+    result_latency_max = 0;
     run_cycles(2000);
-    $display("single-member loads: %0d completions in %0d cycles (%0d.%01d%%)", accepted_count - start_accepted,
-             cycle - start_offered, 100 * (accepted_count - start_accepted) / (cycle - start_offered),
-             (1000 * (accepted_count - start_accepted) / (cycle - start_offered)) % 10);
-    if (100 * (accepted_count - start_accepted) < 98 * (cycle - start_offered)) begin
-      fail("single-member loads below 98% of one a cycle");
+    result_latency_check = 1'b0;
+    $display("single-member loads: %0d completions in %0d cycles (%0d.%01d%%), %0d beats on cmb, result to rsp %0d to %0d edges",
+             accepted_count - start_accepted, cycle - start_offered,
+             100 * (accepted_count - start_accepted) / (cycle - start_offered),
+             (1000 * (accepted_count - start_accepted) / (cycle - start_offered)) % 10, link_beats_sent - start_beats,
+             result_latency_min, result_latency_max);
+    if (100 * LINK_BEATS * (accepted_count - start_accepted) < 98 * (cycle - start_offered)) begin
+      fail($sformatf("single-member loads below %0d%% of cycles", 98 / LINK_BEATS));
     end
+    if (100 * (link_beats_sent - start_beats) < 98 * (cycle - start_offered)) begin
+      fail("link busy in less than 98% of cycles with loads waiting");
+    end
+    if (result_latency_min != 2 || result_latency_max != 2) begin
+      fail("load result not on rsp two edges after its last beat");
+    end
+    drain(2000);
+
+    // Loads and stores at one a cycle, half of each: the loads fill the link
+    load_pct = 50;
+    issue_pct = 100;
+    issue_enable = 1'b1;
+    store_latency_max = 0;
+    start_accepted = accepted_count;
+    start_offered = cycle;
+    start_beats = link_beats_sent;
+    start_closed = link_closed;
+    start_done = store_checked;
+    run_cycles(3000);
+    $display("loads and stores: %0d completions in %0d cycles, %0d beats on cmb, link closed ingress %0d cycles, %0d stores checked, store latency %0d",
+             accepted_count - start_accepted, cycle - start_offered, link_beats_sent - start_beats,
+             link_closed - start_closed, store_checked - start_done, store_latency_max);
     drain(2000);
 
     // Stores at one a cycle with load results waiting
@@ -873,9 +1036,11 @@ module tb_slice_track;
     load_wait_max = 0;
     start_accepted = accepted_count;
     start_offered = cycle;
+    start_closed = link_closed;
     run_cycles(3000);
-    $display("stores with loads: %0d completions in %0d cycles, store latency %0d, load wait %0d",
-             accepted_count - start_accepted, cycle - start_offered, store_latency_max, load_wait_max);
+    $display("stores with loads: %0d completions in %0d cycles, store latency %0d, load wait %0d, link closed ingress %0d cycles",
+             accepted_count - start_accepted, cycle - start_offered, store_latency_max, load_wait_max,
+             link_closed - start_closed);
 
     // The same after short rsp_ready drops, which leave stores queued
     for (int length = 1; length <= 8; length++) begin
@@ -888,12 +1053,13 @@ module tb_slice_track;
     gap_period = 0;
     drain(2000);
 
-    // Four slices' worth of load traffic: credits come back one every four cycles
+    // Four slices' worth of load traffic: the combiner picks this slice's
+    // completions at most once in four of its turns
     load_pct = 70;
     max_members = 4;
     latency_min = 1;
     latency_max = 10;
-    pick_period = 4;
+    pick_period = 4 * LINK_BEATS;
     issue_enable = 1'b1;
     store_latency_max = 0;
     start_done = store_checked;
@@ -923,7 +1089,9 @@ module tb_slice_track;
     if ($value$plusargs("combine=%d", combine_latency)) begin
     end
 
-    // Core reset in mid-traffic, with old completions arriving after it
+    // Core reset in mid-traffic, with old completions arriving after it. In
+    // the last rounds the reset lands as the link starts a completion from its
+    // queue, so that the completion is cut after its lower beat.
     load_pct = 50;
     max_members = 8;
     latency_min = 1;
@@ -931,12 +1099,17 @@ module tb_slice_track;
     stray_pct = 5;
     ready_pct = 80;
     issue_enable = 1'b1;
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 8; round++) begin
       start_done = strays_seen;
       run_cycles(500 + $urandom_range(0, 50));
+      guard = 0;
+      while (LINK_BEATS == 2 && round >= 5 && !link_start_due && guard < 2000) begin
+        @(negedge clk);
+        guard++;
+      end
       reset_request = 1'b1;
       issue_enable = 1'b0;
-      run_cycles($urandom_range(1, 6));
+      run_cycles($urandom_range(2, 6));
       reset_request = 1'b0;
       while (fabric.size() != 0 || cpl_valid) begin
         @(posedge clk);
@@ -948,7 +1121,11 @@ module tb_slice_track;
       issue_enable = 1'b1;
     end
     drain(4000);
-    $display("resets: %0d old completions dropped, errors %0d", stray_kinds_dropped[KIND_OLD], errors);
+    $display("resets: %0d old completions dropped, %0d completions cut after the lower beat, errors %0d",
+             stray_kinds_dropped[KIND_OLD], link_cut, errors);
+    if (LINK_BEATS == 2 && link_cut == 0) begin
+      fail("no reset cut a completion between its beats");
+    end
 
     // Summary
     for (int kind = 1; kind < 8; kind++) begin

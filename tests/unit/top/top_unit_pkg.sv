@@ -17,8 +17,10 @@ package top_unit_pkg;
   time last_clear_time[4];
   time last_set_time;
 
-  // Random traffic on the partition links
+  // Random traffic on the partition links, and the beats of a completion or
+  // result on the links between the slices and the combiner
   bit traffic = 1'b0;
+  int link_beats = 2;
 
   function automatic void fail(input string message);
     errors++;

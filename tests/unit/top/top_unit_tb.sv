@@ -314,9 +314,11 @@ module top_unit_tb;
     end
   end
 
-  // Link stages between the stubs: each output is its input one cycle earlier
+  // Link stages between the stubs: each output is its input one cycle earlier,
+  // beat by beat, with the beat mark. Data is compared at 256 bits, zero-extended.
   typedef struct packed {
     logic         valid;
+    logic         upper;
     logic [4:0]   entry;
     logic         first;
     logic         last;
@@ -326,6 +328,7 @@ module top_unit_tb;
 
   typedef struct packed {
     logic         valid;
+    logic         upper;
     logic [1:0]   slice;
     logic [4:0]   entry;
     logic [1:0]   status;
@@ -342,35 +345,95 @@ module top_unit_tb;
   // The link carries status bit 0 alone, and the combiner's bit 1 is tied to 0
   function automatic void check_load(input int k, input load_t sent, input load_t seen, input logic credit_in,
                                      input logic credit_out, input logic up);
-    load_t expected;
     if (seen.valid !== (up & sent.valid)) fail($sformatf("ld%0d_valid", k));
     if (seen.status[1] !== 1'b0) fail($sformatf("ld%0d_status[1]", k));
     if (up && sent.valid) begin
       load_checks[k]++;
-      expected = sent;
-      expected.status[1] = 1'b0;
-      if (seen[264:0] !== expected[264:0]) fail($sformatf("ld%0d payload", k));
+      if (seen.upper !== sent.upper || seen.entry !== sent.entry || seen.first !== sent.first ||
+          seen.last !== sent.last || seen.status[0] !== sent.status[0] || seen.data !== sent.data)
+        fail($sformatf("ld%0d payload", k));
     end
     if (credit_out !== (up & credit_in)) fail($sformatf("cmb_credit of slice %0d", k));
   endfunction
 
-  function automatic void check_result(input int k, input result_t sent, input logic valid, input logic [4:0] entry,
-                                       input logic [1:0] status, input logic [255:0] data, input logic up);
+  function automatic void check_result(input int k, input result_t sent, input logic valid, input logic upper,
+                                       input logic [4:0] entry, input logic [1:0] status, input logic [255:0] data,
+                                       input logic up);
     logic expected;
     expected = up & sent.valid & (sent.slice == 2'(k));
     if (valid !== expected) fail($sformatf("res_valid of slice %0d", k));
     if (expected) begin
       result_checks[k]++;
-      if (entry !== sent.entry || status !== sent.status || data !== sent.data) fail($sformatf("res payload of slice %0d", k));
+      if (upper !== sent.upper || entry !== sent.entry || status !== sent.status || data !== sent.data)
+        fail($sformatf("res payload of slice %0d", k));
     end
   endfunction
 
-`define LOAD_SENT(K) '{dut.u_slice``K``.cmb_valid, dut.u_slice``K``.cmb_entry, dut.u_slice``K``.cmb_first, \
-    dut.u_slice``K``.cmb_last, dut.u_slice``K``.cmb_status, dut.u_slice``K``.cmb_data}
-`define LOAD_SEEN(K) '{dut.u_combiner.ld``K``_valid, dut.u_combiner.ld``K``_entry, dut.u_combiner.ld``K``_first, \
-    dut.u_combiner.ld``K``_last, dut.u_combiner.ld``K``_status, dut.u_combiner.ld``K``_data}
-`define RESULT_SEEN(K) dut.u_slice``K``.res_valid, dut.u_slice``K``.res_entry, dut.u_slice``K``.res_status, \
-    dut.u_slice``K``.res_data
+  // Beats as the receiving partition takes them, at the edge after each
+  // negedge and only while that partition is out of reset. With two beats an
+  // upper beat must follow its lower beat in the next cycle with the same
+  // entry, marks, status and slice. A lower beat taken just before the
+  // receiver's reset has no upper beat to check. The sender and the stage
+  // leave reset on the same edge as the receiver, so a beat sent in the
+  // sender's first cycle is taken on the receiver's third edge.
+  typedef struct {
+    bit          owed;
+    logic [8:0]  side;
+    int          up_cycles;
+    int          pairs;
+    int          cut;
+    int          pairs_in_apb_reset;
+    int          first_cycle;
+  } frame_t;
+
+  frame_t load_frame[4];
+  frame_t result_frame[4];
+
+  function automatic void check_frame(inout frame_t frame, input string name, input logic taker_up,
+                                      input logic valid, input logic upper, input logic [8:0] side);
+    if (taker_up !== 1'b1) begin
+      if (frame.owed) frame.cut++;
+      frame.owed = 1'b0;
+      frame.up_cycles = 0;
+      return;
+    end
+    if (valid === 1'b1 && frame.up_cycles == 2) frame.first_cycle++;
+    frame.up_cycles++;
+    if (link_beats == 1) begin
+      if (valid === 1'b1 && upper !== 1'b0) fail($sformatf("%s: upper beat on a one-beat link", name));
+      if (valid === 1'b1) frame.pairs++;
+      return;
+    end
+    if (frame.owed) begin
+      if (valid !== 1'b1 || upper !== 1'b1) fail($sformatf("%s: lower beat without its upper beat", name));
+      else if (side !== frame.side) fail($sformatf("%s: upper beat differs from its lower beat", name));
+      else begin
+        frame.pairs++;
+        if (dut.apb_rst_n_core !== 1'b1) frame.pairs_in_apb_reset++;
+      end
+      frame.owed = 1'b0;
+    end else if (valid === 1'b1 && upper !== 1'b0) begin
+      fail($sformatf("%s: upper beat without its lower beat", name));
+    end else if (valid === 1'b1) begin
+      frame.owed = 1'b1;
+      frame.side = side;
+    end
+  endfunction
+
+`define LOAD_SENT(K) '{dut.u_slice``K``.cmb_valid, dut.u_slice``K``.cmb_upper, dut.u_slice``K``.cmb_entry, \
+    dut.u_slice``K``.cmb_first, dut.u_slice``K``.cmb_last, dut.u_slice``K``.cmb_status, 256'(dut.u_slice``K``.cmb_data)}
+`define LOAD_SEEN(K) '{dut.u_combiner.ld``K``_valid, dut.u_combiner.ld``K``_upper, dut.u_combiner.ld``K``_entry, \
+    dut.u_combiner.ld``K``_first, dut.u_combiner.ld``K``_last, dut.u_combiner.ld``K``_status, \
+    256'(dut.u_combiner.ld``K``_data)}
+`define RESULT_SEEN(K) dut.u_slice``K``.res_valid, dut.u_slice``K``.res_upper, dut.u_slice``K``.res_entry, \
+    dut.u_slice``K``.res_status, 256'(dut.u_slice``K``.res_data)
+`define LOAD_FRAME(K) check_frame(load_frame[K], $sformatf("ld%0d", K), dut.u_combiner.retimed_rst_n, \
+    dut.u_combiner.ld``K``_valid, dut.u_combiner.ld``K``_upper, \
+    {dut.u_combiner.ld``K``_entry, dut.u_combiner.ld``K``_first, dut.u_combiner.ld``K``_last, \
+     dut.u_combiner.ld``K``_status});
+`define RESULT_FRAME(K) check_frame(result_frame[K], $sformatf("res of slice %0d", K), dut.u_slice``K``.retimed_rst_n, \
+    dut.u_slice``K``.res_valid, dut.u_slice``K``.res_upper, \
+    {2'd0, dut.u_slice``K``.res_entry, dut.u_slice``K``.res_status});
 
   always @(negedge clk) begin
     check_load(0, cmb_q[0], `LOAD_SEEN(0), credit_q[0], dut.u_slice0.cmb_credit, stage_up_q);
@@ -381,6 +444,14 @@ module top_unit_tb;
     check_result(1, res_q, `RESULT_SEEN(1), stage_up_q);
     check_result(2, res_q, `RESULT_SEEN(2), stage_up_q);
     check_result(3, res_q, `RESULT_SEEN(3), stage_up_q);
+    `LOAD_FRAME(0)
+    `LOAD_FRAME(1)
+    `LOAD_FRAME(2)
+    `LOAD_FRAME(3)
+    `RESULT_FRAME(0)
+    `RESULT_FRAME(1)
+    `RESULT_FRAME(2)
+    `RESULT_FRAME(3)
     cmb_q[0] = `LOAD_SENT(0);
     cmb_q[1] = `LOAD_SENT(1);
     cmb_q[2] = `LOAD_SENT(2);
@@ -389,8 +460,8 @@ module top_unit_tb;
     credit_q[1] = dut.u_combiner.ld1_credit;
     credit_q[2] = dut.u_combiner.ld2_credit;
     credit_q[3] = dut.u_combiner.ld3_credit;
-    res_q = '{dut.u_combiner.res_valid, dut.u_combiner.res_slice, dut.u_combiner.res_entry,
-              dut.u_combiner.res_status, dut.u_combiner.res_data};
+    res_q = '{dut.u_combiner.res_valid, dut.u_combiner.res_upper, dut.u_combiner.res_slice, dut.u_combiner.res_entry,
+              dut.u_combiner.res_status, 256'(dut.u_combiner.res_data)};
     stage_up_q = dut.top_rst_n;
   end
 
@@ -1023,6 +1094,31 @@ module top_unit_tb;
   string test;
   int seed;
 
+  // Beat counts of every link: completions and results taken whole, lower
+  // beats cut by the receiver's reset, beats sent in the sender's first cycle
+  // after a reset, and completions and results taken during an APB reset
+  function automatic void check_frames();
+    int cut;
+    int first_cycle;
+    int pairs_in_apb_reset;
+    cut = 0;
+    first_cycle = 0;
+    pairs_in_apb_reset = 0;
+    for (int k = 0; k < 4; k++) begin
+      $display("beats of slice %0d: loads %0d whole, %0d cut by a reset; results %0d whole, %0d cut by a reset", k,
+               load_frame[k].pairs, load_frame[k].cut, result_frame[k].pairs, result_frame[k].cut);
+      if (traffic && (load_frame[k].pairs == 0 || result_frame[k].pairs == 0)) fail($sformatf("no beats on link %0d", k));
+      cut += load_frame[k].cut + result_frame[k].cut;
+      first_cycle += load_frame[k].first_cycle + result_frame[k].first_cycle;
+      pairs_in_apb_reset += load_frame[k].pairs_in_apb_reset + result_frame[k].pairs_in_apb_reset;
+    end
+    $display("beats sent in the first cycle after a core reset %0d, completions and results during an APB reset %0d",
+             first_cycle, pairs_in_apb_reset);
+    if (test == "core_reset" && link_beats == 2 && cut == 0) fail("no lower beat met a core reset");
+    if (test == "core_reset" && first_cycle == 0) fail("no beat in the first cycle after a core reset");
+    if (test == "apb_reset" && link_beats == 2 && pairs_in_apb_reset == 0) fail("no beats during an APB reset");
+  endfunction
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -1053,6 +1149,7 @@ module top_unit_tb;
     $display("rsp stages: %0d and %0d completions shown, both places full in %0d and %0d cycles", stage_checks[1],
              stage_checks[3], stage_full[1], stage_full[3]);
     if (traffic && (stage_full[1] == 0 || stage_full[3] == 0)) fail("an rsp stage never held two completions");
+    check_frames();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish(0);

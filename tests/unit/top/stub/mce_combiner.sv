@@ -1,6 +1,8 @@
 // Combiner stand-in for the top unit bench: a status word with per-slice clears,
 // and random credits and results.
-module mce_combiner (
+module mce_combiner #(
+    parameter int LANES = 8
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -8,44 +10,53 @@ module mce_combiner (
     input  logic         scan_in,
     output logic         scan_out,
     input  logic         ld0_valid,
+    input  logic         ld0_upper,
     input  logic [  4:0] ld0_entry,
     input  logic         ld0_first,
     input  logic         ld0_last,
     input  logic [  1:0] ld0_status,
-    input  logic [255:0] ld0_data,
+    input  logic [16*LANES-1:0] ld0_data,
     output logic         ld0_credit,
     input  logic         ld1_valid,
+    input  logic         ld1_upper,
     input  logic [  4:0] ld1_entry,
     input  logic         ld1_first,
     input  logic         ld1_last,
     input  logic [  1:0] ld1_status,
-    input  logic [255:0] ld1_data,
+    input  logic [16*LANES-1:0] ld1_data,
     output logic         ld1_credit,
     input  logic         ld2_valid,
+    input  logic         ld2_upper,
     input  logic [  4:0] ld2_entry,
     input  logic         ld2_first,
     input  logic         ld2_last,
     input  logic [  1:0] ld2_status,
-    input  logic [255:0] ld2_data,
+    input  logic [16*LANES-1:0] ld2_data,
     output logic         ld2_credit,
     input  logic         ld3_valid,
+    input  logic         ld3_upper,
     input  logic [  4:0] ld3_entry,
     input  logic         ld3_first,
     input  logic         ld3_last,
     input  logic [  1:0] ld3_status,
-    input  logic [255:0] ld3_data,
+    input  logic [16*LANES-1:0] ld3_data,
     output logic         ld3_credit,
     output logic         res_valid,
+    output logic         res_upper,
     output logic [  1:0] res_slice,
     output logic [  4:0] res_entry,
     output logic [  1:0] res_status,
-    output logic [255:0] res_data,
+    output logic [16*LANES-1:0] res_data,
     output logic [ 31:0] stat_word,
     input  logic [  3:0] stat_clear
 );
   import top_unit_pkg::*;
 
+  localparam int BEATS = 16 / LANES;
+
   logic        retimed_rst_n;
+
+  initial link_beats = BEATS;
   logic [31:0] clear_mask;
   logic [ 3:0] last_clear;
 
@@ -77,7 +88,8 @@ module mce_combiner (
     end
   end
 
-  // Random credits and results
+  // Random credits, and results in BEATS beats on consecutive cycles with the
+  // same slice, entry and status
   always_ff @(posedge clk) begin
     if (!retimed_rst_n) begin
       ld0_credit <= 1'b0;
@@ -85,6 +97,7 @@ module mce_combiner (
       ld2_credit <= 1'b0;
       ld3_credit <= 1'b0;
       res_valid  <= 1'b0;
+      res_upper  <= 1'b0;
       res_slice  <= '0;
       res_entry  <= '0;
       res_status <= '0;
@@ -94,11 +107,16 @@ module mce_combiner (
       ld1_credit <= traffic & 1'($urandom);
       ld2_credit <= traffic & 1'($urandom);
       ld3_credit <= traffic & 1'($urandom);
-      res_valid  <= traffic & 1'($urandom);
-      res_slice  <= 2'($urandom);
-      res_entry  <= 5'($urandom);
-      res_status <= 2'($urandom);
-      for (int w = 0; w < 8; w++) res_data[32*w+:32] <= $urandom;
+      for (int w = 0; w < LANES / 2; w++) res_data[32*w+:32] <= $urandom;
+      if (BEATS == 2 && res_valid && !res_upper) begin
+        res_upper  <= 1'b1;
+      end else begin
+        res_valid  <= traffic & 1'($urandom);
+        res_upper  <= 1'b0;
+        res_slice  <= 2'($urandom);
+        res_entry  <= 5'($urandom);
+        res_status <= 2'($urandom);
+      end
     end
   end
 

@@ -1,6 +1,8 @@
 // Slice stand-in for the top unit bench: a table bus endpoint with its own table
 // words, registered echoes of the four link ports, and random combiner traffic.
-module mce_slice (
+module mce_slice #(
+    parameter int LINK_BEATS = 2
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
@@ -25,16 +27,18 @@ module mce_slice (
     output logic [255:0] rsp_data,
     input  logic         rsp_ready,
     output logic         cmb_valid,
+    output logic         cmb_upper,
     output logic [  4:0] cmb_entry,
     output logic         cmb_first,
     output logic         cmb_last,
     output logic [  1:0] cmb_status,
-    output logic [255:0] cmb_data,
+    output logic [256/LINK_BEATS-1:0] cmb_data,
     input  logic         cmb_credit,
     input  logic         res_valid,
+    input  logic         res_upper,
     input  logic [  4:0] res_entry,
     input  logic [  1:0] res_status,
-    input  logic [255:0] res_data,
+    input  logic [256/LINK_BEATS-1:0] res_data,
     input  logic         tbl_valid,
     input  logic [ 15:0] tbl_beat,
     output logic         tbl_done,
@@ -168,22 +172,28 @@ module mce_slice (
     end
   end
 
-  // Random combiner traffic
+  // Random combiner traffic. With two beats the upper beat follows its lower
+  // beat in the next cycle with the same entry, marks and status.
   always_ff @(posedge clk) begin
     if (!retimed_rst_n) begin
       cmb_valid  <= 1'b0;
+      cmb_upper  <= 1'b0;
       cmb_entry  <= '0;
       cmb_first  <= 1'b0;
       cmb_last   <= 1'b0;
       cmb_status <= '0;
       cmb_data   <= '0;
+    end else if (LINK_BEATS == 2 && cmb_valid && !cmb_upper) begin
+      cmb_upper  <= 1'b1;
+      for (int w = 0; w < 8 / LINK_BEATS; w++) cmb_data[32*w+:32] <= $urandom;
     end else begin
       cmb_valid  <= traffic & ($urandom_range(0, 1) == 1);
+      cmb_upper  <= 1'b0;
       cmb_entry  <= 5'($urandom);
       cmb_first  <= 1'($urandom);
       cmb_last   <= 1'($urandom);
       cmb_status <= 2'($urandom);
-      for (int w = 0; w < 8; w++) cmb_data[32*w+:32] <= $urandom;
+      for (int w = 0; w < 8 / LINK_BEATS; w++) cmb_data[32*w+:32] <= $urandom;
     end
   end
 

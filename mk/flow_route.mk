@@ -15,8 +15,11 @@ DROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/detail_route.tcl build/$(1
 ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/mend_hold.tcl flow/scripts/eco_patch.tcl scripts/eco_compare.py \
   build/$(1)/5_route.odb
 # Levels whose routed database goes through the ECO stage before the final
-# one; the others go from the detailed route straight to the final stage
-ECO_LEVELS := mce_slice mce_combiner
+# one; the others go from the detailed route straight to the final stage.
+# None does for now: on both partitions the stage's detailed route had not
+# converged after 30 to 45 minutes (runs/eco_stage.rst), so make eco-LEVEL
+# runs it beside the final stage.
+ECO_LEVELS :=
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),5_2_eco,5_route)
 FINAL_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/final.tcl flow/scripts/stream.py build/$(1)/$(call final_source,$(1)).odb \
   $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.gds)

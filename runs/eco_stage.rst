@@ -1,0 +1,120 @@
+ECO stage on the routed partitions
+==================================
+
+The ECO stage (``flow/scripts/eco.tcl``, ``make eco-LEVEL``) takes a routed
+database, reads its extracted parasitics at each corner, repairs what is left
+(port buffers, slew and capacitance, setup without new buffers, hold), places
+only the new and resized cells, routes the changed nets globally and then in
+detail, and writes ``5_2_eco.odb``. These runs took it through the detailed
+route for the first time, on both partitions as rebuilt on frozen pins with
+256-bit links (main at 561246b, layouts in ``build/``, 8 threads). They came
+before the links were cut to 128 bits, so their figures are of that RTL.
+
+Repair
+------
+
+Four runs on the combiner found three faults of the stage before its repair
+ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stopped at
+     - Cause and fix
+   * - 1
+     - ``[ERROR EST-0104] inconsistent parasitics state`` in ``repair_design``
+     - the output buffer on ``scan_out`` was added by odb after the
+       parasitics were read; the port buffers now go in first (a9f74f8)
+   * - 2
+     - ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+       '_55450_/Y'``
+     - ``repair_design`` took new nets' parasitics from global routes rebuilt
+       out of the routed database; it now runs before that source is set
+       (e0d452e)
+   * - 3
+     - ``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+       net4847``
+     - the net feeds the write data of two partial banks, which the stage had
+       marked dont_touch with the clock tree; only the tree's cells are
+       marked now (0b5635e)
+   * - 4
+     - repair through; detailed route stopped by hand
+     - below
+
+.. list-table:: Repair on the extracted parasitics
+   :header-rows: 1
+
+   * - Figure
+     - ``mce_combiner``
+     - ``mce_slice``
+   * - setup WNS before and after repair (SS)
+     - -0.025 to +0.001 ns
+     - -0.015 to +0.005 ns
+   * - hold WNS before and after repair (FF)
+     - -0.004 to +0.008 ns
+     - +0.001 to +0.008 ns
+   * - cells added (setup, hold)
+     - 21, 68
+     - 1, 53
+   * - cells resized
+     - 9
+     - 4
+   * - placed cells moved
+     - 0 of 40,626
+     - 0 of 32,983
+   * - frozen cells or pins changed
+     - 0
+     - 0
+   * - nets routed again, incremental global route overflow
+     - 199, 0
+     - 123, 0
+
+Repair closes both partitions' timing on the extracted wires with 89 and 54
+new cells and moves no placed cell.
+
+Detailed route
+--------------
+
+The combiner's route did not converge:
+
+.. code-block:: text
+
+   Number of violations = 997.    (iteration 0)
+   Number of violations = 86.
+   Number of violations = 42.
+   Number of violations = 25.
+   Number of violations = 25.
+   Number of violations = 16.     (iteration 5)
+   Number of violations = 16.     (iterations 6, 7 and 10)
+   elapsed time = 00:04:22, memory = 28010.16 (MB).
+
+It stood at 16 violations from its fifth iteration, at 28 GB, twice the
+memory of the partition's own detailed route, and was stopped after about
+30 minutes. The stage now ends its route after twenty iterations and keeps
+the database with the markers (``5_2_eco_failed.odb``); where the 16 stand
+has not been looked at.
+
+The slice's route stopped before its first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_track.u_result_queue.g_place\[2\].place\[191\]_reg/SE does not have access point
+
+The stage's answer, the pin's net routed again, gave the same error. A
+second run (676ebe0), with a site of padding each side of every new cell
+and new cells beside the pin moved away, gave it again: no new cell stood
+within 1 um of the flop. A third run (34e7698) also took the wires of the
+nets of every cell within 0.5 um of the pin (47 nets), and the pin then had
+access. Its route went 1,346, 552, 508 and 482 violations in four
+iterations of 7 to 14 minutes each, and was stopped after 44 minutes to
+free memory for the rebuild with 128-bit links.
+
+Result
+------
+
+The stage's repair works on routed databases; its detailed route does not
+yet finish in useful time, so ``make final-LEVEL`` goes from the detailed
+route straight to the final stage again and the ECO stage stays beside it.
+Not run: the stage's fill, extraction and timing after the route, the final
+stage from its database, sign-off on it, and the late changes through it.

@@ -462,7 +462,10 @@ Resets
 asynchronously and released through a two-register synchronizer in its own
 domain. The partitions retime the core reset once more, so a slice leaves
 reset 3 to 4 ``clk`` cycles after ``rst_n`` rises. In ``test_mode`` the
-synchronizers are bypassed.
+synchronizers are bypassed. A reset needs no minimum width: a pulse of
+``rst_n`` that no ``clk`` edge samples still resets the core domain, for one
+cycle at the synchronizer's output, with everything that this section says
+of a reset.
 
 The core logic enters reset at most 3 ``clk`` cycles after ``rst_n`` falls.
 From then until it has left reset, every ``req{k}_ready`` and

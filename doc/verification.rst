@@ -224,13 +224,19 @@ Runs
      - All four slices, slices 0 and 1 with answer delays of 20 to 120
        cycles, slices 2 and 3 with loads on their way to the combiner.
        ``rst_n`` in mid-traffic, then again during a group write, while the
-       members keep answering.
+       members keep answering. Last, eight pulses of ``rst_n`` on each slice
+       in turn, each shorter than a ``clk`` period, while that slice alone
+       streams single-member loads. Each pulse follows a load completion
+       taken on ``cpl{k}`` by zero or one cycle, alternately.
      - Quiet links in reset, requests refused until their group is written
        again, old completions dropped and flagged as strays, offsets kept,
        ``busy`` and ``core_reset`` in reset, a command refused while busy,
        ``abandoned`` and its clear, a word read back whole, ``CMB_STATUS`` 0
        in reset. A request, a completion and an APB access are offered in
-       the first cycle after each release.
+       the first cycle after each release. Each pulse must reset the core
+       like a long reset: no requester completion for a request from before
+       it, and ``TBL_STATUS`` back to 0. The run checks that a load whose
+       member completion had been taken was lost at every pulse.
    * - ``apb_reset``
      - Slices 0 and 2 in traffic. ``presetn`` in mid-traffic, during a group
        write, and during a status read.
@@ -585,7 +591,64 @@ reaches it. ``tests/cases/admit_mutant.sh`` builds the bench on a copy of
 the RTL with the change in ``u_slice1`` alone and runs ``backpressure``
 with seeds 3 and 10: both fail on the first-replica bound of slice 1 (116
 failures with seed 3 when every failure is counted), and both pass on the
-RTL as it is. The sign-off's mutant check has not been run again.
+RTL as it is.
+
+Short core resets
+-----------------
+
+The sign-off's mutant check on the RTL of commit 275ea30, with the bench
+as it was, left two survivors, both of the kinds above. One is again the
+reset of ``ld_valid`` in slice 2's link. A core reset of two cycles or more
+clears that register as described above. A pulse of ``rst_n`` that no
+rising edge of ``clk`` sees low is different, because the first
+synchronizer stage still catches it and the core is then in reset for
+exactly one cycle. The slices, the combiner and the link stages are reset
+at one edge and run again from the next, and a stage without reset still
+shows the beat that it took from the slice at the reset edge. If that was
+the lower beat of a load completion, the combiner takes it as a new completion and returns a result
+for an entry that the reset has freed, and the slice sends a requester
+completion that no request owes. The interface chapter gives ``rst_n`` no
+minimum width, so ``core_reset`` now ends with such pulses (Runs above).
+
+The other survivor opens tracking entry 28 of slice 3 and lets a count in
+the same cycle write over the new mask. The sign-off's mutant changes only
+that case, in which an open and a counted completion for the same entry
+fall in one cycle. A count needs the entry live. An entry is opened three
+edges after it was allocated, which needs it free, and it is not live
+before that open, so the two never meet and no port can show the change.
+
+Both were planted by hand in copies of the RTL, and the bench was built on
+each without the link monitor, as the sign-off builds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - ``ld_valid`` of ``u_link2`` without reset
+     - ``core_reset`` fails on a requester completion of slice 2 that no
+       request owes, and the other ten runs pass. Before the pulses were
+       added, all eleven passed.
+   * - ``ld_valid`` without reset in one link at a time, ``core_reset``
+       with seeds 1 to 8, 12 and 13
+     - All 40 runs fail, each on a requester completion that no request
+       owes. With every link as it is, all ten pass.
+   * - Entry 28 of slice 3 never loads its mask when it opens
+     - Nine runs fail, on the stray flag of slice 3, a missed store bound
+       or a request that never completes. ``table_rewrite`` and
+       ``apb_reset`` pass.
+   * - Entry 28 of slice 3 takes the count over the open in one cycle
+       (the sign-off's mutant), and every entry of every slice prints a
+       line when the two meet
+     - All eleven runs pass, and no line is printed
+
+With the pulses, ``make bench`` on the RTL of commit 275ea30 passed all
+eleven runs, 23.4 s together, and ``core_reset`` now takes 20,140 cycles
+and 1.07 s. The sign-off's mutant check (``--only mutants -j 4``, 494 s)
+then caught 30 of 30 mutants drawn over all modules, one more proved
+equivalent, and 19 of 20 in control logic, two more proved equivalent. The
+``ld_valid`` mutant is caught by ``core_reset``, and entry 28 of slice 3 is
+the only survivor.
 
 Requester completion stages
 ---------------------------
@@ -729,6 +792,11 @@ Choices where the interface chapter is silent
   stall still drain (5 cycles on slices 0 and 2, 7 on slices 1 and 3) is
   applied when ``rsp{k}_ready`` was low in the 8 cycles before its last
   member completion, and high from then on.
+* The interface chapter gives ``rst_n`` no minimum width, so a pulse that
+  no rising edge of ``clk`` sees low is taken as a core reset. What the
+  engine takes at the first three edges after the fall may be lost, and
+  from the fourth edge on it must behave as after any core reset. In those
+  four edges the links are not checked for quiet or for held offers.
 * ``clk`` and ``pclk`` are asynchronous, so their ratio is free. The
   ``errors`` run slows ``clk`` for one command to check that the command
   keeps the ``TBL_ADDR`` of its ``TBL_CMD`` write.

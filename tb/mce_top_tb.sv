@@ -361,6 +361,8 @@ module mce_top_tb;
   logic core_quiet = 1'b1;
   real core_fall_time = 0.0;
   real core_rise_time = 0.0;
+  logic core_fell = 1'b0;
+  int pulse_edges = 0;
   int apb_low_edges = 0;
   int apb_high_edges = 0;
 
@@ -897,26 +899,50 @@ module mce_top_tb;
     end
   endfunction
 
+  function automatic void core_reset_ended();
+    core_rise_time = $realtime;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int flag = 0; flag < 3; flag++) begin
+        flag_clear_end[k][flag] = $realtime + 6.0 * clk_period;
+      end
+      cmb_clear_time[k] = $realtime;
+    end
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_fell = 1'b1;
+  end
+
+  // A pulse of rst_n that no edge sees low still resets the core, by the third
+  // edge after its fall. What was taken up to then is lost, and the core is
+  // judged afresh from the fourth edge on.
   function automatic void follow_core_reset();
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
+      pulse_edges = 0;
       if (core_low_edges == 4) begin
         flush_core();
       end
     end else begin
       if (core_low_edges > 0) begin
-        core_rise_time = $realtime;
-        for (int k = 0; k < SLICES; k++) begin
-          for (int flag = 0; flag < 3; flag++) begin
-            flag_clear_end[k][flag] = $realtime + 6.0 * clk_period;
-          end
-          cmb_clear_time[k] = $realtime;
-        end
+        core_reset_ended();
       end
       core_low_edges = 0;
       core_high_edges++;
+      if (core_fell) begin
+        pulse_edges = 1;
+      end else if (pulse_edges == 4) begin
+        pulse_edges = 0;
+      end else if (pulse_edges > 0) begin
+        pulse_edges++;
+      end
+      if (pulse_edges == 4) begin
+        flush_core();
+        core_reset_ended();
+      end
     end
+    core_fell = 1'b0;
     core_quiet = (core_low_edges >= 4) || (core_low_edges == 0 && core_high_edges <= 3);
     if (!core_started && core_high_edges > 3) begin
       core_started = 1'b1;
@@ -1780,20 +1806,20 @@ module mce_top_tb;
 
   // The engine holds what it offers until the transfer
   task automatic check_held(int k);
-    if (rep_held[k] && core_low_edges == 0) begin
+    if (rep_held[k] && core_low_edges == 0 && pulse_edges == 0) begin
       if (!rep_valid[k] || rep_hdr[k] != rep_held_hdr[k] || rep_data[k] != rep_held_data[k]) begin
         fail($sformatf("rep%0d changed or withdrew a replica before it was taken: %s", k, header_text(rep_held_hdr[k])));
       end
     end
-    if (rsp_held[k] && core_low_edges == 0) begin
+    if (rsp_held[k] && core_low_edges == 0 && pulse_edges == 0) begin
       if (!rsp_valid[k] || rsp_hdr[k] != rsp_held_hdr[k] || rsp_data[k] != rsp_held_data[k]) begin
         fail($sformatf("rsp%0d changed or withdrew a completion before it was taken: %s", k, header_text(rsp_held_hdr[k])));
       end
     end
-    rep_held[k] = rep_valid[k] && !rep_ready[k] && !core_quiet && core_low_edges == 0;
+    rep_held[k] = rep_valid[k] && !rep_ready[k] && !core_quiet && core_low_edges == 0 && pulse_edges == 0;
     rep_held_hdr[k] = rep_hdr[k];
     rep_held_data[k] = rep_data[k];
-    rsp_held[k] = rsp_valid[k] && !rsp_ready[k] && !core_quiet && core_low_edges == 0;
+    rsp_held[k] = rsp_valid[k] && !rsp_ready[k] && !core_quiet && core_low_edges == 0 && pulse_edges == 0;
     rsp_held_hdr[k] = rsp_hdr[k];
     rsp_held_data[k] = rsp_data[k];
   endtask
@@ -2187,7 +2213,7 @@ module mce_top_tb;
     logic started;
     logic [255:0] data;
     logic expected_valid;
-    if (!rst_n || core_quiet || !core_started) begin
+    if (!rst_n || core_quiet || !core_started || pulse_edges != 0) begin
       link_reset();
       return;
     end
@@ -3752,6 +3778,34 @@ module mce_top_tb;
     rst_n = 1'b1;
   endtask
 
+  // rst_n low for a moment after a falling edge of clk, and high again before
+  // the next rising edge
+  task automatic pulse_core_reset();
+    @(negedge clk);
+    #(0.01 * clk_period * real'(random_range(5, 20)));
+    core_fall_time = $realtime;
+    rst_n = 1'b0;
+    #(0.01 * clk_period * real'(random_range(5, 20)));
+    rst_n = 1'b1;
+  endtask
+
+  // No command is open, so the status must come back to 0 once the APB side
+  // has seen the core leave reset
+  task automatic wait_core_reset_cleared();
+    logic [31:0] status;
+    for (int poll = 0; poll < 20; poll++) begin
+      apb_read(REG_TBL_STATUS, 1'b0, status);
+      if (status[1] || status[31:3] != 0) begin
+        fail($sformatf("TBL_STATUS 0x%08h after a core reset with no command open", status));
+        return;
+      end
+      if (status[2:0] == 3'd0) begin
+        return;
+      end
+    end
+    fail("TBL_STATUS still shows core_reset or busy 20 reads after a core reset ended");
+  endtask
+
   task automatic idle_requester(int k);
     req_enable[k] = 1'b0;
     for (int waited = 0; waited < 3000 && req_busy[k]; waited++) begin
@@ -3797,6 +3851,7 @@ module mce_top_tb;
     logic [31:0] status;
     int group[SLICES];
     int target_slice;
+    int single;
     for (int k = 0; k < SLICES; k++) begin
       group[k] = new_group();
       program_group(k, group[k], 3, 2'b11, random_members());
@@ -3876,6 +3931,44 @@ module mce_top_tb;
     end
     traffic(4'hF, 60);
     wait_cycles(400);
+    drain(4000);
+    for (int k = 0; k < SLICES; k++) begin
+      read_status(k);
+    end
+    read_cmb_status();
+
+    // Pulses of rst_n shorter than a clk period, each while one slice alone
+    // streams single-member loads. The slice's link to the combiner then
+    // carries a beat in nearly every cycle, and the pulse resets the core for
+    // a single cycle with a beat on its way. A load completion is taken every
+    // second cycle, so pulses one cycle apart from such a transfer meet the
+    // two beats of a completion in turn.
+    single = new_group();
+    for (int k = 0; k < SLICES; k++) begin
+      program_group(k, single, 1, 2'b11, random_members());
+      traffic_groups[k] = '{single};
+      set_links(k, 100, 100, 0, 1, 3);
+      error_pct[k] = 0;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      for (int pulse = 0; pulse < 8; pulse++) begin
+        table_write(k, TARGET_GROUP, single, group_word(1, 2'b11, random_members()));
+        traffic(4'(1 << k), 100);
+        wait_cycles(random_range(60, 90));
+        do begin
+          wait_cycles(1);
+        end while (!(cpl_valid[k] && cpl_ready[k]));
+        wait_cycles(pulse % 2);
+        pulse_core_reset();
+        wait_cycles(5);
+        if (lost_due[k] == 0) begin
+          fail($sformatf("bench: no load of slice %0d had its member completion taken when rst_n pulsed", k));
+        end
+        pause_requests();
+        wait_members_empty(2000);
+        wait_core_reset_cleared();
+      end
+    end
     drain(4000);
     for (int k = 0; k < SLICES; k++) begin
       read_status(k);

@@ -151,6 +151,12 @@ if {$channel_need > $channel} {
 set overhang [expr {max(0.0, $combiner_height - $slice_height)}]
 set north_need [expr {$overhang + $macro_halo_y + $north_wires / $cut_fill / $wire_tracks_per_um}]
 set south_need [expr {(($south_wires + $south_band_wires) / $cut_fill - $band_tracks) / $wire_tracks_per_um}]
+# The south-west slice's requester completion pins stand on the west edge
+# from the core's edge to 4 um above the south row, two tracks apart on M4
+# and M6, so the south margin is at least as tall as they need
+set south_pin_need [expr {2.0 * [llength [port_names {rsp2_*}]] / (1.0 / 0.048 + 1.0 / 0.064) + $core_margin - 4.0}]
+puts [format "Top plan: south margin %.2f um for wires, %.2f um for the rsp2 pins" $south_need $south_pin_need]
+set south_need [expr {max($south_need, $south_pin_need)}]
 set north_rows [expr {int(ceil($north_need / $row_height - 1e-6))}]
 set south_rows [expr {int(ceil($south_need / $row_height - 1e-6))}]
 set cut_height [expr {2 * $slice_height + $channel + ($north_rows + $south_rows) * $row_height}]

@@ -96,8 +96,8 @@ setting (38,000 for the slice and 40,000 for the combiner, so 57,000 and
      - (partitions and channels)
      - 2:1
      -
-     - 521.64 x 260.82 um
-     - 136,054 um2
+     - 523.26 x 261.63 um
+     - 136,900 um2
 
 The floorplan stage sizes a partition's core again from every synthesis;
 the slice's outline is frozen at 157.032 x 106.110 um with its pins. The
@@ -448,9 +448,10 @@ the long horizontal runs, so M2 is free there but for its rails, while
 repeaters and port buffers can still be legalized into them. An east
 slice's south-edge pins reach both the band above them and the channel or
 margin below, so the plan counts the two together for the wires that leave
-there. No region is planned above 75%.
+there. No region is planned above 75% of the tracks that the global router
+offers (Outline, below).
 
-.. list-table:: Cut at the east column's west edge
+.. list-table:: Cut at the east column's west edge, in the router's tracks
    :header-rows: 1
 
    * - Region
@@ -460,26 +461,26 @@ there. No region is planned above 75%.
      - Wires
      - Full
    * - north margin, above ``u_slice1``
-     - 20.52
-     - 1,013
+     - 22.14
+     - 1,025
      - ``cpl0``
      - 278
      - 27%
    * - band of ``u_slice1`` and middle channel
      - 35.37 free and 11.88
-     - 552 and 696
+     - 497 and 550
      - ``rsp1``, link 1, result to slice 1, table bus and test of slice 1
      - 591
-     - 47%
+     - 56%
    * - band of ``u_slice3`` and south margin
-     - 35.37 free and 16.20
-     - 552 and 949
+     - 35.37 free and 15.39
+     - 497 and 713
      - ``rsp3``, link 3, result to slice 3, table bus and test of slice 3,
        ``cpl2``
      - 869
-     - 58%
+     - 72%
 
-.. list-table:: Cut at the west column's east edge
+.. list-table:: Cut at the west column's east edge, in the router's tracks
    :header-rows: 1
 
    * - Region
@@ -488,15 +489,15 @@ there. No region is planned above 75%.
      - Wires
      - Full
    * - band of ``u_slice0`` and middle channel
-     - 1,248
+     - 1,047
      - ``rsp1``, link 0, result to slice 0, table bus and test of slice 0
      - 591
-     - 47%
+     - 56%
    * - band of ``u_slice2`` and south margin
-     - 1,501
+     - 1,210
      - ``rsp3``, link 2, result to slice 2, table bus and test of slice 2
      - 591
-     - 39%
+     - 49%
 
 .. list-table:: Other regions
    :header-rows: 1
@@ -563,16 +564,10 @@ area is crossed by the four links, the result bus from the combiner and the
 results of the north row, seven buses of 127 wires less, so about 2,300 -
 889 = 1,400.
 
-The global router holds back 25% of the tracks on M2 to M5 and 10% on M6 and
-M7 (the flow's layer adjustments), which leaves about 1,080 of the 1,248 raw
-tracks in the band of ``u_slice0`` and the middle channel and about 1,190 of
-the 1,501 in the band of ``u_slice3`` and the south margin. In the router's
-terms the fullest regions are therefore at 55% (591 wires) and 73% (869),
-against 78% and 94% with 256-bit data. These are plan figures. No global
-route of the top has run with the narrower links, and the trials that took
-the upper 128 data bits of every link and result off a placed top are in the
-record of the top's wiring capacity (The top's wiring capacity: trial global
-routes, What-if of the first change).
+With 256-bit data the two fullest regions were 78% and 94% of the router's
+tracks, though 68% and 75% of the raw ones that the plan then counted. The
+figures above are the plan's; the global route's own are in the run table
+and the record of the top's wiring capacity.
 
 The routes that this gives, group by group:
 
@@ -674,65 +669,65 @@ Outline
 
 The die height is the sum of the regions at the east cut: the south
 margin, the south row, a middle channel of 11.88 um (44 rows), the north
-row and the north margin. The south margin is what the south row's wires
-need beyond the band of ``u_slice3`` at 75%. With 256-bit links that was
-1,123 wires on 1,497 tracks, less 552 in the band, at 58.6 tracks a micron,
-16.20 um (60 rows), and the figures below are from that outline. The north
-margin holds the combiner's 12.96 um above the north row, its 1.08 um
-keep-out and the 278 ``cpl0`` wires at 75% (6.33 um), 20.52 um (76 rows).
-That is 2 x 106.11 + 16.20 + 11.88 + 20.52 = 260.82 um, and the die is
-521.64 x 260.82 um at 2:1, 7% more area than the third pass's
-503.82 x 251.91 um. The growth is the combiner's overhang: at 8 lanes it is
-still 13 um taller than a slice, and the wires that cross above it need
-their own height.
+row and the north margin. The plan counts the tracks that the global router
+offers, not raw ones: it holds back 25% on M2 and M4 and 10% on M6, so a
+micron of free height gives 0.75 x (22.2 + 20.8) + 0.9 x 15.6 = 46.3
+tracks, and a slice's free M6 band 0.9 x 35.37 / 0.064 = 497. A plan of raw
+tracks at 75% was full in the router's terms, which is why the replanned
+top with 256-bit links did not route (record of the top's wiring capacity).
 
-The floorplan script counts these wires from the partitions' pins, so on
-abstracts with 128-bit links it derives a lower south margin: 869 wires at
-75% need 1,159 tracks, less 552 in the band, 10.35 um, so 39 rows
-(10.53 um). The die then becomes 510.30 x 255.15 um, and the band of
-``u_slice3`` with the south margin is again at 75% of its raw tracks. That
-is about 90% of the router's tracks, close to the 94% at which the top with
-256-bit links did not route. The 73% above holds only with the south margin
-at 16.20 um.
+The south margin is what the south row's wires need beyond the band of
+``u_slice3`` at 75%: 868 wires need 1,157 tracks, less 497 in the band,
+14.26 um. The south-west slice's 332 requester completion pins need more,
+since they stand two tracks apart on M4 and M6 (36.5 tracks a micron) on
+the west edge from the core's edge to 4 um above the south row, 15.29 um,
+so the south margin is 15.39 um (57 rows). The north margin holds the
+combiner's 12.96 um above the north row, its 1.08 um keep-out and the 278
+``cpl0`` wires at 75% (8.01 um), 22.14 um (82 rows). That is
+2 x 106.11 + 15.39 + 11.88 + 22.14 = 261.63 um, and the die is
+523.26 x 261.63 um at 2:1. The growth over the third pass's
+503.82 x 251.91 um is the combiner's overhang: at 8 lanes it is still 13 um
+taller than a slice, and the wires that cross above it need their own
+height.
 
 The columns need 2 x 157.032 um of slices, two 11.934 um channels, which
 stay under 12 um after ``place_macro`` moves a partition by up to 24 nm onto
 the top's tracks, and the combiner. The east margin is 6.48 um, for the
-rise of ``cpl0``. The rest of the width, 58.10 um, is the west margin, which
+rise of ``cpl0``. The rest of the width, 59.72 um, is the west margin, which
 carries ``req0`` and ``req2``, the requester completion stages, the APB block
 and the west pins.
 
-.. list-table:: Top outline (``flow/floorplan/mce_top.tcl`` on the 8-lane combiner's abstract)
+.. list-table:: Top outline (``flow/floorplan/mce_top.tcl`` on the partitions' abstracts with 128-bit links)
    :header-rows: 1
 
    * - Item
      - x (um)
      - y (um)
    * - west column (``u_slice0``, ``u_slice2``)
-     - 58.104 to 215.136
+     - 59.724 to 216.756
      -
    * - centre column (``u_combiner`` in the north row, open area in the
        south row)
-     - 227.070 to 346.194
+     - 228.690 to 347.814
      -
    * - east column (``u_slice1``, ``u_slice3``)
-     - 358.128 to 515.160
+     - 359.748 to 516.780
      -
    * - south row
      -
-     - 16.20 to 122.31
+     - 15.39 to 121.50
    * - middle channel
      -
-     - 122.31 to 134.19
+     - 121.50 to 133.38
    * - north row
      -
-     - 134.19 to 240.30
+     - 133.38 to 239.49
    * - combiner
      -
-     - 134.19 to 253.26
+     - 133.38 to 252.45
    * - north margin
      -
-     - 240.30 to 260.82
+     - 239.49 to 261.63
 
 Pins
 ~~~~

@@ -599,6 +599,72 @@ the detailed router's.
      - 521.640 x 260.820
      - not reported
      - not reported
+   * - ``mce_slice``
+     - rebuilt at 561246b on frozen pins, 256-bit links
+     - detailed route, 0 violations in 1 h 38 min
+     - -0.021
+     - -0.030
+     - -0.005
+     - 0
+     - 0
+     - 157.032 x 106.110
+     - 5,734.1
+     - 48.9%
+   * - ``mce_combiner``
+     - the same, 8 lanes
+     - detailed route, 0 violations
+     - 0.004
+     - 0.000
+     - 0.007
+     - 0
+     - 0
+     - 119.124 x 119.070
+     - 6,501.4
+     - 57.9%
+   * - ``mce_slice``
+     - ECO stage on the row above (eco_stage.rst)
+     - ECO detailed route stopped after 4 iterations
+     - 0.005 after repair
+     - not reported
+     - 0.008 after repair
+     - 0
+     - 482
+     - 157.032 x 106.110
+     - not reported
+     - not reported
+   * - ``mce_combiner``
+     - ECO stage on the row above (eco_stage.rst)
+     - ECO detailed route stopped at iteration 11
+     - 0.001 after repair
+     - not reported
+     - 0.008 after repair
+     - 0
+     - 16
+     - 119.124 x 119.070
+     - not reported
+     - not reported
+   * - ``mce_slice``
+     - 128-bit links in two beats, 6f39ca3
+     - global route
+     - 0.002
+     - 0.000
+     - -0.008
+     - 0
+     - not run
+     - 157.032 x 106.110
+     - 5,482.9
+     - 47.2%
+   * - ``mce_combiner``
+     - the same
+     - global route
+     - 0.002
+     - 0.000
+     - 0.008
+     - 0
+     - not run
+     - 119.124 x 119.070
+     - 6,306.9
+     - 56.4%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
@@ -643,6 +709,10 @@ Records
 - ``top_replan.rst``: the top planned again region by region, the trial
   global routes of the replanned top, the partitions rebuilt on frozen pins,
   and the hold buffers by class.
+- ``top_capacity.rst``: the replanned top's trial global routes, the cause of
+  its overflow and the what-if of 128-bit links.
+- ``eco_stage.rst``: the ECO stage through detailed route on both
+  partitions, the faults that it found and its unconverged route.
 
 Pictures
 --------

@@ -19,4 +19,4 @@ help:
 	@echo "make eco-src-NAME, eco-bench-NAME   a late change's patches applied to a copy, and its benches"
 	@echo "make eco-mce_slice, eco-mce_combiner   ECO round (repair, incremental route) on the routed database"
 	@echo "make eco-db-NAME, eco-final-NAME   a late change on a copy of its level's routed database, then GDS"
-	@echo "make signoff   every level to GDS, signoff run at each level, then scan-shift, xcheck, flat-timing, measure"
+	@echo "make signoff   every level to GDS, signoff run at each level and on both ECO revisions, then scan-shift, xcheck, flat-timing, measure"

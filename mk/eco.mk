@@ -61,7 +61,8 @@ eco-bench-%: eco-src-%
 # (build/LEVEL_NAME), which its sign-off configuration reads
 ECO_LEVEL_eco1 := mce_slice
 ECO_LEVEL_eco2 := mce_combiner
-ECO_DB_SOURCE ?= 5_2_eco
+ECO_DB_SOURCE ?=
+eco_db_source = $(or $(ECO_DB_SOURCE),$(call final_source,$(call eco_level,$(1))))
 eco_level = $(or $(ECO_LEVEL_$(1)),$(error no level for the late change $(1)))
 eco_build = build/$(call eco_level,$(1))_$(1)
 
@@ -79,9 +80,9 @@ eco-synth-%: eco-src-%
 	  > $(call eco_build,$*)/$(call eco_level,$*).json
 
 # The late change on a copy of the level's routed database
-# (ECO_DB_SOURCE: 5_2_eco by default, the base after its own ECO round,
-# which its 6_final.odb is made from; a database without detailed routes
-# needs ECO_DB_OPTIONS=ECO_SPEF=placement) by the ECO stage with the patch:
+# (ECO_DB_SOURCE: by default the database that the base's 6_final.odb is
+# made from; a database without detailed routes needs
+# ECO_DB_OPTIONS=ECO_SPEF=placement) by the ECO stage with the patch:
 # the new synthesis is compared with the database register by register, the
 # changed cones are copied in, new registers join existing clock leaves and
 # scan chains, then repair and the incremental route as in eco-LEVEL. It
@@ -90,10 +91,10 @@ eco-synth-%: eco-src-%
 # ECO_STOP_BEFORE_DROUTE=1 or ECO_SPEF=placement.
 eco-db-%: eco-synth-%
 	@mkdir -p $(call eco_build,$*)/logs
-	cp build/$(call eco_level,$*)/$(ECO_DB_SOURCE).odb $(call eco_build,$*)/$(ECO_DB_SOURCE).odb
+	cp build/$(call eco_level,$*)/$(call eco_db_source,$*).odb $(call eco_build,$*)/$(call eco_db_source,$*).odb
 	@echo "eco-db-$*: started $$(date +%T)"
 	LEVEL=$(call eco_level,$*) BUILD_DIR=$(call eco_build,$*) FLOW_THREADS=$(FLOW_THREADS) \
-	  ECO_NAME=$* ECO_NETLIST=$(call eco_build,$*)/synth/1_synth.v ECO_SOURCE_STAGE=$(ECO_DB_SOURCE) $(ECO_DB_OPTIONS) \
+	  ECO_NAME=$* ECO_NETLIST=$(call eco_build,$*)/synth/1_synth.v ECO_SOURCE_STAGE=$(call eco_db_source,$*) $(ECO_DB_OPTIONS) \
 	  $(OPENROAD) -no_init -exit flow/scripts/eco.tcl > $(call eco_build,$*)/logs/5_2_eco.log 2>&1 \
 	  || { tail -20 $(call eco_build,$*)/logs/5_2_eco.log; exit 1; }
 	@echo "eco-db-$*: finished $$(date +%T)"

@@ -66,9 +66,12 @@ route-$(1): build/$(1)/5_route.odb
 eco-$(1): build/$(1)/5_2_eco.odb
 final-$(1): build/$(1)/6_final.odb
 
-# Picture of the final layout from its GDS
+# Picture of the final layout with the supply grid hidden (OpenROAD's
+# renderer, offscreen)
 image-route-$(1): build/$(1)/6_final.odb
-	$(KLAYOUT) -zz -r flow/scripts/layout_image.py -rd gds=build/$(1)/6_final.gds -rd png=runs/$(1)_route.png
+	DB=build/$(1)/6_final.odb PNG=runs/$(1)_route.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/route_image.tcl
+	@test -s runs/$(1)_route.png
 endef
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_stages,$(level))))
 

@@ -720,7 +720,10 @@ Pictures
 ``mce_slice_place.png``, ``mce_combiner_place.png`` and
 ``mce_top_place.png`` show the last placed database of each level
 (``make image-LEVEL``): cell density in blue, macros in dark blue, M6 bands
-hatched in orange, pins in red. ``mce_slice_route.png`` is the slice's final
-GDS in the platform's layer colours (``make image-route-mce_slice``), and
-``mce_combiner_route.png`` the combiner's, both from the second pass, and
-``mce_top_route.png`` the top's first GDS from one detailed-route iteration.
+hatched in orange, pins in red. ``mce_combiner_route.png`` is the
+combiner's final database with 128-bit links (``make
+image-route-mce_combiner``), drawn with the supply nets hidden, so the M6
+bands that the top keeps show as the shaded strips. ``mce_slice_route.png``
+is the slice's final GDS from the second pass, and ``mce_top_route.png`` the
+top's first GDS from one detailed-route iteration, both drawn from the GDS
+with the grid.

@@ -1,8 +1,8 @@
 # Global route of a placed level, before its clock tree, with the global
 # route stage's settings: a quick look at whether the floorplan routes. It
-# writes build/LEVEL/trial/ and changes no stage.
+# writes build/LEVEL/trial/ (or TRIAL_NAME) and changes no stage.
 source [file join [file dirname [info script]] after_place.tcl]
-set trial_dir [file join $build_dir trial]
+set trial_dir [file join $build_dir [expr {[info exists ::env(TRIAL_NAME)] ? $::env(TRIAL_NAME) : "trial"}]]
 file mkdir $trial_dir
 load_built_stage 3_place
 set block [ord::get_db_block]
@@ -21,8 +21,12 @@ if {[info exists route_clear_ndr] && $route_clear_ndr} {
   }
 }
 
-# The stage's iterations, and the overflow that is left kept for a look
+# The stage's iterations (or TRIAL_ITERATIONS), and the overflow that is
+# left kept for a look
 set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
+if {[info exists ::env(TRIAL_ITERATIONS)]} {
+  set iterations $::env(TRIAL_ITERATIONS)
+}
 set report [file join $trial_dir congestion.rpt]
 set started [clock seconds]
 global_route -congestion_iterations $iterations -allow_congestion -congestion_report_file $report -verbose

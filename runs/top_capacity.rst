@@ -185,3 +185,55 @@ the plan's own routes, each of which the trials' congestion reports name:
 
 Not run: the change itself, the repeaters and the stage site; the top's
 clock tree, detailed route and sign-off.
+
+The change on the top
+---------------------
+
+The links and results were then cut to 128 bits in two beats (6f39ca3),
+both partitions were rebuilt to global route on it, and the region plan
+was made to count the router's tracks. The floorplan script then first
+stopped on the west edge, since a south margin sized by the wires alone
+(14.26 um) left the 332 ``rsp2`` pins 628 tracks where two-track spacing
+needs 664; the margin now also covers those pins (dc5f71e), and the die is
+523.26 x 261.63 um. A trial global route of its placement (``make
+trial-route-mce_top`` with ``TRIAL_ITERATIONS=12``, 23 minutes, on
+0d50fcc's tree) gave:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1536135        471326           30.68%             2 /  0 / 33
+   M3             1808491        432907           23.94%             0 /  2 / 23
+   M4             1504367        498861           33.16%             5 /  0 / 547
+   M5             1358989        276414           20.34%             0 /  1 /  7
+   M6             1566345        351344           22.43%            11 /  0 / 2743
+   M7             2917613        261199            8.95%             1 /  2 / 16
+   Total         10691940       2292051           21.44%            19 /  5 / 3369
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Links
+     - Iterations
+     - Overflow (M6, M4)
+   * - ``top_t1/b`` (above)
+     - 256 bits
+     - 12
+     - 46,004 (29,490, 12,408)
+   * - ``trial12``
+     - 128 bits in two beats, router-track plan
+     - 12
+     - 3,369 (2,743, 547)
+
+``scripts/top_cut.py`` on that route puts every region at 67% or less (south
+margin 65.7% and 66.7% at the two column cuts, middle channel 65.3% and
+63.6%, bands 15% to 28%). The overflow stands in 281 gcells
+(``runs/mce_top_congestion.png``): at the north-west slice's south-edge pins
+in the middle channel, at the combiner's south-west corner, at the bottom of
+the east column's west edge and along the north-east slice's east edge. The
+nets named most in them are the east column's requester completions on
+their way west (``slice_rsp_data``, 590 times), ``u_link0`` (427), ``cpl2``
+(219) and ``rsp0`` (168): local crowding at pin rows and corners, not a
+region short of tracks. A run of the stage's 50 iterations was started
+beside it.

@@ -41,24 +41,46 @@ mce_combiner,synth_cells,33532
 mce_combiner,timed_endpoints,37620
 mce_combiner,wire_length_um,286933
 mce_slice,bench_first_replica_cycles,4
-mce_slice,bench_reduce_rate_pct,100
+mce_slice,bench_first_replica_max_slice0,4
+mce_slice,bench_first_replica_max_slice1,4
+mce_slice,bench_first_replica_max_slice2,4
+mce_slice,bench_first_replica_max_slice3,4
+mce_slice,bench_first_replica_min_slice0,4
+mce_slice,bench_first_replica_min_slice1,4
+mce_slice,bench_first_replica_min_slice2,4
+mce_slice,bench_first_replica_min_slice3,4
+mce_slice,bench_mixed_requests_min,494
+mce_slice,bench_reduce_rate_pct,50
 mce_slice,bench_replica_rate_pct,100
-mce_slice,bench_slice_reduce_rate_pct,100
-mce_slice,bench_store_completion_cycles,3
-mce_slice,bench_traffic_end_ns,10087.7
+mce_slice,bench_rsp_rate_pct,100
+mce_slice,bench_slice_reduce_rate_pct,50
+mce_slice,bench_store_completion_cycles,4
+mce_slice,bench_store_completion_max_slice0,3
+mce_slice,bench_store_completion_max_slice1,4
+mce_slice,bench_store_completion_max_slice2,3
+mce_slice,bench_store_completion_max_slice3,4
+mce_slice,bench_store_completion_min_slice0,3
+mce_slice,bench_store_completion_min_slice1,4
+mce_slice,bench_store_completion_min_slice2,3
+mce_slice,bench_store_completion_min_slice3,4
+mce_slice,bench_store_drain_max_slice0,3
+mce_slice,bench_store_drain_max_slice1,4
+mce_slice,bench_store_drain_max_slice2,3
+mce_slice,bench_store_drain_max_slice3,4
+mce_slice,bench_traffic_end_ns,10300.9
 mce_slice,bench_traffic_start_ns,6253.1
-mce_slice,cell_area_um2,5678.49
+mce_slice,cell_area_um2,5402.65
 mce_slice,core_area_um2,15544.6
 mce_slice,die_area_um2,16662.7
 mce_slice,excepted_endpoints,0
 mce_slice,exceptions,2
-mce_slice,hold_slack_ns,-0.00411
+mce_slice,hold_slack_ns,-0.005915
 mce_slice,period_ns,0.943
-mce_slice,power_mw,31.7279
-mce_slice,setup_slack_ns,-0.059525
-mce_slice,synth_cells,27940
-mce_slice,timed_endpoints,38364
-mce_slice,wire_length_um,278813
+mce_slice,power_mw,32.5226
+mce_slice,setup_slack_ns,-0.004993
+mce_slice,synth_cells,26220
+mce_slice,timed_endpoints,36064
+mce_slice,wire_length_um,259458
 mce_top,bench_first_replica_cycles,4
 mce_top,bench_reduce_rate_pct,100
 mce_top,bench_replica_rate_pct,100

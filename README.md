@@ -11,13 +11,13 @@ and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
 **Not signed off.** No level passes `signoff run` yet. The links between
-the slices and the combiner now carry 128 bits in two beats, which lets the
-top route: its trial global route fell from 46,004 to 3,369 overflow, with
-every region at 67% or less. The combiner with these links passes setup,
-hold, clocks, DRC, LVS and equivalence, and misses slew on 43 pins, its
-IR-drop share and the mutant bar. The top has not been routed in detail on
-the new links, and the slice's new layout is in detailed route (Status,
-below).
+the slices and the combiner now carry 128 bits in two beats, and the top's
+trial global route fell from 46,004 to 3,369 overflow with every region at
+67% or less; it has not been routed in detail yet. Both partitions with the
+new links pass DRC, LVS, routing and equivalence. The combiner passes setup,
+hold and clocks and misses slew on 43 pins, its IR-drop share and the mutant
+bar; the slice misses setup by 5 ps, hold by 6 ps and slew on 10 pins
+(Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
@@ -34,11 +34,9 @@ nets hidden.
 
 Each figure names its run: `signoff` runs by their output folder, flow runs
 by their row in runs/README.rst, bench figures by `make bench` on the commit
-named. The combiner's layout figures are from its build with 128-bit links
-(`build/signoff/mce_combiner` on be61633). The slice's are still from its
-16-lane-era layout of the flow of 59e0b85 (`build/signoff/mce_slice`), and
-the top's from its third pass (`build/signoff/mce_top`), both with 256-bit
-links. Every timing figure rests on the SRAM views, which are typical-only,
+named. The partitions' layout figures are from their builds with 128-bit links
+(`build/signoff/mce_slice` and `build/signoff/mce_combiner` on be61633), the
+top's from its third pass with 256-bit links (`build/signoff/mce_top`). Every timing figure rests on the SRAM views, which are typical-only,
 so it is an estimate.
 
 | Target | Goal | Measured | Run |
@@ -52,22 +50,25 @@ so it is an estimate.
 | coverage | 90% lines and branches | 100% and 99.2% | `signoff --only coverage` in `make ci` on 6f39ca3 |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor cannot occur: an entry is opened only when free) | `signoff --only mutants` on the tree of 7d03ce7 |
 | mutants, combiner draw | 85%, 70% in control | 25 of 30 (83.3%), 19 of 20 | build/signoff/mce_combiner: **missed** |
-| mutants, slice draw | 85%, 70% in control | 30 of 30, 19 of 20 (256-bit links) | build/signoff/mce_slice |
+| mutants, slice draw | 85%, 70% in control | 100%, 95% in control | build/signoff/mce_slice |
 | combiner setup at SS after routing | slack 0 | +0.016 ns | build/signoff/mce_combiner |
 | combiner hold at FF after routing | slack 0 | +0.0066 ns | build/signoff/mce_combiner |
 | combiner port register skew, clock slew | 5% of the period, 60 ps | 23.4 ps, 53.1 ps | build/signoff/mce_combiner |
 | combiner slew | 0.32 ns | 43 pins over at SS, worst 0.363 ns | build/signoff/mce_combiner: **missed** |
 | combiner static IR drop | 0.8% | 1.03% on VSS at a buffer near (57.3, 36.7) um | build/signoff/mce_combiner: **missed** |
 | combiner DRC, routing, LVS, equivalence, gate-level runs | clean, pass | pass; power 41.5 mW on the workload at TT | build/signoff/mce_combiner |
-| slice setup at SS after routing | slack 0 | -0.060 ns (256-bit links); the new build's global route +0.002 ns | build/signoff/mce_slice: **missed**; runs/README.rst |
-| slice hold at FF after routing | slack 0 | -0.0041 ns, 17 scan links (256-bit links); the new build's global route -0.008 ns | build/signoff/mce_slice: **missed** |
-| slice port register skew | within 5% of the period | 52.1 ps at SS (256-bit links); the new build's global route 44.3 ps | build/signoff/mce_slice: **missed at SS** |
-| slice static IR drop, DRC, routing, LVS | 0.8%, clean | 0.65%, clean (256-bit links) | build/signoff/mce_slice |
+| slice setup at SS after routing | slack 0 | -0.0050 ns, 9 endpoints (`rsp_ready` to `rsp_data[9]_reg`) | build/signoff/mce_slice: **missed** |
+| slice hold at FF after routing | slack 0 | -0.0059 ns, 6 endpoints | build/signoff/mce_slice: **missed** |
+| slice port register skew, clock slew | 5% of the period, 60 ps | 43.2 ps, 41.5 ps | build/signoff/mce_slice |
+| slice slew | 0.32 ns | 10 pins over at SS, worst 0.330 ns | build/signoff/mce_slice: **missed** |
+| slice static IR drop | 0.8% | 0.62% | build/signoff/mce_slice |
+| slice DRC, routing, LVS, equivalence, gate-level runs | clean, pass | pass; power 32.5 mW on the workload at TT | build/signoff/mce_slice |
+| slice registers against the RTL | pass | 671 of 8,464 next states differ; cause not found | build/signoff/mce_slice: **missed** |
 | top setup and hold after routing | slack 0 | third pass: -0.550 ns, hold -0.214 ns at SS | build/signoff/mce_top: **missed** |
 | top routing, DRC and LVS | clean | third pass: 28,760 router violations, 384 LVS shorts; new links: no detailed route yet | build/signoff/mce_top: **missed** |
 | top regions | none above 75%, no global route overflow | every region at 67% or less; 3,369 overflow after 12 iterations | trial route, runs/top_capacity.rst: **missed** |
 | top static IR drop | 2.2% | third pass: 3.14% VDD, 14.37% VSS | build/so_power: **missed** |
-| slice outline | 3:2 at 44% | 152.7 x 101.8 um core; 43.3% placed, 47.2% at global route | the new build's stage summaries |
+| slice outline | 3:2 at 44% | 157.032 x 106.110 um die (16,663 um2, at most 16,670); 43.3% placed, 47.2% at the final stage | build/signoff/mce_slice |
 | combiner outline | square at 52% | 114.8 x 114.8 um core; 56.4% at the final stage | build/signoff/mce_combiner |
 | top outline | 2:1, channels at most 12 um | 523.26 x 261.63 um, channels 11.88 to 11.93 um | the new floorplan (floorplan chapter, Outline) |
 | SLVT share | at most 32% of cells | 2.8% (slice), 2.4% (combiner), 0% (top, placed) | stage summaries |
@@ -97,17 +98,18 @@ Landed in this pass, on main up to the commit of this README:
   closed setup and hold with 54 and 89 new cells and no cell moved, but its
   detailed route did not converge in useful time (runs/eco_stage.rst), so
   the final stage goes from the detailed route again.
-- The combiner rebuilt with 128-bit links and signed off: 22 checks pass;
-  slew, IR drop and mutants are open.
+- Both partitions rebuilt with 128-bit links and signed off: 22 checks
+  pass on the combiner and 24 on the slice, among them DRC, LVS, routing,
+  equivalence and the gate-level runs; the combiner closes setup, hold and
+  clocks.
 - `make signoff` also builds and signs off both late-change revisions, and
   `make trial-route-mce_top` routes the placed top for a look at its
   overflow and regions.
 - The bench kills the link-stage reset mutant with short `rst_n` pulses,
   and the interface chapter says that a reset has no minimum width.
 
-Running when this README was written, not landed: the slice's detailed
-route with 128-bit links (6f39ca3), to be followed by its final stage and
-sign-off, and a 50-iteration trial route of the top.
+Running when this README was written, not landed: a 50-iteration trial
+route of the top.
 
 Open, each with its figure in signoff/pending or the record:
 
@@ -115,8 +117,10 @@ Open, each with its figure in signoff/pending or the record:
   pin rows and corners (the east column's requester completions, link 0,
   `cpl2`, `rsp0`). No clock tree, detailed route or sign-off of the top on
   the new links yet; the third pass's timing, IR and LVS figures stand.
-- The slice: no final layout with 128-bit links yet; its global route has
-  setup +0.002 ns, hold -0.008 ns and port registers within 44.3 ps.
+- The slice: setup -0.0050 ns (9 endpoints), hold -0.0059 ns (6), 10 slew
+  pins, all of the kind that the ECO stage's repair closed on the previous
+  slice; and 671 registers whose next states differ from the RTL in the
+  sign-off's comparison, of unknown cause.
 - The combiner: 43 slew pins (no repair after the detailed route while the
   ECO stage's route does not converge), VSS drop 1.03% against its 0.8%
   share (the grid beside the partial banks is unchanged), mutants 83.3%

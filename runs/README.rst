@@ -665,6 +665,39 @@ the detailed router's.
      - 119.124 x 119.070
      - 6,306.9
      - 56.4%
+   * - ``mce_slice``
+     - 128-bit links, final stage from the detailed route (be61633)
+     - final, sign-off (build/signoff/mce_slice)
+     - -0.005
+     - -0.019
+     - -0.006
+     - 0
+     - 0
+     - 157.032 x 106.110
+     - 5,482.9
+     - 47.2%
+   * - ``mce_combiner``
+     - the same
+     - final, sign-off (build/signoff/mce_combiner)
+     - 0.016
+     - 0.000
+     - 0.007
+     - 0
+     - 0
+     - 119.124 x 119.070
+     - 6,306.9
+     - 56.4%
+   * - ``mce_top``
+     - 128-bit links, router-track plan (0d50fcc), ``trial12``
+     - trial global route, 12 iterations, no clock tree
+     - not timed
+     - not timed
+     - not timed
+     - 3,369
+     - not run
+     - 523.260 x 261.630
+     - 2,206.9
+     - 61.4%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
@@ -720,10 +753,10 @@ Pictures
 ``mce_slice_place.png``, ``mce_combiner_place.png`` and
 ``mce_top_place.png`` show the last placed database of each level
 (``make image-LEVEL``): cell density in blue, macros in dark blue, M6 bands
-hatched in orange, pins in red. ``mce_combiner_route.png`` is the
-combiner's final database with 128-bit links (``make
-image-route-mce_combiner``), drawn with the supply nets hidden, so the M6
-bands that the top keeps show as the shaded strips. ``mce_slice_route.png``
-is the slice's final GDS from the second pass, and ``mce_top_route.png`` the
-top's first GDS from one detailed-route iteration, both drawn from the GDS
-with the grid.
+hatched in orange, pins in red. ``mce_slice_route.png`` and
+``mce_combiner_route.png`` are the partitions' final databases with 128-bit
+links (``make image-route-LEVEL``), drawn with the supply nets hidden, so the
+M6 bands that the top keeps show as the shaded strips. ``mce_top_route.png``
+is the top's first GDS from one detailed-route iteration, drawn from the GDS
+with the grid, and ``mce_top_congestion.png`` the overflow of the top's
+trial global route with 128-bit links.

@@ -27,8 +27,8 @@ south edge, the combiner in the north row's centre column, the open area
 below it with the link and result stages, and the requester completion
 stages in the west margin. `runs/mce_top_congestion.png` is the overflow
 left by its trial global route (runs/top_capacity.rst), and
-`runs/mce_combiner_route.png` the combiner's final database with the supply
-nets hidden.
+`runs/mce_slice_route.png` and `runs/mce_combiner_route.png` the partitions'
+final databases with the supply nets hidden.
 
 ## Targets and measured results
 

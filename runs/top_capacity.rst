@@ -235,5 +235,9 @@ the east column's west edge and along the north-east slice's east edge. The
 nets named most in them are the east column's requester completions on
 their way west (``slice_rsp_data``, 590 times), ``u_link0`` (427), ``cpl2``
 (219) and ``rsp0`` (168): local crowding at pin rows and corners, not a
-region short of tracks. A run of the stage's 50 iterations was started
-beside it.
+region short of tracks. A run of the stage's 50 iterations, started beside
+it on the same placement, was still in its 36th extra iteration after three
+hours, each iteration slower than the last (8 minutes by then), and was
+stopped without a figure. Not run yet: repeaters or pin spreading at the
+crowded corners, the top's clock tree, detailed route and sign-off on the
+new links.

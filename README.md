@@ -108,8 +108,8 @@ Landed in this pass, on main up to the commit of this README:
 - The bench kills the link-stage reset mutant with short `rst_n` pulses,
   and the interface chapter says that a reset has no minimum width.
 
-Running when this README was written, not landed: a 50-iteration trial
-route of the top.
+A 50-iteration trial route of the top was stopped in its 36th iteration
+after three hours, without a figure (runs/top_capacity.rst).
 
 Open, each with its figure in signoff/pending or the record:
 

@@ -107,6 +107,8 @@ Landed in this pass, on main up to the commit of this README:
   overflow and regions.
 - The bench kills the link-stage reset mutant with short `rst_n` pulses,
   and the interface chapter says that a reset has no minimum width.
+- CI (`.ci/run`, which runs `make ci`) passed on a clean checkout of 980dba2
+  with an empty HOME (`ci: 8 passed, 0 failed`).
 
 A 50-iteration trial route of the top was stopped in its 36th iteration
 after three hours, without a figure (runs/top_capacity.rst).

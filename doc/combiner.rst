@@ -445,8 +445,16 @@ every beat. The bench sums every entry with the same reference in the order
 sent, and checks at every edge each result beat bit for bit, the framing of
 ``res`` (an upper beat in exactly the cycle after each lower beat, with equal
 slice, entry and status), the order of results within the slice, every
-credit, the buffer occupancy and the status word. It runs at ``LANES`` 16 and
-8 with three seeds each, in these phases:
+credit, the buffer occupancy and the status word.
+
+The bench also follows the pick through the credits, since a credit comes
+two edges after the pick of its completion (one edge at 16 lanes). Each
+credit must come from the first slice after the one served last that held a
+completion at that edge. No edge that can pick may pass while a completion
+waits, and a picked last completion must put its lower result beat on
+``res`` exactly 3 edges later. Only the first pick after a reset may go to
+any waiting slice. The bench runs at ``LANES`` 16 and 8 with three seeds
+each, in these phases:
 
 .. list-table::
    :header-rows: 1
@@ -482,14 +490,32 @@ credit, the buffer occupancy and the status word. It runs at ``LANES`` 16 and
    * - status word and clear
      - invalid flags per slice, clears, a clear at the edge that sets
    * - overrun
-     - completions sent without credit into a full buffer are dropped, and
-       only that slice's flag is set, one edge after the lower beat
+     - each slice in turn sends single-member completions without credit for
+       about 100 cycles while the other slices keep the pick busy. Those
+       that find the buffer full are dropped and set only that slice's flag,
+       one edge after the lower beat. Those taken keep the buffer full while
+       every place in turn holds the oldest completion, and must come back
+       unchanged.
    * - reset in mid-traffic
      - no output during reset, traffic again after it; a result cut after
        its lower beat by the reset is no error
 
 On the 8-lane default, ``make -C tests/unit/combiner`` checked 7,116,580
-adder pairs without an error. With the 128-bit links, ``make -C
-tests/unit/combiner sim`` passed ``tb_mce_combiner`` at both lane counts with
-seeds 1 to 3. Every rate phase took 1.000 completions a cycle at 16 lanes and
-0.500 at 8, without a cycle waiting for a credit where one slice sent alone.
+adder pairs without an error. With the 128-bit links and the pick check,
+``make -C tests/unit/combiner sim`` passed ``tb_mce_combiner`` at both lane
+counts with seeds 1 to 3. Every rate phase took 1.000 completions a cycle at
+16 lanes and 0.500 at 8, without a cycle waiting for a credit where one slice
+sent alone. Each run checked about 26,900 picks, and the overrun phase
+dropped 35 or 36 of the 48 completions of each slice. A run takes under
+0.5 s at 8 lanes and under 0.3 s at 16, after a Verilator build of 6 to 11
+minutes.
+
+The sign-off's mutant check of this partition runs the top-level testbench,
+not this one, and that testbench never fills a buffer (Verification,
+Results). This bench changes its inputs 0.2 ns after the falling edge, so a
+place register clocked at the falling edge instead of the rising one takes
+the wrong beat. Behind the top's register stages, whose outputs hold for the
+whole cycle, such a register would load the same beat. A bank read for a
+first completion, or in an idle cycle, shows in neither bench, because it is
+never used. The partial register stays closed for a first completion, and
+every other completion reads its own word for each half.

@@ -139,7 +139,26 @@ module tb_mce_combiner;
   // Inputs applied at the coming edge, kept for the checks after it
   logic applied_valid[4];
   logic applied_junk[4];
+  completion_t applied[4];
   logic [3:0] applied_clear;
+
+  // Pick model. A credit shows the pick of the edge HALVES edges earlier, so the bench
+  // follows the round robin from the credits, and the first pick after a reset may go to
+  // any waiting slice. A picked last completion leaves its lower result beat 3 edges on.
+  typedef struct {
+    longint taken_edge;
+    logic   last;
+  } place_t;
+
+  typedef struct {
+    longint due_edge;
+    int     slice;
+  } due_t;
+
+  place_t unpicked[4][$];
+  due_t   result_due[$];
+  int     last_pick_slice;
+  longint last_pick_edge;
 
   // Expected status flags. A dropped completion sets its overrun flag one edge after its
   // lower beat.
@@ -157,6 +176,7 @@ module tb_mce_combiner;
   longint forward_result;
   longint sram_reads;
   longint result_beats;
+  longint picks_checked;
   longint credit_stalls;
   longint accept_cycle;
   longint result_lower_cycle;
@@ -328,6 +348,58 @@ module tb_mce_combiner;
     end
   endtask
 
+  // Pick of the edge HALVES edges back, from the credit that it returns. A slice waits at
+  // that edge if it holds a completion taken at an earlier edge and not picked before.
+  task automatic check_pick();
+    longint pick_edge;
+    int     picked;
+    int     first_waiting;
+    logic   may_pick;
+    pick_edge = cycle - HALVES;
+    picked = -1;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (ld_credit[slice]) begin
+        if (picked >= 0) begin
+          fail($sformatf("credits on slices %0d and %0d in one cycle", picked, slice));
+        end
+        picked = slice;
+      end
+    end
+    first_waiting = -1;
+    for (int offset = 1; offset <= 4; offset++) begin
+      int slice;
+      slice = (((last_pick_slice < 0) ? 3 : last_pick_slice) + offset) % 4;
+      if (first_waiting < 0 && unpicked[slice].size() > 0 && unpicked[slice][0].taken_edge < pick_edge) begin
+        first_waiting = slice;
+      end
+    end
+    may_pick = !(HALVES == 2 && last_pick_edge == pick_edge - 1);
+    if (picked < 0) begin
+      if (may_pick && first_waiting >= 0) begin
+        fail($sformatf("no pick at edge %0d while slice %0d waits", pick_edge, first_waiting));
+      end
+      return;
+    end
+    if (!may_pick) begin
+      fail($sformatf("slice %0d picked at edge %0d, in the cycle of a second half", picked, pick_edge));
+    end
+    if (unpicked[picked].size() == 0 || unpicked[picked][0].taken_edge >= pick_edge) begin
+      fail($sformatf("slice %0d picked at edge %0d with no completion waiting", picked, pick_edge));
+      return;
+    end
+    if (last_pick_slice >= 0 && picked != first_waiting) begin
+      fail($sformatf("slice %0d picked at edge %0d after slice %0d, expected slice %0d", picked, pick_edge,
+                     last_pick_slice, first_waiting));
+    end
+    picks_checked++;
+    if (unpicked[picked][0].last) begin
+      result_due.push_back('{pick_edge + 3, picked});
+    end
+    void'(unpicked[picked].pop_front());
+    last_pick_slice = picked;
+    last_pick_edge = pick_edge;
+  endtask
+
   // Checks after an edge: results, credits, status word, forward coverage
   task automatic check_edge();
     // Results: with 8 lanes a lower beat and an upper beat on the next edge, with equal
@@ -354,6 +426,12 @@ module tb_mce_combiner;
       end else if (expected[res_slice].size() == 0) begin
         fail($sformatf("unexpected result slice %0d entry %0d", res_slice, res_entry));
       end else begin
+        if (result_due.size() == 0 || result_due[0].due_edge != cycle || result_due[0].slice != res_slice) begin
+          fail($sformatf("result of slice %0d entry %0d not 3 edges after the pick of its last completion", res_slice,
+                         res_entry));
+        end else begin
+          void'(result_due.pop_front());
+        end
         result_lower_cycle = cycle;
         if (HALVES == 2) begin
           result_open = 1'b1;
@@ -363,6 +441,17 @@ module tb_mce_combiner;
         end
         check_result_beat(res_slice, 0);
       end
+    end
+
+    while (result_due.size() > 0 && result_due[0].due_edge <= cycle) begin
+      if (!in_reset) begin
+        fail($sformatf("no result 3 edges after the pick of a last completion of slice %0d", result_due[0].slice));
+      end
+      void'(result_due.pop_front());
+    end
+
+    if (!in_reset) begin
+      check_pick();
     end
 
     // Occupancy of each buffer as the slice sees it, and credits
@@ -433,7 +522,7 @@ module tb_mce_combiner;
       end else if (junk_pending[slice] > 0) begin
         completion_t c;
         junk_pending[slice]--;
-        c = make_completion(JUNK_ENTRY, 0, 2, 2);
+        c = make_completion(JUNK_ENTRY, 0, 1, 2);
         send_lower_beat(slice, c);
         applied_junk[slice] = 1'b1;
       end else if (send_queue[slice].size() > 0 && send_queue[slice][0].gap > 0) begin
@@ -474,6 +563,7 @@ module tb_mce_combiner;
     ld_status[slice] = c.status;
     ld_data[slice] = c.data[WIDTH-1:0];
     applied_valid[slice] = 1'b1;
+    applied[slice] = c;
   endtask
 
   // Buffer occupancy decides what the edge takes; a lower beat into a full buffer is an overrun
@@ -493,6 +583,10 @@ module tb_mce_combiner;
           credits[slice]--;
           accepted++;
           accept_cycle = cycle + 1;
+          unpicked[slice].push_back('{cycle + 1, applied[slice].last});
+          if (applied_junk[slice]) begin
+            model_send(slice, applied[slice]);
+          end
         end
       end
     end
@@ -501,9 +595,12 @@ module tb_mce_combiner;
     overrun_late = overrun_set;
   endtask
 
-  // One clock: inputs change after the falling edge, outputs are read before the next one
+  // One clock. Inputs change late in the cycle, after the falling edge, so that a register
+  // that samples them at the falling edge takes the beat before. Outputs are read before
+  // the next falling edge.
   task automatic step();
     @(negedge clk);
+    #0.2;
     drive_edge();
     @(posedge clk);
     account_edge();
@@ -569,6 +666,7 @@ module tb_mce_combiner;
       used[slice] = 0;
       junk_pending[slice] = 0;
       upper_next[slice] = 1'b0;
+      unpicked[slice].delete();
       for (int stage = 0; stage < CREDIT_DELAY; stage++) begin
         credit_line[slice][stage] = 0;
       end
@@ -577,6 +675,9 @@ module tb_mce_combiner;
     expected_overrun = '0;
     overrun_late = '0;
     result_open = 1'b0;
+    result_due.delete();
+    last_pick_slice = -1;
+    last_pick_edge = -1;
   endtask
 
   // Core reset as the partition sees it: rst_n low for `cycles` edges. The retimed reset
@@ -606,6 +707,7 @@ module tb_mce_combiner;
     cycle = 0;
     errors = 0;
     result_beats = 0;
+    picks_checked = 0;
     credit_stalls = 0;
     accepted = 0;
     dropped = 0;
@@ -827,23 +929,29 @@ module tb_mce_combiner;
     drain("status word");
     report("status word and clear", phase_errors);
 
-    // Overrun: slice 0 fills its buffer behind the other slices and then sends completions
-    // without credits; the dropped ones set its flag and nothing else changes
+    // Overrun: each slice in turn fills its buffer behind the other slices and then sends
+    // single-member completions without credits for about 100 cycles. The dropped ones set
+    // its flag alone. Those taken keep the buffer full while every place in turn holds the
+    // oldest completion, and must come back unchanged like all the others.
     phase_errors = errors;
     clear_coverage();
-    for (int slice = 0; slice < 4; slice++) begin
-      queue_random(slice, 200, 16, 3);
+    for (int target = 0; target < 4; target++) begin
+      longint dropped_before;
+      dropped_before = dropped;
+      for (int slice = 0; slice < 4; slice++) begin
+        queue_random(slice, 200, 16, 3);
+      end
+      run(40);
+      junk_pending[target] = 48;
+      run(40);
+      drain("overrun");
+      if (dropped == dropped_before) fail($sformatf("no completion of slice %0d was dropped", target));
+      if (stat_word[11:8] != 4'(1 << target)) fail($sformatf("overrun flag not set for slice %0d alone", target));
+      clear_next = 4'(1 << target);
+      run(2);
+      $display("    slice %0d: %0d completions dropped", target, dropped - dropped_before);
     end
-    run(40);
-    junk_pending[0] = 12;
-    run(40);
-    drain("overrun");
-    if (dropped == 0) fail("no completion was dropped");
-    if (stat_word[11:8] != 4'b0001) fail("overrun flag not set for slice 0 alone");
-    clear_next = 4'b0001;
-    run(2);
     report("overrun", phase_errors);
-    $display("    %0d completions dropped", dropped);
 
     // Core reset in mid-traffic, then traffic again from the first edge after it
     phase_errors = errors;
@@ -859,7 +967,8 @@ module tb_mce_combiner;
     drain("reset in mid-traffic");
     report("reset in mid-traffic", phase_errors);
 
-    $display("%0d result beats checked, %0d completions taken, %0d errors", result_beats, accepted, errors);
+    $display("%0d result beats checked, %0d completions taken, %0d picks checked, %0d errors", result_beats, accepted,
+             picks_checked, errors);
     if (errors == 0) $display("PASS tb_mce_combiner LANES=%0d", LANES);
     else $display("FAIL tb_mce_combiner LANES=%0d", LANES);
     $finish;

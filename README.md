@@ -126,7 +126,9 @@ Open, each with its figure in signoff/pending or the record:
 - The combiner: 43 slew pins (no repair after the detailed route while the
   ECO stage's route does not converge), VSS drop 1.03% against its 0.8%
   share (the grid beside the partial banks is unchanged), mutants 83.3%
-  (checks for the five survivors in its unit bench have not landed).
+  (sign-off draws them against the top-level bench; the unit bench now
+  kills four of the five survivors but reads inside the combiner, so a
+  port-only copy is needed before sign-off can count it).
 - The ECO stage's detailed route: 16 violations left on the combiner at its
   eleventh iteration, and 482 on the slice after four, each at 7 to 14
   minutes an iteration. The late changes, the hand-off as a whole and

@@ -48,9 +48,12 @@ if {[info exists synth_keep_registers] && [llength $synth_keep_registers]} {
 }
 
 # No FSM recoding, so that state registers keep their RTL names. These are
-# synth's own coarse steps, except that memories are never widened: widening
-# merged the slice's count words four to one and named their flops after the
-# merged words, and sign-off pairs registers with the RTL by name.
+# synth's own coarse steps, except that memories are never widened and keep
+# their registers outside the ports. Widening merged the slice's count words
+# four to one and named their flops after the merged words. A read pointer
+# folded into a read port came back from memory_map as an unnamed copy of
+# the pointer, which the RTL does not have. Sign-off pairs registers with
+# the RTL by name.
 synth -flatten -top $design_top -nofsm -run :coarse
 yosys proc
 check
@@ -66,7 +69,7 @@ opt_clean
 alumacc
 share
 opt
-memory -nomap -nowiden
+memory -nomap -nowiden -nordff
 opt_clean
 synth -top $design_top -nofsm -run fine:check -noabc
 opt -purge

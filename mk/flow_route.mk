@@ -8,24 +8,24 @@ KLAYOUT ?= klayout
 AFTER_PLACE = flow/scripts/setup.tcl flow/scripts/after_place.tcl $(call FLOW_COMMON,$(1)) constraints/$(1).func.sdc \
   $(call level_views,$(1))
 CTS_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/cts.tcl flow/scripts/restitch_scan.tcl \
-  flow/scripts/gate_scan_outputs.tcl $(if $(PARTITIONS_$(1)),flow/scripts/balance_partitions.tcl) build/$(1)/3_place.odb \
-  $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.odb)
+  flow/scripts/gate_scan_outputs.tcl $(if $(PARTITIONS_$(1)),flow/scripts/balance_partitions.tcl) build/$(1)/3_place.odb
 GROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/global_route.tcl flow/scripts/mend_hold.tcl build/$(1)/4_cts.odb
 DROUTE_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/detail_route.tcl build/$(1)/5_1_global_route.odb
 ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/mend_hold.tcl flow/scripts/eco_patch.tcl scripts/eco_compare.py \
   build/$(1)/5_route.odb
 # Levels whose routed database goes through the ECO stage before the final
 # one; the others go from the detailed route straight to the final stage.
-# None does for now: on both partitions the stage's detailed route had not
-# converged after 30 to 45 minutes (runs/eco_stage.rst), so make eco-LEVEL
-# runs it beside the final stage.
-ECO_LEVELS :=
+# The combiner's stage closes its slew and timing misses with its wires all
+# laid again in 26 minutes (runs/eco_stage.rst). The slice's has not run on
+# its present netlist yet.
+ECO_LEVELS := mce_combiner
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),5_2_eco,5_route)
 FINAL_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/final.tcl flow/scripts/stream.py build/$(1)/$(call final_source,$(1)).odb \
-  $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.gds)
+  $(if $(PARTITIONS_$(1)),flow/scripts/balance_partitions.tcl) \
+  $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.gds build/$(partition)/reports/6_final.summary)
 
 define route_stages
-build/$(1)/.4_cts.hash: build/$(1)/3_place.odb $(if $(VIEWS_PREBUILT),,$(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.odb)) FORCE
+build/$(1)/.4_cts.hash: build/$(1)/3_place.odb FORCE
 	$$(call flow_hash,$$@,$$(call CTS_INPUTS,$(1)),$(OPENROAD) -version)
 
 build/$(1)/.5_1_global_route.hash: build/$(1)/4_cts.odb FORCE
@@ -37,7 +37,7 @@ build/$(1)/.5_route.hash: build/$(1)/5_1_global_route.odb FORCE
 build/$(1)/.5_2_eco.hash: build/$(1)/5_route.odb FORCE
 	$$(call flow_hash,$$@,$$(call ECO_INPUTS,$(1)),$(OPENROAD) -version)
 
-build/$(1)/.6_final.hash: build/$(1)/$(call final_source,$(1)).odb FORCE
+build/$(1)/.6_final.hash: build/$(1)/$(call final_source,$(1)).odb $(foreach partition,$(PARTITIONS_$(1)),build/$(partition)/6_final.odb) FORCE
 	$$(call flow_hash,$$@,$$(call FINAL_INPUTS,$(1)),$(OPENROAD) -version && $(KLAYOUT) -v)
 
 build/$(1)/4_cts.odb: build/$(1)/.4_cts.hash

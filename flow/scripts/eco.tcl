@@ -180,13 +180,33 @@ foreach inst $frozen {
   }
 }
 puts "ECO: [llength $frozen] SRAMs and clock tree cells kept as they are"
+# Nets into the tree's cells (clock gates' enables and test enables) are
+# kept too: repair_design with a margin tried to buffer the combiner's
+# test enable ahead of its gates' marked SE pins and stopped (RSZ-3006)
+set frozen_inputs {}
+foreach inst $frozen {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK" && ![$net isSpecial]} {
+      dict set frozen_inputs [$net getName] $net
+    }
+  }
+}
+dict for {name net} $frozen_inputs {
+  $net setDoNotTouch 1
+}
+puts "ECO: [dict size $frozen_inputs] nets into clock tree cells kept as they are"
 
 # Slew and capacitance on the extracted wires. Its new nets take estimates
 # from placement: from their global routes, rebuilt from the routed
 # database, it stopped on the combiner at a net whose route reached only one
 # of its pins (RSZ-0074).
+# A margin on slew and capacitance, for the same reason as the setup margin
 if {![info exists ::env(ECO_NAME)] || $::env(ECO_NAME) eq ""} {
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
 }
 
 # Nets that repair changes are estimated from their global route, the
@@ -200,7 +220,11 @@ if {$parasitics ne "placement"} {
 # inserts no buffers: on the slice its buffering stopped at a net whose
 # global route, rebuilt from the routed database, reached only one of its
 # two pins (RSZ-0074).
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -repair_tns 0 -max_iterations 200
+# Setup repair keeps a margin of eco_setup_margin ps, since the detailed
+# route below lays every wire again and moves slack by a few ps either way
+set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 10}]
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -repair_tns 0 -max_iterations 200 \
+  -setup_margin $eco_setup_margin
 repair_hold
 mend_hold 2 0
 set setup_repaired [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -262,6 +286,9 @@ foreach inst $locked {
 check_placement -verbose
 foreach inst $frozen {
   $inst setDoNotTouch 0
+}
+dict for {name net} $frozen_inputs {
+  $net setDoNotTouch 0
 }
 
 # Added and moved instances by class. A cell that was there before has
@@ -409,6 +436,39 @@ if {$stop_before_route} {
 }
 if {$overflow != 0} {
   error "the incremental global route left $overflow overflow"
+}
+
+# Every signal wire is taken away and the router lays them all again on
+# their guides (eco_reroute_all, the default). With the other wires kept,
+# the router's track assignment ran over every guided net anyway, and its
+# iterations did not converge: the combiner stood at 16 violations from its
+# fifth iteration at 28 GB, and the slice went 1,346, 552, 508, 482 at 7 to
+# 14 minutes an iteration (runs/eco_stage.rst). The guides of unchanged nets
+# are the global route's, so the wires follow the same corridors.
+set eco_reroute_all [expr {[info exists eco_reroute_all] ? $eco_reroute_all : 1}]
+if {$eco_reroute_all} {
+  set destroyed 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unguided [$net getName]
+    }
+  }
+  puts "ECO: wires of all $destroyed routed signal nets taken away, [llength $unguided] nets without guides"
+  if {[llength $unguided]} {
+    # Nets that lost their guides (none so far) get them from a global
+    # route of the nets without wires
+    global_route -congestion_iterations $iterations {*}$allow -congestion_report_file [stage_report 5_2_eco_congestion.rpt]
+  }
+  dict set eco_counts rerouted_all $destroyed
 }
 
 # The detailed router takes every net that has guides through track

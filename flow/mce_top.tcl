@@ -11,9 +11,15 @@ set planned_cells 10000
 # Sign-off reads views of the final layouts instead.
 set level_partitions {mce_slice mce_combiner}
 set partition_view_stage 5_1_global_route
-# The tree balances against the partitions' insertion delay in their final
-# databases
+# Clock plan: the partitions' insertion delays at SS and FF in ps, from
+# their final databases with extracted parasitics (6_final summaries, be61633
+# builds). The tree balances the partition pins against these figures, so
+# the top does not wait for the partitions' detailed route, and the top's
+# final stage fails when a partition's final database is more than the
+# tolerance off them.
 set partition_clock_stage 6_final
+set partition_insertion {mce_slice {ss 270.3 ff 162.5} mce_combiner {ss 288.2 ff 169.9}}
+set partition_insertion_tolerance 15
 set level_lefs {}
 set level_libs {ss {} ff {}}
 if {[info exists build_dir]} {
@@ -43,12 +49,18 @@ set east_margin 6.48
 set cut_fill 0.75
 
 # Over the partitions only M7 and the M6 bands are open, and no cell pin
-# needs access there, so those two layers hold back less than the rest
-set route_adjustments {M6 0.10 M7 0.10}
-# The region plan leaves every region at 75% or less, so the global route
-# must end without overflow, and the detailed route starts only then
-set route_congestion_iterations 50
-set route_allow_congestion 0
+# needs access there, so those two layers hold back less than the rest.
+# Cell pins are reached from M2 and M3, so M4 and M5 hold back less too:
+# that took a 12-iteration trial route from 3,369 to 2,976 overflow.
+set route_adjustments {M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+# The region plan leaves every region at 75% or less, but the global route
+# keeps about 3,000 overflow at the partitions' pin corners, one or two
+# wires over in each of about 280 gcells, and its iterations grow slower
+# without clearing them (a 50-iteration trial was in its 36th after three
+# hours, runs/top_capacity.rst). It stops after 15 and leaves them to the
+# detailed router.
+set route_congestion_iterations 15
+set route_allow_congestion 1
 # Clock nets route without the tree's non-default rules (global_route.tcl)
 set route_clear_ndr 1
 

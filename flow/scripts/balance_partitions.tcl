@@ -1,11 +1,21 @@
 # Clock balance between a level's own registers and its hardened partitions,
 # sourced by cts.tcl after the tree is built. Times are at the slow corner.
 
-# A partition's own insertion delay: the mean clock arrival of its
-# registers in the summary of its final stage, with extracted parasitics.
-# The global-route views' estimate was about 110 ps later, and a top
-# balanced to it clocked its partitions that much early.
+# A partition's own insertion delay: the level's clock plan gives it as a
+# figure (partition_insertion, ps at each corner), which the partition's
+# final stage must then meet (check_partition_insertion). Without a plan
+# it is the mean clock arrival of its registers in the summary of its final
+# stage, with extracted parasitics. The global-route views' estimate was
+# about 110 ps later, and a top balanced to it clocked its partitions that
+# much early.
 proc partition_latency {partition corner} {
+  if {[info exists ::partition_insertion]} {
+    return [expr {[dict get $::partition_insertion $partition $corner] * 1e-12}]
+  }
+  return [partition_final_latency $partition $corner]
+}
+
+proc partition_final_latency {partition corner} {
   set summary [file join $::build_dir .. $partition reports $::partition_clock_stage.summary]
   set file [open $summary]
   set text [read $file]
@@ -188,4 +198,25 @@ proc balance_partition_clocks_body {} {
     puts [format "Partition clock balance: %s registers %+.1f ps from the mean at %s" $inst [expr {$offset * 1e12}] $corner]
   }
   puts "Partition clock balance: $inserted delay buffers"
+}
+
+# Each partition's final insertion delay against the clock plan's figure,
+# at each corner
+proc check_partition_insertion {} {
+  set misses {}
+  foreach partition $::level_partitions {
+    foreach corner $::corner_names {
+      set planned [dict get $::partition_insertion $partition $corner]
+      set measured [expr {[partition_final_latency $partition $corner] * 1e12}]
+      set difference [expr {$measured - $planned}]
+      puts [format "Partition insertion delay: %s at %s %.1f ps, planned %.1f ps (%+.1f ps)" \
+        $partition $corner $measured $planned $difference]
+      if {abs($difference) > $::partition_insertion_tolerance} {
+        lappend misses "$partition at $corner [format %+.1f $difference] ps"
+      }
+    }
+  }
+  if {[llength $misses]} {
+    error "partition insertion delay off the clock plan by more than $::partition_insertion_tolerance ps: [join $misses {, }]"
+  }
 }

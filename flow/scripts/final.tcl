@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] after_place.tcl]
 load_built_stage $::env(FINAL_SOURCE)
 set block [ord::get_db_block]
 
+# Partitions' final insertion delays against the figures that the tree was
+# balanced to
+if {[info exists partition_insertion]} {
+  source [file join $flow_dir scripts balance_partitions.tcl]
+  check_partition_insertion
+}
+
 # A net that carries a port's name but is no longer the port's net (the
 # top's scan outputs, gated after the tree) is renamed, or the netlist
 # would drive the port from both nets

@@ -4,12 +4,19 @@
 source [file join [file dirname [info script]] after_place.tcl]
 set trial_dir [file join $build_dir [expr {[info exists ::env(TRIAL_NAME)] ? $::env(TRIAL_NAME) : "trial"}]]
 file mkdir $trial_dir
-load_built_stage 3_place
+load_built_stage [expr {[info exists ::env(TRIAL_STAGE)] ? $::env(TRIAL_STAGE) : "3_place"}]
 set block [ord::get_db_block]
 
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 if {[info exists route_adjustments]} {
   foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+# Adjustments to try on top of the stage's (TRIAL_ADJUSTMENTS, layer and
+# share)
+if {[info exists ::env(TRIAL_ADJUSTMENTS)]} {
+  foreach {layer share} $::env(TRIAL_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
   }
 }

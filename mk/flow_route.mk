@@ -16,9 +16,8 @@ ECO_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/eco.tcl flow/scripts/mend_hol
 # Levels whose routed database goes through the ECO stage before the final
 # one; the others go from the detailed route straight to the final stage.
 # The combiner's stage closes its slew and timing misses with its wires all
-# laid again in 26 minutes (runs/eco_stage.rst). The slice's has not run on
-# its present netlist yet.
-ECO_LEVELS := mce_combiner
+# laid again in 26 minutes (runs/eco_stage.rst).
+ECO_LEVELS := mce_combiner mce_slice
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),5_2_eco,5_route)
 FINAL_INPUTS = $(call AFTER_PLACE,$(1)) flow/scripts/final.tcl flow/scripts/stream.py build/$(1)/$(call final_source,$(1)).odb \
   $(if $(PARTITIONS_$(1)),flow/scripts/balance_partitions.tcl) \

@@ -118,3 +118,50 @@ yet finish in useful time, so ``make final-LEVEL`` goes from the detailed
 route straight to the final stage again and the ECO stage stays beside it.
 Not run: the stage's fill, extraction and timing after the route, the final
 stage from its database, sign-off on it, and the late changes through it.
+
+Every wire laid again
+---------------------
+
+The stage now takes every signal wire away after the incremental global
+route and lets the detailed router lay them all again on their guides
+(``eco_reroute_all``, 0e583ae). Repair keeps margins for that route: 10 ps
+of setup, 10% of slew and capacitance. A first run on the combiner's
+128-bit-link layout (be61633's detailed route) stopped in ``repair_design``
+on the margin (``RSZ-3006`` on the test enable of the upper-half clock
+gates, whose marked ``SE`` pins refuse a buffer), so the nets into the
+tree's cells are now kept as they are with the cells. The second run
+(``make eco-mce_combiner``, 8 threads):
+
+.. code-block:: text
+
+   ECO before repair: setup WNS 0.016 ns, hold WNS 0.006 ns
+   [INFO RSZ-0034] Found 6 slew violations.
+   ECO after repair: setup WNS 0.016 ns, hold WNS 0.008 ns
+   ECO setup repair: 6 instances added, 6 moved by legalization
+   ECO hold repair: 18 instances added, 15 moved by legalization
+   ECO moved: 0 of 36873 placed instances (0.00%)
+   ECO: incremental global route overflow 0
+   ECO: wires of all 37201 routed signal nets taken away, 0 nets without guides
+   violations by iteration: 12726 1480 887 30 1 1 0
+   elapsed time = 00:21:18, peak = 17129.38 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mce_combiner``
+   * - setup WNS, extracted, SS (before, after)
+     - +0.016, +0.015 ns
+   * - hold WNS, extracted, FF (before, after)
+     - +0.006, +0.008 ns
+   * - cells added, moved
+     - 24, 0
+   * - router violations, unrouted nets
+     - 0, 0
+   * - stage time
+     - 26 minutes
+
+The route converged in seven iterations and 21 minutes, against the
+partition's own detailed route of 40 to 60 minutes, at the same memory.
+Both partitions now go through the stage before their final stage
+(``ECO_LEVELS``), and its database is the start of the late changes.

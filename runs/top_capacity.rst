@@ -241,3 +241,39 @@ hours, each iteration slower than the last (8 minutes by then), and was
 stopped without a figure. Not run yet: repeaters or pin spreading at the
 crowded corners, the top's clock tree, detailed route and sign-off on the
 new links.
+
+Attempts on the crowded corners
+-------------------------------
+
+Guides in the 281 crowded gcells of ``trial12``, counted by layer and net on
+its database: 1,352 on M6, 1,333 on M4 and 1,365 on M2. On M6, 891 of the
+1,352 belong to nets of the buffers that timing-driven global placement
+inserts and keeps (``placeNNNN``, 2,535 ``BUFx3``): buffers whose ideal
+place lay over a slice were legalized into the nearest channel, at the
+slice's edge, and their wires crowd there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (12 iterations, on 0d50fcc's placement unless noted)
+     - Overflow (M6, M4)
+     - Time
+   * - ``trial12``, the stage's adjustments
+     - 3,369 (2,743, 547)
+     - 23 min
+   * - ``trial_adj``, M4 and M5 holding back 15% (``TRIAL_ADJUSTMENTS``);
+       M6's setting of 0.05 changed nothing, its resource stayed 1,566,345
+     - 2,976 (2,625, 292)
+     - 23 min
+   * - placement again with the placer's buffers reverted
+       (``-keep_resize_below_overflow 0``), in a scratch build
+     - 22,881 (11,829, 7,651)
+     - 13 min
+
+Without the placement buffers the long nets route straight over the
+partitions and the overflow grows sevenfold, so the buffers stay. The
+global route stage now holds back 15% on M4 and M5, stops after 15
+iterations and leaves the remaining one or two wires a gcell to the
+detailed router (``flow/mce_top.tcl``). Not tried: partial placement
+blockages in the channels, so that the legalized buffers spread along them
+instead of piling at the corners.

@@ -171,6 +171,18 @@ foreach inst [$block getInsts] {
     lappend frozen $inst
   }
 }
+# Slew and capacitance on the extracted wires. Its new nets take estimates
+# from placement: from their global routes, rebuilt from the routed
+# database, it stopped on the combiner at a net whose route reached only one
+# of its pins (RSZ-0074).
+# A margin on slew and capacitance, for the same reason as the setup margin.
+# It runs before the tree's cells are marked, since it leaves clock nets
+# alone anyway and must be free to buffer a gate's enable: kept, the
+# combiner's 46 um enable net from an INVx1 stayed at 340 ps.
+if {![info exists ::env(ECO_NAME)] || $::env(ECO_NAME) eq ""} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+
 # Only the tree's cells are marked: a marked SRAM refuses a buffer ahead of
 # its inputs (RSZ-3006 on the combiner's bank write data), and the SRAMs'
 # places are checked below with the rest of the frozen cells
@@ -181,8 +193,8 @@ foreach inst $frozen {
 }
 puts "ECO: [llength $frozen] SRAMs and clock tree cells kept as they are"
 # Nets into the tree's cells (clock gates' enables and test enables) are
-# kept too: repair_design with a margin tried to buffer the combiner's
-# test enable ahead of its gates' marked SE pins and stopped (RSZ-3006)
+# kept too, for timing repair: a buffer ahead of a marked pin stops it
+# (RSZ-3006)
 set frozen_inputs {}
 foreach inst $frozen {
   if {[[$inst getMaster] isBlock]} {
@@ -199,15 +211,6 @@ dict for {name net} $frozen_inputs {
   $net setDoNotTouch 1
 }
 puts "ECO: [dict size $frozen_inputs] nets into clock tree cells kept as they are"
-
-# Slew and capacitance on the extracted wires. Its new nets take estimates
-# from placement: from their global routes, rebuilt from the routed
-# database, it stopped on the combiner at a net whose route reached only one
-# of its pins (RSZ-0074).
-# A margin on slew and capacitance, for the same reason as the setup margin
-if {![info exists ::env(ECO_NAME)] || $::env(ECO_NAME) eq ""} {
-  repair_design -slew_margin 10 -cap_margin 10
-}
 
 # Nets that repair changes are estimated from their global route, the
 # others keep their extracted parasitics

@@ -362,7 +362,8 @@ Reset
 
 The retimed core reset clears the buffer pointers and counts, the registers
 that keep whether a place was open, the pipeline's valid bits, the
-round-robin pointer, ``res_valid``, the credit registers and the status
+round-robin pointer (to slice 0, so the first pick after a reset starts
+its search at slice 1), ``res_valid``, the credit registers and the status
 flags. Data registers and the beat registers have no reset, because a beat
 counts only with an open place, and the banks keep their contents, which no
 first completion reads. The retime
@@ -510,12 +511,31 @@ dropped 35 or 36 of the 48 completions of each slice. A run takes under
 0.5 s at 8 lanes and under 0.3 s at 16, after a Verilator build of 6 to 11
 minutes.
 
-The sign-off's mutant check of this partition runs the top-level testbench,
-not this one, and that testbench never fills a buffer (Verification,
-Results). This bench changes its inputs 0.2 ns after the falling edge, so a
-place register clocked at the falling edge instead of the rising one takes
-the wrong beat. Behind the top's register stages, whose outputs hold for the
+Sign-off testbench
+------------------
+
+The combiner's own sign-off runs (bench, gate-level runs, coverage, mutants
+and power) use a port-level bench, ``tb/mce_combiner_tb.sv`` with
+``tb/mce_combiner_bench_pkg.sv``, named in ``designs/mce_combiner.json``. It
+drives only the combiner's ports, with the default 8 lanes, and takes its
+clock period from ``+period_ns``. Its reference adds in exact integers and
+rounds to nearest even, from the rules in Reduction. Seven runs (workload,
+reduce, mix twice, status, overrun, reset) check every result beat bit for
+bit with its framing and its edge (three after the pick of its last
+completion), the pick order through the credits, every credit, the buffer
+occupancy and the status word at every edge, no output during reset, and a
+lower beat taken at the first edge after each reset. Outputs count only
+after the first reset has acted, so a netlist may start from any state.
+
+The bench takes slice 0 as the one served last after a reset, as the reset
+text above gives it. In its status run ``test_mode`` rises with
+``scan_en`` low, and the reset bypass must clear the flags at the first
+edge that sees ``rst_n`` low.
+
+Inputs change 0.2 ns after the falling edge in both benches, so a place
+register clocked at the falling edge instead of the rising one takes the
+wrong beat. Behind the top's register stages, whose outputs hold for the
 whole cycle, such a register would load the same beat. A bank read for a
-first completion, or in an idle cycle, shows in neither bench, because it is
+first completion, or in an idle cycle, shows in no bench, because it is
 never used. The partial register stays closed for a first completion, and
 every other completion reads its own word for each half.

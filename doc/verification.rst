@@ -6,7 +6,13 @@ drives ``mce_top`` from its ports alone and checks it against the interface
 chapter. It was written from that chapter and the figures of the plan, not
 from the RTL. Every run is self-checking: it ends with ``BENCH PASS`` or
 prints ``BENCH FAIL`` and the failing case, and a run that finds nothing to
-complete stops on its watchdog.
+complete stops on its watchdog. It is the sign-off bench of the top and of
+the slice. The combiner's sign-off runs use a port-level bench of its own
+(Combiner, Sign-off testbench), which fills its buffers and follows its
+pick order; with the top-level bench 5 of 30 mutants drawn in the combiner
+survived, with its own bench 1 (``signoff run signoff/mce_combiner.toml
+--only bench,coverage,mutants`` on baa86c7: 29 of 30, 19 of 20 in control,
+coverage 100% of lines and branches).
 
 We build and run it with Verilator 5 (``--binary --timing``). ``make bench``
 builds ``build/h_tb/obj/Vmce_top_tb`` from ``designs/mce_top.json`` and runs

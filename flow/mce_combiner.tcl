@@ -21,6 +21,13 @@ set core_utilization 0.52
 set core_margin 2.16
 set min_route_layer M2
 set max_route_layer M6
+# M5 straps at half the default pitch. The rows in the pin channel between
+# the banks of a pair end at the banks' keep-outs and were fed only from a
+# strap up to 4.5 um away, over 18 nm M1 and M2 rails (about 28 ohm/um
+# together): the hold buffers and bank drivers there made the partition's
+# worst drop (VSS 1.22% at the west edge of the lower pair's channel,
+# build/signoff/mce_combiner on 0e583ae's layout, 0.8% allowed)
+set m5_strap_pitch 2.7
 # Clock nets route without the tree's non-default rules (global_route.tcl)
 set route_clear_ndr 1
 # Clock nets route on M4 to M6, the layers of the tree's wire estimate

@@ -1,45 +1,18 @@
 name,figure,value
-mce_combiner,bench_first_replica_cycles,4
-mce_combiner,bench_first_replica_max_slice0,4
-mce_combiner,bench_first_replica_max_slice1,4
-mce_combiner,bench_first_replica_max_slice2,4
-mce_combiner,bench_first_replica_max_slice3,4
-mce_combiner,bench_first_replica_min_slice0,4
-mce_combiner,bench_first_replica_min_slice1,4
-mce_combiner,bench_first_replica_min_slice2,4
-mce_combiner,bench_first_replica_min_slice3,4
-mce_combiner,bench_mixed_requests_min,494
+mce_combiner,bench_cycles,18397
 mce_combiner,bench_reduce_rate_pct,50
-mce_combiner,bench_replica_rate_pct,100
-mce_combiner,bench_rsp_rate_pct,100
-mce_combiner,bench_slice_reduce_rate_pct,50
-mce_combiner,bench_store_completion_cycles,4
-mce_combiner,bench_store_completion_max_slice0,3
-mce_combiner,bench_store_completion_max_slice1,4
-mce_combiner,bench_store_completion_max_slice2,3
-mce_combiner,bench_store_completion_max_slice3,4
-mce_combiner,bench_store_completion_min_slice0,3
-mce_combiner,bench_store_completion_min_slice1,4
-mce_combiner,bench_store_completion_min_slice2,3
-mce_combiner,bench_store_completion_min_slice3,4
-mce_combiner,bench_store_drain_max_slice0,3
-mce_combiner,bench_store_drain_max_slice1,4
-mce_combiner,bench_store_drain_max_slice2,3
-mce_combiner,bench_store_drain_max_slice3,4
-mce_combiner,bench_traffic_end_ns,10300.9
-mce_combiner,bench_traffic_start_ns,6253.1
-mce_combiner,cell_area_um2,6236.2
+mce_combiner,cell_area_um2,6236.54
 mce_combiner,core_area_um2,13173.8
 mce_combiner,die_area_um2,14184.1
 mce_combiner,excepted_endpoints,0
 mce_combiner,exceptions,2
-mce_combiner,hold_slack_ns,0.007549
+mce_combiner,hold_slack_ns,0.007562
 mce_combiner,period_ns,0.943
-mce_combiner,power_mw,41.4884
-mce_combiner,setup_slack_ns,0.014962
+mce_combiner,power_mw,52.0418
+mce_combiner,setup_slack_ns,0.019852
 mce_combiner,synth_cells,33532
 mce_combiner,timed_endpoints,37620
-mce_combiner,wire_length_um,286945
+mce_combiner,wire_length_um,286968
 mce_slice,bench_first_replica_cycles,4
 mce_slice,bench_first_replica_max_slice0,4
 mce_slice,bench_first_replica_max_slice1,4

@@ -63,6 +63,9 @@ set route_congestion_iterations 15
 set route_allow_congestion 1
 # Clock nets route without the tree's non-default rules (global_route.tcl)
 set route_clear_ndr 1
+# Design repair on placement estimates after the global route
+# (global_route.tcl)
+set route_repair_design_placement 1
 
 # Placement. Buffers that placement adds stand on the straight line between
 # their pins and are then legalized into the nearest channel, so their wires

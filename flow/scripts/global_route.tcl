@@ -58,8 +58,21 @@ source [file join $flow_dir scripts mend_hold.tcl]
 # detoured round the port registers, which brought back 63 slew misses and
 # setup -0.169 ns after the first round, and none after the second
 set rounds [expr {[info exists route_repair_rounds] ? $route_repair_rounds : 1}]
+# A level may run repair_design on placement estimates inside an incremental
+# route (route_repair_design_placement): at the top, on the global route's
+# parasitics it had not ended after 70 minutes, and on placement estimates
+# it took 5 seconds for 995 buffers in 628 nets
 for {set round 1} {$round <= $rounds} {incr round} {
-  repair_design
+  if {[info exists route_repair_design_placement] && $route_repair_design_placement} {
+    global_route -start_incremental
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+  } else {
+    repair_design
+  }
   repair_timing -setup -skip_last_gasp -repair_tns 0 -max_iterations 300
   repair_hold
   mend_hold 3

@@ -93,7 +93,7 @@ eco-db-%: eco-synth-%
 	@mkdir -p $(call eco_build,$*)/logs
 	cp build/$(call eco_level,$*)/$(call eco_db_source,$*).odb $(call eco_build,$*)/$(call eco_db_source,$*).odb
 	@echo "eco-db-$*: started $$(date +%T)"
-	LEVEL=$(call eco_level,$*) BUILD_DIR=$(call eco_build,$*) FLOW_THREADS=$(FLOW_THREADS) \
+	LEVEL=$(call eco_level,$*) BUILD_DIR=$(call eco_build,$*) FLOW_THREADS=$(call level_threads,$(call eco_level,$*)) \
 	  ECO_NAME=$* ECO_NETLIST=$(call eco_build,$*)/synth/1_synth.v ECO_SOURCE_STAGE=$(call eco_db_source,$*) $(ECO_DB_OPTIONS) \
 	  $(OPENROAD) -no_init -exit flow/scripts/eco.tcl > $(call eco_build,$*)/logs/5_2_eco.log 2>&1 \
 	  || { tail -20 $(call eco_build,$*)/logs/5_2_eco.log; exit 1; }
@@ -107,7 +107,7 @@ eco-db-%: eco-synth-%
 eco-final-%:
 	@test -f $(call eco_build,$*)/5_2_eco.odb || { echo "eco-final-$*: run make eco-db-$* first"; exit 1; }
 	@mkdir -p $(call eco_build,$*)/logs
-	LEVEL=$(call eco_level,$*) BUILD_DIR=$(call eco_build,$*) FLOW_THREADS=$(FLOW_THREADS) FINAL_SOURCE=5_2_eco \
+	LEVEL=$(call eco_level,$*) BUILD_DIR=$(call eco_build,$*) FLOW_THREADS=$(call level_threads,$(call eco_level,$*)) FINAL_SOURCE=5_2_eco \
 	  $(OPENROAD) -no_init -exit flow/scripts/final.tcl > $(call eco_build,$*)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(call eco_build,$*)/logs/6_final.log; exit 1; }
 	@cat $(call eco_build,$*)/reports/6_final.summary

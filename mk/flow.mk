@@ -6,7 +6,12 @@
 # so a fresh checkout with new file dates rebuilds nothing.
 
 FLOW_LEVELS := mce_slice mce_combiner mce_top
-FLOW_THREADS ?= $(or $(THREADS),8)
+# Threads of each level's OpenROAD stages, pinned, since placement and
+# routing results depend on the thread count
+LEVEL_THREADS_mce_slice := 8
+LEVEL_THREADS_mce_combiner := 6
+LEVEL_THREADS_mce_top := 6
+level_threads = $(or $(LEVEL_THREADS_$(1)),8)
 FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -64,7 +69,7 @@ endef
 define flow_openroad
 	@mkdir -p build/$(1)/logs
 	@echo "$(1) $(3): started $$(date +%T)"
-	LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_THREADS=$(FLOW_THREADS) $(4) \
+	LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_THREADS=$(call level_threads,$(1)) $(4) \
 	  $(OPENROAD) -no_init -exit flow/scripts/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
 	@echo "$(1) $(3): finished $$(date +%T)"

@@ -80,7 +80,7 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_stages,$(level))))
 .PHONY: trial-route-mce_top
 trial-route-mce_top: build/mce_top/3_place.odb
 	@mkdir -p build/mce_top/trial
-	LEVEL=mce_top BUILD_DIR=build/mce_top FLOW_THREADS=$(FLOW_THREADS) \
+	LEVEL=mce_top BUILD_DIR=build/mce_top FLOW_THREADS=$(call level_threads,mce_top) \
 	  $(OPENROAD) -no_init -exit flow/scripts/trial_route.tcl > build/mce_top/trial/route.log 2>&1 \
 	  || { tail -20 build/mce_top/trial/route.log; exit 1; }
 	@grep -E '^Trial route|^Total ' build/mce_top/trial/route.log | tail -3

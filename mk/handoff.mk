@@ -46,7 +46,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(HANDOFF_DIR)/$(1)/.$(1)_$(2).hash
 	@mkdir -p $$(@D)/logs
 	PARTITION=$(1) CORNER=$(2) SOURCE=$(HANDOFF_BUILD)/$(1)/6_final.odb SPEF=$(HANDOFF_BUILD)/$(1)/6_final.spef \
 	  VIEWS=$$(@D) LEF=$(if $(filter ss,$(2)),$$(@D)/$(1).lef) PARTITION_VIEWS=$(HANDOFF_BUILD)/$(1)/signoff_views \
-	  $(OPENROAD) -threads $(FLOW_THREADS) -no_init -exit flow/scripts/partition_views.tcl > $$(@D)/logs/view_$(2).log 2>&1 \
+	  $(OPENROAD) -threads $(call level_threads,$(1)) -no_init -exit flow/scripts/partition_views.tcl > $$(@D)/logs/view_$(2).log 2>&1 \
 	  || { rm -f $$@; tail -20 $$(@D)/logs/view_$(2).log; exit 1; }
 	@mv $$(@D)/$(1)_$(2).sdc $$(@D)/logs/
 	@grep -E '^(Timing view|Abstract) of' $$(@D)/logs/view_$(2).log

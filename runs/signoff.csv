@@ -42,18 +42,18 @@ mce_slice,bench_store_drain_max_slice2,3
 mce_slice,bench_store_drain_max_slice3,4
 mce_slice,bench_traffic_end_ns,10300.9
 mce_slice,bench_traffic_start_ns,6253.1
-mce_slice,cell_area_um2,5402.65
+mce_slice,cell_area_um2,5372.19
 mce_slice,core_area_um2,15544.6
 mce_slice,die_area_um2,16662.7
 mce_slice,excepted_endpoints,0
 mce_slice,exceptions,2
-mce_slice,hold_slack_ns,-0.005915
+mce_slice,hold_slack_ns,0.007648
 mce_slice,period_ns,0.943
-mce_slice,power_mw,32.5226
-mce_slice,setup_slack_ns,-0.004993
-mce_slice,synth_cells,26220
-mce_slice,timed_endpoints,36064
-mce_slice,wire_length_um,259458
+mce_slice,power_mw,32.479
+mce_slice,setup_slack_ns,0.008388
+mce_slice,synth_cells,26201
+mce_slice,timed_endpoints,36036
+mce_slice,wire_length_um,257386
 mce_top,bench_first_replica_cycles,4
 mce_top,bench_reduce_rate_pct,100
 mce_top,bench_replica_rate_pct,100

@@ -698,6 +698,30 @@ the detailed router's.
      - 523.260 x 261.630
      - 2,206.9
      - 61.4%
+   * - ``mce_slice``
+     - ``memory -nordff`` (f62c80d), then the ECO stage laying every wire
+       again (0e583ae..e8f3a74), 8 threads
+     - final
+     - +0.010
+     - 0.000
+     - +0.007
+     - 0
+     - 0
+     - 157.032 x 106.110
+     - 5,452.4
+     - 47.1%
+   * - ``mce_combiner``
+     - be61633's detailed route through the ECO stage laying every wire
+       again (0e583ae), 8 threads
+     - final
+     - +0.015
+     - 0.000
+     - +0.008
+     - 0
+     - 0
+     - 119.124 x 119.070
+     - 6,309.5
+     - 56.4%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair

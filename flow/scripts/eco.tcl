@@ -104,7 +104,10 @@ if {[info exists route_adjustments]} {
 }
 set iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
 set allow [expr {[info exists route_allow_congestion] && $route_allow_congestion ? "-allow_congestion" : ""}]
-global_route -start_incremental
+# Congestion is judged once, at the end of the incremental route. The
+# resizer's own updates of the global route in between stopped the first
+# late change's hold repair (GRT-0232) on the slice.
+global_route -start_incremental -allow_congestion
 
 # The late change (ECO_NAME, with the flow's synthesis of its patched
 # sources in ECO_NETLIST). It goes in ahead of any parasitics, since repair

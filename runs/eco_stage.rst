@@ -165,3 +165,32 @@ The route converged in seven iterations and 21 minutes, against the
 partition's own detailed route of 40 to 60 minutes, at the same memory.
 Both partitions now go through the stage before their final stage
 (``ECO_LEVELS``), and its database is the start of the late changes.
+
+The slice through the stage
+---------------------------
+
+The slice rebuilt with ``memory -nordff`` (f62c80d) went from its detailed
+route through the stage (``make signoff-mce_slice``, 8 threads, 67
+minutes):
+
+.. code-block:: text
+
+   ECO before repair: setup WNS -0.039 ns, hold WNS 0.002 ns
+   ECO after repair: setup WNS 0.001 ns, hold WNS 0.008 ns
+   ECO setup repair: 7 instances added, 7 moved by legalization
+   ECO hold repair: 90 instances added, 88 moved by legalization
+   ECO moved: 2 of 31616 placed instances (0.01%)
+   ECO: wires of all 31538 routed signal nets taken away, 0 nets without guides
+   violations by iteration: 15289 2712 2003 152 44 13 6 6 0
+   elapsed time = 01:03:17, peak = 16944.47 (MB)
+
+After the route the stage read setup +0.010 ns and hold +0.007 ns on its
+extracted parasitics, and sign-off (``build/signoff/mce_slice``) +0.0084 ns
+and +0.0076 ns, with no slew pin over. Setup repair sizes cells only, so
+it stopped at +0.001 ns instead of its 10 ps margin; the route then gained
+9 ps.
+
+The first late change on that database stopped in hold repair, when the
+resizer's own update of the incremental global route found congestion
+(``GRT-0232``). The incremental route now allows congestion until its end,
+where its overflow is judged as before.

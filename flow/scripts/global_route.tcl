@@ -68,7 +68,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     repair_design
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_report
+    global_route -end_incremental -congestion_iterations $iterations {*}$allow -congestion_report_file $congestion_report
     estimate_parasitics -global_routing
   } else {
     repair_design
@@ -78,7 +78,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   mend_hold 3
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
+  global_route -end_incremental -congestion_iterations $iterations {*}$allow -congestion_report_file $congestion_report
   estimate_parasitics -global_routing
   puts [format "Repair round %d: setup WNS %.1f ps, hold WNS %.1f ps" $round \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]

@@ -722,6 +722,28 @@ the detailed router's.
      - 119.124 x 119.070
      - 6,309.5
      - 56.4%
+   * - ``mce_combiner``
+     - M5 straps at 2.7 um (8615c40), ECO stage (flow of b54788e), 6 threads
+     - final
+     - -0.022
+     - -0.039
+     - +0.007
+     - 0
+     - 0
+     - 119.124 x 119.070
+     - 6,304.6
+     - 56.4%
+   * - ``mce_top``
+     - 128-bit links, flow of 2ce04c7, 6 threads
+     - global route, repair
+     - -0.873
+     - not kept
+     - -0.012
+     - 2,574
+     - not run
+     - 523.260 x 261.630
+     - 2,363.2 at the tree
+     - 61.5% at the tree
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair

@@ -277,3 +277,36 @@ iterations and leaves the remaining one or two wires a gcell to the
 detailed router (``flow/mce_top.tcl``). Not tried: partial placement
 blockages in the channels, so that the legalized buffers spread along them
 instead of piling at the corners.
+
+Clocked and routed globally
+---------------------------
+
+The top was then built through its global route stage on the partitions'
+global-route views of this pass (``make route-mce_top VIEWS_PREBUILT=1``,
+flow of 2ce04c7, 6 threads): placement at setup -1.588 ns with ideal clocks,
+the tree at -1.613 ns (its registers' mean arrival 644.7 ps at SS after the
+route), then the stage.
+
+.. code-block:: text
+
+   Total         11017189       2281816           20.71%            16 /  7 / 3292   (15 iterations, 17 min)
+   [INFO RSZ-0038] Inserted 998 buffers in 638 nets.                                 (placement estimates, 5 s)
+   Total         11017189       2282249           20.72%            21 /  8 / 2574   (incremental route after repair)
+   [INFO RSZ-0032] Inserted 916 hold buffers.
+   Repair round 1: setup WNS -873.3 ps, hold WNS -11.7 ps
+
+An earlier start of the same stage ran ``repair_design`` on the route's
+parasitics and had not ended it after 70 minutes; a copy on placement
+estimates took 5 seconds and then crashed in ``repair_timing``
+(``GlobalRouter::addDirtyNet``), since the new nets had no route. The stage
+now repairs on placement estimates inside an incremental route, and that
+route takes the level's iterations (a second start had run the default 50).
+
+The worst paths after repair run from ``rst_n`` to the status registers
+(-0.519 ns) and from the ``cpl2`` inputs to ``u_slice2``: long wires between
+buffers that timing-driven placement inserted and legalization put in the
+channels (``place13638``, a ``BUFx3`` with 360 ps on its one wire;
+``place13240``, fanout 33, 474 ps). With 2,574 overflow and setup 0.87 ns
+short, the detailed route was not started, and the stage's database was not
+kept. Not run: the top's detailed route, final stage and sign-off on the new
+links.

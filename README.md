@@ -10,14 +10,13 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**Not signed off.** No level passes `signoff run` yet. The links between
-the slices and the combiner now carry 128 bits in two beats, and the top's
-trial global route fell from 46,004 to 3,369 overflow with every region at
-67% or less; it has not been routed in detail yet. Both partitions with the
-new links pass DRC, LVS, routing and equivalence. The combiner passes setup,
-hold and clocks and misses slew on 43 pins, its IR-drop share and the mutant
-bar; the slice misses setup by 5 ps, hold by 6 ps and slew on 10 pins
-(Status, below).
+**Not signed off.** No level passes `signoff run` yet. The combiner passes every check but setup, which it misses by 22 ps on 5 endpoints after the ECO stage laid its wires again; its IR drop fell from 1.22% to 0.51% with M5 straps at half the pitch, and its own port-level bench catches 29 of 30 mutants.
+The slice passes its register comparison with the RTL, setup, hold and
+slew, and misses port register skew (53.5 ps against 47.15) and its IR-drop
+share (1.14% against 0.8%), both from its new clock tree. The top has been
+placed, clocked and globally routed on the new links with 2,574 to 3,292
+overflow left to the detailed router; it has no detailed route or sign-off
+on them yet (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
@@ -34,10 +33,13 @@ final databases with the supply nets hidden.
 
 Each figure names its run: `signoff` runs by their output folder, flow runs
 by their row in runs/README.rst, bench figures by `make bench` on the commit
-named. The partitions' layout figures are from their builds with 128-bit links
-(`build/signoff/mce_slice` and `build/signoff/mce_combiner` on be61633), the
-top's from its third pass with 256-bit links (`build/signoff/mce_top`). Every timing figure rests on the SRAM views, which are typical-only,
-so it is an estimate.
+named. The slice's layout figures are from `build/signoff/mce_slice` on
+the flow of b5cfdba (synthesis with `memory -nordff`, the ECO stage laying
+every wire again), the combiner's from `build/signoff/mce_combiner` on
+the flow of b54788e (M5 straps at 2.7 um, port-level sign-off bench), and the
+top's layout figures from its third pass with 256-bit links
+(`build/signoff/mce_top`). Every timing figure rests on the SRAM views,
+which are typical-only, so it is an estimate.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -47,96 +49,97 @@ so it is an estimate.
 | request to first replica | at most 5 cycles | 4 | every run with egress always ready |
 | last store completion to requester completion | at most 4 cycles | 3 on slices 0 and 2, 4 on slices 1 and 3 (their top stage) | `make bench` on 7d03ce7, rsp_stage |
 | testbench | runs pass, under 40 s together | 11 of 11 pass, 33.0 s on a loaded machine (23.4 s unloaded) | `make bench` on 7d03ce7 |
-| coverage | 90% lines and branches | 100% and 99.2% | `signoff --only coverage` in `make ci` on 6f39ca3 |
+| coverage | 90% lines and branches | top 100% and 99.2%; combiner bench 100% and 100% | `signoff --only coverage` in `make ci` on 6f39ca3; build/so_cbench on baa86c7 |
 | mutants, top draw | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor cannot occur: an entry is opened only when free) | `signoff --only mutants` on the tree of 7d03ce7 |
-| mutants, combiner draw | 85%, 70% in control | 25 of 30 (83.3%), 19 of 20 | build/signoff/mce_combiner: **missed** |
+| mutants, combiner draw | 85%, 70% in control | 29 of 30 (96.7%), 19 of 20, with the port-level bench (the survivor is a bank read that no output uses) | build/so_cbench on baa86c7 |
 | mutants, slice draw | 85%, 70% in control | 100%, 95% in control | build/signoff/mce_slice |
-| combiner setup at SS after routing | slack 0 | +0.016 ns | build/signoff/mce_combiner |
-| combiner hold at FF after routing | slack 0 | +0.0066 ns | build/signoff/mce_combiner |
-| combiner port register skew, clock slew | 5% of the period, 60 ps | 23.4 ps, 53.1 ps | build/signoff/mce_combiner |
-| combiner slew | 0.32 ns | 43 pins over at SS, worst 0.363 ns | build/signoff/mce_combiner: **missed** |
-| combiner static IR drop | 0.8% | 1.03% on VSS at a buffer near (57.3, 36.7) um | build/signoff/mce_combiner: **missed** |
-| combiner DRC, routing, LVS, equivalence, gate-level runs | clean, pass | pass; power 41.5 mW on the workload at TT | build/signoff/mce_combiner |
-| slice setup at SS after routing | slack 0 | -0.0050 ns, 9 endpoints (`rsp_ready` to `rsp_data[9]_reg`) | build/signoff/mce_slice: **missed** |
-| slice hold at FF after routing | slack 0 | -0.0059 ns, 6 endpoints | build/signoff/mce_slice: **missed** |
-| slice port register skew, clock slew | 5% of the period, 60 ps | 43.2 ps, 41.5 ps | build/signoff/mce_slice |
-| slice slew | 0.32 ns | 10 pins over at SS, worst 0.330 ns | build/signoff/mce_slice: **missed** |
-| slice static IR drop | 0.8% | 0.62% | build/signoff/mce_slice |
+| combiner setup at SS after routing | slack 0 | -0.0218 ns, 5 endpoints (read-place select to the lane adders) | build/signoff/mce_combiner: **missed** |
+| combiner hold at FF after routing | slack 0 | +0.0069 ns | build/signoff/mce_combiner |
+| combiner port register skew, clock slew | 5% of the period, 60 ps | 29.0 ps, 50.9 ps | build/signoff/mce_combiner |
+| combiner slew | 0.32 ns | no pin over | build/signoff/mce_combiner |
+| combiner static IR drop | 0.8% | 0.51% | build/signoff/mce_combiner |
+| combiner DRC, routing, LVS, equivalence, gate-level runs | clean, pass | pass; power 52.1 mW on the port-level bench's workload at TT | build/signoff/mce_combiner |
+| slice setup at SS after routing | slack 0 | +0.0084 ns | build/signoff/mce_slice |
+| slice hold at FF after routing | slack 0 | +0.0076 ns | build/signoff/mce_slice |
+| slice port register skew | 5% of the period (47.15 ps) | 53.5 ps: 37 registers of the emitter's slot 3 late | build/signoff/mce_slice: **missed** |
+| slice clock slew | 60 ps | 38.4 ps | build/signoff/mce_slice |
+| slice slew | 0.32 ns | no pin over | build/signoff/mce_slice |
+| slice static IR drop | 0.8% | 1.14% on VSS at the tree's delay buffers near (47.0, 60.5) um | build/signoff/mce_slice: **missed** |
 | slice DRC, routing, LVS, equivalence, gate-level runs | clean, pass | pass; power 32.5 mW on the workload at TT | build/signoff/mce_slice |
-| slice registers against the RTL | pass | 671 of 8,464 next states differ; cause not found | build/signoff/mce_slice: **missed** |
+| slice registers against the RTL | pass | pass (no unpaired register since `memory -nordff`) | build/signoff/mce_slice |
 | top setup and hold after routing | slack 0 | third pass: -0.550 ns, hold -0.214 ns at SS | build/signoff/mce_top: **missed** |
-| top routing, DRC and LVS | clean | third pass: 28,760 router violations, 384 LVS shorts; new links: no detailed route yet | build/signoff/mce_top: **missed** |
-| top regions | none above 75%, no global route overflow | every region at 67% or less; 3,369 overflow after 12 iterations | trial route, runs/top_capacity.rst: **missed** |
+| top routing, DRC and LVS | clean | third pass: 28,760 router violations, 384 LVS shorts; new links: no detailed route yet (global route with 2,574 overflow and setup -0.873 ns, not started) | build/signoff/mce_top: **missed** |
+| top regions | none above 75%, no global route overflow | every region at 67% or less; 3,292 overflow after 15 iterations, 2,574 after repair (flow of 2ce04c7) | runs/top_capacity.rst: **missed** |
 | top static IR drop | 2.2% | third pass: 3.14% VDD, 14.37% VSS | build/so_power: **missed** |
-| slice outline | 3:2 at 44% | 157.032 x 106.110 um die (16,663 um2, at most 16,670); 43.3% placed, 47.2% at the final stage | build/signoff/mce_slice |
-| combiner outline | square at 52% | 114.8 x 114.8 um core; 56.4% at the final stage | build/signoff/mce_combiner |
+| slice outline | 3:2 at 44% | 157.032 x 106.110 um die (16,663 um2, at most 16,670); 43.2% placed, 47.1% at the final stage | build/signoff/mce_slice |
+| combiner outline | square at 52% | 114.8 x 114.8 um core; 52.1% placed, 56.4% at the final stage | build/signoff/mce_combiner |
 | top outline | 2:1, channels at most 12 um | 523.26 x 261.63 um, channels 11.88 to 11.93 um | the new floorplan (floorplan chapter, Outline) |
-| SLVT share | at most 32% of cells | 2.8% (slice), 2.4% (combiner), 0% (top, placed) | stage summaries |
-| cells | about 106,000 with 24 SRAMs | 145,463 synthesized (4 x 26,225 + 33,536 + 7,027), 24 SRAMs | synthesis summaries on 6f39ca3: **missed** |
+| SLVT share | at most 32% of cells | 3.2% (slice), 2.4% (combiner), 0% (top, placed) | stage summaries |
+| cells | about 106,000 with 24 SRAMs | 145,444 synthesized (4 x 26,206 + 33,536 + 7,027), 24 SRAMs | synthesis summaries on f62c80d: **missed** |
 
 ## Status
 
 Landed in this pass, on main up to the commit of this README:
 
-- Links between the slices and the combiner at 128 bits, one completion in
-  two beats (6f39ca3), from the cause found in the top's trial routes
-  (runs/top_capacity.rst). The specification (interface chapter, Partition
-  ports), the slice's link queue and half-place result writes, the
-  combiner's two-beat buffers and results, the top's 128-bit stages, frozen
-  pins with the upper data pins removed, unit benches and a link monitor in
-  the top-level bench (framing, credits, stages, data). The changed plan was
-  reviewed (design review, Links in two beats, L1 to L8). The slice keeps 8
-  result places instead of 12, since results come at most every second
-  cycle; the synthesized design fell from 149,669 to 145,463 cells.
-- The top's region plan counts the router's tracks, and the south margin
-  covers the south-west slice's requester completion pins; the top
-  places at 523.26 x 261.63 um, and a trial global route converges to 3,369
-  overflow in 12 iterations with every region at 67% or less.
-- The ECO stage on a routed database (0331bf3 onwards): repair on the
-  extracted parasitics at each corner, output-port buffers, and the late
-  changes' cones copied in and proved by ABC. On both partitions its repair
-  closed setup and hold with 54 and 89 new cells and no cell moved, but its
-  detailed route did not converge in useful time (runs/eco_stage.rst), so
-  the final stage goes from the detailed route again.
-- Both partitions rebuilt with 128-bit links and signed off: 22 checks
-  pass on the combiner and 24 on the slice, among them DRC, LVS, routing,
-  equivalence and the gate-level runs; the combiner closes setup, hold and
-  clocks.
-- `make signoff` also builds and signs off both late-change revisions, and
-  `make trial-route-mce_top` routes the placed top for a look at its
-  overflow and regions.
-- The bench kills the link-stage reset mutant with short `rst_n` pulses,
-  and the interface chapter says that a reset has no minimum width.
-- CI (`.ci/run`, which runs `make ci`) passed on a clean checkout of 980dba2
-  with an empty HOME (`ci: 8 passed, 0 failed`).
-
-A 50-iteration trial route of the top was stopped in its 36th iteration
-after three hours, without a figure (runs/top_capacity.rst).
+- The slice's register comparison with the RTL passes: synthesis keeps
+  memory read ports asynchronous (`memory -nordff`, f62c80d), so no read
+  pointer comes back from `memory_map` as an unnamed copy. Seven such copies
+  had left 671 of 8,464 registers unpaired.
+- The ECO stage works on routed databases: after repair on the extracted
+  parasitics it takes every signal wire away and the detailed router lays
+  them all again on their guides. It converged in 7 to 9 iterations (26
+  minutes on the combiner, 67 on the slice), and both partitions now pass
+  through it before their final stage. Repair keeps margins (10 ps of
+  setup, 10% of slew and capacitance) and may buffer a clock gate's enable.
+  It closed the slice's setup, hold and slew misses (+0.0084 ns, +0.0076
+  ns, no slew pin over) and the combiner's 43 slew pins
+  (runs/eco_stage.rst).
+- The combiner's sign-off runs use a port-level bench of their own
+  (`tb/mce_combiner_tb.sv`): mutants 29 of 30 and 19 of 20 in control,
+  coverage 100% of lines and branches (build/so_cbench).
+- The combiner's M5 straps at 2.7 um (8615c40), for the rows in the
+  partial banks' pin channels, which had been fed over M1 and M2 from a
+  strap up to 4.5 um away (VSS 1.22% there). Its drop fell to 0.51% (build/signoff/mce_combiner).
+- One clock plan across the levels: the top balances its partitions
+  against insertion delays given as figures in `flow/mce_top.tcl`, and its
+  final stage fails when a partition's final database is more than 15 ps
+  off them (seen to fail on a plan 20 ps off). The top's tree no longer
+  waits for the partitions' detailed route.
+- Thread counts pinned for each level's stages (slice 8, combiner 6,
+  top 6).
+- The top's global route: M4 and M5 hold back 15% (3,369 to 2,976 overflow
+  in a 12-iteration trial), design repair runs on placement estimates
+  inside an incremental route (5 s for 998 buffers, where on the route's
+  parasitics it had not ended after 70 minutes), and the stage stops after
+  15 iterations with the overflow left to the detailed router. A trial
+  with the placer's buffers reverted routed far worse (22,881 overflow), so
+  they stay (runs/top_capacity.rst).
+- The first late change ran through the ECO stage on the slice's final database: 501 gates and 35 flops copied in from the patched netlist's synthesis, proved equal by the stage's register comparison, 108 dead cells swept, no placed cell moved. @ECO1_RESULT@
 
 Open, each with its figure in signoff/pending or the record:
 
-- The top: 3,369 global-route overflow after 12 iterations, in 281 gcells at
-  pin rows and corners (the east column's requester completions, link 0,
-  `cpl2`, `rsp0`). No clock tree, detailed route or sign-off of the top on
-  the new links yet; the third pass's timing, IR and LVS figures stand.
-- The slice: setup -0.0050 ns (9 endpoints), hold -0.0059 ns (6), 10 slew
-  pins, all of the kind that the ECO stage's repair closed on the previous
-  slice; and 671 registers whose next states differ from the RTL in the
-  sign-off's comparison, of unknown cause.
-- The combiner: 43 slew pins (no repair after the detailed route while the
-  ECO stage's route does not converge), VSS drop 1.03% against its 0.8%
-  share (the grid beside the partial banks is unchanged), mutants 83.3%
-  (sign-off draws them against the top-level bench; the unit bench now
-  kills four of the five survivors but reads inside the combiner, so a
-  port-only copy is needed before sign-off can count it).
-- The ECO stage's detailed route: 16 violations left on the combiner at its
-  eleventh iteration, and 482 on the slice after four, each at 7 to 14
-  minutes an iteration. The late changes, the hand-off as a whole and
-  release 1.0 wait on it.
-- Cells: 145,463 synthesized, 1.37 times the plan of about 106,000.
-- The four-state check has not been run on the netlists with the new
-  links; flat timing and `make measure` wait on
-  routed levels.
+- The top: placed, clocked and globally routed on the 128-bit links with the flow of 2ce04c7. Its global route left 3,292 overflow after 15 iterations and 2,574 after repair, and repair left setup at -0.873 ns: the reset's path to the status registers and the `cpl2` inputs run over long wires between placement buffers that legalization put in the channels (`place13638`, 360 ps on one wire). With neither overflow nor timing near closure, its detailed route was not started. Repeaters at planned sites in the channels, instead of the placer's buffers, are the next attempt. The slice's clock plan figure (270.3 ps at SS) is
+  that of its previous tree; the rebuilt slice measures 292.0 ps, so the
+  top's final stage will stop until the figure is updated and the top's
+  tree built again.
+- The slice: port register skew 53.5 ps against 47.15 (the emitter's slot 3
+  gated branch, 37 registers late) and VSS drop 1.14% at the tree's delay
+  buffers. Both came with the tree of the rebuilt slice (its previous tree
+  gave 43.2 ps and 0.62%). Nothing in the flow pulls a late gated branch
+  back yet, and the slice keeps the default M5 pitch.
+- The combiner: setup -0.0218 ns on 5 endpoints: the ECO stage's repair left +0.011 ns, and laying every wire again lost 33 ps on the read-place select's fanout buffers, which the stage's repair only sizes. A sizing round after the stage's route is the next attempt.
+- The late changes: the second late change has not been run through the ECO stage on the combiner, and the first has not been signed off yet (@ECO1_SIGNOFF@). The top has no sign-off configuration for
+  either revision yet, and `make handoff` has not been run; release 1.0
+  waits on all of this.
+- Cells: 145,444 synthesized, 1.37 times the plan of about 106,000.
+- The four-state check, scan shift, flat timing and `make measure` have not
+  been run on these netlists.
+- Builds: the slice's figures come from the ECO stage as of 97b8eda; b54788e
+  since lets the stage's incremental route allow congestion until its end,
+  which changes nothing on a route without congestion, but a clean `make`
+  runs the stage again. A script must not be edited while a stage runs it:
+  OpenROAD reads the script as it goes, and one such edit stopped a
+  combiner run at its last lines.
 
 ## Building and testing
 

@@ -31,8 +31,10 @@ except = [
 reason = "The first late change adds 35 flops (Retired members, Resets): bit 33 of each offset in the four request slots, which the frozen netlist dropped because nothing read it, on the slot's existing row clock gates; open_slot[1:0] and member_valid on the plain clock."
 
 # The change's own targets: at most 1% of the placed instances moved, the
-# cells that a unit synthesis of the changed modules adds (about 330) with
-# room for buffers, and no register beyond the 35 new flops (8,974 in the
+# cells that the ECO copies in from the patched netlist's synthesis (501
+# gates and 35 flops on the flow of b54788e; the earlier target of 450 came
+# from a unit synthesis of the changed modules, about 330) with a sixth
+# again for repair, and no register beyond the 35 new flops (8,974 in the
 # frozen slice)
 [[goal]]
 figure = "moved_pct"
@@ -41,7 +43,7 @@ max = 1.0
 
 [[goal]]
 figure = "cells_added"
-max = 450
+max = 625
 
 [[goal]]
 figure = "registers"

@@ -194,3 +194,31 @@ The first late change on that database stopped in hold repair, when the
 resizer's own update of the incremental global route found congestion
 (``GRT-0232``). The incremental route now allows congestion until its end,
 where its overflow is judged as before.
+
+The first late change through the stage
+---------------------------------------
+
+With the incremental route allowing congestion until its end (b54788e),
+``make eco-db-eco1`` and ``make eco-final-eco1`` ran the first late change
+on the slice's ECO-stage database (8 threads, 90 minutes for the stage):
+
+.. code-block:: text
+
+   eco_compare: patched base against the new netlist, 0 endpoints differ
+   ECO eco1: 501 gates and 35 registers added, loads of 11 nets moved, 15 endpoints reconnected, 0 registers removed, 108 cells swept
+   ECO before repair: setup WNS 0.010 ns, hold WNS -0.019 ns
+   ECO after repair: setup WNS 0.010 ns, hold WNS 0.008 ns
+   ECO late change: 536 instances added, 536 moved by legalization
+   ECO hold repair: 8 instances added, 8 moved by legalization
+   ECO moved: 0 of 31713 placed instances (0.00%)
+   violations by iteration: 16809 3028 2337 343 137 60 44 31 31 0
+   elapsed time = 01:23:56, peak = 17182.52 (MB)
+   setup_wns_ns -0.613 (after the route, extracted)
+
+The route converged, but setup fell from +0.010 ns to -0.613 ns. The worst
+path runs from ``u_request.u_emitter.queue_read[0]_reg`` through 17 of the
+patch's gates to ``req_ready_reg``, with single-drive cells on long wires
+(``eco1_gate_217``, an ``INVx1`` with 25 fF, 191 ps). The repair before the
+route saw the patch's cells where the patch put them, before legalization
+moved every one of them, and sizes cells only. The patch's cells need a
+repair after legalization, with buffering, before the route; not run yet.

@@ -114,7 +114,7 @@ Landed in this pass, on main up to the commit of this README:
   15 iterations with the overflow left to the detailed router. A trial
   with the placer's buffers reverted routed far worse (22,881 overflow), so
   they stay (runs/top_capacity.rst).
-- The first late change ran through the ECO stage on the slice's final database: 501 gates and 35 flops copied in from the patched netlist's synthesis, proved equal by the stage's register comparison, 108 dead cells swept, no placed cell moved. Repair added 8 hold buffers. Its detailed route stood at 31 violations after nine iterations of about 10 minutes each when this pass stopped, so the revision has no final database or sign-off yet.
+- The first late change ran through the ECO stage on the slice's final database: 501 gates and 35 flops copied in from the patched netlist's synthesis, proved equal by the stage's register comparison, 108 dead cells swept, no placed cell moved. Repair added 8 hold buffers, and the route converged in ten iterations (90 minutes for the stage), but setup fell to -0.613 ns on the patch's own 17-gate path into `req_ready`: its cells were repaired before legalization moved them, and only by sizing (runs/eco_stage.rst).
 
 CI (`.ci/run`, which runs `make ci`) passed on a clean checkout of ea05cdf
 with an empty HOME (`ci: 8 passed, 0 failed`); later commits change only
@@ -133,7 +133,7 @@ Open, each with its figure in signoff/pending or the record:
   gave 43.2 ps and 0.62%). Nothing in the flow pulls a late gated branch
   back yet, and the slice keeps the default M5 pitch.
 - The combiner: setup -0.0218 ns on 5 endpoints: the ECO stage's repair left +0.011 ns, and laying every wire again lost 33 ps on the read-place select's fanout buffers, which the stage's repair only sizes. A sizing round after the stage's route is the next attempt.
-- The late changes: the second late change has not been run through the ECO stage on the combiner, and the first has not been signed off yet (its detailed route had 31 violations left after nine iterations; its sign-off target for cells added is now 625, from that run's copy of 536 cells, where 450 had come from a unit synthesis). The top has no sign-off configuration for
+- The late changes: the second late change has not been run through the ECO stage on the combiner, and the first has not been signed off yet (setup -0.613 ns after its route; its sign-off target for cells added is now 625, from that run's copy of 536 cells, where 450 had come from a unit synthesis). The top has no sign-off configuration for
   either revision yet, and `make handoff` has not been run; release 1.0
   waits on all of this.
 - Cells: 145,444 synthesized, 1.37 times the plan of about 106,000.

@@ -131,7 +131,11 @@ Open, each with its figure in signoff/pending or the record:
   gated branch, 37 registers late) and VSS drop 1.14% at the tree's delay
   buffers. Both came with the tree of the rebuilt slice (its previous tree
   gave 43.2 ps and 0.62%). Nothing in the flow pulls a late gated branch
-  back yet, and the slice keeps the default M5 pitch.
+  back yet, and the slice keeps the default M5 pitch. A clock tree stage of
+  the slice run again in a scratch build read its port registers within
+  34.8 ps before the stage's timing repair and 59.2 ps at its end, with no
+  clock cell resized, so the spread comes from that repair and the
+  legalization after it (2,321 hold buffers), not from the tree itself.
 - The combiner: setup -0.0218 ns on 5 endpoints: the ECO stage's repair left +0.011 ns, and laying every wire again lost 33 ps on the read-place select's fanout buffers, which the stage's repair only sizes. A sizing round after the stage's route is the next attempt.
 - The late changes: the second late change has not been run through the ECO stage on the combiner, and the first has not been signed off yet (setup -0.613 ns after its route; its sign-off target for cells added is now 625, from that run's copy of 536 cells, where 450 had come from a unit synthesis). The top has no sign-off configuration for
   either revision yet, and `make handoff` has not been run; release 1.0

@@ -137,7 +137,7 @@ Open, each with its figure in signoff/pending or the record:
   clock cell resized, so the spread comes from that repair and the
   legalization after it (2,321 hold buffers), not from the tree itself.
 - The combiner: setup -0.0218 ns on 5 endpoints: the ECO stage's repair left +0.011 ns, and laying every wire again lost 33 ps on the read-place select's fanout buffers, which the stage's repair only sizes. A sizing round after the stage's route is the next attempt.
-- The late changes: the second late change has not been run through the ECO stage on the combiner, and the first has not been signed off yet (setup -0.613 ns after its route; its sign-off target for cells added is now 625, from that run's copy of 536 cells, where 450 had come from a unit synthesis). The top has no sign-off configuration for
+- The late changes: the second late change has not been run through the ECO stage on the combiner: its documentation patch no longer applies to the combiner chapter, whose bench sections changed (4001159, baa86c7), and the combiner's port-level sign-off bench checks the status word at every edge, so it needs the overflow flags in a patch of its own before the revision can be signed off; and the first has not been signed off yet (setup -0.613 ns after its route; its sign-off target for cells added is now 625, from that run's copy of 536 cells, where 450 had come from a unit synthesis). The top has no sign-off configuration for
   either revision yet, and `make handoff` has not been run; release 1.0
   waits on all of this.
 - Cells: 145,444 synthesized, 1.37 times the plan of about 106,000.

@@ -222,3 +222,15 @@ patch's gates to ``req_ready_reg``, with single-drive cells on long wires
 route saw the patch's cells where the patch put them, before legalization
 moved every one of them, and sizes cells only. The patch's cells need a
 repair after legalization, with buffering, before the route; not run yet.
+
+Its sign-off run (``signoff run signoff/mce_slice_eco1.toml``, without
+``--record``, into ``build/signoff/mce_slice_eco1``) passed 24 checks,
+among them equivalence, the register comparison, LVS, DRC, routing, the
+gate-level runs, mutants and the change's goals (544 cells added, 0 moved,
+8,487 registers). It failed setup (-0.613 ns, 115 endpoints), slew and
+capacitance on the patch's cells (``eco1_gate_215/A1`` 0.356 ns,
+``eco1_gate_219/Y`` 24.0 fF), the base's port skew and IR drop (55.3 ps,
+1.19%), the record (no row, since the run had no ``--record``), and
+``frozen``: its ``except`` patterns for the 32 new row flops match none of
+the clock tree changes as the check names them
+(``u_request.u_emitter.g_slot[0].first_row[101]_reg (added)``).

@@ -28,7 +28,7 @@ signoff-$(1): signoff-$(call eco_level,$(1))
 	$(MAKE) --no-print-directory eco-db-$(1)
 	$(MAKE) --no-print-directory eco-final-$(1)
 	@mkdir -p build/signoff
-	@set -o pipefail; $(SIGNOFF) run signoff/$(call eco_level,$(1))_$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(call eco_level,$(1))_$(1) 2>&1 \
+	@set -o pipefail; $(SIGNOFF) run signoff/$(call eco_level,$(1))_$(1).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(call eco_level,$(1))_$(1) 2>&1 \
 	  | tee build/signoff/$(call eco_level,$(1))_$(1).log | grep -E "^(FAIL|OPEN|SIGNOFF)" || true
 	@grep -h "^SIGNOFF" build/signoff/$(call eco_level,$(1))_$(1).log | tail -1 > build/signoff/$(call eco_level,$(1))_$(1).verdict
 	@test -s build/signoff/$(call eco_level,$(1))_$(1).verdict \

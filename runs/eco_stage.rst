@@ -234,3 +234,10 @@ capacitance on the patch's cells (``eco1_gate_215/A1`` 0.356 ns,
 ``frozen``: its ``except`` patterns for the 32 new row flops match none of
 the clock tree changes as the check names them
 (``u_request.u_emitter.g_slot[0].first_row[101]_reg (added)``).
+
+The exceptions now frame each bit index by wildcards
+(``u_request.u_emitter.g_slot*.first_row*101*_reg``), since the check names
+the new registers with escaped brackets; ``signoff run
+signoff/mce_slice_eco1.toml --only frozen`` then passed its 5 items on the
+same database (35 changes excused). The ECO sign-off runs of ``make
+signoff`` now write their record rows (``--record``).

@@ -81,12 +81,13 @@ reason = "Reserved and read as 0 (Geislingen-MCE interface, Combiner status and 
 # remove is listed under except by name, within the 1% below. The supply
 # straps share every layer up to M6 with the signal wires that the ECO
 # reroutes, so no layer is held here; the ECO stage touches no special net,
-# and the grid and IR checks judge the grid. The brackets of a bit index are
-# written [[]n] in the patterns.
+# and the grid and IR checks judge the grid.
 [frozen]
 start = "build/mce_combiner/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-except = ["stat_word[[]4]_reg", "stat_word[[]5]_reg", "stat_word[[]6]_reg", "stat_word[[]7]_reg"]
+# Bit indices framed by wildcards, as in the first change's configuration,
+# where the [[]n] form matched none of the new registers
+except = ["stat_word*4*_reg", "stat_word*5*_reg", "stat_word*6*_reg", "stat_word*7*_reg"]
 reason = "The second late change adds four flops, the overflow flags of bits 7:4 of the status word (Overflow flags, Hardware), on existing clock leaves of the frozen combiner."
 
 # The change's own targets: at most 1% of the placed instances moved, and the

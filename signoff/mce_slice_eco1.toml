@@ -21,12 +21,15 @@ gds = "build/mce_slice_eco1/6_final.gds"
 [frozen]
 start = "build/mce_slice/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
+# The check names the new registers with escaped brackets, which the
+# [[]n] form of a bit index did not match (every row flop was reported as an
+# unexcused clock tree change), so the bit index is framed by wildcards
 except = [
     "u_request.open_slot*", "u_request.u_emitter.member_valid*",
-    "u_request.u_emitter.g_slot*.first_row[[]33]*", "u_request.u_emitter.g_slot*.first_row[[]67]*",
-    "u_request.u_emitter.g_slot*.first_row[[]101]*", "u_request.u_emitter.g_slot*.first_row[[]135]*",
-    "u_request.u_emitter.g_slot*.second_row[[]33]*", "u_request.u_emitter.g_slot*.second_row[[]67]*",
-    "u_request.u_emitter.g_slot*.second_row[[]101]*", "u_request.u_emitter.g_slot*.second_row[[]135]*",
+    "u_request.u_emitter.g_slot*.first_row*33*_reg", "u_request.u_emitter.g_slot*.first_row*67*_reg",
+    "u_request.u_emitter.g_slot*.first_row*101*_reg", "u_request.u_emitter.g_slot*.first_row*135*_reg",
+    "u_request.u_emitter.g_slot*.second_row*33*_reg", "u_request.u_emitter.g_slot*.second_row*67*_reg",
+    "u_request.u_emitter.g_slot*.second_row*101*_reg", "u_request.u_emitter.g_slot*.second_row*135*_reg",
 ]
 reason = "The first late change adds 35 flops (Retired members, Resets): bit 33 of each offset in the four request slots, which the frozen netlist dropped because nothing read it, on the slot's existing row clock gates; open_slot[1:0] and member_valid on the plain clock."
 

@@ -236,8 +236,9 @@ the clock tree changes as the check names them
 (``u_request.u_emitter.g_slot[0].first_row[101]_reg (added)``).
 
 The exceptions now frame each bit index by wildcards
-(``u_request.u_emitter.g_slot*.first_row*101*_reg``), since the check names
-the new registers with escaped brackets; ``signoff run
+(``u_request.u_emitter.g_slot*.first_row*101*_reg``), since neither the
+``[[]n]`` form nor one ``?`` for each bracket matched the new registers in
+trial runs; ``signoff run
 signoff/mce_slice_eco1.toml --only frozen`` then passed its 5 items on the
 same database (35 changes excused). The ECO sign-off runs of ``make
 signoff`` now write their record rows (``--record``).

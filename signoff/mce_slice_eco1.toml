@@ -21,9 +21,9 @@ gds = "build/mce_slice_eco1/6_final.gds"
 [frozen]
 start = "build/mce_slice/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-# The check names the new registers with escaped brackets, which the
-# [[]n] form of a bit index did not match (every row flop was reported as an
-# unexcused clock tree change), so the bit index is framed by wildcards
+# Neither the [[]n] form of a bit index nor one ? for each bracket matched
+# the new registers (every row flop was reported as an unexcused clock tree
+# change), so the bit index is framed by wildcards
 except = [
     "u_request.open_slot*", "u_request.u_emitter.member_valid*",
     "u_request.u_emitter.g_slot*.first_row*33*_reg", "u_request.u_emitter.g_slot*.first_row*67*_reg",

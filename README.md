@@ -116,9 +116,9 @@ Landed in this pass, on main up to the commit of this README:
   they stay (runs/top_capacity.rst).
 - The first late change ran through the ECO stage on the slice's final database: 501 gates and 35 flops copied in from the patched netlist's synthesis, proved equal by the stage's register comparison, 108 dead cells swept, no placed cell moved. Repair added 8 hold buffers, and the route converged in ten iterations (90 minutes for the stage), but setup fell to -0.613 ns on the patch's own 17-gate path into `req_ready`: its cells were repaired before legalization moved them, and only by sizing. Its sign-off run passed 24 checks, among them equivalence, the register comparison, LVS, DRC and the change's goals (544 cells added, 0 moved), and failed setup, slew and capacitance on the patch's cells, the base's port skew and IR drop, the record (the run had no `--record`, which make's ECO sign-off now passes) and the frozen clock tree check, whose exceptions for the 32 new flops matched none of its changes; with the bit indices framed by wildcards the frozen check passes on the same database (runs/eco_stage.rst).
 
-CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of ea05cdf
-and 6aa3f09 with an empty HOME (`ci: 8 passed, 0 failed`); later commits
-change only this README and the records.
+CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of ea05cdf,
+6aa3f09 and e1e53c0 with an empty HOME (`ci: 8 passed, 0 failed`); later
+commits change only this README.
 
 Open, each with its figure in signoff/pending or the record:
 

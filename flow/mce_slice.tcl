@@ -31,3 +31,9 @@ set place_density 0.55
 # Scan: one chain on clk
 set scan_chains {clk {scan_in scan_out}}
 set place_options {}
+
+# The first ECO round splits long fanouts on paths within its repair margin:
+# the rsp_ready fanout (53 loads over 55 um behind one BUFx12f) had 163 ps of
+# wire at the detailed route with 2 ps of slack, and -0.044 ns after the
+# round laid every wire again
+set eco_split_first_round 1

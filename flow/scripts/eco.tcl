@@ -175,9 +175,19 @@ puts [format "ECO before repair: setup WNS %.3f ns, hold WNS %.3f ns" $setup_bef
 # delay through two rounds of sizing and a full reroute; split in a scratch
 # session, the slice went from -0.044 ns to -0.012 ns. The cells are made
 # in odb, since insert_buffer stops in the detailed placer (pointOffMacro).
+# A level that sets eco_split_first_round splits in the first round too,
+# on paths with less slack than the repair margin, since that round lays
+# every wire again anyway: the slice's rsp_ready fanout had 163 ps of wire
+# at the detailed route with 2 ps of slack, and -0.044 ns after the first
+# round's reroute.
 set split_nets {}
-if {$output_stage ne "5_2_eco" && $setup_before < 0} {
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+set split_margin_ps 0
+if {$output_stage eq "5_2_eco" && [info exists eco_split_first_round] && $eco_split_first_round} {
+  set split_margin_ps [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 10}]
+}
+if {($output_stage ne "5_2_eco" && $setup_before < 0) ||
+    ($split_margin_ps > 0 && $setup_before * 1e3 < $split_margin_ps)} {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$split_margin_ps * 1e-12}]]] {
     set previous ""
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
@@ -590,7 +600,10 @@ if {$eco_reroute_all} {
 # times: on the second late change's combiner, with the base's wires kept,
 # the route stood at 70 violations between new and kept wires from its
 # eleventh iteration on.
-proc marker_nets {report} {
+# From the second cleanup on, a marker's clock nets are taken up beside its
+# signal nets: on the combiner a far-load buffer's net stood shorted to a
+# clock leaf's kept M2 wire through three cleanups of the signal net alone.
+proc marker_nets {report {with_clock 0}} {
   set file [open $report]
   set text [read $file]
   close $file
@@ -615,7 +628,7 @@ proc marker_nets {report} {
         lappend signal $net
       }
     }
-    foreach net [expr {[llength $signal] ? $signal : $clock}] {
+    foreach net [expr {$with_clock ? [concat $signal $clock] : [llength $signal] ? $signal : $clock}] {
       dict set names [$net getName] $net
     }
   }
@@ -649,7 +662,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     incr cleanups
     set taken 0
-    foreach net [marker_nets [stage_report ${output_stage}_drc.rpt]] {
+    foreach net [marker_nets [stage_report ${output_stage}_drc.rpt] [expr {$cleanups >= 2}]] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr taken

@@ -384,3 +384,35 @@ The violations stand between kept nets beside the new cells, which the
 router does not take up. A full route again on the first round's guides,
 then the second round, is the next attempt; the late change has no
 database for sign-off yet.
+
+Rebuild on a new machine (d9283f9)
+----------------------------------
+
+The build folder did not survive a change of machine, so every level was
+built again from committed files (synthesis to detailed route with the
+flow of 4df9f11; the slice's stages matched the previous rebuild's
+summaries exactly: detailed route setup -0.002 ns at the global-route
+estimate, 34,434 cells).
+
+Combiner, second round (``5_3_eco``, from a first round at -0.014 ns
+extracted): nine nets split for their far loads (setup -0.014 to +0.019
+ns before sizing), 13 cells added, 26 nets routed again. The route ended
+with one violation, then two after each clean-up: a short on M2 at
+(4.85, 82.57) um between ``eco_split_net5266_far`` and the clock leaf
+``clknet_4_11__leaf_..g_place[7].lower_clk``, and one between the same
+net and the scan link ``_06928_``. With the flow of 4df9f11 only the signal
+net of a marker was taken up; with d9283f9 the clock leaf was taken up too
+from the second clean-up on, and the two shorts stood all the same. The
+failed database shows why: legalization put the split buffer (a BUFx12f,
+4.374 to 5.346 um) between four scan flops of the buffer's eighth and
+seventh places, so that its output pin lies under their pins' access on
+M2. The cause is the new cell's site, not the wires; the next change moves
+a new cell named in a standing marker away with padding, as the stage does
+already for a pin without access point.
+
+Slice, first round with the far-load split (``eco_split_first_round``,
+d9283f9): extracted setup before repair -0.043 ns (the detailed route's
+own report, on global-route estimates, said -0.002 ns); seven nets split,
+among them the ``rsp_ready`` fanout (28 of its 54 pins), -0.026 ns after the
+split and +0.009 ns after sizing; 9 setup and 36 hold cells, every wire
+laid again.

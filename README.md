@@ -10,7 +10,7 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner on 5b91939's flow), after the ECO stage's second round repaired its setup on the routed wires (+0.0225 ns at SS). The slice was rebuilt with its clock gates sized after legalization and M5 straps at 2.7 um, but its second ECO round's route did not converge, so the rebuild has not reached sign-off; its last sign-off (flow of 97b8eda) missed port register skew (53.5 ps against 47.15) and its IR-drop share (1.14% against 0.8%). The top has been placed, clocked and globally routed on the new links with planned repeaters: 1,178 overflow after 15 iterations, nearly all of it on M6, and setup -0.114 ns after the stage's repair; it has no detailed route or sign-off on them yet (Status, below).
+**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner on 5b91939's flow), after the ECO stage's second round repaired its setup on the routed wires (+0.0225 ns at SS); the present flow's second round does not yet reproduce that layout (a split buffer's site, Status). The slice was rebuilt with its clock gates sized after legalization and M5 straps at 2.7 um, and rebuilt again on a new machine with the first ECO round splitting long fanouts (d9283f9); it has not reached sign-off; its last sign-off (flow of 97b8eda) missed port register skew (53.5 ps against 47.15) and its IR-drop share (1.14% against 0.8%). The top has been placed, clocked and globally routed on the new links with planned repeaters: 1,178 overflow after 15 iterations, nearly all of it on M6, and setup -0.114 ns after the stage's repair; it has no detailed route or sign-off on them yet (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
@@ -131,17 +131,25 @@ Open, each with its figure in signoff/pending or the record:
 
 - The slice: not signed off on this pass's flow yet. Its tree stage now
   ends with the port registers within 39.7 ps (was 59.2), and its grid has
-  M5 straps at 2.7 um. Its first ECO round converged (85 minutes) at setup
-  -0.044 ns on the `rsp_ready` fanout; the second round, with the far-load
-  split, reached +0.006 ns before its route, but its route met a pin
-  without access point twice: with a clock leaf and the scan enable taken
-  up beside it the route stood at 1,400 violations; with those nets left
-  alone (0f75835) it stood at 1,400 again and was stopped. The violations
-  most likely stand between kept wires and the pins of the 12 new cells
-  that legalization put under them; the next attempt takes up the wires
-  over each new cell before the route (runs/eco_stage.rst). The slice's
-  last sign-off (flow of 97b8eda) missed port register skew (53.5 ps against 47.15) and IR drop (1.14% against 0.8%);
+  M5 straps at 2.7 um. The build folder was lost with a change of machine
+  and every level was built again from committed files; the slice matched
+  its previous rebuild stage by stage. Its first ECO round now splits long
+  fanouts on paths within the repair margin (d9283f9): seven nets, the
+  `rsp_ready` fanout among them, took extracted setup from -0.043 ns to
+  +0.009 ns before its full reroute, which was still running when this
+  README was written (runs/eco_stage.rst). The previous second round's
+  partial route stood at 1,400 violations; it has not been tried on this
+  first round. The slice's last sign-off (flow of 97b8eda) missed port
+  register skew (53.5 ps against 47.15) and IR drop (1.14% against 0.8%);
   both rows stay in signoff/pending until the new layout is signed off.
+- The combiner's rebuild on the present flow does not reach its final
+  stage: its second round split nine fanouts (+0.019 ns before sizing),
+  but a split buffer was legalized between four scan flops, and two M2
+  shorts at its output pin stood through three clean-ups, also with the
+  clock leaf taken up (d9283f9, runs/eco_stage.rst). The signed-off
+  layout of 5b91939 stands as the combiner's sign-off; the present flow
+  does not reproduce it until a new cell in a standing marker is moved
+  away, the next change.
 - The top: placed, clocked and globally routed on the 128-bit links with
   repeaters at planned sites for the groups that cross a partition, the
   east column's requester completions in two halves, clock nets on M4 to
@@ -176,12 +184,9 @@ Open, each with its figure in signoff/pending or the record:
   timing, `make measure` and the other levels' scan shift have not been
   run on this pass's netlists, since the slice and the top have none.
 - Builds: the combiner's signed-off layout comes from the flow of
-  5b91939. Later commits change the ECO stage (marker clean-up, far-load
-  split, pin-access handling) and a comment in `after_place.tcl`, so a
-  clean `make` rebuilds every level from its tree stage, and the
-  combiner's second round, which started from -0.014 ns, would then also
-  split nets; its result can differ from the signed-off one until that
-  build has been run and signed off again.
+  5b91939. Later commits change the ECO stage, so a clean `make` rebuilds
+  every level from its tree stage; on the present flow the combiner stops
+  in its second round (above).
 - A script must not be edited while a stage runs it: OpenROAD reads the
   script as it goes. Twice in this pass a stage restarted by make (its
   inputs' hash had changed) overwrote a finished stage's log before it was

@@ -635,6 +635,36 @@ proc marker_nets {report {with_clock 0}} {
   return [dict values $names]
 }
 
+# New cells within a micron of a marker of the router's report
+proc marker_new_cells {report new_names} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set boxes {}
+  foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {round(($x0 - 1.0) * $unit)}] [expr {round(($y0 - 1.0) * $unit)}] \
+      [expr {round(($x1 + 1.0) * $unit)}] [expr {round(($y1 + 1.0) * $unit)}]]
+  }
+  set found {}
+  foreach name $new_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker mx0 my0 mx1 my1
+      if {[$box xMin] < $mx1 && [$box xMax] > $mx0 && [$box yMin] < $my1 && [$box yMax] > $my0} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
 set extra 0
 set cleanups 0
 for {set attempt 1} {1} {incr attempt} {
@@ -667,6 +697,39 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbWire_destroy [$net getWire]
         incr taken
         incr extra
+      }
+    }
+    # From the second clean-up on, a new cell within a micron of a marker
+    # moves away with three sites of padding, the others locked, and its
+    # nets are routed again: on the combiner a split buffer legalized
+    # between four scan flops kept two M2 shorts at its output pin through
+    # three clean-ups
+    if {$cleanups >= 2} {
+      set moved_new [marker_new_cells [stage_report ${output_stage}_drc.rpt] $new_names]
+      if {[llength $moved_new]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+          if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved_new [$inst getName]] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+          }
+        }
+        set_placement_padding -instances [get_cells $moved_new] -left 3 -right 3
+        detailed_placement
+        foreach inst $locked {
+          $inst setPlacementStatus PLACED
+        }
+        foreach name $moved_new {
+          foreach pin_of_cell [[$block findInst $name] getITerms] {
+            set net [$pin_of_cell getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+              odb::dbWire_destroy [$net getWire]
+              incr taken
+              incr extra
+            }
+          }
+        }
+        puts "ECO: new cells in the markers moved away: $moved_new"
       }
     }
     puts "ECO: [drt::detailed_route_num_drvs] violations left, $taken nets in the markers routed again"

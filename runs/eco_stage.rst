@@ -416,3 +416,11 @@ own report, on global-route estimates, said -0.002 ns); seven nets split,
 among them the ``rsp_ready`` fanout (28 of its 54 pins), -0.026 ns after the
 split and +0.009 ns after sizing; 9 setup and 36 hold cells, every wire
 laid again.
+The route converged in eight iterations (2,882, 310, 62, 26, 20, 20, 0
+violations over the later iterations), and the round ended at setup
+-0.004 ns and hold +0.006 ns extracted, in 90 minutes (the previous
+rebuild's first round, without the split: -0.044 ns). 45 cells were
+added; no placed cell moved.
+
+The second rounds were started again on 1c7e8f9, which moves a new cell
+named in a standing marker away with padding from the second clean-up on.

@@ -424,3 +424,16 @@ added; no placed cell moved.
 
 The second rounds were started again on 1c7e8f9, which moves a new cell
 named in a standing marker away with padding from the second clean-up on.
+
+Slice, second round on that first round (1c7e8f9): extracted setup
+-0.004 ns before repair, +0.013 ns after (no net split, 6 setup and 13
+hold cells, 37 nets to route). The router stopped at once with DRT-1231 on
+a scan enable pin of the result queue's flops, each attempt a different
+one (``g_place[1].lower[31]_reg/SE``, then ``g_place[3].lower[51]_reg/SE``),
+as in the previous rebuild (``g_place[7].g_upper.upper[93]_reg/SE``); the
+stage takes up the nets around each such pin and tries again, five times at
+most. The pins are untouched cells' scan enables, far from the new cells,
+so the cause is not the new cells' sites: the next step is to read the
+pin access of SDFHx1 in the result queue's rows with the slice's wires
+present (the first round lays every wire and meets no such pin). The
+run was still going when this record was written.

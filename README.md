@@ -124,7 +124,7 @@ Landed in this pass, on main up to the commit of this README:
   router's markers routed again, three times at most (975d5c9).
 
 CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of 0f75835,
-6c4c374 and d6e565d with an empty HOME (`ci: 8 passed, 0 failed`); later
+6c4c374, d6e565d and 3ebdecd with an empty HOME (`ci: 8 passed, 0 failed`); later
 commits change only this README and a run record.
 
 Open, each with its figure in signoff/pending or the record:
@@ -136,10 +136,12 @@ Open, each with its figure in signoff/pending or the record:
   its previous rebuild stage by stage. Its first ECO round now splits long
   fanouts on paths within the repair margin (d9283f9): seven nets, the
   `rsp_ready` fanout among them, took extracted setup from -0.043 ns to
-  +0.009 ns before its full reroute, which was still running when this
-  README was written (runs/eco_stage.rst). The previous second round's
-  partial route stood at 1,400 violations; it has not been tried on this
-  first round. The slice's last sign-off (flow of 97b8eda) missed port
+  +0.009 ns before its full reroute, and the round ended at -0.004 ns
+  (was -0.044 ns without the split). Its second round repaired to +0.013
+  ns, but its partial route stops on a pin without access point, each
+  attempt a different scan enable pin of the result queue's flops, far
+  from the new cells (runs/eco_stage.rst); the cause is not read yet.
+  The slice's last sign-off (flow of 97b8eda) missed port
   register skew (53.5 ps against 47.15) and IR drop (1.14% against 0.8%);
   both rows stay in signoff/pending until the new layout is signed off.
 - The combiner's rebuild on the present flow does not reach its final
@@ -147,9 +149,10 @@ Open, each with its figure in signoff/pending or the record:
   but a split buffer was legalized between four scan flops, and two M2
   shorts at its output pin stood through three clean-ups, also with the
   clock leaf taken up (d9283f9, runs/eco_stage.rst). The signed-off
-  layout of 5b91939 stands as the combiner's sign-off; the present flow
-  does not reproduce it until a new cell in a standing marker is moved
-  away, the next change.
+  layout of 5b91939 stands as the combiner's sign-off. Since 1c7e8f9 a new
+  cell named in a standing marker is moved away with padding from the
+  second clean-up on; that round was running when this README was
+  written.
 - The top: placed, clocked and globally routed on the 128-bit links with
   repeaters at planned sites for the groups that cross a partition, the
   east column's requester completions in two halves, clock nets on M4 to

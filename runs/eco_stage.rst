@@ -437,3 +437,19 @@ so the cause is not the new cells' sites: the next step is to read the
 pin access of SDFHx1 in the result queue's rows with the slice's wires
 present (the first round lays every wire and meets no such pin). The
 run was still going when this record was written.
+
+Results on 1c7e8f9, read at the end of the session:
+
+- Combiner, second round: the marker search named the split buffer at
+  the second clean-up, and legalization with padding moved it 0.3 um
+  (a second time 0.0 um); the two M2 shorts stood at the same place,
+  (4.85, 82.57) and (4.82, 82.39) um, through the third and fourth
+  attempts. So the buffer's own site is not the cause either: the shorts lie
+  at a load of ``eco_split_net5266_far`` among the four scan flops, whose
+  access the kept clock leaf and scan link ``_06928_`` block. Not yet
+  tried: taking up every net of the cells around a standing marker, as
+  the stage does around a pin without access point, or leaving out of
+  the split any load within a few sites of a clock leaf's pin.
+- Slice, second round: a third pin without access point, ``rep_data[70]_reg/D``,
+  at the third attempt; the run was at its fourth attempt at the end of the
+  session.

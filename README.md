@@ -151,8 +151,9 @@ Open, each with its figure in signoff/pending or the record:
   clock leaf taken up (d9283f9, runs/eco_stage.rst). The signed-off
   layout of 5b91939 stands as the combiner's sign-off. Since 1c7e8f9 a new
   cell named in a standing marker is moved away with padding from the
-  second clean-up on; that round was running when this README was
-  written.
+  second clean-up on; the buffer moved 0.3 um and the two shorts stood at
+  the same place, at a load of the split net among the scan flops
+  (runs/eco_stage.rst).
 - The top: placed, clocked and globally routed on the 128-bit links with
   repeaters at planned sites for the groups that cross a partition, the
   east column's requester completions in two halves, clock nets on M4 to

@@ -42,3 +42,11 @@ set place_options {}
 
 # Scan: one chain on clk
 set scan_chains {clk {scan_in scan_out}}
+
+# The ECO stage splits no fanout in its second round: a split buffer there
+# was legalized among four scan flops, and two M2 shorts at one of its
+# loads stood through every clean-up of the partial route; without the
+# split the second round repaired to +0.023 ns and routed 208 nets clean
+# (runs/eco_stage.rst)
+set eco_split_later_rounds 0
+

@@ -37,3 +37,6 @@ set place_options {}
 # wire at the detailed route with 2 ps of slack, and -0.044 ns after the
 # round laid every wire again
 set eco_split_first_round 1
+# The first round repairs to 20 ps: repaired to 10 ps (+0.009 ns) the
+# slice ended that round at -0.004 ns once every wire was laid again
+set eco_first_round_margin 20

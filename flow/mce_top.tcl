@@ -68,6 +68,11 @@ set route_adjustments {M4 0.15 M5 0.15 M6 0.0 M7 0.10}
 # detailed router.
 set route_congestion_iterations 15
 set route_allow_congestion 1
+# Wire parasitics from placement are estimated before the constraints are
+# read in the stages after the tree (after_place.tcl), so that the port
+# budgets count from the registers' mean on wires: read on the bare tree,
+# the reference register stood 66 to 86 ps after the mean at global route
+set constraints_after_estimate 1
 # Clock nets route without the tree's non-default rules (global_route.tcl)
 set route_clear_ndr 1
 # Clock nets route on M4 to M7 (after_place.tcl). On M2 and M3 a leaf that

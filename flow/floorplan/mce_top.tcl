@@ -403,9 +403,17 @@ set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] \
   -region left:[expr {$north_row + $band_top + 1}]-[expr {$die_height - $core_margin - 1}]
 set_io_pin_constraint -pin_names [port_names cpl1_*] -region right:[expr {$cpl1_low - 1}]-[expr {$cpl1_high + 1}]
 set_io_pin_constraint -pin_names [port_names cpl3_*] -region right:[expr {$cpl3_low - 1}]-[expr {$cpl3_high + 1}]
-foreach {ports slice} {{rep0_* rep2_*} u_slice0 {rep1_* rep3_*} u_slice1} {
+# Replica egress on the north edge above the north slice's own egress
+# pins, each link spread evenly over that span: the north slice's on M3 and
+# M5, the south slice's, which crosses the north slice on M7, on M7. Left
+# to place_pins, the two links of a column were packed onto every second
+# track of 20 to 30 um on M5 and M7, and the global route laid up to 30
+# guides a gcell on M6 along the north edge to fan them out, the largest
+# share of its M6 overflow
+foreach {north south slice} {rep0_* rep2_* u_slice0 rep1_* rep3_* u_slice1} {
   lassign [pin_span $partition($slice) rep_* x] low high
-  set_io_pin_constraint -pin_names [port_names $ports] -region top:[expr {$low - 1}]-[expr {$high + 1}]
+  spread_pins [port_names $north] top [expr {$low - 1}] [expr {$high + 1}] {M3 M5}
+  spread_pins [port_names $south] top [expr {$low - 1}] [expr {$high + 1}] {M7}
 }
 
 # Register stages at their sites, as placement regions that their flops

@@ -3,9 +3,40 @@
 # from the registers' mean clock arrival
 source [file join [file dirname [info script]] setup.tcl]
 
+proc estimate_before_constraints {} {
+  set sdc [open [file join $::flow_dir .. constraints $::level.func.sdc]]
+  set clocks 0
+  foreach line [split [read $sdc] "\n"] {
+    if {[string match "create_clock *" $line]} {
+      eval $line
+      incr clocks
+    }
+  }
+  close $sdc
+  if {$clocks == 0} {
+    error "no create_clock line in the functional constraints"
+  }
+  set_propagated_clock [all_clocks]
+  source $::rc_script
+  set_layers
+  estimate_parasitics -placement
+  delete_clock [all_clocks]
+  puts "Wire parasitics estimated from placement ahead of the constraints ($clocks clocks)"
+}
+
 proc load_built_stage {name} {
   read_db [file join $::build_dir $name.odb]
   set ::clock_tree_built 1
+  # A level may estimate wire parasitics from placement before it reads
+  # its constraints (constraints_after_estimate), so that the port budgets
+  # count from the register nearest the registers' mean arrival on wires.
+  # Chosen on the bare tree, the top's reference register stood 66 to 86 ps
+  # after the mean once global route had given the tree its wires. The
+  # clocks are defined for the estimate (the clock nets take the clock's
+  # wire resistance) and deleted again before the constraints are read.
+  if {[info exists ::constraints_after_estimate] && $::constraints_after_estimate} {
+    estimate_before_constraints
+  }
   read_constraints
   set_layers
   # A level may keep its clock nets off the lower layers

@@ -180,12 +180,24 @@ puts [format "ECO before repair: setup WNS %.3f ns, hold WNS %.3f ns" $setup_bef
 # every wire again anyway: the slice's rsp_ready fanout had 163 ps of wire
 # at the detailed route with 2 ps of slack, and -0.044 ns after the first
 # round's reroute.
+# A level that sets eco_first_round_margin repairs the first round to that
+# margin (ps) instead of eco_setup_margin, and splits on paths within it:
+# the slice's first round repaired to +0.009 ns and its full reroute took
+# it to -0.004 ns.
+# A level that clears eco_split_later_rounds splits in the first round
+# only: on the combiner a split buffer of the second round was legalized
+# among four scan flops, and two M2 shorts at one of its loads stood
+# through every clean-up of the partial route (runs/eco_stage.rst).
+if {$output_stage eq "5_2_eco" && [info exists eco_first_round_margin]} {
+  set eco_setup_margin $eco_first_round_margin
+}
+set split_later [expr {![info exists eco_split_later_rounds] || $eco_split_later_rounds}]
 set split_nets {}
 set split_margin_ps 0
 if {$output_stage eq "5_2_eco" && [info exists eco_split_first_round] && $eco_split_first_round} {
   set split_margin_ps [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 10}]
 }
-if {($output_stage ne "5_2_eco" && $setup_before < 0) ||
+if {($output_stage ne "5_2_eco" && $split_later && $setup_before < 0) ||
     ($split_margin_ps > 0 && $setup_before * 1e3 < $split_margin_ps)} {
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$split_margin_ps * 1e-12}]]] {
     set previous ""
@@ -743,6 +755,25 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 5 || ![llength $pins]} {
     write_db [file join $build_dir ${output_stage}_failed.odb]
     error "the ECO's detailed route failed: $message"
+  }
+  # A second pin without access point: every signal wire is taken away
+  # and the route is laid again from a new global route, as the first
+  # round does. On the slice's second round each attempt stopped at a
+  # different pin (scan enables and a data input of flops far from the new
+  # cells), ten minutes in.
+  if {$attempt >= 2 && !$eco_reroute_all} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    set eco_reroute_all 1
+    dict set eco_counts rerouted_all $destroyed
+    puts "ECO: pins without access point in two attempts ([join [dict values $pins]]): wires of all $destroyed routed signal nets taken away"
+    global_route -congestion_iterations $iterations {*}$allow -congestion_report_file [stage_report ${output_stage}_congestion.rpt]
+    continue
   }
   # New cells beside the pin's cell move away with more padding, and
   # their nets are routed again too

@@ -34,8 +34,11 @@ set iterations [expr {[info exists route_congestion_iterations] ? $route_congest
 if {[info exists ::env(TRIAL_ITERATIONS)]} {
   set iterations $::env(TRIAL_ITERATIONS)
 }
+# Further options of global_route to try (TRIAL_ROUTE_OPTIONS), such as
+# -use_cugr for the router that assigns layers as it routes
+set options [expr {[info exists ::env(TRIAL_ROUTE_OPTIONS)] ? $::env(TRIAL_ROUTE_OPTIONS) : ""}]
 set report [file join $trial_dir congestion.rpt]
 set started [clock seconds]
-global_route -congestion_iterations $iterations -allow_congestion -congestion_report_file $report -verbose
+global_route -congestion_iterations $iterations -allow_congestion -congestion_report_file $report -verbose {*}$options
 puts "Trial route: $iterations congestion iterations in [expr {([clock seconds] - $started) / 60}] min"
 write_db [file join $trial_dir 3_place_routed.odb]

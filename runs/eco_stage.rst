@@ -453,3 +453,30 @@ Results on 1c7e8f9, read at the end of the session:
 - Slice, second round: a third pin without access point, ``rep_data[70]_reg/D``,
   at the third attempt; the run was at its fourth attempt at the end of the
   session.
+
+Rebuild on a new machine (266c116)
+----------------------------------
+
+The build folder was gone again, and every level was built from committed
+files. The combiner's second round splits no fanout since 266c116
+(``eco_split_later_rounds 0`` in its level script): the split there had
+put a buffer among four scan flops whose shorts no clean-up cleared. The
+slice's first round repairs to 20 ps (``eco_first_round_margin``), and a
+second pin without access point in an ECO route makes the stage lay every
+wire again from a new global route (``flow/scripts/eco.tcl``), which the
+slice's first round does anyway and which met no such pin.
+
+- Combiner: first round -0.014 ns setup and +0.007 ns hold extracted (from
+  +0.016 ns repaired; 6 setup and 53 hold cells, every wire laid again, 77
+  minutes), as on 5b91939. Second round: +0.023 ns after repair, 208 nets
+  routed again, the route clean at its fourth iteration (1,752, then 2, 2,
+  0 violations). ``make signoff-mce_combiner`` on it: SIGNOFF PASS, 27
+  checks (build/signoff/mce_combiner), with the figures of the 5b91939
+  sign-off unchanged in runs/signoff.csv: setup +0.0225 ns at SS, hold
+  +0.0080 ns at FF, port registers within 33.3 ps, clock slew 52.3 ps, IR
+  drop 0.52%, 0 DRC violations, power 52.1 mW.
+- Slice: detailed route clean (0 violations, setup -0.002 ns and hold
+  +0.001 ns on the global route's estimate), as in the two previous
+  rebuilds, but in 3 h 48 min on a loaded machine (the top's stages and the
+  combiner's rounds ran beside it). Its first round with the 20 ps margin
+  was started at 22:04 and had not ended when this record was written.

@@ -258,3 +258,79 @@ route stage would count the budgets from the routed tree's mean.
 Not run: the detailed route, the final stage and sign-off; the flat timing
 of the top with the partitions. The partitions' views are those of the
 global route pass named in the top's capacity record.
+
+Replica ports and the wire estimate ahead of the constraints
+-------------------------------------------------------------
+
+Session of 2026-12-22 on a new machine: every level built again from
+committed files (``make eco-mce_slice``, ``make eco-mce_combiner``, then
+``make place-mce_top`` and ``make groute-mce_top``, 6 threads at the top).
+
+Wire estimate before the constraints (266c116)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages after the tree now estimate wires from placement before they
+read the constraints at the top (``constraints_after_estimate``,
+``flow/scripts/after_place.tcl``), so ``at_mean_arrival`` picks its
+register on a tree with wires. On the floorplan of 13ace2e the global route
+stage then ended at setup -0.067 ns (TNS -3.3 ns), hold +0.008 ns, against
+-0.114 ns before. Its first route left 1,149 overflow (M6 1,066). The
+reference register still stood late after global route: 626.2 ps against
+the registers' mean of 576.5 ps at SS (was 66 to 86 ps after it), so the
+worst input paths (``req0_hdr[53]`` into ``u_slice0``, -0.067 ns) still pay
+about 50 ps that sign-off, which picks its register on extracted wires,
+does not charge.
+
+Where the M6 overflow lies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The guides of that database counted by gcell (0.57 um) and layer, outside
+the flow: the M6 demand over 9 guides a gcell summed to 1,381 in the
+gcell row along the north edge (y = 260.5 um), up to 30 guides a gcell at
+x = 131 to 162 and 430 to 462 um, all of them replica wires, and to 945 in
+the middle channel (requester completions). The replica ports had been
+left to ``place_pins`` inside the north slice's egress span, which packed
+the two links of each column onto every second track of 20 to 30 um on M5
+and M7 (``rep0``: M5 at 127.4 to 148.9 um, M7 at 130.0 to 160.2 um, M3 over
+the rest), while the slice's own 332 egress pins stand on M5 five tracks
+apart over 84 um. The router fanned them out on M6 in the last gcell row.
+
+A trial global route with the router that assigns layers as it routes
+(``TRIAL_ROUTE_OPTIONS=-use_cugr``, on the clocked database) ended with
+22,242 wire overflow in its own count and was not taken further.
+
+Runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow (M6)
+     - Setup, hold after repair (ns)
+   * - stage, ports as ``place_pins`` put them (floorplan of 13ace2e, 266c116 scripts)
+     - 1,149 (1,066), first route
+     - -0.067, +0.008
+   * - trial on the placement, both links of a column spread evenly over the span (266c116)
+     - 363 (345)
+     - (trial route only)
+   * - stage on that placement (266c116)
+     - 744 (695), first route, clock nets included
+     - -0.046, +0.006; port registers within 132.5 ps at SS
+   * - trial on the placement, the north slice's ports straight above its pins (8a70541)
+     - 240 (226)
+     - (trial route only; its floorplan failed the floorplan check, below)
+
+The stage on the spread ports counted its budgets from a register at
+647.6 ps against a mean of 575.6 ps; its worst paths are member completions
+and requests of ``u_slice2`` (``cpl2_data[17]``, ``req2_hdr[52]``,
+-0.046 ns). What is left on M6 there: the middle channel's west end, where
+the north-west slice's 332 requester completions run west on M4 and M6
+while M2 holds 4 to 5 of its 11 tracks a gcell (197 over), the replica
+ports at the ends of each span (about 200), and the east column's
+requester completion stage in the south margin (97).
+
+The floorplan of 8a70541 placed a constant replica port above a tied input
+of the slice (the constant bits share one tie net until the tie cells are
+repaired), and the floorplan check failed on 19 pin pairs under two tracks
+apart; the port now takes only a slice output. That floorplan's trial is in
+the run table of the next record.

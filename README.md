@@ -10,7 +10,7 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner on 5b91939's flow), after the ECO stage's second round repaired its setup on the routed wires (+0.0225 ns at SS); the present flow's second round does not yet reproduce that layout (a split buffer's site, Status). The slice was rebuilt with its clock gates sized after legalization and M5 straps at 2.7 um, and rebuilt again on a new machine with the first ECO round splitting long fanouts (d9283f9); it has not reached sign-off; its last sign-off (flow of 97b8eda) missed port register skew (53.5 ps against 47.15) and its IR-drop share (1.14% against 0.8%). The top has been placed, clocked and globally routed on the new links with planned repeaters: 1,178 overflow after 15 iterations, nearly all of it on M6, and setup -0.114 ns after the stage's repair; it has no detailed route or sign-off on them yet (Status, below).
+**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the present flow (266c116), rebuilt from committed files on a new machine: its second ECO round no longer splits fanouts and reproduces the layout first signed off on 5b91939's flow, with the same figures (setup +0.0225 ns at SS, hold +0.0080 ns at FF). The slice was rebuilt a third time (detailed route clean, as before); its first ECO round, now repaired to 20 ps, had not ended when this README was written, and it has not reached sign-off; its last sign-off (flow of 97b8eda) missed port register skew (53.5 ps against 47.15) and its IR-drop share (1.14% against 0.8%). The top's replica ports no longer stand packed at the north edge: its global route stage leaves 744 overflow (was 1,149 on the same scripts, 1,178 before them), 695 of it on M6, with setup -0.046 ns and hold +0.006 ns after repair; a trial route of the next floorplan (8a70541 with its fix) is at 240. The top has no detailed route or sign-off yet (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
@@ -35,7 +35,8 @@ the flow of 97b8eda (synthesis with `memory -nordff`, the ECO stage laying
 every wire again; its rebuild on this pass's flow has not reached
 sign-off), the
 combiner's from `build/signoff/mce_combiner` on the flow of 5b91939 (sized
-clock gates, the ECO stage's second round), and the
+clock gates, the ECO stage's second round) and again on 266c116, which gave
+the same figures, and the
 top's layout figures from its third pass with 256-bit links
 (`build/signoff/mce_top`). Every timing figure rests on the SRAM views,
 which are typical-only, so it is an estimate.
@@ -52,7 +53,7 @@ which are typical-only, so it is an estimate.
 | mutants, top draw | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor cannot occur: an entry is opened only when free) | `signoff --only mutants` on the tree of 7d03ce7 |
 | mutants, combiner draw | 85%, 70% in control | 29 of 30 (96.7%), 19 of 20, with the port-level bench (the survivor is a bank read that no output uses) | build/so_cbench on baa86c7 |
 | mutants, slice draw | 85%, 70% in control | 100%, 95% in control | build/signoff/mce_slice |
-| combiner setup at SS after routing | slack 0 | +0.0225 ns | build/signoff/mce_combiner (flow of 5b91939) |
+| combiner setup at SS after routing | slack 0 | +0.0225 ns | build/signoff/mce_combiner (flows of 5b91939 and 266c116, the same figures) |
 | combiner hold at FF after routing | slack 0 | +0.0080 ns | build/signoff/mce_combiner |
 | combiner port register skew, clock slew | 5% of the period (47.15 ps), 60 ps | 33.3 ps, 52.3 ps | build/signoff/mce_combiner |
 | combiner slew | 0.32 ns | no pin over | build/signoff/mce_combiner |
@@ -67,8 +68,8 @@ which are typical-only, so it is an estimate.
 | slice DRC, routing, LVS, equivalence, gate-level runs | clean, pass | pass; power 32.5 mW on the workload at TT | build/signoff/mce_slice |
 | slice registers against the RTL | pass | pass (no unpaired register since `memory -nordff`) | build/signoff/mce_slice |
 | top setup and hold after routing | slack 0 | third pass: -0.550 ns, hold -0.214 ns at SS | build/signoff/mce_top: **missed** |
-| top routing, DRC and LVS | clean | third pass: 28,760 router violations, 384 LVS shorts; new links: no detailed route yet (global route with 1,178 overflow and setup -0.114 ns, flow of 13ace2e) | build/signoff/mce_top: **missed** |
-| top regions | none above 75%, no global route overflow | every region at 67% or less; 1,178 overflow after 15 iterations (M6 1,144), 3 gcells in two dimensions (flow of 13ace2e) | runs/top_groute.rst: **missed** |
+| top routing, DRC and LVS | clean | third pass: 28,760 router violations, 384 LVS shorts; new links: no detailed route to its end yet (global route stage with 744 overflow and setup -0.046 ns, flow of 266c116) | build/signoff/mce_top: **missed** |
+| top regions | none above 75%, no global route overflow | every region at 72.5% or less (south margin at the east cut); 744 overflow after 15 iterations (M6 695) in the global route stage of 266c116, 240 (M6 226) in a trial route of the placement of 8a70541 | `scripts/top_cut.py` on build/mce_top/5_1_global_route.odb; runs/top_groute.rst: **missed** |
 | top static IR drop | 2.2% | third pass: 3.14% VDD, 14.37% VSS | build/so_power: **missed** |
 | slice outline | 3:2 at 44% | 157.032 x 106.110 um die (16,663 um2, at most 16,670); 43.2% placed, 47.1% at the final stage | build/signoff/mce_slice |
 | combiner outline | square at 52% | 114.8 x 114.8 um core; 52.1% placed, 56.4% at the final stage | build/signoff/mce_combiner |
@@ -80,6 +81,18 @@ which are typical-only, so it is an estimate.
 
 Landed in this pass, on main up to the commit of this README:
 
+- Session of 2026-12-22 (a new machine; every level built from committed
+  files): the combiner signed off again on the present flow, with its
+  second ECO round splitting no fanout (266c116, runs/eco_stage.rst); the
+  top's stages after the tree estimate wires before they read the
+  constraints (setup after the global route stage's repair -0.067 ns on the
+  old floorplan, was -0.114 ns); the replica ports spread over the north
+  slices' egress spans, which took the top's global route stage from 1,149
+  to 744 overflow (setup -0.046 ns, hold +0.006 ns), and the north slices'
+  ports straight above their pins, 240 in a trial route of the placement
+  (runs/top_groute.rst, Replica ports). A second pin without access point
+  in an ECO route now lays every wire again, as the corrected closing notes
+  advise; it has not been exercised yet.
 - `mce_combiner` is signed off: SIGNOFF PASS with 27 checks
   (build/signoff/mce_combiner, flow of 5b91939, recorded in
   runs/signoff.csv). Setup +0.0225 ns and hold +0.0080 ns at sign-off, IR
@@ -131,47 +144,44 @@ Open, each with its figure in signoff/pending or the record:
 
 - The slice: not signed off on this pass's flow yet. Its tree stage now
   ends with the port registers within 39.7 ps (was 59.2), and its grid has
-  M5 straps at 2.7 um. The build folder was lost with a change of machine
-  and every level was built again from committed files; the slice matched
-  its previous rebuild stage by stage. Its first ECO round now splits long
-  fanouts on paths within the repair margin (d9283f9): seven nets, the
-  `rsp_ready` fanout among them, took extracted setup from -0.043 ns to
-  +0.009 ns before its full reroute, and the round ended at -0.004 ns
-  (was -0.044 ns without the split). Its second round repaired to +0.013
-  ns, but its partial route stops on a pin without access point, each
+  M5 straps at 2.7 um. The build folder was lost with each of the last two
+  changes of machine; every rebuild from committed files matched the one
+  before it stage by stage, through a clean detailed route. On the previous
+  rebuild its first ECO round, splitting long fanouts on paths within the
+  repair margin (d9283f9), ended at -0.004 ns after its full reroute (was
+  -0.044 ns without the split), and its second round repaired to +0.013
+  ns, but its partial route stopped on a pin without access point, each
   attempt a different scan enable pin of the result queue's flops, far
-  from the new cells (runs/eco_stage.rst); the cause is not read yet.
-  The slice's last sign-off (flow of 97b8eda) missed port
+  from the new cells (runs/eco_stage.rst). Since 266c116 the first round
+  repairs to 20 ps, and a second such pin makes the round lay every wire
+  again; the first round on 266c116 had not ended when this README was
+  written. The slice's last sign-off (flow of 97b8eda) missed port
   register skew (53.5 ps against 47.15) and IR drop (1.14% against 0.8%);
   both rows stay in signoff/pending until the new layout is signed off.
-- The combiner's rebuild on the present flow does not reach its final
-  stage: its second round split nine fanouts (+0.019 ns before sizing),
-  but a split buffer was legalized between four scan flops, and two M2
-  shorts at its output pin stood through three clean-ups, also with the
-  clock leaf taken up (d9283f9, runs/eco_stage.rst). The signed-off
-  layout of 5b91939 stands as the combiner's sign-off. Since 1c7e8f9 a new
-  cell named in a standing marker is moved away with padding from the
-  second clean-up on; the buffer moved 0.3 um and the two shorts stood at
-  the same place, at a load of the split net among the scan flops
-  (runs/eco_stage.rst).
 - The top: placed, clocked and globally routed on the 128-bit links with
   repeaters at planned sites for the groups that cross a partition, the
   east column's requester completions in two halves, clock nets on M4 to
   M7 and the resets' test-bypass paths bounded as in shift mode in the
-  flow's own timing (aa48d32 to 13ace2e, runs/top_groute.rst). Its global
-  route ends at 1,178 overflow after 15 iterations, 1,144 of it on M6,
-  where long parallel buses stack in the margins and the middle channel
-  while M2 and M4 beside them stay half empty; the router gives the
-  partitions' bands about a third of their M6 tracks. Setup after the
-  stage's repair is -0.114 ns, hold +0.007 ns; the worst path counts from a
-  port-budget reference 66 to 86 ps after the registers' mean, since the
-  stage reads its constraints before its parasitics are estimated (reading
-  them again after the estimate, in the tree and global-route stages, is
-  the next change). The
-  detailed route was not started. The die is 522.72 x 261.36 um, since the
-  floorplan sizes its north margin from the M6 share that the route holds
-  back, now 0. The clock plan's slice figure (270.3 ps) still awaits the
-  rebuilt slice's final figure.
+  flow's own timing (aa48d32 to 13ace2e), then with its replica ports
+  spread over the north slices' egress spans and wires estimated before
+  the constraints are read (266c116, runs/top_groute.rst). Its global
+  route stage ends at 744 overflow after 15 iterations, 695 of it on M6:
+  the middle channel's west end, where the north-west slice's requester
+  completions run on M4 and M6 with M2 half used, the ends of the replica
+  spans, and the east column's requester completion stage in the south
+  margin. Every region of the region plan is at 72.5% or less. Setup after
+  the stage's repair is -0.046 ns, hold +0.006 ns; the constraints' reference
+  register still stands 72 ps after the registers' mean on the routed tree
+  (647.6 against 575.6 ps at SS), which sign-off, reading extracted wires,
+  does not charge. A trial route of the next floorplan, with the north
+  slices' replica ports straight above their pins, leaves 240 overflow
+  (M6 226); its first form failed the floorplan check (a constant port
+  placed above a tied input) and was corrected. A detailed route of the
+  266c116 global route was started outside make at the end of the session,
+  as a first look at how the router takes the remaining overflow; its
+  result is not in this README. The die is 522.72 x 261.36 um. The clock
+  plan's slice figure (270.3 ps) still awaits the rebuilt slice's final
+  figure.
 - The late changes: the first has not been through the layout flow since
   its rework (its previous run, on the slice's earlier base, missed setup by
   0.613 ns on the path that the rework removes). The second's route does

@@ -405,15 +405,16 @@ set_io_pin_constraint -pin_names [port_names cpl1_*] -region right:[expr {$cpl1_
 set_io_pin_constraint -pin_names [port_names cpl3_*] -region right:[expr {$cpl3_low - 1}]-[expr {$cpl3_high + 1}]
 # Each port on the north edge straight above the pin of partition inst
 # that it meets, on that pin's layer, so that its wire runs straight up the
-# margin. Returns the ports that meet no pin of inst: the constant bits,
-# which share a tie net until the tie cells are repaired.
+# margin. Returns the ports that meet no output of inst: the constant
+# bits, whose shared tie net reaches tied inputs of the partitions until
+# the tie cells are repaired.
 proc pins_above {names inst} {
   set left {}
   foreach name $names {
     set net [[$::block findBTerm $name] getNet]
     set placed 0
     foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst} {
+      if {[$iterm getInst] ne $inst || ![$iterm isOutputSignal]} {
         continue
       }
       set box [$iterm getBBox]

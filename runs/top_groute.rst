@@ -319,6 +319,9 @@ Runs:
    * - trial on the placement, the north slice's ports straight above its pins (8a70541)
      - 240 (226)
      - (trial route only; its floorplan failed the floorplan check, below)
+   * - the same, corrected to take the slice output (db34d23)
+     - 450 (M6 378, M4 72)
+     - (trial route only; the floorplan check passes)
 
 The stage on the spread ports counted its budgets from a register at
 647.6 ps against a mean of 575.6 ps; its worst paths are member completions
@@ -332,5 +335,9 @@ requester completion stage in the south margin (97).
 The floorplan of 8a70541 placed a constant replica port above a tied input
 of the slice (the constant bits share one tie net until the tie cells are
 repaired), and the floorplan check failed on 19 pin pairs under two tracks
-apart; the port now takes only a slice output. That floorplan's trial is in
-the run table of the next record.
+apart; corrected to take only a slice output (db34d23), the floorplan
+passed the check and its trial route left 450 overflow, more than the 363
+of the spread ports. The 240 had come from a floorplan whose constant ports
+stood elsewhere, and the two trials differ in their whole placement, so a
+single trial route moves by some hundreds with the pins; the spread ports,
+which carry the stage's figures above, stay in the floorplan.

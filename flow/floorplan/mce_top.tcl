@@ -403,51 +403,18 @@ set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] \
   -region left:[expr {$north_row + $band_top + 1}]-[expr {$die_height - $core_margin - 1}]
 set_io_pin_constraint -pin_names [port_names cpl1_*] -region right:[expr {$cpl1_low - 1}]-[expr {$cpl1_high + 1}]
 set_io_pin_constraint -pin_names [port_names cpl3_*] -region right:[expr {$cpl3_low - 1}]-[expr {$cpl3_high + 1}]
-# Each port on the north edge straight above the pin of partition inst
-# that it meets, on that pin's layer, so that its wire runs straight up the
-# margin. Returns the ports that meet no output of inst: the constant
-# bits, whose shared tie net reaches tied inputs of the partitions until
-# the tie cells are repaired.
-proc pins_above {names inst} {
-  set left {}
-  foreach name $names {
-    set net [[$::block findBTerm $name] getNet]
-    set placed 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst || ![$iterm isOutputSignal]} {
-        continue
-      }
-      set box [$iterm getBBox]
-      set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-      set width [expr {[$layer getWidth] / double($::dbu)}]
-      set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-      place_pin -pin_name $name -layer [$layer getName] -location [list $along $::die_height] \
-        -pin_size [list $width 0.256] -force_to_die_boundary
-      set placed 1
-      break
-    }
-    if {!$placed} {
-      lappend left $name
-    }
-  }
-  return $left
-}
-
 # Replica egress on the north edge above the north slice's own egress
-# pins: the north slice's straight above its pins (M5, five tracks apart;
-# its constant bits spread on M3), the south slice's, which crosses the
-# north slice on M7, spread evenly on M7 over the same span. Left to
-# place_pins, the two links of a column were packed onto every second track
-# of 20 to 30 um on M5 and M7, and the global route laid up to 30 guides a
-# gcell on M6 along the north edge to fan them out, the largest share of
-# its M6 overflow. Trial global routes of the placed top (15 iterations):
-# 363 overflow with both links spread, 240 with the north link straight up.
+# pins, each link spread evenly over that span: the north slice's on M3 and
+# M5, the south slice's, which crosses the north slice on M7, on M7. Left
+# to place_pins, the two links of a column were packed onto every second
+# track of 20 to 30 um on M5 and M7, and the global route laid up to 30
+# guides a gcell on M6 along the north edge to fan them out, the largest
+# share of its M6 overflow. Trial global routes of the placed top (15
+# iterations): 363 overflow with the links spread; 450 with the north
+# slice's ports straight above its pins on M5 instead (runs/top_groute.rst).
 foreach {north south slice} {rep0_* rep2_* u_slice0 rep1_* rep3_* u_slice1} {
   lassign [pin_span $partition($slice) rep_* x] low high
-  set constant [pins_above [port_names $north] $partition($slice)]
-  if {[llength $constant]} {
-    spread_pins $constant top [expr {$low - 1}] [expr {$high + 1}] {M3}
-  }
+  spread_pins [port_names $north] top [expr {$low - 1}] [expr {$high + 1}] {M3 M5}
   spread_pins [port_names $south] top [expr {$low - 1}] [expr {$high + 1}] {M7}
 }
 

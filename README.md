@@ -10,7 +10,7 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the present flow (266c116), rebuilt from committed files on a new machine: its second ECO round no longer splits fanouts and reproduces the layout first signed off on 5b91939's flow, with the same figures (setup +0.0225 ns at SS, hold +0.0080 ns at FF). The slice was rebuilt a third time (detailed route clean, as before); its first ECO round, now repaired to 20 ps, had not ended when this README was written, and it has not reached sign-off; its last sign-off (flow of 97b8eda) missed port register skew (53.5 ps against 47.15) and its IR-drop share (1.14% against 0.8%). The top's replica ports no longer stand packed at the north edge: its global route stage leaves 744 overflow (was 1,149 on the same scripts, 1,178 before them), 695 of it on M6, with setup -0.046 ns and hold +0.006 ns after repair; a trial route of the next floorplan (8a70541 with its fix) is at 240. The top has no detailed route or sign-off yet (Status, below).
+**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the present flow (266c116), rebuilt from committed files on a new machine: its second ECO round no longer splits fanouts and reproduces the layout first signed off on 5b91939's flow, with the same figures (setup +0.0225 ns at SS, hold +0.0080 ns at FF). The slice was rebuilt a third time (detailed route clean, as before); its first ECO round, now repaired to 20 ps, had not ended when this README was written, and it has not reached sign-off; its last sign-off (flow of 97b8eda) missed port register skew (53.5 ps against 47.15) and its IR-drop share (1.14% against 0.8%). The top's replica ports no longer stand packed at the north edge: its global route stage leaves 744 overflow (was 1,149 on the same scripts, 1,178 before them), 695 of it on M6, with setup -0.046 ns and hold +0.006 ns after repair. Ports straight above the slices' pins were tried and left 450 in a trial route, against 363 for the spread ports. The top has no detailed route or sign-off yet (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
@@ -69,7 +69,7 @@ which are typical-only, so it is an estimate.
 | slice registers against the RTL | pass | pass (no unpaired register since `memory -nordff`) | build/signoff/mce_slice |
 | top setup and hold after routing | slack 0 | third pass: -0.550 ns, hold -0.214 ns at SS | build/signoff/mce_top: **missed** |
 | top routing, DRC and LVS | clean | third pass: 28,760 router violations, 384 LVS shorts; new links: no detailed route to its end yet (global route stage with 744 overflow and setup -0.046 ns, flow of 266c116) | build/signoff/mce_top: **missed** |
-| top regions | none above 75%, no global route overflow | every region at 72.5% or less (south margin at the east cut); 744 overflow after 15 iterations (M6 695) in the global route stage of 266c116, 240 (M6 226) in a trial route of the placement of 8a70541 | `scripts/top_cut.py` on build/mce_top/5_1_global_route.odb; runs/top_groute.rst: **missed** |
+| top regions | none above 75%, no global route overflow | every region at 72.5% or less (south margin at the east cut); 744 overflow after 15 iterations (M6 695) in the global route stage of 266c116 | `scripts/top_cut.py` on build/mce_top/5_1_global_route.odb; runs/top_groute.rst: **missed** |
 | top static IR drop | 2.2% | third pass: 3.14% VDD, 14.37% VSS | build/so_power: **missed** |
 | slice outline | 3:2 at 44% | 157.032 x 106.110 um die (16,663 um2, at most 16,670); 43.2% placed, 47.1% at the final stage | build/signoff/mce_slice |
 | combiner outline | square at 52% | 114.8 x 114.8 um core; 52.1% placed, 56.4% at the final stage | build/signoff/mce_combiner |
@@ -88,9 +88,10 @@ Landed in this pass, on main up to the commit of this README:
   constraints (setup after the global route stage's repair -0.067 ns on the
   old floorplan, was -0.114 ns); the replica ports spread over the north
   slices' egress spans, which took the top's global route stage from 1,149
-  to 744 overflow (setup -0.046 ns, hold +0.006 ns), and the north slices'
-  ports straight above their pins, 240 in a trial route of the placement
-  (runs/top_groute.rst, Replica ports). A second pin without access point
+  to 744 overflow (setup -0.046 ns, hold +0.006 ns); the north slices'
+  ports straight above their pins were tried and taken out again (450 in
+  a trial route of the placement, against 363 for the spread ports,
+  runs/top_groute.rst, Replica ports). A second pin without access point
   in an ECO route now lays every wire again, as the corrected closing notes
   advise; it has not been exercised yet.
 - `mce_combiner` is signed off: SIGNOFF PASS with 27 checks
@@ -173,10 +174,10 @@ Open, each with its figure in signoff/pending or the record:
   the stage's repair is -0.046 ns, hold +0.006 ns; the constraints' reference
   register still stands 72 ps after the registers' mean on the routed tree
   (647.6 against 575.6 ps at SS), which sign-off, reading extracted wires,
-  does not charge. A trial route of the next floorplan, with the north
-  slices' replica ports straight above their pins, leaves 240 overflow
-  (M6 226); its first form failed the floorplan check (a constant port
-  placed above a tied input) and was corrected. A detailed route of the
+  does not charge. The north slices' replica ports straight above their
+  pins left 450 overflow in a trial route (363 spread), so the floorplan
+  keeps them spread; one trial route moves by some hundreds with the
+  pins. A detailed route of the
   266c116 global route was started outside make at the end of the session,
   as a first look at how the router takes the remaining overflow; its
   result is not in this README. The die is 522.72 x 261.36 um. The clock

@@ -138,8 +138,9 @@ Landed in this pass, on main up to the commit of this README:
   router's markers routed again, three times at most (975d5c9).
 
 CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of 0f75835,
-6c4c374, d6e565d, 3ebdecd and f6417f7 with an empty HOME (`ci: 8 passed, 0 failed`); later
-commits change only this README and a run record.
+6c4c374, d6e565d, 3ebdecd, f6417f7 and db34d23 with an empty HOME (`ci: 8
+passed, 0 failed`); later commits change the top's floorplan script, which
+CI does not run, this README and run records.
 
 Open, each with its figure in signoff/pending or the record:
 

@@ -341,3 +341,17 @@ of the spread ports. The 240 had come from a floorplan whose constant ports
 stood elsewhere, and the two trials differ in their whole placement, so a
 single trial route moves by some hundreds with the pins; the spread ports,
 which carry the stage's figures above, stay in the floorplan.
+
+Detailed route, a first look
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route of the spread ports (744 overflow) was given to the
+detailed router outside make (``flow/scripts/detail_route.tcl`` on
+build/mce_top, 6 threads, started 22:07 on a loaded machine), against the
+rule of starting detailed routes only without overflow, to see how the
+router takes what is left. Its first iteration ended with 11,413
+violations after 58 minutes (the third pass's top stood at 28,760 after two
+iterations on 23,869 overflow); the second stood at 9,008 at 30% when this
+record was written, and the run ended with the session. The violations
+were not read by kind; the router's report is written every tenth
+iteration.

@@ -138,9 +138,9 @@ Landed in this pass, on main up to the commit of this README:
   router's markers routed again, three times at most (975d5c9).
 
 CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of 0f75835,
-6c4c374, d6e565d, 3ebdecd, f6417f7 and db34d23 with an empty HOME (`ci: 8
-passed, 0 failed`); later commits change the top's floorplan script, which
-CI does not run, this README and run records.
+6c4c374, d6e565d, 3ebdecd, f6417f7, db34d23 and 3d82ee4 with an empty HOME
+(`ci: 8 passed, 0 failed`); later commits change only this README and run
+records.
 
 Open, each with its figure in signoff/pending or the record:
 
@@ -180,8 +180,9 @@ Open, each with its figure in signoff/pending or the record:
   keeps them spread; one trial route moves by some hundreds with the
   pins. A detailed route of the
   266c116 global route was started outside make at the end of the session,
-  as a first look at how the router takes the remaining overflow; its
-  result is not in this README. The die is 522.72 x 261.36 um. The clock
+  as a first look at how the router takes the remaining overflow: 11,413
+  violations after its first iteration (58 minutes), 9,008 at 30% of its
+  second when the session ended (runs/top_groute.rst). The die is 522.72 x 261.36 um. The clock
   plan's slice figure (270.3 ps) still awaits the rebuilt slice's final
   figure.
 - The late changes: the first has not been through the layout flow since

@@ -479,4 +479,9 @@ slice's first round does anyway and which met no such pin.
   +0.001 ns on the global route's estimate), as in the two previous
   rebuilds, but in 3 h 48 min on a loaded machine (the top's stages and the
   combiner's rounds ran beside it). Its first round with the 20 ps margin
-  was started at 22:04 and had not ended when this record was written.
+  started at 22:04: extracted setup -0.043 ns and hold -0.002 ns before
+  repair, 19 nets split (7 with the 10 ps margin), -0.026 ns after the
+  split and only +0.004 ns after sizing (+0.009 ns with the 10 ps margin),
+  hold +0.008 ns; 0 of 31,683 placed cells moved. Its full reroute stood
+  at 17,090 violations after the first iteration and had not ended when
+  the session ended. The wider margin bought no slack before the reroute.

@@ -355,3 +355,49 @@ iterations on 23,869 overflow); the second stood at 9,008 at 30% when this
 record was written, and the run ended with the session. The violations
 were not read by kind; the router's report is written every tenth
 iteration.
+
+Repeaters for the west column's requester completions
+-----------------------------------------------------
+
+Session of 2026-12-23, on the same machine (the build folder kept). Trial
+routes (``flow/scripts/trial_route.tcl``, 15 iterations, 6 threads) of the
+placed top in a scratch build folder, from the floorplan on, with the
+committed scripts and the partition views of the previous session.
+
+The guides of the 744-overflow stage (266c116) counted by gcell and layer,
+as above: the largest excess over 9 M6 guides a gcell lay at the middle
+channel's west end, x 53 to 80 um, y 121 to 131 um: 1,421 and 764 guides of
+``rsp0``, about 450 over. The north-west slice's 332 requester completion
+pins stand on M5 on its south edge (x 75.8 to 107.6 um), the ports on M4
+and M6 on the west edge (y 91.5 to 133.2 um); from an M5 pin to an M4 or M6
+port the run along the channel costs the fewest vias on M4 or M6, so the
+router left M2 in the channel with 4 or 5 of its 11 tracks a gcell.
+
+Each wire of ``rsp0`` and ``rsp2`` now has a repeater in the west margin
+where the middle channel (``rsp0``) or the south margin (``rsp2``) meets it
+(``flow/scripts/floorplan_top.tcl``, 275 wires each, one box each). From an
+M5 pin to a cell pin on M1, M2 costs no more vias than M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (floorplan of 266c116 otherwise)
+     - Overflow (M6)
+   * - replica ports spread, as in the stage of 744 (previous session)
+     - 363 (345)
+   * - the same with the ``rsp0`` and ``rsp2`` repeaters
+     - 57 (56), M4 1
+   * - and the replica ports over the 34 um of the slices' wired pins
+       instead of the 84 um span of all their replica pins (not kept)
+     - 1,152 (1,151)
+
+The last row: of a slice's 332 replica pins the 321 that carry a wire stand
+two M5 tracks apart over 34 um (x 128.3 to 161.8 um in ``u_slice0``), and
+the ports spread over the 84 um span stood up to 46 um east of their pins.
+Gathered over the wired span, the ports of both links of a column stood
+about nine to a gcell, and the excess moved to the north edge's gcell row
+and to the row where the south slice's replica wires leave its north edge
+(1,324 and 1,069 guides of ``rep`` over 9 at x 120 to 160 um). The spread
+ports stay. What is left of the trial's excess: the replica spans' west
+ends at the north edge, and the east column's requester completions where
+they leave ``u_slice3`` into the south margin (x 361 to 399 um).

@@ -430,6 +430,22 @@ place_repeaters cpl2 "" cpl2_* u_slice2 [list \
   [list [expr {$west_high + 10}] [expr {$south_y + 41}] [expr {$west_high + 24}] [expr {$south_y + 69}]]] {} \
   $repeater_master
 
+# Requester completions of the west column: one repeater for each wire in
+# the west margin where the middle channel (u_slice0) or the south margin
+# (u_slice2) meets it. Between a slice's M5 pins and the M4 and M6 ports the
+# global router laid the channel's run on M4 and M6, which cost the fewest
+# vias, and left M2 with 4 or 5 of its 11 tracks a gcell: 1,421 guides of
+# rsp0 on M6 over 9 a gcell at the channel's west end (x 53 to 80 um), the
+# largest share of the stage's M6 overflow (runs/top_groute.rst). From an M5
+# pin to a cell pin M2 costs no more vias than M4.
+set channel_rsp_low [expr {$north_y - $channel_width + $macro_halo_y + 0.3}]
+place_repeaters rsp0 u_slice0 rsp_* "" [list \
+  [list [expr {$west_margin_high - 22}] $channel_rsp_low $west_margin_high [expr {$north_y - $macro_halo_y - 0.3}]]] {} \
+  $repeater_master
+place_repeaters rsp2 u_slice2 rsp_* "" [list \
+  [list [expr {$west_margin_high - 16}] [expr {$core_margin + 0.3}] $west_margin_high $south_high]] {} \
+  $repeater_master
+
 global_connect
 
 # Supply check: every supply pin on a net, and each net in one piece

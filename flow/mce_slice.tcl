@@ -25,6 +25,12 @@ set max_route_layer M6
 # fed over the M1 and M2 rails from straps up to 2.7 um away
 set m5_strap_pitch 2.7
 
+# Clock tree: a gate whose port registers all come more than this before
+# the mean at SS takes delay buffers in front of its clock pin (cts.tcl): a
+# response output gate came 34 ps early and its registers held the worst
+# setup paths, from rsp_ready
+set port_gate_early_ps 12
+
 # Placement
 set place_density 0.55
 

@@ -81,3 +81,30 @@ tree's cells locked (``legalize_around_tree`` in
 it does not add or resize. The combiner's tree stage sized no gate (its
 port registers within 18.1 ps). The slice's figure after routing and
 sign-off on this flow is in the run table once its run ends.
+
+Early gated branches (session of 2026-12-23)
+--------------------------------------------
+
+The slice's rebuild of the previous session came out of its detailed route
+with setup -0.043 ns extracted, every failing path from ``rsp_ready`` into
+the response output registers (``rsp_data[204]_reg``). A rebuild with a
+fanout limit of 32 in the slice's flow constraints (not kept) left the same
+paths at -0.033 ns at global route, with the select behind a ``BUFx5`` of 25
+loads and 119 ps of wire after it. The registers' clocks, read on that
+global route's estimate: the eight response output gates' registers stood
+at -36.5 to -31.7 ps (bits 64 to 95, the failing ones) and -9.7 to +19.2 ps
+(the other seven) from the mean of 311.0 ps at SS.
+
+The tree stage now gives a gate whose port registers all come more than
+``port_gate_early_ps`` before the mean at SS a ``BUFx2`` in front of its
+clock pin, up to four rounds (``flow/scripts/cts.tcl``; the slice sets 12
+ps). On the same placement (the fanout-limited one) the stage added 6
+buffers in one round and the port registers stood within 28.2 ps of the
+mean before repair, against 36.3 ps without them. On the rebuild without
+the fanout limit it added 5 (``u_track.u_ingress_gate`` at -27.8 ps,
+``u_track.g_link_beats.u_out_gate`` at -22.2 ps and three emitter ingress
+gates at -12.8 to -14.1 ps); that tree stage ended at 37.0 ps before repair,
+and its global route at 45.4 ps (the emitter's slot 3, late, as in the
+slice's last sign-off), setup -0.015 ns (``req_hdr[53]`` to
+``req_ready_reg``; ``rsp_ready`` paths -0.0138 ns and less) and hold
+-0.011 ns.

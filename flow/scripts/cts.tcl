@@ -324,6 +324,63 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   detailed_placement
 }
+
+# Early gated branches. A level may set port_gate_early_ps: a clock gate
+# whose port registers all come more than that before the mean at SS takes
+# a delay buffer in front of its clock pin, up to four, so that the branch
+# moves toward the mean. On the slice the response output gate of bits 64
+# to 95 came 31.7 to 36.5 ps before the mean (the other seven -9.7 to +19.2
+# ps), and its registers, whose data select comes from rsp_ready, held the
+# worst setup paths at global route (-0.033 ns, runs/eco_stage.rst).
+if {[info exists port_gate_early_ps]} {
+  set delay_master BUFx2_ASAP7_75t_L
+  set dbu [$block getDbUnitsPerMicron]
+  set delayed_total 0
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set registers [port_registers]
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means ss]
+    set latest {}
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![dict exists $registers [$inst getName]]} {
+        continue
+      }
+      set gate [clock_gate_above $inst]
+      if {$gate eq ""} {
+        continue
+      }
+      set offset [expr {([dict get $corners ss] - $mean) * 1e12}]
+      set key [$gate getName]
+      if {![dict exists $latest $key] || $offset > [dict get $latest $key]} {
+        dict set latest $key $offset
+      }
+    }
+    set delayed 0
+    dict for {gate_name offset} $latest {
+      if {$offset >= -$port_gate_early_ps} {
+        continue
+      }
+      set gate [$block findInst $gate_name]
+      set clock_pin [$gate findITerm CLK]
+      lassign [$gate getLocation] x y
+      set buffer_name clkearly_[regsub -all {[^A-Za-z0-9]+} $gate_name _]_$round
+      insert_buffer -buffer_cell $delay_master -net [[$clock_pin getNet] getName] -load_pins [list $gate_name/CLK] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
+      [[$gate findITerm CLK] getNet] setSigType CLOCK
+      puts [format "Clock gate %s: port registers at most %.1f ps after the mean at SS, delay buffer %d" \
+        $gate_name $offset $round]
+      incr delayed
+    }
+    incr delayed_total $delayed
+    if {!$delayed} {
+      break
+    }
+    detailed_placement
+  }
+  puts "Early gated branches: $delayed_total delay buffers"
+}
 write_db [file join $build_dir 4_1_cts_tree.odb]
 
 estimate_parasitics -placement

@@ -677,6 +677,50 @@ proc marker_new_cells {report new_names} {
   return $found
 }
 
+# Signal nets of every cell within reach (um) of a marker of the router's
+# report, but clock nets and nets of more than 32 pins, which stay as laid
+proc marker_cell_nets {report reach} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set boxes {}
+  foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {round(($x0 - $reach) * $unit)}] [expr {round(($y0 - $reach) * $unit)}] \
+      [expr {round(($x1 + $reach) * $unit)}] [expr {round(($y1 + $reach) * $unit)}]]
+  }
+  set nets {}
+  if {![llength $boxes]} {
+    return $nets
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach marker $boxes {
+      lassign $marker mx0 my0 mx1 my1
+      if {[$box xMin] < $mx1 && [$box xMax] > $mx0 && [$box yMin] < $my1 && [$box yMax] > $my0} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} &&
+          [llength [$net getITerms]] + [llength [$net getBTerms]] <= 32} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 set extra 0
 set cleanups 0
 for {set attempt 1} {1} {incr attempt} {
@@ -710,6 +754,23 @@ for {set attempt 1} {1} {incr attempt} {
         incr taken
         incr extra
       }
+    }
+    # From the second clean-up on, the signal nets of every cell within 1.5
+    # um of a marker go too: on the second late change's combiner the nets
+    # that the markers named stood in violation at the same places after
+    # each of three clean-ups of those nets alone, between wires that the
+    # router had kept around them
+    if {$cleanups >= 2} {
+      set around 0
+      foreach net [marker_cell_nets [stage_report ${output_stage}_drc.rpt] 1.5] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr taken
+          incr extra
+          incr around
+        }
+      }
+      puts "ECO: $around nets of the cells around the markers routed again"
     }
     # From the second clean-up on, a new cell within a micron of a marker
     # moves away with three sites of padding, the others locked, and its

@@ -401,3 +401,42 @@ and to the row where the south slice's replica wires leave its north edge
 ports stay. What is left of the trial's excess: the replica spans' west
 ends at the north edge, and the east column's requester completions where
 they leave ``u_slice3`` into the south margin (x 361 to 399 um).
+
+The global route stage with the repeaters (c116503)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make groute-mce_top VIEWS_PREBUILT=1`` on c116503 (6 threads; the slice
+views rebuilt from the slice's global route database of the same session,
+same pins), floorplan 00:44, tree stage 00:56 to 01:39, global route stage
+01:39 to 02:02:
+
+.. code-block:: text
+
+   Layer  Resource  Demand  Usage (%)  Max H / Max V / Total Overflow
+   M6     1809896   298892  16.51%     3 / 0 / 61
+   Total  11210055  2202985 19.65%     3 / 0 / 61
+   Repair round 1: setup WNS -36.5 ps, hold WNS 8.0 ps
+   setup_wns_ns -0.037   hold_wns_ns 0.008   setup_tns_ns -2.023
+   clock_ss "mean 556.2 ps, 2325 port registers within 74.2 ps"
+
+Overflow 61, all of it M6 (744 on 266c116), setup -0.037 ns and hold
++0.008 ns after repair (-0.046 and +0.006). ``scripts/top_cut.py`` on the
+database: every region at 72.6% or less (the south margin at the east
+column's west edge), PASS. The router's congestion report lists 12 gcells,
+all at the east column's west edge: the south margin under ``u_slice3``'s
+west end (x 359 to 381 um, y 7 to 17 um) and four gcells at x 369 to 372
+um, y 108 um. ``runs/mce_top_congestion.png`` (``scripts/congestion_map.py``
+on this database) shades each gcell by its busiest layer's guides against
+tracks: red remains along the middle channel under ``u_slice0`` (M6, the
+north-west slice's links and replica wires of the south slice leaving its
+north edge), at the replica spans' ends on the north edge, and in the south
+margin under ``u_slice3``.
+
+There the south margin carries the member completions of the south-west
+slice (278 wires from the east edge), the south-east slice's links and
+results (277) and its requester completions (275), about 830 wires in
+15.4 um; the region plan sends the requester completions through the
+slice's M6 band instead, but the router takes the margin. The next
+attempt: the requester completions' first repeaters beside ``u_slice3``'s
+west edge at the band's height, so that the band is the shorter way.
+Not run: the detailed route (the stage left overflow).

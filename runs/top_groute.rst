@@ -440,3 +440,12 @@ slice's M6 band instead, but the router takes the margin. The next
 attempt: the requester completions' first repeaters beside ``u_slice3``'s
 west edge at the band's height, so that the band is the shorter way.
 Not run: the detailed route (the stage left overflow).
+
+That attempt, as a trial (4 threads, in a scratch folder, the views of
+this session): the first of three repeaters of each ``rsp3`` wire beside
+``u_slice3``'s west edge (x 350 to 358 um, y 19 to 49 um), the wire across
+``u_slice2``'s band kept as before. The trial left 130 overflow (M6 111,
+M4 9) against 57 without it, and the guides of ``rsp3`` still ran through
+the south margin under the slice's west end (411 guides over 9 a gcell at
+x 361 to 398 um, y 11 to 15 um): the router does not take the band for
+them even when it is the shorter way. Not kept.

@@ -449,3 +449,11 @@ M4 9) against 57 without it, and the guides of ``rsp3`` still ran through
 the south margin under the slice's west end (411 guides over 9 a gcell at
 x 361 to 398 um, y 11 to 15 um): the router does not take the band for
 them even when it is the shorter way. Not kept.
+
+A second trial put the first of the three ``rsp3`` repeaters in the south
+margin west of ``u_slice3`` (x 330 to 358 um, y 1.4 to 14 um), so that the
+run from the slice's M5 pins might use M2, as for ``rsp0`` and ``rsp2``: 84
+overflow (M6 82) against 57. Not kept either. Three attempts on what the
+stage leaves were tried this session (the replica ports over the wired
+span, and these two), each worse than the floorplan of c116503, whose
+stage (61 overflow) stands as the best figure.

@@ -10,7 +10,7 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the present flow (266c116), rebuilt from committed files on a new machine: its second ECO round no longer splits fanouts and reproduces the layout first signed off on 5b91939's flow, with the same figures (setup +0.0225 ns at SS, hold +0.0080 ns at FF). The slice was rebuilt a third time (detailed route clean, as before); its first ECO round, now repaired to 20 ps, had not ended when this README was written, and it has not reached sign-off; its last sign-off (flow of 97b8eda) missed port register skew (53.5 ps against 47.15) and its IR-drop share (1.14% against 0.8%). The top's replica ports no longer stand packed at the north edge: its global route stage leaves 744 overflow (was 1,149 on the same scripts, 1,178 before them), 695 of it on M6, with setup -0.046 ns and hold +0.006 ns after repair. Ports straight above the slices' pins were tried and left 450 in a trial route, against 363 for the spread ports. The top has no detailed route or sign-off yet (Status, below).
+**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the flow of 266c116, with the figures first signed off on 5b91939 (setup +0.0225 ns at SS, hold +0.0080 ns at FF); the tree and ECO scripts have changed since (a step that only the slice turns on, and a clean-up that a route without standing markers never reaches), and the combiner has not been rebuilt on them. The top's global route stage now leaves 61 overflow (was 744), all of it M6 at the east column's west edge, with setup -0.037 ns and hold +0.008 ns after repair, since each requester completion wire of the west column has a repeater where its channel meets the west margin (c116503); three further attempts at the rest, each tried as a trial route, did worse and were dropped. Its detailed route was started on that global route at the end of the session, the remaining overflow having withstood those attempts. The slice's rebuild with delay buffers ahead of its early clock gates (70d0610) has not finished its detailed route, and neither the slice nor the top has been signed off on this pass's flow (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
@@ -68,8 +68,8 @@ which are typical-only, so it is an estimate.
 | slice DRC, routing, LVS, equivalence, gate-level runs | clean, pass | pass; power 32.5 mW on the workload at TT | build/signoff/mce_slice |
 | slice registers against the RTL | pass | pass (no unpaired register since `memory -nordff`) | build/signoff/mce_slice |
 | top setup and hold after routing | slack 0 | third pass: -0.550 ns, hold -0.214 ns at SS | build/signoff/mce_top: **missed** |
-| top routing, DRC and LVS | clean | third pass: 28,760 router violations, 384 LVS shorts; new links: no detailed route to its end yet (global route stage with 744 overflow and setup -0.046 ns, flow of 266c116) | build/signoff/mce_top: **missed** |
-| top regions | none above 75%, no global route overflow | every region at 72.5% or less (south margin at the east cut); 744 overflow after 15 iterations (M6 695) in the global route stage of 266c116 | `scripts/top_cut.py` on build/mce_top/5_1_global_route.odb; runs/top_groute.rst: **missed** |
+| top routing, DRC and LVS | clean | third pass: 28,760 router violations, 384 LVS shorts; new links: no detailed route to its end yet (global route stage with 61 overflow, setup -0.037 ns and hold +0.008 ns, flow of c116503) | build/signoff/mce_top: **missed** |
+| top regions | none above 75%, no global route overflow | every region at 72.6% or less (south margin at the east cut); 61 overflow after 15 iterations (all M6, 12 gcells at the east column's west edge) in the global route stage of c116503 (744 on 266c116) | `scripts/top_cut.py` on build/mce_top/5_1_global_route.odb; runs/top_groute.rst: **missed** |
 | top static IR drop | 2.2% | third pass: 3.14% VDD, 14.37% VSS | build/so_power: **missed** |
 | slice outline | 3:2 at 44% | 157.032 x 106.110 um die (16,663 um2, at most 16,670); 43.2% placed, 47.1% at the final stage | build/signoff/mce_slice |
 | combiner outline | square at 52% | 114.8 x 114.8 um core; 52.1% placed, 56.4% at the final stage | build/signoff/mce_combiner |
@@ -81,6 +81,26 @@ which are typical-only, so it is an estimate.
 
 Landed in this pass, on main up to the commit of this README:
 
+- Session of 2026-12-23 (the same machine, the build folder kept): each
+  requester completion wire of the west column has a repeater in the west
+  margin where its channel meets it (c116503), which took the top's global
+  route stage from 744 to 61 overflow (trial routes: 363 to 57), setup
+  -0.037 ns and hold +0.008 ns after repair (runs/top_groute.rst,
+  Repeaters for the west column's requester completions). Three attempts
+  at the rest were tried as trial routes and dropped: the replica ports
+  over the slices' wired pins only (1,152), and the east column's
+  requester completions with first repeaters beside `u_slice3` at its
+  band's height (130) or in the south margin (84). The tree stage gives a
+  clock gate whose port registers all come early a delay buffer at its
+  clock pin (70d0610, slice only): the slice's response output gate of
+  bits 64 to 95 had stood 34 ps before the mean, with the worst setup paths
+  from `rsp_ready` (runs/port_skew.rst). A fanout limit in the slice's
+  constraints was tried for the same paths and dropped (-0.033 ns at global
+  route). The ECO stage routes again the nets of every cell around a
+  standing marker from its second clean-up on (8b50ca0), and carries up to
+  10 overflow of its incremental global route into the detailed route
+  (baf6a7f). The congestion picture shades each gcell by its busiest
+  layer's guides against tracks (4432b8a).
 - Session of 2026-12-22 (a new machine; every level built from committed
   files): the combiner signed off again on the present flow, with its
   second ECO round splitting no fanout (266c116, runs/eco_stage.rst); the
@@ -144,47 +164,41 @@ records.
 
 Open, each with its figure in signoff/pending or the record:
 
-- The slice: not signed off on this pass's flow yet. Its tree stage now
-  ends with the port registers within 39.7 ps (was 59.2), and its grid has
-  M5 straps at 2.7 um. The build folder was lost with each of the last two
-  changes of machine; every rebuild from committed files matched the one
-  before it stage by stage, through a clean detailed route. On the previous
-  rebuild its first ECO round, splitting long fanouts on paths within the
-  repair margin (d9283f9), ended at -0.004 ns after its full reroute (was
-  -0.044 ns without the split), and its second round repaired to +0.013
-  ns, but its partial route stopped on a pin without access point, each
-  attempt a different scan enable pin of the result queue's flops, far
-  from the new cells (runs/eco_stage.rst). Since 266c116 the first round
-  repairs to 20 ps, and a second such pin makes the round lay every wire
-  again; the first round on 266c116 had not ended when this README was
-  written. The slice's last sign-off (flow of 97b8eda) missed port
-  register skew (53.5 ps against 47.15) and IR drop (1.14% against 0.8%);
-  both rows stay in signoff/pending until the new layout is signed off.
+- The slice: not signed off on this pass's flow yet. Rebuilt this session
+  with the early clock gates delayed (70d0610): five gates took a delay
+  buffer, its global route stage ended at setup -0.015 ns (`req_hdr[53]`
+  to `req_ready_reg`; the `rsp_ready` paths -0.0138 ns and less) and hold
+  -0.011 ns, port registers within 45.4 ps of the mean at SS (the emitter's
+  slot 3 late), and its detailed route converged to 0 violations in 3 h
+  27 min on a loaded machine (14 violations stood from its seventh to its
+  eighth iteration). Its first ECO round stopped on 2 overflow of the
+  incremental global route (GRT-0116); since baf6a7f the detailed route
+  takes up to 10, and the round was started again at 04:24. The previous
+  rebuild's first round ended at -0.004 ns after its full reroute and its
+  second round's partial route stopped on pins without access point
+  (runs/eco_stage.rst). The slice's last sign-off (flow of 97b8eda) missed
+  port register skew (53.5 ps against 47.15) and IR drop (1.14% against
+  0.8%); both rows stay in signoff/pending until a new layout is signed
+  off.
 - The top: placed, clocked and globally routed on the 128-bit links with
   repeaters at planned sites for the groups that cross a partition, the
   east column's requester completions in two halves, clock nets on M4 to
-  M7 and the resets' test-bypass paths bounded as in shift mode in the
-  flow's own timing (aa48d32 to 13ace2e), then with its replica ports
-  spread over the north slices' egress spans and wires estimated before
-  the constraints are read (266c116, runs/top_groute.rst). Its global
-  route stage ends at 744 overflow after 15 iterations, 695 of it on M6:
-  the middle channel's west end, where the north-west slice's requester
-  completions run on M4 and M6 with M2 half used, the ends of the replica
-  spans, and the east column's requester completion stage in the south
-  margin. Every region of the region plan is at 72.5% or less. Setup after
-  the stage's repair is -0.046 ns, hold +0.006 ns; the constraints' reference
-  register still stands 72 ps after the registers' mean on the routed tree
-  (647.6 against 575.6 ps at SS), which sign-off, reading extracted wires,
-  does not charge. The north slices' replica ports straight above their
-  pins left 450 overflow in a trial route (363 spread), so the floorplan
-  keeps them spread; one trial route moves by some hundreds with the
-  pins. A detailed route of the
-  266c116 global route was started outside make at the end of the session,
-  as a first look at how the router takes the remaining overflow: 11,413
-  violations after its first iteration (58 minutes), 9,008 at 30% of its
-  second when the session ended (runs/top_groute.rst). The die is 522.72 x 261.36 um. The clock
-  plan's slice figure (270.3 ps) still awaits the rebuilt slice's final
-  figure.
+  M7, wires estimated before the constraints are read (266c116), and a
+  repeater for each requester completion wire of the west column
+  (c116503). Its global route stage ends at 61 overflow after 15
+  iterations, all of it M6, the router's reported gcells all at the east
+  column's west edge, where the south margin carries the south-west
+  slice's member completions, the south-east slice's links and its
+  requester completions, about 830 wires in 15.4 um; every region of the
+  region plan is at 72.6% or less. Setup after the stage's repair is
+  -0.037 ns, hold +0.008 ns, port registers within 74.2 ps of the mean at
+  SS. Three attempts at the remaining overflow did worse in trial routes
+  (runs/top_groute.rst). A detailed route of that global route was started
+  at 04:12 and stopped at 20% of its first iteration (1,887 violations) to
+  leave the cores to the slice's and the second late change's ECO runs; the
+  top has no detailed route or sign-off on the new links. The die is
+  522.72 x 261.36 um. The clock plan's slice figure (270.3 ps) still awaits
+  a rebuilt slice's final figure.
 - The late changes: the first has not been through the layout flow since
   its rework (its previous run, on the slice's earlier base, missed setup by
   0.613 ns on the path that the rework removes). The second's route does

@@ -804,6 +804,43 @@ the detailed router's.
      - 119.124 x 119.070
      - not reported
      - not reported
+   * - ``mce_top``
+     - c116503: repeaters for ``rsp0`` and ``rsp2`` in the west margin
+       (top_groute.rst), ``make groute-mce_top VIEWS_PREBUILT=1``
+     - global route stage
+     - -0.037
+     - -2.023
+     - +0.008
+     - 61 (M6)
+     - not run
+     - 522.72 x 261.36
+     - 3,078.1
+     - 62.2%
+   * - ``mce_slice``
+     - 70d0610: early clock gates delayed (port_skew.rst), synthesis to
+       detailed route
+     - detailed route, 0 violations; ECO round stopped on 2 M2 overflow
+       (eco_stage.rst)
+     - -0.015 (global route estimate)
+     - -0.127
+     - -0.011
+     - 0
+     - 0
+     - 157.032 x 106.110
+     - not read
+     - not read
+   * - ``mce_combiner``
+     - second late change, base wires kept, clean-ups with the nets of the
+       cells around the markers (8b50ca0)
+     - ECO route at 71 violations after the second clean-up
+     - +0.023 after repair
+     - not reported
+     - +0.008 after repair
+     - 0
+     - 71
+     - 119.124 x 119.070
+     - not reported
+     - not reported
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair
@@ -868,5 +905,7 @@ hatched in orange, pins in red. ``mce_slice_route.png`` and
 links (``make image-route-LEVEL``), drawn with the supply nets hidden, so the
 M6 bands that the top keeps show as the shaded strips. ``mce_top_route.png``
 is the top's first GDS from one detailed-route iteration, drawn from the GDS
-with the grid, and ``mce_top_congestion.png`` the overflow of the top's
-trial global route with 128-bit links.
+with the grid, and ``mce_top_congestion.png`` the top's global route stage
+of c116503, each gcell shaded by its busiest layer's guides against tracks
+(``scripts/congestion_map.py``) with the router's reported gcells in dark
+red.

@@ -485,3 +485,47 @@ slice's first round does anyway and which met no such pin.
   hold +0.008 ns; 0 of 31,683 placed cells moved. Its full reroute stood
   at 17,090 violations after the first iteration and had not ended when
   the session ended. The wider margin bought no slack before the reroute.
+
+Session of 2026-12-23 (same machine)
+------------------------------------
+
+The slice was rebuilt from synthesis with the early clock gates delayed
+(70d0610, runs/port_skew.rst): global route stage setup -0.015 ns, hold
+-0.011 ns on its estimate; detailed route 0 violations after 3 h 27 min
+(8 threads beside the top's runs; 16,842, 3,540, 2,983, 308, 69, 31, 15,
+14, 14, 9, then 0 violations by iteration), summary setup -0.015 ns and
+hold -0.011 ns on the global route's estimate.
+
+Its first ECO round then stopped before any detailed route: the split
+buffers' 104 nets, routed incrementally, left 2 overflow on M2, and
+``global_route -end_incremental`` without ``-allow_congestion`` ended the
+stage (GRT-0116). The incremental route now always allows congestion and
+the stage stops only above ``eco_overflow_limit`` (10 by default), or on a
+congestion report that it cannot read; the detailed route, which must end
+clean, takes what is left (baf6a7f). The round was started again at 04:24.
+
+The marker clean-up now also takes up, from its second round on, the
+signal nets of every cell within 1.5 um of a standing marker (clock nets
+and nets of more than 32 pins excepted; 8b50ca0). On the combiner's
+database one marker's window held 74 such nets. The second late change
+(``make eco-db-eco2`` at 03:02, 6 threads, on the signed-off combiner of
+266c116) copied 46 gates and 4 registers, moved no placed instance (0 of
+36,835), repaired to setup +0.023 ns and hold +0.008 ns, and routed 99
+nets: 70 violations after the route's 20 iterations, as in the previous
+attempts, then 45 marker nets routed again.
+At the second clean-up the stage took up 833 nets of the cells around the
+markers with the markers' own nets (882 in all) and moved nine new cells
+away with padding (the four flag registers, a hold buffer and four of the
+patch's gates); the route of attempt 3 then stood at 71 violations again
+(Lef58EolKeepOut 33, Short 16, Metal Spacing 9, Lef58CutSpacingTable 8,
+Lef58SpacingEndOfLine 5, the report of attempt 2), so the nets were not
+the cause. Read by place, the markers stand in a column above the four
+``stat_word[7:4]`` ports on the south edge (x 61.2 to 62.4 um): x 58.2 to
+62.1 um, y 10.3 to 13.5 um on M2 to M4, where the four new port wires,
+which replace the base's tie cells at those pins, run about 13 um down
+from the new registers through the port registers' kept wires, and two
+more near the ``ld2`` ports (x 26.3 and 30.3 um, y 4.5 to 5.2 um, M4). The
+next step is to take up every kept wire in the column between the new
+registers and their ports, or to set the flag registers at the ports'
+edge. The run was still going when this record was written; it has no
+database for sign-off.

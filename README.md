@@ -158,9 +158,9 @@ Landed in this pass, on main up to the commit of this README:
   router's markers routed again, three times at most (975d5c9).
 
 CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of 0f75835,
-6c4c374, d6e565d, 3ebdecd, f6417f7, db34d23 and 3d82ee4 with an empty HOME
-(`ci: 8 passed, 0 failed`); later commits change only this README and run
-records.
+6c4c374, d6e565d, 3ebdecd, f6417f7, db34d23, 3d82ee4 and aa46f6f with an
+empty HOME (`ci: 8 passed, 0 failed`, 429 s for the flow part on
+aa46f6f); later commits change only this README and run records.
 
 Open, each with its figure in signoff/pending or the record:
 
@@ -203,10 +203,15 @@ Open, each with its figure in signoff/pending or the record:
   its rework (its previous run, on the slice's earlier base, missed setup by
   0.613 ns on the path that the rework removes). The second's route does
   not close: with the base's wires kept the router stands at 70 to 73
-  violations between kept nets beside the new cells, even after the nets in
-  its markers are routed again; with every wire routed again from a new
-  global route it converged at setup -0.120 ns. A full route on the first
-  round's guides, then the second round, is the next attempt. The top has
+  violations, even after the nets in its markers, and this session also
+  the 833 nets of every cell around them, were routed again and the new
+  cells moved away (71 after that, runs/eco_stage.rst); with every wire
+  routed again from a new global route it converged at setup -0.120 ns.
+  The markers stand in a column above the four `stat_word[7:4]` ports at
+  the combiner's south edge, where the new port wires replace the base's
+  tie cells and run about 13 um down through the port registers' kept
+  wires; taking up every wire in that column, or setting the flag
+  registers at the ports' edge, is the next attempt. The top has
   no sign-off configuration for either revision yet, and `make handoff`
   has not been run; release 1.0 waits on all of this.
 - Cells: 145,444 synthesized, 1.37 times the plan of about 106,000.

@@ -15,16 +15,16 @@ and the links between the partitions. The target is ASAP7 at 1.06 GHz
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
 The top placed on the partitions' abstracts with 128-bit links (522.72 x
-261.36 um, flow of 13ace2e): the four slices in dark blue with their M6
+261.36 um, flow of c116503): the four slices in dark blue with their M6
 bands along the south edge, the combiner in the north row's centre column,
 the open area below it with the link and result stages, and the planned
 repeaters and requester completion stages in the margins.
-`runs/mce_top_congestion.png` marks the gcells that the same run's global
-route lists as overflowing in its congestion report (three; the 1,144 M6
-overflow of layer assignment is not in that report, runs/top_groute.rst),
-and `runs/mce_slice_route.png` and `runs/mce_combiner_route.png` the
-partitions' final databases with the supply nets hidden (the slice's from
-its previous layout).
+`runs/mce_top_congestion.png` is the same run's global route stage (61
+overflow), each gcell shaded by its busiest layer's guides against tracks,
+with the 12 gcells of the router's congestion report in dark red
+(runs/top_groute.rst), and `runs/mce_slice_route.png` and
+`runs/mce_combiner_route.png` the partitions' final databases with the
+supply nets hidden (the slice's from its previous layout).
 
 ## Targets and measured results
 

@@ -10,7 +10,7 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the flow of 266c116, with the figures first signed off on 5b91939 (setup +0.0225 ns at SS, hold +0.0080 ns at FF); the tree and ECO scripts have changed since (a step that only the slice turns on, and a clean-up that a route without standing markers never reaches), and the combiner has not been rebuilt on them. The top's global route stage now leaves 61 overflow (was 744), all of it M6 at the east column's west edge, with setup -0.037 ns and hold +0.008 ns after repair, since each requester completion wire of the west column has a repeater where its channel meets the west margin (c116503); three further attempts at the rest, each tried as a trial route, did worse and were dropped. Its detailed route was started on that global route at the end of the session, the remaining overflow having withstood those attempts. The slice's rebuild with delay buffers ahead of its early clock gates (70d0610) has not finished its detailed route, and neither the slice nor the top has been signed off on this pass's flow (Status, below).
+**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the flow of 266c116, with the figures first signed off on 5b91939 (setup +0.0225 ns at SS, hold +0.0080 ns at FF); the tree and ECO scripts have changed since (a step that only the slice turns on, and a clean-up that a route without standing markers never reaches), and the combiner has not been rebuilt on them. The top's global route stage now leaves 61 overflow (was 744), all of it M6 at the east column's west edge, with setup -0.037 ns and hold +0.008 ns after repair, since each requester completion wire of the west column has a repeater where its channel meets the west margin (c116503); three further attempts at the rest, each tried as a trial route, did worse and were dropped. A detailed route of that global route was started, the remaining overflow having withstood those attempts, and stopped at 20% of its first iteration to leave the cores to the partitions' ECO runs. The slice's rebuild with delay buffers ahead of its early clock gates (70d0610) has not finished its detailed route, and neither the slice nor the top has been signed off on this pass's flow (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 

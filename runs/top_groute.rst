@@ -457,3 +457,65 @@ overflow (M6 82) against 57. Not kept either. Three attempts on what the
 stage leaves were tried this session (the replica ports over the wired
 span, and these two), each worse than the floorplan of c116503, whose
 stage (61 overflow) stands as the best figure.
+
+The bands at the router's full capacity
+---------------------------------------
+
+Session of 2026-12-23, on the same machine. With every other layer closed
+over ``u_slice3``, the global route still laid all 278 wires of ``cpl2``
+in the south margin under the slice, although their ports stand at the
+band's height. The capacities that the router stored in the database (the
+gcell grid of the trial of c116503) showed why: every gcell of a slice's
+band offered 4 of its 9 M6 tracks, empty or not.
+
+.. code-block:: text
+
+   M6 capacity / usage at x 440 um, a gcell row each (trial, only the cpl2
+   port nets routed):
+     y 1:9.0/0.0  5:9.0/0.0  10:9.0/0.0  16:9.0/7.0  20:9.0/8.0  26:9.0/7.0
+   the same over u_slice2 (x 100 um), no wire there:
+     y 16:9.0/5.0  20:9.0/5.0  26:9.0/5.0  36:9.0/5.0
+
+OpenROAD's global router takes a layer whose default via is wider than
+0.8 of its pitch as a transition layer, and halves its capacity in every
+gcell where a macro's own obstruction closes the layer below (the fat via
+needs the room). M6 is such a layer, and each partition's abstract closed
+M5 over its whole outline, so every band lost half its tracks, 4 of 9 a
+gcell. The plan counted them all, and the floorplan chapter's note that a
+band passes about 200 wires came from this. The same rule had closed M7
+over the partitions while M6 was closed by their abstracts, which is why
+M6 was already closed by the top's own blockages instead.
+
+The fix takes M5 the same way (``flow/scripts/partition_abstract.tcl``,
+``flow/floorplan/mce_top.tcl``): the abstract leaves M5 open over each band
+but for a strip of 1.08 um along the south and north edges, where the
+pins stand, and the top's floorplan closes those spans with routing
+blockages of its own. No top wire can use M5 over a partition, as before,
+and a blockage of the top is no macro obstruction, so M6 keeps its tracks.
+In the same run ``cpl2``'s ports stand at the height of ``u_slice3``'s
+band (y 15.9 to 45.2 um) and its wire crosses the band from the port to
+the open area east of ``u_link3``, kept from the resizer; its two
+repeater boxes in the south margin under ``u_slice3`` are gone.
+
+.. list-table:: Trial route (15 iterations, 6 threads, views of this session)
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflow (M6)
+     - Time
+   * - c116503
+     - 57 (56)
+     - 18 min
+   * - ``cpl2`` across the band, abstracts as before
+     - 68 (66)
+     - 18 min
+   * - and M5 open over the bands, closed by the top's blockages
+     - 0
+     - 2 min
+
+With only the ``cpl2`` move, the router still took the margin at x 394 to
+509 um, where the band offered 4 tracks a gcell (cpl2_data[200] left the
+band there on M7 and rose again at x 508 um). ``scripts/top_cut.py`` on the
+last trial: every region at 65.1% or less (the middle channel at the east
+column's west edge; the band of ``u_slice3`` 57.9%, the south margin under
+it 55.8%), PASS.

@@ -241,6 +241,18 @@ foreach name [array names partition] {
   }
 }
 
+# M5 closed over the spans of each partition's bands that its abstract
+# leaves open (partition_abstract.tcl)
+set m5 [$tech findLayer M5]
+foreach name [array names partition] {
+  set box [$partition($name) getBBox]
+  foreach span $m5_open([[$partition($name) getMaster] getName]) {
+    lassign $span low high
+    odb::dbObstruction_create $block $m5 [$box xMin] [expr {[$box yMin] + round($low * $dbu)}] \
+      [$box xMax] [expr {[$box yMin] + round($high * $dbu)}]
+  }
+}
+
 # Power grid: followpins for the top's own rows, straps on M7 to M9, and
 # the partitions' M6 supply pins joined to the M7 straps above them
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -373,12 +385,16 @@ spread_pins [port_names {req0_*}] bottom [expr {$west_half + 0.25}] [expr {$west
 spread_pins [port_names {req1_*}] bottom [expr {$east_edge - 28}] [expr {$east_edge - 0.5}] {M3 M5}
 spread_pins [port_names {req3_*}] bottom [expr {$east_edge - 56}] [expr {$east_edge - 28.5}] {M3 M5}
 
-# Member completions of the west column: the south-west slice's in the
-# south margin and beside it, the north-west slice's above the north-east
-# slice's own pins, rising in the east margin to the north margin
+# Member completions of the west column: the south-west slice's at the
+# height of the south-east slice's band, which they cross on M6, the
+# north-west slice's above the north-east slice's own pins, rising in the
+# east margin to the north margin. From the south margin's height, all 278
+# wires of cpl2 ran in the margin under u_slice3 beside its own links and
+# requester completions, and the band east of its requester completion pins
+# carried no wire (runs/top_groute.rst).
 lassign [pin_span $partition(u_slice1) cpl_* y] cpl1_low cpl1_high
 lassign [pin_span $partition(u_slice3) cpl_* y] cpl3_low cpl3_high
-spread_pins [port_names {cpl2_*}] right $core_margin [expr {$cpl3_low - 2}] {M4 M6}
+spread_pins [port_names {cpl2_*}] right [expr {$south_row + 0.5}] [expr {$cpl3_low - 2}] {M4 M6}
 spread_pins [port_names {cpl0_*}] right [expr {$cpl1_high + 2}] [expr {$die_height - $core_margin}] {M4 M6}
 
 # Requester completions on the west edge: the south-west slice's in the

@@ -418,16 +418,16 @@ place_repeaters cpl0 "" cpl0_* u_slice0 [list \
   [list $west_low [expr {$north_y + 82}] $west_high [expr {$north_y + 104}]]] {} \
   $repeater_master
 
-# cpl2: the south margin at its east end and under the slice's table pins,
-# the open area east of u_link3, and beside the slice's pins
+# cpl2: the port's wire crosses the band of u_slice3 on M6 to the open area
+# east of u_link3, kept from the resizer, whose buffers would be legalized
+# into the south margin; then beside the slice's pins. Repeaters in the
+# south margin under u_slice3 drew every wire of the link into it.
 set open_east [expr {[[$partition(u_slice3) getBBox] xMin] / double($dbu) - $macro_halo_x - 0.2}]
 set link3_east [expr {[lindex [pin_span $partition(u_combiner) ld3_* x] 1] + 5}]
 set south_high [expr {$south_y - $macro_halo_y - 0.3}]
 place_repeaters cpl2 "" cpl2_* u_slice2 [list \
-  [list [expr {$east_edge_x - 27}] [expr {$core_margin + 0.3}] [expr {$east_edge_x - 2}] $south_high] \
-  [list [expr {$east_edge_x - 58}] [expr {$core_margin + 0.3}] [expr {$east_edge_x - 38}] $south_high] \
   [list $link3_east [expr {$south_y + 1}] $open_east [expr {$south_y + 37}]] \
-  [list [expr {$west_high + 10}] [expr {$south_y + 41}] [expr {$west_high + 24}] [expr {$south_y + 69}]]] {} \
+  [list [expr {$west_high + 10}] [expr {$south_y + 41}] [expr {$west_high + 24}] [expr {$south_y + 69}]]] {0} \
   $repeater_master
 
 # Requester completions of the west column: one repeater for each wire in

@@ -482,9 +482,10 @@ gcell where a macro's own obstruction closes the layer below (the fat via
 needs the room). M6 is such a layer, and each partition's abstract closed
 M5 over its whole outline, so every band lost half its tracks, 4 of 9 a
 gcell. The plan counted them all, and the floorplan chapter's note that a
-band passes about 200 wires came from this. The same rule had closed M7
-over the partitions while M6 was closed by their abstracts, which is why
-M6 was already closed by the top's own blockages instead.
+band passes about 200 wires came from this. The same rule most likely
+took M7 over the partitions to 56% of its tracks while the abstracts
+closed M6 (the reason that M6 is closed by the top's own blockages); that
+was not read from the router's grid then.
 
 The fix takes M5 the same way (``flow/scripts/partition_abstract.tcl``,
 ``flow/floorplan/mce_top.tcl``): the abstract leaves M5 open over each band

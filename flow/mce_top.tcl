@@ -11,14 +11,16 @@ set planned_cells 10000
 # Sign-off reads views of the final layouts instead.
 set level_partitions {mce_slice mce_combiner}
 set partition_view_stage 5_1_global_route
-# Clock plan: the partitions' insertion delays at SS and FF in ps, from
-# their final databases with extracted parasitics (6_final summaries, be61633
-# builds). The tree balances the partition pins against these figures, so
-# the top does not wait for the partitions' detailed route, and the top's
-# final stage fails when a partition's final database is more than the
-# tolerance off them.
+# Clock plan: the partitions' insertion delays at SS and FF in ps, on
+# extracted parasitics: the combiner's from its final database (be61633
+# build), the slice's from its detailed route of 70d0610 (the routed
+# database extracted as its ECO stage does; its clock tree is final there).
+# The tree balances the partition pins against these figures, so the top
+# does not wait for the partitions' last stages, and the top's final stage
+# fails when a partition's final database is more than the tolerance off
+# them.
 set partition_clock_stage 6_final
-set partition_insertion {mce_slice {ss 270.3 ff 162.5} mce_combiner {ss 288.2 ff 169.9}}
+set partition_insertion {mce_slice {ss 288.6 ff 172.7} mce_combiner {ss 288.2 ff 169.9}}
 set partition_insertion_tolerance 15
 set level_lefs {}
 set level_libs {ss {} ff {}}

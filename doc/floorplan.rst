@@ -571,15 +571,18 @@ tracks, though 68% and 75% of the raw ones that the plan then counted. The
 figures above are the plan's; the global route's own are in the run table
 and the record of the top's wiring capacity.
 
-The global router gives a band much less than the plan counts. Over the
-partitions it keeps about a third of the M6 tracks (37% with the top's M6
-blockages taken off, against about 90% of M7), and the gcells of a band
-report a capacity of 1 to 3 wires where 8 tracks cross them. A slice's band
-thus passes about 200 wires and the combiner's about 135, not 497 and 375,
-and the two fullest regions come to about 94% (band of ``u_slice3`` and
-south margin) and 79% (band of ``u_slice0`` and middle channel) in the
-router's terms. The cause inside the router is not found. The repeaters
-below split the groups that cross a band so that none takes more than that.
+The global router halves a layer's tracks where the layer below is closed
+by a macro's own obstruction, when the layer's default via is wider than
+0.8 of its pitch (a transition layer, in the router's terms), to leave room
+for the via. M6 is such a layer. With M5 closed by the partitions' abstracts,
+each gcell of a band offered 4 of its 9 M6 tracks, a slice's band passed
+about 200 wires instead of 497, and the router sent the crossings through
+the margins (record of the top's global route). The abstracts therefore
+leave M5 open over the bands, but for a strip of 1.08 um along the edges
+where the pins stand, and the top's floorplan closes the same spans with
+routing blockages of its own, which the router does not take as a macro's.
+M6 over the partitions' closed spans is closed the same way. No top wire
+uses M5 over a partition either way.
 
 The routes that this gives, group by group:
 
@@ -588,9 +591,10 @@ The routes that this gives, group by group:
   combiner, and turns down the channel west of the combiner to the east edge
   of ``u_slice0``, through four repeaters, one of them in the strip above
   the combiner.
-* ``cpl2`` enters on the east edge below the pins of ``cpl3``, runs west in
-  the south margin and rises in the open area to the east edge of
-  ``u_slice2``, through four repeaters (Repeaters, below).
+* ``cpl2`` enters on the east edge below the pins of ``cpl3``, at the
+  height of the band of ``u_slice3``, crosses that band on M6 to a repeater
+  in the open area east of ``u_link3`` and rises to the east edge of
+  ``u_slice2`` through a second (Repeaters, below).
 * ``cpl1`` and ``cpl3`` enter beside their slice's pins.
 * ``rsp1`` leaves the south edge of ``u_slice1`` in two halves. The first
   runs in its band, crosses the channel east of the combiner, the
@@ -669,10 +673,12 @@ that its wires do not cross, and each leaves room for a ``BUFx16f``, since
 repair may size it up and legalization does not move a fixed cell. The wire that crosses the partition is marked
 ``dont_touch``, since no cell can stand over it, and runs between two
 repeaters alone: on the stage's own nets the resizer's load splitting
-stopped global placement (``RSZ-3006``). The member completions of the west
-column run in margins and channels all the way, so their repeaters stand
-less than 151 um apart and none of their wires is kept: a kept wire of
-150 um or more was laid on M2 and M3 by the global router and took up to 222 ps.
+stopped global placement (``RSZ-3006``). The north-west slice's member
+completions (``cpl0``) run in margins and channels all the way, so their
+repeaters stand less than 151 um apart and none of their wires is kept: a
+kept wire of 150 um or more in a margin was laid on M2 and M3 by the global
+router and took up to 222 ps. Over a band the kept wire of ``cpl2`` has
+only M6.
 
 .. list-table:: Repeaters of the top (boxes in route order)
    :header-rows: 1
@@ -705,9 +711,9 @@ less than 151 um apart and none of their wires is kept: a kept wire of
      - none
    * - ``cpl2``
      - 278
-     - south margin at its east end and under the slice's table pins; open
-       area east of ``u_link3``; open area beside the slice's pins
-     - none
+     - open area east of ``u_link3`` at the height of the band of
+       ``u_slice3``; open area beside the slice's pins
+     - from the port across the band of ``u_slice3``, about 165 to 200 um
 
 Constant bits
 ~~~~~~~~~~~~~

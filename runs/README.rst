@@ -841,6 +841,42 @@ the detailed router's.
      - 119.124 x 119.070
      - not reported
      - not reported
+   * - ``mce_top``
+     - trial route, c116503 with ``cpl2`` across the band of ``u_slice3``
+       (top_groute.rst, The bands at the router's full capacity)
+     - trial global route, 15 iterations
+     - not timed
+     - not timed
+     - not timed
+     - 68 (M6 66)
+     - not run
+     - 522.72 x 261.36
+     - not read
+     - not read
+   * - ``mce_top``
+     - trial route, and M5 over the partitions' bands closed by the top's
+       own blockages (1ee3b4d)
+     - trial global route, 15 iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 522.72 x 261.36
+     - not read
+     - not read
+   * - ``mce_top``
+     - 2028351: the same, with the slice's clock figure 288.6 ps,
+       ``make groute-mce_top VIEWS_PREBUILT=1``
+     - global route stage
+     - -0.077
+     - -7.967
+     - +0.008
+     - 0
+     - not run
+     - 522.72 x 261.36
+     - 2,885.1
+     - 62.0%
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair

@@ -520,3 +520,44 @@ band there on M7 and rose again at x 508 um). ``scripts/top_cut.py`` on the
 last trial: every region at 65.1% or less (the middle channel at the east
 column's west edge; the band of ``u_slice3`` 57.9%, the south margin under
 it 55.8%), PASS.
+
+The global route stage on the full bands (2028351)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make groute-mce_top VIEWS_PREBUILT=1`` on 2028351 (6 threads; synthesis
+again for the clock plan's new slice figure, the abstracts again from the
+partitions' global-route databases, timing views kept), floorplan 07:07,
+tree stage 07:23 to 08:24, global route stage 08:24 to 08:43:
+
+.. code-block:: text
+
+   Layer  Resource  Demand   Usage (%)  Max H / Max V / Total Overflow
+   M6     2195583   443069   20.18%     0 / 0 / 0
+   Total  11596383  2140340  18.46%     0 / 0 / 0
+   Repair round 1: setup WNS -76.7 ps, hold WNS 8.1 ps
+   setup_wns_ns -0.077   hold_wns_ns 0.008   setup_tns_ns -7.967
+   clock_ss "mean 591.6 ps, 2325 port registers within 57.7 ps"
+
+No overflow, against 61 on c116503. ``scripts/top_cut.py`` on the
+database: every region at 63.8% or less (the middle channel at the east
+column's west edge; the band of ``u_slice3`` 59.7%), PASS.
+``runs/mce_top_congestion.png`` is this database (drawn with an empty
+congestion report: the stage writes none when nothing overflows, and the
+file in the build folder was the previous run's).
+
+Setup is worse than on c116503 (-0.037 ns). The 20 worst endpoints are
+ports into the partitions: ``req0_hdr[53]`` to ``u_slice0`` (-76.7 ps, a
+``BUFx3`` driving 43 fF of the rise through the west margin), ``cpl2``
+into ``u_slice2`` (-66.3 ps; the port drives the kept wire across the
+band, 39.5 fF and 166 ps, against four repeaters in the margin before) and
+``cpl0`` into ``u_slice0`` (-58.4 ps, four repeaters, 348 ps of wire from
+the port to the pin). The tree now balances the slices' clock pins against
+the slice's measured 288.6 ps, so ``u_slice0/clk`` stands at 282.6 ps and
+the registers of its timing view (about 310 ps behind the pin on the
+slice's global-route estimate) at the top's mean. On c116503 it balanced
+against 270.3 ps, which, other things equal, puts the pins about 18 ps
+later and gives exactly these paths that much more (the two trees were not
+compared pin by pin). On ``cpl2`` the port's unbuffered run most likely
+costs the rest.
+
+The detailed route was started on this database at 08:43 (6 threads).

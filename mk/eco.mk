@@ -89,16 +89,24 @@ eco-synth-%: eco-src-%
 # writes build/LEVEL_NAME/5_2_eco.odb, and 1_synth.v for sign-off's
 # equivalence check. ECO_DB_OPTIONS passes settings to the stage, such as
 # ECO_STOP_BEFORE_DROUTE=1 or ECO_SPEF=placement. The base's wires stay and
-# only the nets that the change touches are routed again: with every wire
-# laid again from a new global route, the second late change's combiner
-# went from +0.023 ns to -0.120 ns.
+# only the nets that the change touches are routed again, unless the change
+# is listed below: with every wire laid again from a new global route, the
+# second late change's combiner went from +0.023 ns to -0.120 ns.
+# A change listed in ECO_REROUTE_ALL_CHANGES lays every wire again on the
+# guides of its base's first ECO round (the nets of the base's later round
+# keep their own): with the base's wires kept, the second late change's
+# route stood at 70 violations between kept nets beside its new cells,
+# through three clean-ups (runs/eco_stage.rst).
+ECO_REROUTE_ALL_CHANGES := eco2
 eco-db-%: eco-synth-%
 	@mkdir -p $(call eco_build,$*)/logs
 	cp build/$(call eco_level,$*)/$(call eco_db_source,$*).odb $(call eco_build,$*)/$(call eco_db_source,$*).odb
+	$(if $(filter $*,$(ECO_REROUTE_ALL_CHANGES)),DATABASE=$(call eco_build,$*)/$(call eco_db_source,$*).odb \
+	  GUIDES_FROM=build/$(call eco_level,$*)/5_2_eco.odb $(OPENROAD) -python -no_init -no_splash -exit flow/scripts/eco_guides.py)
 	@echo "eco-db-$*: started $$(date +%T)"
 	LEVEL=$(call eco_level,$*) BUILD_DIR=$(call eco_build,$*) FLOW_THREADS=$(call level_threads,$(call eco_level,$*)) \
 	  ECO_NAME=$* ECO_NETLIST=$(call eco_build,$*)/synth/1_synth.v ECO_SOURCE_STAGE=$(call eco_db_source,$*) \
-	  ECO_REROUTE_ALL=0 $(ECO_DB_OPTIONS) \
+	  ECO_REROUTE_ALL=$(if $(filter $*,$(ECO_REROUTE_ALL_CHANGES)),1,0) $(ECO_DB_OPTIONS) \
 	  $(OPENROAD) -no_init -exit flow/scripts/eco.tcl > $(call eco_build,$*)/logs/5_2_eco.log 2>&1 \
 	  || { tail -20 $(call eco_build,$*)/logs/5_2_eco.log; exit 1; }
 	@echo "eco-db-$*: finished $$(date +%T)"

@@ -529,3 +529,38 @@ next step is to take up every kept wire in the column between the new
 registers and their ports, or to set the flag registers at the ports'
 edge. The run was still going when this record was written; it has no
 database for sign-off.
+
+The second late change laid again on the first round's guides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's final database (``5_3_eco``) holds guides only for the 208 nets
+of its second round, so a full reroute of the late change had routed every
+other net globally again (the -0.120 ns above). ``flow/scripts/eco_guides.py``
+gives each net without guides the guides of the base's first round
+(``5_2_eco``), where every wire was laid on guides, if its terms are the
+same there; ``make eco-db-eco2`` now runs it on its copy and the stage with
+``ECO_REROUTE_ALL=1`` (``ECO_REROUTE_ALL_CHANGES`` in ``mk/eco.mk``). Run at
+07:09 (6 threads, at low priority beside the slice's and the top's runs):
+
+.. code-block:: text
+
+   ECO guides: 36978 nets given the guides of build/mce_combiner/5_2_eco.odb, 0 with other terms and 0 without guides there left to the global route
+   ECO moved: 0 of 36835 placed instances (0.00%)
+   ECO: wires of all 37139 routed signal nets taken away, 0 nets without guides
+   violations by iteration: 14685 1948 1433 72 12 12 0
+   elapsed time = 01:20:30, peak = 17127.20 (MB)
+   setup_wns_ns -0.118   hold_wns_ns 0.007   (extracted)
+
+The route converged, where with the base's wires kept it stood at 70 to 71
+violations through every clean-up. Setup fails at four endpoints only, the
+new flag registers ``stat_word[7:4]_reg`` (-118.1 to -114.9 ps): the path
+from ``g_lane[1].u_adder.data[7]_reg`` through the lane's adder, its
+overflow OR and the patch's gates, whose ``NOR2x1`` and ``NAND2x1`` drive
+7 to 13 fF of wire to the registers beside the status ports (157 ps of
+slew at ``eco2_gate_24/Y``), and a capture clock 38 ps before the launch.
+The repair before the route had read +0.023 ns on placement estimates for
+the new cells. The second round (``make eco-round-eco2``) repairs from
+the extracted parasitics with the wires kept; if sizing does not close
+it, the flags move beside the lanes (their output to the ports is a
+registered path with its own budget) or take the lane OR from the sum
+register one cycle later, an RTL change.

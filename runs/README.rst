@@ -877,6 +877,29 @@ the detailed router's.
      - 522.72 x 261.36
      - 2,885.1
      - 62.0%
+   * - ``mce_combiner``
+     - second late change, every wire laid again on the base's first-round
+       guides (34bf86d, eco_stage.rst)
+     - ECO stage, 0 violations
+     - -0.118
+     - -0.467
+     - +0.007
+     - 0
+     - 0
+     - 119.124 x 119.070
+     - 6,311.7
+     - 56.4%
+   * - ``mce_combiner``
+     - its second round, 258 nets routed with the other wires kept
+     - ECO round stopped at 327 violations
+     - +0.010 after repair
+     - not reported
+     - +0.008 after repair
+     - 0
+     - 327
+     - 119.124 x 119.070
+     - not reported
+     - not reported
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair

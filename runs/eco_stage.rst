@@ -564,3 +564,19 @@ the extracted parasitics with the wires kept; if sizing does not close
 it, the flags move beside the lanes (their output to the ports is a
 registered path with its own budget) or take the lane OR from the sum
 register one cycle later, an RTL change.
+
+The second round (``make eco-round-eco2``, 08:53) repaired from the
+extracted parasitics to setup +0.010 ns and hold +0.008 ns (5 setup and 5
+hold cells, 10 of 36,887 placed instances moved, 0.03%), then routed 258
+nets with every other wire kept (a pin without access point on
+``g_buffer[2].u_buffer.g_place[7].g_upper.upper[11]_reg/SE`` made it take
+up that pin's neighbours first). The route stood at 327 violations from
+its fourth iteration to its twentieth (1,000, 356, 339, then 327: Short 145,
+Lef58EolKeepOut 135, Metal Spacing 29), spread over the combiner's lanes
+and buffers (x 30 to 70 um, y 70 to 110 um), the kept-wire failure of the
+earlier attempts. It was stopped at 09:44 before its marker clean-ups, to
+give its memory to the top's detailed route, which the kernel had killed
+for memory at 08:58 with three routers of 15 to 17 GB on the machine's
+47 GB. The next attempts: the second round on every wire again, on the
+first round's guides, or new flag registers placed beside the lanes in the
+first round so that no second round is needed.

@@ -10,19 +10,18 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the flow of 266c116, with the figures first signed off on 5b91939 (setup +0.0225 ns at SS, hold +0.0080 ns at FF); the tree and ECO scripts have changed since (a step that only the slice turns on, and a clean-up that a route without standing markers never reaches), and the combiner has not been rebuilt on them. The top's global route stage now leaves 61 overflow (was 744), all of it M6 at the east column's west edge, with setup -0.037 ns and hold +0.008 ns after repair, since each requester completion wire of the west column has a repeater where its channel meets the west margin (c116503); three further attempts at the rest, each tried as a trial route, did worse and were dropped. A detailed route of that global route was started, the remaining overflow having withstood those attempts, and stopped at 20% of its first iteration to leave the cores to the partitions' ECO runs. The slice's rebuild with delay buffers ahead of its early clock gates (70d0610) has not finished its detailed route, and neither the slice nor the top has been signed off on this pass's flow (Status, below).
+**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the flow of 266c116, with the figures first signed off on 5b91939 (setup +0.0225 ns at SS, hold +0.0080 ns at FF); the tree and ECO scripts have changed since, and the combiner has not been rebuilt on them. The top's global route stage now ends with no overflow (61 on c116503) and every region of the region plan at 63.8% or less, setup -0.077 ns and hold +0.008 ns after repair (2028351): the global router had halved M6 over every partition, since the abstracts closed M5 below it, and M5 there is now closed by the top's own blockages (runs/top_groute.rst, The bands at the router's full capacity). Its detailed route is running and has no result yet (the first start was killed for memory). The slice's rebuild (70d0610) is in its first ECO round's detailed route, so neither the slice nor the top has been signed off on this pass's flow; the second late change now routes clean with every wire laid again on the base's first-round guides, but its second round does not (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
 The top placed on the partitions' abstracts with 128-bit links (522.72 x
-261.36 um, flow of c116503): the four slices in dark blue with their M6
+261.36 um, flow of 2028351): the four slices in dark blue with their M6
 bands along the south edge, the combiner in the north row's centre column,
 the open area below it with the link and result stages, and the planned
 repeaters and requester completion stages in the margins.
-`runs/mce_top_congestion.png` is the same run's global route stage (61
-overflow), each gcell shaded by its busiest layer's guides against tracks,
-with the 12 gcells of the router's congestion report in dark red
-(runs/top_groute.rst), and `runs/mce_slice_route.png` and
+`runs/mce_top_congestion.png` is the same run's global route stage (no
+overflow), each gcell shaded by its busiest layer's guides against raw
+tracks (runs/top_groute.rst), and `runs/mce_slice_route.png` and
 `runs/mce_combiner_route.png` the partitions' final databases with the
 supply nets hidden (the slice's from its previous layout).
 
@@ -68,8 +67,8 @@ which are typical-only, so it is an estimate.
 | slice DRC, routing, LVS, equivalence, gate-level runs | clean, pass | pass; power 32.5 mW on the workload at TT | build/signoff/mce_slice |
 | slice registers against the RTL | pass | pass (no unpaired register since `memory -nordff`) | build/signoff/mce_slice |
 | top setup and hold after routing | slack 0 | third pass: -0.550 ns, hold -0.214 ns at SS | build/signoff/mce_top: **missed** |
-| top routing, DRC and LVS | clean | third pass: 28,760 router violations, 384 LVS shorts; new links: no detailed route to its end yet (global route stage with 61 overflow, setup -0.037 ns and hold +0.008 ns, flow of c116503) | build/signoff/mce_top: **missed** |
-| top regions | none above 75%, no global route overflow | every region at 72.6% or less (south margin at the east cut); 61 overflow after 15 iterations (all M6, 12 gcells at the east column's west edge) in the global route stage of c116503 (744 on 266c116) | `scripts/top_cut.py` on build/mce_top/5_1_global_route.odb; runs/top_groute.rst: **missed** |
+| top routing, DRC and LVS | clean | third pass: 28,760 router violations, 384 LVS shorts; new links: no detailed route to its end yet (global route stage with 0 overflow, setup -0.077 ns and hold +0.008 ns after repair, flow of 2028351) | build/signoff/mce_top: **missed** |
+| top regions | none above 75%, no global route overflow | every region at 63.8% or less (the middle channel at the east cut; the band of `u_slice3` 59.7%), 0 overflow after 15 iterations in the global route stage of 2028351 (61 on c116503) | `scripts/top_cut.py` on build/mce_top/5_1_global_route.odb; runs/top_groute.rst |
 | top static IR drop | 2.2% | third pass: 3.14% VDD, 14.37% VSS | build/so_power: **missed** |
 | slice outline | 3:2 at 44% | 157.032 x 106.110 um die (16,663 um2, at most 16,670); 43.2% placed, 47.1% at the final stage | build/signoff/mce_slice |
 | combiner outline | square at 52% | 114.8 x 114.8 um core; 52.1% placed, 56.4% at the final stage | build/signoff/mce_combiner |
@@ -81,6 +80,24 @@ which are typical-only, so it is an estimate.
 
 Landed in this pass, on main up to the commit of this README:
 
+- Second session of 2026-12-23 (the same machine, the build folder kept):
+  the global router halves a layer over a macro's obstruction on the layer
+  below it (M6 above M5 here, for the wide via), so every band of every
+  partition offered 4 of its 9 M6 tracks a gcell. The abstracts now leave
+  M5 open over the bands and the top closes it there with its own routing
+  blockages, and `cpl2` crosses the band of `u_slice3` from ports at its
+  height (1ee3b4d). Trial routes: 57, then 68 with the `cpl2` move alone,
+  then 0 overflow in 2 minutes instead of 18. The global route stage
+  (2028351): 0 overflow, every region at 63.8% or less, setup -0.077 ns
+  (ports into the partitions: `req0_hdr[53]`, `cpl2`, `cpl0`) and hold
+  +0.008 ns after repair (runs/top_groute.rst). The clock plan takes the
+  slice's measured insertion delay, 288.6 ps at SS and 172.7 ps at FF, on
+  its routed database of 70d0610 extracted (port registers there within
+  38.4 ps). The second late change lays every wire again on the base's
+  first-round guides (34bf86d): its route converges (0 violations, 70 with
+  the base's wires kept) at setup -0.118 ns, at the four new flag
+  registers only; its second round repaired to +0.010 ns but its route,
+  with the other wires kept, stood at 327 violations (runs/eco_stage.rst).
 - Session of 2026-12-23 (the same machine, the build folder kept): each
   requester completion wire of the west column has a repeater in the west
   margin where its channel meets it (c116503), which took the top's global
@@ -164,65 +181,52 @@ aa46f6f); later commits change only this README and run records.
 
 Open, each with its figure in signoff/pending or the record:
 
-- The slice: not signed off on this pass's flow yet. Rebuilt this session
-  with the early clock gates delayed (70d0610): five gates took a delay
-  buffer, its global route stage ended at setup -0.015 ns (`req_hdr[53]`
-  to `req_ready_reg`; the `rsp_ready` paths -0.0138 ns and less) and hold
-  -0.011 ns, port registers within 45.4 ps of the mean at SS (the emitter's
-  slot 3 late), and its detailed route converged to 0 violations in 3 h
-  27 min on a loaded machine (14 violations stood from its seventh to its
-  eighth iteration). Its first ECO round stopped on 2 overflow of the
-  incremental global route (GRT-0116); since baf6a7f the detailed route
-  takes up to 10, and the round was started again at 04:24. The previous
-  rebuild's first round ended at -0.004 ns after its full reroute and its
-  second round's partial route stopped on pins without access point
-  (runs/eco_stage.rst). The slice's last sign-off (flow of 97b8eda) missed
-  port register skew (53.5 ps against 47.15) and IR drop (1.14% against
-  0.8%); both rows stay in signoff/pending until a new layout is signed
-  off.
-- The top: placed, clocked and globally routed on the 128-bit links with
-  repeaters at planned sites for the groups that cross a partition, the
-  east column's requester completions in two halves, clock nets on M4 to
-  M7, wires estimated before the constraints are read (266c116), and a
-  repeater for each requester completion wire of the west column
-  (c116503). Its global route stage ends at 61 overflow after 15
-  iterations, all of it M6, the router's reported gcells all at the east
-  column's west edge, where the south margin carries the south-west
-  slice's member completions, the south-east slice's links and its
-  requester completions, about 830 wires in 15.4 um; every region of the
-  region plan is at 72.6% or less. Setup after the stage's repair is
-  -0.037 ns, hold +0.008 ns, port registers within 74.2 ps of the mean at
-  SS. Three attempts at the remaining overflow did worse in trial routes
-  (runs/top_groute.rst). A detailed route of that global route was started
-  at 04:12 and stopped at 20% of its first iteration (1,887 violations) to
-  leave the cores to the slice's and the second late change's ECO runs; the
-  top has no detailed route or sign-off on the new links. The die is
-  522.72 x 261.36 um. The clock plan's slice figure (270.3 ps) still awaits
-  a rebuilt slice's final figure.
+- The slice: not signed off on this pass's flow yet. Rebuilt with the
+  early clock gates delayed (70d0610); its detailed route converged to 0
+  violations, and its routed database, extracted, has setup -0.034 ns and
+  hold -0.004 ns before repair, port registers within 38.4 ps of the mean
+  at SS (against 47.15). Its first ECO round (`make signoff-mce_slice`,
+  started 05:38) split 25 nets for their far loads, repaired to +0.005 ns
+  and hold +0.008 ns (74 cells, 0 of 31,788 placed cells moved) and laid
+  every wire again; its route stood
+  at 11 violations after its seventh iteration (17,167, 3,456, 2,686, 195,
+  58, 42, 14, 12, 11) and was still running when this README was written,
+  with the second round, the final stage and sign-off after it. The
+  pending rows (port skew 53.5 ps, IR drop 1.14%, from the slice of
+  97b8eda) stand until it is signed off.
+- The top: its global route stage on 2028351 has no overflow and every
+  region at 63.8% or less. Setup after the stage's repair is -0.077 ns
+  (TNS -7.97 ns, ports into the partitions), hold +0.008 ns, port
+  registers within 57.7 ps of the mean at SS. Its detailed route was
+  started at 08:43, killed by the kernel for memory at 08:58 (three
+  routers of 15 to 17 GB on 47 GB), and started again at 09:44; it has no
+  result yet, and the top no sign-off on the new links. The stage writes
+  no congestion report when nothing overflows and leaves the previous
+  run's in the build folder; the congestion picture was drawn with an
+  empty one. A comment in `flow/scripts/floorplan_top.tcl` still gives a
+  band about 200 wires, the figure of the halved M6, since editing the
+  script would restart the top's stages.
 - The late changes: the first has not been through the layout flow since
-  its rework (its previous run, on the slice's earlier base, missed setup by
-  0.613 ns on the path that the rework removes). The second's route does
-  not close: with the base's wires kept the router stands at 70 to 73
-  violations, even after the nets in its markers, and this session also
-  the 833 nets of every cell around them, were routed again and the new
-  cells moved away (71 after that, runs/eco_stage.rst); with every wire
-  routed again from a new global route it converged at setup -0.120 ns.
-  The markers stand in a column above the four `stat_word[7:4]` ports at
-  the combiner's south edge, where the new port wires replace the base's
-  tie cells and run about 13 um down through the port registers' kept
-  wires; taking up every wire in that column, or setting the flag
-  registers at the ports' edge, is the next attempt. The top has
-  no sign-off configuration for either revision yet, and `make handoff`
-  has not been run; release 1.0 waits on all of this.
+  its rework (its previous run, on the slice's earlier base, missed setup
+  by 0.613 ns on the path that the rework removes); it waits for the
+  slice's base. The second routes clean with every wire laid again, at
+  setup -0.118 ns on the path from a lane's adder through the new overflow
+  logic to the flag registers beside the status ports, and its second
+  round's route, with the other wires kept, stood at 327 violations; it was
+  stopped to free memory for the top. The next attempts: the second round
+  on every wire again, or the flag registers placed beside the lanes. The
+  top has no sign-off configuration for either revision yet, and `make
+  handoff` has not been run; release 1.0 waits on all of this.
 - Cells: 145,444 synthesized, 1.37 times the plan of about 106,000.
 - Scan shift passes on the signed-off combiner's final netlist (9,135
   flops in one chain, runs/scan_shift.rst); the four-state check, flat
   timing, `make measure` and the other levels' scan shift have not been
   run on this pass's netlists, since the slice and the top have none.
-- Builds: the combiner's signed-off layout comes from the flow of
-  5b91939. Later commits change the ECO stage, so a clean `make` rebuilds
-  every level from its tree stage; on the present flow the combiner stops
-  in its second round (above).
+- Builds: the combiner's signed-off layout comes from the flows of
+  5b91939 and 266c116. Later commits change the tree and ECO stages, so a
+  clean `make` rebuilds every level from its tree stage; the combiner has
+  not been rebuilt on them, and the top's stages change with the
+  partitions' abstracts (1ee3b4d).
 - A script must not be edited while a stage runs it: OpenROAD reads the
   script as it goes. Twice in this pass a stage restarted by make (its
   inputs' hash had changed) overwrote a finished stage's log before it was

@@ -9,7 +9,7 @@ XCHECK_FAULT ?=
 XCHECK_FAULT_CASE := tests/cases/xcheck_pslverr_held.txt
 XCHECK_LEVELS := mce_top mce_slice mce_combiner
 XCHECK_CELLS := $(XCHECK_DIR)/cells/asap7_cells.v
-XCHECK_MODELS := $(XCHECK_CELLS) tb/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard rtl/macros/*.sv))
+XCHECK_MODELS := $(XCHECK_CELLS) $(sort $(wildcard tb/cells/ICG*.sv)) $(sort $(wildcard rtl/macros/*.sv))
 XCHECK_RUN = $(XCHECK_DIR)/run_$(XCHECK_STAGE)$(if $(XCHECK_FAULT),_$(basename $(notdir $(XCHECK_FAULT))))
 
 xcheck_netlist = $(if $(filter 6_final,$(XCHECK_STAGE)),build/$(1)/6_final.v,$(XCHECK_DIR)/$(XCHECK_STAGE)/$(1).v)

@@ -358,3 +358,58 @@ stage's two rounds):
 
 The slice and the top have no final netlist on this pass's flow yet, so
 their scan shift was not run again.
+
+The rebuilt slice's routed netlist (70d0610)
+--------------------------------------------
+
+Session of 2026-12-23. The slice has no final database on this pass's
+flow yet, so its netlist was written from the detailed route (``5_route``,
+without the filler, tap and end cells, as the final stage writes it) and
+run with ``make scan-shift-mce_slice NETLIST=...``. The first run stopped
+at once:
+
+.. code-block:: text
+
+   FAIL: no model for ICGx2_ASAP7_75t_L, ICGx4_ASAP7_75t_L
+
+The tree stage sizes up the clock gates above late port registers
+(5033464), and the check had a model of ``ICGx1`` only. The models of
+``ICGx2`` to ``ICGx4`` (``tb/cells``) behave as ``ICGx1``; the scan-shift
+script and the four-state check now read every ``ICG`` model there. Run
+again:
+
+.. code-block:: text
+
+   traced 8452 of 8452 scan flops on 1 chains in 9.7 s
+   verilator build 109 s, 25388 shift cycles in 2.6 s
+   scan_in to scan_out         clk        8452        8452  true      PASS
+   scan shift mce_slice: PASS, 1 chains (122 s)
+
+The ECO rounds still to come add hold buffers and split nets, which can
+sit on scan paths; the final netlist is to be run again.
+
+The top on its global route database (2028351)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's netlist written from its global route stage (with the stale
+port-named nets renamed as the final stage renames them: a first attempt
+without that stopped on ``scan_out[4]`` with two drivers, the net of the
+combiner's pin and the test-mode gate after it), the slice's netlist
+above in each slice and the signed-off combiner's final netlist
+(``make scan-shift-mce_top NETLIST=... NETLIST_mce_slice=...
+NETLIST_mce_combiner=build/mce_combiner/6_final.v``):
+
+.. code-block:: text
+
+   verilator build 250 s, 27437 shift cycles in 14.1 s
+   scan_in[0] to scan_out[0]   clk        8452        8452  true      PASS via u_slice0
+   scan_in[1] to scan_out[1]   clk        8452        8452  true      PASS via u_slice1
+   scan_in[2] to scan_out[2]   clk        8452        8452  true      PASS via u_slice2
+   scan_in[3] to scan_out[3]   clk        8452        8452  true      PASS via u_slice3
+   scan_in[4] to scan_out[4]   clk        9135        9135  inverted  PASS via u_combiner
+   scan_in[5] to scan_out[5]   clk        2102        2102  true      PASS
+   scan_in[6] to scan_out[6]   pclk        310         310  true      PASS
+   scan shift mce_top: PASS, 7 chains (278 s)
+
+Neither is the final netlist of its level; both are to be run again on
+the final databases.

@@ -17,7 +17,7 @@ PARTITIONS = {"mce_top": ["mce_slice", "mce_combiner"]}
 SCAN_FLOP = "SDFH"
 
 # Cell models: the clock gate and the SRAMs by hand, the rest from Liberty
-HAND_MODELS = [ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_L.sv"] + sorted((ROOT / "rtl" / "macros").glob("*.sv"))
+HAND_MODELS = sorted((ROOT / "tb" / "cells").glob("ICG*.sv")) + sorted((ROOT / "rtl" / "macros").glob("*.sv"))
 LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 LIBERTY_FLAVOURS = ["LVT", "RVT", "SLVT"]
 

@@ -243,3 +243,26 @@ Not covered
   models ignore a write to an unknown address.
 * Traffic beyond one refused request and one dropped completion per slice,
   so no replica leaves and no group is programmed.
+
+On this pass's routed netlists (2026-12-23)
+-------------------------------------------
+
+No level but the combiner has a final netlist on this pass's flow, so the
+check ran on netlists written by hand into ``XCHECK_DIR/routed/``: the
+top's global route stage of 2028351 (port-named nets renamed as the final
+stage does), the rebuilt slice's detailed route of 70d0610, and the
+signed-off combiner's final netlist (``make xcheck
+XCHECK_DIR=... XCHECK_STAGE=routed``, commit 8018d9d, which also reads the
+``ICGx2`` to ``ICGx4`` models):
+
+.. code-block:: text
+
+   xcheck: cell models PASS
+   xcheck: 1044 clock gate and SRAM control pins listed
+   XCHECK NOTE core control outputs first all known at core cycle 2 (2.832 ns)
+   XCHECK NOTE 455 core samples, 41 APB samples, 458 core cycles, 323 internal samples, 0 unknown
+   compile 37 s
+   simulation 45 s
+   xcheck: PASS (routed)
+
+The final netlists are to be run again.

@@ -900,6 +900,18 @@ the detailed router's.
      - 119.124 x 119.070
      - not reported
      - not reported
+   * - ``mce_slice``
+     - 70d0610: first ECO round on its detailed route, 25 nets split,
+       every wire laid again (eco_stage.rst)
+     - ECO round, 0 violations
+     - +0.004
+     - 0.000
+     - +0.007
+     - 0
+     - 0
+     - 157.032 x 106.110
+     - not read
+     - not read
 
 Cell area counts standard cells and taps. Utilization counts them and the
 macros over the core, so it is above the floorplan's target by what repair

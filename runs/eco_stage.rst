@@ -580,3 +580,26 @@ for memory at 08:58 with three routers of 15 to 17 GB on the machine's
 47 GB. The next attempts: the second round on every wire again, on the
 first round's guides, or new flag registers placed beside the lanes in the
 first round so that no second round is needed.
+
+The rebuilt slice's first round (70d0610, second session of 2026-12-23)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-mce_slice SIGNOFF_JOBS=4`` from 05:38 on the flow of
+8b6b580 (8 threads; the top's stages and the second late change beside it
+for most of the time):
+
+.. code-block:: text
+
+   ECO before repair: setup WNS -0.034 ns, hold WNS -0.004 ns
+   ECO after splitting: setup WNS -0.009 ns            (25 nets split)
+   ECO after repair: setup WNS 0.005 ns, hold WNS 0.008 ns
+   ECO setup repair: 30 instances added, 30 moved by legalization
+   ECO hold repair: 44 instances added, 42 moved by legalization
+   ECO moved: 0 of 31788 placed instances (0.00%)
+   violations by iteration: 17167 3456 2686 195 58 42 14 12 12 11 11 0
+   setup_wns_ns 0.004   hold_wns_ns 0.007   (extracted, after the route)
+   minutes 276
+
+The full reroute converged and kept its repair: setup +0.004 ns and hold
++0.007 ns on the routed database's own parasitics. The second round
+started at 10:15.

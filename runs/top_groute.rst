@@ -561,3 +561,26 @@ compared pin by pin). On ``cpl2`` the port's unbuffered run most likely
 costs the rest.
 
 The detailed route was started on this database at 08:43 (6 threads).
+
+The detailed route on it
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make route-mce_top VIEWS_PREBUILT=1`` (6 threads) started at 08:43 and
+was killed by the kernel for memory at 08:58 (``Out of memory: Killed
+process ... openroad.bin``, 17 GB resident), with the slice's ECO round
+and the second late change's stage, 17 and 15 GB, on the machine's 47 GB.
+Started again at 09:44 with the late change stopped. Its first iteration
+ended at 10:40 (52 minutes, 18.3 GB):
+
+.. code-block:: text
+
+   Viol/Layer      M2   V2   M3   V3   M4   V4   M5   V5   M6    V6  M7
+   CutSpcTbl        0    0    0  291    0  157    0  142    0    16   0
+   EOL            120    0   34    0   87    0   57    0    7     0   1
+   Metal Spacing   78    0  195    0  249    0  349    0  1128    0   5
+   Short          444   15  145   22  267   60  205   37  345     1   9
+   Number of violations = 7678.
+
+The third pass had stood at 28,760 after two iterations on 23,869
+overflow. M6 spacing (1,128) is the largest class. The route was in its
+second iteration when this record was written; it has no result yet.

@@ -10,7 +10,7 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the flow of 266c116, with the figures first signed off on 5b91939 (setup +0.0225 ns at SS, hold +0.0080 ns at FF); the tree and ECO scripts have changed since, and the combiner has not been rebuilt on them. The top's global route stage now ends with no overflow (61 on c116503) and every region of the region plan at 63.8% or less, setup -0.077 ns and hold +0.008 ns after repair (2028351): the global router had halved M6 over every partition, since the abstracts closed M5 below it, and M5 there is now closed by the top's own blockages (runs/top_groute.rst, The bands at the router's full capacity). Its detailed route is running and has no result yet (the first start was killed for memory). The slice's rebuild (70d0610) is in its first ECO round's detailed route, so neither the slice nor the top has been signed off on this pass's flow; the second late change now routes clean with every wire laid again on the base's first-round guides, but its second round does not (Status, below).
+**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the flow of 266c116, with the figures first signed off on 5b91939 (setup +0.0225 ns at SS, hold +0.0080 ns at FF); the tree and ECO scripts have changed since, and the combiner has not been rebuilt on them. The top's global route stage now ends with no overflow (61 on c116503) and every region of the region plan at 63.8% or less, setup -0.077 ns and hold +0.008 ns after repair (2028351): the global router had halved M6 over every partition, since the abstracts closed M5 below it, and M5 there is now closed by the top's own blockages (runs/top_groute.rst, The bands at the router's full capacity). Its detailed route is running (7,678 violations after its first iteration; the first start was killed for memory). The slice's rebuild (70d0610) came through its first ECO round at setup +0.004 ns and hold +0.007 ns extracted with a clean route, and its second round, final stage and sign-off were still running, so neither the slice nor the top has been signed off on this pass's flow; the second late change now routes clean with every wire laid again on the base's first-round guides, but its second round does not (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
@@ -98,6 +98,8 @@ Landed in this pass, on main up to the commit of this README:
   the base's wires kept) at setup -0.118 ns, at the four new flag
   registers only; its second round repaired to +0.010 ns but its route,
   with the other wires kept, stood at 327 violations (runs/eco_stage.rst).
+  The scan-shift and four-state checks gained the models of the clock
+  gate sizes that the tree stage uses, which they had lacked (8018d9d).
 - Session of 2026-12-23 (the same machine, the build folder kept): each
   requester completion wire of the west column has a repeater in the west
   margin where its channel meets it (c116503), which took the top's global
@@ -182,25 +184,26 @@ aa46f6f); later commits change only this README and run records.
 Open, each with its figure in signoff/pending or the record:
 
 - The slice: not signed off on this pass's flow yet. Rebuilt with the
-  early clock gates delayed (70d0610); its detailed route converged to 0
-  violations, and its routed database, extracted, has setup -0.034 ns and
-  hold -0.004 ns before repair, port registers within 38.4 ps of the mean
-  at SS (against 47.15). Its first ECO round (`make signoff-mce_slice`,
-  started 05:38) split 25 nets for their far loads, repaired to +0.005 ns
-  and hold +0.008 ns (74 cells, 0 of 31,788 placed cells moved) and laid
-  every wire again; its route stood
-  at 11 violations after its seventh iteration (17,167, 3,456, 2,686, 195,
-  58, 42, 14, 12, 11) and was still running when this README was written,
-  with the second round, the final stage and sign-off after it. The
-  pending rows (port skew 53.5 ps, IR drop 1.14%, from the slice of
-  97b8eda) stand until it is signed off.
+  early clock gates delayed (70d0610); its routed database, extracted, had
+  setup -0.034 ns and hold -0.004 ns, port registers within 38.4 ps of the
+  mean at SS (against 47.15). Its first ECO round (`make signoff-mce_slice`,
+  started 05:38) split 25 nets for their far loads, repaired (74 cells, 0
+  of 31,788 placed cells moved) and laid every wire again; the route
+  converged in 12 iterations (17,167 down to 0) and the round ended at
+  setup +0.004 ns and hold +0.007 ns extracted, in 276 minutes. The second
+  round (10:15) repaired to +0.007 ns and +0.008 ns and was routing its 48
+  changed nets when this README was written, with the final stage and
+  sign-off after it. The pending rows (port skew 53.5 ps, IR drop 1.14%,
+  from the slice of 97b8eda) stand until it is signed off.
 - The top: its global route stage on 2028351 has no overflow and every
   region at 63.8% or less. Setup after the stage's repair is -0.077 ns
   (TNS -7.97 ns, ports into the partitions), hold +0.008 ns, port
   registers within 57.7 ps of the mean at SS. Its detailed route was
   started at 08:43, killed by the kernel for memory at 08:58 (three
-  routers of 15 to 17 GB on 47 GB), and started again at 09:44; it has no
-  result yet, and the top no sign-off on the new links. The stage writes
+  routers of 15 to 17 GB on 47 GB), and started again at 09:44; its first
+  iteration left 7,678 violations (M6 spacing 1,128 the largest class;
+  the third pass stood at 28,760 after two), and it has no result yet, nor
+  the top a sign-off on the new links. The stage writes
   no congestion report when nothing overflows and leaves the previous
   run's in the build folder; the congestion picture was drawn with an
   empty one. A comment in `flow/scripts/floorplan_top.tcl` still gives a
@@ -219,9 +222,12 @@ Open, each with its figure in signoff/pending or the record:
   handoff` has not been run; release 1.0 waits on all of this.
 - Cells: 145,444 synthesized, 1.37 times the plan of about 106,000.
 - Scan shift passes on the signed-off combiner's final netlist (9,135
-  flops in one chain, runs/scan_shift.rst); the four-state check, flat
-  timing, `make measure` and the other levels' scan shift have not been
-  run on this pass's netlists, since the slice and the top have none.
+  flops in one chain), on the rebuilt slice's routed netlist (8,452 flops)
+  and on the top's global-route netlist with it (7 chains), and the
+  four-state check passes on those three netlists (runs/scan_shift.rst,
+  runs/xcheck.rst). None of them is the final netlist of the slice or the
+  top, which have none yet; flat timing and `make measure` have not been
+  run on this pass's layouts.
 - Builds: the combiner's signed-off layout comes from the flows of
   5b91939 and 266c116. Later commits change the tree and ECO stages, so a
   clean `make` rebuilds every level from its tree stage; the combiner has

@@ -177,9 +177,10 @@ Landed in this pass, on main up to the commit of this README:
   router's markers routed again, three times at most (975d5c9).
 
 CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of 0f75835,
-6c4c374, d6e565d, 3ebdecd, f6417f7, db34d23, 3d82ee4 and aa46f6f with an
-empty HOME (`ci: 8 passed, 0 failed`, 429 s for the flow part on
-aa46f6f); later commits change only this README and run records.
+6c4c374, d6e565d, 3ebdecd, f6417f7, db34d23, 3d82ee4, aa46f6f, 8b6b580,
+cb429ef and cb5b2d3 with an empty HOME (`ci: 8 passed, 0 failed`, 448 s
+for the flow part on cb5b2d3); the commit after it changes only this
+README.
 
 Open, each with its figure in signoff/pending or the record:
 

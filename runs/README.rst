@@ -964,6 +964,9 @@ Records
   changed.
 - ``port_skew.rst``: the slice's port registers pushed late by the
   legalization of its clock gates, and the gates sized up after it.
+- ``crossing_entries.rst``: the top's static crossing entry narrowed to the
+  combiner's constant status bits, and the crossing check on a stand-in of
+  the top's netlist.
 
 Pictures
 --------

@@ -159,9 +159,20 @@ scheme = "qualified"
 from = ["clear_slices[*]_reg"]
 reason = "Slices to clear, held from the change of clear_toggle until clear_ack returns (Top level, Clear)."
 
-# Partition outputs that their own logic holds constant have no arc in the
-# partitions' timing views, so they look asynchronous here
+# Combiner status bits that the combiner holds constant have no arc in its
+# timing view, so they look asynchronous here. Of the constant partition
+# outputs, only these reach a pclk register (u_status.stat_hold): the top
+# drives the other fixed header bits from constants and leaves the slices'
+# constant pins open. Bits 7:4 are constant in this revision only; the
+# second late change makes them the overflow flags, sampled through the
+# stat_toggle handshake like bits 11:8 and 3:0.
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.rsp_hdr", "u_slice*.rep_hdr", "u_slice*.cmb_status", "u_combiner.stat_word"]
-reason = "Header and status bits that the slice and the combiner hold constant, each listed under constant_output in its own configuration (Geislingen-MCE interface, Links and Combiner status and the late changes)."
+from = [
+    "u_combiner.stat_word[31]", "u_combiner.stat_word[30]", "u_combiner.stat_word[29]", "u_combiner.stat_word[28]", "u_combiner.stat_word[27]",
+    "u_combiner.stat_word[26]", "u_combiner.stat_word[25]", "u_combiner.stat_word[24]", "u_combiner.stat_word[23]", "u_combiner.stat_word[22]",
+    "u_combiner.stat_word[21]", "u_combiner.stat_word[20]", "u_combiner.stat_word[19]", "u_combiner.stat_word[18]", "u_combiner.stat_word[17]",
+    "u_combiner.stat_word[16]", "u_combiner.stat_word[15]", "u_combiner.stat_word[14]", "u_combiner.stat_word[13]", "u_combiner.stat_word[12]",
+    "u_combiner.stat_word[7]", "u_combiner.stat_word[6]", "u_combiner.stat_word[5]", "u_combiner.stat_word[4]",
+]
+reason = "Reserved status bits 31:12, and 7:4 of this revision, which the combiner holds at 0, each listed under constant_output in its configuration (Geislingen-MCE interface, Combiner status and the late changes)."

@@ -603,3 +603,25 @@ for most of the time):
 The full reroute converged and kept its repair: setup +0.004 ns and hold
 +0.007 ns on the routed database's own parasitics. The second round
 started at 10:15.
+
+Cells that a late change makes dead stay in place (2026-12-23, third session)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch swept the logic behind every net that lost its loads, cells of
+the frozen netlist among them: the first late change's patch removed 108
+of them (the run above). The late changes' configurations now hold
+``placement``, which counts a removed start cell as moved, so
+``patch_sweep`` in ``flow/scripts/eco_patch.tcl`` removes only the patch's
+own gates that drive nothing, and leaves a cell of the frozen netlist in
+place, driving nothing; the stage prints how many it left. A probe on the
+combiner's floorplan database (a scratch script, not committed) cut the one
+load of ``_00002_`` and called the procedure twice:
+
+.. code-block:: text
+
+   probe net _00002_ driver _56652_
+   base only: 0 1 insts 0            (nothing removed, the driver kept)
+   driver removable: 1 1 insts -1    (the driver removed, the cell behind it kept)
+
+Neither late change has run through the stage with it yet: the slice and
+the combiner have no routed database on this machine.

@@ -74,14 +74,17 @@ names = [
 ]
 reason = "Reserved and read as 0 (Geislingen-MCE interface, Combiner status and the late changes)."
 
-# Outline, pins, every placed cell (the four partial banks among them) and
-# the clock tree as in the frozen routed combiner. The four flag registers are the only new sinks of the tree, each
-# on an existing clock leaf. New cells take free sites, so the ECO keeps the
-# placed cells locked while it legalizes. A cell that it must still move or
-# remove is listed under except by name, within the 1% below. The supply
-# straps share every layer up to M6 with the signal wires that the ECO
-# reroutes, so no layer is held here; the ECO stage touches no special net,
-# and the grid and IR checks judge the grid.
+# Outline, pins, ports, every placed cell (the four partial banks among them)
+# and the clock tree as in the frozen routed combiner. The four flag registers
+# are the only new sinks of the tree, each on an existing clock leaf. New
+# cells take free sites: the ECO stage keeps the cells that were there locked
+# while it legalizes, so that only new and resized cells can move, and the
+# patch leaves a cell of the frozen netlist that its change makes dead in
+# place, driving nothing. A cell of the frozen combiner that must still move
+# or go is listed under except by name, within the 1% below; except now lists
+# only the new flags. The supply straps share every layer up to M6 with the
+# signal wires that the ECO reroutes, so no layer is held here; the ECO stage
+# touches no special net, and the grid and IR checks judge the grid.
 [frozen]
 start = "build/mce_combiner/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]

@@ -10,17 +10,20 @@ synth = "build/mce_slice_eco1/1_synth.v"
 odb = "build/mce_slice_eco1/6_final.odb"
 gds = "build/mce_slice_eco1/6_final.gds"
 
-# Outline, pins and clock tree as in the frozen routed slice. The new flops
-# join existing clock leaves (the slot row gates and the plain clock), so
-# they are the only new sinks of the tree. The supply straps share every
-# layer up to M6 with signal wires that the ECO reroutes, so no layer is held
-# here: the ECO stage touches no special net, and the grid and IR checks
-# judge the grid. The SRAMs are held by the moved-cell target below and the
-# floorplan check, since the change may move placed cells within 1%. The
-# brackets of a bit index are written [[]n] in the patterns below.
+# Outline, pins, ports, every placed cell (the five SRAMs among them) and the
+# clock tree as in the frozen routed slice. The new flops join existing clock
+# leaves (the slot row gates and the plain clock), so they are the only new
+# sinks of the tree. New cells take free sites: the ECO stage keeps the cells
+# that were there locked while it legalizes, so that only new and resized
+# cells can move, and the patch leaves a cell of the frozen netlist that its
+# change makes dead in place, driving nothing. A cell of the frozen slice that
+# must still move or go is listed under except by name, within the 1% below;
+# except now lists only the new flops. The supply straps share every layer up
+# to M6 with signal wires that the ECO reroutes, so no layer is held here: the
+# ECO stage touches no special net, and the grid and IR checks judge the grid.
 [frozen]
 start = "build/mce_slice/6_final.odb"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
+keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 # Neither the [[]n] form of a bit index nor one ? for each bracket matched
 # the new registers (every row flop was reported as an unexcused clock tree
 # change), so the bit index is framed by wildcards

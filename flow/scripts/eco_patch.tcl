@@ -77,9 +77,14 @@ proc patch_clock_source {net} {
 }
 
 # Dead logic behind nets that lost their loads, back to registers, SRAMs,
-# clock gates and ports
-proc patch_sweep {nets} {
+# clock gates and ports. Only the patch's own gates (removable, a dict of
+# names) are removed. A cell of the database that lost its loads stays
+# where it is, driving nothing, since the late changes hold the placement
+# of every cell that was there before (the [frozen] placement item counts
+# a removed cell as moved). Returns the counts removed and kept.
+proc patch_sweep {nets removable} {
   set removed 0
+  set kept {}
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -95,6 +100,10 @@ proc patch_sweep {nets} {
     if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$inst isDoNotTouch]} {
       continue
     }
+    if {![dict exists $removable [$inst getName]]} {
+      dict set kept [$inst getName] 1
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
@@ -104,7 +113,7 @@ proc patch_sweep {nets} {
     odb::dbNet_destroy $net
     incr removed
   }
-  return $removed
+  return [list $removed [dict size $kept]]
 }
 
 # Netlist without taps and fill, which have no function
@@ -318,18 +327,21 @@ proc eco_patch {name netlist} {
     lappend lost $chain_out
   }
 
-  # New gates that drive nothing are swept with the rest, or they would
-  # stay unplaced; the plan should leave none
+  # New gates that drive nothing are swept, or they would stay unplaced;
+  # the plan should leave none. Cells of the database behind the nets that
+  # lost their loads stay in place.
   set added_names {}
+  set removable {}
   foreach inst $added {
     lappend added_names [$inst getName]
+    dict set removable [$inst getName] 1
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend lost [$iterm getNet]
       }
     }
   }
-  set swept [patch_sweep $lost]
+  lassign [patch_sweep $lost $removable] swept dead_kept
   set added {}
   foreach inst_name $added_names {
     set inst [$block findInst $inst_name]
@@ -394,9 +406,9 @@ proc eco_patch {name netlist} {
       [$leaf getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   }
 
-  puts [format "ECO %s: %d gates and %d registers added, loads of %d nets moved, %d endpoints reconnected, %d registers removed, %d cells swept" \
+  puts [format "ECO %s: %d gates and %d registers added, loads of %d nets moved, %d endpoints reconnected, %d registers removed, %d new gates swept, %d cells of the database left driving nothing" \
     $name [llength $added] [llength $flops] [llength $eco_plan_rewire] [llength $eco_plan_reconnect] \
-    [llength $eco_plan_removed] $swept]
+    [llength $eco_plan_removed] $swept $dead_kept]
 
   # The patched database against the new netlist, as the plan was made
   patch_write_netlist [file join $work patched.v]
@@ -405,5 +417,5 @@ proc eco_patch {name netlist} {
 
   return [list patch_gates [llength $added] patch_registers [llength $flops] \
     patch_moved_nets [llength $eco_plan_rewire] patch_endpoints [llength $eco_plan_reconnect] patch_removed_registers [llength $eco_plan_removed] \
-    patch_swept $swept registers_on_existing_leaves $on_leaves]
+    patch_swept $swept patch_dead_kept $dead_kept registers_on_existing_leaves $on_leaves]
 }

@@ -140,7 +140,9 @@ that was never reported. An overflow at any later edge sets the flag again.
 
 The retimed core reset clears the four flags with the other status flags, so
 after a core reset every flag reads 0 until a new overflow. ``CMB_STATUS``
-reads 0 while ``core_reset`` reads 1. The APB reset does not reach the
+reads 0 in accesses whose setup phase ends on or after the third ``pclk``
+edge after ``rst_n`` falls, until the first sample after the reset. The APB
+reset does not reach the
 combiner: the flags are kept, ``CMB_STATUS`` reads 0 after the APB reset until
 the first new sample, within 3 ``pclk`` cycles of the block leaving reset, and
 then shows them again. A ``CMB_CLEAR`` write that is still crossing when the

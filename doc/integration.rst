@@ -73,8 +73,8 @@ registers and is treated the same way.
 Resets
 ------
 
-Hold ``rst_n`` low for at least 4 ``clk`` cycles with the clock running, and
-``presetn`` for at least 3 ``pclk`` cycles. ``pclk`` must run whenever the
+``rst_n`` needs no minimum width, and ``presetn`` must stay low for at least
+3 ``pclk`` cycles (interface chapter, Resets). ``pclk`` must run whenever the
 core leaves reset, because the core ends of the table and status handshakes
 wait until they have seen the APB ends in reset. The slices and the combiner
 do not depend on it. Either reset may be asserted without the other, at any

@@ -68,7 +68,7 @@ For k = 0 to 3. Directions are as seen from the engine.
      - in
      - 1
      - south
-     - core clock, 0.943 ns
+     - core clock, 0.943 ns; ``pclk`` must be at least four times slower
    * - ``rst_n``
      - in
      - 1
@@ -78,7 +78,8 @@ For k = 0 to 3. Directions are as seen from the engine.
      - in
      - 1
      - west
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk`` and at least four times
+       slower
    * - ``presetn``
      - in
      - 1
@@ -259,16 +260,23 @@ Each request gets exactly one requester completion on ``rsp{k}``:
      - loads: the BF16 sum of the members' data; stores and refusals: 0
 
 A store's completion is transferred at most 4 cycles after its last member
-completion was accepted while ``rsp{k}_ready`` stays high. A store that
-arrives while completions queued behind a stall of ``rsp{k}_ready`` are still
-draining can take up to 5 cycles on slices 0 and 2, and up to 7 on slices 1
+completion was accepted, with ``rsp{k}_ready`` high from that acceptance on,
+if the acceptance comes after the first edge that is three or more edges
+after ``rsp{k}_ready`` was last low and at which no store completion is owed
+(every store whose last member completion was accepted has had its
+completion transferred). A store whose last member completion is accepted
+earlier, while completions queued behind a stall of ``rsp{k}_ready`` still
+drain, can take up to 5 cycles on slices 0 and 2, and up to 7 on slices 1
 and 3, whose top register stage can hold two more completions ahead of it.
 Requester completions of different requests
 leave in any order. A load result or a refusal waits behind store completions
-for at most 16 cycles while ``rsp{k}_ready`` stays high. When
-``rsp{k}_ready`` falls now and then, the slice closes ``cpl{k}`` once a load
-result has waited 10 cycles, until it has left, so it is never held back for
-good. The slice has 32 tracking entries. An entry is freed when its
+for at most 16 cycles while ``rsp{k}_ready`` stays high. So that it is never
+held back for good when ``rsp{k}_ready`` falls now and then, the slice counts
+every cycle, with ``rsp{k}_ready`` high or low, in which a load result or
+refusal waits behind another requester completion in the slice; once it has
+counted 10, it closes ``cpl{k}`` until that load result or refusal is next
+to leave (in the slice's output register). The slice has 32 tracking
+entries. An entry is freed, and leaves ``live``, one edge after its
 requester completion leaves the slice: for slices 0 and 2 that is the
 transfer on ``rsp{k}``, and for slices 1 and 3 it is the transfer into the
 top's register stage, which holds up to two completions. So up to 34
@@ -462,10 +470,10 @@ Resets
 asynchronously and released through a two-register synchronizer in its own
 domain. The partitions retime the core reset once more, so a slice leaves
 reset 3 to 4 ``clk`` cycles after ``rst_n`` rises. In ``test_mode`` the
-synchronizers are bypassed. A reset needs no minimum width: a pulse of
+synchronizers are bypassed. ``rst_n`` needs no minimum width: a pulse of
 ``rst_n`` that no ``clk`` edge samples still resets the core domain, for one
 cycle at the synchronizer's output, with everything that this section says
-of a reset.
+of a reset. ``presetn`` must stay low for at least 3 ``pclk`` cycles.
 
 The core logic enters reset at most 3 ``clk`` cycles after ``rst_n`` falls.
 From then until it has left reset, every ``req{k}_ready`` and
@@ -493,12 +501,16 @@ effect, and the answer is discarded. ``busy`` reads 1 after the APB reset ends
 until the core side is idle, so the next command never meets the old one on
 the table bus.
 
-``rst_n`` alone during a command: ``busy`` and ``core_reset`` read 1 while the
-core domain is in reset. A command in flight when the core reset starts, or
-started while ``core_reset`` is set, is abandoned: when the core domain leaves
-reset, ``busy`` clears and ``abandoned`` is set. An abandoned write may or may
-not have reached the slice's SRAM, and the group's count copy is cleared in
-any case. ``CMB_STATUS`` reads 0 while the core domain is in reset.
+``rst_n`` alone during a command: ``busy`` and ``core_reset`` read 1 in
+accesses whose setup phase ends from the second ``pclk`` edge after ``rst_n``
+falls up to and including the second ``pclk`` edge after it rises. A command
+open at the second ``pclk`` edge after ``rst_n`` falls, or written on it, is
+abandoned, and a ``TBL_CMD`` written later is refused because ``busy`` reads
+1: when the core domain leaves reset, ``busy`` clears and ``abandoned`` is
+set. An abandoned write may or may not have reached the slice's SRAM, and the
+group's count copy is cleared in any case. ``CMB_STATUS`` reads 0 in accesses
+whose setup phase ends on or after the third ``pclk`` edge after ``rst_n``
+falls, until the first sample after the reset.
 
 Partition ports
 ---------------
@@ -565,7 +577,11 @@ holds 8 credits after reset, one for each place of its input buffer in the
 combiner. ``res_valid`` is high for the two beats of each result, and the
 slice always has a place for it: the lower beat is written into the lower half
 of that place and the upper beat into its upper half. Neither link has a
-ready.
+ready. The slice takes a ``cmb_credit`` pulse 4 or more edges, and the first
+beat of a result 6 or more edges, after the first beat of the completion on
+``cmb`` that it answers (for a result, the entry's last completion); the
+engine's register stages and combiner return both later than that (slice
+chapter, Combiner link and credits).
 
 The partitions keep a build with sixteen lanes (``LANES`` of the combiner and
 ``LINK_BEATS`` of the slice, 1 for that build). It has 256-bit ``cmb_data``

@@ -306,11 +306,16 @@ the bound is 5 cycles. The model found this case (``pipeline_store_after_stall``
    10. The store accepted at edge 6 leaves at edge 11, 5 cycles after its
    acceptance.
 
-No case takes longer than 5 cycles (``pipeline_mixed``). We therefore read
-the interface's 4-cycle bound as applying to a run in which ``rsp_ready``
-stays high, which is how the bench measures ``store_completion_cycles``, and
-state 5 cycles for a store accepted while older stores wait, with
-``rsp_ready`` high from its acceptance on.
+No case takes longer than 5 cycles (``pipeline_mixed``). The interface
+chapter (Requester completions) states when the bound of 4 applies: to a
+store whose last member completion is accepted after the first edge that is
+three or more edges after ``rsp_ready`` was last low and at which no store
+completion is owed, with ``rsp_ready`` high from then on; otherwise 5 cycles
+on slices 0 and 2 and 7 on slices 1 and 3. The model
+checks the bound of 4 in runs with ``rsp_ready`` high at every edge
+(``pipeline_ready``) and the bound of 5 in runs with ``rsp_ready`` free
+(``pipeline_mixed``); it does not check the edge at which the bound of 4
+applies again.
 
 Load-side wait
 ~~~~~~~~~~~~~~
@@ -331,7 +336,8 @@ every cycle that it is ready, and the refusal never leaves. The counter
 reached 40 lost turns with the pattern still repeating.
 
 The RTL now keeps the skipped cycle and adds a hold: once the load side has
-waited 10 cycles, ``cpl_ready`` stays low until it has sent, and the model's
+waited 10 cycles, ``cpl_ready`` stays low until its load result or refusal
+is loaded into the ``rsp`` output register, and the model's
 default is this design. ``pipeline_starved`` takes the hold out again to show
 the unbounded wait. With
 ``rsp_ready`` always high the load side never waits 10 cycles, so the hold
@@ -359,8 +365,12 @@ RTL use.
 * ``cpl_ready`` holds room for three completions that are not yet classified
   (in the ingress register, accepted at this edge, accepted at the next).
   Two are not enough.
-* The 4-cycle store bound applies with ``rsp_ready`` high throughout the run,
-  and 5 cycles with ``rsp_ready`` high from the acceptance on.
+* The 4-cycle store bound applies to a store whose last member completion
+  is accepted after the first edge that is three or more edges after
+  ``rsp_ready`` was last low and at which no store completion is owed, with
+  ``rsp_ready`` high from then on, and otherwise 5 cycles on slices 0 and 2
+  and 7 on slices 1 and 3, with ``rsp_ready`` high from the acceptance on
+  (interface chapter, Requester completions).
 * The starved load side needs a hold of ``cpl_ready`` (at 10 cycles of
   waiting) as well as the skipped cycle, so that it cannot wait for ever
   when ``rsp_ready`` stalls.

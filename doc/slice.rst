@@ -817,6 +817,13 @@ store rate the store queue holds at most one completion, which costs one more
 dropped cycle, so the wait stays within 15 cycles, against 16 allowed. The
 longest wait measured in the unit testbench was 11 cycles.
 
+The skipped cycle alone can lose its turn when ``rsp_ready`` falls now and
+then (protocol chapter, Load-side wait). The wait counter runs in every cycle
+in which a load result or refusal waits behind another requester completion,
+with ``rsp_ready`` high or low, and once it has reached ``HOLD_LIMIT`` (10)
+``cpl_ready`` stays low until that load result or refusal is loaded into the
+output register.
+
 The requester completion header is built from the tracking entry when the
 completion is loaded into the output register.
 
@@ -945,6 +952,9 @@ Parameters of the tracking unit
    * - ``WAIT_LIMIT``
      - 6
      - load-side wait within 16 cycles
+   * - ``HOLD_LIMIT``
+     - 10
+     - load side never held back for good when ``rsp_ready`` stalls
 
 Verification of the tracking unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

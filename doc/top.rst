@@ -113,7 +113,13 @@ rises one cycle after the block has left reset. No transfer therefore
 completes on an edge at which the block is being reset. An access whose setup
 phase lies in the first cycle after the reset takes the usual two cycles, and
 one whose setup phase lies in the reset waits with ``apb_pready`` low and
-completes with the block's reset values.
+completes with the block's reset values. A write held through the reset
+completes at the first edge with ``apb_pready`` high and takes effect, except
+a write to ``TBL_CMD``, which is refused there because ``busy`` reads 1. A
+write that completes at the first ``pclk`` edge after ``presetn`` falls, where
+``apb_pready`` is still high, is cleared with the registers at the next edge;
+a ``TBL_CMD`` or ``CMB_CLEAR`` of that edge then goes as the rows "command
+not yet taken" and "clear in flight" of APB reset alone say.
 
 A ``TBL_CMD`` write copies the slice, target and index of ``TBL_ADDR`` and
 both halves of the write data into a command register, which the table
@@ -243,8 +249,9 @@ The ``clk`` ends are reset by the core reset or the APB reset as seen in
 ``apb_end_in_reset`` high. Without this, a core reset shorter than a
 ``pclk`` period would release the ``clk`` ends before the ``pclk`` ends had
 seen it, and the ``clk`` side would take the old command toggle as new.
-Because ``pclk`` is much slower, the ``pclk`` ends always leave reset after
-the ``clk`` ends' own resets have ended, so the wait always ends. ``pclk``
+Because ``pclk`` is at least four times slower than ``clk`` (interface
+chapter, Top-level ports), the ``pclk`` ends always leave reset after the
+``clk`` ends' own resets have ended, so the wait always ends. ``pclk``
 must run for the table controller and the status sampling to come out of a
 core reset. The slices and the combiner do not depend on it.
 
@@ -338,8 +345,9 @@ APB reset alone
      - finished by the table controller: a write takes effect in the slice, a
        read's answer is discarded, and ``TBL_RDATA_*`` stay 0
    * - command not yet taken
-     - a ``TBL_CMD`` write followed within about 3 ``clk`` cycles by the fall
-       of ``presetn`` is dropped and never reaches a slice
+     - a ``TBL_CMD`` write followed within 3 ``clk`` cycles by the fall of
+       ``presetn`` may be dropped and never reach a slice; one followed later
+       is finished
    * - ``busy``
      - reads 1 after the reset until the table controller has received the
        last answer beat of any command it was running, and until the ``clk``
@@ -367,8 +375,9 @@ Core reset alone
      - continue normally
    * - ``core_reset``
      - reads 1 in accesses whose setup phase ends on or after the second
-       ``pclk`` edge after ``rst_n`` falls, until the second ``pclk`` edge
-       after ``rst_n`` rises
+       ``pclk`` edge after ``rst_n`` falls, up to and including accesses
+       whose setup phase ends on the second ``pclk`` edge after ``rst_n``
+       rises
    * - ``busy``
      - reads 1 whenever ``core_reset`` reads 1, and for one or two ``pclk``
        cycles after it has cleared
@@ -376,14 +385,18 @@ Core reset alone
      - refused with ``apb_pslverr``, because ``busy`` is set, and nothing
        changes
    * - command in flight
-     - abandoned if it was open when the APB side first saw the core reset,
-       or was written on that very edge. ``abandoned`` reads 0 during the
+     - abandoned if it was open at the second ``pclk`` edge after ``rst_n``
+       falls, or was written on that edge; a ``TBL_CMD`` written later is
+       refused, because ``busy`` reads 1. ``abandoned`` reads 0 during the
        reset and 1 from the first read in which ``busy`` reads 0.
        ``TBL_RDATA_*`` keep their value. A write may or may not have reached
        the slice's SRAM, also when the slice had already answered.
    * - ``CMB_STATUS``
-     - reads 0 while ``core_reset`` reads 1, and the combiner's flags, which
-       the reset cleared, from the first sample after the reset
+     - reads 0 in accesses whose setup phase ends on or after the third
+       ``pclk`` edge after ``rst_n`` falls, until the first sample after the
+       reset, and from that sample on the combiner's flags, which the reset
+       cleared. An access set up on the second edge still reads the last
+       sample from before the reset
    * - ``CMB_CLEAR`` during the reset
      - taken without error and dropped; the reset has cleared the flags
        anyway

@@ -112,10 +112,15 @@ These bounds are checked in every cycle, in every run:
 * the replicas of one request follow each other on consecutive cycles while
   ``rep{k}_ready`` is high
 * a store whose last member completion was accepted with ``rsp{k}_ready``
-  high from then on completes within 4 cycles. If ``rsp{k}_ready`` was low
-  in the 8 cycles before, when completions queued behind that stall may
-  still drain, the bound is 5 cycles on slices 0 and 2 and 7 on slices 1
-  and 3, whose skid stage can hold two more completions ahead of the store
+  high from then on completes within the interface's bound (Requester
+  completions). The bench applies 4 cycles where ``rsp{k}_ready`` was also
+  high in the 8 cycles before that acceptance, and otherwise 5 cycles on
+  slices 0 and 2 and 7 on slices 1 and 3. That is not the interface's rule
+  in two cases, a known weakness of the bench: a store accepted within 8
+  cycles of a stall but after its backlog has drained is held to 5 or 7
+  where the interface gives 4, and a backlog that drains for longer than 8
+  cycles (stores at one a cycle) would be held to 4 where the interface
+  gives 5 or 7, so a correct design could fail there
 * a completion offered on ``cpl{k}`` is taken within 1,000 cycles, far
   beyond any stall that a run applies, so that no link starves
 * a slice never holds more than 32 requests. Slices 1 and 3 free an entry
@@ -794,15 +799,14 @@ Choices where the interface chapter is silent
   load result counts as sent in a row while a refusal waited only when the
   refusal was queued before the transfer three places ahead of it, since
   the slice may have passed the two results to the stage before.
-* The bound for a store that arrives while completions queued behind a
-  stall still drain (5 cycles on slices 0 and 2, 7 on slices 1 and 3) is
-  applied when ``rsp{k}_ready`` was low in the 8 cycles before its last
-  member completion, and high from then on.
 * The interface chapter gives ``rst_n`` no minimum width, so a pulse that
   no rising edge of ``clk`` sees low is taken as a core reset. What the
   engine takes at the first three edges after the fall may be lost, and
   from the fourth edge on it must behave as after any core reset. In those
   four edges the links are not checked for quiet or for held offers.
-* ``clk`` and ``pclk`` are asynchronous, so their ratio is free. The
-  ``errors`` run slows ``clk`` for one command to check that the command
-  keeps the ``TBL_ADDR`` of its ``TBL_CMD`` write.
+* ``clk`` and ``pclk`` are asynchronous, and ``pclk`` is at least four
+  times slower than ``clk`` (interface chapter, Top-level ports). The
+  ``errors`` run slows ``clk`` 40 times for one command, so that ``pclk`` is
+  then faster than ``clk``, outside that limit, only to check that the
+  command keeps the ``TBL_ADDR`` of its ``TBL_CMD`` write; it checks none of
+  the figures that depend on the ratio.

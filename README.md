@@ -10,7 +10,7 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the flow of 266c116, with the figures first signed off on 5b91939 (setup +0.0225 ns at SS, hold +0.0080 ns at FF); the tree and ECO scripts have changed since, and the combiner has not been rebuilt on them. The top's global route stage now ends with no overflow (61 on c116503) and every region of the region plan at 63.8% or less, setup -0.077 ns and hold +0.008 ns after repair (2028351): the global router had halved M6 over every partition, since the abstracts closed M5 below it, and M5 there is now closed by the top's own blockages (runs/top_groute.rst, The bands at the router's full capacity). Its detailed route is running (7,678 violations after its first iteration; the first start was killed for memory). The slice's rebuild (70d0610) came through its first ECO round at setup +0.004 ns and hold +0.007 ns extracted with a clean route, and its second round, final stage and sign-off were still running, so neither the slice nor the top has been signed off on this pass's flow; the second late change now routes clean with every wire laid again on the base's first-round guides, but its second round does not (Status, below).
+**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the flow of 266c116, with the figures first signed off on 5b91939 (setup +0.0225 ns at SS, hold +0.0080 ns at FF); the tree and ECO scripts have changed since, and the combiner has not been rebuilt on them. The top's global route stage now ends with no overflow (61 on c116503) and every region of the region plan at 63.8% or less, setup -0.077 ns and hold +0.008 ns after repair (2028351): the global router had halved M6 over every partition, since the abstracts closed M5 below it, and M5 there is now closed by the top's own blockages (runs/top_groute.rst, The bands at the router's full capacity). Its detailed route (7,678 violations after its first iteration) and the slice's second ECO round, after a first round at setup +0.004 ns and hold +0.007 ns extracted with a clean route (70d0610), ran on a machine that has since been replaced and left no result, so neither the slice nor the top has been signed off on this pass's flow; the second late change now routes clean with every wire laid again on the base's first-round guides, but its second round does not (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
@@ -80,6 +80,26 @@ which are typical-only, so it is an estimate.
 
 Landed in this pass, on main up to the commit of this README:
 
+- Third session of 2026-12-23 (a new machine; the previous build folder
+  is gone): the top's static crossing entry names only the combiner's
+  constant status bits, 31:12 and 7:4 of the base revision, instead of
+  every bit of the slices' header and status outputs and of `stat_word`
+  (64d221d). The crossing check passes with it, 11 of 11 items and 24
+  static crossings, all from those bits, on a stand-in of the top's
+  netlist: its global placement on views of the partitions' global
+  placements (runs/crossing_entries.rst); the other crossing entries and
+  every `constant_output` allowance already named only the bits of their
+  reasons. The first late change's `[frozen]` table keeps placement and
+  ports as the second's does, and the patch leaves cells of the frozen
+  netlist that a change makes dead in place instead of removing them (108
+  removed in the last eco1 run), since the placement item counts a removed
+  cell as moved (53cd9b1; the sweep probed on a floorplan database, not run
+  through the stage). The specification gives the APB registers' reset
+  behaviour by `pclk` edge, `pclk` at least four times slower than `clk`,
+  `rst_n` with no minimum width and `presetn` 3 `pclk` cycles, when the
+  store bound of 4 applies again after an `rsp` stall, the load side's
+  hold (`HOLD_LIMIT`), when an entry leaves `live`, and the earliest credit
+  and result at the slice partition's ports (9f19d84).
 - Second session of 2026-12-23 (the same machine, the build folder kept):
   the global router halves a layer over a macro's obstruction on the layer
   below it (M6 above M5 here, for the wide via), so every band of every
@@ -187,15 +207,16 @@ Open, each with its figure in signoff/pending or the record:
 - The slice: not signed off on this pass's flow yet. Rebuilt with the
   early clock gates delayed (70d0610); its routed database, extracted, had
   setup -0.034 ns and hold -0.004 ns, port registers within 38.4 ps of the
-  mean at SS (against 47.15). Its first ECO round (`make signoff-mce_slice`,
-  started 05:38) split 25 nets for their far loads, repaired (74 cells, 0
-  of 31,788 placed cells moved) and laid every wire again; the route
-  converged in 12 iterations (17,167 down to 0) and the round ended at
-  setup +0.004 ns and hold +0.007 ns extracted, in 276 minutes. The second
-  round (10:15) repaired to +0.007 ns and +0.008 ns and was routing its 48
-  changed nets when this README was written, with the final stage and
-  sign-off after it. The pending rows (port skew 53.5 ps, IR drop 1.14%,
-  from the slice of 97b8eda) stand until it is signed off.
+  mean at SS (against 47.15). Its first ECO round (`make signoff-mce_slice`)
+  split 25 nets for their far loads, repaired (74 cells, 0 of 31,788
+  placed cells moved) and laid every wire again; the route converged in 12
+  iterations (17,167 down to 0) and the round ended at setup +0.004 ns and
+  hold +0.007 ns extracted, in 276 minutes. The second round repaired to
+  +0.007 ns and +0.008 ns and was routing its 48 changed nets when that
+  machine was replaced; its final stage and sign-off were not reached, and
+  a clean `make signoff` builds it again from synthesis. The pending rows
+  (port skew 53.5 ps, IR drop 1.14%, from the slice of 97b8eda) stand until
+  it is signed off.
 - The top: its global route stage on 2028351 has no overflow and every
   region at 63.8% or less. Setup after the stage's repair is -0.077 ns
   (TNS -7.97 ns, ports into the partitions), hold +0.008 ns, port
@@ -203,8 +224,10 @@ Open, each with its figure in signoff/pending or the record:
   started at 08:43, killed by the kernel for memory at 08:58 (three
   routers of 15 to 17 GB on 47 GB), and started again at 09:44; its first
   iteration left 7,678 violations (M6 spacing 1,128 the largest class;
-  the third pass stood at 28,760 after two), and it has no result yet, nor
-  the top a sign-off on the new links. The stage writes
+  the third pass stood at 28,760 after two), and it ended with that
+  machine, without a result; the top has no sign-off on the new links.
+  Its crossing check with the narrowed static entry has run only on the
+  stand-in netlist of runs/crossing_entries.rst, not on a final one. The stage writes
   no congestion report when nothing overflows and leaves the previous
   run's in the build folder; the congestion picture was drawn with an
   empty one. A comment in `flow/scripts/floorplan_top.tcl` still gives a
@@ -218,10 +241,19 @@ Open, each with its figure in signoff/pending or the record:
   logic to the flag registers beside the status ports, and its second
   round's route, with the other wires kept, stood at 327 violations; it was
   stopped to free memory for the top. The next attempts: the second round
-  on every wire again, or the flag registers placed beside the lanes. The
+  on every wire again, or the flag registers placed beside the lanes.
+  Neither late change has been through the ECO stage with dead cells of
+  the frozen netlist kept in place, and the first late change's frozen
+  check with placement held has not run; its next sign-off shows it. The
   top has no sign-off configuration for either revision yet, and `make
   handoff` has not been run; release 1.0 waits on all of this.
 - Cells: 145,444 synthesized, 1.37 times the plan of about 106,000.
+- The testbench's store bound after an `rsp` stall is its own rule (4
+  cycles where `rsp{k}_ready` was high in the 8 cycles before, else 5 or
+  7), not the interface's: it is looser for a store accepted within 8
+  cycles of a stall once the backlog has drained, and would fail a correct
+  design whose backlog drains for longer than 8 cycles (verification
+  chapter, bounds checked in every run).
 - Scan shift passes on the signed-off combiner's final netlist (9,135
   flops in one chain), on the rebuilt slice's routed netlist (8,452 flops)
   and on the top's global-route netlist with it (7 chains), and the

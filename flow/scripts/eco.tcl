@@ -295,8 +295,9 @@ if {![info exists ::env(ECO_NAME)] || $::env(ECO_NAME) eq ""} {
 }
 
 # Only the tree's cells are marked: a marked SRAM refuses a buffer ahead of
-# its inputs (RSZ-3006 on the combiner's bank write data), and the SRAMs'
-# places are checked below with the rest of the frozen cells
+# its inputs (RSZ-3006 on the combiner's bank write data). The stage counts
+# below the frozen cells that changed or moved but does not stop on them:
+# the late changes' sign-off holds them ([frozen] placement and clock_tree)
 foreach inst $frozen {
   if {![[$inst getMaster] isBlock]} {
     $inst setDoNotTouch 1

@@ -10,7 +10,7 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the flow of 266c116, with the figures first signed off on 5b91939 (setup +0.0225 ns at SS, hold +0.0080 ns at FF); the tree and ECO scripts have changed since, and the combiner has not been rebuilt on them. The top's global route stage now ends with no overflow (61 on c116503) and every region of the region plan at 63.8% or less, setup -0.077 ns and hold +0.008 ns after repair (2028351): the global router had halved M6 over every partition, since the abstracts closed M5 below it, and M5 there is now closed by the top's own blockages (runs/top_groute.rst, The bands at the router's full capacity). Its detailed route (7,678 violations after its first iteration) and the slice's second ECO round, after a first round at setup +0.004 ns and hold +0.007 ns extracted with a clean route (70d0610), ran on a machine that has since been replaced and left no result, so neither the slice nor the top has been signed off on this pass's flow; the second late change now routes clean with every wire laid again on the base's first-round guides, but its second round does not (Status, below).
+**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the present flow, rebuilt from synthesis on a new machine by `make -j2 signoff` on ae53181, with the figures first signed off on 5b91939 and again on 266c116 (setup +0.0225 ns at SS, hold +0.0080 ns at FF, IR drop 0.52%, port registers within 33.3 ps). The top's global route stage now ends with no overflow (61 on c116503) and every region of the region plan at 63.8% or less, setup -0.077 ns and hold +0.008 ns after repair (2028351): the global router had halved M6 over every partition, since the abstracts closed M5 below it, and M5 there is now closed by the top's own blockages (runs/top_groute.rst, The bands at the router's full capacity). Its detailed route (7,678 violations after its first iteration) and the slice's second ECO round, after a first round at setup +0.004 ns and hold +0.007 ns extracted with a clean route (70d0610), ran on a machine that has since been replaced and left no result, so neither the slice nor the top has been signed off on this pass's flow; the second late change now routes clean with every wire laid again on the base's first-round guides, but its second round does not (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
@@ -34,8 +34,8 @@ the flow of 97b8eda (synthesis with `memory -nordff`, the ECO stage laying
 every wire again; its rebuild on this pass's flow has not reached
 sign-off), the
 combiner's from `build/signoff/mce_combiner` on the flow of 5b91939 (sized
-clock gates, the ECO stage's second round) and again on 266c116, which gave
-the same figures, and the
+clock gates, the ECO stage's second round) and again on 266c116 and
+ae53181, which gave the same figures, and the
 top's layout figures from its third pass with 256-bit links
 (`build/signoff/mce_top`). Every timing figure rests on the SRAM views,
 which are typical-only, so it is an estimate.
@@ -52,7 +52,7 @@ which are typical-only, so it is an estimate.
 | mutants, top draw | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (the survivor cannot occur: an entry is opened only when free) | `signoff --only mutants` on the tree of 7d03ce7 |
 | mutants, combiner draw | 85%, 70% in control | 29 of 30 (96.7%), 19 of 20, with the port-level bench (the survivor is a bank read that no output uses) | build/so_cbench on baa86c7 |
 | mutants, slice draw | 85%, 70% in control | 100%, 95% in control | build/signoff/mce_slice |
-| combiner setup at SS after routing | slack 0 | +0.0225 ns | build/signoff/mce_combiner (flows of 5b91939 and 266c116, the same figures) |
+| combiner setup at SS after routing | slack 0 | +0.0225 ns | build/signoff/mce_combiner (flows of 5b91939, 266c116 and ae53181, the same figures) |
 | combiner hold at FF after routing | slack 0 | +0.0080 ns | build/signoff/mce_combiner |
 | combiner port register skew, clock slew | 5% of the period (47.15 ps), 60 ps | 33.3 ps, 52.3 ps | build/signoff/mce_combiner |
 | combiner slew | 0.32 ns | no pin over | build/signoff/mce_combiner |
@@ -155,8 +155,9 @@ Landed in this pass, on main up to the commit of this README:
   advise; it has not been exercised yet.
 - `mce_combiner` is signed off: SIGNOFF PASS with 27 checks
   (build/signoff/mce_combiner, flow of 5b91939, recorded in
-  runs/signoff.csv). Setup +0.0225 ns and hold +0.0080 ns at sign-off, IR
-  drop 0.52%, port registers within 33.3 ps.
+  runs/signoff.csv, and again from synthesis on ae53181 with the same
+  figures, the record unchanged). Setup +0.0225 ns and hold +0.0080 ns at
+  sign-off, IR drop 0.52%, port registers within 33.3 ps.
 - The ECO stage runs a second round on its own routed database and
   parasitics (`5_3_eco`, bd9c790): it repairs on the wires as laid and routes
   only the nets that it changed. On the combiner the first round's full
@@ -262,10 +263,10 @@ Open, each with its figure in signoff/pending or the record:
   top, which have none yet; flat timing and `make measure` have not been
   run on this pass's layouts.
 - Builds: the combiner's signed-off layout comes from the flows of
-  5b91939 and 266c116. Later commits change the tree and ECO stages, so a
-  clean `make` rebuilds every level from its tree stage; the combiner has
-  not been rebuilt on them, and the top's stages change with the
-  partitions' abstracts (1ee3b4d).
+  5b91939 and 266c116, and was rebuilt from synthesis on ae53181 with the
+  same figures (this session's `make -j2 signoff`, still running for the
+  slice and the top when this README was written); the top's stages change
+  with the partitions' abstracts (1ee3b4d).
 - A script must not be edited while a stage runs it: OpenROAD reads the
   script as it goes. Twice in this pass a stage restarted by make (its
   inputs' hash had changed) overwrote a finished stage's log before it was

@@ -584,3 +584,27 @@ ended at 10:40 (52 minutes, 18.3 GB):
 The third pass had stood at 28,760 after two iterations on 23,869
 overflow. M6 spacing (1,128) is the largest class. The route was in its
 second iteration when this record was written; it has no result yet.
+
+The route on a clean build (ae53181, 2026-12-24)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route above ended with its machine. On a new machine, ``make -j2
+signoff SIGNOFF_JOBS=4`` on ae53181 rebuilt every level from synthesis,
+the top on views of the partitions' global-route databases of that build
+(6 threads for the top's stages, the slice's ECO stage beside it):
+
+.. code-block:: text
+
+   mce_top 5_1_global_route: overflow 0 on every layer (M6 19.81% of its resource)
+   setup_wns_ns -0.111   setup_tns_ns -13.273   hold_wns_ns 0.008     (after the stage's repair)
+   mce_top 5_route: violations by iteration
+     7788 905 576 64 7 7 1 (x27) 0
+   cpu time = 04:52:55, elapsed time = 00:53:43, peak = 24833.43 (MB)
+   5_route summary: setup_wns_ns -0.112, hold_wns_ns 0.008, router_violations 0, unrouted_nets 0
+
+The top's detailed route converges for the first time, with no
+violation left, in 54 minutes. Setup after global route is -0.111 ns
+against -0.077 ns on 2028351, whose views came from the slice of 70d0610
+on the previous machine; the paths were not read in this session. The
+top has no ECO stage, so the setup miss stands in its final stage; its
+sign-off run had not started when this record was written.

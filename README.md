@@ -10,7 +10,7 @@ every two cycles. The top level holds the APB registers, table programming
 and the links between the partitions. The target is ASAP7 at 1.06 GHz
 (0.943 ns) at the slow corner.
 
-**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the present flow, rebuilt from synthesis on a new machine by `make -j2 signoff` on ae53181, with the figures first signed off on 5b91939 and again on 266c116 (setup +0.0225 ns at SS, hold +0.0080 ns at FF, IR drop 0.52%, port registers within 33.3 ps). The top's global route stage now ends with no overflow (61 on c116503) and every region of the region plan at 63.8% or less, setup -0.077 ns and hold +0.008 ns after repair (2028351): the global router had halved M6 over every partition, since the abstracts closed M5 below it, and M5 there is now closed by the top's own blockages (runs/top_groute.rst, The bands at the router's full capacity). Its detailed route (7,678 violations after its first iteration) and the slice's second ECO round, after a first round at setup +0.004 ns and hold +0.007 ns extracted with a clean route (70d0610), ran on a machine that has since been replaced and left no result, so neither the slice nor the top has been signed off on this pass's flow; the second late change now routes clean with every wire laid again on the base's first-round guides, but its second round does not (Status, below).
+**The combiner is signed off; the slice and the top are not.** `mce_combiner` passes `signoff run` (SIGNOFF PASS, 27 checks, build/signoff/mce_combiner) on the present flow, rebuilt from synthesis on a new machine by `make -j2 signoff` on ae53181, with the figures first signed off on 5b91939 and again on 266c116 (setup +0.0225 ns at SS, hold +0.0080 ns at FF, IR drop 0.52%, port registers within 33.3 ps). The top's global route stage now ends with no overflow (61 on c116503) and every region of the region plan at 63.8% or less, setup -0.077 ns and hold +0.008 ns after repair (2028351): the global router had halved M6 over every partition, since the abstracts closed M5 below it, and M5 there is now closed by the top's own blockages (runs/top_groute.rst, The bands at the router's full capacity). On a clean build of ae53181 its detailed route converged for the first time, to 0 violations in 54 minutes, with setup -0.111 ns and hold +0.008 ns at global route (runs/top_groute.rst, The route on a clean build); the slice's first ECO round on the same build ended at setup +0.004 ns and hold +0.007 ns extracted with a clean route, as on 70d0610, and its second round, the top's final stage and both sign-offs were still running when this README was written, so neither the slice nor the top has been signed off on this pass's flow; the second late change now routes clean with every wire laid again on the base's first-round guides, but its second round does not (Status, below).
 
 ![The top with 128-bit links, placed](runs/mce_top_place.png)
 
@@ -99,7 +99,11 @@ Landed in this pass, on main up to the commit of this README:
   `rst_n` with no minimum width and `presetn` 3 `pclk` cycles, when the
   store bound of 4 applies again after an `rsp` stall, the load side's
   hold (`HOLD_LIMIT`), when an entry leaves `live`, and the earliest credit
-  and result at the slice partition's ports (9f19d84).
+  and result at the slice partition's ports (9f19d84). A clean `make -j2
+  signoff` on ae53181 signed the combiner off again from synthesis with
+  its earlier figures, and routed the top with 0 violations (global route
+  0 overflow, setup -0.111 ns, hold +0.008 ns; detailed route 7,788 down
+  to 0 in 35 iterations, 54 minutes).
 - Second session of 2026-12-23 (the same machine, the build folder kept):
   the global router halves a layer over a macro's obstruction on the layer
   below it (M6 above M5 here, for the wide via), so every band of every
@@ -226,7 +230,11 @@ Open, each with its figure in signoff/pending or the record:
   routers of 15 to 17 GB on 47 GB), and started again at 09:44; its first
   iteration left 7,678 violations (M6 spacing 1,128 the largest class;
   the third pass stood at 28,760 after two), and it ended with that
-  machine, without a result; the top has no sign-off on the new links.
+  machine, without a result. On the clean build of ae53181 the detailed
+  route converged to 0 violations (setup -0.111 ns at global route; the
+  top has no ECO stage, so that miss goes into its final stage); its final
+  stage and sign-off on the new links had not run when this README was
+  written.
   Its crossing check with the narrowed static entry has run only on the
   stand-in netlist of runs/crossing_entries.rst, not on a final one. The stage writes
   no congestion report when nothing overflows and leaves the previous

@@ -203,9 +203,9 @@ Landed in this pass, on main up to the commit of this README:
 
 CI (`.ci/run`, which runs `make ci`) passed on clean checkouts of 0f75835,
 6c4c374, d6e565d, 3ebdecd, f6417f7, db34d23, 3d82ee4, aa46f6f, 8b6b580,
-cb429ef, cb5b2d3 and 867db7e with an empty HOME (`ci: 8 passed, 0 failed`,
-207 s for the flow part on 867db7e, on a new machine); the commits after it
-change only a comment of the ECO stage and this README.
+cb429ef, cb5b2d3, 867db7e and ee20e53 with an empty HOME (`ci: 8 passed,
+0 failed`, 230 s for the flow part on ee20e53, on a new machine); the
+commit after it changes only this README.
 
 Open, each with its figure in signoff/pending or the record:
 
